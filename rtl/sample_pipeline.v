@@ -33,6 +33,8 @@ module sample_pipeline (
     reg [63:0] in_data2;
     reg [63:0] in_data3;
     reg [3:0]  gap;
+    reg        spaced;
+    reg [31:0] vector_next;
     reg [1:0]  bank;
 
     wire         accept;
@@ -68,17 +70,29 @@ module sample_pipeline (
         end
     end
 
-    // Accept only aligned vectors at the minimum spacing
-    assign accept = (&in_valid) && (gap == INTERVAL);
+    // Accept only aligned vectors at the minimum spacing, flagged by a register of its own
+    assign accept = (&in_valid) && spaced;
     assign drop = (|in_valid) && !accept;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gap <= INTERVAL;
+            spaced <= 1'b1;
         end else if (accept) begin
             gap <= 4'd1;
+            spaced <= 1'b0;
         end else if (gap != INTERVAL) begin
             gap <= gap + 4'd1;
+            spaced <= (gap == INTERVAL - 4'd1);
+        end
+    end
+
+    // Prepare the next index every cycle, which has settled long before the next accept
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vector_next <= 32'd1;
+        end else begin
+            vector_next <= vector_index + 32'd1;
         end
     end
 
@@ -88,7 +102,7 @@ module sample_pipeline (
             vector_index <= 32'd0;
             bank <= 2'd0;
         end else if (accept) begin
-            vector_index <= vector_index + 32'd1;
+            vector_index <= vector_next;
             bank <= (bank == 2'd2) ? 2'd0 : bank + 2'd1;
         end
     end

@@ -183,6 +183,21 @@ module scheduler (
     reg        merge_pending;
     reg [3:0]  pass_b_entry;
 
+    // Byte lanes of the bit store, selected a cycle ahead
+    reg [3:0]  bits_entry;
+    reg [7:0]  merge_mask;
+    reg [7:0]  merge_bits;
+    reg [7:0]  merge_conf;
+    reg [7:0]  protect;
+    reg [7:0]  event_byte;
+    reg [7:0]  flip;
+
+    // Time rebuild stage
+    reg [15:0] time_low;
+    reg        time_wrapped;
+    reg [15:0] time_high;
+    reg [15:0] time_high_previous;
+
     wire [WIDTH-1:0] read_record;
     wire [WIDTH-1:0] work_record;
     wire [WIDTH-1:0] probe_dispatch_record;
@@ -232,19 +247,15 @@ module scheduler (
     wire [7:0]  store_out_bits;
     wire [7:0]  store_out_conf;
 
+    wire        byte_loop;
+    wire [3:0]  byte_next;
     wire [3:0]  load_byte;
     wire [3:0]  load_last;
     wire [7:0]  word_byte;
-    wire [7:0]  event_byte;
     wire [7:0]  range_from;
     wire [7:0]  range_to;
-    wire [7:0]  protect;
     wire [7:0]  flip_first;
     wire [7:0]  flip_second;
-    wire [7:0]  flip;
-    wire [7:0]  merge_mask;
-    wire [7:0]  merge_bits;
-    wire [7:0]  merge_conf;
     wire [7:0]  emit_bits;
     wire [7:0]  emit_byte;
     wire [6:0]  bit_position;
@@ -267,7 +278,6 @@ module scheduler (
     wire [15:0] margin;
     wire        engine_free;
     wire        can_serve;
-    wire [15:0] time_low;
     wire [31:0] time_full;
 
     wire        pass_a_clk;
@@ -366,38 +376,55 @@ module scheduler (
         .out_conf   (store_out_conf)
     );
 
-    assign store_entry = (state == S_DISPATCH_B) ? probe_index : work_index;
+    assign store_entry = bits_entry;
     assign store_shift_bits = ((state == S_LOAD_SHIFT) && !word_index[1]) || (state == S_CHECK_SHIFT) || (state == S_EMIT)
                            || (state == S_DISPATCH_A) || ((state == S_DISPATCH_B) && probe_has_bits)
                            || (state == S_MERGE) || (state == S_CLEAR);
     assign store_shift_conf = ((state == S_LOAD_SHIFT) && word_index[1]) || (state == S_CHECK_SHIFT) || (state == S_EMIT)
                            || (state == S_MERGE) || (state == S_CLEAR);
 
+    // Byte of the next cycle in a byte loop, which starts from byte 0 in the state before it
+    assign byte_loop = (state == S_LOAD_SHIFT) || (state == S_EMIT) || (state == S_MERGE);
+    assign byte_next = byte_loop ? (step + 4'd1) : 4'd0;
+
     // Event word byte, first bit on air in the top bit
-    assign load_byte = word_index[0] ? (step + 4'd8) : step;
+    assign load_byte = word_index[0] ? (byte_next + 4'd8) : byte_next;
     assign load_last = word_index[0] ? 4'd5 : 4'd7;
-    assign word_byte = event_data[63 - 8 * step[2:0] -: 8];
-    assign event_byte = {word_byte[0], word_byte[1], word_byte[2], word_byte[3],
-                         word_byte[4], word_byte[5], word_byte[6], word_byte[7]};
+    assign word_byte = event_data[63 - 8 * byte_next[2:0] -: 8];
 
     // Protect the re-decoded range, decoded per byte from its end bytes
     assign range_from = (load_byte > work_range_lo[6:3]) ? 8'hFF :
                         ((load_byte == work_range_lo[6:3]) ? (8'hFF << work_range_lo[2:0]) : 8'h00);
     assign range_to = (load_byte < work_range_hi[6:3]) ? 8'hFF :
                       ((load_byte == work_range_hi[6:3]) ? (8'hFF >> (3'd7 - work_range_hi[2:0])) : 8'h00);
-    assign protect = range_from & range_to;
 
     // Invert the repaired bits that fall in this byte
-    assign flip_first = (apply_repair && repair_found && (step == repair_first[6:3]))
+    assign flip_first = (repair_found && (byte_next == repair_first[6:3]))
                       ? (8'h01 << repair_first[2:0]) : 8'h00;
-    assign flip_second = (apply_repair && repair_found && (repair_flips == 2'd2) && (step == repair_second[6:3]))
+    assign flip_second = (repair_found && (repair_flips == 2'd2) && (byte_next == repair_second[6:3]))
                        ? (8'h01 << repair_second[2:0]) : 8'h00;
-    assign flip = flip_first | flip_second;
 
-    assign merge_mask = pass_result_mask[8 * step +: 8];
-    assign merge_bits = pass_result_bits[8 * step +: 8];
-    assign merge_conf = pass_result_conf[8 * step +: 8];
-    assign emit_bits = store_out_bits ^ flip;
+    // Register the byte lanes so that the step counter stays off the store's input path
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_mask <= 8'd0;
+            merge_bits <= 8'd0;
+            merge_conf <= 8'd0;
+            protect <= 8'd0;
+            event_byte <= 8'd0;
+            flip <= 8'd0;
+        end else begin
+            merge_mask <= pass_result_mask[8 * byte_next +: 8];
+            merge_bits <= pass_result_bits[8 * byte_next +: 8];
+            merge_conf <= pass_result_conf[8 * byte_next +: 8];
+            protect <= range_from & range_to;
+            event_byte <= {word_byte[0], word_byte[1], word_byte[2], word_byte[3],
+                           word_byte[4], word_byte[5], word_byte[6], word_byte[7]};
+            flip <= flip_first | flip_second;
+        end
+    end
+
+    assign emit_bits = store_out_bits ^ (flip & {8{apply_repair}});
 
     always @(*) begin
         case (state)
@@ -475,8 +502,22 @@ module scheduler (
     assign work_waits = stronger_active && (work_overlapped || work_under || !work_pok);
 
     // Rebuild a full vector index from its low 16 bits
-    assign time_low = (state == S_DISPATCH_END) ? probe_start : work_start;
-    assign time_full = {vector_index[31:16] - {15'd0, (time_low > vector_index[15:0])}, time_low};
+    // Compare the low half a cycle ahead, while the start in use is already stable
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            time_low <= 16'd0;
+            time_wrapped <= 1'b0;
+            time_high <= 16'd0;
+            time_high_previous <= 16'd0;
+        end else begin
+            time_low <= (state == S_DISPATCH_B) ? probe_start : work_start;
+            time_wrapped <= ((state == S_DISPATCH_B) ? probe_start : work_start) > vector_index[15:0];
+            time_high <= vector_index[31:16];
+            time_high_previous <= vector_index[31:16] - 16'd1;
+        end
+    end
+
+    assign time_full = {time_wrapped ? time_high_previous : time_high, time_low};
 
     // Message words, first bit on air in the top bit, taken from the shared bit register
     assign emit_byte = ((step >= 4'd7) && !work_long) ? 8'd0 : emit_bits;
@@ -598,6 +639,7 @@ module scheduler (
             header_start <= 16'd0;
             drain_to_end <= 1'b0;
             work_index <= 4'd0;
+            bits_entry <= 4'd0;
             work_busy <= 1'b0;
             work_start <= 16'd0;
             work_level <= 10'd0;
@@ -759,6 +801,7 @@ module scheduler (
                         state <= header_last ? S_IDLE : S_DRAIN;
                     end else if (free_found) begin
                         work_index <= free_index;
+                        bits_entry <= free_index;
                         work_busy <= 1'b1;
                         work_start <= header_start;
                         work_level <= header_level;
@@ -788,6 +831,7 @@ module scheduler (
                 S_READ: begin
                     // Load the working record, then go on by the purpose of the read
                     work_index <= read_index;
+                    bits_entry <= read_index;
                     work_busy <= read_record[F_BUSY];
                     work_start <= read_record[F_START +: 16];
                     work_level <= read_record[F_LEVEL +: 10];
@@ -1076,6 +1120,7 @@ module scheduler (
                 end
 
                 S_DISPATCH_B_CHECK: begin
+                    bits_entry <= probe_index;
                     if (skip_pair) begin
                         state <= S_SKIP_PAIR;
                     end else begin
@@ -1085,6 +1130,7 @@ module scheduler (
 
                 S_SKIP_PAIR: begin
                     // Record the skipped pair in B so that it is not tried again
+                    bits_entry <= work_index;
                     state <= S_IDLE;
                 end
 
@@ -1100,6 +1146,7 @@ module scheduler (
                     pass_start <= 1'b1;
                     pass_running <= 1'b1;
                     pass_b_entry <= probe_index;
+                    bits_entry <= work_index;
                     state <= S_IDLE;
                 end
 
