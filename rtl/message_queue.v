@@ -58,7 +58,7 @@ module message_queue (
     wire       wdata_clk;
 
     // Take a message whole or drop it whole
-    assign room = (queue_level + 9'd3) <= CAPACITY;
+    assign room = queue_level <= (CAPACITY - 9'd3);
     assign take = msg_push && room;
 
     always @(posedge clk or negedge rst_n) begin

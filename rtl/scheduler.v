@@ -143,6 +143,24 @@ module scheduler (
     reg [3:0]       probe_index;
     reg             probe_valid;
 
+    // Second probe stage, which holds the differences that the scans compare
+    reg             late_valid;
+    reg [3:0]       late_index;
+    reg             late_busy;
+    reg [9:0]       late_level;
+    reg             late_fin;
+    reg             late_pok;
+    reg             late_under;
+    reg             late_overlapped;
+    reg             late_paired;
+    reg             late_msg_done;
+    reg             late_b_busy;
+    reg             late_effective_long;
+    reg             late_quad_open;
+    reg [15:0]      late_distance;
+    reg [15:0]      late_offset;
+    reg [15:0]      late_end;
+
     // Scan state and results
     reg [4:0]  scan_count;
     reg [3:0]  read_index;
@@ -168,7 +186,11 @@ module scheduler (
     reg        skip_pair;
     reg        follow_valid;
     reg [3:0]  follow_index;
-    reg [15:0] window_first;
+    reg        margin_bit;
+    reg        plain_short;
+    reg        plain_short_soon;
+    reg        lead_short;
+    reg        lead_short_soon;
 
     // Bit traversal and pass state
     reg [3:0]  step;
@@ -227,16 +249,15 @@ module scheduler (
     wire        probe_has_bits;
     wire        probe_effective_long;
     wire        work_effective_long;
-    wire [15:0] probe_offset;
-    wire        probe_overlaps;
-    wire        probe_near;
-    wire        probe_event_match;
-    wire        probe_other;
-    wire        probe_weaker_target;
-    wire        probe_stronger_active;
-    wire        probe_weaker_pending;
-    wire [15:0] probe_end;
-    wire        probe_pick;
+    wire        scan_loop;
+    wire        late_overlaps;
+    wire        late_near;
+    wire        late_event_match;
+    wire        late_other;
+    wire        late_weaker_target;
+    wire        late_stronger_active;
+    wire        late_weaker_pending;
+    wire        late_pick;
     wire        first_message;
 
     wire [3:0]  store_entry;
@@ -275,7 +296,10 @@ module scheduler (
     wire [6:0]  repair_second;
     wire        parity_good;
     wire        work_waits;
-    wire [15:0] margin;
+    wire [15:0] plain_margin;
+    wire [15:0] lead_margin;
+    wire        vector_moved;
+    wire        window_short;
     wire        engine_free;
     wire        can_serve;
     wire [31:0] time_full;
@@ -337,30 +361,70 @@ module scheduler (
     assign probe_b_busy = probe[F_B_BUSY];
     assign probe_has_bits = probe[F_HAS_BITS];
 
-    // Event match, on the low 16 bits of the start
+    // Register the differences of each probed record, and compare them a cycle later
     assign quad_bit = 4'b0001 << header_quad;
-    assign probe_near = (header_start - probe_start + 16'd2) <= 16'd4;
-    assign probe_event_match = probe_valid && probe_busy && !probe_fin && probe_near
-                            && ((header_kind == KIND_OPEN) || ((probe[F_OPENED +: 4] & ~probe[F_FINISHED +: 4] & quad_bit) != 4'd0));
-
-    // Span test, with the length taken as long until five bits are known
     assign probe_effective_long = probe_long || (probe_count < 8'd5);
     assign work_effective_long = work_long || (work_count < 8'd5);
-    assign probe_offset = probe_start - work_start;
-    assign probe_overlaps = ($signed(probe_offset) <= $signed(work_effective_long ? 16'sd1199 : 16'sd639))
-                         && ($signed(probe_offset) >= $signed(probe_effective_long ? -16'sd1199 : -16'sd639));
-    assign probe_other = probe_valid && probe_busy && (probe_index != work_index) && probe_overlaps;
-    assign probe_weaker_target = probe_other && (probe_level < work_level) && !probe_paired
-                              && (probe_overlapped || probe_under || (probe_fin && !probe_pok))
-                              && !probe_msg_done && !probe_b_busy;
-    assign probe_weaker_pending = probe_other && (probe_level < work_level) && !probe_paired && !probe_msg_done;
-    assign probe_stronger_active = probe_other && (probe_level > work_level)
-                                && (!probe_fin || (probe_pok && pass_enable && !work_paired[probe_index]));
+    assign scan_loop = (state == S_FIND) || (state == S_PICK) || (state == S_SCAN);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_valid <= 1'b0;
+            late_index <= 4'd0;
+            late_busy <= 1'b0;
+            late_level <= 10'd0;
+            late_fin <= 1'b0;
+            late_pok <= 1'b0;
+            late_under <= 1'b0;
+            late_overlapped <= 1'b0;
+            late_paired <= 1'b0;
+            late_msg_done <= 1'b0;
+            late_b_busy <= 1'b0;
+            late_effective_long <= 1'b0;
+            late_quad_open <= 1'b0;
+            late_distance <= 16'd0;
+            late_offset <= 16'd0;
+            late_end <= 16'd0;
+        end else begin
+            late_valid <= probe_valid && scan_loop;
+            late_index <= probe_index;
+            late_busy <= probe_busy;
+            late_level <= probe_level;
+            late_fin <= probe_fin;
+            late_pok <= probe_pok;
+            late_under <= probe_under;
+            late_overlapped <= probe_overlapped;
+            late_paired <= probe_paired;
+            late_msg_done <= probe_msg_done;
+            late_b_busy <= probe_b_busy;
+            late_effective_long <= probe_effective_long;
+            late_quad_open <= (probe[F_OPENED +: 4] & ~probe[F_FINISHED +: 4] & quad_bit) != 4'd0;
+            late_distance <= header_start - probe_start;
+            late_offset <= probe_start - work_start;
+            late_end <= probe_start + (probe_long ? 16'd1200 : 16'd640);
+        end
+    end
+
+    // Event match, on the low 16 bits of the start
+    assign late_near = (late_distance == 16'd0) || (late_distance == 16'd1) || (late_distance == 16'd2)
+                    || (late_distance == 16'hFFFF) || (late_distance == 16'hFFFE);
+    assign late_event_match = late_valid && late_busy && !late_fin && late_near
+                           && ((header_kind == KIND_OPEN) || late_quad_open);
+
+    // Span test, with the length taken as long until five bits are known
+    assign late_overlaps = ($signed(late_offset) <= $signed(work_effective_long ? 16'sd1199 : 16'sd639))
+                        && ($signed(late_offset) >= $signed(late_effective_long ? -16'sd1199 : -16'sd639));
+    assign late_other = late_valid && late_busy && (late_index != work_index) && late_overlaps;
+    assign late_weaker_target = late_other && (late_level < work_level) && !late_paired
+                             && (late_overlapped || late_under || (late_fin && !late_pok))
+                             && !late_msg_done && !late_b_busy;
+    assign late_weaker_pending = late_other && (late_level < work_level) && !late_paired && !late_msg_done;
+    assign late_stronger_active = late_other && (late_level > work_level)
+                               && (!late_fin || (late_pok && pass_enable && !work_paired[late_index]));
 
     // Stronger reply still to be offered a pass, earliest end first, which is the order of finishing
-    assign probe_end = probe_start + (probe_long ? 16'd1200 : 16'd640);
-    assign probe_pick = probe_valid && probe_busy && probe_fin && probe_pok && !tried[probe_index]
-                     && (!pick_found || $signed(probe_end - pick_end) < 0);
+    assign late_pick = late_valid && late_busy && late_fin && late_pok && !tried[late_index]
+                    && (!pick_found || $signed(late_end - pick_end) < 0);
 
     // Bit buffers, one per table entry
     reply_bits u_bits (
@@ -495,8 +559,31 @@ module scheduler (
     // Queue at its finish a reply that needs no pass, and an under reply whose own bits pass
     assign first_message = parity_good && (work_under || (!work_overlapped && !work_b_passed));
 
-    // Age, ring margin and engine state, on the low 16 bits of the vector index
-    assign margin = window_first + 16'd1536 - vector_index[15:0];
+    // Test the ring margin a cycle ahead for both window starts, and for an index one higher in case a vector arrives meanwhile
+    assign plain_margin = work_start + 16'd1536 - vector_index[15:0];
+    assign lead_margin = work_start + 16'd1456 - vector_index[15:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            margin_bit <= 1'b0;
+            plain_short <= 1'b0;
+            plain_short_soon <= 1'b0;
+            lead_short <= 1'b0;
+            lead_short_soon <= 1'b0;
+        end else begin
+            margin_bit <= vector_index[0];
+            plain_short <= $signed(plain_margin) < $signed(16'd32);
+            plain_short_soon <= $signed(plain_margin - 16'd1) < $signed(16'd32);
+            lead_short <= $signed(lead_margin) < $signed(16'd32);
+            lead_short_soon <= $signed(lead_margin - 16'd1) < $signed(16'd32);
+        end
+    end
+
+    assign vector_moved = vector_index[0] != margin_bit;
+    assign window_short = best_lead ? (vector_moved ? lead_short_soon : lead_short)
+                                    : (vector_moved ? plain_short_soon : plain_short);
+
+    // Engine state
     assign engine_free = !pass_busy && !pass_running && !merge_pending;
     assign can_serve = work_fin && work_pok && pass_enable;
     assign work_waits = stronger_active && (work_overlapped || work_under || !work_pok);
@@ -684,7 +771,6 @@ module scheduler (
             skip_pair <= 1'b0;
             follow_valid <= 1'b0;
             follow_index <= 4'd0;
-            window_first <= 16'd0;
             step <= 4'd0;
             bit_index <= 3'd0;
             word_index <= 2'd0;
@@ -776,18 +862,18 @@ module scheduler (
 
                 S_FIND: begin
                     // Look for the entry of this reply, and for a free one
-                    probe_valid <= (scan_count != 5'd16);
+                    probe_valid <= (scan_count < 5'd16);
                     read_index <= read_index + 4'd1;
                     scan_count <= scan_count + 5'd1;
-                    if (probe_event_match && !match_found) begin
+                    if (late_event_match && !match_found) begin
                         match_found <= 1'b1;
-                        match_index <= probe_index;
+                        match_index <= late_index;
                     end
-                    if (probe_valid && !probe_busy && !free_found) begin
+                    if (late_valid && !late_busy && !free_found) begin
                         free_found <= 1'b1;
-                        free_index <= probe_index;
+                        free_index <= late_index;
                     end
-                    if (scan_count == 5'd16) begin
+                    if (scan_count == 5'd17) begin
                         state <= S_FIND_END;
                     end
                 end
@@ -873,21 +959,21 @@ module scheduler (
 
                 S_PICK: begin
                     // Take the untried stronger reply that finished first, then scan it for a weaker target
-                    probe_valid <= (scan_count != 5'd16);
+                    probe_valid <= (scan_count < 5'd16);
                     read_index <= read_index + 4'd1;
                     scan_count <= scan_count + 5'd1;
-                    if (probe_pick) begin
+                    if (late_pick) begin
                         pick_found <= 1'b1;
-                        pick_index <= probe_index;
-                        pick_end <= probe_end;
+                        pick_index <= late_index;
+                        pick_end <= late_end;
                     end
-                    if (scan_count == 5'd16) begin
+                    if (scan_count == 5'd17) begin
                         read_purpose <= READ_SWEEP;
                         scan_urgent <= 1'b1;
                         scan_follow <= 1'b0;
-                        if (probe_pick) begin
-                            read_index <= probe_index;
-                            tried[probe_index] <= 1'b1;
+                        if (late_pick) begin
+                            read_index <= late_index;
+                            tried[late_index] <= 1'b1;
                             state <= S_READ;
                         end else if (pick_found) begin
                             read_index <= pick_index;
@@ -1044,22 +1130,22 @@ module scheduler (
 
                 S_SCAN: begin
                     // Find the strongest weaker target and any stronger reply still to come
-                    probe_valid <= (scan_count != 5'd16);
+                    probe_valid <= (scan_count < 5'd16);
                     read_index <= read_index + 4'd1;
                     scan_count <= scan_count + 5'd1;
-                    if (probe_weaker_target && (!best_found || (probe_level > best_level))) begin
+                    if (late_weaker_target && (!best_found || (late_level > best_level))) begin
                         best_found <= 1'b1;
-                        best_index <= probe_index;
-                        best_level <= probe_level;
-                        best_lead <= probe_offset[15];
+                        best_index <= late_index;
+                        best_level <= late_level;
+                        best_lead <= late_offset[15];
                     end
-                    if (probe_stronger_active) begin
+                    if (late_stronger_active) begin
                         stronger_active <= 1'b1;
                     end
-                    if (probe_weaker_pending) begin
+                    if (late_weaker_pending) begin
                         weaker_pending <= 1'b1;
                     end
-                    if (scan_count == 5'd16) begin
+                    if (scan_count == 5'd17) begin
                         state <= S_SCAN_ACT;
                     end
                 end
@@ -1072,7 +1158,6 @@ module scheduler (
                     scan_count <= 5'd0;
                     probe_valid <= 1'b0;
                     read_index <= 4'd0;
-                    window_first <= best_lead ? work_start - 16'd80 : work_start;
                     if (scan_urgent && can_serve && best_found && engine_free) begin
                         state <= S_SKIP_TEST;
                     end else if (!work_msg_done && !work_b_busy && !work_waits) begin
@@ -1096,7 +1181,7 @@ module scheduler (
                 S_SKIP_TEST: begin
                     // Skip a pass whose first samples would be overwritten before they are read
                     step <= 4'd0;
-                    if ($signed(margin) < $signed(16'd32)) begin
+                    if (window_short) begin
                         pass_skip <= 1'b1;
                         read_index <= best_index;
                         state <= S_DISPATCH_B_READ;
