@@ -11,6 +11,7 @@ all: bench
 include flow/flow.mk
 include flow/biya_adsb/flow.mk
 include scripts/scan.mk
+include scripts/checks.mk
 
 # Test cases and the reference model
 cases:
