@@ -47,3 +47,41 @@ reset-sim-bad:
 .PHONY: reset-sim-run-bad
 reset-sim-run-bad:
 	$(call reset_sim,bad,$(addprefix $(CHECK_ROOT)/,$(filter-out rtl/message_queue.v,$(RESET_RTL))) $(RESET_DIR)/bad/message_queue.v)
+
+# Clock insertion delay and skew of one level at its slow corner
+# The specification gives no limit for either, so the limits are set here: the
+# skew at 5% and the insertion delay at a quarter of the main clock's period.
+# CLOCK_STAGE is 6_final or 4_cts, by default the later one that exists, and a
+# routed level is read with the SPEF of its slow view when there is one.
+CHECK_FLOW_DIR ?= $(CHECK_ROOT)/build/flow
+CLOCK_MODE ?= func
+CLOCK_SKEW_MAX_NS ?= 0.435
+CLOCK_LATENCY_MAX_NS ?= 2.17
+clock_results = $(CHECK_FLOW_DIR)/$(1)/results/ihp-sg13g2/$(1)/base
+clock_stage = $(or $(CLOCK_STAGE),$(basename $(notdir $(firstword $(wildcard $(call clock_results,$(1))/6_final.odb $(call clock_results,$(1))/4_cts.odb)))),4_cts)
+clock_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(CHECK_FLOW_DIR)/sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(CHECK_FLOW_DIR)/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(if $(filter biya_adsb,$(1)),$(CHECK_FLOW_DIR)/biya_adsb/views/beam_quad_slow.lib)
+clock_spef = $(if $(filter 6_final,$(call clock_stage,$(1))),$(wildcard $(CHECK_FLOW_DIR)/$(1)/views/$(1)_slow.spef))
+
+# Run the clock tree script on a level: level, log name, edit script
+define clock_tree
+	mkdir -p $(CHECK_DIR)/clock_tree; \
+	CLOCK_DB=$(call clock_results,$(1))/$(call clock_stage,$(1)).odb CLOCK_LIBS="$(call clock_libs,$(1))" \
+		CLOCK_SDC=$(CHECK_ROOT)/constraints/$(1)_$(CLOCK_MODE).sdc CLOCK_SPEF="$(call clock_spef,$(1))" \
+		CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) CLOCK_EDIT="$(3)" \
+		openroad -exit -no_splash -no_init -threads 4 $(CHECK_ROOT)/scripts/clock_tree.tcl \
+		> $(CHECK_DIR)/clock_tree/$(2).log 2>&1; \
+		status=$$?; grep "^Clock tree:\|^Error" $(CHECK_DIR)/clock_tree/$(2).log; exit $$status
+endef
+
+.PHONY: clock-tree-beam_quad clock-tree-biya_adsb clock-tree-beam_quad-bad clock-tree-biya_adsb-bad
+
+clock-tree-beam_quad clock-tree-biya_adsb: clock-tree-%:
+	$(call clock_tree,$*,$*_$(CLOCK_MODE))
+
+# The bad case delays one flop's clock by four delay cells
+clock-tree-beam_quad-bad clock-tree-biya_adsb-bad: clock-tree-%-bad:
+	! ( $(call clock_tree,$*,$*_bad,$(CHECK_ROOT)/tests/cases/clock_tree_late_sink.tcl) )
+	grep -q "^Clock tree: FAIL, .*skew [0-9.]* ns over" $(CHECK_DIR)/clock_tree/$*_bad.log
