@@ -85,3 +85,33 @@ clock-tree-beam_quad clock-tree-biya_adsb: clock-tree-%:
 clock-tree-beam_quad-bad clock-tree-biya_adsb-bad: clock-tree-%-bad:
 	! ( $(call clock_tree,$*,$*_bad,$(CHECK_ROOT)/tests/cases/clock_tree_late_sink.tcl) )
 	grep -q "^Clock tree: FAIL, .*skew [0-9.]* ns over" $(CHECK_DIR)/clock_tree/$*_bad.log
+
+.PHONY: keepout keepout-bad
+
+# Keep-out of the top's final GDS
+# The box is the keep-out obstruction of the final database, and the
+# specification's side of 930 um is its smallest accepted size.
+KEEPOUT_RESULTS = $(call clock_results,biya_adsb)
+KEEPOUT_LAYERS  = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+KEEPOUT_SIDE_UM = 930
+keepout:
+	@for file in $(KEEPOUT_RESULTS)/6_final.gds $(KEEPOUT_RESULTS)/6_final.odb; do \
+		test -f $$file || { echo "Keep-out: FAIL, no $$file"; exit 1; }; \
+	done
+	mkdir -p $(CHECK_DIR)/keepout
+	KEEPOUT_DB=$(KEEPOUT_RESULTS)/6_final.odb openroad -exit -no_splash -no_init $(CHECK_ROOT)/scripts/keepout_box.tcl \
+		> $(CHECK_DIR)/keepout/box.log 2>&1 || { tail -n 5 $(CHECK_DIR)/keepout/box.log; echo "Keep-out: FAIL, no box"; exit 1; }
+	grep "^Keep-out box:" $(CHECK_DIR)/keepout/box.log
+	klayout -b -r $(CHECK_ROOT)/scripts/check_keepout.py -rd gds=$(KEEPOUT_RESULTS)/6_final.gds -rd layers=$(KEEPOUT_LAYERS) \
+		-rd box="$$(sed -n 's/^Keep-out box: //p' $(CHECK_DIR)/keepout/box.log)" -rd min_side=$(KEEPOUT_SIDE_UM)
+
+# The bad case has one Metal2 rectangle in the box that the top's floorplan
+# script draws on its die (3857.28 x 2755.2 um)
+KEEPOUT_BAD_BOX = 2916.0 0 3857.28 941.28
+keepout-bad:
+	mkdir -p $(CHECK_DIR)/keepout
+	$(PYTHON_EXE) $(CHECK_ROOT)/tests/cases/make_keepout_bad.py $(CHECK_DIR)/keepout/keepout_bad.gds $(KEEPOUT_BAD_BOX)
+	klayout -b -r $(CHECK_ROOT)/scripts/check_keepout.py -rd gds=$(CHECK_DIR)/keepout/keepout_bad.gds \
+		-rd layers=$(KEEPOUT_LAYERS) -rd box="$(KEEPOUT_BAD_BOX)" -rd min_side=$(KEEPOUT_SIDE_UM) \
+		> $(CHECK_DIR)/keepout/keepout_bad.log 2>&1; status=$$?; cat $(CHECK_DIR)/keepout/keepout_bad.log; test $$status -eq 1
+	grep -q "^Keep-out: FAIL, 1 shapes and 0 cell instances" $(CHECK_DIR)/keepout/keepout_bad.log
