@@ -115,3 +115,70 @@ keepout-bad:
 		-rd layers=$(KEEPOUT_LAYERS) -rd box="$(KEEPOUT_BAD_BOX)" -rd min_side=$(KEEPOUT_SIDE_UM) \
 		> $(CHECK_DIR)/keepout/keepout_bad.log 2>&1; status=$$?; cat $(CHECK_DIR)/keepout/keepout_bad.log; test $$status -eq 1
 	grep -q "^Keep-out: FAIL, 1 shapes and 0 cell instances" $(CHECK_DIR)/keepout/keepout_bad.log
+
+.PHONY: flat-timing flat-timing-beam_quad flat-timing-bad
+
+# Flat timing of the top with every partition instance linked from its netlist
+# Each mode and corner runs in a session of its own. The netlists and SPEF
+# files are the ones that the finish stage writes from each level's 6_final.odb.
+FLAT_MODES ?= func capture shift
+FLAT_CORNERS ?= slow fast
+FLAT_DIR = $(CHECK_DIR)/flat
+FLAT_PARTITIONS = u_quad0 u_quad1 u_quad2 u_quad3
+flat_std_slow = sg13g2_stdcell_slow_1p08V_125C
+flat_std_fast = sg13g2_stdcell_fast_1p32V_m40C
+flat_sram_slow = slow_1p08V_125C
+flat_sram_fast = fast_1p32V_m55C
+flat_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(flat_std_$(1)).lib \
+	$(foreach size,512x64 256x64,$(CHECK_FLOW_DIR)/sram_views/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(flat_sram_$(1)).lib)
+
+# Time one mode at one corner: top, netlists, SDC, corner, log name, other settings
+flat_run = FLAT_NAME="$(notdir $(basename $(3))) $(4)" FLAT_TOP=$(1) FLAT_NETLISTS="$(2)" FLAT_SDC=$(3) \
+	FLAT_LIBS="$(call flat_libs,$(4))" $(6) sta -no_splash -exit $(CHECK_ROOT)/scripts/flat_timing.tcl \
+	> $(FLAT_DIR)/$(5).log 2>&1 || status=1; \
+	grep "^Flat timing: .*\(WNS\|PASS\|FAIL\|unconstrained\)\|^Error" $(FLAT_DIR)/$(5).log;
+
+# Time every mode at every corner and judge them together: top, netlists, SDC prefix, other settings
+define flat_all
+	mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		$(call flat_run,$(1),$(2),$(3)_$(mode).sdc,$(corner),$(1)_$(mode)_$(corner),$(4)))) \
+	if test $$status -eq 0; then echo "Flat timing: PASS, $(1) in $(FLAT_MODES) at $(FLAT_CORNERS)"; \
+	else echo "Flat timing: FAIL, $(1)"; exit 1; fi
+endef
+
+TOP_FINAL  = $(call clock_results,biya_adsb)
+QUAD_FINAL = $(call clock_results,beam_quad)
+flat-timing:
+	@for file in $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(QUAD_FINAL)/6_final.v $(QUAD_FINAL)/6_final.spef; do \
+		test -f $$file || { echo "Flat timing: FAIL, no $$file"; exit 1; }; \
+	done
+	$(call flat_all,biya_adsb,$(TOP_FINAL)/6_final.v $(QUAD_FINAL)/6_final.v,$(CHECK_ROOT)/constraints/biya_adsb,\
+		FLAT_SPEF=$(TOP_FINAL)/6_final.spef FLAT_PARTITION_SPEF=$(QUAD_FINAL)/6_final.spef FLAT_PARTITIONS="$(FLAT_PARTITIONS)")
+
+# The partition alone, from its final netlist and SPEF once routed, and before
+# that from a netlist of its 4_cts.odb without parasitics, which only tests the
+# script, because sta can't estimate them
+QUAD_ROUTED   = $(wildcard $(QUAD_FINAL)/6_final.v)
+QUAD_NETLIST  = $(if $(QUAD_ROUTED),$(QUAD_FINAL)/6_final.v,$(FLAT_DIR)/beam_quad_4_cts.v)
+QUAD_SETTINGS = $(if $(QUAD_ROUTED),FLAT_SPEF=$(QUAD_FINAL)/6_final.spef,FLAT_PARASITICS=none)
+
+$(FLAT_DIR)/beam_quad_4_cts.v: $(QUAD_FINAL)/4_cts.odb
+	mkdir -p $(FLAT_DIR)
+	echo 'read_db $<; write_verilog $@' > $(FLAT_DIR)/write_netlist.tcl
+	openroad -exit -no_splash -no_init $(FLAT_DIR)/write_netlist.tcl > $(FLAT_DIR)/write_netlist.log 2>&1
+
+flat-timing-beam_quad: $(QUAD_NETLIST)
+	$(call flat_all,beam_quad,$(QUAD_NETLIST),$(CHECK_ROOT)/constraints/beam_quad,$(QUAD_SETTINGS))
+
+# The bad case gives the partition's main clock a period of 1 ns, which must
+# fail on setup
+flat-timing-bad: $(QUAD_NETLIST)
+	mkdir -p $(FLAT_DIR)
+	sed -f $(CHECK_ROOT)/tests/cases/flat_timing_fast_clock.sed $(CHECK_ROOT)/constraints/beam_quad_func.sdc \
+		> $(FLAT_DIR)/beam_quad_fast_clock.sdc
+	! cmp -s $(CHECK_ROOT)/constraints/beam_quad_func.sdc $(FLAT_DIR)/beam_quad_fast_clock.sdc
+	status=0; $(call flat_run,beam_quad,$(QUAD_NETLIST),$(FLAT_DIR)/beam_quad_fast_clock.sdc,slow,beam_quad_bad,$(QUAD_SETTINGS)) \
+		test $$status -eq 1
+	grep -q "^Flat timing: beam_quad_fast_clock slow FAIL, setup WNS -" $(FLAT_DIR)/beam_quad_bad.log
