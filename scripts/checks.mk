@@ -51,24 +51,24 @@ reset-sim-run-bad:
 # Clock insertion delay and skew of one level at its slow corner
 # The specification gives no limit for either, so the limits are set here: the
 # skew at 5% and the insertion delay at a quarter of the main clock's period.
-# CLOCK_STAGE is 6_final or 4_cts, by default the later one that exists, and a
-# routed level is read with the SPEF of its slow view when there is one.
+# CLOCK_STAGE is 6_final or 4_cts, by default the later one that exists. A
+# routed level is read with the SPEF that its finish stage writes.
 CHECK_FLOW_DIR ?= $(CHECK_ROOT)/build/flow
 CLOCK_MODE ?= func
 CLOCK_SKEW_MAX_NS ?= 0.435
 CLOCK_LATENCY_MAX_NS ?= 2.17
-clock_results = $(CHECK_FLOW_DIR)/$(1)/results/ihp-sg13g2/$(1)/base
-clock_stage = $(or $(CLOCK_STAGE),$(basename $(notdir $(firstword $(wildcard $(call clock_results,$(1))/6_final.odb $(call clock_results,$(1))/4_cts.odb)))),4_cts)
+check_results = $(CHECK_FLOW_DIR)/$(1)/results/ihp-sg13g2/$(1)/base
+clock_stage = $(or $(CLOCK_STAGE),$(basename $(notdir $(firstword $(wildcard $(call check_results,$(1))/6_final.odb $(call check_results,$(1))/4_cts.odb)))),4_cts)
 clock_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECK_FLOW_DIR)/sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(CHECK_FLOW_DIR)/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(if $(filter biya_adsb,$(1)),$(CHECK_FLOW_DIR)/biya_adsb/views/beam_quad_slow.lib)
-clock_spef = $(if $(filter 6_final,$(call clock_stage,$(1))),$(wildcard $(CHECK_FLOW_DIR)/$(1)/views/$(1)_slow.spef))
+clock_spef = $(if $(filter 6_final,$(call clock_stage,$(1))),$(call check_results,$(1))/6_final.spef)
 
 # Run the clock tree script on a level: level, log name, edit script
 define clock_tree
 	mkdir -p $(CHECK_DIR)/clock_tree; \
-	CLOCK_DB=$(call clock_results,$(1))/$(call clock_stage,$(1)).odb CLOCK_LIBS="$(call clock_libs,$(1))" \
+	CLOCK_DB=$(call check_results,$(1))/$(call clock_stage,$(1)).odb CLOCK_LIBS="$(call clock_libs,$(1))" \
 		CLOCK_SDC=$(CHECK_ROOT)/constraints/$(1)_$(CLOCK_MODE).sdc CLOCK_SPEF="$(call clock_spef,$(1))" \
 		CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) CLOCK_LATENCY_MAX_NS=$(CLOCK_LATENCY_MAX_NS) CLOCK_EDIT="$(3)" \
 		openroad -exit -no_splash -no_init -threads 4 $(CHECK_ROOT)/scripts/clock_tree.tcl \
@@ -91,7 +91,7 @@ clock-tree-beam_quad-bad clock-tree-biya_adsb-bad: clock-tree-%-bad:
 # Keep-out of the top's final GDS
 # The box is the keep-out obstruction of the final database, and the
 # specification's side of 930 um is its smallest accepted size.
-KEEPOUT_RESULTS = $(call clock_results,biya_adsb)
+KEEPOUT_RESULTS = $(call check_results,biya_adsb)
 KEEPOUT_LAYERS  = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 KEEPOUT_SIDE_UM = 930
 keepout:
@@ -148,8 +148,8 @@ define flat_all
 	else echo "Flat timing: FAIL, $(1)"; exit 1; fi
 endef
 
-TOP_FINAL  = $(call clock_results,biya_adsb)
-QUAD_FINAL = $(call clock_results,beam_quad)
+TOP_FINAL  = $(call check_results,biya_adsb)
+QUAD_FINAL = $(call check_results,beam_quad)
 flat-timing:
 	@for file in $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(QUAD_FINAL)/6_final.v $(QUAD_FINAL)/6_final.spef; do \
 		test -f $$file || { echo "Flat timing: FAIL, no $$file"; exit 1; }; \

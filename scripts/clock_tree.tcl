@@ -10,7 +10,8 @@ foreach name {CLOCK_DB CLOCK_LIBS CLOCK_SDC CLOCK_SKEW_MAX_NS CLOCK_LATENCY_MAX_
         exit 1
     }
 }
-foreach file [concat $::env(CLOCK_DB) $::env(CLOCK_LIBS) $::env(CLOCK_SDC)] {
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+foreach file [concat $::env(CLOCK_DB) $::env(CLOCK_LIBS) $::env(CLOCK_SDC) $spef] {
     if {![file exists $file]} {
         puts "Clock tree: FAIL, no $file"
         exit 1
@@ -33,9 +34,9 @@ read_sdc $::env(CLOCK_SDC)
 
 # Propagate the clocks before the estimate, which leaves out ideal clock nets
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    puts "Clock tree: parasitics from $::env(CLOCK_SPEF)"
-    read_spef $::env(CLOCK_SPEF)
+if {$spef ne ""} {
+    puts "Clock tree: parasitics from $spef"
+    read_spef $spef
 } else {
     puts "Clock tree: parasitics estimated from placement"
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
