@@ -22,7 +22,7 @@ module chip_combiner (
 );
 
     wire [351:0] chip_hold;
-    wire [319:0] weight;
+    wire [287:0] weight;
     reg  [7:0]   confidence_fraction;
 
     reg          product_active;
@@ -101,7 +101,7 @@ module chip_combiner (
     generate
         for (component = 0; component < 32; component = component + 1) begin : g_component
             reg [10:0] hold;
-            reg [9:0] component_weight;
+            reg [8:0] component_weight;
 
             always @(posedge hold_clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -113,14 +113,14 @@ module chip_combiner (
 
             always @(posedge weight_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    component_weight <= 10'd0;
+                    component_weight <= 9'd0;
                 end else begin
-                    component_weight <= chip_sum[15*component+9:15*component];
+                    component_weight <= chip_sum[15*component+8:15*component];
                 end
             end
 
             assign chip_hold[11*component+10:11*component] = hold;
-            assign weight[10*component+9:10*component] = component_weight;
+            assign weight[9*component+8:9*component] = component_weight;
         end
     endgenerate
 
@@ -186,8 +186,8 @@ module chip_combiner (
                 .operand_enable    (product_active),
                 .product_enable    (operand_valid),
                 .phase             (product_step[0]),
-                .weight_i          (weight[10*index_i+:10]),
-                .weight_q          (weight[10*index_q+:10]),
+                .weight_i          (weight[9*index_i+:9]),
+                .weight_q          (weight[9*index_q+:9]),
                 .chip_i            (chip_hold[11*index_i+:11]),
                 .chip_q            (chip_hold[11*index_q+:11]),
                 .product0          (unit_product0[21*unit+20:21*unit]),

@@ -8,8 +8,8 @@ module complex_multiplier (
     input  wire               operand_enable,
     input  wire               product_enable,
     input  wire               phase,
-    input  wire signed [9:0]  weight_i,
-    input  wire signed [9:0]  weight_q,
+    input  wire signed [8:0]  weight_i,
+    input  wire signed [8:0]  weight_q,
     input  wire signed [10:0] chip_i,
     input  wire signed [10:0] chip_q,
 
@@ -17,8 +17,8 @@ module complex_multiplier (
     output reg  signed [20:0] product1
 );
 
-    reg signed [9:0]  weight_i_held;
-    reg signed [9:0]  weight_q_held;
+    reg signed [8:0]  weight_i_held;
+    reg signed [8:0]  weight_q_held;
     reg signed [10:0] operand0;
     reg signed [10:0] operand1;
 
@@ -32,8 +32,8 @@ module complex_multiplier (
     // Phase 0 gives wI*hI and wQ*hQ, phase 1 gives wI*hQ and wQ*hI
     always @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
-            weight_i_held <= 10'sd0;
-            weight_q_held <= 10'sd0;
+            weight_i_held <= 9'sd0;
+            weight_q_held <= 9'sd0;
             operand0 <= 11'sd0;
             operand1 <= 11'sd0;
         end else begin
