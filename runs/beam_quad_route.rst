@@ -136,3 +136,6 @@ stage's own antenna repair added 68 more.
 passed lock and design and failed bench (13 of 15 runs): ``test=ahb`` ends a
 signature store read with ERROR, and ``test=workload`` differs from the model
 in message 15. Coverage, mutants and gatesim were not run.
+
+The detailed route that followed this run did not converge, because global
+routing had counted Metal4 over the SRAMs as free (runs/beam_quad_grt_sram.rst).

@@ -96,3 +96,33 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - 1,069,522
      - biya_adsb_place.rst
+   * - detailed route of the fifth placement, stopped at iteration 11
+     - beam_quad
+     - detailed route
+     - -
+     - -
+     - -
+     - 0 (Metal4 over the SRAMs counted as free)
+     - 1,023 to 1,056
+     - -
+     - beam_quad_grt_sram.rst
+   * - Metal4 closed over the SRAMs, previous floorplan (G1)
+     - beam_quad
+     - global route
+     - -
+     - -
+     - -
+     - 1,080
+     - -
+     - -
+     - beam_quad_grt_sram.rst
+   * - 120 um channels, strip open, interface registers fixed (C)
+     - beam_quad
+     - global route
+     - +0.09 after the tree
+     - -
+     - 0.00 after the tree
+     - 90
+     - -
+     - -
+     - beam_quad_grt_sram.rst

@@ -58,6 +58,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/sram_interface.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
@@ -85,8 +86,8 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # Global route
 # Every input port gets a diode before routing, because the parent reads an
-# abstract without antenna values.
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/port_diodes.tcl
+# abstract without antenna values. The hook also sets the routing capacity.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 
 # Fill
 # Plain fill only, since the kit's decap cells break M1.b.

@@ -10,7 +10,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set row_height 3.78
-set channel_height 100.0
+set channel_height 120.0
 set back_gap 7.56
 
 # Find the ring banks and the magnitude line by their masters
@@ -55,19 +55,22 @@ set column_right [expr {[[$bank0 getBBox] xMax] / double($dbu)}]
 odb::dbBlockage_create $block [$core xMin] [expr {int($back_bottom * $dbu)}] \
     [expr {int($column_right * $dbu)}] [expr {int($back_top * $dbu)}]
 
-# Keep global placement out of the lower channel and the strip under the column
-# The magnitude line's pins face the lower channel. Logic placed under the
-# column talked to that channel over the SRAM, where only Metal5 and TopMetal1
-# are free (224 nets crossed the magnitude line), and with the strip kept free
-# the placer packed the magnitude path into the channel, whose mouth then
-# overflowed. The upper channel stays open: kept free too, its SRAM nets all
-# came from the east and its own mouth overflowed. The blockages last only
-# through global placement: sram_registers.tcl removes them before the ring
-# banks' registers are moved.
+# Keep global placement out of both channels
+# No signal can cross an SRAM on Metal4, so the column's only vertical tracks
+# are TopMetal1's. With the upper channel open, the placer put the ring read
+# multiplexer there, between two of the three banks, and ring bank 2's read data
+# crossed two SRAMs to reach it (1,080 overflows in global routing, all over the
+# column). With both channels closed, the logic between the banks settles east
+# of the column, and the channels are 120 um high so that their mouths carry
+# every SRAM net. The strip under the column stays open, so that the logic
+# area east of the column is not the only one. The blockages last only through
+# global placement: sram_registers.tcl removes them.
+set upper_channel_top [[$bank0 getBBox] yMin]
+set upper_channel_bottom [[$bank1 getBBox] yMax]
 set lower_channel_top [[$bank2 getBBox] yMin]
 set magnitude_box [[lindex $magnitude_lines 0] getBBox]
+odb::dbBlockage_create $block [$core xMin] $upper_channel_bottom [$magnitude_box xMax] $upper_channel_top
 odb::dbBlockage_create $block [$core xMin] [$magnitude_box yMax] [$magnitude_box xMax] $lower_channel_top
-odb::dbBlockage_create $block [$core xMin] [$core yMin] [$magnitude_box xMax] [$magnitude_box yMin]
 
 # Fix the column, so that the stock macro placer that follows leaves it alone
 foreach {inst orient} $column {

@@ -5,13 +5,20 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {round(3.78 * $dbu)}]
 set core_bottom [[$block getCoreArea] yMin]
 
-# Open the lower channel and the strip under the column again
+# Open the channels again
 # macro_place.tcl kept global placement out of them. The back gap between the
 # pairs, under 10 um high, stays blocked.
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box yMax] - [$box yMin] > 10 * $dbu} {
         odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Release the interface registers that sram_interface.tcl fixed
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
     }
 }
 

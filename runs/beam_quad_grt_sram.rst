@@ -1,0 +1,114 @@
+Beam-quad: routing over the SRAM column
+=======================================
+
+The fifth global route of the previous record reached zero overflow, and the
+detailed route that followed it did not converge. This record gives the
+cause, the floorplan and flow changes that followed, and the global routes
+that judged them. Every run used ``NUM_CORES`` = 8 and the partition RTL of
+commit 92bfc04, which these changes leave alone.
+
+Detailed route of the fifth run
+-------------------------------
+
+The router's violations fell from 9,877 to 3,140 and 1,252 in its first
+iterations and then stayed between 1,023 and 1,056 from the eighth to the
+eleventh, at about 14 minutes an iteration. The run was stopped there. Its
+DRC report after iteration 10 held:
+
+=================================  =====
+Violation                          Count
+=================================  =====
+Metal4 short with VDD or VSS       391
+TopMetal1 spacing                  223
+TopMetal1 short                    155
+Metal5 spacing to the supply       70
+Via4 cut spacing                   28
+=================================  =====
+
+They lay at x 0 to 400 um and y 500 to 900 um, over ring banks 1 and 2.
+
+Cause
+-----
+
+An SRAM's Metal4 is full. Its LEF gives the supply pins ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` as upright Metal4 stripes 2.81 um wide, with
+Metal4 obstructions 2.29 um wide between them every 5.62 um, and joins the
+obstructions with bars across the gaps at y 39 to 45 um. No wire can cross
+the macro on Metal4, but global routing counts the free tracks in each gcell
+between the stripes and placed about 250 crossing nets there. Nothing else
+crosses the column upright except TopMetal1.
+
+TopMetal1 was overcounted as well. Its wires are 1.64 um wide with 1.64 um
+spacing, and the platform's track pitch of 2.28 um lets no two neighbouring
+tracks both carry a wire, so global routing promised TopMetal1 1.44 times the
+wires that the detailed router could place.
+
+Changes
+-------
+
+- ``flow/common/tracks.tcl`` puts TopMetal1 on a pitch of 3.28 um.
+- ``flow/beam_quad/pre_global_route.tcl`` adds the port diodes as before,
+  sets the layer adjustments for routing (Metal2 0.6, Metal3 0.4, Metal4 0.1,
+  Metal5 0.05, TopMetal1 0) and closes Metal4 over every SRAM with a region
+  adjustment of 1.0. Placement keeps the adjustments of ``fastroute.tcl``.
+- The interface channels are 120 um high (100 before), and global placement
+  is kept out of both channels, so that the ring's read multiplexer lies east
+  of the column.
+- ``flow/beam_quad/sram_interface.tcl`` fixes every register that alone
+  drives or loads an SRAM pin at that pin, in the four channel rows next to
+  the pin edge, before global placement. ``sram_registers.tcl`` releases them
+  again after global placement. 423 registers are placed so.
+
+Runs
+----
+
+The figure is the router's total overflow after its last round.
+
+====  ==========================================================  ========  ===============================================
+Run   Floorplan and settings                                      Overflow  Where
+====  ==========================================================  ========  ===============================================
+G1    previous floorplan, Metal4 closed, TopMetal1 on 3.28 um,    1,080     upright over banks 1 and 2
+      adjustments 0.65, 0.5, 0.15, 0.15, 0.1
+G2    channels 120 um, both channels and the strip under the      4,355     column's east edge and both channel mouths
+      column blocked through global placement
+A     G2 with the strip open, adjustments 0.6, 0.4, 0.1, 0.05, 0  268       channel mouths, over the magnitude line
+A2    A with 100 rounds in place of 30                            332       as A
+B     A with the strip blocked                                    866       column's east edge
+A3    A with the strip blocked west of x = 550 um                 415       Metal5 over the SRAMs' east ends
+C     A with the interface registers fixed at their pins          90        upper mouth, five nets along the west edge
+====  ==========================================================  ========  ===============================================
+
+In G1 the read multiplexer sat in the upper channel (the loads of ring bank
+2's read registers had their mean at x 444, y 897 um), so bank 2's read data
+crossed two SRAMs to reach it. With the channels blocked it moved east of the
+column (mean x 803 um), and only four nets still joined the two sides of the
+column. With the strip blocked too (G2 and B), every cell lies in the 550 um
+east of the column, and the horizontal demand at x = 820 um reached 100 to 130
+Metal3 guides in 60 um against about 71 tracks::
+
+    [INFO GRT-0096] Final congestion report:     (run C)
+    Metal2           88428         41892           47.37%             0 /  0 /  0
+    Metal3          202619         98724           48.72%             2 /  0 /  5
+    Metal4          227394         72554           31.91%             0 /  1 / 28
+    Metal5          375334         88172           23.49%             3 /  0 / 57
+    TopMetal1        51240          9620           18.77%             0 /  0 /  0
+    Total           945015        310962           32.91%             5 /  1 / 90
+
+Run C's clock tree met setup by 0.09 ns and hold by 0.00 ns after repair
+(``post_cts.tcl``, placement parasitics). Of its 90 overflows, the largest
+part is at the upper channel's mouth and over the east end of ring bank 0
+(x 700 to 800 um, y 900 to 1,100 um). Five write-data nets run upright along
+the west edge over the whole column: repair buffers placed under the column
+drive the ring banks' write registers at the west ends of both channels
+(``place7337`` at x 53, y 249 um for ``u_bank_stage0.sram_wdata[3]``).
+
+Open
+----
+
+No run reached zero overflow, so detailed routing was not started again, and
+the partition still has no routed database, GDS, abstract or timing view from
+a routed layout. The strip under the column is needed for area (2,474 cells
+lie west of x = 550 um in run C), but its repair buffers must not serve the
+channels. Two remedies remain: a larger mouth (140 um channels and Metal3 at
+0.35 were started as the next run) and repair buffers kept out of the strip's
+west part.
