@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 LEVELS := beam_quad biya_adsb
 
-.PHONY: all cases expected model bench bench-% early-% ci signoff signoff-% clean
+.PHONY: all cases expected model bench bench-% early-% ci signoff signoff-% own-checks clean
 
 all: bench
 
@@ -42,7 +42,7 @@ early-biya_adsb: abstract-beam_quad
 		--out build/signoff/biya_adsb.early
 
 # Continuous integration
-ci: bench early-beam_quad early-biya_adsb
+ci: bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad
 	$(PYTHON) scripts/check_floorplan.py --level beam_quad
 
 # Full sign-off of every level, partition first
@@ -51,6 +51,11 @@ signoff: $(addprefix signoff-,$(LEVELS))
 signoff-%:
 	signoff run signoff/$*.toml -D variant=func --out build/signoff/$*-func
 	signoff run signoff/$*.toml -D variant=shift --out build/signoff/$*-shift
+
+# The project's own checks on the final databases, after the sign-off runs
+signoff: own-checks
+own-checks: reset-sim hold-area-beam_quad hold-area-biya_adsb check-chains-beam_quad check-chains-biya_adsb \
+	scan-sim-beam_quad scan-sim-biya_adsb clock-tree-beam_quad clock-tree-biya_adsb keepout flat-timing
 
 clean:
 	rm -rf build/*
