@@ -237,6 +237,8 @@ SRAM access
 
 The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corner (its Liberty view), and the 256x64 5.15 to 5.29 ns. Of the 8.695 ns period, 0.261 ns go to uncertainty and 0.33 ns to the 5% late derate on the access, which leaves about 1.5 ns for the output register's setup, clock skew and the wire from the pin. The output register of every ring bank therefore sits at the SRAM's pin edge with no logic in front of it. This SRAM sets the main clock.
 
+Each level's clock tree must keep the skew between the late arrivals at its register and macro clock pins within 0.435 ns (5% of the period), and the insertion delay from the clock port within 2.17 ns (a quarter of the period), at the slow corner. The skew goal leaves the SRAM read path above about 1 ns of its margin. The clock tree check (``make clock-tree-LEVEL``) measures both.
+
 Window read latency
 ~~~~~~~~~~~~~~~~~~~
 

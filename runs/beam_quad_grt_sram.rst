@@ -102,6 +102,11 @@ the west edge over the whole column: repair buffers placed under the column
 drive the ring banks' write registers at the west ends of both channels
 (``place7337`` at x 53, y 249 um for ``u_bank_stage0.sram_wdata[3]``).
 
+The clock tree check (``make clock-tree-beam_quad``) read run A3's tree with
+placement parasitics at the slow corner: insertion delay 1.807 to 2.246 ns
+and skew 0.439 ns, against goals of 2.17 and 0.435 ns. The latest sink is
+ring bank 2's ``A_CLK``.
+
 Open
 ----
 

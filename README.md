@@ -8,46 +8,51 @@ The picture is the placed top: the four partitions around the band with the hub 
 
 ## Targets and results
 
-Figures come from the commit that this README is part of, or from the run records named, which give their own commit. Nothing here is signed off: no level has yet had a whole `signoff run`, and the only sign-off verdicts so far are the partial ones of `make ci`.
+Figures come from the run records named, each of which gives its commit, or from runs of commit 2ac4b79 where the source says so. Nothing here is signed off: no level has yet had a whole `signoff run`, and the only sign-off verdicts so far are the partial ones of `make ci`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 8.695 ns (115 MHz) at the slow corner | partition: +0.03 ns setup at global route; top: -7.23 ns at placement | runs/beam_quad_route.rst, runs/biya_adsb_place.rst |
-| Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (+0.41 ns at placement); top missed by RTL depth | same |
+| Clock | 8.695 ns (115 MHz) at the slow corner | partition: +0.09 ns setup, 0.00 ns hold after the tree (run C); top: -7.23 ns at placement (before the scheduler's pipelining) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
+| Placed timing within 5% of the period | WNS >= -0.43 ns | partition met; top missed by RTL depth in the hub | same |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,259 after synthesis, `SLOTS` = 6 | runs/synthesis_cells.rst |
-| Top cells of its own (plan) | about 14,000; sign-off allows 1.5 times the ceiling of 28,000 | 48,643 after synthesis (hub 33,194), over both | runs/biya_adsb_place.rst |
-| Partition utilization at the start | 54% | 53.8% | runs/beam_quad_place.rst |
+| Top cells of its own (plan) | about 14,000, ceiling 28,000 | 50,912 after synthesis at 2ac4b79 (scheduler 14,664, combiner 13,608, hub lanes 12,632), over both | flow synthesis report, commit 2ac4b79 |
+| Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 3,857.28 x 2,755.2 um (1.40:1) | runs/biya_adsb_floorplan.rst |
-| Pass length | 3,000 cycles | 2,307 cycles (`FIGURE pass_cycles`, workload run; the run itself fails on its pass counts) | bench run workload |
-| Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench |
+| Pass length | 3,000 cycles | 2,310 cycles (`FIGURE pass_cycles`, workload run; the run itself fails on its pass counts) | bench at 2ac4b79 |
+| Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 2ac4b79 |
 | Cancellation at 10 / 20 / 50 kHz | specification's relation: 22.8 / 16.8 / 9.0 dB | 23 / 17 / 9 dB (bench, RTL); model 22.1 / 16.6 / 8.8 dB | bench run offsets, runs/model_cases.rst |
-| Hold buffers | under 10% of cell area | 1.93% (partition, global route) | runs/beam_quad_route.rst |
+| Hold buffers | under 10% of cell area | 1.93% (partition, earlier global route) | runs/beam_quad_route.rst |
+| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition 0.439 ns and 1.807 to 2.246 ns at the tree of run A3, missed | `make clock-tree-beam_quad`, runs/beam_quad_grt_sram.rst |
 | Static drop, top grid | 1.1% per rail | 0.39% VDD, 0.56% VSS away from the unbuffered clock root (estimate at placement) | runs/biya_adsb_place.rst |
 | Static drop, partition grid | 0.5% per rail | not measured | |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition 8 of 429-430, top 32 of 758-760 (max/mean 1.002), shift simulation passes on every chain | scripts/scan.mk |
-| Global route overflow | none | partition 0; top 143,609 (Metal2 and Metal3) | runs/beam_quad_route.rst, runs/biya_adsb_place.rst |
+| Reset, four-state | no control output unknown after reset | none unknown in 22,068 samples, seeds 1 to 4 (RTL) | `make reset-sim` at 2ac4b79 |
+| Global route overflow | none | partition 90 (run C); top 143,609 (Metal2 and Metal3) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
+| Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | not run, since no level has a final database | |
 
 ## Status
 
 Closed at this commit:
 
 - Specification, interface, review table, reference model and test cases.
-- Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine and signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave.
-- The testbench: eleven of the twelve top-level runs pass against the reference model's messages, and the partition bench passes in its own Verilator build. The twelve runs take 38.9 s.
-- The partition's flow through the clock tree and global route on its designed floorplan, with scan chains, clock gates and lockup latches, with no overflow and with setup and hold met at global route.
+- Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine and signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The scheduler's byte lanes and time stamp, the message queue's SRAM inputs and the sample pipeline's spacing test are registered, which removes the three top-level paths of the scheduler and sample pipeline that failed at placement (not yet confirmed by a new placement).
+- The testbench: eleven of the twelve top-level runs pass against the reference model's messages, and the partition bench passes in its own Verilator build.
+- The partition's flow through the clock tree on its designed floorplan, with scan chains, clock gates and lockup latches, setup and hold met after the tree.
 - The top's floorplan (partitions in R0, MY, MX and R180, band, hub, east region, keep-out, ring, TopMetal1 columns and six taps a rail) and its placement with the partition's abstract and its 32 scan segments.
-- The project's own checks: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, and the hold-buffer area. Each was seen to fail on its bad input in tests/cases/.
+- The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The last two have not yet had a real input.
 
 Open, each with its cause:
 
-- The `workload` bench run fails: all 25 of its messages match the reference model, but the RTL runs 45 passes and skips 18 where the model runs 49 and skips 13, because the hub's passes take 10 to 20% longer than the model's cycle estimate and back-to-back passes drift past the 32-vector margin. It is listed in signoff/pending. Coverage and mutants are not yet run in CI, since the bench does not pass whole.
+- The `workload` bench run fails: all 25 of its messages match the reference model, but the RTL runs 46 passes and skips 18 where the model runs 49 and skips 13. The hub's combiner needs 8 cycles a chip where chips arrive every 5, and the estimate drains its accumulators for 31 cycles after each segment, so passes run longer than the model's. A combiner that computes a complex product a cycle with three real multipliers brought the counts to 48 and 13 but lost one message of the run and added about 4,300 cells, so it is not in the design. The model itself skips 13 passes of this run, so finding R13's goal of no skipped pass is not met by the case either. Coverage and mutants are not yet run in CI, since the bench does not pass whole.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 47 of 87 required replies of the cases (runs/model_cases.rst). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
-- The top misses its timing goal at placement by 7.23 ns. The worst paths are logic depth in the RTL (the hub sequencer's tag decode into the four lanes' accumulators, 20 logic levels) and must be pipelined. The top's own logic is 3.5 times its cell plan, mostly the pass engine's combiner.
+- The top's own logic is 50,912 cells against the ceiling of 28,000. The scheduler's reply table and bits take about 5,500 cells at 16 entries, and the workload run uses 13 of them, so it cannot shrink much without a change of the specification. The hub's lanes and combiner must be redesigned to fit.
+- The top misses its timing goal at placement by 7.23 ns. The worst path is logic depth in the hub (the sequencer's tag decode into the four lanes' accumulators, 20 logic levels) and must be pipelined.
 - The top's global route ends with 143,609 overflow, mostly on Metal2 and Metal3 in the band and the fences (review finding R11 open). The hub must shrink or the band widen.
-- The partition is not detail-routed at this commit, so no level has a GDS, abstract from a routed database, timing views per corner, IR map, DRC or LVS, and no `signoff run` has been made on a layout. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
+- The partition's global route ends with 90 overflows (runs/beam_quad_grt_sram.rst). An SRAM's Metal4 cannot be crossed, which the earlier zero-overflow run did not know, and its detailed route stalled at about 1,040 violations over the ring banks. So no level has a detailed route, GDS, abstract from a routed database, timing views per corner, IR map, DRC or LVS, and no `signoff run` has been made on a layout. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
+- The partition's clock tree misses the skew goal by 4 ps and the insertion delay goal by 76 ps at ring bank 2's SRAM clock (signoff/pending).
 - `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-3.4 ns in func); the constraint on that asynchronous path needs a decision.
-- The four-state reset simulation (Icarus) and the flat timing script are not written.
 - The partition's constraints still lack a `set_max_capacitance` matched to the SRAM pins' load tables, which sign-off's electrical check needs.
+- RTL freeze is not declared.
 
 ## Using the repository
 
@@ -61,7 +66,8 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make model` | Runs the reference model on every case against the truth |
 | `make place-beam_quad`, `make abstract-beam_quad` | Partition synthesis to placement, and its abstract and timing views |
 | `make place-biya_adsb` | Top level through placement with the partition's views |
-| `make signoff` | Every level with both power variants through the sign-off command |
+| `make signoff` | Every level with both power variants through the sign-off command, then the project's own checks (`make own-checks`) |
+| `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
