@@ -48,10 +48,10 @@ Changes
 
 - ``flow/common/tracks.tcl`` puts TopMetal1 on a pitch of 3.28 um.
 - ``flow/beam_quad/pre_global_route.tcl`` adds the port diodes as before,
-  sets the layer adjustments for routing (Metal2 0.6, Metal3 0.4, Metal4 0.1,
-  Metal5 0.05, TopMetal1 0) and closes Metal4 over every SRAM with a region
+  sets the layer adjustments for routing (Metal2 0.6, Metal3 0.35, Metal4 0.1,
+  Metal5 0, TopMetal1 0) and closes Metal4 over every SRAM with a region
   adjustment of 1.0. Placement keeps the adjustments of ``fastroute.tcl``.
-- The interface channels are 120 um high (100 before), and global placement
+- The interface channels are 140 um high (100 before), and global placement
   is kept out of both channels, so that the ring's read multiplexer lies east
   of the column.
 - ``flow/beam_quad/sram_interface.tcl`` fixes every register that alone
@@ -76,6 +76,8 @@ A2    A with 100 rounds in place of 30                            332       as A
 B     A with the strip blocked                                    866       column's east edge
 A3    A with the strip blocked west of x = 550 um                 415       Metal5 over the SRAMs' east ends
 C     A with the interface registers fixed at their pins          90        upper mouth, five nets along the west edge
+C2    C with 140 um channels and Metal3 at 0.35                   7         SRAMs' east ends at the upper mouth
+C3    C2 with Metal5 at 0                                         0         none
 ====  ==========================================================  ========  ===============================================
 
 In G1 the read multiplexer sat in the upper channel (the loads of ring bank
@@ -107,13 +109,28 @@ placement parasitics at the slow corner: insertion delay 1.807 to 2.246 ns
 and skew 0.439 ns, against goals of 2.17 and 0.435 ns. The latest sink is
 ring bank 2's ``A_CLK``.
 
+Run C3
+------
+
+Run C3 is the committed flow. Its global route reached zero overflow in its
+30 rounds, and the stage's repair and antenna repair completed::
+
+    Total           991777        299373           30.19%             0 /  0 /  0
+    [INFO RSZ-0046] Found 523 endpoints with hold violations.
+        final |       0 |       4 |            0 |    +1.3% |  -0.088 |  -0.091 | u_bank_stage2.sram_wdata[3]$_DFF_PN0_/SCD
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO GRT-0015] Inserted 96 diodes.
+
+Setup was met by 0.081 ns after repair at global route. Hold repair stopped
+0.088 ns short of its 0.03 ns margin on a scan input of ring bank 2's write
+register, so the worst hold slack is about -0.06 ns at the fast corner in the
+flow's constraints, where ``scan_en`` is free. Its clock tree met setup by
+0.11 ns and hold by 0.03 ns.
+
 Open
 ----
 
-No run reached zero overflow, so detailed routing was not started again, and
-the partition still has no routed database, GDS, abstract or timing view from
-a routed layout. The strip under the column is needed for area (2,474 cells
-lie west of x = 550 um in run C), but its repair buffers must not serve the
-channels. Two remedies remain: a larger mouth (140 um channels and Metal3 at
-0.35 were started as the next run) and repair buffers kept out of the strip's
-west part.
+The detailed route of run C3 was started after this record. The hold miss on
+the scan path into the ring banks' write registers remains for an ECO after
+routing. The clock tree check and the hold-buffer area have not been run on
+run C3's databases.

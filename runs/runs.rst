@@ -126,3 +126,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - beam_quad_grt_sram.rst
+   * - 140 um channels, Metal3 0.35, Metal5 0 (C3)
+     - beam_quad
+     - global route
+     - +0.081
+     - 0.00
+     - about -0.06 (scan input, fast corner)
+     - 0
+     - -
+     - -
+     - beam_quad_grt_sram.rst

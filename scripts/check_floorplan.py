@@ -23,7 +23,7 @@ TARGETS = {
         "layers": ("Metal1", "TopMetal1"),
         "supply_pin_layer": "TopMetal1",
         "sram_pairs": [("u_ring_bank0", "u_ring_bank1"), ("u_ring_bank2", "u_mag_line")],
-        "channel_um": (100.0, 140.0),
+        "channel_um": (120.0, 150.0),
         "chains": 8,
     },
 }

@@ -10,7 +10,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set row_height 3.78
-set channel_height 120.0
+set channel_height 140.0
 set back_gap 7.56
 
 # Find the ring banks and the magnitude line by their masters
@@ -61,7 +61,7 @@ odb::dbBlockage_create $block [$core xMin] [expr {int($back_bottom * $dbu)}] \
 # multiplexer there, between two of the three banks, and ring bank 2's read data
 # crossed two SRAMs to reach it (1,080 overflows in global routing, all over the
 # column). With both channels closed, the logic between the banks settles east
-# of the column, and the channels are 120 um high so that their mouths carry
+# of the column, and the channels are 140 um high so that their mouths carry
 # every SRAM net. The strip under the column stays open, so that the logic
 # area east of the column is not the only one. The blockages last only through
 # global placement: sram_registers.tcl removes them.

@@ -7,9 +7,9 @@ source [file join [file dirname [file normalize [info script]]] .. common port_d
 # These settings apply from global routing on. Placement keeps the milder ones
 # of fastroute.tcl, because the placer inflates cells by these adjustments.
 set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 
 # Close Metal4 over the SRAMs

@@ -12,7 +12,7 @@ Figures come from the run records named, each of which gives its commit, or from
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 8.695 ns (115 MHz) at the slow corner | partition: +0.09 ns setup, 0.00 ns hold after the tree (run C); top: -7.23 ns at placement (before the scheduler's pipelining) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
+| Clock | 8.695 ns (115 MHz) at the slow corner | partition: +0.081 ns setup at global route, hold about -0.06 ns on a scan input (run C3); top: -7.23 ns at placement (before the scheduler's pipelining) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met; top missed by RTL depth in the hub | same |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,259 after synthesis, `SLOTS` = 6 | runs/synthesis_cells.rst |
 | Top cells of its own (plan) | about 14,000, ceiling 28,000 | 50,912 after synthesis at 2ac4b79 (scheduler 14,664, combiner 13,608, hub lanes 12,632), over both | flow synthesis report, commit 2ac4b79 |
@@ -27,7 +27,7 @@ Figures come from the run records named, each of which gives its commit, or from
 | Static drop, partition grid | 0.5% per rail | not measured | |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition 8 of 429-430, top 32 of 758-760 (max/mean 1.002), shift simulation passes on every chain | scripts/scan.mk |
 | Reset, four-state | no control output unknown after reset | none unknown in 22,068 samples, seeds 1 to 4 (RTL) | `make reset-sim` at 2ac4b79 |
-| Global route overflow | none | partition 90 (run C); top 143,609 (Metal2 and Metal3) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
+| Global route overflow | none | partition 0 (run C3); top 143,609 (Metal2 and Metal3) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | not run, since no level has a final database | |
 
 ## Status
@@ -48,7 +48,7 @@ Open, each with its cause:
 - The top's own logic is 50,912 cells against the ceiling of 28,000. The scheduler's reply table and bits take about 5,500 cells at 16 entries, and the workload run uses 13 of them, so it cannot shrink much without a change of the specification. The hub's lanes and combiner must be redesigned to fit.
 - The top misses its timing goal at placement by 7.23 ns. The worst path is logic depth in the hub (the sequencer's tag decode into the four lanes' accumulators, 20 logic levels) and must be pipelined.
 - The top's global route ends with 143,609 overflow, mostly on Metal2 and Metal3 in the band and the fences (review finding R11 open). The hub must shrink or the band widen.
-- The partition's global route ends with 90 overflows (runs/beam_quad_grt_sram.rst). An SRAM's Metal4 cannot be crossed, which the earlier zero-overflow run did not know, and its detailed route stalled at about 1,040 violations over the ring banks. So no level has a detailed route, GDS, abstract from a routed database, timing views per corner, IR map, DRC or LVS, and no `signoff run` has been made on a layout. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
+- The partition's global route reached zero overflow only in run C3 (runs/beam_quad_grt_sram.rst), after the flow learned that an SRAM's Metal4 cannot be crossed. The earlier zero-overflow run did not know it, and its detailed route stalled at about 1,040 violations over the ring banks. Run C3's detailed route had not finished at this commit, and its hold repair stopped about 0.06 ns short on a scan input. So no level has a detailed route, GDS, abstract from a routed database, timing views per corner, IR map, DRC or LVS, and no `signoff run` has been made on a layout. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
 - The partition's clock tree misses the skew goal by 4 ps and the insertion delay goal by 76 ps at ring bank 2's SRAM clock (signoff/pending).
 - `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-3.4 ns in func); the constraint on that asynchronous path needs a decision.
 - The partition's constraints still lack a `set_max_capacitance` matched to the SRAM pins' load tables, which sign-off's electrical check needs.
