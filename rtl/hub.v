@@ -144,11 +144,11 @@ module hub (
     wire         skid_load;
     wire [1:0]   launch_wr_bank;
     wire [8:0]   launch_wr_row;
-    wire         return_pulse;
-    wire         return_estimate;
-    wire         return_estimate_first;
-    wire         return_chip;
-    wire         return_chip_first;
+    wire         next_pulse;
+    wire         next_estimate;
+    wire         next_estimate_first;
+    wire         next_chip;
+    wire         next_chip_first;
     wire         chip_shift;
     wire         signature_load;
     wire [2:0]   signature_word_index;
@@ -190,11 +190,11 @@ module hub (
         .win_wr_data           (q0_win_wr_data),
         .win_rd_data           (q0_win_rd_data),
         .win_rd_valid          (q0_win_rd_valid),
-        .return_pulse          (return_pulse),
-        .return_estimate       (return_estimate),
-        .return_estimate_first (return_estimate_first),
-        .return_chip           (return_chip),
-        .return_chip_first     (return_chip_first),
+        .next_pulse            (next_pulse),
+        .next_estimate         (next_estimate),
+        .next_estimate_first   (next_estimate_first),
+        .next_chip             (next_chip),
+        .next_chip_first       (next_chip_first),
         .chip_shift            (chip_shift),
         .signature_load        (signature_load & (signature_word_index[2:1] == 2'd0)),
         .signature_half        (signature_word_index[0]),
@@ -226,11 +226,11 @@ module hub (
         .win_wr_data           (q1_win_wr_data),
         .win_rd_data           (q1_win_rd_data),
         .win_rd_valid          (q1_win_rd_valid),
-        .return_pulse          (return_pulse),
-        .return_estimate       (return_estimate),
-        .return_estimate_first (return_estimate_first),
-        .return_chip           (return_chip),
-        .return_chip_first     (return_chip_first),
+        .next_pulse            (next_pulse),
+        .next_estimate         (next_estimate),
+        .next_estimate_first   (next_estimate_first),
+        .next_chip             (next_chip),
+        .next_chip_first       (next_chip_first),
         .chip_shift            (chip_shift),
         .signature_load        (signature_load & (signature_word_index[2:1] == 2'd1)),
         .signature_half        (signature_word_index[0]),
@@ -262,11 +262,11 @@ module hub (
         .win_wr_data           (q2_win_wr_data),
         .win_rd_data           (q2_win_rd_data),
         .win_rd_valid          (q2_win_rd_valid),
-        .return_pulse          (return_pulse),
-        .return_estimate       (return_estimate),
-        .return_estimate_first (return_estimate_first),
-        .return_chip           (return_chip),
-        .return_chip_first     (return_chip_first),
+        .next_pulse            (next_pulse),
+        .next_estimate         (next_estimate),
+        .next_estimate_first   (next_estimate_first),
+        .next_chip             (next_chip),
+        .next_chip_first       (next_chip_first),
         .chip_shift            (chip_shift),
         .signature_load        (signature_load & (signature_word_index[2:1] == 2'd2)),
         .signature_half        (signature_word_index[0]),
@@ -298,11 +298,11 @@ module hub (
         .win_wr_data           (q3_win_wr_data),
         .win_rd_data           (q3_win_rd_data),
         .win_rd_valid          (q3_win_rd_valid),
-        .return_pulse          (return_pulse),
-        .return_estimate       (return_estimate),
-        .return_estimate_first (return_estimate_first),
-        .return_chip           (return_chip),
-        .return_chip_first     (return_chip_first),
+        .next_pulse            (next_pulse),
+        .next_estimate         (next_estimate),
+        .next_estimate_first   (next_estimate_first),
+        .next_chip             (next_chip),
+        .next_chip_first       (next_chip_first),
         .chip_shift            (chip_shift),
         .signature_load        (signature_load & (signature_word_index[2:1] == 2'd3)),
         .signature_half        (signature_word_index[0]),
@@ -338,11 +338,11 @@ module hub (
         .skid_load              (skid_load),
         .launch_wr_bank         (launch_wr_bank),
         .launch_wr_row          (launch_wr_row),
-        .return_pulse           (return_pulse),
-        .return_estimate        (return_estimate),
-        .return_estimate_first  (return_estimate_first),
-        .return_chip            (return_chip),
-        .return_chip_first      (return_chip_first),
+        .next_pulse             (next_pulse),
+        .next_estimate          (next_estimate),
+        .next_estimate_first    (next_estimate_first),
+        .next_chip              (next_chip),
+        .next_chip_first        (next_chip_first),
         .chip_shift             (chip_shift),
         .signature_load         (signature_load),
         .signature_word_index   (signature_word_index),

@@ -33,12 +33,12 @@ module pass_sequencer (
     output wire [1:0]   launch_wr_bank,
     output wire [8:0]   launch_wr_row,
 
-    // return control in the capture cycle
-    output wire         return_pulse,
-    output wire         return_estimate,
-    output wire         return_estimate_first,
-    output wire         return_chip,
-    output wire         return_chip_first,
+    // return control, one cycle ahead of the capture
+    output wire         next_pulse,
+    output wire         next_estimate,
+    output wire         next_estimate_first,
+    output wire         next_chip,
+    output wire         next_chip_first,
     output reg          chip_shift,
 
     // segment signature load
@@ -445,12 +445,12 @@ module pass_sequencer (
     // A write pushed back by a new vector waits in the skid register, and so does every write behind it until a gap
     assign skid_load = write_now & (delayed ? ~write_blocked : write_blocked);
 
-    // Decode the tag in the capture cycle
-    assign return_pulse = tag_capture[TAG_PULSE];
-    assign return_estimate = tag_capture[TAG_ESTIMATE];
-    assign return_estimate_first = tag_capture[TAG_ESTIMATE_FIRST];
-    assign return_chip = tag_capture[TAG_CHIP];
-    assign return_chip_first = tag_capture[TAG_CHIP_FIRST];
+    // Hand the lanes their return control a cycle early, for them to register
+    assign next_pulse = tag_stage6[TAG_PULSE];
+    assign next_estimate = tag_stage6[TAG_ESTIMATE];
+    assign next_estimate_first = tag_stage6[TAG_ESTIMATE_FIRST];
+    assign next_chip = tag_stage6[TAG_CHIP];
+    assign next_chip_first = tag_stage6[TAG_CHIP_FIRST];
     assign drain_start = tag_capture[TAG_ESTIMATE_LAST];
 
     // Set up, count and finish the pass

@@ -27,12 +27,12 @@ module window_lane (
     input  wire [63:0]  win_rd_data,
     input  wire         win_rd_valid,
 
-    // return control in the capture cycle
-    input  wire         return_pulse,
-    input  wire         return_estimate,
-    input  wire         return_estimate_first,
-    input  wire         return_chip,
-    input  wire         return_chip_first,
+    // return control, one cycle ahead of the capture
+    input  wire         next_pulse,
+    input  wire         next_estimate,
+    input  wire         next_estimate_first,
+    input  wire         next_chip,
+    input  wire         next_chip_first,
     input  wire         chip_shift,
 
     // segment signature load
@@ -53,6 +53,11 @@ module window_lane (
     reg  [63:0] skid_data;
     reg  [103:0] estimate_acc;
     reg  [119:0] chip_acc;
+    reg         return_pulse;
+    reg         return_estimate;
+    reg         return_chip;
+    reg         keep_estimate;
+    reg         keep_chip;
 
     wire [63:0] residual;
     wire [103:0] estimate_next;
@@ -116,6 +121,25 @@ module window_lane (
         end
     end
 
+    // Decode the return control one cycle early, so that every lane has its own registers
+    wire next_first = next_estimate ? next_estimate_first : next_chip_first;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            return_pulse <= 1'b0;
+            return_estimate <= 1'b0;
+            return_chip <= 1'b0;
+            keep_estimate <= 1'b0;
+            keep_chip <= 1'b0;
+        end else begin
+            return_pulse <= next_pulse;
+            return_estimate <= next_estimate;
+            return_chip <= next_chip;
+            keep_estimate <= next_estimate & ~next_first;
+            keep_chip <= ~next_estimate & ~next_first;
+        end
+    end
+
     // Capture read data
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -172,8 +196,7 @@ module window_lane (
             wire [14:0] chip_current = chip_acc[15*component+14:15*component];
 
             // Share one adder, since a return is either an estimate or a subtraction
-            wire first = return_estimate ? return_estimate_first : return_chip_first;
-            wire [14:0] base = first ? 15'd0 : (return_estimate ? {{2{estimate_current[12]}}, estimate_current} : chip_current);
+            wire [14:0] base = ({15{keep_estimate}} & {{2{estimate_current[12]}}, estimate_current}) | ({15{keep_chip}} & chip_current);
             wire [14:0] sum = base + {{7{value[7]}}, value};
 
             assign residual[8*component+7:8*component] = value;
