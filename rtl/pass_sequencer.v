@@ -115,16 +115,22 @@ module pass_sequencer (
         end
     endfunction
 
+    // Sum the base-4 digits in a tree rather than a chain, to keep it shallow
     function [1:0] time_mod3;
         input [31:0] value;
         integer digit;
-        reg [1:0] residue;
+        integer width;
+        reg [31:0] residue;
         begin
-            residue = 2'd0;
             for (digit = 0; digit < 16; digit = digit + 1) begin
-                residue = add_mod3(residue, digit_mod3(value[2*digit+:2]));
+                residue[2*digit+:2] = digit_mod3(value[2*digit+:2]);
             end
-            time_mod3 = residue;
+            for (width = 8; width >= 1; width = width / 2) begin
+                for (digit = 0; digit < width; digit = digit + 1) begin
+                    residue[2*digit+:2] = add_mod3(residue[4*digit+:2], residue[4*digit+2+:2]);
+                end
+            end
+            time_mod3 = residue[1:0];
         end
     endfunction
 
@@ -167,6 +173,7 @@ module pass_sequencer (
     reg  [111:0] a_bits;
     reg  [8:0]   a_low;
     reg  [1:0]   a_bank;
+    reg  [31:0]  time_difference;
     reg  [11:0]  b_offset;
     reg          lead;
     reg  [15:0]  cycle_count;
@@ -252,8 +259,7 @@ module pass_sequencer (
     wire [7:0]   b_bit_count = b_long ? 8'd112 : 8'd56;
     wire         in_run = running & setup_done;
 
-    // Capture the command and clamp B's offset
-    wire [31:0]  time_difference = pass_b_time - pass_a_time;
+    // Capture the command, then clamp B's offset in the first setup step
     wire         difference_high = ~time_difference[31] & (time_difference > 32'd1300);
     wire         difference_low = time_difference[31] & (time_difference < 32'hFFFFFAEC);
     wire [11:0]  difference_clamped = difference_high ? 12'd1300 : (difference_low ? 12'hAEC : time_difference[11:0]);
@@ -464,6 +470,7 @@ module pass_sequencer (
             b_count <= 8'd0;
             a_low <= 9'd0;
             a_bank <= 2'd0;
+            time_difference <= 32'd0;
             b_offset <= 12'd0;
             lead <= 1'b0;
             divide_remainder <= 11'd0;
@@ -488,16 +495,19 @@ module pass_sequencer (
                 b_count <= pass_b_count;
                 a_low <= pass_a_time[8:0];
                 a_bank <= time_mod3(pass_a_time);
-                b_offset <= difference_clamped;
-                lead <= time_difference[31];
+                time_difference <= pass_b_time - pass_a_time;
                 cycle_count <= 16'd1;
             end else if (running && !setup_done) begin
                 setup_step <= setup_step + 4'd1;
                 if (setup_step == 4'd1) begin
+                    b_offset <= difference_clamped;
+                    lead <= time_difference[31];
+                end
+                if (setup_step == 4'd2) begin
                     divide_remainder <= (b_data_position[12] ? 11'd0 : b_data_position[10:0]);
                     divide_quotient <= 8'd0;
                     divide_step <= 3'd7;
-                end else if (setup_step <= 4'd9) begin
+                end else if (setup_step >= 4'd3 && setup_step <= 4'd9) begin
                     if (!divide_compare[11]) begin
                         divide_remainder <= divide_compare[10:0];
                         divide_quotient[divide_step] <= 1'b1;
@@ -569,9 +579,10 @@ module pass_sequencer (
                 subtract_bank <= start_bank;
                 subtract_row <= start_row;
             end
+            // Take the last quotient bit on the way in, since the division starts a step late
             if (running && setup_step == 4'd10 && !setup_done) begin
-                b_bit <= divide_quotient;
-                b_phase <= divide_remainder[3:0];
+                b_bit <= {divide_quotient[7:1], ~divide_compare[11]};
+                b_phase <= divide_compare[11] ? divide_remainder[3:0] : divide_compare[3:0];
             end
 
             if (estimate_wait != 6'd0 && !stall) begin
