@@ -226,6 +226,8 @@ module pass_sequencer (
     reg  [TAG_WIDTH-1:0] tag_capture;
     reg          delayed;
     reg          delayed_lanes;
+    reg  [3:0]   launching_banks;
+    reg  [3:0]   next_write_banks;
     reg  [1:0]   skid_bank;
     reg  [8:0]   skid_row;
 
@@ -386,15 +388,20 @@ module pass_sequencer (
     wire [1:0]   write_launching_bank = delayed ? skid_bank : write_now_bank;
     wire         write_blocked = write_launching & ring_reserve & (write_launching_bank == ring_reserve_bank);
     wire         write_goes = write_launching & ~write_blocked;
-    wire         stall = request_valid & ((ring_reserve & (request_bank == ring_reserve_bank)) | (write_launching & (request_bank == write_launching_bank)));
+    wire         stall = request_valid & ((ring_reserve & (request_bank == ring_reserve_bank)) | launching_banks[request_bank]);
 
     // Keep a new read off the bank written in the next cycle. This look-ahead ignores a new push-back, which the stall then covers, to keep ring_reserve out of the issue path.
     wire         next_delayed = delayed ? (write_blocked | write_now) : (write_now & write_blocked);
-    wire         still_delayed = delayed & write_now;
-    wire         next_write = still_delayed | (tag_stage6[TAG_SUBTRACT] & tag_stage6[TAG_PULSE]);
-    wire [1:0]   next_write_bank = still_delayed ? write_now_bank : tag_stage6[TAG_BANK+:2];
-    wire         estimate_ok = estimate_can & ~(next_write & (estimate_bank == next_write_bank));
-    wire         subtract_ok = subtract_can & ~(next_write & (subtract_bank == next_write_bank));
+    wire         estimate_ok = estimate_can & ~next_write_banks[estimate_bank];
+    wire         subtract_ok = subtract_can & ~next_write_banks[subtract_bank];
+
+    // Decode both bank checks a cycle early, to keep delayed out of the issue path
+    wire         following_launching = next_delayed | (tag_stage6[TAG_SUBTRACT] & tag_stage6[TAG_PULSE]);
+    wire [1:0]   following_skid_bank = skid_load ? return_bank : skid_bank;
+    wire [1:0]   following_launching_bank = next_delayed ? following_skid_bank : tag_stage6[TAG_BANK+:2];
+    wire         following_still_delayed = next_delayed & tag_stage6[TAG_SUBTRACT] & tag_stage6[TAG_PULSE];
+    wire         following_write = following_still_delayed | (tag_stage5[TAG_SUBTRACT] & tag_stage5[TAG_PULSE]);
+    wire [1:0]   following_write_bank = following_still_delayed ? tag_stage6[TAG_BANK+:2] : tag_stage5[TAG_BANK+:2];
 
 
     wire         load_allowed = in_run & ~stall;
@@ -674,6 +681,8 @@ module pass_sequencer (
             tag_capture <= {TAG_WIDTH{1'b0}};
             delayed <= 1'b0;
             delayed_lanes <= 1'b0;
+            launching_banks <= 4'd0;
+            next_write_banks <= 4'd0;
             skid_bank <= 2'd0;
             skid_row <= 9'd0;
         end else begin
@@ -699,6 +708,8 @@ module pass_sequencer (
             tag_stage6 <= tag_stage5;
             tag_capture <= tag_stage6;
             delayed <= next_delayed;
+            launching_banks <= {4{following_launching}} & (4'd1 << following_launching_bank);
+            next_write_banks <= {4{following_write}} & (4'd1 << following_write_bank);
 
             // Copy the flag for the 256 data selects so that the control copy stays lightly loaded
             delayed_lanes <= next_delayed;
