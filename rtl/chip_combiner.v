@@ -55,7 +55,7 @@ module chip_combiner (
     reg          magnitude_valid;
     reg  [24:0]  magnitude;
     reg  [24:0]  first_magnitude;
-    reg  [6:0]   decision_bit;
+    reg  [111:0] decision_select;
     reg          decision_value;
     reg  [24:0]  decision_difference;
     reg  [25:0]  decision_sum;
@@ -284,12 +284,12 @@ module chip_combiner (
 
     always @(posedge decision_clk or negedge rst_n) begin
         if (!rst_n) begin
-            decision_bit <= 7'd0;
+            decision_select <= 112'd0;
             decision_value <= 1'b0;
             decision_difference <= 25'd0;
             decision_sum <= 26'd0;
         end else begin
-            decision_bit <= tag_magnitude[6:0];
+            decision_select <= 112'd1 << tag_magnitude[6:0];
             decision_value <= first_larger;
             decision_difference <= first_larger ? (first_magnitude - magnitude) : (magnitude - first_magnitude);
             decision_sum <= {1'b0, first_magnitude} + {1'b0, magnitude};
@@ -358,6 +358,9 @@ module chip_combiner (
     // Hold the results from one pass to the next
     wire low_confidence = {1'b0, decision_difference} < threshold_acc[33:8];
 
+    // Write each bit under its own select, decoded with the decision nine cycles earlier
+    integer result;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_bits <= 112'd0;
@@ -369,9 +372,13 @@ module chip_combiner (
                 result_conf <= 112'd0;
                 result_mask <= 112'd0;
             end else if (decision_ready) begin
-                result_bits[decision_bit] <= decision_value;
-                result_conf[decision_bit] <= low_confidence;
-                result_mask[decision_bit] <= 1'b1;
+                for (result = 0; result < 112; result = result + 1) begin
+                    if (decision_select[result]) begin
+                        result_bits[result] <= decision_value;
+                        result_conf[result] <= low_confidence;
+                        result_mask[result] <= 1'b1;
+                    end
+                end
             end
         end
     end
