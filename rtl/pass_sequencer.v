@@ -173,7 +173,8 @@ module pass_sequencer (
     reg  [111:0] a_bits;
     reg  [8:0]   a_low;
     reg  [1:0]   a_bank;
-    reg  [31:0]  time_difference;
+    reg  [16:0]  lower_difference;
+    reg  [15:0]  upper_difference;
     reg  [11:0]  b_offset;
     reg          lead;
     reg  [15:0]  cycle_count;
@@ -261,10 +262,14 @@ module pass_sequencer (
     wire [7:0]   b_bit_count = b_long ? 8'd112 : 8'd56;
     wire         in_run = running & setup_done;
 
-    // Capture the command, then clamp B's offset in the first setup step
-    wire         difference_high = ~time_difference[31] & (time_difference > 32'd1300);
-    wire         difference_low = time_difference[31] & (time_difference < 32'hFFFFFAEC);
-    wire [11:0]  difference_clamped = difference_high ? 12'd1300 : (difference_low ? 12'hAEC : time_difference[11:0]);
+    // Subtract the two halves of the times on pass_start, then apply the borrow while clamping B's offset in the first setup step
+    wire         lower_borrow = lower_difference[16];
+    wire         upper_zero = lower_borrow ? (upper_difference == 16'd1) : (upper_difference == 16'd0);
+    wire         upper_ones = lower_borrow ? (upper_difference == 16'd0) : (upper_difference == 16'hFFFF);
+    wire         difference_negative = lower_borrow ? ((upper_difference == 16'd0) | (upper_difference[15] & (upper_difference[14:0] != 15'd0))) : upper_difference[15];
+    wire         difference_high = ~difference_negative & (~upper_zero | (lower_difference[15:0] > 16'd1300));
+    wire         difference_low = difference_negative & (~upper_ones | (lower_difference[15:0] < 16'hFAEC));
+    wire [11:0]  difference_clamped = difference_high ? 12'd1300 : (difference_low ? 12'hAEC : lower_difference[11:0]);
     wire [8:0]   a_aligned = a_low - {7'd0, a_bank};
     wire [8:0]   a_row = a_aligned * 9'd171;
     wire signed [12:0] b_start_position = lead ? (13'sd0 - 13'sd80 - {b_offset[11], b_offset}) : (13'sd0 - {b_offset[11], b_offset});
@@ -477,7 +482,8 @@ module pass_sequencer (
             b_count <= 8'd0;
             a_low <= 9'd0;
             a_bank <= 2'd0;
-            time_difference <= 32'd0;
+            lower_difference <= 17'd0;
+            upper_difference <= 16'd0;
             b_offset <= 12'd0;
             lead <= 1'b0;
             divide_remainder <= 11'd0;
@@ -502,13 +508,14 @@ module pass_sequencer (
                 b_count <= pass_b_count;
                 a_low <= pass_a_time[8:0];
                 a_bank <= time_mod3(pass_a_time);
-                time_difference <= pass_b_time - pass_a_time;
+                lower_difference <= {1'b0, pass_b_time[15:0]} - {1'b0, pass_a_time[15:0]};
+                upper_difference <= pass_b_time[31:16] - pass_a_time[31:16];
                 cycle_count <= 16'd1;
             end else if (running && !setup_done) begin
                 setup_step <= setup_step + 4'd1;
                 if (setup_step == 4'd1) begin
                     b_offset <= difference_clamped;
-                    lead <= time_difference[31];
+                    lead <= difference_negative;
                 end
                 if (setup_step == 4'd2) begin
                     divide_remainder <= (b_data_position[12] ? 11'd0 : b_data_position[10:0]);
