@@ -383,6 +383,7 @@ module chip_combiner (
         end
     end
 
-    assign busy = product_active | operand_valid | pair_pending | pair_valid | tree_valid | total_valid | absolute_valid | order_valid | magnitude_valid | serial_active | decision_ready;
+    // Leave out the cycle of the last result write, which lands with the pass_done that busy releases
+    assign busy = product_active | operand_valid | pair_pending | pair_valid | tree_valid | total_valid | absolute_valid | order_valid | magnitude_valid | serial_active;
 
 endmodule

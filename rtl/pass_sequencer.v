@@ -47,7 +47,7 @@ module pass_sequencer (
     output wire         signature_swap,
 
     // estimate drain
-    output wire         drain_start,
+    output reg          drain_start,
     output reg  [4:0]   drain_segment,
     input  wire         segment_done,
     input  wire         estimate_write_enable,
@@ -225,6 +225,7 @@ module pass_sequencer (
     reg  [TAG_WIDTH-1:0] tag_stage5;
     reg  [TAG_WIDTH-1:0] tag_stage6;
     reg  [TAG_WIDTH-1:0] tag_capture;
+    reg  [TAG_WIDTH-1:0] tag_accumulate;
     reg          delayed;
     reg          delayed_lanes;
     reg  [3:0]   launching_banks;
@@ -469,7 +470,6 @@ module pass_sequencer (
     assign next_estimate_first = tag_stage6[TAG_ESTIMATE_FIRST];
     assign next_chip = tag_stage6[TAG_CHIP];
     assign next_chip_first = tag_stage6[TAG_CHIP_FIRST];
-    assign drain_start = tag_capture[TAG_ESTIMATE_LAST];
 
     // Set up, count and finish the pass
     always @(posedge clk or negedge rst_n) begin
@@ -531,7 +531,7 @@ module pass_sequencer (
                 if (setup_step == 4'd10) begin
                     setup_done <= 1'b1;
                 end
-            end else if (in_run && !subtract_active && !estimate_active && last_returned && !chip_load && !combiner_busy && !delayed) begin
+            end else if (in_run && !subtract_active && !estimate_active && last_returned && !tag_accumulate[TAG_CHIP_FINAL] && !chip_load && !combiner_busy && !delayed) begin
                 running <= 1'b0;
                 pass_busy <= 1'b0;
                 setup_done <= 1'b0;
@@ -686,6 +686,7 @@ module pass_sequencer (
             tag_stage5 <= {TAG_WIDTH{1'b0}};
             tag_stage6 <= {TAG_WIDTH{1'b0}};
             tag_capture <= {TAG_WIDTH{1'b0}};
+            tag_accumulate <= {TAG_WIDTH{1'b0}};
             delayed <= 1'b0;
             delayed_lanes <= 1'b0;
             launching_banks <= 4'd0;
@@ -714,6 +715,7 @@ module pass_sequencer (
             tag_stage5 <= tag_stage4;
             tag_stage6 <= tag_stage5;
             tag_capture <= tag_stage6;
+            tag_accumulate <= tag_capture;
             delayed <= next_delayed;
             launching_banks <= {4{following_launching}} & (4'd1 << following_launching_bank);
             next_write_banks <= {4{following_write}} & (4'd1 << following_write_bank);
@@ -739,6 +741,7 @@ module pass_sequencer (
             chip_shift <= 1'b0;
             weight_load <= 1'b0;
             weight_ready <= 1'b0;
+            drain_start <= 1'b0;
             chip_load <= 1'b0;
             chip_bit <= 7'd0;
             chip_second <= 1'b0;
@@ -746,10 +749,13 @@ module pass_sequencer (
         end else begin
             chip_shift <= 1'b0;
             weight_load <= 1'b0;
-            chip_load <= tag_capture[TAG_CHIP_FINAL];
-            if (tag_capture[TAG_CHIP_FINAL]) begin
-                chip_bit <= tag_capture[TAG_BIT+:7];
-                chip_second <= tag_capture[TAG_SECOND];
+
+            // Hand over the accumulators after the lanes have added the sample in
+            drain_start <= tag_capture[TAG_ESTIMATE_LAST];
+            chip_load <= tag_accumulate[TAG_CHIP_FINAL];
+            if (tag_accumulate[TAG_CHIP_FINAL]) begin
+                chip_bit <= tag_accumulate[TAG_BIT+:7];
+                chip_second <= tag_accumulate[TAG_SECOND];
             end
             if (running && setup_step == 4'd2 && !setup_done) begin
                 return_bank <= start_bank;

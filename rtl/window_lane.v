@@ -58,6 +58,11 @@ module window_lane (
     reg         return_chip;
     reg         keep_estimate;
     reg         keep_chip;
+    reg  [63:0] add_value;
+    reg         add_estimate;
+    reg         add_chip;
+    reg         add_keep_estimate;
+    reg         add_keep_chip;
 
     wire [63:0] residual;
     wire [103:0] estimate_next;
@@ -68,12 +73,13 @@ module window_lane (
     wire signature_low_clk;
     wire signature_high_clk;
     wire signature_clk;
+    wire add_clk;
     wire skid_clk;
     wire estimate_clk;
     wire chip_clk;
 
-    wire estimate_enable = return_estimate & capture_valid;
-    wire chip_enable = (return_chip & capture_valid) | chip_shift;
+    wire estimate_enable = add_estimate;
+    wire chip_enable = add_chip | chip_shift;
 
     // Gate the wide banks
     clock_gate u_capture_gate (.clk(clk), .enable(win_rd_valid), .scan_en(scan_en), .gated_clk(capture_clk));
@@ -82,6 +88,7 @@ module window_lane (
     clock_gate u_signature_high_gate (.clk(clk), .enable(signature_load & signature_half), .scan_en(scan_en), .gated_clk(signature_high_clk));
     clock_gate u_signature_gate (.clk(clk), .enable(signature_swap), .scan_en(scan_en), .gated_clk(signature_clk));
     clock_gate u_skid_gate (.clk(clk), .enable(skid_load), .scan_en(scan_en), .gated_clk(skid_clk));
+    clock_gate u_add_gate (.clk(clk), .enable(capture_valid & (return_estimate | return_chip)), .scan_en(scan_en), .gated_clk(add_clk));
     clock_gate u_estimate_gate (.clk(clk), .enable(estimate_enable), .scan_en(scan_en), .gated_clk(estimate_clk));
     clock_gate u_chip_gate (.clk(clk), .enable(chip_enable), .scan_en(scan_en), .gated_clk(chip_clk));
 
@@ -121,7 +128,7 @@ module window_lane (
         end
     end
 
-    // Decode the return control one cycle early, so that every lane has its own registers
+    // Decode the return control one cycle early
     wire next_first = next_estimate ? next_estimate_first : next_chip_first;
 
     always @(posedge clk or negedge rst_n) begin
@@ -183,7 +190,7 @@ module window_lane (
         end
     end
 
-    // Subtract, saturate and accumulate each component
+    // Subtract and saturate each component in the capture cycle
     genvar component;
     generate
         for (component = 0; component < 8; component = component + 1) begin : g_component
@@ -191,19 +198,50 @@ module window_lane (
             wire signed [7:0] amplitude = signature[8*component+7:8*component];
             wire signed [8:0] difference = {sample[7], sample} - {amplitude[7], amplitude};
             wire [7:0] saturated = (difference[8] == difference[7]) ? difference[7:0] : (difference[8] ? 8'h80 : 8'h7f);
-            wire [7:0] value = return_pulse ? saturated : sample;
+
+            assign residual[8*component+7:8*component] = return_pulse ? saturated : sample;
+        end
+    endgenerate
+
+    // Accumulate one cycle after the capture
+    always @(posedge add_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_value <= 64'd0;
+        end else begin
+            add_value <= residual;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_estimate <= 1'b0;
+            add_chip <= 1'b0;
+            add_keep_estimate <= 1'b0;
+            add_keep_chip <= 1'b0;
+        end else begin
+            add_estimate <= return_estimate & capture_valid;
+            add_chip <= return_chip & capture_valid;
+
+            // Fold in capture_valid, which differs between lanes, so that synthesis keeps a copy of each select per lane
+            add_keep_estimate <= keep_estimate & capture_valid;
+            add_keep_chip <= keep_chip & capture_valid;
+        end
+    end
+
+    generate
+        for (component = 0; component < 8; component = component + 1) begin : g_accumulate
+            wire [7:0] value = add_value[8*component+7:8*component];
             wire [12:0] estimate_current = estimate_acc[13*component+12:13*component];
             wire [14:0] chip_current = chip_acc[15*component+14:15*component];
 
             // Share one adder, since a return is either an estimate or a subtraction
-            wire [14:0] base = ({15{keep_estimate}} & {{2{estimate_current[12]}}, estimate_current}) | ({15{keep_chip}} & chip_current);
+            wire [14:0] base = ({15{add_keep_estimate}} & {{2{estimate_current[12]}}, estimate_current}) | ({15{add_keep_chip}} & chip_current);
             wire [14:0] sum = base + {{7{value[7]}}, value};
 
-            assign residual[8*component+7:8*component] = value;
             assign estimate_next[13*component+12:13*component] = sum[12:0];
 
             // Shift right in place to scale the beam weight
-            assign chip_next[15*component+14:15*component] = (return_chip & capture_valid) ? sum : {chip_current[14], chip_current[14:1]};
+            assign chip_next[15*component+14:15*component] = add_chip ? sum : {chip_current[14], chip_current[14:1]};
         end
     endgenerate
 
