@@ -33,12 +33,12 @@ module pass_sequencer (
     output wire [1:0]   launch_wr_bank,
     output wire [8:0]   launch_wr_row,
 
-    // return control in the capture cycle
-    output wire         return_pulse,
-    output wire         return_estimate,
-    output wire         return_estimate_first,
-    output wire         return_chip,
-    output wire         return_chip_first,
+    // return control, one cycle ahead of the capture
+    output wire         next_pulse,
+    output wire         next_estimate,
+    output wire         next_estimate_first,
+    output wire         next_chip,
+    output wire         next_chip_first,
     output reg          chip_shift,
 
     // segment signature load
@@ -47,7 +47,7 @@ module pass_sequencer (
     output wire         signature_swap,
 
     // estimate drain
-    output wire         drain_start,
+    output reg          drain_start,
     output reg  [4:0]   drain_segment,
     input  wire         segment_done,
     input  wire         estimate_write_enable,
@@ -115,16 +115,22 @@ module pass_sequencer (
         end
     endfunction
 
+    // Sum the base-4 digits in a tree rather than a chain, to keep it shallow
     function [1:0] time_mod3;
         input [31:0] value;
         integer digit;
-        reg [1:0] residue;
+        integer width;
+        reg [31:0] residue;
         begin
-            residue = 2'd0;
             for (digit = 0; digit < 16; digit = digit + 1) begin
-                residue = add_mod3(residue, digit_mod3(value[2*digit+:2]));
+                residue[2*digit+:2] = digit_mod3(value[2*digit+:2]);
             end
-            time_mod3 = residue;
+            for (width = 8; width >= 1; width = width / 2) begin
+                for (digit = 0; digit < width; digit = digit + 1) begin
+                    residue[2*digit+:2] = add_mod3(residue[4*digit+:2], residue[4*digit+2+:2]);
+                end
+            end
+            time_mod3 = residue[1:0];
         end
     endfunction
 
@@ -167,6 +173,8 @@ module pass_sequencer (
     reg  [111:0] a_bits;
     reg  [8:0]   a_low;
     reg  [1:0]   a_bank;
+    reg  [16:0]  lower_difference;
+    reg  [15:0]  upper_difference;
     reg  [11:0]  b_offset;
     reg          lead;
     reg  [15:0]  cycle_count;
@@ -217,8 +225,11 @@ module pass_sequencer (
     reg  [TAG_WIDTH-1:0] tag_stage5;
     reg  [TAG_WIDTH-1:0] tag_stage6;
     reg  [TAG_WIDTH-1:0] tag_capture;
+    reg  [TAG_WIDTH-1:0] tag_accumulate;
     reg          delayed;
     reg          delayed_lanes;
+    reg  [3:0]   launching_banks;
+    reg  [3:0]   next_write_banks;
     reg  [1:0]   skid_bank;
     reg  [8:0]   skid_row;
 
@@ -252,11 +263,14 @@ module pass_sequencer (
     wire [7:0]   b_bit_count = b_long ? 8'd112 : 8'd56;
     wire         in_run = running & setup_done;
 
-    // Capture the command and clamp B's offset
-    wire [31:0]  time_difference = pass_b_time - pass_a_time;
-    wire         difference_high = ~time_difference[31] & (time_difference > 32'd1300);
-    wire         difference_low = time_difference[31] & (time_difference < 32'hFFFFFAEC);
-    wire [11:0]  difference_clamped = difference_high ? 12'd1300 : (difference_low ? 12'hAEC : time_difference[11:0]);
+    // Subtract the two halves of the times on pass_start, then apply the borrow while clamping B's offset in the first setup step
+    wire         lower_borrow = lower_difference[16];
+    wire         upper_zero = lower_borrow ? (upper_difference == 16'd1) : (upper_difference == 16'd0);
+    wire         upper_ones = lower_borrow ? (upper_difference == 16'd0) : (upper_difference == 16'hFFFF);
+    wire         difference_negative = lower_borrow ? ((upper_difference == 16'd0) | (upper_difference[15] & (upper_difference[14:0] != 15'd0))) : upper_difference[15];
+    wire         difference_high = ~difference_negative & (~upper_zero | (lower_difference[15:0] > 16'd1300));
+    wire         difference_low = difference_negative & (~upper_ones | (lower_difference[15:0] < 16'hFAEC));
+    wire [11:0]  difference_clamped = difference_high ? 12'd1300 : (difference_low ? 12'hAEC : lower_difference[11:0]);
     wire [8:0]   a_aligned = a_low - {7'd0, a_bank};
     wire [8:0]   a_row = a_aligned * 9'd171;
     wire signed [12:0] b_start_position = lead ? (13'sd0 - 13'sd80 - {b_offset[11], b_offset}) : (13'sd0 - {b_offset[11], b_offset});
@@ -380,15 +394,20 @@ module pass_sequencer (
     wire [1:0]   write_launching_bank = delayed ? skid_bank : write_now_bank;
     wire         write_blocked = write_launching & ring_reserve & (write_launching_bank == ring_reserve_bank);
     wire         write_goes = write_launching & ~write_blocked;
-    wire         stall = request_valid & ((ring_reserve & (request_bank == ring_reserve_bank)) | (write_launching & (request_bank == write_launching_bank)));
+    wire         stall = request_valid & ((ring_reserve & (request_bank == ring_reserve_bank)) | launching_banks[request_bank]);
 
     // Keep a new read off the bank written in the next cycle. This look-ahead ignores a new push-back, which the stall then covers, to keep ring_reserve out of the issue path.
     wire         next_delayed = delayed ? (write_blocked | write_now) : (write_now & write_blocked);
-    wire         still_delayed = delayed & write_now;
-    wire         next_write = still_delayed | (tag_stage6[TAG_SUBTRACT] & tag_stage6[TAG_PULSE]);
-    wire [1:0]   next_write_bank = still_delayed ? write_now_bank : tag_stage6[TAG_BANK+:2];
-    wire         estimate_ok = estimate_can & ~(next_write & (estimate_bank == next_write_bank));
-    wire         subtract_ok = subtract_can & ~(next_write & (subtract_bank == next_write_bank));
+    wire         estimate_ok = estimate_can & ~next_write_banks[estimate_bank];
+    wire         subtract_ok = subtract_can & ~next_write_banks[subtract_bank];
+
+    // Decode both bank checks a cycle early, to keep delayed out of the issue path
+    wire         following_launching = next_delayed | (tag_stage6[TAG_SUBTRACT] & tag_stage6[TAG_PULSE]);
+    wire [1:0]   following_skid_bank = skid_load ? return_bank : skid_bank;
+    wire [1:0]   following_launching_bank = next_delayed ? following_skid_bank : tag_stage6[TAG_BANK+:2];
+    wire         following_still_delayed = next_delayed & tag_stage6[TAG_SUBTRACT] & tag_stage6[TAG_PULSE];
+    wire         following_write = following_still_delayed | (tag_stage5[TAG_SUBTRACT] & tag_stage5[TAG_PULSE]);
+    wire [1:0]   following_write_bank = following_still_delayed ? tag_stage6[TAG_BANK+:2] : tag_stage5[TAG_BANK+:2];
 
 
     wire         load_allowed = in_run & ~stall;
@@ -445,13 +464,12 @@ module pass_sequencer (
     // A write pushed back by a new vector waits in the skid register, and so does every write behind it until a gap
     assign skid_load = write_now & (delayed ? ~write_blocked : write_blocked);
 
-    // Decode the tag in the capture cycle
-    assign return_pulse = tag_capture[TAG_PULSE];
-    assign return_estimate = tag_capture[TAG_ESTIMATE];
-    assign return_estimate_first = tag_capture[TAG_ESTIMATE_FIRST];
-    assign return_chip = tag_capture[TAG_CHIP];
-    assign return_chip_first = tag_capture[TAG_CHIP_FIRST];
-    assign drain_start = tag_capture[TAG_ESTIMATE_LAST];
+    // Hand the lanes their return control a cycle early, for them to register
+    assign next_pulse = tag_stage6[TAG_PULSE];
+    assign next_estimate = tag_stage6[TAG_ESTIMATE];
+    assign next_estimate_first = tag_stage6[TAG_ESTIMATE_FIRST];
+    assign next_chip = tag_stage6[TAG_CHIP];
+    assign next_chip_first = tag_stage6[TAG_CHIP_FIRST];
 
     // Set up, count and finish the pass
     always @(posedge clk or negedge rst_n) begin
@@ -464,6 +482,8 @@ module pass_sequencer (
             b_count <= 8'd0;
             a_low <= 9'd0;
             a_bank <= 2'd0;
+            lower_difference <= 17'd0;
+            upper_difference <= 16'd0;
             b_offset <= 12'd0;
             lead <= 1'b0;
             divide_remainder <= 11'd0;
@@ -488,16 +508,20 @@ module pass_sequencer (
                 b_count <= pass_b_count;
                 a_low <= pass_a_time[8:0];
                 a_bank <= time_mod3(pass_a_time);
-                b_offset <= difference_clamped;
-                lead <= time_difference[31];
+                lower_difference <= {1'b0, pass_b_time[15:0]} - {1'b0, pass_a_time[15:0]};
+                upper_difference <= pass_b_time[31:16] - pass_a_time[31:16];
                 cycle_count <= 16'd1;
             end else if (running && !setup_done) begin
                 setup_step <= setup_step + 4'd1;
                 if (setup_step == 4'd1) begin
+                    b_offset <= difference_clamped;
+                    lead <= difference_negative;
+                end
+                if (setup_step == 4'd2) begin
                     divide_remainder <= (b_data_position[12] ? 11'd0 : b_data_position[10:0]);
                     divide_quotient <= 8'd0;
                     divide_step <= 3'd7;
-                end else if (setup_step <= 4'd9) begin
+                end else if (setup_step >= 4'd3 && setup_step <= 4'd9) begin
                     if (!divide_compare[11]) begin
                         divide_remainder <= divide_compare[10:0];
                         divide_quotient[divide_step] <= 1'b1;
@@ -507,7 +531,7 @@ module pass_sequencer (
                 if (setup_step == 4'd10) begin
                     setup_done <= 1'b1;
                 end
-            end else if (in_run && !subtract_active && !estimate_active && last_returned && !chip_load && !combiner_busy && !delayed) begin
+            end else if (in_run && !subtract_active && !estimate_active && last_returned && !tag_accumulate[TAG_CHIP_FINAL] && !chip_load && !combiner_busy && !delayed) begin
                 running <= 1'b0;
                 pass_busy <= 1'b0;
                 setup_done <= 1'b0;
@@ -569,9 +593,10 @@ module pass_sequencer (
                 subtract_bank <= start_bank;
                 subtract_row <= start_row;
             end
+            // Take the last quotient bit on the way in, since the division starts a step late
             if (running && setup_step == 4'd10 && !setup_done) begin
-                b_bit <= divide_quotient;
-                b_phase <= divide_remainder[3:0];
+                b_bit <= {divide_quotient[7:1], ~divide_compare[11]};
+                b_phase <= divide_compare[11] ? divide_remainder[3:0] : divide_compare[3:0];
             end
 
             if (estimate_wait != 6'd0 && !stall) begin
@@ -661,8 +686,11 @@ module pass_sequencer (
             tag_stage5 <= {TAG_WIDTH{1'b0}};
             tag_stage6 <= {TAG_WIDTH{1'b0}};
             tag_capture <= {TAG_WIDTH{1'b0}};
+            tag_accumulate <= {TAG_WIDTH{1'b0}};
             delayed <= 1'b0;
             delayed_lanes <= 1'b0;
+            launching_banks <= 4'd0;
+            next_write_banks <= 4'd0;
             skid_bank <= 2'd0;
             skid_row <= 9'd0;
         end else begin
@@ -687,7 +715,10 @@ module pass_sequencer (
             tag_stage5 <= tag_stage4;
             tag_stage6 <= tag_stage5;
             tag_capture <= tag_stage6;
+            tag_accumulate <= tag_capture;
             delayed <= next_delayed;
+            launching_banks <= {4{following_launching}} & (4'd1 << following_launching_bank);
+            next_write_banks <= {4{following_write}} & (4'd1 << following_write_bank);
 
             // Copy the flag for the 256 data selects so that the control copy stays lightly loaded
             delayed_lanes <= next_delayed;
@@ -710,6 +741,7 @@ module pass_sequencer (
             chip_shift <= 1'b0;
             weight_load <= 1'b0;
             weight_ready <= 1'b0;
+            drain_start <= 1'b0;
             chip_load <= 1'b0;
             chip_bit <= 7'd0;
             chip_second <= 1'b0;
@@ -717,10 +749,13 @@ module pass_sequencer (
         end else begin
             chip_shift <= 1'b0;
             weight_load <= 1'b0;
-            chip_load <= tag_capture[TAG_CHIP_FINAL];
-            if (tag_capture[TAG_CHIP_FINAL]) begin
-                chip_bit <= tag_capture[TAG_BIT+:7];
-                chip_second <= tag_capture[TAG_SECOND];
+
+            // Hand over the accumulators after the lanes have added the sample in
+            drain_start <= tag_capture[TAG_ESTIMATE_LAST];
+            chip_load <= tag_accumulate[TAG_CHIP_FINAL];
+            if (tag_accumulate[TAG_CHIP_FINAL]) begin
+                chip_bit <= tag_accumulate[TAG_BIT+:7];
+                chip_second <= tag_accumulate[TAG_SECOND];
             end
             if (running && setup_step == 4'd2 && !setup_done) begin
                 return_bank <= start_bank;
