@@ -130,7 +130,15 @@ flow's constraints, where ``scan_en`` is free. Its clock tree met setup by
 Open
 ----
 
-The detailed route of run C3 was started after this record. The hold miss on
-the scan path into the ring banks' write registers remains for an ECO after
-routing. The clock tree check and the hold-buffer area have not been run on
-run C3's databases.
+The clock tree check on run C3's tree (placement parasitics, slow corner)
+failed its goals::
+
+    Clock tree: clk, 3446 sinks, insertion delay 2.217 to 2.810 ns, skew 0.593 ns (report_clock_skew 1.508 ns)
+    Clock tree:   earliest u_slots.g_slot[1].u_slot.distance[0]$_DFFE_PN0P_/CLK, latest u_bank_stage0.sram_addr[4]$_DFF_PN0_/CLK
+    Clock tree: FAIL, clk skew 0.593 ns over 0.435 ns, clk insertion delay 2.810 ns over 2.17 ns
+
+The latest sinks are the ring banks' address registers at the far end of the
+upper channel, which the wider channels and the fixed interface registers put
+about 1.2 mm from the clock pin. The detailed route of run C3 was started after
+this record. The hold miss on the scan path into the ring banks' write
+registers remains for an ECO after routing.

@@ -22,7 +22,7 @@ Figures come from the run records named, each of which gives its commit, or from
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 2ac4b79 |
 | Cancellation at 10 / 20 / 50 kHz | specification's relation: 22.8 / 16.8 / 9.0 dB | 23 / 17 / 9 dB (bench, RTL); model 22.1 / 16.6 / 8.8 dB | bench run offsets, runs/model_cases.rst |
 | Hold buffers | under 10% of cell area | 1.93% (partition, earlier global route) | runs/beam_quad_route.rst |
-| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition 0.439 ns and 1.807 to 2.246 ns at the tree of run A3, missed | `make clock-tree-beam_quad`, runs/beam_quad_grt_sram.rst |
+| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition 0.593 ns and 2.217 to 2.810 ns at the tree of run C3, missed | `make clock-tree-beam_quad`, runs/beam_quad_grt_sram.rst |
 | Static drop, top grid | 1.1% per rail | 0.39% VDD, 0.56% VSS away from the unbuffered clock root (estimate at placement) | runs/biya_adsb_place.rst |
 | Static drop, partition grid | 0.5% per rail | not measured | |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition 8 of 429-430, top 32 of 758-760 (max/mean 1.002), shift simulation passes on every chain | scripts/scan.mk |
@@ -49,7 +49,7 @@ Open, each with its cause:
 - The top misses its timing goal at placement by 7.23 ns. The worst path is logic depth in the hub (the sequencer's tag decode into the four lanes' accumulators, 20 logic levels) and must be pipelined.
 - The top's global route ends with 143,609 overflow, mostly on Metal2 and Metal3 in the band and the fences (review finding R11 open). The hub must shrink or the band widen.
 - The partition's global route reached zero overflow only in run C3 (runs/beam_quad_grt_sram.rst), after the flow learned that an SRAM's Metal4 cannot be crossed. The earlier zero-overflow run did not know it, and its detailed route stalled at about 1,040 violations over the ring banks. Run C3's detailed route had not finished at this commit, and its hold repair stopped about 0.06 ns short on a scan input. So no level has a detailed route, GDS, abstract from a routed database, timing views per corner, IR map, DRC or LVS, and no `signoff run` has been made on a layout. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
-- The partition's clock tree misses the skew goal by 4 ps and the insertion delay goal by 76 ps at ring bank 2's SRAM clock (signoff/pending).
+- The partition's clock tree misses the skew goal (0.593 ns against 0.435 ns) and the insertion delay goal (2.810 ns against 2.17 ns) in run C3, at the ring banks' address registers in the far end of the upper channel (signoff/pending).
 - `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-3.4 ns in func); the constraint on that asynchronous path needs a decision.
 - The partition's constraints still lack a `set_max_capacitance` matched to the SRAM pins' load tables, which sign-off's electrical check needs.
 - RTL freeze is not declared.
