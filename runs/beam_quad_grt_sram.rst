@@ -139,6 +139,40 @@ failed its goals::
 
 The latest sinks are the ring banks' address registers at the far end of the
 upper channel, which the wider channels and the fixed interface registers put
-about 1.2 mm from the clock pin. The detailed route of run C3 was started after
-this record. The hold miss on the scan path into the ring banks' write
-registers remains for an ECO after routing.
+about 1.2 mm from the clock pin.
+
+Detailed route of run C3
+------------------------
+
+The router's violations fell from 9,596 at the middle of its first iteration
+to 3,185 after the second and 547 after the sixth, and then stayed at 544 in
+the seventh and eighth. It was stopped there. The report after iteration 5
+held 565 violations:
+
+=================================  =====
+Violation                          Count
+=================================  =====
+Metal4 short                       206
+TopMetal1 short                    112
+Metal4 spacing                     79
+Metal5 short                       72
+TopMetal1 spacing                  52
+Metal5 spacing                     34
+other                              10
+=================================  =====
+
+Nearly all lie at x 0 to 600 um and y 200 to 400 um, over the magnitude line
+(y 226.8 to 345.6 um). It faced the lower channel in MX, while global
+placement had put the magnitude logic (``u_magnitude``, ``u_tap_store``) in
+the strip under it, so every net between that logic and the magnitude line's
+pins crossed the SRAM. Global routing found TopMetal1 tracks for them, but the
+detailed router could not bring them down beside the SRAM's edges.
+
+Run D
+-----
+
+The magnitude line now stands in R0 with its pins facing down into the
+strip, where its logic is, and ring bank 2 faces the lower channel alone,
+which is 100 um high. The floorplan check takes ring bank 2 and the
+magnitude line as SRAMs with their pins to the south. Run D is the committed
+flow at the commit that adds this section.

@@ -136,3 +136,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - beam_quad_grt_sram.rst
+   * - detailed route of C3, stopped at iteration 8
+     - beam_quad
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 544
+     - -
+     - beam_quad_grt_sram.rst

@@ -1,8 +1,12 @@
 # SRAM column
 
-# The four SRAMs stand in a column along the west edge, in two pairs whose pin
-# edges face each other across an interface channel. Every macro pin is on the
-# bottom edge in R0, so the upper SRAM of a pair is R0 and the lower one MX.
+# The four SRAMs stand in a column along the west edge. Ring banks 0 and 1 face
+# each other across the upper channel, ring bank 2 faces down into the lower
+# channel, and the magnitude line faces down into the strip under the column,
+# where its own logic lies. Every macro pin is on the bottom edge in R0.
+# With the magnitude line in MX facing the lower channel, the magnitude logic
+# in the strip reached its pins over the SRAM on TopMetal1 only, and detailed
+# routing stalled at 544 violations over it.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,6 +15,7 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set row_height 3.78
 set channel_height 140.0
+set lower_channel_height 100.0
 set back_gap 7.56
 
 # Find the ring banks and the magnitude line by their masters
@@ -29,11 +34,11 @@ if {[llength $ring_banks] != 3 || [llength $magnitude_lines] != 1} {
     utl::error FLW 910 "Expected three 512x64 ring banks and one 256x64 magnitude line, found [llength $ring_banks] and [llength $magnitude_lines]"
 }
 lassign $ring_banks bank0 bank1 bank2
-set column [list $bank0 R0 $bank1 MX $bank2 R0 [lindex $magnitude_lines 0] MX]
+set column [list $bank0 R0 $bank1 MX $bank2 R0 [lindex $magnitude_lines 0] R0]
 
 # Place the column from the north edge down
 set top $core_top
-set gaps [list $channel_height $back_gap $channel_height]
+set gaps [list $channel_height $back_gap $lower_channel_height]
 set index 0
 foreach {inst orient} $column {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]

@@ -91,8 +91,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # With the pins placed, the sparse top-level cells between the fences made the
 # placer oscillate and stop at iteration 310 (GPL-0307), so its step bound is
-# lowered from 1.05 as the placer advises.
-export MAX_PLACE_STEP_COEF = 1.02
+# lowered from 1.05 as the placer advises. With the pipelined hub it diverged
+# again at 1.02 (iteration 950, overflow 0.67 and rising).
+export MAX_PLACE_STEP_COEF = 1.01
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
