@@ -175,4 +175,17 @@ The magnitude line now stands in R0 with its pins facing down into the
 strip, where its logic is, and ring bank 2 faces the lower channel alone,
 which is 100 um high. The floorplan check takes ring bank 2 and the
 magnitude line as SRAMs with their pins to the south. Run D is the committed
-flow at the commit that adds this section.
+flow at commit da6b5f0.
+
+Its global route needed no extra round, and the demand fell by a sixth
+against run C3 (250,482 against 299,373)::
+
+    Metal2           87902         41395           47.09%             0 /  0 /  0
+    Metal3          223117         89305           40.03%             0 /  0 /  0
+    Metal4          226688         59129           26.08%             0 /  0 /  0
+    Metal5          403182         50593           12.55%             0 /  0 /  0
+    TopMetal1        51240         10060           19.63%             0 /  0 /  0
+    Total           992129        250482           25.25%             0 /  0 /  0
+
+After repair at global route, setup was met by 0.045 ns and hold by 0.017 ns
+(short of the repair's 0.03 ns margin on ``u_window_port``, but positive).

@@ -215,3 +215,36 @@ The clock tree, timing repair and detailed routing were not run. The
 partition's routed views were not available, so no figure includes the routed
 partition. The early run on the placed database and the shift-mode hold paths
 at the fast corner are not covered here.
+
+Placement of the pipelined RTL
+------------------------------
+
+The top was synthesized again at commit 1f07f52, after the scheduler's and
+the hub's pipelining (runs/beam_quad_grt_sram.rst gives the partition run
+whose abstract it read, run A3). The top's own logic came to 49,909 cells:
+
+=========================  =======
+Unit                       Cells
+=========================  =======
+``scheduler``              14,628
+``chip_combiner``          13,415
+``hub`` lanes and merge    11,643
+``pass_sequencer``          4,309
+``signature_estimate``      1,630
+``register_block``          1,663
+``message_queue``           1,172
+``sample_pipeline``         1,050
+``ahb_slave``                 335
+=========================  =======
+
+Global placement with pins did not converge. With the step bound at 1.02 it
+stopped at iteration 950::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+With 1.01 the overflow of the cells outside the fences stayed between 0.95
+and 0.96 from iteration 10,000 to 14,000 while the density penalty grew past
+1e27, and the run was stopped. Those cells (360,214 um2) have 62.9% of the
+free rows, against a target density of 0.70, so the cause is not the area
+alone, and it was not found. No placement of this RTL exists, and the
+paths of the earlier table are not yet confirmed fixed at placement.

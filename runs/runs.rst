@@ -146,3 +146,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 544
      - -
      - beam_quad_grt_sram.rst
+   * - magnitude line facing the strip (D)
+     - beam_quad
+     - global route
+     - +0.045
+     - 0.00
+     - +0.017
+     - 0
+     - -
+     - -
+     - beam_quad_grt_sram.rst

@@ -12,10 +12,10 @@ Figures come from the run records named, each of which gives its commit, or from
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 8.695 ns (115 MHz) at the slow corner | partition: +0.081 ns setup at global route, hold about -0.06 ns on a scan input (run C3); top: -7.23 ns at placement (before the scheduler's pipelining) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
+| Clock | 8.695 ns (115 MHz) at the slow corner | partition: +0.045 ns setup and +0.017 ns hold at global route (run D); top: -7.23 ns at placement (before the scheduler's pipelining) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met; top missed by RTL depth in the hub | same |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,259 after synthesis, `SLOTS` = 6 | runs/synthesis_cells.rst |
-| Top cells of its own (plan) | about 14,000, ceiling 28,000 | 50,912 after synthesis at 2ac4b79 (scheduler 14,664, combiner 13,608, hub lanes 12,632), over both | flow synthesis report, commit 2ac4b79 |
+| Top cells of its own (plan) | about 14,000, ceiling 28,000 | 49,909 after synthesis at 1f07f52 (scheduler 14,628, combiner 13,415, hub lanes 11,643), over both | runs/biya_adsb_place.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 3,857.28 x 2,755.2 um (1.40:1) | runs/biya_adsb_floorplan.rst |
 | Pass length | 3,000 cycles | 2,310 cycles (`FIGURE pass_cycles`, workload run; the run itself fails on its pass counts) | bench at 2ac4b79 |
@@ -27,7 +27,7 @@ Figures come from the run records named, each of which gives its commit, or from
 | Static drop, partition grid | 0.5% per rail | not measured | |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition 8 of 429-430, top 32 of 758-760 (max/mean 1.002), shift simulation passes on every chain | scripts/scan.mk |
 | Reset, four-state | no control output unknown after reset | none unknown in 22,068 samples, seeds 1 to 4 (RTL) | `make reset-sim` at 2ac4b79 |
-| Global route overflow | none | partition 0 (run C3); top 143,609 (Metal2 and Metal3) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
+| Global route overflow | none | partition 0 (run D); top 143,609 (Metal2 and Metal3) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | not run, since no level has a final database | |
 
 ## Status
@@ -45,12 +45,12 @@ Open, each with its cause:
 
 - The `workload` bench run fails: all 25 of its messages match the reference model, but the RTL runs 46 passes and skips 18 where the model runs 49 and skips 13. The hub's combiner needs 8 cycles a chip where chips arrive every 5, and the estimate drains its accumulators for 31 cycles after each segment, so passes run longer than the model's. A combiner that computes a complex product a cycle with three real multipliers brought the counts to 48 and 13 but lost one message of the run and added about 4,300 cells, so it is not in the design. The model itself skips 13 passes of this run, so finding R13's goal of no skipped pass is not met by the case either. Coverage and mutants are not yet run in CI, since the bench does not pass whole.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 47 of 87 required replies of the cases (runs/model_cases.rst). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
-- The top's own logic is 50,912 cells against the ceiling of 28,000. The scheduler's reply table and bits take about 5,500 cells at 16 entries, and the workload run uses 13 of them, so it cannot shrink much without a change of the specification. The hub's lanes and combiner must be redesigned to fit.
-- The top misses its timing goal at placement by 7.23 ns. The worst path is logic depth in the hub (the sequencer's tag decode into the four lanes' accumulators, 20 logic levels) and must be pipelined.
+- The top's own logic is 49,909 cells against the ceiling of 28,000. The scheduler's reply table and bits take about 5,500 cells at 16 entries, and the workload run uses 13 of them, so it cannot shrink much without a change of the specification. The hub's lanes and combiner must be redesigned to fit.
+- The top missed its timing goal at placement by 7.23 ns before the pipelining of the scheduler, sample pipeline and hub (commit 1f07f52). The global placement of that RTL did not converge (runs/biya_adsb_place.rst), so the new paths are measured only in unit synthesis. The lanes' accumulate stage is still about 22 logic levels there.
 - The top's global route ends with 143,609 overflow, mostly on Metal2 and Metal3 in the band and the fences (review finding R11 open). The hub must shrink or the band widen.
-- The partition's global route reached zero overflow only in run C3 (runs/beam_quad_grt_sram.rst), after the flow learned that an SRAM's Metal4 cannot be crossed. The earlier zero-overflow run did not know it, and its detailed route stalled at about 1,040 violations over the ring banks. Run C3's detailed route stalled at 544 violations over the magnitude line, which then faced the lower channel while its logic lay in the strip under it; run D turns the magnitude line to face the strip. So no level has a detailed route, GDS, abstract from a routed database, timing views per corner, IR map, DRC or LVS, and no `signoff run` has been made on a layout. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
+- The partition's global route reached zero overflow only in run C3 (runs/beam_quad_grt_sram.rst), after the flow learned that an SRAM's Metal4 cannot be crossed. The earlier zero-overflow run did not know it, and its detailed route stalled at about 1,040 violations over the ring banks. Run C3's detailed route stalled at 544 violations over the magnitude line, which then faced the lower channel while its logic lay in the strip under it; run D turns the magnitude line to face the strip, routes globally with no overflow and met setup and hold at global route, and its detailed route had not finished at this commit. So no level has a detailed route, GDS, abstract from a routed database, timing views per corner, IR map, DRC or LVS, and no `signoff run` has been made on a layout. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
 - The partition's clock tree misses the skew goal (0.593 ns against 0.435 ns) and the insertion delay goal (2.810 ns against 2.17 ns) in run C3, at the ring banks' address registers in the far end of the upper channel (signoff/pending).
-- `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-3.4 ns in func); the constraint on that asynchronous path needs a decision.
+- `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-3.4 ns in func); the constraint on that asynchronous path needs a decision. A design fix would release the main-domain copy from an `hclk`-synchronized `ahb_hresetn`, but the AHB side would then have to wait for the main side before its first transfer, which finding R7's test covers, so it was not made.
 - The partition's constraints still lack a `set_max_capacitance` matched to the SRAM pins' load tables, which sign-off's electrical check needs.
 - RTL freeze is not declared.
 
