@@ -4,7 +4,7 @@ Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payl
 
 ![Placed biya_adsb top](runs/biya_adsb_place.png)
 
-The picture is the placed top: the four partitions around the band with the hub at its centre, the east region with the scheduler and message queue, the keep-out at the south-east corner, and the ring and TopMetal1 columns (runs/biya_adsb_place.rst). The placed partition is in runs/beam_quad_place.png.
+The picture is the placed top: the four partitions around the band with the hub at its centre, the east region with the scheduler and message queue, the keep-out at the south-east corner, and the ring and TopMetal1 columns (runs/biya_adsb_place.rst). The placed partition (run D, runs/beam_quad_grt_sram.rst) is in runs/beam_quad_place.png.
 
 ## Targets and results
 
