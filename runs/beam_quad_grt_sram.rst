@@ -189,3 +189,33 @@ against run C3 (250,482 against 299,373)::
 
 After repair at global route, setup was met by 0.045 ns and hold by 0.017 ns
 (short of the repair's 0.03 ns margin on ``u_window_port``, but positive).
+
+Detailed route of run D
+-----------------------
+
+The router went from 5,434 violations after its first iteration to 188
+after the fourth and 107 after the twelfth, losing one to three an iteration
+from the sixth on, at three to four minutes each. It was stopped there, and
+run again with ``DETAILED_ROUTE_END_ITERATION=10`` on the command line, so
+that a routed database, however dirty, reaches fill, GDS and sign-off. The
+report after iteration 5 held 126 violations (Metal4 short 47, TopMetal1
+short 43, TopMetal1 spacing 16, Metal5 short 9, others 11), all but two at
+x 100 to 300 um and y 200 to 400 um, over the magnitude line again.
+
+The nets there still cross the column, from cells that no floorplan rule
+keeps on the right side:
+
+- repair buffers of the write data, placed by the resizer under the column
+  (``place7225`` at x 192, y 249 um drives ``u_bank_stage0.sram_wdata[11]``
+  at the far end of the upper channel);
+- buffers of the reset tree, which serve ring bank 2's registers in the lower
+  channel from the strip (``place8046``);
+- single gates that legalization put into the upper channel once its
+  blockage was removed (``_21150_`` at y 907 um drives ``_21152_`` at
+  y 68 um).
+
+The next step is to keep repair buffers and the tree's buffers on the side
+of the column that their loads are on, for example by a placement blockage
+under the column during repair, or by routing the channels' fan-out from
+the east end only.
+

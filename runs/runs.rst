@@ -156,3 +156,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - beam_quad_grt_sram.rst
+   * - detailed route of D, stopped at iteration 12
+     - beam_quad
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 107
+     - -
+     - beam_quad_grt_sram.rst
