@@ -189,6 +189,9 @@ against run C3 (250,482 against 299,373)::
 
 After repair at global route, setup was met by 0.045 ns and hold by 0.017 ns
 (short of the repair's 0.03 ns margin on ``u_window_port``, but positive).
+The clock tree check read insertion delay 2.134 to 2.667 ns and skew
+0.533 ns, still over its goals, with the latest sink again an address
+register of ring bank 0 (``u_bank_stage0.sram_addr[2]``).
 
 Detailed route of run D
 -----------------------

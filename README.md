@@ -8,7 +8,7 @@ The picture is the placed top: the four partitions around the band with the hub 
 
 ## Targets and results
 
-Figures come from the run records named, each of which gives its commit, or from runs of commit 2ac4b79 where the source says so. Nothing here is signed off: no level has yet had a whole `signoff run`, and the only sign-off verdicts so far are the partial ones of `make ci`.
+Figures come from the run records named, each of which gives its commit, or from runs of the commit that the source names. Nothing here is signed off: no level has yet had a whole `signoff run`, and the only sign-off verdicts so far are the partial ones of `make ci`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -18,15 +18,15 @@ Figures come from the run records named, each of which gives its commit, or from
 | Top cells of its own (plan) | about 14,000, ceiling 28,000 | 49,909 after synthesis at 1f07f52 (scheduler 14,628, combiner 13,415, hub lanes 11,643), over both | runs/biya_adsb_place.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 3,857.28 x 2,755.2 um (1.40:1) | runs/biya_adsb_floorplan.rst |
-| Pass length | 3,000 cycles | 2,310 cycles (`FIGURE pass_cycles`, workload run; the run itself fails on its pass counts) | bench at 2ac4b79 |
-| Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 2ac4b79 |
+| Pass length | 3,000 cycles | 2,310 cycles (`FIGURE pass_cycles`, workload run; the run itself fails on its pass counts) | bench at 1f07f52 |
+| Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 1f07f52 |
 | Cancellation at 10 / 20 / 50 kHz | specification's relation: 22.8 / 16.8 / 9.0 dB | 23 / 17 / 9 dB (bench, RTL); model 22.1 / 16.6 / 8.8 dB | bench run offsets, runs/model_cases.rst |
 | Hold buffers | under 10% of cell area | 1.93% (partition, earlier global route) | runs/beam_quad_route.rst |
-| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition 0.593 ns and 2.217 to 2.810 ns at the tree of run C3, missed | `make clock-tree-beam_quad`, runs/beam_quad_grt_sram.rst |
+| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition 0.533 ns and 2.134 to 2.667 ns at the tree of run D, missed | `make clock-tree-beam_quad`, runs/beam_quad_grt_sram.rst |
 | Static drop, top grid | 1.1% per rail | 0.39% VDD, 0.56% VSS away from the unbuffered clock root (estimate at placement) | runs/biya_adsb_place.rst |
 | Static drop, partition grid | 0.5% per rail | not measured | |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition 8 of 429-430, top 32 of 758-760 (max/mean 1.002), shift simulation passes on every chain | scripts/scan.mk |
-| Reset, four-state | no control output unknown after reset | none unknown in 22,068 samples, seeds 1 to 4 (RTL) | `make reset-sim` at 2ac4b79 |
+| Reset, four-state | no control output unknown after reset | none unknown in 22,068 samples, seeds 1 to 4 (RTL) | `make reset-sim` at 2ac4b79 and 1f07f52 |
 | Global route overflow | none | partition 0 (run D); top 143,609 (Metal2 and Metal3) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | not run, since no level has a final database | |
 
@@ -37,8 +37,8 @@ Closed at this commit:
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine and signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The scheduler's byte lanes and time stamp, the message queue's SRAM inputs and the sample pipeline's spacing test are registered, which removes the three top-level paths of the scheduler and sample pipeline that failed at placement (not yet confirmed by a new placement).
 - The testbench: eleven of the twelve top-level runs pass against the reference model's messages, and the partition bench passes in its own Verilator build.
-- The partition's flow through the clock tree on its designed floorplan, with scan chains, clock gates and lockup latches, setup and hold met after the tree.
-- The top's floorplan (partitions in R0, MY, MX and R180, band, hub, east region, keep-out, ring, TopMetal1 columns and six taps a rail) and its placement with the partition's abstract and its 32 scan segments.
+- The partition's flow through the clock tree and global route on its designed floorplan (run D), with scan chains, clock gates and lockup latches, no overflow, and setup and hold met at global route.
+- The top's floorplan (partitions in R0, MY, MX and R180, band, hub, east region, keep-out, ring, TopMetal1 columns and six taps a rail) and its placement with the partition's abstract and its 32 scan segments, for the RTL before the pipelining of 1f07f52.
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The last two have not yet had a real input.
 
 Open, each with its cause:
@@ -49,7 +49,7 @@ Open, each with its cause:
 - The top missed its timing goal at placement by 7.23 ns before the pipelining of the scheduler, sample pipeline and hub (commit 1f07f52). The global placement of that RTL did not converge (runs/biya_adsb_place.rst), so the new paths are measured only in unit synthesis. The lanes' accumulate stage is still about 22 logic levels there.
 - The top's global route ends with 143,609 overflow, mostly on Metal2 and Metal3 in the band and the fences (review finding R11 open). The hub must shrink or the band widen.
 - The partition's global route reached zero overflow only in run C3 (runs/beam_quad_grt_sram.rst), after the flow learned that an SRAM's Metal4 cannot be crossed. The earlier zero-overflow run did not know it, and its detailed route stalled at about 1,040 violations over the ring banks. Run C3's detailed route stalled at 544 violations over the magnitude line, which then faced the lower channel while its logic lay in the strip under it; run D turns the magnitude line to face the strip and routes globally with no overflow, setup and hold met. Its detailed route fell to 107 violations in 12 iterations and then lost only one to three an iteration, over the magnitude line, where repair and reset-tree buffers under the column still serve registers in the channels. It is being run again to 10 iterations, so that a dirty routed database can reach fill, GDS and a first sign-off. So no level has a detailed route, GDS, abstract from a routed database, timing views per corner, IR map, DRC or LVS, and no `signoff run` has been made on a layout. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
-- The partition's clock tree misses the skew goal (0.593 ns against 0.435 ns) and the insertion delay goal (2.810 ns against 2.17 ns) in run C3, at the ring banks' address registers in the far end of the upper channel (signoff/pending).
+- The partition's clock tree misses the skew goal (0.533 ns against 0.435 ns) and the insertion delay goal (2.667 ns against 2.17 ns) in run D, at the ring banks' address registers in the far end of the upper channel (signoff/pending).
 - `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-3.4 ns in func); the constraint on that asynchronous path needs a decision. A design fix would release the main-domain copy from an `hclk`-synchronized `ahb_hresetn`, but the AHB side would then have to wait for the main side before its first transfer, which finding R7's test covers, so it was not made.
 - The partition's constraints still lack a `set_max_capacitance` matched to the SRAM pins' load tables, which sign-off's electrical check needs.
 - RTL freeze is not declared.
