@@ -222,3 +222,26 @@ of the column that their loads are on, for example by a placement blockage
 under the column during repair, or by routing the channels' fan-out from
 the east end only.
 
+Routed database of run D
+------------------------
+
+The run to 10 iterations ended with 107 violations, and antenna repair then
+added diodes on 18 nets and routed again, which left 218 (Metal4 short 91,
+TopMetal1 short 67, TopMetal1 spacing 28, Metal5 short 16, others 16), every
+one at x 100 to 300 um and y 200 to 400 um. The check found no antenna
+violation after it. Fill, the final report and the GDS completed, and
+``runs/beam_quad_route.png`` shows the routed partition.
+
+The final report, with extracted parasitics, gives a setup WNS of -1.30 ns
+(TNS -5.03 ns). The worst path ends at ring bank 2's write register: a
+``sg13g2_a21oi_1`` at the east drives 0.26 pF to the far end of the lower
+channel, with a slew of 3.29 ns::
+
+    1    0.26    3.29    2.46   10.98 ^ _20889_/Y (sg13g2_a21oi_1)
+                 3.30    0.14   11.12 ^ u_bank_stage2.sram_wdata[26]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+
+The write registers were fixed at their pins before placement, so their
+input nets run the channel's length, and the routed detour around the
+column made this one longer than repair had seen. Hold misses by 0.02 ns on
+a delay cell into ring bank 1's write register.
+

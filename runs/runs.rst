@@ -166,3 +166,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 107
      - -
      - beam_quad_grt_sram.rst
+   * - run D routed to 10 iterations, antenna repair, fill, GDS
+     - beam_quad
+     - GDS
+     - -1.30
+     - -5.03
+     - -0.02
+     - 0
+     - 218
+     - -
+     - beam_quad_grt_sram.rst
