@@ -245,3 +245,32 @@ input nets run the channel's length, and the routed detour around the
 column made this one longer than repair had seen. Hold misses by 0.02 ns on
 a delay cell into ring bank 1's write register.
 
+
+First sign-off of the routed partition
+--------------------------------------
+
+``signoff run signoff/beam_quad.toml -D variant=func`` on run D's final
+database, at commit 79e656a, ended::
+
+    SIGNOFF FAIL beam_quad-func (not signed off): 14 passed; failed: coverage, mutants, gatesim, structure, crossings, routing, power, ir, drc, lvs, slack, clocks, electrical, record; open: bench
+
+============  =====================================================================
+Check         Result
+============  =====================================================================
+slack         setup -2.03 ns (18 of 7,181 endpoints), hold -0.012 ns (3 endpoints)
+electrical    120 slew and 40 capacitance misses at the slow corner
+routing       24 shorts and 114 router markers, over the magnitude line
+drc           M5.b 2, TM1.b 8, over the magnitude line
+lvs           one supply short through the router's shorts
+structure     cfg_wdata[31:16] unread
+crossings     rst_n to the test-clock flops in capture has no crossing entry
+gatesim       seven bench runs fail with the netlist from a random initial state
+bench         workload fails on its pass counts (listed), so coverage, mutants,
+              power and IR did not run
+============  =====================================================================
+
+The gate-level failures (for example ``VECTOR_DROPS`` reading 0x4c6728bb
+after reset in the ``stream`` run) were not diagnosed. The reset simulation
+of the RTL passes, so a state that the netlist does not clear, or an X from
+an SRAM read that the RTL hides, is the likely cause. The shift variant was
+not run.
