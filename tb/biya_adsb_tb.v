@@ -736,9 +736,6 @@ module biya_adsb_tb;
     // ------------------------------------------------------------------
 
     task automatic apply_resets(input real length_ns);
-        if ($realtime == 0.0) begin
-            #(1.0);
-        end
         rst_n = 1'b0;
         ahb_hresetn = 1'b0;
         reset_seen = 1'b1;
@@ -780,12 +777,9 @@ module biya_adsb_tb;
             test_name = "workload";
         end
 
-        // Start with both resets released, so that asserting them is an edge.
-        // Behavioral flops with an asynchronous reset act only on that edge,
-        // and a reset held low from time zero left a randomly initialized
-        // counter uncleared in gate-level simulation.
-        rst_n = 1'b1;
-        ahb_hresetn = 1'b1;
+        // The resets run starts from random inputs with no reset asserted.
+        rst_n = (test_name == "resets");
+        ahb_hresetn = (test_name == "resets");
         test_mode = 1'b0;
         scan_en = 1'b0;
         scan_in = 32'h0;
