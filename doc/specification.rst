@@ -279,7 +279,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-Each partition holds 543,500 um2 of SRAM (three 784.48 x 191.34 um and one 784.48 x 118.78 um) and about 300,000 um2 of standard cells with scan flops. At 54% utilization the core is about 1.56 mm2, for example 1,330 x 1,200 um. In its own frame (R0, band to the south), the four SRAMs form a column along the west edge. Ring banks 0 and 1 face each other across an upper interface channel of about 140 um, ring bank 2 faces down into a lower channel of about 100 um, and the magnitude line faces down into the strip under the column, which also holds the magnitude logic. The output registers and address stages sit at the SRAMs' pin edges. Every SRAM net leaves its channel through the channel's east end, because no signal can cross an SRAM on Metal4 and TopMetal1 is the only other vertical layer over the column. The upper channel is therefore 40 um higher than the first plan, and the ring's read multiplexer lies east of the column, between the two channel mouths. Slots, correlator and port registers fill the eastern 500 um and the strip along the south edge. Every signal pin is on the south edge at the east end. The partition routes on Metal1 to TopMetal1.
+Each partition holds 543,500 um2 of SRAM (three 784.48 x 191.34 um and one 784.48 x 118.78 um) and about 300,000 um2 of standard cells with scan flops. At 54% utilization the core is about 1.56 mm2, for example 1,330 x 1,200 um. In its own frame (R0, band to the south), the four SRAMs form a column along the west edge. Ring banks 0 and 1 face each other across an upper interface channel of about 150 um. Ring bank 2 and the magnitude line, which stands on the south edge of the core, face each other across a lower channel of about 355 um, which takes the height that the first plan gave to a strip of logic under the column. Logic under the column would reach the channels only over an SRAM, where TopMetal1 is the only free vertical layer. The output registers and address stages sit at the SRAMs' pin edges. Every SRAM net leaves its channel through the channel's east end, because no signal can cross an SRAM on Metal4 and TopMetal1 is the only other vertical layer over the column. The upper channel is therefore 50 um higher than the first plan, and the ring's read multiplexer lies east of the column, between the two channel mouths. Slots, correlator and port registers fill the eastern 550 um. Global placement keeps out of both channels except the lower channel's east 200 um, so that the logic between the banks settles east of the column, and the rest of the lower channel takes buffers and repairs after it. Every signal pin is on the south edge at the east end. The partition routes on Metal1 to TopMetal1.
 
 Top
 ~~~

@@ -100,3 +100,10 @@ route-image-%:
 		-rd input=$(call results,$*)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 		-rd out=$(PROJECT_ROOT)/build/flow/$*/$*_route.png -rd width=$(IMAGE_WIDTH)
+
+# Repair timing and electrical misses on the routed database, route the changed
+# nets again, and rebuild fill, the final report and the GDS from the result
+eco-%: sram-views
+	$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*
+	$(call orfs,$*) finish

@@ -22,9 +22,8 @@ TARGETS = {
         "pin_end": "east",
         "layers": ("Metal1", "TopMetal1"),
         "supply_pin_layer": "TopMetal1",
-        "sram_pairs": [("u_ring_bank0", "u_ring_bank1")],
-        "sram_south": ["u_ring_bank2", "u_mag_line"],
-        "channel_um": (120.0, 150.0),
+        "sram_pairs": [("u_ring_bank0", "u_ring_bank1", (140.0, 160.0)),
+                       ("u_ring_bank2", "u_mag_line", (330.0, 400.0))],
         "chains": 8,
     },
 }
@@ -164,31 +163,19 @@ def pin_edge(block, inst):
 
 def check_macros(block, target):
     macros = {inst.getName().split(".")[0].split("/")[0]: inst for inst in block.getInsts() if inst.isBlock()}
-    for upper_name, lower_name in target["sram_pairs"]:
+    for upper_name, lower_name, (low, high) in target["sram_pairs"]:
         upper, lower = macros.get(upper_name), macros.get(lower_name)
         if upper is None or lower is None:
             check(f"macros/{upper_name}-{lower_name}", False, "an SRAM of the pair is missing")
             continue
         up_edge, low_edge = pin_edge(block, upper), pin_edge(block, lower)
         channel = microns(block, upper.getBBox().yMin() - lower.getBBox().yMax())
-        low, high = target["channel_um"]
         check(f"macros/{upper_name}", up_edge == "south",
               f"{upper.getOrient()}, pins on its {up_edge} edge, facing the channel below")
         check(f"macros/{lower_name}", low_edge == "north",
               f"{lower.getOrient()}, pins on its {low_edge} edge, facing the channel above")
         check(f"macros/channel_{upper_name}", low <= channel <= high,
               f"{channel:.1f} um between the pair, against {low} to {high}")
-
-
-def check_south_macros(block, target):
-    macros = {inst.getName().split(".")[0].split("/")[0]: inst for inst in block.getInsts() if inst.isBlock()}
-    for name in target.get("sram_south", []):
-        inst = macros.get(name)
-        if inst is None:
-            check(f"macros/{name}", False, "the SRAM is missing")
-            continue
-        edge = pin_edge(block, inst)
-        check(f"macros/{name}", edge == "south", f"{inst.getOrient()}, pins on its {edge} edge, facing the channel below")
 
 
 def check_legal_macros(block):
@@ -347,7 +334,6 @@ def main():
     placed = load(args.placed)
     check_pins_and_layers(placed, target)
     check_macros(placed, target)
-    check_south_macros(placed, target)
     check_legal_macros(placed)
     check_supplies(placed)
     check_scan(placed, settings, target)

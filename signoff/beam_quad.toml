@@ -91,11 +91,22 @@ what = "latch"
 names = ["*lockup*"]
 reason = "each chain ends on a lockup latch on the partition clock"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the shared configuration bus is 32 bits wide, and every partition register lies in its low half"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, released through the partition's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every flop's reset from the pin and holds it steady through each capture"
 
 [[extra_bench]]
 top = "beam_quad_tb"

@@ -52,3 +52,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, released through two-stage synchronizers in the top and in each partition"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses every reset synchronizer, so the tester drives each flop's reset from the pin and holds it steady through each capture"

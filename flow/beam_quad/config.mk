@@ -88,6 +88,9 @@ export HOLD_SLACK_MARGIN = 0.03
 # Every input port gets a diode before routing, because the parent reads an
 # abstract without antenna values. The hook also sets the routing capacity.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+# The upper channel's mouth is the partition's narrowest passage. With the
+# stock 30 rounds, two overflows were left there, and each round still removed some.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Fill
 # Plain fill only, since the kit's decap cells break M1.b.

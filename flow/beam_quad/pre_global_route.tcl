@@ -17,6 +17,8 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 # by bars across the gaps near its pin edge, so no signal can cross it on
 # Metal4. Global routing still counted the gaps as tracks, and the detailed
 # router then shorted signals against VDD! and VSS! over the ring banks.
+# TopMetal1 keeps its full capacity there, because a region adjustment on it
+# raised its resource 47-fold in the global router's report instead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_count 0
