@@ -47,6 +47,7 @@ module biya_adsb (
     wire         rst_both_n;
     wire         xing_rst_n;
     wire         main_ready;
+    wire         gate_force;
 
     // Sample pipeline
     wire         quad_smp_valid;
@@ -250,6 +251,11 @@ module biya_adsb (
         .rst_out_n (xing_rst_n)
     );
 
+    // Hold the top's clock gates open in shift and in the main reset. A register behind a closed
+    // gate is otherwise not cleared in a simulation from a random start, since the synchronizer
+    // can start low and give its asynchronous reset no edge.
+    assign gate_force = scan_en | ~rst_main_n;
+
     // Partitions
 
     clock_mux u_clkmux_q0 (
@@ -404,7 +410,7 @@ module biya_adsb (
     sample_pipeline u_sample (
         .clk               (clk_top),
         .rst_n             (rst_main_n),
-        .scan_en           (scan_en),
+        .scan_en           (gate_force),
         .smp0_valid        (smp0_valid),
         .smp1_valid        (smp1_valid),
         .smp2_valid        (smp2_valid),
@@ -428,7 +434,7 @@ module biya_adsb (
     hub u_hub (
         .clk               (clk_top),
         .rst_n             (rst_main_n),
-        .scan_en           (scan_en),
+        .scan_en           (gate_force),
         .q0_win_rd_req     (q0_win_rd_req),
         .q0_win_rd_bank    (q0_win_rd_bank),
         .q0_win_rd_row     (q0_win_rd_row),
@@ -551,7 +557,7 @@ module biya_adsb (
     scheduler u_sched (
         .clk              (clk_top),
         .rst_n            (rst_main_n),
-        .scan_en          (scan_en),
+        .scan_en          (gate_force),
         .event_valid      (event_valid),
         .event_last       (event_last),
         .event_data       (event_data),
@@ -587,7 +593,7 @@ module biya_adsb (
     message_queue u_msgq (
         .clk         (clk_top),
         .rst_n       (rst_main_n),
-        .scan_en     (scan_en),
+        .scan_en     (gate_force),
         .msg_push    (msg_push),
         .msg_word0   (msg_word0),
         .msg_word1   (msg_word1),
@@ -643,7 +649,7 @@ module biya_adsb (
         .clk            (clk_top),
         .rst_n          (rst_main_n),
         .xing_rst_n     (xing_rst_n),
-        .scan_en        (scan_en),
+        .scan_en        (gate_force),
         .xfer_req       (xfer_req),
         .xfer_write     (xfer_write),
         .xfer_addr      (xfer_addr),
