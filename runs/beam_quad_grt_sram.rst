@@ -273,4 +273,5 @@ The gate-level failures (for example ``VECTOR_DROPS`` reading 0x4c6728bb
 after reset in the ``stream`` run) were not diagnosed. The reset simulation
 of the RTL passes, so a state that the netlist does not clear, or an X from
 an SRAM read that the RTL hides, is the likely cause. The shift variant was
-not run.
+not run. The failures were later traced to the top's RTL, not to the
+netlist (runs/beam_quad_gatesim.rst).

@@ -176,3 +176,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 218
      - -
      - beam_quad_grt_sram.rst
+   * - gate-level bench with run D's netlists, top's clock gates open in reset
+     - beam_quad
+     - gate-level simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - beam_quad_gatesim.rst

@@ -36,7 +36,7 @@ Closed at this commit:
 
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine and signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The scheduler's byte lanes and time stamp, the message queue's SRAM inputs and the sample pipeline's spacing test are registered, which removes the three top-level paths of the scheduler and sample pipeline that failed at placement (not yet confirmed by a new placement).
-- The testbench: eleven of the twelve top-level runs pass against the reference model's messages, and the partition bench passes in its own Verilator build.
+- The testbench: eleven of the twelve top-level runs pass against the reference model's messages, also with the partition's synthesized and final netlists from three random starts and from all ones, and the partition bench passes in its own Verilator build.
 - The partition's flow through the clock tree and global route on its designed floorplan (run D), with scan chains, clock gates and lockup latches, no overflow, and setup and hold met at global route.
 - The top's floorplan (partitions in R0, MY, MX and R180, band, hub, east region, keep-out, ring, TopMetal1 columns and six taps a rail) and its placement with the partition's abstract and its 32 scan segments, for the RTL before the pipelining of 1f07f52.
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The last two have not yet had a real input.
@@ -48,7 +48,7 @@ Open, each with its cause:
 - The top's own logic is 49,909 cells against the ceiling of 28,000. The scheduler's reply table and bits take about 5,500 cells at 16 entries, and the workload run uses 13 of them, so it cannot shrink much without a change of the specification. The hub's lanes and combiner must be redesigned to fit.
 - The top missed its timing goal at placement by 7.23 ns before the pipelining of the scheduler, sample pipeline and hub (commit 1f07f52). The global placement of that RTL did not converge (runs/biya_adsb_place.rst), so the new paths are measured only in unit synthesis. The lanes' accumulate stage is still about 22 logic levels there.
 - The top's global route ends with 143,609 overflow, mostly on Metal2 and Metal3 in the band and the fences (review finding R11 open). The hub must shrink or the band widen.
-- The partition's global route reached zero overflow only in run C3 (runs/beam_quad_grt_sram.rst), after the flow learned that an SRAM's Metal4 cannot be crossed. The earlier zero-overflow run did not know it, and its detailed route stalled at about 1,040 violations over the ring banks. Run C3's detailed route stalled at 544 violations over the magnitude line, which then faced the lower channel while its logic lay in the strip under it; run D turns the magnitude line to face the strip and routes globally with no overflow, setup and hold met. Its detailed route fell to 107 violations in 12 iterations and then lost only one to three an iteration, over the magnitude line, where repair and reset-tree buffers under the column still serve registers in the channels. Run again to 10 iterations, it gave the partition's first routed database and GDS, with 218 router violations over the magnitude line (runs/beam_quad_grt_sram.rst). The first `signoff run` of the partition (func variant, run D at commit 79e656a) passed lock, design, size, placement, antenna, equivalence, grid, parasitics, corners, constrained, exceptions, sdc, macros and rtl, and failed structure (16 unread `cfg_wdata` inputs), crossings (reset paths in capture), electrical (120 slew and 40 capacitance misses on the channels' long nets), slack (setup -2.03 ns on a write-data net, hold -0.012 ns on a scan input), clocks (one leaf slew), routing (24 shorts), DRC (2 Metal5 and 8 TopMetal1 spacing markers, all over the magnitude line), LVS (a supply short through the router's shorts) and gatesim (seven bench runs fail with the partition's netlist from a random initial state: the top's event counters keep random values after reset, probably because their reset synchronizer can start low and give their behavioral reset no edge, not yet confirmed). Bench, coverage, mutants, power and IR stop on the failing workload run The run's verdict was SIGNOFF FAIL with 14 checks passed. Each miss stands in signoff/pending. The top has no routed database, and neither level has timing views from a routed layout or an IR map. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
+- The partition's global route reached zero overflow only in run C3 (runs/beam_quad_grt_sram.rst), after the flow learned that an SRAM's Metal4 cannot be crossed. The earlier zero-overflow run did not know it, and its detailed route stalled at about 1,040 violations over the ring banks. Run C3's detailed route stalled at 544 violations over the magnitude line, which then faced the lower channel while its logic lay in the strip under it; run D turns the magnitude line to face the strip and routes globally with no overflow, setup and hold met. Its detailed route fell to 107 violations in 12 iterations and then lost only one to three an iteration, over the magnitude line, where repair and reset-tree buffers under the column still serve registers in the channels. Run again to 10 iterations, it gave the partition's first routed database and GDS, with 218 router violations over the magnitude line (runs/beam_quad_grt_sram.rst). The first `signoff run` of the partition (func variant, run D at commit 79e656a) passed lock, design, size, placement, antenna, equivalence, grid, parasitics, corners, constrained, exceptions, sdc, macros and rtl, and failed structure (16 unread `cfg_wdata` inputs), crossings (reset paths in capture), electrical (120 slew and 40 capacitance misses on the channels' long nets), slack (setup -2.03 ns on a write-data net, hold -0.012 ns on a scan input), clocks (one leaf slew), routing (24 shorts), DRC (2 Metal5 and 8 TopMetal1 spacing markers, all over the magnitude line), LVS (a supply short through the router's shorts) and gatesim (seven bench runs failed with the partition's netlist from a random initial state). The gate-level failures came from the top's RTL, not from the netlist. Registers behind the top's clock gates were not cleared when the top's reset synchronizer started low, and the top now holds its clock gates open during the main reset (runs/beam_quad_gatesim.rst). The gatesim check now fails only in the workload run, with the bench's own listed miss. Bench, coverage, mutants, power and IR stop on the failing workload run. The run's verdict was SIGNOFF FAIL with 14 checks passed. Each miss stands in signoff/pending. The top has no routed database, and neither level has timing views from a routed layout or an IR map. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
 - The partition's clock tree misses the skew goal (0.533 ns against 0.435 ns) and the insertion delay goal (2.667 ns against 2.17 ns) in run D, at the ring banks' address registers in the far end of the upper channel (signoff/pending).
 - `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-3.4 ns in func); the constraint on that asynchronous path needs a decision. A design fix would release the main-domain copy from an `hclk`-synchronized `ahb_hresetn`, but the AHB side would then have to wait for the main side before its first transfer, which finding R7's test covers, so it was not made.
 - The partition's constraints still lack a `set_max_capacitance` matched to the SRAM pins' load tables, which sign-off's electrical check needs.
