@@ -186,3 +186,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - beam_quad_gatesim.rst
+   * - run E, magnitude line on the south edge, routed, fill, GDS (sign-off figures)
+     - beam_quad
+     - GDS
+     - -0.882
+     - -2.80
+     - -0.035 (fast)
+     - 0
+     - 0
+     - 420,380
+     - beam_quad_route_e.rst
