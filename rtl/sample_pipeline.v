@@ -137,35 +137,19 @@ module sample_pipeline (
         end
     end
 
-    // Gate each stream's data registers on their own, since they are placed along the band
+    // Load each stream's pin register on the accept, under its own gate since they are placed along the band
+    // The data settles a cycle ahead of quad_smp_valid and holds for the 11 cycles to the next accept, so no middle stage is kept.
     assign in_data = {in_data3, in_data2, in_data1, in_data0};
 
     genvar q;
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_stream
-            reg  [63:0] fwd_data;
             reg  [63:0] pin_data;
-            wire        fwd_clk;
             wire        pin_clk;
-
-            clock_gate u_gate_fwd (
-                .clk       (clk),
-                .enable    (accept),
-                .scan_en   (scan_en),
-                .gated_clk (fwd_clk)
-            );
-
-            always @(posedge fwd_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    fwd_data <= 64'd0;
-                end else begin
-                    fwd_data <= in_data[64 * q +: 64];
-                end
-            end
 
             clock_gate u_gate_pin (
                 .clk       (clk),
-                .enable    (ring_reserve),
+                .enable    (accept),
                 .scan_en   (scan_en),
                 .gated_clk (pin_clk)
             );
@@ -174,7 +158,7 @@ module sample_pipeline (
                 if (!rst_n) begin
                     pin_data <= 64'd0;
                 end else begin
-                    pin_data <= fwd_data;
+                    pin_data <= in_data[64 * q +: 64];
                 end
             end
 
