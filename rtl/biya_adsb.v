@@ -156,7 +156,9 @@ module biya_adsb (
     wire         pass_done;
     wire [111:0] pass_result_bits;
     wire [111:0] pass_result_conf;
-    wire [111:0] pass_result_mask;
+    wire         pass_result_any;
+    wire [6:0]   pass_result_first;
+    wire [6:0]   pass_result_last;
     wire [15:0]  pass_cycles;
     wire         pass_enable;
     wire         keep_failed;
@@ -522,7 +524,9 @@ module biya_adsb (
         .pass_done         (pass_done),
         .pass_result_bits  (pass_result_bits),
         .pass_result_conf  (pass_result_conf),
-        .pass_result_mask  (pass_result_mask),
+        .pass_result_any   (pass_result_any),
+        .pass_result_first (pass_result_first),
+        .pass_result_last  (pass_result_last),
         .pass_cycles       (pass_cycles),
         .ring_reserve      (ring_reserve),
         .ring_reserve_bank (ring_reserve_bank),
@@ -573,7 +577,9 @@ module biya_adsb (
         .pass_done        (pass_done),
         .pass_result_bits (pass_result_bits),
         .pass_result_conf (pass_result_conf),
-        .pass_result_mask (pass_result_mask),
+        .pass_result_any   (pass_result_any),
+        .pass_result_first (pass_result_first),
+        .pass_result_last  (pass_result_last),
         .msg_push         (msg_push),
         .msg_word0        (msg_word0),
         .msg_word1        (msg_word1),

@@ -6,7 +6,6 @@ module chip_combiner (
     input  wire         scan_en,
 
     input  wire         pass_start,
-    input  wire [111:0] pass_b_bits,
     input  wire [7:0]   pass_conf,
 
     input  wire [479:0] chip_sum,
@@ -17,7 +16,9 @@ module chip_combiner (
 
     output reg  [111:0] result_bits,
     output reg  [111:0] result_conf,
-    output reg  [111:0] result_mask,
+    output reg          result_any,
+    output reg  [6:0]   result_first,
+    output reg  [6:0]   result_last,
     output wire         busy
 );
 
@@ -26,17 +27,11 @@ module chip_combiner (
     reg  [7:0]   confidence_fraction;
 
     reg          product_active;
-    reg  [2:0]   product_step;
+    reg  [1:0]   product_step;
     reg          operand_valid;
-    reg  [2:0]   operand_step;
-    reg          pair_pending;
-    reg  [2:0]   pair_pending_step;
-    reg          pair_valid;
-    reg  [2:0]   pair_step;
-    reg  [87:0]  pair_sum;
-    reg          tree_valid;
-    reg  [2:0]   tree_step;
-    reg  signed [23:0] tree_sum;
+    reg  [1:0]   operand_step;
+    reg          sum_valid;
+    reg  [1:0]   sum_step;
     reg  [7:0]   tag_hold;
     reg  [7:0]   tag_sum;
     reg  [7:0]   tag_total;
@@ -55,7 +50,7 @@ module chip_combiner (
     reg          magnitude_valid;
     reg  [24:0]  magnitude;
     reg  [24:0]  first_magnitude;
-    reg  [111:0] decision_select;
+    reg  [6:0]   decision_bit;
     reg          decision_value;
     reg  [24:0]  decision_difference;
     reg  [25:0]  decision_sum;
@@ -64,37 +59,33 @@ module chip_combiner (
     reg  [2:0]   serial_step;
     reg          decision_ready;
 
-    wire [83:0]  unit_product0;
-    wire [83:0]  unit_product1;
+    wire [83:0]  unit_real;
+    wire [83:0]  unit_imag;
 
     wire hold_clk;
     wire weight_clk;
-    wire pair_clk;
-    wire tree_clk;
-    wire real_clk;
-    wire imag_clk;
+    wire total_clk;
     wire absolute_clk;
     wire order_clk;
     wire magnitude_clk;
     wire first_clk;
     wire decision_clk;
     wire threshold_clk;
+    wire result_clk;
 
-    clock_gate u_hold_gate (.clk(clk), .enable(chip_load), .scan_en(scan_en), .gated_clk(hold_clk));
-    clock_gate u_weight_gate (.clk(clk), .enable(weight_load), .scan_en(scan_en), .gated_clk(weight_clk));
-    clock_gate u_pair_gate (.clk(clk), .enable(pair_pending), .scan_en(scan_en), .gated_clk(pair_clk));
-    clock_gate u_tree_gate (.clk(clk), .enable(pair_valid), .scan_en(scan_en), .gated_clk(tree_clk));
-    clock_gate u_real_gate (.clk(clk), .enable(tree_valid & ~tree_step[0]), .scan_en(scan_en), .gated_clk(real_clk));
-    clock_gate u_imag_gate (.clk(clk), .enable(tree_valid & tree_step[0]), .scan_en(scan_en), .gated_clk(imag_clk));
-    clock_gate u_absolute_gate (.clk(clk), .enable(total_valid), .scan_en(scan_en), .gated_clk(absolute_clk));
-    clock_gate u_order_gate (.clk(clk), .enable(absolute_valid), .scan_en(scan_en), .gated_clk(order_clk));
-    clock_gate u_magnitude_gate (.clk(clk), .enable(order_valid), .scan_en(scan_en), .gated_clk(magnitude_clk));
     wire second_valid = magnitude_valid & tag_magnitude[7];
     wire first_valid = magnitude_valid & ~tag_magnitude[7];
 
+    clock_gate u_hold_gate (.clk(clk), .enable(chip_load), .scan_en(scan_en), .gated_clk(hold_clk));
+    clock_gate u_weight_gate (.clk(clk), .enable(weight_load), .scan_en(scan_en), .gated_clk(weight_clk));
+    clock_gate u_total_gate (.clk(clk), .enable(sum_valid), .scan_en(scan_en), .gated_clk(total_clk));
+    clock_gate u_absolute_gate (.clk(clk), .enable(total_valid), .scan_en(scan_en), .gated_clk(absolute_clk));
+    clock_gate u_order_gate (.clk(clk), .enable(absolute_valid), .scan_en(scan_en), .gated_clk(order_clk));
+    clock_gate u_magnitude_gate (.clk(clk), .enable(order_valid), .scan_en(scan_en), .gated_clk(magnitude_clk));
     clock_gate u_first_gate (.clk(clk), .enable(first_valid), .scan_en(scan_en), .gated_clk(first_clk));
     clock_gate u_decision_gate (.clk(clk), .enable(second_valid), .scan_en(scan_en), .gated_clk(decision_clk));
     clock_gate u_threshold_gate (.clk(clk), .enable(serial_active | second_valid), .scan_en(scan_en), .gated_clk(threshold_clk));
+    clock_gate u_result_gate (.clk(clk), .enable(decision_ready), .scan_en(scan_en), .gated_clk(result_clk));
 
     // Load chip sums and beam weights
     genvar component;
@@ -124,19 +115,15 @@ module chip_combiner (
         end
     endgenerate
 
-    // Run eight product cycles per chip
+    // Run four product cycles per chip, one beam of every partition in each
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_active <= 1'b0;
-            product_step <= 3'd0;
+            product_step <= 2'd0;
             operand_valid <= 1'b0;
-            operand_step <= 3'd0;
-            pair_pending <= 1'b0;
-            pair_pending_step <= 3'd0;
-            pair_valid <= 1'b0;
-            pair_step <= 3'd0;
-            tree_valid <= 1'b0;
-            tree_step <= 3'd0;
+            operand_step <= 2'd0;
+            sum_valid <= 1'b0;
+            sum_step <= 2'd0;
             tag_hold <= 8'd0;
             tag_sum <= 8'd0;
             confidence_fraction <= 8'd0;
@@ -146,97 +133,67 @@ module chip_combiner (
             end
             if (chip_load) begin
                 product_active <= 1'b1;
-                product_step <= 3'd0;
+                product_step <= 2'd0;
                 tag_hold <= {chip_second, chip_bit};
             end else if (product_active) begin
-                product_step <= product_step + 3'd1;
-                if (product_step == 3'd7) begin
+                product_step <= product_step + 2'd1;
+                if (product_step == 2'd3) begin
                     product_active <= 1'b0;
                 end
             end
             operand_valid <= product_active;
             operand_step <= product_step;
-            pair_pending <= operand_valid;
-            pair_pending_step <= operand_step;
-            pair_valid <= pair_pending;
-            pair_step <= pair_pending_step;
-            tree_valid <= pair_valid;
-            tree_step <= pair_step;
+            sum_valid <= operand_valid;
+            sum_step <= operand_step;
 
             // Move the tag on before the next chip can load
-            if (product_active & (product_step == 3'd7)) begin
+            if (product_active & (product_step == 2'd3)) begin
                 tag_sum <= tag_hold;
             end
         end
     end
 
-    // Four units, each taking the beams of one partition in turn
-    wire [1:0] turn = product_step[2:1];
-
     genvar unit;
     generate
         for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit
-            wire [5:0] index_i = 8 * unit + 2 * turn;
-            wire [5:0] index_q = 8 * unit + 2 * turn + 1;
+            wire [4:0] index_i = 8 * unit + 2 * product_step;
+            wire [4:0] index_q = 8 * unit + 2 * product_step + 1;
 
             complex_multiplier u_multiplier (
-                .clk               (clk),
-                .rst_n             (rst_n),
-                .scan_en           (scan_en),
-                .operand_enable    (product_active),
-                .product_enable    (operand_valid),
-                .phase             (product_step[0]),
-                .weight_i          (weight[9*index_i+:9]),
-                .weight_q          (weight[9*index_q+:9]),
-                .chip_i            (chip_hold[11*index_i+:11]),
-                .chip_q            (chip_hold[11*index_q+:11]),
-                .product0          (unit_product0[21*unit+20:21*unit]),
-                .product1          (unit_product1[21*unit+20:21*unit])
+                .clk            (clk),
+                .rst_n          (rst_n),
+                .scan_en        (scan_en),
+                .operand_enable (product_active),
+                .product_enable (operand_valid),
+                .weight_i       (weight[9*index_i+:9]),
+                .weight_q       (weight[9*index_q+:9]),
+                .chip_i         (chip_hold[11*index_i+:11]),
+                .chip_q         (chip_hold[11*index_q+:11]),
+                .product_real   (unit_real[21*unit+20:21*unit]),
+                .product_imag   (unit_imag[21*unit+20:21*unit])
             );
-
-            // Add the pair for the real part, subtract it for the imaginary part
-            wire signed [21:0] first_wide = {unit_product0[21*unit+20], unit_product0[21*unit+20:21*unit]};
-            wire signed [21:0] second_wide = {unit_product1[21*unit+20], unit_product1[21*unit+20:21*unit]} ^ {22{pair_pending_step[0]}};
-
-            always @(posedge pair_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    pair_sum[22*unit+21:22*unit] <= 22'd0;
-                end else begin
-                    pair_sum[22*unit+21:22*unit] <= first_wide + second_wide + {21'd0, pair_pending_step[0]};
-                end
-            end
         end
     endgenerate
 
-    // Sum the four units, then accumulate the four turns
-    wire signed [23:0] pair0 = {{2{pair_sum[21]}}, pair_sum[21:0]};
-    wire signed [23:0] pair1 = {{2{pair_sum[43]}}, pair_sum[43:22]};
-    wire signed [23:0] pair2 = {{2{pair_sum[65]}}, pair_sum[65:44]};
-    wire signed [23:0] pair3 = {{2{pair_sum[87]}}, pair_sum[87:66]};
-
-    always @(posedge tree_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tree_sum <= 24'sd0;
-        end else begin
-            tree_sum <= (pair0 + pair1) + (pair2 + pair3);
+    // Add the four units into the totals over the four beam steps
+    function signed [23:0] widen;
+        input [20:0] value;
+        begin
+            widen = {{3{value[20]}}, value};
         end
-    end
+    endfunction
 
-    wire tree_first = (tree_step[2:1] == 2'd0);
+    wire sum_first = (sum_step == 2'd0);
+    wire signed [23:0] real_base = sum_first ? 24'sd0 : total_real;
+    wire signed [23:0] imag_base = sum_first ? 24'sd0 : total_imag;
 
-    always @(posedge real_clk or negedge rst_n) begin
+    always @(posedge total_clk or negedge rst_n) begin
         if (!rst_n) begin
             total_real <= 24'sd0;
-        end else begin
-            total_real <= (tree_first ? 24'sd0 : total_real) + tree_sum;
-        end
-    end
-
-    always @(posedge imag_clk or negedge rst_n) begin
-        if (!rst_n) begin
             total_imag <= 24'sd0;
         end else begin
-            total_imag <= (tree_first ? 24'sd0 : total_imag) + tree_sum;
+            total_real <= real_base + widen(unit_real[20:0]) + widen(unit_real[41:21]) + widen(unit_real[62:42]) + widen(unit_real[83:63]);
+            total_imag <= imag_base + widen(unit_imag[20:0]) + widen(unit_imag[41:21]) + widen(unit_imag[62:42]) + widen(unit_imag[83:63]);
         end
     end
 
@@ -284,12 +241,12 @@ module chip_combiner (
 
     always @(posedge decision_clk or negedge rst_n) begin
         if (!rst_n) begin
-            decision_select <= 112'd0;
+            decision_bit <= 7'd0;
             decision_value <= 1'b0;
             decision_difference <= 25'd0;
             decision_sum <= 26'd0;
         end else begin
-            decision_select <= 112'd1 << tag_magnitude[6:0];
+            decision_bit <= tag_magnitude[6:0];
             decision_value <= first_larger;
             decision_difference <= first_larger ? (first_magnitude - magnitude) : (magnitude - first_magnitude);
             decision_sum <= {1'b0, first_magnitude} + {1'b0, magnitude};
@@ -325,8 +282,8 @@ module chip_combiner (
             serial_step <= 3'd0;
             decision_ready <= 1'b0;
         end else begin
-            total_valid <= tree_valid & (tree_step == 3'd7);
-            if (tree_valid & (tree_step == 3'd7)) begin
+            total_valid <= sum_valid & (sum_step == 2'd3);
+            if (sum_valid & (sum_step == 2'd3)) begin
                 tag_total <= tag_sum;
             end
             absolute_valid <= total_valid;
@@ -355,35 +312,38 @@ module chip_combiner (
         end
     end
 
-    // Hold the results from one pass to the next
+    // Write each decided bit, and keep the range of decided bits, which is contiguous and in order
     wire low_confidence = {1'b0, decision_difference} < threshold_acc[33:8];
 
-    // Write each bit under its own select, decoded with the decision nine cycles earlier
-    integer result;
-
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             result_bits <= 112'd0;
             result_conf <= 112'd0;
-            result_mask <= 112'd0;
+        end else begin
+            result_bits[decision_bit] <= decision_value;
+            result_conf[decision_bit] <= low_confidence;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_any <= 1'b0;
+            result_first <= 7'd0;
+            result_last <= 7'd0;
         end else begin
             if (pass_start) begin
-                result_bits <= pass_b_bits;
-                result_conf <= 112'd0;
-                result_mask <= 112'd0;
+                result_any <= 1'b0;
             end else if (decision_ready) begin
-                for (result = 0; result < 112; result = result + 1) begin
-                    if (decision_select[result]) begin
-                        result_bits[result] <= decision_value;
-                        result_conf[result] <= low_confidence;
-                        result_mask[result] <= 1'b1;
-                    end
+                result_any <= 1'b1;
+                if (!result_any) begin
+                    result_first <= decision_bit;
                 end
+                result_last <= decision_bit;
             end
         end
     end
 
     // Leave out the cycle of the last result write, which lands with the pass_done that busy releases
-    assign busy = product_active | operand_valid | pair_pending | pair_valid | tree_valid | total_valid | absolute_valid | order_valid | magnitude_valid | serial_active;
+    assign busy = product_active | operand_valid | sum_valid | total_valid | absolute_valid | order_valid | magnitude_valid | serial_active;
 
 endmodule

@@ -113,7 +113,9 @@ module hub (
     output wire         pass_done,
     output wire [111:0] pass_result_bits,
     output wire [111:0] pass_result_conf,
-    output wire [111:0] pass_result_mask,
+    output wire         pass_result_any,
+    output wire [6:0]   pass_result_first,
+    output wire [6:0]   pass_result_last,
     output wire [15:0]  pass_cycles,
 
     // ring reservation
@@ -323,7 +325,7 @@ module hub (
         .pass_b_time            (pass_b_time),
         .pass_b_long            (pass_b_long),
         .pass_b_count           (pass_b_count),
-        .b_bits                 (pass_result_bits),
+        .b_bits                 (pass_b_bits),
         .pass_busy              (pass_busy),
         .pass_done              (pass_done),
         .pass_cycles            (pass_cycles),
@@ -388,7 +390,6 @@ module hub (
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .pass_start  (pass_start),
-        .pass_b_bits (pass_b_bits),
         .pass_conf   (pass_conf),
         .chip_sum    (chip_sum),
         .weight_load (weight_load),
@@ -397,7 +398,9 @@ module hub (
         .chip_second (chip_second),
         .result_bits (pass_result_bits),
         .result_conf (pass_result_conf),
-        .result_mask (pass_result_mask),
+        .result_any   (pass_result_any),
+        .result_first (pass_result_first),
+        .result_last  (pass_result_last),
         .busy        (combiner_busy)
     );
 

@@ -211,7 +211,6 @@ module pass_sequencer (
     reg  [2:0]   weight_shift;
     reg          weight_ready;
     reg          lead_empty;
-    reg  [3:0]   combine_wait;
 
     // Request register and tag pipeline
     reg          request_valid;
@@ -384,8 +383,7 @@ module pass_sequencer (
     wire         estimate_ahead = ({1'b0, segments_done} >= segments_needed) | (segments_done == segment_count);
     wire         subtract_can = subtract_active
                               & (subtract_lead | (estimate_ahead & (~lead | weight_ready)))
-                              & (~subtract_pulse | subtract_signature_ready)
-                              & (~subtract_chip_final | (combine_wait == 4'd0));
+                              & (~subtract_pulse | subtract_signature_ready);
 
     // Hold the request register off a reserved or written bank
     wire         write_now = tag_capture[TAG_SUBTRACT] & tag_capture[TAG_PULSE];
@@ -567,7 +565,6 @@ module pass_sequencer (
             lead_any <= 1'b0;
             weight_shift <= 3'd0;
             lead_empty <= 1'b0;
-            combine_wait <= 4'd0;
         end else begin
             if (running && setup_step == 4'd2 && !setup_done) begin
                 estimate_active <= 1'b1;
@@ -587,7 +584,6 @@ module pass_sequencer (
                 lead_any <= 1'b0;
                 weight_shift <= 3'd4;
                 lead_empty <= 1'b0;
-                combine_wait <= 4'd0;
                 b_position <= b_start_position;
                 subtract_offset <= lead ? -12'sd80 : 12'sd0;
                 subtract_bank <= start_bank;
@@ -601,9 +597,6 @@ module pass_sequencer (
 
             if (estimate_wait != 6'd0 && !stall) begin
                 estimate_wait <= estimate_wait - 6'd1;
-            end
-            if (combine_wait != 4'd0 && !stall) begin
-                combine_wait <= combine_wait - 4'd1;
             end
 
             // Step the estimate over the pulse chips of A
@@ -664,9 +657,6 @@ module pass_sequencer (
                 if (subtract_lead && subtract_weight) begin
                     weight_shift <= floor_log2(lead_count + {6'd0, lead_pulse});
                     lead_empty <= ~lead_any & ~lead_pulse;
-                end
-                if (subtract_chip_final) begin
-                    combine_wait <= 4'd7;
                 end
             end
         end

@@ -25,7 +25,9 @@ module scheduler (
     input  wire         pass_done,
     input  wire [111:0] pass_result_bits,
     input  wire [111:0] pass_result_conf,
-    input  wire [111:0] pass_result_mask,
+    input  wire         pass_result_any,
+    input  wire [6:0]   pass_result_first,
+    input  wire [6:0]   pass_result_last,
     output reg          msg_push,
     output reg  [63:0]  msg_word0,
     output wire [63:0]  msg_word1,
@@ -275,6 +277,8 @@ module scheduler (
     wire [7:0]  word_byte;
     wire [7:0]  range_from;
     wire [7:0]  range_to;
+    wire [7:0]  result_from;
+    wire [7:0]  result_to;
     wire [7:0]  flip_first;
     wire [7:0]  flip_second;
     wire [7:0]  emit_bits;
@@ -468,6 +472,12 @@ module scheduler (
     assign flip_second = (repair_found && (repair_flips == 2'd2) && (byte_next == repair_second[6:3]))
                        ? (8'h01 << repair_second[2:0]) : 8'h00;
 
+    // Decode the pass's range of decided bits per byte
+    assign result_from = (byte_next > pass_result_first[6:3]) ? 8'hFF :
+                         ((byte_next == pass_result_first[6:3]) ? (8'hFF << pass_result_first[2:0]) : 8'h00);
+    assign result_to = (byte_next < pass_result_last[6:3]) ? 8'hFF :
+                       ((byte_next == pass_result_last[6:3]) ? (8'hFF >> (3'd7 - pass_result_last[2:0])) : 8'h00);
+
     // Register the byte lanes so that the step counter stays off the store's input path
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -478,7 +488,7 @@ module scheduler (
             event_byte <= 8'd0;
             flip <= 8'd0;
         end else begin
-            merge_mask <= pass_result_mask[8 * byte_next +: 8];
+            merge_mask <= result_from & result_to & {8{pass_result_any}};
             merge_bits <= pass_result_bits[8 * byte_next +: 8];
             merge_conf <= pass_result_conf[8 * byte_next +: 8];
             protect <= range_from & range_to;
@@ -1249,11 +1259,11 @@ module scheduler (
                 S_MERGE: begin
                     // Take the re-decoded bits and remember their range for later events
                     step <= step + 4'd1;
-                    if (merge_mask != 8'd0) begin
+                    if (pass_result_any) begin
                         if (work_range_lo == 7'd127) begin
-                            work_range_lo <= {step[3:0], 3'd0} + first_set(merge_mask);
+                            work_range_lo <= pass_result_first;
                         end
-                        work_range_hi <= {step[3:0], 3'd0} + last_set(merge_mask);
+                        work_range_hi <= pass_result_last;
                     end
                     if (step == 4'd13) begin
                         work_b_busy <= 1'b0;
@@ -1281,33 +1291,5 @@ module scheduler (
             endcase
         end
     end
-
-    // Lowest set bit of a byte
-    function [6:0] first_set;
-        input [7:0] value;
-        integer n;
-        begin
-            first_set = 7'd0;
-            for (n = 7; n >= 0; n = n - 1) begin
-                if (value[n]) begin
-                    first_set = n[6:0];
-                end
-            end
-        end
-    endfunction
-
-    // Highest set bit of a byte
-    function [6:0] last_set;
-        input [7:0] value;
-        integer n;
-        begin
-            last_set = 7'd0;
-            for (n = 0; n < 8; n = n + 1) begin
-                if (value[n]) begin
-                    last_set = n[6:0];
-                end
-            end
-        end
-    endfunction
 
 endmodule
