@@ -12,7 +12,6 @@ module window_lane (
     input  wire         launch_wr_req,
     input  wire         launch_wr_load,
     input  wire         launch_wr_skid,
-    input  wire         skid_load,
     input  wire [1:0]   launch_wr_bank,
     input  wire [8:0]   launch_wr_row,
 
@@ -50,7 +49,6 @@ module window_lane (
     reg  [31:0] signature_next_low;
     reg  [31:0] signature_next_high;
     reg  [63:0] signature;
-    reg  [63:0] skid_data;
     reg  [103:0] estimate_acc;
     reg  [119:0] chip_acc;
     reg         return_pulse;
@@ -74,7 +72,6 @@ module window_lane (
     wire signature_high_clk;
     wire signature_clk;
     wire add_clk;
-    wire skid_clk;
     wire estimate_clk;
     wire chip_clk;
 
@@ -87,8 +84,7 @@ module window_lane (
     clock_gate u_signature_low_gate (.clk(clk), .enable(signature_load & ~signature_half), .scan_en(scan_en), .gated_clk(signature_low_clk));
     clock_gate u_signature_high_gate (.clk(clk), .enable(signature_load & signature_half), .scan_en(scan_en), .gated_clk(signature_high_clk));
     clock_gate u_signature_gate (.clk(clk), .enable(signature_swap), .scan_en(scan_en), .gated_clk(signature_clk));
-    clock_gate u_skid_gate (.clk(clk), .enable(skid_load), .scan_en(scan_en), .gated_clk(skid_clk));
-    clock_gate u_add_gate (.clk(clk), .enable(capture_valid & (return_estimate | return_chip)), .scan_en(scan_en), .gated_clk(add_clk));
+    clock_gate u_add_gate (.clk(clk), .enable(capture_valid), .scan_en(scan_en), .gated_clk(add_clk));
     clock_gate u_estimate_gate (.clk(clk), .enable(estimate_enable), .scan_en(scan_en), .gated_clk(estimate_clk));
     clock_gate u_chip_gate (.clk(clk), .enable(chip_enable), .scan_en(scan_en), .gated_clk(chip_clk));
 
@@ -115,16 +111,7 @@ module window_lane (
         end else begin
             win_wr_bank <= launch_wr_bank;
             win_wr_row <= launch_wr_row;
-            win_wr_data <= launch_wr_skid ? skid_data : residual;
-        end
-    end
-
-    // Hold a write that a new vector pushed back by one cycle
-    always @(posedge skid_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skid_data <= 64'd0;
-        end else begin
-            skid_data <= residual;
+            win_wr_data <= launch_wr_skid ? add_value : residual;
         end
     end
 
@@ -203,7 +190,8 @@ module window_lane (
         end
     endgenerate
 
-    // Accumulate one cycle after the capture
+    // Keep every residual for one cycle, to accumulate it and to write it when a new vector pushed its write back
+    // A write is pushed back by one cycle at most, because reserved banks come at least 11 cycles apart.
     always @(posedge add_clk or negedge rst_n) begin
         if (!rst_n) begin
             add_value <= 64'd0;
