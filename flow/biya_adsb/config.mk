@@ -53,6 +53,11 @@ export SYNTH_KEEP_MODULES = hub scheduler sample_pipeline message_queue ahb_slav
                             chip_combiner signature_estimate pass_sequencer
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
 export ABC_AREA           = 1
+# Any SYNTH_OPERATIONS_ARGS replaces the flow's Kogge-Stone carry map, so the
+# adders take Yosys's own Brent-Kung carry logic, about 1,000 cells smaller
+# over the top and a few gate levels deeper. -booth maps the one remaining
+# multiplier (the row of A's first sample) by its own method.
+export SYNTH_OPERATIONS_ARGS = -booth
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
