@@ -8,7 +8,7 @@ module chip_combiner (
     input  wire         pass_start,
     input  wire [7:0]   pass_conf,
 
-    input  wire [479:0] chip_sum,
+    input  wire [447:0] chip_sum,
     input  wire         weight_load,
     input  wire         chip_load,
     input  wire [6:0]   chip_bit,
@@ -98,7 +98,7 @@ module chip_combiner (
                 if (!rst_n) begin
                     hold <= 11'd0;
                 end else begin
-                    hold <= chip_sum[15*component+10:15*component];
+                    hold <= chip_sum[14*component+10:14*component];
                 end
             end
 
@@ -106,7 +106,7 @@ module chip_combiner (
                 if (!rst_n) begin
                     component_weight <= 9'd0;
                 end else begin
-                    component_weight <= chip_sum[15*component+8:15*component];
+                    component_weight <= chip_sum[14*component+8:14*component];
                 end
             end
 

@@ -23,7 +23,6 @@ module config_fanout (
 );
 
     reg  [3:0]   ack;
-    wire [127:0] read_data;
     reg  [3:0]   pending;
     reg  [1:0]   target;
     reg          writing;
@@ -50,25 +49,20 @@ module config_fanout (
         end
     end
 
-    // Capture every acknowledge
-    genvar quad;
-    generate
-        for (quad = 0; quad < 4; quad = quad + 1) begin : g_quad
-            wire capture_clk;
-            reg [31:0] value;
-            clock_gate u_capture_gate (.clk(clk), .enable(quad_cfg_ack[quad]), .scan_en(scan_en), .gated_clk(capture_clk));
+    // Capture the read data of the addressed partition
+    // A read goes to one partition, so one register serves all four.
+    wire        capture_clk;
+    reg  [31:0] read_value;
 
-            always @(posedge capture_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    value <= 32'd0;
-                end else begin
-                    value <= quad_cfg_rdata[32*quad+31:32*quad];
-                end
-            end
+    clock_gate u_capture_gate (.clk(clk), .enable(quad_cfg_ack[target]), .scan_en(scan_en), .gated_clk(capture_clk));
 
-            assign read_data[32*quad+31:32*quad] = value;
+    always @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_value <= 32'd0;
+        end else begin
+            read_value <= quad_cfg_rdata[32*target+:32];
         end
-    endgenerate
+    end
 
     // Finish when every addressed partition has acknowledged
     always @(posedge clk or negedge rst_n) begin
@@ -92,7 +86,7 @@ module config_fanout (
                 pending <= pending_next;
                 if (pending != 4'd0 && pending_next == 4'd0) begin
                     cfg_done <= 1'b1;
-                    cfg_result <= writing ? 32'd0 : read_data[32*target+:32];
+                    cfg_result <= writing ? 32'd0 : read_value;
                 end
             end
             if (cfg_start && idle && broadcast_read) begin

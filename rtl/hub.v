@@ -167,7 +167,7 @@ module hub (
     wire         chip_second;
     wire         combiner_busy;
     wire [415:0] estimate_sum;
-    wire [479:0] chip_sum;
+    wire [447:0] chip_sum;
 
     // Window lanes, one per partition
     window_lane u_lane0 (
@@ -202,7 +202,7 @@ module hub (
         .signature_swap        (signature_swap),
         .signature_word        (sig_mem_rdata),
         .estimate_sum          (estimate_sum[103:0]),
-        .chip_sum              (chip_sum[119:0])
+        .chip_sum              (chip_sum[111:0])
     );
 
     window_lane u_lane1 (
@@ -237,7 +237,7 @@ module hub (
         .signature_swap        (signature_swap),
         .signature_word        (sig_mem_rdata),
         .estimate_sum          (estimate_sum[207:104]),
-        .chip_sum              (chip_sum[239:120])
+        .chip_sum              (chip_sum[223:112])
     );
 
     window_lane u_lane2 (
@@ -272,7 +272,7 @@ module hub (
         .signature_swap        (signature_swap),
         .signature_word        (sig_mem_rdata),
         .estimate_sum          (estimate_sum[311:208]),
-        .chip_sum              (chip_sum[359:240])
+        .chip_sum              (chip_sum[335:224])
     );
 
     window_lane u_lane3 (
@@ -307,7 +307,7 @@ module hub (
         .signature_swap        (signature_swap),
         .signature_word        (sig_mem_rdata),
         .estimate_sum          (estimate_sum[415:312]),
-        .chip_sum              (chip_sum[479:360])
+        .chip_sum              (chip_sum[447:336])
     );
 
     pass_sequencer u_sequencer (

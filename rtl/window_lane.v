@@ -41,7 +41,7 @@ module window_lane (
     input  wire [63:0]  signature_word,
 
     output wire [103:0] estimate_sum,
-    output wire [119:0] chip_sum
+    output wire [111:0] chip_sum
 );
 
     reg         capture_valid;
@@ -50,7 +50,7 @@ module window_lane (
     reg  [31:0] signature_next_high;
     reg  [63:0] signature;
     reg  [103:0] estimate_acc;
-    reg  [119:0] chip_acc;
+    reg  [111:0] chip_acc;
     reg         return_pulse;
     reg         return_estimate;
     reg         return_chip;
@@ -64,7 +64,7 @@ module window_lane (
 
     wire [63:0] residual;
     wire [103:0] estimate_next;
-    wire [119:0] chip_next;
+    wire [111:0] chip_next;
 
     wire capture_clk;
     wire write_clk;
@@ -220,16 +220,17 @@ module window_lane (
         for (component = 0; component < 8; component = component + 1) begin : g_accumulate
             wire [7:0] value = add_value[8*component+7:8*component];
             wire [12:0] estimate_current = estimate_acc[13*component+12:13*component];
-            wire [14:0] chip_current = chip_acc[15*component+14:15*component];
+            wire [13:0] chip_current = chip_acc[14*component+13:14*component];
 
             // Share one adder, since a return is either an estimate or a subtraction
-            wire [14:0] base = ({15{add_keep_estimate}} & {{2{estimate_current[12]}}, estimate_current}) | ({15{add_keep_chip}} & chip_current);
-            wire [14:0] sum = base + {{7{value[7]}}, value};
+            // A chip sum takes 14 bits because B's lead-in weight sums up to 40 pulse samples.
+            wire [13:0] base = ({14{add_keep_estimate}} & {estimate_current[12], estimate_current}) | ({14{add_keep_chip}} & chip_current);
+            wire [13:0] sum = base + {{6{value[7]}}, value};
 
             assign estimate_next[13*component+12:13*component] = sum[12:0];
 
             // Shift right in place to scale the beam weight
-            assign chip_next[15*component+14:15*component] = add_chip ? sum : {chip_current[14], chip_current[14:1]};
+            assign chip_next[14*component+13:14*component] = add_chip ? sum : {chip_current[13], chip_current[13:1]};
         end
     endgenerate
 
@@ -243,7 +244,7 @@ module window_lane (
 
     always @(posedge chip_clk or negedge rst_n) begin
         if (!rst_n) begin
-            chip_acc <= 120'd0;
+            chip_acc <= 112'd0;
         end else begin
             chip_acc <= chip_next;
         end
