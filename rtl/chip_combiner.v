@@ -228,8 +228,9 @@ module chip_combiner (
         end
     end
 
-    // Compare the two chips of a bit
-    wire first_larger = first_magnitude > magnitude;
+    // Compare the two chips of a bit from one difference
+    wire [25:0] chip_difference = {1'b0, first_magnitude} - {1'b0, magnitude};
+    wire        first_larger = ~chip_difference[25] & (chip_difference != 26'd0);
 
     always @(posedge first_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -248,7 +249,7 @@ module chip_combiner (
         end else begin
             decision_bit <= tag_magnitude[6:0];
             decision_value <= first_larger;
-            decision_difference <= first_larger ? (first_magnitude - magnitude) : (magnitude - first_magnitude);
+            decision_difference <= chip_difference[25] ? (25'd0 - chip_difference[24:0]) : chip_difference[24:0];
             decision_sum <= {1'b0, first_magnitude} + {1'b0, magnitude};
         end
     end

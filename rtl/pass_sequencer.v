@@ -193,6 +193,7 @@ module pass_sequencer (
     reg  [1:0]   estimate_bank;
     reg  [8:0]   estimate_row;
     reg  [5:0]   estimate_wait;
+    reg          estimate_value;
 
     // Subtract traversal
     reg          subtract_active;
@@ -293,7 +294,7 @@ module pass_sequencer (
     end
 
     // Find the next estimate read
-    wire         estimate_value = a_bits[estimate_bit];
+    // Carry the current bit's value on from the look-ahead as the bit advances, so that one select serves both
     wire         estimate_next_value = (estimate_bit == 7'd111) ? 1'b0 : a_bits[estimate_bit + 7'd1];
     wire         estimate_first = (estimate_sample == 3'd0) & (estimate_data ? (estimate_bit[1:0] == 2'd0) : ((estimate_preamble == 2'd0) | (estimate_preamble == 2'd3)));
     wire         estimate_last = (estimate_sample == 3'd4) & (estimate_data ? (estimate_bit[1:0] == 2'd3) : ((estimate_preamble == 2'd2) | (estimate_preamble == 2'd3)));
@@ -550,6 +551,7 @@ module pass_sequencer (
             estimate_bank <= 2'd0;
             estimate_row <= 9'd0;
             estimate_wait <= 6'd0;
+            estimate_value <= 1'b0;
             subtract_active <= 1'b0;
             subtract_offset <= 12'sd0;
             subtract_bank <= 2'd0;
@@ -575,6 +577,7 @@ module pass_sequencer (
                 estimate_bank <= a_bank;
                 estimate_row <= a_row;
                 estimate_wait <= 6'd0;
+                estimate_value <= a_bits[0];
                 subtract_active <= 1'b1;
                 subtract_chip <= 8'd0;
                 subtract_sample <= 3'd0;
@@ -612,6 +615,7 @@ module pass_sequencer (
                     estimate_sample <= 3'd0;
                     if (estimate_data) begin
                         estimate_bit <= estimate_bit + 7'd1;
+                        estimate_value <= estimate_next_value;
                     end else if (estimate_preamble == 2'd3) begin
                         estimate_data <= 1'b1;
                     end else begin
