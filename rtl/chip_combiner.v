@@ -51,6 +51,8 @@ module chip_combiner (
     reg  [24:0]  magnitude;
     reg  [24:0]  first_magnitude;
     reg  [6:0]   decision_bit;
+    reg  [13:0]  decision_byte;
+    reg  [7:0]   decision_lane;
     reg          decision_value;
     reg  [24:0]  decision_difference;
     reg  [25:0]  decision_sum;
@@ -243,11 +245,15 @@ module chip_combiner (
     always @(posedge decision_clk or negedge rst_n) begin
         if (!rst_n) begin
             decision_bit <= 7'd0;
+            decision_byte <= 14'd0;
+            decision_lane <= 8'd0;
             decision_value <= 1'b0;
             decision_difference <= 25'd0;
             decision_sum <= 26'd0;
         end else begin
             decision_bit <= tag_magnitude[6:0];
+            decision_byte <= 14'd1 << tag_magnitude[6:3];
+            decision_lane <= 8'd1 << tag_magnitude[2:0];
             decision_value <= first_larger;
             decision_difference <= chip_difference[25] ? (25'd0 - chip_difference[24:0]) : chip_difference[24:0];
             decision_sum <= {1'b0, first_magnitude} + {1'b0, magnitude};
@@ -316,13 +322,20 @@ module chip_combiner (
     // Write each decided bit, and keep the range of decided bits, which is contiguous and in order
     wire low_confidence = {1'b0, decision_difference} < threshold_acc[33:8];
 
+    // Select the bit from its byte and its place in the byte, both decoded with the decision, to keep the write shallow
+    integer result;
+
     always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             result_bits <= 112'd0;
             result_conf <= 112'd0;
         end else begin
-            result_bits[decision_bit] <= decision_value;
-            result_conf[decision_bit] <= low_confidence;
+            for (result = 0; result < 112; result = result + 1) begin
+                if (decision_byte[result / 8] & decision_lane[result % 8]) begin
+                    result_bits[result] <= decision_value;
+                    result_conf[result] <= low_confidence;
+                end
+            end
         end
     end
 
