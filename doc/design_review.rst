@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began. Each re
      - Two collisions ending 1 us apart: the second waited 22.8 us against a deadline of 21.4 us.
      - serious
      - The estimate runs two segments ahead of the subtraction and they share the read port by turns.
-     - bench run ``workload`` (``FIGURE pass_cycles``). Open: the model skips 13 of 67 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine, and the RTL runs 46 passes against the model's 49, because its combiner takes 8 cycles a chip and its estimate drains for 31 cycles after each segment
+     - bench run ``workload`` (``FIGURE pass_cycles``). Open: the model skips 13 of 67 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine, and the RTL runs 45 passes against the model's 49: its passes take the model's time since the combiner takes four cycles a chip, but its scheduler dispatches each pass later than the model
    * - S1
      - A strong 112-bit reply alone: wherever its bits read 1,1,x,0,0 (or 0,0,x,x,1,1), its own pulses fill a preamble's four chips, the under test passes, and about 13 false slots a reply fill every slot.
      - serious

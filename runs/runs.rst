@@ -176,3 +176,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 218
      - -
      - beam_quad_grt_sram.rst
+   * - combiner in four cycles a chip, top synthesis 48,215 cells
+     - biya_adsb
+     - synthesis
+     - +2.21 (no wires)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_cells.rst

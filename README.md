@@ -15,11 +15,11 @@ Figures come from the run records named, each of which gives its commit, or from
 | Clock | 8.695 ns (115 MHz) at the slow corner | partition: +0.045 ns setup and +0.017 ns hold at global route (run D); top: -7.23 ns at placement (before the scheduler's pipelining) | runs/beam_quad_grt_sram.rst, runs/biya_adsb_place.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met; top missed by RTL depth in the hub | same |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,259 after synthesis, `SLOTS` = 6 | runs/synthesis_cells.rst |
-| Top cells of its own (plan) | about 14,000, ceiling 28,000 | 49,909 after synthesis at 1f07f52 (scheduler 14,628, combiner 13,415, hub lanes 11,643), over both | runs/biya_adsb_place.rst |
+| Top cells of its own (plan) | about 14,000, ceiling 28,000 | 48,215 after synthesis at 75edd9e (scheduler 14,275, combiner 12,865, hub lanes 11,455), 45,014 without buffers against the size check's 42,000, over both | runs/biya_adsb_cells.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 3,857.28 x 2,755.2 um (1.40:1) | runs/biya_adsb_floorplan.rst |
-| Pass length | 3,000 cycles | 2,310 cycles (`FIGURE pass_cycles`, workload run; the run itself fails on its pass counts) | bench at 1f07f52 |
-| Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 1f07f52 |
+| Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`, workload run; the run itself fails on its pass counts) | runs/biya_adsb_cells.rst |
+| Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 75edd9e |
 | Cancellation at 10 / 20 / 50 kHz | specification's relation: 22.8 / 16.8 / 9.0 dB | 23 / 17 / 9 dB (bench, RTL); model 22.1 / 16.6 / 8.8 dB | bench run offsets, runs/model_cases.rst |
 | Hold buffers | under 10% of cell area | 1.93% (partition, earlier global route) | runs/beam_quad_route.rst |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition 0.533 ns and 2.134 to 2.667 ns at the tree of run D, missed | `make clock-tree-beam_quad`, runs/beam_quad_grt_sram.rst |
@@ -43,9 +43,9 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- The `workload` bench run fails: all 25 of its messages match the reference model, but the RTL runs 46 passes and skips 18 where the model runs 49 and skips 13. The hub's combiner needs 8 cycles a chip where chips arrive every 5, and the estimate drains its accumulators for 31 cycles after each segment, so passes run longer than the model's. A combiner that computes a complex product a cycle with three real multipliers brought the counts to 48 and 13 but lost one message of the run and added about 4,300 cells, so it is not in the design. The model itself skips 13 passes of this run, so finding R13's goal of no skipped pass is not met by the case either. Coverage and mutants are not yet run in CI, since the bench does not pass whole.
+- The `workload` bench run fails: all 25 of its messages match the reference model, but the RTL runs 45 passes and skips 18 where the model runs 49 and skips 13. The combiner now takes four cycles a chip, so a pass takes the model's time (2,023 cycles against 2,025), but the scheduler starts each pass 30 to 180 vectors after the model does: it loads the finish event a byte at a time, checks parity a bit a cycle and searches for repairs before it scans and dispatches, where the model dispatches at the event itself (runs/biya_adsb_cells.rst). The model itself skips 13 passes of this run, so finding R13's goal of no skipped pass is not met by the case either. Coverage and mutants are not yet run in CI, since the bench does not pass whole.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 47 of 87 required replies of the cases (runs/model_cases.rst). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
-- The top's own logic is 49,909 cells against the ceiling of 28,000. The scheduler's reply table and bits take about 5,500 cells at 16 entries, and the workload run uses 13 of them, so it cannot shrink much without a change of the specification. The hub's lanes and combiner must be redesigned to fit.
+- The top's own logic is 48,215 cells after synthesis (45,014 without buffers) against the ceiling of 28,000, which the size check allows up to 42,000. About 12,600 of them are flops: the scheduler's reply table and bits take about 5,000 at 16 entries, the lanes about 2,300 and the combiner about 1,650, and none of these fits in the two SRAMs beside the ones they already use. The combiner's four complex multipliers take about 8,000 cells, and the reply table's read multiplexer about 3,400.
 - The top missed its timing goal at placement by 7.23 ns before the pipelining of the scheduler, sample pipeline and hub (commit 1f07f52). The global placement of that RTL did not converge (runs/biya_adsb_place.rst), so the new paths are measured only in unit synthesis. The lanes' accumulate stage is still about 22 logic levels there.
 - The top's global route ends with 143,609 overflow, mostly on Metal2 and Metal3 in the band and the fences (review finding R11 open). The hub must shrink or the band widen.
 - The partition's global route reached zero overflow only in run C3 (runs/beam_quad_grt_sram.rst), after the flow learned that an SRAM's Metal4 cannot be crossed. The earlier zero-overflow run did not know it, and its detailed route stalled at about 1,040 violations over the ring banks. Run C3's detailed route stalled at 544 violations over the magnitude line, which then faced the lower channel while its logic lay in the strip under it; run D turns the magnitude line to face the strip and routes globally with no overflow, setup and hold met. Its detailed route fell to 107 violations in 12 iterations and then lost only one to three an iteration, over the magnitude line, where repair and reset-tree buffers under the column still serve registers in the channels. Run again to 10 iterations, it gave the partition's first routed database and GDS, with 218 router violations over the magnitude line (runs/beam_quad_grt_sram.rst). The first `signoff run` of the partition (func variant, run D at commit 79e656a) passed lock, design, size, placement, antenna, equivalence, grid, parasitics, corners, constrained, exceptions, sdc, macros and rtl, and failed structure (16 unread `cfg_wdata` inputs), crossings (reset paths in capture), electrical (120 slew and 40 capacitance misses on the channels' long nets), slack (setup -2.03 ns on a write-data net, hold -0.012 ns on a scan input), clocks (one leaf slew), routing (24 shorts), DRC (2 Metal5 and 8 TopMetal1 spacing markers, all over the magnitude line), LVS (a supply short through the router's shorts) and gatesim (seven bench runs fail with the partition's netlist from a random initial state: the top's event counters keep random values after reset, probably because their reset synchronizer can start low and give their behavioral reset no edge, not yet confirmed). Bench, coverage, mutants, power and IR stop on the failing workload run The run's verdict was SIGNOFF FAIL with 14 checks passed. Each miss stands in signoff/pending. The top has no routed database, and neither level has timing views from a routed layout or an IR map. The power tables in signoff/power_func.toml and power_shift.toml have no feed points yet.
