@@ -113,7 +113,9 @@ module hub (
     output wire         pass_done,
     output wire [111:0] pass_result_bits,
     output wire [111:0] pass_result_conf,
-    output wire [111:0] pass_result_mask,
+    output wire         pass_result_any,
+    output wire [6:0]   pass_result_first,
+    output wire [6:0]   pass_result_last,
     output wire [15:0]  pass_cycles,
 
     // ring reservation
@@ -165,7 +167,7 @@ module hub (
     wire         chip_second;
     wire         combiner_busy;
     wire [415:0] estimate_sum;
-    wire [479:0] chip_sum;
+    wire [447:0] chip_sum;
 
     // Window lanes, one per partition
     window_lane u_lane0 (
@@ -178,7 +180,6 @@ module hub (
         .launch_wr_req         (launch_wr_req),
         .launch_wr_load        (launch_wr_load),
         .launch_wr_skid        (launch_wr_skid),
-        .skid_load             (skid_load),
         .launch_wr_bank        (launch_wr_bank),
         .launch_wr_row         (launch_wr_row),
         .win_rd_req            (q0_win_rd_req),
@@ -201,7 +202,7 @@ module hub (
         .signature_swap        (signature_swap),
         .signature_word        (sig_mem_rdata),
         .estimate_sum          (estimate_sum[103:0]),
-        .chip_sum              (chip_sum[119:0])
+        .chip_sum              (chip_sum[111:0])
     );
 
     window_lane u_lane1 (
@@ -214,7 +215,6 @@ module hub (
         .launch_wr_req         (launch_wr_req),
         .launch_wr_load        (launch_wr_load),
         .launch_wr_skid        (launch_wr_skid),
-        .skid_load             (skid_load),
         .launch_wr_bank        (launch_wr_bank),
         .launch_wr_row         (launch_wr_row),
         .win_rd_req            (q1_win_rd_req),
@@ -237,7 +237,7 @@ module hub (
         .signature_swap        (signature_swap),
         .signature_word        (sig_mem_rdata),
         .estimate_sum          (estimate_sum[207:104]),
-        .chip_sum              (chip_sum[239:120])
+        .chip_sum              (chip_sum[223:112])
     );
 
     window_lane u_lane2 (
@@ -250,7 +250,6 @@ module hub (
         .launch_wr_req         (launch_wr_req),
         .launch_wr_load        (launch_wr_load),
         .launch_wr_skid        (launch_wr_skid),
-        .skid_load             (skid_load),
         .launch_wr_bank        (launch_wr_bank),
         .launch_wr_row         (launch_wr_row),
         .win_rd_req            (q2_win_rd_req),
@@ -273,7 +272,7 @@ module hub (
         .signature_swap        (signature_swap),
         .signature_word        (sig_mem_rdata),
         .estimate_sum          (estimate_sum[311:208]),
-        .chip_sum              (chip_sum[359:240])
+        .chip_sum              (chip_sum[335:224])
     );
 
     window_lane u_lane3 (
@@ -286,7 +285,6 @@ module hub (
         .launch_wr_req         (launch_wr_req),
         .launch_wr_load        (launch_wr_load),
         .launch_wr_skid        (launch_wr_skid),
-        .skid_load             (skid_load),
         .launch_wr_bank        (launch_wr_bank),
         .launch_wr_row         (launch_wr_row),
         .win_rd_req            (q3_win_rd_req),
@@ -309,7 +307,7 @@ module hub (
         .signature_swap        (signature_swap),
         .signature_word        (sig_mem_rdata),
         .estimate_sum          (estimate_sum[415:312]),
-        .chip_sum              (chip_sum[479:360])
+        .chip_sum              (chip_sum[447:336])
     );
 
     pass_sequencer u_sequencer (
@@ -323,7 +321,7 @@ module hub (
         .pass_b_time            (pass_b_time),
         .pass_b_long            (pass_b_long),
         .pass_b_count           (pass_b_count),
-        .b_bits                 (pass_result_bits),
+        .b_bits                 (pass_b_bits),
         .pass_busy              (pass_busy),
         .pass_done              (pass_done),
         .pass_cycles            (pass_cycles),
@@ -388,7 +386,6 @@ module hub (
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .pass_start  (pass_start),
-        .pass_b_bits (pass_b_bits),
         .pass_conf   (pass_conf),
         .chip_sum    (chip_sum),
         .weight_load (weight_load),
@@ -397,7 +394,9 @@ module hub (
         .chip_second (chip_second),
         .result_bits (pass_result_bits),
         .result_conf (pass_result_conf),
-        .result_mask (pass_result_mask),
+        .result_any   (pass_result_any),
+        .result_first (pass_result_first),
+        .result_last  (pass_result_last),
         .busy        (combiner_busy)
     );
 

@@ -193,6 +193,7 @@ module pass_sequencer (
     reg  [1:0]   estimate_bank;
     reg  [8:0]   estimate_row;
     reg  [5:0]   estimate_wait;
+    reg          estimate_value;
 
     // Subtract traversal
     reg          subtract_active;
@@ -211,7 +212,6 @@ module pass_sequencer (
     reg  [2:0]   weight_shift;
     reg          weight_ready;
     reg          lead_empty;
-    reg  [3:0]   combine_wait;
 
     // Request register and tag pipeline
     reg          request_valid;
@@ -294,7 +294,7 @@ module pass_sequencer (
     end
 
     // Find the next estimate read
-    wire         estimate_value = a_bits[estimate_bit];
+    // Carry the current bit's value on from the look-ahead as the bit advances, so that one select serves both
     wire         estimate_next_value = (estimate_bit == 7'd111) ? 1'b0 : a_bits[estimate_bit + 7'd1];
     wire         estimate_first = (estimate_sample == 3'd0) & (estimate_data ? (estimate_bit[1:0] == 2'd0) : ((estimate_preamble == 2'd0) | (estimate_preamble == 2'd3)));
     wire         estimate_last = (estimate_sample == 3'd4) & (estimate_data ? (estimate_bit[1:0] == 2'd3) : ((estimate_preamble == 2'd2) | (estimate_preamble == 2'd3)));
@@ -384,8 +384,7 @@ module pass_sequencer (
     wire         estimate_ahead = ({1'b0, segments_done} >= segments_needed) | (segments_done == segment_count);
     wire         subtract_can = subtract_active
                               & (subtract_lead | (estimate_ahead & (~lead | weight_ready)))
-                              & (~subtract_pulse | subtract_signature_ready)
-                              & (~subtract_chip_final | (combine_wait == 4'd0));
+                              & (~subtract_pulse | subtract_signature_ready);
 
     // Hold the request register off a reserved or written bank
     wire         write_now = tag_capture[TAG_SUBTRACT] & tag_capture[TAG_PULSE];
@@ -552,6 +551,7 @@ module pass_sequencer (
             estimate_bank <= 2'd0;
             estimate_row <= 9'd0;
             estimate_wait <= 6'd0;
+            estimate_value <= 1'b0;
             subtract_active <= 1'b0;
             subtract_offset <= 12'sd0;
             subtract_bank <= 2'd0;
@@ -567,7 +567,6 @@ module pass_sequencer (
             lead_any <= 1'b0;
             weight_shift <= 3'd0;
             lead_empty <= 1'b0;
-            combine_wait <= 4'd0;
         end else begin
             if (running && setup_step == 4'd2 && !setup_done) begin
                 estimate_active <= 1'b1;
@@ -578,6 +577,7 @@ module pass_sequencer (
                 estimate_bank <= a_bank;
                 estimate_row <= a_row;
                 estimate_wait <= 6'd0;
+                estimate_value <= a_bits[0];
                 subtract_active <= 1'b1;
                 subtract_chip <= 8'd0;
                 subtract_sample <= 3'd0;
@@ -587,7 +587,6 @@ module pass_sequencer (
                 lead_any <= 1'b0;
                 weight_shift <= 3'd4;
                 lead_empty <= 1'b0;
-                combine_wait <= 4'd0;
                 b_position <= b_start_position;
                 subtract_offset <= lead ? -12'sd80 : 12'sd0;
                 subtract_bank <= start_bank;
@@ -601,9 +600,6 @@ module pass_sequencer (
 
             if (estimate_wait != 6'd0 && !stall) begin
                 estimate_wait <= estimate_wait - 6'd1;
-            end
-            if (combine_wait != 4'd0 && !stall) begin
-                combine_wait <= combine_wait - 4'd1;
             end
 
             // Step the estimate over the pulse chips of A
@@ -619,6 +615,7 @@ module pass_sequencer (
                     estimate_sample <= 3'd0;
                     if (estimate_data) begin
                         estimate_bit <= estimate_bit + 7'd1;
+                        estimate_value <= estimate_next_value;
                     end else if (estimate_preamble == 2'd3) begin
                         estimate_data <= 1'b1;
                     end else begin
@@ -664,9 +661,6 @@ module pass_sequencer (
                 if (subtract_lead && subtract_weight) begin
                     weight_shift <= floor_log2(lead_count + {6'd0, lead_pulse});
                     lead_empty <= ~lead_any & ~lead_pulse;
-                end
-                if (subtract_chip_final) begin
-                    combine_wait <= 4'd7;
                 end
             end
         end

@@ -12,7 +12,6 @@ module window_lane (
     input  wire         launch_wr_req,
     input  wire         launch_wr_load,
     input  wire         launch_wr_skid,
-    input  wire         skid_load,
     input  wire [1:0]   launch_wr_bank,
     input  wire [8:0]   launch_wr_row,
 
@@ -42,7 +41,7 @@ module window_lane (
     input  wire [63:0]  signature_word,
 
     output wire [103:0] estimate_sum,
-    output wire [119:0] chip_sum
+    output wire [111:0] chip_sum
 );
 
     reg         capture_valid;
@@ -50,9 +49,8 @@ module window_lane (
     reg  [31:0] signature_next_low;
     reg  [31:0] signature_next_high;
     reg  [63:0] signature;
-    reg  [63:0] skid_data;
     reg  [103:0] estimate_acc;
-    reg  [119:0] chip_acc;
+    reg  [111:0] chip_acc;
     reg         return_pulse;
     reg         return_estimate;
     reg         return_chip;
@@ -66,7 +64,7 @@ module window_lane (
 
     wire [63:0] residual;
     wire [103:0] estimate_next;
-    wire [119:0] chip_next;
+    wire [111:0] chip_next;
 
     wire capture_clk;
     wire write_clk;
@@ -74,7 +72,6 @@ module window_lane (
     wire signature_high_clk;
     wire signature_clk;
     wire add_clk;
-    wire skid_clk;
     wire estimate_clk;
     wire chip_clk;
 
@@ -87,8 +84,7 @@ module window_lane (
     clock_gate u_signature_low_gate (.clk(clk), .enable(signature_load & ~signature_half), .scan_en(scan_en), .gated_clk(signature_low_clk));
     clock_gate u_signature_high_gate (.clk(clk), .enable(signature_load & signature_half), .scan_en(scan_en), .gated_clk(signature_high_clk));
     clock_gate u_signature_gate (.clk(clk), .enable(signature_swap), .scan_en(scan_en), .gated_clk(signature_clk));
-    clock_gate u_skid_gate (.clk(clk), .enable(skid_load), .scan_en(scan_en), .gated_clk(skid_clk));
-    clock_gate u_add_gate (.clk(clk), .enable(capture_valid & (return_estimate | return_chip)), .scan_en(scan_en), .gated_clk(add_clk));
+    clock_gate u_add_gate (.clk(clk), .enable(capture_valid), .scan_en(scan_en), .gated_clk(add_clk));
     clock_gate u_estimate_gate (.clk(clk), .enable(estimate_enable), .scan_en(scan_en), .gated_clk(estimate_clk));
     clock_gate u_chip_gate (.clk(clk), .enable(chip_enable), .scan_en(scan_en), .gated_clk(chip_clk));
 
@@ -115,16 +111,7 @@ module window_lane (
         end else begin
             win_wr_bank <= launch_wr_bank;
             win_wr_row <= launch_wr_row;
-            win_wr_data <= launch_wr_skid ? skid_data : residual;
-        end
-    end
-
-    // Hold a write that a new vector pushed back by one cycle
-    always @(posedge skid_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skid_data <= 64'd0;
-        end else begin
-            skid_data <= residual;
+            win_wr_data <= launch_wr_skid ? add_value : residual;
         end
     end
 
@@ -203,7 +190,8 @@ module window_lane (
         end
     endgenerate
 
-    // Accumulate one cycle after the capture
+    // Keep every residual for one cycle, to accumulate it and to write it when a new vector pushed its write back
+    // A write is pushed back by one cycle at most, because reserved banks come at least 11 cycles apart.
     always @(posedge add_clk or negedge rst_n) begin
         if (!rst_n) begin
             add_value <= 64'd0;
@@ -232,16 +220,17 @@ module window_lane (
         for (component = 0; component < 8; component = component + 1) begin : g_accumulate
             wire [7:0] value = add_value[8*component+7:8*component];
             wire [12:0] estimate_current = estimate_acc[13*component+12:13*component];
-            wire [14:0] chip_current = chip_acc[15*component+14:15*component];
+            wire [13:0] chip_current = chip_acc[14*component+13:14*component];
 
             // Share one adder, since a return is either an estimate or a subtraction
-            wire [14:0] base = ({15{add_keep_estimate}} & {{2{estimate_current[12]}}, estimate_current}) | ({15{add_keep_chip}} & chip_current);
-            wire [14:0] sum = base + {{7{value[7]}}, value};
+            // A chip sum takes 14 bits because B's lead-in weight sums up to 40 pulse samples.
+            wire [13:0] base = ({14{add_keep_estimate}} & {estimate_current[12], estimate_current}) | ({14{add_keep_chip}} & chip_current);
+            wire [13:0] sum = base + {{6{value[7]}}, value};
 
             assign estimate_next[13*component+12:13*component] = sum[12:0];
 
             // Shift right in place to scale the beam weight
-            assign chip_next[15*component+14:15*component] = add_chip ? sum : {chip_current[14], chip_current[14:1]};
+            assign chip_next[14*component+13:14*component] = add_chip ? sum : {chip_current[13], chip_current[13:1]};
         end
     endgenerate
 
@@ -255,7 +244,7 @@ module window_lane (
 
     always @(posedge chip_clk or negedge rst_n) begin
         if (!rst_n) begin
-            chip_acc <= 120'd0;
+            chip_acc <= 112'd0;
         end else begin
             chip_acc <= chip_next;
         end
