@@ -48,6 +48,8 @@ ci: bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad
 # Full sign-off of every level, partition first
 signoff: $(addprefix signoff-,$(LEVELS))
 
+signoff-beam_quad: eco-beam_quad
+
 signoff-%:
 	signoff run signoff/$*.toml -D variant=func --out build/signoff/$*-func
 	signoff run signoff/$*.toml -D variant=shift --out build/signoff/$*-shift

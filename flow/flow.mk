@@ -102,8 +102,18 @@ route-image-%:
 		-rd out=$(PROJECT_ROOT)/build/flow/$*/$*_route.png -rd width=$(IMAGE_WIDTH)
 
 # Repair timing and electrical misses on the routed database, route the changed
-# nets again, and rebuild fill, the final report and the GDS from the result
+# nets again, and rebuild fill, the final report and the GDS from the result.
+# The router's own database is kept as 5_2_route_pre_eco.odb, which the ECO
+# starts from, and is taken anew only when routing has run since the last ECO.
+eco_stamp = $(call results,$(1))/5_2_eco.done
 eco-%: sram-views
-	$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*
+	$(call orfs,$*) route
+	if [ ! -f $(call eco_stamp,$*) ] || [ $(call results,$*)/5_2_route.odb -nt $(call eco_stamp,$*) ]; then \
+		cp $(call results,$*)/5_2_route.odb $(call results,$*)/5_2_route_pre_eco.odb && rm -f $(call eco_stamp,$*); fi
+	if [ ! -f $(call eco_stamp,$*) ] || [ $(PROJECT_ROOT)/flow/common/eco.tcl -nt $(call eco_stamp,$*) ]; then \
+		$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
+			EXTRACT_STAGE=5_2_route_pre_eco && \
+		$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+		touch $(call eco_stamp,$*) && \
+		rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*; fi
 	$(call orfs,$*) finish

@@ -1,12 +1,12 @@
 # Timing and electrical ECO on the routed database
 
-# ORFS runs this after detailed routing. It reads 5_2_route.odb, keeps a copy
-# as 5_2_route_pre_eco.odb, and writes the repaired and rerouted database back
-# as 5_2_route.odb, so that fill, the final report and the GDS follow as usual.
+# ORFS runs this after detailed routing. It starts from the router's database,
+# which flow.mk keeps as 5_2_route_pre_eco.odb, and writes the repaired and
+# rerouted database as 5_2_route.odb, so that fill, the final report and the
+# GDS follow as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
-file copy -force $results/5_2_route.odb $results/5_2_route_pre_eco.odb
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # Read the level's SDC with the tree built
@@ -14,34 +14,145 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires and report
-# One set of extraction rules serves both corners.
-proc report_extracted {label} {
-    set spef $::env(RESULTS_DIR)/eco_$label.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $spef
+# Annotate the routed wires and report
+# extract.tcl has extracted the router's database in a session of its own.
+proc report_annotated {label spef} {
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $spef
     }
     puts "ECO $label:"
     report_worst_slack -max
     report_worst_slack -min
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-define_process_corner -ext_model_index 0 X
-report_extracted before
+report_annotated before $results/5_2_route_pre_eco.spef
 
-# Note every cell's place and master
+# Note every cell's place and master, and every net's pins
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Move registers off the clock trunk
+# The tree builder left a few registers on a trunk net between its level
+# buffers, hundreds of micrometres from the driver, and one of them saw 252 ps
+# of clock slew at the typical corner against 150 ps. Each moves to the nearest
+# leaf net of its clock with a free load.
+global_route -start_incremental
+set ::eco_nets [dict create]
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> clock]} {
+        dict lappend leaf_nets $clock $net
+    }
+}
+set moved 0
+foreach net [$block getNets] {
+    if {![regexp {^clknet_\d+_\d+_\d+_(.+)$} [$net getName] -> clock]} continue
+    if {![dict exists $leaf_nets $clock]} continue
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set best {}
+        set best_distance {}
+        foreach leaf [dict get $leaf_nets $clock] {
+            if {[llength [clock_loads $leaf]] >= 8} continue
+            foreach driver [$leaf getITerms] {
+                if {![$driver isOutputSignal]} continue
+                lassign [[$driver getInst] getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} continue
+        $iterm disconnect
+        $iterm connect $best
+        dict set ::eco_nets [$net getName] $net
+        dict set ::eco_nets [$best getName] $best
+        incr moved
+    }
+}
+puts "ECO: $moved registers moved from clock trunks to leaf nets"
 
 # Repair on the routed parasitics
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_design -slew_margin 25 -cap_margin 30 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+
+# Strengthen the drivers that the routed wires still overload
+# The resizer judges new and changed nets by placement estimates, and the
+# routed wires into the channels came out up to half longer. A first ECO left
+# 11 slew and 22 capacitance misses at the slow corner on such nets, and
+# buffering every wire over 400 um instead added 990 buffers that global
+# routing could not place. Each driver on the routed parasitics' violator list
+# becomes an sg13g2_buf_8 if it is a smaller buffer, and gets one beside it
+# otherwise.
+# Sign-off extracts the slow corner with maximum RC, about 11% over these
+# wires, so the list is taken against limits of 88% (2.2 ns, 0.26 pF).
+set_max_transition 2.2 [current_design]
+set_max_capacitance 0.26 [current_design]
+set violators $results/eco_violators.rpt
+report_check_types -max_slew -max_capacitance -violators > $violators
+set drivers [dict create]
+set report [open $violators]
+foreach line [split [read $report] "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] $net
+    }
+}
+close $report
+puts "ECO: [llength [dict keys $drivers]] drivers from the violator list"
+set strengthened 0
+dict for {driver net} $drivers {
+    set inst [get_cells -of_objects [get_pins $driver]]
+    set master [get_property $inst ref_name]
+    if {[string match sg13g2_buf_* $master] && $master ni {sg13g2_buf_8 sg13g2_buf_16}} {
+        replace_cell $inst sg13g2_buf_8
+    } elseif {![string match RM_IHPSG13_* $master]} {
+        set db_inst [sta::sta_to_db_inst $inst]
+        lassign [$db_inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_drive_$strengthened -net_name eco_drive_net_$strengthened
+    } else {
+        continue
+    }
+    incr strengthened
+}
+puts "ECO: $strengthened drivers strengthened"
+puts "ECO repaired, on estimated parasitics for new wires:"
+report_worst_slack -max
+report_worst_slack -min
 
 # Legalize only new and resized cells
 set locked {}
@@ -60,7 +171,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Drop the wires of every net whose pins were added, moved or resized
-set touched [dict create]
+set touched $::eco_nets
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set changed [expr {![dict exists $before $name] || [dict get $before $name] ne
@@ -73,9 +184,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Buffer removal merges nets, and a merged net can keep a wire that no longer
+# fits its pins, which stopped the router (DRT-1010) on a port net.
 foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
-        dict set touched [$net getName] $net
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {[$net getWire] eq "NULL" || ![dict exists $pins_before $name]
+            || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
     }
 }
 dict for {name net} $touched {
@@ -99,7 +215,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# Report the result on new parasitics
-report_extracted after
-
+# Save the result, then report it on new parasitics
 orfs_write_db $results/5_2_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_2_eco.spef
+report_annotated after $results/5_2_eco.spef
