@@ -77,6 +77,9 @@ export POST_PDN_TCL = $(LEVEL_DIR)/pdn_finish.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch_top.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_finish.tcl
+# The hook buffers the ports itself, so the flow's own port buffering is off.
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/port_buffers.tcl
+export DONT_BUFFER_PORTS = 1
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/fence_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 # Repeaters that the resizer puts over a partition are more than 100 rows from
@@ -88,11 +91,14 @@ export PLACE_DENSITY = 0.70
 # Timing-driven global placement is off. On the first floorplan it stopped in
 # the resizer (RSZ-2008, wire step options empty) on a die-wide reset net.
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
-# With the pins placed, the sparse top-level cells between the fences made the
-# placer oscillate and stop at iteration 310 (GPL-0307), so its step bound is
-# lowered from 1.05 as the placer advises. With the pipelined hub it diverged
-# again at 1.02 (iteration 950, overflow 0.67 and rising).
+# Routability-driven placement is off too. The band holds its cells at about
+# 90% of its rows at this density, so the cells that the placer inflated for
+# congestion (5.8% at the top level) had no free rows to go to, and it diverged
+# (GPL-0307) after it had reached an overflow of 0.11 without them.
+export GPL_ROUTABILITY_DRIVEN = 0
+# The step bound stays below the stock 1.05, at which an earlier floorplan
+# oscillated and stopped at iteration 310 (GPL-0307). 1.05 has not been tried
+# since the queue strip and the fenced port buffers.
 export MAX_PLACE_STEP_COEF = 1.01
 
 # Clock tree
@@ -100,5 +106,5 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
 # Runs
-export NUM_CORES = 8
+export NUM_CORES = 4
 export SKIP_REPORT_METRICS = 0

@@ -61,15 +61,25 @@ pin_group top [expr {($channel_west + $channel_east) / 2.0}] [ports_matching $bl
 set north_names [ports_matching $block {ahb_* hclk scan_* test_mode rst_n}]
 pin_group top [expr {($east_west + [$core xMax] / double($dbu)) / 2.0}] $north_names
 
-# Message stream on the east edge, above the keep-out and the message queue
+# Message stream on the east edge, beside the strip between the message SRAM and the pass fence
 set queue_top $keepout_top
 foreach inst [$block getInsts] {
     if {[string match u_msg_queue* [$inst getName]] && [[$inst getMaster] isBlock]} {
         set queue_top [expr {[[$inst getBBox] yMax] / double($dbu)}]
     }
 }
-set msg_names [ports_matching $block {msg_*}]
-pin_group right [expr {$queue_top + 40.0 + [llength $msg_names] * 0.84 * 1.1 / 2.0}] $msg_names
+set strip_top {}
+foreach region [$block getRegions] {
+    if {[$region getName] eq "pass_fence"} {
+        foreach box [$region getBoundaries] {
+            set strip_top [expr {[$box yMin] / double($dbu)}]
+        }
+    }
+}
+if {$strip_top eq {}} {
+    utl::error FLW 951 "Top pins: no pass fence above the message SRAM"
+}
+pin_group right [expr {($queue_top + $strip_top) / 2.0}] [ports_matching $block {msg_*}]
 
 # Check that every signal port has a side
 set placed [concat [ports_matching $block {smp* clk tclk_* ahb_* hclk scan_* test_mode rst_n msg_*}]]
