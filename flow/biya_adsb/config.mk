@@ -102,8 +102,15 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF = 1.01
 
 # Clock tree
+# The Liberty fanout limit of 8 binds the tree's leaves too. Timing repair
+# waits for the SDC to be read again with the tree built.
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
 
 # Runs
 export NUM_CORES = 4

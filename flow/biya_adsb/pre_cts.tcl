@@ -1,0 +1,34 @@
+# Top clock tree setup
+
+# Release the fences
+# The fences have placed their units. Clock and repair buffers join no group,
+# and the flow legalizes them straight after the tree is built, before any hook
+# can add them to one, so each buffer that landed in a fence would be pushed out
+# of it. With the fences gone every new cell stays near where it was put.
+set block [ord::get_db_block]
+set released {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    lappend released [$group getName]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+puts "Fences released: [join $released]"
+
+# Legalize with the placement stage's displacement limit
+# The flow legalizes the tree without arguments, and its placement setting is
+# not passed on to this stage. With the stock limit of 500 sites and 100 rows
+# legalization failed (DPL-0036) on 61 clock buffers and logic cells in the
+# full strip above the signature SRAM, where the tree's root and its delay
+# buffers land.
+if {[info commands flow_detailed_placement] eq {}} {
+    rename detailed_placement flow_detailed_placement
+    proc ::detailed_placement {args} {
+        if {[lsearch -exact $args -max_displacement] < 0} {
+            lappend args -max_displacement {2000 400}
+        }
+        flow_detailed_placement {*}$args
+    }
+}
