@@ -36,10 +36,13 @@ floorplan-biya_adsb: sram-views
 place-biya_adsb: sram-views
 	$(call orfs,biya_adsb) place
 
-# Global route of the placed top, without the clock tree, for the band's
-# congestion. The results stay in the log, and the database is not written.
+# Global route of the top with its clock tree (TOP_GRT_STAGE=3_place for the
+# placement alone), for the band's congestion. The results stay in the log,
+# and the database is not written.
+TOP_GRT_STAGE ?= 4_cts
 grt-biya_adsb: sram-views
-	$(call orfs,biya_adsb) run RUN_SCRIPT=$(TOP_FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=top_grt
+	$(call orfs,biya_adsb) run RUN_SCRIPT=$(TOP_FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=top_grt \
+		TOP_GRT_STAGE=$(TOP_GRT_STAGE)
 
 # Floorplan rules of the placed top, and once on the bad case, which must fail
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/ihp-sg13g2/biya_adsb/base

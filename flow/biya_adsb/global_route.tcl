@@ -1,7 +1,7 @@
 # Global route of the placed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(TOP_GRT_STAGE).odb $::env(TOP_GRT_STAGE).sdc
 source $::env(FASTROUTE_TCL)
 
 # Route with congestion allowed, so that the overflow is measured, not fatal

@@ -22,13 +22,19 @@ puts "Fences released: [join $released]"
 # not passed on to this stage. With the stock limit of 500 sites and 100 rows
 # legalization failed (DPL-0036) on 61 clock buffers and logic cells in the
 # full strip above the signature SRAM, where the tree's root and its delay
-# buffers land.
+# buffers land. Later calls, after timing repair, legalize incrementally: a
+# full pass there with the wide limit had not ended after 30 minutes.
+set ::tree_legalized 0
 if {[info commands flow_detailed_placement] eq {}} {
     rename detailed_placement flow_detailed_placement
     proc ::detailed_placement {args} {
         if {[lsearch -exact $args -max_displacement] < 0} {
             lappend args -max_displacement {2000 400}
         }
+        if {$::tree_legalized && [lsearch -exact $args -incremental] < 0} {
+            lappend args -incremental
+        }
         flow_detailed_placement {*}$args
+        set ::tree_legalized 1
     }
 }
