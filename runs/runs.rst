@@ -176,3 +176,23 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 218
      - -
      - beam_quad_grt_sram.rst
+   * - queue strip, fenced port buffers, routability off: converged placement
+     - biya_adsb
+     - detailed placement
+     - -8.50 (ideal clocks)
+     - -1,414
+     - -
+     - -
+     - -
+     - 1,237,983
+     - biya_adsb_place_cts.rst
+   * - clock tree and repair on the converged placement
+     - biya_adsb
+     - clock tree
+     - -14.68
+     - -
+     - -0.45
+     - -
+     - -
+     - 1,577,559
+     - biya_adsb_place_cts.rst

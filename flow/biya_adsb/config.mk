@@ -91,10 +91,11 @@ export PLACE_DENSITY = 0.70
 # Timing-driven global placement is off. On the first floorplan it stopped in
 # the resizer (RSZ-2008, wire step options empty) on a die-wide reset net.
 export GPL_TIMING_DRIVEN = 0
-# Routability-driven placement is off too. The band holds its cells at about
-# 90% of its rows at this density, so the cells that the placer inflated for
-# congestion (5.8% at the top level) had no free rows to go to, and it diverged
-# (GPL-0307) after it had reached an overflow of 0.11 without them.
+# Routability-driven placement is off too. At this density the free cells need
+# about 90% of the top level's free rows, most of them in the band, so the
+# cells that the placer inflated for congestion (5.8% at the top level) had no
+# rows to go to, and it diverged (GPL-0307) after it had reached an overflow of
+# 0.11 without them.
 export GPL_ROUTABILITY_DRIVEN = 0
 # The step bound stays below the stock 1.05, at which an earlier floorplan
 # oscillated and stopped at iteration 310 (GPL-0307). 1.05 has not been tried
