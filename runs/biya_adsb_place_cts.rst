@@ -232,8 +232,11 @@ the band's east half. The band's west half and centre, which carry the sample
 pipeline and the lanes, are over on both lower layers. R11 stays open: the band must widen, or the traffic through its
 centre must fall, before the top can route with no overflow.
 
-The global route of the database with the tree (``4_cts``) is recorded below
-once it has ended.
+The global route of the database with the tree (``make grt-biya_adsb``,
+``4_cts``) did not end. After each round of 30 extra iterations the router
+turned off the non-default rules of more clock nets (``GRT-0273``, 146 nets
+by then) and began another round. It was stopped in its eighth round, after
+85 minutes, so no overflow figure exists for the tree's database.
 
 Not run or still open
 ---------------------
@@ -242,7 +245,10 @@ Not run or still open
   above rest on the placement-stage abstract.
 * Setup is missed by far (-14.68 ns after the tree). The legalization after
   repair in a band with 77% of its rows used undoes much of the repair.
+* Global routing of the tree's database was stopped without a result, and
+  neither global route reached zero overflow.
 * Detailed routing, fill and GDS were not run.
-* The early sign-off run, the floorplan check and the drop estimate were not
-  run on these databases.
+* ``make check-biya_adsb`` passed on the new ``3_place.odb`` (keep-out,
+  partitions, band, pin sides, taps). The early sign-off run and the drop
+  estimate were not run on these databases.
 * The step bound of the placer was not tried again at the stock 1.05.
