@@ -100,8 +100,8 @@ puts "ECO: $moved registers moved from clock trunks to leaf nets"
 
 # Repair on the routed parasitics
 repair_design -slew_margin 25 -cap_margin 30 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.12 -verbose
 
 # Strengthen the drivers that the routed wires still overload
 # The resizer judges new and changed nets by placement estimates, and the
@@ -112,9 +112,10 @@ repair_timing -hold -hold_margin 0.1 -verbose
 # becomes an sg13g2_buf_8 if it is a smaller buffer, and gets one beside it
 # otherwise.
 # Sign-off extracts the slow corner with maximum RC, about 11% over these
-# wires, so the list is taken against limits of 88% (2.2 ns, 0.26 pF).
-set_max_transition 2.2 [current_design]
-set_max_capacitance 0.26 [current_design]
+# wires, and at 88% of the limits two slew and one capacitance miss were left,
+# so the list is taken against limits of 80% (2.0 ns, 0.24 pF).
+set_max_transition 2.0 [current_design]
+set_max_capacitance 0.24 [current_design]
 set violators $results/eco_violators.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators
 set drivers [dict create]
