@@ -226,3 +226,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - 1,577,559
      - biya_adsb_place_cts.rst
+   * - run E after the routed-database ECO (ECO 3, sign-off figures)
+     - beam_quad
+     - GDS
+     - -0.154
+     - -0.345
+     - -0.038 (fast)
+     - 0
+     - 0
+     - 432,087
+     - beam_quad_route_e.rst
