@@ -78,7 +78,7 @@ Hold WNS, fast corner                      -0.035 ns (15)  -0.032 ns (6)   -0.00
 Slew misses, slow corner                   53 pins         22 pins         2 pins          2 pins
 Capacitance misses, slow corner            24 pins         22 pins         1 pin           none
 Clock-pin slew at typical (limit 150 ps)   251.7 ps        pass            pass (111.5)    pass
-Routing, DRC, LVS, antenna                 pass            pass            pass            see below
+Routing, DRC, LVS, antenna                 pass            pass            pass            pass
 =========================================  ==============  ==============  ==============  ==============
 
 ECO 1 repaired with the flow's margins and no driver step. ECO 2 (commit
@@ -102,7 +102,7 @@ cell area (1,153 cells, limit 10%); 8 chains of 429 to 430 flops, each ended
 by a lockup latch, with the chain rules and the shift simulation passing on
 the final netlist; and clock skew 0.599 ns and insertion delay 1.918 to
 2.517 ns, against the goals of 0.435 ns and 2.17 ns, missed. Sign-off's shift
-variant on ECO 2 gave 10.4 mW and a static drop of 0.024% over the TopMetal1 pins.
+variant on ECO 3 gave 10.4 mW and a static drop of 0.024% over the TopMetal1 pins.
 
 Not checked
 -----------
