@@ -14,8 +14,8 @@ module chip_combiner (
     input  wire [6:0]   chip_bit,
     input  wire         chip_second,
 
-    output reg  [111:0] result_bits,
-    output reg  [111:0] result_conf,
+    output wire [111:0] result_bits,
+    output wire [111:0] result_conf,
     output reg          result_any,
     output reg  [6:0]   result_first,
     output reg  [6:0]   result_last,
@@ -40,29 +40,31 @@ module chip_combiner (
     reg  signed [23:0] total_imag;
     reg  [7:0]   tag_absolute;
     reg          absolute_valid;
-    reg  [23:0]  absolute_real;
-    reg  [23:0]  absolute_imag;
+    reg  [22:0]  absolute_real;
+    reg  [22:0]  absolute_imag;
     reg  [7:0]   tag_order;
     reg          order_valid;
-    reg  [23:0]  larger;
-    reg  [23:0]  smaller;
+    reg  [22:0]  larger;
+    reg  [22:0]  smaller;
     reg  [7:0]   tag_magnitude;
     reg          magnitude_valid;
-    reg  [24:0]  magnitude;
-    reg  [24:0]  first_magnitude;
+    reg  [22:0]  magnitude;
+    reg  [22:0]  first_magnitude;
     reg  [6:0]   decision_bit;
     reg  [13:0]  decision_byte;
     reg  [7:0]   decision_lane;
     reg          decision_value;
-    reg  [24:0]  decision_difference;
-    reg  [25:0]  decision_sum;
-    reg  [33:0]  threshold_acc;
+    reg  [22:0]  decision_difference;
+    reg  [23:0]  decision_sum;
+    reg  [31:0]  threshold_acc;
+    reg  [7:0]   assembled_bits;
+    reg  [7:0]   assembled_conf;
     reg          serial_active;
     reg  [2:0]   serial_step;
     reg          decision_ready;
 
-    wire [83:0]  unit_real;
-    wire [83:0]  unit_imag;
+    wire [79:0]  unit_real;
+    wire [79:0]  unit_imag;
 
     wire hold_clk;
     wire weight_clk;
@@ -171,17 +173,19 @@ module chip_combiner (
                 .weight_q       (weight[9*index_q+:9]),
                 .chip_i         (chip_hold[11*index_i+:11]),
                 .chip_q         (chip_hold[11*index_q+:11]),
-                .product_real   (unit_real[21*unit+20:21*unit]),
-                .product_imag   (unit_imag[21*unit+20:21*unit])
+                .product_real   (unit_real[20*unit+19:20*unit]),
+                .product_imag   (unit_imag[20*unit+19:20*unit])
             );
         end
     endgenerate
 
     // Add the four units into the totals over the four beam steps
+    // A weight stays within 248 and a chip sum within 640 in magnitude, so a
+    // total stays within 5,079,040 and its magnitude below 2^23.
     function signed [23:0] widen;
-        input [20:0] value;
+        input [19:0] value;
         begin
-            widen = {{3{value[20]}}, value};
+            widen = {{4{value[19]}}, value};
         end
     endfunction
 
@@ -194,19 +198,22 @@ module chip_combiner (
             total_real <= 24'sd0;
             total_imag <= 24'sd0;
         end else begin
-            total_real <= real_base + widen(unit_real[20:0]) + widen(unit_real[41:21]) + widen(unit_real[62:42]) + widen(unit_real[83:63]);
-            total_imag <= imag_base + widen(unit_imag[20:0]) + widen(unit_imag[41:21]) + widen(unit_imag[62:42]) + widen(unit_imag[83:63]);
+            total_real <= real_base + widen(unit_real[19:0]) + widen(unit_real[39:20]) + widen(unit_real[59:40]) + widen(unit_real[79:60]);
+            total_imag <= imag_base + widen(unit_imag[19:0]) + widen(unit_imag[39:20]) + widen(unit_imag[59:40]) + widen(unit_imag[79:60]);
         end
     end
 
     // Take the absolute parts, then order them
+    wire [23:0] negated_real = 24'd0 - total_real;
+    wire [23:0] negated_imag = 24'd0 - total_imag;
+
     always @(posedge absolute_clk or negedge rst_n) begin
         if (!rst_n) begin
-            absolute_real <= 24'd0;
-            absolute_imag <= 24'd0;
+            absolute_real <= 23'd0;
+            absolute_imag <= 23'd0;
         end else begin
-            absolute_real <= total_real[23] ? (24'd0 - total_real) : total_real;
-            absolute_imag <= total_imag[23] ? (24'd0 - total_imag) : total_imag;
+            absolute_real <= total_real[23] ? negated_real[22:0] : total_real[22:0];
+            absolute_imag <= total_imag[23] ? negated_imag[22:0] : total_imag[22:0];
         end
     end
 
@@ -214,8 +221,8 @@ module chip_combiner (
 
     always @(posedge order_clk or negedge rst_n) begin
         if (!rst_n) begin
-            larger <= 24'd0;
-            smaller <= 24'd0;
+            larger <= 23'd0;
+            smaller <= 23'd0;
         end else begin
             larger <= real_larger ? absolute_real : absolute_imag;
             smaller <= real_larger ? absolute_imag : absolute_real;
@@ -224,19 +231,19 @@ module chip_combiner (
 
     always @(posedge magnitude_clk or negedge rst_n) begin
         if (!rst_n) begin
-            magnitude <= 25'd0;
+            magnitude <= 23'd0;
         end else begin
-            magnitude <= {1'b0, larger} + {2'b0, smaller[23:1]};
+            magnitude <= larger + {1'b0, smaller[22:1]};
         end
     end
 
     // Compare the two chips of a bit from one difference
-    wire [25:0] chip_difference = {1'b0, first_magnitude} - {1'b0, magnitude};
-    wire        first_larger = ~chip_difference[25] & (chip_difference != 26'd0);
+    wire [23:0] chip_difference = {1'b0, first_magnitude} - {1'b0, magnitude};
+    wire        first_larger = ~chip_difference[23] & (chip_difference != 24'd0);
 
     always @(posedge first_clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_magnitude <= 25'd0;
+            first_magnitude <= 23'd0;
         end else begin
             first_magnitude <= magnitude;
         end
@@ -248,29 +255,29 @@ module chip_combiner (
             decision_byte <= 14'd0;
             decision_lane <= 8'd0;
             decision_value <= 1'b0;
-            decision_difference <= 25'd0;
-            decision_sum <= 26'd0;
+            decision_difference <= 23'd0;
+            decision_sum <= 24'd0;
         end else begin
             decision_bit <= tag_magnitude[6:0];
             decision_byte <= 14'd1 << tag_magnitude[6:3];
             decision_lane <= 8'd1 << tag_magnitude[2:0];
             decision_value <= first_larger;
-            decision_difference <= chip_difference[25] ? (25'd0 - chip_difference[24:0]) : chip_difference[24:0];
+            decision_difference <= chip_difference[23] ? (23'd0 - chip_difference[22:0]) : chip_difference[22:0];
             decision_sum <= {1'b0, first_magnitude} + {1'b0, magnitude};
         end
     end
 
     // Multiply the sum by the fraction one bit a cycle, most significant first
-    wire [33:0] threshold_add = confidence_fraction[3'd7 - serial_step] ? {8'd0, decision_sum} : 34'd0;
+    wire [31:0] threshold_add = confidence_fraction[3'd7 - serial_step] ? {8'd0, decision_sum} : 32'd0;
 
     always @(posedge threshold_clk or negedge rst_n) begin
         if (!rst_n) begin
-            threshold_acc <= 34'd0;
+            threshold_acc <= 32'd0;
         end else begin
             if (second_valid) begin
-                threshold_acc <= 34'd0;
+                threshold_acc <= 32'd0;
             end else begin
-                threshold_acc <= {threshold_acc[32:0], 1'b0} + threshold_add;
+                threshold_acc <= {threshold_acc[30:0], 1'b0} + threshold_add;
             end
         end
     end
@@ -320,24 +327,46 @@ module chip_combiner (
     end
 
     // Write each decided bit, and keep the range of decided bits, which is contiguous and in order
-    wire low_confidence = {1'b0, decision_difference} < threshold_acc[33:8];
+    wire       low_confidence = {1'b0, decision_difference} < threshold_acc[31:8];
+    wire [7:0] merged_bits = (assembled_bits & ~decision_lane) | ({8{decision_value}} & decision_lane);
+    wire [7:0] merged_conf = (assembled_conf & ~decision_lane) | ({8{low_confidence}} & decision_lane);
 
-    // Select the bit from its byte and its place in the byte, both decoded with the decision, to keep the write shallow
-    integer result;
-
+    // Build each byte in one register and copy it whole into its place
+    // The other bits of a byte hold older decisions or stale values, and only
+    // the bits from result_first to result_last are defined.
     always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
-            result_bits <= 112'd0;
-            result_conf <= 112'd0;
+            assembled_bits <= 8'd0;
+            assembled_conf <= 8'd0;
         end else begin
-            for (result = 0; result < 112; result = result + 1) begin
-                if (decision_byte[result / 8] & decision_lane[result % 8]) begin
-                    result_bits[result] <= decision_value;
-                    result_conf[result] <= low_confidence;
-                end
-            end
+            assembled_bits <= merged_bits;
+            assembled_conf <= merged_conf;
         end
     end
+
+    genvar byte_index;
+    generate
+        for (byte_index = 0; byte_index < 14; byte_index = byte_index + 1) begin : g_result
+            wire      byte_clk;
+            reg [7:0] byte_bits;
+            reg [7:0] byte_conf;
+
+            clock_gate u_byte_gate (.clk(clk), .enable(decision_ready & decision_byte[byte_index]), .scan_en(scan_en), .gated_clk(byte_clk));
+
+            always @(posedge byte_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    byte_bits <= 8'd0;
+                    byte_conf <= 8'd0;
+                end else begin
+                    byte_bits <= merged_bits;
+                    byte_conf <= merged_conf;
+                end
+            end
+
+            assign result_bits[8*byte_index+:8] = byte_bits;
+            assign result_conf[8*byte_index+:8] = byte_conf;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

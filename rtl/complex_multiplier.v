@@ -12,8 +12,8 @@ module complex_multiplier (
     input  wire signed [10:0] chip_i,
     input  wire signed [10:0] chip_q,
 
-    output reg  signed [20:0] product_real,
-    output reg  signed [20:0] product_imag
+    output reg  signed [19:0] product_real,
+    output reg  signed [19:0] product_imag
 );
 
     reg signed [8:0]  weight_i_held;
@@ -85,7 +85,8 @@ module complex_multiplier (
     endfunction
 
     // Sum both products of each part in one tree, from the three digits of each weight
-    // Both parts stay within 20 bits, so the 21-bit sums are exact.
+    // A weight stays within 248 and a chip sum within 640 in magnitude, so each
+    // part stays within 317,440 and the low 20 bits of the 21-bit sums are exact.
     wire [9:0] weight_i_digits = {weight_i_held, 1'b0};
     wire [9:0] weight_q_digits = {weight_q_held, 1'b0};
 
@@ -111,11 +112,11 @@ module complex_multiplier (
 
     always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_real <= 21'sd0;
-            product_imag <= 21'sd0;
+            product_real <= 20'sd0;
+            product_imag <= 20'sd0;
         end else begin
-            product_real <= real_sum;
-            product_imag <= imag_sum;
+            product_real <= real_sum[19:0];
+            product_imag <= imag_sum[19:0];
         end
     end
 

@@ -12,7 +12,7 @@ module config_fanout (
     input  wire [7:0]   cfg_index,
     input  wire [31:0]  cfg_value,
     output reg          cfg_done,
-    output reg  [31:0]  cfg_result,
+    output wire [31:0]  cfg_result,
 
     output reg  [3:0]   quad_cfg_req,
     output reg          quad_cfg_we,
@@ -25,7 +25,6 @@ module config_fanout (
     reg  [3:0]   ack;
     reg  [3:0]   pending;
     reg  [1:0]   target;
-    reg          writing;
 
     wire [3:0] select_mask = cfg_broadcast ? 4'hF : (4'd1 << cfg_quad);
     wire       broadcast_read = cfg_broadcast & ~cfg_write;
@@ -50,7 +49,9 @@ module config_fanout (
     end
 
     // Capture the read data of the addressed partition
-    // A read goes to one partition, so one register serves all four.
+    // A read goes to one partition, so one register serves all four. It also
+    // gives the result, since a partition answers a write with zero and the
+    // value holds until the next acknowledge.
     wire        capture_clk;
     reg  [31:0] read_value;
 
@@ -64,16 +65,16 @@ module config_fanout (
         end
     end
 
+    assign cfg_result = read_value;
+
     // Finish when every addressed partition has acknowledged
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack <= 4'd0;
             pending <= 4'd0;
             target <= 2'd0;
-            writing <= 1'b0;
             quad_cfg_req <= 4'd0;
             cfg_done <= 1'b0;
-            cfg_result <= 32'd0;
         end else begin
             ack <= quad_cfg_ack;
             quad_cfg_req <= launch ? select_mask : 4'd0;
@@ -81,17 +82,14 @@ module config_fanout (
             if (launch) begin
                 pending <= select_mask;
                 target <= cfg_quad;
-                writing <= cfg_write | cfg_broadcast;
             end else begin
                 pending <= pending_next;
                 if (pending != 4'd0 && pending_next == 4'd0) begin
                     cfg_done <= 1'b1;
-                    cfg_result <= writing ? 32'd0 : read_value;
                 end
             end
             if (cfg_start && idle && broadcast_read) begin
                 cfg_done <= 1'b1;
-                cfg_result <= 32'd0;
             end
         end
     end

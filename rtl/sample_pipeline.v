@@ -28,19 +28,16 @@ module sample_pipeline (
     reg        warm0;
     reg        warm1;
     reg [3:0]  in_valid;
-    reg [63:0] in_data0;
-    reg [63:0] in_data1;
-    reg [63:0] in_data2;
-    reg [63:0] in_data3;
     reg [3:0]  gap;
     reg        spaced;
-    reg [31:0] vector_next;
     reg [1:0]  bank;
 
     wire         accept;
     wire         drop;
+    wire         spaced_next;
+    wire         accept_next;
+    wire [255:0] pin_data;
     wire [255:0] in_data;
-    wire [255:0] out_data;
 
     // Hold off the first two cycles after reset so that a vector is taken from cycle 3 on
     always @(posedge clk or negedge rst_n) begin
@@ -53,26 +50,19 @@ module sample_pipeline (
         end
     end
 
-    // Register the pins
+    // Register the valid pins
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 4'd0;
-            in_data0 <= 64'd0;
-            in_data1 <= 64'd0;
-            in_data2 <= 64'd0;
-            in_data3 <= 64'd0;
         end else begin
             in_valid <= {smp3_valid, smp2_valid, smp1_valid, smp0_valid} & {4{warm1}};
-            in_data0 <= smp0_data;
-            in_data1 <= smp1_data;
-            in_data2 <= smp2_data;
-            in_data3 <= smp3_data;
         end
     end
 
     // Accept only aligned vectors at the minimum spacing, flagged by a register of its own
     assign accept = (&in_valid) && spaced;
     assign drop = (|in_valid) && !accept;
+    assign spaced_next = accept ? 1'b0 : ((gap != INTERVAL) ? (gap == INTERVAL - 4'd1) : spaced);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -87,22 +77,13 @@ module sample_pipeline (
         end
     end
 
-    // Prepare the next index every cycle, which has settled long before the next accept
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            vector_next <= 32'd1;
-        end else begin
-            vector_next <= vector_index + 32'd1;
-        end
-    end
-
     // Count accepted vectors and track their ring bank
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             vector_index <= 32'd0;
             bank <= 2'd0;
         end else if (accept) begin
-            vector_index <= vector_next;
+            vector_index <= vector_index + 32'd1;
             bank <= (bank == 2'd2) ? 2'd0 : bank + 2'd1;
         end
     end
@@ -137,38 +118,41 @@ module sample_pipeline (
         end
     end
 
-    // Load each stream's pin register on the accept, under its own gate since they are placed along the band
-    // The data settles a cycle ahead of quad_smp_valid and holds for the 11 cycles to the next accept, so no middle stage is kept.
-    assign in_data = {in_data3, in_data2, in_data1, in_data0};
+    // Register the data pins only for a vector that will be accepted
+    // The enable is the next cycle's accept, formed from the valid pins, so every
+    // register holds its vector for the 11 cycles to the next accept and drives
+    // the partitions without a second stage.
+    assign accept_next = smp0_valid && smp1_valid && smp2_valid && smp3_valid && warm1 && spaced_next;
+    assign pin_data = {smp3_data, smp2_data, smp1_data, smp0_data};
 
     genvar q;
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_stream
-            reg  [63:0] pin_data;
-            wire        pin_clk;
+            reg  [63:0] stream_data;
+            wire        stream_clk;
 
             clock_gate u_gate_pin (
                 .clk       (clk),
-                .enable    (accept),
+                .enable    (accept_next),
                 .scan_en   (scan_en),
-                .gated_clk (pin_clk)
+                .gated_clk (stream_clk)
             );
 
-            always @(posedge pin_clk or negedge rst_n) begin
+            always @(posedge stream_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    pin_data <= 64'd0;
+                    stream_data <= 64'd0;
                 end else begin
-                    pin_data <= in_data[64 * q +: 64];
+                    stream_data <= pin_data[64 * q +: 64];
                 end
             end
 
-            assign out_data[64 * q +: 64] = pin_data;
+            assign in_data[64 * q +: 64] = stream_data;
         end
     endgenerate
 
-    assign quad_smp_data0 = out_data[63:0];
-    assign quad_smp_data1 = out_data[127:64];
-    assign quad_smp_data2 = out_data[191:128];
-    assign quad_smp_data3 = out_data[255:192];
+    assign quad_smp_data0 = in_data[63:0];
+    assign quad_smp_data1 = in_data[127:64];
+    assign quad_smp_data2 = in_data[191:128];
+    assign quad_smp_data3 = in_data[255:192];
 
 endmodule
