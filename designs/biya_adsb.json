@@ -22,6 +22,7 @@
     "rtl/preamble_correlator.v",
     "rtl/quad_config.v",
     "rtl/quad_input_stage.v",
+    "rtl/real_multiplier.v",
     "rtl/register_block.v",
     "rtl/reply_bits.v",
     "rtl/reply_slicer.v",

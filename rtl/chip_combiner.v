@@ -27,11 +27,11 @@ module chip_combiner (
     reg  [7:0]   confidence_fraction;
 
     reg          product_active;
-    reg  [1:0]   product_step;
+    reg  [2:0]   product_step;
     reg          operand_valid;
-    reg  [1:0]   operand_step;
+    reg  [2:0]   operand_step;
     reg          sum_valid;
-    reg  [1:0]   sum_step;
+    reg  [2:0]   sum_step;
     reg  [7:0]   tag_hold;
     reg  [7:0]   tag_sum;
     reg  [7:0]   tag_total;
@@ -42,10 +42,6 @@ module chip_combiner (
     reg          absolute_valid;
     reg  [22:0]  absolute_real;
     reg  [22:0]  absolute_imag;
-    reg  [7:0]   tag_order;
-    reg          order_valid;
-    reg  [22:0]  larger;
-    reg  [22:0]  smaller;
     reg  [7:0]   tag_magnitude;
     reg          magnitude_valid;
     reg  [22:0]  magnitude;
@@ -63,14 +59,14 @@ module chip_combiner (
     reg  [2:0]   serial_step;
     reg          decision_ready;
 
-    wire [79:0]  unit_real;
-    wire [79:0]  unit_imag;
+    wire [59:0]  unit_real;
+    wire [59:0]  unit_imag;
+    wire [19:0]  last_product;
 
     wire hold_clk;
     wire weight_clk;
     wire total_clk;
     wire absolute_clk;
-    wire order_clk;
     wire magnitude_clk;
     wire first_clk;
     wire decision_clk;
@@ -84,8 +80,7 @@ module chip_combiner (
     clock_gate u_weight_gate (.clk(clk), .enable(weight_load), .scan_en(scan_en), .gated_clk(weight_clk));
     clock_gate u_total_gate (.clk(clk), .enable(sum_valid), .scan_en(scan_en), .gated_clk(total_clk));
     clock_gate u_absolute_gate (.clk(clk), .enable(total_valid), .scan_en(scan_en), .gated_clk(absolute_clk));
-    clock_gate u_order_gate (.clk(clk), .enable(absolute_valid), .scan_en(scan_en), .gated_clk(order_clk));
-    clock_gate u_magnitude_gate (.clk(clk), .enable(order_valid), .scan_en(scan_en), .gated_clk(magnitude_clk));
+    clock_gate u_magnitude_gate (.clk(clk), .enable(absolute_valid), .scan_en(scan_en), .gated_clk(magnitude_clk));
     clock_gate u_first_gate (.clk(clk), .enable(first_valid), .scan_en(scan_en), .gated_clk(first_clk));
     clock_gate u_decision_gate (.clk(clk), .enable(second_valid), .scan_en(scan_en), .gated_clk(decision_clk));
     clock_gate u_threshold_gate (.clk(clk), .enable(serial_active | second_valid), .scan_en(scan_en), .gated_clk(threshold_clk));
@@ -119,15 +114,17 @@ module chip_combiner (
         end
     endgenerate
 
-    // Run four product cycles per chip, one beam of every partition in each
+    // Run five product cycles per chip
+    // Chips come at least five reads apart, so a chip's last step meets the
+    // next chip's load at the earliest.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_active <= 1'b0;
-            product_step <= 2'd0;
+            product_step <= 3'd0;
             operand_valid <= 1'b0;
-            operand_step <= 2'd0;
+            operand_step <= 3'd0;
             sum_valid <= 1'b0;
-            sum_step <= 2'd0;
+            sum_step <= 3'd0;
             tag_hold <= 8'd0;
             tag_sum <= 8'd0;
             confidence_fraction <= 8'd0;
@@ -137,11 +134,11 @@ module chip_combiner (
             end
             if (chip_load) begin
                 product_active <= 1'b1;
-                product_step <= 2'd0;
+                product_step <= 3'd0;
                 tag_hold <= {chip_second, chip_bit};
             end else if (product_active) begin
-                product_step <= product_step + 2'd1;
-                if (product_step == 2'd3) begin
+                product_step <= product_step + 3'd1;
+                if (product_step == 3'd4) begin
                     product_active <= 1'b0;
                 end
             end
@@ -151,17 +148,18 @@ module chip_combiner (
             sum_step <= operand_step;
 
             // Move the tag on before the next chip can load
-            if (product_active & (product_step == 2'd3)) begin
+            if (product_active & (product_step == 3'd4)) begin
                 tag_sum <= tag_hold;
             end
         end
     end
 
+    // Take beams 0 to 14 five to a unit, one a step
     genvar unit;
     generate
-        for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit
-            wire [4:0] index_i = 8 * unit + 2 * product_step;
-            wire [4:0] index_q = 8 * unit + 2 * product_step + 1;
+        for (unit = 0; unit < 3; unit = unit + 1) begin : g_unit
+            wire [4:0] index_i = 10 * unit + 2 * product_step;
+            wire [4:0] index_q = 10 * unit + 2 * product_step + 1;
 
             complex_multiplier u_multiplier (
                 .clk            (clk),
@@ -179,7 +177,22 @@ module chip_combiner (
         end
     endgenerate
 
-    // Add the four units into the totals over the four beam steps
+    // Take beam 15 one real product a step: wi*hi and wq*hq to the real part, then wi*hq and -wq*hi to the imaginary part
+    wire last_swap = product_step[0] ^ product_step[1];
+
+    real_multiplier u_last_multiplier (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .operand_enable (product_active),
+        .product_enable (operand_valid),
+        .negate         (product_step == 3'd3),
+        .weight         (product_step[0] ? weight[9*31+:9] : weight[9*30+:9]),
+        .chip           (last_swap ? chip_hold[11*31+:11] : chip_hold[11*30+:11]),
+        .product        (last_product)
+    );
+
+    // Add the units into the totals over the five beam steps
     // A weight stays within 248 and a chip sum within 640 in magnitude, so a
     // total stays within 5,079,040 and its magnitude below 2^23.
     function signed [23:0] widen;
@@ -189,21 +202,23 @@ module chip_combiner (
         end
     endfunction
 
-    wire sum_first = (sum_step == 2'd0);
+    wire sum_first = (sum_step == 3'd0);
     wire signed [23:0] real_base = sum_first ? 24'sd0 : total_real;
     wire signed [23:0] imag_base = sum_first ? 24'sd0 : total_imag;
+    wire [19:0] last_real = (sum_step[2:1] == 2'd0) ? last_product : 20'd0;
+    wire [19:0] last_imag = (sum_step[2:1] == 2'd1) ? last_product : 20'd0;
 
     always @(posedge total_clk or negedge rst_n) begin
         if (!rst_n) begin
             total_real <= 24'sd0;
             total_imag <= 24'sd0;
         end else begin
-            total_real <= real_base + widen(unit_real[19:0]) + widen(unit_real[39:20]) + widen(unit_real[59:40]) + widen(unit_real[79:60]);
-            total_imag <= imag_base + widen(unit_imag[19:0]) + widen(unit_imag[39:20]) + widen(unit_imag[59:40]) + widen(unit_imag[79:60]);
+            total_real <= real_base + widen(unit_real[19:0]) + widen(unit_real[39:20]) + widen(unit_real[59:40]) + widen(last_real);
+            total_imag <= imag_base + widen(unit_imag[19:0]) + widen(unit_imag[39:20]) + widen(unit_imag[59:40]) + widen(last_imag);
         end
     end
 
-    // Take the absolute parts, then order them
+    // Take the absolute parts
     wire [23:0] negated_real = 24'd0 - total_real;
     wire [23:0] negated_imag = 24'd0 - total_imag;
 
@@ -217,23 +232,16 @@ module chip_combiner (
         end
     end
 
-    wire real_larger = absolute_real > absolute_imag;
-
-    always @(posedge order_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            larger <= 23'd0;
-            smaller <= 23'd0;
-        end else begin
-            larger <= real_larger ? absolute_real : absolute_imag;
-            smaller <= real_larger ? absolute_imag : absolute_real;
-        end
-    end
+    // Form both orders of the magnitude and keep the one of the larger part
+    wire        real_larger = absolute_real > absolute_imag;
+    wire [22:0] real_major = absolute_real + {1'b0, absolute_imag[22:1]};
+    wire [22:0] imag_major = absolute_imag + {1'b0, absolute_real[22:1]};
 
     always @(posedge magnitude_clk or negedge rst_n) begin
         if (!rst_n) begin
             magnitude <= 23'd0;
         end else begin
-            magnitude <= larger + {1'b0, smaller[22:1]};
+            magnitude <= real_larger ? real_major : imag_major;
         end
     end
 
@@ -288,29 +296,23 @@ module chip_combiner (
             total_valid <= 1'b0;
             tag_absolute <= 8'd0;
             absolute_valid <= 1'b0;
-            tag_order <= 8'd0;
-            order_valid <= 1'b0;
             tag_magnitude <= 8'd0;
             magnitude_valid <= 1'b0;
             serial_active <= 1'b0;
             serial_step <= 3'd0;
             decision_ready <= 1'b0;
         end else begin
-            total_valid <= sum_valid & (sum_step == 2'd3);
-            if (sum_valid & (sum_step == 2'd3)) begin
+            total_valid <= sum_valid & (sum_step == 3'd4);
+            if (sum_valid & (sum_step == 3'd4)) begin
                 tag_total <= tag_sum;
             end
             absolute_valid <= total_valid;
             if (total_valid) begin
                 tag_absolute <= tag_total;
             end
-            order_valid <= absolute_valid;
+            magnitude_valid <= absolute_valid;
             if (absolute_valid) begin
-                tag_order <= tag_absolute;
-            end
-            magnitude_valid <= order_valid;
-            if (order_valid) begin
-                tag_magnitude <= tag_order;
+                tag_magnitude <= tag_absolute;
             end
             decision_ready <= 1'b0;
             if (second_valid) begin
@@ -387,6 +389,6 @@ module chip_combiner (
     end
 
     // Leave out the cycle of the last result write, which lands with the pass_done that busy releases
-    assign busy = product_active | operand_valid | sum_valid | total_valid | absolute_valid | order_valid | magnitude_valid | serial_active;
+    assign busy = product_active | operand_valid | sum_valid | total_valid | absolute_valid | magnitude_valid | serial_active;
 
 endmodule
