@@ -15,9 +15,9 @@ module config_fanout (
     output wire [31:0]  cfg_result,
 
     output reg  [3:0]   quad_cfg_req,
-    output reg          quad_cfg_we,
-    output reg  [7:0]   quad_cfg_addr,
-    output reg  [31:0]  quad_cfg_wdata,
+    output wire         quad_cfg_we,
+    output wire [7:0]   quad_cfg_addr,
+    output wire [31:0]  quad_cfg_wdata,
     input  wire [127:0] quad_cfg_rdata,
     input  wire [3:0]   quad_cfg_ack
 );
@@ -32,21 +32,12 @@ module config_fanout (
     wire       launch = cfg_start & idle & ~broadcast_read;
     wire [3:0] pending_next = pending & ~ack;
 
-    wire bus_clk;
-    clock_gate u_bus_gate (.clk(clk), .enable(launch), .scan_en(scan_en), .gated_clk(bus_clk));
-
-    // Drive the shared bus and one request per partition
-    always @(posedge bus_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            quad_cfg_we <= 1'b0;
-            quad_cfg_addr <= 8'd0;
-            quad_cfg_wdata <= 32'd0;
-        end else begin
-            quad_cfg_we <= cfg_write | cfg_broadcast;
-            quad_cfg_addr <= cfg_index;
-            quad_cfg_wdata <= cfg_value;
-        end
-    end
+    // Drive the shared bus from the access fields
+    // The register block holds the fields in registers for the whole access,
+    // so they are steady from the launch to the acknowledge.
+    assign quad_cfg_we = cfg_write | cfg_broadcast;
+    assign quad_cfg_addr = cfg_index;
+    assign quad_cfg_wdata = cfg_value;
 
     // Capture the read data of the addressed partition
     // A read goes to one partition, so one register serves all four. It also

@@ -169,6 +169,34 @@ module hub (
     wire [415:0] estimate_sum;
     wire [447:0] chip_sum;
 
+    // Launch the write address once for all four partitions
+    // Every lane writes the same ring address in the same cycle, so one
+    // register drives the four partitions' pins.
+    wire        write_address_clk;
+    reg  [1:0]  write_bank;
+    reg  [8:0]  write_row;
+
+    clock_gate u_write_address_gate (.clk(clk), .enable(launch_wr_load), .scan_en(scan_en), .gated_clk(write_address_clk));
+
+    always @(posedge write_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_bank <= 2'd0;
+            write_row <= 9'd0;
+        end else begin
+            write_bank <= launch_wr_bank;
+            write_row <= launch_wr_row;
+        end
+    end
+
+    assign q0_win_wr_bank = write_bank;
+    assign q0_win_wr_row = write_row;
+    assign q1_win_wr_bank = write_bank;
+    assign q1_win_wr_row = write_row;
+    assign q2_win_wr_bank = write_bank;
+    assign q2_win_wr_row = write_row;
+    assign q3_win_wr_bank = write_bank;
+    assign q3_win_wr_row = write_row;
+
     // Window lanes, one per partition
     window_lane u_lane0 (
         .clk                   (clk),
@@ -180,14 +208,10 @@ module hub (
         .launch_wr_req         (launch_wr_req),
         .launch_wr_load        (launch_wr_load),
         .launch_wr_skid        (launch_wr_skid),
-        .launch_wr_bank        (launch_wr_bank),
-        .launch_wr_row         (launch_wr_row),
         .win_rd_req            (q0_win_rd_req),
         .win_rd_bank           (q0_win_rd_bank),
         .win_rd_row            (q0_win_rd_row),
         .win_wr_req            (q0_win_wr_req),
-        .win_wr_bank           (q0_win_wr_bank),
-        .win_wr_row            (q0_win_wr_row),
         .win_wr_data           (q0_win_wr_data),
         .win_rd_data           (q0_win_rd_data),
         .win_rd_valid          (q0_win_rd_valid),
@@ -215,14 +239,10 @@ module hub (
         .launch_wr_req         (launch_wr_req),
         .launch_wr_load        (launch_wr_load),
         .launch_wr_skid        (launch_wr_skid),
-        .launch_wr_bank        (launch_wr_bank),
-        .launch_wr_row         (launch_wr_row),
         .win_rd_req            (q1_win_rd_req),
         .win_rd_bank           (q1_win_rd_bank),
         .win_rd_row            (q1_win_rd_row),
         .win_wr_req            (q1_win_wr_req),
-        .win_wr_bank           (q1_win_wr_bank),
-        .win_wr_row            (q1_win_wr_row),
         .win_wr_data           (q1_win_wr_data),
         .win_rd_data           (q1_win_rd_data),
         .win_rd_valid          (q1_win_rd_valid),
@@ -250,14 +270,10 @@ module hub (
         .launch_wr_req         (launch_wr_req),
         .launch_wr_load        (launch_wr_load),
         .launch_wr_skid        (launch_wr_skid),
-        .launch_wr_bank        (launch_wr_bank),
-        .launch_wr_row         (launch_wr_row),
         .win_rd_req            (q2_win_rd_req),
         .win_rd_bank           (q2_win_rd_bank),
         .win_rd_row            (q2_win_rd_row),
         .win_wr_req            (q2_win_wr_req),
-        .win_wr_bank           (q2_win_wr_bank),
-        .win_wr_row            (q2_win_wr_row),
         .win_wr_data           (q2_win_wr_data),
         .win_rd_data           (q2_win_rd_data),
         .win_rd_valid          (q2_win_rd_valid),
@@ -285,14 +301,10 @@ module hub (
         .launch_wr_req         (launch_wr_req),
         .launch_wr_load        (launch_wr_load),
         .launch_wr_skid        (launch_wr_skid),
-        .launch_wr_bank        (launch_wr_bank),
-        .launch_wr_row         (launch_wr_row),
         .win_rd_req            (q3_win_rd_req),
         .win_rd_bank           (q3_win_rd_bank),
         .win_rd_row            (q3_win_rd_row),
         .win_wr_req            (q3_win_wr_req),
-        .win_wr_bank           (q3_win_wr_bank),
-        .win_wr_row            (q3_win_wr_row),
         .win_wr_data           (q3_win_wr_data),
         .win_rd_data           (q3_win_rd_data),
         .win_rd_valid          (q3_win_rd_valid),

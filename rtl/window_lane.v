@@ -12,16 +12,12 @@ module window_lane (
     input  wire         launch_wr_req,
     input  wire         launch_wr_load,
     input  wire         launch_wr_skid,
-    input  wire [1:0]   launch_wr_bank,
-    input  wire [8:0]   launch_wr_row,
 
     // partition pins
     output reg          win_rd_req,
     output reg  [1:0]   win_rd_bank,
     output reg  [8:0]   win_rd_row,
     output reg          win_wr_req,
-    output reg  [1:0]   win_wr_bank,
-    output reg  [8:0]   win_wr_row,
     output reg  [63:0]  win_wr_data,
     input  wire [63:0]  win_rd_data,
     input  wire         win_rd_valid,
@@ -105,12 +101,8 @@ module window_lane (
 
     always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
-            win_wr_bank <= 2'd0;
-            win_wr_row <= 9'd0;
             win_wr_data <= 64'd0;
         end else begin
-            win_wr_bank <= launch_wr_bank;
-            win_wr_row <= launch_wr_row;
             win_wr_data <= launch_wr_skid ? add_value : residual;
         end
     end
