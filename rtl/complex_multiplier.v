@@ -58,17 +58,21 @@ module complex_multiplier (
         input [12:0] triple;
         input [1:0]  place;
         reg   [2:0]  size;
+        reg          one;
+        reg          two;
+        reg          three;
+        reg          four;
         reg   [12:0] multiple;
         begin
-            size = digit[3] ? (3'd4 - ({2'd0, digit[0]} + {2'd0, digit[1]} + {digit[2], 1'b0}))
-                            : ({2'd0, digit[0]} + {2'd0, digit[1]} + {digit[2], 1'b0});
-            case (size)
-                3'd1: multiple = {{2{chip[10]}}, chip};
-                3'd2: multiple = {chip[10], chip, 1'b0};
-                3'd3: multiple = triple;
-                3'd4: multiple = {chip, 2'b00};
-                default: multiple = 13'd0;
-            endcase
+            size = digit[2:0] ^ {3{digit[3]}};
+            one = ~size[2] & (size[1] ^ size[0]);
+            two = (~size[2] & size[1] & size[0]) | (size[2] & ~size[1] & ~size[0]);
+            three = size[2] & (size[1] ^ size[0]);
+            four = size[2] & size[1] & size[0];
+            multiple = ({13{one}} & {{2{chip[10]}}, chip})
+                     | ({13{two}} & {chip[10], chip, 1'b0})
+                     | ({13{three}} & triple)
+                     | ({13{four}} & {chip, 2'b00});
             multiple = multiple ^ {13{digit[3] ^ invert}};
             booth_row = {8'd0, ~multiple[12], multiple[11:0]} << (3 * place);
         end
