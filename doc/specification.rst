@@ -99,7 +99,7 @@ Top function
 Sample pipeline
 ~~~~~~~~~~~~~~~
 
-The west pins feed input registers. A vector is accepted by the rule in the interface document and then travels with one common valid through registers along the band to each partition. The top keeps the vector index ``N`` (32 bits) of accepted vectors. Because every partition receives exactly the accepted vectors, the partitions' ring addresses always equal the top's.
+The west pins feed input registers. A vector is accepted by the rule in the interface document. The data registers load only a vector that the next cycle accepts and hold it until the next accept, so they drive the partitions directly, while the common valid follows through two registers. The top keeps the vector index ``N`` (32 bits) of accepted vectors. Because every partition receives exactly the accepted vectors, the partitions' ring addresses always equal the top's.
 
 Hub
 ~~~
@@ -151,7 +151,7 @@ Subtract and re-decode
 
 Each sample of the window is read again. Where A has a pulse, the residual ``r_b = sat8(x_b - a_b)`` of its segment is written back through the window port, I and Q each saturated to -128 to 127. The estimate runs at least two segments ahead of the subtraction, and the two share the read port by turns.
 
-For B's data bits whose chips lie wholly inside the window, each chip's residual is summed on every beam to ``h_b``. The 16 sums are combined as ``c = sum over b of conj(w_b) * h_b`` by four time-shared complex multipliers. The chip magnitude is ``|c| = max(|Re c|, |Im c|) + (min(|Re c|, |Im c|) >> 1)``. The bit is one when the first chip's magnitude exceeds the second's, and it is low-confidence when their difference is less than ``((M1 + M2) * PASS_CONF) >> 8``. Because the combination uses the magnitude, the result does not depend on B's carrier phase.
+For B's data bits whose chips lie wholly inside the window, each chip's residual is summed on every beam to ``h_b``. The 16 sums are combined as ``c = sum over b of conj(w_b) * h_b`` in five steps a chip, which is the shortest spacing of two chips on the read port. Three time-shared complex multipliers take beams 0 to 14, five each, and one real multiplier forms the four products of beam 15. The chip magnitude is ``|c| = max(|Re c|, |Im c|) + (min(|Re c|, |Im c|) >> 1)``. The bit is one when the first chip's magnitude exceeds the second's, and it is low-confidence when their difference is less than ``((M1 + M2) * PASS_CONF) >> 8``. Because the combination uses the magnitude, the result does not depend on B's carrier phase.
 
 Pass timing
 ~~~~~~~~~~~

@@ -72,7 +72,7 @@ module real_multiplier (
     localparam [20:0] SIGN_OFFSET = 21'h1b7000;
 
     wire [9:0]  weight_digits = {weight_held, 1'b0};
-    wire [20:0] carry = {12'd0, weight_held[8] ^ negate_held, 2'd0, weight_held[5] ^ negate_held, 2'd0, weight_held[2] ^ negate_held};
+    wire [20:0] carry = {14'd0, weight_held[8] ^ negate_held, 2'd0, weight_held[5] ^ negate_held, 2'd0, weight_held[2] ^ negate_held};
 
     wire [20:0] sum = booth_row(weight_digits[3:0], negate_held, chip_held, chip_triple, 2'd0)
                     + booth_row(weight_digits[6:3], negate_held, chip_held, chip_triple, 2'd1)

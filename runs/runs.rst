@@ -206,6 +206,16 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - biya_adsb_cells.rst
+   * - combiner in five steps a chip, own synthesis script with the flow's ABC script 45,966 cells
+     - biya_adsb
+     - synthesis
+     - +2.62 (no wires)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_cells_units.rst
    * - queue strip, fenced port buffers, routability off: converged placement
      - biya_adsb
      - detailed placement
