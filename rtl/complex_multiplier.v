@@ -12,8 +12,8 @@ module complex_multiplier (
     input  wire signed [10:0] chip_i,
     input  wire signed [10:0] chip_q,
 
-    output reg  signed [20:0] product_real,
-    output reg  signed [20:0] product_imag
+    output reg  signed [19:0] product_real,
+    output reg  signed [19:0] product_imag
 );
 
     reg signed [8:0]  weight_i_held;
@@ -58,17 +58,21 @@ module complex_multiplier (
         input [12:0] triple;
         input [1:0]  place;
         reg   [2:0]  size;
+        reg          one;
+        reg          two;
+        reg          three;
+        reg          four;
         reg   [12:0] multiple;
         begin
-            size = digit[3] ? (3'd4 - ({2'd0, digit[0]} + {2'd0, digit[1]} + {digit[2], 1'b0}))
-                            : ({2'd0, digit[0]} + {2'd0, digit[1]} + {digit[2], 1'b0});
-            case (size)
-                3'd1: multiple = {{2{chip[10]}}, chip};
-                3'd2: multiple = {chip[10], chip, 1'b0};
-                3'd3: multiple = triple;
-                3'd4: multiple = {chip, 2'b00};
-                default: multiple = 13'd0;
-            endcase
+            size = digit[2:0] ^ {3{digit[3]}};
+            one = ~size[2] & (size[1] ^ size[0]);
+            two = (~size[2] & size[1] & size[0]) | (size[2] & ~size[1] & ~size[0]);
+            three = size[2] & (size[1] ^ size[0]);
+            four = size[2] & size[1] & size[0];
+            multiple = ({13{one}} & {{2{chip[10]}}, chip})
+                     | ({13{two}} & {chip[10], chip, 1'b0})
+                     | ({13{three}} & triple)
+                     | ({13{four}} & {chip, 2'b00});
             multiple = multiple ^ {13{digit[3] ^ invert}};
             booth_row = {8'd0, ~multiple[12], multiple[11:0]} << (3 * place);
         end
@@ -85,7 +89,8 @@ module complex_multiplier (
     endfunction
 
     // Sum both products of each part in one tree, from the three digits of each weight
-    // Both parts stay within 20 bits, so the 21-bit sums are exact.
+    // A weight stays within 248 and a chip sum within 640 in magnitude, so each
+    // part stays within 317,440 and the low 20 bits of the 21-bit sums are exact.
     wire [9:0] weight_i_digits = {weight_i_held, 1'b0};
     wire [9:0] weight_q_digits = {weight_q_held, 1'b0};
 
@@ -111,11 +116,11 @@ module complex_multiplier (
 
     always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_real <= 21'sd0;
-            product_imag <= 21'sd0;
+            product_real <= 20'sd0;
+            product_imag <= 20'sd0;
         end else begin
-            product_real <= real_sum;
-            product_imag <= imag_sum;
+            product_real <= real_sum[19:0];
+            product_imag <= imag_sum[19:0];
         end
     end
 

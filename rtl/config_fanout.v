@@ -12,12 +12,12 @@ module config_fanout (
     input  wire [7:0]   cfg_index,
     input  wire [31:0]  cfg_value,
     output reg          cfg_done,
-    output reg  [31:0]  cfg_result,
+    output wire [31:0]  cfg_result,
 
     output reg  [3:0]   quad_cfg_req,
-    output reg          quad_cfg_we,
-    output reg  [7:0]   quad_cfg_addr,
-    output reg  [31:0]  quad_cfg_wdata,
+    output wire         quad_cfg_we,
+    output wire [7:0]   quad_cfg_addr,
+    output wire [31:0]  quad_cfg_wdata,
     input  wire [127:0] quad_cfg_rdata,
     input  wire [3:0]   quad_cfg_ack
 );
@@ -25,7 +25,6 @@ module config_fanout (
     reg  [3:0]   ack;
     reg  [3:0]   pending;
     reg  [1:0]   target;
-    reg          writing;
 
     wire [3:0] select_mask = cfg_broadcast ? 4'hF : (4'd1 << cfg_quad);
     wire       broadcast_read = cfg_broadcast & ~cfg_write;
@@ -33,24 +32,17 @@ module config_fanout (
     wire       launch = cfg_start & idle & ~broadcast_read;
     wire [3:0] pending_next = pending & ~ack;
 
-    wire bus_clk;
-    clock_gate u_bus_gate (.clk(clk), .enable(launch), .scan_en(scan_en), .gated_clk(bus_clk));
-
-    // Drive the shared bus and one request per partition
-    always @(posedge bus_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            quad_cfg_we <= 1'b0;
-            quad_cfg_addr <= 8'd0;
-            quad_cfg_wdata <= 32'd0;
-        end else begin
-            quad_cfg_we <= cfg_write | cfg_broadcast;
-            quad_cfg_addr <= cfg_index;
-            quad_cfg_wdata <= cfg_value;
-        end
-    end
+    // Drive the shared bus from the access fields
+    // The register block holds the fields in registers for the whole access,
+    // so they are steady from the launch to the acknowledge.
+    assign quad_cfg_we = cfg_write | cfg_broadcast;
+    assign quad_cfg_addr = cfg_index;
+    assign quad_cfg_wdata = cfg_value;
 
     // Capture the read data of the addressed partition
-    // A read goes to one partition, so one register serves all four.
+    // A read goes to one partition, so one register serves all four. It also
+    // gives the result, since a partition answers a write with zero and the
+    // value holds until the next acknowledge.
     wire        capture_clk;
     reg  [31:0] read_value;
 
@@ -64,16 +56,16 @@ module config_fanout (
         end
     end
 
+    assign cfg_result = read_value;
+
     // Finish when every addressed partition has acknowledged
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack <= 4'd0;
             pending <= 4'd0;
             target <= 2'd0;
-            writing <= 1'b0;
             quad_cfg_req <= 4'd0;
             cfg_done <= 1'b0;
-            cfg_result <= 32'd0;
         end else begin
             ack <= quad_cfg_ack;
             quad_cfg_req <= launch ? select_mask : 4'd0;
@@ -81,17 +73,14 @@ module config_fanout (
             if (launch) begin
                 pending <= select_mask;
                 target <= cfg_quad;
-                writing <= cfg_write | cfg_broadcast;
             end else begin
                 pending <= pending_next;
                 if (pending != 4'd0 && pending_next == 4'd0) begin
                     cfg_done <= 1'b1;
-                    cfg_result <= writing ? 32'd0 : read_value;
                 end
             end
             if (cfg_start && idle && broadcast_read) begin
                 cfg_done <= 1'b1;
-                cfg_result <= 32'd0;
             end
         end
     end
