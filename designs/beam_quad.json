@@ -50,6 +50,7 @@
       "rtl/parity_check.v",
       "rtl/parity_repair.v",
       "rtl/pass_sequencer.v",
+      "rtl/real_multiplier.v",
       "rtl/register_block.v",
       "rtl/reply_bits.v",
       "rtl/reply_table.v",
