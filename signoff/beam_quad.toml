@@ -111,4 +111,4 @@ reason = "test_mode bypasses the reset synchronizer, so the tester drives every 
 [[extra_bench]]
 top = "beam_quad_tb"
 files = ["tb/beam_quad_tb.v"]
-plusargs = ["+test=partition"]
+plusargs = ["+test=partition", "+test=held"]

@@ -344,12 +344,28 @@ module beam_quad_tb;
         end
     endfunction
 
+    localparam integer MAX_REPLIES = 10;
+
     integer     reply_count;
-    reg [111:0] reply_bits  [0:3];
-    reg         reply_long  [0:3];
-    integer     reply_start [0:3];
-    integer     reply_beam  [0:3];
-    integer     reply_amp   [0:3];
+    reg [111:0] reply_bits  [0:MAX_REPLIES-1];
+    reg         reply_long  [0:MAX_REPLIES-1];
+    integer     reply_start [0:MAX_REPLIES-1];
+    integer     reply_beam  [0:MAX_REPLIES-1];
+    integer     reply_amp   [0:MAX_REPLIES-1];
+
+    // Outcome of each reply: whether its bits stay clean, whether it opens a slot and whether under
+    reg         reply_clean [0:MAX_REPLIES-1];
+    reg         reply_opens [0:MAX_REPLIES-1];
+    integer     reply_under [0:MAX_REPLIES-1];
+    integer     seen_open     [0:MAX_REPLIES-1];
+    integer     seen_overlap  [0:MAX_REPLIES-1];
+    integer     seen_finish   [0:MAX_REPLIES-1];
+    integer     seen_slot     [0:MAX_REPLIES-1];
+    reg         seen_under    [0:MAX_REPLIES-1];
+    integer     seen_distance [0:MAX_REPLIES-1];
+    integer     seen_start;
+    integer     preambles;
+    integer     slot_total;
 
     function automatic [63:0] reply_vector(input integer n);
         reg [63:0] value;
@@ -450,12 +466,29 @@ module beam_quad_tb;
             fail($sformatf("event %016h matches no reply on the air", evt_word[0]));
             return;
         end
+
+        // Keep one slot for each reply, from its open event to its finish event
+        if (kind == 0) begin
+            seen_start = evt_word[0][15:0];
+            seen_slot[found] = evt_word[0][61:59];
+            seen_under[found] = evt_word[0][58];
+        end else if (seen_open[found] == 0 || evt_word[0][61:59] != seen_slot[found]) begin
+            fail($sformatf("event of kind %0d from slot %0d for reply %0d, whose open event came from slot %0d (%0d open events)",
+                           kind, evt_word[0][61:59], found, seen_slot[found], seen_open[found]));
+        end
+        seen_distance[found] = vectors - reply_start[found];
         if (kind == 0) begin
             evt_open = evt_open + 1;
+            seen_open[found] = seen_open[found] + 1;
         end else if (kind == 1) begin
             evt_overlapped = evt_overlapped + 1;
+            seen_overlap[found] = seen_overlap[found] + 1;
         end else begin
             evt_finish = evt_finish + 1;
+            seen_finish[found] = seen_finish[found] + 1;
+            if (!reply_clean[found]) begin
+                return;
+            end
             checks = checks + 3;
             if (evt_word[0][56] !== reply_long[found] || evt_word[0][53:46] != (reply_long[found] ? 112 : 56)) begin
                 fail($sformatf("finish event of reply %0d: long %b, count %0d", found, evt_word[0][56], evt_word[0][53:46]));
@@ -497,6 +530,7 @@ module beam_quad_tb;
             fail($sformatf("SLOT_COUNT reads %0d, outside 4 to 8", value));
         end
         note($sformatf("SLOT_COUNT %0d", value));
+        slot_total = value;
 
         // Write and read back, then restore
         cfg_write(P_THRESH, 32'h5A);
@@ -693,6 +727,7 @@ module beam_quad_tb;
         integer n;
         integer first;
         note("replies giving events");
+        clear_replies;
         reply_count = 3;
         first = vectors;
         reply_bits[0] = make_reply(1'b0);
@@ -730,6 +765,389 @@ module beam_quad_tb;
         cfg_expect(P_STATUS, 32'h0, 32'h7, "STATUS after the replies");
     endtask
 
+    // ------------------------------------------------------------------
+    // Slot scenes
+    // ------------------------------------------------------------------
+
+    integer evt_ready_mode;
+    integer evt_release;
+
+    // A reply's own pulses pass the preamble test, quiet chips included, where its bits
+    // read 1,1,x,0,0 from a first chip or 0,0,x,x,1,1 from a second chip. The scenes keep
+    // such runs out, so that every slot that opens belongs to a reply that was sent.
+    function automatic bit false_start_ends(input [111:0] bits, input integer i);
+        false_start_ends = 1'b0;
+        if (i >= 4 && bits[115 - i] && bits[114 - i] && !bits[112 - i] && !bits[111 - i]) begin
+            false_start_ends = 1'b1;
+        end
+        if (i >= 5 && !bits[116 - i] && !bits[115 - i] && bits[112 - i] && bits[111 - i]) begin
+            false_start_ends = 1'b1;
+        end
+    endfunction
+
+    task automatic make_clean_reply(input bit long_reply, output [111:0] reply);
+        reg [111:0] bits;
+        integer count;
+        integer data;
+        integer index;
+        integer tries;
+        bit     clean;
+        count = long_reply ? 112 : 56;
+        data = count - 24;
+        clean = 1'b0;
+        bits = 112'h0;
+        for (tries = 0; tries < 20000 && !clean; tries = tries + 1) begin
+            bits = 112'h0;
+            bits[111:107] = long_reply ? 5'd17 : 5'd11;
+
+            // Draw the data bits, turning any bit that would end a false start
+            for (index = 5; index < data; index = index + 1) begin
+                bits[111 - index] = 1'($urandom);
+                if (false_start_ends(bits, index)) begin
+                    bits[111 - index] = !bits[111 - index];
+                end
+            end
+            bits[111 - data -: 24] = mode_s_parity(bits, data);
+            clean = 1'b1;
+            for (index = 5; index < count; index = index + 1) begin
+                if (false_start_ends(bits, index)) begin
+                    clean = 1'b0;
+                end
+            end
+        end
+        checks = checks + 1;
+        if (!clean) begin
+            fail("no reply without a false start was found");
+        end
+        reply = bits;
+    endtask
+
+    task automatic clear_replies;
+        integer r;
+        reply_count = 0;
+        for (r = 0; r < MAX_REPLIES; r = r + 1) begin
+            reply_bits[r] = 112'h0;
+            reply_long[r] = 1'b0;
+            reply_start[r] = -100000;
+            reply_beam[r] = 0;
+            reply_amp[r] = 0;
+            reply_clean[r] = 1'b1;
+            reply_opens[r] = 1'b1;
+            reply_under[r] = 0;
+            seen_open[r] = 0;
+            seen_overlap[r] = 0;
+            seen_finish[r] = 0;
+            seen_slot[r] = -1;
+            seen_under[r] = 1'b0;
+            seen_distance[r] = 0;
+        end
+    endtask
+
+    task automatic add_reply(input bit long_reply, input integer start, input integer beam, input integer amplitude);
+        reg [111:0] bits;
+        make_clean_reply(long_reply, bits);
+        reply_bits[reply_count] = bits;
+        reply_long[reply_count] = long_reply;
+        reply_start[reply_count] = start;
+        reply_beam[reply_count] = beam;
+        reply_amp[reply_count] = amplitude;
+        reply_count = reply_count + 1;
+    endtask
+
+    function automatic integer reply_span(input integer r);
+        reply_span = reply_long[r] ? 1200 : 640;
+    endfunction
+
+    // Replies at least 1.2 times stronger that begin inside reply r, each of which marks it
+    // overlapped when it opens its slot
+    function automatic integer stronger_count(input integer r);
+        integer k;
+        stronger_count = 0;
+        for (k = 0; k < reply_count; k = k + 1) begin
+            if (k != r && reply_opens[k] && 5 * reply_amp[k] >= 6 * reply_amp[r] && reply_start[k] > reply_start[r] + 2
+                && reply_start[k] < reply_start[r] + reply_span(r)) begin
+                stronger_count = stronger_count + 1;
+            end
+        end
+    endfunction
+
+    // A reply stays clean unless a reply of more than a quarter of its amplitude shares its beam and time
+    task automatic mark_clean;
+        integer r;
+        integer k;
+        for (r = 0; r < reply_count; r = r + 1) begin
+            for (k = 0; k < reply_count; k = k + 1) begin
+                if (k != r && reply_beam[k] == reply_beam[r] && 4 * reply_amp[k] > reply_amp[r]
+                    && reply_start[k] < reply_start[r] + reply_span(r) && reply_start[r] < reply_start[k] + reply_span(k)) begin
+                    reply_clean[r] = 1'b0;
+                end
+            end
+        end
+    endtask
+
+    // Play vectors first to last; evt_ready is high (mode 0), random (1) or low until evt_release (2).
+    // A configuration read of SLOT_BUSY and STATUS is made at vector probe.
+    reg [31:0] probe_busy;
+    reg [31:0] probe_status;
+
+    task automatic play_scene(input integer last, input integer probe);
+        integer n;
+        for (n = vectors; n <= last; n = n + 1) begin
+            case (evt_ready_mode)
+                0: evt_ready = 1'b1;
+                1: evt_ready = $urandom_range(3, 0) != 0;
+                default: evt_ready = n >= evt_release;
+            endcase
+            next_valid = 1'b1;
+            next_data = reply_vector(n);
+            cycle_step;
+            idle(1);
+            if (n == probe) begin
+                cfg_access(1'b0, P_SLOT_BUSY, 32'h0, probe_busy);
+                cfg_access(1'b0, P_STATUS, 32'h0, probe_status);
+                idle(8);
+            end else begin
+                idle(9);
+            end
+        end
+        // Keep a held stream held, since a packet started now would latch its header early
+        if (evt_ready_mode != 2 || last >= evt_release) begin
+            evt_ready = 1'b1;
+        end
+        idle(50);
+    endtask
+
+    // Each reply opens one slot and finishes from it, marked under or not, and is marked
+    // overlapped at least once and at most once for each stronger reply that began inside it
+    task automatic expect_outcomes(input string scene);
+        integer r;
+        integer most;
+        for (r = 0; r < reply_count; r = r + 1) begin
+            checks = checks + 4;
+            if (seen_open[r] != reply_opens[r] || seen_finish[r] != reply_opens[r]) begin
+                fail($sformatf("%s: reply %0d (beam %0d, start %0d) gave %0d open and %0d finish events, expected %0d",
+                               scene, r, reply_beam[r], reply_start[r], seen_open[r], seen_finish[r], reply_opens[r]));
+            end
+            if (reply_opens[r] && reply_under[r] != 2 && seen_under[r] !== reply_under[r][0]) begin
+                fail($sformatf("%s: reply %0d opened with under %b, expected %b", scene, r, seen_under[r], reply_under[r]));
+            end
+            most = reply_opens[r] ? stronger_count(r) : 0;
+            if (seen_overlap[r] > most || (most > 0 && seen_overlap[r] == 0)) begin
+                fail($sformatf("%s: reply %0d in slot %0d gave %0d overlapped events, with %0d stronger replies begun inside it",
+                               scene, r, seen_slot[r], seen_overlap[r], most));
+            end
+        end
+    endtask
+
+    // Hold evt_ready low while every slot fills and one reply more finds none free. A chain of
+    // four short replies 2 us apart takes the first four slots, each at least 1.44 times the
+    // last and so a retrigger at its first test, and two later replies take the others. Every
+    // slot then sends its events within 4,095 vectors of its reply's start, slot 3 after more
+    // than 4,031, and each start field must still be exact.
+    task automatic held_events;
+        integer base;
+        integer k;
+        integer used;
+        integer amplitude [0:3];
+        note("slots held by a stalled event stream");
+        amplitude[0] = 9;
+        amplitude[1] = 13;
+        amplitude[2] = 19;
+        amplitude[3] = 28;
+        clear_replies;
+        base = vectors + 300;
+        for (k = 0; k <= slot_total; k = k + 1) begin
+            if (k < 4) begin
+                add_reply(1'b0, base + 20 * k, k, amplitude[k]);
+            end else begin
+                add_reply(1'b0, base + 700 * (k - 3) + 60, k % 4, 40);
+            end
+        end
+        reply_opens[slot_total] = 1'b0;
+        mark_clean;
+        cfg_write(P_RETRIG, 32'h10);
+        evt_ready_mode = 2;
+        evt_release = base + 4090;
+        play_scene(reply_start[slot_total] + 120, reply_start[slot_total] - 30);
+        checks = checks + 2;
+        if (probe_busy != (32'h1 << slot_total) - 1 || (probe_status & S_SLOT_FULL) != 0) begin
+            fail($sformatf("with %0d replies waiting, SLOT_BUSY reads 0x%02h and STATUS 0x%02h", slot_total, probe_busy, probe_status));
+        end
+        cfg_expect(P_STATUS, S_SLOT_FULL, S_SLOT_FULL, "STATUS after one reply more than the slots");
+        play_scene(evt_release + 40, -1);
+        expect_outcomes("held events");
+
+        // Every slot took one reply
+        used = 0;
+        for (k = 0; k < slot_total; k = k + 1) begin
+            if (seen_slot[k] >= 0) begin
+                used = used | (1 << seen_slot[k]);
+            end
+        end
+        checks = checks + 2;
+        if (used != (1 << slot_total) - 1) begin
+            fail($sformatf("the held replies used slots 0x%02h", used));
+        end
+        note($sformatf("slot %0d sent its finish event %0d vectors after its reply began", seen_slot[3], seen_distance[3]));
+        if (seen_distance[3] < 4032 || seen_distance[3] > 4094) begin
+            fail($sformatf("slot %0d sent its finish event after %0d vectors, outside the planned 4,032 to 4,094", seen_slot[3], seen_distance[3]));
+        end
+        cfg_expect(P_PREAMBLES, preambles + slot_total, 32'hFFFF_FFFF, "PREAMBLES after the held replies");
+        preambles = preambles + slot_total;
+        expect_status(S_SLOT_FULL, "STATUS after the held replies");
+        cfg_expect(P_SLOT_BUSY, 32'h0, 32'hFFFF_FFFF, "SLOT_BUSY after the held replies");
+        cfg_write(P_RETRIG, 32'h20);
+    endtask
+
+    // Hold one reply's events for 5,000 vectors: its start field must still be exact
+    task automatic held_long;
+        note("events held for 5,000 vectors");
+        clear_replies;
+        add_reply(1'b0, vectors + 300, 1, 40);
+        evt_ready_mode = 2;
+        evt_release = reply_start[0] + 5000;
+        play_scene(evt_release + 40, -1);
+        expect_outcomes("events held for 5,000 vectors");
+        note($sformatf("the held reply sent its finish event %0d vectors after it began", seen_distance[0]));
+    endtask
+
+    // Chain of long replies, 5 us apart on beams 0 to 3 in turn. Each is at least 1.44 times the
+    // last, so that with a retrigger margin of 1.0 it opens its own slot already at its first
+    // test, one sample early at 4/5 of its level. The spacing puts each preamble's quiet chips
+    // on quiet preamble chips of the last reply, so that no quiet tap is left out and no test
+    // passes earlier still. The fifth and sixth replies share a beam with the first and second
+    // at more than 5.5 times their amplitude, so that three data pulses of the weaker one and
+    // the first preamble pulse of the stronger one never pass the pulse test together.
+    task automatic add_chain(input integer count, input integer first_start);
+        integer k;
+        integer amplitude [0:5];
+        amplitude[0] = 9;
+        amplitude[1] = 13;
+        amplitude[2] = 19;
+        amplitude[3] = 28;
+        amplitude[4] = 50;
+        amplitude[5] = 72;
+        for (k = 0; k < count; k = k + 1) begin
+            add_reply(1'b1, first_start + 50 * k, k % 4, amplitude[k]);
+        end
+    endtask
+
+    task automatic chain_scene(input string name, input bit with_under);
+        integer base;
+        integer count;
+        count = with_under ? 3 : (slot_total > 6 ? 6 : slot_total);
+        note(name);
+        clear_replies;
+        base = vectors + 300;
+        add_chain(count, base);
+        if (with_under) begin
+            add_reply(1'b0, base + 180, 3, 16);
+            reply_under[3] = 1;
+        end
+        mark_clean;
+        cfg_write(P_RETRIG, 32'h10);
+        evt_ready_mode = 0;
+        play_scene(reply_start[reply_count - 1] + 1300, reply_start[reply_count - 1] + 100);
+        checks = checks + 1;
+        if ($countones(probe_busy) != reply_count || (probe_status & S_SLOT_FULL) != 0) begin
+            fail($sformatf("%s: with %0d replies on the air, SLOT_BUSY reads 0x%02h and STATUS 0x%02h", name, reply_count,
+                           probe_busy, probe_status));
+        end
+        expect_outcomes(name);
+        cfg_expect(P_PREAMBLES, preambles + reply_count, 32'hFFFF_FFFF, {"PREAMBLES after the ", name});
+        preambles = preambles + reply_count;
+        cfg_expect(P_STATUS, 32'h0, 32'h7, {"STATUS after the ", name});
+        cfg_write(P_RETRIG, 32'h20);
+    endtask
+
+    // A slot sends one overlapped event for each stronger reply, however many of that reply's
+    // tests merge into its slot. The first two replies end before the stronger one arrives on
+    // two beams, so that the third slot's overlapped event leaves before the merges that follow.
+    task automatic overlap_once;
+        integer base;
+        note("one overlapped event for a stronger reply on two beams");
+        clear_replies;
+        base = vectors + 300;
+        add_reply(1'b0, base, 0, 9);
+        add_reply(1'b0, base + 50, 1, 13);
+        add_reply(1'b1, base + 100, 2, 19);
+        add_reply(1'b1, base + 800, 0, 30);
+        add_reply(1'b1, base + 800, 3, 28);
+        reply_bits[4] = reply_bits[3];
+        reply_opens[4] = 1'b0;
+        reply_under[3] = 2;
+        mark_clean;
+        cfg_write(P_RETRIG, 32'h10);
+        evt_ready_mode = 0;
+        play_scene(base + 2100, -1);
+        expect_outcomes("stronger reply on two beams");
+        checks = checks + 1;
+        if (seen_overlap[2] != 1) begin
+            fail($sformatf("slot %0d gave %0d overlapped events for one stronger reply", seen_slot[2], seen_overlap[2]));
+        end
+        cfg_expect(P_PREAMBLES, preambles + 4, 32'hFFFF_FFFF, "PREAMBLES after the reply on two beams");
+        preambles = preambles + 4;
+        cfg_expect(P_STATUS, 32'h0, 32'h7, "STATUS after the reply on two beams");
+        cfg_write(P_RETRIG, 32'h20);
+    endtask
+
+    // Assert rst_n in the middle of the cycle in which a window read returns: every output
+    // register clears at once, before the next clock edge.
+    task automatic reset_in_read;
+        integer index;
+        note("rst_n asserted while a window read returns");
+        evt_ready_mode = 0;
+        next_read = 1'b1;
+        next_read_bank = 2'd1;
+        next_read_row = 9'd4;
+        next_read_check = 1'b0;
+        cycle_step;
+        idle(1);
+        repeat (4) begin
+            @(posedge clk);
+        end
+        #(period_ns / 4.0);
+        checks = checks + 2;
+        if (win_rd_valid !== 1'b1) begin
+            fail("the window read did not return before the reset");
+        end
+        rst_n = 1'b0;
+        #(1.0);
+        if (win_rd_valid !== 1'b0 || evt_valid !== 1'b0 || cfg_ack !== 1'b0) begin
+            fail($sformatf("1 ns after rst_n fell, win_rd_valid %b, evt_valid %b, cfg_ack %b", win_rd_valid, evt_valid, cfg_ack));
+        end
+
+        // Forget the responses in flight and the vector count
+        for (index = 0; index < 16; index = index + 1) begin
+            rd_due[index] = 1'b0;
+            ack_due[index] = 1'b0;
+        end
+        vectors = 0;
+        preambles = 0;
+        #(60.0);
+        rst_n = 1'b1;
+        repeat (8) begin
+            @(posedge clk);
+        end
+        cfg_expect(P_VECTORS, 32'h0, 32'hFFFF_FFFF, "VECTORS after the reset");
+        cfg_expect(P_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the reset");
+    endtask
+
+    // A reply whose first sample comes before vector 0 is found at vector 49, with start 0
+    task automatic reply_before_start;
+        note("reply beginning one sample before vector 0");
+        clear_replies;
+        add_reply(1'b0, -1, 2, 50);
+        evt_ready_mode = 0;
+        play_scene(800, -1);
+        expect_outcomes("reply before vector 0");
+        checks = checks + 1;
+        if (seen_start != 0) begin
+            fail($sformatf("the reply that began before vector 0 opened with start %0d, expected 0", seen_start));
+        end
+        cfg_expect(P_PREAMBLES, 32'd1, 32'hFFFF_FFFF, "PREAMBLES after the reply before vector 0");
+    endtask
+
     integer bank_index;
     integer row_index;
 
@@ -742,6 +1160,11 @@ module beam_quad_tb;
         last_valid_edge = -100;
         last_cfg_rdata = 32'h0;
         reply_count = 0;
+        clear_replies;
+        evt_ready_mode = 0;
+        evt_release = 0;
+        seen_start = -1;
+        preambles = 0;
         evt_index = 0;
         evt_packets = 0;
         evt_open = 0;
@@ -790,7 +1213,7 @@ module beam_quad_tb;
         void'($urandom(7));
 
         // Reset
-        note("reset");
+        note($sformatf("run %s", test_name));
         reset_seen = 1'b1;
         #(100.0);
         rst_n = 1'b1;
@@ -800,6 +1223,10 @@ module beam_quad_tb;
 
         note("register reset values");
         check_reset_values;
+        if (test_name == "held") begin
+            held_long;
+            finish_run;
+        end
         cfg_overlap;
         note("ring traffic with window reads and writes");
         ring_traffic(200);
@@ -810,6 +1237,13 @@ module beam_quad_tb;
         spacing_error;
         preamble_events;
         read_ring;
+        preambles = 3;
+        held_events;
+        chain_scene("chain of replies in every slot", 1'b0);
+        chain_scene("weaker reply under the third of a chain", 1'b1);
+        overlap_once;
+        reset_in_read;
+        reply_before_start;
         cfg_expect(P_STATUS, 32'h0, 32'h7, "STATUS at the end");
         finish_run;
     end

@@ -2020,7 +2020,8 @@ module biya_adsb_tb;
             ahb_read(part_addr(q, P_PREAMBLES), count);
             note($sformatf("partition %0d opened %0d slots", q, count));
         end
-        check_sticky("end of run", 1'b1);
+        check_sticky("end of the case", 1'b1);
+        slot_scenes;
     endtask
 
     // ------------------------------------------------------------------
@@ -2531,6 +2532,251 @@ module biya_adsb_tb;
             end
         end
         ahb_write(cast_addr(P_RETRIG), 32'h20);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Slot scenes: chains of replies made by the bench
+    // ------------------------------------------------------------------
+
+    // A reply's own pulses pass the preamble test, quiet chips included, where its bits
+    // read 1,1,x,0,0 from a first chip or 0,0,x,x,1,1 from a second chip. The scenes keep
+    // such runs out, so that every slot that opens belongs to a reply that was sent.
+    function automatic bit false_start_ends(input [111:0] bits, input integer i);
+        false_start_ends = 1'b0;
+        if (i >= 4 && bits[115 - i] && bits[114 - i] && !bits[112 - i] && !bits[111 - i]) begin
+            false_start_ends = 1'b1;
+        end
+        if (i >= 5 && !bits[116 - i] && !bits[115 - i] && bits[112 - i] && bits[111 - i]) begin
+            false_start_ends = 1'b1;
+        end
+    endfunction
+
+    task automatic make_clean_reply(input bit long_reply, output [111:0] reply);
+        reg [111:0] bits;
+        integer count;
+        integer data;
+        integer index;
+        integer tries;
+        bit     clean;
+        count = long_reply ? 112 : 56;
+        data = count - 24;
+        clean = 1'b0;
+        bits = 112'h0;
+        for (tries = 0; tries < 20000 && !clean; tries = tries + 1) begin
+            bits = 112'h0;
+            bits[111:107] = long_reply ? 5'd17 : 5'd11;
+
+            // Draw the data bits, turning any bit that would end a false start
+            for (index = 5; index < data; index = index + 1) begin
+                bits[111 - index] = 1'($urandom);
+                if (false_start_ends(bits, index)) begin
+                    bits[111 - index] = !bits[111 - index];
+                end
+            end
+            bits[111 - data -: 24] = mode_s_parity(bits, data);
+            clean = 1'b1;
+            for (index = 5; index < count; index = index + 1) begin
+                if (false_start_ends(bits, index)) begin
+                    clean = 1'b0;
+                end
+            end
+        end
+        checks = checks + 1;
+        if (!clean) begin
+            fail("no reply without a false start was found");
+        end
+        reply = bits;
+    endtask
+
+    integer    scene_count;
+    reg        scene_must    [0:SYNTH_REPLIES-1];
+    reg        scene_under   [0:SYNTH_REPLIES-1];
+    reg        scene_playing;
+    reg [31:0] busy_seen;
+
+    task automatic clear_scene;
+        integer r;
+        scene_count = 0;
+        for (r = 0; r < SYNTH_REPLIES; r = r + 1) begin
+            synth_bits[r] = 112'h0;
+            synth_start[r] = -100000;
+            synth_beam[r] = 0;
+            synth_amp[r] = 0;
+            scene_must[r] = 1'b0;
+            scene_under[r] = 1'b0;
+        end
+    endtask
+
+    task automatic add_reply(input bit long_reply, input integer start, input integer beam, input integer amplitude);
+        reg [111:0] bits;
+        make_clean_reply(long_reply, bits);
+        synth_bits[scene_count] = bits;
+        synth_start[scene_count] = start;
+        synth_beam[scene_count] = beam;
+        synth_amp[scene_count] = amplitude;
+        scene_count = scene_count + 1;
+    endtask
+
+    // Chain of long replies in partition 0, 5 us apart on beams 0 to 3 in turn. Each is
+    // at least 1.44 times the last, so that with a retrigger margin of 1.0 it opens its own
+    // slot already at its first test, one sample early at 4/5 of its level, and does not
+    // come under the last one. The spacing puts each preamble's quiet chips on quiet
+    // preamble chips of the last reply, so that no quiet tap is left out and no test passes
+    // earlier still. The fifth and sixth replies share a beam with the first and second at
+    // more than 5.5 times their amplitude, so that three data pulses of the weaker one and
+    // the first preamble pulse of the stronger one never pass the pulse test together.
+    task automatic add_chain(input integer count, input integer first_start);
+        integer k;
+        integer amplitude [0:5];
+        amplitude[0] = 9;
+        amplitude[1] = 13;
+        amplitude[2] = 19;
+        amplitude[3] = 28;
+        amplitude[4] = 50;
+        amplitude[5] = 72;
+        for (k = 0; k < count; k = k + 1) begin
+            add_reply(1'b1, first_start + 50 * k, k % 4, amplitude[k]);
+        end
+        scene_must[scene_count - 1] = 1'b1;
+    endtask
+
+    // A reply of the same partition, at least 1.2 times stronger, began inside reply r
+    function automatic bit stronger_began(input integer r);
+        integer k;
+        integer span;
+        span = synth_bits[r][111] ? 1200 : 640;
+        stronger_began = 1'b0;
+        for (k = 0; k < scene_count; k = k + 1) begin
+            if (k != r && synth_beam[k] / 4 == synth_beam[r] / 4 && 5 * synth_amp[k] >= 6 * synth_amp[r]
+                && synth_start[k] > synth_start[r] + 2 && synth_start[k] < synth_start[r] + span) begin
+                stronger_began = 1'b1;
+            end
+        end
+    endfunction
+
+    task automatic poll_slot_busy;
+        reg [31:0] value;
+        busy_seen = 0;
+        while (scene_playing) begin
+            ahb_read(part_addr(0, P_SLOT_BUSY), value);
+            busy_seen = busy_seen | value;
+        end
+    endtask
+
+    // Play the scene from a fresh reset and check the messages, the slot registers and the sticky bits
+    task automatic play_scene(input string name, input integer length);
+        integer    n;
+        integer    g;
+        integer    r;
+        integer    found;
+        integer    delta;
+        integer    q;
+        integer    must_found [0:SYNTH_REPLIES-1];
+        reg [31:0] value;
+        start_functional(60.0);
+        ahb_write(part_addr(0, P_RETRIG), 32'h10);
+        top_may = S_PASS_SKIP;
+        first_got = got_count;
+        for (r = 0; r < scene_count; r = r + 1) begin
+            must_found[r] = 0;
+        end
+        note($sformatf("scene %s: %0d replies", name, scene_count));
+        scene_playing = 1'b1;
+        fork
+            begin
+                for (n = 0; n < length; n = n + 1) begin
+                    offer(synth_vector(n), 4'hF);
+                    idle_cycles(9);
+                end
+                scene_playing = 1'b0;
+            end
+            poll_slot_busy;
+        join
+        wait_queue_empty;
+
+        // Every message is a reply of the scene with its flags
+        for (g = first_got; g < got_count && g < MAX_MESSAGES; g = g + 1) begin
+            found = -1;
+            for (r = 0; r < scene_count; r = r + 1) begin
+                delta = $signed(got_word0[g][63:32]) - synth_start[r];
+                if (got_bits(g) == synth_bits[r] && delta >= -2 && delta <= 2 && got_word0[g][31:30] == synth_beam[r] / 4) begin
+                    found = r;
+                end
+            end
+            checks = checks + 1;
+            if (found < 0) begin
+                fail($sformatf("scene %s: message %0d is no reply of the scene: %s", name, g, describe_got(g)));
+                continue;
+            end
+            must_found[found] = must_found[found] + 1;
+            checks = checks + 4;
+            if (got_word0[g][18] !== 1'b1 || got_word0[g][17] !== synth_bits[found][111]) begin
+                fail($sformatf("scene %s: reply %0d arrives without parity_ok or with the wrong length: %s", name, found, describe_got(g)));
+            end
+            if ($signed(got_word0[g][63:32]) < 0) begin
+                fail($sformatf("scene %s: reply %0d is given a start before vector 0: %s", name, found, describe_got(g)));
+            end
+            if (got_word0[g][14] !== stronger_began(found)) begin
+                fail($sformatf("scene %s: reply %0d has overlapped %b, but a stronger reply %s inside it: %s", name, found,
+                               got_word0[g][14], stronger_began(found) ? "began" : "never began", describe_got(g)));
+            end
+            if (got_word0[g][15] !== scene_under[found]) begin
+                fail($sformatf("scene %s: reply %0d has under %b, expected %b: %s", name, found, got_word0[g][15],
+                               scene_under[found], describe_got(g)));
+            end
+            if (scene_must[found] && got_word0[g][31:28] != synth_beam[found]) begin
+                fail($sformatf("scene %s: reply %0d arrives with beam %0d, sent on %0d", name, found, got_word0[g][31:28],
+                               synth_beam[found]));
+            end
+        end
+        for (r = 0; r < scene_count; r = r + 1) begin
+            checks = checks + 1;
+            if (must_found[r] > 1 || (scene_must[r] && must_found[r] != 1)) begin
+                fail($sformatf("scene %s: reply %0d (beam %0d, start %0d) arrived %0d times", name, r, synth_beam[r],
+                               synth_start[r], must_found[r]));
+            end
+        end
+        note($sformatf("scene %s: %0d messages, slots seen busy 0x%02h", name, got_count - first_got, busy_seen));
+
+        // Every reply sent took one slot, and none found the partition full
+        for (q = 0; q < 4; q = q + 1) begin
+            n = 0;
+            for (r = 0; r < scene_count; r = r + 1) begin
+                n = n + (synth_beam[r] / 4 == q);
+            end
+            ahb_expect(part_addr(q, P_PREAMBLES), n, 32'hFFFF_FFFF, $sformatf("scene %s: partition %0d PREAMBLES", name, q));
+        end
+        check_sticky({"scene ", name}, 1'b1);
+    endtask
+
+    task automatic slot_scenes;
+        reg [31:0] value;
+        ahb_read(part_addr(0, P_SLOT_COUNT), value);
+        slot_count = value;
+
+        // A reply whose first sample precedes vector 0 is found at vector 0, and a weaker
+        // reply under the strongest of a chain takes a slot marked under.
+        clear_scene;
+        add_reply(1'b0, -1, 5, 60);
+        scene_must[0] = 1'b1;
+        add_chain(3, 800);
+        add_reply(1'b0, 980, 3, 16);
+        scene_under[scene_count - 1] = 1'b1;
+        play_scene("under a chain", 2300);
+
+        // The fourth reply of a chain is the strongest
+        clear_scene;
+        add_chain(4, 300);
+        play_scene("chain of four", 1900);
+
+        // Every slot is busy at once, and the last and strongest reply takes the last one
+        clear_scene;
+        add_chain(slot_count > 6 ? 6 : slot_count, 300);
+        play_scene("full chain", 2100);
+        checks = checks + 1;
+        if (busy_seen != (32'h1 << slot_count) - 1) begin
+            fail($sformatf("scene full chain: SLOT_BUSY showed 0x%02h, not every one of the %0d slots", busy_seen, slot_count));
+        end
     endtask
 
     // ------------------------------------------------------------------
