@@ -2007,7 +2007,8 @@ module biya_adsb_tb;
         watchdog_ns = 3.0e6;
         start_functional(100.0);
         run_case_simple("lead", 1);
-        check_sticky("end of run", 1'b1);
+        check_sticky("end of the case", 1'b1);
+        repair_scene;
     endtask
 
     task automatic run_multibeam;
@@ -2777,6 +2778,191 @@ module biya_adsb_tb;
         if (busy_seen != (32'h1 << slot_count) - 1) begin
             fail($sformatf("scene full chain: SLOT_BUSY showed 0x%02h, not every one of the %0d slots", busy_seen, slot_count));
         end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Low-confidence repair: replies with ambiguous bits
+    // ------------------------------------------------------------------
+
+    // Ambiguous bits carry a pulse on both chips, the weaker at 85% of the stronger, which the
+    // slicer takes the right way but marks low-confidence. A wrong bit has its stronger pulse
+    // on the wrong chip.
+    localparam integer REPAIR_REPLIES = 8;
+
+    reg [111:0] soft_mask  [0:REPAIR_REPLIES-1];
+    reg [111:0] wrong_mask [0:REPAIR_REPLIES-1];
+
+    function automatic integer soft_level(input integer r, input integer offset);
+        integer chip;
+        integer index;
+        bit     first;
+        bit     pulse_first;
+        soft_level = 0;
+        chip = offset / 5;
+        if (offset >= 0 && chip < 16) begin
+            soft_level = (chip == 0 || chip == 2 || chip == 7 || chip == 9) ? synth_amp[r] : 0;
+        end else if (offset >= 0 && chip < 240) begin
+            index = (chip - 16) / 2;
+            first = (chip - 16) % 2 == 0;
+            pulse_first = synth_bits[r][111 - index] ^ wrong_mask[r][111 - index];
+            if (first == pulse_first) begin
+                soft_level = synth_amp[r];
+            end else if (soft_mask[r][111 - index]) begin
+                soft_level = synth_amp[r] * 85 / 100;
+            end
+        end
+    endfunction
+
+    function automatic [255:0] soft_vector(input integer n);
+        reg [255:0] value;
+        integer r;
+        integer beam;
+        integer level [0:15];
+        for (beam = 0; beam < 16; beam = beam + 1) begin
+            level[beam] = $signed($urandom_range(4, 0)) - 2;
+        end
+        for (r = 0; r < REPAIR_REPLIES; r = r + 1) begin
+            level[synth_beam[r]] = level[synth_beam[r]] + soft_level(r, n - synth_start[r]);
+        end
+        value = 256'h0;
+        for (beam = 0; beam < 16; beam = beam + 1) begin
+            value[16 * beam +: 8] = 8'(level[beam] > 127 ? 127 : level[beam]);
+            value[16 * beam + 8 +: 8] = 8'($signed($urandom_range(4, 0)) - 2);
+        end
+        soft_vector = value;
+    endfunction
+
+    // Remainder over all 112 bits of a long reply, zero when its parity checks
+    function automatic [23:0] long_remainder(input [111:0] bits);
+        long_remainder = mode_s_parity({bits[111:24], 24'h0}, 88) ^ bits[23:0];
+    endfunction
+
+    // The repair that the specification's search finds: the first single low-confidence bit in
+    // bit order, else the first pair, among at most 16 such bits
+    task automatic expected_repair(input [111:0] sliced, input [111:0] low, output [111:0] repaired, output integer flips);
+        integer first;
+        integer second;
+        integer count;
+        repaired = sliced;
+        flips = 0;
+        count = $countones(low);
+        if (long_remainder(sliced) == 0 || count > 16) begin
+            return;
+        end
+        for (first = 0; first < 112 && flips == 0; first = first + 1) begin
+            if (low[111 - first] && long_remainder(sliced ^ (112'h1 << (111 - first))) == 0) begin
+                repaired = sliced ^ (112'h1 << (111 - first));
+                flips = 1;
+            end
+        end
+        for (first = 0; first < 112 && flips == 0; first = first + 1) begin
+            for (second = first + 1; second < 112 && flips == 0 && low[111 - first]; second = second + 1) begin
+                if (low[111 - second]
+                    && long_remainder(sliced ^ (112'h1 << (111 - first)) ^ (112'h1 << (111 - second))) == 0) begin
+                    repaired = sliced ^ (112'h1 << (111 - first)) ^ (112'h1 << (111 - second));
+                    flips = 2;
+                end
+            end
+        end
+    endtask
+
+    // Seven long replies put their 16 ambiguous bits on every position 0 to 111 between them,
+    // two of them wrong, and the repair search must find them. An eighth reply, stronger so that
+    // no pass takes it as the weaker reply, has 17 ambiguous bits with one wrong, and is not
+    // repaired. CTRL.keep_failed shows it.
+    task automatic repair_scene;
+        integer    r;
+        integer    m;
+        integer    g;
+        integer    n;
+        integer    found;
+        integer    delta;
+        integer    flips;
+        reg [111:0] sliced;
+        reg [111:0] repaired;
+        integer    repairs [0:REPAIR_REPLIES-1];
+        reg [31:0] value;
+        reg [31:0] skips;
+        reg [111:0] result [0:REPAIR_REPLIES-1];
+        note("low-confidence bits for the repair search");
+        start_functional(60.0);
+        ahb_write(A_CTRL, 32'h7);
+        clear_scene;
+        for (r = 0; r < REPAIR_REPLIES; r = r + 1) begin
+            add_reply(1'b1, 300 + 1400 * (r / 4) + 30 * (r % 4), 4 * (r % 4) + r / 4, r < 7 ? 60 : 80);
+            soft_mask[r] = 112'h0;
+            wrong_mask[r] = 112'h0;
+        end
+        for (r = 0; r < 7; r = r + 1) begin
+            for (m = 0; m < 16; m = m + 1) begin
+                soft_mask[r][111 - (r + 7 * m)] = 1'b1;
+            end
+            wrong_mask[r][111 - (r + 7 * 5)] = 1'b1;
+            wrong_mask[r][111 - (r + 7 * 12)] = 1'b1;
+        end
+        for (m = 0; m < 17; m = m + 1) begin
+            soft_mask[7][111 - (3 + 6 * m)] = 1'b1;
+        end
+        wrong_mask[7][111 - (3 + 6 * 9)] = 1'b1;
+        for (r = 0; r < REPAIR_REPLIES; r = r + 1) begin
+            sliced = synth_bits[r] ^ wrong_mask[r];
+            expected_repair(sliced, soft_mask[r], repaired, flips);
+            result[r] = repaired;
+            repairs[r] = flips;
+        end
+
+        first_got = got_count;
+        for (n = 0; n < 300 + 1400 + 90 + 1300; n = n + 1) begin
+            offer(soft_vector(n), 4'hF);
+            idle_cycles(9);
+        end
+        wait_queue_empty;
+
+        // One message for each reply, with its repaired bits, repair count and low-confidence count
+        for (r = 0; r < REPAIR_REPLIES; r = r + 1) begin
+            found = -1;
+            for (g = first_got; g < got_count && g < MAX_MESSAGES; g = g + 1) begin
+                delta = $signed(got_word0[g][63:32]) - synth_start[r];
+                if (delta >= -2 && delta <= 2 && got_word0[g][31:28] == synth_beam[r]) begin
+                    found = g;
+                end
+            end
+            checks = checks + 1;
+            if (found < 0) begin
+                fail($sformatf("no message for reply %0d with 16 or more low-confidence bits (beam %0d, start %0d)", r,
+                               synth_beam[r], synth_start[r]));
+                continue;
+            end
+            note($sformatf("reply %0d: %0d repaired, %0d low-confidence, parity_ok %b", r, got_word0[found][20:19],
+                           got_word0[found][27:21], got_word0[found][18]));
+            checks = checks + 4;
+            if (got_bits(found) !== result[r]) begin
+                fail($sformatf("reply %0d: message bits %028h, expected %028h", r, got_bits(found), result[r]));
+            end
+            if (got_word0[found][20:19] != repairs[r] || got_word0[found][27:21] != $countones(soft_mask[r])) begin
+                fail($sformatf("reply %0d: repaired %0d and low_conf %0d, expected %0d and %0d", r, got_word0[found][20:19],
+                               got_word0[found][27:21], repairs[r], $countones(soft_mask[r])));
+            end
+            if (got_word0[found][18] !== (long_remainder(result[r]) == 0)) begin
+                fail($sformatf("reply %0d: parity_ok %b", r, got_word0[found][18]));
+            end
+            if (got_word0[found][16:14] != 3'b000) begin
+                fail($sformatf("reply %0d: isolated reply with resolved, under or overlapped set: %s", r, describe_got(found)));
+            end
+        end
+        checks = checks + 1;
+        if (got_count - first_got != REPAIR_REPLIES) begin
+            fail($sformatf("%0d messages for the %0d replies with low-confidence bits", got_count - first_got, REPAIR_REPLIES));
+        end
+        ahb_write(A_CTRL, 32'h5);
+
+        // The scheduler may take the unrepaired reply for a pass that the ring no longer holds
+        ahb_read(A_PASSES, value);
+        ahb_read(A_PASS_SKIPS, skips);
+        note($sformatf("PASSES %0d, PASS_SKIPS %0d after the repair search", value, skips));
+        top_may = S_PASS_SKIP;
+        check_sticky("after the repair search", 1'b1);
+        top_may = 0;
     endtask
 
     // ------------------------------------------------------------------
