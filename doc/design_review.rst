@@ -70,13 +70,13 @@ The plan was reviewed against the requirements before design work began. Each re
    * - R12
      - Combining 16 beams at one word a cycle cost 16,000 to 19,000 cells.
      - serious
-     - Residuals are summed over each half-chip first and weighted by four time-shared complex multipliers.
-     - the top's first synthesis cell count by unit
+     - Residuals are summed over each half-chip first and weighted by time-shared multipliers: three complex units and one real multiplier in five steps a chip, the shortest spacing of two chips on the read port.
+     - the top's synthesis cell count by unit (runs/biya_adsb_cells_units.rst)
    * - R13
      - Two collisions ending 1 us apart: the second waited 22.8 us against a deadline of 21.4 us.
      - serious
      - The estimate runs two segments ahead of the subtraction and they share the read port by turns.
-     - bench run ``workload`` (``FIGURE pass_cycles``). Open: the model skips 13 of 67 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine, and the RTL runs 45 passes against the model's 49: its passes take the model's time since the combiner takes four cycles a chip, but its scheduler dispatches each pass later than the model
+     - bench run ``workload`` (``FIGURE pass_cycles``). Open: the model skips 13 of 67 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine, and the RTL runs 45 passes against the model's 49: its longest pass takes the model's time, but its scheduler dispatches each pass later than the model, and its passes and finish events differ from the model's by up to 86 cycles and 9 vectors, to which the counts are sensitive (runs/biya_adsb_dispatch.rst)
    * - S1
      - A strong 112-bit reply alone: wherever its bits read 1,1,x,0,0 (or 0,0,x,x,1,1), its own pulses fill a preamble's four chips, the under test passes, and about 13 false slots a reply fill every slot.
      - serious
