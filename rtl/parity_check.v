@@ -3,6 +3,7 @@
 module parity_check (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         clear,
     input  wire         bit_valid,
     input  wire         bit_value,
@@ -18,6 +19,8 @@ module parity_check (
     localparam [23:0] GENERATOR = 24'hFFF409;
 
     wire [23:0] shifted;
+    wire        list_shift;
+    wire        list_clk;
 
     // Divide with the newest bit as the lowest term
     assign shifted = {remainder[22:0], bit_value} ^ (remainder[23] ? GENERATOR : 24'd0);
@@ -39,14 +42,28 @@ module parity_check (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             list_count <= 5'd0;
-            list_positions <= 112'd0;
         end else if (clear) begin
             list_count <= 5'd0;
         end else if (bit_valid && bit_conf && (list_count != 5'd17)) begin
             list_count <= list_count + 5'd1;
-            if (list_count[4] == 1'b0) begin
-                list_positions <= {list_positions[104:0], bit_position};
-            end
+        end
+    end
+
+    // Shift the position list through its own clock gate
+    assign list_shift = !clear && bit_valid && bit_conf && !list_count[4];
+
+    clock_gate u_gate_list (
+        .clk       (clk),
+        .enable    (list_shift),
+        .scan_en   (scan_en),
+        .gated_clk (list_clk)
+    );
+
+    always @(posedge list_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            list_positions <= 112'd0;
+        end else begin
+            list_positions <= {list_positions[104:0], bit_position};
         end
     end
 

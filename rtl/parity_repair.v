@@ -3,6 +3,7 @@
 module parity_repair (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         clear,
     input  wire         start,
     input  wire         long,
@@ -33,6 +34,12 @@ module parity_repair (
     wire [3:0] pick;
     wire [6:0] position;
     wire [6:0] degree;
+    wire       decide;
+    wire       single_hit;
+    wire       pair_hit;
+    wire       target_clk;
+    wire       first_clk;
+    wire       second_clk;
 
     assign last = list_count[3:0] - 4'd1;
 
@@ -167,6 +174,57 @@ module parity_repair (
         endcase
     end
 
+    // Compare in the second cycle of each candidate
+    assign decide = !clear && ready;
+    assign single_hit = (syndrome == remainder);
+    assign pair_hit = (syndrome == target);
+
+    // Keep the pair's target and the positions through their own clock gates
+    clock_gate u_gate_target (
+        .clk       (clk),
+        .enable    (decide && (phase == PREPARE)),
+        .scan_en   (scan_en),
+        .gated_clk (target_clk)
+    );
+
+    always @(posedge target_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            target <= 24'd0;
+        end else begin
+            target <= remainder ^ syndrome;
+        end
+    end
+
+    clock_gate u_gate_first (
+        .clk       (clk),
+        .enable    (decide && ((phase == PREPARE) || ((phase == SINGLE) && single_hit))),
+        .scan_en   (scan_en),
+        .gated_clk (first_clk)
+    );
+
+    always @(posedge first_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_position <= 7'd0;
+        end else begin
+            first_position <= candidate;
+        end
+    end
+
+    clock_gate u_gate_second (
+        .clk       (clk),
+        .enable    (decide && (phase == PAIR) && pair_hit),
+        .scan_en   (scan_en),
+        .gated_clk (second_clk)
+    );
+
+    always @(posedge second_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_position <= 7'd0;
+        end else begin
+            second_position <= candidate;
+        end
+    end
+
     // Try every single bit in order, then every pair in order
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -176,10 +234,7 @@ module parity_repair (
             flips <= 2'd0;
             outer <= 4'd0;
             inner <= 4'd0;
-            target <= 24'd0;
             ready <= 1'b0;
-            first_position <= 7'd0;
-            second_position <= 7'd0;
         end else if (clear) begin
             ready <= 1'b0;
             phase <= IDLE;
@@ -192,12 +247,11 @@ module parity_repair (
             ready <= 1'b0;
             case (phase)
                 SINGLE: begin
-                    if (syndrome == remainder) begin
+                    if (single_hit) begin
                         phase <= IDLE;
                         busy <= 1'b0;
                         found <= 1'b1;
                         flips <= 2'd1;
-                        first_position <= candidate;
                     end else if (outer == last) begin
                         outer <= 4'd0;
                         if (last == 4'd0) begin
@@ -212,19 +266,16 @@ module parity_repair (
                 end
 
                 PREPARE: begin
-                    target <= remainder ^ syndrome;
-                    first_position <= candidate;
                     inner <= outer + 4'd1;
                     phase <= PAIR;
                 end
 
                 PAIR: begin
-                    if (syndrome == target) begin
+                    if (pair_hit) begin
                         phase <= IDLE;
                         busy <= 1'b0;
                         found <= 1'b1;
                         flips <= 2'd2;
-                        second_position <= candidate;
                     end else if (inner != last) begin
                         inner <= inner + 4'd1;
                     end else if (outer + 4'd1 == last) begin

@@ -233,6 +233,8 @@ module scheduler (
     wire [WIDTH-1:0] write_record;
 
     wire        event_take;
+    wire        header_take;
+    wire        header_clk;
     wire [3:0]  quad_bit;
 
     wire        probe_busy;
@@ -260,6 +262,10 @@ module scheduler (
     wire        late_stronger_active;
     wire        late_weaker_pending;
     wire        late_pick;
+    wire        late_best;
+    wire        pick_clk;
+    wire        best_clk;
+    wire        check_clk;
     wire        first_message;
 
     wire [3:0]  store_entry;
@@ -310,7 +316,8 @@ module scheduler (
 
     wire        pass_a_clk;
     wire        pass_b_clk;
-    wire        pass_time_clk;
+    wire        pass_a_time_clk;
+    wire        pass_b_time_clk;
 
     // Table of reply records
     reply_table #(
@@ -430,6 +437,45 @@ module scheduler (
     assign late_pick = late_valid && late_busy && late_fin && late_pok && !tried[late_index]
                     && (!pick_found || $signed(late_end - pick_end) < 0);
 
+    assign late_best = late_weaker_target && (!best_found || (late_level > best_level));
+
+    // Keep the scan winners through their own clock gates
+    clock_gate u_gate_pick (
+        .clk       (clk),
+        .enable    ((state == S_PICK) && late_pick),
+        .scan_en   (scan_en),
+        .gated_clk (pick_clk)
+    );
+
+    always @(posedge pick_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_index <= 4'd0;
+            pick_end <= 16'd0;
+        end else begin
+            pick_index <= late_index;
+            pick_end <= late_end;
+        end
+    end
+
+    clock_gate u_gate_best (
+        .clk       (clk),
+        .enable    ((state == S_SCAN) && late_best),
+        .scan_en   (scan_en),
+        .gated_clk (best_clk)
+    );
+
+    always @(posedge best_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_index <= 4'd0;
+            best_level <= 10'd0;
+            best_lead <= 1'b0;
+        end else begin
+            best_index <= late_index;
+            best_level <= late_level;
+            best_lead <= late_offset[15];
+        end
+    end
+
     // Bit buffers, one per table entry
     reply_bits u_bits (
         .clk        (clk),
@@ -525,6 +571,24 @@ module scheduler (
         endcase
     end
 
+    // Take a byte of bits and flags for the check
+    clock_gate u_gate_check (
+        .clk       (clk),
+        .enable    (state == S_CHECK_SHIFT),
+        .scan_en   (scan_en),
+        .gated_clk (check_clk)
+    );
+
+    always @(posedge check_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_bits <= 8'd0;
+            check_conf <= 8'd0;
+        end else begin
+            check_bits <= store_out_bits;
+            check_conf <= store_out_conf;
+        end
+    end
+
     // Parity check and repair
     assign reply_length = work_long ? 7'd112 : 7'd56;
     assign bit_position = {step, bit_index};
@@ -534,6 +598,7 @@ module scheduler (
     parity_check u_check (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .clear          (check_clear),
         .bit_valid      (check_valid),
         .bit_value      (check_bits[bit_index]),
@@ -551,6 +616,7 @@ module scheduler (
     parity_repair u_repair (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .clear           (check_clear),
         .start           (repair_start),
         .long            (work_long),
@@ -672,23 +738,35 @@ module scheduler (
         end
     end
 
-    clock_gate u_gate_pass_time (
+    clock_gate u_gate_pass_a_time (
         .clk       (clk),
-        .enable    ((state == S_DISPATCH_A) || (state == S_DISPATCH_END)),
+        .enable    (state == S_DISPATCH_A),
         .scan_en   (scan_en),
-        .gated_clk (pass_time_clk)
+        .gated_clk (pass_a_time_clk)
     );
 
-    always @(posedge pass_time_clk or negedge rst_n) begin
+    always @(posedge pass_a_time_clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_a_time <= 32'd0;
             pass_a_long <= 1'b0;
+        end else begin
+            pass_a_time <= time_full;
+            pass_a_long <= work_long;
+        end
+    end
+
+    clock_gate u_gate_pass_b_time (
+        .clk       (clk),
+        .enable    (state == S_DISPATCH_END),
+        .scan_en   (scan_en),
+        .gated_clk (pass_b_time_clk)
+    );
+
+    always @(posedge pass_b_time_clk or negedge rst_n) begin
+        if (!rst_n) begin
             pass_b_time <= 32'd0;
             pass_b_long <= 1'b0;
             pass_b_count <= 8'd0;
-        end else if (state == S_DISPATCH_A) begin
-            pass_a_time <= time_full;
-            pass_a_long <= work_long;
         end else begin
             pass_b_time <= time_full;
             pass_b_long <= probe_long;
@@ -718,12 +796,18 @@ module scheduler (
 
     assign event_take = event_valid && event_ready;
 
-    // Sequencer
-    always @(posedge clk or negedge rst_n) begin
+    // Take the event header in the idle state
+    assign header_take = (state == S_IDLE) && event_take;
+
+    clock_gate u_gate_header (
+        .clk       (clk),
+        .enable    (header_take),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk)
+    );
+
+    always @(posedge header_clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= S_IDLE;
-            read_purpose <= READ_SWEEP;
-            event_ready <= 1'b0;
             header_kind <= 2'd0;
             header_under <= 1'b0;
             header_overlapped <= 1'b0;
@@ -734,6 +818,26 @@ module scheduler (
             header_last <= 1'b0;
             header_quad <= 2'd0;
             header_start <= 16'd0;
+        end else begin
+            header_kind <= event_data[63:62];
+            header_under <= event_data[58];
+            header_overlapped <= event_data[57];
+            header_long <= event_data[56];
+            header_beam <= event_data[55:54];
+            header_count <= event_data[53:46];
+            header_level <= event_data[41:32];
+            header_last <= event_last;
+            header_quad <= event_quad;
+            header_start <= event_data[15:0];
+        end
+    end
+
+    // Sequencer
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= S_IDLE;
+            read_purpose <= READ_SWEEP;
+            event_ready <= 1'b0;
             drain_to_end <= 1'b0;
             work_index <= 4'd0;
             bits_entry <= 4'd0;
@@ -764,16 +868,11 @@ module scheduler (
             free_found <= 1'b0;
             free_index <= 4'd0;
             best_found <= 1'b0;
-            best_index <= 4'd0;
-            best_level <= 10'd0;
-            best_lead <= 1'b0;
             stronger_active <= 1'b0;
             weaker_pending <= 1'b0;
             dispatch_request <= 1'b0;
             tried <= 16'd0;
             pick_found <= 1'b0;
-            pick_index <= 4'd0;
-            pick_end <= 16'd0;
             sweep_pointer <= 4'd0;
             sweep_turn <= 1'b0;
             scan_urgent <= 1'b0;
@@ -784,8 +883,6 @@ module scheduler (
             step <= 4'd0;
             bit_index <= 3'd0;
             word_index <= 2'd0;
-            check_bits <= 8'd0;
-            check_conf <= 8'd0;
             final_check <= 1'b0;
             want_message <= 1'b0;
             apply_repair <= 1'b0;
@@ -809,16 +906,6 @@ module scheduler (
                 S_IDLE: begin
                     if (event_take) begin
                         event_ready <= 1'b0;
-                        header_kind <= event_data[63:62];
-                        header_under <= event_data[58];
-                        header_overlapped <= event_data[57];
-                        header_long <= event_data[56];
-                        header_beam <= event_data[55:54];
-                        header_count <= event_data[53:46];
-                        header_level <= event_data[41:32];
-                        header_last <= event_last;
-                        header_quad <= event_quad;
-                        header_start <= event_data[15:0];
                         state <= S_HEADER;
 
                         // Evaluate the dispatch rule again once the event is taken in
@@ -974,8 +1061,6 @@ module scheduler (
                     scan_count <= scan_count + 5'd1;
                     if (late_pick) begin
                         pick_found <= 1'b1;
-                        pick_index <= late_index;
-                        pick_end <= late_end;
                     end
                     if (scan_count == 5'd17) begin
                         read_purpose <= READ_SWEEP;
@@ -1082,8 +1167,6 @@ module scheduler (
                 end
 
                 S_CHECK_SHIFT: begin
-                    check_bits <= store_out_bits;
-                    check_conf <= store_out_conf;
                     bit_index <= 3'd0;
                     state <= S_CHECK_BIT;
                 end
@@ -1143,11 +1226,8 @@ module scheduler (
                     probe_valid <= (scan_count < 5'd16);
                     read_index <= read_index + 4'd1;
                     scan_count <= scan_count + 5'd1;
-                    if (late_weaker_target && (!best_found || (late_level > best_level))) begin
+                    if (late_best) begin
                         best_found <= 1'b1;
-                        best_index <= late_index;
-                        best_level <= late_level;
-                        best_lead <= late_offset[15];
                     end
                     if (late_stronger_active) begin
                         stronger_active <= 1'b1;
