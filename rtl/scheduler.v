@@ -38,7 +38,10 @@ module scheduler (
 );
 
     // Record fields
-    localparam WIDTH = 86;
+    // An entry is finished once every partition that opened it has finished, and it is B of the
+    // running pass while that pass is not merged, so neither flag is kept. The partition sends at
+    // most 112 bits, so the count's top bit is always zero and is not kept.
+    localparam WIDTH = 83;
     localparam F_BUSY = 0;
     localparam F_START = 1;
     localparam F_LEVEL = 17;
@@ -47,17 +50,15 @@ module scheduler (
     localparam F_FINISHED = 35;
     localparam F_LONG = 39;
     localparam F_COUNT = 40;
-    localparam F_UNDER = 48;
-    localparam F_OVERLAPPED = 49;
-    localparam F_FIN = 50;
-    localparam F_POK = 51;
-    localparam F_MSG_DONE = 52;
-    localparam F_B_BUSY = 53;
-    localparam F_B_PASSED = 54;
-    localparam F_HAS_BITS = 55;
-    localparam F_RANGE_LO = 56;
-    localparam F_RANGE_HI = 63;
-    localparam F_PAIRED = 70;
+    localparam F_UNDER = 47;
+    localparam F_OVERLAPPED = 48;
+    localparam F_POK = 49;
+    localparam F_MSG_DONE = 50;
+    localparam F_B_PASSED = 51;
+    localparam F_RANGE_LO = 52;
+    localparam F_RANGE_HI = 59;
+    localparam F_HAS_BITS = 66;
+    localparam F_PAIRED = 67;
 
     // Event kinds
     localparam [1:0] KIND_OPEN = 2'd0;
@@ -111,7 +112,7 @@ module scheduler (
     reg        header_overlapped;
     reg        header_long;
     reg [1:0]  header_beam;
-    reg [7:0]  header_count;
+    reg [6:0]  header_count;
     reg [9:0]  header_level;
     reg        header_last;
     reg [1:0]  header_quad;
@@ -127,14 +128,14 @@ module scheduler (
     reg [3:0]  work_opened;
     reg [3:0]  work_finished;
     reg        work_long;
-    reg [7:0]  work_count;
+    reg [6:0]  work_count;
     reg        work_under;
     reg        work_overlapped;
-    reg        work_fin;
+    wire       work_fin;
     reg        work_pok;
     reg [15:0] work_paired;
     reg        work_msg_done;
-    reg        work_b_busy;
+    wire       work_b_busy;
     reg        work_b_passed;
     reg        work_has_bits;
     reg [6:0]  work_range_lo;
@@ -224,11 +225,10 @@ module scheduler (
 
     wire [WIDTH-1:0] read_record;
     wire [WIDTH-1:0] work_record;
-    wire [WIDTH-1:0] probe_dispatch_record;
-    wire [WIDTH-1:0] pair_bit;
-    wire [WIDTH-1:0] probe_paired_record;
-    wire [WIDTH-1:0] probe_unlinked_record;
+    wire [15:0]      pair_bit;
+    wire [16:0]      write_marks;
     wire             write_enable;
+    wire             mark_enable;
     wire [3:0]       write_entry;
     wire [WIDTH-1:0] write_record;
 
@@ -241,7 +241,7 @@ module scheduler (
     wire [15:0] probe_start;
     wire [9:0]  probe_level;
     wire        probe_long;
-    wire [7:0]  probe_count;
+    wire [6:0]  probe_count;
     wire        probe_under;
     wire        probe_fin;
     wire        probe_pok;
@@ -306,8 +306,7 @@ module scheduler (
     wire [6:0]  repair_second;
     wire        parity_good;
     wire        work_waits;
-    wire [15:0] plain_margin;
-    wire [15:0] lead_margin;
+    wire [15:0] margin_offset;
     wire        vector_moved;
     wire        window_short;
     wire        engine_free;
@@ -321,12 +320,15 @@ module scheduler (
 
     // Table of reply records
     reply_table #(
-        .WIDTH (WIDTH)
+        .WIDTH  (WIDTH),
+        .MARKS  (F_HAS_BITS),
+        .PAIRED (F_PAIRED)
     ) u_table (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .write_enable (write_enable),
+        .mark_enable  (mark_enable),
         .write_entry  (write_entry),
         .write_record (write_record),
         .read_entry   (read_index),
@@ -334,48 +336,46 @@ module scheduler (
     );
 
     assign work_record = {
-        work_paired, work_range_hi, work_range_lo, work_has_bits,
-        work_b_passed, work_b_busy, work_msg_done,
-        work_pok, work_fin, work_overlapped, work_under, work_count, work_long,
+        work_paired, work_has_bits, work_range_hi, work_range_lo,
+        work_b_passed, work_msg_done,
+        work_pok, work_overlapped, work_under, work_count, work_long,
         work_finished, work_opened, work_beam, work_level, work_start, work_busy
     };
 
-    // B records the pair, and at dispatch is marked busy and as holding bits for the merge
-    assign pair_bit = {{(WIDTH-1){1'b0}}, 1'b1} << (F_PAIRED + {3'd0, work_index});
-    assign probe_paired_record = probe | pair_bit;
-    assign probe_dispatch_record = {
-        probe_paired_record[WIDTH-1:F_HAS_BITS+1], 1'b1,
-        probe[F_B_PASSED], 1'b1, probe[F_B_BUSY-1:0]
-    };
-    assign probe_unlinked_record = probe & ~pair_bit;
+    // Write the marks alone to set or clear one pair, and at dispatch mark B as holding bits for the merge
+    assign pair_bit = 16'd1 << work_index;
+    assign write_marks = (state == S_DISPATCH_END) ? {probe_pairs | pair_bit, 1'b1} :
+                         (state == S_SKIP_PAIR) ? {probe_pairs | pair_bit, probe_has_bits} :
+                         (state == S_UNLINK) ? {probe_pairs & ~pair_bit, probe_has_bits} :
+                         {work_paired, work_has_bits};
 
-    assign write_enable = (state == S_WRITE) || (state == S_DISPATCH_END) || (state == S_SKIP_PAIR)
-                       || ((state == S_UNLINK) && probe_valid);
+    assign write_enable = (state == S_WRITE);
+    assign mark_enable = (state == S_DISPATCH_END) || (state == S_SKIP_PAIR) || ((state == S_UNLINK) && probe_valid);
     assign write_entry = ((state == S_WRITE) || (state == S_CLEAR)) ? work_index : probe_index;
-    assign write_record = (state == S_DISPATCH_END) ? probe_dispatch_record :
-                          (state == S_SKIP_PAIR) ? probe_paired_record :
-                          (state == S_UNLINK) ? probe_unlinked_record : work_record;
+    assign write_record = {write_marks, work_record[F_HAS_BITS-1:0]};
 
     // Probe fields
     assign probe_busy = probe[F_BUSY];
     assign probe_start = probe[F_START +: 16];
     assign probe_level = probe[F_LEVEL +: 10];
     assign probe_long = probe[F_LONG];
-    assign probe_count = probe[F_COUNT +: 8];
+    assign probe_count = probe[F_COUNT +: 7];
     assign probe_under = probe[F_UNDER];
-    assign probe_fin = probe[F_FIN];
+    assign probe_fin = (probe[F_OPENED +: 4] == probe[F_FINISHED +: 4]);
+    assign work_fin = (work_opened == work_finished);
     assign probe_pok = probe[F_POK];
     assign probe_overlapped = probe[F_OVERLAPPED];
     assign probe_pairs = probe[F_PAIRED +: 16];
     assign probe_paired = probe_pairs[work_index];
     assign probe_msg_done = probe[F_MSG_DONE];
-    assign probe_b_busy = probe[F_B_BUSY];
+    assign probe_b_busy = pass_running && (pass_b_entry == probe_index);
+    assign work_b_busy = pass_running && (pass_b_entry == work_index);
     assign probe_has_bits = probe[F_HAS_BITS];
 
     // Register the differences of each probed record, and compare them a cycle later
     assign quad_bit = 4'b0001 << header_quad;
-    assign probe_effective_long = probe_long || (probe_count < 8'd5);
-    assign work_effective_long = work_long || (work_count < 8'd5);
+    assign probe_effective_long = probe_long || (probe_count < 7'd5);
+    assign work_effective_long = work_long || (work_count < 7'd5);
     assign scan_loop = (state == S_FIND) || (state == S_PICK) || (state == S_SCAN);
 
     always @(posedge clk or negedge rst_n) begin
@@ -636,8 +636,9 @@ module scheduler (
     assign first_message = parity_good && (work_under || (!work_overlapped && !work_b_passed));
 
     // Test the ring margin a cycle ahead for both window starts, and for an index one higher in case a vector arrives meanwhile
-    assign plain_margin = work_start + 16'd1536 - vector_index[15:0];
-    assign lead_margin = work_start + 16'd1456 - vector_index[15:0];
+    // The margin t0 + 1536 - N is short when it is below 32 as a signed 16-bit value, which is
+    // the offset sum below 0x8020 for the window without a lead-in and 80 higher with one.
+    assign margin_offset = work_start - vector_index[15:0] + 16'h8600;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -648,10 +649,10 @@ module scheduler (
             lead_short_soon <= 1'b0;
         end else begin
             margin_bit <= vector_index[0];
-            plain_short <= $signed(plain_margin) < $signed(16'd32);
-            plain_short_soon <= $signed(plain_margin - 16'd1) < $signed(16'd32);
-            lead_short <= $signed(lead_margin) < $signed(16'd32);
-            lead_short_soon <= $signed(lead_margin - 16'd1) < $signed(16'd32);
+            plain_short <= margin_offset < 16'h8020;
+            plain_short_soon <= (margin_offset != 16'h0000) && (margin_offset < 16'h8021);
+            lead_short <= (margin_offset >= 16'h0050) && (margin_offset < 16'h8070);
+            lead_short_soon <= (margin_offset >= 16'h0051) && (margin_offset < 16'h8071);
         end
     end
 
@@ -770,7 +771,7 @@ module scheduler (
         end else begin
             pass_b_time <= time_full;
             pass_b_long <= probe_long;
-            pass_b_count <= probe_count;
+            pass_b_count <= {1'b0, probe_count};
         end
     end
 
@@ -813,7 +814,7 @@ module scheduler (
             header_overlapped <= 1'b0;
             header_long <= 1'b0;
             header_beam <= 2'd0;
-            header_count <= 8'd0;
+            header_count <= 7'd0;
             header_level <= 10'd0;
             header_last <= 1'b0;
             header_quad <= 2'd0;
@@ -824,7 +825,7 @@ module scheduler (
             header_overlapped <= event_data[57];
             header_long <= event_data[56];
             header_beam <= event_data[55:54];
-            header_count <= event_data[53:46];
+            header_count <= event_data[52:46];
             header_level <= event_data[41:32];
             header_last <= event_last;
             header_quad <= event_quad;
@@ -848,14 +849,12 @@ module scheduler (
             work_opened <= 4'd0;
             work_finished <= 4'd0;
             work_long <= 1'b0;
-            work_count <= 8'd0;
+            work_count <= 7'd0;
             work_under <= 1'b0;
             work_overlapped <= 1'b0;
-            work_fin <= 1'b0;
             work_pok <= 1'b0;
             work_paired <= 16'd0;
             work_msg_done <= 1'b0;
-            work_b_busy <= 1'b0;
             work_b_passed <= 1'b0;
             work_has_bits <= 1'b0;
             work_range_lo <= 7'd0;
@@ -995,11 +994,9 @@ module scheduler (
                         work_count <= header_count;
                         work_under <= 1'b0;
                         work_overlapped <= 1'b0;
-                        work_fin <= 1'b0;
                         work_pok <= 1'b0;
                         work_paired <= 16'd0;
                         work_msg_done <= 1'b0;
-                        work_b_busy <= 1'b0;
                         work_b_passed <= 1'b0;
                         work_has_bits <= 1'b0;
                         work_range_lo <= 7'd127;
@@ -1022,14 +1019,12 @@ module scheduler (
                     work_opened <= read_record[F_OPENED +: 4];
                     work_finished <= read_record[F_FINISHED +: 4];
                     work_long <= read_record[F_LONG];
-                    work_count <= read_record[F_COUNT +: 8];
+                    work_count <= read_record[F_COUNT +: 7];
                     work_under <= read_record[F_UNDER];
                     work_overlapped <= read_record[F_OVERLAPPED];
-                    work_fin <= read_record[F_FIN];
                     work_pok <= read_record[F_POK];
                     work_paired <= read_record[F_PAIRED +: 16];
                     work_msg_done <= read_record[F_MSG_DONE];
-                    work_b_busy <= read_record[F_B_BUSY];
                     work_b_passed <= read_record[F_B_PASSED];
                     work_has_bits <= read_record[F_HAS_BITS];
                     work_range_lo <= read_record[F_RANGE_LO +: 7];
@@ -1156,7 +1151,6 @@ module scheduler (
                         // Finish the entry once every partition that opened it has finished
                         work_finished <= work_finished | quad_bit;
                         if (((work_finished | quad_bit) & work_opened) == work_opened) begin
-                            work_fin <= 1'b1;
                             if (!work_has_bits) begin
                                 work_msg_done <= 1'b1;
                             end else if (!work_b_busy) begin
@@ -1346,7 +1340,6 @@ module scheduler (
                         work_range_hi <= pass_result_last;
                     end
                     if (step == 4'd13) begin
-                        work_b_busy <= 1'b0;
                         work_b_passed <= 1'b1;
                         merge_pending <= 1'b0;
                         pass_running <= 1'b0;
