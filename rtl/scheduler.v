@@ -160,9 +160,7 @@ module scheduler (
     reg             late_b_busy;
     reg             late_effective_long;
     reg             late_quad_open;
-    reg [15:0]      late_distance;
     reg [15:0]      late_offset;
-    reg [15:0]      late_end;
 
     // Scan state and results
     reg [4:0]  scan_count;
@@ -254,6 +252,7 @@ module scheduler (
     wire        probe_effective_long;
     wire        work_effective_long;
     wire        scan_loop;
+    wire [15:0] start_reference;
     wire        late_overlaps;
     wire        late_near;
     wire        late_event_match;
@@ -378,6 +377,12 @@ module scheduler (
     assign work_effective_long = work_long || (work_count < 7'd5);
     assign scan_loop = (state == S_FIND) || (state == S_PICK) || (state == S_SCAN);
 
+    // Share one subtractor between the scans. It gives the distance to the event's start (tested
+    // both ways), the offset from the working entry's start, or the reply's end (start plus length).
+    assign start_reference = (state == S_FIND) ? header_start :
+                             (state == S_SCAN) ? work_start :
+                             (probe_long ? 16'hFB50 : 16'hFD80);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             late_valid <= 1'b0;
@@ -393,9 +398,7 @@ module scheduler (
             late_b_busy <= 1'b0;
             late_effective_long <= 1'b0;
             late_quad_open <= 1'b0;
-            late_distance <= 16'd0;
             late_offset <= 16'd0;
-            late_end <= 16'd0;
         end else begin
             late_valid <= probe_valid && scan_loop;
             late_index <= probe_index;
@@ -410,15 +413,13 @@ module scheduler (
             late_b_busy <= probe_b_busy;
             late_effective_long <= probe_effective_long;
             late_quad_open <= (probe[F_OPENED +: 4] & ~probe[F_FINISHED +: 4] & quad_bit) != 4'd0;
-            late_distance <= header_start - probe_start;
-            late_offset <= probe_start - work_start;
-            late_end <= probe_start + (probe_long ? 16'd1200 : 16'd640);
+            late_offset <= probe_start - start_reference;
         end
     end
 
     // Event match, on the low 16 bits of the start
-    assign late_near = (late_distance == 16'd0) || (late_distance == 16'd1) || (late_distance == 16'd2)
-                    || (late_distance == 16'hFFFF) || (late_distance == 16'hFFFE);
+    assign late_near = (late_offset == 16'd0) || (late_offset == 16'd1) || (late_offset == 16'd2)
+                    || (late_offset == 16'hFFFF) || (late_offset == 16'hFFFE);
     assign late_event_match = late_valid && late_busy && !late_fin && late_near
                            && ((header_kind == KIND_OPEN) || late_quad_open);
 
@@ -435,7 +436,7 @@ module scheduler (
 
     // Stronger reply still to be offered a pass, earliest end first, which is the order of finishing
     assign late_pick = late_valid && late_busy && late_fin && late_pok && !tried[late_index]
-                    && (!pick_found || $signed(late_end - pick_end) < 0);
+                    && (!pick_found || $signed(late_offset - pick_end) < 0);
 
     assign late_best = late_weaker_target && (!best_found || (late_level > best_level));
 
@@ -453,7 +454,7 @@ module scheduler (
             pick_end <= 16'd0;
         end else begin
             pick_index <= late_index;
-            pick_end <= late_end;
+            pick_end <= late_offset;
         end
     end
 
