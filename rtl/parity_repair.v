@@ -47,8 +47,9 @@ module parity_repair (
 
     assign last = list_count[3:0] - 4'd1;
 
-    // Register the listed position (the first one is the oldest), then form its syndrome in the next cycle
-    assign pick = last - ((phase == PAIR) ? inner : outer);
+    // Register the listed position, then form its syndrome in the next cycle
+    // The slots count down from the oldest position, which sits in the last slot.
+    assign pick = (phase == PAIR) ? inner : outer;
     assign position = list_positions[7 * pick +: 7];
 
     // The syndrome is x^d mod G, with d the bit's distance from the reply's last bit. The table gives
@@ -176,8 +177,8 @@ module parity_repair (
                         busy <= 1'b0;
                         found <= 1'b1;
                         flips <= 2'd1;
-                    end else if (outer == last) begin
-                        outer <= 4'd0;
+                    end else if (outer == 4'd0) begin
+                        outer <= last;
                         if (last == 4'd0) begin
                             phase <= IDLE;
                             busy <= 1'b0;
@@ -185,12 +186,12 @@ module parity_repair (
                             phase <= PREPARE;
                         end
                     end else begin
-                        outer <= outer + 4'd1;
+                        outer <= outer - 4'd1;
                     end
                 end
 
                 PREPARE: begin
-                    inner <= outer + 4'd1;
+                    inner <= outer - 4'd1;
                     phase <= PAIR;
                 end
 
@@ -200,13 +201,13 @@ module parity_repair (
                         busy <= 1'b0;
                         found <= 1'b1;
                         flips <= 2'd2;
-                    end else if (inner != last) begin
-                        inner <= inner + 4'd1;
-                    end else if (outer + 4'd1 == last) begin
+                    end else if (inner != 4'd0) begin
+                        inner <= inner - 4'd1;
+                    end else if (outer == 4'd1) begin
                         phase <= IDLE;
                         busy <= 1'b0;
                     end else begin
-                        outer <= outer + 4'd1;
+                        outer <= outer - 4'd1;
                         phase <= PREPARE;
                     end
                 end
@@ -217,7 +218,7 @@ module parity_repair (
                         busy <= 1'b1;
                         found <= 1'b0;
                         flips <= 2'd0;
-                        outer <= 4'd0;
+                        outer <= last;
                     end
                 end
             endcase

@@ -219,7 +219,6 @@ module scheduler (
     reg [15:0] time_low;
     reg        time_wrapped;
     reg [15:0] time_high;
-    reg [15:0] time_high_previous;
 
     wire [WIDTH-1:0] read_record;
     wire [WIDTH-1:0] work_record;
@@ -673,16 +672,14 @@ module scheduler (
             time_low <= 16'd0;
             time_wrapped <= 1'b0;
             time_high <= 16'd0;
-            time_high_previous <= 16'd0;
         end else begin
             time_low <= (state == S_DISPATCH_B) ? probe_start : work_start;
             time_wrapped <= ((state == S_DISPATCH_B) ? probe_start : work_start) > vector_index[15:0];
             time_high <= vector_index[31:16];
-            time_high_previous <= vector_index[31:16] - 16'd1;
         end
     end
 
-    assign time_full = {time_wrapped ? time_high_previous : time_high, time_low};
+    assign time_full = {time_high - {15'd0, time_wrapped}, time_low};
 
     // Message words, first bit on air in the top bit, taken from the shared bit register
     assign emit_byte = ((step >= 4'd7) && !work_long) ? 8'd0 : emit_bits;
