@@ -246,3 +246,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0
      - 432,087
      - beam_quad_route_e.rst
+   * - scheduler at the same cycle behaviour, own synthesis script with the flow's ABC script 44,197 cells
+     - biya_adsb
+     - synthesis
+     - +4.83 (no wires, scheduler)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_scheduler_cells.rst
