@@ -38,7 +38,10 @@ module scheduler (
 );
 
     // Record fields
-    localparam WIDTH = 86;
+    // An entry is finished once every partition that opened it has finished, and it is B of the
+    // running pass while that pass is not merged, so neither flag is kept. The partition sends at
+    // most 112 bits, so the count's top bit is always zero and is not kept.
+    localparam WIDTH = 83;
     localparam F_BUSY = 0;
     localparam F_START = 1;
     localparam F_LEVEL = 17;
@@ -47,17 +50,15 @@ module scheduler (
     localparam F_FINISHED = 35;
     localparam F_LONG = 39;
     localparam F_COUNT = 40;
-    localparam F_UNDER = 48;
-    localparam F_OVERLAPPED = 49;
-    localparam F_FIN = 50;
-    localparam F_POK = 51;
-    localparam F_MSG_DONE = 52;
-    localparam F_B_BUSY = 53;
-    localparam F_B_PASSED = 54;
-    localparam F_HAS_BITS = 55;
-    localparam F_RANGE_LO = 56;
-    localparam F_RANGE_HI = 63;
-    localparam F_PAIRED = 70;
+    localparam F_UNDER = 47;
+    localparam F_OVERLAPPED = 48;
+    localparam F_POK = 49;
+    localparam F_MSG_DONE = 50;
+    localparam F_B_PASSED = 51;
+    localparam F_RANGE_LO = 52;
+    localparam F_RANGE_HI = 59;
+    localparam F_HAS_BITS = 66;
+    localparam F_PAIRED = 67;
 
     // Event kinds
     localparam [1:0] KIND_OPEN = 2'd0;
@@ -111,7 +112,7 @@ module scheduler (
     reg        header_overlapped;
     reg        header_long;
     reg [1:0]  header_beam;
-    reg [7:0]  header_count;
+    reg [6:0]  header_count;
     reg [9:0]  header_level;
     reg        header_last;
     reg [1:0]  header_quad;
@@ -127,14 +128,14 @@ module scheduler (
     reg [3:0]  work_opened;
     reg [3:0]  work_finished;
     reg        work_long;
-    reg [7:0]  work_count;
+    reg [6:0]  work_count;
     reg        work_under;
     reg        work_overlapped;
-    reg        work_fin;
+    wire       work_fin;
     reg        work_pok;
     reg [15:0] work_paired;
     reg        work_msg_done;
-    reg        work_b_busy;
+    wire       work_b_busy;
     reg        work_b_passed;
     reg        work_has_bits;
     reg [6:0]  work_range_lo;
@@ -159,9 +160,7 @@ module scheduler (
     reg             late_b_busy;
     reg             late_effective_long;
     reg             late_quad_open;
-    reg [15:0]      late_distance;
     reg [15:0]      late_offset;
-    reg [15:0]      late_end;
 
     // Scan state and results
     reg [4:0]  scan_count;
@@ -220,26 +219,26 @@ module scheduler (
     reg [15:0] time_low;
     reg        time_wrapped;
     reg [15:0] time_high;
-    reg [15:0] time_high_previous;
 
     wire [WIDTH-1:0] read_record;
     wire [WIDTH-1:0] work_record;
-    wire [WIDTH-1:0] probe_dispatch_record;
-    wire [WIDTH-1:0] pair_bit;
-    wire [WIDTH-1:0] probe_paired_record;
-    wire [WIDTH-1:0] probe_unlinked_record;
+    wire [15:0]      pair_bit;
+    wire [16:0]      write_marks;
     wire             write_enable;
+    wire             mark_enable;
     wire [3:0]       write_entry;
     wire [WIDTH-1:0] write_record;
 
     wire        event_take;
+    wire        header_take;
+    wire        header_clk;
     wire [3:0]  quad_bit;
 
     wire        probe_busy;
     wire [15:0] probe_start;
     wire [9:0]  probe_level;
     wire        probe_long;
-    wire [7:0]  probe_count;
+    wire [6:0]  probe_count;
     wire        probe_under;
     wire        probe_fin;
     wire        probe_pok;
@@ -252,6 +251,7 @@ module scheduler (
     wire        probe_effective_long;
     wire        work_effective_long;
     wire        scan_loop;
+    wire [15:0] start_reference;
     wire        late_overlaps;
     wire        late_near;
     wire        late_event_match;
@@ -260,6 +260,10 @@ module scheduler (
     wire        late_stronger_active;
     wire        late_weaker_pending;
     wire        late_pick;
+    wire        late_best;
+    wire        pick_clk;
+    wire        best_clk;
+    wire        check_clk;
     wire        first_message;
 
     wire [3:0]  store_entry;
@@ -300,8 +304,7 @@ module scheduler (
     wire [6:0]  repair_second;
     wire        parity_good;
     wire        work_waits;
-    wire [15:0] plain_margin;
-    wire [15:0] lead_margin;
+    wire [15:0] margin_offset;
     wire        vector_moved;
     wire        window_short;
     wire        engine_free;
@@ -310,16 +313,20 @@ module scheduler (
 
     wire        pass_a_clk;
     wire        pass_b_clk;
-    wire        pass_time_clk;
+    wire        pass_a_time_clk;
+    wire        pass_b_time_clk;
 
     // Table of reply records
     reply_table #(
-        .WIDTH (WIDTH)
+        .WIDTH  (WIDTH),
+        .MARKS  (F_HAS_BITS),
+        .PAIRED (F_PAIRED)
     ) u_table (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .write_enable (write_enable),
+        .mark_enable  (mark_enable),
         .write_entry  (write_entry),
         .write_record (write_record),
         .read_entry   (read_index),
@@ -327,49 +334,53 @@ module scheduler (
     );
 
     assign work_record = {
-        work_paired, work_range_hi, work_range_lo, work_has_bits,
-        work_b_passed, work_b_busy, work_msg_done,
-        work_pok, work_fin, work_overlapped, work_under, work_count, work_long,
+        work_paired, work_has_bits, work_range_hi, work_range_lo,
+        work_b_passed, work_msg_done,
+        work_pok, work_overlapped, work_under, work_count, work_long,
         work_finished, work_opened, work_beam, work_level, work_start, work_busy
     };
 
-    // B records the pair, and at dispatch is marked busy and as holding bits for the merge
-    assign pair_bit = {{(WIDTH-1){1'b0}}, 1'b1} << (F_PAIRED + {3'd0, work_index});
-    assign probe_paired_record = probe | pair_bit;
-    assign probe_dispatch_record = {
-        probe_paired_record[WIDTH-1:F_HAS_BITS+1], 1'b1,
-        probe[F_B_PASSED], 1'b1, probe[F_B_BUSY-1:0]
-    };
-    assign probe_unlinked_record = probe & ~pair_bit;
+    // Write the marks alone to set or clear one pair, and at dispatch mark B as holding bits for the merge
+    assign pair_bit = 16'd1 << work_index;
+    assign write_marks = (state == S_DISPATCH_END) ? {probe_pairs | pair_bit, 1'b1} :
+                         (state == S_SKIP_PAIR) ? {probe_pairs | pair_bit, probe_has_bits} :
+                         (state == S_UNLINK) ? {probe_pairs & ~pair_bit, probe_has_bits} :
+                         {work_paired, work_has_bits};
 
-    assign write_enable = (state == S_WRITE) || (state == S_DISPATCH_END) || (state == S_SKIP_PAIR)
-                       || ((state == S_UNLINK) && probe_valid);
+    assign write_enable = (state == S_WRITE);
+    assign mark_enable = (state == S_DISPATCH_END) || (state == S_SKIP_PAIR) || ((state == S_UNLINK) && probe_valid);
     assign write_entry = ((state == S_WRITE) || (state == S_CLEAR)) ? work_index : probe_index;
-    assign write_record = (state == S_DISPATCH_END) ? probe_dispatch_record :
-                          (state == S_SKIP_PAIR) ? probe_paired_record :
-                          (state == S_UNLINK) ? probe_unlinked_record : work_record;
+    assign write_record = {write_marks, work_record[F_HAS_BITS-1:0]};
 
     // Probe fields
     assign probe_busy = probe[F_BUSY];
     assign probe_start = probe[F_START +: 16];
     assign probe_level = probe[F_LEVEL +: 10];
     assign probe_long = probe[F_LONG];
-    assign probe_count = probe[F_COUNT +: 8];
+    assign probe_count = probe[F_COUNT +: 7];
     assign probe_under = probe[F_UNDER];
-    assign probe_fin = probe[F_FIN];
+    assign probe_fin = (probe[F_OPENED +: 4] == probe[F_FINISHED +: 4]);
+    assign work_fin = (work_opened == work_finished);
     assign probe_pok = probe[F_POK];
     assign probe_overlapped = probe[F_OVERLAPPED];
     assign probe_pairs = probe[F_PAIRED +: 16];
     assign probe_paired = probe_pairs[work_index];
     assign probe_msg_done = probe[F_MSG_DONE];
-    assign probe_b_busy = probe[F_B_BUSY];
+    assign probe_b_busy = pass_running && (pass_b_entry == probe_index);
+    assign work_b_busy = pass_running && (pass_b_entry == work_index);
     assign probe_has_bits = probe[F_HAS_BITS];
 
     // Register the differences of each probed record, and compare them a cycle later
     assign quad_bit = 4'b0001 << header_quad;
-    assign probe_effective_long = probe_long || (probe_count < 8'd5);
-    assign work_effective_long = work_long || (work_count < 8'd5);
+    assign probe_effective_long = probe_long || (probe_count < 7'd5);
+    assign work_effective_long = work_long || (work_count < 7'd5);
     assign scan_loop = (state == S_FIND) || (state == S_PICK) || (state == S_SCAN);
+
+    // Share one subtractor between the scans. It gives the distance to the event's start (tested
+    // both ways), the offset from the working entry's start, or the reply's end (start plus length).
+    assign start_reference = (state == S_FIND) ? header_start :
+                             (state == S_SCAN) ? work_start :
+                             (probe_long ? 16'hFB50 : 16'hFD80);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -386,9 +397,7 @@ module scheduler (
             late_b_busy <= 1'b0;
             late_effective_long <= 1'b0;
             late_quad_open <= 1'b0;
-            late_distance <= 16'd0;
             late_offset <= 16'd0;
-            late_end <= 16'd0;
         end else begin
             late_valid <= probe_valid && scan_loop;
             late_index <= probe_index;
@@ -403,15 +412,13 @@ module scheduler (
             late_b_busy <= probe_b_busy;
             late_effective_long <= probe_effective_long;
             late_quad_open <= (probe[F_OPENED +: 4] & ~probe[F_FINISHED +: 4] & quad_bit) != 4'd0;
-            late_distance <= header_start - probe_start;
-            late_offset <= probe_start - work_start;
-            late_end <= probe_start + (probe_long ? 16'd1200 : 16'd640);
+            late_offset <= probe_start - start_reference;
         end
     end
 
     // Event match, on the low 16 bits of the start
-    assign late_near = (late_distance == 16'd0) || (late_distance == 16'd1) || (late_distance == 16'd2)
-                    || (late_distance == 16'hFFFF) || (late_distance == 16'hFFFE);
+    assign late_near = (late_offset == 16'd0) || (late_offset == 16'd1) || (late_offset == 16'd2)
+                    || (late_offset == 16'hFFFF) || (late_offset == 16'hFFFE);
     assign late_event_match = late_valid && late_busy && !late_fin && late_near
                            && ((header_kind == KIND_OPEN) || late_quad_open);
 
@@ -428,7 +435,46 @@ module scheduler (
 
     // Stronger reply still to be offered a pass, earliest end first, which is the order of finishing
     assign late_pick = late_valid && late_busy && late_fin && late_pok && !tried[late_index]
-                    && (!pick_found || $signed(late_end - pick_end) < 0);
+                    && (!pick_found || $signed(late_offset - pick_end) < 0);
+
+    assign late_best = late_weaker_target && (!best_found || (late_level > best_level));
+
+    // Keep the scan winners through their own clock gates
+    clock_gate u_gate_pick (
+        .clk       (clk),
+        .enable    ((state == S_PICK) && late_pick),
+        .scan_en   (scan_en),
+        .gated_clk (pick_clk)
+    );
+
+    always @(posedge pick_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_index <= 4'd0;
+            pick_end <= 16'd0;
+        end else begin
+            pick_index <= late_index;
+            pick_end <= late_offset;
+        end
+    end
+
+    clock_gate u_gate_best (
+        .clk       (clk),
+        .enable    ((state == S_SCAN) && late_best),
+        .scan_en   (scan_en),
+        .gated_clk (best_clk)
+    );
+
+    always @(posedge best_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_index <= 4'd0;
+            best_level <= 10'd0;
+            best_lead <= 1'b0;
+        end else begin
+            best_index <= late_index;
+            best_level <= late_level;
+            best_lead <= late_offset[15];
+        end
+    end
 
     // Bit buffers, one per table entry
     reply_bits u_bits (
@@ -525,6 +571,24 @@ module scheduler (
         endcase
     end
 
+    // Take a byte of bits and flags for the check
+    clock_gate u_gate_check (
+        .clk       (clk),
+        .enable    (state == S_CHECK_SHIFT),
+        .scan_en   (scan_en),
+        .gated_clk (check_clk)
+    );
+
+    always @(posedge check_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_bits <= 8'd0;
+            check_conf <= 8'd0;
+        end else begin
+            check_bits <= store_out_bits;
+            check_conf <= store_out_conf;
+        end
+    end
+
     // Parity check and repair
     assign reply_length = work_long ? 7'd112 : 7'd56;
     assign bit_position = {step, bit_index};
@@ -534,6 +598,7 @@ module scheduler (
     parity_check u_check (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .clear          (check_clear),
         .bit_valid      (check_valid),
         .bit_value      (check_bits[bit_index]),
@@ -551,6 +616,7 @@ module scheduler (
     parity_repair u_repair (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .clear           (check_clear),
         .start           (repair_start),
         .long            (work_long),
@@ -570,8 +636,9 @@ module scheduler (
     assign first_message = parity_good && (work_under || (!work_overlapped && !work_b_passed));
 
     // Test the ring margin a cycle ahead for both window starts, and for an index one higher in case a vector arrives meanwhile
-    assign plain_margin = work_start + 16'd1536 - vector_index[15:0];
-    assign lead_margin = work_start + 16'd1456 - vector_index[15:0];
+    // The margin t0 + 1536 - N is short when it is below 32 as a signed 16-bit value, which is
+    // the offset sum below 0x8020 for the window without a lead-in and 80 higher with one.
+    assign margin_offset = work_start - vector_index[15:0] + 16'h8600;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -582,10 +649,10 @@ module scheduler (
             lead_short_soon <= 1'b0;
         end else begin
             margin_bit <= vector_index[0];
-            plain_short <= $signed(plain_margin) < $signed(16'd32);
-            plain_short_soon <= $signed(plain_margin - 16'd1) < $signed(16'd32);
-            lead_short <= $signed(lead_margin) < $signed(16'd32);
-            lead_short_soon <= $signed(lead_margin - 16'd1) < $signed(16'd32);
+            plain_short <= margin_offset < 16'h8020;
+            plain_short_soon <= (margin_offset != 16'h0000) && (margin_offset < 16'h8021);
+            lead_short <= (margin_offset >= 16'h0050) && (margin_offset < 16'h8070);
+            lead_short_soon <= (margin_offset >= 16'h0051) && (margin_offset < 16'h8071);
         end
     end
 
@@ -605,16 +672,14 @@ module scheduler (
             time_low <= 16'd0;
             time_wrapped <= 1'b0;
             time_high <= 16'd0;
-            time_high_previous <= 16'd0;
         end else begin
             time_low <= (state == S_DISPATCH_B) ? probe_start : work_start;
             time_wrapped <= ((state == S_DISPATCH_B) ? probe_start : work_start) > vector_index[15:0];
             time_high <= vector_index[31:16];
-            time_high_previous <= vector_index[31:16] - 16'd1;
         end
     end
 
-    assign time_full = {time_wrapped ? time_high_previous : time_high, time_low};
+    assign time_full = {time_high - {15'd0, time_wrapped}, time_low};
 
     // Message words, first bit on air in the top bit, taken from the shared bit register
     assign emit_byte = ((step >= 4'd7) && !work_long) ? 8'd0 : emit_bits;
@@ -672,27 +737,39 @@ module scheduler (
         end
     end
 
-    clock_gate u_gate_pass_time (
+    clock_gate u_gate_pass_a_time (
         .clk       (clk),
-        .enable    ((state == S_DISPATCH_A) || (state == S_DISPATCH_END)),
+        .enable    (state == S_DISPATCH_A),
         .scan_en   (scan_en),
-        .gated_clk (pass_time_clk)
+        .gated_clk (pass_a_time_clk)
     );
 
-    always @(posedge pass_time_clk or negedge rst_n) begin
+    always @(posedge pass_a_time_clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_a_time <= 32'd0;
             pass_a_long <= 1'b0;
+        end else begin
+            pass_a_time <= time_full;
+            pass_a_long <= work_long;
+        end
+    end
+
+    clock_gate u_gate_pass_b_time (
+        .clk       (clk),
+        .enable    (state == S_DISPATCH_END),
+        .scan_en   (scan_en),
+        .gated_clk (pass_b_time_clk)
+    );
+
+    always @(posedge pass_b_time_clk or negedge rst_n) begin
+        if (!rst_n) begin
             pass_b_time <= 32'd0;
             pass_b_long <= 1'b0;
             pass_b_count <= 8'd0;
-        end else if (state == S_DISPATCH_A) begin
-            pass_a_time <= time_full;
-            pass_a_long <= work_long;
         end else begin
             pass_b_time <= time_full;
             pass_b_long <= probe_long;
-            pass_b_count <= probe_count;
+            pass_b_count <= {1'b0, probe_count};
         end
     end
 
@@ -718,22 +795,48 @@ module scheduler (
 
     assign event_take = event_valid && event_ready;
 
+    // Take the event header in the idle state
+    assign header_take = (state == S_IDLE) && event_take;
+
+    clock_gate u_gate_header (
+        .clk       (clk),
+        .enable    (header_take),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk)
+    );
+
+    always @(posedge header_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_kind <= 2'd0;
+            header_under <= 1'b0;
+            header_overlapped <= 1'b0;
+            header_long <= 1'b0;
+            header_beam <= 2'd0;
+            header_count <= 7'd0;
+            header_level <= 10'd0;
+            header_last <= 1'b0;
+            header_quad <= 2'd0;
+            header_start <= 16'd0;
+        end else begin
+            header_kind <= event_data[63:62];
+            header_under <= event_data[58];
+            header_overlapped <= event_data[57];
+            header_long <= event_data[56];
+            header_beam <= event_data[55:54];
+            header_count <= event_data[52:46];
+            header_level <= event_data[41:32];
+            header_last <= event_last;
+            header_quad <= event_quad;
+            header_start <= event_data[15:0];
+        end
+    end
+
     // Sequencer
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
             read_purpose <= READ_SWEEP;
             event_ready <= 1'b0;
-            header_kind <= 2'd0;
-            header_under <= 1'b0;
-            header_overlapped <= 1'b0;
-            header_long <= 1'b0;
-            header_beam <= 2'd0;
-            header_count <= 8'd0;
-            header_level <= 10'd0;
-            header_last <= 1'b0;
-            header_quad <= 2'd0;
-            header_start <= 16'd0;
             drain_to_end <= 1'b0;
             work_index <= 4'd0;
             bits_entry <= 4'd0;
@@ -744,14 +847,12 @@ module scheduler (
             work_opened <= 4'd0;
             work_finished <= 4'd0;
             work_long <= 1'b0;
-            work_count <= 8'd0;
+            work_count <= 7'd0;
             work_under <= 1'b0;
             work_overlapped <= 1'b0;
-            work_fin <= 1'b0;
             work_pok <= 1'b0;
             work_paired <= 16'd0;
             work_msg_done <= 1'b0;
-            work_b_busy <= 1'b0;
             work_b_passed <= 1'b0;
             work_has_bits <= 1'b0;
             work_range_lo <= 7'd0;
@@ -764,16 +865,11 @@ module scheduler (
             free_found <= 1'b0;
             free_index <= 4'd0;
             best_found <= 1'b0;
-            best_index <= 4'd0;
-            best_level <= 10'd0;
-            best_lead <= 1'b0;
             stronger_active <= 1'b0;
             weaker_pending <= 1'b0;
             dispatch_request <= 1'b0;
             tried <= 16'd0;
             pick_found <= 1'b0;
-            pick_index <= 4'd0;
-            pick_end <= 16'd0;
             sweep_pointer <= 4'd0;
             sweep_turn <= 1'b0;
             scan_urgent <= 1'b0;
@@ -784,8 +880,6 @@ module scheduler (
             step <= 4'd0;
             bit_index <= 3'd0;
             word_index <= 2'd0;
-            check_bits <= 8'd0;
-            check_conf <= 8'd0;
             final_check <= 1'b0;
             want_message <= 1'b0;
             apply_repair <= 1'b0;
@@ -809,16 +903,6 @@ module scheduler (
                 S_IDLE: begin
                     if (event_take) begin
                         event_ready <= 1'b0;
-                        header_kind <= event_data[63:62];
-                        header_under <= event_data[58];
-                        header_overlapped <= event_data[57];
-                        header_long <= event_data[56];
-                        header_beam <= event_data[55:54];
-                        header_count <= event_data[53:46];
-                        header_level <= event_data[41:32];
-                        header_last <= event_last;
-                        header_quad <= event_quad;
-                        header_start <= event_data[15:0];
                         state <= S_HEADER;
 
                         // Evaluate the dispatch rule again once the event is taken in
@@ -908,11 +992,9 @@ module scheduler (
                         work_count <= header_count;
                         work_under <= 1'b0;
                         work_overlapped <= 1'b0;
-                        work_fin <= 1'b0;
                         work_pok <= 1'b0;
                         work_paired <= 16'd0;
                         work_msg_done <= 1'b0;
-                        work_b_busy <= 1'b0;
                         work_b_passed <= 1'b0;
                         work_has_bits <= 1'b0;
                         work_range_lo <= 7'd127;
@@ -935,14 +1017,12 @@ module scheduler (
                     work_opened <= read_record[F_OPENED +: 4];
                     work_finished <= read_record[F_FINISHED +: 4];
                     work_long <= read_record[F_LONG];
-                    work_count <= read_record[F_COUNT +: 8];
+                    work_count <= read_record[F_COUNT +: 7];
                     work_under <= read_record[F_UNDER];
                     work_overlapped <= read_record[F_OVERLAPPED];
-                    work_fin <= read_record[F_FIN];
                     work_pok <= read_record[F_POK];
                     work_paired <= read_record[F_PAIRED +: 16];
                     work_msg_done <= read_record[F_MSG_DONE];
-                    work_b_busy <= read_record[F_B_BUSY];
                     work_b_passed <= read_record[F_B_PASSED];
                     work_has_bits <= read_record[F_HAS_BITS];
                     work_range_lo <= read_record[F_RANGE_LO +: 7];
@@ -974,8 +1054,6 @@ module scheduler (
                     scan_count <= scan_count + 5'd1;
                     if (late_pick) begin
                         pick_found <= 1'b1;
-                        pick_index <= late_index;
-                        pick_end <= late_end;
                     end
                     if (scan_count == 5'd17) begin
                         read_purpose <= READ_SWEEP;
@@ -1071,7 +1149,6 @@ module scheduler (
                         // Finish the entry once every partition that opened it has finished
                         work_finished <= work_finished | quad_bit;
                         if (((work_finished | quad_bit) & work_opened) == work_opened) begin
-                            work_fin <= 1'b1;
                             if (!work_has_bits) begin
                                 work_msg_done <= 1'b1;
                             end else if (!work_b_busy) begin
@@ -1082,8 +1159,6 @@ module scheduler (
                 end
 
                 S_CHECK_SHIFT: begin
-                    check_bits <= store_out_bits;
-                    check_conf <= store_out_conf;
                     bit_index <= 3'd0;
                     state <= S_CHECK_BIT;
                 end
@@ -1143,11 +1218,8 @@ module scheduler (
                     probe_valid <= (scan_count < 5'd16);
                     read_index <= read_index + 4'd1;
                     scan_count <= scan_count + 5'd1;
-                    if (late_weaker_target && (!best_found || (late_level > best_level))) begin
+                    if (late_best) begin
                         best_found <= 1'b1;
-                        best_index <= late_index;
-                        best_level <= late_level;
-                        best_lead <= late_offset[15];
                     end
                     if (late_stronger_active) begin
                         stronger_active <= 1'b1;
@@ -1266,7 +1338,6 @@ module scheduler (
                         work_range_hi <= pass_result_last;
                     end
                     if (step == 4'd13) begin
-                        work_b_busy <= 1'b0;
                         work_b_passed <= 1'b1;
                         merge_pending <= 1'b0;
                         pass_running <= 1'b0;
