@@ -25,7 +25,7 @@ $(SRAM_VIEW_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed -e 's/max_capacitance *: *"6.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@
 
 .PHONY: sram-views synth-% floorplan-% place-% cts-% grt-% route-% final-% \
-	abstract-% views-% hold-area-% image-% route-image-% clean-flow-%
+	abstract-% views-% handoff-% hold-area-% image-% route-image-% clean-flow-%
 
 sram-views: $(SRAM_LIBS)
 
@@ -68,6 +68,16 @@ views-%:
 		RUN_LOG_NAME_STEM=routed_views_$(corner) CORNERS=$(corner) VIEW_CORNER=$(corner) \
 		VIEW_STAGE=6_final VIEW_DIR=$(PROJECT_ROOT)/build/flow/$*/views &&) true
 
+# Collect the hand-off set of a level in build/handoff/LEVEL: GDS, netlist,
+# abstract, Liberty and SPEF per corner, and the constraints of every mode
+handoff-%: views-%
+	mkdir -p $(PROJECT_ROOT)/build/handoff/$*
+	cp $(call results,$*)/6_final.gds $(call results,$*)/6_final.v $(PROJECT_ROOT)/build/handoff/$*/
+	cp $(PROJECT_ROOT)/build/flow/$*/views/$*.lef $(PROJECT_ROOT)/build/flow/$*/views/$*_*.lib \
+		$(PROJECT_ROOT)/build/flow/$*/views/$*_*.spef $(PROJECT_ROOT)/constraints/$*_*.sdc \
+		$(PROJECT_ROOT)/build/handoff/$*/
+	ls -l $(PROJECT_ROOT)/build/handoff/$*
+
 # Hold buffers against their share of the cell area, and once with no share,
 # which must fail
 HOLD_LIMIT_PCT ?= 10
@@ -101,19 +111,25 @@ route-image-%:
 		-rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 		-rd out=$(PROJECT_ROOT)/build/flow/$*/$*_route.png -rd width=$(IMAGE_WIDTH)
 
-# Repair timing and electrical misses on the routed database, route the changed
-# nets again, and rebuild fill, the final report and the GDS from the result.
-# The router's own database is kept as 5_2_route_pre_eco.odb, which the ECO
-# starts from, and is taken anew only when routing has run since the last ECO.
+# Repair timing and electrical misses on the routed database in two rounds,
+# route the changed nets again, and rebuild fill, the final report and the GDS
+# from the result. The router's own database is kept as 5_2_route_pre_eco.odb,
+# which the first round starts from, and is taken anew only when routing has
+# run since the last ECO. The stamp holds the checksum of the ECO's scripts,
+# so that the rounds run again when their content changes.
 eco_stamp = $(call results,$(1))/5_2_eco.done
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/common/,eco.tcl extract.tcl rc_corners.tcl)
+eco_round = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract.tcl \
+		RUN_LOG_NAME_STEM=$(2)_extract EXTRACT_STAGE=$(2) && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
+		RUN_LOG_NAME_STEM=$(3)_eco ECO_INPUT=$(2) ECO_OUTPUT=$(3)
 eco-%: sram-views
 	$(call orfs,$*) route
 	if [ ! -f $(call eco_stamp,$*) ] || [ $(call results,$*)/5_2_route.odb -nt $(call eco_stamp,$*) ]; then \
 		cp $(call results,$*)/5_2_route.odb $(call results,$*)/5_2_route_pre_eco.odb && rm -f $(call eco_stamp,$*); fi
-	if [ ! -f $(call eco_stamp,$*) ] || [ $(PROJECT_ROOT)/flow/common/eco.tcl -nt $(call eco_stamp,$*) ]; then \
-		$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
-			EXTRACT_STAGE=5_2_route_pre_eco && \
-		$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
-		touch $(call eco_stamp,$*) && \
+	if ! cat $(ECO_SCRIPTS) | sha256sum | cmp -s - $(call eco_stamp,$*); then \
+		$(call eco_round,$*,5_2_route_pre_eco,5_2_route_eco1) && \
+		$(call eco_round,$*,5_2_route_eco1,5_2_route) && \
+		cat $(ECO_SCRIPTS) | sha256sum > $(call eco_stamp,$*) && \
 		rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*; fi
 	$(call orfs,$*) finish

@@ -1,12 +1,15 @@
 # Timing and electrical ECO on the routed database
 
-# ORFS runs this after detailed routing. It starts from the router's database,
-# which flow.mk keeps as 5_2_route_pre_eco.odb, and writes the repaired and
-# rerouted database as 5_2_route.odb, so that fill, the final report and the
+# ORFS runs this after detailed routing, in two rounds. The first starts from
+# the router's database, which flow.mk keeps as 5_2_route_pre_eco.odb, and the
+# second from the first's result. ECO_INPUT and ECO_OUTPUT name the databases.
+# The last round writes 5_2_route.odb, so that fill, the final report and the
 # GDS follow as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] rc_corners.tcl]
 set results $::env(RESULTS_DIR)
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+set input $::env(ECO_INPUT)
+load_design $input.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # Read the level's SDC with the tree built
@@ -15,17 +18,14 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
 # Annotate the routed wires and report
-# extract.tcl has extracted the router's database in a session of its own.
+# extract.tcl has extracted the input database in a session of its own.
 proc report_annotated {label spef} {
-    foreach corner [sta::scenes] {
-        read_spef -corner $corner $spef
-    }
+    read_corner_spefs $spef
     puts "ECO $label:"
     report_worst_slack -max
     report_worst_slack -min
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-report_annotated before $results/5_2_route_pre_eco.spef
 
 # Note every cell's place and master, and every net's pins
 proc net_pins {net} {
@@ -98,10 +98,17 @@ foreach net [$block getNets] {
 }
 puts "ECO: $moved registers moved from clock trunks to leaf nets"
 
-# Repair on the routed parasitics
+# Estimate placement parasitics, then read the routed ones over them
+# The nets that repair adds or changes then get wire estimates of their own.
+# Without them the resizer judged new nets as bare pins (EST-0027), and the
+# buffers it added drove routed wires of up to 0.45 pF. The estimate comes
+# after the moves above, since a change after it leaves the estimator's state
+# inconsistent (EST-0104), and the moved clock nets are routed again below.
+estimate_parasitics -placement
+report_annotated before $results/$input.spef
+
+# Repair slew, capacitance and fanout on the routed parasitics
 repair_design -slew_margin 25 -cap_margin 30 -verbose
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.12 -verbose
 
 # Strengthen the drivers that the routed wires still overload
 # The resizer judges new and changed nets by placement estimates, and the
@@ -111,9 +118,9 @@ repair_timing -hold -hold_margin 0.12 -verbose
 # routing could not place. Each driver on the routed parasitics' violator list
 # becomes an sg13g2_buf_8 if it is a smaller buffer, and gets one beside it
 # otherwise.
-# Sign-off extracts the slow corner with maximum RC, about 11% over these
-# wires, and at 88% of the limits two slew and one capacitance miss were left,
-# so the list is taken against limits of 80% (2.0 ns, 0.24 pF).
+# The list is taken against 80% of the limits (2.0 ns, 0.24 pF), since a
+# changed net is routed longer than its estimate. At 88%, on nominal wires,
+# two slew and one capacitance miss were left at sign-off.
 set_max_transition 2.0 [current_design]
 set_max_capacitance 0.24 [current_design]
 set violators $results/eco_violators.rpt
@@ -151,6 +158,16 @@ dict for {driver net} $drivers {
     incr strengthened
 }
 puts "ECO: $strengthened drivers strengthened"
+puts "ECO: $strengthened drivers strengthened"
+
+# Repair setup, then hold last
+# Hold comes after every other change. A stronger driver that the step above
+# put on the write data of ring bank 1 took 0.08 ns of hold from a path whose
+# capture clock is 0.53 ns late at the fast corner. Setup repair keeps the
+# buffers, because removing one merges its loads onto a routed net, and a
+# merged net of 10 loads broke the fanout limit of 8.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.12 -verbose
 puts "ECO repaired, on estimated parasitics for new wires:"
 report_worst_slack -max
 report_worst_slack -min
@@ -217,8 +234,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Save the result, then report it on new parasitics
-orfs_write_db $results/5_2_route.odb
+set output $::env(ECO_OUTPUT)
+orfs_write_db $results/$output.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_2_eco.spef
-report_annotated after $results/5_2_eco.spef
+write_spef $results/$output.spef
+write_corner_spefs $results/$output.spef
+report_annotated after $results/$output.spef

@@ -4,6 +4,7 @@
 # view gets that corner's clock-to-output and no other. VIEW_STAGE names the
 # database (3_place by default, 6_final once routed), VIEW_DIR the output folder.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] rc_corners.tcl]
 set corner $::env(VIEW_CORNER)
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(RESULTS_DIR)}]
@@ -27,13 +28,15 @@ load_design $stage.odb views_$corner.sdc
 
 # Annotate parasitics
 # A routed database is extracted in this session, so that the corner's own
-# view is the only one loaded. Before the tree the clocks stay ideal and the
-# arcs hold no insertion delay.
+# view is the only one loaded, and its wires are scaled to the corner as
+# sign-off reads them. Before the tree the clocks stay ideal and the arcs hold
+# no insertion delay.
 if {[string index $stage 0] >= 5} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $view_dir/$::env(DESIGN_NAME)_$corner.spef
-    read_spef $view_dir/$::env(DESIGN_NAME)_$corner.spef
+    write_spef $view_dir/$::env(DESIGN_NAME).spef
+    write_corner_spefs $view_dir/$::env(DESIGN_NAME).spef
+    read_corner_spefs $view_dir/$::env(DESIGN_NAME).spef
     set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement

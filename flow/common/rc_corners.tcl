@@ -1,0 +1,40 @@
+# Parasitics per corner
+
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# extraction rules give and the fast corner with 12% less. The nominal SPEF is
+# copied once for each corner with that scale in its capacitance unit, so that
+# repair sees the wires as sign-off will. A first ECO, timed on the nominal
+# SPEF, read setup +0.26 ns where sign-off read -0.154 ns.
+proc rc_scale {corner} {
+    if {[string match *slow* $corner]} {
+        return 1.12
+    }
+    if {[string match *fast* $corner]} {
+        return 0.88
+    }
+    if {[string match *typ* $corner]} {
+        return 1
+    }
+    error "RC corners: no capacitance scale for corner $corner"
+}
+
+proc write_corner_spefs {nominal} {
+    set input [open $nominal]
+    set text [read $input]
+    close $input
+    foreach corner [sta::scenes] {
+        set scale [rc_scale $corner]
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text] != 1} {
+            error "RC corners: $nominal has no unit line *C_UNIT 1 PF"
+        }
+        set output [open [file rootname $nominal]_$corner.spef w]
+        puts -nonewline $output $corner_text
+        close $output
+    }
+}
+
+proc read_corner_spefs {nominal} {
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner [file rootname $nominal]_$corner.spef
+    }
+}
