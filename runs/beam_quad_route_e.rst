@@ -104,7 +104,75 @@ the final netlist; and clock skew 0.599 ns and insertion delay 1.918 to
 2.517 ns, against the goals of 0.435 ns and 2.17 ns, missed. Sign-off's shift
 variant on ECO 3 gave 10.4 mW and a static drop of 0.024% over the TopMetal1 pins.
 
+ECO on wires scaled to sign-off's corners
+----------------------------------------
+
+ECO 3's own report after rerouting read setup +0.26 ns and hold -0.01 ns,
+while sign-off read -0.154 ns and -0.038 ns on the same database. Sign-off
+extracts with the same rules and scales the wire capacitance by 1.12 at the
+slow corner and by 0.88 at the fast corner (its SPEF's ``*C_UNIT`` line),
+where the ECO had read the nominal SPEF at both. flow/common/rc_corners.tcl
+now writes a copy of each extracted SPEF per corner with that scale, and the
+ECO, the final views and the routed timing views read the copies. The ECO runs
+in two rounds, the second from the first's result.
+
+ECO 4 was the unchanged ECO on the scaled wires. Its first round read setup
+-0.88 ns before repair and +0.05 ns after rerouting, with hold at -0.08 ns.
+Its second round ended at setup -0.28 ns and hold -0.08 ns, read by the
+project's own timing run on the scaled SPEF. The hold miss came from a driver
+that the strengthening step, which then ran after hold repair, had put on
+ring bank 1's write data::
+
+    u_input_stage.win_wr_data_q[26] -> ... eco_drive_710976/X -> u_bank_stage1.sram_wdata[26]/D
+    clock network delay 0.819 (launch), 1.348 (capture)      -0.081 slack (VIOLATED)
+
+ECO 5 (the flow from commit 9502603 on) makes four changes: the nets that
+repair adds get placement estimates (``estimate_parasitics -placement`` before
+the SPEF is read, after the clock-trunk moves, since a change between the two
+stops repair with ``EST-0104 inconsistent parasitics state``); drivers are
+strengthened before timing repair; hold is repaired last; and setup repair
+keeps buffers, because a removed buffer had merged 10 loads onto one routed
+net. Its first round inserted 646 hold buffers and rerouted 1,769 nets, the
+second 437. The project's own timing run on its result read setup -0.21 ns
+only on ``scan_en`` paths to clock-gate enables, which the flow's SDC leaves
+free at the main clock and sign-off holds at 0 in the functional mode.
+
+=========================================  ===================  ===================
+Sign-off                                   ECO 3                ECO 5
+=========================================  ===================  ===================
+Setup WNS, slow corner                     -0.154 ns (3)        +0.198 ns
+Hold WNS, fast corner (func, capture,      -0.038 ns (2)        +0.056 ns
+shift)
+Slew misses, slow corner                   2 pins               none
+Capacitance and fanout misses              none                 none
+Clock-pin slew at typical (limit 150 ps)   pass                 138.1 ps
+Port-register skew, slow corner            pass                 0.362 ns (0.5)
+Routing, DRC, LVS, antenna                 pass                 pass
+Cell area (um2)                            432,087              438,247
+=========================================  ===================  ===================
+
+With ECO 5 both variants of the partition's sign-off pass every check that
+does not depend on the bench's workload run: lock, design, size, structure,
+placement, antenna, grid, equivalence, crossings, parasitics, corners,
+electrical, slack, exceptions, clocks, routing, constrained, sdc, macros, rtl,
+LVS and DRC, and in the shift variant power (10.4 mW) and IR. The worst setup
+path is ``u_event_output.word[2]`` to ``u_event_output.evt_data[55]``, and the
+worst hold path ``u_bank_stage0.sram_addr[7]`` to the scan input of
+``u_bank_stage0.read_data[40]``.
+
+The project's own checks on ECO 5's database: hold buffers 5.00% of the cell
+area (1,341 cells, limit 10%); 8 chains of 429 to 430 flops with the chain
+rules and the shift simulation passing; clock skew 0.704 ns and insertion delay
+1.923 to 2.627 ns against 0.435 ns and 2.17 ns, missed, now latest at a slot's
+bit register.
+
+A sixth setting, which split overloaded nets halfway to their loads and cut
+the margins to 0.1 and 0.08 ns, was stopped in its first round once ECO 5 had
+passed sign-off. It had been started on a misreading: the capacitance list of
+ECO 5's own report was taken against the ECO's tightened limit of 0.24 pF, not
+the cells' own limits, which sign-off found met.
+
 Not checked
 -----------
 
-The functional power and drop, coverage, mutants and the gate-level workload run wait for the bench's workload run, which fails on its pass counts. Flat timing with the top was not run, since the top has no routed database.
+The functional power and drop, coverage, mutants and the gate-level workload run wait for the bench's workload run, which fails on its pass counts, and coverage and mutants also for the partition bench's held run. Flat timing with the top was not run, since the top has no routed database.

@@ -246,6 +246,16 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0
      - 432,087
      - beam_quad_route_e.rst
+   * - run E after the two-round ECO on scaled wires (ECO 5, sign-off figures)
+     - beam_quad
+     - GDS
+     - +0.198
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 438,247
+     - beam_quad_route_e.rst
    * - scheduler at the same cycle behaviour, own synthesis script with the flow's ABC script 44,197 cells
      - biya_adsb
      - synthesis
