@@ -5,6 +5,7 @@
 # of the fence that holds its origin. Cells outside stay free, since the hub
 # fills the east region right up to the east fence.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set fences {}
 foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -20,7 +21,10 @@ foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
         continue
     }
+    # Take a cell at a pin outside the core as if it stood on the core's edge
     lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
     set best {}
     foreach fence $fences {
         lassign $fence group x0 y0 x1 y1
