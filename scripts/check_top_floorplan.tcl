@@ -215,8 +215,8 @@ if {[dict size $quads] == 4} {
         }
     }
     set band [expr {([$box0 yMin] - [$box2 yMax]) / double($dbu)}]
-    if {$band < 180.0 || $band > 220.0} {
-        fail "band of [format %.2f $band] um, not about 200 um"
+    if {$band < 445.0 || $band > 495.0} {
+        fail "band of [format %.2f $band] um, not about 470 um"
     }
     puts "Top floorplan check: band [format %.2f $band] um"
     set gap [expr {($keep_left - [$box3 xMax]) / double($dbu)}]

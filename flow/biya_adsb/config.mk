@@ -61,13 +61,15 @@ export SYNTH_OPERATIONS_ARGS = -booth
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Two partition rows of 1,217.16 um (the partition's outline from its first
-# placement), a band of about 200 um and margins of 60.48 um set the height.
-# The width is 1.4 times that. The keep-out takes a twelfth of the die, and
-# 80 um beside it for a supply column leave west and east margins of 98.88 um,
-# which hold the 40 um ring rails.
-export DIE_AREA  = 0 0 3857.28 2755.2
-export CORE_AREA = 98.88 60.48 3758.4 2694.72
+# Two partition rows of 1,217.16 um, margins of 60.48 um and the band set the
+# height, and the width is 1.4 times that. The band is sized by the nets that
+# must run along it east of the partitions' pin groups (about 1,050 between
+# the window lanes, the pass engine and the east region) at 70% of the
+# Metal3 and Metal5 tracks that the layer adjustments leave (3.21 a um),
+# which gives 468.72 um. The keep-out takes a twelfth of the die, and the
+# west and east margins of 98.88 um hold the 40 um ring rails.
+export DIE_AREA  = 0 0 4233.6 3024
+export CORE_AREA = 98.88 60.48 4134.72 2963.52
 export MAKE_TRACKS   = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -92,7 +94,10 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-export PLACE_DENSITY = 0.70
+# The rows hold about three times the top's cells, so a target below the
+# stock 0.70 spreads the hub and the scheduler to ease Metal2 and Metal3
+# around them without pulling them apart.
+export PLACE_DENSITY = 0.55
 # Timing-driven global placement is off. On the first floorplan it stopped in
 # the resizer (RSZ-2008, wire step options empty) on a die-wide reset net.
 export GPL_TIMING_DRIVEN = 0

@@ -89,12 +89,14 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 # One in the plain channels, one in the gap between the south-middle partition
 # and the keep-out, one in the middle of the east region. pdngen keeps a wide
 # strap 3.28 um from a partition's obstruction and drops it where it is
-# closer, so the first two keep 3.5 um from the partitions.
+# closer, so the first two keep 3.5 um from the partitions. The gap column
+# takes at most 40 um a rail, like the east one, and straps fill the rest of
+# a wider gap.
 set clearance 3.5
 set channel_column [expr {($channel_east - $channel_west - 2.0 * $clearance - 4.0) / 2.0}]
 set channel_x [expr {$channel_west + $clearance}]
 add_column $channel_x $channel_column
-set gap_column [expr {($keepout_left - $quad_east - $clearance - 4.0 - 4.0) / 2.0}]
+set gap_column [expr {min(($keepout_left - $quad_east - $clearance - 4.0 - 4.0) / 2.0, 40.0)}]
 set gap_x [expr {$quad_east + $clearance}]
 add_column $gap_x $gap_column
 set east_column 40.0

@@ -1,12 +1,10 @@
 # Top pins
 
-source [file join [file dirname [info script]] keepout.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 
-# Find the band, the channel, the east region and the keep-out
+# Find the band, the channel and the east region
 set quads [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "beam_quad"} {
@@ -18,8 +16,6 @@ set band_top [expr {[[dict get $quads u_quad0] yMin] / double($dbu)}]
 set channel_west [expr {[[dict get $quads u_quad0] xMax] / double($dbu)}]
 set channel_east [expr {[[dict get $quads u_quad1] xMin] / double($dbu)}]
 set east_west [expr {[[dict get $quads u_quad3] xMax] / double($dbu)}]
-set die_right [expr {[$die xMax] / double($dbu)}]
-set keepout_top [expr {[lindex [keepout_box $block] 3] / double($dbu)}]
 
 # Collect the signal ports by name pattern
 proc ports_matching {block patterns} {
@@ -61,25 +57,19 @@ pin_group top [expr {($channel_west + $channel_east) / 2.0}] [ports_matching $bl
 set north_names [ports_matching $block {ahb_* hclk scan_* test_mode rst_n}]
 pin_group top [expr {($east_west + [$core xMax] / double($dbu)) / 2.0}] $north_names
 
-# Message stream on the east edge, beside the strip between the message SRAM and the pass fence
-set queue_top $keepout_top
+# Message stream on the east edge, just above the message SRAM
+# The group starts 6 um above the SRAM, at its pin edge, where the queue logic sits.
+set queue_top {}
 foreach inst [$block getInsts] {
     if {[string match u_msg_queue* [$inst getName]] && [[$inst getMaster] isBlock]} {
         set queue_top [expr {[[$inst getBBox] yMax] / double($dbu)}]
     }
 }
-set strip_top {}
-foreach region [$block getRegions] {
-    if {[$region getName] eq "pass_fence"} {
-        foreach box [$region getBoundaries] {
-            set strip_top [expr {[$box yMin] / double($dbu)}]
-        }
-    }
+if {$queue_top eq {}} {
+    utl::error FLW 951 "Top pins: message SRAM not found"
 }
-if {$strip_top eq {}} {
-    utl::error FLW 951 "Top pins: no pass fence above the message SRAM"
-}
-pin_group right [expr {($queue_top + $strip_top) / 2.0}] [ports_matching $block {msg_*}]
+set message_names [ports_matching $block {msg_*}]
+pin_group right [expr {$queue_top + 6.0 + [llength $message_names] * 0.84 * 1.1 / 2.0}] $message_names
 
 # Check that every signal port has a side
 set placed [concat [ports_matching $block {smp* clk tclk_* ahb_* hclk scan_* test_mode rst_n msg_*}]]

@@ -76,64 +76,23 @@ proc unit_area {block units} {
     return $area
 }
 
-# Find the message SRAM at the south of the east region
-set queue {}
-foreach inst [$block getInsts] {
-    if {[string match u_msg_queue* [$inst getName]] && [[$inst getMaster] isBlock]} {
-        set queue $inst
-    }
-}
-if {$queue eq {}} {
-    utl::error FLW 943 "Top placement: message SRAM not found"
-}
+# East fence at the north of the east region
+# The scheduler, the AHB slave and the registers stay under the AHB pins. The
+# fence is as tall as its cells need at 60% with a tenth more for repair. The
+# hub, pass engine included, stays free below it and in the band, so that the
+# placer sets it between the partitions' pin groups and the scheduler, and the
+# message queue logic stays free at its SRAM and pins.
 set east_west [expr {$quad_east + int(2.0 * $dbu)}]
 set east_width [expr {[$core xMax] - $east_west}]
-
-# Leave a strip of free rows above the message SRAM
-# The queue logic and the message port buffers belong at the SRAM's pin edge
-# and the message pins. With the pass fence right on the SRAM they had no rows
-# between it, the keep-out and the fences, and sat inside those through global
-# placement, where the placer could not drive the overflow down. The strip is
-# as tall as the message pin group, which puts the queue logic near 50%.
-set queue_units {u_msgq}
-set queue_area [unit_area $block $queue_units]
-set message_pins 0
-foreach bterm [$block getBTerms] {
-    if {[string match msg_* [$bterm getName]]} {
-        incr message_pins
-    }
-}
-set strip_height [expr {max(int($queue_area / 0.50 / $east_width), int($message_pins * 0.84 * 1.1 * $dbu))}]
-set strip_top [expr {[[$queue getBBox] yMax] + int(6.0 * $dbu) + $strip_height}]
-puts [format "Top placement: %.0f um2 of cells in %s, strip of %.2f um above the message SRAM" \
-    [expr {$queue_area / $dbu / $dbu}] [join $queue_units] [expr {$strip_height / $dbu}]]
-
-# Pass fence over the strip
-# The band has about 0.4 mm2 of rows, less than the hub alone needs, so the
-# hub's pass engine (estimate, combiner and sequencer) moves to the east
-# region next to the scheduler that dispatches it. It spans the band's height
-# where the band ends. The window lanes, the event merge and the configuration
-# fan-out have no fence: their ports pull them towards the partitions' pin
-# groups at the band centre, and the sample pipeline's input registers to the
-# west pins. The fence is as tall as its cells need at 60% with a tenth more
-# for repair.
-set pass_units {u_hub/u_combiner u_hub/u_estimate u_hub/u_sequencer}
-set pass_area [unit_area $block $pass_units]
-set pass_top [expr {$strip_top + int($pass_area * 1.1 / 0.60 / $east_width)}]
-puts [format "Top placement: %.0f um2 of cells in %s" [expr {$pass_area / $dbu / $dbu}] [join $pass_units]]
-add_fence $block pass_fence [list [list $east_west $strip_top [$core xMax] $pass_top]] $pass_units
-
-# East fence over the rest of the east region
-# The scheduler, the AHB slave and the registers stay under the AHB pins.
 set east_units {u_sched u_ahb u_regs}
 set east_area [unit_area $block $east_units]
-set east_bottom [expr {$pass_top + int(2.0 * $dbu)}]
-set east_rows [expr {double([$core xMax] - $east_west) * ([$core yMax] - $east_bottom)}]
+set east_bottom [expr {[$core yMax] - int($east_area * 1.1 / 0.60 / $east_width)}]
+if {$east_bottom < $band_top} {
+    utl::error FLW 944 "Top placement: the east fence reaches below the band's top edge"
+}
+set east_rows [expr {double($east_width) * ([$core yMax] - $east_bottom)}]
 puts [format "Top placement: %.0f um2 of cells in %s, %.1f%% of the fence" \
     [expr {$east_area / $dbu / $dbu}] [join $east_units] [expr {100.0 * $east_area / $east_rows}]]
-if {$east_area / $east_rows > 0.62} {
-    utl::error FLW 944 "Top placement: the east fence is too small for its cells"
-}
 add_fence $block east_fence [list [list $east_west $east_bottom [$core xMax] [$core yMax]]] $east_units
 
 # Place each partition's clock mux beside its clock pin
