@@ -75,6 +75,7 @@ ir-biya_adsb:
 # Layout picture of the placed top, from a DEF of the placed database
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_PICTURE_ODB ?= $(TOP_RESULTS)/3_place.odb
+TOP_PICTURE ?= $(PROJECT_ROOT)/runs/biya_adsb_place.png
 TOP_PICTURE_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_VIEW_DIR)/beam_quad.lef
 picture-biya_adsb:
@@ -82,4 +83,4 @@ picture-biya_adsb:
 	openroad -exit -no_splash -no_init $(TOP_BUILD_DIR)/picture_def.tcl > /dev/null
 	klayout -b -r $(TOP_FLOW_DIR)/picture.py \
 		-rd input=$(TOP_BUILD_DIR)/picture.def -rd lefs="$(TOP_PICTURE_LEFS)" \
-		-rd out=$(PROJECT_ROOT)/runs/biya_adsb_place.png -rd width=800
+		-rd out=$(TOP_PICTURE) -rd width=800
