@@ -95,6 +95,17 @@ puts [format "Top placement: %.0f um2 of cells in %s, %.1f%% of the fence" \
     [expr {$east_area / $dbu / $dbu}] [join $east_units] [expr {100.0 * $east_area / $east_rows}]]
 add_fence $block east_fence [list [list $east_west $east_bottom [$core xMax] [$core yMax]]] $east_units
 
+# Keep global placement out of the plain channels
+# Left open, they took 336 port registers and buffers from the crowded band
+# centre, whose nets then had no way out but along the 40 um channels and
+# overflowed onto the partitions. The blockages turn soft after global
+# placement, so that the clock trunk and repair buffers may still use them.
+foreach {west east} {u_quad0 u_quad1 u_quad2 u_quad3} {
+    set west_box [[dict get $quads $west] getBBox]
+    set east_box [[dict get $quads $east] getBBox]
+    odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+}
+
 # Place each partition's clock mux beside its clock pin
 # The trunk comes down the channel, so the mux goes into the band just off the
 # pin, on the legal row and site nearest to it.
