@@ -167,3 +167,57 @@ foreach net_name {VDD VSS} {
     }
 }
 close $taps_file
+
+# Cut the rows under the wide columns east of the partitions
+# A column's vias down to every Metal1 rail close Metal2 to Metal5 across its
+# width, so a cell under it has no way out on the vertical layers. Global
+# route overflowed on Metal2 under the gap and east columns, where the hub and
+# the scheduler had cells.
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_width [$row_site getWidth]
+set halo [expr {int(2.0 * $dbu)}]
+set spans {}
+foreach shape [supply_shapes [$block findNet VDD] TopMetal1 $min_column] {
+    lassign $shape x0 y0 x1 y1
+    if {$x0 < $quad_east || $x1 > [$core xMax] || $y1 - $y0 < $x1 - $x0} {
+        continue
+    }
+    # Join the VDD column with its VSS partner and the space between
+    foreach other [supply_shapes [$block findNet VSS] TopMetal1 $min_column] {
+        lassign $other other_x0 - other_x1
+        if {$other_x0 >= $x1 && $other_x0 - $x1 < int(10.0 * $dbu)} {
+            set x1 $other_x1
+        }
+    }
+    lappend spans [list [expr {$x0 - $halo}] [expr {$x1 + $halo}]]
+}
+set cut 0
+foreach span $spans {
+    lassign $span cut_left cut_right
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $cut_left || [$box xMin] >= $cut_right} {
+            continue
+        }
+        set name [$row getName]
+        lassign [$row getOrigin] origin_x origin_y
+        set orient [$row getOrient]
+        set row_end [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($cut_left - $origin_x) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orient HORIZONTAL \
+                $west_sites $site_width
+        }
+        set east_x [expr {$origin_x + (($cut_right - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {($row_end - $east_x) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $row_site $east_x $origin_y $orient HORIZONTAL \
+                $east_sites $site_width
+        }
+        incr cut
+    }
+    puts [format "Top grid: rows cut under the column from x = %.2f to %.2f um" \
+        [expr {$cut_left / double($dbu)}] [expr {$cut_right / double($dbu)}]]
+}
+puts "Top grid: $cut rows cut under the wide columns"
