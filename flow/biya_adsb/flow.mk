@@ -40,9 +40,10 @@ place-biya_adsb: sram-views
 # placement alone), for the band's congestion. The results stay in the log,
 # and the database is not written.
 TOP_GRT_STAGE ?= 4_cts
+TOP_GRT_ITERATIONS ?= 30
 grt-biya_adsb: sram-views
 	$(call orfs,biya_adsb) run RUN_SCRIPT=$(TOP_FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=top_grt \
-		TOP_GRT_STAGE=$(TOP_GRT_STAGE)
+		TOP_GRT_STAGE=$(TOP_GRT_STAGE) TOP_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS)
 
 # Floorplan rules of the placed top, and once on the bad case, which must fail
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/ihp-sg13g2/biya_adsb/base

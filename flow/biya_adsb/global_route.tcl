@@ -6,8 +6,12 @@ source $::env(FASTROUTE_TCL)
 
 # Route with congestion allowed, so that the overflow is measured, not fatal
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/top_grt_congestion.rpt
+
+# Report the global-routing grid, so that the router's cell indices can be placed
+set grid [[ord::get_db_block] getGCellGrid]
+puts "GCell grid: x from [lindex [$grid getGridX] 0] step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}], y from [lindex [$grid getGridY] 0] step [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}] DBU"
 
 # Count the nets that cross the band
 # A net crosses a cut across the band where one of its guides on a horizontal
