@@ -78,7 +78,8 @@ proc unit_area {block units} {
 
 # East fence at the north of the east region
 # The scheduler, the AHB slave and the registers stay under the AHB pins. The
-# fence is as tall as its cells need at 60% with a tenth more for repair. The
+# fence is as tall as its cells need at 50% with a tenth more for repair, since
+# at 60% the hub's nets overflowed global route where they enter the fence. The
 # hub, pass engine included, stays free below it and in the band, so that the
 # placer sets it between the partitions' pin groups and the scheduler, and the
 # message queue logic stays free at its SRAM and pins.
@@ -86,7 +87,7 @@ set east_west [expr {$quad_east + int(2.0 * $dbu)}]
 set east_width [expr {[$core xMax] - $east_west}]
 set east_units {u_sched u_ahb u_regs}
 set east_area [unit_area $block $east_units]
-set east_bottom [expr {[$core yMax] - int($east_area * 1.1 / 0.60 / $east_width)}]
+set east_bottom [expr {[$core yMax] - int($east_area * 1.1 / 0.50 / $east_width)}]
 if {$east_bottom < $band_top} {
     utl::error FLW 944 "Top placement: the east fence reaches below the band's top edge"
 }
