@@ -117,7 +117,10 @@ export MAX_PLACE_STEP_COEF = 1.01
 # waits for the SDC to be read again with the tree built.
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# At 100 um the register tree took 18 to 19 levels and reached the top's
+# registers about 5.5 ns after the clock pin, against 2.9 ns at the
+# partitions' clock pins.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
