@@ -65,8 +65,8 @@ The plan was reviewed against the requirements before design work began. Each re
    * - R11
      - The band's east half had to carry 739 nets against 643 usable tracks.
      - serious
-     - A hub at the band centre merges the event streams and fans out one configuration bus, and the signature SRAM moves into the band.
-     - the top's global route with no overflow, and its congestion map
+     - A hub at the band centre merges the event streams and fans out one configuration bus, and the signature SRAM moves into the band. The hub's real buses (about 1,050 nets along the band) need a band of 468.72 um, at 70% of its Metal3 and Metal5 tracks.
+     - the top's global route with no overflow, and its congestion map (runs/biya_adsb_band.rst)
    * - R12
      - Combining 16 beams at one word a cycle cost 16,000 to 19,000 cells.
      - serious

@@ -236,3 +236,23 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0
      - 432,087
      - beam_quad_route_e.rst
+   * - band of 468.72 um, channels blocked, rows cut under the columns (third run)
+     - biya_adsb
+     - global route of the clock tree
+     - -4.39 (after the tree and repair)
+     - -691
+     - +0.05 (fast)
+     - 21 (0 at placement)
+     - -
+     - 1,381,325
+     - biya_adsb_band.rst
+   * - east fence at 50%, clock buffers 200 um apart (fourth run)
+     - biya_adsb
+     - global route of the clock tree
+     - -4.26 (-2.30 functional)
+     - -190
+     - +0.05 (fast)
+     - 0
+     - -
+     - 1,359,425
+     - biya_adsb_band.rst

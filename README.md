@@ -4,7 +4,7 @@ Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payl
 
 ![Routed beam_quad partition](runs/beam_quad_route_e.png)
 
-The picture is the routed `beam_quad` partition of run E after its ECO: the SRAM column on the west edge (ring banks 0 and 1 across the upper channel, ring bank 2 and the magnitude line across the lower one) and the logic east of it (runs/beam_quad_route_e.rst). The placed top is in runs/biya_adsb_place.png.
+The picture is the routed `beam_quad` partition of run E after its ECO: the SRAM column on the west edge (ring banks 0 and 1 across the upper channel, ring bank 2 and the magnitude line across the lower one) and the logic east of it (runs/beam_quad_route_e.rst). The placed top is in runs/biya_adsb_band_place.png.
 
 ## Targets and results
 
@@ -13,23 +13,23 @@ Nothing here is signed off. Each figure names the run record or command that pro
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off: setup -0.154 ns on 3 of 7,181 endpoints at the slow corner (event output), hold -0.038 ns on 2 endpoints at the fast corner (ring bank 1 write data), missed | runs/beam_quad_route_e.rst |
-| Clock, top | 8.695 ns | -8.50 ns at placement with ideal clocks, -14.68 ns after a clock tree built on the partition's placement-stage abstract (RTL before 75edd9e) | runs/biya_adsb_place_cts.rst |
+| Clock, top | 8.695 ns | -4.26 ns after the clock tree and repair, with the partition's routed views and placement parasitics (-2.30 ns on functional paths, inside the combiner's multipliers), missed | runs/biya_adsb_band.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top missed | runs/beam_quad_route_e.rst, runs/biya_adsb_place_cts.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,255 in the synthesized netlist, 14,925 without buffers and ties (sign-off size check passes), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst |
 | Top cells of its own (plan) | about 14,000, ceiling 28,000 | 48,215 after synthesis at 75edd9e, 45,014 without buffers, against the size check's 42,000 | runs/biya_adsb_cells.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
-| Die | 1.4:1 | 3,857.28 x 2,755.2 um (1.40:1) | runs/biya_adsb_floorplan.rst |
+| Die | 1.4:1 | 4,233.6 x 3,024 um (1.40:1), band of 468.72 um | runs/biya_adsb_band.rst |
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`; the workload run fails on its pass counts) | runs/biya_adsb_cells.rst |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 75edd9e |
 | Cancellation at 10 / 20 / 50 kHz | specification's relation: 22.8 / 16.8 / 9.0 dB | 23 / 17 / 9 dB (bench, RTL); model 22.1 / 16.6 / 8.8 dB | bench run offsets, runs/model_cases.rst |
-| Hold buffers | under 10% of cell area | partition 4.36% (1,153 cells) | `make hold-area-beam_quad` on run E's final database |
+| Hold buffers | under 10% of cell area | partition 4.36% (1,153 cells); top 2.25% (1,873 cells) after its clock tree | `make hold-area-beam_quad` on run E's final database, `make hold-area-biya_adsb HOLD_STAGE=4_cts` |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.599 ns, insertion delay 1.918 to 2.517 ns, missed | `make clock-tree-beam_quad` on run E's final database |
 | Static drop, partition grid | 0.5% per rail | 0.024% (0.28 mV) in the shift workload, fed over the TopMetal1 pins; the functional workload gives none, since its run fails | sign-off, shift variant |
 | Static drop, top grid | 1.1% per rail | 0.39% VDD, 0.56% VSS (estimate at an earlier placement) | runs/biya_adsb_place.rst |
 | Shift power, partition | | 10.4 mW | sign-off, shift variant |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 429 to 430 flops, each ended by a lockup latch, chain rules and shift simulation pass on the final netlist; top: 32 segments of 758 to 760 at an earlier placement | `make check-chains-beam_quad scan-sim-beam_quad` |
 | Reset, four-state | no control output unknown after reset | none unknown in 22,068 samples, seeds 1 to 4 (RTL) | `make reset-sim` at 75edd9e |
-| Global route overflow | none | partition 0 (run E); top 173,284 on the converged placement | runs/beam_quad_route_e.rst, runs/biya_adsb_place_cts.rst |
+| Global route overflow | none | partition 0 (run E); top 0 with its clock tree | runs/beam_quad_route_e.rst, runs/biya_adsb_band.rst |
 | Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass; top not routed | sign-off |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | not run, since the top has no final database | |
 
@@ -41,7 +41,7 @@ Closed at this commit:
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine and signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's clock gates stay open during the main reset, so that a random start state is cleared (runs/beam_quad_gatesim.rst).
 - The testbench: eleven of the twelve top-level runs pass against the reference model's messages, also with the partition's synthesized and final netlists from three random starts and from all ones (sign-off gatesim), and the partition bench passes in its own Verilator build.
 - The partition from RTL to GDS (run E): synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the routed-database ECO (flow/common/eco.tcl), fill and GDS. Sign-off passes lock, design, size, placement, structure, antenna, grid, parasitics, corners, equivalence, crossings, constrained, exceptions, sdc, macros, routing, DRC, LVS and rtl in both variants, and power and IR in the shift variant. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`).
-- The top's floorplan (partitions in R0, MY, MX and R180, band, hub, east region, keep-out, ring, TopMetal1 columns and six taps a rail), a converged global placement of the pipelined RTL with the partition's abstract, and its clock tree (runs/biya_adsb_place_cts.rst).
+- The top's floorplan (partitions in R0, MY, MX and R180, a band sized for its traffic, hub, east region, keep-out, ring, TopMetal1 columns and six taps a rail), its placement, clock tree and global route with the partition's routed views, with no overflow (runs/biya_adsb_band.rst).
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The keep-out and flat-timing checks have not yet had a top-level input.
 
 Open, each with its cause:
@@ -51,9 +51,9 @@ Open, each with its cause:
 - The partition's clock tree misses the skew and insertion delay goals (0.599 ns against 0.435 ns, and up to 2.517 ns against 2.17 ns), at the ring banks' address registers at the far end of the upper channel.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 47 of 87 required replies of the cases (runs/model_cases.rst). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
 - The top's own logic is 48,215 cells after synthesis (45,014 without buffers) against the ceiling of 28,000, which the size check allows up to 42,000. About 12,600 of them are flops: the scheduler's reply table and bits take about 5,000 at 16 entries, the lanes about 2,300 and the combiner about 1,650, and none of these fits in the two SRAMs beside the ones they already use. The combiner's four complex multipliers take about 8,000 cells, and the reply table's read multiplexer about 3,400.
-- The top misses timing by far: -8.50 ns at placement on a carry chain of the sample pipeline, and -14.68 ns after its clock tree. The tree reaches the top's registers 11.7 ns after the clock pin, because the partition's placement-stage abstract gives its clock pin 3.13 pF and 2.82 ns of internal tree, and the tree builder delays every other branch to match (runs/biya_adsb_place_cts.rst). The routed partition's views now exist but have not been given to the top. The placement is of the RTL before the combiner rework of 75edd9e.
-- The top's global route ends with 173,284 overflow, up to 336 nets against 234 Metal3 tracks across the band's centre (review finding R11 open). The band must widen, or the traffic through its centre must fall. The top has no detailed route, GDS or sign-off run.
-- `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-6.69 ns at the latest top placement); the constraint on that asynchronous path needs a decision. A design fix would release the main-domain copy from an `hclk`-synchronized `ahb_hresetn`, but the AHB side would then have to wait for the main side before its first transfer, which finding R7's test covers, so it was not made.
+- The top misses setup after its clock tree: -2.30 ns on 33 endpoints inside the combiner's multipliers, which is logic depth, and -4.26 ns on the `ahb_hresetn` recovery below. The tree reaches the top's registers about 4.5 ns after the clock pin and the partitions' clock pins at 1.9 ns, so their registers, 1.6 ns further in, are clocked about 1 ns before the top's. The tree was not balanced by hand (runs/biya_adsb_band.rst).
+- The top's band was widened to 468.72 um (die 4,233.6 x 3,024 um), and its global route with the clock tree ends with no overflow (review finding R11). The top has no detailed route, GDS or sign-off run.
+- `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-4.26 ns after the top's latest clock tree); the constraint on that asynchronous path needs a decision. A design fix would release the main-domain copy from an `hclk`-synchronized `ahb_hresetn`, but the AHB side would then have to wait for the main side before its first transfer, which finding R7's test covers, so it was not made.
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so the partition's drop is computed over its own TopMetal1 pins, and the top has none yet.
 - RTL freeze is not declared, since the top's RTL still has to change for its size and timing.
 
