@@ -296,8 +296,7 @@ Results
 
 =====================================  ====================  ====================  ====================
 Figure                                 Last run              Third run             Fourth run
-                                       (biya_adsb_place_     (100 um, fence 60%)   (200 um, fence 50%)
-                                       cts.rst)
+                                       (previous record)     (100 um, fence 60%)   (200 um, fence 50%)
 =====================================  ====================  ====================  ====================
 Die (um)                               3,857.28 x 2,755.2    4,233.6 x 3,024       4,233.6 x 3,024
 Band (um)                              196.56                468.72                468.72
@@ -318,7 +317,7 @@ Hold after repair, fast (ns)           -0.45                 +0.05              
 Global route with the tree             stopped, no result    21 (30 rounds)        0 (10 rounds)
 =====================================  ====================  ====================  ====================
 
-The placement cell counts exclude the grid's tap cells and count the
+The last run's figures are those of biya_adsb_place_cts.rst. The placement cell counts exclude the grid's tap cells and count the
 partitions and SRAMs out. Slack after the tree uses placement parasitics,
 the flow's slow and fast corners, and the partition's routed Liberty views.
 
