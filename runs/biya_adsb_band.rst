@@ -19,16 +19,14 @@ Up to 813 nets crossed the band's centre on its horizontal layers (336 on
 Metal3, 462 on Metal5, 15 on TopMetal2) against 672 usable tracks in a band
 of 196.56 um. The netlist gives the widths of the buses that meet in the band:
 
-============================================  =====
-Nets between                                  Count
-============================================  =====
-the partitions and the hub                    1,060
-the window lanes and the pass engine          920
-the hub and the east region (scheduler,       785
-registers)
-the west pins, the sample pipeline and the    516
-partitions
-============================================  =====
+======================================================  =====
+Nets between                                            Count
+======================================================  =====
+the partitions and the hub                              1,060
+the window lanes and the pass engine                    920
+the hub and the scheduler and registers                 785
+the west pins, the sample pipeline and the partitions   516
+======================================================  =====
 
 The partitions' nets leave their pin groups across the band and stay local.
 Whether the pass engine sits beside the lanes or in the east region, one of
@@ -56,9 +54,9 @@ Layout of the regions
 ``place.tcl`` now fences only the scheduler, the AHB slave and the registers,
 at the north of the east region under the AHB pins, as tall as their cells
 need at 60% with a tenth more for repair (2,275.56 to 2,963.52 um, 50% from
-the fourth run on). The pass
-fence and the strip above the message SRAM are gone, and the whole hub is
-free, so the placer sets it between the pin groups and the scheduler. The
+the fourth run on). The pass fence and the strip above the message SRAM are
+gone, and the whole hub is free, so the placer sets it between the pin
+groups and the scheduler. The
 message pins sit just above the message SRAM. The target density is 0.55,
 since the rows hold about three times the cells. Where the units came to
 rest in the third run (cell centroids, um):
