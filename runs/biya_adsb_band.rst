@@ -289,6 +289,25 @@ passes on this placement (band 468.72 um), and ``make check-biya_adsb-bad``
 still fails on its case, with 10 findings. The picture
 ``biya_adsb_band_place.png`` is of this placement.
 
+The flow's own global-route stage (``grt``) then ran on the fourth
+database with ``SKIP_INCREMENTAL_REPAIR=1`` on the command line, so that no
+timing repair ran at global route. It routed with no overflow after ten
+rounds. Antenna repair found 571 violations and cleared them in three
+rounds with 621 jumpers and 488 diodes (``Found 0 antenna violations``),
+which the router's checks see but the partition's abstract, without antenna
+values, does not. Its report, with
+global-route parasitics, gives setup WNS -4.06 ns and TNS -264.55 ns (270
+endpoints; -2.84 ns in the combiner), hold -0.38 ns at the fast corner (273
+endpoints, the worst from ``u_msgq/memory_write`` to the message SRAM), and
+10 slew, 9 capacitance and 45 fanout misses. The worst slew is on the test
+clocks' inputs of the clock multiplexers (``u_clkmux_hclk.u_cell/A1`` 5.55 ns,
+``u_clkmux_top.u_cell/A1`` 5.35 ns, against 2.51 ns), which no tree buffers in
+the functional constraints. The stage's metrics report then did not end in
+``report_checks -path_delay max reg to reg``, as sign-off's notes warn where
+a clock is selected ahead of its reference pin, and was stopped after 7
+minutes. The stage was run again with ``SKIP_REPORT_METRICS=1`` and wrote
+``5_1_grt.odb``, from which detailed routing can start.
+
 Results
 -------
 
@@ -313,6 +332,8 @@ Setup after the tree and repair (ns)   -14.68                -4.39, TNS -691    
 Functional setup after repair (ns)     -                     -2.32                 -2.30
 Hold after repair, fast (ns)           -0.45                 +0.05                 +0.05
 Global route with the tree             stopped, no result    21 (30 rounds)        0 (10 rounds)
+Setup at global route (ns)             -                     -                     -4.06, TNS -265
+Hold at global route, fast (ns)        -                     -                     -0.38 (273 endpoints)
 =====================================  ====================  ====================  ====================
 
 The last run's figures are those of biya_adsb_place_cts.rst. The placement cell counts exclude the grid's tap cells and count the
@@ -332,6 +353,11 @@ Not run or still open
   repair with 2.25% of the area in hold buffers, but the tree was not
   balanced to the partition's latency by hand.
 * Detailed routing, fill and GDS were not run, since setup is not yet close.
+  No timing repair ran at global route, so the hold misses there (273
+  endpoints, -0.38 ns) and the slew, capacitance and fanout misses stand.
+* The test clocks (``tclk_top``, ``tclk_q0`` to ``tclk_q3``) get no tree from
+  the flow's functional constraints, and their nets to the clock
+  multiplexers break the slew limit by up to 3.04 ns.
 * The static drop of the wider grid (``make ir-biya_adsb``), sign-off's
   early check and flat timing across the levels were not run on these
   databases.
