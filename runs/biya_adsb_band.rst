@@ -358,9 +358,14 @@ Not run or still open
 * The test clocks (``tclk_top``, ``tclk_q0`` to ``tclk_q3``) get no tree from
   the flow's functional constraints, and their nets to the clock
   multiplexers break the slew limit by up to 3.04 ns.
-* The static drop of the wider grid (``make ir-biya_adsb``), sign-off's
-  early check and flat timing across the levels were not run on these
-  databases.
+* ``make ir-biya_adsb`` on the fourth placement (vectorless, 247 mW with
+  39.1 mW a partition, the twelve taps as sources) gives 45.7 mV (3.81%) on
+  VDD at ``u_clkmux_top``, which drives the whole clock net before the tree
+  is built, 5.9 mV (0.49%) at the next node (``u_msgq`` at the east edge)
+  and 7.7 mV (0.64%) on VSS, so the wider grid stays within the top's 1.1%
+  away from the unbuffered clock root. It was not run on the tree's
+  database. Sign-off's early check and flat timing across the levels were
+  not run on these databases.
 * The partition's views are its routed views, but the top's timing rests on
   them and on placement or global-route parasitics only.
 * Both crashes of the global router (``GRT-0228``, ``GRT-0229``) lay on grid
