@@ -40,9 +40,10 @@ place-biya_adsb: sram-views
 # placement alone), for the band's congestion. The results stay in the log,
 # and the database is not written.
 TOP_GRT_STAGE ?= 4_cts
+TOP_GRT_ITERATIONS ?= 30
 grt-biya_adsb: sram-views
 	$(call orfs,biya_adsb) run RUN_SCRIPT=$(TOP_FLOW_DIR)/global_route.tcl RUN_LOG_NAME_STEM=top_grt \
-		TOP_GRT_STAGE=$(TOP_GRT_STAGE)
+		TOP_GRT_STAGE=$(TOP_GRT_STAGE) TOP_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS)
 
 # Floorplan rules of the placed top, and once on the bad case, which must fail
 TOP_RESULTS = $(TOP_BUILD_DIR)/results/ihp-sg13g2/biya_adsb/base
@@ -75,6 +76,7 @@ ir-biya_adsb:
 # Layout picture of the placed top, from a DEF of the placed database
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_PICTURE_ODB ?= $(TOP_RESULTS)/3_place.odb
+TOP_PICTURE ?= $(PROJECT_ROOT)/runs/biya_adsb_place.png
 TOP_PICTURE_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_VIEW_DIR)/beam_quad.lef
 picture-biya_adsb:
@@ -82,4 +84,4 @@ picture-biya_adsb:
 	openroad -exit -no_splash -no_init $(TOP_BUILD_DIR)/picture_def.tcl > /dev/null
 	klayout -b -r $(TOP_FLOW_DIR)/picture.py \
 		-rd input=$(TOP_BUILD_DIR)/picture.def -rd lefs="$(TOP_PICTURE_LEFS)" \
-		-rd out=$(PROJECT_ROOT)/runs/biya_adsb_place.png -rd width=800
+		-rd out=$(TOP_PICTURE) -rd width=800
