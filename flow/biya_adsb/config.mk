@@ -128,4 +128,5 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Runs
 export NUM_CORES = 4
-export SKIP_REPORT_METRICS = 0
+# The metrics report hung in report_checks on the top, so it is off.
+export SKIP_REPORT_METRICS = 1
