@@ -3,6 +3,7 @@
 module ahb_slave (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        reset_synced,
     input  wire        main_ready,
     input  wire        ahb_hsel,
     input  wire [15:0] ahb_haddr,
@@ -44,12 +45,14 @@ module ahb_slave (
         .q     (ack_seen)
     );
 
-    // Keep HREADYOUT low for two cycles after reset while the main-side copy releases
+    // Keep HREADYOUT low until the main-side copy has released
+    // The copy follows the hclk-synchronized reset within two hclk cycles, and
+    // settle and HREADYOUT take those two cycles after the synchronizer.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             settle <= 1'b0;
         end else begin
-            settle <= 1'b1;
+            settle <= reset_synced;
         end
     end
 

@@ -44,6 +44,7 @@ module biya_adsb (
     wire         clk_top;
     wire         hclk_top;
     wire         rst_main_n;
+    wire         rst_ahb_n;
     wire         rst_both_n;
     wire         xing_rst_n;
     wire         main_ready;
@@ -244,7 +245,17 @@ module biya_adsb (
         .rst_out_n (main_ready)
     );
 
-    assign rst_both_n = rst_n & ahb_hresetn;
+    // Retime the AHB reset on hclk before it joins the crossing reset. The port
+    // spends half of its hclk period outside, which leaves too little for a
+    // crossing into clk.
+    reset_sync u_rst_ahb (
+        .clk       (hclk_top),
+        .rst_in_n  (ahb_hresetn),
+        .test_mode (test_mode),
+        .rst_out_n (rst_ahb_n)
+    );
+
+    assign rst_both_n = rst_n & rst_ahb_n;
 
     reset_sync u_rst_xing (
         .clk       (clk_top),
@@ -630,6 +641,7 @@ module biya_adsb (
     ahb_slave u_ahb (
         .clk           (hclk_top),
         .rst_n         (ahb_hresetn),
+        .reset_synced  (rst_ahb_n),
         .main_ready    (main_ready),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),

@@ -1487,8 +1487,8 @@ module biya_adsb_tb;
                 end else if (data[7:0] !== 8'h31) begin
                     fail($sformatf("the first read after ahb_hresetn returned 0x%02h, expected 0x31", data[7:0]));
                 end
-                // The copy releases within two hclk cycles, and the registered HREADYOUT follows an edge later.
-                if (edges > 4) begin
+                // The hclk synchronizer takes two edges, the copy releases within two more, and the registered HREADYOUT follows an edge later.
+                if (edges > 6) begin
                     fail($sformatf("HREADYOUT stayed low for %0d hclk edges after ahb_hresetn", edges));
                 end
             end
@@ -1507,7 +1507,7 @@ module biya_adsb_tb;
         ahb_write(A_PASS_CONF, 32'h4C);
         edges = int'((xfer_addr_time - hrst_rise_time) / 20.0 + 0.5);
         checks = checks + 1;
-        if (edges > 4) begin
+        if (edges > 6) begin
             fail($sformatf("HREADYOUT stayed low for %0d hclk edges after ahb_hresetn", edges));
         end
         ahb_expect(A_PASS_CONF, 32'h4C, 32'hFF, "PASS_CONF written in the first cycle after ahb_hresetn");
