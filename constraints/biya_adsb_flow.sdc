@@ -27,3 +27,12 @@ set_input_delay {*}$main_outside -min 0.0 [get_ports test_mode]
 set_multicycle_path -setup 2 -from [get_ports {scan_en test_mode}]
 # The hold check stays on the launch edge.
 set_multicycle_path -hold 1 -from [get_ports {scan_en test_mode}]
+
+# AHB reset bypass
+# With test_mode released, ahb_hresetn also reaches the main-side crossing
+# flops through the two reset bypasses. That path is live only in capture and
+# shift, where the port has no input delay and is bounded to 8.695 ns from the
+# pin. The flow keeps the same 8.695 ns after the port's 10 ns hclk delay, so it
+# neither repairs the path against the functional crossing bound, which the
+# port's budget alone exceeds, nor leaves it unbounded.
+set_max_delay 18.695 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk]

@@ -41,6 +41,8 @@ set_output_delay {*}$main_outside -min 0.0 [get_ports {msg_valid msg_data[*]}]
 
 # AHB-Lite
 # ahb_hresetn is released on an hclk edge, so it is timed like the other inputs.
+# Its paths end in the hclk domain, and the main side's copy crosses into clk
+# from the hclk reset synchronizer under the crossing bound below.
 set ahb_outside [at_mean_arrival hclk]
 set ahb_inputs [get_ports -filter "direction == input" {ahb_*}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
