@@ -55,6 +55,33 @@ reason = "outside pin, released through two-stage synchronizers in the top and i
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["rst_n", "ahb_hresetn"]
 modes = ["capture"]
-reason = "test_mode bypasses every reset synchronizer, so the tester drives each flop's reset from the pin and holds it steady through each capture"
+reason = "test_mode bypasses every reset synchronizer, so the tester drives each flop's reset from its pin and holds it steady through each capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_ahb.stage2"]
+modes = ["func"]
+reason = "hclk-synchronized copy of ahb_hresetn, asserted at once and released again through the two-stage synchronizer u_rst_xing on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge levels of the register handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.xfer_addr", "u_ahb.xfer_wdata", "u_ahb.xfer_write"]
+reason = "request fields, set no later than xfer_req and held until the acknowledge is seen, and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata", "u_regs.xfer_error"]
+reason = "response fields, set with xfer_ack and held until the request drops, and taken only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the tester holds scan_in steady in functional operation"
