@@ -148,7 +148,7 @@ The slave supports single transfers and bursts of 32-bit words (``ahb_hsize`` = 
 
 While ``rst_n`` is asserted, and until the ``hclk`` domain has seen its release through a two-stage synchronizer, every transfer ends with ERROR and has no effect. A transfer in flight when ``rst_n`` asserts ends with ERROR, and whether a write took effect is not defined.
 
-While ``ahb_hresetn`` is asserted the slave's outputs are ``ahb_hreadyout`` = 0, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0. After its release, ``ahb_hreadyout`` stays low until the synchronized copy in the crossing logic has released, which takes two to three ``clk`` cycles and at most two ``hclk`` cycles. A transfer in its address phase in that time is extended by wait states and then completes normally. A write in flight when ``ahb_hresetn`` asserts may or may not take effect.
+While ``ahb_hresetn`` is asserted the slave's outputs are ``ahb_hreadyout`` = 0, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0. After its release, ``ahb_hreadyout`` stays low until the copy in the crossing logic has released. That copy passes a two-stage synchronizer on ``hclk`` and then one on ``clk``, which takes two ``hclk`` cycles and then two to three ``clk`` cycles, at most four ``hclk`` cycles in all. ``ahb_hreadyout`` rises after the fourth ``hclk`` edge that follows the release, so an address phase driven in the first cycle after the release is sampled on the fifth edge. A transfer in its address phase in that time is extended by wait states and then completes normally. A write in flight when ``ahb_hresetn`` asserts may or may not take effect.
 
 Top registers
 -------------
@@ -441,7 +441,7 @@ Other addresses read as zero and ignore writes.
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and another in each partition. ``test_mode`` bypasses both. It resets the whole main domain, the four partitions and the crossing logic on the main side. ``ahb_hresetn`` resets the AHB interface flops directly and is timed as an AHB input. The crossing logic behind them takes a synchronized copy.
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and another in each partition. ``test_mode`` bypasses both. It resets the whole main domain, the four partitions and the crossing logic on the main side. ``ahb_hresetn`` resets the AHB interface flops directly and is timed as an AHB input. The crossing logic behind them takes a copy that is synchronized first on ``hclk`` and then on ``clk``. Both synchronizers assert at once and are bypassed by ``test_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -459,4 +459,4 @@ Resets
      - The AHB slave and both ends of the request handshake
      - Samples, passes and messages
 
-The minimum covers the two-stage synchronizer of the other clock and the handshake flags on both sides. SRAM contents are not cleared by a reset. A vector is accepted at the earliest in cycle P+3 when ``rst_n`` rises in cycle P. A message is never presented on ``msg_valid`` during reset. When both resets are asserted together, or overlap, each side releases on its own, and the first AHB transfer after both releases completes normally.
+The minimum covers the two-stage synchronizer of the other clock and the handshake flags on both sides. Every synchronizer asserts without a clock edge, so the extra ``hclk`` stage of ``ahb_hresetn`` delays only its release and not the minimum. The top registers keep their values across ``ahb_hresetn`` alone. SRAM contents are not cleared by a reset. A vector is accepted at the earliest in cycle P+3 when ``rst_n`` rises in cycle P. A message is never presented on ``msg_valid`` during reset. When both resets are asserted together, or overlap, each side releases on its own, and the first AHB transfer after both releases completes normally.

@@ -271,7 +271,9 @@ Resets
 
 ``rst_n`` resets the main domain and ``ahb_hresetn`` the AHB domain. Each resets its own side alone and leaves the other running, with the outcomes given in the interface document. No port accepts a transfer while the logic behind it is in reset.
 
-The minimum length of each reset is 60 ns. ``rst_n`` clears every main-domain flop asynchronously, and the ``hclk`` side learns of it through a two-stage synchronizer that is itself reset asynchronously, so only the release needs clocks. 60 ns is three ``hclk`` periods, which lets the synchronized copies on both sides settle before the other domain's next handshake edge. The same holds for ``ahb_hresetn`` with the roles exchanged.
+``ahb_hresetn`` is released on an ``hclk`` edge and uses half of its ``hclk`` period outside the block, like the other AHB inputs. It resets the AHB slave directly. The main-domain copy, which clears the main side of the request handshake, is taken from a two-stage synchronizer on ``hclk`` and then passes the crossing synchronizer on ``clk``. The port's own paths therefore end in the ``hclk`` domain, and the crossing starts at an ``hclk`` register and is bounded like every other crossing between the clocks. Both synchronizers assert at once, so the main side is cleared as soon as ``ahb_hresetn`` falls. The release reaches the main side two ``hclk`` cycles and then two to three ``clk`` cycles after the port, and the slave keeps ``ahb_hreadyout`` low over that time.
+
+The minimum length of each reset is 60 ns. ``rst_n`` clears every main-domain flop asynchronously, and the ``hclk`` side learns of it through a two-stage synchronizer that is itself reset asynchronously, so only the release needs clocks. 60 ns is three ``hclk`` periods, which lets the synchronized copies on both sides settle before the other domain's next handshake edge. The same holds for ``ahb_hresetn`` with the roles exchanged. Its extra synchronizer on ``hclk`` lengthens the release but not the minimum, because it asserts without a clock edge and the slave waits for its release.
 
 Floorplan
 ---------

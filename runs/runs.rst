@@ -286,3 +286,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - 1,359,425
      - biya_adsb_band.rst
+   * - AHB reset from an hclk synchronizer
+     - biya_adsb
+     - synthesis (AHB reset paths only, ideal clocks, no wire load)
+     - +7.92 on the crossing (-2.38 before)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_ahb_reset.rst

@@ -13,7 +13,7 @@ Nothing here is signed off. Each figure names the run record or command that pro
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off: setup +0.198 ns at the slow corner, hold +0.056 ns at the fast corner in func, capture and shift, slew, capacitance and fanout met | runs/beam_quad_route_e.rst |
-| Clock, top | 8.695 ns | -4.26 ns after the clock tree and repair, with the partition's routed views and placement parasitics (-2.30 ns on functional paths, inside the combiner's multipliers), missed (RTL before b840e65) | runs/biya_adsb_band.rst |
+| Clock, top | 8.695 ns | -4.26 ns after the clock tree and repair, with the partition's routed views and placement parasitics, on the `ahb_hresetn` recovery that the RTL has since moved into the `hclk` domain; -2.30 ns on functional paths, inside the combiner's multipliers, missed (RTL before b840e65) | runs/biya_adsb_band.rst, runs/biya_adsb_ahb_reset.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top missed | runs/beam_quad_route_e.rst, runs/biya_adsb_place_cts.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,255 in the synthesized netlist, 14,925 without buffers and ties (sign-off size check passes), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst |
 | Top cells of its own (plan) | about 14,000, ceiling 28,000 | 44,116 after synthesis, 41,092 without buffers and ties, within the size check's 42,000 (sign-off size check at b840e65) | runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
@@ -28,7 +28,7 @@ Nothing here is signed off. Each figure names the run record or command that pro
 | Static drop, top grid | 1.1% per rail | 0.39% VDD, 0.56% VSS (estimate at an earlier placement) | runs/biya_adsb_place.rst |
 | Shift power, partition | | 10.4 mW | sign-off, shift variant |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 429 to 430 flops, each ended by a lockup latch, chain rules and shift simulation pass on ECO 5's final netlist; top: 32 segments of 758 to 760 at an earlier placement | `make check-chains-beam_quad scan-sim-beam_quad` |
-| Reset, four-state | no control output unknown after reset | none unknown in 22,068 samples, seeds 1 to 4 (RTL) | `make reset-sim` at 75edd9e |
+| Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run E); top 0 with its clock tree | runs/beam_quad_route_e.rst, runs/biya_adsb_band.rst |
 | Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass; top not routed | sign-off |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | not run, since the top has no final database | |
@@ -42,6 +42,7 @@ Closed at this commit:
 - The testbench: eleven of the twelve top-level runs pass against the reference model's messages, also with the partition's synthesized and final netlists from three random starts and from all ones (sign-off gatesim). The benches test the slot rules, event kinds, sequencer priming, reset clearing and the repair search over every bit position, which catch the partition's mutant survivors of the last draw.
 - The partition from RTL to GDS (run E): synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the two-round routed-database ECO on wires scaled to sign-off's corners (flow/common/eco.tcl), fill and GDS. Sign-off passes every check that does not wait for the workload run, in both variants: lock, design, size, structure, placement, antenna, grid, equivalence, crossings, parasitics, corners, electrical, slack, exceptions, clocks, routing, constrained, sdc, macros, rtl, LVS and DRC, and power (10.4 mW) and IR in the shift variant. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`), and `make handoff-beam_quad` collects the hand-off set.
 - The top's floorplan (partitions in R0, MY, MX and R180, a band sized for its traffic, hub, east region, keep-out, ring, TopMetal1 columns and six taps a rail), its placement, clock tree and global route with the partition's routed views, with no overflow (runs/biya_adsb_band.rst).
+- The AHB reset's crossing into the main clock. `ahb_hresetn` still resets the AHB slave directly, but the main side's copy is now taken from a two-stage reset synchronizer on `hclk` (`u_rst_ahb`), so the port's paths end in the `hclk` domain and the crossing starts at a register. On the synthesized netlist (OpenSTA, slow corner, ideal clocks, zero wire load, functional SDC) the recovery into `u_rst_xing` went from -2.38 ns (from the port, after its 10 ns input delay) to +7.92 ns against the 8.695 ns crossing bound, and the port's own paths meet recovery with +8.42 ns in the 20 ns `hclk` period. Sign-off's crossings check on that netlist passes the new crossing as a reset, and every functional crossing of the top now has an entry. The first access after `ahb_hresetn` is sampled on the fifth `hclk` edge instead of the third, and the `resets` bench run passes with that bound (runs/biya_adsb_ahb_reset.rst). The path has not been timed at placement yet.
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The keep-out and flat-timing checks have not yet had a top-level input.
 
 Open, each with its cause:
@@ -51,9 +52,9 @@ Open, each with its cause:
 - Measured with sign-off's mutants and coverage checks on a configuration without the workload run (not committed), the partition's benches catch 30 of 30 mutants of the draw and 19 of 20 in control logic, and the top bench alone 25 of 30, one short of the 26 that binds at a release. The survivor `event_output.v:229` (a word-register bit stuck at 0) is believed to be unobservable, which no proof has shown. Branch coverage of the top was 97.9% on the RTL before the scheduler's cell reduction.
 - The partition's clock tree misses the skew and insertion delay goals (0.704 ns against 0.435 ns, and up to 2.627 ns against 2.17 ns). The stock tree delays the register branch by five buffers at its root to match the gated branches.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 47 of 87 required replies of the cases (runs/model_cases.rst). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
-- The top misses setup after its clock tree: -2.30 ns on 33 endpoints inside the combiner's multipliers, which is logic depth, and -4.26 ns on the `ahb_hresetn` recovery below. The tree reaches the top's registers about 4.5 ns after the clock pin and the partitions' clock pins at 1.9 ns, so their registers, 1.6 ns further in, are clocked about 1 ns before the top's. The tree was not balanced by hand (runs/biya_adsb_band.rst).
+- Sign-off's crossings check of the top, on the synthesized netlist, still fails in capture (1,910 crossings) and shift (13,963) with no entry, and on `rst_n` reaching the partitions' reset pins, which it does not take as flip-flops.
+- The top misses setup after its clock tree: -2.30 ns on 33 endpoints inside the combiner's multipliers, which is logic depth. The -4.26 ns of that run on the `ahb_hresetn` recovery is closed in the RTL above and not yet re-measured at placement. The tree reaches the top's registers about 4.5 ns after the clock pin and the partitions' clock pins at 1.9 ns, so their registers, 1.6 ns further in, are clocked about 1 ns before the top's. The tree was not balanced by hand (runs/biya_adsb_band.rst).
 - The top's band was widened to 468.72 um (die 4,233.6 x 3,024 um), and its global route with the clock tree ends with no overflow (review finding R11). The top has no detailed route, GDS or sign-off run.
-- `ahb_hresetn` reaches the main-domain copy of the AHB reset through its 10 ns AHB input budget and then cannot meet the 8.695 ns crossing bound (-4.26 ns after the top's latest clock tree); the constraint on that asynchronous path needs a decision. A design fix would release the main-domain copy from an `hclk`-synchronized `ahb_hresetn`, but the AHB side would then have to wait for the main side before its first transfer, which finding R7's test covers, so it was not made.
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so the partition's drop is computed over its own TopMetal1 pins, and the top has none yet.
 - RTL freeze is not declared, since the top's RTL still has to change for its timing and the partition's for the held event.
 
