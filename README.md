@@ -70,6 +70,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make model` | Runs the reference model on every case against the truth |
 | `make place-beam_quad`, `make abstract-beam_quad` | Partition synthesis to placement, and its placement-stage abstract and timing views |
 | `make eco-beam_quad`, `make views-beam_quad` | Partition through detailed route, the routed-database ECO, fill and GDS; then its abstract and slow, typical and fast views from the routed database, one session a corner |
+| `make handoff-beam_quad` | The partition's hand-off set in build/handoff/beam_quad: GDS, netlist, abstract, Liberty and SPEF per corner, and the SDC of every mode |
 | `make place-biya_adsb` | Top level through placement with the partition's views |
 | `make signoff` | Every level with both power variants through the sign-off command, then the project's own checks (`make own-checks`) |
 | `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
