@@ -72,7 +72,8 @@ views-%:
 # abstract, Liberty and SPEF per corner, and the constraints of every mode
 handoff-%: views-%
 	mkdir -p $(PROJECT_ROOT)/build/handoff/$*
-	cp $(call results,$*)/6_final.gds $(call results,$*)/6_final.v $(PROJECT_ROOT)/build/handoff/$*/
+	cp $(call results,$*)/6_final.gds $(PROJECT_ROOT)/build/handoff/$*/$*.gds
+	cp $(call results,$*)/6_final.v $(PROJECT_ROOT)/build/handoff/$*/$*.v
 	cp $(PROJECT_ROOT)/build/flow/$*/views/$*.lef $(PROJECT_ROOT)/build/flow/$*/views/$*_*.lib \
 		$(PROJECT_ROOT)/build/flow/$*/views/$*_*.spef $(PROJECT_ROOT)/constraints/$*_*.sdc \
 		$(PROJECT_ROOT)/build/handoff/$*/
