@@ -340,6 +340,47 @@ The last run's figures are those of biya_adsb_place_cts.rst. The placement cell 
 partitions and SRAMs out. Slack after the tree uses placement parasitics,
 the flow's slow and fast corners, and the partition's routed Liberty views.
 
+Fifth run: the current RTL
+--------------------------
+
+The top was synthesized again at commit 09bb242's RTL (the five-step combiner,
+the smaller scheduler and the AHB reset synchronizer), with the partition's
+routed views of ECO 5, and taken through placement, the tree and global route
+on the floorplan of the fourth run (``make synth-biya_adsb floorplan-biya_adsb
+place-biya_adsb cts-biya_adsb`` and ``make grt-biya_adsb TOP_GRT_STAGE=4_cts``).
+The sign-off size check on this synthesis counts 41,092 cells of the top's own
+logic without buffers and ties (at b840e65, before the AHB reset synchronizer).
+
+After the tree and ``post_cts.tcl``'s repair, setup at the slow corner reads
+-1.15 ns (TNS -10.1 ns, placement parasitics) and hold +0.05 ns, with 1,846
+hold buffers. The ``ahb_hresetn`` recovery path is gone, and the combiner's
+products now miss by up to 1.15 ns in one unit only::
+
+    u_hub/u_combiner/g_unit[1].u_multiplier.product_imag[6]/D     -1.15
+    u_sample/g_stream[0..3].u_gate_pin.u_cell/GATE                 -0.91 to -0.93
+    u_hub/u_combiner/g_unit[1].u_multiplier.product_real[19]/D    -0.31
+    u_sched/u_bits.g_entry[12].bits[108]/D                         -0.12
+    test_mode to u_ahb/ahb_hrdata[20]/D (bound of 8.695 ns)        -0.13
+
+The sample pipeline's clock-gate enables come from the ``smp*_valid`` pins
+with their 3.9 ns input delay, and the registers behind them are clocked
+about 4.9 ns after the clock pin, so the gate's setup is taken against an
+early edge. The register tree reaches the top's registers 4.0 to 4.9 ns
+after the clock pin.
+
+The global route of the tree's database ends with no overflow on any layer
+after 27 extra iterations (12.5 minutes)::
+
+    Metal2          368157        112899           30.67%             0 /  0 /  0
+    Metal3          777354        246984           31.77%             0 /  0 /  0
+    Metal5         1313616        201893           15.37%             0 /  0 /  0
+    Total          3529011        723561           20.50%             0 /  0 /  0
+
+The busiest cut across the band (x = 1,699 um) carries 570 nets on Metal3
+against the 558 tracks that the script counts after the layer adjustment, and
+753 on Metal5 against 948. ``runs/biya_adsb_cts.png`` shows the placed top
+with its tree.
+
 Not run or still open
 ---------------------
 

@@ -296,3 +296,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - biya_adsb_ahb_reset.rst
+   * - current RTL on the band floorplan, routed partition views of ECO 5 (fifth run)
+     - biya_adsb
+     - global route of the clock tree
+     - -1.15 (after the tree and repair)
+     - -10.1
+     - +0.05 (fast)
+     - 0
+     - -
+     - -
+     - biya_adsb_band.rst
