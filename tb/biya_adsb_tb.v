@@ -1171,6 +1171,10 @@ module biya_adsb_tb;
         ahb_hresetn = 1'b1;
         @(posedge tclk_top);
         #5.0;
+        capture_mode_access;
+        tclk_run = 1'b1;
+        @(posedge tclk_top);
+        #5.0;
         scan_en = 1'b1;
         note("shifting random data through every chain");
         fork
@@ -1223,6 +1227,75 @@ module biya_adsb_tb;
             fail("an output is unknown after capture");
         end
         note("320 shift cycles done");
+    endtask
+
+    // One aligned capture cycle of 40 ns, inputs held from before the rising edge
+    task automatic capture_cycle;
+        test_capture_pulse;
+        #20.0;
+    endtask
+
+    // A single AHB transfer clocked by the aligned test clocks. The result is 0 for OKAY,
+    // 1 for ERROR and 3 when the slave never answered.
+    task automatic capture_transfer(input bit write, input [15:0] addr, input [31:0] wdata,
+                                    output [31:0] rdata, output integer result);
+        integer guard;
+        bit     sampled;
+        rdata = 32'h0;
+        result = 3;
+
+        // Address phase, held until HREADY samples it
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = addr;
+        ahb_hwrite = write;
+        ahb_hsize = 3'd2;
+        sampled = 1'b0;
+        for (guard = 0; guard < 20 && !sampled; guard = guard + 1) begin
+            sampled = (ahb_hreadyout === 1'b1);
+            capture_cycle;
+        end
+        ahb_idle;
+        ahb_hwdata = wdata;
+        if (!sampled) begin
+            return;
+        end
+
+        // Data phase, ended by the first edge with HREADYOUT high
+        for (guard = 0; guard < 40 && result == 3; guard = guard + 1) begin
+            if (ahb_hreadyout === 1'b1) begin
+                result = (ahb_hresp === 1'b0) ? 0 : 1;
+                rdata = ahb_hrdata;
+            end
+            capture_cycle;
+        end
+    endtask
+
+    // In test mode tclk_top clocks both the hclk and the clk registers of the top, and
+    // test_mode bypasses the reset synchronizers, so a register access completes on the
+    // aligned capture clocks alone.
+    task automatic capture_mode_access;
+        reg [31:0] data;
+        integer result;
+        note("register access on the aligned capture clocks");
+        tclk_run = 1'b0;
+        #80.0;
+        capture_transfer(1'b0, A_CTRL, 32'h0, data, result);
+        checks = checks + 1;
+        if (result != 0 || data !== 32'h5) begin
+            fail($sformatf("CTRL read in capture mode ended with %0d, data 0x%08h, expected OKAY and 0x5", result, data));
+        end
+        capture_transfer(1'b1, A_PASS_CONF, 32'h3C, data, result);
+        checks = checks + 1;
+        if (result != 0) begin
+            fail($sformatf("PASS_CONF write in capture mode ended with %0d, expected OKAY", result));
+        end
+        capture_transfer(1'b0, A_PASS_CONF, 32'h0, data, result);
+        checks = checks + 1;
+        if (result != 0 || data[7:0] !== 8'h3C) begin
+            fail($sformatf("PASS_CONF read in capture mode ended with %0d, data 0x%08h, expected OKAY and 0x3C", result, data));
+        end
+        #40.0;
     endtask
 
     task automatic test_capture_pulse;
