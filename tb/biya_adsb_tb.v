@@ -517,6 +517,7 @@ module biya_adsb_tb;
 
     task automatic check_sticky(input string where, input bit final_check);
         reg [31:0] top;
+        reg [31:0] skips;
         reg [31:0] part [0:3];
         reg [31:0] any_part;
         integer q;
@@ -534,7 +535,11 @@ module biya_adsb_tb;
             end
         end
         ahb_read(A_STATUS, top);
-        checks = checks + 1;
+        ahb_read(A_PASS_SKIPS, skips);
+        checks = checks + 2;
+        if ((top & S_PASS_SKIP) != 0 && skips == 0) begin
+            fail($sformatf("%s: STATUS.pass_skip is set but PASS_SKIPS reads 0", where));
+        end
         if ((top & ~top_may & ~top_must & 32'h1F) != 0) begin
             fail($sformatf("%s: STATUS 0x%02h has unexpected sticky bits 0x%02h", where, top, top & ~top_may & ~top_must & 32'h1F));
         end
