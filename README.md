@@ -50,6 +50,7 @@ Open, each with its cause:
 - The `workload` bench run fails: all 25 of its messages match the reference model, but the RTL runs 45 passes and skips 18 where the model runs 49 and skips 13. The scheduler starts each pass 30 to 180 vectors after the model does, the RTL's passes run up to 86 cycles longer than the model's, and its finish events reach the scheduler 2 to 9 vectors after the model's event. Copies of the model show that the counts move with a single vector of dispatch time, and that the RTL's pass lengths alone would give 48 and 14 with no scheduler delay. A faster scheduler tried on the RTL reached 49 passes but 12 skips and lost one message, and was not kept (runs/biya_adsb_dispatch.rst). The specification gives a pass's length only approximately, so the model and the RTL agree on every message but not on this count. The model itself skips 13 passes of this run, so finding R13's goal of no skipped pass is not met by the case either. Because this run fails, sign-off's bench, gatesim, coverage, mutants, and the functional power and IR checks do not pass at either level, and coverage and mutants are not in CI.
 - The partition bench's `held` run fails: a finish event that `evt_ready` holds back for 5,000 vectors leaves with a start 905 vectors late, because a slot's 12-bit distance stops at 4,095 and the start is computed when the event leaves. The interface sets no limit on the wait. The fix (the start taken when the event is formed) changes the partition's RTL and needs a new layout, so it was not made on run E.
 - Measured with sign-off's mutants and coverage checks on a configuration without the workload run (not committed), the partition's benches catch 30 of 30 mutants of the draw and 19 of 20 in control logic, and the top bench alone 25 of 30, one short of the 26 that binds at a release. The survivor `event_output.v:229` (a word-register bit stuck at 0) is believed to be unobservable, which no proof has shown. Branch coverage of the top was 97.9% on the RTL before the scheduler's cell reduction.
+- The top's own mutant draw, measured the same way before the last bench additions, catches 18 of 30 against the 26 needed, and passes the control draw. The survivors lie in the scheduler's table search, the pass sequencer's bank order, the combiner's confidence bytes, the window port's bank arbitration and the write-row path. Two more tests were written and not kept: a scene that overlaps slot 5 of a partition, which turned out to depend on the noise draw, and bench-made collisions that aim at the write-row path and the beam-15 multiplier. In one of these (a weak long reply on beam 15 under a strong short reply on beam 12) the RTL returned two of the weak reply's bits inside the strong reply's window inverted and not marked low-confidence, and in another a second pass over one window delivered no message for the weak reply. Neither scene was run through the reference model, so whether the RTL or the scene is wrong is not settled.
 - The partition's clock tree misses the skew and insertion delay goals (0.704 ns against 0.435 ns, and up to 2.627 ns against 2.17 ns). The stock tree delays the register branch by five buffers at its root to match the gated branches.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 47 of 87 required replies of the cases (runs/model_cases.rst). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
 - Sign-off's crossings check of the top, on the synthesized netlist, still fails in capture (1,910 crossings) and shift (13,963) with no entry, and on `rst_n` reaching the partitions' reset pins, which it does not take as flip-flops.
