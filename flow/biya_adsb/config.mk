@@ -31,7 +31,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 # The SRAM Liberty files are the corrected copies that flow/flow.mk writes.
 SRAM_VIEW_DIR = $(PROJECT_ROOT)/build/flow/sram_views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(QUAD_LEF)
-export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM).gds
+# The partition's GDS is merged from the copy that make top-views takes.
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM).gds $(QUAD_VIEW_DIR)/beam_quad.gds
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(SRAM_VIEW_DIR)/$(SRAM)_slow_1p08V_125C.lib $(QUAD_SLOW_LIB)
@@ -125,6 +126,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+# The first routed pass of the top is taken with setup still missed on a few
+# paths, so global routing repairs nothing and the reports show what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Runs
 export NUM_CORES = 4

@@ -25,6 +25,8 @@ top-views:
 		$(QUAD_VIEW_SOURCE)/beam_quad.lef > $(TOP_VIEW_DIR)/beam_quad.lef
 	if test -f $(QUAD_VIEW_SOURCE)/3_place.odb; then cp $(QUAD_VIEW_SOURCE)/3_place.odb $(TOP_VIEW_DIR)/beam_quad_place.odb; \
 	else cp $(QUAD_BUILD_DIR)/results/ihp-sg13g2/beam_quad/base/3_place.odb $(TOP_VIEW_DIR)/beam_quad_place.odb; fi
+	if test -f $(QUAD_BUILD_DIR)/results/ihp-sg13g2/beam_quad/base/6_final.gds; then \
+		cp $(QUAD_BUILD_DIR)/results/ihp-sg13g2/beam_quad/base/6_final.gds $(TOP_VIEW_DIR)/beam_quad.gds; fi
 	@echo "Top views: copied from $(QUAD_VIEW_SOURCE)"
 
 synth-biya_adsb: sram-views
