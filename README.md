@@ -4,7 +4,7 @@ Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payl
 
 ![Routed beam_quad partition](runs/beam_quad_route_e.png)
 
-The picture is the routed `beam_quad` partition of run E after an earlier ECO: the SRAM column on the west edge (ring banks 0 and 1 across the upper channel, ring bank 2 and the magnitude line across the lower one) and the logic east of it (runs/beam_quad_route_e.rst). The placed top is in runs/biya_adsb_band_place.png.
+The picture is the routed `beam_quad` partition of run E after ECO 5: the SRAM column on the west edge (ring banks 0 and 1 across the upper channel, ring bank 2 and the magnitude line across the lower one) and the logic east of it (runs/beam_quad_route_e.rst). The placed top with its clock tree is in runs/biya_adsb_cts.png.
 
 ## Targets and results
 
@@ -22,10 +22,10 @@ Nothing here is signed off. Each figure names the run record or command that pro
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`; the workload run fails on its pass counts) | runs/biya_adsb_cells.rst |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 75edd9e |
 | Cancellation at 10 / 20 / 50 kHz | specification's relation: 22.8 / 16.8 / 9.0 dB | 23 / 17 / 9 dB (bench, RTL); model 22.1 / 16.6 / 8.8 dB | bench run offsets, runs/model_cases.rst |
-| Hold buffers | under 10% of cell area | partition 5.00% (1,341 cells); top 2.25% (1,873 cells) after its clock tree | `make hold-area-beam_quad` on ECO 5's final database, `make hold-area-biya_adsb HOLD_STAGE=4_cts` |
+| Hold buffers | under 10% of cell area | partition 5.00% (1,341 cells); top 2.25% (1,873 cells) after its clock tree in the fourth band run | `make hold-area-beam_quad` on ECO 5's final database, `make hold-area-biya_adsb HOLD_STAGE=4_cts` |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.704 ns, insertion delay 1.923 to 2.627 ns, missed | `make clock-tree-beam_quad` on ECO 5's final database |
 | Static drop, partition grid | 0.5% per rail | 0.024% (0.28 mV) in the shift workload, fed over the TopMetal1 pins; the functional workload gives none, since its run fails | sign-off, shift variant |
-| Static drop, top grid | 1.1% per rail | 0.39% VDD, 0.56% VSS (estimate at an earlier placement) | runs/biya_adsb_place.rst |
+| Static drop, top grid | 1.1% per rail | vectorless estimate at the fourth band run's placement, fed at the twelve taps: VSS 0.64%, VDD 0.49% except 3.81% at the clock root, which drives the whole clock net before the tree | runs/biya_adsb_band.rst |
 | Shift power, partition | | 10.4 mW | sign-off, shift variant |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 429 to 430 flops, each ended by a lockup latch, chain rules and shift simulation pass on ECO 5's final netlist; top: 32 segments of 758 to 760 at an earlier placement | `make check-chains-beam_quad scan-sim-beam_quad` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
