@@ -352,8 +352,10 @@ The sign-off size check on this synthesis counts 41,092 cells of the top's own
 logic without buffers and ties (at b840e65, before the AHB reset synchronizer).
 
 After the tree and ``post_cts.tcl``'s repair, setup at the slow corner reads
--1.15 ns (TNS -10.1 ns, placement parasitics) and hold +0.05 ns, with 1,846
-hold buffers. The ``ahb_hresetn`` recovery path is gone, and the combiner's
+-1.15 ns (TNS -10.1 ns, placement parasitics) and hold +0.05 ns. The repair
+inserted 1,846 hold buffers, and ``make hold-area-biya_adsb HOLD_STAGE=4_cts``
+counts 1,812 hold cells, 2.31% of the cell area. ``make check-biya_adsb``
+passes on the new placement. The ``ahb_hresetn`` recovery path is gone, and the combiner's
 products now miss by up to 1.15 ns in one unit only::
 
     u_hub/u_combiner/g_unit[1].u_multiplier.product_imag[6]/D     -1.15

@@ -22,7 +22,7 @@ Nothing here is signed off. Each figure names the run record or command that pro
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`; the workload run fails on its pass counts) | runs/biya_adsb_cells.rst |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`) | bench at 75edd9e |
 | Cancellation at 10 / 20 / 50 kHz | specification's relation: 22.8 / 16.8 / 9.0 dB | 23 / 17 / 9 dB (bench, RTL); model 22.1 / 16.6 / 8.8 dB | bench run offsets, runs/model_cases.rst |
-| Hold buffers | under 10% of cell area | partition 5.00% (1,341 cells); top 2.25% (1,873 cells) after its clock tree in the fourth band run | `make hold-area-beam_quad` on ECO 5's final database, `make hold-area-biya_adsb HOLD_STAGE=4_cts` |
+| Hold buffers | under 10% of cell area | partition 5.00% (1,341 cells); top 2.31% (1,812 cells) after its clock tree in the fifth band run | `make hold-area-beam_quad` on ECO 5's final database, `make hold-area-biya_adsb HOLD_STAGE=4_cts` |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.704 ns, insertion delay 1.923 to 2.627 ns, missed | `make clock-tree-beam_quad` on ECO 5's final database |
 | Static drop, partition grid | 0.5% per rail | 0.024% (0.28 mV) in the shift workload, fed over the TopMetal1 pins; the functional workload gives none, since its run fails | sign-off, shift variant |
 | Static drop, top grid | 1.1% per rail | vectorless estimate at the fourth band run's placement, fed at the twelve taps: VSS 0.64%, VDD 0.49% except 3.81% at the clock root, which drives the whole clock net before the tree | runs/biya_adsb_band.rst |
