@@ -44,3 +44,39 @@ set_max_delay 18.695 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [ge
 # input delay's reference, the registers' mean clock arrival of about 4.8 ns,
 # against one period. They get the same two main periods as the multicycle.
 set_max_delay 17.39 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks hclk]
+
+# Test clocks, once the tree is built
+# The tree builder sees only the functional clocks. After the tree the test
+# clocks join them with capture mode's aligned waveform, so that repair meets
+# hold in capture and shift too, where tclk_top clocks the clk and hclk trees
+# alike and each tclk_q enters at its partition's clock multiplexer. They share
+# no register with the functional clocks: the multiplexers select one or the
+# other.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set test_clocks {tclk_top tclk_q0 tclk_q1 tclk_q2 tclk_q3}
+    foreach clock $test_clocks {
+        create_clock -name $clock -period 40.0 [get_ports $clock]
+        set_clock_uncertainty -setup 1.2 [get_clocks $clock]
+        set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+    }
+    set_propagated_clock [get_clocks $test_clocks]
+    set_clock_groups -physically_exclusive -group [get_clocks {clk hclk}] -group [get_clocks $test_clocks]
+
+    # Scan ports on the test clocks
+    # The functional bounds on the scan ports would hold the test clocks'
+    # paths to one main period after 20 ns outside, so they are taken back,
+    # and the ports get capture mode's budgets.
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
+    foreach quad {0 1 2 3} {
+        set chains [get_ports [lmap bit {0 1 2 3 4 5 6 7} {format "scan_in\[%d\]" [expr {8 * $quad + $bit}]}]]
+        set quad_outside [at_mean_arrival tclk_q$quad]
+        set_input_delay {*}$quad_outside -max 20.0 $chains
+        set_input_delay {*}$quad_outside -min 0.0 $chains
+    }
+    set test_outside [at_mean_arrival tclk_top]
+    set_output_delay {*}$test_outside -max 20.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$test_outside -min 0.0 [get_ports {scan_out[*]}]
+    set_input_delay {*}$test_outside -max 20.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$test_outside -min 0.0 -add_delay [get_ports scan_en]
+}

@@ -68,13 +68,17 @@ export REMOVE_ABC_BUFFERS = 1
 # the window lanes, the pass engine and the east region) at 70% of the
 # Metal3 and Metal5 tracks that the layer adjustments leave (3.21 a um),
 # which gives 468.72 um. The keep-out takes a twelfth of the die, and the
-# west and east margins of 98.88 um hold the 40 um ring rails.
+# west and east margins of 98.88 um hold the ring rails.
 export DIE_AREA  = 0 0 4233.6 3024
 export CORE_AREA = 98.88 60.48 4134.72 2963.52
 export MAKE_TRACKS   = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+# Signals stay below TopMetal2, which the grid keeps for its straps, ring and
+# taps. The kit wants 5 um beside a TopMetal2 line wider than the router's
+# rules know, and the seventh run's TopMetal2 signal wires stood 4.4 um from
+# the straps near the band's centre (42 TM2.bR errors).
+export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
@@ -126,6 +130,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Repair after the tree aims 0.2 ns above the period. Even with the estimates
+# scaled to sign-off's corner (post_cts.tcl), the routed nets over 200 um came
+# out 5 to 30% longer than their estimates on the seventh run.
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 # The first routed pass of the top is taken with setup still missed on a few
@@ -142,6 +150,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export POST_FILLCELL_TCL = $(LEVEL_DIR)/keepout_fill.tcl
 export ECO_LEVEL_TCL = $(LEVEL_DIR)/eco_clock_fanout.tcl
+# The routed top is repaired by sizing, stronger drivers and hold buffers
+# only. Buffers that repair puts along a long net land over the partitions or
+# the SRAMs, and legalization moved them up to 1.25 mm on the seventh run, so
+# that 7,583 nets had to be routed again.
+export ECO_REPAIR_DESIGN = 0
+export ECO_SETUP_SKIP_BUFFERING = 1
 
 # Runs
 # Eight threads from the routed run on, where detailed routing of the top took

@@ -77,11 +77,13 @@ proc add_straps {west east} {
 
 # Core ring and cell rails
 # The ring's west and east sides are the outer supply columns. The north and
-# south sides are narrower so that the ring fits the 60 um margins.
+# south sides are narrower so that the ring fits the 60 um margins. No
+# TopMetal1 rail is wider than 28 um, since the kit's rules want slits in a
+# TopMetal1 line over 30 um wide (Slt.c.TM1), and pdngen cuts none.
 # pdngen checks the fit of each side against the other layer's width, so the
 # check is waived here and the fit is checked after the grid is built.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
-add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {24.0 40.0} -spacings {4.0 4.0} \
+add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {24.0 28.0} -spacings {4.0 4.0} \
     -core_offsets {4.0 4.0} -allow_out_of_die
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 
@@ -90,16 +92,16 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 # and the keep-out, one in the middle of the east region. pdngen keeps a wide
 # strap 3.28 um from a partition's obstruction and drops it where it is
 # closer, so the first two keep 3.5 um from the partitions. The gap column
-# takes at most 40 um a rail, like the east one, and straps fill the rest of
+# takes at most 28 um a rail, like the east one, and straps fill the rest of
 # a wider gap.
 set clearance 3.5
 set channel_column [expr {($channel_east - $channel_west - 2.0 * $clearance - 4.0) / 2.0}]
 set channel_x [expr {$channel_west + $clearance}]
 add_column $channel_x $channel_column
-set gap_column [expr {min(($keepout_left - $quad_east - $clearance - 4.0 - 4.0) / 2.0, 40.0)}]
+set gap_column [expr {min(($keepout_left - $quad_east - $clearance - 4.0 - 4.0) / 2.0, 28.0)}]
 set gap_x [expr {$quad_east + $clearance}]
 add_column $gap_x $gap_column
-set east_column 40.0
+set east_column 28.0
 set east_x [expr {($keepout_left + $core_right) / 2.0 - $east_column - 2.0}]
 add_column $east_x $east_column
 

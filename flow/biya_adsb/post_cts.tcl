@@ -1,5 +1,26 @@
 # Top repair after the tree
 
+# Read the SDC with the tree built, which adds the test clocks
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set ::level_sdc_read 1
+
+# Scale the wire estimates to sign-off's corners
+# At the seventh run's tree the placement estimate read -0.24 ns, and the
+# routed top -2.18 ns at sign-off's slow corner, which takes 12% more wire
+# capacitance than the extraction rules. Nets over 1 mm came out 45% over
+# their estimate there, and nets under 100 um 12%.
+source [file join [file dirname [info script]] .. common rc_corners.tcl]
+scale_estimate_rc
+
+# Split the clock nets over the fanout limit before routing
+# The routed ECO's split of these nets, with their wires already in place,
+# left its incremental global route resolving congestion for over an hour.
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_clock_fanout.tcl]
+
+# Give the test clocks their lines, then repair
+source [file join [file dirname [info script]] test_clocks.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 
 # Find chains of single-load repair buffers

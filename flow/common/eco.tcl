@@ -113,7 +113,11 @@ if {[info exists ::env(ECO_LEVEL_TCL)]} {
 }
 
 # Repair slew, capacitance and fanout on the routed parasitics
-repair_design -slew_margin 25 -cap_margin 30 -verbose
+# A level can leave this to the drivers' strengthening below, since the
+# buffers that repair_design puts along a long net can land over a partition.
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin 25 -cap_margin 30 -verbose
+}
 
 # Strengthen the drivers that the routed wires still overload
 # The resizer judges new and changed nets by placement estimates, and the
@@ -171,7 +175,11 @@ puts "ECO: $strengthened drivers strengthened"
 # capture clock is 0.53 ns late at the fast corner. Setup repair keeps the
 # buffers, because removing one merges its loads onto a routed net, and a
 # merged net of 10 loads broke the fanout limit of 8.
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
+set setup_args {}
+if {[info exists ::env(ECO_SETUP_SKIP_BUFFERING)] && $::env(ECO_SETUP_SKIP_BUFFERING)} {
+    lappend setup_args -skip_buffering
+}
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal {*}$setup_args -verbose
 repair_timing -hold -hold_margin 0.12 -verbose
 puts "ECO repaired, on estimated parasitics for new wires:"
 report_worst_slack -max

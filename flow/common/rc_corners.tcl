@@ -38,3 +38,24 @@ proc read_corner_spefs {nominal} {
         read_spef -corner $corner [file rootname $nominal]_$corner.spef
     }
 }
+
+# Scale the platform's wire estimates per corner in the same way, so that
+# repair before routing sees the slow corner's wires as sign-off will
+proc scale_estimate_rc {} {
+    set input [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $input] "\n"]
+    close $input
+    foreach corner [sta::scenes] {
+        set scale [rc_scale $corner]
+        foreach line $lines {
+            if {![regexp {^\s*(set_wire_rc|set_layer_rc)\s+(.*)$} $line -> command arguments]} {
+                continue
+            }
+            if {[regexp {\-capacitance\s+(\S+)} $arguments -> capacitance]} {
+                regsub {\-capacitance\s+\S+} $arguments "-capacitance [expr {$capacitance * $scale}]" arguments
+            }
+            $command {*}$arguments -corner $corner
+        }
+        puts "RC corners: estimates at $corner take $scale of the platform's capacitance"
+    }
+}
