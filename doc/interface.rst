@@ -139,7 +139,7 @@ Word 1 holds message bits 0 to 63, bit 0 (the first bit on air, the most signifi
 
 Messages leave in the order in which they were queued. The queue holds 256 words. A message that finds fewer than three free words is dropped whole, ``MSG_DROPS`` is incremented and ``STATUS.msg_drop`` is set. A message is never split. With ``msg_ready`` held low the queue fills and every later message is dropped until it drains.
 
-Only messages with ``parity_ok`` set are queued, unless ``CTRL.keep_failed`` is set. A reply found under a stronger one is queued only after a collision pass has decoded it with good parity.
+Only messages with ``parity_ok`` set are queued, unless ``CTRL.keep_failed`` is set. A reply found under a stronger one is queued only with good parity, from its own bits or from a collision pass, whatever ``keep_failed`` says.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -167,7 +167,7 @@ Addresses are byte addresses on ``ahb_haddr``. Reset values apply after ``rst_n`
      - ``CTRL``
      - RW
      - 0x5
-     - [0] ``pass_enable``: dispatch collision passes. [1] ``keep_failed``: queue messages whose parity fails. [2] ``repair_enable``: repair up to two low-confidence bits
+     - [0] ``pass_enable``: dispatch collision passes. What clearing it does to replies that wait for a pass is given in the specification (Biya-ADSB specification, Dispatch rule). [1] ``keep_failed``: queue messages whose parity fails. [2] ``repair_enable``: repair up to two low-confidence bits
    * - 0x0004
      - ``STATUS``
      - RW1C

@@ -126,10 +126,12 @@ The rule is evaluated after every event. A pass is dispatched for a reply A and 
 
 Of several B, the one with the highest level is taken, and of several A the one that finished first. A pass waits while the engine is busy. A pass whose first samples would be overwritten before they are read and written back is skipped: it is dispatched only if ``t0 + 1536 - N >= 32``, where ``t0`` is the first sample that it reads (``tA - 80`` with a lead-in, else ``tA``). A skipped pass increments ``PASS_SKIPS`` and sets ``STATUS.pass_skip``. The margin of 32 vectors (352 cycles at the full rate) covers the lead-in and the first residual write, which comes about 250 cycles after dispatch. After that the pass moves through the window about seven times faster than new vectors arrive, so no later sample is overwritten first.
 
+Clearing ``CTRL.pass_enable`` stops dispatch but lets a running pass finish. While passes are off, a finished stronger reply is freed on the scheduler's first visit to its entry after its message is queued (see Messages). A reply that has just finished is visited ahead of the rest of the table. A freed reply is never offered again, so its pairs get neither a pass nor a skip, even when ``pass_enable`` is set again before the weaker reply finishes. A stronger reply that is already waiting for a pass when ``pass_enable`` is cleared is freed at the scheduler's next visit to it. If ``pass_enable`` is set again before that visit, whether its pair is still served is not defined.
+
 Messages
 ~~~~~~~~
 
-A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. An under reply whose own bits pass is queued when it finishes and is no longer a candidate for a pass. A table entry is freed once its message is queued or dropped and no pass still needs it. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
+A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. An under reply whose own bits pass is queued when it finishes and is no longer a candidate for a pass. A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
 
 Collision pass
 --------------
