@@ -2,6 +2,7 @@
 # Biya-ADSB reference model
 
 import argparse
+import copy
 import sys
 
 import numpy as np
@@ -32,7 +33,7 @@ class Config:
         self.pass_conf = 0x20
 
     def write(self, address, data):
-        # Apply an AHB write before traffic, as the bench issues it
+        # Apply an AHB write as the bench issues it
         if address == 0x0000:
             self.pass_enable = data & 1
             self.keep_failed = (data >> 1) & 1
@@ -272,10 +273,13 @@ class Partition:
             self.detect(n, beam)
 
 
-def run_partitions(real, imag, config):
+def run_partitions(real, imag, config, writes=()):
     p = pulse_sums(magnitude(real, imag))
     partitions = [Partition(q, config, p[:, 4 * q:4 * q + 4]) for q in range(4)]
     for n in range(real.shape[0]):
+        for vector, address, data in writes:
+            if vector == n:
+                config.write(address, data)
         for partition in partitions:
             partition.step(n)
     events = []
@@ -479,7 +483,7 @@ class Top:
                 continue
             if not a.finished:
                 return True
-            if a.parity_ok and (a.number, entry.number) not in self.done_pairs:
+            if a.parity_ok and self.config.pass_enable and (a.number, entry.number) not in self.done_pairs:
                 return True
             if self.running is not None and self.running["a"] == a.number and self.running["b"] == entry.number:
                 return True
@@ -511,11 +515,12 @@ class Top:
         self.retire()
 
     def retire(self):
-        # Free decided entries that no later pass or message can need
+        # Free decided entries that no later pass or message can need. While passes are off no
+        # pass needs one, so a stronger reply freed then is never paired again.
         keep = []
         for entry in self.live:
             if entry.decided:
-                needed = entry.parity_ok and any(
+                needed = entry.parity_ok and self.config.pass_enable and any(
                     other is not entry and not other.decided and other.level < entry.level
                     and self.overlaps(entry, other) and (entry.number, other.number) not in self.done_pairs
                     for other in self.live)
@@ -624,9 +629,15 @@ class Top:
                 "reads": reads, "lead": lead, "a_start": t_a, "b_start": b.start, "late": late,
                 "store": store.copy(), "window": window, "decoded": len(decoded)}
 
-    def run(self, events, length):
+    def run(self, events, length, writes=()):
         index = 0
         for n in range(length + 4000):
+            # Apply this vector's register writes, then evaluate the rules again
+            for vector, address, data in writes:
+                if vector == n:
+                    self.config.write(address, data)
+                    self.dispatch(n)
+                    self.decide(n)
             if self.running is not None and n >= self.busy_until:
                 self.passes.append(self.running)
                 self.running = None
@@ -712,11 +723,13 @@ def pass_cycles(t_a, window, mask_a, lead, now, latency=7, compute=2):
     return max(cycle, last_write) + latency + 10, reads, late
 
 
-def run_model(path, config):
+def run_model(path, config, writes=()):
+    # Give the top its own copy of the registers, since the partitions run first over every vector
     real, imag = read_vectors(path)
-    partitions, events = run_partitions(real, imag, config)
-    top = Top(config, real, imag)
-    top.run(events, real.shape[0])
+    top_config = copy.copy(config)
+    partitions, events = run_partitions(real, imag, config, writes)
+    top = Top(top_config, real, imag)
+    top.run(events, real.shape[0], writes)
     return top, partitions
 
 
@@ -725,6 +738,8 @@ def main():
     parser.add_argument("vectors")
     parser.add_argument("--write", action="append", default=[], metavar="ADDRESS=DATA",
                         help="register write before the first vector, in hexadecimal")
+    parser.add_argument("--write-at", action="append", default=[], metavar="VECTOR:ADDRESS=DATA",
+                        help="register write at a vector, with the address and data in hexadecimal")
     parser.add_argument("--slots", type=int, default=6)
     arguments = parser.parse_args()
     config = Config()
@@ -732,7 +747,12 @@ def main():
     for item in arguments.write:
         address, data = item.split("=")
         config.write(int(address, 16), int(data, 16))
-    top, partitions = run_model(arguments.vectors, config)
+    writes = []
+    for item in arguments.write_at:
+        vector, rest = item.split(":")
+        address, data = rest.split("=")
+        writes.append((int(vector), int(address, 16), int(data, 16)))
+    top, partitions = run_model(arguments.vectors, config, writes)
     for message in top.messages:
         print("%016x %016x %016x" % message["words"])
     done = [p for p in top.passes if not p["skipped"]]
