@@ -15,7 +15,7 @@ import make_cases
 import write_expected
 
 CASES = ("workload", "collide", "under", "lead", "multibeam", "offsets", "single", "own_pulses",
-         "beam15", "full_slots", "full_table", "two_passes", "skipped")
+         "beam15", "full_slots", "full_table", "two_passes", "skipped", "passes_off")
 
 
 def read_hex(path):
@@ -89,7 +89,8 @@ def check(case, slots):
     config.slots = slots
     for address, data in write_expected.WRITES.get(case, ()):
         config.write(address, data)
-    top, partitions = biya_model.run_model(os.path.join(make_cases.CASE_DIR, case + ".vec"), config)
+    timed = write_expected.TIMED_WRITES.get(case, ())
+    top, partitions = biya_model.run_model(os.path.join(make_cases.CASE_DIR, case + ".vec"), config, timed)
     truth = read_truth(case)
     found = [decode(m) for m in top.messages]
     matched = set()

@@ -531,6 +531,35 @@ def case_skipped(seed=114):
     write_case("skipped", 2500, [a, b], rng, "B long and failing parity from 50 us into A, in another partition")
 
 
+PASSES_OFF = (800, 1400)
+
+
+def case_passes_off(seed=115):
+    # Clear CTRL.pass_enable at vector 800 while B, long on beam 5, waits for a
+    # pass behind A, short and stronger from 30 us into it, and set it again at
+    # vector 1400, after A has finished and before B does. A's entry is freed
+    # with its message, so the pair gets neither a pass nor a skip, and B keeps
+    # its own bits, which fail parity and are queued because keep_failed is set.
+    # The second pair has the same geometry on beam 9, begins after passes are
+    # back on, and gets its pass.
+    rng = np.random.default_rng(seed)
+    replies = []
+    for index, (start, beam_b, beam_a, second, quiet) in enumerate(((300, 5, 5, 14, (4, 6, 7)),
+                                                                    (1700, 9, 9, 3, (8, 10, 11)))):
+        name = "pair %d" % (index + 1)
+        b = make_reply(rng, start, True, 35, {beam_b: 1.0}, offset_hz=rng.uniform(-30e3, 30e3), name=name + " B")
+        a = make_reply(rng, start + 300, False, 85, {beam_a: 1.0, second: 0.6}, quiet=quiet, name=name + " A")
+        b.overlapped = 1
+        if index == 0:
+            b.required = 0
+            b.note = "passes are off when A finishes"
+        else:
+            b.resolved = 1
+        replies += [a, b]
+    write_case("passes_off", 3100, replies, rng,
+               "CTRL.pass_enable clear from vector %d to %d while the first pair waits" % PASSES_OFF)
+
+
 def beam_load(replies, first, last, guard=100):
     # Count the samples in which each beam already carries a strong reply
     load = np.zeros(BEAMS)
@@ -599,7 +628,7 @@ def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
-                  case_full_slots, case_full_table, case_two_passes, case_skipped):
+                  case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

@@ -15,7 +15,11 @@ import make_cases
 SLOTS = 6
 
 # Register writes that the bench makes before a case's first vector
-WRITES = {"beam15": ((0x0000, 0x7),), "full_slots": ((0x0000, 0x7),), "two_passes": ((0x0000, 0x7),)}
+WRITES = {"beam15": ((0x0000, 0x7),), "full_slots": ((0x0000, 0x7),), "two_passes": ((0x0000, 0x7),),
+          "passes_off": ((0x0000, 0x7),)}
+
+# Register writes that the bench starts as it offers a vector, as (vector, address, data)
+TIMED_WRITES = {"passes_off": ((make_cases.PASSES_OFF[0], 0x0000, 0x6), (make_cases.PASSES_OFF[1], 0x0000, 0x7))}
 
 
 def write_expected(case):
@@ -24,7 +28,8 @@ def write_expected(case):
     writes = WRITES.get(case, ())
     for address, data in writes:
         config.write(address, data)
-    top, partitions = biya_model.run_model(os.path.join(make_cases.CASE_DIR, case + ".vec"), config)
+    timed = TIMED_WRITES.get(case, ())
+    top, partitions = biya_model.run_model(os.path.join(make_cases.CASE_DIR, case + ".vec"), config, timed)
     path = os.path.join(make_cases.CASE_DIR, case + ".mdl")
     done = [p for p in top.passes if not p["skipped"]]
     lines = [
@@ -33,6 +38,8 @@ def write_expected(case):
     ]
     if writes:
         lines.append("// register writes " + " ".join("%04x=%08x" % item for item in writes))
+    for item in timed:
+        lines.append("// register write at vector %d: %04x=%08x" % item)
     lines.append("%064x" % len(top.messages))
     for message in top.messages:
         word0, word1, word2 = message["words"]
