@@ -574,6 +574,7 @@ module biya_adsb_tb;
     integer     shortest_interval;
     integer     cycle;
     integer     last_offer_cycle;
+    integer     play_index;
     reg         junk_when_idle;
 
     always @(posedge clk) begin
@@ -626,6 +627,7 @@ module biya_adsb_tb;
         integer gap;
         for (index = first; index <= last && index < vec_count; index = index + 1) begin
             gap = interval > 0 ? interval : vec_gap[index];
+            play_index = index;
             offer(vec_data[index], 4'hF);
             idle_cycles(gap - 2);
         end
@@ -824,6 +826,7 @@ module biya_adsb_tb;
         shortest_interval = 1 << 30;
         offered = 0;
         offered_all = 0;
+        play_index = -1;
         vec_count = 0;
         junk_when_idle = 1'b0;
         ahb_hsel = 1'b0;
@@ -1750,6 +1753,8 @@ module biya_adsb_tb;
     // ------------------------------------------------------------------
 
     localparam integer MAX_EXPECTED = 256;
+    localparam integer MAX_TIMED = 4;
+    localparam integer TIMED_MARGIN = 10;
 
     reg [255:0] exp_line [0:MAX_EXPECTED];
     integer     exp_count;
@@ -1761,6 +1766,10 @@ module biya_adsb_tb;
     integer     mdl_write_count;
     reg [15:0]  mdl_write_addr;
     reg [31:0]  mdl_write_data;
+    integer     mdl_timed_count;
+    integer     mdl_timed_vector [0:MAX_TIMED-1];
+    reg [15:0]  mdl_timed_addr [0:MAX_TIMED-1];
+    reg [31:0]  mdl_timed_data [0:MAX_TIMED-1];
     string      case_name;
 
     // Read the pass and skip counts from the comment line of the model's file
@@ -1768,10 +1777,15 @@ module biya_adsb_tb;
         integer handle;
         integer messages;
         integer found;
+        integer vector;
+        reg [15:0] address;
+        reg [31:0] data;
+        reg     more;
         string  text;
         mdl_passes = -1;
         mdl_skips = -1;
         mdl_write_count = 0;
+        mdl_timed_count = 0;
         handle = $fopen({"tests/cases/", name, ".mdl"}, "r");
         if (handle == 0) begin
             fail($sformatf("case %s: no model file", name));
@@ -1787,16 +1801,32 @@ module biya_adsb_tb;
             end
         end
 
-        // Take the register write that the model made before the first vector
-        text = "";
-        void'($fgets(text, handle));
-        if ($sscanf(text, "// register writes %h=%h", mdl_write_addr, mdl_write_data) == 2) begin
-            mdl_write_count = 1;
+        // Take the register write that the model made before the first vector, then those at given vectors
+        more = 1'b1;
+        while (more && !$feof(handle)) begin
+            text = "";
+            void'($fgets(text, handle));
+            if ($sscanf(text, "// register writes %h=%h", mdl_write_addr, mdl_write_data) == 2) begin
+                mdl_write_count = 1;
+            end else if ($sscanf(text, "// register write at vector %d: %h=%h", vector, address, data) == 3) begin
+                if (mdl_timed_count < MAX_TIMED) begin
+                    mdl_timed_vector[mdl_timed_count] = vector;
+                    mdl_timed_addr[mdl_timed_count] = address;
+                    mdl_timed_data[mdl_timed_count] = data;
+                end
+                mdl_timed_count = mdl_timed_count + 1;
+            end else begin
+                more = 1'b0;
+            end
         end
         $fclose(handle);
-        checks = checks + 1;
+        checks = checks + 2;
         if (mdl_passes < 0) begin
             fail($sformatf("case %s: the model file has no pass count line", name));
+        end
+        if (mdl_timed_count > MAX_TIMED) begin
+            fail($sformatf("case %s: the model file lists %0d timed register writes, more than the bench holds", name, mdl_timed_count));
+            mdl_timed_count = MAX_TIMED;
         end
     endtask
 
@@ -2059,6 +2089,26 @@ module biya_adsb_tb;
     endtask
 
 
+    // Start each timed register write of the loaded case as its vector is offered
+    task automatic timed_writes;
+        integer index;
+        for (index = 0; index < mdl_timed_count; index = index + 1) begin
+            while (play_index < mdl_timed_vector[index]) begin
+                @(posedge clk);
+            end
+            note($sformatf("case %s: write 0x%08h to 0x%04h at vector %0d as the model did", case_name,
+                           mdl_timed_data[index], mdl_timed_addr[index], play_index));
+            ahb_write(mdl_timed_addr[index], mdl_timed_data[index]);
+
+            // Fail a write that lands outside the margin that the case leaves around its vector
+            checks = checks + 1;
+            if (play_index > mdl_timed_vector[index] + TIMED_MARGIN) begin
+                fail($sformatf("case %s: the write at vector %0d completed at vector %0d", case_name,
+                               mdl_timed_vector[index], play_index));
+            end
+        end
+    endtask
+
     task automatic run_case_simple(input string name, input integer ready_pattern);
         load_case(name);
         if (mdl_write_count > 0) begin
@@ -2068,7 +2118,15 @@ module biya_adsb_tb;
         ready_mode = ready_pattern;
         ready_percent = 60;
         first_got = got_count;
-        play_case(first_got, 0, 3000);
+        play_index = -1;
+        if (mdl_timed_count > 0) begin
+            fork
+                play_case(first_got, 0, 3000);
+                timed_writes;
+            join
+        end else begin
+            play_case(first_got, 0, 3000);
+        end
         ready_mode = 0;
         wait_queue_empty;
         score(first_got, 0, name);
@@ -3115,6 +3173,13 @@ module biya_adsb_tb;
         check_register_access;
         check_sticky("before traffic", 1'b1);
         traffic_with_configuration;
+        check_sticky("after the configuration traffic", 1'b1);
+
+        // Clear CTRL.pass_enable while a pair waits and set it again before the pair's weaker reply ends
+        note("CTRL.pass_enable cleared and set again during a case");
+        start_functional(60.0);
+        run_case_simple("passes_off", 1);
+        ahb_expect(A_CTRL, 32'h7, 32'hFFFF_FFFF, "CTRL after the passes_off case");
         check_sticky("end of run", 1'b1);
     endtask
 
