@@ -90,7 +90,7 @@
     {
       "port": "ahb_hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
