@@ -156,6 +156,12 @@ export ECO_LEVEL_TCL = $(LEVEL_DIR)/eco_clock_fanout.tcl
 # that 7,583 nets had to be routed again.
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_SKIP_BUFFERING = 1
+# The drivers to strengthen are those over the Liberty limits themselves. At
+# 80% of them the eighth run's ECO took 692 drivers, legalization then moved
+# neighbours by 70 mm in all, and the incremental global route of the 5,359
+# nets that it touched had not ended after 35 minutes.
+export ECO_DRIVER_SLEW_NS = 2.5
+export ECO_DRIVER_CAP_PF = 0.3
 
 # Runs
 # Eight threads from the routed run on, where detailed routing of the top took

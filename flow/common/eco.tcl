@@ -9,10 +9,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] rc_corners.tcl]
 set results $::env(RESULTS_DIR)
 set input $::env(ECO_INPUT)
-load_design $input.odb 5_1_grt.sdc
-set block [ord::get_db_block]
 
-# Read the level's SDC with the tree built
+# Start from an empty SDC and read the level's SDC once with the tree built
+# The routed stages' SDC holds input delays with reference pins, and
+# replacing one of them crashed OpenSTA in its next timing update (ORD-2018 in
+# enqueueRefPinInputDelays), on the eighth run of the top.
+set start_sdc [open $::env(RESULTS_DIR)/eco_start.sdc w]
+puts $start_sdc "# Empty: the ECO reads the level's SDC after the design"
+close $start_sdc
+load_design $input.odb eco_start.sdc
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
@@ -130,8 +136,12 @@ if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
 # The list is taken against 80% of the limits (2.0 ns, 0.24 pF), since a
 # changed net is routed longer than its estimate. At 88%, on nominal wires,
 # two slew and one capacitance miss were left at sign-off.
-set_max_transition 2.0 [current_design]
-set_max_capacitance 0.24 [current_design]
+# A level can take its list against other limits (ECO_DRIVER_SLEW_NS,
+# ECO_DRIVER_CAP_PF).
+set driver_slew [expr {[info exists ::env(ECO_DRIVER_SLEW_NS)] ? $::env(ECO_DRIVER_SLEW_NS) : 2.0}]
+set driver_cap [expr {[info exists ::env(ECO_DRIVER_CAP_PF)] ? $::env(ECO_DRIVER_CAP_PF) : 0.24}]
+set_max_transition $driver_slew [current_design]
+set_max_capacitance $driver_cap [current_design]
 set violators $results/eco_violators.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators
 set drivers [dict create]
@@ -155,8 +165,14 @@ dict for {driver net} $drivers {
     if {[string match sg13g2_buf_* $master] && $master ni {sg13g2_buf_8 sg13g2_buf_16}} {
         replace_cell $inst sg13g2_buf_8
     } elseif {![string match RM_IHPSG13_* $master]} {
-        set db_inst [sta::sta_to_db_inst $inst]
-        lassign [$db_inst getLocation] x y
+        # Put the buffer at the driving pin. A partition's origin can lie a
+        # millimetre from its pins, and the first ECO of the eighth top run,
+        # which put the buffers at the driver's origin, moved a cell by 1.25 mm
+        # in legalization.
+        lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
+        if {!$found} {
+            lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+        }
         set dbu [$block getDbUnitsPerMicron]
         insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
