@@ -336,3 +336,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations; sign-off DRC 50 (grid)
      - 1,282,353
      - biya_adsb_route.rst
+   * - eighth run: test-clock lines, 28 um rails, signals below TopMetal2, without an ECO
+     - biya_adsb
+     - GDS, full sign-off
+     - -3.72 (sign-off; -1.36 in clk)
+     - -51.99
+     - -0.23 in func; -0.45 in capture and shift (slow)
+     - 0 (second attempt; 1 in the first)
+     - 0 (sign-off)
+     - 1,300,186
+     - biya_adsb_route8.rst
