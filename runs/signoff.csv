@@ -32,3 +32,20 @@ beam_quad-shift,setup_slack_ns,0.245708
 beam_quad-shift,synth_cells,16760
 beam_quad-shift,timed_endpoints,36126
 beam_quad-shift,wire_length_um,1.88867e+06
+biya_adsb-func,bench_cancel_0khz_db,30
+biya_adsb-func,bench_cancel_10khz_db,23
+biya_adsb-func,bench_cancel_20khz_db,17
+biya_adsb-func,bench_cancel_50khz_db,9
+biya_adsb-func,cell_area_um2,1.30019e+06
+biya_adsb-func,core_area_um2,1.17162e+07
+biya_adsb-func,die_area_um2,1.28024e+07
+biya_adsb-func,excepted_endpoints,51466
+biya_adsb-func,exceptions,27
+biya_adsb-func,hold_slack_ns,-0.453915
+biya_adsb-func,max_delays_ns,8.695
+biya_adsb-func,period_ns,8.695
+biya_adsb-func,setup_slack_ns,-3.71503
+biya_adsb-func,synth_cells,44065
+biya_adsb-func,timed_endpoints,123642
+biya_adsb-func,wire_length_um,5.30559e+06
+biya_adsb-shift,power_mw,55.4921

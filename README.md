@@ -77,7 +77,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make signoff` | Every level with both power variants through the sign-off command, then the project's own checks (`make own-checks`) |
 | `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
 
-`.ci/run` installs what is missing and calls `make ci`. runs/signoff.csv holds the figures of the partition's last sign-off runs made with `signoff run --record` (func and shift variants on run F), which writes it.
+`.ci/run` installs what is missing and calls `make ci`. runs/signoff.csv holds the figures of the last sign-off runs made with `signoff run --record`, which writes it: the partition's func and shift variants on run F, and the top's on the eighth run without an ECO (`--only size,placement,routing,slack,exceptions,constrained,bench` and `--only power,ir`).
 
 ## Documents
 
