@@ -68,7 +68,7 @@ equiv, rtl                   not run                                      pass (
 
 The test-clock lines removed the misses of several nanoseconds in capture and shift. What is left has three causes:
 
-- The hold repair after the tree met the scan inputs' hold (about 5 ns at the slow corner, from the partitions' internal clock latency) with delay cells, and some of them ended up driving the wire to the partition's pin: ``hold9830`` (``sg13g2_dlygate4sd3_1``) drives 1.73 pF with 10.6 ns of slew. The same wires break the functional bound of 8.695 ns on the scan ports by up to 3.72 ns, and most of the slew and capacitance misses are theirs.
+- The hold repair after the tree met the scan inputs' hold (about 5 ns at the slow corner, from the partitions' internal clock latency) with delay cells, and some of them ended up driving the wire to the partition's pin: ``hold9830`` (``sg13g2_dlygate4sd3_1``) drives 1.73 pF with 10.6 ns of slew. The port ``scan_in[23]`` lies on the north edge at x = 3,498 um, and its path runs 2.6 mm to partition 2's pin at (1,234, 1,277) um. ``hold9830`` stands in the band at (2,152, 1,735) um, about 1.4 mm from that pin. The same wires break the functional bound of 8.695 ns on the scan ports by up to 3.72 ns, and most of the slew and capacitance misses are theirs.
 - In shift, partition 1's chains end in a lockup latch that opens on tclk_q1's falling edge, 36 ns into the period, 4 ns before tclk_top's next edge, and the path to the top's first chain flop in the hub takes 4.3 ns with the 1.2 ns uncertainty. The flow repairs the test clocks with capture mode's aligned waveform, which gives that path 20 ns, so it was never repaired. Functional paths from the top into partition 0, which shift times against an 8 ns stagger, miss by 1.06 ns for the same reason.
 - Six hub registers sit on a trunk net of the tree (349 ps of clock slew at the typical corner). The net (``net8841``) is driven by a long-wire buffer that the tree builder's net repair added (``wire8874``), so its name does not follow the pattern by which the ECO finds trunk nets, and the ECO moved none.
 
