@@ -83,4 +83,10 @@ The routed-database ECO (flow/common/eco.tcl, one round for the top) took three 
 
 - The first crashed in OpenSTA (ORD-2018 in ``enqueueRefPinInputDelays``) in its first timing update, after it had read the routed stage's SDC, whose input delays have reference pins, and then the level's SDC over it. The ECO now loads the database with an empty SDC and reads the level's SDC once.
 - The second strengthened 692 drivers over 80% of the slew and capacitance limits and put the buffers beside non-buffer drivers at the driver's origin. A partition's origin can lie a millimetre from its pins, and legalization moved a cell by 1.25 mm. It was stopped after 35 minutes in its incremental global route of 5,359 nets. Buffers now go to the driving pin.
-- The third takes drivers over the Liberty limits themselves (2.5 ns, 0.3 pF): 366 drivers strengthened, 96 cells sized up, 42 hold buffers, 128.7 um of largest legalization move, 4,774 nets to route again. Its own estimate read setup -1.00 ns and hold +0.12 ns, from -1.36 and -0.45 ns on the routed wires before it. Its incremental global route took 15 minutes, and detailed routing followed.
+- The third takes drivers over the Liberty limits themselves (2.5 ns, 0.3 pF): 366 drivers strengthened, 96 cells sized up, 42 hold buffers, 128.7 um of largest legalization move, 4,774 nets to route again. Its own estimate read setup -1.00 ns and hold +0.12 ns, from -1.36 and -0.45 ns on the routed wires before it. Its incremental global route took 15 minutes. Detailed routing then went over the whole die again (29,596 violations in its first pass, 0 after 25 iterations), and three rounds of antenna repair (63, 8 and 1 violations) each took another detailed route, about 65 minutes in all. On its own extraction the result read worse than its input::
+
+   ECO before:  worst slack max -1.36   worst slack min -0.45
+   ECO after:   worst slack max -3.54   worst slack min -0.32
+   u_quad3/scan_in[2]   2.50    6.96   -4.46 (VIOLATED)
+
+A stronger driver at the start of a long wire does not bring its far end under the slew limit, and the nets that were routed again came out longer. That database was not signed off, and the figures of this record and of the README stay those of the routed database without an ECO. The long scan and hub nets need repeaters along their routes, placed where the band and the channels have rows, before routing.

@@ -56,7 +56,7 @@ Open, each with its cause:
 - The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 66 of 106 required replies of the cases (`make model` at this commit; runs/model_cases.rst has the first cases' figures). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
 - The routed top misses timing and its electrical limits (eighth run without an ECO, runs/biya_adsb_route8.rst). The hold repair after the tree put delay cells ahead of long scan_in wires to the partitions (one drives 1.73 pF with 10.6 ns of slew), which breaks the scan ports' functional bound of 8.695 ns by up to 3.72 ns and causes most of the 346 slew and 163 capacitance misses at the slow corner. In func, setup is -1.36 ns in `clk` (the hub's event merge), reset recovery -0.41 ns and hold -0.23 ns. Capture and shift hold miss by 0.45 ns at the slow corner and 0.26 ns at the fast one, on scan inputs into partition 0. Shift setup misses by 1.56 ns from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, because the flow repairs the test clocks with capture mode's aligned waveform only. Six hub registers sit on a net of the tree (349 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.06 ns after the partitions' clock pins.
-- The top's routed-database ECO has not finished for this commit, so no top figure here has had one. Its first attempt crashed in OpenSTA after the routed stage's SDC, with reference pins, was read a second time (now it starts from an empty SDC), the second put the drivers' buffers at a partition's origin, a millimetre from its pins, and the third, which takes drivers over the Liberty limits only (366 of them, 4,774 nets to route again), got through its incremental global route in 15 minutes. The seventh run's ECO had not ended its global route after 80 minutes.
+- The top's routed-database ECO does not help yet, so no top figure here has had one. Its first attempt crashed in OpenSTA after the routed stage's SDC, with reference pins, was read a second time (now it starts from an empty SDC), the second put the drivers' buffers at a partition's origin, a millimetre from its pins, and the third, which takes drivers over the Liberty limits only (366 of them, 4,774 nets to route again), got through its incremental global route in 15 minutes and routed again with no violation, but read setup -3.54 ns and hold -0.32 ns on its own extraction, worse than its input (-1.36 and -0.45 ns), because a stronger driver does not bring a long wire's far end under the slew limit. It was not signed off. The long scan and hub nets need repeaters along their routes before routing.
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
 
 ## Using the repository
