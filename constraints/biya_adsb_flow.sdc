@@ -60,7 +60,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_clock_uncertainty -hold 0.05 [get_clocks $clock]
     }
     set_propagated_clock [get_clocks $test_clocks]
-    set_clock_groups -physically_exclusive -group [get_clocks {clk hclk}] -group [get_clocks $test_clocks]
+    set_clock_groups -name test_modes -physically_exclusive -group [get_clocks {clk hclk}] \
+        -group [get_clocks $test_clocks]
+    # The groups leave input delays that are given against another clock at a
+    # register's clock pin, so the functional and test clocks are cut by false
+    # paths as well.
+    set_false_path -from [get_clocks {clk hclk}] -to [get_clocks $test_clocks]
+    set_false_path -from [get_clocks $test_clocks] -to [get_clocks {clk hclk}]
 
     # Scan ports on the test clocks
     # The functional bounds on the scan ports would hold the test clocks'
@@ -79,4 +85,50 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_output_delay {*}$test_outside -min 0.0 [get_ports {scan_out[*]}]
     set_input_delay {*}$test_outside -max 20.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$test_outside -min 0.0 -add_delay [get_ports scan_en]
+}
+
+# Shift clocks
+# Shift mode staggers the same ports 8 ns apart, tclk_top first. A partition's
+# lockup latch then opens 4 to 12 ns ahead of tclk_top's edge, and the top's
+# flops launch 8 to 32 ns ahead of a partition's, so these paths are repaired
+# against the shift waveforms as well. The test clock lines are balanced with
+# the capture clocks alone, since a pin's arrival is the latest of all its
+# clocks' edges, so the repair after the tree adds these clocks itself once
+# the lines are built.
+proc add_shift_clocks {} {
+    set test_clocks {tclk_top tclk_q0 tclk_q1 tclk_q2 tclk_q3}
+    set shift_clocks {}
+    set rise 0.0
+    foreach clock $test_clocks {
+        create_clock -name ${clock}_shift -period 40.0 -waveform [list $rise [expr {$rise + 20.0}]] \
+            -add [get_ports $clock]
+        set_clock_uncertainty -setup 1.2 [get_clocks ${clock}_shift]
+        set_clock_uncertainty -hold 0.05 [get_clocks ${clock}_shift]
+        lappend shift_clocks ${clock}_shift
+        set rise [expr {$rise + 8.0}]
+    }
+    set_propagated_clock [get_clocks $shift_clocks]
+    set_clock_groups -name shift_modes -physically_exclusive -group [get_clocks {clk hclk}] \
+        -group [get_clocks $test_clocks] -group [get_clocks $shift_clocks]
+
+    # Cut the shift clocks from every other clock
+    # Without the false paths scan_en's input delay against clk showed hold
+    # misses of 30 ns into tclk_top_shift.
+    set other_clocks [get_clocks [concat clk hclk $test_clocks]]
+    set_false_path -from $other_clocks -to [get_clocks $shift_clocks]
+    set_false_path -from [get_clocks $shift_clocks] -to $other_clocks
+
+    # Scan ports on the shift clocks
+    foreach quad {0 1 2 3} {
+        set chains [get_ports [lmap bit {0 1 2 3 4 5 6 7} {format "scan_in\[%d\]" [expr {8 * $quad + $bit}]}]]
+        set quad_outside [at_mean_arrival tclk_q${quad}_shift]
+        set_input_delay {*}$quad_outside -max 20.0 -add_delay $chains
+        set_input_delay {*}$quad_outside -min 0.0 -add_delay $chains
+    }
+    set shift_outside [at_mean_arrival tclk_top_shift]
+    set_output_delay {*}$shift_outside -max 20.0 -add_delay [get_ports {scan_out[*]}]
+    set_output_delay {*}$shift_outside -min 0.0 -add_delay [get_ports {scan_out[*]}]
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::defer_shift_clocks]} {
+    add_shift_clocks
 }

@@ -136,8 +136,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
-# The first routed pass of the top is taken with setup still missed on a few
-# paths, so global routing repairs nothing and the reports show what is left.
+# Global routing repairs design and timing again on its own routes. On the
+# eighth run the repair after the tree ended at -0.24 ns by its estimate and
+# the routed top read -1.36 ns, behind cells of the hub whose nets run up to
+# 400 um across the band.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Diodes at the gates that the partitions drive, and Metal4 closed over the
 # SRAMs. The global router's antenna repair reroutes the die in each round
@@ -146,7 +148,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # detailed routing takes what is left.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export POST_FILLCELL_TCL = $(LEVEL_DIR)/keepout_fill.tcl
 export ECO_LEVEL_TCL = $(LEVEL_DIR)/eco_clock_fanout.tcl

@@ -1,7 +1,9 @@
 # Top repair after the tree
 
 # Read the SDC with the tree built, which adds the test clocks
+# The shift clocks wait for the test clock lines.
 set ::clock_tree_built 1
+set ::defer_shift_clocks 1
 read_sdc $::env(LEVEL_SDC)
 set ::level_sdc_read 1
 
@@ -21,6 +23,7 @@ source [file join [file dirname [info script]] eco_clock_fanout.tcl]
 
 # Give the test clocks their lines, then repair
 source [file join [file dirname [info script]] test_clocks.tcl]
+add_shift_clocks
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 
 # Find chains of single-load repair buffers
@@ -133,3 +136,21 @@ for {set round 1} {$round <= 2} {incr round} {
     report_worst_slack -max
     report_worst_slack -min
 }
+
+# Repair slew and capacitance behind the delay cells
+# Setup and hold repair check neither, and a delay cell is the weakest driver
+# in the library. On the eighth run hold repair put one halfway along a 2.2 mm
+# scan_in wire, where it drove 1.7 pF with 10.6 ns of slew. Any hold that the
+# new buffers take away is repaired again.
+# No wire length limit is given. The resizer spaces such repeaters along a
+# straight line, and the legalizer moves those over a partition to the channel
+# or the east region, so that a trial with a 600 um limit strung nets back and
+# forth across the partitions and global routing overflowed there.
+repair_design
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance

@@ -62,3 +62,35 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Top global route: Metal4 closed over [close_metal4_over $srams] SRAMs"
+
+# Scale the wire estimates to sign-off's corners
+# The repair after global routing times the routes with these values.
+source [file join [file dirname [file normalize [info script]]] .. common rc_corners.tcl]
+scale_estimate_rc
+
+# Legalize the repair's cells incrementally
+# The flow legalizes after each repair without arguments. A full pass with the
+# stock limit fails on repeaters that the resizer put over a partition, and a
+# full pass with the wide limit had not ended after 30 minutes at the tree.
+if {[info commands flow_detailed_placement] eq {}} {
+    rename detailed_placement flow_detailed_placement
+    proc ::detailed_placement {args} {
+        if {[lsearch -exact $args -max_displacement] < 0} {
+            lappend args -max_displacement {2000 400}
+        }
+        if {[lsearch -exact $args -incremental] < 0} {
+            lappend args -incremental
+        }
+        flow_detailed_placement {*}$args
+    }
+}
+
+# Repair timing by sizing and pin swaps alone
+# Setup repair that may buffer strings rebuffer chains on the combiner's side
+# loads (flow/biya_adsb/post_cts.tcl), and nothing here takes them out again.
+if {[info commands flow_repair_timing_helper] eq {}} {
+    rename repair_timing_helper flow_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        flow_repair_timing_helper -skip_buffering {*}$args
+    }
+}

@@ -72,10 +72,46 @@ foreach net [$block getNets] {
         dict lappend leaf_nets $clock $net
     }
 }
+# Name a trunk net's clock
+# The tree builder names its trunk nets after the clock, and a buffer that it
+# adds on a long trunk wire (wire*) drives a net of the next number, whose
+# clock is that of the wire buffer's input net. On the eighth run six hub
+# registers hung on such a net, with 349 ps of slew at the typical corner.
+proc trunk_clock {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set name [$net getName]
+        if {[regexp {^clknet_\d+_\d+_\d+_(.+)$} $name -> clock]
+                || [regexp {^clknet_\d+_\d+__leaf_(.+)$} $name -> clock]} {
+            return $clock
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![string match wire* [$driver getName]]} {
+            return {}
+        }
+        set input {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq {} || $input eq "NULL"} {
+            return {}
+        }
+        set net $input
+    }
+    return {}
+}
+
 set moved 0
 foreach net [$block getNets] {
-    if {![regexp {^clknet_\d+_\d+_\d+_(.+)$} [$net getName] -> clock]} continue
-    if {![dict exists $leaf_nets $clock]} continue
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set clock [trunk_clock $net]
+    if {$clock eq {} || ![dict exists $leaf_nets $clock]} continue
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
