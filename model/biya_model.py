@@ -7,16 +7,18 @@ import sys
 
 import numpy as np
 
+from pass_engine import PassEngine
+from scheduler import QuadOutput, EventMerge, Scheduler
+
 BEAMS = 16
-RING = 1536
-POLYNOMIAL = 0x1FFF409
 PULSE_TAPS = (45, 35, 10, 0)
 QUIET_TAPS = (40, 30, 20, 5)
 QUIET_CHIPS = (1, 3, 5, 8)
 PULSE_CHIPS = (0, 2, 7, 9)
 SEGMENT = 40
 RECIPROCAL = {15: 4369, 5: 13107, 20: 3277}
-DISPATCH_MARGIN = 32
+VECTOR_CYCLES = 11
+RESET_LEAD = 8
 
 
 class Config:
@@ -82,15 +84,6 @@ def pulse_sums(mag):
     for k in range(5):
         total += padded[4 - k:4 - k + mag.shape[0]]
     return total
-
-
-def remainder(bits):
-    register = 0
-    for bit in bits:
-        register = (register << 1) | int(bit)
-        if register & (1 << 24):
-            register ^= POLYNOMIAL
-    return register
 
 
 def chip_magnitude(re, im):
@@ -176,10 +169,11 @@ class Partition:
         self.preambles += 1
         return slot
 
-    def event(self, n, kind, slot):
+    def event(self, n, kind, slot, beam=None):
+        # Keep the beam under test for an overlapped event, since it sets the event's cycle
         self.events.append((n, self.index, kind, slot.index, slot.start, slot.beam, slot.level,
                             slot.under, slot.overlapped, slot.length == 112 if slot.length else True,
-                            slot.count, list(slot.bits), list(slot.low)))
+                            slot.count, list(slot.bits), list(slot.low), beam))
 
     def slice(self, n):
         for slot in self.slots:
@@ -233,34 +227,38 @@ class Partition:
             if 2 * value >= level:
                 return
 
-        # mark every covering reply that this one exceeds by the margin
-        for slot in active:
-            if level > ((slot.level * config.retrig) >> 4) and not slot.overlapped:
-                slot.overlapped = True
-                if slot.opened:
-                    self.event(n, 1, slot)
-                else:
-                    slot.overlap_pending = True
-
         # merge with a slot of the same reply
+        beaten = [slot for slot in active if level > ((slot.level * config.retrig) >> 4)]
         for slot in self.slots:
             if slot and slot.count == 0 and abs(s - slot.start) <= 2:
                 if level > slot.level:
                     slot.beam = beam
                     slot.start = s
                     slot.level = level
+                self.mark(n, beam, beaten, False)
                 return
 
-        if stronger is None:
-            self.open_slot(beam, s, level, False)
+        # open a slot, under the stronger reply only when one pulse is its own
+        if stronger is None or level > ((stronger.level * config.retrig) >> 4):
+            under = False
+        elif any(not stronger.touches(s + 5 * chip) for chip in PULSE_CHIPS):
+            under = True
+        else:
             return
-        if level > ((stronger.level * config.retrig) >> 4):
-            self.open_slot(beam, s, level, False)
-            return
+        if self.open_slot(beam, s, level, under) is not None:
+            self.mark(n, beam, beaten, True)
 
-        # accept a reply under the stronger one when one pulse is its own
-        if any(not stronger.touches(s + 5 * chip) for chip in PULSE_CHIPS):
-            self.open_slot(beam, s, level, True)
+    def mark(self, n, beam, beaten, opened):
+        # Mark every covering reply that an accepted preamble beats by the margin. A reply already
+        # marked is reported again only when the preamble opens a slot of its own.
+        for slot in beaten:
+            if slot.overlapped and not opened:
+                continue
+            slot.overlapped = True
+            if slot.opened:
+                self.event(n, 1, slot, beam)
+            else:
+                slot.overlap_pending = True
 
     def step(self, n):
         # Update the floors, then slice, then test the beams in order
@@ -291,84 +289,13 @@ def run_partitions(real, imag, config, writes=()):
 
 # Top
 
-def syndromes(length):
-    table = []
-    for i in range(length):
-        bits = [0] * length
-        bits[i] = 1
-        table.append(remainder(bits))
-    return table
-
-
-SYNDROMES = {56: syndromes(56), 112: syndromes(112)}
-
-
-def check_and_repair(bits, low, enable):
-    # Return the delivered bits, the inverted positions and the parity result
-    bits = list(bits)
-    syndrome = remainder(bits)
-    if syndrome == 0:
-        return bits, [], True
-    candidates = [i for i in range(len(bits)) if low[i]]
-    if not enable or len(candidates) > 16:
-        return bits, [], False
-    table = SYNDROMES[len(bits)]
-    for i in candidates:
-        if syndrome ^ table[i] == 0:
-            bits[i] ^= 1
-            return bits, [i], True
-    for x, i in enumerate(candidates):
-        for j in candidates[x + 1:]:
-            if syndrome ^ table[i] ^ table[j] == 0:
-                bits[i] ^= 1
-                bits[j] ^= 1
-                return bits, [i, j], True
-    return bits, [], False
-
-
-def pulse_mask(start, bits, length):
-    # Return the samples of a reply that hold a pulse, as a boolean array
+def pulse_mask(start, bits, length, known=None):
+    # Return the samples of a reply that hold a pulse, as a boolean array, from its first known bits
     chips = np.zeros(16 + 2 * length, dtype=bool)
     chips[list(PULSE_CHIPS)] = True
-    for i in range(length):
+    for i in range(length if known is None else min(known, length)):
         chips[16 + 2 * i + (0 if bits[i] else 1)] = True
     return np.repeat(chips, 5)
-
-
-class Entry:
-    def __init__(self, number, start, beam, level, partition):
-        self.number = number
-        self.start = start
-        self.beam = beam
-        self.level = level
-        self.best = partition
-        self.opened = {partition}
-        self.closed = set()
-        self.bits = [0] * 112
-        self.low = [0] * 112
-        self.long = True
-        self.count = 0
-        self.under = False
-        self.overlapped = False
-        self.finished = False
-        self.finish_order = None
-        self.parity_ok = False
-        self.passes = []
-        self.decided = False
-
-    def length(self):
-        if self.count >= 5 or self.finished:
-            return 112 if self.long else 56
-        return 112
-
-    def span(self):
-        return self.start, self.start + 80 + 10 * self.length()
-
-    def candidate(self):
-        # An under reply whose own bits pass is queued at its finish
-        if self.decided or (self.finished and self.under and self.parity_ok):
-            return False
-        return self.overlapped or self.under or (self.finished and not self.parity_ok)
 
 
 class Top:
@@ -376,185 +303,61 @@ class Top:
         self.config = config
         self.real = real.astype(np.int32).copy()
         self.imag = imag.astype(np.int32).copy()
-        self.entries = []
-        self.live = []
-        self.numbers = 0
-        self.finishes = 0
-        self.done_pairs = set()
-        self.busy_until = -1
-        self.running = None
         self.passes = []
         self.pass_skips = 0
-        self.table_full = False
         self.messages = []
         self.signature_dumps = []
         self.ring_violations = 0
-        self.lost_opens = 0
-        self.owners = {}
+        self.table_full = False
 
-    # scheduler
+    def on_pass(self, cycle, a_index, b_index, timing):
+        # Record a skip, or run the pass on the window and keep B's result for the merge
+        scheduler = self.scheduler
+        a = scheduler.work
+        b = scheduler.table[b_index]
+        if timing is None:
+            self.pass_skips += 1
+            self.passes.append({"a": a_index, "b": b_index, "skipped": True, "dispatch": cycle,
+                                "a_start": a.start, "b_start": b.start})
+            return None
+        a_bits = scheduler.store_bits[a_index]
+        b_bits = scheduler.store_bits[b_index] if b.has_bits else [0] * 112
+        decoded, store, window, lead = self.collision_pass(a, b, a_bits, b_bits)
+        self.ring_violations += timing["late"]
+        self.signature_dumps.append((a.start, store.copy()))
+        self.passes.append({"a": a_index, "b": b_index, "skipped": False, "dispatch": cycle,
+                            "done": timing["done"], "cycles": timing["cycles"], "reads": timing["reads"], "lead": lead,
+                            "a_start": a.start, "b_start": b.start, "late": timing["late"],
+                            "store": store.copy(), "window": window, "decoded": len(decoded)})
+        return decoded
 
-    def find(self, start):
-        for entry in self.live:
-            if abs(entry.start - start) <= 2:
-                return entry
-        return None
-
-    def on_event(self, event):
-        n, partition, kind, slot, start, beam, level, under, overlapped, long, count, bits, low = event
-        if kind == 0:
-            entry = self.find(start)
-            if entry is None:
-                if len(self.live) >= 16:
-                    self.table_full = True
-                    self.lost_opens += 1
-                    return
-                self.numbers += 1
-                entry = Entry(self.numbers, start, 4 * partition + beam, level, partition)
-                self.entries.append(entry)
-                self.live.append(entry)
-                self.owners[(partition, slot)] = entry
-                return
-            self.owners[(partition, slot)] = entry
-            entry.opened.add(partition)
-            if level > entry.level:
-                entry.level = level
-                entry.beam = 4 * partition + beam
-                entry.start = start
-                entry.best = partition
-            return
-        entry = self.owners.get((partition, slot))
-        if entry is None:
-            return
-        if partition == entry.best:
-            entry.bits = list(bits)
-            entry.low = list(low)
-            entry.under = bool(under)
-            entry.overlapped = bool(overlapped)
-            entry.long = bool(long)
-            entry.count = count
-        if kind == 2:
-            del self.owners[(partition, slot)]
-            entry.closed.add(partition)
-            if entry.closed == entry.opened:
-                self.finish(entry)
-
-    def finish(self, entry):
-        entry.finished = True
-        self.finishes += 1
-        entry.finish_order = self.finishes
-        length = entry.length()
-        bits, fixed, ok = check_and_repair(entry.bits[:length], entry.low[:length], self.config.repair_enable)
-        entry.parity_ok = ok
-        entry.repaired_bits = bits
-        entry.fixed = fixed
-
-    def overlaps(self, a, b):
-        a0, a1 = a.span()
-        b0, b1 = b.span()
-        return a0 < b1 and b0 < a1
-
-    def dispatch(self, now):
-        if not self.config.pass_enable or self.running is not None:
-            return
-        for a in sorted([e for e in self.live if e.finished and e.parity_ok], key=lambda e: e.finish_order):
-            choices = [b for b in self.live if b is not a and b.level < a.level and self.overlaps(a, b)
-                       and b.candidate() and (a.number, b.number) not in self.done_pairs]
-            if not choices:
-                continue
-            b = max(choices, key=lambda e: e.level)
-            self.done_pairs.add((a.number, b.number))
-            first = a.start - 80 if b.start < a.start else a.start
-            if first + RING - now < DISPATCH_MARGIN:
-                self.pass_skips += 1
-                self.passes.append({"a": a.number, "b": b.number, "skipped": True, "dispatch": now,
-                                    "a_start": a.start, "b_start": b.start})
-                continue
-            record = self.collision_pass(a, b, now)
-            self.running = record
-            self.busy_until = now + (record["cycles"] + 10) // 11
-            return
-
-    def held(self, entry):
-        if not entry.candidate() or (entry.under and entry.parity_ok):
-            return False
-        for a in self.live:
-            if a is entry or a.level <= entry.level or not self.overlaps(a, entry):
-                continue
-            if not a.finished:
-                return True
-            if a.parity_ok and self.config.pass_enable and (a.number, entry.number) not in self.done_pairs:
-                return True
-            if self.running is not None and self.running["a"] == a.number and self.running["b"] == entry.number:
-                return True
-        return False
-
-    def decide(self, now):
-        for entry in list(self.live):
-            if not entry.finished or entry.decided or self.held(entry):
-                continue
-            entry.decided = True
-            length = entry.length()
-            bits = list(entry.bits[:length])
-            low = list(entry.low[:length])
-            if entry.passes and not (entry.under and entry.parity_ok):
-                for record in entry.passes:
-                    for i, (bit, flag) in record.items():
-                        if i < length:
-                            bits[i] = bit
-                            low[i] = flag
-                bits, fixed, ok = check_and_repair(bits, low, self.config.repair_enable)
-            else:
-                bits, fixed, ok = entry.repaired_bits, entry.fixed, entry.parity_ok
-
-            # drop an under reply that neither its own bits nor a pass confirm
-            if entry.under and not ok:
-                continue
-            if ok or self.config.keep_failed:
-                self.messages.append(self.message(entry, bits, low, fixed, ok, now))
-        self.retire()
-
-    def retire(self):
-        # Free decided entries that no later pass or message can need. While passes are off no
-        # pass needs one, so a stronger reply freed then is never paired again.
-        keep = []
-        for entry in self.live:
-            if entry.decided:
-                needed = entry.parity_ok and self.config.pass_enable and any(
-                    other is not entry and not other.decided and other.level < entry.level
-                    and self.overlaps(entry, other) and (entry.number, other.number) not in self.done_pairs
-                    for other in self.live)
-                if not needed and entry not in self.owners.values():
-                    continue
-            keep.append(entry)
-        self.live = keep
-
-    def message(self, entry, bits, low, fixed, ok, now):
-        length = len(bits)
+    def on_message(self, cycle, index, entry, check, bits, conf, vector_index):
+        length = 112 if entry.long else 56
         word0 = (entry.start & 0xFFFFFFFF) << 32
         word0 |= entry.beam << 28
-        word0 |= min(sum(low), 127) << 21
-        word0 |= len(fixed) << 19
-        word0 |= int(ok) << 18
-        word0 |= int(length == 112) << 17
-        word0 |= int(bool(entry.passes)) << 16
+        word0 |= min(check["low"], 127) << 21
+        word0 |= len(check["flips"]) << 19
+        word0 |= int(check["good"]) << 18
+        word0 |= int(entry.long) << 17
+        word0 |= int(entry.b_passed) << 16
         word0 |= int(entry.under) << 15
         word0 |= int(entry.overlapped) << 14
         word0 |= entry.level & 0x3FF
         value = 0
-        for i, bit in enumerate(bits):
-            value |= int(bit) << (111 - i)
+        for i in range(length):
+            value |= int(bits[i]) << (111 - i)
         word1 = (value >> 48) & 0xFFFFFFFFFFFFFFFF
         word2 = (value & 0xFFFFFFFFFFFF) << 16
-        return {"words": (word0, word1, word2), "vector": now, "entry": entry.number}
+        self.messages.append({"words": (word0, word1, word2), "vector": vector_index, "cycle": cycle})
 
     # collision pass
 
-    def collision_pass(self, a, b, now):
-        length_a = a.length()
+    def collision_pass(self, a, b, a_bits, b_bits):
+        # Run one pass on the window at once and return B's decoded bits and A's estimate
+        length_a = 112 if a.long else 56
         window = 80 + 10 * length_a
         t_a = a.start
-        mask_a = pulse_mask(t_a, a.repaired_bits, length_a)
+        mask_a = pulse_mask(t_a, a_bits, length_a)
         real = self.real
         imag = self.imag
         lead = b.start < t_a
@@ -562,8 +365,8 @@ class Top:
 
         # estimate B's signature over the lead-in
         weight = np.zeros((BEAMS, 2), dtype=np.int64)
-        length_b = b.length()
-        mask_b = pulse_mask(b.start, b.bits, length_b)
+        length_b = 112 if b.long else 56
+        mask_b = pulse_mask(b.start, b_bits, length_b, b.count)
         if lead:
             total = np.zeros((BEAMS, 2), dtype=np.int64)
             count = 0
@@ -620,107 +423,51 @@ class Top:
             bit = 1 if sums[0] > sums[1] else 0
             flag = 1 if abs(sums[0] - sums[1]) < (((sums[0] + sums[1]) * self.config.pass_conf) >> 8) else 0
             decoded[i] = (bit, flag)
-        b.passes.append(decoded)
-
-        cycles, reads, late = pass_cycles(t_a, window, mask_a, lead, now)
-        self.ring_violations += late
-        self.signature_dumps.append((a.number, store.copy()))
-        return {"a": a.number, "b": b.number, "skipped": False, "dispatch": now, "cycles": cycles,
-                "reads": reads, "lead": lead, "a_start": t_a, "b_start": b.start, "late": late,
-                "store": store.copy(), "window": window, "decoded": len(decoded)}
+        return decoded, store, window, lead
 
     def run(self, events, length, writes=()):
-        index = 0
-        for n in range(length + 4000):
-            # Apply this vector's register writes, then evaluate the rules again
-            for vector, address, data in writes:
-                if vector == n:
-                    self.config.write(address, data)
-                    self.dispatch(n)
-                    self.decide(n)
-            if self.running is not None and n >= self.busy_until:
-                self.passes.append(self.running)
-                self.running = None
-                self.decide(n)
-                self.dispatch(n)
-            while index < len(events) and events[index][0] == n:
-                self.on_event(events[index])
-                index += 1
-                self.dispatch(n + 1)
-                self.decide(n + 1)
-            if index >= len(events) and self.running is None and n > length:
-                break
-        self.decide(length + 4000)
+        # Vector n is accepted in cycle 11n. Its slot events are posted 8 cycles later, a cycle
+        # later for each higher slot, and an overlapped event 11 cycles later plus the beam under test.
+        posts = {}
+        for event in events:
+            n, quad, kind, slot, start, beam, level, under, overlapped, long, count, bits, low, tested = event
+            cycle = VECTOR_CYCLES * n + (11 + tested if tested is not None else 8 + slot)
+            payload = {"start": start, "beam": beam, "level": level, "under": bool(under),
+                       "overlapped": bool(overlapped), "long": bool(long) and count >= 5, "count": count,
+                       "bits": bits, "low": low}
+            posts.setdefault(cycle, []).append((quad, slot, kind, payload))
+        timed = {}
+        for vector, address, data in writes:
+            timed.setdefault(VECTOR_CYCLES * vector, []).append((address, data))
 
+        last_accept = VECTOR_CYCLES * (length - 1)
 
-def pass_cycles(t_a, window, mask_a, lead, now, latency=7, compute=2):
-    # Count the cycles of one pass on the shared read port, cycle by cycle
-    lead_reads = list(range(t_a - 80, t_a)) if lead else []
-    estimate_reads = [t_a + i for i in range(window) if mask_a[i]]
-    subtract_reads = [t_a + i for i in range(window)]
-    segments = window // SEGMENT
-    estimate_done = [None] * segments
-    writes = []
-    cycle = 0
-    phase = 5
-    vector = now
-    late = 0
-    last_write = 0
-    reads = 0
-    turn = 0
-    estimate_index = 0
-    subtract_index = 0
-    lead_index = 0
-    while True:
-        cycle += 1
-        reserved = None
-        if cycle % 11 == phase:
-            reserved = vector % 3
-            vector += 1
-        written = None
-        if writes and writes[0][0] <= cycle and writes[0][1] % 3 != reserved:
-            ready, sample = writes.pop(0)
-            written = sample % 3
-            last_write = cycle
-            if sample + RING <= vector:
-                late += 1
-        choice = None
-        if lead_index < len(lead_reads):
-            choice = ("lead", lead_reads[lead_index])
-        else:
-            can_estimate = estimate_index < len(estimate_reads)
-            can_subtract = False
-            if subtract_index < len(subtract_reads):
-                k = (subtract_reads[subtract_index] - t_a) // SEGMENT
-                ahead = min(k + 2, segments - 1)
-                ready = estimate_done[ahead]
-                can_subtract = ready is not None and cycle >= ready + latency + compute
-            if can_estimate and (not can_subtract or turn == 0):
-                choice = ("estimate", estimate_reads[estimate_index])
-            elif can_subtract:
-                choice = ("subtract", subtract_reads[subtract_index])
-        if choice is not None and choice[1] % 3 != reserved and choice[1] % 3 != written:
-            kind, sample = choice
-            reads += 1
-            if sample + RING <= vector:
-                late += 1
-            if kind == "lead":
-                lead_index += 1
-            elif kind == "estimate":
-                estimate_index += 1
-                k = (sample - t_a) // SEGMENT
-                if estimate_index == len(estimate_reads) or (estimate_reads[estimate_index] - t_a) // SEGMENT != k:
-                    estimate_done[k] = cycle
-                turn = 1
-            else:
-                subtract_index += 1
-                if mask_a[sample - t_a]:
-                    writes.append((cycle + latency + compute, sample))
-                turn = 0
-        if (lead_index >= len(lead_reads) and estimate_index >= len(estimate_reads)
-                and subtract_index >= len(subtract_reads) and not writes):
-            break
-    return max(cycle, last_write) + latency + 10, reads, late
+        def reserved(cycle):
+            # Bank written by a new vector in this cycle, the one after its accept
+            if 1 <= cycle <= last_accept + 1 and (cycle - 1) % VECTOR_CYCLES == 0:
+                return ((cycle - 1) // VECTOR_CYCLES) % 3
+            return None
+
+        def vector_index(cycle):
+            return min(max((cycle - 1) // VECTOR_CYCLES + 1, 0), length) if cycle >= 1 else 0
+
+        outputs = [QuadOutput(q) for q in range(4)]
+        merge = EventMerge(outputs)
+        engine = PassEngine(reserved, vector_index)
+        self.scheduler = Scheduler(self.config, engine, self.on_pass, self.on_message)
+        scheduler = self.scheduler
+        for cycle in range(-RESET_LEAD, VECTOR_CYCLES * (length + 4000)):
+            for address, data in timed.get(cycle, ()):
+                self.config.write(address, data)
+            for quad, slot, kind, payload in posts.get(cycle, ()):
+                outputs[quad].post(slot, kind, payload)
+            words = [(q.valid, (q.packet, q.word, q.last)) for q in outputs]
+            ready = scheduler.event_ready
+            scheduler.step(cycle, merge, vector_index(cycle))
+            for q in outputs:
+                q.step()
+            merge.step(ready, words)
+        self.table_full = scheduler.table_full
 
 
 def run_model(path, config, writes=()):

@@ -1,0 +1,658 @@
+# Scheduler and event path, cycle by cycle
+
+POLYNOMIAL = 0x1FFF409
+
+KIND_OPEN = 0
+KIND_OVERLAP = 1
+KIND_FINISH = 2
+
+
+def remainder(bits):
+    register = 0
+    for bit in bits:
+        register = (register << 1) | int(bit)
+        if register & (1 << 24):
+            register ^= POLYNOMIAL
+    return register
+
+
+def syndrome(position, length):
+    bits = [0] * length
+    bits[position] = 1
+    return remainder(bits)
+
+
+def repair_search(value, positions, length):
+    # Return the cycles for which the search is busy, and the inverted positions, two cycles a candidate
+    cycles = 0
+    for position in positions:
+        cycles += 2
+        if syndrome(position, length) == value:
+            return cycles, [position]
+    for x in range(len(positions) - 1):
+        cycles += 2
+        target = value ^ syndrome(positions[x], length)
+        for position in positions[x + 1:]:
+            cycles += 2
+            if syndrome(position, length) == target:
+                return cycles, [positions[x], position]
+    return cycles, None
+
+
+# Partition event output and the hub's merge
+
+class Packet:
+    def __init__(self, quad, kind, slot, payload):
+        self.quad = quad
+        self.kind = kind
+        self.slot = slot
+        self.payload = payload
+
+
+class QuadOutput:
+    """One partition's event output: one packet at a time, a word every second cycle at best."""
+
+    def __init__(self, quad):
+        self.quad = quad
+        self.pending = {}
+        self.packet = None
+        self.header_due = False
+        self.word = 0
+        self.valid = False
+        self.last = False
+        self.ready_q = False
+
+    def post(self, slot, kind, payload):
+        self.pending.setdefault(slot, {})[kind] = payload
+
+    def grant(self):
+        # Lowest slot with an event to send, open before overlapped before finish
+        for slot in sorted(self.pending):
+            kinds = self.pending[slot]
+            if not kinds:
+                continue
+            if KIND_OPEN in kinds:
+                return slot, KIND_OPEN
+            if KIND_OVERLAP in kinds:
+                return slot, KIND_OVERLAP
+            return slot, KIND_FINISH
+        return None
+
+    def step(self):
+        # Advance one cycle, after the merge has seen this cycle's word
+        if self.packet is None:
+            chosen = self.grant()
+            if chosen is not None:
+                slot, kind = chosen
+                payload = self.pending[slot].pop(kind)
+                self.packet = Packet(self.quad, kind, slot, payload)
+                self.header_due = True
+            return
+        if self.header_due:
+            self.header_due = False
+            self.word = 0
+            self.valid = True
+            self.last = self.packet.kind == KIND_OPEN
+            return
+        if self.valid:
+            self.valid = False
+        elif not self.ready_q:
+            self.valid = True
+        elif self.last:
+            self.packet = None
+        else:
+            self.word += 1
+            self.valid = True
+            self.last = self.word == 4
+
+
+class EventMerge:
+    """The hub's merge: a word held per partition, packets passed whole in round-robin order."""
+
+    def __init__(self, outputs):
+        self.outputs = outputs
+        self.held = [None] * 4
+        self.ready = [False] * 4
+        self.locked = False
+        self.current = 0
+        self.pointer = 0
+        self.valid = False
+        self.word = None
+
+    def step(self, event_ready, words):
+        # Take this cycle's words as the partitions presented them, before they stepped
+        accept = [valid and self.ready[i] for i, (valid, word) in enumerate(words)]
+        output_free = not self.valid or event_ready
+        if self.locked:
+            select = self.current
+        else:
+            select = next((x % 4 for x in range(self.pointer, self.pointer + 4) if self.held[x % 4] is not None),
+                          (self.pointer + 3) % 4)
+        take = output_free and self.held[select] is not None
+        taken_word = self.held[select] if take else None
+        if take:
+            self.held[select] = None
+        for i, (valid, word) in enumerate(words):
+            if accept[i]:
+                self.held[i] = word
+        for i, q in enumerate(self.outputs):
+            q.ready_q = self.ready[i]
+        self.ready = [word is None for word in self.held]
+        if take:
+            self.valid = True
+            self.word = taken_word
+            packet, word, last = taken_word
+            if last:
+                self.locked = False
+                self.pointer = (select + 1) % 4
+            else:
+                self.locked = True
+                self.current = select
+        elif event_ready:
+            self.valid = False
+
+
+# Reply table
+
+class Record:
+    def __init__(self):
+        self.busy = False
+        self.start = 0
+        self.level = 0
+        self.beam = 0
+        self.opened = 0
+        self.finished = 0
+        self.long = False
+        self.count = 0
+        self.under = False
+        self.overlapped = False
+        self.pok = False
+        self.msg_done = False
+        self.b_passed = False
+        self.range_lo = 127
+        self.range_hi = 0
+        self.has_bits = False
+        self.paired = 0
+
+    def copy(self):
+        other = Record()
+        other.__dict__.update(self.__dict__)
+        return other
+
+    def fin(self):
+        return self.opened == self.finished
+
+    def effective_long(self):
+        return self.long or self.count < 5
+
+
+class Scheduler:
+    """The scheduler's sequence, one state a cycle, as the specification's scheduler table gives it."""
+
+    def __init__(self, config, engine, on_pass, on_message):
+        self.config = config
+        self.engine = engine
+        self.on_pass = on_pass
+        self.on_message = on_message
+        self.table = [Record() for _ in range(16)]
+        self.store_bits = [[0] * 112 for _ in range(16)]
+        self.store_conf = [[0] * 112 for _ in range(16)]
+        self.state = "idle"
+        self.counter = 0
+        self.purpose = "sweep"
+        self.event_ready = False
+        self.drain_to_end = False
+        self.header = None
+        self.work_index = 0
+        self.work = Record()
+        self.read_index = 0
+        self.match = None
+        self.free = None
+        self.best = None
+        self.best_lead = False
+        self.stronger_active = False
+        self.weaker_pending = False
+        self.dispatch_request = False
+        self.tried = 0
+        self.sweep_pointer = 0
+        self.sweep_turn = False
+        self.scan_urgent = False
+        self.scan_follow = False
+        self.follow = None
+        self.final_check = False
+        self.want_message = False
+        self.apply_repair = False
+        self.pass_running = False
+        self.merge_pending = False
+        self.pass_b_entry = 0
+        self.pass_busy = False
+        self.pass_busy_until = None
+        self.pass_done_cycle = None
+        self.result = None
+        self.table_full = False
+        self.header_last = False
+        self.check = None
+        self.word_index = 0
+        self.load_step = 0
+
+    # helpers
+
+    def bit(self, index):
+        return 1 << index
+
+    def b_busy(self, index):
+        return self.pass_running and self.pass_b_entry == index
+
+    def overlaps(self, work, other):
+        offset = other.start - work.start
+        return (offset <= (1199 if work.effective_long() else 639)
+                and offset >= -(1199 if other.effective_long() else 639))
+
+    def engine_free(self):
+        return not self.pass_busy and not self.pass_running and not self.merge_pending
+
+    def parity(self):
+        # Check the working entry's stored bits, then search for a repair
+        length = 112 if self.work.long else 56
+        bits = self.store_bits[self.work_index][:length]
+        conf = self.store_conf[self.work_index][:length]
+        value = remainder(bits)
+        low = [i for i in range(length) if conf[i]]
+        flips = None
+        cycles = 0
+        if value != 0 and self.config.repair_enable and 0 < len(low) <= 16:
+            cycles, flips = repair_search(value, low, length)
+        return {"good": value == 0 or flips is not None, "flips": flips or [], "low": sum(conf),
+                "cycles": cycles}
+
+    # one cycle
+
+    def step(self, cycle, merge, vector_index):
+        event_valid = merge.valid
+        event_take = event_valid and self.event_ready
+        done = self.pass_done_cycle == cycle
+        if self.pass_busy_until is not None and cycle >= self.pass_busy_until:
+            self.pass_busy = False
+            self.pass_busy_until = None
+
+        state = self.state
+        work = self.work
+        config = self.config
+
+        if state == "idle":
+            if event_take:
+                self.event_ready = False
+                self.header = merge.word[0]
+                self.header_last = merge.word[2]
+                self.state = "header"
+                self.dispatch_request = True
+                self.tried = 0
+            elif self.merge_pending:
+                self.read_index = self.pass_b_entry
+                self.purpose = "merge"
+                self.state = "read"
+            elif self.dispatch_request and self.engine_free() and config.pass_enable:
+                self.state = "pick"
+                self.counter = 0
+            elif event_valid and not self.sweep_turn:
+                self.event_ready = True
+            else:
+                self.purpose = "sweep"
+                self.sweep_turn = False
+                self.state = "read"
+                self.scan_urgent = False
+                self.scan_follow = False
+                if self.follow is not None:
+                    self.read_index = self.follow
+                    self.scan_follow = True
+                    self.follow = None
+                else:
+                    self.read_index = self.sweep_pointer
+
+        elif state == "header":
+            self.sweep_turn = True
+            self.drain_to_end = False
+            self.state = "find"
+            self.counter = 0
+
+        elif state == "find":
+            # Look for the entry of this reply and for a free one, 18 cycles
+            self.counter += 1
+            if self.counter == 18:
+                header = self.header
+                self.match = None
+                self.free = None
+                quad_bit = self.bit(header.quad)
+                for index, record in enumerate(self.table):
+                    offset = record.start - header.payload["start"]
+                    near = -2 <= offset <= 2
+                    quad_open = (record.opened & ~record.finished & quad_bit) != 0
+                    if (self.match is None and record.busy and not record.fin() and near
+                            and (header.kind == KIND_OPEN or quad_open)):
+                        self.match = index
+                    if self.free is None and not record.busy:
+                        self.free = index
+                self.state = "find_end"
+
+        elif state == "find_end":
+            header = self.header
+            payload = header.payload
+            if self.match is not None:
+                self.read_index = self.match
+                self.purpose = "update"
+                self.state = "read"
+            elif header.kind != KIND_OPEN:
+                self.state = "idle" if self.header_last else "drain"
+            elif self.free is not None:
+                self.work_index = self.free
+                work = Record()
+                work.busy = True
+                work.start = payload["start"]
+                work.level = payload["level"]
+                work.beam = 4 * header.quad + payload["beam"]
+                work.opened = self.bit(header.quad)
+                work.long = payload["long"]
+                work.count = payload["count"]
+                self.work = work
+                self.state = "write"
+            else:
+                self.table_full = True
+                self.state = "idle"
+
+        elif state == "read":
+            self.work_index = self.read_index
+            self.work = self.table[self.read_index].copy()
+            self.best = None
+            self.stronger_active = False
+            self.weaker_pending = False
+            self.counter = 0
+            if self.purpose == "merge":
+                self.state = "merge"
+            elif self.purpose == "update":
+                self.state = "update"
+            else:
+                self.state = "scan_gate"
+
+        elif state == "pick":
+            # Take the untried finished stronger reply that ends first, 18 cycles
+            self.counter += 1
+            if self.counter == 18:
+                pick = None
+                pick_end = None
+                for index, record in enumerate(self.table):
+                    if record.busy and record.fin() and record.pok and not (self.tried >> index) & 1:
+                        end = record.start + (1200 if record.long else 640)
+                        if pick is None or end < pick_end:
+                            pick, pick_end = index, end
+                self.purpose = "sweep"
+                self.scan_urgent = True
+                self.scan_follow = False
+                if pick is not None:
+                    self.read_index = pick
+                    self.tried |= self.bit(pick)
+                    self.state = "read"
+                else:
+                    self.dispatch_request = False
+                    self.scan_urgent = False
+                    self.state = "idle"
+
+        elif state == "scan_gate":
+            if work.busy and work.fin():
+                self.state = "scan"
+                self.counter = 0
+            else:
+                if not (self.scan_urgent or self.scan_follow):
+                    self.sweep_pointer = (self.sweep_pointer + 1) % 16
+                self.state = "idle"
+
+        elif state == "scan":
+            # Find the strongest weaker target and any stronger reply still to come, 18 cycles
+            self.counter += 1
+            if self.counter == 18:
+                best_level = None
+                for index, record in enumerate(self.table):
+                    if not record.busy or index == self.work_index or not self.overlaps(work, record):
+                        continue
+                    paired = (record.paired >> self.work_index) & 1
+                    if record.level < work.level and not paired and not record.msg_done:
+                        self.weaker_pending = True
+                        if ((record.overlapped or record.under or (record.fin() and not record.pok))
+                                and not self.b_busy(index)):
+                            if self.best is None or record.level > best_level:
+                                self.best = index
+                                best_level = record.level
+                                self.best_lead = record.start < work.start
+                    if record.level > work.level and (not record.fin() or (
+                            record.pok and config.pass_enable and not (work.paired >> index) & 1)):
+                        self.stronger_active = True
+                self.state = "scan_act"
+
+        elif state == "scan_act":
+            if not (self.scan_urgent or self.scan_follow):
+                self.sweep_pointer = (self.sweep_pointer + 1) % 16
+            self.final_check = True
+            can_serve = work.fin() and work.pok and config.pass_enable
+            waits = self.stronger_active and (work.overlapped or work.under or not work.pok)
+            b_busy = self.b_busy(self.work_index)
+            if self.scan_urgent and can_serve and self.best is not None and self.engine_free():
+                self.state = "skip_test"
+            elif not work.msg_done and not b_busy and not waits:
+                if work.under and not work.pok and not work.b_passed:
+                    work.msg_done = True
+                    self.state = "write"
+                else:
+                    self.state = "check"
+                    self.counter = 0
+            elif work.msg_done and not b_busy and (
+                    not work.pok or not config.pass_enable or (self.best is None and not self.weaker_pending)):
+                work.busy = False
+                self.state = "unlink"
+                self.counter = 0
+            else:
+                self.state = "idle"
+
+        elif state == "skip_test":
+            # Skip a pass whose first samples would be overwritten before they are read
+            first = work.start - 80 if self.best_lead else work.start
+            if first + 1536 - vector_index < 32:
+                self.on_pass(cycle, self.work_index, self.best, None)
+                self.state = "skip_pair"
+                self.counter = 0
+            else:
+                self.state = "dispatch_a"
+                self.counter = 0
+
+        elif state == "skip_pair":
+            # Read B, then record the skipped pair in it, 3 cycles
+            self.counter += 1
+            if self.counter == 3:
+                self.table[self.best].paired |= self.bit(self.work_index)
+                self.state = "idle"
+
+        elif state == "dispatch_a":
+            # Send A's bits, read B and send its bits, 30 cycles
+            self.counter += 1
+            if self.counter == 30:
+                self.state = "dispatch_end"
+
+        elif state == "dispatch_end":
+            b = self.table[self.best]
+            b_bits = list(self.store_bits[self.best]) if b.has_bits else [0] * 112
+            self.pass_running = True
+            self.pass_b_entry = self.best
+            timing = self.engine.run(cycle + 1, work.start, work.long, self.store_bits[self.work_index],
+                                     b.start, b.long, b.count, b_bits)
+            self.pass_busy = True
+            self.pass_busy_until = timing["done"]
+            self.pass_done_cycle = timing["done"]
+            self.result = self.on_pass(cycle + 1, self.work_index, self.best, timing)
+            b.paired |= self.bit(self.work_index)
+            b.has_bits = True
+            self.state = "idle"
+
+        elif state == "update":
+            header = self.header
+            payload = header.payload
+            self.drain_to_end = True
+            self.word_index = 0
+            if header.kind == KIND_OPEN:
+                work.opened |= self.bit(header.quad)
+                if payload["level"] > work.level:
+                    work.level = payload["level"]
+                    work.beam = 4 * header.quad + payload["beam"]
+                self.state = "write"
+            elif header.quad == work.beam // 4:
+                work.count = payload["count"]
+                work.long = payload["long"]
+                work.under = payload["under"]
+                work.overlapped = payload["overlapped"]
+                work.has_bits = True
+                self.state = "load_wait"
+            else:
+                self.state = "drain"
+
+        elif state == "load_wait":
+            self.load_step = 0
+            if event_valid:
+                self.state = "load"
+
+        elif state == "load":
+            # Shift a word in a byte a cycle and take it with its last byte
+            last = 5 if self.word_index % 2 else 7
+            self.event_ready = self.load_step == last - 1
+            if self.load_step == last:
+                self.word_index += 1
+                self.state = "event_end" if self.word_index == 4 else "load_wait"
+                if self.word_index == 4:
+                    self.load_body()
+            self.load_step += 1
+
+        elif state == "drain":
+            if event_take:
+                self.event_ready = False
+                if merge.word[2]:
+                    self.state = "event_end" if self.drain_to_end else "idle"
+            else:
+                self.event_ready = True
+
+        elif state == "event_end":
+            header = self.header
+            self.final_check = False
+            self.state = "write"
+            if header.kind == KIND_FINISH:
+                work.finished |= self.bit(header.quad)
+                if (work.finished & work.opened) == work.opened:
+                    if not work.has_bits:
+                        work.msg_done = True
+                    elif not self.b_busy(self.work_index):
+                        self.state = "check"
+                        self.counter = 0
+
+        elif state == "check":
+            # Check parity a bit a cycle, with a cycle per byte to fetch it, 126 cycles
+            self.counter += 1
+            if self.counter == 126:
+                self.check = self.parity()
+                self.state = "repair_start"
+
+        elif state == "repair_start":
+            self.state = "repair_wait"
+            self.counter = 0
+
+        elif state == "repair_wait":
+            # Wait for the repair search, and one cycle more to see it done
+            if self.counter >= self.check["cycles"]:
+                self.state = "emit_start"
+            self.counter += 1
+
+        elif state == "emit_start":
+            good = self.check["good"]
+            under_or_clean = work.under or (not work.overlapped and not work.b_passed)
+            work.pok = good
+            if self.final_check:
+                self.want_message = good or (config.keep_failed and not work.under)
+                self.apply_repair = True
+                work.msg_done = True
+            else:
+                first_message = good and under_or_clean
+                self.want_message = first_message
+                self.apply_repair = first_message
+                work.msg_done = first_message
+            self.state = "emit"
+            self.counter = 0
+
+        elif state == "emit":
+            self.counter += 1
+            if self.counter == 14:
+                if self.apply_repair:
+                    for position in self.check["flips"]:
+                        self.store_bits[self.work_index][position] ^= 1
+                self.state = "emit_end"
+
+        elif state == "emit_end":
+            if self.want_message:
+                self.on_message(cycle, self.work_index, work, self.check,
+                                list(self.store_bits[self.work_index]), list(self.store_conf[self.work_index]),
+                                vector_index)
+            if not self.final_check:
+                self.follow = self.work_index
+            self.state = "write"
+
+        elif state == "merge":
+            # Take the re-decoded bits, 14 cycles
+            self.counter += 1
+            if self.counter == 14:
+                result = self.result
+                if result:
+                    first = min(result)
+                    last = max(result)
+                    if work.range_lo == 127:
+                        work.range_lo = first
+                    work.range_hi = last
+                    for i, (value, flag) in result.items():
+                        self.store_bits[self.work_index][i] = value
+                        self.store_conf[self.work_index][i] = flag
+                work.b_passed = True
+                self.merge_pending = False
+                self.pass_running = False
+                self.dispatch_request = True
+                self.tried = 0
+                self.state = "write"
+
+        elif state == "unlink":
+            # Clear the freed entry from every pair mask, 17 cycles
+            self.counter += 1
+            if self.counter == 17:
+                for record in self.table:
+                    record.paired &= ~self.bit(self.work_index)
+                work.paired &= ~self.bit(self.work_index)
+                self.counter = 0
+                self.state = "clear" if work.has_bits else "write"
+
+        elif state == "clear":
+            self.counter += 1
+            if self.counter == 14:
+                self.store_bits[self.work_index] = [0] * 112
+                self.store_conf[self.work_index] = [0] * 112
+                work.has_bits = False
+                self.state = "write"
+
+        elif state == "write":
+            self.table[self.work_index] = work.copy()
+            self.state = "idle"
+
+        # Take the engine's done flag into the merge request for the next cycle
+        if done:
+            self.merge_pending = True
+            self.pass_done_cycle = None
+
+    def load_body(self):
+        # Take an event's bits and flags, and keep the range that a pass decoded
+        payload = self.header.payload
+        bits = self.store_bits[self.work_index]
+        conf = self.store_conf[self.work_index]
+        for i in range(112):
+            if self.work.range_lo <= i <= self.work.range_hi:
+                continue
+            bits[i] = payload["bits"][i] if i < payload["count"] else 0
+            conf[i] = payload["low"][i] if i < payload["count"] else 0
