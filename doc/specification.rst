@@ -71,7 +71,7 @@ What happens next depends on the busy slots of the partition.
 
 Let A be the busy slot of the highest level, on any beam of the partition, whose span covers ``s``. When A exists, the quiet taps whose five samples touch a chip of A that holds a pulse, or that A has not sliced yet, are left out of the quiet test, for every step below. The four beams of a partition see overlapping parts of the sky, so a reply is taken to be present on all of them.
 
-1. Overlap. Every busy slot whose span covers ``s`` and whose level ``L_X`` gives ``L > (L_X * RETRIG) >> 4`` is marked overlapped. This is done whether the preamble then merges or opens a slot.
+1. Overlap. Every busy slot whose span covers ``s`` and whose level ``L_X`` gives ``L > (L_X * RETRIG) >> 4`` is marked overlapped, when the preamble then merges or opens a slot, and not when it is dropped. A slot sends an overlapped event at its first marking, and again at a later one only when the marking preamble opens a slot.
 2. Merge. If a busy slot that has not sliced its first bit has a start within two samples of ``s`` (``|s - start| <= 2``), on any beam, the preamble is the same reply. If ``L`` exceeds that slot's level, the slot takes the new beam, start and level. No slot is opened. One reply therefore holds one slot in each partition that sees it.
 3. Retrigger. Otherwise, if A exists and ``L > (L_A * RETRIG) >> 4``, a new slot opens.
 4. Under. If A exists and the preamble is not stronger by the margin, it is a candidate under A. A pulse tap is explained by A when any of its five samples lies in a chip of A that holds a pulse or that A has not sliced yet. The candidate is accepted only if at least one of its four pulse taps is not explained by A. It then opens a slot marked under.
@@ -116,15 +116,15 @@ When an entry finishes, its 24-bit parity is checked over all its bits with the 
 Dispatch rule
 ~~~~~~~~~~~~~
 
-The rule is evaluated after every event. A pass is dispatched for a reply A and a reply B when:
+The scheduler offers passes after every event that it takes and after every pass that it merges, at the times that Scheduler timing gives. A pass is dispatched for a reply A and a reply B when:
 
 - A is finished and passed parity (after repair);
 - B has a lower level than A, and its span overlaps A's span;
-- B is marked overlapped or under, or finished with failed parity;
-- no pass has yet been run for this pair;
+- B is marked overlapped or under, or finished with failed parity, and its message is not yet decided;
+- no pass has yet been run or skipped for this pair;
 - ``CTRL.pass_enable`` is set and the pass engine is idle.
 
-Of several B, the one with the highest level is taken, and of several A the one that finished first. A pass waits while the engine is busy. A pass whose first samples would be overwritten before they are read and written back is skipped: it is dispatched only if ``t0 + 1536 - N >= 32``, where ``t0`` is the first sample that it reads (``tA - 80`` with a lead-in, else ``tA``). A skipped pass increments ``PASS_SKIPS`` and sets ``STATUS.pass_skip``. The margin of 32 vectors (352 cycles at the full rate) covers the lead-in and the first residual write, which comes about 250 cycles after dispatch. After that the pass moves through the window about seven times faster than new vectors arrive, so no later sample is overwritten first.
+Of several A the one that ends first is offered first, and for it the B with the highest level is taken (the lowest entry of equal levels). The engine is busy from dispatch until its result is merged. A pass whose first samples would be overwritten before they are read and written back is skipped: it is dispatched only if ``t0 + 1536 - N >= 32``, where ``t0`` is the first sample that it reads (``tA - 80`` with a lead-in, else ``tA``) and ``N`` is the number of vectors accepted before the cycle of the test. A skipped pass increments ``PASS_SKIPS`` and sets ``STATUS.pass_skip``. The margin of 32 vectors (352 cycles at the full rate) covers the setup, the lead-in and the first residual write. After that the pass moves through the window about seven times faster than new vectors arrive, so no later sample is overwritten first.
 
 Clearing ``CTRL.pass_enable`` stops dispatch but lets a running pass finish. While passes are off, a finished stronger reply is freed on the scheduler's first visit to its entry after its message is queued (see Messages). A reply that has just finished is visited ahead of the rest of the table. A freed reply is never offered again, so its pairs get neither a pass nor a skip, even when ``pass_enable`` is set again before the weaker reply finishes. A stronger reply that is already waiting for a pass when ``pass_enable`` is cleared is freed at the scheduler's next visit to it. If ``pass_enable`` is set again before that visit, whether its pair is still served is not defined.
 
@@ -132,6 +132,70 @@ Messages
 ~~~~~~~~
 
 A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. An under reply whose own bits pass is queued when it finishes and is no longer a candidate for a pass. A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
+
+Scheduler timing
+~~~~~~~~~~~~~~~~
+
+The scheduler does one thing at a time, and a busy workload's pass and skip counts depend on the exact cycle of each step, so this section gives them exactly. Cycle 0 is the cycle in which a vector is accepted.
+
+An event starts in its partition. The slicer posts a slot's open or finish event in cycle 8 of the vector that slices the bit, plus one cycle for each slot number, and the correlator posts an overlapped event in cycle 11 of the vector, plus the number of the beam under test (0 to 3 within the partition). A partition sends one packet at a time, from its lowest slot with an event, open before overlapped before finish. The header is presented two cycles after the packet starts. Each word is presented for one cycle, and the partition learns from its registered ready whether the hub took it, so the next word follows two cycles later at the earliest. The hub's merge holds one word of each partition and passes whole packets to the scheduler in round-robin order, a word two cycles after the partition presented it. An event header is therefore taken at the earliest 5 cycles after it is posted.
+
+When it is idle, the scheduler chooses its next step in this order:
+
+1. take an event header, once it has raised its ready for it;
+2. merge the result of a finished pass into B's entry;
+3. offer passes, when an event or a merge has asked for it since the last offer that found no A, the engine is idle and ``CTRL.pass_enable`` is set;
+4. raise its ready for a waiting event, unless no sweep step has started since the last header, in which case one sweep step goes first;
+5. take one sweep step.
+
+The sweep visits the table's entries in turn, beginning with entry 0 in the first cycle after the scheduler leaves reset. After a reply's first check it visits that entry next, ahead of the rest of the table. An offer picks the untried finished A that passed parity with the earliest end, scans the table for its B and then runs the skip test. After a skip, or when it finds no B or cannot serve A, the offer tries the next A at the next idle cycle. An event or a merge makes every A untried again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Idle choice, which also takes an event header
+     - 1
+   * - Header, then the table scan for the reply's entry and a free entry
+     - 1 + 19
+   * - Entry read and update, for an event whose reply has an entry
+     - 2
+   * - Bits and flags of an overlapped or finish event from the partition of the highest level
+     - 9, 7, 9 and 7 for the four words, each from the first cycle in which the word is presented
+   * - Words of an event from another partition, passed over
+     - 2 a word
+   * - Event end, for an overlapped or finish event
+     - 1
+   * - Table write
+     - 1
+   * - Parity check, when a reply finishes and again before a message that waited
+     - 126
+   * - Repair start and wait
+     - 2, plus 2 for each bit or pair tried and 2 for each bit that pairs start from
+   * - Message, with ``msg_push`` in its last cycle
+     - 17
+   * - Sweep step on a free or unfinished entry: idle choice, read, test
+     - 3
+   * - Sweep step on a finished entry: read, test, scan, act
+     - 21, then its check, its release or the idle choice
+   * - Offer: pick A, then read, test, scan and act
+     - 18 + 21
+   * - Skip test
+     - 1
+   * - Skip: read B and mark the pair
+     - 3
+   * - Dispatch: A's bits, B's read, B's bits, end
+     - 14 + 2 + 14 + 1, with ``pass_start`` in the next cycle
+   * - Merge: read, result bits, write
+     - 1 + 14 + 1
+   * - Release: clear the entry from every pair, clear its bits, write
+     - 17 + 14 + 1, the bits only if it holds any
+
+The repair search tries the low-confidence bits in the order of their index, then the pairs in the same order, and stops at the first solution. It runs only when the remainder is not zero, ``CTRL.repair_enable`` is set and one to 16 bits are low-confidence.
+
+For example, take a finish event that completes a reply which needs no repair, with every word presented before the scheduler waits for it. The reply's message is queued 200 cycles after the cycle that takes the header. An offer that follows at once reaches its skip test 41 cycles after that, and ``pass_start`` comes 32 cycles after the skip test.
+
 
 Collision pass
 --------------
@@ -141,7 +205,7 @@ The window is A's span, ``tA`` to ``tA + NA - 1``, with ``NA`` = 640 or 1,200. A
 Lead-in
 ~~~~~~~
 
-When B began before A (``tB < tA``), the 80 vectors ``tA-80`` to ``tA-1`` are read first. B's signature is ``w_b = sum of x_b(t)`` over the lead-in samples that lie in B's pulse chips, given by its preamble and the bits of its slot, then shifted right by ``floor(log2(count))`` with count the number of such samples. When B begins inside the window, its signature is taken in the same way from the residual over its four preamble pulse chips (20 samples, a shift of 4). When the lead-in holds none of B's pulse samples, or B begins inside the window and its preamble does not end inside it, the pass still subtracts A but decodes none of B's bits (its result mask is zero).
+When B began before A (``tB < tA``), the 80 vectors ``tA-80`` to ``tA-1`` are read first. B's signature is ``w_b = sum of x_b(t)`` over the lead-in samples that lie in B's pulse chips, given by its preamble and the bits that its table entry holds (a bit at or beyond the entry's count has no pulse), then shifted right by ``floor(log2(count))`` with count the number of such samples. When B begins inside the window, its signature is taken in the same way from the residual over its four preamble pulse chips (20 samples, a shift of 4). When the lead-in holds none of B's pulse samples, or B begins inside the window and its preamble does not end inside it, the pass still subtracts A but decodes none of B's bits (its result mask is zero).
 
 Estimate
 ~~~~~~~~
@@ -172,7 +236,20 @@ Pass timing
    * - total
      - 1,860
 
-The read port delivers one vector of all 16 beams a cycle. It loses a cycle when the next sample's bank is reserved for a new vector (one bank in one cycle of every 11) or is being written back. With about 10% lost, a pass takes about 2,100 cycles plus the 7-cycle read latency and the combining tail. The limit is 3,000 cycles, which ``PASS_CYCLES_MAX`` reports and the workload checks. The first residual is written about 200 cycles after dispatch, once the estimate is two segments ahead.
+The read port delivers one vector of all 16 beams a cycle, and a pass loses cycles to new vectors, to its own write-back and to the estimate's arithmetic. The pass engine follows the rules below cycle by cycle, so that the reference model can reproduce every pass to the cycle. Cycle 0 is the cycle of ``pass_start``, and ``pass_done`` comes in cycle ``PASS_CYCLES_LAST``. A sample ``t`` lies in ring bank ``t mod 3``, and a new vector writes its bank in the cycle after its accept.
+
+1. Setup takes cycles 1 to 10, and the first read is chosen in cycle 11.
+2. In each cycle the engine chooses at most one read into its request register, and the read leaves in the next cycle. A read whose bank a new vector writes in that cycle, or a write-back uses, waits in the register, and no other read is chosen meanwhile. No read is chosen for the bank of the write-back of the next cycle.
+3. The data of a read is captured 7 cycles after it leaves and added into the lanes in the cycle after that.
+4. The estimate reads A's pulse samples in time order. It chooses the first sample of a segment only when 31 cycles without a waiting read have passed since it chose the last sample of the previous segment. A segment's means are written to the signature store 8, 12 and so on up to 36 cycles after its last sample is captured, and the segment counts as done in the cycle after the last write.
+5. The subtraction reads the lead-in, if any, and then every sample of the window in time order. A window sample of segment ``k`` needs segment ``k+2`` done, or every segment. After a lead-in it also needs B's weights, which are ready ``floor(log2(count)) + 2`` cycles after the last lead-in sample is captured, with ``count`` the lead-in samples under B's pulses. A sample under A's pulse needs segment ``k``'s signature in the lanes or loaded next.
+6. The signature of a segment is loaded once the segment is done and the lanes hold the one before. Its eight words are read a word a cycle from the next cycle, skipping cycles with an estimate write, and it counts as loaded two cycles after its last word is read. The lanes take it with the first pulse sample of its segment, and the loader may start on the next segment 7 cycles after that read leaves.
+7. The estimate's read is chosen when it can go and the subtraction cannot, or when the lead-in runs, or when the estimate's segment is no more than two ahead of the subtraction's (samples 0 to 39 are segment 0, 40 to 79 segment 1). Otherwise the subtraction's read is chosen when it can go.
+8. The residual of a sample under A's pulse is written in the cycle in which its data is captured. If a new vector writes that bank in that cycle, the write waits in a skid register. Every later residual then passes through the skid register, a cycle late, until a cycle in which no new residual arrives and the waiting write can go.
+9. The combiner takes the last sample of each chip of B two cycles after its capture. It is busy for 10 cycles after taking the first chip of a bit and 18 after the second.
+10. The pass ends in the first cycle in which both traversals have chosen their last read, the last window sample has been captured, no chip is on its way to the combiner or in it, and no write waits. ``pass_done`` follows in the next cycle.
+
+A pass over a 1,200-sample window takes 1,980 to 2,035 cycles in the test cases, and ``PASS_CYCLES_MAX`` reads 2,023 after the workload. The limit is 3,000 cycles, which ``PASS_CYCLES_MAX`` reports and the workload checks.
 
 Ring deadline
 ~~~~~~~~~~~~~
