@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began. Each re
      - Two collisions ending 1 us apart: the second waited 22.8 us against a deadline of 21.4 us.
      - serious
      - The estimate runs two segments ahead of the subtraction and they share the read port by turns.
-     - bench run ``workload`` (``FIGURE pass_cycles``). Open: the model skips 13 of 67 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine, and the RTL runs 45 passes against the model's 49: its longest pass takes the model's time, but its scheduler dispatches each pass later than the model, and its passes and finish events differ from the model's by up to 86 cycles and 9 vectors, to which the counts are sensitive (runs/biya_adsb_dispatch.rst)
+     - bench run ``workload`` (``FIGURE pass_cycles``), which passes with 45 passes and 18 skips. The model skips 18 of 63 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine. The model now follows the scheduler and pass timing of the specification cycle by cycle, and the RTL's counts equal its own. The counts depend on the sweep's position when the first events arrive, which reset sets (runs/biya_adsb_dispatch.rst)
    * - S1
      - A strong 112-bit reply alone: wherever its bits read 1,1,x,0,0 (or 0,0,x,x,1,1), its own pulses fill a preamble's four chips, the under test passes, and about 13 false slots a reply fill every slot.
      - serious

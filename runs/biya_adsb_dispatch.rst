@@ -52,3 +52,62 @@ Not checked
 -----------
 
 Gate-level simulation, coverage and mutants were not run on the trial. Its logic depth was not measured, because the timing run without wires was dominated by unbuffered high-fanout nets.
+
+Timing written into the specification
+-------------------------------------
+
+The cause was a gap in the specification. It said that the dispatch rule is evaluated after every event and that a pass takes about 2,100 cycles, so the model dispatched at the event's vector, with no latency and its own pass length, while the RTL takes hundreds of cycles. The RTL was kept as it is. The specification now gives the event path from slice to header, the scheduler's order of choice and the cycles of each step, the vector count of the skip test, and ten rules for the pass engine's read port (sections Scheduler timing and Pass timing). The model steps the partitions' event output, the hub's merge, the scheduler and the pass engine cycle by cycle from those rules, and it starts the scheduler 8 cycles before vector 0, as the testbench does.
+
+A throwaway monitor in a Verilator build of the top bench logged every event header, state change, skip test, pass and message of the workload run, and a script compared them with the model. Two of the model's own rules differed from the RTL on the way, and both now follow the specification. The model marked a reply overlapped even for a preamble that was then dropped, and never reported a second marking, so partition 2 sent one overlapped event fewer than the model. A lead-in weight also took bits that B's entry did not yet hold: when A at 7,551 was dispatched, B at 6,992 held 25 bits because its finish event was still waiting, so the RTL's pass decoded none of B's bits where the model had decoded 63. After both changes every step of the workload falls on the RTL's cycle:
+
+.. code-block:: text
+
+   112 of 112 event headers, 63 of 63 skip tests (decision and N), 45 of 45 passes (start, end, length)
+   25 of 25 messages (cycle and word 0), and the same sequence of scheduler states over the whole run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Model before
+     - Model after
+     - RTL
+   * - PASSES
+     - 49
+     - 45
+     - 45
+   * - PASS_SKIPS
+     - 13
+     - 18
+     - 18
+   * - Messages of the workload, equal to the model's
+     - 25
+     - 25
+     - 25
+   * - Longest pass (``FIGURE pass_cycles``)
+     - 2,025
+     - 2,023
+     - 2,023
+   * - Pass length against the RTL's
+     - 0 to 86 cycles shorter
+     - equal in all 45
+     - 
+
+Every other case keeps its messages and counts, and only the counts line of ``workload.mdl`` changed. The bench of both configurations now passes every run, and the workload run prints:
+
+.. code-block:: text
+
+   workload: 25 messages received, 25 of 25 model messages matched, 0 unexpected, 0 out of order
+   workload: PASSES 45, PASS_SKIPS 18, PASS_CYCLES_MAX 2023
+   FIGURE pass_cycles 2023
+   FIGURE sample_interval 11
+   BENCH PASS
+
+To see the check fail once, a copy of the model held every skip test back by 11 cycles (one vector of dispatch latency). It ran 46 passes and 18 skips, and the workload run with its ``workload.mdl`` failed:
+
+.. code-block:: text
+
+   ERROR at 983654.1 ns: workload: PASSES reads 45, the model ran 46
+   BENCH FAIL: 1 errors in run workload
+
+The counts depend on where the table sweep stands when the first events arrive, which reset sets. With the scheduler's start anywhere from 0 to 13 cycles before vector 0 other than 8, the model runs 48 passes, skips 13 and loses one message of the workload. The testbench's alignment is fixed, so its run is repeatable, but a netlist whose reset reaches the scheduler a cycle earlier or later would read other counts. The gate-level runs (PASSES 46 before this change) were not repeated, and the monitor, the comparison script and the late-dispatch copy of the model are not in the repository.
