@@ -1,7 +1,7 @@
 Scheduler dispatch against the model's pass counts
 ==================================================
 
-The workload run of the top bench compares the PASSES and PASS_SKIPS registers with the reference model's counts, and it fails with 45 passes and 18 skips against the model's 49 and 13, while all 25 messages match. A trial of the scheduler measured where the dispatch time goes and whether a faster scheduler can reach the model's counts. Its RTL was not kept. The figures below come from the top bench's workload run on the committed RTL and on the trial's RTL, from a per-pass monitor in a throwaway Verilator build, and from copies of the model with added delays. Neither the monitor nor the model copies are in the repository.
+The workload run of the top bench compares the PASSES and PASS_SKIPS registers with the reference model's counts, and it failed with 45 passes and 18 skips against the model's 49 and 13, while all 25 messages matched. A trial of the scheduler measured where the dispatch time goes and whether a faster scheduler can reach the model's counts. Its RTL was not kept. The figures below come from the top bench's workload run on the committed RTL and on the trial's RTL, from a per-pass monitor in a throwaway Verilator build, and from copies of the model with added delays. Neither the monitor nor the model copies are in the repository.
 
 Where the cycles go
 -------------------
@@ -46,7 +46,7 @@ Every pass 12 cycles longer or more              49 / 14
 The RTL's pass lengths, no scheduler delay       48 / 14
 ===============================================  ==================
 
-With the RTL's own pass lengths, even a scheduler without any delay would not give the model's counts. The model reaches 49 and 13 only if every pass is 40 to 60 cycles shorter than the RTL's. The counts of this run therefore depend on the pass engine's and the event path's exact timing, which the specification gives only approximately (about 2,100 cycles a pass), as well as on the scheduler.
+With the RTL's own pass lengths, even a scheduler without any delay would not give the model's counts. The model reaches 49 and 13 only if every pass is 40 to 60 cycles shorter than the RTL's. The counts of this run therefore depend on the pass engine's and the event path's exact timing, which the specification then gave only approximately (about 2,100 cycles a pass), as well as on the scheduler.
 
 Not checked
 -----------
