@@ -155,7 +155,7 @@ The sweep visits the table's entries in turn, beginning with entry 0 in the firs
 
    * - Step
      - Cycles
-   * - Idle choice, which also takes an event header
+   * - Idle choice, ahead of each event, sweep step, offer and merge (it takes an event's header in the same cycle)
      - 1
    * - Header, then the table scan for the reply's entry and a free entry
      - 1 + 19
@@ -175,8 +175,8 @@ The sweep visits the table's entries in turn, beginning with entry 0 in the firs
      - 2, plus 2 for each bit or pair tried and 2 for each bit that pairs start from
    * - Message, with ``msg_push`` in its last cycle
      - 17
-   * - Sweep step on a free or unfinished entry: idle choice, read, test
-     - 3
+   * - Sweep step on a free or unfinished entry: read, test
+     - 2
    * - Sweep step on a finished entry: read, test, scan, act
      - 21, then its check, its release or the idle choice
    * - Offer: pick A, then read, test, scan and act
@@ -194,8 +194,7 @@ The sweep visits the table's entries in turn, beginning with entry 0 in the firs
 
 The repair search tries the low-confidence bits in the order of their index, then the pairs in the same order, and stops at the first solution. It runs only when the remainder is not zero, ``CTRL.repair_enable`` is set and one to 16 bits are low-confidence.
 
-For example, take a finish event that completes a reply which needs no repair, with every word presented before the scheduler waits for it. The reply's message is queued 200 cycles after the cycle that takes the header. An offer that follows at once reaches its skip test 41 cycles after that, and ``pass_start`` comes 32 cycles after the skip test.
-
+For example, take a finish event that completes a reply which needs no repair, with every word presented before the scheduler waits for it. The reply's message is queued 200 cycles after the cycle that takes the header. An offer that follows at once reaches its skip test 41 cycles after that, and ``pass_start`` comes 32 cycles after the skip test. With an empty table the sweep takes 3 cycles an entry, so an event that arrives while the scheduler is idle waits 0 to 2 cycles for the step in progress.
 
 Collision pass
 --------------
