@@ -110,4 +110,6 @@ To see the check fail once, a copy of the model held every skip test back by 11 
    ERROR at 983654.1 ns: workload: PASSES reads 45, the model ran 46
    BENCH FAIL: 1 errors in run workload
 
+``signoff run ... --only lock,design,bench`` then passed all 12 runs at both levels (27.5 s of simulation for the top's configuration, 22.7 s for the partition's), and failed only on the pending rows of the workload run, under which nothing fails any more. On the partition, ``--only coverage`` measured 99.4% of lines and 99.3% of branches (98.6% and 97.8% by the partition's own bench alone), and ``--only mutants`` caught 30 of 30 in the whole draw and 18 of 20 in control logic. The survivors are bit 2 of the event output's word count stuck at 0 when a word is presented (``event_output.v:229``) and the load condition of slot 4's retrigger level (``reply_slot.v:74``).
+
 The counts depend on where the table sweep stands when the first events arrive, which reset sets. With the scheduler's start anywhere from 0 to 13 cycles before vector 0 other than 8, the model runs 48 passes, skips 13 and loses one message of the workload. The testbench's alignment is fixed, so its run is repeatable, but a netlist whose reset reaches the scheduler a cycle earlier or later would read other counts. The gate-level runs (PASSES 46 before this change) were not repeated, and the monitor, the comparison script and the late-dispatch copy of the model are not in the repository.
