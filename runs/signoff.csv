@@ -3,6 +3,8 @@ beam_quad-func,bench_cancel_0khz_db,30
 beam_quad-func,bench_cancel_10khz_db,23
 beam_quad-func,bench_cancel_20khz_db,17
 beam_quad-func,bench_cancel_50khz_db,9
+beam_quad-func,bench_pass_cycles,2023
+beam_quad-func,bench_sample_interval,11
 beam_quad-func,cell_area_um2,450595
 beam_quad-func,core_area_um2,1.6199e+06
 beam_quad-func,die_area_um2,1.64171e+06
@@ -11,6 +13,7 @@ beam_quad-func,exceptions,11
 beam_quad-func,hold_slack_ns,0.029155
 beam_quad-func,max_delays_ns,8.695
 beam_quad-func,period_ns,8.695
+beam_quad-func,power_mw,30.1592
 beam_quad-func,setup_slack_ns,0.245708
 beam_quad-func,synth_cells,16760
 beam_quad-func,timed_endpoints,36126
@@ -19,6 +22,8 @@ beam_quad-shift,bench_cancel_0khz_db,30
 beam_quad-shift,bench_cancel_10khz_db,23
 beam_quad-shift,bench_cancel_20khz_db,17
 beam_quad-shift,bench_cancel_50khz_db,9
+beam_quad-shift,bench_pass_cycles,2023
+beam_quad-shift,bench_sample_interval,11
 beam_quad-shift,cell_area_um2,450595
 beam_quad-shift,core_area_um2,1.6199e+06
 beam_quad-shift,die_area_um2,1.64171e+06
