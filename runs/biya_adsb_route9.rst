@@ -43,3 +43,59 @@ asynchronous         +0.90       reset recovery
 ===================  ==========  ================================================
 
 No pin was over its slew or capacitance limit. Hold read -0.79 ns at partition 2's ``scan_in[6]`` in that session.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing ended with 0 violations after the router's antenna rounds (141, 88 and then 0 violations in the last three iterations), 5.29 m of wire, and no signal on TopMetal2. Fill, the final report and the GDS followed without an ECO.
+
+.. image:: biya_adsb_route9.png
+
+Sign-off
+--------
+
+``signoff run signoff/biya_adsb.toml -D variant=func --record`` on this database, with the partition's run F views and sign-off runs:
+
+=====================================  ====================================  ====================================
+Item                                   Eighth run                            Ninth run
+=====================================  ====================================  ====================================
+func setup (slow)                      -3.72 ns (scan_in), -1.36 ns in clk   -1.07 ns on 73 endpoints in clk
+func recovery (slow)                   -0.41 ns                              -0.31 ns
+func hold (slow / fast)                -0.23 / -0.13 ns                      -0.048 / -0.063 ns
+capture and shift hold (slow / fast)   -0.45 / -0.26 ns                      -0.32 / -0.22 ns
+capture and shift recovery (slow)      -0.70 ns                              -0.50 ns
+shift setup (slow)                     -1.56 ns on 9 endpoints               -1.25 ns on 4 endpoints
+pins over slew / capacitance (slow)    346 / 163                             155 / 96
+clock-pin slew (typical)               349 ps at 6 registers                 397 ps at 4 registers
+=====================================  ====================================  ====================================
+
+The worst func paths::
+
+   -1.073 u_hub/u_combiner/g_unit[*].u_multiplier.weight_i_held[*] -> product_imag[*]
+   -0.914 u_hub/u_sequencer/delayed -> u_hub/u_lane1.win_wr_data[*]
+   -0.843 u_hub/u_estimate/drain_value[*] -> u_hub/u_estimate/stage1_u[*]
+   -0.691 u_hub/u_event_merge.held[*] -> u_hub/u_event_merge.event_data[*]
+
+The scan_in paths that broke their bound by 3.72 ns are gone, and so are the shift paths from the hub's window registers into partition 0. The hold misses left in capture and shift are on ``scan_in[22]`` into partition 2. The shift setup misses remain on partition 1's lockup latch into the hub sequencer's flops that start the top segments: the latch opens 4 ns before ``tclk_top``'s edge, and those flops lie in the hub, far from partition 1's pins.
+
+Bench, gatesim, coverage, mutants, equivalence, the RTL comparison, structure, placement, antenna, grid, parasitics, corners, crossings, macros, exceptions, sdc, constrained and routing pass.
+
+Own checks
+----------
+
+======================  =====================================================================
+Check                   Ninth run
+======================  =====================================================================
+Hold buffers            2,774 cells, 3.43% of cell area (limit 10%), pass
+Chains                  32 chains of 806 to 807 flops, pass
+Scan simulation         32 chains, pass
+Keep-out                no shape below TopMetal2 and no cell in the box, pass
+Clock tree              clk skew 3.179 ns, insertion 1.987 to 5.166 ns; fail
+Flat timing             func setup -0.745 ns, hold -0.081 ns (slow) and -0.030 ns (fast);
+                        shift setup -1.016 ns; fail
+======================  =====================================================================
+
+Not done
+--------
+
+No ECO was run on this database, and the new trunk-register move of the ECO is untried on a routed top. The repair at global route sized cells for shift paths into partition 0 that sign-off no longer reports, and the hub's spread placement is unchanged (timing-driven global placement stopped again in the resizer, RSZ-2008, on ``u_regs/access_addr[2]``).

@@ -346,3 +346,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 (sign-off)
      - 1,300,186
      - biya_adsb_route8.rst
+   * - ninth run: repair at global route, shift clocks, slew behind delay cells, without an ECO
+     - biya_adsb
+     - GDS, full sign-off
+     - -1.07 (sign-off, clk); -1.25 in shift
+     - -26.18
+     - -0.063 in func (fast); -0.32 in capture and shift (slow)
+     - 0 (first attempt; the trial with 600 um repeaters did not converge)
+     - DRCFIG
+     - 1,317,313
+     - biya_adsb_route9.rst

@@ -53,4 +53,4 @@ biya_adsb-func,setup_slack_ns,-3.71503
 biya_adsb-func,synth_cells,44065
 biya_adsb-func,timed_endpoints,123642
 biya_adsb-func,wire_length_um,5.30559e+06
-biya_adsb-shift,power_mw,55.4921
+biya_adsb-shift,power_mw,55.4991
