@@ -534,6 +534,24 @@ def case_skipped(seed=114):
 PASSES_OFF = (800, 1400)
 
 
+def pairs_like_lead(rng, geometry, without_pass, note):
+    # Build pairs like lead: B long, A short and 7.7 dB stronger from 30 us into it.
+    # The pair at place without_pass gets no pass, and its B keeps its own bits.
+    replies = []
+    for index, (start, beam, second, quiet) in enumerate(geometry):
+        name = "pair %d" % (index + 1)
+        b = make_reply(rng, start, True, 35, {beam: 1.0}, offset_hz=rng.uniform(-30e3, 30e3), name=name + " B")
+        a = make_reply(rng, start + 300, False, 85, {beam: 1.0, second: 0.6}, quiet=quiet, name=name + " A")
+        b.overlapped = 1
+        if index == without_pass:
+            b.required = 0
+            b.note = note
+        else:
+            b.resolved = 1
+        replies += [a, b]
+    return replies
+
+
 def case_passes_off(seed=115):
     # Clear CTRL.pass_enable at vector 800 while B, long on beam 5, waits for a
     # pass behind A, short and stronger from 30 us into it, and set it again at
@@ -543,21 +561,27 @@ def case_passes_off(seed=115):
     # The second pair has the same geometry on beam 9, begins after passes are
     # back on, and gets its pass.
     rng = np.random.default_rng(seed)
-    replies = []
-    for index, (start, beam_b, beam_a, second, quiet) in enumerate(((300, 5, 5, 14, (4, 6, 7)),
-                                                                    (1700, 9, 9, 3, (8, 10, 11)))):
-        name = "pair %d" % (index + 1)
-        b = make_reply(rng, start, True, 35, {beam_b: 1.0}, offset_hz=rng.uniform(-30e3, 30e3), name=name + " B")
-        a = make_reply(rng, start + 300, False, 85, {beam_a: 1.0, second: 0.6}, quiet=quiet, name=name + " A")
-        b.overlapped = 1
-        if index == 0:
-            b.required = 0
-            b.note = "passes are off when A finishes"
-        else:
-            b.resolved = 1
-        replies += [a, b]
+    replies = pairs_like_lead(rng, ((300, 5, 14, (4, 6, 7)), (1700, 9, 3, (8, 10, 11))), 0,
+                              "passes are off when A finishes")
     write_case("passes_off", 3100, replies, rng,
                "CTRL.pass_enable clear from vector %d to %d while the first pair waits" % PASSES_OFF)
+
+
+STOP_IN_PASS = (1330, 2850)
+
+
+def case_stop_in_pass(seed=116):
+    # Three pairs like lead, on beams 5, 9 and 1. CTRL.pass_enable is cleared
+    # at vector 1330, while the first pair's pass runs, and set again at vector
+    # 2850, after the second pair has finished. The first pass completes and its
+    # B is queued with the re-decoded bits. The second pair gets neither a pass
+    # nor a skip, and its B keeps its own bits, which fail parity and are queued
+    # because keep_failed is set. The third pair gets its pass.
+    rng = np.random.default_rng(seed)
+    replies = pairs_like_lead(rng, ((300, 5, 14, (4, 6, 7)), (1550, 9, 3, (8, 10, 11)), (2900, 1, 10, (0, 2, 3))), 1,
+                              "passes are off while the pair is on the air")
+    write_case("stop_in_pass", 4300, replies, rng,
+               "CTRL.pass_enable clear from vector %d, inside the first pass, to vector %d" % STOP_IN_PASS)
 
 
 def beam_load(replies, first, last, guard=100):
@@ -628,7 +652,8 @@ def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
-                  case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off):
+                  case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
+                  case_stop_in_pass):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

@@ -16,10 +16,39 @@ SLOTS = 6
 
 # Register writes that the bench makes before a case's first vector
 WRITES = {"beam15": ((0x0000, 0x7),), "full_slots": ((0x0000, 0x7),), "two_passes": ((0x0000, 0x7),),
-          "passes_off": ((0x0000, 0x7),)}
+          "passes_off": ((0x0000, 0x7),), "stop_in_pass": ((0x0000, 0x7),)}
 
 # Register writes that the bench starts as it offers a vector, as (vector, address, data)
-TIMED_WRITES = {"passes_off": ((make_cases.PASSES_OFF[0], 0x0000, 0x6), (make_cases.PASSES_OFF[1], 0x0000, 0x7))}
+TIMED_WRITES = {"passes_off": ((make_cases.PASSES_OFF[0], 0x0000, 0x6), (make_cases.PASSES_OFF[1], 0x0000, 0x7)),
+                "stop_in_pass": ((make_cases.STOP_IN_PASS[0], 0x0000, 0x6), (make_cases.STOP_IN_PASS[1], 0x0000, 0x7))}
+
+# Timed writes that must land while a pass runs, by their place in the list
+WRITES_IN_PASS = {"stop_in_pass": (0,)}
+
+# The bench lets a timed write complete up to 10 vectors late, so keep every dispatch and
+# completion this many vectors away from it
+MARGIN = 12
+
+
+def check_timed(case, timed, passes):
+    # Fail a case whose passes start or end too close to a timed write, and count the passes done before each
+    counts = []
+    for place, (vector, address, data) in enumerate(timed):
+        cycle = biya_model.VECTOR_CYCLES * vector
+        low = cycle - biya_model.VECTOR_CYCLES * 2
+        high = cycle + biya_model.VECTOR_CYCLES * MARGIN
+        running = False
+        for record in passes:
+            edges = [record["dispatch"]] + ([] if record["skipped"] else [record["done"]])
+            if any(low <= edge <= high for edge in edges):
+                raise SystemExit("%s: a pass starts or ends within %d vectors of the write at vector %d" %
+                                 (case, MARGIN, vector))
+            if not record["skipped"] and record["dispatch"] < low and record["done"] > high:
+                running = True
+        if place in WRITES_IN_PASS.get(case, ()) and not running:
+            raise SystemExit("%s: no pass runs at the write at vector %d" % (case, vector))
+        counts.append(sum(1 for record in passes if not record["skipped"] and record["done"] < cycle))
+    return counts
 
 
 def write_expected(case):
@@ -38,8 +67,8 @@ def write_expected(case):
     ]
     if writes:
         lines.append("// register writes " + " ".join("%04x=%08x" % item for item in writes))
-    for item in timed:
-        lines.append("// register write at vector %d: %04x=%08x" % item)
+    for item, count in zip(timed, check_timed(case, timed, top.passes)):
+        lines.append("// register write at vector %d: %04x=%08x, %d passes done" % (item + (count,)))
     lines.append("%064x" % len(top.messages))
     for message in top.messages:
         word0, word1, word2 = message["words"]

@@ -1770,6 +1770,7 @@ module biya_adsb_tb;
     integer     mdl_timed_vector [0:MAX_TIMED-1];
     reg [15:0]  mdl_timed_addr [0:MAX_TIMED-1];
     reg [31:0]  mdl_timed_data [0:MAX_TIMED-1];
+    integer     mdl_timed_done [0:MAX_TIMED-1];
     string      case_name;
 
     // Read the pass and skip counts from the comment line of the model's file
@@ -1778,6 +1779,8 @@ module biya_adsb_tb;
         integer messages;
         integer found;
         integer vector;
+        integer done;
+        integer fields;
         reg [15:0] address;
         reg [31:0] data;
         reg     more;
@@ -1808,15 +1811,21 @@ module biya_adsb_tb;
             void'($fgets(text, handle));
             if ($sscanf(text, "// register writes %h=%h", mdl_write_addr, mdl_write_data) == 2) begin
                 mdl_write_count = 1;
-            end else if ($sscanf(text, "// register write at vector %d: %h=%h", vector, address, data) == 3) begin
-                if (mdl_timed_count < MAX_TIMED) begin
-                    mdl_timed_vector[mdl_timed_count] = vector;
-                    mdl_timed_addr[mdl_timed_count] = address;
-                    mdl_timed_data[mdl_timed_count] = data;
-                end
-                mdl_timed_count = mdl_timed_count + 1;
             end else begin
-                more = 1'b0;
+                // Take the model's count of completed passes where the line gives one
+                done = -1;
+                fields = $sscanf(text, "// register write at vector %d: %h=%h, %d passes done", vector, address, data, done);
+                if (fields >= 3) begin
+                    if (mdl_timed_count < MAX_TIMED) begin
+                        mdl_timed_vector[mdl_timed_count] = vector;
+                        mdl_timed_addr[mdl_timed_count] = address;
+                        mdl_timed_data[mdl_timed_count] = data;
+                        mdl_timed_done[mdl_timed_count] = fields == 4 ? done : -1;
+                    end
+                    mdl_timed_count = mdl_timed_count + 1;
+                end else begin
+                    more = 1'b0;
+                end
             end
         end
         $fclose(handle);
@@ -2092,6 +2101,7 @@ module biya_adsb_tb;
     // Start each timed register write of the loaded case as its vector is offered
     task automatic timed_writes;
         integer index;
+        reg [31:0] passes;
         for (index = 0; index < mdl_timed_count; index = index + 1) begin
             while (play_index < mdl_timed_vector[index]) begin
                 @(posedge clk);
@@ -2105,6 +2115,18 @@ module biya_adsb_tb;
             if (play_index > mdl_timed_vector[index] + TIMED_MARGIN) begin
                 fail($sformatf("case %s: the write at vector %0d completed at vector %0d", case_name,
                                mdl_timed_vector[index], play_index));
+            end
+
+            // Compare the completed passes with the model's count at the write
+            if (mdl_timed_done[index] >= 0) begin
+                ahb_read(A_PASSES, passes);
+                note($sformatf("case %s: PASSES %0d after the write at vector %0d, the model completed %0d", case_name,
+                               passes, mdl_timed_vector[index], mdl_timed_done[index]));
+                checks = checks + 1;
+                if (passes != mdl_timed_done[index]) begin
+                    fail($sformatf("case %s: PASSES reads %0d after the write at vector %0d, the model completed %0d",
+                                   case_name, passes, mdl_timed_vector[index], mdl_timed_done[index]));
+                end
             end
         end
     endtask
@@ -3180,6 +3202,13 @@ module biya_adsb_tb;
         start_functional(60.0);
         run_case_simple("passes_off", 1);
         ahb_expect(A_CTRL, 32'h7, 32'hFFFF_FFFF, "CTRL after the passes_off case");
+        check_sticky("end of passes_off", 1'b1);
+
+        // Clear CTRL.pass_enable while a pass runs, and set it again after the next pair
+        note("CTRL.pass_enable cleared while a pass runs");
+        start_functional(60.0);
+        run_case_simple("stop_in_pass", 1);
+        ahb_expect(A_CTRL, 32'h7, 32'hFFFF_FFFF, "CTRL after the stop_in_pass case");
         check_sticky("end of run", 1'b1);
     endtask
 
