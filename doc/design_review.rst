@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work began. Each re
      - A long on beams 4 and 5 from 0 to 120 us and B 6 dB weaker from 100 to 164 us. B missed the retrigger margin, got no slot and was lost, though 44 of its 56 bits were clean.
      - serious
      - A weaker preamble under an active reply is tested with the quiet taps on that reply's pulse chips left out, and opens a slot marked under.
-     - bench run ``under`` (both lengths). Open: the run passes against the reference model, but neither the model nor the RTL finds B, because the floor follows A and the threshold rejects B (runs/model_cases.rst)
+     - bench run ``under`` (both lengths). Open: the run passes against the reference model, but neither the model nor the RTL finds B, because the floor follows A and the threshold rejects B (runs/model_cases.rst). The slot scene ``under slot 4`` in run ``multibeam``, which passes, opens a slot marked under beneath the strongest of five busy slots and leaves that reply unmarked
    * - R2
      - B long on beam 5 from 0 to 120 us, A short and stronger from 30 to 94 us. The top had no record of B when A ended, so A left without a pass.
      - serious

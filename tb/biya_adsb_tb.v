@@ -2987,6 +2987,26 @@ module biya_adsb_tb;
         if (busy_seen != (32'h1 << slot_count) - 1) begin
             fail($sformatf("scene full chain: SLOT_BUSY showed 0x%02h, not every one of the %0d slots", busy_seen, slot_count));
         end
+
+        // A chain of four, then the strongest reply in slot 4 and a short reply under it in
+        // slot 5. The weaker reply is not stronger than slot 4 by the margin, so it opens a
+        // slot marked under and leaves the reply in slot 4 unmarked. Both share a beam with an
+        // earlier reply at more than 5.5 times its amplitude, as in the chains.
+        clear_scene;
+        add_reply(1'b1, 300, 0, 9);
+        add_reply(1'b1, 350, 1, 13);
+        add_reply(1'b1, 400, 2, 19);
+        add_reply(1'b1, 450, 3, 28);
+        add_reply(1'b1, 500, 0, 100);
+        scene_must[4] = 1'b1;
+        add_reply(1'b0, 580, 1, 72);
+        scene_must[5] = 1'b1;
+        scene_under[5] = 1'b1;
+        play_scene("under slot 4", 2100);
+        checks = checks + 1;
+        if (busy_seen != 32'h3F) begin
+            fail($sformatf("scene under slot 4: SLOT_BUSY showed 0x%02h, not slots 0 to 5", busy_seen));
+        end
     endtask
 
     // ------------------------------------------------------------------
