@@ -8,7 +8,7 @@ The picture is the routed `beam_quad` partition of run F: the SRAM column on the
 
 ## Targets and results
 
-The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. Each other figure names the run record or command that produced it.
+The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC is run again alone, and its result is not yet in. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -25,12 +25,12 @@ The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D 
 | Hold buffers | under 10% of cell area | partition 4.44% (1,225 cells, run F); top 3.43% (2,774 cells, ninth run) | `make hold-area-beam_quad` on run F, `make hold-area-biya_adsb` on the ninth run |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.639 ns, insertion delay 2.098 to 2.737 ns (run F); top `clk`: skew 3.179 ns, insertion 1.987 ns (partition clock pins, whose registers lie 1.76 to 2.43 ns further in) to 5.166 ns (the hub's registers); `hclk` 0.014 ns and up to 1.074 ns (ninth run); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.04% VDD and 0.04% VSS (30.16 mW), shift workload 0.010% VSS and 0.0097% VDD (run F), fed over the TopMetal1 pins | sign-off, both variants |
-| Static drop, top grid | 1.1% per rail | shift workload 0.17% VSS and 0.12% VDD (ninth run), fed at the six TopMetal2 taps a rail with the 28 um ring rails; functional workload FUNCIR | sign-off, both variants |
-| Power | | partition: functional 30.16 mW, shift 8.44 mW (run F); top: shift 55.50 mW with each partition at its own run's figure (ninth run), functional FUNCPOWER | sign-off, both variants |
+| Static drop, top grid | 1.1% per rail | shift workload 0.17% VSS and 0.12% VDD (ninth run), fed at the six TopMetal2 taps a rail with the 28 um ring rails; functional workload 0.27% VSS and 0.21% VDD at 72.99 mW (ninth run). Sign-off counts each partition there with 8.44 mW, the partition's shift figure, where the partition's own functional run measured 30.16 mW. With that figure the top would draw about 160 mW, and the drop, which scales with current, about 0.59%, still within the 1.1% (an estimate, not a run) | sign-off, both variants |
+| Power | | partition: functional 30.16 mW, shift 8.44 mW (run F); top: shift 55.50 mW with each partition at its own run's figure (ninth run), functional 72.99 mW as sign-off counts it (each partition at 8.44 mW), about 160 mW with the partitions' functional figure | sign-off, both variants |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 806 to 807 flops through the partitions, chain rules and the shift simulation with the five staggered clocks pass (ninth run) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (ninth run, on its first attempt, and after its repair) | runs/beam_quad_route_f.rst, runs/biya_adsb_route9.rst |
-| Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing and antenna pass, DRC TOPDRC, LVS TOPLVS (ninth run) | sign-off |
+| Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing and antenna pass, DRC not yet judged (its first run was ended by the machine running out of memory), LVS passes with the partition taken as signed off by its own report (ninth run) | sign-off |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | keep-out: pass, no shape and no cell in the box; flat timing: func setup -0.745 ns and hold -0.081 ns (slow) and -0.030 ns (fast), capture hold the same, shift setup -1.016 ns; missed (ninth run) | `make keepout`, `make flat-timing` on the ninth run |
 
 ## Status
@@ -51,8 +51,8 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- Mutants that survive sign-off's draw, which need better tests: at the top `noise_floor.v:56` (an update flag that is never reset), `pass_sequencer.v:101` (a bank digit), `window_port.v:57` (a bank hit stuck at 1), `scheduler.v:1118` and `scheduler.v:957`; at the partition `event_output.v:229` and `reply_slot.v:74`. The check passes at both levels with them. The model's pass counts depend on where the scheduler's table sweep stands when the first events arrive: the bench starts the scheduler 8 cycles before vector 0, and with other alignments the model runs 48 passes, skips 13 and loses one workload message, so the counts hold for the bench's alignment only.
-- Clearing `CTRL.pass_enable` while a pass runs, or while a pair waits for the pass engine, is not tested, and the specification leaves the second case undefined. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
+- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 18 of 20 in control logic, the partition 30 of 30 and 19 of 20). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it, 1,452 waits probed, which is an argument and not a proof) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). `pass_sequencer.v:101` changes the bank of a reply whose time has bits 23:22 set, first reached 1.2 s into traffic, about a hundred times a bench run, and is not tested. The model's pass counts depend on where the scheduler's table sweep stands when the first events arrive: the bench starts the scheduler 8 cycles before vector 0, and with other alignments the model runs 48 passes, skips 13 and loses one workload message, so the counts hold for the bench's alignment only.
+- Clearing `CTRL.pass_enable` while a pair waits for the pass engine is not tested, and the specification leaves that case undefined. Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 66 of 106 required replies of the cases (`make model` at this commit; runs/model_cases.rst has the first cases' figures). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
