@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 LEVELS := beam_quad biya_adsb
 
-.PHONY: all cases expected model bench bench-% early-% ci signoff signoff-% own-checks clean
+.PHONY: all cases expected model bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks clean
 
 all: bench
 
@@ -41,8 +41,17 @@ early-biya_adsb: abstract-beam_quad
 	signoff run signoff/biya_adsb.toml --early build/flow/biya_adsb/results/ihp-sg13g2/biya_adsb/base/1_2_yosys.v \
 		--out build/signoff/biya_adsb.early
 
+# Testbench, coverage and mutants for continuous integration
+# The two levels run side by side, since each level's mutants take about
+# 20 minutes.
+ci-bench:
+	$(MAKE) -j2 $(addprefix ci-bench-,$(LEVELS))
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
+
 # Continuous integration
-ci: bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad
+ci: ci-bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad
 	$(PYTHON) scripts/check_floorplan.py --level beam_quad
 
 # Full sign-off of every level, partition first

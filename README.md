@@ -65,7 +65,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design and bench checks at both levels, the partition flow through placement with sign-off's early check, the top's early check on its netlist, and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks at both levels (the two levels side by side), the partition flow through placement with sign-off's early check, the top's early check on its netlist, the four-state reset simulation, and the floorplan check |
 | `make cases` | Regenerates the test vectors and truth in tests/cases/ from model/make_cases.py |
 | `make expected` | Regenerates the reference model's expected messages (tests/cases/*.mdl) |
 | `make model` | Runs the reference model on every case against the truth |
