@@ -47,8 +47,11 @@ early-biya_adsb: abstract-beam_quad
 ci-bench:
 	$(MAKE) -j2 $(addprefix ci-bench-,$(LEVELS))
 
+# The sign-off command's own builds run make, and would take over this make's
+# job server, so they get a clean environment.
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/$*.ci
 
 # Continuous integration
 ci: ci-bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad
