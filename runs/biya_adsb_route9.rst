@@ -78,7 +78,7 @@ The worst func paths::
 
 The scan_in paths that broke their bound by 3.72 ns are gone, and so are the shift paths from the hub's window registers into partition 0. The hold misses left in capture and shift are on ``scan_in[22]`` into partition 2. The shift setup misses remain on partition 1's lockup latch into the hub sequencer's flops that start the top segments: the latch opens 4 ns before ``tclk_top``'s edge, and those flops lie in the hub, far from partition 1's pins.
 
-Bench, gatesim, coverage, mutants, equivalence, the RTL comparison, structure, placement, antenna, grid, parasitics, corners, crossings, macros, exceptions, sdc, constrained and routing pass.
+DRC, run again alone after the whole run's deck was ended by the machine running out of memory, passed in 36 minutes. LVS, levels, power and IR passed in a second run once the partition's sign-off runs were in the top's build folder. Bench, gatesim, coverage, mutants, equivalence, the RTL comparison, structure, placement, antenna, grid, parasitics, corners, crossings, macros, exceptions, sdc, constrained and routing pass.
 
 Own checks
 ----------

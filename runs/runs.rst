@@ -353,6 +353,6 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -26.18
      - -0.063 in func (fast); -0.32 in capture and shift (slow)
      - 0 (first attempt; the trial with 600 um repeaters did not converge)
-     - 0 router violations; sign-off DRC not judged (out of memory)
+     - 0 router violations; sign-off DRC 0 (run alone)
      - 1,317,313
      - biya_adsb_route9.rst

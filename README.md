@@ -8,7 +8,7 @@ The picture is the routed `beam_quad` partition of run F: the SRAM column on the
 
 ## Targets and results
 
-The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC is run again alone, and its result is not yet in. Each other figure names the run record or command that produced it.
+The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC, run again alone with `--only lock,design,drc`, passed in 36 minutes. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D 
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 806 to 807 flops through the partitions, chain rules and the shift simulation with the five staggered clocks pass (ninth run) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (ninth run, on its first attempt, and after its repair) | runs/beam_quad_route_f.rst, runs/biya_adsb_route9.rst |
-| Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing and antenna pass, DRC not yet judged (its first run was ended by the machine running out of memory), LVS passes with the partition taken as signed off by its own report (ninth run) | sign-off |
+| Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing and antenna pass, DRC passes when run alone (its first run was ended by the machine running out of memory; density not checked), LVS passes with the partition taken as signed off by its own report (ninth run) | sign-off |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | keep-out: pass, no shape and no cell in the box; flat timing: func setup -0.745 ns and hold -0.081 ns (slow) and -0.030 ns (fast), capture hold the same, shift setup -1.016 ns; missed (ninth run) | `make keepout`, `make flat-timing` on the ninth run |
 
 ## Status
