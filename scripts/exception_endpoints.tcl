@@ -1,6 +1,6 @@
 # Endpoints under each timing exception
 
-# Run with openroad, one mode a session; scripts/exception_endpoints.sh sets the
+# Run with openroad, one mode a session. scripts/exception_endpoints.sh sets the
 # EXCEPTION_* variables below for both levels.
 foreach name {EXCEPTION_LIBS EXCEPTION_ODB EXCEPTION_SPEF EXCEPTION_SDC EXCEPTION_ROOT EXCEPTION_MODE EXCEPTION_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
