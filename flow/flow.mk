@@ -25,7 +25,7 @@ $(SRAM_VIEW_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed -e 's/max_capacitance *: *"6.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@
 
 .PHONY: sram-views synth-% floorplan-% place-% cts-% grt-% route-% final-% \
-	abstract-% views-% handoff-% hold-area-% image-% route-image-% clean-flow-%
+	abstract-% views-% handoff handoff-% hold-area-% image-% route-image-% clean-flow-%
 
 sram-views: $(SRAM_LIBS)
 
@@ -63,22 +63,70 @@ abstract-%: place-%
 # Write the hand-off views from the routed database into build/flow/LEVEL/views,
 # each corner in a session of its own and extracted there
 ROUTED_VIEW_CORNERS ?= slow typ fast
-views-%:
+HANDOFF_THREADS ?= 4
+# The top's flow lists no typical view of the partition, so the top's view
+# session adds the copy that make top-views takes.
+TOP_TYP_QUAD_LIB = $(PROJECT_ROOT)/build/flow/biya_adsb/views/beam_quad_typ.lib
+VIEW_SETTINGS_biya_adsb = TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_VIEW_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(TOP_TYP_QUAD_LIB)"
+views-%: sram-views
+	@test -f $(call results,$*)/6_final.odb || { echo "Views: FAIL, no routed database of $*"; exit 1; }
+	@test "$*" != biya_adsb || test -f $(TOP_TYP_QUAD_LIB) || { echo "Views: FAIL, no $(TOP_TYP_QUAD_LIB)"; exit 1; }
 	$(foreach corner,$(ROUTED_VIEW_CORNERS),$(call orfs,$*) run \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
 		RUN_LOG_NAME_STEM=routed_views_$(corner) CORNERS=$(corner) VIEW_CORNER=$(corner) \
-		VIEW_STAGE=6_final VIEW_DIR=$(PROJECT_ROOT)/build/flow/$*/views &&) true
+		VIEW_STAGE=6_final VIEW_DIR=$(PROJECT_ROOT)/build/flow/$*/views \
+		NUM_CORES=$(HANDOFF_THREADS) $(VIEW_SETTINGS_$*) &&) true
 
-# Collect the hand-off set of a level in build/handoff/LEVEL: GDS, netlist,
-# abstract, Liberty and SPEF per corner, and the constraints of every mode
-handoff-%: views-%
-	mkdir -p $(PROJECT_ROOT)/build/handoff/$*
-	cp $(call results,$*)/6_final.gds $(PROJECT_ROOT)/build/handoff/$*/$*.gds
-	cp $(call results,$*)/6_final.v $(PROJECT_ROOT)/build/handoff/$*/$*.v
-	cp $(PROJECT_ROOT)/build/flow/$*/views/$*.lef $(PROJECT_ROOT)/build/flow/$*/views/$*_*.lib \
-		$(PROJECT_ROOT)/build/flow/$*/views/$*_*.spef $(PROJECT_ROOT)/constraints/$*_*.sdc \
-		$(PROJECT_ROOT)/build/handoff/$*/
-	ls -l $(PROJECT_ROOT)/build/handoff/$*
+# Collect the hand-off set of a level in build/handoff/LEVEL: the GDS with its
+# macros merged, netlist, abstract, Liberty and SPEF per corner, the SDC of
+# every mode with its budgets resolved, the chain definitions, and the IR
+# reports of both workloads with their drop maps
+HANDOFF_MODES = func capture shift
+GDS_CELLS_beam_quad = RM_IHPSG13_1P_512x64_c2_bm_bist:3 RM_IHPSG13_1P_256x64_c2_bm_bist:1
+GDS_CELLS_biya_adsb = beam_quad:4 RM_IHPSG13_1P_256x64_c2_bm_bist:2
+MODE_LIBS_beam_quad = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach size,512x64 256x64,$(SRAM_VIEW_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+MODE_LIBS_biya_adsb = $(MODE_LIBS_beam_quad) $(PROJECT_ROOT)/build/flow/biya_adsb/views/beam_quad_slow.lib
+handoff_dir = $(PROJECT_ROOT)/build/handoff/$(1)
+
+# Open the top's abstract below TopMetal2 over the keep-out, where the chip
+# places its monitor: level
+define open_keepout
+KEEPOUT_DB=$(call results,$(1))/6_final.odb openroad -exit -no_splash -no_init -threads 1 \
+		$(PROJECT_ROOT)/scripts/keepout_box.tcl > $(call handoff_dir,$(1))/keepout_box.log 2>&1
+	python3 $(PROJECT_ROOT)/scripts/open_keepout_lef.py $(PROJECT_ROOT)/build/flow/$(1)/views/$(1).lef \
+		--box $$(sed -n 's/^Keep-out box: //p' $(call handoff_dir,$(1))/keepout_box.log) --out $(call handoff_dir,$(1))/$(1).lef
+	rm $(call handoff_dir,$(1))/keepout_box.log
+endef
+
+handoff: handoff-beam_quad handoff-biya_adsb
+
+handoff-%: views-% chains-% drop-maps-%
+	rm -rf $(call handoff_dir,$*)
+	mkdir -p $(call handoff_dir,$*)/ir
+	klayout -b -r $(PROJECT_ROOT)/scripts/check_gds_cells.py -rd gds=$(call results,$*)/6_final.gds \
+		-rd top=$* -rd expect="$(GDS_CELLS_$*)"
+	cp $(call results,$*)/6_final.gds $(call handoff_dir,$*)/$*.gds
+	cp $(call results,$*)/6_final.v $(call handoff_dir,$*)/$*.v
+	cp $(PROJECT_ROOT)/build/flow/$*/views/$*.lef \
+		$(foreach corner,$(ROUTED_VIEW_CORNERS),$(PROJECT_ROOT)/build/flow/$*/views/$*_$(corner).lib \
+		$(PROJECT_ROOT)/build/flow/$*/views/$*_$(corner).spef) $(call handoff_dir,$*)/
+	$(if $(filter biya_adsb,$*),$(call open_keepout,$*))
+	$(foreach mode,$(HANDOFF_MODES),MODE_DB=$(call results,$*)/6_final.odb MODE_LIBS="$(MODE_LIBS_$*)" \
+		MODE_SPEF=$(PROJECT_ROOT)/build/flow/$*/views/$*_slow.spef MODE_SDC=$(PROJECT_ROOT)/constraints/$*_$(mode).sdc \
+		MODE_OUT=$(call handoff_dir,$*)/$*_$(mode).sdc openroad -exit -no_splash -no_init -threads 1 \
+		$(PROJECT_ROOT)/scripts/write_mode_sdc.tcl > $(call handoff_dir,$*)/$*_$(mode).sdc.log 2>&1 && \
+		grep "^Mode SDC" $(call handoff_dir,$*)/$*_$(mode).sdc.log && rm $(call handoff_dir,$*)/$*_$(mode).sdc.log &&) true
+	python3 $(PROJECT_ROOT)/scripts/chain_definitions.py $(PROJECT_ROOT)/build/dft/$*/chains.txt \
+		--out $(call handoff_dir,$*)/$*_chains.txt
+	$(foreach workload,func shift,$(foreach rail,VDD VSS,cp $(IR_$(workload)_$*)/ir/$(rail).log \
+		$(call handoff_dir,$*)/ir/$*_$(workload)_$(rail).log &&) \
+		cp $(EXIT_DIR)/maps/$*_$(workload).png $(call handoff_dir,$*)/ir/ &&) true
+	ls -l $(call handoff_dir,$*) $(call handoff_dir,$*)/ir
+
+# Exit criteria on the final databases
+include $(PROJECT_ROOT)/scripts/exit_criteria.mk
 
 # Hold buffers against their share of the cell area, and once with no share,
 # which must fail
