@@ -59,6 +59,19 @@ Open, each with its cause:
 - No ECO has been run on the ninth run's database. The ECO's third attempt on the eighth run routed again with no violation but read worse than its input, because a stronger driver does not fix a long wire's far end (runs/biya_adsb_route8.rst). The ECO now also moves registers off nets that the tree builder's long-wire buffers drive, which is not yet tried on a routed top.
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
 
+## Exit criteria
+
+The four exit criteria are judged by `make exit-criteria` (runs/exit_criteria.rst). The figures below are from the top's ninth run and the partition's run F, with the scripts of commit 530f01d, and will be taken again from the final run.
+
+| Criterion | Limit | Measured (ninth run, run F) | Verdict |
+|---|---|---|---|
+| 1. Shift hold at the fast corner across every stagger boundary and partition port | no negative slack, hold buffers under 10% of cell area | sign-off -0.217 ns on `scan_in[22]` into partition 2, all other boundaries and port classes met (flat timing +1.713 ns there); hold buffers 4.44% (partition), 3.43% (top) | missed |
+| 2. Static drop at 1.25 times the power of both workloads | 2% per rail | functional 0.394%, shift 0.222% (VSS, both levels added), with the top's functional run counting the partitions at their shift power; maps in runs/drop_*.png | met |
+| 3. Shift simulation on the final netlists with the five staggered clocks | every bit right | 77,552 bits in 32 chains (top), 10,392 in 8 chains (partition), none wrong | met |
+| 4. Chain rules | latch at every phase crossing, no chain over 110% of the mean | 32 chains of 806 to 807 flops (1.001 of the mean), 8 of 433 | met |
+
+`make handoff` collects the hand-off set of both levels in build/handoff from the routed databases in build/. doc/integration.rst describes it for the chip team.
+
 ## Using the repository
 
 You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command, which is the project's sign-off.
