@@ -2,7 +2,8 @@
 
 # Reads HOLD_DB (a routed database) and fails when the resizer's hold buffers
 # take more than HOLD_LIMIT_PCT of the standard-cell area. The resizer names
-# every hold buffer hold<N>. Macros, fill, decap and taps are not cell area.
+# every hold buffer hold<N>, behind its module's path inside a kept module.
+# Macros, fill, decap and taps are not cell area.
 set db_file $::env(HOLD_DB)
 set limit_pct [expr {[info exists ::env(HOLD_LIMIT_PCT)] ? $::env(HOLD_LIMIT_PCT) : 10.0}]
 puts "Hold buffers: reading $db_file"
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_decap_* [$master getName]] || [string match sg13g2_fill_* [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }
