@@ -85,5 +85,5 @@ The plan was reviewed against the requirements before design work began. Each re
    * - S2
      - B half a bit after A, equal carriers. Three of A's four pulses in a segment contain B, so the estimate is A + 0.75B and the subtraction inverts B's bits in that segment.
      - serious
-     - Open. A joint estimate of A and B in each segment is needed, with its added cycles. The README lists the limitation.
-     - bench run ``collide``: pair 2 shows the leak (B left with three bit errors in the model and the RTL)
+     - Open, with the specified method kept. A joint estimate was tried on a copy of the reference model: B's bits from a first subtraction, A estimated again with B's amplitude taken from B's own pulses in the segment and its two neighbours, and each bit of B chosen by the squared error of its two pulse positions. It decodes pair 2 and pair 3 of ``collide`` with no bit error. It needs the window read twice besides the estimate, at least 3,060 reads against the 3,000-cycle pass, so it misses the cycle budget. A form that reads the window once must hold B's chip sums of two segments on all beams (about 5,600 flops) and a second beam combiner, and was not built (runs/biya_adsb_s2_leak.rst)
+     - bench run ``collide``, which passes with ``CTRL.keep_failed`` set: pair 2's B arrives with bits 12, 16, 21 and 23 wrong (12, 16 and 21 high-confidence) and pair 3's with bits 22, 23 and 32 wrong, the same words in the model and the RTL

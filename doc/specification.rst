@@ -211,6 +211,8 @@ Estimate
 
 A's pulses are regenerated from its repaired bits. The window is cut into 4 us segments of 40 samples, segment ``k`` covering ``tA + 40k`` to ``tA + 40k + 39``. For every segment and beam the complex sum ``S`` of the samples under A's pulses is formed, and the mean ``a = (S * R + 32768) >>> 16`` is written to the signature store, with ``R`` = 4369 for 15 samples (segment 0), 13107 for 5 (segment 1) and 3277 for 20 (every data segment). Each word holds two beams, beam ``2w`` in bits 31:0 and beam ``2w+1`` in bits 63:32, each as 16-bit I (low) and Q (high). Segment k uses words ``8k`` to ``8k+7``. A long reply fills 240 words. The estimate reads only the samples under A's pulses.
 
+The mean takes in any other signal under A's pulses. If B's pulses cover ``m`` of the ``n`` samples under A's pulses in a segment, and B keeps a fixed phase to A over it, the signature of each beam is ``a + (m/n) b``, where ``b`` is B's amplitude on that beam. The subtraction then leaves ``(1 - m/n) b`` in the chips of B that hold a pulse under A's pulses and ``-(m/n) b`` in its empty chips there. A bit of B with both chips under A's pulses is therefore inverted when ``m/n`` exceeds one half, and a bit with one chip under them is left to noise when ``m = n``. Segment 1 holds only A's pulse chip 9, so a pulse of B there gives ``m = n``. The samples of a segment with ``m = n`` cannot tell A from A + B, so no estimate confined to the segment can remove the leak. This is a known limitation of the method (Design review, finding S2).
+
 Subtract and re-decode
 ~~~~~~~~~~~~~~~~~~~~~~
 

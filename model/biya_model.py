@@ -328,7 +328,7 @@ class Top:
         self.passes.append({"a": a_index, "b": b_index, "skipped": False, "dispatch": cycle,
                             "done": timing["done"], "cycles": timing["cycles"], "reads": timing["reads"], "lead": lead,
                             "a_start": a.start, "b_start": b.start, "late": timing["late"],
-                            "store": store.copy(), "window": window, "decoded": len(decoded)})
+                            "store": store.copy(), "window": window, "decoded": len(decoded), "bits": dict(decoded)})
         return decoded
 
     def on_message(self, cycle, index, entry, check, bits, conf, vector_index):

@@ -84,7 +84,23 @@ def cancellation(top, case):
     return figures
 
 
-def check(case, slots):
+def pass_errors(top, truth):
+    # Compare the bits that each pass decodes for B with the bits that B sent
+    lines = []
+    for record in top.passes:
+        if record["skipped"] or not record["bits"]:
+            continue
+        sent = next((t for t in truth if abs(t["time"] - record["b_start"]) <= 2), None)
+        if sent is None:
+            continue
+        wrong = [i for i, (bit, low) in sorted(record["bits"].items()) if bit != (sent["bits"] >> (111 - i)) & 1]
+        high = [i for i in wrong if not record["bits"][i][1]]
+        lines.append("    pass A %d B %d: %d bits decoded, wrong %s, of them high-confidence %s" % (
+            record["a_start"], record["b_start"], len(record["bits"]), wrong or "none", high or "none"))
+    return lines
+
+
+def check(case, slots, passes=False):
     config = biya_model.Config()
     config.slots = slots
     for address, data in write_expected.WRITES.get(case, ()):
@@ -136,6 +152,8 @@ def check(case, slots):
         for offset, figure in zip(make_cases.OFFSETS_KHZ, cancellation(top, case)):
             text = "no pass" if figure is None else "%.1f dB" % figure
             print("    cancellation at %d kHz: %s" % (offset, text))
+    if passes:
+        print("\n".join(pass_errors(top, truth)))
     if done:
         reads = [p["reads"] for p in done]
         cycles = [p["cycles"] for p in done]
@@ -145,11 +163,13 @@ def check(case, slots):
 
 def main():
     slots = 6
-    cases = sys.argv[1:] or CASES
+    arguments = sys.argv[1:]
+    passes = "--passes" in arguments
+    cases = [a for a in arguments if a != "--passes"] or CASES
     total = 0
     wanted = 0
     for case in cases:
-        hits, count = check(case, slots)
+        hits, count = check(case, slots, passes)
         total += hits
         wanted += count
     print("model decodes %d of %d required messages" % (total, wanted))

@@ -1941,6 +1941,36 @@ module biya_adsb_tb;
         word_difference = text;
     endfunction
 
+    // Name the bits of a sent reply that differ in a received message with its time and beam
+    function automatic string wrong_bits(input [255:0] line, input integer first_got, input integer offset);
+        integer g;
+        integer i;
+        integer delta;
+        integer count;
+        reg [111:0] difference;
+        string text;
+        wrong_bits = ", no message at its time";
+        for (g = first_got; g < got_count && g < MAX_MESSAGES; g = g + 1) begin
+            delta = $signed(got_word0[g][63:32]) - $signed(line[255:224] + offset);
+            if (got_word0[g][31:28] == line[223:220] && delta >= -2 && delta <= 2) begin
+                difference = got_bits(g) ^ line[111:0];
+                text = "";
+                count = 0;
+                for (i = 0; i < 112; i = i + 1) begin
+                    if (difference[111 - i]) begin
+                        text = {text, $sformatf(" %0d", i)};
+                        count = count + 1;
+                    end
+                end
+                if (count == 0) begin
+                    wrong_bits = $sformatf(", message %0d carries its bits with failed parity", g);
+                end else begin
+                    wrong_bits = $sformatf(", message %0d has %0d bits wrong:%s", g, count, text);
+                end
+            end
+        end
+    endfunction
+
     // Compare messages first_got onward with the loaded case, whose vector 0 is accepted vector offset.
     task automatic score(input integer first_got, input integer offset, input string where);
         integer g;
@@ -2015,6 +2045,10 @@ module biya_adsb_tb;
                 end
             end
             score_delivered = score_delivered + found;
+            if (!found) begin
+                note($sformatf("%s: sent reply at %0d on beam %0d not delivered%s", where, line[255:224] + offset,
+                               line[223:220], wrong_bits(line, first_got, offset)));
+            end
         end
         note($sformatf("%s: %0d messages received, %0d of %0d model messages matched, %0d unexpected, %0d out of order",
                        where, got_count - first_got, score_matched, mdl_count, score_unexpected, score_reordered));

@@ -54,7 +54,8 @@ Open, each with its cause:
 - Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 18 of 20 in control logic, the partition 30 of 30 and 19 of 20). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it, 1,452 waits probed, which is an argument and not a proof) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). `pass_sequencer.v:101` changes the bank of a reply whose time has bits 23:22 set, first reached 1.2 s into traffic, about a hundred times a bench run, and is not tested. The model's pass counts depend on where the scheduler's table sweep stands when the first events arrive: the bench starts the scheduler 8 cycles before vector 0, and with other alignments the model runs 48 passes, skips 13 and loses one workload message, so the counts hold for the bench's alignment only.
 - Clearing `CTRL.pass_enable` while a pair waits for the pass engine is not tested, and the specification leaves that case undefined. Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
-- Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 66 of 106 required replies of the cases (`make model` at this commit; runs/model_cases.rst has the first cases' figures). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
+- Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 66 of 106 required replies of the cases (`make model` at this commit; runs/model_cases.rst has the first cases' figures). Carrier offsets above 20 kHz leave A within a few dB of B.
+- Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. With `CTRL.keep_failed` set, the RTL starts the passes of `collide` 18 and 31 cycles after the model does, which no bench check sees (runs/biya_adsb_s2_leak.rst).
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
 - No ECO has been run on the ninth run's database. The ECO's third attempt on the eighth run routed again with no violation but read worse than its input, because a stronger driver does not fix a long wire's far end (runs/biya_adsb_route8.rst). The ECO now also moves registers off nets that the tree builder's long-wire buffers drive, which is not yet tried on a routed top.
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
