@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each reviewer hunted one class of fault (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a concrete case. A second reading of the plan later added cases S1 and S2. Every finding below was rated serious, and the plan was changed as stated. The last column names the test or run that covers the finding and its state at the commit that the README names.
+The plan was reviewed against the requirements before design work began. Each reviewer hunted one class of fault (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a concrete case. A second reading of the plan later added cases S1 to S3. Every finding below was rated serious, and the plan was changed as stated. The last column names the test or run that covers the finding and its state at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work began. Each re
      - A carrier offset of 100 kHz turns the phase 288 degrees in an 8 us segment, so almost nothing of A is removed.
      - serious
      - Segments of 4 us (240 signature words). The cancellation relation is given in the specification, and larger offsets are a listed limitation.
-     - bench run ``offsets``, which passes and prints 30, 23, 17 and 9 dB at 0, 10, 20 and 50 kHz
+     - bench run ``offsets``, which passes and prints 29, 23, 17, 9, 4 and 1 dB at 0, 10, 20, 50, 100 and 250 kHz, each within 3 dB of the specification's relation. Offsets above 50 kHz are finding S3
    * - R4
      - One reply on three or four beams of a partition took one slot per beam, so at 4 slots one reply held them all.
      - serious
@@ -87,3 +87,8 @@ The plan was reviewed against the requirements before design work began. Each re
      - serious
      - Open, with the specified method kept. A joint estimate was tried on a copy of the reference model: B's bits from a first subtraction, A estimated again with B's amplitude taken from B's own pulses in the segment and its two neighbours, and each bit of B chosen by the squared error of its two pulse positions. It decodes pair 2 and pair 3 of ``collide`` with no bit error. It needs the window read twice besides the estimate, at least 3,060 reads against the 3,000-cycle pass, so it misses the cycle budget. A form that reads the window once must hold B's chip sums of two segments on all beams (about 5,600 flops) and a second beam combiner, and was not built (runs/biya_adsb_s2_leak.rst)
      - bench run ``collide``, which passes with ``CTRL.keep_failed`` set: pair 2's B arrives with bits 12, 16, 21 and 23 wrong (12, 16 and 21 high-confidence) and pair 3's with bits 22, 23 and 32 wrong, the same words in the model and the RTL
+   * - S3
+     - A carrier offset of 250 kHz, well within a transponder's carrier tolerance. A 4 us segment holds a whole turn of A's phase, the four pulses of bits 1,1,1,1 sum to zero and nothing of A is removed. At 100 kHz only 3.7 dB is removed.
+     - serious
+     - Open, with the specified method kept. The specification derives the covered range (up to 50 kHz, where 9 dB of A is removed) and the cancellation at each offset. A's offset estimated from the phase steps between its pulse chips 1 us apart, removed before summing and applied to the regenerated reply, gives 29.5 to 30.1 dB at 0 to 250 kHz in a copy of the reference model with the rotation per sample, and 20.5 dB at 100 kHz and 13.1 dB at 250 kHz with one rotation a chip. The rotation needs 16 complex products a chip in both the estimate and the subtraction, about 14,000 cells by the combiner's unit counts, which takes the top's own logic to about 58,000 cells against the estimate of 50,000. It was not built (runs/biya_adsb_s3_offset.rst)
+     - bench run ``offsets``, which passes and prints 4 dB at 100 kHz and 1 dB at 250 kHz, each within 3 dB of the specification's relation. The two weaker replies of those collisions are not decoded, in the model or the RTL

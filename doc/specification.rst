@@ -262,6 +262,8 @@ Carrier offset
 
 The signature is one complex amplitude per beam and segment. A carrier offset ``f`` turns A's phase during a segment of length ``T`` = 4 us, and the mean of a rotating phasor over the segment is ``sinc(fT) = sin(pi f T) / (pi f T)`` of its amplitude. The residual power is then ``1 - sinc^2(fT)`` of A's power, so the cancellation is ``C = -10 log10(1 - sinc^2(fT))``, about ``-10 log10((pi f T)^2 / 3)`` for small ``fT``.
 
+The method covers an offset when it removes at least 9 dB of A, which leaves A's residual 3 dB below a B that is 6 dB weaker. ``C`` falls to 9 dB at ``fT`` = 0.2, so the covered range ends at 50 kHz.
+
 .. list-table::
    :header-rows: 1
 
@@ -277,11 +279,17 @@ The signature is one complex amplitude per beam and segment. A carrier offset ``
    * - 20 kHz
      - 0.08
      - 16.8 dB
-   * - 50 kHz
+   * - 50 kHz, end of the range
      - 0.2
      - 9.0 dB
+   * - 100 kHz
+     - 0.4
+     - 3.7 dB
+   * - 250 kHz
+     - 1
+     - 0 dB
 
-Larger offsets remove less of A, which limits how much weaker B may be. The testbench measures the cancellation at these offsets.
+Larger offsets remove less of A, which limits how much weaker B may be. At 250 kHz a segment holds one whole turn of A's phase. The four pulses of bits 1,1,1,1 then sum to zero, and nothing of A is removed. Offsets of this size lie well within a transponder's carrier tolerance, so the range is a known limitation of the method (Design review, finding S3). The testbench measures the cancellation at every offset of the table.
 
 Clocks and modes
 ----------------

@@ -313,7 +313,9 @@ def case_multibeam():
 
 
 OFFSET_SPACING = 2500
-OFFSETS_KHZ = (0, 10, 20, 50)
+OFFSETS_KHZ = (0, 10, 20, 50, 100, 250)
+# The method covers offsets up to this one, where it still removes 9 dB of A
+COVERED_KHZ = 50
 LEAD_SAMPLES = 300
 REFERENCE_FIRST = 360
 
@@ -346,16 +348,19 @@ def case_offsets():
     replies = []
     for index, offset in enumerate(OFFSETS_KHZ):
         start = 500 + OFFSET_SPACING * index
-        beam_a, second, beam_b = ((3, 8, 1), (6, 15, 4), (10, 1, 8), (15, 4, 13))[index]
+        beam_a, second, beam_b = ((3, 8, 1), (6, 15, 4), (10, 1, 8), (15, 4, 13), (2, 14, 0), (5, 9, 7))[index]
         a = make_reply(rng, start, True, 82, {beam_a: 1.0, second: 0.6}, offset_hz=offset * 1e3,
                        quiet=(beam_b,), name="%d kHz A" % offset)
         b = make_reply(rng, start - LEAD_SAMPLES, False, 36, {beam_b: 1.0},
                        offset_hz=rng.uniform(-30e3, 30e3), name="%d kHz B" % offset)
         b.resolved = 1
         b.overlapped = 1
+        if offset > COVERED_KHZ:
+            b.required = 0
+            b.note = "A's offset lies beyond the range that the method covers"
         replies += [a, b]
-    write_case("offsets", 2200 + OFFSET_SPACING * 3, replies, rng,
-               "four collisions 250 us apart, A offset 0, 10, 20 and 50 kHz", extra=write_reference)
+    write_case("offsets", 2200 + OFFSET_SPACING * (len(OFFSETS_KHZ) - 1), replies, rng,
+               "six collisions 250 us apart, A offset 0, 10, 20, 50, 100 and 250 kHz", extra=write_reference)
 
 
 REPAIR_BITS = (37, 90)

@@ -2272,9 +2272,32 @@ module biya_adsb_tb;
     // Run offsets
     // ------------------------------------------------------------------
 
-    reg [511:0] ref_line [0:4799];
-    real        cancel_db [0:3];
+    localparam integer COLLISIONS = 6;
+
+    reg [511:0] ref_line [0:1200*COLLISIONS-1];
+    real        cancel_db [0:COLLISIONS-1];
     integer     cancel_done;
+
+    // Offsets of A in the collisions
+    function automatic integer offset_khz(input integer collision);
+        case (collision)
+            0: offset_khz = 0;
+            1: offset_khz = 10;
+            2: offset_khz = 20;
+            3: offset_khz = 50;
+            4: offset_khz = 100;
+            default: offset_khz = 250;
+        endcase
+    endfunction
+
+    // Cancellation of the specification's relation, -10 log10(1 - sinc^2(fT)) with T = 4 us
+    function automatic real derived_db(input integer collision);
+        real x;
+        real sinc;
+        x = 3.14159265358979 * offset_khz(collision) * 4.0e-3;
+        sinc = $sin(x) / x;
+        derived_db = -10.0 * $log10(1.0 - sinc * sinc);
+    endfunction
 
     function automatic real signed16(input [15:0] value);
         signed16 = $itor($signed(value));
@@ -2335,7 +2358,7 @@ module biya_adsb_tb;
         reg [31:0] passes;
         integer seen;
         seen = 0;
-        while (offsets_playing && seen < 4) begin
+        while (offsets_playing && seen < COLLISIONS) begin
             idle_cycles(200);
             ahb_read(A_PASSES, passes);
             if (passes > seen) begin
@@ -2355,13 +2378,13 @@ module biya_adsb_tb;
 
     task automatic run_offsets;
         integer index;
-        watchdog_ns = 3.0e6;
+        watchdog_ns = 4.0e6;
         start_functional(100.0);
-        for (index = 0; index < 4800; index = index + 1) begin
+        for (index = 0; index < 1200 * COLLISIONS; index = index + 1) begin
             ref_line[index] = 512'h0;
         end
         $readmemh("tests/cases/offsets.ref", ref_line);
-        for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < COLLISIONS; index = index + 1) begin
             cancel_db[index] = -99.0;
         end
         load_case("offsets");
@@ -2377,27 +2400,24 @@ module biya_adsb_tb;
         score(first_got, 0, "offsets");
         check_passes("offsets");
         checks = checks + 1;
-        if (cancel_done != 4) begin
-            fail($sformatf("only %0d of the 4 passes were measured", cancel_done));
+        if (cancel_done != COLLISIONS) begin
+            fail($sformatf("only %0d of the %0d passes were measured", cancel_done, COLLISIONS));
         end
-        $display("FIGURE cancel_0khz_db %0d", round_db(cancel_db[0]));
-        $display("FIGURE cancel_10khz_db %0d", round_db(cancel_db[1]));
-        $display("FIGURE cancel_20khz_db %0d", round_db(cancel_db[2]));
-        $display("FIGURE cancel_50khz_db %0d", round_db(cancel_db[3]));
+        for (index = 0; index < COLLISIONS; index = index + 1) begin
+            $display("FIGURE cancel_%0dkhz_db %0d", offset_khz(index), round_db(cancel_db[index]));
+        end
+        note($sformatf("the method's range ends at 50 kHz, where A's cancellation is %0.1f dB", cancel_db[3]));
 
-        // Hold each offset to the specification's relation, less 3 dB for noise and rounding
-        checks = checks + 4;
+        // Hold every offset to the specification's relation within 3 dB for noise and rounding, and 0 kHz to at least 20 dB
+        checks = checks + COLLISIONS;
         if (cancel_db[0] < 20.0) begin
             fail($sformatf("cancellation at 0 kHz is %0.1f dB, below 20 dB", cancel_db[0]));
         end
-        if (cancel_db[1] < 22.8 - 3.0) begin
-            fail($sformatf("cancellation at 10 kHz is %0.1f dB, below 19.8 dB", cancel_db[1]));
-        end
-        if (cancel_db[2] < 16.8 - 3.0) begin
-            fail($sformatf("cancellation at 20 kHz is %0.1f dB, below 13.8 dB", cancel_db[2]));
-        end
-        if (cancel_db[3] < 9.0 - 3.0) begin
-            fail($sformatf("cancellation at 50 kHz is %0.1f dB, below 6.0 dB", cancel_db[3]));
+        for (index = 1; index < COLLISIONS; index = index + 1) begin
+            if (cancel_db[index] < derived_db(index) - 3.0 || cancel_db[index] > derived_db(index) + 3.0) begin
+                fail($sformatf("cancellation at %0d kHz is %0.1f dB, more than 3 dB from the derived %0.1f dB",
+                               offset_khz(index), cancel_db[index], derived_db(index)));
+            end
         end
         check_sticky("end of run", 1'b1);
     endtask

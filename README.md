@@ -21,7 +21,7 @@ The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D 
 | Die | 1.4:1 | 4,233.6 x 3,024 um (1.40:1), band of 468.72 um | runs/biya_adsb_band.rst |
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`, workload run) | sign-off bench, partition func variant on run F |
-| Cancellation at 10 / 20 / 50 kHz | specification's relation: 22.8 / 16.8 / 9.0 dB | 23 / 17 / 9 dB (bench, RTL); model 22.1 / 16.6 / 8.8 dB | bench run offsets, runs/model_cases.rst |
+| Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
 | Hold buffers | under 10% of cell area | partition 4.44% (1,225 cells, run F); top 3.43% (2,774 cells, ninth run) | `make hold-area-beam_quad` on run F, `make hold-area-biya_adsb` on the ninth run |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.639 ns, insertion delay 2.098 to 2.737 ns (run F); top `clk`: skew 3.179 ns, insertion 1.987 ns (partition clock pins, whose registers lie 1.76 to 2.43 ns further in) to 5.166 ns (the hub's registers); `hclk` 0.014 ns and up to 1.074 ns (ninth run); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.04% VDD and 0.04% VSS (30.16 mW), shift workload 0.010% VSS and 0.0097% VDD (run F), fed over the TopMetal1 pins | sign-off, both variants |
@@ -54,8 +54,9 @@ Open, each with its cause:
 - Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 18 of 20 in control logic, the partition 30 of 30 and 19 of 20). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it, 1,452 waits probed, which is an argument and not a proof) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). `pass_sequencer.v:101` changes the bank of a reply whose time has bits 23:22 set, first reached 1.2 s into traffic, about a hundred times a bench run, and is not tested. The model's pass counts depend on where the scheduler's table sweep stands when the first events arrive: the bench starts the scheduler 8 cycles before vector 0, and with other alignments the model runs 48 passes, skips 13 and loses one workload message, so the counts hold for the bench's alignment only.
 - Clearing `CTRL.pass_enable` while a pair waits for the pass engine is not tested, and the specification leaves that case undefined. Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
-- Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 66 of 106 required replies of the cases (`make model` at this commit; runs/model_cases.rst has the first cases' figures). Carrier offsets above 20 kHz leave A within a few dB of B.
+- Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 74 of 113 required replies of the cases (`make model` at this commit; runs/model_cases.rst has the first cases' figures).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. With `CTRL.keep_failed` set, the RTL starts the passes of `collide` 18 and 31 cycles after the model does, which no bench check sees (runs/biya_adsb_s2_leak.rst).
+- Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
 - No ECO has been run on the ninth run's database. The ECO's third attempt on the eighth run routed again with no violation but read worse than its input, because a stronger driver does not fix a long wire's far end (runs/biya_adsb_route8.rst). The ECO now also moves registers off nets that the tree builder's long-wire buffers drive, which is not yet tried on a routed top.
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
