@@ -55,7 +55,7 @@ Open, each with its cause:
 - Clearing `CTRL.pass_enable` while a pair waits for the pass engine is not tested, and the specification leaves that case undefined. Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 74 of 113 required replies of the cases (`make model` at this commit; runs/model_cases.rst has the first cases' figures).
-- Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. With `CTRL.keep_failed` set, the RTL starts the passes of `collide` 18 and 31 cycles after the model does, which no bench check sees (runs/biya_adsb_s2_leak.rst).
+- Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
 - No ECO has been run on the ninth run's database. The ECO's third attempt on the eighth run routed again with no violation but read worse than its input, because a stronger driver does not fix a long wire's far end (runs/biya_adsb_route8.rst). The ECO now also moves registers off nets that the tree builder's long-wire buffers drive, which is not yet tried on a routed top.
