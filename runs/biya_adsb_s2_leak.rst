@@ -11,12 +11,12 @@ Pair 2 of ``collide`` is a long B on beam 13 from vector 2,300 and a short A, 8 
 =========  ================================  =====  ====================
 Segment    A's pulse samples                 m/n    B's bits in error
 =========  ================================  =====  ====================
-0          chips 0, 2 and 7 (15 samples)     2/3    12
+0          chips 0, 2 and 7 (15 samples)     1      12
 1          chip 9 (5 samples)                1      16
 2          bits 0 to 3 (20 samples)          1      21, 23
 =========  ================================  =====  ====================
 
-In segment 2 B's bits 20 to 23 equal A's bits 0 to 3, so the samples of that segment are the same whether they hold A or A + B. No estimate confined to the segment can separate them, which rules out the simplest form of the joint estimate. The specification now states the leak and this case (section Estimate).
+In each of them B's pulses cover every pulse of A. In segment 2, for example, B's bits 20 to 23 equal A's bits 0 to 3, so the samples of the segment are the same whether they hold A or A + B. No estimate confined to such a segment can separate them, which rules out the simplest form of the joint estimate. Segment 3, with ``m/n`` = 1/4, has no error. The specification now states the leak and this case (section Estimate).
 
 Test
 ----
