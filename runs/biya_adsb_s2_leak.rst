@@ -80,3 +80,5 @@ Not checked
 -----------
 
 The joint estimate was tried only in floating point and with the specified pass timing, so its fixed-point widths and its own timing are not known. Its squared-error decision sets no low-confidence flag. The workload count rests on the copy's scheduling, which moved with its decisions (51 passes and 12 skips against 45 and 18). No RTL of it exists, so no synthesis or timing was run. With the register write, a pass monitor in a throwaway copy of the testbench saw the RTL start the two passes of ``collide`` 1 cycle earlier and 12 cycles later than the model, counted from vector 0, and take 1,144 and 2,026 cycles against the model's 1,143 and 2,018. Without the write both passes start and end on the model's cycles. The testbench makes the write over AHB after reset, so vector 0 is accepted about 19 cycles later (354.1 ns against 187.0 ns in the run's log), while the model starts its scheduler 8 cycles before vector 0 in every case. The table sweep then stands elsewhere when the first events arrive, which moves each dispatch by a few cycles. The same holds for every case with a register write before its first vector (``beam15``, ``full_slots``, ``two_passes``, ``passes_off`` and ``stop_in_pass``). The messages and pass counts agree, and they are all that the testbench compares, so no bench check sees the difference. The model and the cases were left as they are, because the alignment belongs to the scheduler's timing.
+
+With both changes to the testbench and the cases in place (commit 161c49b), sign-off's bench, coverage and mutants checks pass at both levels. The top reads 99.3% of lines and 98.2% of branches, with 27 of 30 mutants and 18 of 20 in control logic caught (the survivors listed in the README). The partition reads 99.4% and 99.3%, with 30 of 30 and 19 of 20. Sign-off's gate-level runs were not repeated with the longer ``offsets`` run and the new ``collide`` messages.

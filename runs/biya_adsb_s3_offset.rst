@@ -63,3 +63,5 @@ Not checked
 -----------
 
 The offset removal was tried only in floating point. Its angle and sine widths, the noise of the offset estimate for weaker A, and the decoding of B after it were not studied. No RTL of it exists, so the cell and cycle figures above are estimates from other units. The bench's offsets run now takes 14,700 vectors instead of 9,700, and the top's whole bench went from 88 s to 94 s.
+
+With both changes to the testbench and the cases in place (commit 161c49b), sign-off's bench, coverage and mutants checks pass at both levels. The top reads 99.3% of lines and 98.2% of branches, with 27 of 30 mutants and 18 of 20 in control logic caught (the survivors listed in the README). The partition reads 99.4% and 99.3%, with 30 of 30 and 19 of 20. Sign-off's gate-level runs were not repeated with the longer ``offsets`` run and the new ``collide`` messages.
