@@ -342,7 +342,7 @@ Events are packets of one or five words. A word is transferred at each edge with
      - A stronger preamble has begun during this reply
    * - 56
      - ``long``
-     - 112-bit reply; valid once five bits are sliced
+     - Bit 0 of the reply as the slot sliced it (112-bit reply); valid once five bits are sliced
    * - 55:54
      - ``beam``
      - Beam of the partition, 0 to 3
@@ -362,7 +362,7 @@ Events are packets of one or five words. A word is transferred at each edge with
      - ``start``
      - Vector index of the preamble's first sample, low 16 bits
 
-An open event is the header alone. An overlapped or finish event adds four words: bits 0 to 63 (bit 0 in bit 63), bits 64 to 111 in bits 63:16, then the low-confidence flags in the same layout. Bits not yet sliced read zero. A slot sends its open event when it slices its first bit, so a later merge cannot follow it. It sends an overlapped event when a stronger preamble begins on its beam, and a finish event after its last bit. Every slot's events leave in that order. A slot is free again once its finish event has been sent.
+An open event is the header alone. An overlapped or finish event adds four words: bits 0 to 63 (bit 0 in bit 63), bits 64 to 111 in bits 63:16, then the low-confidence flags in the same layout. Bits not yet sliced read zero. A slot sends its open event when it slices its first bit, so a later merge cannot follow it. It sends an overlapped event when a stronger preamble begins on its beam, and a finish event after its last bit (bit 111 for a slot that slices 112 bits, see Slicing and confidence in the Biya-ADSB specification). Every slot's events leave in that order. A slot is free again once its finish event has been sent.
 
 Configuration port
 ~~~~~~~~~~~~~~~~~~

@@ -77,7 +77,7 @@ Let A be the busy slot of the highest level, on any beam of the partition, whose
 4. Under. If A exists and the preamble is not stronger by the margin, it is a candidate under A. A pulse tap is explained by A when any of its five samples lies in a chip of A that holds a pulse or that A has not sliced yet. The candidate is accepted only if at least one of its four pulse taps is not explained by A. It then opens a slot marked under.
 5. New reply. If A does not exist, a new slot opens.
 
-A slot's span covers ``s`` when ``start + 2 < s < start + 80 + 10*bits``, where ``bits`` is 112 until the slot knows its length. When no slot is free the preamble is dropped and ``STATUS.slot_full`` is set. ``PREAMBLES`` counts the slots opened.
+A slot's span covers ``s`` when ``start + 2 < s < start + 80 + 10*bits``, where ``bits`` is the number of bits that the slot slices (see Slicing and confidence), 112 until it knows its length. When no slot is free the preamble is dropped and ``STATUS.slot_full`` is set. ``PREAMBLES`` counts the slots opened.
 
 The rule in step 3 keeps a strong reply's own data pulses from opening slots under it. Where A's bits read 1,1,x,0,0 its pulses fill all four preamble chips of a false start. Those pulses are all explained by A and the start is rejected. A real weaker reply is accepted when one of its first pulses falls on a chip that A has sliced as quiet, which holds for most relative timings. A weaker reply all of whose pulses land on A's pulses is lost. This is a known limitation of the method.
 
@@ -85,6 +85,8 @@ Slicing and confidence
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A slot holds its beam, start, level, state flags, 112 bits and 112 low-confidence flags. Bit ``i`` is sliced at vector ``n = start + 89 + 10i`` from the first half-chip sum ``A1 = P(n-5)`` and the second ``A2 = P(n)`` of the slot's beam. The bit is one when ``A1 > A2``. It is marked low-confidence when ``|A1 - A2| < (L * CONF) >> 8``, with ``L`` the slot's level. After five bits the slot knows its length. After bit 55 or bit 111 it sends its finish event and becomes free when the event has left. Slots are served one per cycle over the vector interval, so all slots slice within the 11 cycles of one vector.
+
+A stronger reply can corrupt the five format bits of a weaker one. A slot that is opened under a stronger reply, or that is marked overlapped before it has sliced five bits, therefore slices 112 bits whatever its bit 0 reads, and its span is that of a long reply. Its events still give the length that its own bit 0 reads, and the scheduler decides the length (see Scheduler). For example, with A long from 0 to 120 us and B long from 70 us under it, B's bit 0 can read 0 under A's pulse. A slot that took B as short would stop at 134 us, and B's bits 56 to 111 would never be sliced.
 
 Overlapped slots keep slicing. Their bits inside the stronger reply are wrong in general, and the top decodes them again.
 
@@ -109,7 +111,7 @@ The hub sits at the band centre. It merges the four event streams into one, a pa
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry, and the entry keeps the beam and level of the highest level seen. Otherwise it takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags from the partition of the highest level. An entry is finished when every partition that opened it has sent its finish event.
+The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry, and the entry keeps the beam and level of the highest level seen. Otherwise it takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags from the partition of the highest level. An entry is finished when every partition that opened it has sent its finish event. An entry is long when its bit 0 is one. Its length is taken from the events until a pass decodes bit 0 of the reply again, and from the re-decoded bit after that, so that a later event does not change it. A pass takes B as long when B's entry is long or holds more than 56 bits.
 
 When an entry finishes, its 24-bit parity is checked over all its bits with the Mode S generator polynomial 0x1FFF409. A zero remainder is a pass. If it fails and ``CTRL.repair_enable`` is set, the scheduler searches for one low-confidence bit, and then for two, whose inversion gives a zero remainder. The search takes the first solution in order of bit index, one bit before two. It considers at most 16 low-confidence bits, and a reply with more is not repaired. A remainder that stays non-zero fails.
 

@@ -108,8 +108,12 @@ class Slot:
         self.count = 0
         self.length = None
         self.opened = False
+        self.full = under
 
     def bit_count(self):
+        # A slot under or overlapped before its format bits are known slices 112 bits
+        if self.full:
+            return 112
         return self.length if self.length else 112
 
     def covers(self, s):
@@ -195,7 +199,7 @@ class Partition:
                     self.event(n, 1, slot)
             if slot.count == 5:
                 slot.length = 112 if slot.bits[0] else 56
-            if slot.length and slot.count == slot.length:
+            if slot.length and slot.count == slot.bit_count():
                 self.event(n, 2, slot)
                 self.slots[slot.index] = None
 
@@ -252,6 +256,8 @@ class Partition:
         # Mark every covering reply that an accepted preamble beats by the margin. A reply already
         # marked is reported again only when the preamble opens a slot of its own.
         for slot in beaten:
+            if slot.count < 5:
+                slot.full = True
             if slot.overlapped and not opened:
                 continue
             slot.overlapped = True
@@ -365,7 +371,7 @@ class Top:
 
         # estimate B's signature over the lead-in
         weight = np.zeros((BEAMS, 2), dtype=np.int64)
-        length_b = 112 if b.long else 56
+        length_b = 112 if b.pass_long() else 56
         mask_b = pulse_mask(b.start, b_bits, length_b, b.count)
         if lead:
             total = np.zeros((BEAMS, 2), dtype=np.int64)

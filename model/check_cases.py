@@ -15,7 +15,7 @@ import make_cases
 import write_expected
 
 CASES = ("workload", "collide", "under", "lead", "multibeam", "offsets", "single", "own_pulses",
-         "beam15", "full_slots", "full_table", "two_passes", "skipped", "passes_off", "stop_in_pass")
+         "beam15", "full_slots", "full_table", "two_passes", "skipped", "passes_off", "stop_in_pass", "format")
 
 
 def read_hex(path):
@@ -152,7 +152,7 @@ def main():
         hits, count = check(case, slots)
         total += hits
         wanted += count
-    print("model decodes %d of %d required messages" % (total, wanted))
+    print("model decodes %d of %d required replies over %d cases" % (total, wanted, len(cases)))
     return 0
 
 

@@ -496,7 +496,7 @@ def case_full_table(seed=112):
         last.chip_extra[16 + 2 * bit + (1 if last.bits[bit] else 0)] = 0.85
     last.chip_extra[16 + 2 * 17 + (1 if last.bits[17] else 0)] = 1.12
     last.note = "bit 17 arrives wrong and low-confidence, six more bits are low-confidence"
-    write_case("full_table", 1500, replies, rng, "16 replies open at once, the last in table entry 15")
+    write_case("full_table", 2000, replies, rng, "16 replies open at once, the last in table entry 15")
 
 
 def case_two_passes(seed=113):
@@ -595,6 +595,38 @@ def beam_load(replies, first, last, guard=100):
     return load
 
 
+FORMAT_DELAY = 75
+UNDER_DELAY = 700
+
+
+def case_format(seed=117):
+    # Pair 1: B long (format 16) on beams 6 and 7, and A short and 7.7 dB stronger
+    # on beam 6 alone from 7.5 us into it, so that A's preamble pulse on chip 2
+    # falls on the second chip of B's bit 0 and B is marked overlapped after four
+    # bits. B's slot, on beam 6, reads bit 0 as zero. No pulse of A covers one of
+    # B's, so A's estimate takes in none of B. Pair 2: A long on beams 6 and 7 and
+    # B long (format 17) and 6 dB weaker from 70 us into it, with A's bit 70 a
+    # zero so that A's pulse falls on the second chip of B's bit 0, and A's bit 62
+    # a zero so that B's first preamble pulse lies on a chip that A holds quiet.
+    rng = np.random.default_rng(seed)
+    b = make_reply(rng, 500, True, 35, {6: 1.0, 7: 0.8}, offset_hz=rng.uniform(-30e3, 30e3),
+                   planted=((0, [1, 0, 0, 0, 0]),), name="pair 1 B")
+    a = make_reply(rng, 500 + FORMAT_DELAY, False, 85, {6: 1.0, 13: 0.6}, quiet=(4, 5, 7), name="pair 1 A")
+    b.overlapped = 1
+    b.resolved = 1
+    replies = [a, b]
+    a = make_reply(rng, 2500, True, 80, {6: 1.0, 7: 0.9}, planted=((62, [0]), (70, [0])), name="pair 2 A")
+    b = make_reply(rng, 2500 + UNDER_DELAY, True, 40, {6: 1.0, 7: 0.9}, offset_hz=rng.uniform(-30e3, 30e3),
+                   name="pair 2 B")
+    b.under = 1
+    b.resolved = 1
+    if explained_by(a, b):
+        b.required = 0
+        b.note = "every preamble pulse lies on a pulse of A"
+    replies += [a, b]
+    write_case("format", 4700, replies, rng, "B long with bit 0 under a pulse of A, overlapped and under")
+
+
 def case_workload():
     rng = np.random.default_rng(108)
     replies = []
@@ -653,7 +685,7 @@ def main():
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
-                  case_stop_in_pass):
+                  case_stop_in_pass, case_format):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

@@ -185,6 +185,10 @@ class Record:
     def effective_long(self):
         return self.long or self.count < 5
 
+    def pass_long(self):
+        # A slot under a stronger reply or overlapped early slices 112 bits whatever its bit 0 reads
+        return self.long or self.under or self.count < 5 or self.count > 56
+
 
 class Scheduler:
     """The scheduler's sequence, one state a cycle, as the specification's scheduler table gives it."""
@@ -481,7 +485,7 @@ class Scheduler:
             self.pass_running = True
             self.pass_b_entry = self.best
             timing = self.engine.run(cycle + 1, work.start, work.long, self.store_bits[self.work_index],
-                                     b.start, b.long, b.count, b_bits)
+                                     b.start, b.pass_long(), b.count, b_bits)
             self.pass_busy = True
             self.pass_busy_until = timing["done"]
             self.pass_done_cycle = timing["done"]
@@ -503,7 +507,8 @@ class Scheduler:
                 self.state = "write"
             elif header.quad == work.beam // 4:
                 work.count = payload["count"]
-                work.long = payload["long"]
+                if work.range_lo != 0:
+                    work.long = payload["long"]
                 work.under = payload["under"]
                 work.overlapped = payload["overlapped"]
                 work.has_bits = True
@@ -612,6 +617,8 @@ class Scheduler:
                     for i, (value, flag) in result.items():
                         self.store_bits[self.work_index][i] = value
                         self.store_conf[self.work_index][i] = flag
+                    if 0 in result:
+                        work.long = result[0][0] == 1
                 work.b_passed = True
                 self.merge_pending = False
                 self.pass_running = False
