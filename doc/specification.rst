@@ -77,7 +77,7 @@ Let A be the busy slot of the highest level, on any beam of the partition, whose
 4. Under. If A exists and the preamble is not stronger by the margin, it is a candidate under A. A pulse tap is explained by A when any of its five samples lies in a chip of A that holds a pulse or that A has not sliced yet. The candidate is accepted only if at least one of its four pulse taps is not explained by A. It then opens a slot marked under.
 5. New reply. If A does not exist, a new slot opens.
 
-A slot's span covers ``s`` when ``start + 2 < s < start + 80 + 10*bits``, where ``bits`` is the number of bits that the slot slices (see Slicing and confidence), 112 until it knows its length. When no slot is free the preamble is dropped and ``STATUS.slot_full`` is set. ``PREAMBLES`` counts the slots opened.
+A slot's span covers ``s`` when ``start + 2 < s < start + 30 + 10*bits``, where ``bits`` is the number of bits that the slot slices (see Slicing and confidence), 112 until it knows its length. The span ends with the vector that slices the last bit, so a slot whose finish event still waits to leave covers no start. When no slot is free the preamble is dropped and ``STATUS.slot_full`` is set. ``PREAMBLES`` counts the slots opened.
 
 The rule in step 3 keeps a strong reply's own data pulses from opening slots under it. Where A's bits read 1,1,x,0,0 its pulses fill all four preamble chips of a false start. Those pulses are all explained by A and the start is rejected. A real weaker reply is accepted when one of its first pulses falls on a chip that A has sliced as quiet, which holds for most relative timings. A weaker reply all of whose pulses land on A's pulses is lost. This is a known limitation of the method.
 

@@ -117,7 +117,7 @@ class Slot:
         return self.length if self.length else 112
 
     def covers(self, s):
-        return self.start + 2 < s < self.start + 80 + 10 * self.bit_count()
+        return self.start + 2 < s < self.start + 30 + 10 * self.bit_count()
 
     def chip_state(self, chip):
         # Return "pulse", "quiet" or "unknown" for one chip of this reply

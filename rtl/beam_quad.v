@@ -326,6 +326,7 @@ module beam_quad #(
     wire [10*SLOTS-1:0]  slot_level;
     wire [14*SLOTS-1:0]  slot_retrig;
     wire [SLOTS-1:0]     slot_long;
+    wire [SLOTS-1:0]     slot_span_long;
     wire [SLOTS-1:0]     slot_under;
     wire [SLOTS-1:0]     slot_overlapped;
     wire [SLOTS-1:0]     slot_open_pending;
@@ -372,7 +373,7 @@ module beam_quad #(
         .slot_retrig      (slot_retrig),
         .slot_distance    (slot_distance),
         .slot_count       (slot_count),
-        .slot_long        (slot_long),
+        .slot_long        (slot_span_long),
         .slot_recent      (slot_recent),
         .test_valid       (test_valid),
         .test_beam        (test_beam),
@@ -451,7 +452,7 @@ module beam_quad #(
         .slot_distance (slot_distance),
         .slot_count    (slot_count),
         .slot_level    (slot_level),
-        .slot_long     (slot_long),
+        .slot_long     (slot_span_long),
         .slice         (slice),
         .slice_bit     (slice_bit),
         .slice_low     (slice_low)
@@ -492,6 +493,7 @@ module beam_quad #(
         .slot_level           (slot_level),
         .slot_retrig          (slot_retrig),
         .slot_long            (slot_long),
+        .slot_span_long       (slot_span_long),
         .slot_under           (slot_under),
         .slot_overlapped      (slot_overlapped),
         .slot_open_pending    (slot_open_pending),

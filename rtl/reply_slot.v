@@ -27,6 +27,7 @@ module reply_slot (
     output reg  [9:0]   level,
     output reg  [13:0]  retrig_level,
     output reg          long_reply,
+    output wire         span_long,
     output reg          under,
     output reg          overlapped,
     output reg          open_pending,
@@ -40,6 +41,8 @@ module reply_slot (
     localparam [11:0] START_DISTANCE = 12'd49;
 
     reg        distance_far;
+    reg        full;
+    wire       format_open;
     wire [6:0] count_next;
     wire       long_next;
     wire       last_bit;
@@ -47,7 +50,11 @@ module reply_slot (
 
     assign count_next = count + 7'd1;
     assign long_next  = (count == 7'd0) ? slice_bit : long_reply;
-    assign last_bit   = (count_next == 7'd112) | ((count_next == 7'd56) & ~long_next);
+    assign last_bit   = (count_next == 7'd112) | ((count_next == 7'd56) & ~long_next & ~full);
+    assign span_long  = long_reply | full;
+
+    // A mark may come before or after this vector's slice, so count bit 4 if it is due now
+    assign format_open = (count < 7'd4) | ((count == 7'd4) & (distance < 12'd129));
 
     // Occupancy
     always @(posedge clk or negedge rst_n) begin
@@ -102,15 +109,22 @@ module reply_slot (
     end
 
     // Reply flags
+    // A stronger reply may have spoiled the format bits of a slot under it or overlapped
+    // before its fifth bit, so such a slot slices 112 bits whatever its bit 0 reads.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             under      <= 1'b0;
             overlapped <= 1'b0;
+            full       <= 1'b0;
         end else if (open) begin
             under      <= new_under;
             overlapped <= 1'b0;
+            full       <= new_under;
         end else if (mark) begin
             overlapped <= 1'b1;
+            if (format_open) begin
+                full <= 1'b1;
+            end
         end
     end
 

@@ -768,7 +768,7 @@ module scheduler (
             pass_b_count <= 8'd0;
         end else begin
             pass_b_time <= time_full;
-            pass_b_long <= probe_long;
+            pass_b_long <= probe_long | probe_under | (probe_count < 7'd5) | (probe_count > 7'd56);
             pass_b_count <= {1'b0, probe_count};
         end
     end
@@ -1100,9 +1100,12 @@ module scheduler (
                         end
                         state <= S_WRITE;
                     end else if (header_quad == work_beam[3:2]) begin
-                        // Take bits and flags only from the partition of the highest level
+                        // Take bits and flags only from the partition of the highest level, and keep a
+                        // length that a pass has re-decoded
                         work_count <= header_count;
-                        work_long <= header_long;
+                        if (work_range_lo != 7'd0) begin
+                            work_long <= header_long;
+                        end
                         work_under <= header_under;
                         work_overlapped <= header_overlapped;
                         work_has_bits <= 1'b1;
@@ -1336,6 +1339,9 @@ module scheduler (
                             work_range_lo <= pass_result_first;
                         end
                         work_range_hi <= pass_result_last;
+                        if (pass_result_first == 7'd0) begin
+                            work_long <= pass_result_bits[0];
+                        end
                     end
                     if (step == 4'd13) begin
                         work_b_passed <= 1'b1;

@@ -30,6 +30,7 @@ module slot_array #(
     output wire [10*SLOTS-1:0]  slot_level,
     output wire [14*SLOTS-1:0]  slot_retrig,
     output wire [SLOTS-1:0]     slot_long,
+    output wire [SLOTS-1:0]     slot_span_long,
     output wire [SLOTS-1:0]     slot_under,
     output wire [SLOTS-1:0]     slot_overlapped,
     output wire [SLOTS-1:0]     slot_open_pending,
@@ -56,11 +57,12 @@ module slot_array #(
             wire        short_reply;
 
             assign distance    = slot_distance[12*slot+11:12*slot];
-            assign short_reply = (slot_count[7*slot+6:7*slot] >= 7'd5) & ~slot_long[slot];
+            assign short_reply = (slot_count[7*slot+6:7*slot] >= 7'd5) & ~slot_span_long[slot];
 
-            // Span start+2 < s < start+80+10*bits, with D = s - start + 49
+            // Span start+2 < s < start+30+10*bits, with D = s - start + 49. The span ends with the
+            // vector that slices the last bit, while the slot stays busy until its finish event leaves.
             assign slot_covers[slot] = slot_busy[slot] & (distance > 12'd51) &
-                                       (distance < (short_reply ? 12'd689 : 12'd1249));
+                                       (distance < (short_reply ? 12'd639 : 12'd1199));
 
             // Merge window |s - start| <= 2, before the first bit
             assign near[slot] = slot_busy[slot] & (slot_count[7*slot+6:7*slot] == 7'd0) &
@@ -150,6 +152,7 @@ module slot_array #(
                 .level           (slot_level[10*slot+9:10*slot]),
                 .retrig_level    (slot_retrig[14*slot+13:14*slot]),
                 .long_reply      (slot_long[slot]),
+                .span_long       (slot_span_long[slot]),
                 .under           (slot_under[slot]),
                 .overlapped      (slot_overlapped[slot]),
                 .open_pending    (slot_open_pending[slot]),
