@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work began. Each re
      - A long on beams 4 and 5 from 0 to 120 us and B 6 dB weaker from 100 to 164 us. B missed the retrigger margin, got no slot and was lost, though 44 of its 56 bits were clean.
      - serious
      - A weaker preamble under an active reply is tested with the quiet taps on that reply's pulse chips left out, and opens a slot marked under.
-     - bench run ``under`` (both lengths). Open: the run passes against the reference model, but neither the model nor the RTL finds B, because the floor follows A and the threshold rejects B (runs/model_cases.rst). The slot scene ``under slot 4`` in run ``multibeam``, which passes, opens a slot marked under beneath the strongest of five busy slots and leaves that reply unmarked
+     - bench run ``under`` (both lengths). Open: the run passes against the reference model, but neither the model nor the RTL finds B. The floor follows A, so the threshold rejects B, and the level averages B's one free pulse with three that hold A's, so the pulse test rejects it too. The scheduler also learns that B is under only from its finish event, after A's window has left the ring. Model trials with a floor that leaves out A, a level from the free taps and a margin over other slots marked under found the long pair but lost more replies than they gained (71 of 111 fell to 70, workload skips rose from 18 to 68), and none was built (runs/r1_under_floor.rst). The slot scene ``under slot 4`` in run ``multibeam``, which passes, opens a slot marked under beneath the strongest of five busy slots and leaves that reply unmarked
    * - R2
      - B long on beam 5 from 0 to 120 us, A short and stronger from 30 to 94 us. The top had no record of B when A ended, so A left without a pass.
      - serious
@@ -87,3 +87,8 @@ The plan was reviewed against the requirements before design work began. Each re
      - serious
      - Open. A joint estimate of A and B in each segment is needed, with its added cycles. The README lists the limitation.
      - bench run ``collide``: pair 2 shows the leak (B left with three bit errors in the model and the RTL)
+   * - S4
+     - A long from 0 to 120 us, B long (format 17) from 70 us. B's first bit reads 0 under A's pulse, the slot takes B as short and stops slicing at 134 us, and bits 57 to 112 are never sliced.
+     - serious
+     - A slot that is marked under, or is overlapped before its five format bits are complete, slices 112 bits, and the scheduler takes the length from the re-decoded format. A slot's span ends with the vector that slices its last bit.
+     - case ``format`` in bench run ``under``, which passes: B, overlapped after four bits with bit 0 under A's preamble, arrives long with 112 bits, but still fails parity from four bits that A's estimate spoils (S2). The review's own geometry is pair 2 of the case, where B is not found while R1 is open. The rule costs three workload replies (23 of 52 fell to 20), because a short reply marked under now finishes 56 us later (runs/s4_format_length.rst)

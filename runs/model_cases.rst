@@ -39,6 +39,17 @@ own_pulses  1 / 2       0       0
 
 Cancellation of A after subtraction, from the model's signature store: 29.2 dB at 0 kHz, 22.1 dB at 10 kHz, 16.6 dB at 20 kHz and 8.8 dB at 50 kHz, against 22.8, 16.8 and 9.0 dB from the specification's relation.
 
+Required replies
+----------------
+
+A reply of a case is required when the method must deliver it. Every reply is required except those that the case marks as ones the method may lose: a weaker reply whose four preamble pulses all touch a chip of the stronger reply that holds a pulse or is not yet sliced (the limit stated under Preamble detection in the Biya-ADSB specification), a reply built with its parity turned, a weaker reply whose pass is turned off, and a weaker reply on a beam where the stronger one is absent, whose estimate there takes in the weaker reply's pulses. The case generator writes the flag into bit 215 of each truth line (tests/cases/README.rst). ``make model`` counts a required reply as decoded when a queued message has its bits, length and beam and a time within two samples, and it ends with the total over all cases. At commit 36bbcf2 it reads:
+
+::
+
+   model decodes 70 of 115 required replies over 16 cases
+
+The frozen model of commit 2bf479c decodes 73 of the same 115, and 71 of the 111 of its own 15 cases. The README's earlier figure of 66 of 106 came from before case ``stop_in_pass``. The results table above is that of the first cases and was not run again.
+
 What the losses come from
 -------------------------
 
