@@ -443,6 +443,8 @@ module beam_quad_tb;
         integer r;
         integer found;
         integer delta;
+        reg         sliced_long;
+        reg [111:0] own_mask;
         kind = evt_word[0][63:62];
         evt_packets = evt_packets + 1;
         checks = checks + 1;
@@ -489,17 +491,23 @@ module beam_quad_tb;
             if (!reply_clean[found]) begin
                 return;
             end
+            // A slot under a stronger reply slices 112 bits, and so may one overlapped early, so
+            // only a short reply's own 56 bits and flags are compared
             checks = checks + 3;
-            if (evt_word[0][56] !== reply_long[found] || evt_word[0][53:46] != (reply_long[found] ? 112 : 56)) begin
+            sliced_long = evt_word[0][53:46] == 112;
+            if (evt_word[0][56] !== reply_long[found] || (!sliced_long && evt_word[0][53:46] != 56)
+                || (!sliced_long && (reply_long[found] || seen_under[found]))
+                || (sliced_long && !reply_long[found] && !seen_under[found] && seen_overlap[found] == 0)) begin
                 fail($sformatf("finish event of reply %0d: long %b, count %0d", found, evt_word[0][56], evt_word[0][53:46]));
             end
-            if ({evt_word[1], evt_word[2][63:16]} !== reply_bits[found] || evt_word[2][15:0] != 0) begin
+            own_mask = reply_long[found] ? {112{1'b1}} : {{56{1'b1}}, 56'h0};
+            if (({evt_word[1], evt_word[2][63:16]} & own_mask) !== reply_bits[found] || evt_word[2][15:0] != 0) begin
                 fail($sformatf("finish event of reply %0d holds bits %016h %016h, expected %028h", found, evt_word[1], evt_word[2],
                                reply_bits[found]));
             end else begin
                 evt_matched = evt_matched + 1;
             end
-            if (evt_word[3] != 0 || evt_word[4] != 0) begin
+            if (({evt_word[3], evt_word[4][63:16]} & own_mask) != 0) begin
                 fail($sformatf("finish event of clean reply %0d marks low-confidence bits %016h %016h", found, evt_word[3], evt_word[4]));
             end
         end
@@ -858,6 +866,11 @@ module beam_quad_tb;
         reply_span = reply_long[r] ? 1200 : 640;
     endfunction
 
+    // Span of reply r's slot, which a slot under a stronger reply or overlapped early extends to 112 bits
+    function automatic integer slot_span(input integer r);
+        slot_span = (reply_long[r] || seen_under[r] || seen_overlap[r] > 0) ? 1200 : 640;
+    endfunction
+
     // Replies at least 1.2 times stronger that begin inside reply r, each of which marks it
     // overlapped when it opens its slot
     function automatic integer stronger_count(input integer r);
@@ -865,7 +878,7 @@ module beam_quad_tb;
         stronger_count = 0;
         for (k = 0; k < reply_count; k = k + 1) begin
             if (k != r && reply_opens[k] && 5 * reply_amp[k] >= 6 * reply_amp[r] && reply_start[k] > reply_start[r] + 2
-                && reply_start[k] < reply_start[r] + reply_span(r)) begin
+                && reply_start[k] < reply_start[r] + slot_span(r)) begin
                 stronger_count = stronger_count + 1;
             end
         end
