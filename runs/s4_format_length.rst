@@ -63,6 +63,34 @@ Results
      - 9 of 12
      - 12 of 12
 
+Cells and timing
+----------------
+
+The partition was synthesized with the flow (``make synth-beam_quad``) at commit 36bbcf2 and at commit 6c1ad2d, whose RTL is the frozen one, and counted by sign-off's size check (``signoff run signoff/beam_quad.toml --only size``):
+
+=======================  ======  ======
+Partition                Before  After
+=======================  ======  ======
+cells (``synth_cells``)  16,760  16,988
+logic cells              15,436  15,645
+registers                3,464   3,470
+=======================  ======  ======
+
+The rule costs 228 cells, one flop and its logic in each of the six slots and the longer span and slice tests, against the plan's 16,000 and the ceiling of 32,000 in signoff/beam_quad.limits.toml.
+
+OpenSTA on each synthesized netlist, at the slow corner with no wires, the functional constraints and 0.261 ns of clock uncertainty, gives these setup slacks between flops, leaving out the SRAM read paths (1.49 ns in both, set by the SRAM's access) and the reset net, which is buffered only at placement:
+
+===================  =======  =======
+Paths                Before   After
+===================  =======  =======
+worst between flops  3.70 ns  3.42 ns
+into the slots       3.90 ns  3.85 ns
+into the slicer      3.70 ns  3.73 ns
+into the under rule  4.26 ns  3.99 ns
+===================  =======  =======
+
+The worst path after the change runs from the correlator's beam select to its pulse test. Its RTL did not change, and its slack fell from 3.72 ns to 3.42 ns with the mapping alone. The scheduler was synthesized alone with Yosys (``synth -flatten -booth``, flops mapped to ``sg13g2_dfrbpq_1``, ABC at 8,695 ps), which gives 10,169 cells against 10,205 before, a difference inside ABC's spread. Its netlist was timed in OpenROAD after ``repair_design`` had buffered fanout with every cell at one point, so without wires, at the slow corner with 0.261 ns of uncertainty. The worst path between flops keeps 4.24 ns (4.22 ns before), the path into ``pass_b_long`` 7.41 ns (7.96 ns) and the path into the entry's length 6.11 ns (6.13 ns).
+
 What failed or went unchecked
 -----------------------------
 
@@ -70,3 +98,4 @@ What failed or went unchecked
 - B of pair 2 is not found at all while R1 is open (runs/r1_under_floor.rst), so the under half of the rule is tested only through other cases' slots marked under.
 - A short reply marked under now finishes 56 us later. In the workload three strong short replies (vectors 6,701, 7,279 and 8,389) are lost. The one at 6,701 is under another reply, a pass that treats it as B starts before it finishes, and the scheduler then judges it on the pass's bits alone, which fail parity. The other two were not traced. Case ``full_slots`` changes too: R1 to R4 are under R0 and now slice for 120 us, so A at vector 1,450 starts inside R3, within its retrigger margin and with every pulse on a pulse of R3, and opens no slot. B is no longer marked overlapped.
 - Case ``full_table`` was lengthened from 1,500 to 2,000 vectors, so that its replies under R0 finish inside it.
+- The top was not synthesized with the flow, because the top's synthesis needs the partition's routed views, which this build does not hold. The scheduler's figures above come from a unit synthesis that differs from the flow's, and the top's placed paths, which lose up to 3.7 ns to wires, were not timed. Gate-level simulation was not run.
