@@ -111,7 +111,7 @@ The hub sits at the band centre. It merges the four event streams into one, a pa
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry, and the entry keeps the beam and level of the highest level seen. Otherwise it takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags from the partition of the highest level. An entry is finished when every partition that opened it has sent its finish event. An entry is long when its bit 0 is one. Its length is taken from the events until a pass decodes bit 0 of the reply again, and from the re-decoded bit after that, so that a later event does not change it. A pass takes B as long when B's entry is long or holds more than 56 bits.
+The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry, and the entry keeps the beam and level of the highest level seen. Otherwise it takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags from the partition of the highest level. An entry is finished when every partition that opened it has sent its finish event. An entry is long when its bit 0 is one. Its length is taken from the events until a pass decodes bit 0 of the reply again, and from the re-decoded bit after that, so that a later event does not change it. A pass takes B as long when B's entry is long or marked under, or holds fewer than five bits or more than 56, since B's slot may then slice 112 bits.
 
 When an entry finishes, its 24-bit parity is checked over all its bits with the Mode S generator polynomial 0x1FFF409. A zero remainder is a pass. If it fails and ``CTRL.repair_enable`` is set, the scheduler searches for one low-confidence bit, and then for two, whose inversion gives a zero remainder. The search takes the first solution in order of bit index, one bit before two. It considers at most 16 low-confidence bits, and a reply with more is not repaired. A remainder that stays non-zero fails.
 
