@@ -446,12 +446,14 @@ def lone_reply(rng, bits, start, beam, amplitude, name):
 
 def case_full_slots(seed=110):
     # Fill the six slots of partition 2 so that the weakest reply B takes slot 5
-    # under R0 to R4, then let A begin inside B above the retrigger margin. Every
-    # reply but B fails parity, so no pass runs and B keeps its own bits.
+    # under R0 to R4, then let A begin inside R4 and B above the retrigger margin
+    # over both. R1 to R4 are under R0 and slice 112 bits, so A comes once R3 has
+    # finished. Every reply but B fails parity, so no pass runs and B keeps its
+    # own bits.
     rng = np.random.default_rng(seed)
     plan = (("R0", True, 500, 8, 40), ("R1", False, 560, 9, 20), ("R2", False, 620, 10, 20),
             ("R3", False, 680, 9, 60), ("R4", False, 740, 10, 60), ("B", True, 800, 11, 16),
-            ("A", False, 1450, 9, 100))
+            ("A", False, 1850, 9, 125))
     replies = []
     for name, long, start, beam, amplitude in plan:
         bits = clean_bits(rng, long, parity=name == "B")
@@ -462,9 +464,9 @@ def case_full_slots(seed=110):
         replies.append(reply)
     for reply in replies[1:6]:
         reply.under = 1
-    for reply in replies[:3] + replies[5:6]:
+    for reply in replies[:3] + replies[4:6]:
         reply.overlapped = 1
-    write_case("full_slots", 2300, replies, rng, "six busy slots in partition 2, the last one overlapped")
+    write_case("full_slots", 2700, replies, rng, "six busy slots in partition 2, the last one overlapped")
 
 
 def case_full_table(seed=112):

@@ -63,6 +63,24 @@ Results
      - 9 of 12
      - 12 of 12
 
+Coverage and mutants
+--------------------
+
+``--only lock,design,bench,coverage,mutants`` at commit 36bbcf2 for the top (``build/signoff/s4.top.ci``) and at commit 50c1c95 for the partition (``build/signoff/s4.bq.ci2``), whose own bench first failed on the rule (``finish event of reply 0: long 0, count 112``) and now compares only a short reply's own bits:
+
+=========  ======================  ======================  ============  ================
+Level      Lines                   Branches                Mutants, all  Mutants, control
+=========  ======================  ======================  ============  ================
+partition  99.4% (709 of 713)      99.3% (274 of 276)      30 of 30      20 of 20
+top        99.3% (2,617 of 2,636)  98.2% (1,096 of 1,116)  26 of 30      17 of 20
+=========  ======================  ======================  ============  ================
+
+Both checks pass at both levels. The top's survivors are ``noise_floor.v:56``, ``pass_sequencer.v:101``, ``window_port.v:57`` and ``scheduler.v:1121`` (the README's ``scheduler.v:1118``, moved by three lines), which were known, and three new ones:
+
+- ``reply_slot.v:119``, slot 5 of partition 2 taking its flags in every cycle but the one that opens it. Case ``full_slots`` had stopped marking B in slot 5 overlapped. With the case changed as described below, the mutant's bench of run ``multibeam`` fails on it (``full_slots: model message 1 not received``) and passes without it. With the changed case all 12 top runs pass again (``build/signoff/s4c.bench``), but neither level's coverage and mutants checks were run again, and the partition's figures above are from the earlier case.
+- ``slot_array.v:116``, slot 4 of partition 2 never marked overlapped. It still survives run ``multibeam`` with the changed case, because R4 in slot 4 is under R0 and fails parity, so its overlapped flag reaches no message. No test for it was written.
+- ``scheduler.v:975``, the state ``S_FIND_END`` taken as matched in the logic of the entry's bits flag. It is a new draw in a state that this change did not touch, and it was not analysed.
+
 Cells and timing
 ----------------
 
@@ -96,6 +114,6 @@ What failed or went unchecked
 
 - B of pair 1 is now long and holds its own bits 63 to 111, but four bits inside A's window are still wrong, because A's estimate takes in B where their pulses meet (finding S2). No geometry of this kind was found in which the pass decodes B cleanly, since A must start 7.5 us into B.
 - B of pair 2 is not found at all while R1 is open (runs/r1_under_floor.rst), so the under half of the rule is tested only through other cases' slots marked under.
-- A short reply marked under now finishes 56 us later. In the workload three strong short replies (vectors 6,701, 7,279 and 8,389) are lost. The one at 6,701 is under another reply, a pass that treats it as B starts before it finishes, and the scheduler then judges it on the pass's bits alone, which fail parity. The other two were not traced. Case ``full_slots`` changes too: R1 to R4 are under R0 and now slice for 120 us, so A at vector 1,450 starts inside R3, within its retrigger margin and with every pulse on a pulse of R3, and opens no slot. B is no longer marked overlapped.
+- A short reply marked under now finishes 56 us later. In the workload three strong short replies (vectors 6,701, 7,279 and 8,389) are lost. The one at 6,701 is under another reply, a pass that treats it as B starts before it finishes, and the scheduler then judges it on the pass's bits alone, which fail parity. The other two were not traced. Case ``full_slots`` changed too: R1 to R4 are under R0 and now slice for 120 us, so A at vector 1,450 started inside R3, within its retrigger margin and with every pulse on a pulse of R3, and opened no slot, and B was no longer marked overlapped. The top's mutants check then left a mutant of slot 5's flags alive (below). A now begins at vector 1,850 at 125 LSB, after R3 has finished and above the margin over R4 and B, and the case is 2,700 vectors long.
 - Case ``full_table`` was lengthened from 1,500 to 2,000 vectors, so that its replies under R0 finish inside it.
 - The top was not synthesized with the flow, because the top's synthesis needs the partition's routed views, which this build does not hold. The scheduler's figures above come from a unit synthesis that differs from the flow's, and the top's placed paths, which lose up to 3.7 ns to wires, were not timed. Gate-level simulation was not run.
