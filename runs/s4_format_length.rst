@@ -78,7 +78,7 @@ top        99.3% (2,617 of 2,636)  98.2% (1,096 of 1,116)  26 of 30      17 of 2
 Both checks pass at both levels. The top's survivors are ``noise_floor.v:56``, ``pass_sequencer.v:101``, ``window_port.v:57`` and ``scheduler.v:1121`` (the README's ``scheduler.v:1118``, moved by three lines), which were known, and three new ones:
 
 - ``reply_slot.v:119``, slot 5 of partition 2 taking its flags in every cycle but the one that opens it. Case ``full_slots`` had stopped marking B in slot 5 overlapped. With the case changed as described below, the mutant's bench of run ``multibeam`` fails on it (``full_slots: model message 1 not received``) and passes without it. With the changed case all 12 top runs pass again (``build/signoff/s4c.bench``), but neither level's coverage and mutants checks were run again, and the partition's figures above are from the earlier case.
-- ``slot_array.v:116``, slot 4 of partition 2 never marked overlapped. It still survives run ``multibeam`` with the changed case, because R4 in slot 4 is under R0 and fails parity, so its overlapped flag reaches no message. No test for it was written.
+- ``slot_array.v:116``, slot 4 of partition 2 never marked overlapped. It still survives run ``multibeam`` with the changed case, because R4 in slot 4 is under R0 and fails parity, so its overlapped flag reaches no message. Giving R4 good parity delivers it marked overlapped and catches the mutant, but it also starts passes in the case, and the later slot scenes of the run then failed their ``STATUS`` checks (``scene under a chain: STATUS 0x00 lacks expected bits 0x04``), so that version was not kept and the mutant has no test.
 - ``scheduler.v:975``, the state ``S_FIND_END`` taken as matched in the logic of the entry's bits flag. It is a new draw in a state that this change did not touch, and it was not analysed.
 
 Cells and timing
