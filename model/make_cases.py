@@ -451,12 +451,14 @@ def lone_reply(rng, bits, start, beam, amplitude, name):
 
 def case_full_slots(seed=110):
     # Fill the six slots of partition 2 so that the weakest reply B takes slot 5
-    # under R0 to R4, then let A begin inside B above the retrigger margin. Every
-    # reply but B fails parity, so no pass runs and B keeps its own bits.
+    # under R0 to R4, then let A begin inside R4 and B above the retrigger margin
+    # over both. R1 to R4 are under R0 and slice 112 bits, so A comes once R3 has
+    # finished. Every reply but B fails parity, so no pass runs and B keeps its
+    # own bits.
     rng = np.random.default_rng(seed)
     plan = (("R0", True, 500, 8, 40), ("R1", False, 560, 9, 20), ("R2", False, 620, 10, 20),
             ("R3", False, 680, 9, 60), ("R4", False, 740, 10, 60), ("B", True, 800, 11, 16),
-            ("A", False, 1450, 9, 100))
+            ("A", False, 1850, 9, 125))
     replies = []
     for name, long, start, beam, amplitude in plan:
         bits = clean_bits(rng, long, parity=name == "B")
@@ -467,9 +469,9 @@ def case_full_slots(seed=110):
         replies.append(reply)
     for reply in replies[1:6]:
         reply.under = 1
-    for reply in replies[:3] + replies[5:6]:
+    for reply in replies[:3] + replies[4:6]:
         reply.overlapped = 1
-    write_case("full_slots", 2300, replies, rng, "six busy slots in partition 2, the last one overlapped")
+    write_case("full_slots", 2700, replies, rng, "six busy slots in partition 2, the last one overlapped")
 
 
 def case_full_table(seed=112):
@@ -501,7 +503,7 @@ def case_full_table(seed=112):
         last.chip_extra[16 + 2 * bit + (1 if last.bits[bit] else 0)] = 0.85
     last.chip_extra[16 + 2 * 17 + (1 if last.bits[17] else 0)] = 1.12
     last.note = "bit 17 arrives wrong and low-confidence, six more bits are low-confidence"
-    write_case("full_table", 1500, replies, rng, "16 replies open at once, the last in table entry 15")
+    write_case("full_table", 2000, replies, rng, "16 replies open at once, the last in table entry 15")
 
 
 def case_two_passes(seed=113):
@@ -600,6 +602,38 @@ def beam_load(replies, first, last, guard=100):
     return load
 
 
+FORMAT_DELAY = 75
+UNDER_DELAY = 700
+
+
+def case_format(seed=117):
+    # Pair 1: B long (format 16) on beams 6 and 7, and A short and 7.7 dB stronger
+    # on beam 6 alone from 7.5 us into it, so that A's preamble pulse on chip 2
+    # falls on the second chip of B's bit 0 and B is marked overlapped after four
+    # bits. B's slot, on beam 6, reads bit 0 as zero. No pulse of A covers one of
+    # B's, so A's estimate takes in none of B. Pair 2: A long on beams 6 and 7 and
+    # B long (format 17) and 6 dB weaker from 70 us into it, with A's bit 70 a
+    # zero so that A's pulse falls on the second chip of B's bit 0, and A's bit 62
+    # a zero so that B's first preamble pulse lies on a chip that A holds quiet.
+    rng = np.random.default_rng(seed)
+    b = make_reply(rng, 500, True, 35, {6: 1.0, 7: 0.8}, offset_hz=rng.uniform(-30e3, 30e3),
+                   planted=((0, [1, 0, 0, 0, 0]),), name="pair 1 B")
+    a = make_reply(rng, 500 + FORMAT_DELAY, False, 85, {6: 1.0, 13: 0.6}, quiet=(4, 5, 7), name="pair 1 A")
+    b.overlapped = 1
+    b.resolved = 1
+    replies = [a, b]
+    a = make_reply(rng, 2500, True, 80, {6: 1.0, 7: 0.9}, planted=((62, [0]), (70, [0])), name="pair 2 A")
+    b = make_reply(rng, 2500 + UNDER_DELAY, True, 40, {6: 1.0, 7: 0.9}, offset_hz=rng.uniform(-30e3, 30e3),
+                   name="pair 2 B")
+    b.under = 1
+    b.resolved = 1
+    if explained_by(a, b):
+        b.required = 0
+        b.note = "every preamble pulse lies on a pulse of A"
+    replies += [a, b]
+    write_case("format", 4700, replies, rng, "B long with bit 0 under a pulse of A, overlapped and under")
+
+
 def case_workload():
     rng = np.random.default_rng(108)
     replies = []
@@ -658,7 +692,7 @@ def main():
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
-                  case_stop_in_pass):
+                  case_stop_in_pass, case_format):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)
