@@ -103,9 +103,14 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # stock 0.70 spreads the hub and the scheduler to ease Metal2 and Metal3
 # around them without pulling them apart.
 export PLACE_DENSITY = 0.55
-# Timing-driven global placement is off. On the first floorplan it stopped in
-# the resizer (RSZ-2008, wire step options empty) on a die-wide reset net.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement needs the nets and port buffers that
+# port_buffers.tcl holds until it ends (RSZ-2008 otherwise).
+export GPL_TIMING_DRIVEN = 1
+# The placer's resizing stays virtual. Buffers that it keeps join no fence,
+# so the placer pushed them out of their unit's fence (a product_imag[19]
+# input buffer of the combiner 460 um east of its register, 700 um from its
+# driver), and repair_design buffers after global placement instead.
+export GPL_KEEP_OVERFLOW = 0
 # Routability-driven placement is off too. At this density the free cells need
 # about 90% of the top level's free rows, most of them in the band, so the
 # cells that the placer inflated for congestion (5.8% at the top level) had no

@@ -54,3 +54,44 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "Port buffers: $joined join the fence at their pin"
+
+# Hold the port buffers and crowded fence nets through global placement
+# Timing-driven placement starts with remove_buffers, which would take out
+# the port buffers above, and the flow does not buffer the ports again. The
+# nets between the ports and their buffers are held, which keeps the buffers,
+# where holding the buffers themselves would stop repair_design on every net
+# that they load (RSZ-3006). The placer's rebuffering also stops with RSZ-2008
+# on a net with more than 8 loads at one point, which happens while a fence's
+# cells are still clamped in a corner of their region: first the 31 read
+# multiplexers of u_regs/access_addr[2] at the south-west corner of the east
+# fence, and with the hub fenced the die-wide reset rst_main_n. Nets with more
+# than 8 loads in one fence are therefore left out of the placer's buffering.
+# place_finish.tcl frees both kinds again.
+set ::placement_held_nets {}
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend ::placement_held_nets $net
+    incr port_nets
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] < 10} {
+        continue
+    }
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        set group [[$iterm getInst] getGroup]
+        if {$group ne "NULL" && [$iterm isInputSignal]} {
+            dict incr loads [$group getName]
+        }
+    }
+    if {[dict size $loads] > 0 && [tcl::mathfunc::max {*}[dict values $loads]] > 8} {
+        $net setDoNotTouch 1
+        lappend ::placement_held_nets $net
+    }
+}
+puts "Port buffers: $port_nets port nets and [expr {[llength $::placement_held_nets] - $port_nets}] fence nets held until global placement ends"
