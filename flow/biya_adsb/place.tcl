@@ -29,8 +29,8 @@ proc unit_cells {block prefix} {
     return $cells
 }
 
-# Make a fence region from a list of boxes and put the units' cells in it
-proc add_fence {block name boxes units} {
+# Make a fence region from a list of boxes and put the cells in it
+proc add_fence {block name boxes insts} {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     # Snap the edges inwards to the site and row grid, or the legalizer leaves
@@ -48,12 +48,8 @@ proc add_fence {block name boxes units} {
         odb::dbBox_create $region $x0 $y0 $x1 $y1
     }
     set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach unit $units {
-        foreach inst [unit_cells $block $unit] {
-            $group addInst $inst
-            incr count
-        }
+    foreach inst $insts {
+        $group addInst $inst
     }
     set dbu [$block getDbUnitsPerMicron]
     foreach box [$region getBoundaries] {
@@ -61,7 +57,7 @@ proc add_fence {block name boxes units} {
             [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
             [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
-    puts "Top placement: fence $name holds $count cells of [join $units]"
+    puts "Top placement: fence $name holds [llength $insts] cells"
 }
 
 # Return the cell area of some units in DBU squared
@@ -80,9 +76,8 @@ proc unit_area {block units} {
 # The scheduler, the AHB slave and the registers stay under the AHB pins. The
 # fence is as tall as its cells need at 50% with a tenth more for repair, since
 # at 60% the hub's nets overflowed global route where they enter the fence. The
-# hub, pass engine included, stays free below it and in the band, so that the
-# placer sets it between the partitions' pin groups and the scheduler, and the
-# message queue logic stays free at its SRAM and pins.
+# hub's units get fences of their own in hub_fences.tcl, and the message queue
+# logic stays free at its SRAM and pins.
 set east_west [expr {$quad_east + int(2.0 * $dbu)}]
 set east_width [expr {[$core xMax] - $east_west}]
 set east_units {u_sched u_ahb u_regs}
@@ -94,18 +89,40 @@ if {$east_bottom < $band_top} {
 set east_rows [expr {double($east_width) * ([$core yMax] - $east_bottom)}]
 puts [format "Top placement: %.0f um2 of cells in %s, %.1f%% of the fence" \
     [expr {$east_area / $dbu / $dbu}] [join $east_units] [expr {100.0 * $east_area / $east_rows}]]
-add_fence $block east_fence [list [list $east_west $east_bottom [$core xMax] [$core yMax]]] $east_units
+set east_cells {}
+foreach unit $east_units {
+    lappend east_cells {*}[unit_cells $block $unit]
+}
+add_fence $block east_fence [list [list $east_west $east_bottom [$core xMax] [$core yMax]]] $east_cells
+
+# Fence the hub by unit
+source [file join [file dirname [info script]] hub_fences.tcl]
 
 # Keep global placement out of the plain channels
 # Left open, they took 336 port registers and buffers from the crowded band
 # centre, whose nets then had no way out but along the 40 um channels and
-# overflowed onto the partitions. The blockages turn soft after global
-# placement, so that the clock trunk and repair buffers may still use them.
+# overflowed onto the partitions. Their rows are taken out until global
+# placement ends, and place_finish.tcl puts them back under soft blockages,
+# so that the clock trunk and repair buffers may still use them. Hard
+# blockages did this before the hub had fences, but the global placer counts
+# their 98,151 um2 against every fence region, and a lane fence of 94,000 um2
+# then had less than no room (GPL-0019, utilization -1,402%).
+set channel_rows {}
 foreach {west east} {u_quad0 u_quad1 u_quad2 u_quad3} {
     set west_box [[dict get $quads $west] getBBox]
     set east_box [[dict get $quads $east] getBBox]
-    odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] &&
+            [$box yMin] >= [$west_box yMin] && [$box yMax] <= [$west_box yMax]} {
+            lappend channel_rows [list [$row getName] [[$row getSite] getName] {*}[$row getOrigin] \
+                [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+            odb::dbRow_destroy $row
+        }
+    }
 }
+odb::dbStringProperty_create $block channel_rows $channel_rows
+puts "Top placement: [llength $channel_rows] channel rows out until global placement ends"
 
 # Place each partition's clock mux beside its clock pin
 # The trunk comes down the channel, so the mux goes into the band just off the
