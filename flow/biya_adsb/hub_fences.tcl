@@ -1,10 +1,17 @@
 # Hub fences
 
 # Sourced from place.tcl, whose block, dbu, core, quads, band and add_fence it
-# uses. Every fence holds its unit's cells at hub_density with a tenth more
-# for repair buffers.
+# uses. Every fence holds its unit's cells at its density with a tenth more
+# for repair buffers: 60% between the pin groups, which the band's height
+# allows, and 45% for the sequencer in the east region.
+#
+# The combiner stays free, east of the estimate and into the east region.
+# Fenced there at 60% and at 45%, its multipliers' logic spread (the nets of
+# a product path carried two to three times the capacitance of the free
+# placement), and after the tree their products missed by 7.05 and 4.13 ns.
 source [file join [file dirname [info script]] hub_units.tcl]
 set hub_density 0.60
+set unit_density [dict create u_hub/u_sequencer 0.45]
 set lane_width 560.0
 set unit_of [hub_unit_map $block]
 puts "Hub fences: $::hub_unnamed hub cells have no unit and stay free"
@@ -12,17 +19,21 @@ puts "Hub fences: $::hub_unnamed hub cells have no unit and stay free"
 # Collect each unit's cells and the rows they need
 set um [expr {double($dbu)}]
 set unit_cells [dict create]
+set unit_area [dict create]
 set unit_need [dict create]
 foreach unit $::hub_units {
     dict set unit_cells $unit {}
-    dict set unit_need $unit 0.0
+    dict set unit_area $unit 0.0
 }
 dict for {name unit} $unit_of {
     set inst [$block findInst $name]
     set master [$inst getMaster]
     dict lappend unit_cells $unit $inst
-    dict set unit_need $unit [expr {[dict get $unit_need $unit] +
-        double([$master getWidth]) * [$master getHeight] / $um / $um * 1.1 / $hub_density}]
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + double([$master getWidth]) * [$master getHeight] / $um / $um}]
+}
+foreach unit $::hub_units {
+    set density [expr {[dict exists $unit_density $unit] ? [dict get $unit_density $unit] : $hub_density}]
+    dict set unit_need $unit [expr {[dict get $unit_area $unit] * 1.1 / $density}]
 }
 
 # Return the row area in um2 that some boxes in um hold
@@ -90,19 +101,8 @@ if {[lindex $merge_box 2] > $signature_west} {
 set estimate_width [expr {[dict get $unit_need u_hub/u_estimate] / ($north_lanes_low - $signature_top)}]
 set estimate_box [list $signature_west $signature_top [expr {$signature_west + $estimate_width}] $north_lanes_low]
 
-# Combiner east of the estimate and on into the east region
-# It fills the band from the estimate to the partitions' east edge, above the
-# SRAM, and what it needs beyond that becomes a strip of the band's height
-# east of the partitions. Supply columns cut rows there, so the strip widens
-# until its rows suffice.
-set combiner_west [expr {max([lindex $estimate_box 2], [lindex [dict get $lane_boxes u_hub/u_lane1] 2])}]
-set combiner_band [list $combiner_west $signature_top $east_edge $band_high]
-set combiner_region [list [expr {$east_edge + 2.0}] $band_low [expr {$east_edge + 2.0}] $band_high]
-while {[rows_in $block [list $combiner_band $combiner_region] $um] < [dict get $unit_need u_hub/u_combiner]} {
-    lset combiner_region 2 [expr {[lindex $combiner_region 2] + 10.0}]
-}
-
-# Sequencer in the east region between the combiner and the east fence
+# Sequencer in the east region below the east fence
+# Supply columns cut rows there, so the box widens until its rows suffice.
 set sequencer_box [list [expr {$east_edge + 2.0}] $band_high [expr {$east_edge + 2.0}] $east_fence_low]
 while {[rows_in $block [list $sequencer_box] $um] < [dict get $unit_need u_hub/u_sequencer]} {
     lset sequencer_box 2 [expr {[lindex $sequencer_box 2] + 10.0}]
@@ -116,16 +116,14 @@ foreach {name boxes units} [list \
         hub_lane3 [list [dict get $lane_boxes u_hub/u_lane3]] u_hub/u_lane3 \
         hub_merge [list $merge_box] $merge_units \
         hub_estimate [list $estimate_box] u_hub/u_estimate \
-        hub_combiner [list $combiner_band $combiner_region] u_hub/u_combiner \
         hub_sequencer [list $sequencer_box] u_hub/u_sequencer] {
     set cells {}
-    set need 0.0
+    set cell_area 0.0
     foreach unit $units {
         lappend cells {*}[dict get $unit_cells $unit]
-        set need [expr {$need + [dict get $unit_need $unit]}]
+        set cell_area [expr {$cell_area + [dict get $unit_area $unit]}]
     }
     add_fence $block $name [lmap box $boxes {lmap value $box {expr {int(round($value * $um))}}}] $cells
-    set cell_area [expr {$need * $hub_density / 1.1}]
     set rows [rows_in $block $boxes $um]
     puts [format "Hub fences: %s holds %.0f um2 of cells in %.0f um2 of rows (%.1f%%)" $name \
         $cell_area $rows [expr {100.0 * $cell_area / max($rows, 1.0)}]]
