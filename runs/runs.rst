@@ -356,3 +356,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations; sign-off DRC 0 (run alone)
      - 1,317,313
      - biya_adsb_route9.rst
+   * - hub fenced by unit, timing-driven placement (run D of the record)
+     - biya_adsb
+     - clock tree; global route unfinished
+     - -1.60 (flow after the tree); -0.44 in clk on placement estimates
+     - -4.1 (placement estimates)
+     - +0.05
+     - -
+     - -
+     - -
+     - biya_adsb_hub_place.rst
