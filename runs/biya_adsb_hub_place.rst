@@ -231,13 +231,15 @@ gained.
 Global route
 ------------
 
-Run D went on to global route (``do-grt``) from its tree. Its first 30 extra
-rounds ended with overflow left, and the router turned off the non-default
-rules of 7 clock nets (``GRT-0273``, among them the combiner's and lane 1's
-gated clocks) and began a second set of rounds. The ninth run also needed a
-second set, after turning off one rule. The route had not finished when this
-record was written (02:09 UTC, 43 minutes into the stage), so this record has
-no overflow, no repair and no slack from global route.
+Run D went on to global route (``do-grt``) from its tree. Its first set of
+30 extra rounds ended with overflow left, and the router turned off the
+non-default rules of 7 clock nets (``GRT-0273``, among them the combiner's and
+lane 1's gated clocks) and began a second set. That set also ended with
+overflow, the router turned off the rule of the clock root ``clknet_0_clk_top``
+too, and began a third. The ninth run needed two sets and turned off one
+rule. The stage was stopped in its third set after 71 extra rounds, about an
+hour in, so this record has no overflow, repair or slack at global route, and
+the new placement is plainly more crowded than the ninth run's.
 
 Long wires
 ----------
@@ -298,11 +300,12 @@ have to take in.
 Not run or still open
 ---------------------
 
-* Global route of run D did not finish before this record (above), so
-  there is no overflow, setup or hold figure at global route for any of the
-  new placements, and none of them was routed in detail or signed off. Its
-  first round of extra iterations ended with more clock nets stripped of
-  their non-default rules than in the ninth run, so the band is more crowded.
+* Global route of run D was stopped in its third set of extra rounds
+  (above), so there is no overflow, setup or hold figure at global route for
+  any of the new placements, and none of them was routed in detail or signed
+  off. It needed more rounds, and stripped 8 clock nets of their non-default
+  rules against one in the ninth run, so the new placement is more crowded
+  and may not route without overflow.
 * Run D is worse than the ninth run after the tree: -1.57 against -0.99 ns
   over all clocks, -0.44 against -0.17 ns in ``clk`` (both on placement
   estimates). Its gain is on the estimate (+1.10 ns) and the event merge

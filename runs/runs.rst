@@ -358,7 +358,7 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - biya_adsb_route9.rst
    * - hub fenced by unit, timing-driven placement (run D of the record)
      - biya_adsb
-     - clock tree; global route unfinished
+     - clock tree; global route stopped in its third set of rounds
      - -1.60 (flow after the tree); -0.44 in clk on placement estimates
      - -4.1 (placement estimates)
      - +0.05
