@@ -128,9 +128,12 @@ A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``ms
    * - 14
      - ``overlapped``
      - A stronger reply began during this one
-   * - 13:10
+   * - 13:12
      - reserved
      - Zero
+   * - 11:10
+     - ``parity_source``
+     - Rule that accepted the parity. 0 for a zero remainder or failed parity, 1 for the interrogator code of format 11, and 2 for an address in the address table, which formats 0, 4, 5, 16, 20 and 21 carry in their parity (Biya-ADSB specification, Scheduler). 3 is not used
    * - 9:0
      - ``level``
      - Preamble level (mean pulse sum, see the specification)

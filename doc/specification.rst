@@ -111,7 +111,38 @@ Scheduler
 
 The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry, and the entry keeps the beam and level of the highest level seen. Otherwise it takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags from the partition of the highest level. An entry is finished when every partition that opened it has sent its finish event.
 
-When an entry finishes, its 24-bit parity is checked over all its bits with the Mode S generator polynomial 0x1FFF409. A zero remainder is a pass. If it fails and ``CTRL.repair_enable`` is set, the scheduler searches for one low-confidence bit, and then for two, whose inversion gives a zero remainder. The search takes the first solution in order of bit index, one bit before two. It considers at most 16 low-confidence bits, and a reply with more is not repaired. A remainder that stays non-zero fails.
+When an entry finishes, its 24-bit parity is checked over all its bits with the Mode S generator polynomial 0x1FFF409. Which remainders pass depends on the downlink format, the reply's first five bits as they were received. The message's ``parity_source`` field tells you which rule accepted it (0 when parity fails).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Last 24 bits
+     - Remainders that pass
+     - ``parity_source``
+   * - 0, 4, 5, 16, 20, 21
+     - parity overlaid with the address
+     - zero, or an address held in the address table
+     - 2, or 0 for zero
+   * - 11
+     - parity overlaid with the interrogator code
+     - 0 to 127
+     - 1, or 0 for zero
+   * - any other
+     - parity
+     - zero
+     - 0
+
+If the remainder does not pass and ``CTRL.repair_enable`` is set, the scheduler searches for one low-confidence bit, and then for two, whose inversion leaves a remainder that passes. The search takes the first solution in order of bit index, one bit before two. It considers at most 16 low-confidence bits, and a reply with more is not repaired. A remainder that still does not pass fails.
+
+Address table
+~~~~~~~~~~~~~
+
+A reply of an address format carries no address of its own, so the scheduler keeps the addresses that other replies have confirmed. An address is confirmed when the message of a reply of format 11, 17 or 18 is queued with good parity. The address is the reply's bits 8 to 31 (the AA field) after repair. The table holds 32 addresses, the most recently confirmed first. A confirmed address is put at the front. If it was already in the table, the entries ahead of its old place move back by one, and otherwise every entry moves back by one and the last one leaves. An entry therefore ages by one place for each other address confirmed after it, and it leaves once 32 other addresses have been confirmed since its own last confirmation. Entries do not age with time, and a reset of ``rst_n`` empties the table.
+
+A stale entry costs little. A damaged reply of an address format is accepted in error only when a remainder that the search tries equals an entry, about 33 chances in 2^24 for each remainder tried. The cost of a small table is coverage. An aircraft's address-parity reply passes only while its address is among the last 32 confirmed, so in a sky where more than 32 other aircraft are confirmed between two of its squitters, its replies fail as they did before the table existed.
+
+The size follows from the budgets. Each entry costs about 60 cells (25 flops, a 24-bit compare, its place in the move-back chain and a clock gate), so 32 entries take about 2,000 of the 5,900 cells between the top's synthesized count and its estimate of 50,000, which leaves room for the other open changes. The search compares each candidate remainder with every entry in the same cycle as the zero test, and with 32 entries that path keeps more than 3 ns of slack at the slow corner on the synthesized netlist without wires. 64 entries would take about two thirds of the cell margin.
 
 Dispatch rule
 ~~~~~~~~~~~~~
@@ -172,7 +203,7 @@ The sweep visits the table's entries in turn, beginning with entry 0 in the firs
    * - Parity check, when a reply finishes and again before a message that waited
      - 126
    * - Repair start and wait
-     - 2, plus 2 for each bit or pair tried and 2 for each bit that pairs start from
+     - 2, plus 2 for the table lookup of an address format, 2 for each bit or pair tried and 2 for each bit that pairs start from
    * - Message, with ``msg_push`` in its last cycle
      - 17
    * - Sweep step on a free or unfinished entry: read, test
@@ -192,7 +223,7 @@ The sweep visits the table's entries in turn, beginning with entry 0 in the firs
    * - Release: clear the entry from every pair, clear its bits, write
      - 17 + 14 + 1, the bits only if it holds any
 
-The repair search tries the low-confidence bits in the order of their index, then the pairs in the same order, and stops at the first solution. It runs only when the remainder is not zero, ``CTRL.repair_enable`` is set and one to 16 bits are low-confidence.
+The repair search tries the low-confidence bits in the order of their index, then the pairs in the same order, and stops at the first solution. It runs only when the remainder does not pass, ``CTRL.repair_enable`` is set and one to 16 bits are low-confidence. A non-zero remainder of an address format is first looked up in the address table, in 2 cycles, whatever ``CTRL.repair_enable`` says, and the search follows only when it is not found. The table takes a confirmed address in the cycle of the message's ``msg_push``.
 
 For example, take a finish event that completes a reply which needs no repair, with every word presented before the scheduler waits for it. The reply's message is queued 200 cycles after the cycle that takes the header. An offer that follows at once reaches its skip test 41 cycles after that, and ``pass_start`` comes 32 cycles after the skip test. With an empty table the sweep takes 3 cycles an entry, so an event that arrives while the scheduler is idle waits 0 to 2 cycles for the step in progress.
 

@@ -342,6 +342,7 @@ class Top:
         word0 |= int(entry.b_passed) << 16
         word0 |= int(entry.under) << 15
         word0 |= int(entry.overlapped) << 14
+        word0 |= check["source"] << 10
         word0 |= entry.level & 0x3FF
         value = 0
         for i in range(length):

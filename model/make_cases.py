@@ -429,14 +429,19 @@ def false_start(bits):
     return False
 
 
+# Parity bit that a failing reply has turned. A format 11 reply may hold an interrogator code
+# in its last seven bits and would still pass, so the bit lies above them.
+TURNED_BIT = -8
+
+
 def clean_bits(rng, long, parity=True):
     # Draw bits with no false start, with their parity turned when asked
     while True:
         bits = reply_bits(rng, long)
+        if not parity:
+            bits[TURNED_BIT] ^= 1
         if not false_start(bits):
             break
-    if not parity:
-        bits[-1] ^= 1
     return bits
 
 
@@ -507,7 +512,7 @@ def case_two_passes(seed=113):
     b = lone_reply(rng, reply_bits(rng, True), 500, 1, 16, "B")
     a = lone_reply(rng, reply_bits(rng, False), 650, 0, 110, "A")
     c = lone_reply(rng, reply_bits(rng, False), 703, 4, 30, "C")
-    c.bits[-1] ^= 1
+    c.bits[TURNED_BIT] ^= 1
     b.overlapped = 1
     b.resolved = 1
     b.required = 0
@@ -584,6 +589,80 @@ def case_stop_in_pass(seed=116):
                "CTRL.pass_enable clear from vector %d, inside the first pass, to vector %d" % STOP_IN_PASS)
 
 
+ADDRESS_FORMATS = (0, 4, 5, 16, 20, 21)
+ADDRESSES = {"X": 0x4840D6, "Y": 0x3C6586, "W": 0xA8F2C1, "V": 0x06A1E5, "Z": 0x71C0DE}
+
+
+def addressed_bits(rng, kind, address, code=0):
+    # Draw a reply of format kind from an address. An address format overlays its parity with
+    # the address, and the others carry it in bits 8 to 31, with format 11 overlaying its
+    # parity with an interrogator code.
+    count = 112 if kind >= 16 else 56
+    bits = rng.integers(0, 2, count).astype(np.uint8)
+    bits[:5] = format_bits(kind, 5)
+    if kind in ADDRESS_FORMATS:
+        overlay = address
+    else:
+        bits[8:32] = format_bits(address, 24)
+        overlay = code
+    bits[count - 24:] = format_bits(crc24(bits[:count - 24]) ^ overlay, 24)
+    return bits
+
+
+def soften(reply, wrong=(), ambiguous=()):
+    # Put a 12% stronger pulse on the wrong chip of each wrong bit, and an 85% one on the
+    # other chip of each ambiguous bit, so that both kinds arrive low-confidence
+    for bit in wrong:
+        reply.chip_extra[16 + 2 * bit + (1 if reply.bits[bit] else 0)] = 1.12
+    for bit in ambiguous:
+        reply.chip_extra[16 + 2 * bit + (1 if reply.bits[bit] else 0)] = 0.85
+    notes = []
+    if wrong:
+        notes.append("bits %s arrive wrong and low-confidence" % ", ".join(str(bit) for bit in wrong))
+    if ambiguous:
+        notes.append("bits %s are ambiguous" % ", ".join(str(bit) for bit in ambiguous))
+    reply.note = ", ".join(notes)
+
+
+def case_address(seed=118):
+    # Confirm addresses X, Y and W by formats 17, 11 (with an interrogator code) and 18, then
+    # send address-parity replies of formats 4 and 20 from them, clean and with one and two
+    # wrong low-confidence bits, and one of format 4 from Z, which no reply confirms. Format 11
+    # from X confirms X a second time. Every one of these is alone on its beam, and the
+    # replies of a wave lie in different partitions. Last, B of format 17 from V collides
+    # with a stronger A of format 4 from Y, as in lead, and A's pass decodes B again.
+    rng = np.random.default_rng(seed)
+    plan = (("DF17 X", 17, "X", 0, 300, 0, 60, (), ()),
+            ("DF11 Y", 11, "Y", 0x15, 340, 4, 60, (), ()),
+            ("DF18 W", 18, "W", 0, 380, 8, 60, (), ()),
+            ("DF4 X", 4, "X", 0, 1650, 1, 60, (), ()),
+            ("DF20 Y", 20, "Y", 0, 1690, 5, 60, (), ()),
+            ("DF4 W", 4, "W", 0, 1730, 9, 60, (21,), (9, 30, 44)),
+            ("DF20 X", 20, "X", 0, 1770, 12, 60, (63,), (12, 40, 95)),
+            ("DF4 Y", 4, "Y", 0, 3050, 2, 60, (17, 38), (6, 50)),
+            ("DF20 W", 20, "W", 0, 3090, 6, 60, (28, 101), (14, 77)),
+            ("DF4 Z", 4, "Z", 0, 3130, 10, 90, (), (11, 26, 47)),
+            ("DF11 X", 11, "X", 0, 3170, 14, 60, (), ()))
+    replies = []
+    for name, kind, address, code, start, beam, amplitude, wrong, ambiguous in plan:
+        reply = lone_reply(rng, addressed_bits(rng, kind, ADDRESSES[address], code), start, beam, amplitude, name)
+        if wrong or ambiguous:
+            soften(reply, wrong, ambiguous)
+        if address == "Z":
+            reply.required = 0
+            reply.note += ", no reply confirms its address"
+        replies.append(reply)
+
+    b = Reply(addressed_bits(rng, 17, ADDRESSES["V"]), 4350, signature(rng, 35, {5: 1.0}), rng.uniform(-30e3, 30e3),
+              rng.uniform(0, 2 * np.pi), "DF17 V")
+    a = Reply(addressed_bits(rng, 4, ADDRESSES["Y"]), 4650, signature(rng, 85, {5: 1.0, 14: 0.6}, quiet=(4, 6, 7)),
+              rng.uniform(-8e3, 8e3), rng.uniform(0, 2 * np.pi), "DF4 Y A")
+    b.overlapped = 1
+    b.resolved = 1
+    replies += [a, b]
+    write_case("address", 5700, replies, rng, "address-parity replies from confirmed addresses, and a collision under one")
+
+
 def beam_load(replies, first, last, guard=100):
     # Count the samples in which each beam already carries a strong reply
     load = np.zeros(BEAMS)
@@ -653,7 +732,7 @@ def main():
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
-                  case_stop_in_pass):
+                  case_stop_in_pass, case_address):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

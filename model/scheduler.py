@@ -2,6 +2,16 @@
 
 POLYNOMIAL = 0x1FFF409
 
+# Downlink formats by the content of their last 24 bits
+ADDRESS_FORMATS = (0, 4, 5, 16, 20, 21)
+CODE_FORMAT = 11
+CONFIRM_FORMATS = (11, 17, 18)
+ADDRESSES = 32
+
+SOURCE_ZERO = 0
+SOURCE_CODE = 1
+SOURCE_ADDRESS = 2
+
 KIND_OPEN = 0
 KIND_OVERLAP = 1
 KIND_FINISH = 2
@@ -22,21 +32,46 @@ def syndrome(position, length):
     return remainder(bits)
 
 
-def repair_search(value, positions, length):
+def repair_search(value, positions, length, passes=lambda remainder: remainder == 0):
     # Return the cycles for which the search is busy, and the inverted positions, two cycles a candidate
     cycles = 0
     for position in positions:
         cycles += 2
-        if syndrome(position, length) == value:
+        if passes(value ^ syndrome(position, length)):
             return cycles, [position]
     for x in range(len(positions) - 1):
         cycles += 2
         target = value ^ syndrome(positions[x], length)
         for position in positions[x + 1:]:
             cycles += 2
-            if syndrome(position, length) == target:
+            if passes(target ^ syndrome(position, length)):
                 return cycles, [positions[x], position]
     return cycles, None
+
+
+def downlink_format(bits):
+    return int("".join(str(int(bit)) for bit in bits[:5]), 2)
+
+
+def field(bits, first, count):
+    return int("".join(str(int(bit)) for bit in bits[first:first + count]), 2)
+
+
+class AddressTable:
+    """Confirmed addresses, the most recent first."""
+
+    def __init__(self, size=ADDRESSES):
+        self.size = size
+        self.entries = []
+
+    def confirm(self, address):
+        if address in self.entries:
+            self.entries.remove(address)
+        self.entries.insert(0, address)
+        del self.entries[self.size:]
+
+    def __contains__(self, address):
+        return address in self.entries
 
 
 # Partition event output and the hub's merge
@@ -195,6 +230,7 @@ class Scheduler:
         self.on_pass = on_pass
         self.on_message = on_message
         self.table = [Record() for _ in range(16)]
+        self.addresses = AddressTable()
         self.store_bits = [[0] * 112 for _ in range(16)]
         self.store_conf = [[0] * 112 for _ in range(16)]
         self.state = "idle"
@@ -252,18 +288,43 @@ class Scheduler:
         return not self.pass_busy and not self.pass_running and not self.merge_pending
 
     def parity(self):
-        # Check the working entry's stored bits, then search for a repair
+        # Check the working entry's stored bits by the rule of their format, then search for a repair
         length = 112 if self.work.long else 56
         bits = self.store_bits[self.work_index][:length]
         conf = self.store_conf[self.work_index][:length]
         value = remainder(bits)
+        kind = downlink_format(bits)
+        if kind in ADDRESS_FORMATS:
+            def passes(rest):
+                return rest == 0 or rest in self.addresses
+        elif kind == CODE_FORMAT:
+            def passes(rest):
+                return rest < 128
+        else:
+            def passes(rest):
+                return rest == 0
         low = [i for i in range(length) if conf[i]]
-        flips = None
+        good = passes(value)
+        flips = []
+        rest = value
         cycles = 0
-        if value != 0 and self.config.repair_enable and 0 < len(low) <= 16:
-            cycles, flips = repair_search(value, low, length)
-        return {"good": value == 0 or flips is not None, "flips": flips or [], "low": sum(conf),
-                "cycles": cycles}
+
+        # Look an address format's remainder up in the table first, even with repair off
+        if value != 0 and kind in ADDRESS_FORMATS:
+            cycles = 2
+        if not good and self.config.repair_enable and 0 < len(low) <= 16:
+            search, found = repair_search(value, low, length, passes)
+            cycles += search
+            if found is not None:
+                good = True
+                flips = found
+                for position in found:
+                    rest ^= syndrome(position, length)
+        source = SOURCE_ZERO
+        if good and rest != 0:
+            source = SOURCE_ADDRESS if kind in ADDRESS_FORMATS else SOURCE_CODE
+        return {"good": good, "flips": flips, "low": sum(conf), "cycles": cycles, "source": source,
+                "confirms": good and kind in CONFIRM_FORMATS}
 
     # one cycle
 
@@ -594,6 +655,8 @@ class Scheduler:
                 self.on_message(cycle, self.work_index, work, self.check,
                                 list(self.store_bits[self.work_index]), list(self.store_conf[self.work_index]),
                                 vector_index)
+                if self.check["confirms"]:
+                    self.addresses.confirm(field(self.store_bits[self.work_index], 8, 24))
             if not self.final_check:
                 self.follow = self.work_index
             self.state = "write"

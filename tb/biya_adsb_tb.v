@@ -2191,6 +2191,11 @@ module biya_adsb_tb;
         // Start again from reset for a weak reply on beam 15 alone
         start_functional(60.0);
         run_case_simple("beam15", 1);
+        check_sticky("after beam15", 1'b1);
+
+        // Start again from reset, with an empty address table, for address-parity replies
+        start_functional(60.0);
+        run_case_simple("address", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
