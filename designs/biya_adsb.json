@@ -1,6 +1,7 @@
 {
   "top": "biya_adsb",
   "files": [
+    "rtl/address_table.v",
     "rtl/ahb_slave.v",
     "rtl/beam_quad.v",
     "rtl/biya_adsb.v",

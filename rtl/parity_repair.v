@@ -6,7 +6,10 @@ module parity_repair (
     input  wire         scan_en,
     input  wire         clear,
     input  wire         start,
+    input  wire         search,
     input  wire         long,
+    input  wire         address_format,
+    input  wire         code_format,
     input  wire [23:0]  remainder,
     input  wire [4:0]   list_count,
     input  wire [111:0] list_positions,
@@ -14,15 +17,23 @@ module parity_repair (
     output reg          found,
     output reg  [1:0]   flips,
     output reg  [6:0]   first_position,
-    output reg  [6:0]   second_position
+    output reg  [6:0]   second_position,
+    output reg  [1:0]   source,
+    output wire [23:0]  key,
+    input  wire         key_listed
 );
 
-    localparam [1:0] IDLE = 2'd0;
-    localparam [1:0] SINGLE = 2'd1;
-    localparam [1:0] PREPARE = 2'd2;
-    localparam [1:0] PAIR = 2'd3;
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] SINGLE = 3'd1;
+    localparam [2:0] PREPARE = 3'd2;
+    localparam [2:0] PAIR = 3'd3;
+    localparam [2:0] LOOKUP = 3'd4;
 
-    reg [1:0]  phase;
+    localparam [1:0] SOURCE_ZERO = 2'd0;
+    localparam [1:0] SOURCE_CODE = 2'd1;
+    localparam [1:0] SOURCE_ADDRESS = 2'd2;
+
+    reg [2:0]  phase;
     reg [3:0]  outer;
     reg [3:0]  inner;
     reg [23:0] target;
@@ -39,8 +50,7 @@ module parity_repair (
     wire [30:0] shifted;
     wire [23:0] syndrome;
     wire       decide;
-    wire       single_hit;
-    wire       pair_hit;
+    wire       accept;
     wire       target_clk;
     wire       first_clk;
     wire       second_clk;
@@ -99,10 +109,12 @@ module parity_repair (
                       ({24{shifted[29]}} & 24'h01C1B0) ^
                       ({24{shifted[30]}} & 24'h038360);
 
-    // Compare in the second cycle of each candidate
+    // Compare in the second cycle of each candidate, and of the table lookup of the remainder itself
+    // The key is the remainder that the candidate leaves. Format 11 may leave its interrogator
+    // code in the low seven bits, and an address format an address that the table holds.
+    assign key = ((phase == LOOKUP) ? 24'd0 : syndrome) ^ ((phase == PAIR) ? target : remainder);
+    assign accept = ((key[23:7] == 17'd0) && (code_format || (key[6:0] == 7'd0))) || (address_format && key_listed);
     assign decide = !clear && ready;
-    assign single_hit = (syndrome == remainder);
-    assign pair_hit = (syndrome == target);
 
     // Keep the pair's target and the positions through their own clock gates
     clock_gate u_gate_target (
@@ -122,7 +134,7 @@ module parity_repair (
 
     clock_gate u_gate_first (
         .clk       (clk),
-        .enable    (decide && ((phase == PREPARE) || ((phase == SINGLE) && single_hit))),
+        .enable    (decide && ((phase == PREPARE) || ((phase == SINGLE) && accept))),
         .scan_en   (scan_en),
         .gated_clk (first_clk)
     );
@@ -137,7 +149,7 @@ module parity_repair (
 
     clock_gate u_gate_second (
         .clk       (clk),
-        .enable    (decide && (phase == PAIR) && pair_hit),
+        .enable    (decide && (phase == PAIR) && accept),
         .scan_en   (scan_en),
         .gated_clk (second_clk)
     );
@@ -150,7 +162,16 @@ module parity_repair (
         end
     end
 
-    // Try every single bit in order, then every pair in order
+    // Tell which rule took the remainder that the search leaves
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            source <= SOURCE_ZERO;
+        end else if (decide && accept && (phase != PREPARE)) begin
+            source <= (key == 24'd0) ? SOURCE_ZERO : (address_format ? SOURCE_ADDRESS : SOURCE_CODE);
+        end
+    end
+
+    // Look an address format's remainder up, then try every single bit in order, then every pair in order
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
@@ -171,8 +192,22 @@ module parity_repair (
         end else begin
             ready <= 1'b0;
             case (phase)
+                LOOKUP: begin
+                    if (accept) begin
+                        phase <= IDLE;
+                        busy <= 1'b0;
+                        found <= 1'b1;
+                    end else if (search) begin
+                        phase <= SINGLE;
+                        outer <= last;
+                    end else begin
+                        phase <= IDLE;
+                        busy <= 1'b0;
+                    end
+                end
+
                 SINGLE: begin
-                    if (single_hit) begin
+                    if (accept) begin
                         phase <= IDLE;
                         busy <= 1'b0;
                         found <= 1'b1;
@@ -196,7 +231,7 @@ module parity_repair (
                 end
 
                 PAIR: begin
-                    if (pair_hit) begin
+                    if (accept) begin
                         phase <= IDLE;
                         busy <= 1'b0;
                         found <= 1'b1;
@@ -214,7 +249,7 @@ module parity_repair (
 
                 default: begin
                     if (start) begin
-                        phase <= SINGLE;
+                        phase <= address_format ? LOOKUP : SINGLE;
                         busy <= 1'b1;
                         found <= 1'b0;
                         flips <= 2'd0;

@@ -303,6 +303,19 @@ module scheduler (
     wire [6:0]  repair_first;
     wire [6:0]  repair_second;
     wire        parity_good;
+    wire        remainder_passes;
+    wire        repair_search;
+    wire [1:0]  repair_source;
+    wire [1:0]  parity_source;
+    wire [23:0] repair_key;
+    wire        key_listed;
+    wire        format_clk;
+    reg  [4:0]  reply_format;
+    wire        address_format;
+    wire        code_format;
+    wire        confirm_format;
+    reg         confirm;
+    wire [23:0] confirm_address;
     wire        work_waits;
     wire [15:0] margin_offset;
     wire        vector_moved;
@@ -513,7 +526,7 @@ module scheduler (
                       ((load_byte == work_range_hi[6:3]) ? (8'hFF >> (3'd7 - work_range_hi[2:0])) : 8'h00);
 
     // Invert the repaired bits that fall in this byte
-    assign flip_first = (repair_found && (byte_next == repair_first[6:3]))
+    assign flip_first = (repair_found && (repair_flips != 2'd0) && (byte_next == repair_first[6:3]))
                       ? (8'h01 << repair_first[2:0]) : 8'h00;
     assign flip_second = (repair_found && (repair_flips == 2'd2) && (byte_next == repair_second[6:3]))
                        ? (8'h01 << repair_second[2:0]) : 8'h00;
@@ -610,8 +623,31 @@ module scheduler (
         .list_positions (list_positions)
     );
 
-    assign repair_start = (state == S_REPAIR_START) && (remainder != 24'd0) && repair_enable
-                       && (list_count != 5'd0) && (list_count <= 5'd16);
+    // Take the downlink format from the first byte, since it decides which remainders pass
+    clock_gate u_gate_format (
+        .clk       (clk),
+        .enable    ((state == S_CHECK_SHIFT) && (step == 4'd0)),
+        .scan_en   (scan_en),
+        .gated_clk (format_clk)
+    );
+
+    always @(posedge format_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reply_format <= 5'd0;
+        end else begin
+            reply_format <= {store_out_bits[0], store_out_bits[1], store_out_bits[2], store_out_bits[3], store_out_bits[4]};
+        end
+    end
+
+    assign address_format = (reply_format == 5'd0) || (reply_format == 5'd4) || (reply_format == 5'd5)
+                         || (reply_format == 5'd16) || (reply_format == 5'd20) || (reply_format == 5'd21);
+    assign code_format = (reply_format == 5'd11);
+    assign confirm_format = (reply_format == 5'd11) || (reply_format == 5'd17) || (reply_format == 5'd18);
+    assign remainder_passes = (remainder[23:7] == 17'd0) && (code_format || (remainder[6:0] == 7'd0));
+
+    // Start the search, or for an address format the table lookup that comes before it
+    assign repair_search = repair_enable && (list_count != 5'd0) && (list_count <= 5'd16);
+    assign repair_start = (state == S_REPAIR_START) && !remainder_passes && (address_format || repair_search);
 
     parity_repair u_repair (
         .clk             (clk),
@@ -619,7 +655,10 @@ module scheduler (
         .scan_en         (scan_en),
         .clear           (check_clear),
         .start           (repair_start),
+        .search          (repair_search),
         .long            (work_long),
+        .address_format  (address_format),
+        .code_format     (code_format),
         .remainder       (remainder),
         .list_count      (list_count),
         .list_positions  (list_positions),
@@ -627,10 +666,40 @@ module scheduler (
         .found           (repair_found),
         .flips           (repair_flips),
         .first_position  (repair_first),
-        .second_position (repair_second)
+        .second_position (repair_second),
+        .source          (repair_source),
+        .key             (repair_key),
+        .key_listed      (key_listed)
     );
 
-    assign parity_good = (remainder == 24'd0) || repair_found;
+    assign parity_good = remainder_passes || repair_found;
+    assign parity_source = repair_found ? repair_source : {1'b0, remainder_passes && (remainder[6:0] != 7'd0)};
+
+    // Confirm the address of a format 11, 17 or 18 message with good parity as it is pushed
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            confirm <= 1'b0;
+        end else begin
+            confirm <= (state == S_EMIT_END) && want_message && parity_good && confirm_format;
+        end
+    end
+
+    genvar a;
+    generate
+        for (a = 0; a < 24; a = a + 1) begin : g_address
+            assign confirm_address[23 - a] = pass_a_bits[8 + a];
+        end
+    endgenerate
+
+    address_table u_addresses (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .key        (repair_key),
+        .key_listed (key_listed),
+        .confirm    (confirm),
+        .address    (confirm_address)
+    );
 
     // Queue at its finish a reply that needs no pass, and an under reply whose own bits pass
     assign first_message = parity_good && (work_under || (!work_overlapped && !work_b_passed));
@@ -702,7 +771,7 @@ module scheduler (
             time_full, work_beam, low_count,
             repair_found ? repair_flips : 2'd0,
             parity_good, work_long, work_b_passed, work_under, work_overlapped,
-            4'd0, work_level
+            2'd0, parity_source, work_level
         };
     end
 
