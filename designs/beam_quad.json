@@ -37,6 +37,7 @@
   "bench": {
     "top": "biya_adsb_tb",
     "files": [
+      "rtl/address_table.v",
       "rtl/ahb_slave.v",
       "rtl/biya_adsb.v",
       "rtl/chip_combiner.v",
