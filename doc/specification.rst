@@ -142,7 +142,28 @@ A reply of an address format carries no address of its own, so the scheduler kee
 
 A stale entry costs little. A damaged reply of an address format is accepted in error only when a remainder that the search tries equals an entry, about 33 chances in 2^24 for each remainder tried. The cost of a small table is coverage. An aircraft's address-parity reply passes only while its address is among the last 32 confirmed, so in a sky where more than 32 other aircraft are confirmed between two of its squitters, its replies fail as they did before the table existed.
 
-The size follows from the budgets. Each entry costs about 60 cells (25 flops, a 24-bit compare, its place in the move-back chain and a clock gate), so 32 entries take about 2,000 of the 5,900 cells between the top's synthesized count and its estimate of 50,000, which leaves room for the other open changes. The search compares each candidate remainder with every entry in the same cycle as the zero test, and with 32 entries that path keeps more than 3 ns of slack at the slow corner on the synthesized netlist without wires. 64 entries would take about two thirds of the cell margin.
+The size is the largest that meets the top's budgets. The search compares each candidate remainder with every entry in the cycle of its zero test, and new logic must keep 3 ns of slack at the slow corner on the synthesized netlist without wires. An entry costs about 120 cells (25 flops, a clock gate, a 24-bit compare and the buffers of the compared value), and the top's own logic must stay within its estimate of 50,000 cells. The flow's synthesis gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Top's own cells
+     - Worst slack of the search
+   * - none
+     - 44,065
+     - 4.68 ns
+   * - 16
+     - 46,227
+     - 3.84 ns
+   * - 32
+     - 47,910
+     - 3.87 ns
+   * - 64
+     - 51,009
+     - 2.53 ns
+
+64 entries miss both budgets, so the table has 32 (run record Address parity in the scheduler).
 
 Dispatch rule
 ~~~~~~~~~~~~~

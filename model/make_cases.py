@@ -624,13 +624,14 @@ def soften(reply, wrong=(), ambiguous=()):
     reply.note = ", ".join(notes)
 
 
-def case_address(seed=118):
+def case_address(seed=128):
     # Confirm addresses X, Y and W by formats 17, 11 (with an interrogator code) and 18, then
     # send address-parity replies of formats 4 and 20 from them, clean and with one and two
     # wrong low-confidence bits, and one of format 4 from Z, which no reply confirms. Format 11
-    # from X confirms X a second time. Every one of these is alone on its beam, and the
-    # replies of a wave lie in different partitions. Last, B of format 17 from V collides
-    # with a stronger A of format 4 from Y, as in lead, and A's pass decodes B again.
+    # from X, with an interrogator code and a wrong bit, confirms X a second time. Every one of
+    # these is alone on its beam, and the replies of a wave lie in different partitions. Then
+    # B of format 17 from V collides with a stronger A of format 4 from Y, as in lead, and A's
+    # pass decodes B again. Last, format 5 from Z has no low-confidence bit to search.
     rng = np.random.default_rng(seed)
     plan = (("DF17 X", 17, "X", 0, 300, 0, 60, (), ()),
             ("DF11 Y", 11, "Y", 0x15, 340, 4, 60, (), ()),
@@ -642,7 +643,7 @@ def case_address(seed=118):
             ("DF4 Y", 4, "Y", 0, 3050, 2, 60, (17, 38), (6, 50)),
             ("DF20 W", 20, "W", 0, 3090, 6, 60, (28, 101), (14, 77)),
             ("DF4 Z", 4, "Z", 0, 3130, 10, 90, (), (11, 26, 47)),
-            ("DF11 X", 11, "X", 0, 3170, 14, 60, (), ()))
+            ("DF11 X", 11, "X", 0x2A, 3170, 14, 60, (20,), (33,)))
     replies = []
     for name, kind, address, code, start, beam, amplitude, wrong, ambiguous in plan:
         reply = lone_reply(rng, addressed_bits(rng, kind, ADDRESSES[address], code), start, beam, amplitude, name)
@@ -660,7 +661,45 @@ def case_address(seed=118):
     b.overlapped = 1
     b.resolved = 1
     replies += [a, b]
-    write_case("address", 5700, replies, rng, "address-parity replies from confirmed addresses, and a collision under one")
+    z = lone_reply(rng, addressed_bits(rng, 5, ADDRESSES["Z"]), 5300, 9, 90, "DF5 Z")
+    z.required = 0
+    z.note = "no reply confirms its address, and no bit is low-confidence"
+    replies.append(z)
+    write_case("address", 6000, replies, rng, "address-parity replies from confirmed addresses, and a collision under one")
+
+
+def case_address_age(seed=123):
+    # Confirm 33 addresses by format 11 replies, each alone on its beam. In turn over the
+    # partitions, a weak reply starts and a reply 2.4 times stronger begins 30 us into it,
+    # above the retrigger margin, so neither is under the other. Passes are off, and each
+    # pair's two addresses are confirmed as the stronger one finishes. The 33rd address
+    # pushes the first one of pair 0 out of the table, so of two format 4 replies from pair
+    # 0's addresses at the end exactly one passes.
+    rng = np.random.default_rng(seed)
+    addresses = []
+    while len(addresses) < 34:
+        value = int(rng.integers(1, 1 << 24))
+        if value not in addresses:
+            addresses.append(value)
+    replies = []
+    for pair in range(17):
+        start = 300 + 240 * pair
+        quad = pair % 4
+        beam = 4 * quad + 2 * ((pair // 4) % 2)
+        for offset, amplitude, index in ((0, 25, 2 * pair), (300, 60, 2 * pair + 1)):
+            if index == 33:
+                continue
+            bits = addressed_bits(rng, 11, addresses[index])
+            reply = lone_reply(rng, bits, start + offset, beam if offset == 0 else beam ^ 1, amplitude,
+                               "DF11 address %d" % index)
+            reply.overlapped = int(offset == 0 and pair < 16)
+            replies.append(reply)
+    for index, start, beam in ((0, 4850, 5), (1, 4890, 9)):
+        reply = lone_reply(rng, addressed_bits(rng, 4, addresses[index]), start, beam, 60, "DF4 address %d" % index)
+        reply.required = 0
+        reply.note = "one of addresses 0 and 1 has left the table"
+        replies.append(reply)
+    write_case("address_age", 5600, replies, rng, "33 confirmed addresses, then format 4 from the first two")
 
 
 def beam_load(replies, first, last, guard=100):
@@ -732,7 +771,7 @@ def main():
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
-                  case_stop_in_pass, case_address):
+                  case_stop_in_pass, case_address, case_address_age):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

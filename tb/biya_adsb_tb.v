@@ -2178,6 +2178,11 @@ module biya_adsb_tb;
         // Start again from reset for the strong reply's own pulses
         start_functional(60.0);
         run_case_simple("own_pulses", 1);
+        check_sticky("after own_pulses", 1'b1);
+
+        // Start again from reset and confirm 33 addresses, one more than the address table holds
+        start_functional(60.0);
+        run_case_simple("address_age", 1);
         check_sticky("end of run", 1'b1);
     endtask
 

@@ -1,0 +1,111 @@
+Address parity in the scheduler
+===============================
+
+Cause
+-----
+
+The scheduler passed a reply only when the remainder over all its bits was zero. That holds for formats 11 (with interrogator code 0), 17 and 18, whose last 24 bits are plain parity. Formats 0, 4, 5, 16, 20 and 21 overlay the parity with the sender's address, so a correct reply of format 4 from address 4840D6 leaves the remainder 4840D6. It failed, the repair search then looked among its low-confidence bits for a remainder of zero, and as the stronger reply A of a collision it never got a pass, because dispatch needs A with good parity. Format 11 replies to an interrogator with a non-zero code failed in the same way.
+
+Fix
+---
+
+The rule is in the specification (Scheduler, Address table) and in the model (``model/scheduler.py``). The remainder passes by the downlink format as received: zero for most formats, 0 to 127 for format 11, and zero or an address of the table for the address formats. The repair search keeps its order and timing and tests each candidate remainder against the same rule. The table holds the 32 addresses most recently confirmed by messages of formats 11, 17 and 18 queued with good parity, and it moves a confirmed address to the front. An address-format remainder that is not zero is first looked up in the table, in 2 cycles. Word 0 of the message gives the rule that took it in ``parity_source`` (bits 11:10).
+
+In the RTL, ``address_table`` is a new unit inside the scheduler. It compares one value with all 32 entries, either the repair search's candidate remainder or, in the cycle of ``msg_push``, the confirmed address. ``parity_repair`` forms that candidate remainder (the key) and accepts it by the format's rule, and it has a lookup phase ahead of the search. The scheduler takes the format from the first byte of the check and confirms the address from the message bits. The cycle timing of every reply that is not of an address format is unchanged.
+
+The generator's failing replies had their last parity bit turned, which format 11 now accepts as interrogator code 1. They now turn the eighth-last bit, so cases ``full_slots``, ``full_table``, ``two_passes`` and ``skipped`` were written again with the same intent and counts (``full_slots`` and ``two_passes`` change their ``.mdl`` files). No other case's messages or counts change, and the workload still runs 45 passes and skips 18.
+
+Tests
+-----
+
+Case ``address`` (bench run ``lead``) sends formats 17, 11 (with interrogator code 15 hex) and 18 to confirm three addresses, then formats 4 and 20 from them, clean and with one and with two wrong low-confidence bits, format 4 and format 5 from an address that nothing confirms, format 11 with a code and a wrong bit, and a collision of a format 17 B under a stronger format 4 A as in ``lead``. Case ``address_age`` (bench run ``under``) confirms 33 addresses with passes off, and then sends format 4 from the first two. The one confirmed first has left the table and fails, and the other passes.
+
+Run on the frozen RTL with the first version of case ``address`` (13 messages), the ``lead`` run failed:
+
+::
+
+   ERROR at 1311126.4 ns: address: model message 11 not received: time 4650 beam 5 long 0 resolved 0 under 0 overlapped 0 parity_ok 1 level 504 words 0000122a500409f8 2710382fe2248100 0000000000000000
+   ERROR at 1311126.4 ns: address: model message 12 not received: time 4350 beam 5 long 1 resolved 1 under 0 overlapped 1 parity_ok 1 level 189 words 000010fe502740bd 8e06a1e55be7b29c 3f7bed7c304d0000
+   [1311126.4 ns] address: 13 messages received, 4 of 13 model messages matched, 9 unexpected, 0 out of order
+   [1311126.4 ns] address: 3 of 13 sent replies delivered
+   BENCH FAIL: 18 errors in run lead
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Source
+   * - Required replies of ``address`` that the model delivers
+     - 2 of 12
+     - 12 of 12
+     - the reference model at the frozen commit and at this one, on the same vectors
+   * - Required replies of ``address_age`` that the model delivers, and format 4 replies that pass
+     - 33 of 33, none
+     - 33 of 33, one (from the second address)
+     - the same
+   * - Model messages of ``address`` that the RTL matches
+     - 4 of 13 (first version of the case)
+     - 14 of 14
+     - bench run ``lead``
+   * - Top's own cells after synthesis
+     - 44,065
+     - 47,910 (scheduler 12,092 to 15,948)
+     - ``make synth-biya_adsb``
+   * - Worst setup slack into the repair search and the table
+     - 4.676 ns
+     - 3.870 ns
+     - OpenSTA, synthesized netlist
+   * - Workload ``FIGURE pass_cycles`` and ``sample_interval``
+     - 2023 and 11
+     - 2023 and 11
+     - bench run ``workload``, 45 passes and 18 skips
+
+Size and timing
+---------------
+
+The cells are those of the flow's synthesis (``make synth-biya_adsb``, partition views from the CI build), counted in ``synth_stat.txt`` without the two SRAMs and four partitions. The table sizes 16 and 64 were synthesized from a copy of this RTL with only ``ENTRIES`` changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Top's own cells
+     - Scheduler
+     - Worst slack of the new paths
+   * - none (frozen RTL)
+     - 44,065
+     - 12,092
+     - 4.676 ns (repair search alone)
+   * - 16
+     - 46,227
+     - 14,339
+     - 3.836 ns
+   * - 32
+     - 47,910
+     - 15,948
+     - 3.870 ns
+   * - 64
+     - 51,009
+     - 19,091
+     - 2.525 ns
+
+Timing is from OpenSTA on ``1_2_yosys.v`` with the slow Liberty views of the cells, the SRAMs and the partition, the functional SDC (8.695 ns, 0.261 ns setup uncertainty, late derate 1.05), ideal clocks and no wires. The unbuffered reset tree from ``u_rst_main`` and the clock gates' scan enable pins are left out. With 32 entries the worst path runs from the repair search's shift register through the syndrome, the key, the compare with every entry and the accept decision into ``u_repair.source``:
+
+::
+
+   Startpoint: u_sched/u_repair.base_shift[0]$_DFF_PN0_
+   Endpoint: u_sched/u_repair.source[1]$_DFFE_PN0P_
+               4.344   data arrival time
+               3.870   slack (MET)
+
+The path from the confirmed address through the compare into the entries' clock gates reaches 4.305 ns (3.914 ns of slack). The path from an entry into the search arrives at 2.365 ns. At 64 entries the compare's fan-out pushes the clock gates' enable to 5.693 ns (2.525 ns of slack), below the 3 ns that new logic must keep, and the top's count passes its 50,000-cell estimate, so the table has 32 entries.
+
+Not checked
+-----------
+
+The flow was not taken past synthesis, so placement, the wires and the gate-level runs are not known for the new logic. The 32-entry table takes 3,845 of the 5,935 cells between the frozen count and the 50,000 estimate, which leaves 2,090 for the other open changes. The partition's coverage and mutants were not run again, since its RTL is unchanged.
