@@ -138,9 +138,9 @@ If the remainder does not pass and ``CTRL.repair_enable`` is set, the scheduler 
 Address table
 ~~~~~~~~~~~~~
 
-A reply of an address format carries no address of its own, so the scheduler keeps the addresses that other replies have confirmed. An address is confirmed when the message of a reply of format 11, 17 or 18 is queued with good parity. The address is the reply's bits 8 to 31 (the AA field) after repair. The table holds 32 addresses, the most recently confirmed first. A confirmed address is put at the front. If it was already in the table, the entries ahead of its old place move back by one, and otherwise every entry moves back by one and the last one leaves. An entry therefore ages by one place for each other address confirmed after it, and it leaves once 32 other addresses have been confirmed since its own last confirmation. Entries do not age with time, and a reset of ``rst_n`` empties the table.
+A reply of an address format carries its address only overlaid on its parity, so the scheduler keeps the addresses that other replies have confirmed. An address is confirmed when the message of a reply of format 11, 17 or 18 is queued with good parity. The address is the reply's bits 8 to 31 (the AA field) after repair. The table holds 32 addresses, the most recently confirmed first. A confirmed address is put at the front. If it was already in the table, the entries ahead of its old place move back by one, and otherwise every entry moves back by one and the last one leaves. An entry therefore ages by one place for each other address confirmed after it, and it leaves once 32 other addresses have been confirmed since its own last confirmation. Entries do not age with time, and a reset of ``rst_n`` empties the table.
 
-A stale entry costs little. A damaged reply of an address format is accepted in error only when a remainder that the search tries equals an entry, about 33 chances in 2^24 for each remainder tried. The cost of a small table is coverage. An aircraft's address-parity reply passes only while its address is among the last 32 confirmed, so in a sky where more than 32 other aircraft are confirmed between two of its squitters, its replies fail as they did before the table existed.
+A stale entry costs little. A damaged reply of an address format is accepted in error only when a remainder that the search tries equals an entry, about 33 chances in 2^24 for each remainder tried. The cost of a small table is coverage. An aircraft's address-parity reply passes only while its address is among the last 32 confirmed. Once 32 other aircraft have been confirmed since its own last squitter, its replies fail as they did before the table existed.
 
 The size is the largest that meets the top's budgets. The search compares each candidate remainder with every entry in the cycle of its zero test, and new logic must keep 3 ns of slack at the slow corner on the synthesized netlist without wires. An entry costs about 120 cells (25 flops, a clock gate, a 24-bit compare and the buffers of the compared value), and the top's own logic must stay within its estimate of 50,000 cells. The flow's synthesis gives:
 
