@@ -52,6 +52,14 @@ Figures
      - 4 of 13 (first version of the case)
      - 14 of 14
      - bench run ``lead``
+   * - Model messages of ``address_age`` that the RTL matches
+     - not run
+     - 35 of 35
+     - bench run ``under``
+   * - Simulated time of runs ``lead`` and ``under``
+     - 0.739 and 0.651 ms
+     - 1.340 and 1.214 ms
+     - Verilator's report in the sign-off bench logs
    * - Top's own cells after synthesis
      - 44,065
      - 47,910 (scheduler 12,092 to 15,948)
@@ -105,7 +113,14 @@ Timing is from OpenSTA on ``1_2_yosys.v`` with the slow Liberty views of the cel
 
 The path from the confirmed address through the compare into the entries' clock gates reaches 4.305 ns (3.914 ns of slack). The path from an entry into the search arrives at 2.365 ns. At 64 entries the compare's fan-out pushes the clock gates' enable to 5.693 ns (2.525 ns of slack), below the 3 ns that new logic must keep, and the top's count passes its 50,000-cell estimate, so the table has 32 entries.
 
+Sign-off
+--------
+
+``signoff run signoff/biya_adsb.toml --only lock,design,bench,coverage,mutants`` on this RTL passed the bench (all 12 runs, 21 of 21 items), coverage (99.29% of lines, 98.24% of branches) with no line or branch of ``address_table`` or ``parity_repair`` left uncovered, and mutants (27 of 30, and 18 of 20 in control logic). The draw put one mutant in the table (its compare stuck at 1), which run ``under`` caught, and one in the repair search, which run ``errors`` caught. The five survivors are those listed in the README before this change, and the two in the scheduler moved from lines 957 and 1118 to lines 1026 and 1187 with the added code. Its first run on the RTL before the last two test additions listed two branches untaken (a format 11 repair that leaves a code, and a lookup miss with no search), and the ``address`` case gained a reply for each. The partition's bench (``signoff/beam_quad.toml``, lock, design and bench) passed with the first version of the cases. The 12 runs took 32.4 s of CPU on a loaded machine, against 23.9 s before the change on a quiet one. At the bench's usual 400 us of simulated time a second, the two new cases add about 2.9 s.
+
 Not checked
 -----------
 
-The flow was not taken past synthesis, so placement, the wires and the gate-level runs are not known for the new logic. The 32-entry table takes 3,845 of the 5,935 cells between the frozen count and the 50,000 estimate, which leaves 2,090 for the other open changes. The partition's coverage and mutants were not run again, since its RTL is unchanged.
+The flow was not taken past synthesis, so placement, the wires, scan insertion and the gate-level runs are not known for the new logic. The hub's placed paths lost up to 3.7 ns to wires, and the new worst path has 3.870 ns without them, so it may come close to the period once placed. The 32-entry table takes 3,845 of the 5,935 cells between the frozen count and the 50,000 estimate, which leaves 2,090 for the other open changes. ABC's spread of about 100 cells between runs shows in the 16-entry slack, which reads lower than the 32-entry one.
+
+The partition's coverage and mutants were not run again, since its RTL is unchanged and its bench only gained cases. Entries do not age with time, which the specification states, and a sky with more than 32 aircraft confirmed between an aircraft's squitter and its address-parity reply loses that reply. Format 18 replies confirm their AA field whatever their CF field says, so a non-ICAO address of format 18 can enter the table. A remainder of zero still passes for an address format, as it did before, although no aircraft has address 000000.
