@@ -356,3 +356,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations; sign-off DRC 0 (run alone)
      - 1,317,313
      - biya_adsb_route9.rst
+   * - address parity with a 32-entry address table, top synthesis 47,910 cells of its own
+     - biya_adsb
+     - synthesis
+     - +3.87 (no wires, new paths)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_address_parity.rst
