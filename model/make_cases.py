@@ -671,10 +671,10 @@ def case_address(seed=128):
 def case_address_age(seed=123):
     # Confirm 33 addresses by format 11 replies, each alone on its beam. In turn over the
     # partitions, a weak reply starts and a reply 2.4 times stronger begins 30 us into it,
-    # above the retrigger margin, so neither is under the other. Passes are off, and each
-    # pair's two addresses are confirmed as the stronger one finishes. The 33rd address
-    # pushes the first one of pair 0 out of the table, so of two format 4 replies from pair
-    # 0's addresses at the end exactly one passes.
+    # above the retrigger margin, so neither is under the other. Passes are off, and the
+    # weak reply waits for the stronger one, so each pair's stronger address is confirmed
+    # first. The 33rd address pushes pair 0's stronger address out of the table, so of two
+    # format 4 replies from pair 0's addresses at the end only the one from the weak passes.
     rng = np.random.default_rng(seed)
     addresses = []
     while len(addresses) < 34:
@@ -696,8 +696,9 @@ def case_address_age(seed=123):
             replies.append(reply)
     for index, start, beam in ((0, 4850, 5), (1, 4890, 9)):
         reply = lone_reply(rng, addressed_bits(rng, 4, addresses[index]), start, beam, 60, "DF4 address %d" % index)
-        reply.required = 0
-        reply.note = "one of addresses 0 and 1 has left the table"
+        if index == 1:
+            reply.required = 0
+            reply.note = "address 1 was confirmed first and has left the table"
         replies.append(reply)
     write_case("address_age", 5600, replies, rng, "33 confirmed addresses, then format 4 from the first two")
 
