@@ -11,7 +11,7 @@ Fix
 
 The rule is in the specification (Scheduler, Address table) and in the model (``model/scheduler.py``). The remainder passes by the downlink format as received: zero for most formats, 0 to 127 for format 11, and zero or an address of the table for the address formats. The repair search keeps its order and timing and tests each candidate remainder against the same rule. The table holds the 32 addresses most recently confirmed by messages of formats 11, 17 and 18 queued with good parity, and it moves a confirmed address to the front. An address-format remainder that is not zero is first looked up in the table, in 2 cycles. Word 0 of the message gives the rule that took it in ``parity_source`` (bits 11:10).
 
-In the RTL, ``address_table`` is a new unit inside the scheduler. It compares one value with all 32 entries, either the repair search's candidate remainder or, in the cycle of ``msg_push``, the confirmed address. ``parity_repair`` forms that candidate remainder (the key) and accepts it by the format's rule, and it has a lookup phase ahead of the search. The scheduler takes the format from the first byte of the check and confirms the address from the message bits. The cycle timing of every reply that is not of an address format is unchanged.
+In the RTL, ``address_table`` is a new unit inside the scheduler. It compares one value with all 32 entries, either the repair search's candidate remainder or, in the cycle of ``msg_push``, the confirmed address. ``parity_repair`` forms that candidate remainder (the key) and accepts it by the format's rule, and it has a lookup phase ahead of the search. The scheduler takes the format from the first byte of the check and confirms the address from the message bits. A candidate still takes 2 cycles. A reply that is not of an address format takes the same steps as before unless the new rule for format 11 passes it without a search.
 
 The generator's failing replies had their last parity bit turned, which format 11 now accepts as interrogator code 1. They now turn the eighth-last bit, so cases ``full_slots``, ``full_table``, ``two_passes`` and ``skipped`` were written again with the same intent and counts (``full_slots`` and ``two_passes`` change their ``.mdl`` files). No other case's messages or counts change, and the workload still runs 45 passes and skips 18.
 
