@@ -116,7 +116,7 @@ The path from the confirmed address through the compare into the entries' clock 
 Sign-off
 --------
 
-``signoff run signoff/biya_adsb.toml --only lock,design,bench,coverage,mutants`` on this RTL passed the bench (all 12 runs, 21 of 21 items), coverage (99.29% of lines, 98.24% of branches) with no line or branch of ``address_table`` or ``parity_repair`` left uncovered, and mutants (27 of 30, and 18 of 20 in control logic). The draw put one mutant in the table (its compare stuck at 1), which run ``under`` caught, and one in the repair search, which run ``errors`` caught. The five survivors are those listed in the README before this change, and the two in the scheduler moved from lines 957 and 1118 to lines 1026 and 1187 with the added code. Its first run on the RTL before the last two test additions listed two branches untaken (a format 11 repair that leaves a code, and a lookup miss with no search), and the ``address`` case gained a reply for each. The partition's bench (``signoff/beam_quad.toml``, lock, design and bench) passed with the first version of the cases. The 12 runs took 32.4 s of CPU on a loaded machine, against 23.9 s before the change on a quiet one. At the bench's usual 400 us of simulated time a second, the two new cases add about 2.9 s.
+``signoff run signoff/biya_adsb.toml --only lock,design,bench,coverage,mutants`` on this RTL passed the bench (all 12 runs, 21 of 21 items), coverage (99.29% of lines, 98.24% of branches) with no line or branch of ``address_table`` or ``parity_repair`` left uncovered, and mutants (27 of 30, and 18 of 20 in control logic). The draw put one mutant in the table (its compare stuck at 1), which run ``under`` caught, and one in the repair search, which run ``errors`` caught. The five survivors are those listed in the README before this change, and the two in the scheduler moved from lines 957 and 1118 to lines 1026 and 1187 with the added code. Its first run on the RTL before the last two test additions listed two branches untaken (a format 11 repair that leaves a code, and a lookup miss with no search), and the ``address`` case gained a reply for each. The partition's bench (``signoff/beam_quad.toml``, lock, design and bench) passed with the final cases too. The 12 runs took 32.4 s of CPU on a loaded machine, against 23.9 s before the change on a quiet one. At the bench's usual 400 us of simulated time a second, the two new cases add about 2.9 s.
 
 Not checked
 -----------
