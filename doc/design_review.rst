@@ -91,4 +91,4 @@ The plan was reviewed against the requirements before design work began. Each re
      - A correct reply of format 4 from address 4840D6 leaves the remainder 4840D6, because its last 24 bits hold the parity overlaid with the address. It failed parity, its repair search looked for low-confidence bits to turn among bits that were right, and as the stronger reply A it never got a pass. Format 11 replies that carry an interrogator code failed in the same way.
      - serious
      - The remainder is judged by the downlink format. Formats 0, 4, 5, 16, 20 and 21 pass with an address from a table of the 32 addresses most recently confirmed by messages of formats 11, 17 and 18, format 11 passes with an interrogator code below 128, and the repair search aims at the same remainders. Word 0 of the message gives the rule in ``parity_source``.
-     - case ``address`` in bench run ``lead``, which passes: formats 4 and 20 from confirmed addresses, clean and with one and with two wrong low-confidence bits, format 11 with an interrogator code, with and without a wrong bit, formats 4 and 5 from an address that no reply confirmed (they fail with their bits unchanged), and a format 17 B under a format 4 A, which now gets its pass. It failed on the frozen RTL with 9 of 13 model messages missing (run record Address parity in the scheduler). Case ``address_age`` in run ``under`` confirms 33 addresses, and a reply from the first confirmed then fails while one from the second passes
+     - case ``address`` in bench run ``lead``, which passes: formats 4 and 20 from confirmed addresses, clean and with one and with two wrong low-confidence bits, format 11 with an interrogator code, with and without a wrong bit, formats 4 and 5 from an address that no reply confirmed (they fail with their bits unchanged), and a format 17 B under a format 4 A, which now gets its pass. It fails on the frozen RTL with 10 of 14 model messages missing (run record Address parity in the scheduler). Case ``address_age`` in run ``under`` confirms 33 addresses, and a reply from the first confirmed then fails while one from the second passes

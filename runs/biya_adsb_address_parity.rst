@@ -20,7 +20,7 @@ Tests
 
 Case ``address`` (bench run ``lead``) sends formats 17, 11 (with interrogator code 15 hex) and 18 to confirm three addresses, then formats 4 and 20 from them, clean and with one and with two wrong low-confidence bits, format 4 and format 5 from an address that nothing confirms, format 11 with a code and a wrong bit, and a collision of a format 17 B under a stronger format 4 A as in ``lead``. Case ``address_age`` (bench run ``under``) confirms 33 addresses with passes off, and then sends format 4 from the first two. The one confirmed first has left the table and fails, and the other passes.
 
-Run on the frozen RTL with the first version of case ``address`` (13 messages), the ``lead`` run failed:
+Run on the frozen RTL, the first version of case ``address`` (13 messages) failed the ``lead`` run:
 
 ::
 
@@ -29,6 +29,16 @@ Run on the frozen RTL with the first version of case ``address`` (13 messages), 
    [1311126.4 ns] address: 13 messages received, 4 of 13 model messages matched, 9 unexpected, 0 out of order
    [1311126.4 ns] address: 3 of 13 sent replies delivered
    BENCH FAIL: 18 errors in run lead
+
+The final cases on the frozen RTL (``signoff run signoff/biya_adsb.toml --only design,bench`` in a worktree of the frozen commit with this bench and these cases) failed runs ``lead`` and ``under`` and passed the other ten:
+
+::
+
+   [1339805.8 ns] address: 14 messages received, 4 of 14 model messages matched, 10 unexpected, 0 out of order
+   BENCH FAIL: 20 errors in run lead
+   ERROR at 1213565.9 ns: address_age: model message 33 not received: time 4850 beam 5 long 0 resolved 0 under 0 overlapped 0 parity_ok 1 level 336 words 000012f250040950 265afebbafd67e00 0000000000000000
+   [1213565.9 ns] address_age: 35 messages received, 34 of 35 model messages matched, 1 unexpected, 0 out of order
+   BENCH FAIL: 2 errors in run under
 
 Figures
 -------
@@ -49,11 +59,11 @@ Figures
      - 33 of 33, one (from the second address)
      - the same
    * - Model messages of ``address`` that the RTL matches
-     - 4 of 13 (first version of the case)
+     - 4 of 14 (4 of 13 in the first version of the case)
      - 14 of 14
      - bench run ``lead``
    * - Model messages of ``address_age`` that the RTL matches
-     - not run
+     - 34 of 35
      - 35 of 35
      - bench run ``under``
    * - Simulated time of runs ``lead`` and ``under``

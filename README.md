@@ -48,7 +48,7 @@ Closed at this commit:
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The clock-tree and flat-timing checks fail on the routed top (below).
 - `.ci/run` passes on a fresh clone of commit d4ba9e9 with an empty HOME, in about 17 minutes, with sign-off's bench, coverage and mutants checks at both levels. Later commits change only the README and the run records.
 - RTL freeze at commit 00d0744. Later RTL changes need a reason from a report, a review or a failing test, given in their commit.
-- Address parity (review finding S5): replies of formats 0, 4, 5, 16, 20 and 21 pass with an address from a 32-entry table that formats 11, 17 and 18 confirm, format 11 passes with an interrogator code, and word 0's ``parity_source`` says which rule took a message. Case ``address`` in the ``lead`` run matches the model in 14 of 14 messages (the frozen RTL matched 4 of 13 in the case's first version), and case ``address_age`` in the ``under`` run sees an address leave after 32 others. The table adds 3,845 cells (47,910 in all) and keeps 3.870 ns of slack without wires (run record Address parity in the scheduler).
+- Address parity (review finding S5): replies of formats 0, 4, 5, 16, 20 and 21 pass with an address from a 32-entry table that formats 11, 17 and 18 confirm, format 11 passes with an interrogator code, and word 0's ``parity_source`` says which rule took a message. Case ``address`` in the ``lead`` run matches the model in 14 of 14 messages (the frozen RTL matches 4), and case ``address_age`` in the ``under`` run sees an address leave after 32 others. The table adds 3,845 cells (47,910 in all) and keeps 3.870 ns of slack without wires (run record Address parity in the scheduler).
 
 Open, each with its cause:
 
