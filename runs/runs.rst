@@ -366,3 +366,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - biya_adsb_hub_place.rst
+   * - address parity with a 32-entry address table, top synthesis 47,910 cells of its own
+     - biya_adsb
+     - synthesis
+     - +3.87 (no wires, new paths)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_address_parity.rst

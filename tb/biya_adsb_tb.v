@@ -2217,6 +2217,10 @@ module biya_adsb_tb;
         // Start again from reset for a weaker reply whose bit 0 lies under a pulse of the stronger one
         start_functional(60.0);
         run_case_simple("format", 1);
+
+        // Start again from reset and confirm 33 addresses, one more than the address table holds
+        start_functional(60.0);
+        run_case_simple("address_age", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
@@ -2230,6 +2234,11 @@ module biya_adsb_tb;
         // Start again from reset for a weak reply on beam 15 alone
         start_functional(60.0);
         run_case_simple("beam15", 1);
+        check_sticky("after beam15", 1'b1);
+
+        // Start again from reset, with an empty address table, for address-parity replies
+        start_functional(60.0);
+        run_case_simple("address", 1);
         check_sticky("end of run", 1'b1);
     endtask
 

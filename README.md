@@ -49,6 +49,7 @@ Closed at this commit:
 - `.ci/run` passes on a fresh clone of commit d4ba9e9 with an empty HOME, in about 17 minutes, with sign-off's bench, coverage and mutants checks at both levels. Later commits change only the README and the run records.
 - Finding S4, a format bit spoiled by a stronger reply that ended a slot after bit 55: a slot marked under, or overlapped before its fifth bit, slices 112 bits, the scheduler keeps the length that a pass re-decodes from bit 0, and a slot's span ends with its last bit. Case `format` in run `under` passes against the model. Its B now arrives long, but still fails parity from four bits that A's estimate spoils (S2), and the rule costs three workload replies, 20 of 52 against 23. The workload run now expects 21 messages, 43 passes and 17 skips, with `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11` as before. The partition's flow synthesis grows from 16,760 to 16,988 cells, and its paths between flops keep 3.42 ns of slack at the slow corner without wires. Sign-off's coverage and mutants checks pass at both levels (partition 30 of 30 and 20 of 20, top 26 of 30 and 17 of 20). Of the top's three new survivors, `reply_slot.v:119` is caught by the reworked case `full_slots` in a rerun of its own run, while `slot_array.v:116` and `scheduler.v:975` have no test yet (runs/s4_format_length.rst).
 - RTL freeze at commit 00d0744. Later RTL changes need a reason from a report, a review or a failing test, given in their commit.
+- Address parity (review finding S5): replies of formats 0, 4, 5, 16, 20 and 21 pass with an address from a 32-entry table that formats 11, 17 and 18 confirm, format 11 passes with an interrogator code, and word 0's ``parity_source`` says which rule took a message. Case ``address`` in the ``lead`` run matches the model in 14 of 14 messages (the frozen RTL matches 4), and case ``address_age`` in the ``under`` run sees an address leave after 32 others. The table adds 3,845 cells (47,910 in all) and keeps 3.870 ns of slack without wires (run record Address parity in the scheduler).
 
 Open, each with its cause:
 
