@@ -24,10 +24,48 @@ Levels
    * - Top
      - ``biya_adsb``
      - one
-     - 14,000 of its own
+     - 50,000 of its own
      - one 256x64 signature store and one 256x64 message queue
 
 ``beam_quad`` is hardened once and placed four times. The parameter ``SLOTS`` sets the reply slots of a partition (4 to 8). It is set from the first synthesis so that a partition comes nearest 16,000 cells, and the top never overrides it.
+
+The top's own logic was first planned at 14,000 cells, before the pass engine, the combiner and the scheduler were designed at full size. The estimate is now 50,000 cells, counted as the flow's synthesis counts them (buffers included). Sign-off's size check allows 1.5 times that. The estimate is made of the following parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Source
+   * - Scheduler (reply table, bit store, dispatch, parity repair)
+     - 11,300
+     - synthesis after RTL freeze
+   * - Hub (window lanes, event merge, configuration fan-out)
+     - 10,600
+     - synthesis after RTL freeze
+   * - Combiner (three complex units and a real multiplier in five steps)
+     - 10,500
+     - synthesis after RTL freeze
+   * - Pass sequencer, signature estimate
+     - 5,200
+     - synthesis after RTL freeze
+   * - Register block, message queue, sample pipeline, AHB slave
+     - 3,500
+     - synthesis after RTL freeze
+   * - Buffers that synthesis adds
+     - 3,000
+     - synthesis after RTL freeze (44,065 cells in all)
+   * - Address table of 32 entries (finding S5)
+     - 3,850
+     - synthesis with the table (47,910 cells in all)
+   * - Reply check during a pass (workload alignment), re-decoded length (finding S4)
+     - 150
+     - synthesis of each change
+   * - Margin
+     - 1,900
+     -
+
+A joint estimate of A and B (finding S2) or the removal of A's carrier offset (finding S3) would each take the top's own logic beyond this estimate, by about 17,000 and 14,000 cells.
 
 Signal conventions
 ------------------
