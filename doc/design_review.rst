@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each reviewer hunted one class of fault (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a concrete case. A second reading of the plan later added cases S1 and S2. Every finding below was rated serious, and the plan was changed as stated. The last column names the test or run that covers the finding and its state at the commit that the README names.
+The plan was reviewed against the requirements before design work began. Each reviewer hunted one class of fault (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a concrete case. A second reading of the plan later added cases S1 and S2. Every finding of the review was rated serious, and the plan was changed as stated. Rows S6 to S8 came from later runs and give their own severity. The last column names the test or run that covers the finding and its state at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began. Each re
      - Two collisions ending 1 us apart: the second waited 22.8 us against a deadline of 21.4 us.
      - serious
      - The estimate runs two segments ahead of the subtraction and they share the read port by turns.
-     - bench run ``workload`` (``FIGURE pass_cycles``), which passes with 45 passes and 18 skips. The model skips 18 of 63 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine. The model now follows the scheduler and pass timing of the specification cycle by cycle, and the RTL's counts equal its own. The counts depend on the sweep's position when the first events arrive, which reset sets (runs/biya_adsb_dispatch.rst)
+     - bench run ``workload`` (``FIGURE pass_cycles``), which passes with 46 passes and 18 skips. The model skips 18 of 64 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine. The model now follows the scheduler and pass timing of the specification cycle by cycle, and the RTL's counts equal its own. The counts depend on the sweep's position when the first events arrive, which reset sets (runs/biya_adsb_dispatch.rst)
    * - S1
      - A strong 112-bit reply alone: wherever its bits read 1,1,x,0,0 (or 0,0,x,x,1,1), its own pulses fill a preamble's four chips, the under test passes, and about 13 false slots a reply fill every slot.
      - serious
@@ -87,3 +87,8 @@ The plan was reviewed against the requirements before design work began. Each re
      - serious
      - Open. A joint estimate of A and B in each segment is needed, with its added cycles. The README lists the limitation.
      - bench run ``collide``: pair 2 shows the leak (B left with three bit errors in the model and the RTL)
+   * - S6
+     - The workload with the scheduler leaving reset 7 or 9 cycles before vector 0 instead of 8. The long reply at vector 4519, marked under, finished while a pass for it ran, so its check at the finish was skipped. Four later passes rewrote its bits, it failed parity and was dropped: 24 of 25 messages, in the model and in the RTL.
+     - serious
+     - A reply is checked when it finishes, also while a pass for it runs, and an under reply that passes is queued at once (specification, Messages). Model and RTL drop the busy test at the finish.
+     - bench run ``workload``, which plays the workload again one cycle later against ``workload_align9.mdl`` and passes with 25 of 25 messages, 46 passes and 18 skips at both alignments. The model gives the same 25 messages at every alignment from 0 to 13 cycles, with 46 or 47 passes (runs/biya_adsb_lost_message.rst)

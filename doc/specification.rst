@@ -131,7 +131,7 @@ Clearing ``CTRL.pass_enable`` stops dispatch but lets a running pass finish. Whi
 Messages
 ~~~~~~~~
 
-A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. An under reply whose own bits pass is queued when it finishes and is no longer a candidate for a pass. A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
+A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. Every reply is checked when it finishes, with its own bits and those of the passes merged into it by then, also while a pass for it is still running. An under reply that passes this check is queued at once and is no longer a candidate for a pass. A pass that still runs for it finishes and is merged, but changes no message. A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
 
 Scheduler timing
 ~~~~~~~~~~~~~~~~

@@ -425,7 +425,7 @@ class Top:
             decoded[i] = (bit, flag)
         return decoded, store, window, lead
 
-    def run(self, events, length, writes=()):
+    def run(self, events, length, writes=(), reset_lead=RESET_LEAD):
         # Vector n is accepted in cycle 11n. Its slot events are posted 8 cycles later, a cycle
         # later for each higher slot, and an overlapped event 11 cycles later plus the beam under test.
         posts = {}
@@ -456,7 +456,7 @@ class Top:
         engine = PassEngine(reserved, vector_index)
         self.scheduler = Scheduler(self.config, engine, self.on_pass, self.on_message)
         scheduler = self.scheduler
-        for cycle in range(-RESET_LEAD, VECTOR_CYCLES * (length + 4000)):
+        for cycle in range(-reset_lead, VECTOR_CYCLES * (length + 4000)):
             for address, data in timed.get(cycle, ()):
                 self.config.write(address, data)
             for quad, slot, kind, payload in posts.get(cycle, ()):
@@ -470,13 +470,13 @@ class Top:
         self.table_full = scheduler.table_full
 
 
-def run_model(path, config, writes=()):
+def run_model(path, config, writes=(), reset_lead=RESET_LEAD):
     # Give the top its own copy of the registers, since the partitions run first over every vector
     real, imag = read_vectors(path)
     top_config = copy.copy(config)
     partitions, events = run_partitions(real, imag, config, writes)
     top = Top(top_config, real, imag)
-    top.run(events, real.shape[0], writes)
+    top.run(events, real.shape[0], writes, reset_lead)
     return top, partitions
 
 

@@ -143,6 +143,30 @@ def check(case, slots):
     return hits, len(required)
 
 
+# Cycles by which the scheduler leaves reset ahead of vector 0 in the workload's alignment runs
+ALIGNMENTS = (7, 8, 9)
+
+
+def alignments(slots):
+    # Run the workload with the table sweep at other places when the first events arrive
+    path = os.path.join(make_cases.CASE_DIR, "workload.vec")
+    runs = {}
+    for lead in ALIGNMENTS:
+        config = biya_model.Config()
+        config.slots = slots
+        runs[lead], partitions = biya_model.run_model(path, config, (), lead)
+    bench = [m["words"] for m in runs[biya_model.RESET_LEAD].messages]
+    for lead in ALIGNMENTS:
+        top = runs[lead]
+        words = [m["words"] for m in top.messages]
+        same = sum(1 for w in words if any(w[1:] == v[1:] and w[0] & 0xFFFFFFFF == v[0] & 0xFFFFFFFF
+                                            and abs((w[0] >> 32) - (v[0] >> 32)) <= 2 for v in bench))
+        done = [p for p in top.passes if not p["skipped"]]
+        print("workload, scheduler %d cycles ahead of vector 0: passes %d  skipped %d  messages %d"
+              "  (%d as at the bench's %d)" % (lead, len(done), top.pass_skips, len(words), same,
+                                               biya_model.RESET_LEAD))
+
+
 def main():
     slots = 6
     cases = sys.argv[1:] or CASES
@@ -153,6 +177,8 @@ def main():
         total += hits
         wanted += count
     print("model decodes %d of %d required messages" % (total, wanted))
+    if "workload" in cases:
+        alignments(slots)
     return 0
 
 

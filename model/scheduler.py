@@ -544,7 +544,7 @@ class Scheduler:
                 if (work.finished & work.opened) == work.opened:
                     if not work.has_bits:
                         work.msg_done = True
-                    elif not self.b_busy(self.work_index):
+                    else:
                         self.state = "check"
                         self.counter = 0
 

@@ -1151,7 +1151,7 @@ module scheduler (
                         if (((work_finished | quad_bit) & work_opened) == work_opened) begin
                             if (!work_has_bits) begin
                                 work_msg_done <= 1'b1;
-                            end else if (!work_b_busy) begin
+                            end else begin
                                 state <= S_CHECK_SHIFT;
                             end
                         end

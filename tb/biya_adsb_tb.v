@@ -1840,8 +1840,11 @@ module biya_adsb_tb;
     endtask
 
     // Load a case's vectors, the model's messages and the truth from tests/cases
-    task automatic load_case(input string name);
+    // A replay names its own model file, made from the same vectors.
+    task automatic load_case(input string name, input string model = "");
         integer index;
+        string model_name;
+        model_name = model == "" ? name : model;
         case_name = name;
         for (index = 0; index < MAX_VECTORS; index = index + 1) begin
             vec_data[index] = {256{1'b1}};
@@ -1857,7 +1860,7 @@ module biya_adsb_tb;
             mdl_line[index] = 256'h0;
         end
         $readmemh({"tests/cases/", name, ".exp"}, exp_line);
-        $readmemh({"tests/cases/", name, ".mdl"}, mdl_line);
+        $readmemh({"tests/cases/", model_name, ".mdl"}, mdl_line);
         exp_count = exp_line[0][31:0];
         mdl_count = mdl_line[0][31:0];
         if (exp_count > MAX_EXPECTED - 1 || mdl_count > MAX_EXPECTED - 1) begin
@@ -1869,7 +1872,7 @@ module biya_adsb_tb;
         if (vec_count == 0 || exp_line[0] === 256'h0 && exp_count != 0 || mdl_line[0] === 256'h0 && mdl_count != 0) begin
             fail($sformatf("case %s could not be read", name));
         end
-        read_model_counts(name);
+        read_model_counts(model_name);
         if (mdl_skips > 0) begin
             top_may = top_may | S_PASS_SKIP;
         end
@@ -2094,6 +2097,18 @@ module biya_adsb_tb;
         if (shortest_interval != 11) begin
             fail($sformatf("the workload offered vectors at %0d cycles, not at the full rate of 11", shortest_interval));
         end
+        check_sticky("end of the first play", 1'b1);
+
+        // Play the workload again with the scheduler leaving reset one cycle earlier
+        // against vector 0. The model gives the same messages at this alignment.
+        note("workload again, with the scheduler 9 cycles ahead of vector 0");
+        start_functional(60.0);
+        idle_cycles(1);
+        load_case("workload", "workload_align9");
+        first_got = got_count;
+        play_case(first_got, 0, 3000);
+        score(first_got, 0, "workload_align9");
+        check_passes("workload_align9");
         check_sticky("end of run", 1'b1);
     endtask
 
