@@ -92,3 +92,8 @@ The plan was reviewed against the requirements before design work began. Each re
      - serious
      - A reply is checked when it finishes, also while a pass for it runs, and an under reply that passes is queued at once (specification, Messages). Model and RTL drop the busy test at the finish.
      - bench run ``workload``, which plays the workload again one cycle later against ``workload_align9.mdl`` and passes with 25 of 25 messages, 46 passes and 18 skips at both alignments. The model gives the same 25 messages at every alignment from 0 to 13 cycles, with 46 or 47 passes (runs/biya_adsb_lost_message.rst)
+   * - S7
+     - ``CTRL.pass_enable`` cleared while a finished stronger reply's pairs wait for the engine behind another pass. Whether the pairs were still served if passes came back on before the scheduler's next visit to that reply was not defined.
+     - moderate
+     - The waiting reply is freed at that visit, its pairs get neither a pass nor a skip, and the running pass finishes. A reply not yet visited when passes come back on keeps its pairs (specification, Dispatch rule). The model already behaved so.
+     - case ``stop_waiting`` in bench run ``ahb``, which passes on the RTL at the freeze and after it, with ``PASSES`` after each write as in the model. A clear and set within one visit is not played, because the write's landing cycle is not controlled (runs/biya_adsb_pass_enable_wait.rst)

@@ -126,7 +126,7 @@ The scheduler offers passes after every event that it takes and after every pass
 
 Of several A the one that ends first is offered first, and for it the B with the highest level is taken (the lowest entry of equal levels). The engine is busy from dispatch until its result is merged. A pass whose first samples would be overwritten before they are read and written back is skipped: it is dispatched only if ``t0 + 1536 - N >= 32``, where ``t0`` is the first sample that it reads (``tA - 80`` with a lead-in, else ``tA``) and ``N`` is the number of vectors accepted before the cycle of the test. A skipped pass increments ``PASS_SKIPS`` and sets ``STATUS.pass_skip``. The margin of 32 vectors (352 cycles at the full rate) covers the setup, the lead-in and the first residual write. After that the pass moves through the window about seven times faster than new vectors arrive, so no later sample is overwritten first.
 
-Clearing ``CTRL.pass_enable`` stops dispatch but lets a running pass finish. While passes are off, a finished stronger reply is freed on the scheduler's first visit to its entry after its message is queued (see Messages). A reply that has just finished is visited ahead of the rest of the table. A freed reply is never offered again, so its pairs get neither a pass nor a skip, even when ``pass_enable`` is set again before the weaker reply finishes. A stronger reply that is already waiting for a pass when ``pass_enable`` is cleared is freed at the scheduler's next visit to it. If ``pass_enable`` is set again before that visit, whether its pair is still served is not defined.
+Clearing ``CTRL.pass_enable`` stops dispatch but lets a running pass finish. While passes are off, a finished stronger reply is freed on the scheduler's first visit to its entry after its message is queued (see Messages). A reply that has just finished is visited ahead of the rest of the table. A freed reply is never offered again, so its pairs get neither a pass nor a skip, even when ``pass_enable`` is set again before the weaker reply finishes. A stronger reply whose pairs wait for the engine when ``pass_enable`` is cleared, because another pass runs, is freed at the scheduler's next visit to its entry. Its waiting pairs get neither a pass nor a skip, and the running pass finishes and is merged. If ``pass_enable`` is set again before that visit, the reply is not freed and its pairs are offered as if passes had stayed on. That visit falls on a cycle that Scheduler timing fixes and that a write through the AHB clock crossing cannot aim at. Software that needs a known outcome keeps passes off until the weaker replies have finished.
 
 Messages
 ~~~~~~~~

@@ -15,7 +15,7 @@ import make_cases
 import write_expected
 
 CASES = ("workload", "collide", "under", "lead", "multibeam", "offsets", "single", "own_pulses",
-         "beam15", "full_slots", "full_table", "two_passes", "skipped", "passes_off", "stop_in_pass")
+         "beam15", "full_slots", "full_table", "two_passes", "skipped", "passes_off", "stop_in_pass", "stop_waiting")
 
 
 def read_hex(path):

@@ -584,6 +584,24 @@ def case_stop_in_pass(seed=116):
                "CTRL.pass_enable clear from vector %d, inside the first pass, to vector %d" % STOP_IN_PASS)
 
 
+STOP_WAITING = (1345, 2850)
+
+
+def case_stop_waiting(seed=117):
+    # Pairs like lead on beams 5 and 9, the second starting 60 samples after the
+    # first, and a third pair on beam 1. The first A's pass takes the second B, and
+    # while it runs the second A finishes, so its pairs wait for the engine.
+    # CTRL.pass_enable is cleared at vector 1345, during that wait, and set again
+    # at vector 2850. Both waiting A are freed, the running pass completes, both
+    # B of the first two pairs are decided without another pass, and the third
+    # pair gets its pass.
+    rng = np.random.default_rng(seed)
+    replies = pairs_like_lead(rng, ((300, 5, 14, (4, 6, 7)), (360, 9, 3, (8, 10, 11)), (2900, 1, 10, (0, 2, 3))), 0,
+                              "passes are off while its pairs wait")
+    write_case("stop_waiting", 4300, replies, rng,
+               "CTRL.pass_enable clear from vector %d, while pairs wait for the engine, to vector %d" % STOP_WAITING)
+
+
 def beam_load(replies, first, last, guard=100):
     # Count the samples in which each beam already carries a strong reply
     load = np.zeros(BEAMS)
@@ -653,7 +671,7 @@ def main():
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
-                  case_stop_in_pass):
+                  case_stop_in_pass, case_stop_waiting):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

@@ -16,14 +16,15 @@ SLOTS = 6
 
 # Register writes that the bench makes before a case's first vector
 WRITES = {"beam15": ((0x0000, 0x7),), "full_slots": ((0x0000, 0x7),), "two_passes": ((0x0000, 0x7),),
-          "passes_off": ((0x0000, 0x7),), "stop_in_pass": ((0x0000, 0x7),)}
+          "passes_off": ((0x0000, 0x7),), "stop_in_pass": ((0x0000, 0x7),), "stop_waiting": ((0x0000, 0x7),)}
 
 # Register writes that the bench starts as it offers a vector, as (vector, address, data)
 TIMED_WRITES = {"passes_off": ((make_cases.PASSES_OFF[0], 0x0000, 0x6), (make_cases.PASSES_OFF[1], 0x0000, 0x7)),
-                "stop_in_pass": ((make_cases.STOP_IN_PASS[0], 0x0000, 0x6), (make_cases.STOP_IN_PASS[1], 0x0000, 0x7))}
+                "stop_in_pass": ((make_cases.STOP_IN_PASS[0], 0x0000, 0x6), (make_cases.STOP_IN_PASS[1], 0x0000, 0x7)),
+                "stop_waiting": ((make_cases.STOP_WAITING[0], 0x0000, 0x6), (make_cases.STOP_WAITING[1], 0x0000, 0x7))}
 
 # Timed writes that must land while a pass runs, by their place in the list
-WRITES_IN_PASS = {"stop_in_pass": (0,)}
+WRITES_IN_PASS = {"stop_in_pass": (0,), "stop_waiting": (0,)}
 
 # Cases that replay another case's vectors with the scheduler leaving reset this many cycles
 # before vector 0, where the bench waits one cycle longer after reset

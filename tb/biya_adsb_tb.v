@@ -3244,6 +3244,13 @@ module biya_adsb_tb;
         start_functional(60.0);
         run_case_simple("stop_in_pass", 1);
         ahb_expect(A_CTRL, 32'h7, 32'hFFFF_FFFF, "CTRL after the stop_in_pass case");
+        check_sticky("end of stop_in_pass", 1'b1);
+
+        // Clear CTRL.pass_enable while pairs wait for the engine behind a running pass
+        note("CTRL.pass_enable cleared while pairs wait for the engine");
+        start_functional(60.0);
+        run_case_simple("stop_waiting", 1);
+        ahb_expect(A_CTRL, 32'h7, 32'hFFFF_FFFF, "CTRL after the stop_waiting case");
         check_sticky("end of run", 1'b1);
     endtask
 

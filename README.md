@@ -48,12 +48,13 @@ Closed at this commit:
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The clock-tree and flat-timing checks fail on the routed top (below).
 - `.ci/run` passes on a fresh clone of commit d4ba9e9 with an empty HOME, in about 17 minutes, with sign-off's bench, coverage and mutants checks at both levels. Later commits change only the README and the run records.
 - S6, a workload message lost at other reset alignments: a reply is now checked when it finishes, also while a pass for it runs, so the under reply at vector 4519 is no longer dropped after later passes rewrite its bits. The model queues the same 25 workload messages with the scheduler 0 to 13 cycles ahead of vector 0 (`make model` prints 7, 8 and 9), and run `workload` plays the workload at 8 and 9 cycles, each with 25 of 25 messages, 46 passes and 18 skips, `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11`. The RTL at the freeze lost the message at 9 cycles. One condition less in the scheduler; gate-level runs were not repeated (runs/biya_adsb_lost_message.rst).
+- S7, `CTRL.pass_enable` cleared while pairs wait for the engine: the specification now frees the waiting stronger reply at the scheduler's next visit, the model already did, and case `stop_waiting` in run `ahb` tests it against the model, passing on the RTL at the freeze and after S6 (runs/biya_adsb_pass_enable_wait.rst).
 - RTL freeze at commit 00d0744. Later RTL changes need a reason from a report, a review or a failing test, given in their commit.
 
 Open, each with its cause:
 
 - Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 18 of 20 in control logic, the partition 30 of 30 and 19 of 20). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it, 1,452 waits probed, which is an argument and not a proof) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). `pass_sequencer.v:101` changes the bank of a reply whose time has bits 23:22 set, first reached 1.2 s into traffic, about a hundred times a bench run, and is not tested. The pass counts of the workload still depend on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments), and its messages no longer do (S6).
-- Clearing `CTRL.pass_enable` while a pair waits for the pass engine is not tested, and the specification leaves that case undefined. Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
+- Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
 - Weaker replies under a stronger one (review finding R1) are not found by the specified method, in the model or the RTL, because the noise floor follows the stronger reply. The model decodes 66 of 106 required replies of the cases (`make model` at this commit; runs/model_cases.rst has the first cases' figures). Finding S2 (B leaking into A's estimate) needs a joint estimate and is not built. Carrier offsets above 20 kHz leave A within a few dB of B.
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
