@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/biya_adsb/flow.mk
 include scripts/scan.mk
 include scripts/checks.mk
+include scripts/probes.mk
 
 # Test cases and the reference model
 cases:

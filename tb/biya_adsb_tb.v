@@ -738,6 +738,21 @@ module biya_adsb_tb;
         end
     end
 
+`ifdef RTL_PROBES
+    // The hub's merge holds an event's next word before the scheduler waits for it,
+    // so the scheduler's load wait always ends in the cycle in which it begins.
+    localparam [4:0] SCHEDULER_LOAD_WAIT = 5'd5;
+
+    always @(posedge clk) begin
+        if (reset_seen && rst_n === 1'b1 && test_mode === 1'b0 && dut.u_sched.state == SCHEDULER_LOAD_WAIT) begin
+            checks = checks + 1;
+            if (dut.u_sched.event_valid !== 1'b1) begin
+                fail("the scheduler waits for an event word that the hub's merge does not hold");
+            end
+        end
+    end
+
+`endif
     // ------------------------------------------------------------------
     // Reset helpers
     // ------------------------------------------------------------------
@@ -2024,6 +2039,24 @@ module biya_adsb_tb;
         note($sformatf("%s: %0d of %0d sent replies delivered", where, score_delivered, exp_count));
     endtask
 
+    // Time of vector 0 of the next case
+    integer time_base = 0;
+
+    // Preset the time base in the probe build alone, since the netlist and mutant builds
+    // of sign-off have no hierarchy to reach into
+    task automatic preset_time_base;
+`ifdef RTL_PROBES
+        // Deposit the top's vector count, which traffic takes 1.26 s to count up to, so
+        // that every reply time has bits 23:22 set. The value is a multiple of 3 and of
+        // 65,536, so the ring bank and the 16-bit event start still agree with the
+        // partitions' own counts.
+        #(DRIVE_NS);
+        dut.u_sample.vector_index = 32'h00C0_0000;
+        time_base = 32'h00C0_0000;
+        note($sformatf("time base preset to 0x%08h", time_base));
+`endif
+    endtask
+
     // Play the loaded case from a fresh reset, wait for its last messages, and score it
     task automatic play_case(input integer first_got, input integer offset, input integer tail_cycles);
         note($sformatf("playing %s", case_name));
@@ -2166,7 +2199,7 @@ module biya_adsb_tb;
         end
         ready_mode = 0;
         wait_queue_empty;
-        score(first_got, 0, name);
+        score(first_got, time_base, name);
         check_passes(name);
     endtask
 
@@ -2199,7 +2232,10 @@ module biya_adsb_tb;
     task automatic run_lead;
         watchdog_ns = 3.0e6;
         start_functional(100.0);
+        preset_time_base;
         run_case_simple("lead", 1);
+        ahb_expect(A_VECTORS, time_base + vec_count, 32'hFFFF_FFFF, "VECTORS after the lead case");
+        time_base = 0;
         check_sticky("end of the case", 1'b1);
         repair_scene;
 
