@@ -86,6 +86,46 @@ The RTL at the freeze therefore lost the same message as the old model when the 
      - 0.99 ms
      - 1.97 ms (about 10 s of Verilator time)
 
+Cells and timing
+----------------
+
+The flow's synthesis (``make synth-biya_adsb``) was run on the RTL at the freeze and with the fix, both from the same folder, because the cell count of a module moves by tens of cells when only the path of the sources differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - At the freeze
+     - With the fix
+   * - scheduler
+     - 12,092
+     - 12,148
+   * - chip_combiner (RTL unchanged)
+     - 11,388
+     - 11,485
+   * - top, all cells
+     - 44,071
+     - 44,224
+
+The change removes one term from a next-state condition, and the 153 cells are ABC's own variation: the combiner, whose RTL did not change, grew by 97. The top stays within its estimate of 50,000 and the size check's 75,000.
+
+OpenSTA on the synthesized netlists, slow corner Liberty views of the cells, the SRAMs and the partition, no wires, ideal clocks, ``clk`` at 8.695 ns with 0.261 ns of setup uncertainty and ``test_mode`` and ``scan_en`` held at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - At the freeze
+     - With the fix
+   * - The scheduler's state register
+     - +5.902 ns
+     - +5.930 ns
+   * - Every flop of the scheduler (the repair search's busy flag)
+     - +4.844 ns
+     - +4.910 ns
+
+The change adds no register and no logic level, and the paths through the changed condition keep more than the 3 ns asked of new logic.
+
 Open
 ----
 
