@@ -97,3 +97,8 @@ The plan was reviewed against the requirements before design work began. Each re
      - moderate
      - The waiting reply is freed at that visit, its pairs get neither a pass nor a skip, and the running pass finishes. A reply not yet visited when passes come back on keeps its pairs (specification, Dispatch rule). The model already behaved so.
      - case ``stop_waiting`` in bench run ``ahb``, which passes on the RTL at the freeze and after it, with ``PASSES`` after each write as in the model. A clear and set within one visit is not played, because the write's landing cycle is not controlled (runs/biya_adsb_pass_enable_wait.rst)
+   * - S8
+     - Two of the top's survivors of sign-off's mutant draw. ``pass_sequencer.v:101`` reads the bank digit of time bits 23:22 wrongly, and no run reaches those bits (1.26 s of traffic). ``scheduler.v:1118`` drops the load wait's condition, which only an argument from 1,452 probed waits showed to be redundant.
+     - moderate
+     - The bench's probe build (``make probe-bench``, macro ``RTL_PROBES``) presets the time base to 0xC00000 in run ``lead`` and checks in every run that the scheduler never waits for an event word that the merge does not hold. Sign-off's own builds cannot reach inside the design, so both stay survivors of its draw.
+     - ``make probe-bench``, all twelve runs, and ``make probe-bench-bad``, which fails on the ``pass_sequencer.v:101`` survivor applied by hand and on a merge that holds back words (runs/biya_adsb_mutant_probes.rst)

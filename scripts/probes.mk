@@ -37,7 +37,7 @@ define probe_runs
 		log=$(PROBE_DIR)/$(1)/$$run.log; \
 		$(PROBE_DIR)/$(1)/obj/bench +verilator+seed+1 +test=$$run $$extra +period_ns=8.695 > $$log 2>&1; \
 		verdict=$$(grep "^BENCH" $$log | tail -n 1); \
-		echo "Probe bench: run $$run $$extra: $$(grep -h "checks passed" $$log) $$verdict"; \
+		echo "Probe bench: run $$run$${extra:+ $$extra}: $$(grep -h "checks passed" $$log) $$verdict"; \
 		grep -m 3 "^ERROR\|%Error" $$log; \
 		test "$$verdict" = "BENCH PASS" && ! grep -q "^ERROR\|%Error" $$log || status=1; \
 	done; \
