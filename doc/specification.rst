@@ -211,6 +211,8 @@ Estimate
 
 A's pulses are regenerated from its repaired bits. The window is cut into 4 us segments of 40 samples, segment ``k`` covering ``tA + 40k`` to ``tA + 40k + 39``. For every segment and beam the complex sum ``S`` of the samples under A's pulses is formed, and the mean ``a = (S * R + 32768) >>> 16`` is written to the signature store, with ``R`` = 4369 for 15 samples (segment 0), 13107 for 5 (segment 1) and 3277 for 20 (every data segment). Each word holds two beams, beam ``2w`` in bits 31:0 and beam ``2w+1`` in bits 63:32, each as 16-bit I (low) and Q (high). Segment k uses words ``8k`` to ``8k+7``. A long reply fills 240 words. The estimate reads only the samples under A's pulses.
 
+The mean takes in any other signal under A's pulses. If B's pulses cover ``m`` of the ``n`` samples under A's pulses in a segment, and B keeps a fixed phase to A over it, the signature of each beam is ``a + (m/n) b``, where ``b`` is B's amplitude on that beam. The subtraction then leaves ``(1 - m/n) b`` in the chips of B that hold a pulse under A's pulses and ``-(m/n) b`` in its empty chips there. A bit of B with both chips under A's pulses is therefore inverted when ``m/n`` exceeds one half, and a bit with one chip under them is left to noise when ``m = n``. Segment 1 holds only A's pulse chip 9, so a pulse of B there gives ``m = n``. The samples of a segment with ``m = n`` cannot tell A from A + B, so no estimate confined to the segment can remove the leak. This is a known limitation of the method (Design review, finding S2).
+
 Subtract and re-decode
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -260,6 +262,8 @@ Carrier offset
 
 The signature is one complex amplitude per beam and segment. A carrier offset ``f`` turns A's phase during a segment of length ``T`` = 4 us, and the mean of a rotating phasor over the segment is ``sinc(fT) = sin(pi f T) / (pi f T)`` of its amplitude. The residual power is then ``1 - sinc^2(fT)`` of A's power, so the cancellation is ``C = -10 log10(1 - sinc^2(fT))``, about ``-10 log10((pi f T)^2 / 3)`` for small ``fT``.
 
+The method covers an offset when it removes at least 9 dB of A, which leaves A's residual 3 dB below a B that is 6 dB weaker. ``C`` falls to 9 dB at ``fT`` = 0.2, so the covered range ends at 50 kHz.
+
 .. list-table::
    :header-rows: 1
 
@@ -275,11 +279,17 @@ The signature is one complex amplitude per beam and segment. A carrier offset ``
    * - 20 kHz
      - 0.08
      - 16.8 dB
-   * - 50 kHz
+   * - 50 kHz, end of the range
      - 0.2
      - 9.0 dB
+   * - 100 kHz
+     - 0.4
+     - 3.7 dB
+   * - 250 kHz
+     - 1
+     - 0 dB
 
-Larger offsets remove less of A, which limits how much weaker B may be. The testbench measures the cancellation at these offsets.
+Larger offsets remove less of A, which limits how much weaker B may be. At 250 kHz a segment holds one whole turn of A's phase. The four pulses of bits 1,1,1,1 then sum to zero, and nothing of A is removed. Offsets of this size lie well within a transponder's carrier tolerance, so the range is a known limitation of the method (Design review, finding S3). The testbench measures the cancellation at every offset of the table.
 
 Clocks and modes
 ----------------

@@ -1959,6 +1959,36 @@ module biya_adsb_tb;
         word_difference = text;
     endfunction
 
+    // Name the bits of a sent reply that differ in a received message with its time and beam
+    function automatic string wrong_bits(input [255:0] line, input integer first_got, input integer offset);
+        integer g;
+        integer i;
+        integer delta;
+        integer count;
+        reg [111:0] difference;
+        string text;
+        wrong_bits = ", no message at its time";
+        for (g = first_got; g < got_count && g < MAX_MESSAGES; g = g + 1) begin
+            delta = $signed(got_word0[g][63:32]) - $signed(line[255:224] + offset);
+            if (got_word0[g][31:28] == line[223:220] && delta >= -2 && delta <= 2) begin
+                difference = got_bits(g) ^ line[111:0];
+                text = "";
+                count = 0;
+                for (i = 0; i < 112; i = i + 1) begin
+                    if (difference[111 - i]) begin
+                        text = {text, $sformatf(" %0d", i)};
+                        count = count + 1;
+                    end
+                end
+                if (count == 0) begin
+                    wrong_bits = $sformatf(", message %0d carries its bits with failed parity", g);
+                end else begin
+                    wrong_bits = $sformatf(", message %0d has %0d bits wrong:%s", g, count, text);
+                end
+            end
+        end
+    endfunction
+
     // Compare messages first_got onward with the loaded case, whose vector 0 is accepted vector offset.
     task automatic score(input integer first_got, input integer offset, input string where);
         integer g;
@@ -2033,6 +2063,10 @@ module biya_adsb_tb;
                 end
             end
             score_delivered = score_delivered + found;
+            if (!found) begin
+                note($sformatf("%s: sent reply at %0d on beam %0d not delivered%s", where, line[255:224] + offset,
+                               line[223:220], wrong_bits(line, first_got, offset)));
+            end
         end
         note($sformatf("%s: %0d messages received, %0d of %0d model messages matched, %0d unexpected, %0d out of order",
                        where, got_count - first_got, score_matched, mdl_count, score_unexpected, score_reordered));
@@ -2289,9 +2323,32 @@ module biya_adsb_tb;
     // Run offsets
     // ------------------------------------------------------------------
 
-    reg [511:0] ref_line [0:4799];
-    real        cancel_db [0:3];
+    localparam integer COLLISIONS = 6;
+
+    reg [511:0] ref_line [0:1200*COLLISIONS-1];
+    real        cancel_db [0:COLLISIONS-1];
     integer     cancel_done;
+
+    // Offsets of A in the collisions
+    function automatic integer offset_khz(input integer collision);
+        case (collision)
+            0: offset_khz = 0;
+            1: offset_khz = 10;
+            2: offset_khz = 20;
+            3: offset_khz = 50;
+            4: offset_khz = 100;
+            default: offset_khz = 250;
+        endcase
+    endfunction
+
+    // Cancellation of the specification's relation, -10 log10(1 - sinc^2(fT)) with T = 4 us
+    function automatic real derived_db(input integer collision);
+        real x;
+        real sinc;
+        x = 3.14159265358979 * offset_khz(collision) * 4.0e-3;
+        sinc = $sin(x) / x;
+        derived_db = -10.0 * $log10(1.0 - sinc * sinc);
+    endfunction
 
     function automatic real signed16(input [15:0] value);
         signed16 = $itor($signed(value));
@@ -2352,7 +2409,7 @@ module biya_adsb_tb;
         reg [31:0] passes;
         integer seen;
         seen = 0;
-        while (offsets_playing && seen < 4) begin
+        while (offsets_playing && seen < COLLISIONS) begin
             idle_cycles(200);
             ahb_read(A_PASSES, passes);
             if (passes > seen) begin
@@ -2372,13 +2429,13 @@ module biya_adsb_tb;
 
     task automatic run_offsets;
         integer index;
-        watchdog_ns = 3.0e6;
+        watchdog_ns = 4.0e6;
         start_functional(100.0);
-        for (index = 0; index < 4800; index = index + 1) begin
+        for (index = 0; index < 1200 * COLLISIONS; index = index + 1) begin
             ref_line[index] = 512'h0;
         end
         $readmemh("tests/cases/offsets.ref", ref_line);
-        for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < COLLISIONS; index = index + 1) begin
             cancel_db[index] = -99.0;
         end
         load_case("offsets");
@@ -2394,27 +2451,24 @@ module biya_adsb_tb;
         score(first_got, 0, "offsets");
         check_passes("offsets");
         checks = checks + 1;
-        if (cancel_done != 4) begin
-            fail($sformatf("only %0d of the 4 passes were measured", cancel_done));
+        if (cancel_done != COLLISIONS) begin
+            fail($sformatf("only %0d of the %0d passes were measured", cancel_done, COLLISIONS));
         end
-        $display("FIGURE cancel_0khz_db %0d", round_db(cancel_db[0]));
-        $display("FIGURE cancel_10khz_db %0d", round_db(cancel_db[1]));
-        $display("FIGURE cancel_20khz_db %0d", round_db(cancel_db[2]));
-        $display("FIGURE cancel_50khz_db %0d", round_db(cancel_db[3]));
+        for (index = 0; index < COLLISIONS; index = index + 1) begin
+            $display("FIGURE cancel_%0dkhz_db %0d", offset_khz(index), round_db(cancel_db[index]));
+        end
+        note($sformatf("the method's range ends at 50 kHz, where A's cancellation is %0.1f dB", cancel_db[3]));
 
-        // Hold each offset to the specification's relation, less 3 dB for noise and rounding
-        checks = checks + 4;
+        // Hold every offset to the specification's relation within 3 dB for noise and rounding, and 0 kHz to at least 20 dB
+        checks = checks + COLLISIONS;
         if (cancel_db[0] < 20.0) begin
             fail($sformatf("cancellation at 0 kHz is %0.1f dB, below 20 dB", cancel_db[0]));
         end
-        if (cancel_db[1] < 22.8 - 3.0) begin
-            fail($sformatf("cancellation at 10 kHz is %0.1f dB, below 19.8 dB", cancel_db[1]));
-        end
-        if (cancel_db[2] < 16.8 - 3.0) begin
-            fail($sformatf("cancellation at 20 kHz is %0.1f dB, below 13.8 dB", cancel_db[2]));
-        end
-        if (cancel_db[3] < 9.0 - 3.0) begin
-            fail($sformatf("cancellation at 50 kHz is %0.1f dB, below 6.0 dB", cancel_db[3]));
+        for (index = 1; index < COLLISIONS; index = index + 1) begin
+            if (cancel_db[index] < derived_db(index) - 3.0 || cancel_db[index] > derived_db(index) + 3.0) begin
+                fail($sformatf("cancellation at %0d kHz is %0.1f dB, more than 3 dB from the derived %0.1f dB",
+                               offset_khz(index), cancel_db[index], derived_db(index)));
+            end
         end
         check_sticky("end of run", 1'b1);
     endtask
