@@ -49,7 +49,7 @@ Closed at this commit:
 - `.ci/run` passes on a fresh clone of commit d4ba9e9 with an empty HOME, in about 17 minutes, with sign-off's bench, coverage and mutants checks at both levels. Later commits change only the README and the run records.
 - S6, a workload message lost at other reset alignments: a reply is now checked when it finishes, also while a pass for it runs, so the under reply at vector 4519 is no longer dropped after later passes rewrite its bits. The model queues the same 25 workload messages with the scheduler 0 to 13 cycles ahead of vector 0 (`make model` prints 7, 8 and 9), and run `workload` plays the workload at 8 and 9 cycles, each with 25 of 25 messages, 46 passes and 18 skips, `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11`. The RTL at the freeze lost the message at 9 cycles. The scheduler loses one condition: the top reads 44,224 cells at synthesis against 44,071 at the freeze, which is ABC's variation (the unchanged combiner grew by 97), and the scheduler's state register keeps +5.93 ns of setup slack on the synthesized netlist without wires at the slow corner. Gate-level runs were not repeated (runs/biya_adsb_lost_message.rst).
 - S7, `CTRL.pass_enable` cleared while pairs wait for the engine: the specification now frees the waiting stronger reply at the scheduler's next visit, the model already did, and case `stop_waiting` in run `ahb` tests it against the model, passing on the RTL at the freeze and after S6 (runs/biya_adsb_pass_enable_wait.rst).
-- S8, two of the top's surviving mutants: `make probe-bench` builds the bench with `RTL_PROBES`, presets the time base to 0xC00000 in run `lead` so that reply times reach bits 23:22, and checks in all twelve runs that the scheduler never waits for an event word that the merge does not hold. `make probe-bench-bad` fails on the `pass_sequencer.v:101` survivor applied by hand and on a merge that holds back words, which breaks the load-wait argument. Sign-off's bench, coverage and mutants checks pass at both levels on the RTL and bench of S6 to S8: the top reads 99.4% of lines, 98.3% of branches, 27 of 30 mutants and 18 of 20 in control logic with the same five survivors, and the partition 99.4%, 99.3%, 30 of 30 and 19 of 20; the twelve runs take 28.1 s at the top (runs/biya_adsb_mutant_probes.rst).
+- S8, two of the top's surviving mutants: `make probe-bench` builds the bench with `RTL_PROBES`, presets the time base to 0xC00000 in run `lead` so that reply times reach bits 23:22, and checks in all twelve runs that the scheduler never waits for an event word that the merge does not hold. `make probe-bench-bad` fails on the `pass_sequencer.v:101` survivor applied by hand and on a merge that holds back words, which breaks the load-wait argument. Sign-off's bench, coverage and mutants checks pass at both levels on the RTL and bench of S6 to S8, before and after the merge with main: the top reads 99.4% of lines, 98.3% of branches, 27 of 30 mutants and 18 of 20 in control logic with the same five survivors, and the partition 99.4%, 99.3%, 30 of 30 and 19 of 20; the twelve runs take 30.0 s of simulation at the top (runs/biya_adsb_mutant_probes.rst).
 - RTL freeze at commit 00d0744. Later RTL changes need a reason from a report, a review or a failing test, given in their commit.
 
 Open, each with its cause:
