@@ -140,7 +140,7 @@ The top's survivors are the same five as before, ``pass_sequencer.v:101`` and ``
    survivor 91 (control): rtl/scheduler.v:1118: u_hub.u_event_merge.event_valid stuck at 1 as the condition of 'state <= S_LOAD_SHIFT;', in the logic of u_sched.state
    survivor 109 (control): rtl/scheduler.v:957: the case match for 'S_FIND: begin' stuck at 1, in the logic of u_sched.match_index
 
-After main (S2, S3 and the hand-off) was merged into the branch, ``--only lock,design,bench`` passed again at both levels on the merged RTL and bench (``wlm.merged.bench``, 21 of 21 items at the top and 15 of 15 at the partition), with 30.0 s of Verilator CPU time for the top's twelve runs against 28.1 s before the merge. The workload run still prints ``FIGURE pass_cycles 2023`` and ``FIGURE sample_interval 11``. ``--only lock,design,bench,coverage,mutants`` then passed at both levels on the merged state as well (``wlm.merged.covmut`` in 44 minutes and ``wlm.merged.bq.covmut``): the same figures to the tenth of a percent as above, the same 27 of 30 and 18 of 20 with the same five survivors at the top, and 30 of 30 and 19 of 20 at the partition.
+After main (S2, S3 and the hand-off) was merged into the branch, ``--only lock,design,bench`` passed again at both levels on the merged RTL and bench (``wlm.merged.bench``, 21 of 21 items at the top and 15 of 15 at the partition), with 30.0 s of Verilator CPU time for the top's twelve runs against 28.1 s before the merge. The workload run still prints ``FIGURE pass_cycles 2023`` and ``FIGURE sample_interval 11``. ``--only lock,design,bench,coverage,mutants`` then passed at both levels on the merged state as well (``wlm.merged.covmut`` in 44 minutes and ``wlm.merged.bq.covmut``): the same figures to the tenth of a percent as above, the same 27 of 30 and 18 of 20 with the same five survivors at the top, and 30 of 30 and 19 of 20 at the partition. ``make probe-bench`` on the merged state passed all twelve runs too, with run ``lead`` at time base 0xC00000. The bad target was not run again after the merge.
 
 The partition's one survivor is ``event_output.v:229`` in control logic. Coverage lists the false arm of the load wait's condition (``scheduler.v:1117``) as never taken, which is what the load-wait probe checks.
 
