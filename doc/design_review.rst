@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each reviewer hunted one class of fault (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a concrete case. A second reading of the plan later added cases S1 to S3. Every finding below was rated serious, and the plan was changed as stated. The last column names the test or run that covers the finding and its state at the commit that the README names.
+The plan was reviewed against the requirements before design work began. Each reviewer hunted one class of fault (ordinary operation, limits and mode changes, budgets) and reported only faults shown by a concrete case. A second reading of the plan later added cases S1 to S3. Every finding of the review was rated serious, and the plan was changed as stated. Rows S6 to S8 came from later runs and give their own severity. The last column names the test or run that covers the finding and its state at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began. Each re
      - Two collisions ending 1 us apart: the second waited 22.8 us against a deadline of 21.4 us.
      - serious
      - The estimate runs two segments ahead of the subtraction and they share the read port by turns.
-     - bench run ``workload`` (``FIGURE pass_cycles``), which passes with 45 passes and 18 skips. The model skips 18 of 63 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine. The model now follows the scheduler and pass timing of the specification cycle by cycle, and the RTL's counts equal its own. The counts depend on the sweep's position when the first events arrive, which reset sets (runs/biya_adsb_dispatch.rst)
+     - bench run ``workload`` (``FIGURE pass_cycles``), which passes with 46 passes and 18 skips. The model skips 18 of 64 passes in the workload, because passes for replies that overlap in time but not in space crowd the engine. The model now follows the scheduler and pass timing of the specification cycle by cycle, and the RTL's counts equal its own. The counts depend on the sweep's position when the first events arrive, which reset sets (runs/biya_adsb_dispatch.rst)
    * - S1
      - A strong 112-bit reply alone: wherever its bits read 1,1,x,0,0 (or 0,0,x,x,1,1), its own pulses fill a preamble's four chips, the under test passes, and about 13 false slots a reply fill every slot.
      - serious
@@ -102,3 +102,18 @@ The plan was reviewed against the requirements before design work began. Each re
      - serious
      - The remainder is judged by the downlink format. Formats 0, 4, 5, 16, 20 and 21 pass with an address from a table of the 32 addresses most recently confirmed by messages of formats 11, 17 and 18, format 11 passes with an interrogator code below 128, and the repair search aims at the same remainders. Word 0 of the message gives the rule in ``parity_source``.
      - case ``address`` in bench run ``lead``, which passes: formats 4 and 20 from confirmed addresses, clean and with one and with two wrong low-confidence bits, format 11 with an interrogator code, with and without a wrong bit, formats 4 and 5 from an address that no reply confirmed (they fail with their bits unchanged), and a format 17 B under a format 4 A, which now gets its pass. It fails on the frozen RTL with 10 of 14 model messages missing (run record Address parity in the scheduler). Case ``address_age`` in run ``under`` confirms 33 addresses, and a reply from the first confirmed then fails while one from the second passes
+   * - S6
+     - The workload with the scheduler leaving reset 7 or 9 cycles before vector 0 instead of 8. The long reply at vector 4519, marked under, finished while a pass for it ran, so its check at the finish was skipped. Four later passes rewrote its bits, it failed parity and was dropped: 24 of 25 messages, in the model and in the RTL.
+     - serious
+     - A reply is checked when it finishes, also while a pass for it runs, and an under reply that passes is queued at once (specification, Messages). Model and RTL drop the busy test at the finish.
+     - bench run ``workload``, which plays the workload again one cycle later against ``workload_align9.mdl`` and passes with 25 of 25 messages, 46 passes and 18 skips at both alignments. The model gives the same 25 messages at every alignment from 0 to 13 cycles, with 46 or 47 passes (runs/biya_adsb_lost_message.rst)
+   * - S7
+     - ``CTRL.pass_enable`` cleared while a finished stronger reply's pairs wait for the engine behind another pass. Whether the pairs were still served if passes came back on before the scheduler's next visit to that reply was not defined.
+     - moderate
+     - The waiting reply is freed at that visit, its pairs get neither a pass nor a skip, and the running pass finishes. A reply not yet visited when passes come back on keeps its pairs (specification, Dispatch rule). The model already behaved so.
+     - case ``stop_waiting`` in bench run ``ahb``, which passes on the RTL at the freeze and after it, with ``PASSES`` after each write as in the model. A clear and set within one visit is not played, because the write's landing cycle is not controlled (runs/biya_adsb_pass_enable_wait.rst)
+   * - S8
+     - Two of the top's survivors of sign-off's mutant draw. ``pass_sequencer.v:101`` reads the bank digit of time bits 23:22 wrongly, and no run reaches those bits (1.26 s of traffic). ``scheduler.v:1118`` drops the load wait's condition, which only an argument from 1,452 probed waits showed to be redundant.
+     - moderate
+     - The bench's probe build (``make probe-bench``, macro ``RTL_PROBES``) presets the time base to 0xC00000 in run ``lead`` and checks in every run that the scheduler never waits for an event word that the merge does not hold. Sign-off's own builds cannot reach inside the design, so both stay survivors of its draw.
+     - ``make probe-bench``, all twelve runs, and ``make probe-bench-bad``, which fails on the ``pass_sequencer.v:101`` survivor applied by hand and on a merge that holds back words (runs/biya_adsb_mutant_probes.rst)

@@ -738,6 +738,21 @@ module biya_adsb_tb;
         end
     end
 
+`ifdef RTL_PROBES
+    // The hub's merge holds an event's next word before the scheduler waits for it,
+    // so the scheduler's load wait always ends in the cycle in which it begins.
+    localparam [4:0] SCHEDULER_LOAD_WAIT = 5'd5;
+
+    always @(posedge clk) begin
+        if (reset_seen && rst_n === 1'b1 && test_mode === 1'b0 && dut.u_sched.state == SCHEDULER_LOAD_WAIT) begin
+            checks = checks + 1;
+            if (dut.u_sched.event_valid !== 1'b1) begin
+                fail("the scheduler waits for an event word that the hub's merge does not hold");
+            end
+        end
+    end
+
+`endif
     // ------------------------------------------------------------------
     // Reset helpers
     // ------------------------------------------------------------------
@@ -1840,8 +1855,11 @@ module biya_adsb_tb;
     endtask
 
     // Load a case's vectors, the model's messages and the truth from tests/cases
-    task automatic load_case(input string name);
+    // A replay names its own model file, made from the same vectors.
+    task automatic load_case(input string name, input string model = "");
         integer index;
+        string model_name;
+        model_name = model == "" ? name : model;
         case_name = name;
         for (index = 0; index < MAX_VECTORS; index = index + 1) begin
             vec_data[index] = {256{1'b1}};
@@ -1857,7 +1875,7 @@ module biya_adsb_tb;
             mdl_line[index] = 256'h0;
         end
         $readmemh({"tests/cases/", name, ".exp"}, exp_line);
-        $readmemh({"tests/cases/", name, ".mdl"}, mdl_line);
+        $readmemh({"tests/cases/", model_name, ".mdl"}, mdl_line);
         exp_count = exp_line[0][31:0];
         mdl_count = mdl_line[0][31:0];
         if (exp_count > MAX_EXPECTED - 1 || mdl_count > MAX_EXPECTED - 1) begin
@@ -1869,7 +1887,7 @@ module biya_adsb_tb;
         if (vec_count == 0 || exp_line[0] === 256'h0 && exp_count != 0 || mdl_line[0] === 256'h0 && mdl_count != 0) begin
             fail($sformatf("case %s could not be read", name));
         end
-        read_model_counts(name);
+        read_model_counts(model_name);
         if (mdl_skips > 0) begin
             top_may = top_may | S_PASS_SKIP;
         end
@@ -2055,6 +2073,24 @@ module biya_adsb_tb;
         note($sformatf("%s: %0d of %0d sent replies delivered", where, score_delivered, exp_count));
     endtask
 
+    // Time of vector 0 of the next case
+    integer time_base = 0;
+
+    // Preset the time base in the probe build alone, since the netlist and mutant builds
+    // of sign-off have no hierarchy to reach into
+    task automatic preset_time_base;
+`ifdef RTL_PROBES
+        // Deposit the top's vector count, which traffic takes 1.26 s to count up to, so
+        // that every reply time has bits 23:22 set. The value is a multiple of 3 and of
+        // 65,536, so the ring bank and the 16-bit event start still agree with the
+        // partitions' own counts.
+        #(DRIVE_NS);
+        dut.u_sample.vector_index = 32'h00C0_0000;
+        time_base = 32'h00C0_0000;
+        note($sformatf("time base preset to 0x%08h", time_base));
+`endif
+    endtask
+
     // Play the loaded case from a fresh reset, wait for its last messages, and score it
     task automatic play_case(input integer first_got, input integer offset, input integer tail_cycles);
         note($sformatf("playing %s", case_name));
@@ -2128,6 +2164,18 @@ module biya_adsb_tb;
         if (shortest_interval != 11) begin
             fail($sformatf("the workload offered vectors at %0d cycles, not at the full rate of 11", shortest_interval));
         end
+        check_sticky("end of the first play", 1'b1);
+
+        // Play the workload again with the scheduler leaving reset one cycle earlier
+        // against vector 0. The model gives the same messages at this alignment.
+        note("workload again, with the scheduler 9 cycles ahead of vector 0");
+        start_functional(60.0);
+        idle_cycles(1);
+        load_case("workload", "workload_align9");
+        first_got = got_count;
+        play_case(first_got, 0, 3000);
+        score(first_got, 0, "workload_align9");
+        check_passes("workload_align9");
         check_sticky("end of run", 1'b1);
     endtask
 
@@ -2185,7 +2233,7 @@ module biya_adsb_tb;
         end
         ready_mode = 0;
         wait_queue_empty;
-        score(first_got, 0, name);
+        score(first_got, time_base, name);
         check_passes(name);
     endtask
 
@@ -2227,7 +2275,10 @@ module biya_adsb_tb;
     task automatic run_lead;
         watchdog_ns = 3.0e6;
         start_functional(100.0);
+        preset_time_base;
         run_case_simple("lead", 1);
+        ahb_expect(A_VECTORS, time_base + vec_count, 32'hFFFF_FFFF, "VECTORS after the lead case");
+        time_base = 0;
         check_sticky("end of the case", 1'b1);
         repair_scene;
 
@@ -3297,6 +3348,13 @@ module biya_adsb_tb;
         start_functional(60.0);
         run_case_simple("stop_in_pass", 1);
         ahb_expect(A_CTRL, 32'h7, 32'hFFFF_FFFF, "CTRL after the stop_in_pass case");
+        check_sticky("end of stop_in_pass", 1'b1);
+
+        // Clear CTRL.pass_enable while pairs wait for the engine behind a running pass
+        note("CTRL.pass_enable cleared while pairs wait for the engine");
+        start_functional(60.0);
+        run_case_simple("stop_waiting", 1);
+        ahb_expect(A_CTRL, 32'h7, 32'hFFFF_FFFF, "CTRL after the stop_waiting case");
         check_sticky("end of run", 1'b1);
     endtask
 
