@@ -60,6 +60,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_clock_uncertainty -hold 0.05 [get_clocks $clock]
     }
     set_propagated_clock [get_clocks $test_clocks]
+
+    # SRAM data hold margin
+    # On the ninth run, repair at global route read +0.056 ns of hold into the
+    # message queue SRAM's A_DIN, and sign-off's extraction -0.063 ns, since
+    # the route estimate loaded the launching flop with more wire than was
+    # routed. The Liberty views of the two agree. The flow asks 0.2 ns there.
+    set_clock_uncertainty -hold 0.2 [get_pins {u_msg_queue.u_macro/A_CLK u_signature.u_macro/A_CLK}]
     set_clock_groups -name test_modes -physically_exclusive -group [get_clocks {clk hclk}] \
         -group [get_clocks $test_clocks]
     # The groups leave input delays that are given against another clock at a

@@ -41,6 +41,9 @@ name = "beam_quad"
 lef = "build/flow/biya_adsb/views/beam_quad.lef"
 gds = "build/flow/biya_adsb/views/beam_quad.gds"
 lib = { slow = "build/flow/biya_adsb/views/beam_quad_slow.lib", fast = "build/flow/biya_adsb/views/beam_quad_fast.lib", typical = "build/flow/biya_adsb/views/beam_quad_typ.lib" }
+# Each partition counts with the power of its own sign-off run of the same
+# variant, which the top's levels check also reads.
+report = "build/signoff/beam_quad-$variant/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

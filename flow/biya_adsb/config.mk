@@ -126,10 +126,22 @@ export CTS_CLUSTER_SIZE = 8
 # registers about 5.5 ns after the clock pin, against 2.9 ns at the
 # partitions' clock pins.
 export CTS_BUF_DISTANCE = 200
+# Clock nets route on Metal4 and above, and the tree is built and timed with
+# Metal4's values. On the ninth run, on the lower layers, one long-wire buffer
+# of the macro tree took 1.27 ns and the tree builder's latency balancing
+# added 160 delay buffers, so that the hub's registers were clocked up to
+# 5.35 ns after the pin.
+export CLOCK_MIN_ROUTING_LAYER = Metal4
+export CLOCK_WIRE_LAYER = Metal4
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Slew and capacitance are repaired 30% inside the Liberty limits, since the
+# ninth run's routed nets over 1 mm came out up to 45% over their estimates
+# and 155 pins broke the slew limit at sign-off.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 # Repair after the tree aims 0.2 ns above the period. Even with the estimates
 # scaled to sign-off's corner (post_cts.tcl), the routed nets over 200 um came
 # out 5 to 30% longer than their estimates on the seventh run.

@@ -146,7 +146,17 @@ for {set round 1} {$round <= 2} {incr round} {
 # straight line, and the legalizer moves those over a partition to the channel
 # or the east region, so that a trial with a 600 um limit strung nets back and
 # forth across the partitions and global routing overflowed there.
-repair_design
+# Estimates of nets over 1 mm came out up to 45% short of their routes, so
+# repair keeps the margins that the flow's own repairs take.
+set design_margins {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend design_margins $option $::env($variable)
+    }
+}
+repair_design {*}$design_margins
+source [file join [file dirname [info script]] reset_tree.tcl]
+estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

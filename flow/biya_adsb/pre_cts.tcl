@@ -38,3 +38,9 @@ if {[info commands flow_detailed_placement] eq {}} {
         set ::tree_legalized 1
     }
 }
+
+# Start each top scan segment beside its partition's pin
+source [file join [file dirname [info script]] scan_heads.tcl]
+
+# Build the tree for clock wires on the layers that routing gives them
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)

@@ -45,6 +45,20 @@ proc scale_estimate_rc {} {
     set input [open $::env(PLATFORM_DIR)/setRC.tcl]
     set lines [split [read $input] "\n"]
     close $input
+
+    # Time clock wires on the layer that global routing gives them
+    if {[info exists ::env(CLOCK_WIRE_LAYER)] && $::env(CLOCK_WIRE_LAYER) ne ""} {
+        set layer_line [lsearch -inline -regexp $lines "^\\s*set_layer_rc\\s+-layer\\s+$::env(CLOCK_WIRE_LAYER)\\s"]
+        if {![regexp {\-resistance\s+(\S+)\s+\-capacitance\s+(\S+)} $layer_line -> resistance capacitance]} {
+            error "RC corners: no values for clock layer $::env(CLOCK_WIRE_LAYER) in setRC.tcl"
+        }
+        set index [lsearch -regexp $lines {^\s*set_wire_rc\s+-clock\s}]
+        if {$index < 0} {
+            error "RC corners: no clock wire line in setRC.tcl"
+        }
+        lset lines $index "set_wire_rc -clock -resistance $resistance -capacitance $capacitance"
+        puts "RC corners: clock wires take $::env(CLOCK_WIRE_LAYER) ($resistance, $capacitance)"
+    }
     foreach corner [sta::scenes] {
         set scale [rc_scale $corner]
         foreach line $lines {
