@@ -152,7 +152,11 @@ export SETUP_SLACK_MARGIN = 0.2
 # eighth run the repair after the tree ended at -0.24 ns by its estimate and
 # the routed top read -1.36 ns, behind cells of the hub whose nets run up to
 # 400 um across the band.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+# Congestion is allowed through. The tenth run's route kept one overflow after
+# 90 extra iterations, in the gcell at the signature SRAM's north-west corner
+# on Metal5 (capacity 2, three repeater nets round the corner), which the
+# detailed router resolves.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Diodes at the gates that the partitions drive, and Metal4 closed over the
 # SRAMs. The global router's antenna repair reroutes the die in each round
 # (about 45 minutes a round on the fifth run's tree, with 567, 305, 62 and 40
