@@ -63,6 +63,16 @@ foreach inst [$block getInsts] {
 }
 puts "Top global route: Metal4 closed over [close_metal4_over $srams] SRAMs"
 
+# Keep clock nets on Metal4 and above
+# The floorplan stage sets the routing layers in the database, so a database
+# placed before this setting would route its clocks on every layer, while the
+# tree was built and timed for Metal4.
+if {[info exists ::env(CLOCK_MIN_ROUTING_LAYER)] && $::env(CLOCK_MIN_ROUTING_LAYER) ne ""} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    puts "Top global route: clock nets on $::env(CLOCK_MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+
 # Scale the wire estimates to sign-off's corners
 # The repair after global routing times the routes with these values.
 source [file join [file dirname [file normalize [info script]]] .. common rc_corners.tcl]
@@ -92,5 +102,19 @@ if {[info commands flow_repair_timing_helper] eq {}} {
     rename repair_timing_helper flow_repair_timing_helper
     proc ::repair_timing_helper {args} {
         flow_repair_timing_helper -skip_buffering {*}$args
+    }
+}
+
+# Let the incremental routes after repair through with the same overflow
+# The flow passes GLOBAL_ROUTE_ARGS only to the first route, and the tenth
+# run's incremental route after slew repair stopped on the overflow that the
+# first route had let through (GRT-0116).
+if {[info commands flow_global_route] eq {}} {
+    rename global_route flow_global_route
+    proc ::global_route {args} {
+        if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+            lappend args -allow_congestion
+        }
+        flow_global_route {*}$args
     }
 }

@@ -1,0 +1,53 @@
+Top level, tenth run: clock layers, scan segment heads and the reset tree
+=========================================================================
+
+The tenth run takes the ninth run's placement (the eighth run's, flow at 6e777e3, RTL freeze 00d0744, partition run F views) through the clock tree and routing again, with the flow of branch run10. It answers five classes of the ninth run's sign-off misses on the frozen RTL: the clock tree, shift setup into the top's segments, reset recovery, slew and capacitance, and hold into the message queue SRAM. The hub's placement is not changed here.
+
+Changes
+-------
+
+- Clock layers. Clock nets route on Metal4 to TopMetal1, and the tree builder and every estimate after it time clock wires with Metal4's values (``CLOCK_MIN_ROUTING_LAYER``, ``CLOCK_WIRE_LAYER``). On the ninth run one long-wire buffer of the macro tree took 1.27 ns, and the tree builder's latency balancing added 160 delay buffers, so that the hub's registers were clocked up to 5.35 ns after the pin at the slow corner.
+- Scan segment heads. Before the tree, ``flow/biya_adsb/scan_heads.tcl`` traces the 32 top segments from the partitions' ``scan_out`` pins and lets the placed flop nearest each pin trade places with the segment's head. Tails stay, since the ports read their nets.
+- Reset tree. After the last repair, ``flow/biya_adsb/reset_tree.tcl`` takes every buffer between a register's ``RESET_B`` and its net's first logic driver to ``sg13g2_buf_8``. Repair's fanout trees keep their topology and placement, which cluster the sinks by region.
+- Slew and capacitance. Repair after the tree and at global route works 30% inside the Liberty limits (``SLEW_MARGIN``, ``CAP_MARGIN``).
+- SRAM data hold. The flow SDC asks 0.2 ns of hold uncertainty at the two SRAMs' clock pins (below).
+- Power per variant. The top's sign-off counts each partition with its own sign-off run of the same variant (``report`` of the partition's ``[[macro]]``).
+
+Hold into the message queue SRAM
+--------------------------------
+
+The ninth run's sign-off read -0.063 ns of hold at the fast corner into ``u_msg_queue.u_macro/A_DIN[52]``. The flow reads the same SRAM Liberty as sign-off: its copy differs from the kit's only in the ``A_DOUT`` capacitance limit, and sign-off's own copy likewise. With the flow's SDC and libraries, slow and fast in one session, on sign-off's fast extraction the path reads -0.0632 ns too. On the global route's estimates, scaled as the flow scales them, it read +0.0558 ns::
+
+   estimate  flop CLK 1.8743  Q +0.3495  wire4798 +0.1374  A_DIN 2.3639  A_CLK 2.0933
+   extracted flop CLK 1.7994  Q +0.2821  wire4798 +0.1199  A_DIN 2.2077  A_CLK 2.0595
+
+The route estimate loaded the launching flop's 116 fF output net with more wire than was routed, and put its clock 0.04 ns later, so the repair saw 0.12 ns of data delay that the routed net does not have. The flow now asks 0.2 ns of hold at both SRAMs' clock pins, and the routed ECO times on the extraction.
+
+Clock tree
+----------
+
+The tree took 14.5 minutes with its repair. Latency balancing inserted 105 delay buffers (160 on the ninth run). On the placement estimates at the slow corner, with each run's own clock wire values:
+
+=========================  ==============  ==============
+Sinks                      ninth run (ns)  tenth run (ns)
+=========================  ==============  ==============
+partition clock pins       2.47 to 2.57    1.58 to 1.61
+message queue SRAM         5.34            4.30
+signature SRAM             5.21            4.35
+top registers, 10th pct    5.15            4.17
+top registers, median      5.31            4.26
+top registers, 90th pct    5.55            4.39
+top registers, latest      5.90            4.92
+=========================  ==============  ==============
+
+The segment heads moved from 57,493 um to 818 um from their pins in all (at most 51 um), and 33 buffers left without loads were removed. The repair after the tree read setup -0.19 ns and hold +0.05 ns, where the ninth run's read -1.13 ns on the shift path into ``cycle_count[3]``. The reset tree held 2,155 buffers under 3 drivers for 11,940 reset pins, and 2,153 of them were swapped. Slew repair found 246 misses inside the margin (14 on the ninth run).
+
+Global route
+------------
+
+The first attempt kept one overflow after 90 extra iterations (30 minutes), in the gcell at the signature SRAM's north-west corner on Metal5, with capacity 2 and three repeater nets round the corner::
+
+   Metal5          1310544        219931           16.78%             1 /  0 /  1
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A second attempt with clock nets from Metal3 gave the same route to the last via (577,605). The flow sets routing layers in the database at the floorplan stage only, so the placement taken over from the ninth run routed its clocks on every layer. A third attempt that allowed the overflow through reached repair, which read setup -3.05 ns at ``u_quad0/win_wr_row[8]`` and 4,038 hold misses (-1.29 ns) from the partitions into the event merge and the lanes: the tree had been built for Metal4 wires and was routed on the lower layers, so the hub's registers came late. It was stopped. The layers are now set again before global routing, and the overflowed gcell is allowed through, since the detailed router resolves one wire.
