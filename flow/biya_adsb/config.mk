@@ -131,10 +131,22 @@ export CTS_CLUSTER_SIZE = 8
 # registers about 5.5 ns after the clock pin, against 2.9 ns at the
 # partitions' clock pins.
 export CTS_BUF_DISTANCE = 200
+# Clock nets route on Metal4 and above, and the tree is built and timed with
+# Metal4's values. On the ninth run, on the lower layers, one long-wire buffer
+# of the macro tree took 1.27 ns and the tree builder's latency balancing
+# added 160 delay buffers, so that the hub's registers were clocked up to
+# 5.35 ns after the pin.
+export CLOCK_MIN_ROUTING_LAYER = Metal4
+export CLOCK_WIRE_LAYER = Metal4
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Slew and capacitance are repaired 30% inside the Liberty limits, since the
+# ninth run's routed nets over 1 mm came out up to 45% over their estimates
+# and 155 pins broke the slew limit at sign-off.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 # Repair after the tree aims 0.2 ns above the period. Even with the estimates
 # scaled to sign-off's corner (post_cts.tcl), the routed nets over 200 um came
 # out 5 to 30% longer than their estimates on the seventh run.
@@ -145,7 +157,11 @@ export SETUP_SLACK_MARGIN = 0.2
 # eighth run the repair after the tree ended at -0.24 ns by its estimate and
 # the routed top read -1.36 ns, behind cells of the hub whose nets run up to
 # 400 um across the band.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+# Congestion is allowed through. The tenth run's route kept one overflow after
+# 90 extra iterations, in the gcell at the signature SRAM's north-west corner
+# on Metal5 (capacity 2, three repeater nets round the corner), which the
+# detailed router resolves.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Diodes at the gates that the partitions drive, and Metal4 closed over the
 # SRAMs. The global router's antenna repair reroutes the die in each round
 # (about 45 minutes a round on the fifth run's tree, with 567, 305, 62 and 40
