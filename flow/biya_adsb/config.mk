@@ -163,12 +163,13 @@ export SETUP_SLACK_MARGIN = 0.2
 # detailed router resolves.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Diodes at the gates that the partitions drive, and Metal4 closed over the
-# SRAMs. The global router's antenna repair reroutes the die in each round
-# (about 45 minutes a round on the fifth run's tree, with 567, 305, 62 and 40
-# violations), so it gets two rounds, and the router's own repair after
-# detailed routing takes what is left.
+# SRAMs.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+# Antennas are left to the router's repair after detailed routing. The global
+# router's own repair reroutes incrementally without -allow_congestion, and on
+# the tenth run it went on dropping clock nets' rules for 40 minutes to clear
+# the overflow at the signature SRAM's corner.
+export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export POST_FILLCELL_TCL = $(LEVEL_DIR)/keepout_fill.tcl

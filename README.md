@@ -39,7 +39,7 @@ Closed at this commit:
 
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 41,092 cells without buffers and ties, within the size check's 75,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
-- The testbench: all twelve top-level runs pass against the reference model, the `workload` run too (25 of 25 messages, 46 passes and 18 skips, `FIGURE pass_cycles 2023`, `FIGURE sample_interval 11`), also with the partition's and the top's synthesized and final netlists from three random starts and from all ones (sign-off gatesim). The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. Sign-off's coverage check reads 99.4% of lines and 99.3% of branches at the partition, and its mutants check passes at both levels (partition 30 of 30 and 18 of 20 in control logic; the top's survivors are listed below).
+- The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 41 passes and 21 skips at each, `FIGURE pass_cycles 2023`, `FIGURE sample_interval 11`, with the second review's changes S4 to S6 merged, at commit 669d188). Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. Sign-off's coverage check reads 99.4% of lines and 99.3% of branches at the partition, and its mutants check passes at both levels (partition 30 of 30 and 18 of 20 in control logic; the top's survivors are listed below).
 - The scheduler's and the pass engine's cycle timing. The specification (Scheduler timing, Pass timing) now gives every step of the scheduler and the pass engine's read rules to the cycle, and the reference model follows them cycle by cycle (model/scheduler.py, model/pass_engine.py). A per-pass monitor of the workload run found every event header, skip test, pass start and end and message push on the same cycle in the model and the RTL. The RTL is unchanged. A model variant with one vector more of dispatch latency gives 46 passes, and the bench fails on it (runs/biya_adsb_dispatch.rst).
 - The partition from RTL to GDS (run F), signed off: synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the two-round routed-database ECO on wires scaled to sign-off's corners (flow/common/eco.tcl), fill and GDS. Sign-off ends SIGNOFF PASS in both variants, with every check passing: functional power 30.16 mW and drop 0.04% per rail, shift power 8.44 mW. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`), and `make handoff-beam_quad` collects the hand-off set.
 - The top from synthesis to GDS (eighth run, runs/biya_adsb_route8.rst, and from its placement again in the ninth, runs/biya_adsb_route9.rst): the floorplan (partitions in R0, MY, MX and R180, a band sized for its traffic, hub, east region, keep-out, a ring and TopMetal1 columns of 28 um rails, six taps a rail), placement, the clock tree with a line for each test clock that is balanced against the `clk` tree (flow/biya_adsb/test_clocks.tcl), repair after the tree on estimates scaled to sign-off's corners with the test clocks timed in both capture and shift waveforms, repair again on the global route's parasitics, global route with no overflow, detailed route with no violation, fill and GDS with the partition's routed views. On the ninth run's database sign-off passes lock, design, size, placement, structure, antenna, bench, gatesim, coverage, mutants, equivalence, the RTL comparison, grid, parasitics, corners, crossings in every mode, macros, exceptions, sdc, constrained and routing, and power and IR in both variants. The keep-out, chain rules, shift simulation and hold-buffer checks pass on it.
@@ -47,8 +47,8 @@ Closed at this commit:
 - The AHB reset's crossing into the main clock. `ahb_hresetn` still resets the AHB slave directly, but the main side's copy is now taken from a two-stage reset synchronizer on `hclk` (`u_rst_ahb`), so the port's paths end in the `hclk` domain and the crossing starts at a register. On the synthesized netlist (OpenSTA, slow corner, ideal clocks, zero wire load, functional SDC) the recovery into `u_rst_xing` went from -2.38 ns (from the port, after its 10 ns input delay) to +7.92 ns against the 8.695 ns crossing bound, and the port's own paths meet recovery with +8.42 ns in the 20 ns `hclk` period. Sign-off's crossings check on that netlist passes the new crossing as a reset, and every functional crossing of the top now has an entry. The first access after `ahb_hresetn` is sampled on the fifth `hclk` edge instead of the third, and the `resets` bench run passes with that bound (runs/biya_adsb_ahb_reset.rst). On the routed top it is timed only within sign-off's slack check, whose worst recovery miss lies on another reset (`u_rst_main`).
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The clock-tree and flat-timing checks fail on the routed top (below).
 - `.ci/run` passes on a fresh clone of commit d4ba9e9 with an empty HOME, in about 17 minutes, with sign-off's bench, coverage and mutants checks at both levels. Later commits change only the README and the run records.
-- Finding S4, a format bit spoiled by a stronger reply that ended a slot after bit 55: a slot marked under, or overlapped before its fifth bit, slices 112 bits, the scheduler keeps the length that a pass re-decodes from bit 0, and a slot's span ends with its last bit. Case `format` in run `under` passes against the model. Its B now arrives long, but still fails parity from four bits that A's estimate spoils (S2), and the rule costs three workload replies, 20 of 52 against 23. The workload run now expects 21 messages, 43 passes and 17 skips, with `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11` as before. The partition's flow synthesis grows from 16,760 to 16,988 cells, and its paths between flops keep 3.42 ns of slack at the slow corner without wires. Sign-off's coverage and mutants checks pass at both levels (partition 30 of 30 and 20 of 20, top 26 of 30 and 17 of 20). Of the top's three new survivors, `reply_slot.v:119` is caught by the reworked case `full_slots` in a rerun of its own run, while `slot_array.v:116` and `scheduler.v:975` have no test yet (runs/s4_format_length.rst).
-- S6, a workload message lost at other reset alignments: a reply is now checked when it finishes, also while a pass for it runs, so the under reply at vector 4519 is no longer dropped after later passes rewrite its bits. The model queues the same 25 workload messages with the scheduler 0 to 13 cycles ahead of vector 0 (`make model` prints 7, 8 and 9), and run `workload` plays the workload at 8 and 9 cycles, each with 25 of 25 messages, 46 passes and 18 skips, `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11`. The RTL at the freeze lost the message at 9 cycles. The scheduler loses one condition: the top reads 44,224 cells at synthesis against 44,071 at the freeze, which is ABC's variation (the unchanged combiner grew by 97), and the scheduler's state register keeps +5.93 ns of setup slack on the synthesized netlist without wires at the slow corner. Gate-level runs were not repeated (runs/biya_adsb_lost_message.rst).
+- Finding S4, a format bit spoiled by a stronger reply that ended a slot after bit 55: a slot marked under, or overlapped before its fifth bit, slices 112 bits, the scheduler keeps the length that a pass re-decodes from bit 0, and a slot's span ends with its last bit. Case `format` in run `under` passes against the model. Its B now arrives long, but still fails parity from four bits that A's estimate spoils (S2), and the rule costs three workload replies, 20 of 52 against 23. On S4 alone the workload run expected 21 messages, 43 passes and 17 skips. With S5 and S6 merged it expects 23, with 41 passes and 21 skips, and `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11` as before. The partition's flow synthesis grows from 16,760 to 16,988 cells, and its paths between flops keep 3.42 ns of slack at the slow corner without wires. Sign-off's coverage and mutants checks pass at both levels (partition 30 of 30 and 20 of 20, top 26 of 30 and 17 of 20). Of the top's three new survivors, `reply_slot.v:119` is caught by the reworked case `full_slots` in a rerun of its own run, while `slot_array.v:116` and `scheduler.v:975` have no test yet (runs/s4_format_length.rst).
+- S6, a workload message lost at other reset alignments: a reply is now checked when it finishes, also while a pass for it runs, so the under reply at vector 4519 is no longer dropped after later passes rewrite its bits. The model queues the same 25 workload messages with the scheduler 0 to 13 cycles ahead of vector 0 (`make model` prints 7, 8 and 9), and run `workload` plays the workload at 8 and 9 cycles, each with 25 of 25 messages, 46 passes and 18 skips before S4 was merged, and 23 of 23 with 41 passes and 21 skips after it, `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11`. The RTL at the freeze lost the message at 9 cycles. The scheduler loses one condition: the top reads 44,224 cells at synthesis against 44,071 at the freeze, which is ABC's variation (the unchanged combiner grew by 97), and the scheduler's state register keeps +5.93 ns of setup slack on the synthesized netlist without wires at the slow corner. Gate-level runs were not repeated (runs/biya_adsb_lost_message.rst).
 - S7, `CTRL.pass_enable` cleared while pairs wait for the engine: the specification now frees the waiting stronger reply at the scheduler's next visit, the model already did, and case `stop_waiting` in run `ahb` tests it against the model, passing on the RTL at the freeze and after S6 (runs/biya_adsb_pass_enable_wait.rst).
 - S8, two of the top's surviving mutants: `make probe-bench` builds the bench with `RTL_PROBES`, presets the time base to 0xC00000 in run `lead` so that reply times reach bits 23:22, and checks in all twelve runs that the scheduler never waits for an event word that the merge does not hold. `make probe-bench-bad` fails on the `pass_sequencer.v:101` survivor applied by hand and on a merge that holds back words, which breaks the load-wait argument. Sign-off's bench, coverage and mutants checks pass at both levels on the RTL and bench of S6 to S8, before and after the merge with main: the top reads 99.4% of lines, 98.3% of branches, 27 of 30 mutants and 18 of 20 in control logic with the same five survivors, and the partition 99.4%, 99.3%, 30 of 30 and 19 of 20; the twelve runs take 30.0 s of simulation at the top (runs/biya_adsb_mutant_probes.rst).
 - RTL freeze at commit 00d0744. Later RTL changes need a reason from a report, a review or a failing test, given in their commit.
@@ -56,7 +56,7 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 18 of 20 in control logic, the partition 30 of 30 and 19 of 20). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload still depend on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments), and its messages no longer do (S6).
+- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 18 of 20 in control logic, the partition 30 of 30 and 19 of 20). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 70 of 115 required replies over the 16 cases at this commit, 73 before the S4 rule (runs/model_cases.rst defines a required reply).
