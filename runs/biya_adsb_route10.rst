@@ -51,3 +51,21 @@ The first attempt kept one overflow after 90 extra iterations (30 minutes), in t
    [ERROR GRT-0116] Global routing finished with congestion.
 
 A second attempt with clock nets from Metal3 gave the same route to the last via (577,605). The flow sets routing layers in the database at the floorplan stage only, so the placement taken over from the ninth run routed its clocks on every layer. A third attempt that allowed the overflow through reached repair, which read setup -3.05 ns at ``u_quad0/win_wr_row[8]`` and 4,038 hold misses (-1.29 ns) from the partitions into the event merge and the lanes: the tree had been built for Metal4 wires and was routed on the lower layers, so the hub's registers came late. It was stopped. The layers are now set again before global routing, and the overflowed gcell is allowed through, since the detailed router resolves one wire.
+
+The fourth attempt set the clock layers before global routing and let the incremental routes after repair through with the overflow. Its route kept 16 overflows on Metal5 after 90 extra iterations (29 minutes), all round the signature SRAM's north-west corner::
+
+   Metal5          1310544        230206           17.57%             1 /  0 / 16
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+Repair on the global route's parasitics then added 73 buffers for 23 slew and 61 capacitance misses (30% inside the limits), resized 234 cells for setup and added 3 hold buffers. It ended at setup -1.06 ns on ``u_quad0/win_rd_row[1]`` (from -1.27 ns) and hold -0.243 ns on two event merge words from partition 3 (663 endpoints missed hold before it, against 4,038 with the clocks on the lower layers). Legalization after the slew repair moved one buffer by 1,353 um. On placement estimates the same ``win_rd_row[1]`` path has +4.59 ns of slack, so the global route's figure there rests on a detour that detailed routing and extraction must confirm. The global router's antenna repair then rerouted incrementally, without ``-allow_congestion``, and dropped the non-default rules of 20 clock nets one at a time over 40 minutes while the overflow stayed; that attempt was stopped, and antennas are left to the router's repair after detailed routing (``SKIP_ANTENNA_REPAIR``).
+
+Detailed route
+--------------
+
+Detailed routing of the fourth attempt's global route went from 31,382 violations after the first pass to 0 after the 16th iteration, in 25 minutes on 8 threads. The router's antenna check then found 410 violations, and its repair started another detailed route. The routed database had not reached fill, extraction or sign-off when this record was written, so no routed timing, electrical, DRC or power figure exists for the tenth run yet.
+
+Not run
+-------
+
+- Sign-off, the ECO, the own checks and flat timing on the tenth run.
+- The partition's tree with clock layers: the partition keeps its own layers and its run F tree.
