@@ -1,6 +1,6 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: the routed top misses timing and its electrical limits, and the partition is being signed off again after the second review's RTL changes (Status below).
 
 ![Routed beam_quad partition](runs/beam_quad_route_f.png)
 
@@ -8,7 +8,7 @@ The picture is the routed `beam_quad` partition of run F: the SRAM column on the
 
 ## Targets and results
 
-The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC, run again alone with `--only lock,design,drc`, passed in 36 minutes. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC, run again alone with `--only lock,design,drc`, passed in 36 minutes. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -16,13 +16,13 @@ The partition `beam_quad` is signed off: `signoff run signoff/beam_quad.toml -D 
 | Clock, top | 8.695 ns | sign-off, ninth run without an ECO: func setup -1.07 ns on 73 endpoints in `clk`, recovery -0.31 ns, hold -0.048 ns (slow) and -0.063 ns (fast); capture and shift hold -0.32 ns (slow) and -0.22 ns (fast), recovery -0.50 ns, shift setup -1.25 ns on 4 endpoints; missed. Eighth run: func setup -3.72 ns, capture and shift hold -0.45 ns, shift setup -1.56 ns | runs/biya_adsb_route9.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F (sign-off size check passes), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
-| Top cells of its own (plan) | about 50,000, ceiling 75,000 | 44,065 after synthesis, 41,030 without buffers and ties, within the size check's 75,000 (sign-off size check, sixth run of runs/biya_adsb_band.rst) | runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
+| Top cells of its own (plan) | about 50,000, ceiling 75,000 | 47,910 after the flow's synthesis with the 32-entry address table of S5 (run record Address parity in the scheduler), against 44,065 at the freeze (41,030 without buffers and ties in the sign-off size check of the sixth run of runs/biya_adsb_band.rst). The specification's Levels section gives the estimate by part | runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 4,233.6 x 3,024 um (1.40:1), band of 468.72 um | runs/biya_adsb_band.rst |
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`, workload run) | sign-off bench, partition func variant on run F |
 | Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
-| Hold buffers | under 10% of cell area | partition 4.44% (1,225 cells, run F); top 3.43% (2,774 cells, ninth run) | `make hold-area-beam_quad` on run F, `make hold-area-biya_adsb` on the ninth run |
+| Hold buffers | under 10% of cell area | partition 4.44% (1,225 cells, run F); top 3.58% (ninth run, counted again with the hold buffers inside kept modules, which the first count of 3.43% left out) | `make hold-area-beam_quad` on run F, `make hold-area-biya_adsb` on the ninth run |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.639 ns, insertion delay 2.098 to 2.737 ns (run F); top `clk`: skew 3.179 ns, insertion 1.987 ns (partition clock pins, whose registers lie 1.76 to 2.43 ns further in) to 5.166 ns (the hub's registers); `hclk` 0.014 ns and up to 1.074 ns (ninth run); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.04% VDD and 0.04% VSS (30.16 mW), shift workload 0.010% VSS and 0.0097% VDD (run F), fed over the TopMetal1 pins | sign-off, both variants |
 | Static drop, top grid | 1.1% per rail | shift workload 0.17% VSS and 0.12% VDD (ninth run), fed at the six TopMetal2 taps a rail with the 28 um ring rails; functional workload 0.27% VSS and 0.21% VDD at 72.99 mW (ninth run). Sign-off counts each partition there with 8.44 mW, the partition's shift figure, where the partition's own functional run measured 30.16 mW. With that figure the top would draw about 160 mW, and the drop, which scales with current, about 0.59%, still within the 1.1% (an estimate, not a run) | sign-off, both variants |
@@ -59,7 +59,7 @@ Open, each with its cause:
 - Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 18 of 20 in control logic, the partition 30 of 30 and 19 of 20). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
-- Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 70 of 115 required replies over the 16 cases at this commit, 73 before the S4 rule (runs/model_cases.rst defines a required reply).
+- Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
@@ -72,7 +72,7 @@ The four exit criteria are judged by `make exit-criteria` (runs/exit_criteria.rs
 
 | Criterion | Limit | Measured (ninth run, run F) | Verdict |
 |---|---|---|---|
-| 1. Shift hold at the fast corner across every stagger boundary and partition port | no negative slack, hold buffers under 10% of cell area | sign-off -0.217 ns on `scan_in[22]` into partition 2, all other boundaries and port classes met (flat timing +1.713 ns there); hold buffers 4.44% (partition), 3.43% (top) | missed |
+| 1. Shift hold at the fast corner across every stagger boundary and partition port | no negative slack, hold buffers under 10% of cell area | sign-off -0.217 ns on `scan_in[22]` into partition 2, all other boundaries and port classes met (flat timing +1.713 ns there); hold buffers 4.44% (partition), 3.58% (top) | missed |
 | 2. Static drop at 1.25 times the power of both workloads | 2% per rail | functional 0.394%, shift 0.222% (VSS, both levels added), with the top's functional run counting the partitions at their shift power; maps in runs/drop_*.png | met |
 | 3. Shift simulation on the final netlists with the five staggered clocks | every bit right | 77,552 bits in 32 chains (top), 10,392 in 8 chains (partition), none wrong | met |
 | 4. Chain rules | latch at every phase crossing, no chain over 110% of the mean | 32 chains of 806 to 807 flops (1.001 of the mean), 8 of 433 | met |
