@@ -376,3 +376,23 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - biya_adsb_address_parity.rst
+   * - tenth run: clock layers, scan segment heads, reset tree (frozen RTL, ninth run's placement)
+     - biya_adsb
+     - detailed route at 0 violations, antenna repair running
+     - -1.06 (global route, flow's repair estimate)
+     - -
+     - -0.243 (global route, two endpoints)
+     - 16 (Metal5, signature SRAM corner, let through)
+     - 0 router violations before antenna repair
+     - -
+     - biya_adsb_route10.rst
+   * - run G: the S4 slot rule
+     - beam_quad
+     - routed-database ECO running
+     - +0.11 (after the tree, flow's estimate)
+     - -
+     - +0.03 (after the tree, flow's estimate)
+     - 0
+     - 0 router violations
+     - -
+     - beam_quad_route_g.rst
