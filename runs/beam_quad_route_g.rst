@@ -13,6 +13,7 @@ Synthesized cells (flow's synthesis)           16,760              16,992
 Repair after the tree, flow's estimate         -                   setup +0.11 ns, hold +0.03 ns
 Global route overflow                          0                   0
 Detailed route violations                      0                   0 (32 minutes on 4 threads)
+In-session slack after the ECO's second round  +0.07 / +0.05 ns    +0.13 / +0.12 ns
 =============================================  ==================  ==================
 
-The routed-database ECO's first round was running when this record was written. The ECO's second round, fill, the GDS, the views and both sign-off variants had not run, so the partition is not signed off on this RTL. The top's tenth run is built with run F's views and RTL.
+The ECO's second round strengthened 77 drivers and routed 320 nets again. The views were written one corner a session (``make views-beam_quad``). Sign-off of both variants was started on the result at commit 77c667d and had not ended when this record was written, so the partition is not signed off on this RTL. The top's tenth run is built with run F's views and RTL.
