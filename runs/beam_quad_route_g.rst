@@ -16,4 +16,29 @@ Detailed route violations                      0                   0 (32 minutes
 In-session slack after the ECO's second round  +0.07 / +0.05 ns    +0.13 / +0.12 ns
 =============================================  ==================  ==================
 
-The ECO's second round strengthened 77 drivers and routed 320 nets again. The views were written one corner a session (``make views-beam_quad``). Sign-off of both variants was started on the result at commit 77c667d and had not ended when this record was written, so the partition is not signed off on this RTL. The top's tenth run is built with run F's views and RTL.
+The ECO's second round strengthened 77 drivers and routed 320 nets again. The views were written one corner a session (``make views-beam_quad``).
+
+Sign-off
+--------
+
+``signoff run signoff/beam_quad.toml -D variant=func`` on run G's final database, at commit 77c667d, passed 28 checks and failed only ``record``, since run G's figures differ from run F's in runs/signoff.csv::
+
+   fail bench_cancel_0khz_db: 29, recorded as 30 (within 0.6)
+   fail excepted_endpoints: 13900, recorded as 13884 (within 0.02)
+   fail power_mw: 29.104, recorded as 30.159 (within 0.603)
+   SIGNOFF FAIL beam_quad-func (not signed off): 28 passed; failed: record
+
+The same run with ``--record``, which writes the new figures, and the shift variant were still running when this record was written.
+
+=============================================  ==================  ==================
+Figure (sign-off, func)                        Run F               Run G
+=============================================  ==================  ==================
+Setup, slow corner                             +0.246 ns           +0.359 ns
+Hold, fast corner                              +0.029 ns           +0.114 ns
+Functional power                               30.16 mW            29.10 mW
+Static drop                                    0.04% per rail      0.071%
+Clock skew (sign-off's figure)                 -                   0.215 ns
+Mutants, all and control                       30 of 30, 19 of 20  100%, 100%
+=============================================  ==================  ==================
+
+The own checks on run G (``make hold-area-beam_quad check-chains-beam_quad scan-sim-beam_quad clock-tree-beam_quad``): hold buffers 1,059 cells, 3.88% of the cell area (pass); chain rules pass, 8 chains of 433 to 434 flops, each ended by a lockup latch; the shift simulation passes on all 8 chains; the clock tree meets the skew goal (0.241 ns against 0.435 ns) and misses the insertion delay goal (2.114 to 2.355 ns against 2.17 ns). The top's tenth run is built with run F's views and RTL, not run G's.
