@@ -8,14 +8,14 @@ The picture is the routed `beam_quad` partition of run F: the SRAM column on the
 
 ## Targets and results
 
-The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC, run again alone with `--only lock,design,drc`, passed in 36 minutes. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, sign-off's func variant passes every check but the record of its new figures (setup +0.359 ns, hold +0.114 ns, 29.10 mW, drop 0.071%), and the recorded runs of both variants had not ended at this commit. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC, run again alone with `--only lock,design,drc`, passed in 36 minutes. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off: setup +0.246 ns at the slow corner, hold +0.029 ns at the fast corner in func, capture and shift, slew, capacitance and fanout met | runs/beam_quad_route_f.rst |
 | Clock, top | 8.695 ns | sign-off, ninth run without an ECO: func setup -1.07 ns on 73 endpoints in `clk`, recovery -0.31 ns, hold -0.048 ns (slow) and -0.063 ns (fast); capture and shift hold -0.32 ns (slow) and -0.22 ns (fast), recovery -0.50 ns, shift setup -1.25 ns on 4 endpoints; missed. Eighth run: func setup -3.72 ns, capture and shift hold -0.45 ns, shift setup -1.56 ns | runs/biya_adsb_route9.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
-| Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F (sign-off size check passes), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
+| Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F, 16,992 in run G's with the S4 rule (sign-off size check passes on both), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
 | Top cells of its own (plan) | about 50,000, ceiling 75,000 | 47,910 after the flow's synthesis with the 32-entry address table of S5 (run record Address parity in the scheduler), against 44,065 at the freeze (41,030 without buffers and ties in the sign-off size check of the sixth run of runs/biya_adsb_band.rst). The specification's Levels section gives the estimate by part | runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 4,233.6 x 3,024 um (1.40:1), band of 468.72 um | runs/biya_adsb_band.rst |
