@@ -62,10 +62,46 @@ Repair on the global route's parasitics then added 73 buffers for 23 slew and 61
 Detailed route
 --------------
 
-Detailed routing of the fourth attempt's global route went from 31,382 violations after the first pass to 0 after the 16th iteration, in 25 minutes on 8 threads. The router's antenna check then found 410 violations, and its repair started another detailed route. The routed database had not reached fill, extraction or sign-off when this record was written, so no routed timing, electrical, DRC or power figure exists for the tenth run yet.
+Detailed routing of the fourth attempt's global route went from 31,382 violations after the first pass to 0 after the 16th iteration, in 25 minutes on 8 threads. The router's antenna repair then took five rounds (410, 9, 2, 1 and 1 violations), each routed again to 0 violations, and the stage ended after 75 minutes with one antenna violation left.
+
+The final report stopped on cells off the supplies::
+
+   [WARNING PSM-0039] Unconnected instance hold11813/VDD at location (1315.876um, 1730.924um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+With the global router's antenna repair left out, nothing connected the supply pins of the buffers that repair added at global route. ``global_connect`` on the filled database joined them logically (0 supply pins left without a net), and the flow now runs it after global routing (``POST_GLOBAL_ROUTE_TCL``). The report then stopped again, and sign-off's grid check found 277 supply pins and shapes of those buffers cut off from the rails, so they lie where the rails do not reach them, although sign-off's placement check passes. This was not found out further, and the final report, the ECO and the layout picture were not made.
+
+Sign-off
+--------
+
+Sign-off ran on the routed database in both variants without DRC, LVS, the benches, coverage and mutants (``--only``), at the flow of branch run10. The shift variant times every mode; its figures against the ninth run's::
+
+   fail setup/func/slow_1p08V_125C: -1.364 ns ... u_hub/u_event_merge.held[1]$_DFF_PN0_/Q to u_hub/u_event_merge.event_data[39]$_DFF_PN0_/D; 52 of 25122 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.28299 ns ... u_quad3/evt_data[16] to u_hub/u_event_merge.g_quad[3].word[16]$_DFF_PN0_/D; 166 of 24979 endpoints miss
+   fail hold/capture/slow_1p08V_125C: -0.62912 ns ... u_quad0/evt_data[63] to u_hub/u_event_merge.g_quad[0].word[63]$_DFF_PN0_/D
+   fail setup/shift/slow_1p08V_125C: -1.0675 ns ... u_hub/write_row[8]$_DFF_PN0_/Q to u_quad0/win_wr_row[8]; 4 of 25185 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.1143 ns ... scan_in[25] to u_quad3/scan_in[1]; 40 of 24687 endpoints miss
+
+======================================  ======================================  ======================================
+Class                                   Ninth run                               Tenth run
+======================================  ======================================  ======================================
+func setup, slow                        -1.07 ns, 73 endpoints                  -1.364 ns, 52 endpoints (event merge)
+func hold, fast                         -0.063 ns (message queue SRAM)          -0.283 ns, 166 endpoints (partition 3 to the event merge)
+capture hold, slow                      -0.32 ns (``scan_in[22]``)              -0.629 ns (partition 0 to the event merge)
+shift setup, slow                       -1.25 ns, lockup latch into the hub     -1.068 ns, ``write_row`` into partition 0
+shift hold, fast                        -0.22 ns (``scan_in[22]``)              -0.114 ns (``scan_in[25]``)
+reset recovery                          -0.31 ns func, -0.50 ns test            not among the worst paths of any mode
+slew over the limit, slow               155 pins (worst 3.4 ns)                 9 pins (worst 2.69 ns)
+capacitance over the limit, slow        96 pins (worst 451 fF)                  7 pins (worst 339 fF)
+antenna                                 pass                                    1 net (ratio 375 on Metal2 into ``u_msgq``)
+grid                                    pass                                    277 supply pins cut off
+======================================  ======================================  ======================================
+
+The scan segment heads removed the lockup-latch path, the reset tree took recovery out of the worst paths, and repair inside the limits took the electrical misses from 251 pins to 16. The partitions' clock pins, now reached about 0.9 ns earlier, launch their outputs earlier, and hold from the partitions' event outputs into the event merge now misses, which the global route's repair left at -0.24 ns on two endpoints and the routed wires widen. Setup in the event merge is worse on the routed wires than the global route read.
 
 Not run
 -------
 
-- Sign-off, the ECO, the own checks and flat timing on the tenth run.
-- The partition's tree with clock layers: the partition keeps its own layers and its run F tree.
+- The func variant had passed placement, structure and crossings and failed antenna and grid when this record was written; its timing, power, IR, LVS and levels were not yet in.
+- DRC, LVS, the ECO, the own checks, flat timing and the layout picture on the tenth run.
+- The partition's tree with clock layers: the partition keeps its own layers.
