@@ -378,12 +378,12 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - biya_adsb_address_parity.rst
    * - tenth run: clock layers, scan segment heads, reset tree (frozen RTL, ninth run's placement)
      - biya_adsb
-     - detailed route at 0 violations, antenna repair running
-     - -1.06 (global route, flow's repair estimate)
-     - -
-     - -0.243 (global route, two endpoints)
+     - routed and filled; sign-off without DRC and LVS
+     - -1.364 (sign-off, func); -1.068 in shift
+     - -15.83 (func)
+     - -0.283 (func, fast); -0.629 (capture, slow)
      - 16 (Metal5, signature SRAM corner, let through)
-     - 0 router violations before antenna repair
+     - 0 router violations; 1 antenna; DRC not run
      - -
      - biya_adsb_route10.rst
    * - run G: the S4 slot rule
