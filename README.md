@@ -1,6 +1,6 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: the routed top misses timing and its electrical limits, and the partition is being signed off again after the second review's RTL changes (Status below).
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: the routed top misses timing and its electrical limits (Status below). The partition is signed off on run G, after the second review's RTL changes.
 
 ![Routed beam_quad partition](runs/beam_quad_route_f.png)
 
@@ -8,7 +8,7 @@ The picture is the routed `beam_quad` partition of run F: the SRAM column on the
 
 ## Targets and results
 
-The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, sign-off's func variant passes every check but the record of its new figures (setup +0.359 ns, hold +0.114 ns, 29.10 mW, drop 0.071%), and the recorded runs of both variants had not ended at this commit. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC, run again alone with `--only lock,design,drc`, passed in 36 minutes. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d, whose partition RTL equals this commit's (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition is signed off on run G; the top is not. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command on the ninth run's routed database without an ECO (flow at commit 4f31723, RTL at the freeze 00d0744, runs/biya_adsb_route9.rst): every check in the func variant, and power and IR in the shift variant. That func run ended SIGNOFF FAIL. Besides its pending rows (slack, clocks, electrical), its DRC deck was ended by the machine running out of memory while other runs shared it, its LVS and levels checks ran before the partition's own sign-off runs were in the top's build folder, and its gatesim, power, IR and goals checks failed only on pending rows that the passing workload run had made stale. Those rows are removed here, and `--only lock,design,lvs,power,ir,levels,goals` on the same database then passed LVS, levels, power and IR, with the two goals open only for lack of a bench in that run (the whole run measured pass_cycles 2023 and sample_interval 11). DRC, run again alone with `--only lock,design,drc`, passed in 36 minutes. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
