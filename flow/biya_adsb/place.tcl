@@ -96,7 +96,12 @@ foreach unit $east_units {
 add_fence $block east_fence [list [list $east_west $east_bottom [$core xMax] [$core yMax]]] $east_cells
 
 # Fence the hub by unit
-source [file join [file dirname [info script]] hub_fences.tcl]
+# HUB_FENCES = 0 leaves the hub's units free, as up to the ninth run.
+if {![info exists ::env(HUB_FENCES)] || $::env(HUB_FENCES)} {
+    source [file join [file dirname [info script]] hub_fences.tcl]
+} else {
+    puts "Top placement: the hub's units are not fenced (HUB_FENCES = 0)"
+}
 
 # Keep global placement out of the plain channels
 # Left open, they took 336 port registers and buffers from the crowded band

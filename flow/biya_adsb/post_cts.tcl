@@ -21,9 +21,11 @@ scale_estimate_rc
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_clock_fanout.tcl]
 
-# Give the test clocks their lines, then repair
+# Give the test clocks their lines, delay the partitions' clock pins to the
+# top's registers, then repair
 source [file join [file dirname [info script]] test_clocks.tcl]
 add_shift_clocks
+source [file join [file dirname [info script]] quad_clock_delay.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 
 # Find chains of single-load repair buffers

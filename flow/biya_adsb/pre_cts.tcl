@@ -17,6 +17,9 @@ foreach group [$block getGroups] {
 }
 puts "Fences released: [join $released]"
 
+# Turn each cell that legalization leaves in place to its row's orientation
+source [file join [file dirname [file normalize [info script]]] .. common row_orient.tcl]
+
 # Legalize with the placement stage's displacement limit
 # The flow legalizes the tree without arguments, and its placement setting is
 # not passed on to this stage. With the stock limit of 500 sites and 100 rows
@@ -35,6 +38,7 @@ if {[info commands flow_detailed_placement] eq {}} {
             lappend args -incremental
         }
         flow_detailed_placement {*}$args
+        orient_to_rows
         set ::tree_legalized 1
     }
 }

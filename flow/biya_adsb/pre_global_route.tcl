@@ -78,6 +78,9 @@ if {[info exists ::env(CLOCK_MIN_ROUTING_LAYER)] && $::env(CLOCK_MIN_ROUTING_LAY
 source [file join [file dirname [file normalize [info script]]] .. common rc_corners.tcl]
 scale_estimate_rc
 
+# Turn each cell that legalization leaves in place to its row's orientation
+source [file join [file dirname [file normalize [info script]]] .. common row_orient.tcl]
+
 # Legalize the repair's cells incrementally
 # The flow legalizes after each repair without arguments. A full pass with the
 # stock limit fails on repeaters that the resizer put over a partition, and a
@@ -92,6 +95,7 @@ if {[info commands flow_detailed_placement] eq {}} {
             lappend args -incremental
         }
         flow_detailed_placement {*}$args
+        orient_to_rows
     }
 }
 

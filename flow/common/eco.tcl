@@ -43,7 +43,7 @@ proc net_pins {net} {
 }
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -251,6 +251,8 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+source [file join [file dirname [info script]] row_orient.tcl]
+orient_to_rows
 check_placement -verbose
 
 # Drop the wires of every net whose pins were added, moved or resized
@@ -258,7 +260,7 @@ set touched $::eco_nets
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set changed [expr {![dict exists $before $name] || [dict get $before $name] ne
-        [list [$inst getLocation] [[$inst getMaster] getName]]}]
+        [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]}]
     if {!$changed} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
