@@ -165,6 +165,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Diodes at the gates that the partitions drive, and Metal4 closed over the
 # SRAMs.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+# Metal3 and Metal5 carry the band's horizontal traffic between the hub's
+# fenced lanes and the pass engine.
+export TOP_LAYER_ADJUSTMENTS ?= Metal3 0.25 Metal5 0.05
 # Antennas are left to the router's repair after detailed routing. The global
 # router's own repair reroutes incrementally without -allow_congestion, and on
 # the tenth run it went on dropping clock nets' rules for 40 minutes to clear

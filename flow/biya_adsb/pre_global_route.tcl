@@ -73,6 +73,19 @@ if {[info exists ::env(CLOCK_MIN_ROUTING_LAYER)] && $::env(CLOCK_MIN_ROUTING_LAY
     puts "Top global route: clock nets on $::env(CLOCK_MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 }
 
+# Give the band's horizontal layers more of their tracks
+# With the hub fenced by unit, the lanes' traffic to the pass engine crosses
+# the band between x = 1,100 and 1,900 um: 642 to 768 nets on Metal3 against
+# 558 usable tracks and up to 948 on Metal5 against 948, and the global route
+# of the eleventh run's first placement kept 17,689 overflows after two
+# extra rounds. TOP_LAYER_ADJUSTMENTS gives layer and adjustment pairs.
+if {[info exists ::env(TOP_LAYER_ADJUSTMENTS)] && $::env(TOP_LAYER_ADJUSTMENTS) ne ""} {
+    foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    puts "Top global route: layer adjustments $::env(TOP_LAYER_ADJUSTMENTS)"
+}
+
 # Scale the wire estimates to sign-off's corners
 # The repair after global routing times the routes with these values.
 source [file join [file dirname [file normalize [info script]]] .. common rc_corners.tcl]
