@@ -69,7 +69,7 @@ signoff-%:
 
 # The project's own checks on the final databases, after the sign-off runs
 signoff: own-checks
-own-checks: reset-sim hold-area-beam_quad hold-area-biya_adsb check-chains-beam_quad check-chains-biya_adsb \
+own-checks: reset-sim check-quad-inputs hold-area-beam_quad hold-area-biya_adsb check-chains-beam_quad check-chains-biya_adsb \
 	scan-sim-beam_quad scan-sim-biya_adsb clock-tree-beam_quad clock-tree-biya_adsb keepout flat-timing
 
 clean:

@@ -125,6 +125,26 @@ proc add_shift_clocks {} {
     set_false_path -from $other_clocks -to [get_clocks $shift_clocks]
     set_false_path -from [get_clocks $shift_clocks] -to $other_clocks
 
+    # Cut the partitions' functional pins on the shift clocks
+    # Every flop behind a partition's functional input, and every top flop
+    # that a functional output reaches, takes its scan input while the chains
+    # shift, as sign-off's shift mode holds scan_en at 1. Left timed, the 8 ns
+    # from tclk_top's edge to tclk_q0's blocked hold repair into partition 0's
+    # window inputs on the eleventh run (687 hold misses, 2 buffers added).
+    set quad_inputs {smp_valid smp_data win_rd_req win_rd_bank win_rd_row win_wr_req win_wr_bank
+        win_wr_row win_wr_data evt_ready cfg_req cfg_we cfg_addr cfg_wdata}
+    set quad_outputs {win_rd_data win_rd_valid evt_valid evt_last evt_data cfg_rdata cfg_ack}
+    foreach quad {0 1 2 3} {
+        foreach port $quad_inputs {
+            set_false_path -from [get_clocks $shift_clocks] \
+                -to [get_pins -filter "direction == input" u_quad$quad/${port}*]
+        }
+        foreach port $quad_outputs {
+            set_false_path -from [get_clocks $shift_clocks] \
+                -through [get_pins -filter "direction == output" u_quad$quad/${port}*]
+        }
+    }
+
     # Scan ports on the shift clocks
     foreach quad {0 1 2 3} {
         set chains [get_ports [lmap bit {0 1 2 3 4 5 6 7} {format "scan_in\[%d\]" [expr {8 * $quad + $bit}]}]]

@@ -182,3 +182,17 @@ flat-timing-bad: $(QUAD_NETLIST)
 	status=0; $(call flat_run,beam_quad,$(QUAD_NETLIST),$(FLAT_DIR)/beam_quad_fast_clock.sdc,slow,beam_quad_bad,$(QUAD_SETTINGS)) \
 		test $$status -eq 1
 	grep -q "^Flat timing: beam_quad_fast_clock slow FAIL, setup WNS -" $(FLAT_DIR)/beam_quad_bad.log
+
+# Partition functional inputs into scan flops, on which the top's shift
+# constraints rest, and once with test_mode among them, which must fail
+QUAD_FUNCTIONAL_INPUTS = smp_valid smp_data win_rd_req win_rd_bank win_rd_row win_wr_req win_wr_bank \
+	win_wr_row win_wr_data evt_ready cfg_req cfg_we cfg_addr cfg_wdata
+QUAD_FINAL_DB = $(CHECK_ROOT)/build/flow/beam_quad/results/ihp-sg13g2/beam_quad/base/6_final.odb
+.PHONY: check-quad-inputs check-quad-inputs-bad
+check-quad-inputs:
+	@test -f $(QUAD_FINAL_DB) || { echo "Quad inputs: FAIL, no $(QUAD_FINAL_DB)"; exit 1; }
+	QUAD_DB=$(QUAD_FINAL_DB) QUAD_INPUTS="$(QUAD_FUNCTIONAL_INPUTS)" \
+		openroad -exit -no_splash -no_init -threads 1 $(CHECK_ROOT)/scripts/check_quad_inputs.tcl
+
+check-quad-inputs-bad:
+	! $(MAKE) --no-print-directory check-quad-inputs QUAD_FUNCTIONAL_INPUTS="smp_valid test_mode"
