@@ -51,3 +51,6 @@ puts "ECO: $split_nets clock nets over a fanout of 8 split by $added buffers"
 # The flow SDC sets no fanout limit, and seven signal nets of the first routed
 # top drove 9 to 24 loads.
 set_max_fanout 8 [current_design]
+
+# Clock the late segment heads later
+source [file join [file dirname [info script]] eco_scan_heads.tcl]
