@@ -476,7 +476,24 @@ def case_full_slots(seed=110):
         reply.under = 1
     for reply in replies[:3] + replies[4:6]:
         reply.overlapped = 1
-    write_case("full_slots", 2700, replies, rng, "six busy slots in partition 2, the last one overlapped")
+
+    # Scene 2: four weak long replies take slots 0 to 3, X opens slot 4 above the margin over
+    # them, and Y begins inside X above the margin over it. Every reply fails parity, so no
+    # pass runs, and X is queued as a failed reply that is not under, marked overlapped.
+    plan = (("S0", True, 3200, 8, 12), ("S1", True, 3260, 9, 12), ("S2", True, 3320, 10, 12),
+            ("S3", True, 3380, 11, 12), ("X", False, 3440, 8, 26), ("Y", False, 3540, 9, 100))
+    scene = []
+    for name, long, start, beam, amplitude in plan:
+        reply = lone_reply(rng, clean_bits(rng, long, parity=False), start, beam, amplitude, name)
+        reply.required = 0
+        reply.note = "parity turned"
+        scene.append(reply)
+    for reply in scene[1:4]:
+        reply.under = 1
+    for reply in scene[:5]:
+        reply.overlapped = 1
+    write_case("full_slots", 4900, replies + scene, rng,
+               "six busy slots in partition 2 twice, the last one overlapped, then the one in slot 4")
 
 
 def case_full_table(seed=112):
@@ -728,6 +745,34 @@ def case_stop_waiting(seed=117):
                "CTRL.pass_enable clear from vector %d, while pairs wait for the engine, to vector %d" % STOP_WAITING)
 
 
+SPLIT_START = 800
+
+
+def case_split_finish(seed=133):
+    # B is short, strongest on beam 5 of partition 1 and weaker on beam 13 of partition 3,
+    # where it comes under D and so slices 112 bits. Partition 1 finishes B 56 us before
+    # partition 3. A, short and stronger on beam 5 alone from 30 us into B, marks B overlapped,
+    # and its pass merges B's bits between the two finishes, while E opens a new entry in
+    # partition 0. B's message must follow the last finish. D fails parity, so it starts no
+    # pass of its own, and it ends before A begins, so A's pass does not take it.
+    rng = np.random.default_rng(seed)
+    start = SPLIT_START
+    d = lone_reply(rng, clean_bits(rng, False, parity=False), start - 400, 14, 60, "D")
+    d.required = 0
+    d.note = "parity turned"
+    gains = np.zeros(BEAMS, dtype=complex)
+    bits = clean_bits(rng, False)
+    gains[5] = 35
+    gains[13] = 25 * np.exp(1j * rng.uniform(0, 2 * np.pi))
+    b = Reply(bits, start, gains, rng.uniform(-30e3, 30e3), rng.uniform(0, 2 * np.pi), "B")
+    b.overlapped = 1
+    b.resolved = 1
+    a = lone_reply(rng, clean_bits(rng, False), start + 300, 5, 85, "A")
+    e = lone_reply(rng, clean_bits(rng, False), start + 900, 1, 60, "E")
+    write_case("split_finish", 2500, [d, b, a, e], rng,
+               "B's two partitions finish 56 us apart, with A's pass for B between them")
+
+
 def beam_load(replies, first, last, guard=100):
     # Count the samples in which each beam already carries a strong reply
     load = np.zeros(BEAMS)
@@ -829,7 +874,8 @@ def main():
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
-                  case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting):
+                  case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
+                  case_split_finish):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

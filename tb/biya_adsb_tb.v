@@ -2248,6 +2248,11 @@ module biya_adsb_tb;
         // Start again from reset for two passes over one window
         start_functional(60.0);
         run_case_simple("two_passes", 1);
+        check_sticky("after two_passes", 1'b1);
+
+        // Start again from reset for a pass that merges between the finishes of B's two partitions
+        start_functional(60.0);
+        run_case_simple("split_finish", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
