@@ -745,9 +745,6 @@ def case_stop_waiting(seed=117):
                "CTRL.pass_enable clear from vector %d, while pairs wait for the engine, to vector %d" % STOP_WAITING)
 
 
-SPLIT_START = 800
-
-
 def case_split_finish(seed=133):
     # B is short, strongest on beam 5 of partition 1 and weaker on beam 13 of partition 3,
     # where it comes under D and so slices 112 bits. Partition 1 finishes B 56 us before
@@ -756,7 +753,7 @@ def case_split_finish(seed=133):
     # partition 0. B's message must follow the last finish. D fails parity, so it starts no
     # pass of its own, and it ends before A begins, so A's pass does not take it.
     rng = np.random.default_rng(seed)
-    start = SPLIT_START
+    start = 800
     d = lone_reply(rng, clean_bits(rng, False, parity=False), start - 400, 14, 60, "D")
     d.required = 0
     d.note = "parity turned"
