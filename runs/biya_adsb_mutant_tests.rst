@@ -6,7 +6,7 @@ Two mutants of sign-off's draw at the top had no test after S4: ``slot_array.v:1
 Slot 4 of partition 2
 ---------------------
 
-The mutant ties ``accepted & decide_overlap[slot]`` to 0 for ``u_quad2.u_slots.g_slot[4].u_slot.mark``, so the reply in that slot is never marked overlapped. The only reply that the bench puts in that slot is R4 of case ``full_slots``, which is under R0 and fails parity, so the scheduler drops it without a message. The model also shows that R4 is not marked at all: A's measured level (698) falls short of twice R4's (392), so only B in slot 5 is marked. Giving R4 good parity makes R4 a stronger reply with R1, R2 and B under it, which starts passes and takes B's own bits away from the scene that tests slot 5.
+The mutant ties ``accepted & decide_overlap[slot]`` to 0 for ``u_quad2.u_slots.g_slot[4].u_slot.mark``, so the reply in that slot is never marked overlapped. Case ``full_slots`` is the one written to fill that slot, and its reply there, R4, is under R0 and fails parity, so the scheduler drops it without a message. The model also shows that R4 is not marked at all: A's measured level (698) falls short of twice R4's (392), so only B in slot 5 is marked. Giving R4 good parity makes R4 a stronger reply with R1, R2 and B under it, so passes start, and a pass over B would replace the own bits on which the test of slot 5 rests.
 
 The overlapped mark reaches a message only through a reply that is queued. A reply with good parity that is marked overlapped becomes a stronger reply for any weaker one that it covers, so the new scene queues a failed reply instead: ``CTRL.keep_failed`` is set, and a failed reply that is not under is queued after its last check. The second scene of ``full_slots`` begins at vector 3,200, once A of the first scene has finished:
 
@@ -190,5 +190,6 @@ What failed or went unchecked
 
 - The other writes of the ``scheduler.v:1044`` mutant were followed by reading the RTL, not over all inputs. No case plays the second path above, a second pass over a B whose flag a merge has cleared.
 - R0 of ``full_slots`` is marked overlapped in the truth but not by the model, which ``make model`` counts as one flag difference. It was so before this change. S0 of the second scene is queued with 34 wrong bits, because X covers it on beam 8. Both match the model, and neither reply is required.
-- The gate-level runs and the probe build (``make probe-bench``) were not run on the new cases.
+- The earlier attempt with R4 at good parity failed in the scenes after ``full_slots`` with ``STATUS 0x00 lacks expected bits 0x04``. The cause is in the bench: ``check_passes`` adds ``STATUS.pass_skip`` to the expected bits when the model skipped a pass, and the scenes that follow start from a reset without clearing that expectation. No case of run ``multibeam`` skips a pass, so the bench was left as it is.
+- The gate-level runs were not run on the new cases.
 - The hand-applied mutants follow the mutant's text and the mutated netlist, and are not the netlist that sign-off simulates.
