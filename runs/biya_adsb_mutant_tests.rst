@@ -160,6 +160,8 @@ The survivors left are ``noise_floor.v:56``, ``pass_sequencer.v:101`` and ``wind
 
 Because the partition's mutants check also runs the top's bench, ``signoff run signoff/beam_quad.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants2.bq.cov`` was run on the same commit as well. It passed with the figures of the partition's check in ``make ci`` at commit f4e521b: 99.4% of lines (709 of 713), 99.3% of branches (274 of 276), 30 of 30 mutants over all modules and 20 of 20 in control logic, with ``event_output.v:229`` set aside by sign-off's rule for the order of words.
 
+``make probe-bench`` (the bench built with ``RTL_PROBES``) passed all twelve runs on the new cases too (commit 7948cfe), with the time base preset in run ``lead``. Its load-wait probe found every wait ended in the cycle it began, and its run ``collide`` made 166 checks against the 98 of sign-off's bench, run ``multibeam`` 6,288 against 5,924. The build took 34 minutes of one CPU.
+
 Bench time
 ----------
 
@@ -191,5 +193,5 @@ What failed or went unchecked
 - The other writes of the ``scheduler.v:1044`` mutant were followed by reading the RTL, not over all inputs. No case plays the second path above, a second pass over a B whose flag a merge has cleared.
 - R0 of ``full_slots`` is marked overlapped in the truth but not by the model, which ``make model`` counts as one flag difference. It was so before this change. S0 of the second scene is queued with 34 wrong bits, because X covers it on beam 8. Both match the model, and neither reply is required.
 - The earlier attempt with R4 at good parity failed in the scenes after ``full_slots`` with ``STATUS 0x00 lacks expected bits 0x04``. The cause is in the bench: ``check_passes`` adds ``STATUS.pass_skip`` to the expected bits when the model skipped a pass, and the scenes that follow start from a reset without clearing that expectation. No case of run ``multibeam`` skips a pass, so the bench was left as it is.
-- The gate-level runs were not run on the new cases.
+- The gate-level runs were not run on the new cases, and the probe build's bad target (``make probe-bench-bad``) was not run again.
 - The hand-applied mutants follow the mutant's text and the mutated netlist, and are not the netlist that sign-off simulates.
