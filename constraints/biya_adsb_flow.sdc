@@ -125,7 +125,7 @@ proc add_shift_clocks {} {
     set_false_path -from $other_clocks -to [get_clocks $shift_clocks]
     set_false_path -from [get_clocks $shift_clocks] -to $other_clocks
 
-    # Cut the partitions' functional pins on the shift clocks
+    # Bound the partitions' functional pins on the shift clocks
     # Every flop behind a partition's functional input, and every top flop
     # that a functional output reaches, takes its scan input while the chains
     # shift, as sign-off's shift mode holds scan_en at 1. Left timed, the 8 ns
@@ -136,8 +136,9 @@ proc add_shift_clocks {} {
     set quad_outputs {win_rd_data win_rd_valid evt_valid evt_last evt_data cfg_rdata cfg_ack}
     foreach quad {0 1 2 3} {
         foreach port $quad_inputs {
-            set_false_path -from [get_clocks $shift_clocks] \
-                -to [get_pins -filter "direction == input" u_quad$quad/${port}*]
+            set pins [get_pins -filter "direction == input" u_quad$quad/${port}*]
+            set_max_delay 8.695 -ignore_clock_latency -from [get_clocks $shift_clocks] -to $pins
+            set_false_path -hold -from [get_clocks $shift_clocks] -to $pins
         }
         foreach port $quad_outputs {
             set_false_path -from [get_clocks $shift_clocks] \

@@ -50,7 +50,8 @@ set_false_path -hold -to $functional_outputs
 # which takes its scan input while scan_en is 1, so no partition flop captures
 # them in this mode. The partition's timing view still checks them against the
 # partition's clock, without the scan enable's condition, and on the tenth run
-# read 8 ns from tclk_top's edge to tclk_q0's into win_wr_row (-1.07 ns).
+# read 8 ns from tclk_top's edge to tclk_q0's into win_wr_row (-1.07 ns). They
+# keep one main clock period, as the functional ports do.
 # make check-quad-inputs proves the structure on the partition's netlist.
 set quad_functional_inputs {smp_valid smp_data win_rd_req win_rd_bank win_rd_row win_wr_req win_wr_bank
     win_wr_row win_wr_data evt_ready cfg_req cfg_we cfg_addr cfg_wdata}
@@ -63,7 +64,9 @@ foreach quad {0 1 2 3} {
 if {[llength $quad_input_pins] != 784} {
     error "Shift constraints: [llength $quad_input_pins] partition functional input pins, not 784"
 }
-set_false_path -to $quad_input_pins
+# Bounded like the functional ports, with no hold relation.
+set_max_delay 8.695 -ignore_clock_latency -to $quad_input_pins
+set_false_path -hold -to $quad_input_pins
 
 # Scan ports
 # Each partition's chains start on its own test clock, and every chain ends in

@@ -9,7 +9,7 @@ Changes
 - Row orientation. The tenth run's 277 supply pins cut off from the rails were 34 repair and hold buffers that global route's repair had added in R0 on MX rows. Incremental legalization leaves a cell where repair put it when that site is free, with the orientation it was created with. ``flow/common/row_orient.tcl`` turns such cells to their row's orientation after every incremental legalization at the tree and at global route, and in the routed ECO. At global route it turned 26 cells.
 - Partition clock pins. The tree balanced the partitions' clock pins short of the partitions' own insertion, so their registers launched about 0.7 ns before the top's on the tenth run, and hold from their event outputs into the event merge missed. ``flow/biya_adsb/quad_clock_delay.tcl`` puts clock buffers between each partition's clock multiplexer and its pin until the pin's arrival plus the middle of the partition's insertion (1.927 ns at the slow corner, from its Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path``) reaches the top's mean register arrival.
 - Band tracks. Metal3 and Metal5 keep 75% and 95% of their tracks at global route, where they kept 50% and 85%.
-- Shift constraints. Every functional input of the partition is registered straight into a scan flop, which takes its scan input while ``scan_en`` is 1. The partition's timing view checks the pin without that condition. Sign-off's shift mode now leaves these 784 pins untimed, the flow cuts them and the partitions' functional outputs on the shift clocks, and ``make check-quad-inputs`` proves the structure on the partition's routed netlist (196 input pins, 16 without loads, reach 180 scan flop D pins, each with ``scan_en`` on its SCE). With ``test_mode`` among the pins the check fails.
+- Shift constraints. Every functional input of the partition is registered straight into a scan flop, which takes its scan input while ``scan_en`` is 1. The partition's timing view checks the pin without that condition. Sign-off's shift mode now bounds these 784 pins by one main clock period with no hold check, as it does the functional ports (a false path alone fails sign-off's check that every crossing has a bound), the flow does the same on the shift clocks and cuts the partitions' functional outputs there, and ``make check-quad-inputs`` proves the structure on the partition's routed netlist (196 input pins, 16 without loads, reach 180 scan flop D pins, each with ``scan_en`` on its SCE). With ``test_mode`` among the pins the check fails.
 - Segment heads. Each top segment head behind a partition's lockup latch whose scan input misses shift setup gets up to six clock buffers on its own clock pin in the routed ECO (``flow/biya_adsb/eco_scan_heads.tcl``).
 
 Placement and tree

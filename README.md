@@ -62,7 +62,7 @@ Open, each with its cause:
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
-- The eleventh run of the top (runs/biya_adsb_route11.rst) builds it from synthesis with the second review's RTL and the partition's run G views, the hub fenced by unit. Its tree's repair ends at +0.07 ns of setup and +0.04 ns of hold on scaled placement estimates, against -0.54 ns with the hub free. The partitions' clock pins get clock buffers up to the top's mean register arrival less the partition's own insertion, cells that incremental legalization leaves in place are turned to their row's orientation (the cause of the tenth run's 277 cut-off supply pins), and Metal3 and Metal5 keep more of their tracks at global route, which then ends with no overflow (17,689 overflows after two rounds with the stock tracks). Sign-off's shift mode leaves the partitions' functional inputs untimed, since each is registered straight into a scan flop that takes its scan input (`make check-quad-inputs`). Global route's repair ended at setup -1.078 ns on 41 endpoints, the worst on a segment head behind partition 1's lockup latch, which the routed ECO clocks later. Detailed routing reached 0 violations in 45 minutes and its antenna repair was still running when this line was written; the ECO, sign-off and own checks on it are not in yet.
+- The eleventh run of the top (runs/biya_adsb_route11.rst) builds it from synthesis with the second review's RTL and the partition's run G views, the hub fenced by unit. Its tree's repair ends at +0.07 ns of setup and +0.04 ns of hold on scaled placement estimates, against -0.54 ns with the hub free. The partitions' clock pins get clock buffers up to the top's mean register arrival less the partition's own insertion, cells that incremental legalization leaves in place are turned to their row's orientation (the cause of the tenth run's 277 cut-off supply pins), and Metal3 and Metal5 keep more of their tracks at global route, which then ends with no overflow (17,689 overflows after two rounds with the stock tracks). Sign-off's shift mode bounds the partitions' functional inputs by one main clock period without a hold check, since each is registered straight into a scan flop that takes its scan input (`make check-quad-inputs`). Global route's repair ended at setup -1.078 ns on 41 endpoints, the worst on a segment head behind partition 1's lockup latch, which the routed ECO clocks later. Detailed routing reached 0 violations in 45 minutes and its antenna repair was still running when this line was written; the ECO, sign-off and own checks on it are not in yet.
 - The tenth run of the top (runs/biya_adsb_route10.rst) takes the ninth run's placement, on the RTL of the freeze and run F's views, with clock nets on Metal4 and above, each top scan segment started beside its partition's pin, a reset tree of strong buffers, slew and capacitance repaired 30% inside the limits, and 0.2 ns of hold margin at the SRAMs' clock pins. After its tree, on estimates, the partitions' clock pins are reached at 1.58 to 1.61 ns and the top's registers at 3.94 to 4.92 ns (2.47 to 2.57 and 4.94 to 5.90 on the ninth run), and the shift path from partition 1's lockup latch is gone. Global routing keeps 16 overflows at the signature SRAM's north-west corner, which the flow now lets through, and detailed routing and five rounds of antenna repair ended with one antenna violation. Sign-off without DRC and LVS reads func setup -1.364 ns on 52 endpoints in the event merge, hold -0.283 ns (fast) and -0.629 ns (capture, slow) from the partitions' event outputs into the event merge, shift setup -1.068 ns on 4 endpoints into partition 0 and shift hold -0.114 ns on `scan_in[25]`; 9 slew and 7 capacitance pins over the limits (155 and 96 on the ninth run); reset recovery is no longer among the worst paths. Its grid check finds 277 supply pins of global route's repair buffers cut off from the rails, and its final report, ECO, DRC, LVS and own checks were not run, so the ninth run stays the top's reference database.
 - The hub's placement (runs/biya_adsb_hub_place.rst): timing-driven global placement now runs, since the nets that stopped the resizer (RSZ-2008) are held through it, and the hub's units are fenced except the combiner. The units are drawn together (the estimate from 1,296 um wide to 175 um), but after the tree the best placement read -0.44 ns on the multiplier path against -0.17 ns on the ninth run's placement, and its global route was stopped after 71 extra rounds. The record lists the wires over 1 mm that call for registers at both ends, and the multiplier's product stage that calls for a split; both are RTL changes that add a cycle and are not made.
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
