@@ -54,4 +54,4 @@ The segment head's path starts at partition 1's lockup latch, which opens on the
 Detailed route
 --------------
 
-Detailed routing reached 0 violations after its 25th iteration in 45 minutes on 8 threads, and found 365 antenna violations.
+Detailed routing reached 0 violations after its 25th iteration in 45 minutes on 8 threads. The router's antenna repair then took three rounds (365, 13 and 1 violations), each routed again to 0 violations, and the stage ended after 2 hours 12 minutes.

@@ -76,7 +76,7 @@ foreach quad {0 1 2 3} {
         set net [$pin getNet]
         set name "quad_clk_delay_${quad}_$count"
         set buffer [odb::dbInst_create $quad_block $buffer_master $name]
-        set out_net [odb::dbNet_create $quad_block $name]
+        set out_net [odb::dbNet_create $quad_block "${name}_net"]
         $out_net setSigType CLOCK
         $pin disconnect
         [$buffer findITerm A] connect $net
