@@ -55,3 +55,38 @@ Detailed route
 --------------
 
 Detailed routing reached 0 violations after its 25th iteration in 45 minutes on 8 threads. The router's antenna repair then took three rounds (365, 13 and 1 violations), each routed again to 0 violations, and the stage ended after 2 hours 12 minutes.
+
+Routed ECO
+----------
+
+The ECO round on the routed database (``flow/common/eco.tcl``) read setup -0.72 ns and hold -0.09 ns on the extracted wires with the flow's SDC. It clocked two segment heads behind partition 1 later (``capture_data[1]`` from -0.334 to +0.118 ns with 5 buffers, ``add_value[27]`` from -0.089 to +0.184 ns with 3), strengthened 241 drivers from the violator list, resized 98 cells for setup and added 77 hold buffers, and ended at setup -0.21 ns and hold +0.12 ns on estimates for the new wires. Legalization then left 5,069 nets to route again, and the incremental global route was still dropping clock nets' non-default rules to clear congestion when this record was written, as the eighth run's ECO did with 5,359 nets. The figures below are from the routed database before the ECO.
+
+Sign-off before the ECO
+-----------------------
+
+Sign-off ran on the routed database before the ECO (``--only``, flow at branch run11c), with the 13 nets that shared an instance's name renamed in a session of its own (``flow/biya_adsb/net_names.tcl``). Before the renaming, its extraction left the partition clock buffers' 11 nets without parasitics and its netlist reader stopped on them, so that structure, crossings, power and IR could not run; the flow now names those nets apart. The shift variant times every mode::
+
+   fail setup/func/slow_1p08V_125C: -0.72126 ns ... u_hub/u_sequencer/delayed$_DFF_PN0_/Q to u_hub/u_lane2.win_wr_data[7]$_DFF_PN0_/D; 69 of 26824 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.059963 ns ... u_sched/u_repair.first_position[3]$_DFF_PN0_/Q to u_sched/u_table.g_entry[7].fields[39]$_DFF_PN0_/SCD; 36 of 26670 endpoints miss
+   fail hold/capture/fast_1p32V_m40C: -0.060975 ns ... u_ahb/xfer_wdata[3]$_DFFE_PN0P_/Q to u_regs/access_addr[9]$_DFFE_PN0P_/SCD; 61 of 39290 endpoints miss
+   fail setup/shift/slow_1p08V_125C: -0.36023 ns ... u_quad1/scan_out[5] to u_hub/u_lane1.capture_data[1]$_DFF_PN0_/SCD; 2 of 26793 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.06096 ns ... u_ahb/xfer_wdata[3]$_DFFE_PN0P_/Q to u_regs/access_addr[9]$_DFFE_PN0P_/SCD; 61 of 25617 endpoints miss
+
+======================================  ======================================  ======================================
+Class                                   Tenth run                               Eleventh run, before the ECO
+======================================  ======================================  ======================================
+func setup, slow                        -1.364 ns, 52 endpoints (event merge)   -0.721 ns, 69 endpoints (sequencer to lane 2's write data)
+func hold, fast                         -0.283 ns, 166 endpoints                -0.060 ns, 36 endpoints (into scan inputs in the scheduler)
+capture hold                            -0.629 ns (slow)                        -0.061 ns (fast), 61 endpoints
+shift setup, slow                       -1.068 ns, 4 endpoints                  -0.360 ns, 2 endpoints (segment heads behind partition 1)
+shift hold, fast                        -0.114 ns (``scan_in[25]``)             -0.061 ns, 61 endpoints (AHB slave into the register block's scan inputs)
+slew over the limit, slow               9 pins                                  1 pin (a hold buffer, 3.18 ns)
+capacitance over the limit, slow        7 pins                                  11 pins (worst 506 fF)
+clock-pin slew, typical                 -                                       6 pins over 150 ps (worst 307 ps, lane 2)
+antenna                                 1 net                                   pass
+grid                                    277 supply pins cut off                 pass
+LVS                                     not run                                 pass
+power and IR, shift                     -                                       55.77 mW, drop 0.168% VSS and 0.122% VDD
+======================================  ======================================  ======================================
+
+Structure, crossings, placement, macros, routing, parasitics, corners, sdc, constrained, exceptions and levels pass too.
