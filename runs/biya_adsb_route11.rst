@@ -59,7 +59,7 @@ Detailed routing reached 0 violations after its 25th iteration in 45 minutes on 
 Routed ECO
 ----------
 
-The ECO round on the routed database (``flow/common/eco.tcl``) read setup -0.72 ns and hold -0.09 ns on the extracted wires with the flow's SDC. It clocked two segment heads behind partition 1 later (``capture_data[1]`` from -0.334 to +0.118 ns with 5 buffers, ``add_value[27]`` from -0.089 to +0.184 ns with 3), strengthened 241 drivers from the violator list, resized 98 cells for setup and added 77 hold buffers, and ended at setup -0.21 ns and hold +0.12 ns on estimates for the new wires. Legalization then left 5,069 nets to route again, and the incremental global route was still dropping clock nets' non-default rules to clear congestion when this record was written, as the eighth run's ECO did with 5,359 nets. The figures below are from the routed database before the ECO.
+The ECO round on the routed database (``flow/common/eco.tcl``) read setup -0.72 ns and hold -0.09 ns on the extracted wires with the flow's SDC. It clocked two segment heads behind partition 1 later (``capture_data[1]`` from -0.334 to +0.118 ns with 5 buffers, ``add_value[27]`` from -0.089 to +0.184 ns with 3), strengthened 241 drivers from the violator list, resized 98 cells for setup and added 77 hold buffers, and ended at setup -0.21 ns and hold +0.12 ns on estimates for the new wires. Legalization then left 5,069 nets to route again. Their incremental global route ran for 37 minutes, dropping the non-default rules of 17 clock nets to clear congestion, as the eighth run's ECO did with 5,359 nets, and it was stopped unfinished. The driver list is taken against 2.5 ns and 0.3 pF on the flow's slow-corner extraction, which takes 12% more wire capacitance than the extraction rules, and gave 241 drivers where sign-off counts 1 slew and 11 capacitance pins over the Liberty limits. The next round should take its drivers from sign-off's own list, so that the two segment heads, the hold buffers and about a dozen drivers move few neighbours. The figures below are from the routed database before the ECO.
 
 Sign-off before the ECO
 -----------------------
@@ -90,3 +90,32 @@ power and IR, shift                     -                                       
 ======================================  ======================================  ======================================
 
 Structure, crossings, placement, macros, routing, parasitics, corners, sdc, constrained, exceptions and levels pass too.
+
+The func variant, with power, IR, LVS and levels only, measured 153.6 mW in the functional workload with each partition at its own functional run's power (the tenth run's counted each at its shift figure), and a drop of 0.472% on VSS and 0.325% on VDD against 1.1%. LVS passed in 12 minutes. DRC, the benches, gatesim, equivalence, the RTL comparison and the goals were not run on this database.
+
+Own checks
+----------
+
+On the same database (flow's own extraction in ``6_final.spef``, which was written before the nets were renamed, so 11 partition clock nets lack part of their parasitics there):
+
+============================  ============================================================  ========
+Check                         Result                                                        Verdict
+============================  ============================================================  ========
+hold buffers                  2,037 cells, 2.30% of the cell area (limit 10%)               pass
+chain rules                   32 chains of 831 to 833 flops, 1.001 of the mean              pass
+shift simulation              32 chains with the five staggered clocks                      pass
+keep-out                      no shape below TopMetal2 and no cell in the box               pass
+clock tree                    clk skew 2.245 ns (0.435), insertion 1.948 to 4.193 ns (2.17)  fail
+flat timing                   see below                                                     fail
+============================  ============================================================  ========
+
+Flat timing with the partitions' run G netlists reads func setup -2.604 ns, from ``scan_in[16]`` into a scan input inside partition 2 through eleven hold delay cells (about 7 ns) that repair added for shift and capture hold on that port, func, capture and shift hold -0.087 ns at the fast corner on the scheduler's scan path that sign-off also reports, and shift setup -0.418 ns from ``u_regs/access_addr[9]`` into partition 0's input register ``cfg_addr_q[7]``. The last is the path that sign-off's shift mode bounds at the partition's pin, which names a hierarchical pin in the flat netlist and so does not bound it there. The eleven delay cells on one scan input are not explained yet.
+
+Not run or still open
+---------------------
+
+- The ECO round was stopped in its incremental global route, so no routed database after an ECO exists, and every figure above is from before it.
+- DRC was not run on the eleventh run. It needs the machine alone for about 45 minutes.
+- The benches, gatesim, equivalence, the RTL comparison and the goals were not run in sign-off on this database, and no full ``signoff run`` without ``--only`` was made.
+- The exit criteria (``make exit-criteria``) and the hand-off views were not taken from this run.
+- The flow's ``6_final.spef`` and the own checks that read it keep the naming fault of the partition clock nets; sign-off's own extraction ran after the renaming.
