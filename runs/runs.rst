@@ -396,3 +396,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations
      - -
      - beam_quad_route_g.rst
+   * - eleventh run: second review's RTL, run G views, fenced hub, band tracks, partition clock delay
+     - biya_adsb
+     - routed and filled; sign-off subsets before the ECO, ECO stopped in its incremental route
+     - -0.721 (sign-off, func); -0.360 in shift
+     - -12.93 (func)
+     - -0.060 (func, fast); -0.061 (capture and shift, fast)
+     - 0
+     - 0 router violations; antenna, grid and LVS pass
+     - 1,446,478
+     - biya_adsb_route11.rst
