@@ -3,7 +3,7 @@ Biya-ADSB integration notes
 
 ``biya_adsb`` is a hard block of 4,233.6 x 3,024 um in IHP SG13G2. It holds four hardened ``beam_quad`` partitions, two 256x64 SRAMs and its own logic, and it uses Metal1 to TopMetal2. Its ports, registers and message formats are given in the interface document (Biya-ADSB interface), and its function, clocking and floorplan in the specification (Biya-ADSB specification). These notes tell you what you need to place the block in the chip, feed it, time it and test it.
 
-The figures below come from the ninth routed run of the top (runs/biya_adsb_route9.rst) and run F of the partition (runs/beam_quad_route_f.rst), and from the sign-off runs on those databases. The partition is signed off on run F, and the top is not signed off on the ninth run. The final run will give new figures, and every figure marked "ninth run" or "run F" will change with it. The outline, the pins' edges and layers, the taps, clocks, resets and budgets are set by the floorplan scripts and the constraints and will not change. The pin positions in the table are those of the ninth run, and the final run's abstract gives them exactly.
+The figures below come from the ninth routed run of the top (runs/biya_adsb_route9.rst) and run F of the partition (runs/beam_quad_route_f.rst), and from the sign-off runs on those databases. The partition is signed off on run F, and the top is not signed off on the ninth run. The final run will give new figures, and every figure marked "ninth run" or "run F" will change with it. The eleventh run (runs/biya_adsb_route11.rst), built on the partition's run G, is the latest routed top, but no hand-off set was collected from it. Two of its changes reach you: in shift mode the partitions' functional inputs are bounded by one main clock period without a hold check (constraints/biya_adsb_shift.sdc), and each partition's clock pin sits behind 2 to 4 clock buffers that bring its registers level with the top's. The outline, the pins' edges and layers, the taps, clocks, resets and budgets are set by the floorplan scripts and the constraints and will not change. The pin positions in the table are those of the ninth run, and the final run's abstract gives them exactly.
 
 Hand-off set
 ------------
