@@ -86,12 +86,13 @@ clock-pin slew, typical                 -                                       
 antenna                                 1 net                                   pass
 grid                                    277 supply pins cut off                 pass
 LVS                                     not run                                 pass
+DRC                                     not run                                 pass (run alone, 41 minutes)
 power and IR, shift                     -                                       55.77 mW, drop 0.168% VSS and 0.122% VDD
 ======================================  ======================================  ======================================
 
 Structure, crossings, placement, macros, routing, parasitics, corners, sdc, constrained, exceptions and levels pass too.
 
-The func variant, with power, IR, LVS and levels only, measured 153.6 mW in the functional workload with each partition at its own functional run's power (the tenth run's counted each at its shift figure), and a drop of 0.472% on VSS and 0.325% on VDD against 1.1%. LVS passed in 12 minutes. DRC, the benches, gatesim, equivalence, the RTL comparison and the goals were not run on this database.
+The func variant, with power, IR, LVS and levels only, measured 153.6 mW in the functional workload with each partition at its own functional run's power (the tenth run's counted each at its shift figure), and a drop of 0.472% on VSS and 0.325% on VDD against 1.1%. LVS passed in 12 minutes. DRC, run alone with ``--only lock,design,drc``, passed in 41 minutes (partition and SRAM taken as black boxes by their own reports, density not checked). The benches, gatesim, equivalence, the RTL comparison and the goals were not run on this database.
 
 Own checks
 ----------
@@ -115,7 +116,6 @@ Not run or still open
 ---------------------
 
 - The ECO round was stopped in its incremental global route, so no routed database after an ECO exists, and every figure above is from before it.
-- DRC was not run on the eleventh run. It needs the machine alone for about 45 minutes.
 - The benches, gatesim, equivalence, the RTL comparison and the goals were not run in sign-off on this database, and no full ``signoff run`` without ``--only`` was made.
 - The exit criteria (``make exit-criteria``) and the hand-off views were not taken from this run.
 - The flow's ``6_final.spef`` and the own checks that read it keep the naming fault of the partition clock nets; sign-off's own extraction ran after the renaming.
