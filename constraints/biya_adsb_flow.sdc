@@ -92,6 +92,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_output_delay {*}$test_outside -min 0.0 [get_ports {scan_out[*]}]
     set_input_delay {*}$test_outside -max 20.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$test_outside -min 0.0 -add_delay [get_ports scan_en]
+
+    # Functional bound on the scan inputs, kept on the main clock
+    # Functional mode bounds every path from scan_in to one main period from
+    # the pin, and the hold delay cells that repair put on the test clocks'
+    # paths into the partitions count against it: on the eleventh run
+    # scan_in[16] reached u_quad2 after 10.1 ns at the slow corner. The port
+    # gets a main clock input delay of zero beside the test clocks' and the
+    # bound to endpoints on the main clock, which the test clocks' paths do not
+    # reach past the false paths above.
+    set_input_delay 0.0 -clock clk -add_delay [get_ports {scan_in[*]}]
+    set_max_delay 8.695 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk]
+    set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk]
 }
 
 # Shift clocks

@@ -761,6 +761,9 @@ module biya_adsb_tb;
         rst_n = 1'b0;
         ahb_hresetn = 1'b0;
         reset_seen = 1'b1;
+        // The reset clears STATUS.pass_skip with PASS_SKIPS, so a skipped pass
+        // that an earlier scene expected is no longer expected after it
+        top_must = top_must & ~S_PASS_SKIP;
         #(length_ns);
         @(posedge hclk);
         #(DRIVE_NS);

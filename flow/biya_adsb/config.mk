@@ -191,9 +191,24 @@ export ECO_SETUP_SKIP_BUFFERING = 1
 # The drivers to strengthen are those over the Liberty limits themselves. At
 # 80% of them the eighth run's ECO took 692 drivers, legalization then moved
 # neighbours by 70 mm in all, and the incremental global route of the 5,359
-# nets that it touched had not ended after 35 minutes.
-export ECO_DRIVER_SLEW_NS = 2.5
-export ECO_DRIVER_CAP_PF = 0.3
+# nets that it touched had not ended after 35 minutes. Design-wide limits of
+# 2.5 ns and 0.3 pF still took 241 drivers on the eleventh run, since they
+# also hold the partitions' input pins and the strongest buffers, and its
+# global route of 5,069 nets was stopped after 37 minutes.
+export ECO_DRIVER_LIMITS = liberty
+# Hold is repaired to 0.05 ns. At 0.12 ns the twelfth run's ECO found 1,886
+# endpoints below the margin and added some 1,500 buffers, where 55 met hold;
+# the flow already reads the SRAMs' data pins with 0.2 ns more uncertainty than
+# sign-off.
+export ECO_HOLD_MARGIN = 0.05
+# The incremental route of the ECO's nets is bounded to five rounds against
+# congestion and may leave some for the detailed router: with the router's
+# own bound the twelfth run's route of 1,476 nets ran 20 minutes unfinished,
+# dropping the non-default rules of clock nets that it had not been asked to
+# route.
+export ECO_GRT_ARGS = -congestion_iterations 5 -allow_congestion -verbose
+# Setup misses that sizing leaves get later register clocks
+export ECO_LEVEL_SETUP_TCL = $(LEVEL_DIR)/eco_late_clocks.tcl
 
 # Runs
 # Eight threads from the routed run on, where detailed routing of the top took

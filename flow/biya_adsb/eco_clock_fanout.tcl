@@ -55,5 +55,8 @@ set_max_fanout 8 [current_design]
 # Clock the late segment heads later
 source [file join [file dirname [info script]] eco_scan_heads.tcl]
 
+# Give the hold delay cells' long wires to buffers
+source [file join [file dirname [info script]] eco_delay_cells.tcl]
+
 # Keep net names apart from instance names
 source [file join [file dirname [info script]] net_names.tcl]

@@ -8,6 +8,7 @@
 # misses gets clock buffers on its own clock pin, up to six, until the scan
 # input meets setup with 0.1 ns to spare. Its functional paths are repaired
 # afterwards with the rest.
+source [file join [file dirname [info script]] eco_clock_buffer.tcl]
 set head_buffer sg13g2_buf_2
 set head_margin 0.1
 set head_limit 6
@@ -22,22 +23,11 @@ foreach quad {0 1 2 3} {
             }
             set head [get_cells -of_objects $load]
             set head_name [get_full_name $head]
-            set slack [get_property $load slack_max]
-            set start $slack
-            set count 0
-            while {$slack < $head_margin && $count < $head_limit} {
-                set clock_pin [get_pins $head_name/CLK]
-                set clock_net [get_nets -of_objects $clock_pin]
-                lassign [[sta::sta_to_db_inst $head] getLocation] x y
-                insert_buffer -net [get_full_name $clock_net] -load_pins $clock_pin -buffer_cell $head_buffer \
-                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                    -buffer_name eco_head_clock_$head_buffers -net_name eco_head_clock_net_$head_buffers
-                incr head_buffers
-                incr count
-                set slack [get_property $load slack_max]
-            }
+            lassign [clock_register_later $head $load $head_margin $head_limit $head_buffer eco_head_clock] \
+                start slack count
             if {$count > 0} {
                 incr skewed
+                incr head_buffers $count
                 puts [format "ECO: segment head %s from %.3f to %.3f ns with %d clock buffers" \
                     $head_name $start $slack $count]
             }

@@ -174,10 +174,19 @@ if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
 # two slew and one capacitance miss were left at sign-off.
 # A level can take its list against other limits (ECO_DRIVER_SLEW_NS,
 # ECO_DRIVER_CAP_PF).
-set driver_slew [expr {[info exists ::env(ECO_DRIVER_SLEW_NS)] ? $::env(ECO_DRIVER_SLEW_NS) : 2.0}]
-set driver_cap [expr {[info exists ::env(ECO_DRIVER_CAP_PF)] ? $::env(ECO_DRIVER_CAP_PF) : 0.24}]
-set_max_transition $driver_slew [current_design]
-set_max_capacitance $driver_cap [current_design]
+# With ECO_DRIVER_LIMITS set to liberty, the list is taken against the Liberty
+# limits alone, as sign-off checks them. A design-wide limit also holds the
+# partitions' input pins and the strongest buffers, whose Liberty limits are
+# wider: at 2.5 ns and 0.3 pF the eleventh top run's list held 241 drivers
+# where sign-off found 12 pins over.
+if {[info exists ::env(ECO_DRIVER_LIMITS)] && $::env(ECO_DRIVER_LIMITS) eq "liberty"} {
+    puts "ECO: drivers taken against the Liberty limits"
+} else {
+    set driver_slew [expr {[info exists ::env(ECO_DRIVER_SLEW_NS)] ? $::env(ECO_DRIVER_SLEW_NS) : 2.0}]
+    set driver_cap [expr {[info exists ::env(ECO_DRIVER_CAP_PF)] ? $::env(ECO_DRIVER_CAP_PF) : 0.24}]
+    set_max_transition $driver_slew [current_design]
+    set_max_capacitance $driver_cap [current_design]
+}
 set violators $results/eco_violators.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators
 set drivers [dict create]
@@ -219,7 +228,6 @@ dict for {driver net} $drivers {
     incr strengthened
 }
 puts "ECO: $strengthened drivers strengthened"
-puts "ECO: $strengthened drivers strengthened"
 
 # Repair setup, then hold last
 # Hold comes after every other change. A stronger driver that the step above
@@ -232,7 +240,13 @@ if {[info exists ::env(ECO_SETUP_SKIP_BUFFERING)] && $::env(ECO_SETUP_SKIP_BUFFE
     lappend setup_args -skip_buffering
 }
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal {*}$setup_args -verbose
-repair_timing -hold -hold_margin 0.12 -verbose
+# A level can take the setup misses that sizing leaves before hold is repaired
+if {[info exists ::env(ECO_LEVEL_SETUP_TCL)]} {
+    source $::env(ECO_LEVEL_SETUP_TCL)
+}
+# A level can ask another hold margin (ECO_HOLD_MARGIN, in ns)
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.12}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 puts "ECO repaired, on estimated parasitics for new wires:"
 report_worst_slack -max
 report_worst_slack -min
@@ -246,6 +260,16 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+set movable [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict incr movable [[$inst getMaster] getName]
+    }
+}
+puts "ECO: [llength [dict keys $movable]] masters among the cells left to legalize:"
+dict for {master count} $movable {
+    puts "  $master $count"
 }
 detailed_placement
 foreach inst $locked {
@@ -286,7 +310,11 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+# A level can bound the incremental route (ECO_GRT_ARGS), which otherwise
+# repeats its rounds against congestion each time it drops a clock net's
+# non-default rule: the eleventh top run's ran 37 minutes unfinished.
+set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : {}}]
+global_route -end_incremental {*}$grt_args
 
 # Route again and repair antennas
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
