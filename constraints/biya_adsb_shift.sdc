@@ -64,9 +64,18 @@ foreach quad {0 1 2 3} {
 if {[llength $quad_input_pins] != 784} {
     error "Shift constraints: [llength $quad_input_pins] partition functional input pins, not 784"
 }
-# Bounded like the functional ports, with no hold relation.
-set_max_delay 8.695 -ignore_clock_latency -to $quad_input_pins
-set_false_path -hold -to $quad_input_pins
+# Bounded like the functional ports, with no hold relation. Where the
+# partitions are read as netlists, as flat timing reads them, the pins are
+# hierarchical and no endpoint, and the bound goes through them to the flops
+# behind: the eleventh run's flat timing read -0.418 ns into u_quad0's
+# cfg_addr register on the shift clocks.
+if {[get_property [lindex $quad_input_pins 0] is_hierarchical]} {
+    set_max_delay 8.695 -ignore_clock_latency -through $quad_input_pins
+    set_false_path -hold -through $quad_input_pins
+} else {
+    set_max_delay 8.695 -ignore_clock_latency -to $quad_input_pins
+    set_false_path -hold -to $quad_input_pins
+}
 
 # Scan ports
 # Each partition's chains start on its own test clock, and every chain ends in

@@ -168,11 +168,13 @@ route-image-%:
 # run since the last ECO. The stamp holds the checksum of the ECO's scripts,
 # so that the rounds run again when their content changes.
 eco_stamp = $(call results,$(1))/5_2_eco.done
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/common/,eco.tcl extract.tcl rc_corners.tcl)
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/common/,eco.tcl eco_antennas.tcl extract.tcl rc_corners.tcl)
 eco_round = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract.tcl \
 		RUN_LOG_NAME_STEM=$(2)_extract EXTRACT_STAGE=$(2) && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=$(3)_eco ECO_INPUT=$(2) ECO_OUTPUT=$(3)
+		RUN_LOG_NAME_STEM=$(3)_eco ECO_INPUT=$(2) ECO_OUTPUT=$(3) && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_antennas.tcl \
+		RUN_LOG_NAME_STEM=$(3)_eco_antennas ECO_OUTPUT=$(3)
 # The top takes one round. Its first round had 7,583 nets to route again, and
 # their incremental global route had not ended after 80 minutes.
 ECO_ROUNDS_biya_adsb = 1

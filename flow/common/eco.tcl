@@ -23,15 +23,8 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-# Annotate the routed wires and report
+# Annotate the routed wires and report (report_annotated, in rc_corners.tcl)
 # extract.tcl has extracted the input database in a session of its own.
-proc report_annotated {label spef} {
-    read_corner_spefs $spef
-    puts "ECO $label:"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
 
 # Note every cell's place and master, and every net's pins
 proc net_pins {net} {
@@ -316,23 +309,12 @@ puts "ECO: [dict size $touched] nets to route again"
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : {}}]
 global_route -end_incremental {*}$grt_args
 
-# Route again and repair antennas
+# Route again
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# Save the result, then report it on new parasitics
-set output $::env(ECO_OUTPUT)
-orfs_write_db $results/$output.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/$output.spef
-write_corner_spefs $results/$output.spef
-report_annotated after $results/$output.spef
+# Antenna repair, the result and its report follow in eco_antennas.tcl, in a
+# session of its own, from this database
+orfs_write_db $results/$::env(ECO_OUTPUT)_routed.odb

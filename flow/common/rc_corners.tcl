@@ -73,3 +73,13 @@ proc scale_estimate_rc {} {
         puts "RC corners: estimates at $corner take $scale of the platform's capacitance"
     }
 }
+
+# Read a routed database's corner SPEFs and report its slack and electrical
+# misses, as the routed ECO does before and after its changes
+proc report_annotated {label spef} {
+    read_corner_spefs $spef
+    puts "ECO $label:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
