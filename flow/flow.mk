@@ -175,15 +175,20 @@ eco_round = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract
 		RUN_LOG_NAME_STEM=$(3)_eco ECO_INPUT=$(2) ECO_OUTPUT=$(3) && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_antennas.tcl \
 		RUN_LOG_NAME_STEM=$(3)_eco_antennas ECO_OUTPUT=$(3)
-# The top takes one round. Its first round had 7,583 nets to route again, and
-# their incremental global route had not ended after 80 minutes.
-ECO_ROUNDS_biya_adsb = 1
+# The top takes no round: its router's database goes on to fill as it is.
+# Its first round on the eighth run had 7,583 nets to route again, and their
+# incremental global route had not ended after 80 minutes; on the twelfth run
+# the round routed 53 of its 1,476 nets around the die from pins that the
+# incremental global route placed at the die's origin (runs/biya_adsb_route12.rst).
+ECO_ROUNDS_biya_adsb = 0
 eco-%: sram-views
 	$(call orfs,$*) route
 	if [ ! -f $(call eco_stamp,$*) ] || [ $(call results,$*)/5_2_route.odb -nt $(call eco_stamp,$*) ]; then \
 		cp $(call results,$*)/5_2_route.odb $(call results,$*)/5_2_route_pre_eco.odb && rm -f $(call eco_stamp,$*); fi
 	if ! cat $(ECO_SCRIPTS) | sha256sum | cmp -s - $(call eco_stamp,$*); then \
-		if [ "$(ECO_ROUNDS_$*)" = 1 ]; then \
+		if [ "$(ECO_ROUNDS_$*)" = 0 ]; then \
+			cp $(call results,$*)/5_2_route_pre_eco.odb $(call results,$*)/5_2_route.odb; \
+		elif [ "$(ECO_ROUNDS_$*)" = 1 ]; then \
 			$(call eco_round,$*,5_2_route_pre_eco,5_2_route); \
 		else \
 			$(call eco_round,$*,5_2_route_pre_eco,5_2_route_eco1) && \

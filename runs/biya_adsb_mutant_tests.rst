@@ -192,6 +192,6 @@ What failed or went unchecked
 
 - The other writes of the ``scheduler.v:1044`` mutant were followed by reading the RTL, not over all inputs. No case plays the second path above, a second pass over a B whose flag a merge has cleared.
 - R0 of ``full_slots`` is marked overlapped in the truth but not by the model, which ``make model`` counts as one flag difference. It was so before this change. S0 of the second scene is queued with 34 wrong bits, because X covers it on beam 8. Both match the model, and neither reply is required.
-- The earlier attempt with R4 at good parity failed in the scenes after ``full_slots`` with ``STATUS 0x00 lacks expected bits 0x04``. The cause is in the bench: ``check_passes`` adds ``STATUS.pass_skip`` to the expected bits when the model skipped a pass, and the scenes that follow start from a reset without clearing that expectation. No case of run ``multibeam`` skips a pass, so the bench was left as it is.
+- The earlier attempt with R4 at good parity failed in the scenes after ``full_slots`` with ``STATUS 0x00 lacks expected bits 0x04``. The cause is in the bench: ``check_passes`` adds ``STATUS.pass_skip`` to the expected bits when the model skipped a pass, and the scenes that follow start from a reset without clearing that expectation. No case of run ``multibeam`` skips a pass, so the bench was left as it is then. Since commit 33802fe ``apply_resets`` takes ``STATUS.pass_skip`` out of the expected bits, since the reset clears it, and sign-off's bench check passes with that (lock, design and bench, all twelve runs).
 - The gate-level runs were not run on the new cases, and the probe build's bad target (``make probe-bench-bad``) was not run again.
 - The hand-applied mutants follow the mutant's text and the mutated netlist, and are not the netlist that sign-off simulates.

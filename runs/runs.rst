@@ -406,3 +406,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations; antenna, grid and LVS pass
      - 1,446,478
      - biya_adsb_route11.rst
+   * - twelfth run: routed ECO on the eleventh run's database (drivers against the Liberty limits, relieved delay cells, late register clocks)
+     - biya_adsb
+     - ECO repaired and routed (attempt 3) but 53 rerouted nets detoured around the die; no database kept, the top takes no ECO round
+     - +0.06 on estimates after repair; -9.60 on the detoured routing (flow's extraction)
+     - -
+     - +0.05 on estimates after repair; -4.94 on the detoured routing
+     - 398 (incremental route, congestion allowed)
+     - 0 router violations, no antenna left
+     - -
+     - biya_adsb_route12.rst

@@ -201,9 +201,9 @@ export ECO_DRIVER_LIMITS = liberty
 # the flow already reads the SRAMs' data pins with 0.2 ns more uncertainty than
 # sign-off.
 export ECO_HOLD_MARGIN = 0.05
-# The incremental route of the ECO's nets is bounded to five rounds against
-# congestion and may leave some for the detailed router: with the router's
-# own bound the twelfth run's route of 1,476 nets ran 20 minutes unfinished,
+# The incremental route of the ECO's nets takes five rounds against
+# congestion and leaves the rest to the detailed router. With the router's own
+# bound the twelfth run's route of 1,476 nets ran 20 minutes unfinished,
 # dropping the non-default rules of clock nets that it had not been asked to
 # route.
 export ECO_GRT_ARGS = -congestion_iterations 5 -allow_congestion -verbose

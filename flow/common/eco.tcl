@@ -303,6 +303,15 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [dict size $touched] nets to route again"
+
+# Route the touched nets globally
+# The incremental route runs from before the first change. On the twelfth top
+# run it routed the nets of some cells that repair had added or resized from
+# pins at the die's origin: 53 nets went around the die (a net whose pins lie
+# 430 um apart got guides from x = 43 to 2,952 um) and came out of detailed
+# routing at 1.4 to 2 pF, the same with its rounds against congestion bounded,
+# left out, or its tracks taken as unlimited. Started after the changes, with
+# each touched net's pin taken off and back on, it routed no net at all.
 # A level can bound the incremental route (ECO_GRT_ARGS), which otherwise
 # repeats its rounds against congestion each time it drops a clock net's
 # non-default rule: the eleventh top run's ran 37 minutes unfinished.

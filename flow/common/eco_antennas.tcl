@@ -13,12 +13,12 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
 # Where the level lets the ECO's global route leave congestion, antenna repair
-# routes its diodes' nets against the same congestion, and marks their guides
-# congested, which the detailed router refuses (DRT-0352 on the twelfth top
-# run, after 25 diodes on 17 nets). The router's own bound does not reach
-# antenna repair, which sets up the global router anew. Those guides are
-# written again unmarked, and the detailed router clears what congestion they
-# cross, as it does for the ECO's own nets.
+# in the same session routed its diodes' nets against that congestion, and the
+# detailed router then refused the guides as congested (DRT-0352, twice on the
+# twelfth top run, after 25 diodes on 17 nets). In a session of its own the
+# repair sets up the global router anew, and on that run it marked no guide.
+# Any guide that it does mark is written again unmarked, so that the detailed
+# router clears the congestion that it crosses, as it does for the ECO's nets.
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : {}}]
 proc release_congested_guides {} {
     set released 0

@@ -1,6 +1,6 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: the routed top misses timing by up to 0.72 ns and its electrical and clock-slew limits on its eleventh run (Status below). The partition is signed off on run G, after the second review's RTL changes.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: the routed top misses timing by up to 0.72 ns and its electrical and clock-slew limits on its eleventh run, and the routed-database ECO tried on that run (the twelfth run) routed 53 of its nets around the die and was not kept (Status below). The partition is signed off on run G, after the second review's RTL changes.
 
 ![Routed biya_adsb top](runs/biya_adsb_route11.png)
 
@@ -31,7 +31,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
 | Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked) | sign-off |
-| Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | keep-out: pass, no shape and no cell in the box; flat timing: func setup -2.604 ns (`scan_in[16]` through eleven hold delay cells into partition 2), hold -0.087 ns at the fast corner in every mode, shift setup -0.418 ns; missed (eleventh run before its ECO) | `make keepout`, `make flat-timing` on the eleventh run |
+| Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | keep-out: pass, no shape and no cell in the box; flat timing: func setup -2.604 ns (`scan_in[16]` through eleven hold delay cells into partition 2), hold -0.087 ns at the fast corner in every mode, shift setup -0.183 ns on the segment head behind partition 1 with the shift constraints of the twelfth run (-0.418 ns before, on a partition input that the bound did not reach in flat timing); missed (eleventh run before its ECO) | `make keepout`, `make flat-timing` on the eleventh run, runs/biya_adsb_route12.rst |
 
 ## Status
 
@@ -39,7 +39,7 @@ Closed at this commit:
 
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 41,092 cells without buffers and ties, within the size check's 75,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
-- The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 41 passes and 21 skips at each, `FIGURE pass_cycles 2023`, `FIGURE sample_interval 11`, with the second review's changes S4 to S6 merged, at commit 669d188). Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. Sign-off's coverage check reads 99.4% of lines and 99.3% of branches at the partition, and its mutants check passes at both levels (partition 30 of 30 and 18 of 20 in control logic; the top's survivors are listed below).
+- The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 41 passes and 21 skips at each, `FIGURE pass_cycles 2023`, `FIGURE sample_interval 11`, with the second review's changes S4 to S6 merged, at commit 669d188). Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe). Sign-off's coverage check reads 99.4% of lines and 99.3% of branches at the partition, and its mutants check passes at both levels (partition 30 of 30 and 18 of 20 in control logic; the top's survivors are listed below).
 - The scheduler's and the pass engine's cycle timing. The specification (Scheduler timing, Pass timing) now gives every step of the scheduler and the pass engine's read rules to the cycle, and the reference model follows them cycle by cycle (model/scheduler.py, model/pass_engine.py). A per-pass monitor of the workload run found every event header, skip test, pass start and end and message push on the same cycle in the model and the RTL. The RTL is unchanged. A model variant with one vector more of dispatch latency gives 46 passes, and the bench fails on it (runs/biya_adsb_dispatch.rst).
 - The partition from RTL to GDS (run F), signed off: synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the two-round routed-database ECO on wires scaled to sign-off's corners (flow/common/eco.tcl), fill and GDS. Sign-off ends SIGNOFF PASS in both variants, with every check passing: functional power 30.16 mW and drop 0.04% per rail, shift power 8.44 mW. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`), and `make handoff-beam_quad` collects the hand-off set.
 - The top from synthesis to GDS (eighth run, runs/biya_adsb_route8.rst, and from its placement again in the ninth, runs/biya_adsb_route9.rst): the floorplan (partitions in R0, MY, MX and R180, a band sized for its traffic, hub, east region, keep-out, a ring and TopMetal1 columns of 28 um rails, six taps a rail), placement, the clock tree with a line for each test clock that is balanced against the `clk` tree (flow/biya_adsb/test_clocks.tcl), repair after the tree on estimates scaled to sign-off's corners with the test clocks timed in both capture and shift waveforms, repair again on the global route's parasitics, global route with no overflow, detailed route with no violation, fill and GDS with the partition's routed views. On the ninth run's database sign-off passes lock, design, size, placement, structure, antenna, bench, gatesim, coverage, mutants, equivalence, the RTL comparison, grid, parasitics, corners, crossings in every mode, macros, exceptions, sdc, constrained and routing, and power and IR in both variants. The keep-out, chain rules, shift simulation and hold-buffer checks pass on it.
@@ -62,7 +62,8 @@ Open, each with its cause:
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
-- The eleventh run of the top (runs/biya_adsb_route11.rst) builds it from synthesis with the second review's RTL and the partition's run G views, the hub fenced by unit. Its tree's repair ends at +0.07 ns of setup and +0.04 ns of hold on scaled placement estimates, against -0.54 ns with the hub free. The partitions' clock pins get clock buffers up to the top's mean register arrival less the partition's own insertion, cells that incremental legalization leaves in place are turned to their row's orientation (the cause of the tenth run's 277 cut-off supply pins), and Metal3 and Metal5 keep more of their tracks at global route, which then ends with no overflow (17,689 overflows after two rounds with the stock tracks). Sign-off's shift mode bounds the partitions' functional inputs by one main clock period without a hold check, since each is registered straight into a scan flop that takes its scan input (`make check-quad-inputs`). Detailed routing reached 0 violations, and three rounds of antenna repair left none. On the routed database before its ECO, sign-off passes structure, crossings, placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, levels, LVS and DRC (run alone, 41 minutes), and power and IR in both variants (func 153.6 mW and 0.472% drop, shift 55.77 mW and 0.168%), and misses slack (func setup -0.721 ns on 69 endpoints, func hold -0.060 ns, capture and shift hold -0.061 ns, shift setup -0.360 ns on 2 segment heads), electrical (1 slew and 11 capacitance pins) and clock-pin slew (6 hub registers at up to 307 ps). The benches, gatesim and equivalence were not run on it. Own checks on it: hold buffers 2.30%, chain rules (32 chains), the shift simulation and keep-out pass; the clock-tree check fails (skew 2.245 ns, insertion up to 4.193 ns) and flat timing fails (func setup -2.604 ns on `scan_in[16]`, which repair loaded with eleven hold delay cells, hold -0.087 ns at the fast corner). The ECO round clocked the two late segment heads later, strengthened 241 drivers and added 77 hold buffers, and ended at setup -0.21 ns and hold +0.12 ns on estimates for its new wires, but the incremental global route of the 5,069 nets it touched was stopped unfinished after 37 minutes, so no figure here comes from it. Its driver list, taken on the flow's extraction, should come from sign-off's 12 pins instead.
+- The eleventh run of the top (runs/biya_adsb_route11.rst) builds it from synthesis with the second review's RTL and the partition's run G views, the hub fenced by unit. Its tree's repair ends at +0.07 ns of setup and +0.04 ns of hold on scaled placement estimates, against -0.54 ns with the hub free. The partitions' clock pins get clock buffers up to the top's mean register arrival less the partition's own insertion, cells that incremental legalization leaves in place are turned to their row's orientation (the cause of the tenth run's 277 cut-off supply pins), and Metal3 and Metal5 keep more of their tracks at global route, which then ends with no overflow (17,689 overflows after two rounds with the stock tracks). Sign-off's shift mode bounds the partitions' functional inputs by one main clock period without a hold check, since each is registered straight into a scan flop that takes its scan input (`make check-quad-inputs`). Detailed routing reached 0 violations, and three rounds of antenna repair left none. On the routed database before its ECO, sign-off passes structure, crossings, placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, levels, LVS and DRC (run alone, 41 minutes), and power and IR in both variants (func 153.6 mW and 0.472% drop, shift 55.77 mW and 0.168%), and misses slack (func setup -0.721 ns on 69 endpoints, func hold -0.060 ns, capture and shift hold -0.061 ns, shift setup -0.360 ns on 2 segment heads), electrical (1 slew and 11 capacitance pins) and clock-pin slew (6 hub registers at up to 307 ps). The benches, gatesim and equivalence were not run on it. Own checks on it: hold buffers 2.30%, chain rules (32 chains), the shift simulation and keep-out pass; the clock-tree check fails (skew 2.245 ns, insertion up to 4.193 ns) and flat timing fails (func setup -2.604 ns on `scan_in[16]`, which repair loaded with eleven hold delay cells, hold -0.087 ns at the fast corner). The ECO round clocked the two late segment heads later, strengthened 241 drivers and added 77 hold buffers, and ended at setup -0.21 ns and hold +0.12 ns on estimates for its new wires, but the incremental global route of the 5,069 nets it touched was stopped unfinished after 37 minutes, so no figure here comes from it.
+- The twelfth run (runs/biya_adsb_route12.rst) is the routed ECO on the eleventh run's database, reworked: its drivers are taken against the Liberty limits (9, against 241), a hold delay cell whose output slew passes 0.4 ns gets a buffer that takes its wire (261 cells; two of them had made `scan_in[16]` miss functional mode's one-period bound by 0.71 ns), registers still short of setup after sizing get clock buffers on their own clock pins, hold is repaired to 0.05 ns, and the flow's SDC keeps the functional bound on `scan_in` after the test clocks are added. The repair read setup +0.06 ns and hold +0.05 ns on estimates for its changed nets and left 1,476 nets to route again. Their incremental global route, with congestion allowed, ended in a minute, and detailed routing and antenna repair (in a session of its own, since in the ECO's session the detailed router refused the guides that antenna repair marked congested) reached 0 violations. But the global route had sent 53 of those nets around the die, from pins that it took at the die's corner, and they came out at 1.4 to 2 pF where they had 0.1 to 0.4 pF (78.6 pF more in all); the flow's extraction read setup -9.60 ns. The same guides came with no rounds against congestion and with unlimited tracks, and a two-change test session did not reproduce it, so the cause is open. No database after an ECO is kept, sign-off was not run on one, and the top now takes no ECO round (`ECO_ROUNDS_biya_adsb = 0`). Flat timing with the reworked shift constraints, which bound the partitions' functional inputs through their hierarchical pins, no longer fails on them: shift setup reads -0.183 ns on the segment head behind partition 1, the path that sign-off reads at -0.360 ns.
 - The tenth run of the top (runs/biya_adsb_route10.rst) takes the ninth run's placement, on the RTL of the freeze and run F's views, with clock nets on Metal4 and above, each top scan segment started beside its partition's pin, a reset tree of strong buffers, slew and capacitance repaired 30% inside the limits, and 0.2 ns of hold margin at the SRAMs' clock pins. After its tree, on estimates, the partitions' clock pins are reached at 1.58 to 1.61 ns and the top's registers at 3.94 to 4.92 ns (2.47 to 2.57 and 4.94 to 5.90 on the ninth run), and the shift path from partition 1's lockup latch is gone. Global routing keeps 16 overflows at the signature SRAM's north-west corner, which the flow now lets through, and detailed routing and five rounds of antenna repair ended with one antenna violation. Sign-off without DRC and LVS reads func setup -1.364 ns on 52 endpoints in the event merge, hold -0.283 ns (fast) and -0.629 ns (capture, slow) from the partitions' event outputs into the event merge, shift setup -1.068 ns on 4 endpoints into partition 0 and shift hold -0.114 ns on `scan_in[25]`; 9 slew and 7 capacitance pins over the limits (155 and 96 on the ninth run); reset recovery is no longer among the worst paths. Its grid check finds 277 supply pins of global route's repair buffers cut off from the rails, and its final report, ECO, DRC, LVS and own checks were not run, so the ninth run stays the top's reference database.
 - The hub's placement (runs/biya_adsb_hub_place.rst): timing-driven global placement now runs, since the nets that stopped the resizer (RSZ-2008) are held through it, and the hub's units are fenced except the combiner. The units are drawn together (the estimate from 1,296 um wide to 175 um), but after the tree the best placement read -0.44 ns on the multiplier path against -0.17 ns on the ninth run's placement, and its global route was stopped after 71 extra rounds. The record lists the wires over 1 mm that call for registers at both ends, and the multiplier's product stage that calls for a split; both are RTL changes that add a cycle and are not made.
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
@@ -96,7 +97,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make eco-beam_quad`, `make views-beam_quad` | Partition through detailed route, the routed-database ECO, fill and GDS; then its abstract and slow, typical and fast views from the routed database, one session a corner |
 | `make handoff-beam_quad` | The partition's hand-off set in build/handoff/beam_quad: GDS, netlist, abstract, Liberty and SPEF per corner, and the SDC of every mode |
 | `make place-biya_adsb` | Top level through placement with the partition's views |
-| `make top-views`, `make eco-biya_adsb` | Copies the partition's routed views and GDS into the top's build, then takes the top through detailed route, its routed-database ECO round, fill and GDS |
+| `make top-views`, `make eco-biya_adsb` | Copies the partition's routed views and GDS into the top's build, then takes the top through detailed route, fill and GDS (the top takes no routed-database ECO round, see Status) |
 | `make signoff` | Every level with both power variants through the sign-off command, then the project's own checks (`make own-checks`) |
 | `make probe-bench`, `make probe-bench-bad` | The top bench built with `RTL_PROBES` and run on the RTL: the scheduler's load-wait check in every run and the time base preset in run `lead`, which sign-off's builds cannot have; the bad target must fail. About 25 minutes a build, not in `make ci` |
 | `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
