@@ -1,36 +1,42 @@
-Exit criteria on the ninth run and run F
-========================================
+Exit criteria on the eleventh run and run G
+===========================================
 
-The four exit criteria were judged on the top's ninth routed run (flow at 4f31723, RTL at 00d0744, runs/biya_adsb_route9.rst, no ECO) with the partition's run F (flow at 23b5eaf, runs/beam_quad_route_f.rst), and on the sign-off runs recorded for those databases. The scripts are those of commit 530f01d, and the command was ``make exit-criteria IR_func_biya_adsb=build/signoff/biya_adsb-func-b`` (160 s with the scan netlists already built, one OpenSTA thread and Verilator's four jobs). The top's functional IR reports come from its second functional sign-off run, because the first one ran before the partition's sign-off runs were in place. Every figure here will be taken again from the final run.
+The four exit criteria were judged with ``make exit-criteria`` at commit d968fb4 on the top's eleventh routed run before its ECO (runs/biya_adsb_route11.rst; its final netlist, its SPEF as the flow wrote it, before 13 nets were renamed apart from instance names, so 11 partition clock nets lack part of their parasitics there) with the partition's run G (runs/beam_quad_route_g.rst), and on the sign-off runs made on those databases: the top's shift variant with ``--only`` (every mode's timing, power and IR), the top's func variant with ``--only`` (power, IR, LVS), and the partition's two full runs of run G. The command named those runs::
+
+   make exit-criteria TIMING_biya_adsb=<top shift run> TIMING_beam_quad=<partition func run> \
+       IR_func_biya_adsb=<top func run> IR_shift_biya_adsb=<top shift run> \
+       IR_func_beam_quad=<partition func run> IR_shift_beam_quad=<partition shift run>
+
+``make exit-bad`` passed with the same runs named. The verdict is ``Exit criteria: FAIL``, on criterion 1. Neither database is the final one; the top is not signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Criterion
      - Limit
-     - Ninth run and run F
+     - Eleventh run and run G
      - Verdict
    * - 1. Shift hold at the fast corner across every stagger boundary and partition port, within the hold-buffer limit
      - no negative hold slack; hold buffers under 10% of cell area
-     - sign-off -0.217 ns on ``scan_in[22]`` into partition 2, every other boundary and port class met; flat timing +1.713 ns at worst; hold buffers 4.44% (partition) and 3.43% (top)
+     - sign-off -0.040 ns on ``scan_in[30]`` into partition 3, every other boundary and port class met; flat timing +2.785 ns at worst there; hold buffers 3.88% (partition) and 2.30% (top)
      - missed
    * - 2. Static drop per rail at 1.25 times the power of both workloads
      - 2% per rail, shared as 0.5% partition and 1.1% top at the simulated power
-     - functional 0.394% (VSS), shift 0.222% (VSS), partition and top added and scaled
-     - met, with the top's functional run counting each partition at its shift power
+     - functional 0.679% (VSS), shift 0.228% (VSS), partition and top added and scaled; each partition counts at its own run's power of the same workload
+     - met
    * - 3. Shift simulation on the final netlists with the five staggered clocks
      - every compared bit right
-     - top 77,552 bits in 32 chains, partition 10,392 bits in 8 chains, none wrong
+     - top 80,048 bits in 32 chains, partition 10,416 bits in 8 chains, none wrong
      - met
    * - 4. Chain rules on the final netlists
      - phases crossed only through a lockup latch, no chain over 110% of the mean
-     - top 32 chains of 806 to 807 flops (longest 1.001 of the mean), partition 8 chains of 433, every crossing through a latch
+     - top 32 chains of 831 to 833 flops (longest 1.001 of the mean), partition 8 chains of 433 to 434, every crossing through a latch
      - met
 
 1. Shift hold
 -------------
 
-``make exit-hold`` reads each endpoint's worst hold path in shift at the fast corner from the sign-off runs of both levels (timing/shift/fast_1p32V_m40C/sta.tsv), times the flat design in the same mode and corner in flat timing's own session and reports the worst path of each boundary there, and reads the hold-buffer area of both routed databases. ``scripts/shift_hold_table.py`` made the tables below. A boundary row holds the paths launched in one domain and captured in another, and a port class row every path through that class of the partition's pins in either direction. The partition's own sign-off times its ports against its budgets, so it has no boundary rows.
+``make exit-hold`` (table written by ``scripts/shift_hold_table.py``): the top's and the partition's sign-off figures are each endpoint's worst hold path at the fast corner in shift mode, and the flat column is flat timing across the levels with the shift constraints (``scripts/shift_hold_flat.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -39,94 +45,127 @@ The four exit criteria were judged on the top's ninth routed run (flow at 4f3172
      - Top sign-off (ns)
      - Flat (ns)
      - Partition sign-off (ns)
+     - Worst flat path
    * - partition 0 to the top
-     - +8.013
-     - +8.022
+     - +8.405
+     - +8.025
      - -
+     - ``u_quad0/u_window_port.win_rd_data[2]$_DFF_PN0_/Q`` to ``u_hub/u_lane0.capture_data[2]$_DFF_PN0_/D``
    * - top to partition 0
-     - +32.932
-     - +32.943
+     - none
+     - none
      - -
+     - 
    * - top's ports to partition 0
-     - +0.583
-     - +2.665
+     - +0.225
+     - +2.999
      - -
+     - ``scan_in[6]`` to ``u_quad0/u_window_port.read_bank3[0]$_DFF_PN0_/SCD``
    * - partition 1 to the top
-     - +16.112
-     - +16.061
+     - +16.330
+     - +16.124
      - -
+     - ``u_quad1/u_window_port.win_rd_data[45]$_DFF_PN0_/Q`` to ``u_hub/u_lane1.capture_data[45]$_DFF_PN0_/D``
    * - top to partition 1
-     - +24.442
-     - +24.402
+     - none
+     - none
      - -
+     - 
    * - top's ports to partition 1
-     - +0.117
-     - +2.276
+     - +0.212
+     - +2.994
      - -
+     - ``scan_in[14]`` to ``u_quad1/u_window_port.read_bank3[0]$_DFF_PN0_/SCD``
    * - partition 2 to the top
-     - +4.174
-     - +4.236
+     - +4.171
+     - +4.005
      - -
+     - ``u_quad2/scan_lockup_2/Q`` to ``u_hub/u_lane2.win_wr_data[3]$_DFF_PN0_/SCD``
    * - top to partition 2
-     - +16.616
-     - +16.590
+     - none
+     - none
      - -
+     - 
    * - top's ports to partition 2
-     - -0.217
-     - +1.713
+     - +0.627
+     - +3.054
      - -
+     - ``scan_in[22]`` to ``u_quad2/u_window_port.read_bank3[0]$_DFF_PN0_/SCD``
    * - partition 3 to the top
-     - +12.127
-     - +12.176
+     - +12.271
+     - +12.124
      - -
+     - ``u_quad3/scan_lockup_1/Q`` to ``u_hub/u_lane3.win_wr_data[46]$_DFF_PN0_/SCD``
    * - top to partition 3
-     - +8.326
-     - +8.275
+     - none
+     - none
      - -
+     - 
    * - top's ports to partition 3
-     - +0.215
-     - +2.408
+     - -0.040
+     - +2.785
      - -
+     - ``scan_in[30]`` to ``u_quad3/u_window_port.read_bank3[0]$_DFF_PN0_/SCD``
    * - scan inputs
-     - -0.217
-     - +1.713
-     - +0.077
+     - -0.040
+     - +2.785
+     - +0.196
+     - ``scan_in[30]`` to ``u_quad3/u_window_port.read_bank3[0]$_DFF_PN0_/SCD``
    * - scan outputs
-     - +4.174
-     - +4.236
-     - +20.115
-   * - controls (``rst_n``, ``test_mode``, ``scan_en``)
-     - no hold check
-     - no hold check
-     - no hold check
-   * - samples
-     - +8.326
-     - +8.275
-     - +0.034
+     - +4.171
+     - +4.005
+     - +20.149
+     - ``u_quad2/scan_lockup_2/Q`` to ``u_hub/u_lane2.win_wr_data[3]$_DFF_PN0_/SCD``
+   * - controls inputs
+     - none
+     - none
+     - none
+     - 
+   * - controls outputs
+     - none
+     - none
+     - none
+     - 
+   * - samples inputs
+     - none
+     - none
+     - +0.165
+     - 
+   * - samples outputs
+     - none
+     - none
+     - none
+     - 
    * - window inputs
-     - +8.334
-     - +8.275
-     - +0.034
+     - none
+     - none
+     - +0.171
+     - 
    * - window outputs
-     - +8.013
-     - +8.052
-     - +0.317
+     - +8.407
+     - +8.025
+     - +0.248
+     - ``u_quad0/u_window_port.win_rd_data[2]$_DFF_PN0_/Q`` to ``u_hub/u_lane0.capture_data[2]$_DFF_PN0_/D``
    * - events inputs
-     - +8.632
-     - +8.654
-     - +0.148
+     - none
+     - none
+     - +0.413
+     - 
    * - events outputs
-     - +8.014
-     - +8.022
-     - +0.206
+     - +8.405
+     - +8.221
+     - +0.204
+     - ``u_quad0/u_event_output.evt_data[24]$_DFF_PN0_/Q`` to ``u_hub/u_event_merge.g_quad[0].word[24]$_DFF_PN0_/D``
    * - configuration inputs
-     - +8.637
-     - +8.646
-     - +0.029
+     - none
+     - none
+     - +0.254
+     - 
    * - configuration outputs
-     - +8.422
-     - +8.335
-     - +0.354
+     - +9.010
+     - +8.471
+     - +0.114
+     - ``u_quad0/u_config.cfg_rdata[5]$_DFF_PN0_/Q`` to ``u_hub/u_config_fanout.read_value[5]$_DFF_PN0_/D``
 
 .. list-table::
    :header-rows: 1
@@ -135,35 +174,21 @@ The four exit criteria were judged on the top's ninth routed run (flow at 4f3172
      - Hold buffers
      - Share of cell area
      - Limit
-   * - ``beam_quad`` (run F)
-     - 1,225
-     - 4.44%
+   * - ``beam_quad``
+     - 1,059
+     - 3.88%
      - 10%
-   * - ``biya_adsb`` (ninth run)
-     - 2,774
-     - 3.43%
+   * - ``biya_adsb``
+     - 2,037
+     - 2.30%
      - 10%
 
-The one miss is the one that sign-off already reports, on the scan inputs. Sign-off and flat timing agree within 0.09 ns on every boundary between a partition and the top's registers, and differ by about 1.9 ns on the top's scan ports::
-
-   sign-off, top with the partition's fast view
-                              0.0000   24.0000 v input external delay
-                    0.3885    0.1398   25.3245 v u_quad2/scan_in[6] (beam_quad)
-                              0.4759   25.5418   library hold time
-                                       -0.2173   slack (VIOLATED)
-
-   flat timing
-      0.002   25.848 ^ u_quad2/u_slots.g_slot[1].u_slot.low_conf[35]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-      0.000   25.848 v input external delay
-      0.000   27.677 v u_quad2/u_input_stage.win_wr_data_q[61]$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
-      1.713   slack (MET)
-
-The budget of ``scan_in[8q+7:8q]`` counts from the mean arrival of ``tclk_q<q>`` at its registers, which all lie in partition q. Sign-off reads the partition as its Liberty view, finds no register of that clock in the top and counts from the port with no latency. Flat timing counts from the partition's registers, 1.85 ns after the port. Sign-off's reading is the one that holds for a tester that changes ``scan_in`` on the clock's edge at the pins, so the miss stands. It is the ``biya_adsb:slack`` row of the pending list, and the fix belongs to the top's ECO (hold delay on ``scan_in[16]`` to ``scan_in[23]``, or a later tester edge, which the integration notes give).
+The one miss is on the scan inputs, as on the ninth run (-0.217 ns then, on ``scan_in[22]``). Sign-off counts a scan input's budget from the port, with no latency, since it reads the partition as its Liberty view and finds no register of ``tclk_q<q>`` in the top; flat timing counts from the partition's registers, about 2.8 ns later. Sign-off's reading is the one that holds for a tester that changes ``scan_in`` on the clock's edge at the pins, so the miss stands, on the ``biya_adsb:slack`` pending row. Hold buffers (``make hold-area-LEVEL``): the partition 1,059 cells, 17,293 um2 of 446,166 um2 (3.88%); the top 2,037 cells, 33,213 um2 of 1,446,478 um2 (2.30%).
 
 2. Static drop
 --------------
 
-``make exit-ir`` reads the sign-off IR reports of both workloads at both levels, adds the two levels' worst drop per rail and scales the sum to 1.25 times the power (``scripts/ir_summary.py``). ``make drop-maps-LEVEL`` draws each map from the solver's voltage file (``scripts/drop_map.py``), VDD on the left and VSS on the right, each on its own scale from no drop (dark blue) to the worst of the two rails (red). The top's maps show only the top's own cells, so the partitions stand blank.
+``make exit-ir`` (``scripts/ir_summary.py``), from the IR reports of the sign-off runs; each partition counts in the top's run at its own sign-off run's power of the same workload:
 
 .. list-table::
    :header-rows: 1
@@ -177,92 +202,82 @@ The budget of ``scan_in[8q+7:8q]`` counts from the mean arrival of ``tclk_q<q>``
      - Limit
    * - functional
      - VDD
-     - 0.037% (0.5%)
-     - 0.213% (1.1%)
-     - 0.251%
-     - 0.313%
+     - 0.060% (0.5%)
+     - 0.325% (1.1%)
+     - 0.385%
+     - 0.481%
      - 2%
    * - functional
      - VSS
-     - 0.044% (0.5%)
-     - 0.271% (1.1%)
-     - 0.315%
-     - 0.394%
+     - 0.071% (0.5%)
+     - 0.472% (1.1%)
+     - 0.543%
+     - 0.679%
      - 2%
    * - shift
      - VDD
-     - 0.010% (0.5%)
+     - 0.013% (0.5%)
      - 0.122% (1.1%)
-     - 0.131%
-     - 0.164%
+     - 0.135%
+     - 0.168%
      - 2%
    * - shift
      - VSS
-     - 0.010% (0.5%)
+     - 0.015% (0.5%)
      - 0.168% (1.1%)
-     - 0.178%
-     - 0.222%
+     - 0.182%
+     - 0.228%
      - 2%
 
-The reports' summary lines::
+The reports' summary lines (worst drop and total power)::
 
-   beam_quad functional (run F):  Total power 3.02e-02 W  Worstcase IR drop VDD 4.47e-04 V, VSS 5.32e-04 V
-   biya_adsb functional (ninth):  Total power 7.30e-02 W  Worstcase IR drop VDD 2.56e-03 V, VSS 3.25e-03 V
-   beam_quad shift (run F):       Total power 8.44e-03 W  Worstcase IR drop VDD 1.16e-04 V, VSS 1.23e-04 V
-   biya_adsb shift (ninth):       Total power 5.55e-02 W  Worstcase IR drop VDD 1.46e-03 V, VSS 2.01e-03 V
+   beam_quad functional (run G):   Total power 2.91e-02 W  Worstcase IR drop VDD 7.14e-04 V, VSS 8.57e-04 V
+   biya_adsb functional (eleventh): Total power 1.54e-01 W  Worstcase IR drop VDD 3.90e-03 V, VSS 5.66e-03 V
+   beam_quad shift (run G):        Total power 8.39e-03 W  Worstcase IR drop VDD 1.55e-04 V, VSS 1.79e-04 V
+   biya_adsb shift (eleventh):     Total power 5.58e-02 W  Worstcase IR drop VDD 1.46e-03 V, VSS 2.01e-03 V
 
-The top's functional run counts each partition at 8.44 mW, the partition's shift figure, and not at the 30.16 mW of the partition's own functional run. The top then draws about 160 mW. Drop scales with current, so the top's share would be about 0.59% and the sum at 1.25 times about 0.79%, still within 2%. That is an estimate, not a run.
+The maps are drawn by ``scripts/drop_map.py`` from the same runs (``make drop-maps-LEVEL``), VDD left and VSS right, each on its own scale.
 
 .. figure:: drop_biya_adsb_func.png
 
-   Top, functional workload (ninth run): worst 2.563 mV on VDD and 3.254 mV on VSS, in the band at the hub.
+   Top, functional workload (eleventh run): worst 3.904 mV on VDD and 5.665 mV on VSS, in the band at the hub.
 
 .. figure:: drop_biya_adsb_shift.png
 
-   Top, shift workload (ninth run): worst 1.460 mV on VDD and 2.014 mV on VSS.
+   Top, shift workload (eleventh run): worst 1.464 mV on VDD and 2.014 mV on VSS.
 
 .. figure:: drop_beam_quad_func.png
 
-   Partition, functional workload (run F): worst 0.447 mV on VDD and 0.532 mV on VSS, the VSS peak at the east edge of the SRAM column.
+   Partition, functional workload (run G): worst 0.714 mV on VDD and 0.857 mV on VSS.
 
 .. figure:: drop_beam_quad_shift.png
 
-   Partition, shift workload (run F): worst 0.116 mV on VDD and 0.123 mV on VSS.
+   Partition, shift workload (run G): worst 0.155 mV on VDD and 0.179 mV on VSS.
 
 3. Shift simulation
 -------------------
 
-``make exit-scan`` runs ``make scan-sim-LEVEL`` on the netlists written from the routed databases and counts the bits that the simulation compares (``scripts/scan_bits.py``): in each chain, every bit of two patterns shifted through without capture, every flop after the load, and every bit of the unload. The top's run applies the five test clocks staggered 8 ns apart, the dead cycle and the aligned capture pulse::
+``make exit-scan`` runs ``make scan-sim-LEVEL`` on the netlists written from the routed databases and counts the bits compared (``scripts/scan_bits.py``). The top's run applies the five test clocks staggered 8 ns apart, the dead cycle and the aligned capture pulse::
 
-   Scan simulation: 32 chains, 5 test clocks, 808 shift cycles a load
-   Scan simulation: chain 16 PASS length 806 extra 1 cycles 807, capture changed 65 of 806 flops
+   Scan simulation: 32 chains, 5 test clocks, 834 shift cycles a load
+   Scan simulation: chain 16 PASS length 831 extra 1 cycles 832, capture changed 143 of 831 flops
    Scan simulation: PASS, 32 chains
-   Scan bits: PASS, 77552 bits compared in 32 chains
-   Scan bits: PASS, 10392 bits compared in 8 chains
-
-The simulation of the top took 203 s, most of it to build the netlist with Verilator, and the partition's 50 s.
+   Scan bits: PASS, 80048 bits compared in 32 chains
+   Scan bits: PASS, 10416 bits compared in 8 chains
 
 4. Chain rules
 --------------
 
 ``make exit-chains`` runs ``make check-chains-LEVEL`` on the same netlists::
 
-   Chain check: mean length 806.1, longest 807, ratio 1.001
-   Chain check: PASS, 32 chains, 25796 scan flops
-   Chain check: mean length 433.0, longest 433, ratio 1.000
-   Chain check: PASS, 8 chains, 3464 scan flops
-
-Each top chain crosses phases once, through its partition chain's lockup latch. The latches of chains 16 to 31 hold their bit for a whole cycle and add one, which the chain definitions state and the simulation checks.
-
-Bad inputs
-----------
-
-``make exit-bad`` runs each new script on a bad input in tests/cases and passes only when each fails as it must (5 s): a top whose partition is an abstract (``make_gds_cells_bad.py``), an abstract with a signal pin in the keep-out (``keepout_lef_bad.lef``), a chain file with a broken chain (``chain_definitions_bad.txt``), a flat report with a hold miss of 0.12 ns (``shift_hold_flat_bad.txt``), a top drop of 1.8% a rail (``ir_bad.txt``), a simulation log without one chain's line (``scan_sim_bad.txt``) and a voltage file with a row cut short (``drop_map_bad.csv``).
+   Chain check: mean length 832.2, longest 833, ratio 1.001
+   Chain check: PASS, 32 chains, 26629 scan flops
+   Chain check: mean length 433.8, longest 434, ratio 1.001
+   Chain check: PASS, 8 chains, 3470 scan flops
 
 Not checked
 -----------
 
 - The sign-off columns of criterion 1 hold each endpoint's worst path only, so a class whose path is not the worst at its endpoint is not seen there. The flat column times every class and boundary as a group.
-- The hold-buffer check counts buffers named ``hold<N>`` at the top of the hierarchy. On the ninth run 120 more hold delay cells carry a module's prefix (``u_ahb/hold13133`` and others). With them the top's share is 3.58%, still within the limit.
-- The top's functional drop is measured with the partitions at their shift power (above).
-- Neither level is signed off, and no ECO has run on the ninth run. The final run will change every figure here.
+- The top's sign-off runs used here were made with ``--only``; no full run exists for the eleventh run, and the top is not signed off.
+- The routed-database ECO tried on the eleventh run (runs/biya_adsb_route12.rst) left no database, so these figures are from before it.

@@ -22,7 +22,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`, workload run) | sign-off bench, partition func variant on run F |
 | Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
-| Hold buffers | under 10% of cell area | partition 4.44% (1,225 cells, run F); top 2.30% (2,037 cells, eleventh run before its ECO; 3.58% on the ninth run) | `make hold-area-beam_quad` on run F, `make hold-area-biya_adsb` on the eleventh run |
+| Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 2.30% (2,037 cells, eleventh run before its ECO; 3.58% on the ninth run) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the eleventh run (runs/exit_criteria.rst) |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.245 ns, insertion 1.948 ns (partition clock pins, whose registers lie about 1.9 ns further in) to 4.193 ns (the hub's registers); `hclk` 0.096 ns and up to 1.155 ns (eleventh run before its ECO); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.04% VDD and 0.04% VSS (30.16 mW), shift workload 0.010% VSS and 0.0097% VDD (run F), fed over the TopMetal1 pins | sign-off, both variants |
 | Static drop, top grid | 1.1% per rail | functional workload 0.472% VSS and 0.325% VDD at 153.6 mW, with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.77 mW (eleventh run before its ECO), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
@@ -72,14 +72,14 @@ Open, each with its cause:
 
 ## Exit criteria
 
-The four exit criteria are judged by `make exit-criteria` (runs/exit_criteria.rst). The figures below are from the top's ninth run and the partition's run F, with the scripts of commit 530f01d, and will be taken again from the final run.
+The four exit criteria are judged by `make exit-criteria` (runs/exit_criteria.rst). The figures below are from the top's eleventh run before its ECO and the partition's run G, with the scripts of commit d968fb4 and the sign-off runs made on those databases (the top's with `--only`). They will be taken again from the final run.
 
-| Criterion | Limit | Measured (ninth run, run F) | Verdict |
+| Criterion | Limit | Measured (eleventh run, run G) | Verdict |
 |---|---|---|---|
-| 1. Shift hold at the fast corner across every stagger boundary and partition port | no negative slack, hold buffers under 10% of cell area | sign-off -0.217 ns on `scan_in[22]` into partition 2, all other boundaries and port classes met (flat timing +1.713 ns there); hold buffers 4.44% (partition), 3.58% (top) | missed |
-| 2. Static drop at 1.25 times the power of both workloads | 2% per rail | functional 0.394%, shift 0.222% (VSS, both levels added), with the top's functional run counting the partitions at their shift power; maps in runs/drop_*.png | met |
-| 3. Shift simulation on the final netlists with the five staggered clocks | every bit right | 77,552 bits in 32 chains (top), 10,392 in 8 chains (partition), none wrong | met |
-| 4. Chain rules | latch at every phase crossing, no chain over 110% of the mean | 32 chains of 806 to 807 flops (1.001 of the mean), 8 of 433 | met |
+| 1. Shift hold at the fast corner across every stagger boundary and partition port | no negative slack, hold buffers under 10% of cell area | sign-off -0.040 ns on `scan_in[30]` into partition 3, all other boundaries and port classes met (flat timing +2.785 ns there); hold buffers 3.88% (partition), 2.30% (top) | missed |
+| 2. Static drop at 1.25 times the power of both workloads | 2% per rail | functional 0.679%, shift 0.228% (VSS, both levels added), each partition at its own run's power of the workload; maps in runs/drop_*.png | met |
+| 3. Shift simulation on the final netlists with the five staggered clocks | every bit right | 80,048 bits in 32 chains (top), 10,416 in 8 chains (partition), none wrong | met |
+| 4. Chain rules | latch at every phase crossing, no chain over 110% of the mean | 32 chains of 831 to 833 flops (1.001 of the mean), 8 of 433 to 434 | met |
 
 `make handoff` collects the hand-off set of both levels in build/handoff from the routed databases in build/. doc/integration.rst describes it for the chip team.
 
