@@ -35,7 +35,7 @@ Attempts
 5. Tracks taken as unlimited (``-infinite_cap``): the same report again. Stopped.
 6. The incremental route started after the changes, with each touched net handed to it by taking one pin off and back on: it routed no net (``rerouting 0 nets``). Stopped.
 
-The guides of the detoured nets reach x = 43 and y = 43 um, six routing cells from the die's corner, from pins that lie 430 to 550 um apart near the band, on nets of cells that repair added or resized (a relieved delay cell's buffer, the buffer ``wire14041`` that setup repair sized up). A separate session on the same database that inserts one buffer and resizes one buffer inside the incremental window, then legalizes and routes, gives guides within the pins' box (``net14009`` from x = 1,447 to 1,994 um), so the case is not reproduced by these two changes alone, and its cause is not found. Calling ``grt::add_net_to_route`` after a late start routed nothing either.
+The guides of the detoured nets reach x = 43 and y = 43 um, six routing cells from the die's corner, from pins that lie 430 to 550 um apart near the band, on nets of cells that repair added or resized (a relieved delay cell's buffer, the buffer ``wire14041`` that setup repair sized up). A separate session on the same database that inserts one buffer and resizes one buffer inside the incremental window, then legalizes and routes, gives guides within the pins' box (``net14009`` from x = 1,447 to 1,994 um), so the case is not reproduced by these two changes alone; locking every other cell for legalization and releasing it afterwards, as the ECO does, does not reproduce it either (``net14009`` from x = 1,440 to 1,980 um). Its cause is not found. Calling ``grt::add_net_to_route`` after a late start routed nothing either.
 
 Result
 ------
