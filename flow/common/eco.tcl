@@ -48,7 +48,12 @@ foreach net [$block getNets] {
 # buffers, hundreds of micrometres from the driver, and one of them saw 252 ps
 # of clock slew at the typical corner against 150 ps. Each moves to the nearest
 # leaf net of its clock with a free load.
-global_route -start_incremental
+# With ECO_GUIDES set to box, the touched nets get guides from their pins'
+# box below, and the global router takes no part.
+set box_guides [expr {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) eq "box"}]
+if {!$box_guides} {
+    global_route -start_incremental
+}
 set ::eco_nets [dict create]
 proc clock_loads {net} {
     set loads {}
@@ -316,7 +321,63 @@ puts "ECO: [dict size $touched] nets to route again"
 # repeats its rounds against congestion each time it drops a clock net's
 # non-default rule: the eleventh top run's ran 37 minutes unfinished.
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : {}}]
-global_route -end_incremental {*}$grt_args
+if {!$box_guides} {
+    global_route -end_incremental {*}$grt_args
+} else {
+    # Guides from the pins' box
+    # Each touched net gets, on every routing layer from Metal2 to Metal5,
+    # one guide over the box of its pins widened by two routing cells, and on
+    # Metal1 one guide of a routing cell around each pin. The detailed router
+    # routes within them and clears the congestion it meets.
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    lassign [list [[$block getDieArea] xMax] [[$block getDieArea] yMax]] die_x die_y
+    set box_layers [lmap name {Metal2 Metal3 Metal4 Metal5} {$tech findLayer $name}]
+    set pin_layer [$tech findLayer Metal1]
+    set boxed 0
+    dict for {name net} $touched {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend points [list $x $y]
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+                lappend points [list $x $y]
+            }
+        }
+        if {[llength $points] < 2} continue
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set x0 [expr {max(0, ([tcl::mathfunc::min {*}$xs] / $step - 2) * $step)}]
+        set y0 [expr {max(0, ([tcl::mathfunc::min {*}$ys] / $step - 2) * $step)}]
+        set x1 [expr {min($die_x, ([tcl::mathfunc::max {*}$xs] / $step + 3) * $step)}]
+        set y1 [expr {min($die_y, ([tcl::mathfunc::max {*}$ys] / $step + 3) * $step)}]
+        foreach layer $box_layers {
+            set rect [odb::Rect]
+            $rect init $x0 $y0 $x1 $y1
+            odb::dbGuide_create $net $layer $layer $rect 0
+        }
+        foreach point $points {
+            lassign $point x y
+            set rect [odb::Rect]
+            $rect init [expr {($x / $step) * $step}] [expr {($y / $step) * $step}] \
+                [expr {($x / $step + 1) * $step}] [expr {($y / $step + 1) * $step}]
+            odb::dbGuide_create $net $pin_layer $pin_layer $rect 0
+        }
+        incr boxed
+    }
+    puts "ECO: $boxed nets given guides from their pins' box"
+}
 
 # Route again
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
