@@ -37,7 +37,7 @@ Attempts
 
 The guides of the detoured nets reach x = 43 and y = 43 um, six routing cells from the die's corner, from pins that lie 430 to 550 um apart near the band, on nets of cells that repair added or resized (a relieved delay cell's buffer, the buffer ``wire14041`` that setup repair sized up). A separate session on the same database that inserts one buffer and resizes one buffer inside the incremental window, then legalizes and routes, gives guides within the pins' box (``net14009`` from x = 1,447 to 1,994 um), so the case is not reproduced by these two changes alone; locking every other cell for legalization and releasing it afterwards, as the ECO does, does not reproduce it either (``net14009`` from x = 1,440 to 1,980 um). Its cause is not found. Calling ``grt::add_net_to_route`` after a late start routed nothing either.
 
-7. Guides from the pins' box, no global route (``ECO_GUIDES = box`` in ``flow/common/eco.tcl``): each of the 1,465 touched nets with two pins or more gets one guide over its pins' box widened by two routing cells on Metal2 to Metal5, and one routing cell around each pin on Metal1. Detailed routing accepted the guides and went from 10,657 violations after its first iteration to 2,235, 2,134, 791, 599, 471, 408, 385, 331, 297, 258, 215 and 201 after its thirteenth, 3 to 5 minutes an iteration on 8 threads, where the route of attempt 3 was down to 3 by then. It was still running when this record was written; its outcome is not part of it.
+7. Guides from the pins' box, no global route (``ECO_GUIDES = box`` in ``flow/common/eco.tcl``): each of the 1,465 touched nets with two pins or more gets one guide over its pins' box widened by two routing cells on Metal2 to Metal5, and one routing cell around each pin on Metal1. Detailed routing accepted the guides and went from 10,657 violations after its first iteration to 2,235, 2,134, 791, 599, 471, 408, 385, 331, 297, 258, 215 and 201 after its thirteenth, then 156, 117 and 92 after its sixteenth, 3 to 10 minutes an iteration on 8 threads and slowing, where the route of attempt 3 was down to 3 by its thirteenth. It was stopped there, 95 minutes into the detailed route, for lack of time; whether it reaches 0 violations, and how its wires compare, is not known.
 
 Result
 ------
