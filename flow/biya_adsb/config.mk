@@ -207,6 +207,9 @@ export ECO_HOLD_MARGIN = 0.05
 # dropping the non-default rules of clock nets that it had not been asked to
 # route.
 export ECO_GRT_ARGS = -congestion_iterations 5 -allow_congestion -verbose
+# A touched net whose incremental guides reach more than 10 routing cells
+# beyond its pins' box gets guides from the box (flow/common/eco.tcl).
+export ECO_DETOUR_CELLS = 10
 # Setup misses that sizing leaves get later register clocks
 export ECO_LEVEL_SETUP_TCL = $(LEVEL_DIR)/eco_late_clocks.tcl
 

@@ -309,6 +309,89 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 
+# Guides from the pins' box
+# A net gets, on every routing layer from Metal2 to Metal5, one guide over the
+# box of its pins widened by two routing cells, and on Metal1 one guide of a
+# routing cell around each pin. The detailed router routes within them and
+# clears the congestion it meets.
+proc pin_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend points [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend points [list $x $y]
+        }
+    }
+    return $points
+}
+proc gcell_step {} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    return [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+}
+proc box_guides {net} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set step [gcell_step]
+    lassign [list [[$block getDieArea] xMax] [[$block getDieArea] yMax]] die_x die_y
+    set points [pin_points $net]
+    if {[llength $points] < 2} {
+        return 0
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x0 [expr {max(0, ([tcl::mathfunc::min {*}$xs] / $step - 2) * $step)}]
+    set y0 [expr {max(0, ([tcl::mathfunc::min {*}$ys] / $step - 2) * $step)}]
+    set x1 [expr {min($die_x, ([tcl::mathfunc::max {*}$xs] / $step + 3) * $step)}]
+    set y1 [expr {min($die_y, ([tcl::mathfunc::max {*}$ys] / $step + 3) * $step)}]
+    foreach name {Metal2 Metal3 Metal4 Metal5} {
+        set layer [$tech findLayer $name]
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        odb::dbGuide_create $net $layer $layer $rect 0
+    }
+    set pin_layer [$tech findLayer Metal1]
+    foreach point $points {
+        lassign $point x y
+        set rect [odb::Rect]
+        $rect init [expr {($x / $step) * $step}] [expr {($y / $step) * $step}] \
+            [expr {($x / $step + 1) * $step}] [expr {($y / $step + 1) * $step}]
+        odb::dbGuide_create $net $pin_layer $pin_layer $rect 0
+    }
+    return 1
+}
+
+# Reach of a net's guides beyond its pins' box, in routing cells
+proc guide_reach {net} {
+    set points [pin_points $net]
+    set guides [$net getGuides]
+    if {[llength $points] < 2 || [llength $guides] == 0} {
+        return 0
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set reach 0
+    foreach guide $guides {
+        set box [$guide getBox]
+        set reach [expr {max($reach,
+            [tcl::mathfunc::min {*}$xs] - [$box xMin],
+            [$box xMax] - [tcl::mathfunc::max {*}$xs],
+            [tcl::mathfunc::min {*}$ys] - [$box yMin],
+            [$box yMax] - [tcl::mathfunc::max {*}$ys])}]
+    }
+    return [expr {$reach / [gcell_step]}]
+}
+
 # Route the touched nets globally
 # The incremental route runs from before the first change. On the twelfth top
 # run it routed the nets of some cells that repair had added or resized from
@@ -323,58 +406,28 @@ puts "ECO: [dict size $touched] nets to route again"
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : {}}]
 if {!$box_guides} {
     global_route -end_incremental {*}$grt_args
+    # Guides that leave the pins' box far behind
+    # A level can set ECO_DETOUR_CELLS: a touched net whose guides reach more
+    # routing cells than that beyond its pins' box gets guides from the box
+    # instead. The detoured nets of the twelfth top run had guides from their
+    # pins to six routing cells from the die's corner.
+    if {[info exists ::env(ECO_DETOUR_CELLS)]} {
+        set reboxed {}
+        dict for {name net} $touched {
+            set reach [guide_reach $net]
+            if {$reach > $::env(ECO_DETOUR_CELLS) && [box_guides $net]} {
+                lappend reboxed "$name ($reach cells)"
+            }
+        }
+        puts "ECO: [llength $reboxed] nets with guides over $::env(ECO_DETOUR_CELLS) routing cells beyond their pins' box given guides from the box"
+        foreach line $reboxed {
+            puts "  $line"
+        }
+    }
 } else {
-    # Guides from the pins' box
-    # Each touched net gets, on every routing layer from Metal2 to Metal5,
-    # one guide over the box of its pins widened by two routing cells, and on
-    # Metal1 one guide of a routing cell around each pin. The detailed router
-    # routes within them and clears the congestion it meets.
-    set tech [ord::get_db_tech]
-    set grid [$block getGCellGrid]
-    set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
-    lassign [list [[$block getDieArea] xMax] [[$block getDieArea] yMax]] die_x die_y
-    set box_layers [lmap name {Metal2 Metal3 Metal4 Metal5} {$tech findLayer $name}]
-    set pin_layer [$tech findLayer Metal1]
     set boxed 0
     dict for {name net} $touched {
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-        set points {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                lassign [[$iterm getInst] getLocation] x y
-            }
-            lappend points [list $x $y]
-        }
-        foreach bterm [$net getBTerms] {
-            lassign [$bterm getFirstPinLocation] found x y
-            if {$found} {
-                lappend points [list $x $y]
-            }
-        }
-        if {[llength $points] < 2} continue
-        set xs [lmap point $points {lindex $point 0}]
-        set ys [lmap point $points {lindex $point 1}]
-        set x0 [expr {max(0, ([tcl::mathfunc::min {*}$xs] / $step - 2) * $step)}]
-        set y0 [expr {max(0, ([tcl::mathfunc::min {*}$ys] / $step - 2) * $step)}]
-        set x1 [expr {min($die_x, ([tcl::mathfunc::max {*}$xs] / $step + 3) * $step)}]
-        set y1 [expr {min($die_y, ([tcl::mathfunc::max {*}$ys] / $step + 3) * $step)}]
-        foreach layer $box_layers {
-            set rect [odb::Rect]
-            $rect init $x0 $y0 $x1 $y1
-            odb::dbGuide_create $net $layer $layer $rect 0
-        }
-        foreach point $points {
-            lassign $point x y
-            set rect [odb::Rect]
-            $rect init [expr {($x / $step) * $step}] [expr {($y / $step) * $step}] \
-                [expr {($x / $step + 1) * $step}] [expr {($y / $step + 1) * $step}]
-            odb::dbGuide_create $net $pin_layer $pin_layer $rect 0
-        }
-        incr boxed
+        incr boxed [box_guides $net]
     }
     puts "ECO: $boxed nets given guides from their pins' box"
 }
