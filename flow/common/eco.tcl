@@ -313,7 +313,10 @@ puts "ECO: [dict size $touched] nets to route again"
 # A net gets, on every routing layer from Metal2 to Metal5, one guide over the
 # box of its pins widened by two routing cells, and on Metal1 one guide of a
 # routing cell around each pin. The detailed router routes within them and
-# clears the congestion it meets.
+# clears the congestion it meets. On the thirteenth top run, 98 boxed nets
+# among 1,303 left the route at 167 shorts after 11 iterations, all but 8 on
+# Metal4, Metal5 and TopMetal1; with TopMetal1 in the box and three cells of
+# margin it was at 313 after 8 (126 on TopMetal1), so the box stays as it is.
 proc pin_points {net} {
     set points {}
     foreach iterm [$net getITerms] {
@@ -433,6 +436,9 @@ if {!$box_guides} {
 }
 
 # Route again
+# The database with its guides is kept, so that the route can be taken again
+# from here by flow/common/eco_route.tcl without the repair.
+orfs_write_db $results/$::env(ECO_OUTPUT)_guided.odb
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

@@ -41,6 +41,25 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# Where the ECO's detailed route stopped at its iteration bound with
+# violations left (its report lists each as "violation type"), the router
+# takes the routed nets on once more before the antennas.
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+set left -1
+if {[file exists $drc_report]} {
+    set left 0
+    set file [open $drc_report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr left
+        }
+    }
+    close $file
+}
+if {$left != 0} {
+    puts "ECO: [expr {$left < 0 ? {no router report} : "$left router violations"}] after the ECO's route: detailed route again"
+    detailed_route {*}$route_args
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     if {"-allow_congestion" in $grt_args} {
