@@ -167,25 +167,30 @@ route-image-%:
 # which the first round starts from, and is taken anew only when routing has
 # run since the last ECO. The stamp holds the checksum of the ECO's scripts,
 # so that the rounds run again when their content changes.
+# The stamp covers the level's own ECO scripts and settings too.
 eco_stamp = $(call results,$(1))/5_2_eco.done
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/common/,eco.tcl eco_antennas.tcl extract.tcl rc_corners.tcl)
+eco_scripts = $(addprefix $(PROJECT_ROOT)/flow/common/,eco.tcl eco_antennas.tcl extract.tcl rc_corners.tcl) \
+	$(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/eco_*.tcl)) $(PROJECT_ROOT)/flow/$(1)/config.mk
+# A level can bound the ECO's detailed routes (ECO_ROUTE_END_ITERATION_LEVEL).
+eco_route_bound = $(if $(ECO_ROUTE_END_ITERATION_$(1)),DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION_$(1)))
 eco_round = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract.tcl \
 		RUN_LOG_NAME_STEM=$(2)_extract EXTRACT_STAGE=$(2) && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=$(3)_eco ECO_INPUT=$(2) ECO_OUTPUT=$(3) && \
+		RUN_LOG_NAME_STEM=$(3)_eco ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(call eco_route_bound,$(1)) && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_antennas.tcl \
-		RUN_LOG_NAME_STEM=$(3)_eco_antennas ECO_OUTPUT=$(3)
-# The top takes no round: its router's database goes on to fill as it is.
-# Its first round on the eighth run had 7,583 nets to route again, and their
-# incremental global route had not ended after 80 minutes; on the twelfth run
-# the round routed 53 of its 1,476 nets around the die from pins that the
-# incremental global route placed at the die's origin (runs/biya_adsb_route12.rst).
-ECO_ROUNDS_biya_adsb = 0
+		RUN_LOG_NAME_STEM=$(3)_eco_antennas ECO_OUTPUT=$(3) $(call eco_route_bound,$(1))
+# The top takes one round. Its router stopped with an exception in the sixth
+# iteration of the thirteenth run's ECO route (the first of its guide-tile
+# iterations, vector<bool>::_M_fill_insert, memory from 4 to 11 GB), so its
+# ECO routes end after five iterations, and the antenna session's route takes
+# on what they leave (runs/biya_adsb_route13.rst).
+ECO_ROUNDS_biya_adsb = 1
+ECO_ROUTE_END_ITERATION_biya_adsb = 4
 eco-%: sram-views
 	$(call orfs,$*) route
 	if [ ! -f $(call eco_stamp,$*) ] || [ $(call results,$*)/5_2_route.odb -nt $(call eco_stamp,$*) ]; then \
 		cp $(call results,$*)/5_2_route.odb $(call results,$*)/5_2_route_pre_eco.odb && rm -f $(call eco_stamp,$*); fi
-	if ! cat $(ECO_SCRIPTS) | sha256sum | cmp -s - $(call eco_stamp,$*); then \
+	if ! cat $(call eco_scripts,$*) | sha256sum | cmp -s - $(call eco_stamp,$*); then \
 		if [ "$(ECO_ROUNDS_$*)" = 0 ]; then \
 			cp $(call results,$*)/5_2_route_pre_eco.odb $(call results,$*)/5_2_route.odb; \
 		elif [ "$(ECO_ROUNDS_$*)" = 1 ]; then \
@@ -194,6 +199,6 @@ eco-%: sram-views
 			$(call eco_round,$*,5_2_route_pre_eco,5_2_route_eco1) && \
 			$(call eco_round,$*,5_2_route_eco1,5_2_route); \
 		fi && \
-		cat $(ECO_SCRIPTS) | sha256sum > $(call eco_stamp,$*) && \
+		cat $(call eco_scripts,$*) | sha256sum > $(call eco_stamp,$*) && \
 		rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*; fi
 	$(call orfs,$*) finish

@@ -309,91 +309,7 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 
-# Guides from the pins' box
-# A net gets, on every routing layer from Metal2 to Metal5, one guide over the
-# box of its pins widened by two routing cells, and on Metal1 one guide of a
-# routing cell around each pin. The detailed router routes within them and
-# clears the congestion it meets. On the thirteenth top run, 98 boxed nets
-# among 1,303 left the route at 167 shorts after 11 iterations, all but 8 on
-# Metal4, Metal5 and TopMetal1; with TopMetal1 in the box and three cells of
-# margin it was at 313 after 8 (126 on TopMetal1), so the box stays as it is.
-proc pin_points {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] x y
-        }
-        lappend points [list $x $y]
-    }
-    foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] found x y
-        if {$found} {
-            lappend points [list $x $y]
-        }
-    }
-    return $points
-}
-proc gcell_step {} {
-    set grid [[ord::get_db_block] getGCellGrid]
-    return [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
-}
-proc box_guides {net} {
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set step [gcell_step]
-    lassign [list [[$block getDieArea] xMax] [[$block getDieArea] yMax]] die_x die_y
-    set points [pin_points $net]
-    if {[llength $points] < 2} {
-        return 0
-    }
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set x0 [expr {max(0, ([tcl::mathfunc::min {*}$xs] / $step - 2) * $step)}]
-    set y0 [expr {max(0, ([tcl::mathfunc::min {*}$ys] / $step - 2) * $step)}]
-    set x1 [expr {min($die_x, ([tcl::mathfunc::max {*}$xs] / $step + 3) * $step)}]
-    set y1 [expr {min($die_y, ([tcl::mathfunc::max {*}$ys] / $step + 3) * $step)}]
-    foreach name {Metal2 Metal3 Metal4 Metal5} {
-        set layer [$tech findLayer $name]
-        set rect [odb::Rect]
-        $rect init $x0 $y0 $x1 $y1
-        odb::dbGuide_create $net $layer $layer $rect 0
-    }
-    set pin_layer [$tech findLayer Metal1]
-    foreach point $points {
-        lassign $point x y
-        set rect [odb::Rect]
-        $rect init [expr {($x / $step) * $step}] [expr {($y / $step) * $step}] \
-            [expr {($x / $step + 1) * $step}] [expr {($y / $step + 1) * $step}]
-        odb::dbGuide_create $net $pin_layer $pin_layer $rect 0
-    }
-    return 1
-}
-
-# Reach of a net's guides beyond its pins' box, in routing cells
-proc guide_reach {net} {
-    set points [pin_points $net]
-    set guides [$net getGuides]
-    if {[llength $points] < 2 || [llength $guides] == 0} {
-        return 0
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set reach 0
-    foreach guide $guides {
-        set box [$guide getBox]
-        set reach [expr {max($reach,
-            [tcl::mathfunc::min {*}$xs] - [$box xMin],
-            [$box xMax] - [tcl::mathfunc::max {*}$xs],
-            [tcl::mathfunc::min {*}$ys] - [$box yMin],
-            [$box yMax] - [tcl::mathfunc::max {*}$ys])}]
-    }
-    return [expr {$reach / [gcell_step]}]
-}
+source [file join [file dirname [info script]] eco_guides.tcl]
 
 # Route the touched nets globally
 # The incremental route runs from before the first change. On the twelfth top
@@ -411,18 +327,19 @@ if {!$box_guides} {
     global_route -end_incremental {*}$grt_args
     # Guides that leave the pins' box far behind
     # A level can set ECO_DETOUR_CELLS: a touched net whose guides reach more
-    # routing cells than that beyond its pins' box gets guides from the box
-    # instead. The detoured nets of the twelfth top run had guides from their
-    # pins to six routing cells from the die's corner.
+    # routing cells than that beyond its pins' box gets corridor guides from
+    # its driver to each load instead (eco_guides.tcl). The detoured nets of
+    # the twelfth top run had guides from their pins to six routing cells from
+    # the die's corner.
     if {[info exists ::env(ECO_DETOUR_CELLS)]} {
         set reboxed {}
         dict for {name net} $touched {
             set reach [guide_reach $net]
-            if {$reach > $::env(ECO_DETOUR_CELLS) && [box_guides $net]} {
+            if {$reach > $::env(ECO_DETOUR_CELLS) && [corridor_guides $net]} {
                 lappend reboxed "$name ($reach cells)"
             }
         }
-        puts "ECO: [llength $reboxed] nets with guides over $::env(ECO_DETOUR_CELLS) routing cells beyond their pins' box given guides from the box"
+        puts "ECO: [llength $reboxed] nets with guides over $::env(ECO_DETOUR_CELLS) routing cells beyond their pins' box given corridor guides"
         foreach line $reboxed {
             puts "  $line"
         }
