@@ -169,7 +169,7 @@ route-image-%:
 # so that the rounds run again when their content changes.
 # The stamp covers the level's own ECO scripts and settings too.
 eco_stamp = $(call results,$(1))/5_2_eco.done
-eco_scripts = $(addprefix $(PROJECT_ROOT)/flow/common/,eco.tcl eco_antennas.tcl extract.tcl rc_corners.tcl) \
+eco_scripts = $(addprefix $(PROJECT_ROOT)/flow/common/,eco.tcl eco_guides.tcl eco_antennas.tcl extract.tcl rc_corners.tcl) \
 	$(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/eco_*.tcl)) $(PROJECT_ROOT)/flow/$(1)/config.mk
 # A level can bound the ECO's detailed routes (ECO_ROUTE_END_ITERATION_LEVEL).
 eco_route_bound = $(if $(ECO_ROUTE_END_ITERATION_$(1)),DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION_$(1)))
@@ -179,12 +179,15 @@ eco_round = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract
 		RUN_LOG_NAME_STEM=$(3)_eco ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(call eco_route_bound,$(1)) && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_antennas.tcl \
 		RUN_LOG_NAME_STEM=$(3)_eco_antennas ECO_OUTPUT=$(3) $(call eco_route_bound,$(1))
-# The top takes one round. Its router stopped with an exception in the sixth
-# iteration of the thirteenth run's ECO route (the first of its guide-tile
-# iterations, vector<bool>::_M_fill_insert, memory from 4 to 11 GB), so its
-# ECO routes end after five iterations, and the antenna session's route takes
-# on what they leave (runs/biya_adsb_route13.rst).
-ECO_ROUNDS_biya_adsb = 1
+# The top takes no round: its router's database goes on to fill as it is.
+# The thirteenth run's round (runs/biya_adsb_route13.rst) took sign-off's func
+# setup from -0.721 to -0.527 ns, but left 132 router violations, 15 of them
+# shorts to the supply where corridor guides cross partition 1. Its router
+# stopped with an exception in the sixth iteration of the ECO's route (the
+# first of its guide-tile iterations, vector<bool>::_M_fill_insert, memory
+# from 4 to 11 GB), so the top's ECO routes end after five iterations, and the
+# antenna session's route takes on what they leave.
+ECO_ROUNDS_biya_adsb = 0
 ECO_ROUTE_END_ITERATION_biya_adsb = 4
 eco-%: sram-views
 	$(call orfs,$*) route

@@ -98,14 +98,46 @@ proc guide_reach {net} {
 # thirteenth top run (vector<bool>::_M_fill_insert, memory from 4 to 11 GB),
 # and 32 such nets left it at 56 shorts after five iterations. A corridor
 # instead runs from the net's driver to each load as the global router's
-# guides do: along the driver's row of routing cells to the load's column,
-# then along that column to the load, three routing cells wide, on Metal2 to
-# Metal5, with one routing cell on Metal1 around each pin.
-proc corridor_guides {net} {
+# guides do, three routing cells wide on Metal2 to Metal5, with one routing
+# cell on Metal1 around each pin. Of the two L shapes (the driver's row first,
+# or the driver's column first) it takes the one that covers less of the
+# partitions and SRAMs: with the row always first, two nets' corridors crossed
+# partition 1 and left shorts to its obstructions and to the supply.
+proc corridor_rect {segment} {
     set block [ord::get_db_block]
+    set step [gcell_step]
+    lassign $segment cx0 cy0 cx1 cy1
+    return [list [expr {max(0, ($cx0 - 1) * $step)}] [expr {max(0, ($cy0 - 1) * $step)}] \
+        [expr {min([[$block getDieArea] xMax], ($cx1 + 2) * $step)}] \
+        [expr {min([[$block getDieArea] yMax], ($cy1 + 2) * $step)}]]
+}
+proc macro_cover {rects} {
+    if {![info exists ::eco_macro_boxes]} {
+        set ::eco_macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set cover 0.0
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        foreach box $::eco_macro_boxes {
+            lassign $box bx0 by0 bx1 by1
+            set w [expr {min($x1, $bx1) - max($x0, $bx0)}]
+            set h [expr {min($y1, $by1) - max($y0, $by0)}]
+            if {$w > 0 && $h > 0} {
+                set cover [expr {$cover + double($w) * $h}]
+            }
+        }
+    }
+    return $cover
+}
+proc corridor_guides {net} {
     set tech [ord::get_db_tech]
     set step [gcell_step]
-    lassign [list [[$block getDieArea] xMax] [[$block getDieArea] yMax]] die_x die_y
     set driver {}
     set loads {}
     foreach point [pin_points $net] {
@@ -130,19 +162,19 @@ proc corridor_guides {net} {
         lassign $load lx ly
         set glx [expr {$lx / $step}]
         set gly [expr {$ly / $step}]
-        # Along the driver's row, then along the load's column, in cells
-        set segments [list \
-            [list [expr {min($gdx, $glx)}] $gdy [expr {max($gdx, $glx)}] $gdy] \
-            [list $glx [expr {min($gdy, $gly)}] $glx [expr {max($gdy, $gly)}]]]
-        foreach segment $segments {
-            lassign $segment cx0 cy0 cx1 cy1
-            set x0 [expr {max(0, ($cx0 - 1) * $step)}]
-            set y0 [expr {max(0, ($cy0 - 1) * $step)}]
-            set x1 [expr {min($die_x, ($cx1 + 2) * $step)}]
-            set y1 [expr {min($die_y, ($cy1 + 2) * $step)}]
+        set x0 [expr {min($gdx, $glx)}]
+        set x1 [expr {max($gdx, $glx)}]
+        set y0 [expr {min($gdy, $gly)}]
+        set y1 [expr {max($gdy, $gly)}]
+        # The driver's row, then the load's column; or the driver's column,
+        # then the load's row (in routing cells)
+        set row_first [list [corridor_rect [list $x0 $gdy $x1 $gdy]] [corridor_rect [list $glx $y0 $glx $y1]]]
+        set column_first [list [corridor_rect [list $gdx $y0 $gdx $y1]] [corridor_rect [list $x0 $gly $x1 $gly]]]
+        set rects [expr {[macro_cover $column_first] < [macro_cover $row_first] ? $column_first : $row_first}]
+        foreach rect_corners $rects {
             foreach layer $layers {
                 set rect [odb::Rect]
-                $rect init $x0 $y0 $x1 $y1
+                $rect init {*}$rect_corners
                 odb::dbGuide_create $net $layer $layer $rect 0
             }
         }
