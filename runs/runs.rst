@@ -416,3 +416,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations, no antenna left
      - -
      - biya_adsb_route12.rst
+   * - thirteenth run: routed ECO on the eleventh run's database (detoured nets given corridor guides, 12 delay cells relieved, routes bounded to five iterations)
+     - biya_adsb
+     - routed, filled and streamed; sign-off with --only; routing fails, not kept
+     - -0.527 (sign-off, func, 15 endpoints)
+     - -2.765 (func)
+     - -0.041 (capture and shift, fast, one scan input); func met
+     - 32 (incremental route, congestion allowed)
+     - 132 router violations, 15 supply shorts
+     - 1,452,800
+     - biya_adsb_route13.rst
