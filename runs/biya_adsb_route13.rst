@@ -27,9 +27,11 @@ Try     Delay cells relieved, nets to route, other guides      Detailed route   
 4       as 3, the 32 nets given corridor guides                6,518, 1,672, 1,583, 216,   ended at its bound; the antenna session's route went on to
         (``eco_route.tcl`` on the guided database)             112                         108, put 7 diodes on 5 nets, and ended at 215 after its second
                                                                                            route; fill, final report and GDS followed
+5       as 4, each corridor the L shape that covers less of    5,859, 1,596, 1,498, 103,   the antenna session's route was at 62 after four iterations
+        the partitions and SRAMs                               49                          and still running when this record was written; no result
 ======  ====================================================  =========================  ==============================================================
 
-The repair of attempts 3 and 4 (the same database): the segment heads behind partition 1 clocked later (``capture_data[1]`` to +0.181 ns with 6 buffers, ``add_value[27]`` to +0.158 ns with 3), 12 delay cells relieved (ten whose outputs had -0.709 to +0.223 ns of setup slack, and the two whose slew passed 2 ns, ``hold25094`` and ``hold25232``), 9 drivers strengthened, 55 cells sized up and pins swapped on 40 (setup -0.721 to -0.197 ns), the combiner's ``product_real[18]`` clocked later with 3 buffers, 32 registers moved from clock trunk nets to leaf nets, and 259 hold buffers. On estimates for the changed nets the result read setup +0.06 ns and hold -0.04 ns. Legalization moved 412 cells (largest move 142 um).
+The repair of attempts 3 to 5 (the same database): the segment heads behind partition 1 clocked later (``capture_data[1]`` to +0.181 ns with 6 buffers, ``add_value[27]`` to +0.158 ns with 3), 12 delay cells relieved (ten whose outputs had -0.709 to +0.223 ns of setup slack, and the two whose slew passed 2 ns, ``hold25094`` and ``hold25232``), 9 drivers strengthened, 55 cells sized up and pins swapped on 40 (setup -0.721 to -0.197 ns), the combiner's ``product_real[18]`` clocked later with 3 buffers, 32 registers moved from clock trunk nets to leaf nets, and 259 hold buffers. On estimates for the changed nets the result read setup +0.06 ns and hold -0.04 ns. Legalization moved 412 cells (largest move 142 um).
 
 Hold repair stayed at -0.040 ns on ``u_quad3/scan_in[5]`` (RSZ-0064), the miss that sign-off also reads on the eleventh run. The reason is below.
 
@@ -75,10 +77,11 @@ Outcome
 
 - Timing and electrical limits improved on every class but still miss: func setup -0.527 ns on 15 endpoints, capture and shift hold -0.041 ns on one scan input (the constraint above), one pin 0.2 fF over, three clock pins at up to 157 ps.
 - The routed result has 132 router violations and 15 shorts, so it does not replace the eleventh run as the top's reference, and the top still takes no ECO round in the flow (``ECO_ROUNDS_biya_adsb = 0``).
-- Corridors should turn around the partitions (or take the L whose corner avoids them), and the scan-input constraint into the partitions should count from the partition's registers; both change the next run.
+- Corridors now take the L shape that covers less of the partitions and SRAMs (``flow/common/eco_guides.tcl``, commit f5cd66b). Attempt 5, with that choice on the same database, routed to 49 violations after five iterations where attempt 4 had 112; its antenna session had not ended when this record was written, so no sign-off figure comes from it.
+- The scan-input constraint into the partitions should count from the partition's registers; that changes the next run.
 
 Not run
 -------
 
 - DRC, LVS, power, IR, crossings, the benches, gatesim and equivalence on this database; the own checks (flat timing, clock tree, hold buffers, chains, shift simulation, keep-out).
-- A second ECO round on this database.
+- A second ECO round on this database, and the end of attempt 5.
