@@ -27,8 +27,8 @@ Try     Delay cells relieved, nets to route, other guides      Detailed route   
 4       as 3, the 32 nets given corridor guides                6,518, 1,672, 1,583, 216,   ended at its bound; the antenna session's route went on to
         (``eco_route.tcl`` on the guided database)             112                         108, put 7 diodes on 5 nets, and ended at 215 after its second
                                                                                            route; fill, final report and GDS followed
-5       as 4, each corridor the L shape that covers less of    5,859, 1,596, 1,498, 103,   the antenna session's route was at 62 after four iterations
-        the partitions and SRAMs                               49                          and still running when this record was written; no result
+5       as 4, each corridor the L shape that covers less of    5,859, 1,596, 1,498, 103,   the antenna session's route went on to 34, put 10 diodes on 7
+        the partitions and SRAMs                               49                          nets, and ended at 64 (52 shorts on Metal2); fill and GDS followed
 ======  ====================================================  =========================  ==============================================================
 
 The repair of attempts 3 to 5 (the same database): the segment heads behind partition 1 clocked later (``capture_data[1]`` to +0.181 ns with 6 buffers, ``add_value[27]`` to +0.158 ns with 3), 12 delay cells relieved (ten whose outputs had -0.709 to +0.223 ns of setup slack, and the two whose slew passed 2 ns, ``hold25094`` and ``hold25232``), 9 drivers strengthened, 55 cells sized up and pins swapped on 40 (setup -0.721 to -0.197 ns), the combiner's ``product_real[18]`` clocked later with 3 buffers, 32 registers moved from clock trunk nets to leaf nets, and 259 hold buffers. On estimates for the changed nets the result read setup +0.06 ns and hold -0.04 ns. Legalization moved 412 cells (largest move 142 um).
@@ -77,11 +77,11 @@ Outcome
 
 - Timing and electrical limits improved on every class but still miss: func setup -0.527 ns on 15 endpoints, capture and shift hold -0.041 ns on one scan input (the constraint above), one pin 0.2 fF over, three clock pins at up to 157 ps.
 - The routed result has 132 router violations and 15 shorts, so it does not replace the eleventh run as the top's reference, and the top still takes no ECO round in the flow (``ECO_ROUNDS_biya_adsb = 0``).
-- Corridors now take the L shape that covers less of the partitions and SRAMs (``flow/common/eco_guides.tcl``, commit f5cd66b). Attempt 5, with that choice on the same database, routed to 49 violations after five iterations where attempt 4 had 112; its antenna session had not ended when this record was written, so no sign-off figure comes from it.
+- Corridors now take the L shape that covers less of the partitions and SRAMs (``flow/common/eco_guides.tcl``, commit f5cd66b). Attempt 5, with that choice on the same database, routed to 49 violations after five iterations where attempt 4 had 112, and ended at 64 router violations. Sign-off with the same ``--only`` list on it (output ``build/signoff/biya_adsb-shift-t13e5``): func setup -0.508 ns on 14 endpoints (-2.564 ns in all, the same combiner path), capture and shift hold -0.0287 ns on ``scan_in[29]``, one pin at 300.3 fF, 3 clock pins at up to 157 ps; its routing check had not ended when this record was written.
 - The scan-input constraint into the partitions should count from the partition's registers; that changes the next run.
 
 Not run
 -------
 
 - DRC, LVS, power, IR, crossings, the benches, gatesim and equivalence on this database; the own checks (flat timing, clock tree, hold buffers, chains, shift simulation, keep-out).
-- A second ECO round on this database, and the end of attempt 5.
+- A second ECO round on this database, and the routing check of attempt 5.
