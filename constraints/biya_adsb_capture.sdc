@@ -40,6 +40,30 @@ set_max_delay 8.695 -ignore_clock_latency -to $functional_outputs
 # Nor are they held for a hold check.
 set_false_path -hold -to $functional_outputs
 
+# Scan inputs into the partitions
+# A partition's chains start at registers inside the partition, which
+# at_mean_arrival does not see at this level, where the partition is a macro:
+# it then gives the test clock alone, and the ports launched at the clock's
+# ideal edge while the partition's registers took the edge about 2.3 ns later
+# at the fast corner (the top's test clock line to the partition's clock pin,
+# and the partition's own tree), so hold repair put some 2.9 ns (fast) of delay
+# cells on every scan input (thirteenth run record). Where the partition is a
+# macro, its clock pin stands in for its registers: the ports count from the
+# pin's arrival, earlier than the registers' mean by the partition's own
+# insertion (2.114 to 2.355 ns on its run G), so the hold budget is no easier
+# than the specification's 0.0 ns, and the setup budget of 20.0 ns gets that
+# insertion's bound of 2.4 ns on top. Where the partitions are netlists, as in
+# flat timing, at_mean_arrival finds their registers itself.
+proc quad_scan_outside {clock quad} {
+    set outside [at_mean_arrival $clock]
+    set pin [get_pins u_quad$quad/clk]
+    if {[llength $outside] == 2 && ![get_property $pin is_hierarchical]} {
+        lappend outside -reference_pin $pin
+        return [list $outside 2.4]
+    }
+    return [list $outside 0.0]
+}
+
 # Scan ports
 # Each partition's chains start on its own test clock, and every chain ends in
 # the top's segment on tclk_top. scan_en is timed here, in the tester's dead
@@ -47,8 +71,8 @@ set_false_path -hold -to $functional_outputs
 set top_outside [at_mean_arrival tclk_top]
 foreach quad {0 1 2 3} {
     set chains [get_ports [lmap bit {0 1 2 3 4 5 6 7} {format "scan_in\[%d\]" [expr {8 * $quad + $bit}]}]]
-    set quad_outside [at_mean_arrival tclk_q$quad]
-    set_input_delay {*}$quad_outside -max 20.0 $chains
+    lassign [quad_scan_outside tclk_q$quad $quad] quad_outside quad_insertion
+    set_input_delay {*}$quad_outside -max [expr {20.0 + $quad_insertion}] $chains
     set_input_delay {*}$quad_outside -min 0.0 $chains
 }
 set_input_delay {*}$top_outside -max 20.0 [get_ports scan_en]

@@ -138,6 +138,12 @@ export CTS_BUF_DISTANCE = 200
 # 5.35 ns after the pin.
 export CLOCK_MIN_ROUTING_LAYER = Metal4
 export CLOCK_WIRE_LAYER = Metal4
+# A register more than 200 um from its clock net's driver gets a buffer near
+# it, shared with the net's other far registers within 150 um
+# (clock_long_leaves.tcl).
+export CLOCK_LEAF_REACH_UM = 200
+export CLOCK_LEAF_GROUP_UM = 150
+export CLOCK_LEAF_CELL = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
@@ -165,6 +171,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Diodes at the gates that the partitions drive, and Metal4 closed over the
 # SRAMs.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+# Global route's repair aims at 0.15 ns of hold slack, since sign-off's
+# extraction of the eleventh run's routed top read up to 0.11 ns less than the
+# repair's 0.05 ns margin on its global routes (pre_global_route.tcl).
+export GRT_HOLD_SLACK_MARGIN = 0.15
 # Metal3 and Metal5 carry the band's horizontal traffic between the hub's
 # fenced lanes and the pass engine.
 export TOP_LAYER_ADJUSTMENTS ?= Metal3 0.25 Metal5 0.05

@@ -135,3 +135,15 @@ if {[info commands flow_global_route] eq {}} {
         flow_global_route {*}$args
     }
 }
+
+# Hold margin of global route's repair
+# On the eleventh run the repair here met hold with 0.05 ns of margin on the
+# global route's parasitics, and sign-off's extraction of the routed top read
+# up to 0.061 ns below zero at the fast corner on 36 endpoints in func and 61
+# in capture, short paths into scan data pins in the scheduler and the
+# register block. The repair here aims 0.15 ns above zero (GRT_HOLD_SLACK_MARGIN),
+# and the repair after the tree keeps HOLD_SLACK_MARGIN.
+if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
+    set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+    puts "Top global route: repair aims at $::env(HOLD_SLACK_MARGIN) ns of hold slack"
+}
