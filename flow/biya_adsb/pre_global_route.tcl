@@ -147,3 +147,18 @@ if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
     set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
     puts "Top global route: repair aims at $::env(HOLD_SLACK_MARGIN) ns of hold slack"
 }
+
+# Clock the late segment heads later
+# After the tree, the routine in eco_clock_fanout.tcl runs before the shift
+# clocks exist (they wait for the test clock lines), so it found nothing to do
+# on the eleventh run, and sign-off read shift setup -0.360 ns on two segment
+# heads behind partition 1's lockup latch, which that run's routed ECO then
+# clocked later. Here the database holds every clock of the flow's SDC, so the
+# heads are timed on the scaled placement estimates and clocked later before
+# routing.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [file normalize [info script]]] eco_scan_heads.tcl]
+detailed_placement
+global_connect
+check_placement -verbose
