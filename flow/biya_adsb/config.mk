@@ -186,8 +186,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # Connect the supply pins of the cells that repair adds at global route. With
 # the global router's antenna repair left out, nothing else connected them, and
 # the tenth run's final report stopped on hold and repair buffers off VDD
-# (PSM-0069, 35 of them listed).
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+# (PSM-0069, 35 of them listed). The step also gives back the hold checks that
+# pre_global_route.tcl took out of the repair.
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export POST_FILLCELL_TCL = $(LEVEL_DIR)/keepout_fill.tcl
