@@ -271,7 +271,7 @@ Each Liberty view was written from the routed database in an OpenROAD session th
 
 The top's views read the partition through the partition's own views of the same corner. The partition's views are made the same way from its own database.
 
-Note that the scan inputs' hold depends on where the tester's edge is counted from. The budget of ``scan_in[8q+7:8q]`` counts from the mean arrival of ``tclk_q<q>`` at its registers, and those registers lie inside partition q. Sign-off reads the partition as its Liberty view, sees no register of that clock in the top, and counts from the clock port with no latency. Flat timing sees the partition's registers and counts from their mean arrival, 1.85 ns after the port at the fast corner. On the ninth run sign-off therefore finds ``scan_in[22]`` into partition 2 0.217 ns short of hold in shift at the fast corner, and flat timing finds 1.713 ns to spare on the same path (runs/exit_criteria.rst). Sign-off's reading is the one that holds for a tester that changes ``scan_in`` on the edge of ``tclk_q<q>`` at the pins. Until the ECO adds delay there, change ``scan_in`` no earlier than 0.3 ns after that edge.
+Note that the scan inputs' hold depends on where the tester's edge is counted from. The budget of ``scan_in[8q+7:8q]`` counts from the mean arrival of ``tclk_q<q>`` at its registers, and those registers lie inside partition q. Where the top reads the partition as its Liberty view, the shift and capture SDCs count the budget from the arrival of ``tclk_q<q>`` at the partition's ``clk`` pin, which is earlier than the registers' mean by the partition's own insertion (2.114 to 2.355 ns on its run G), and add 2.4 ns to the setup budget for the same reason. Flat timing sees the partition's registers and counts from their mean arrival. Until the fourteenth run the SDCs counted from the clock port with no latency, because sign-off's helper finds no register of that clock in the top, and hold repair then put about 2.9 ns (fast corner) of delay cells on every scan input. For the tester this means: hold ``scan_in[8q+7:8q]`` after the edge of ``tclk_q<q>`` at the pins for at least the latency of the test clock line to partition q's clock pin; the hold arc of ``scan_in`` against ``tclk_q<q>`` in the top's own timing views gives the bound that the routed top needs.
 
 Scan
 ----
@@ -353,5 +353,5 @@ Every miss that sign-off or the project's own checks report stands in signoff/pe
 The hand-off itself has these weaknesses:
 
 - The top's functional IR figures count each partition at its shift power, so the functional drop is measured only for the top's own cells (see Power).
-- Sign-off and flat timing disagree on ``scan_in`` hold by about 1.9 ns, because they count the budget from different clock arrivals (see Timing views).
+- Sign-off and flat timing count the ``scan_in`` budget from different clock arrivals, the partition's clock pin and its registers' mean, which differ by the partition's own insertion (see Timing views).
 - The mode SDC files name a register clock pin as each budget's reference. They fit the block's own netlist, and a Liberty-only session must take the budgets from the table above instead.

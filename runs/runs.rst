@@ -426,3 +426,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 132 router violations, 15 supply shorts
      - 1,452,800
      - biya_adsb_route13.rst
+   * - fourteenth run: the eleventh run's placement through a new tree (scan-input budgets from the partitions' clock pins, far registers buffered, segment heads clocked later before global route); run B with a slew bound at global route
+     - biya_adsb
+     - global routed (A and B); detailed routing running when recorded
+     - -0.64 (A), -0.26 (B) on global route's parasitics (func)
+     - -
+     - +0.05 (func) on global route's parasitics; capture checks left to sign-off
+     - 0 (A and B)
+     - -
+     - -
+     - biya_adsb_route14.rst
