@@ -38,3 +38,54 @@ stage time                             32 min               73 min              
 =====================================  ===================  ===================  ====================
 
 Both runs went on to detailed routing side by side (A on 8 threads, B on 6, so that the two stay within the machine's 15 cores). The worst capture hold at the partitions' inputs on the global route's parasitics stays at -2.56 ns (slow) in both, and ``input819/A``, the input buffer of ``tclk_q0``, reads 3.12 ns of slew on its detoured port net; sign-off decides both on the routed database.
+
+Detailed route and sign-off of run A
+------------------------------------
+
+Run A's detailed route (8 threads, beside run B's on 6) went from 48,679 violations in its first iteration to 0, and the router's antenna repair took three rounds (355, 11 and 1 violations), each routed again to 0; the stage took 1 hour 49 minutes. Fill, the final report and the GDS followed (``make eco-biya_adsb``, which takes no ECO round for the top). The routed picture is runs/biya_adsb_route14.png.
+
+Sign-off ran on it with ``--only lock,design,structure,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions`` (shift variant, output ``build/signoff/biya_adsb-shift-t14``); the benches, gatesim, equivalence, crossings, power, IR, DRC and LVS were not run on it. Excerpt of its report::
+
+   PASS  grid, routing (6 of 6), antenna, macros, parasitics, corners, placement, structure, sdc, constrained, exceptions
+   fail setup/func/slow_1p08V_125C: -0.71995 ns ... u_hub/u_sequencer/delayed$_DFF_PN0_/Q to u_hub/u_lane2.win_wr_data[7]$_DFF_PN0_/D; 62 of 26805 endpoints miss, by 12.2 ns in all
+   fail hold/capture/slow_1p08V_125C: -0.64769 ns ... scan_in[31] to u_quad3/scan_in[7]; 58 of 39290 endpoints miss, by 6.916 ns in all
+   fail hold/capture/fast_1p32V_m40C: -0.40545 ns ... scan_in[31] to u_quad3/scan_in[7]; 78 of 39290 endpoints miss, by 3.659 ns in all
+   fail setup/shift/slow_1p08V_125C: -0.63321 ns ... u_quad1/scan_out[5] to u_hub/u_lane1.capture_data[1]$_DFF_PN0_/SCD; 4 of 26788 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.64771 ns ... scan_in[31] to u_quad3/scan_in[7]; 7 of 25617 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 8 pins over; worst u_hub/u_lane3.win_wr_data[26]$_DFF_PN0_/Q 360.2 fF (at most 300)
+   FAIL  clocks       18 of 19 items passed
+        fail pending/*: nothing fails under the pending row biya_adsb:clocks: remove the row
+   SIGNOFF FAIL biya_adsb-shift (not signed off): 13 passed; failed: clocks; open: slack, electrical
+
+=====================================  ===============================================  ===============================================
+Class (sign-off)                       Eleventh run, before its ECO                     Fourteenth run, run A
+=====================================  ===============================================  ===============================================
+func setup, slow                       -0.721 ns, 69 endpoints, -12.93 ns in all        -0.720 ns, 62 endpoints, -12.2 ns in all
+func hold, fast and typical            -0.060 ns, 36 endpoints (fast)                   met
+capture and shift hold                 -0.061 ns, 61 endpoints (fast)                   -0.648 ns (slow), -0.405 ns (fast), up to 78
+                                                                                        endpoints, all ``scan_in`` into the partitions
+shift setup, slow                      -0.360 ns, 2 segment heads                       -0.633 ns, 4 endpoints (the same head)
+slew over the limit, slow              1 pin (3.18 ns)                                  none
+capacitance over the limit, slow       11 pins (worst 506 fF)                           8 pins (worst 360 fF)
+clock-pin slew, typical                6 pins, worst 307 ps                             none over 150 ps (clocks check passes)
+routing, grid, antenna                 pass                                             pass
+=====================================  ===============================================  ===============================================
+
+Own checks on it: hold buffers 3,884 cells, 4.30% of the cell area (pass; 2.30% on the eleventh run), and the clock-tree check fails as before (clk skew 2.242 ns, insertion up to 4.260 ns; hclk 0.244 ns and 1.351 ns). Chain rules, the shift simulation, keep-out and flat timing were not run on it.
+
+Why the scan inputs now miss hold
+---------------------------------
+
+``scan_in[31]`` to ``u_quad3/scan_in[7]`` at the slow corner in capture: the input delay counts from ``u_quad3/clk``, which the launch takes at its early arrival (5.041 ns) and the capture at its late arrival (5.593 ns); the report gives no reconvergence credit between the two (0.000), so the derates' 5% each way on the 5 ns test clock line count 0.55 ns against the path. With the library hold time of 0.688 ns, the port's buffer and its wire (0.642 ns) leave -0.648 ns. The flow's own timing of the routed database with its SDC reads the same path at -0.687 ns, and global route's database already read -0.419 ns, but global route's hold repair ended at +0.047 ns worst on its own view, so its repair did not take the slow corner's hold on these paths. At the fast corner the same pessimism is smaller (-0.405 ns). The eleventh run's delay chains, made for the launch at the ideal edge, had covered both. The fix needs the flow's repair to see these paths at the slow corner, or a budget whose launch and capture share the clock path's credit; neither is made yet.
+
+Why the segment head got worse
+------------------------------
+
+Before global route the head ``u_hub/u_lane1.capture_data[1]`` read +0.071 ns on placement estimates and took one clock buffer (+0.169 ns). Global route's parasitics read -0.99 ns on the same path and sign-off -0.633 ns, where the eleventh run read -0.437 ns, -1.078 ns and -0.360 ns. The placement estimate does not predict the routed path from the lockup latch of partition 1 to the head, so the decision there is not reliable; the routed ECO's late clock (+0.118 ns on the eleventh run's routed database) is the stage that corrected it.
+
+Outcome
+-------
+
+- Closed by this run: the clock-pin slew (the clocks check passes; its pending row is removed), the slew limit, func hold, and the scan inputs' delay chains (78 cells at global route, against 366).
+- Still open: func setup -0.720 ns (unchanged: the sequencer's ``delayed`` into lane 2's write data and the combiner's multipliers, which run B's slew bound takes to -0.26 ns on global route's parasitics), scan-input hold at the slow and fast corners (above), the segment head's shift setup, 8 capacitance pins, the clock-tree goals.
+- Run B's route was still running when this record was written.

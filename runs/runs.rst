@@ -428,11 +428,11 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - biya_adsb_route13.rst
    * - fourteenth run: the eleventh run's placement through a new tree (scan-input budgets from the partitions' clock pins, far registers buffered, segment heads clocked later before global route); run B with a slew bound at global route
      - biya_adsb
-     - global routed (A and B); detailed routing running when recorded
-     - -0.64 (A), -0.26 (B) on global route's parasitics (func)
-     - -
-     - +0.05 (func) on global route's parasitics; capture checks left to sign-off
+     - A routed, filled and streamed, sign-off with --only (clocks pass); B in detailed routing when recorded
+     - -0.720 (A, sign-off, func, 62 endpoints); B -0.26 on global route's parasitics
+     - -12.2 (A, func)
+     - func met; capture and shift -0.648 (slow), -0.405 (fast) on scan_in into the partitions (A)
      - 0 (A and B)
-     - -
+     - 0 router violations; routing, grid and antenna pass (A)
      - -
      - biya_adsb_route14.rst
