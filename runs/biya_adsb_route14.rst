@@ -71,7 +71,7 @@ clock-pin slew, typical                6 pins, worst 307 ps                     
 routing, grid, antenna                 pass                                             pass
 =====================================  ===============================================  ===============================================
 
-Own checks on it: hold buffers 3,884 cells, 4.30% of the cell area (pass; 2.30% on the eleventh run), and the clock-tree check fails as before (clk skew 2.242 ns, insertion up to 4.260 ns; hclk 0.244 ns and 1.351 ns). Chain rules, the shift simulation, keep-out and flat timing were not run on it.
+Own checks on it: hold buffers 3,884 cells, 4.30% of the cell area (pass; 2.30% on the eleventh run), and the clock-tree check fails as before (clk skew 2.242 ns, insertion up to 4.260 ns; hclk 0.244 ns and 1.351 ns). Chain rules pass (32 chains, 26,629 scan flops; ``make check-chains-biya_adsb``), the shift simulation with the five staggered clocks passes on all 32 chains of 831 to 833 flops (``make scan-sim-biya_adsb``), and keep-out passes (no shape below TopMetal2 and no cell in the box; ``make keepout``). Flat timing was not run on it.
 
 Why the scan inputs now miss hold
 ---------------------------------
