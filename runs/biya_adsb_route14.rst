@@ -88,4 +88,31 @@ Outcome
 
 - Closed by this run: the clock-pin slew (the clocks check passes; its pending row is removed), the slew limit, func hold, and the scan inputs' delay chains (78 cells at global route, against 366).
 - Still open: func setup -0.720 ns (unchanged: the sequencer's ``delayed`` into lane 2's write data and the combiner's multipliers, which run B's slew bound takes to -0.26 ns on global route's parasitics), scan-input hold at the slow and fast corners (above), the segment head's shift setup, 8 capacitance pins, the clock-tree goals.
-- Run B's route was still running when this record was written.
+
+Run B
+-----
+
+Run B (the slew bound of 1.0 ns at global route, not committed) routed on 6 threads in 2 hours 30 minutes (antenna rounds of 298, 6 and 2 violations, each routed again to 0), and went through fill, the final report and the GDS. Sign-off with the same ``--only`` list (output ``build/signoff/biya_adsb-shift-t14b``) ends ``SIGNOFF PARTIAL ... 14 passed; open: slack, electrical``: routing, grid, antenna and clocks pass. Excerpt::
+
+   fail setup/func/slow_1p08V_125C: -0.52945 ns ... u_hub/u_combiner/g_unit[1].u_multiplier.weight_i_held[8]$_DFF_PN0_/Q to ...product_real[18]$_DFF_PN0_/D; 19 of 26807 endpoints miss, by 2.923 ns in all
+   fail hold/capture/slow_1p08V_125C: -0.37035 ns ... u_hub/u_lane0.win_wr_data[48]$_DFF_PN0_/Q to u_quad0/win_wr_data[48]; 69 of 39290 endpoints miss, by 7.886 ns in all
+   fail hold/capture/fast_1p32V_m40C: -0.12418 ns ... u_sample/g_stream[1].stream_data[30]$_DFF_PN0_/Q to u_quad1/smp_data[30]; 96 of 39290 endpoints miss
+   fail setup/shift/slow_1p08V_125C: -0.65923 ns ... u_quad1/scan_out[5] to u_hub/u_lane1.capture_data[1]$_DFF_PN0_/SCD; 4 of 26776 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.095831 ns ... scan_in[31] to u_quad3/scan_in[7]; 2 of 25617 endpoints miss
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_hub/u_lane1.capture_data[25]$_DFF_PN0_/SCD 2.999 ns (at most 2.507), hold27154/X 2.79 ns
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold27154/X 442.5 fF (at most 300)
+
+Against run A, the slew bound takes func setup from -0.720 ns on 62 endpoints to -0.529 ns on 19 (the combiner's multipliers are now the worst, the sequencer's path is met), and the scan inputs' hold at the slow corner from -0.648 to within the fast corner's -0.096 ns, since its repair kept more delay cells on them (167 at global route). But the capture relations into the partitions' functional inputs, which global route's repair left to sign-off, now miss: -0.370 ns (slow) into ``u_quad0/win_wr_data[48]`` and -0.124 ns (fast) into ``u_quad1/smp_data[30]``, 96 endpoints at the fast corner. Leaving those relations out of that repair is therefore not safe as it stands; the test clocks' port nets (input buffers beside their ports) are the cause to remove first. Hold buffers: 3,943 cells, 4.30% of the cell area; clock tree: clk skew 2.194 ns, insertion up to 4.209 ns (fails as before).
+
+=====================================  ===============================================  ===============================================
+Class (sign-off)                       Run A                                            Run B
+=====================================  ===============================================  ===============================================
+func setup, slow                       -0.720 ns, 62 endpoints                          -0.529 ns, 19 endpoints
+func hold                              met                                              met
+capture hold                           -0.648 ns (slow), -0.405 ns (fast), ``scan_in``  -0.370 ns (slow), -0.124 ns (fast), partition
+                                                                                        functional inputs, 96 endpoints (fast)
+shift hold                             -0.648 ns (slow), ``scan_in``                    -0.096 ns (fast), 2 endpoints
+shift setup, slow                      -0.633 ns, 4 endpoints                           -0.659 ns, 4 endpoints
+slew, capacitance (slow)               0 and 8 pins                                     2 and 1 pins (a hold buffer's long wire)
+clock-pin slew, routing, grid          pass                                             pass
+=====================================  ===============================================  ===============================================

@@ -428,8 +428,8 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - biya_adsb_route13.rst
    * - fourteenth run: the eleventh run's placement through a new tree (scan-input budgets from the partitions' clock pins, far registers buffered, segment heads clocked later before global route); run B with a slew bound at global route
      - biya_adsb
-     - A routed, filled and streamed, sign-off with --only (clocks pass); B in detailed routing when recorded
-     - -0.720 (A, sign-off, func, 62 endpoints); B -0.26 on global route's parasitics
+     - A and B routed, filled and streamed, sign-off with --only (clocks and routing pass in both)
+     - -0.720 (A, sign-off, func, 62 endpoints); -0.529 (B, 19 endpoints)
      - -12.2 (A, func)
      - func met; capture and shift -0.648 (slow), -0.405 (fast) on scan_in into the partitions (A)
      - 0 (A and B)

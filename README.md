@@ -65,7 +65,7 @@ Open, each with its cause:
 - The eleventh run of the top (runs/biya_adsb_route11.rst) builds it from synthesis with the second review's RTL and the partition's run G views, the hub fenced by unit. Its tree's repair ends at +0.07 ns of setup and +0.04 ns of hold on scaled placement estimates, against -0.54 ns with the hub free. The partitions' clock pins get clock buffers up to the top's mean register arrival less the partition's own insertion, cells that incremental legalization leaves in place are turned to their row's orientation (the cause of the tenth run's 277 cut-off supply pins), and Metal3 and Metal5 keep more of their tracks at global route, which then ends with no overflow (17,689 overflows after two rounds with the stock tracks). Sign-off's shift mode bounds the partitions' functional inputs by one main clock period without a hold check, since each is registered straight into a scan flop that takes its scan input (`make check-quad-inputs`). Detailed routing reached 0 violations, and three rounds of antenna repair left none. On the routed database before its ECO, sign-off passes structure, crossings, placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, levels, LVS and DRC (run alone, 41 minutes), and power and IR in both variants (func 153.6 mW and 0.472% drop, shift 55.77 mW and 0.168%), and misses slack (func setup -0.721 ns on 69 endpoints, func hold -0.060 ns, capture and shift hold -0.061 ns, shift setup -0.360 ns on 2 segment heads), electrical (1 slew and 11 capacitance pins) and clock-pin slew (6 hub registers at up to 307 ps). The benches, gatesim and equivalence were not run on it. Own checks on it: hold buffers 2.30%, chain rules (32 chains), the shift simulation and keep-out pass; the clock-tree check fails (skew 2.245 ns, insertion up to 4.193 ns) and flat timing fails (func setup -2.604 ns on `scan_in[16]`, which repair loaded with eleven hold delay cells, hold -0.087 ns at the fast corner). The ECO round clocked the two late segment heads later, strengthened 241 drivers and added 77 hold buffers, and ended at setup -0.21 ns and hold +0.12 ns on estimates for its new wires, but the incremental global route of the 5,069 nets it touched was stopped unfinished after 37 minutes, so no figure here comes from it.
 - The twelfth run (runs/biya_adsb_route12.rst) is the routed ECO on the eleventh run's database, reworked: its drivers are taken against the Liberty limits (9, against 241), a hold delay cell whose output slew passes 0.4 ns gets a buffer that takes its wire (261 cells; two of them had made `scan_in[16]` miss functional mode's one-period bound by 0.71 ns), registers still short of setup after sizing get clock buffers on their own clock pins, hold is repaired to 0.05 ns, and the flow's SDC keeps the functional bound on `scan_in` after the test clocks are added. The repair read setup +0.06 ns and hold +0.05 ns on estimates for its changed nets and left 1,476 nets to route again. Their incremental global route, with congestion allowed, ended in a minute, and detailed routing and antenna repair (in a session of its own, since in the ECO's session the detailed router refused the guides that antenna repair marked congested) reached 0 violations. But the global route had sent 53 of those nets around the die, from pins that it took at the die's corner, and they came out at 1.4 to 2 pF where they had 0.1 to 0.4 pF (78.6 pF more in all); the flow's extraction read setup -9.60 ns. The same guides came with no rounds against congestion and with unlimited tracks, and a two-change test session did not reproduce it, so the cause is open. The routed ECO's antenna step now runs in a session of its own for the partition too, whose run G was built with the single-session script; the partition has not been rebuilt with it. A seventh attempt gives the touched nets guides from their pins' box instead of a global route (`ECO_GUIDES = box`); its detailed route was at 92 violations after 16 iterations and slowing when it was stopped for lack of time. No database after an ECO is kept, sign-off was not run on one, and the top now takes no ECO round (`ECO_ROUNDS_biya_adsb = 0`). Flat timing with the reworked shift constraints, which bound the partitions' functional inputs through their hierarchical pins, no longer fails on them: shift setup reads -0.183 ns on the segment head behind partition 1, the path that sign-off reads at -0.360 ns.
 - The thirteenth run (runs/biya_adsb_route13.rst) is the routed ECO on the eleventh run's database once more. A touched net whose incremental guides reach more than 10 routing cells beyond its pins' box gets other guides (`ECO_DETOUR_CELLS`), and hold delay cells are relieved only where their output lacks 0.3 ns of setup slack or passes 2 ns of slew (12 cells, where 260 brought most of the detours). Box guides over such nets left the detailed router at 167 shorts, and on the smaller change it stopped with an exception in its first guide-tile iteration, three times; the ECO's routes now end after five iterations. With corridor guides from each detoured net's driver to its loads, the route, antenna repair (7 diodes), fill and GDS went through. Sign-off with `--only` (timing, electrical, clocks and the layout checks, not DRC, LVS, power or the benches) reads func setup -0.527 ns on 15 endpoints (-0.721 ns on 69 before), func hold and shift setup met, capture and shift hold -0.041 ns on one scan input, one pin 0.2 fF over the capacitance limit, three clock pins at up to 157 ps (307 ps before), and fails routing: 132 router violations and 15 shorts to the supply, most where two corridors crossed partition 1 and in the hub's dense part of the band. Corridors now take the L shape that covers less of the macros; a fifth attempt with that choice ended at 64 router violations (215 in the fourth), and sign-off's `--only` run on it reads func setup -0.508 ns on 14 endpoints and capture and shift hold -0.029 ns on the same scan input, with the same electrical and clock-pin misses (its routing check had not ended when this README was written). No database of this run replaces the eleventh run's, and the top still takes no ECO round. The same record finds why the scan inputs into the partitions carry chains of delay cells: the shift and capture constraints launch them at the ideal edge of the partition's test clock, since `at_mean_arrival` finds no top register on that clock, while the partition's registers receive it about 2.3 ns later at the fast corner; the repair's delay then breaks functional mode's one-period bound on the same ports. The fourteenth run changes the constraint.
-- The fourteenth run (runs/biya_adsb_route14.rst) rebuilds the top from the eleventh run's placement through a new tree and global route. The scan inputs into a partition now count their budget from the partition's clock pin, earlier than its registers' mean by the partition's own insertion, with that insertion's bound of 2.4 ns added to the setup budget; sign-off's `sdc` check passes with it, and on the eleventh run's routed database capture and shift hold then read +0.28 and +2.24 ns at the fast corner instead of -0.061 ns. A register more than 200 um from its clock net's driver gets a buffer beside it after the tree (56 buffers for 105 registers; the eleventh run's worst clock pin, 830 um from its driver, had 307 ps of slew at sign-off), and the late segment heads are clocked later before global route, where the shift clocks exist (before, the routine ran before them and found nothing). Global route's repair leaves the capture relations between `tclk_top` and the partitions' test clocks to the repair after the tree and to sign-off, because the global route takes the port nets of `tclk_q0` and `tclk_q2` to the die's west edge and the repair then chased -2.56 ns of capture hold that placement estimates read as +0.20 ns; placing each test clock's input buffer beside its port is the fix at the cause and is not made yet. On the global route's parasitics the run reads func setup -0.64 ns (-0.38 ns on the eleventh run), 78 delay cells on the scan inputs (366) and at most 96 ps of slew at the registers' clock pins (240 ps). A second global route from the same tree with a slew bound of 1.0 ns on its repair of slew and capacitance (not committed) buffered 1,282 one-size drivers of long wires and reads -0.26 ns. The hold margin of 0.15 ns at global route found 3,302 endpoints under it and kept one buffer, so it gained nothing against 0.05 ns. Run A routed to 0 violations in 1 hour 49 minutes (three antenna rounds), and sign-off with `--only` on it (not DRC, LVS, power, IR or the benches) passes routing, grid, antenna, sdc, constrained and exceptions, and clocks, whose clock-pin slew the eleventh run missed at 6 registers (307 ps); func hold and the slew limit are met. It misses func setup -0.720 ns on 62 endpoints (unchanged), capture and shift hold on the scan inputs into the partitions, -0.648 ns (slow) and -0.405 ns (fast) on up to 78 endpoints, because the new budget's launch and capture take the partition clock pin's early and late arrivals with no reconvergence credit (0.55 ns at the slow corner) and the flow's hold repair did not reach the slow corner, shift setup -0.633 ns on the segment head behind partition 1 (-0.360 ns before: the decision before global route on placement estimates was wrong for this path), and 8 capacitance pins (worst 360 fF). Hold buffers take 4.30% of the cell area; chain rules, the shift simulation on all 32 chains and keep-out pass on it, and the clock-tree check fails as before (skew 2.242 ns). Run B's route was still running when this README was written. The open rows in signoff/pending now give run A's figures, and the clocks row is removed.
+- The fourteenth run (runs/biya_adsb_route14.rst) rebuilds the top from the eleventh run's placement through a new tree and global route. The scan inputs into a partition now count their budget from the partition's clock pin, earlier than its registers' mean by the partition's own insertion, with that insertion's bound of 2.4 ns added to the setup budget; sign-off's `sdc` check passes with it, and on the eleventh run's routed database capture and shift hold then read +0.28 and +2.24 ns at the fast corner instead of -0.061 ns. A register more than 200 um from its clock net's driver gets a buffer beside it after the tree (56 buffers for 105 registers; the eleventh run's worst clock pin, 830 um from its driver, had 307 ps of slew at sign-off), and the late segment heads are clocked later before global route, where the shift clocks exist (before, the routine ran before them and found nothing). Global route's repair leaves the capture relations between `tclk_top` and the partitions' test clocks to the repair after the tree and to sign-off, because the global route takes the port nets of `tclk_q0` and `tclk_q2` to the die's west edge and the repair then chased -2.56 ns of capture hold that placement estimates read as +0.20 ns; placing each test clock's input buffer beside its port is the fix at the cause and is not made yet. On the global route's parasitics the run reads func setup -0.64 ns (-0.38 ns on the eleventh run), 78 delay cells on the scan inputs (366) and at most 96 ps of slew at the registers' clock pins (240 ps). A second global route from the same tree with a slew bound of 1.0 ns on its repair of slew and capacitance (not committed) buffered 1,282 one-size drivers of long wires and reads -0.26 ns. The hold margin of 0.15 ns at global route found 3,302 endpoints under it and kept one buffer, so it gained nothing against 0.05 ns. Run A routed to 0 violations in 1 hour 49 minutes (three antenna rounds), and sign-off with `--only` on it (not DRC, LVS, power, IR or the benches) passes routing, grid, antenna, sdc, constrained and exceptions, and clocks, whose clock-pin slew the eleventh run missed at 6 registers (307 ps); func hold and the slew limit are met. It misses func setup -0.720 ns on 62 endpoints (unchanged), capture and shift hold on the scan inputs into the partitions, -0.648 ns (slow) and -0.405 ns (fast) on up to 78 endpoints, because the new budget's launch and capture take the partition clock pin's early and late arrivals with no reconvergence credit (0.55 ns at the slow corner) and the flow's hold repair did not reach the slow corner, shift setup -0.633 ns on the segment head behind partition 1 (-0.360 ns before: the decision before global route on placement estimates was wrong for this path), and 8 capacitance pins (worst 360 fF). Hold buffers take 4.30% of the cell area; chain rules, the shift simulation on all 32 chains and keep-out pass on it, and the clock-tree check fails as before (skew 2.242 ns). Run B (the slew bound, not committed) routed in 2 hours 30 minutes on 6 threads, and sign-off with the same `--only` list ends SIGNOFF PARTIAL with 14 checks passed and slack and electrical open: func setup -0.529 ns on 19 endpoints (the combiner's multipliers), scan-input hold within -0.096 ns, but capture hold -0.370 ns (slow) and -0.124 ns (fast, 96 endpoints) into the partitions' functional inputs, the relations that global route's repair now leaves to sign-off, shift setup -0.659 ns on the same head, and 2 slew and 1 capacitance pins on a hold buffer's long wire. The open rows in signoff/pending now give run A's figures, and the clocks row is removed.
 - The tenth run of the top (runs/biya_adsb_route10.rst) takes the ninth run's placement, on the RTL of the freeze and run F's views, with clock nets on Metal4 and above, each top scan segment started beside its partition's pin, a reset tree of strong buffers, slew and capacitance repaired 30% inside the limits, and 0.2 ns of hold margin at the SRAMs' clock pins. After its tree, on estimates, the partitions' clock pins are reached at 1.58 to 1.61 ns and the top's registers at 3.94 to 4.92 ns (2.47 to 2.57 and 4.94 to 5.90 on the ninth run), and the shift path from partition 1's lockup latch is gone. Global routing keeps 16 overflows at the signature SRAM's north-west corner, which the flow now lets through, and detailed routing and five rounds of antenna repair ended with one antenna violation. Sign-off without DRC and LVS reads func setup -1.364 ns on 52 endpoints in the event merge, hold -0.283 ns (fast) and -0.629 ns (capture, slow) from the partitions' event outputs into the event merge, shift setup -1.068 ns on 4 endpoints into partition 0 and shift hold -0.114 ns on `scan_in[25]`; 9 slew and 7 capacitance pins over the limits (155 and 96 on the ninth run); reset recovery is no longer among the worst paths. Its grid check finds 277 supply pins of global route's repair buffers cut off from the rails, and its final report, ECO, DRC, LVS and own checks were not run, so the ninth run stays the top's reference database.
 - The hub's placement (runs/biya_adsb_hub_place.rst): timing-driven global placement now runs, since the nets that stopped the resizer (RSZ-2008) are held through it, and the hub's units are fenced except the combiner. The units are drawn together (the estimate from 1,296 um wide to 175 um), but after the tree the best placement read -0.44 ns on the multiplier path against -0.17 ns on the ninth run's placement, and its global route was stopped after 71 extra rounds. The record lists the wires over 1 mm that call for registers at both ends, and the multiplier's product stage that calls for a split; both are RTL changes that add a cycle and are not made.
 - The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
