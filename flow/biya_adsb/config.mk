@@ -171,10 +171,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Diodes at the gates that the partitions drive, and Metal4 closed over the
 # SRAMs.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
-# Global route's repair aims at 0.15 ns of hold slack, since sign-off's
-# extraction of the eleventh run's routed top read up to 0.11 ns less than the
-# repair's 0.05 ns margin on its global routes (pre_global_route.tcl).
-export GRT_HOLD_SLACK_MARGIN = 0.15
+# Global route's repair of slew and capacitance takes a slew limit of 1.0 ns,
+# so that one-size drivers of long wires get a buffer (pre_global_route.tcl).
+export GRT_MAX_TRANSITION_NS = 1.0
 # Metal3 and Metal5 carry the band's horizontal traffic between the hub's
 # fenced lanes and the pass engine.
 export TOP_LAYER_ADJUSTMENTS ?= Metal3 0.25 Metal5 0.05
@@ -186,8 +185,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # Connect the supply pins of the cells that repair adds at global route. With
 # the global router's antenna repair left out, nothing else connected them, and
 # the tenth run's final report stopped on hold and repair buffers off VDD
-# (PSM-0069, 35 of them listed). The step also gives back the hold checks that
-# pre_global_route.tcl took out of the repair.
+# (PSM-0069, 35 of them listed).
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

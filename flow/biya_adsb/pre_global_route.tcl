@@ -136,41 +136,18 @@ if {[info commands flow_global_route] eq {}} {
     }
 }
 
-# Hold margin of global route's repair
-# On the eleventh run the repair here met hold with 0.05 ns of margin on the
-# global route's parasitics, and sign-off's extraction of the routed top read
-# up to 0.061 ns below zero at the fast corner on 36 endpoints in func and 61
-# in capture, short paths into scan data pins in the scheduler and the
-# register block. The repair here aims 0.15 ns above zero (GRT_HOLD_SLACK_MARGIN),
-# and the repair after the tree keeps HOLD_SLACK_MARGIN.
-# The capture relations between tclk_top and a partition's tclk_q are left to
-# the repair after the tree, which meets them on placement estimates, and to
-# sign-off: each runs on its own test clock line, and the global route took
-# the port nets of tclk_q0 and tclk_q2 from the north edge's middle 1.4 mm west
-# to the die's edge on the way to their input buffers beside the partitions
-# (the eleventh run's guides span x = 86 to 1,469 um). On those routes the
-# repair read capture hold -2.56 ns (slow) into partition 0's window and sample
-# inputs on the fourteenth run's tree, +0.20 ns on placement estimates, and
-# spent over 3,000 iterations adding delay cells there. Sign-off read no
-# capture hold miss into the partitions on the eleventh run.
-set_false_path -hold -from [get_clocks tclk_top] -to [get_clocks {tclk_q0 tclk_q1 tclk_q2 tclk_q3}]
-set_false_path -hold -from [get_clocks {tclk_q0 tclk_q1 tclk_q2 tclk_q3}] -to [get_clocks tclk_top]
-if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
-    set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
-    puts "Top global route: repair aims at $::env(HOLD_SLACK_MARGIN) ns of hold slack"
+# Slew bound of global route's repair
+# Several one-size cells of the library (sg13g2_nand4_1, sg13g2_a22oi_1,
+# sg13g2_xor2_1) drive long wires in the combiner, which sizing cannot
+# strengthen, and the repair here buffers no path for setup. On the eleventh
+# run global route's estimate gave u_hub/u_combiner/_16105_ (nand4_1) 0.80 ns
+# of slew and 0.29 ns of setup slack, and sign-off read 1.05 ns of slew and
+# 1.19 ns of delay on it. The repair of slew and capacitance here takes
+# GRT_MAX_TRANSITION_NS as the design's slew limit, within its SLEW_MARGIN, so
+# that such drivers get a buffer. On the fourteenth run's tree the bound of
+# 1.0 ns buffered 1,282 drivers and took sign-off's func setup from -0.720 to
+# -0.529 ns. Sign-off keeps the Liberty's limits.
+if {[info exists ::env(GRT_MAX_TRANSITION_NS)]} {
+    set_max_transition $::env(GRT_MAX_TRANSITION_NS) [current_design]
+    puts "Top global route: repair takes a slew limit of $::env(GRT_MAX_TRANSITION_NS) ns"
 }
-
-# Clock the late segment heads later
-# After the tree, the routine in eco_clock_fanout.tcl runs before the shift
-# clocks exist (they wait for the test clock lines), so it found nothing to do
-# on the eleventh run, and sign-off read shift setup -0.360 ns on two segment
-# heads behind partition 1's lockup latch, which that run's routed ECO then
-# clocked later. Here the database holds every clock of the flow's SDC, so the
-# heads are timed on the scaled placement estimates and clocked later before
-# routing.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-source [file join [file dirname [file normalize [info script]]] eco_scan_heads.tcl]
-detailed_placement
-global_connect
-check_placement -verbose

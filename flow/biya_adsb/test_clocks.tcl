@@ -108,6 +108,45 @@ proc new_buffer {master name net location} {
     return $output
 }
 
+# Put a line's input buffer beside its port
+# Left where placement put it, beside the partition that it fed, the buffer of
+# tclk_q0 and tclk_q2 stood 1.3 mm from the ports in the north edge's middle,
+# and global route took those port nets round by the die's west edge (3.1 ns
+# of slew at the buffer's input on the fourteenth run). The line then starts
+# at the port.
+proc place_at_port {driver} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inputs [lmap iterm [$driver getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    if {[llength $inputs] != 1} {
+        return 0
+    }
+    set bterms [[[lindex $inputs 0] getNet] getBTerms]
+    if {[llength $bterms] != 1} {
+        return 0
+    }
+    set pin_box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set master [$driver getMaster]
+    set inset [expr {int(5.0 * $dbu)}]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - [$master getWidth] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - [$master getHeight] - $inset)}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set group [$driver getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $driver
+    }
+    puts [format "Test clocks: %s moved beside port %s at (%.1f, %.1f) um" [$driver getName] \
+        [[lindex $bterms 0] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    return 1
+}
+
 # Build the repeaters of each line
 set line_ends [dict create]
 dict for {label mux} $lines {
@@ -122,6 +161,7 @@ dict for {label mux} $lines {
     if {$driver eq {}} {
         utl::error FLW 961 "Test clocks: no driver on [$source_net getName]"
     }
+    place_at_port $driver
     $test_pin disconnect
     set net $source_net
     set count 0
