@@ -28,10 +28,14 @@ module chip_combiner (
 
     reg          product_active;
     reg  [2:0]   product_step;
+    reg  [4:0]   product_select;
     reg          operand_valid;
     reg  [2:0]   operand_step;
     reg          sum_valid;
     reg  [2:0]   sum_step;
+    reg          sum_first;
+    reg          last_to_real;
+    reg          last_to_imag;
     reg  [7:0]   tag_hold;
     reg  [7:0]   tag_sum;
     reg  [7:0]   tag_total;
@@ -57,6 +61,7 @@ module chip_combiner (
     reg  [7:0]   assembled_conf;
     reg          serial_active;
     reg  [2:0]   serial_step;
+    reg  [7:0]   fraction_bits;
     reg          decision_ready;
 
     wire [59:0]  unit_real;
@@ -125,6 +130,10 @@ module chip_combiner (
             operand_step <= 3'd0;
             sum_valid <= 1'b0;
             sum_step <= 3'd0;
+            sum_first <= 1'b1;
+            last_to_real <= 1'b1;
+            last_to_imag <= 1'b0;
+            product_select <= 5'd0;
             tag_hold <= 8'd0;
             tag_sum <= 8'd0;
             confidence_fraction <= 8'd0;
@@ -135,9 +144,11 @@ module chip_combiner (
             if (chip_load) begin
                 product_active <= 1'b1;
                 product_step <= 3'd0;
+                product_select <= 5'd1;
                 tag_hold <= {chip_second, chip_bit};
             end else if (product_active) begin
                 product_step <= product_step + 3'd1;
+                product_select <= {product_select[3:0], 1'b0};
                 if (product_step == 3'd4) begin
                     product_active <= 1'b0;
                 end
@@ -146,6 +157,11 @@ module chip_combiner (
             operand_step <= product_step;
             sum_valid <= operand_valid;
             sum_step <= operand_step;
+
+            // Decode the sum's selects a cycle early
+            sum_first <= (operand_step == 3'd0);
+            last_to_real <= (operand_step[2:1] == 2'd0);
+            last_to_imag <= (operand_step[2:1] == 2'd1);
 
             // Move the tag on before the next chip can load
             if (product_active & (product_step == 3'd4)) begin
@@ -158,8 +174,25 @@ module chip_combiner (
     genvar unit;
     generate
         for (unit = 0; unit < 3; unit = unit + 1) begin : g_unit
-            wire [4:0] index_i = 10 * unit + 2 * product_step;
-            wire [4:0] index_q = 10 * unit + 2 * product_step + 1;
+            reg  [8:0]  weight_i;
+            reg  [8:0]  weight_q;
+            reg  [10:0] chip_i;
+            reg  [10:0] chip_q;
+            integer     step;
+
+            // Select the step's operands
+            always @(*) begin
+                weight_i = 9'd0;
+                weight_q = 9'd0;
+                chip_i = 11'd0;
+                chip_q = 11'd0;
+                for (step = 0; step < 5; step = step + 1) begin
+                    weight_i = weight_i | ({9{product_select[step]}} & weight[9*(10*unit+2*step)+:9]);
+                    weight_q = weight_q | ({9{product_select[step]}} & weight[9*(10*unit+2*step+1)+:9]);
+                    chip_i = chip_i | ({11{product_select[step]}} & chip_hold[11*(10*unit+2*step)+:11]);
+                    chip_q = chip_q | ({11{product_select[step]}} & chip_hold[11*(10*unit+2*step+1)+:11]);
+                end
+            end
 
             complex_multiplier u_multiplier (
                 .clk            (clk),
@@ -167,10 +200,10 @@ module chip_combiner (
                 .scan_en        (scan_en),
                 .operand_enable (product_active),
                 .product_enable (operand_valid),
-                .weight_i       (weight[9*index_i+:9]),
-                .weight_q       (weight[9*index_q+:9]),
-                .chip_i         (chip_hold[11*index_i+:11]),
-                .chip_q         (chip_hold[11*index_q+:11]),
+                .weight_i       (weight_i),
+                .weight_q       (weight_q),
+                .chip_i         (chip_i),
+                .chip_q         (chip_q),
                 .product_real   (unit_real[20*unit+19:20*unit]),
                 .product_imag   (unit_imag[20*unit+19:20*unit])
             );
@@ -178,19 +211,49 @@ module chip_combiner (
     endgenerate
 
     // Take beam 15 one real product a step: wi*hi and wq*hq to the real part, then wi*hq and -wq*hi to the imaginary part
-    wire last_swap = product_step[0] ^ product_step[1];
-
     real_multiplier u_last_multiplier (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .operand_enable (product_active),
         .product_enable (operand_valid),
-        .negate         (product_step == 3'd3),
-        .weight         (product_step[0] ? weight[9*31+:9] : weight[9*30+:9]),
-        .chip           (last_swap ? chip_hold[11*31+:11] : chip_hold[11*30+:11]),
+        .negate         (product_select[3]),
+        .weight         ((product_select[1] | product_select[3]) ? weight[9*31+:9] : weight[9*30+:9]),
+        .chip           ((product_select[1] | product_select[2]) ? chip_hold[11*31+:11] : chip_hold[11*30+:11]),
         .product        (last_product)
     );
+
+    // Add in two halves, with the upper half summed for both carries
+    // Area mapping makes a plain adder a ripple chain of about 0.2 ns a bit at
+    // the slow corner, which leaves a 24-bit sum short of 3 ns of slack. The
+    // second upper sum is written as ~(~a + ~b), which equals a + b + 1, so that
+    // synthesis cannot share one adder between the two.
+    function [23:0] split_add;
+        input [23:0] a;
+        input [23:0] b;
+        input        carry;
+        reg   [12:0] low;
+        reg   [11:0] high_clear;
+        reg   [11:0] high_set;
+        begin
+            low = {1'b0, a[11:0]} + {1'b0, b[11:0]} + {12'd0, carry};
+            high_clear = a[23:12] + b[23:12];
+            high_set = ~(~a[23:12] + ~b[23:12]);
+            split_add = {low[12] ? high_set : high_clear, low[11:0]};
+        end
+    endfunction
+
+    // Reduce three words to a carry word and a sum word
+    function [47:0] carry_save;
+        input [23:0] a;
+        input [23:0] b;
+        input [23:0] c;
+        reg   [23:0] majority;
+        begin
+            majority = (a & b) | (a & c) | (b & c);
+            carry_save = {majority[22:0], 1'b0, a ^ b ^ c};
+        end
+    endfunction
 
     // Add the units into the totals over the five beam steps
     // A weight stays within 248 and a chip sum within 640 in magnitude, so a
@@ -202,19 +265,26 @@ module chip_combiner (
         end
     endfunction
 
-    wire sum_first = (sum_step == 3'd0);
     wire signed [23:0] real_base = sum_first ? 24'sd0 : total_real;
     wire signed [23:0] imag_base = sum_first ? 24'sd0 : total_imag;
-    wire [19:0] last_real = (sum_step[2:1] == 2'd0) ? last_product : 20'd0;
-    wire [19:0] last_imag = (sum_step[2:1] == 2'd1) ? last_product : 20'd0;
+    wire [19:0] last_real = last_to_real ? last_product : 20'd0;
+    wire [19:0] last_imag = last_to_imag ? last_product : 20'd0;
+
+    // Reduce the five words of each part to two
+    wire [47:0] real_units = carry_save(widen(unit_real[19:0]), widen(unit_real[39:20]), widen(unit_real[59:40]));
+    wire [47:0] real_partial = carry_save(real_units[23:0], real_base, widen(last_real));
+    wire [47:0] real_words = carry_save(real_partial[23:0], real_partial[47:24], real_units[47:24]);
+    wire [47:0] imag_units = carry_save(widen(unit_imag[19:0]), widen(unit_imag[39:20]), widen(unit_imag[59:40]));
+    wire [47:0] imag_partial = carry_save(imag_units[23:0], imag_base, widen(last_imag));
+    wire [47:0] imag_words = carry_save(imag_partial[23:0], imag_partial[47:24], imag_units[47:24]);
 
     always @(posedge total_clk or negedge rst_n) begin
         if (!rst_n) begin
             total_real <= 24'sd0;
             total_imag <= 24'sd0;
         end else begin
-            total_real <= real_base + widen(unit_real[19:0]) + widen(unit_real[39:20]) + widen(unit_real[59:40]) + widen(last_real);
-            total_imag <= imag_base + widen(unit_imag[19:0]) + widen(unit_imag[39:20]) + widen(unit_imag[59:40]) + widen(last_imag);
+            total_real <= split_add(real_words[23:0], real_words[47:24], 1'b0);
+            total_imag <= split_add(imag_words[23:0], imag_words[47:24], 1'b0);
         end
     end
 
@@ -245,9 +315,10 @@ module chip_combiner (
         end
     end
 
-    // Compare the two chips of a bit from one difference
-    wire [23:0] chip_difference = {1'b0, first_magnitude} - {1'b0, magnitude};
-    wire        first_larger = ~chip_difference[23] & (chip_difference != 24'd0);
+    // Compare the two chips of a bit from both differences
+    wire [23:0] first_minus_second = split_add({1'b0, first_magnitude}, ~{1'b0, magnitude}, 1'b1);
+    wire [23:0] second_minus_first = split_add({1'b0, magnitude}, ~{1'b0, first_magnitude}, 1'b1);
+    wire        first_larger = second_minus_first[23];
 
     always @(posedge first_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -270,13 +341,13 @@ module chip_combiner (
             decision_byte <= 14'd1 << tag_magnitude[6:3];
             decision_lane <= 8'd1 << tag_magnitude[2:0];
             decision_value <= first_larger;
-            decision_difference <= chip_difference[23] ? (23'd0 - chip_difference[22:0]) : chip_difference[22:0];
-            decision_sum <= {1'b0, first_magnitude} + {1'b0, magnitude};
+            decision_difference <= first_minus_second[23] ? second_minus_first[22:0] : first_minus_second[22:0];
+            decision_sum <= split_add({1'b0, first_magnitude}, {1'b0, magnitude}, 1'b0);
         end
     end
 
     // Multiply the sum by the fraction one bit a cycle, most significant first
-    wire [31:0] threshold_add = confidence_fraction[3'd7 - serial_step] ? {8'd0, decision_sum} : 32'd0;
+    wire [31:0] threshold_add = fraction_bits[7] ? {8'd0, decision_sum} : 32'd0;
 
     always @(posedge threshold_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -300,6 +371,7 @@ module chip_combiner (
             magnitude_valid <= 1'b0;
             serial_active <= 1'b0;
             serial_step <= 3'd0;
+            fraction_bits <= 8'd0;
             decision_ready <= 1'b0;
         end else begin
             total_valid <= sum_valid & (sum_step == 3'd4);
@@ -318,8 +390,10 @@ module chip_combiner (
             if (second_valid) begin
                 serial_active <= 1'b1;
                 serial_step <= 3'd0;
+                fraction_bits <= confidence_fraction;
             end else if (serial_active) begin
                 serial_step <= serial_step + 3'd1;
+                fraction_bits <= {fraction_bits[6:0], 1'b0};
                 if (serial_step == 3'd7) begin
                     serial_active <= 1'b0;
                     decision_ready <= 1'b1;

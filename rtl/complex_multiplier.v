@@ -16,12 +16,10 @@ module complex_multiplier (
     output reg  signed [19:0] product_imag
 );
 
-    reg signed [8:0]  weight_i_held;
-    reg signed [8:0]  weight_q_held;
-    reg signed [10:0] chip_i_held;
-    reg signed [10:0] chip_q_held;
-    reg signed [12:0] chip_i_triple;
-    reg signed [12:0] chip_q_triple;
+    reg [77:0] real_multiples;
+    reg [77:0] imag_multiples;
+    reg [2:0]  weight_i_sign;
+    reg [2:0]  weight_q_sign;
 
     wire operand_clk;
     wire product_clk;
@@ -29,34 +27,13 @@ module complex_multiplier (
     clock_gate u_operand_gate (.clk(clk), .enable(operand_enable), .scan_en(scan_en), .gated_clk(operand_clk));
     clock_gate u_product_gate (.clk(clk), .enable(product_enable), .scan_en(scan_en), .gated_clk(product_clk));
 
-    // Register the operands, with three times each chip sum for the radix-8 rows
-    always @(posedge operand_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            weight_i_held <= 9'sd0;
-            weight_q_held <= 9'sd0;
-            chip_i_held <= 11'sd0;
-            chip_q_held <= 11'sd0;
-            chip_i_triple <= 13'sd0;
-            chip_q_triple <= 13'sd0;
-        end else begin
-            weight_i_held <= weight_i;
-            weight_q_held <= weight_q;
-            chip_i_held <= chip_i;
-            chip_q_held <= chip_q;
-            chip_i_triple <= chip_i + (chip_i <<< 1);
-            chip_q_triple <= chip_q + (chip_q <<< 1);
-        end
-    end
-
-    // One radix-8 Booth row: weight digit {sign, b2, b1, b0} times a chip sum, shifted by three times the digit's place
-    // A negative digit inverts the row, and booth_carry adds the missing one at the row's lowest bit. The row's
-    // sign bit is inverted instead of extended, and SIGN_OFFSET takes back the six offsets that this adds.
-    function [20:0] booth_row;
+    // One radix-8 Booth multiple: weight digit {sign, b2, b1, b0} times a chip sum
+    // A negative digit inverts the multiple, and booth_carry adds the missing one at the row's lowest bit.
+    function [12:0] booth_multiple;
         input [3:0]  digit;
         input        invert;
         input [10:0] chip;
         input [12:0] triple;
-        input [1:0]  place;
         reg   [2:0]  size;
         reg          one;
         reg          two;
@@ -73,7 +50,53 @@ module complex_multiplier (
                      | ({13{two}} & {chip[10], chip, 1'b0})
                      | ({13{three}} & triple)
                      | ({13{four}} & {chip, 2'b00});
-            multiple = multiple ^ {13{digit[3] ^ invert}};
+            booth_multiple = multiple ^ {13{digit[3] ^ invert}};
+        end
+    endfunction
+
+    function [38:0] booth_multiples;
+        input [8:0]  weight;
+        input        invert;
+        input [10:0] chip;
+        input [12:0] triple;
+        reg   [9:0]  digits;
+        begin
+            digits = {weight, 1'b0};
+            booth_multiples = {booth_multiple(digits[9:6], invert, chip, triple),
+                               booth_multiple(digits[6:3], invert, chip, triple),
+                               booth_multiple(digits[3:0], invert, chip, triple)};
+        end
+    endfunction
+
+    // Register the Booth multiples of both parts
+    // The digits are decoded and the multiples selected a cycle ahead of the
+    // adder tree, so that the product stage holds the tree alone.
+    wire signed [12:0] chip_i_triple = chip_i + (chip_i <<< 1);
+    wire signed [12:0] chip_q_triple = chip_q + (chip_q <<< 1);
+
+    always @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            real_multiples <= 78'd0;
+            imag_multiples <= 78'd0;
+            weight_i_sign <= 3'd0;
+            weight_q_sign <= 3'd0;
+        end else begin
+            real_multiples <= {booth_multiples(weight_q, 1'b0, chip_q, chip_q_triple),
+                               booth_multiples(weight_i, 1'b0, chip_i, chip_i_triple)};
+            imag_multiples <= {booth_multiples(weight_q, 1'b1, chip_i, chip_i_triple),
+                               booth_multiples(weight_i, 1'b0, chip_q, chip_q_triple)};
+            weight_i_sign <= {weight_i[8], weight_i[5], weight_i[2]};
+            weight_q_sign <= {weight_q[8], weight_q[5], weight_q[2]};
+        end
+    end
+
+    // Place a multiple at three times its digit's place
+    // The row's sign bit is inverted instead of extended, and SIGN_OFFSET takes
+    // back the six offsets that this adds.
+    function [20:0] booth_row;
+        input [12:0] multiple;
+        input [1:0]  place;
+        begin
             booth_row = {8'd0, ~multiple[12], multiple[11:0]} << (3 * place);
         end
     endfunction
@@ -81,38 +104,36 @@ module complex_multiplier (
     localparam [20:0] SIGN_OFFSET = 21'h16e000;
 
     function [20:0] booth_carry;
-        input [8:0] weight;
+        input [2:0] sign;
         input       invert;
         begin
-            booth_carry = {12'd0, weight[8] ^ invert, 2'd0, weight[5] ^ invert, 2'd0, weight[2] ^ invert};
+            booth_carry = {12'd0, sign[2] ^ invert, 2'd0, sign[1] ^ invert, 2'd0, sign[0] ^ invert};
         end
     endfunction
 
-    // Sum both products of each part in one tree, from the three digits of each weight
+    // Sum both products of a part in one tree
     // A weight stays within 248 and a chip sum within 640 in magnitude, so each
     // part stays within 317,440 and the low 20 bits of the 21-bit sums are exact.
-    wire [9:0] weight_i_digits = {weight_i_held, 1'b0};
-    wire [9:0] weight_q_digits = {weight_q_held, 1'b0};
+    function [20:0] part_sum;
+        input [77:0] multiples;
+        input [2:0]  first_sign;
+        input [2:0]  second_sign;
+        input        invert;
+        begin
+            part_sum = booth_row(multiples[12:0], 2'd0)
+                     + booth_row(multiples[25:13], 2'd1)
+                     + booth_row(multiples[38:26], 2'd2)
+                     + booth_row(multiples[51:39], 2'd0)
+                     + booth_row(multiples[64:52], 2'd1)
+                     + booth_row(multiples[77:65], 2'd2)
+                     + booth_carry(first_sign, 1'b0)
+                     + booth_carry(second_sign, invert)
+                     + SIGN_OFFSET;
+        end
+    endfunction
 
-    wire [20:0] real_sum = booth_row(weight_i_digits[3:0], 1'b0, chip_i_held, chip_i_triple, 2'd0)
-                         + booth_row(weight_i_digits[6:3], 1'b0, chip_i_held, chip_i_triple, 2'd1)
-                         + booth_row(weight_i_digits[9:6], 1'b0, chip_i_held, chip_i_triple, 2'd2)
-                         + booth_row(weight_q_digits[3:0], 1'b0, chip_q_held, chip_q_triple, 2'd0)
-                         + booth_row(weight_q_digits[6:3], 1'b0, chip_q_held, chip_q_triple, 2'd1)
-                         + booth_row(weight_q_digits[9:6], 1'b0, chip_q_held, chip_q_triple, 2'd2)
-                         + booth_carry(weight_i_held, 1'b0)
-                         + booth_carry(weight_q_held, 1'b0)
-                         + SIGN_OFFSET;
-
-    wire [20:0] imag_sum = booth_row(weight_i_digits[3:0], 1'b0, chip_q_held, chip_q_triple, 2'd0)
-                         + booth_row(weight_i_digits[6:3], 1'b0, chip_q_held, chip_q_triple, 2'd1)
-                         + booth_row(weight_i_digits[9:6], 1'b0, chip_q_held, chip_q_triple, 2'd2)
-                         + booth_row(weight_q_digits[3:0], 1'b1, chip_i_held, chip_i_triple, 2'd0)
-                         + booth_row(weight_q_digits[6:3], 1'b1, chip_i_held, chip_i_triple, 2'd1)
-                         + booth_row(weight_q_digits[9:6], 1'b1, chip_i_held, chip_i_triple, 2'd2)
-                         + booth_carry(weight_i_held, 1'b0)
-                         + booth_carry(weight_q_held, 1'b1)
-                         + SIGN_OFFSET;
+    wire [20:0] real_sum = part_sum(real_multiples, weight_i_sign, weight_q_sign, 1'b0);
+    wire [20:0] imag_sum = part_sum(imag_multiples, weight_i_sign, weight_q_sign, 1'b1);
 
     always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -14,10 +14,8 @@ module real_multiplier (
     output reg  signed [19:0] product
 );
 
-    reg signed [8:0]  weight_held;
-    reg signed [10:0] chip_held;
-    reg signed [12:0] chip_triple;
-    reg               negate_held;
+    reg [38:0] multiples;
+    reg [2:0]  carries;
 
     wire operand_clk;
     wire product_clk;
@@ -25,28 +23,12 @@ module real_multiplier (
     clock_gate u_operand_gate (.clk(clk), .enable(operand_enable), .scan_en(scan_en), .gated_clk(operand_clk));
     clock_gate u_product_gate (.clk(clk), .enable(product_enable), .scan_en(scan_en), .gated_clk(product_clk));
 
-    // Register the operands, with three times the chip sum for the radix-8 rows
-    always @(posedge operand_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            weight_held <= 9'sd0;
-            chip_held <= 11'sd0;
-            chip_triple <= 13'sd0;
-            negate_held <= 1'b0;
-        end else begin
-            weight_held <= weight;
-            chip_held <= chip;
-            chip_triple <= chip + (chip <<< 1);
-            negate_held <= negate;
-        end
-    end
-
-    // One radix-8 Booth row, as in the complex multiplier
-    function [20:0] booth_row;
+    // One radix-8 Booth multiple, as in the complex multiplier
+    function [12:0] booth_multiple;
         input [3:0]  digit;
         input        invert;
         input [10:0] chip_value;
         input [12:0] triple;
-        input [1:0]  place;
         reg   [2:0]  size;
         reg          one;
         reg          two;
@@ -63,20 +45,34 @@ module real_multiplier (
                      | ({13{two}} & {chip_value[10], chip_value, 1'b0})
                      | ({13{three}} & triple)
                      | ({13{four}} & {chip_value, 2'b00});
-            multiple = multiple ^ {13{digit[3] ^ invert}};
-            booth_row = {8'd0, ~multiple[12], multiple[11:0]} << (3 * place);
+            booth_multiple = multiple ^ {13{digit[3] ^ invert}};
         end
     endfunction
+
+    // Register the three multiples, negated where asked
+    wire [9:0]         weight_digits = {weight, 1'b0};
+    wire signed [12:0] chip_triple = chip + (chip <<< 1);
+
+    always @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiples <= 39'd0;
+            carries <= 3'd0;
+        end else begin
+            multiples <= {booth_multiple(weight_digits[9:6], negate, chip, chip_triple),
+                          booth_multiple(weight_digits[6:3], negate, chip, chip_triple),
+                          booth_multiple(weight_digits[3:0], negate, chip, chip_triple)};
+            carries <= {weight[8], weight[5], weight[2]} ^ {3{negate}};
+        end
+    end
 
     // Take back the three sign offsets of the rows
     localparam [20:0] SIGN_OFFSET = 21'h1b7000;
 
-    wire [9:0]  weight_digits = {weight_held, 1'b0};
-    wire [20:0] carry = {14'd0, weight_held[8] ^ negate_held, 2'd0, weight_held[5] ^ negate_held, 2'd0, weight_held[2] ^ negate_held};
+    wire [20:0] carry = {14'd0, carries[2], 2'd0, carries[1], 2'd0, carries[0]};
 
-    wire [20:0] sum = booth_row(weight_digits[3:0], negate_held, chip_held, chip_triple, 2'd0)
-                    + booth_row(weight_digits[6:3], negate_held, chip_held, chip_triple, 2'd1)
-                    + booth_row(weight_digits[9:6], negate_held, chip_held, chip_triple, 2'd2)
+    wire [20:0] sum = {8'd0, ~multiples[12], multiples[11:0]}
+                    + {5'd0, ~multiples[25], multiples[24:13], 3'd0}
+                    + {2'd0, ~multiples[38], multiples[37:26], 6'd0}
                     + carry
                     + SIGN_OFFSET;
 

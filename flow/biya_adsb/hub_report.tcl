@@ -28,7 +28,7 @@ source $platform_dir/setRC.tcl
 
 # Take the families' slack without wires first
 set families {
-    multiplier  {u_hub/u_combiner/*weight_i_held*}  {u_hub/u_combiner/*product_imag*}
+    multiplier  {u_hub/u_combiner/*_multiples*}    {u_hub/u_combiner/*product_imag*}
     sequencer   {u_hub/u_sequencer/delayed*}         {u_hub/u_lane*win_wr_data*}
     estimate    {u_hub/u_estimate/drain_value*}      {u_hub/u_estimate/stage1_u*}
     event_merge {u_hub/u_event_merge*held*}          {u_hub/u_event_merge*event_data*}
