@@ -174,11 +174,26 @@ module chip_combiner (
     genvar unit;
     generate
         for (unit = 0; unit < 3; unit = unit + 1) begin : g_unit
+            reg  [4:0]  select;
             reg  [8:0]  weight_i;
             reg  [8:0]  weight_q;
             reg  [10:0] chip_i;
             reg  [10:0] chip_q;
             integer     step;
+
+            // Keep a copy of the one-hot step in each unit
+            // Each copy drives only its own unit's operand selects. Without the
+            // keep attribute, synthesis merges the copies into one register.
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    select <= 5'd0;
+                end else if (chip_load) begin
+                    select <= 5'd1;
+                end else if (product_active) begin
+                    select <= {select[3:0], 1'b0};
+                end
+            end
 
             // Select the step's operands
             always @(*) begin
@@ -187,10 +202,10 @@ module chip_combiner (
                 chip_i = 11'd0;
                 chip_q = 11'd0;
                 for (step = 0; step < 5; step = step + 1) begin
-                    weight_i = weight_i | ({9{product_select[step]}} & weight[9*(10*unit+2*step)+:9]);
-                    weight_q = weight_q | ({9{product_select[step]}} & weight[9*(10*unit+2*step+1)+:9]);
-                    chip_i = chip_i | ({11{product_select[step]}} & chip_hold[11*(10*unit+2*step)+:11]);
-                    chip_q = chip_q | ({11{product_select[step]}} & chip_hold[11*(10*unit+2*step+1)+:11]);
+                    weight_i = weight_i | ({9{select[step]}} & weight[9*(10*unit+2*step)+:9]);
+                    weight_q = weight_q | ({9{select[step]}} & weight[9*(10*unit+2*step+1)+:9]);
+                    chip_i = chip_i | ({11{select[step]}} & chip_hold[11*(10*unit+2*step)+:11]);
+                    chip_q = chip_q | ({11{select[step]}} & chip_hold[11*(10*unit+2*step+1)+:11]);
                 end
             end
 
