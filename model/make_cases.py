@@ -411,10 +411,10 @@ def case_beam15():
     # Put B on beam 15 alone and A on beam 12 alone, with no carrier offset. A's
     # estimate on beam 15 is then the mean of B's samples under A's pulses, and
     # the subtraction spoils B's bits inside the window. Beam 15 is the one that
-    # the real multiplier combines. The seed gives B's weight on beam 15 a Q part
-    # of -19, whose low three bits (101) select the multiple 3 in the first Booth
-    # row, so that every multiple is used.
-    rng = np.random.default_rng(119)
+    # the real multiplier combines. The seed gives B's weight on beam 15 the parts
+    # 6 and 20, whose Booth digits are -2 and 1, and -4 and 3, so that every
+    # multiple is used, and a wrong select of the multiple 2 or 4 changes bits of B.
+    rng = np.random.default_rng(202)
     b = lone_reply(rng, reply_bits(rng, True), 500, 15, 16, "B")
     a = lone_reply(rng, reply_bits(rng, False), 950, 12, 110, "A")
     b.overlapped = 1
