@@ -411,17 +411,19 @@ def case_beam15():
     # Put B on beam 15 alone and A on beam 12 alone, with no carrier offset. A's
     # estimate on beam 15 is then the mean of B's samples under A's pulses, and
     # the subtraction spoils B's bits inside the window. Beam 15 is the one that
-    # the real multiplier combines. The seed gives B's weight on beam 15 the parts
-    # 6 and 20, whose Booth digits are -2 and 1, and -4 and 3, so that every
-    # multiple is used, and a wrong select of the multiple 2 or 4 changes bits of B.
-    rng = np.random.default_rng(202)
-    b = lone_reply(rng, reply_bits(rng, True), 500, 15, 16, "B")
-    a = lone_reply(rng, reply_bits(rng, False), 950, 12, 110, "A")
+    # the real multiplier combines. A starts 12.5 us into B, so that the lead-in
+    # holds six of B's pulse chips and B's weight there is near 1.9 times its
+    # amplitude. The seed gives that weight the parts 98 and 43, whose Booth
+    # digits (2, -4 and 2, and 3, -3 and 1) use every multiple, the top digit
+    # included.
+    rng = np.random.default_rng(274)
+    b = lone_reply(rng, reply_bits(rng, True), 500, 15, 58, "B")
+    a = lone_reply(rng, reply_bits(rng, False), 625, 12, 125, "A")
     b.overlapped = 1
     b.resolved = 1
     b.required = 0
     b.note = "A is absent from beam 15, so its estimate there takes in B's pulses"
-    write_case("beam15", 2000, [a, b], rng, "B long on beam 15 alone, A short and 17 dB stronger on beam 12 45 us later")
+    write_case("beam15", 2000, [a, b], rng, "B long on beam 15 alone, A short and 6.7 dB stronger on beam 12 12.5 us later")
 
 
 def false_start(bits):
