@@ -61,8 +61,11 @@ The top's own logic was first planned at 14,000 cells, before the pass engine, t
    * - Reply check during a pass (workload alignment), re-decoded length (finding S4)
      - 150
      - synthesis of each change
+   * - Combiner's Booth multiples registered ahead of the product stage, split adders in the sum and decision stages
+     - 350
+     - synthesis of the change (48,423 cells in all)
    * - Margin
-     - 1,900
+     - 1,550
      -
 
 A joint estimate of A and B (finding S2) or the removal of A's carrier offset (finding S3) would each take the top's own logic beyond this estimate, by about 17,000 and 14,000 cells.

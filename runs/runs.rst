@@ -436,3 +436,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations; routing, grid and antenna pass (A)
      - -
      - biya_adsb_route14.rst
+   * - combiner's Booth multiples registered in the operand stage, split adders in the sum and decision stages, same cycle behaviour; flow synthesis 48,423 cells
+     - biya_adsb
+     - synthesis
+     - +3.52 (no wires, combiner; +2.20 before)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_combiner_timing.rst

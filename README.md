@@ -53,6 +53,7 @@ Closed at this commit:
 - S8, two of the top's surviving mutants: `make probe-bench` builds the bench with `RTL_PROBES`, presets the time base to 0xC00000 in run `lead` so that reply times reach bits 23:22, and checks in all twelve runs that the scheduler never waits for an event word that the merge does not hold. `make probe-bench-bad` fails on the `pass_sequencer.v:101` survivor applied by hand and on a merge that holds back words, which breaks the load-wait argument. Sign-off's bench, coverage and mutants checks pass at both levels on the RTL and bench of S6 to S8, before and after the merge with main: the top reads 99.4% of lines, 98.3% of branches, 27 of 30 mutants and 18 of 20 in control logic with the same five survivors, and the partition 99.4%, 99.3%, 30 of 30 and 19 of 20; the twelve runs take 30.0 s of simulation at the top (runs/biya_adsb_mutant_probes.rst).
 - RTL freeze at commit 00d0744. Later RTL changes need a reason from a report, a review or a failing test, given in their commit.
 - Address parity (review finding S5): replies of formats 0, 4, 5, 16, 20 and 21 pass with an address from a 32-entry table that formats 11, 17 and 18 confirm, format 11 passes with an interrogator code, and word 0's ``parity_source`` says which rule took a message. Case ``address`` in the ``lead`` run matches the model in 14 of 14 messages (the frozen RTL matches 4), and case ``address_age`` in the ``under`` run sees an address leave after 32 others. The table adds 3,845 cells (47,910 in all) and keeps 3.870 ns of slack without wires (run record Address parity in the scheduler).
+- The combiner's timing at the same cycle behaviour (runs/biya_adsb_combiner_timing.rst): the Booth multiples are registered in the operand stage from a one-hot step register in each unit, and the 24-bit sums of the sum and decision stages are split in two halves, so that the combiner's worst path on the synthesized netlist without wires has +3.52 ns (+2.20 ns before, on the totals from `sum_step`), for 338 more cells in the combiner. Case `beam15` now gives B a weight on beam 15 with a nonzero top Booth digit, which a new mutant of the real multiplier needed. The top bench passes with the same pass length, sign-off's coverage and mutants checks pass at the top (99.3% of lines, 98.2% of branches, 27 of 30 mutants and 19 of 20 in control logic), and the top has not been placed with this RTL.
 
 Open, each with its cause:
 
