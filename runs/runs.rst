@@ -446,3 +446,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - biya_adsb_combiner_timing.rst
+   * - fifteenth run: the eleventh run's placement through a new tree with each test clock's input buffer beside its port, global route's repair on every capture relation at 0.05 ns of hold, slew bound of 1.0 ns at global route
+     - biya_adsb
+     - routed, filled and streamed, sign-off with --only (clocks, routing, grid, antenna and crossings pass)
+     - -0.312 (sign-off, func, 10 endpoints, combiner before its timing change)
+     - -1.193 (func)
+     - -0.078 (func, fast), -0.114 (capture and shift, fast); met at the slow corner
+     - 0
+     - 0 router violations; routing, grid and antenna pass
+     - 1,445,605
+     - biya_adsb_route15.rst

@@ -1,0 +1,78 @@
+Top level, fifteenth run: test clock buffers at their ports
+===========================================================
+
+The fifteenth run takes the eleventh run's placement (RTL of the second review, partition run G views) through a new tree, global route, detailed route, fill and GDS with the flow and RTL of commit 2661f12, which is before the combiner's timing change (runs/biya_adsb_combiner_timing.rst), so the combiner paths below are the old ones.
+
+Changes
+-------
+
+- Test clock input buffers. The input buffer of each test clock port now stands beside its port before its line is built (``place_at_port`` in ``flow/biya_adsb/test_clocks.tcl``). On the fourteenth run the buffers of ``tclk_q0`` and ``tclk_q2`` stood beside the partitions, 1.3 mm from the ports in the north edge's middle, and global route took those port nets round by the die's west edge, where the repair then read capture hold -2.56 ns that placement estimates read as +0.20 ns. Each line now starts at its port and runs down the channel, with 7 repeaters and 8 to 10 delay buffers for each partition's line (2 or 3 repeaters and 19 to 30 delay buffers before).
+- Global route's repair keeps every capture relation and aims at 0.05 ns of hold again. The false paths between ``tclk_top`` and the ``tclk_q`` clocks and their removal after global route are gone, and so is the 0.15 ns margin.
+- Slew bound. Global route's repair of slew and capacitance takes a design limit of 1.0 ns (``GRT_MAX_TRANSITION_NS``), the fourteenth run's variant B. It buffered 1,310 drivers in 1,171 nets.
+- Segment heads are no longer clocked later before global route on placement estimates, which had read the head ``u_hub/u_lane1.capture_data[1]`` at +0.071 ns where sign-off read -0.633 ns.
+
+Global route
+------------
+
+The route ended with no overflow (19.76% usage) in 773 s. Repair then found 171 setup and 65 hold endpoints (3,302 under the 0.15 ns margin on the fourteenth run) and ended at setup -0.261 ns on ``g_unit[1].u_multiplier.product_real[17]`` and hold +0.051 ns with 64 hold buffers. Read again in a session of its own on the written database (global route's parasitics scaled to sign-off's corners), every hold check meets +0.05 ns, the scan inputs into the partitions read +0.20 ns and more, capture hold into ``u_quad0/win_wr_data`` +0.11 ns, and the segment head +0.12 ns in shift, where the fourteenth run read -0.99 ns. The scan inputs carry 151 cells to the partitions (78 on the fourteenth run), since the repair now acts on their slow-corner hold.
+
+Two attempts to clock the segment heads later and repair hold once more after global route failed in the flow's last step, with ``EST-0005`` (parasitics estimated after ``global_route -start_incremental``) and with ``EST-0104`` (inconsistent parasitics state in the hold repair after the guides were written). Before failing, the routine found no head short of its 0.1 ns margin on global route's parasitics. The database taken into the flow's last step was written first, and the step that the committed flow runs (``flow/biya_adsb/post_global_route.tcl``: supply connections) was applied to it in a session of its own, so the routed database is the one that the committed flow builds.
+
+Detailed route
+--------------
+
+Detailed routing reached 0 violations, and the router's antenna repair took two rounds (286 and 5 violations), each routed again to 0. The stage took 1 hour 38 minutes on 8 threads.
+
+Sign-off
+--------
+
+Sign-off ran on the routed database with ``--only lock,design,structure,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,crossings`` (shift variant, output ``build/signoff/biya_adsb-shift-t15``)::
+
+   PASS  crossings    13 of 13 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  grid         7 of 7 items passed
+   OPEN  electrical   22 of 28 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_hub/u_lane3.estimate_acc[13]$_DFF_PN0_/Q 376.2 fF (at most 300)
+   OPEN  slack        50 of 57 items passed
+         fail setup/func/slow_1p08V_125C: -0.31206 ns (at least 0), u_hub/u_combiner/g_unit[1].u_multiplier.weight_i_held[8]$_DFF_PN0_/Q to u_hub/u_combiner/g_unit[1].u_multiplier.product_real[18]$_DFF_PN0_/D; 10 of 26805 endpoints miss, by 1.193 ns in all
+         fail hold/func/typ_1p20V_25C: -0.044179 ns (at least 0), u_hub/u_lane3.add_value[27]$_DFF_PN0_/Q to u_hub/u_lane3.win_wr_data[27]$_DFF_PN0_/SCD; 14 of 26670 endpoints miss, by 0.2171 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.078139 ns (at least 0), u_hub/u_lane3.signature_next_high[9]$_DFF_PN0_/Q to u_hub/u_lane3.signature[41]$_DFF_PN0_/D; 84 of 26670 endpoints miss, by 2.246 ns in all
+         fail hold/capture/fast_1p32V_m40C: -0.11427 ns (at least 0), scan_in[2] to u_quad0/scan_in[2]; 87 of 39290 endpoints miss, by 2.526 ns in all
+         fail hold/shift/fast_1p32V_m40C: -0.11426 ns (at least 0), scan_in[2] to u_quad0/scan_in[2]; 87 of 25617 endpoints miss, by 2.525 ns in all
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       18 of 18 items passed
+   PASS  sdc          38 of 38 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PARTIAL biya_adsb-shift (not signed off): 15 passed; open: slack, electrical
+
+Worst slack in each mode and corner, from sign-off's timing tables (ns):
+
+========  ==========================  ==========================  ==========================
+Mode      Slow setup / hold           Typical setup / hold        Fast setup / hold
+========  ==========================  ==========================  ==========================
+func      -0.312 / +0.017             +2.687 / -0.044             +3.251 / -0.078
+capture   +2.248 / +0.017             +4.888 / -0.050             +6.357 / -0.114
+shift     +0.326 / +0.017             +1.334 / -0.050             +1.927 / -0.114
+========  ==========================  ==========================  ==========================
+
+=====================================  ======================================  ======================================
+Figure                                 Fourteenth run A                        Fifteenth run
+=====================================  ======================================  ======================================
+func setup, slow                       -0.720 ns, 62 endpoints                 -0.312 ns, 10 endpoints (multiplier)
+func hold, fast                        met                                     -0.078 ns, 84 endpoints
+capture and shift hold, slow           -0.648 ns (scan inputs)                 met (+0.017 ns)
+capture and shift hold, fast           -0.405 ns, 78 endpoints                 -0.114 ns, 87 endpoints
+shift setup, slow                      -0.633 ns (segment head)                +0.326 ns (same head)
+capacitance pins over, slow            8 (worst 360 fF)                        1 (376 fF)
+slew pins over                         0                                       0
+clocks, routing, grid, antenna         pass                                    pass
+=====================================  ======================================  ======================================
+
+The fast-corner hold misses lie in lanes 0 and 3 of the hub (``signature`` data inputs, and scan inputs of ``chip_acc``, ``add_value``, ``estimate_acc`` and ``win_wr_data``) and on ``scan_in`` into partition 0; global route's repair met them with its 0.05 ns margin on its own parasitics. The capacitance pin is a lane register that drives a long net.
+
+Not run on this database: the benches, gatesim, equivalence, the RTL comparison and the goals in sign-off.
+
+Own checks
+----------
+
+On the routed database: ``make check-chains-biya_adsb`` passes (32 chains of 831 to 833 flops, 1.001 of the mean), ``make scan-sim-biya_adsb`` passes on all 32 chains with the five staggered clocks, ``make keepout`` passes, and ``make hold-area-biya_adsb`` reads 617 hold cells, 0.70% of the cell area (4.30% on the fourteenth run A, since the scan inputs no longer carry delay chains against a phantom capture miss and global route's repair had 65 endpoints to mend instead of 3,302). ``make clock-tree-biya_adsb`` fails as before: ``clk`` skew 2.352 ns and insertion 2.048 to 4.401 ns, from partition 1's clock pin to a lane 3 register, against 0.435 ns and 2.17 ns; ``hclk`` reads 0.267 ns and 1.316 ns. Flat timing was not run on this database.

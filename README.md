@@ -1,10 +1,10 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: the routed top misses timing by up to 0.72 ns and its capacitance limit on its fourteenth run (runs/biya_adsb_route14.rst), which meets the clock-slew limit that the eleventh run missed. The routed-database ECOs tried on that run were not kept: the twelfth run routed 53 of its nets around the die, and the thirteenth took sign-off's func setup to -0.527 ns on 15 endpoints but left 132 router violations and 15 supply shorts (Status below). The partition is signed off on run G, after the second review's RTL changes.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: on its fifteenth run (runs/biya_adsb_route15.rst) the routed top misses func setup by 0.31 ns on the combiner's multiplier path, which the combiner's timing change on the RTL has since shortened, hold by up to 0.11 ns at the fast corner, and the capacitance limit on one pin; its clocks, routing, grid and antenna checks pass. The partition is signed off on run G, after the second review's RTL changes.
 
-![Routed biya_adsb top](runs/biya_adsb_route14.png)
+![Routed biya_adsb top](runs/biya_adsb_route15.png)
 
-The picture is the routed top of the fourteenth run, run A (runs/biya_adsb_route14.rst): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The routed partition of run F is in runs/beam_quad_route_f.png.
+The picture is the routed top of the fifteenth run (runs/biya_adsb_route15.rst): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The routed partition of run F is in runs/beam_quad_route_f.png.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off: setup +0.246 ns at the slow corner, hold +0.029 ns at the fast corner in func, capture and shift, slew, capacitance and fanout met | runs/beam_quad_route_f.rst |
-| Clock, top | 8.695 ns | sign-off (`--only`) on the fourteenth run's routed top, run A: func setup -0.720 ns on 62 endpoints (the sequencer's `delayed` into lane 2's write data), func hold met, capture and shift hold -0.648 ns (slow) and -0.405 ns (fast) on up to 78 endpoints, all `scan_in` into the partitions, shift setup -0.633 ns on the segment head behind partition 1. Eleventh run before its ECO: func setup -0.721 ns on 69 endpoints, func hold -0.060 ns, capture and shift hold -0.061 ns, shift setup -0.360 ns. Thirteenth run's routed ECO (routing not clean): func setup -0.527 ns on 15 endpoints; missed | runs/biya_adsb_route14.rst, runs/biya_adsb_route11.rst, runs/biya_adsb_route13.rst |
+| Clock, top | 8.695 ns | sign-off (`--only`) on the fifteenth run's routed top: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns; missed | runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F, 16,992 in run G's with the S4 rule (sign-off size check passes on both), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
 | Top cells of its own (plan) | about 50,000, ceiling 75,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (sign-off size check), against 44,065 at the freeze. The specification's Levels section gives the estimate by part | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
@@ -22,12 +22,12 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`, workload run) | sign-off bench, partition func variant on run F |
 | Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
-| Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 4.30% (3,884 cells, fourteenth run A; 2.30% on the eleventh run before its ECO, 3.58% on the ninth run) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the eleventh run (runs/exit_criteria.rst) |
-| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.242 ns, insertion up to 4.260 ns (the hub's registers; the partition clock pins are earliest, their registers about 1.9 ns further in); `hclk` 0.244 ns and up to 1.351 ns (fourteenth run A; the eleventh read 2.245 and 4.193 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
+| Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 0.70% (617 cells, fifteenth run; 4.30% on the fourteenth run A, 2.30% on the eleventh run before its ECO) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the fifteenth run |
+| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.352 ns, insertion 2.048 to 4.401 ns (the partition clock pins are earliest, their registers about 1.9 ns further in, and the hub's registers latest); `hclk` 0.267 ns and up to 1.316 ns (fifteenth run; the fourteenth run A read 2.242 and 4.260 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.04% VDD and 0.04% VSS (30.16 mW), shift workload 0.010% VSS and 0.0097% VDD (run F), fed over the TopMetal1 pins | sign-off, both variants |
 | Static drop, top grid | 1.1% per rail | functional workload 0.472% VSS and 0.325% VDD at 153.6 mW, with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.77 mW (eleventh run before its ECO), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
 | Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 153.6 mW and shift 55.77 mW, each partition at its own run's figure of the same variant (eleventh run before its ECO) | sign-off, both variants |
-| Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 831 to 833 flops through the partitions (1.001 of the mean), chain rules and the shift simulation with the five staggered clocks pass (eleventh run before its ECO) | `make check-chains-LEVEL scan-sim-LEVEL` |
+| Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 831 to 833 flops through the partitions (1.001 of the mean), chain rules and the shift simulation with the five staggered clocks pass (fifteenth run, and the eleventh run before its ECO) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
 | Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked); fourteenth run A: 0 router violations, sign-off routing, antenna and grid pass, DRC and LVS not run | sign-off |
@@ -46,7 +46,7 @@ Closed at this commit:
 - The rule for `CTRL.pass_enable` cleared while a pair waits: with passes off a finished stronger reply is freed after its message and a weaker one is decided on its own bits. The specification states it, the model follows the scheduler, and case `passes_off` in the `ahb` run tests it (a model or RTL that holds the pair fails it).
 - The AHB reset's crossing into the main clock. `ahb_hresetn` still resets the AHB slave directly, but the main side's copy is now taken from a two-stage reset synchronizer on `hclk` (`u_rst_ahb`), so the port's paths end in the `hclk` domain and the crossing starts at a register. On the synthesized netlist (OpenSTA, slow corner, ideal clocks, zero wire load, functional SDC) the recovery into `u_rst_xing` went from -2.38 ns (from the port, after its 10 ns input delay) to +7.92 ns against the 8.695 ns crossing bound, and the port's own paths meet recovery with +8.42 ns in the 20 ns `hclk` period. Sign-off's crossings check on that netlist passes the new crossing as a reset, and every functional crossing of the top now has an entry. The first access after `ahb_hresetn` is sampled on the fifth `hclk` edge instead of the third, and the `resets` bench run passes with that bound (runs/biya_adsb_ahb_reset.rst). On the routed top it is timed only within sign-off's slack check, whose worst recovery miss lies on another reset (`u_rst_main`).
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The clock-tree and flat-timing checks fail on the routed top (below).
-- `.ci/run` passes on a fresh clone of commit ff566eb, which holds the fourteenth run's flow and constraints, with an empty HOME, in 30 minutes 18 seconds at low priority while two detailed routing runs (8 and 6 threads) shared the machine (16 minutes alone on d968fb4, within its 20-minute aim; this run is over it because of the load beside it). It runs sign-off's bench, coverage and mutants checks at both levels, the early checks of both levels (the top's early run keeps its one open exception row), the reset simulation and its bad case, and the partition's floorplan check. Later commits change only the README, the run records and the integration notes.
+- `.ci/run` passes on a fresh clone of commit f4ce39e, which holds the fifteenth run's flow and the combiner's timing change, with an empty HOME, in 29 minutes 35 seconds at low priority while a detailed routing run (8 threads) and a placement and tree run shared the machine (16 minutes alone on d968fb4, within its 20-minute aim; this run is over it because of the load beside it). It runs sign-off's bench, coverage and mutants checks at both levels, the early checks of both levels (the top's early run keeps its one open exception row), the reset simulation and its bad case, and the partition's floorplan check. Later commits change only the README, the run records and the pending list.
 - Finding S4, a format bit spoiled by a stronger reply that ended a slot after bit 55: a slot marked under, or overlapped before its fifth bit, slices 112 bits, the scheduler keeps the length that a pass re-decodes from bit 0, and a slot's span ends with its last bit. Case `format` in run `under` passes against the model. Its B now arrives long, but still fails parity from four bits that A's estimate spoils (S2), and the rule costs three workload replies, 20 of 52 against 23. On S4 alone the workload run expected 21 messages, 43 passes and 17 skips. With S5 and S6 merged it expects 23, with 41 passes and 21 skips, and `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11` as before. The partition's flow synthesis grows from 16,760 to 16,988 cells, and its paths between flops keep 3.42 ns of slack at the slow corner without wires. Sign-off's coverage and mutants checks pass at both levels (partition 30 of 30 and 20 of 20, top 26 of 30 and 17 of 20). Of the top's three new survivors, `reply_slot.v:119` is caught by the reworked case `full_slots` in a rerun of its own run, and `slot_array.v:116` and `scheduler.v:975` (now line 1044) are caught by a second scene of `full_slots` and by case `split_finish` in run `collide` (runs/s4_format_length.rst, runs/biya_adsb_mutant_tests.rst).
 - S6, a workload message lost at other reset alignments: a reply is now checked when it finishes, also while a pass for it runs, so the under reply at vector 4519 is no longer dropped after later passes rewrite its bits. The model queues the same 25 workload messages with the scheduler 0 to 13 cycles ahead of vector 0 (`make model` prints 7, 8 and 9), and run `workload` plays the workload at 8 and 9 cycles, each with 25 of 25 messages, 46 passes and 18 skips before S4 was merged, and 23 of 23 with 41 passes and 21 skips after it, `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11`. The RTL at the freeze lost the message at 9 cycles. The scheduler loses one condition: the top reads 44,224 cells at synthesis against 44,071 at the freeze, which is ABC's variation (the unchanged combiner grew by 97), and the scheduler's state register keeps +5.93 ns of setup slack on the synthesized netlist without wires at the slow corner. Gate-level runs were not repeated (runs/biya_adsb_lost_message.rst).
 - S7, `CTRL.pass_enable` cleared while pairs wait for the engine: the specification now frees the waiting stronger reply at the scheduler's next visit, the model already did, and case `stop_waiting` in run `ahb` tests it against the model, passing on the RTL at the freeze and after S6 (runs/biya_adsb_pass_enable_wait.rst).
@@ -63,14 +63,8 @@ Open, each with its cause:
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
-- The eleventh run of the top (runs/biya_adsb_route11.rst) builds it from synthesis with the second review's RTL and the partition's run G views, the hub fenced by unit. Its tree's repair ends at +0.07 ns of setup and +0.04 ns of hold on scaled placement estimates, against -0.54 ns with the hub free. The partitions' clock pins get clock buffers up to the top's mean register arrival less the partition's own insertion, cells that incremental legalization leaves in place are turned to their row's orientation (the cause of the tenth run's 277 cut-off supply pins), and Metal3 and Metal5 keep more of their tracks at global route, which then ends with no overflow (17,689 overflows after two rounds with the stock tracks). Sign-off's shift mode bounds the partitions' functional inputs by one main clock period without a hold check, since each is registered straight into a scan flop that takes its scan input (`make check-quad-inputs`). Detailed routing reached 0 violations, and three rounds of antenna repair left none. On the routed database before its ECO, sign-off passes structure, crossings, placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, levels, LVS and DRC (run alone, 41 minutes), and power and IR in both variants (func 153.6 mW and 0.472% drop, shift 55.77 mW and 0.168%), and misses slack (func setup -0.721 ns on 69 endpoints, func hold -0.060 ns, capture and shift hold -0.061 ns, shift setup -0.360 ns on 2 segment heads), electrical (1 slew and 11 capacitance pins) and clock-pin slew (6 hub registers at up to 307 ps). The benches, gatesim and equivalence were not run on it. Own checks on it: hold buffers 2.30%, chain rules (32 chains), the shift simulation and keep-out pass; the clock-tree check fails (skew 2.245 ns, insertion up to 4.193 ns) and flat timing fails (func setup -2.604 ns on `scan_in[16]`, which repair loaded with eleven hold delay cells, hold -0.087 ns at the fast corner). The ECO round clocked the two late segment heads later, strengthened 241 drivers and added 77 hold buffers, and ended at setup -0.21 ns and hold +0.12 ns on estimates for its new wires, but the incremental global route of the 5,069 nets it touched was stopped unfinished after 37 minutes, so no figure here comes from it.
-- The twelfth run (runs/biya_adsb_route12.rst) is the routed ECO on the eleventh run's database, reworked: its drivers are taken against the Liberty limits (9, against 241), a hold delay cell whose output slew passes 0.4 ns gets a buffer that takes its wire (261 cells; two of them had made `scan_in[16]` miss functional mode's one-period bound by 0.71 ns), registers still short of setup after sizing get clock buffers on their own clock pins, hold is repaired to 0.05 ns, and the flow's SDC keeps the functional bound on `scan_in` after the test clocks are added. The repair read setup +0.06 ns and hold +0.05 ns on estimates for its changed nets and left 1,476 nets to route again. Their incremental global route, with congestion allowed, ended in a minute, and detailed routing and antenna repair (in a session of its own, since in the ECO's session the detailed router refused the guides that antenna repair marked congested) reached 0 violations. But the global route had sent 53 of those nets around the die, from pins that it took at the die's corner, and they came out at 1.4 to 2 pF where they had 0.1 to 0.4 pF (78.6 pF more in all); the flow's extraction read setup -9.60 ns. The same guides came with no rounds against congestion and with unlimited tracks, and a two-change test session did not reproduce it, so the cause is open. The routed ECO's antenna step now runs in a session of its own for the partition too, whose run G was built with the single-session script; the partition has not been rebuilt with it. A seventh attempt gives the touched nets guides from their pins' box instead of a global route (`ECO_GUIDES = box`); its detailed route was at 92 violations after 16 iterations and slowing when it was stopped for lack of time. No database after an ECO is kept, sign-off was not run on one, and the top now takes no ECO round (`ECO_ROUNDS_biya_adsb = 0`). Flat timing with the reworked shift constraints, which bound the partitions' functional inputs through their hierarchical pins, no longer fails on them: shift setup reads -0.183 ns on the segment head behind partition 1, the path that sign-off reads at -0.360 ns.
-- The thirteenth run (runs/biya_adsb_route13.rst) is the routed ECO on the eleventh run's database once more. A touched net whose incremental guides reach more than 10 routing cells beyond its pins' box gets other guides (`ECO_DETOUR_CELLS`), and hold delay cells are relieved only where their output lacks 0.3 ns of setup slack or passes 2 ns of slew (12 cells, where 260 brought most of the detours). Box guides over such nets left the detailed router at 167 shorts, and on the smaller change it stopped with an exception in its first guide-tile iteration, three times; the ECO's routes now end after five iterations. With corridor guides from each detoured net's driver to its loads, the route, antenna repair (7 diodes), fill and GDS went through. Sign-off with `--only` (timing, electrical, clocks and the layout checks, not DRC, LVS, power or the benches) reads func setup -0.527 ns on 15 endpoints (-0.721 ns on 69 before), func hold and shift setup met, capture and shift hold -0.041 ns on one scan input, one pin 0.2 fF over the capacitance limit, three clock pins at up to 157 ps (307 ps before), and fails routing: 132 router violations and 15 shorts to the supply, most where two corridors crossed partition 1 and in the hub's dense part of the band. Corridors now take the L shape that covers less of the macros; a fifth attempt with that choice ended at 64 router violations (215 in the fourth), and sign-off's `--only` run on it reads func setup -0.508 ns on 14 endpoints and capture and shift hold -0.029 ns on the same scan input, with the same electrical and clock-pin misses (its routing check had not ended when this README was written). No database of this run replaces the eleventh run's, and the top still takes no ECO round. The same record finds why the scan inputs into the partitions carry chains of delay cells: the shift and capture constraints launch them at the ideal edge of the partition's test clock, since `at_mean_arrival` finds no top register on that clock, while the partition's registers receive it about 2.3 ns later at the fast corner; the repair's delay then breaks functional mode's one-period bound on the same ports. The fourteenth run changes the constraint.
-- The fourteenth run (runs/biya_adsb_route14.rst) rebuilds the top from the eleventh run's placement through a new tree and global route. The scan inputs into a partition now count their budget from the partition's clock pin, earlier than its registers' mean by the partition's own insertion, with that insertion's bound of 2.4 ns added to the setup budget; sign-off's `sdc` check passes with it, and on the eleventh run's routed database capture and shift hold then read +0.28 and +2.24 ns at the fast corner instead of -0.061 ns. A register more than 200 um from its clock net's driver gets a buffer beside it after the tree (56 buffers for 105 registers; the eleventh run's worst clock pin, 830 um from its driver, had 307 ps of slew at sign-off), and the late segment heads are clocked later before global route, where the shift clocks exist (before, the routine ran before them and found nothing). Global route's repair leaves the capture relations between `tclk_top` and the partitions' test clocks to the repair after the tree and to sign-off, because the global route takes the port nets of `tclk_q0` and `tclk_q2` to the die's west edge and the repair then chased -2.56 ns of capture hold that placement estimates read as +0.20 ns; placing each test clock's input buffer beside its port is the fix at the cause and is not made yet. On the global route's parasitics the run reads func setup -0.64 ns (-0.38 ns on the eleventh run), 78 delay cells on the scan inputs (366) and at most 96 ps of slew at the registers' clock pins (240 ps). A second global route from the same tree with a slew bound of 1.0 ns on its repair of slew and capacitance (not committed) buffered 1,282 one-size drivers of long wires and reads -0.26 ns. The hold margin of 0.15 ns at global route found 3,302 endpoints under it and kept one buffer, so it gained nothing against 0.05 ns. Run A routed to 0 violations in 1 hour 49 minutes (three antenna rounds), and sign-off with `--only` on it (not DRC, LVS, power, IR or the benches) passes routing, grid, antenna, sdc, constrained and exceptions, and clocks, whose clock-pin slew the eleventh run missed at 6 registers (307 ps); func hold and the slew limit are met. It misses func setup -0.720 ns on 62 endpoints (unchanged), capture and shift hold on the scan inputs into the partitions, -0.648 ns (slow) and -0.405 ns (fast) on up to 78 endpoints, because the new budget's launch and capture take the partition clock pin's early and late arrivals with no reconvergence credit (0.55 ns at the slow corner) and the flow's hold repair did not reach the slow corner, shift setup -0.633 ns on the segment head behind partition 1 (-0.360 ns before: the decision before global route on placement estimates was wrong for this path), and 8 capacitance pins (worst 360 fF). Hold buffers take 4.30% of the cell area; chain rules, the shift simulation on all 32 chains and keep-out pass on it, and the clock-tree check fails as before (skew 2.242 ns). Run B (the slew bound, not committed) routed in 2 hours 30 minutes on 6 threads, and sign-off with the same `--only` list ends SIGNOFF PARTIAL with 14 checks passed and slack and electrical open: func setup -0.529 ns on 19 endpoints (the combiner's multipliers), scan-input hold within -0.096 ns, but capture hold -0.370 ns (slow) and -0.124 ns (fast, 96 endpoints) into the partitions' functional inputs, the relations that global route's repair now leaves to sign-off, shift setup -0.659 ns on the same head, and 2 slew and 1 capacitance pins on a hold buffer's long wire. The open rows in signoff/pending now give run A's figures, and the clocks row is removed.
-- The tenth run of the top (runs/biya_adsb_route10.rst) takes the ninth run's placement, on the RTL of the freeze and run F's views, with clock nets on Metal4 and above, each top scan segment started beside its partition's pin, a reset tree of strong buffers, slew and capacitance repaired 30% inside the limits, and 0.2 ns of hold margin at the SRAMs' clock pins. After its tree, on estimates, the partitions' clock pins are reached at 1.58 to 1.61 ns and the top's registers at 3.94 to 4.92 ns (2.47 to 2.57 and 4.94 to 5.90 on the ninth run), and the shift path from partition 1's lockup latch is gone. Global routing keeps 16 overflows at the signature SRAM's north-west corner, which the flow now lets through, and detailed routing and five rounds of antenna repair ended with one antenna violation. Sign-off without DRC and LVS reads func setup -1.364 ns on 52 endpoints in the event merge, hold -0.283 ns (fast) and -0.629 ns (capture, slow) from the partitions' event outputs into the event merge, shift setup -1.068 ns on 4 endpoints into partition 0 and shift hold -0.114 ns on `scan_in[25]`; 9 slew and 7 capacitance pins over the limits (155 and 96 on the ninth run); reset recovery is no longer among the worst paths. Its grid check finds 277 supply pins of global route's repair buffers cut off from the rails, and its final report, ECO, DRC, LVS and own checks were not run, so the ninth run stays the top's reference database.
-- The hub's placement (runs/biya_adsb_hub_place.rst): timing-driven global placement now runs, since the nets that stopped the resizer (RSZ-2008) are held through it, and the hub's units are fenced except the combiner. The units are drawn together (the estimate from 1,296 um wide to 175 um), but after the tree the best placement read -0.44 ns on the multiplier path against -0.17 ns on the ninth run's placement, and its global route was stopped after 71 extra rounds. The record lists the wires over 1 mm that call for registers at both ends, and the multiplier's product stage that calls for a split; both are RTL changes that add a cycle and are not made.
-- The routed top misses timing and its electrical limits (ninth run without an ECO, runs/biya_adsb_route9.rst). In func, setup is -1.07 ns on 73 endpoints in `clk` (the combiner's multipliers, the lanes' write data, the signature estimate and the event merge, whose cells the placer spread up to 400 um across the band), reset recovery -0.31 ns and hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins. Capture and shift hold miss by 0.32 ns (slow) and 0.22 ns (fast) on `scan_in[22]` into partition 2, and recovery from `rst_n` through the reset bypass by 0.50 ns. Shift setup misses by 1.25 ns on 4 endpoints from partition 1's lockup latch, which opens 4 ns before `tclk_top`'s edge, into the hub sequencer's flops that start the top segments. 155 pins are over the slew limit and 96 over the capacitance limit at the slow corner, the worst on the event merge's outputs (451 fF). Four hub registers hang on a net behind one of the tree builder's long-wire buffers (397 ps of clock slew at the typical corner). Flat timing fails in the same way, and the top's `clk` tree reaches the hub's registers up to 3.18 ns after the partitions' clock pins.
-- No ECO has been run on the ninth run's database. The ECO's third attempt on the eighth run routed again with no violation but read worse than its input, because a stronger driver does not fix a long wire's far end (runs/biya_adsb_route8.rst). The ECO now also moves registers off nets that the tree builder's long-wire buffers drive, which is not yet tried on a routed top.
+- Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). The top takes no routed-database ECO round yet (`ECO_ROUNDS_biya_adsb = 0`).
+- Earlier routed tops, each with its record: the ninth run (func setup -1.07 ns on 73 endpoints, 155 slew and 96 capacitance pins over, runs/biya_adsb_route9.rst), the tenth (clock nets on Metal4 and above, func setup -1.364 ns, runs/biya_adsb_route10.rst), the hub's fenced placement (runs/biya_adsb_hub_place.rst), the eleventh from synthesis with the second review's RTL (func setup -0.721 ns, DRC and LVS pass, runs/biya_adsb_route11.rst), the routed ECOs of the twelfth and thirteenth runs on it, which were not kept (53 nets routed round the die, then 132 router violations, runs/biya_adsb_route12.rst and runs/biya_adsb_route13.rst), and the fourteenth with scan-input budgets from the partitions' clock pins (func setup -0.720 ns, scan-input hold -0.648 ns, runs/biya_adsb_route14.rst).
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
 
 ## Exit criteria
