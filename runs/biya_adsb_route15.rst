@@ -76,3 +76,8 @@ Own checks
 ----------
 
 On the routed database: ``make check-chains-biya_adsb`` passes (32 chains of 831 to 833 flops, 1.001 of the mean), ``make scan-sim-biya_adsb`` passes on all 32 chains with the five staggered clocks, ``make keepout`` passes, and ``make hold-area-biya_adsb`` reads 617 hold cells, 0.70% of the cell area (4.30% on the fourteenth run A, since the scan inputs no longer carry delay chains against a phantom capture miss and global route's repair had 65 endpoints to mend instead of 3,302). ``make clock-tree-biya_adsb`` fails as before: ``clk`` skew 2.352 ns and insertion 2.048 to 4.401 ns, from partition 1's clock pin to a lane 3 register, against 0.435 ns and 2.17 ns; ``hclk`` reads 0.267 ns and 1.316 ns. Flat timing was not run on this database.
+
+Routed ECO, not kept
+--------------------
+
+One round of the routed-database ECO (``flow/common/eco.tcl`` and ``eco_antennas.tcl``, the scripts of commit 2661f12, ``ECO_ROUTE_END_ITERATION_biya_adsb = 4``) was run on a copy of the router's database. On its extraction scaled to sign-off's corners it read setup -0.312 ns and hold -0.16 ns (the flow's SDC, whose hold margins at the SRAM pins and ports are tighter than sign-off's). Sizing took setup to -0.053 ns, one clock buffer on ``product_real[18]`` to +0.042 ns, one driver was strengthened for the capacitance pin, and hold was repaired to +0.05 ns on its estimates, with no segment head, delay cell or clock net to change. 810 nets were routed again, 4 of them on corridor guides. The ECO's detailed route went from 3,160 to 8 violations in its four iterations (4 shorts and 4 spacing violations beside lane 0's clock gates, one of them a short to VDD), and the antenna session's route that takes them on stayed at 574 violations for three iterations. It was stopped for time, so no database after an ECO exists for this run, and sign-off was not run on one.

@@ -456,3 +456,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations; routing, grid and antenna pass
      - 1,445,605
      - biya_adsb_route15.rst
+   * - sixteenth run: the combiner's timing change from synthesis, fifteenth run's flow, to global route only
+     - biya_adsb
+     - global route (8 overflows let through), not routed
+     - -0.49 (global route's parasitics, scheduler clock-gate enables; the repair's own figure -0.055)
+     - -
+     - +0.05 (global route's parasitics)
+     - 8
+     - -
+     - -
+     - biya_adsb_route16.rst
