@@ -70,6 +70,17 @@ clocks, routing, grid, antenna         pass                                    p
 
 The fast-corner hold misses lie in lanes 0 and 3 of the hub (``signature`` data inputs, and scan inputs of ``chip_acc``, ``add_value``, ``estimate_acc`` and ``win_wr_data``) and on ``scan_in`` into partition 0; global route's repair met them with its 0.05 ns margin on its own parasitics. The capacitance pin is a lane register that drives a long net.
 
+DRC ran with ``--only lock,design,drc`` (output ``build/signoff/biya_adsb-drc-t15``) and passed in 58 minutes, beside other runs (the partition and the SRAM taken as black boxes by their own reports, density not checked)::
+
+   PASS  drc          3 of 3 items passed, 3508 s
+
+The func variant with ``--only lock,design,power,ir,lvs,levels`` (output ``build/signoff/biya_adsb-func-t15``) passes all four: 153.7 mW in the functional workload at the typical corner with each partition at its own functional run's 29.1 mW, static drop 0.473% on VSS and 0.324% on VDD against 1.1% (at the hub's clock delay buffers in the band's middle), and LVS with the partition and the SRAM as black boxes::
+
+   PASS  power        4 of 4 items passed, 742 s
+   PASS  ir           2 of 2 items passed, 962 s
+   PASS  lvs          11 of 11 items passed, 1028 s
+   PASS  levels       1 of 1 items passed, 0 s
+
 Not run on this database: the benches, gatesim, equivalence, the RTL comparison and the goals in sign-off.
 
 Own checks

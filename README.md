@@ -25,12 +25,12 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 0.70% (617 cells, fifteenth run; 4.30% on the fourteenth run A, 2.30% on the eleventh run before its ECO) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the fifteenth run |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.352 ns, insertion 2.048 to 4.401 ns (the partition clock pins are earliest, their registers about 1.9 ns further in, and the hub's registers latest); `hclk` 0.267 ns and up to 1.316 ns (fifteenth run; the fourteenth run A read 2.242 and 4.260 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.04% VDD and 0.04% VSS (30.16 mW), shift workload 0.010% VSS and 0.0097% VDD (run F), fed over the TopMetal1 pins | sign-off, both variants |
-| Static drop, top grid | 1.1% per rail | functional workload 0.472% VSS and 0.325% VDD at 153.6 mW, with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.77 mW (eleventh run before its ECO), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
-| Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 153.6 mW and shift 55.77 mW, each partition at its own run's figure of the same variant (eleventh run before its ECO) | sign-off, both variants |
+| Static drop, top grid | 1.1% per rail | functional workload 0.473% VSS and 0.324% VDD at 153.7 mW on the fifteenth run (0.472% and 0.325% at 153.6 mW on the eleventh), with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.77 mW (eleventh run before its ECO), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
+| Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 153.7 mW (fifteenth run; 153.6 mW on the eleventh) and shift 55.77 mW (eleventh run before its ECO), each partition at its own run's figure of the same variant | sign-off, both variants |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 831 to 833 flops through the partitions (1.001 of the mean), chain rules and the shift simulation with the five staggered clocks pass (fifteenth run, and the eleventh run before its ECO) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
-| Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked); fourteenth run A: 0 router violations, sign-off routing, antenna and grid pass, DRC and LVS not run | sign-off |
+| Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked); fifteenth run: 0 router violations, sign-off routing, antenna, grid and DRC pass (DRC with `--only lock,design,drc`, 58 minutes), LVS passes (func variant, `--only lock,design,power,ir,lvs,levels`) | sign-off |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | keep-out: pass, no shape and no cell in the box; flat timing: func setup -2.604 ns (`scan_in[16]` through eleven hold delay cells into partition 2), hold -0.087 ns at the fast corner in every mode, shift setup -0.183 ns on the segment head behind partition 1 with the shift constraints of the twelfth run (-0.418 ns before, on a partition input that the bound did not reach in flat timing); missed (eleventh run before its ECO) | `make keepout`, `make flat-timing` on the eleventh run, runs/biya_adsb_route12.rst |
 
 ## Status
@@ -63,14 +63,14 @@ Open, each with its cause:
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
-- Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). The top takes no routed-database ECO round yet (`ECO_ROUNDS_biya_adsb = 0`).
+- Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. DRC (run with `--only lock,design,drc`) and, in the func variant, power (153.7 mW), IR (0.473% on VSS) and LVS pass on the same database. Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). The top takes no routed-database ECO round yet (`ECO_ROUNDS_biya_adsb = 0`).
 - The sixteenth run (runs/biya_adsb_route16.rst) builds the top from synthesis with the combiner's timing change and was taken to global route only. The combiner no longer limits there, and the worst setup paths end at the enables of the scheduler's clock gates, -0.49 ns on a fresh reading of global route's parasitics where the repair's own last figure was -0.055 ns (cause not found). Its global route keeps 8 overflows for the detailed router. It has not been routed.
 - Earlier routed tops, each with its record: the ninth run (func setup -1.07 ns on 73 endpoints, 155 slew and 96 capacitance pins over, runs/biya_adsb_route9.rst), the tenth (clock nets on Metal4 and above, func setup -1.364 ns, runs/biya_adsb_route10.rst), the hub's fenced placement (runs/biya_adsb_hub_place.rst), the eleventh from synthesis with the second review's RTL (func setup -0.721 ns, DRC and LVS pass, runs/biya_adsb_route11.rst), the routed ECOs of the twelfth and thirteenth runs on it, which were not kept (53 nets routed round the die, then 132 router violations, runs/biya_adsb_route12.rst and runs/biya_adsb_route13.rst), and the fourteenth with scan-input budgets from the partitions' clock pins (func setup -0.720 ns, scan-input hold -0.648 ns, runs/biya_adsb_route14.rst).
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
 
 ## Exit criteria
 
-The four exit criteria are judged by `make exit-criteria` (runs/exit_criteria.rst). The figures below are from the top's eleventh run before its ECO and the partition's run G, with the scripts of commit d968fb4 and the sign-off runs made on those databases (the top's with `--only`). They will be taken again from the final run.
+The four exit criteria are judged by `make exit-criteria` (runs/exit_criteria.rst). The figures below are from the top's eleventh run before its ECO and the partition's run G, with the scripts of commit d968fb4 and the sign-off runs made on those databases (the top's with `--only`). They will be taken again from the final run. `make exit-criteria` was not run on the fifteenth run; its record gives sign-off's shift hold at the fast corner (-0.114 ns on `scan_in[2]` into partition 0), the hold-buffer share (0.70%), the shift simulation on all 32 chains and the chain rules, which pass.
 
 | Criterion | Limit | Measured (eleventh run, run G) | Verdict |
 |---|---|---|---|
