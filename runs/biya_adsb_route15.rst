@@ -81,6 +81,8 @@ The func variant with ``--only lock,design,power,ir,lvs,levels`` (output ``build
    PASS  lvs          11 of 11 items passed, 1028 s
    PASS  levels       1 of 1 items passed, 0 s
 
+The shift variant with ``--only lock,design,power,ir`` (output ``build/signoff/biya_adsb-shiftpw-t15``) passes both: 55.80 mW in the shift workload, and static drop 0.168% on VSS and 0.122% on VDD.
+
 Not run on this database: the benches, gatesim, equivalence, the RTL comparison and the goals in sign-off.
 
 Own checks

@@ -8,7 +8,7 @@ The picture is the routed top of the fifteenth run (runs/biya_adsb_route15.rst):
 
 ## Targets and results
 
-The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d, whose partition RTL equals this commit's (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition is signed off on run G; the top is not. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command, with `--only` subsets, on the eleventh run's routed database before its ECO (RTL after the second review, partition run G views, flow at commit 614a49f with the nets renamed apart from instance names by flow/biya_adsb/net_names.tcl, runs/biya_adsb_route11.rst): every layout and timing check and power and IR in the shift variant, power, IR, LVS and levels in the func variant, and DRC alone with `--only lock,design,drc` (passed in 41 minutes). Those runs end with slack, electrical and clocks open on their pending rows. The benches, gatesim, equivalence, the RTL comparison and the goals were not run on it, and no run without `--only` was made. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d, whose partition RTL equals this commit's (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition is signed off on run G; the top is not. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command, with `--only` subsets, on the fifteenth run's routed database (RTL and flow of commit 2661f12, before the combiner's timing change, partition run G views, runs/biya_adsb_route15.rst): every layout and timing check and power and IR in the shift variant, power, IR, LVS and levels in the func variant, and DRC alone with `--only lock,design,drc` (passed in 58 minutes). Those runs end with slack and electrical open on their pending rows. The benches, gatesim, equivalence, the RTL comparison and the goals were not run on the routed top, and no run without `--only` was made. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -25,8 +25,8 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 0.70% (617 cells, fifteenth run; 4.30% on the fourteenth run A, 2.30% on the eleventh run before its ECO) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the fifteenth run |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.352 ns, insertion 2.048 to 4.401 ns (the partition clock pins are earliest, their registers about 1.9 ns further in, and the hub's registers latest); `hclk` 0.267 ns and up to 1.316 ns (fifteenth run; the fourteenth run A read 2.242 and 4.260 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.04% VDD and 0.04% VSS (30.16 mW), shift workload 0.010% VSS and 0.0097% VDD (run F), fed over the TopMetal1 pins | sign-off, both variants |
-| Static drop, top grid | 1.1% per rail | functional workload 0.473% VSS and 0.324% VDD at 153.7 mW on the fifteenth run (0.472% and 0.325% at 153.6 mW on the eleventh), with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.77 mW (eleventh run before its ECO), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
-| Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 153.7 mW (fifteenth run; 153.6 mW on the eleventh) and shift 55.77 mW (eleventh run before its ECO), each partition at its own run's figure of the same variant | sign-off, both variants |
+| Static drop, top grid | 1.1% per rail | functional workload 0.473% VSS and 0.324% VDD at 153.7 mW on the fifteenth run (0.472% and 0.325% at 153.6 mW on the eleventh), with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.80 mW (fifteenth run; 55.77 mW on the eleventh), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
+| Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 153.7 mW (fifteenth run; 153.6 mW on the eleventh) and shift 55.80 mW (fifteenth run; 55.77 mW on the eleventh), each partition at its own run's figure of the same variant | sign-off, both variants |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 831 to 833 flops through the partitions (1.001 of the mean), chain rules and the shift simulation with the five staggered clocks pass (fifteenth run, and the eleventh run before its ECO) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
@@ -63,7 +63,7 @@ Open, each with its cause:
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
-- Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. DRC (run with `--only lock,design,drc`) and, in the func variant, power (153.7 mW), IR (0.473% on VSS) and LVS pass on the same database. Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). The top takes no routed-database ECO round yet (`ECO_ROUNDS_biya_adsb = 0`).
+- Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. DRC (run with `--only lock,design,drc`) and, in the func variant, power (153.7 mW), IR (0.473% on VSS) and LVS pass on the same database, and in the shift variant power (55.80 mW) and IR (0.168% on VSS). Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). The top takes no routed-database ECO round yet (`ECO_ROUNDS_biya_adsb = 0`).
 - The sixteenth run (runs/biya_adsb_route16.rst) builds the top from synthesis with the combiner's timing change and was taken to global route only. The combiner no longer limits there, and the worst setup paths end at the enables of the scheduler's clock gates, -0.49 ns on a fresh reading of global route's parasitics where the repair's own last figure was -0.055 ns (cause not found). Its global route keeps 8 overflows for the detailed router. It has not been routed.
 - Earlier routed tops, each with its record: the ninth run (func setup -1.07 ns on 73 endpoints, 155 slew and 96 capacitance pins over, runs/biya_adsb_route9.rst), the tenth (clock nets on Metal4 and above, func setup -1.364 ns, runs/biya_adsb_route10.rst), the hub's fenced placement (runs/biya_adsb_hub_place.rst), the eleventh from synthesis with the second review's RTL (func setup -0.721 ns, DRC and LVS pass, runs/biya_adsb_route11.rst), the routed ECOs of the twelfth and thirteenth runs on it, which were not kept (53 nets routed round the die, then 132 router violations, runs/biya_adsb_route12.rst and runs/biya_adsb_route13.rst), and the fourteenth with scan-input budgets from the partitions' clock pins (func setup -0.720 ns, scan-input hold -0.648 ns, runs/biya_adsb_route14.rst).
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
