@@ -35,3 +35,8 @@ No combiner path is among the misses: the combiner's multiplier, at -0.27 ns on 
    slack (VIOLATED)                                                  -0.489
 
 On the eleventh run's placement the same logic did not limit. The path is the next thing to examine before this database is routed: the scheduler's placement in the east region, and whether the match result can be registered before the gate's enable.
+
+Hold margin at global route
+---------------------------
+
+The fifteenth run met hold at global route with 0.05 ns of margin and sign-off read -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on its routed database. A second global route from this run's tree with a margin of 0.15 ns (``HOLD_SLACK_MARGIN=0.15`` given to the stage alone, not committed) found 3,316 endpoints under the margin after the same setup repair (the fourteenth run found 3,302 with the same margin, so that count does not come from the capture relations that its global route had misread). Its repair had not ended when the session's runs were stopped, and no figure of it is kept.

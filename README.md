@@ -64,7 +64,7 @@ Open, each with its cause:
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
 - Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. DRC (run with `--only lock,design,drc`) and, in the func variant, power (153.7 mW), IR (0.473% on VSS) and LVS pass on the same database, and in the shift variant power (55.80 mW) and IR (0.168% on VSS). Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). The top takes no routed-database ECO round yet (`ECO_ROUNDS_biya_adsb = 0`).
-- The sixteenth run (runs/biya_adsb_route16.rst) builds the top from synthesis with the combiner's timing change and was taken to global route only. The combiner no longer limits there, and the worst setup paths end at the enables of the scheduler's clock gates, -0.49 ns on a fresh reading of global route's parasitics where the repair's own last figure was -0.055 ns (cause not found). Its global route keeps 8 overflows for the detailed router. It has not been routed.
+- The sixteenth run (runs/biya_adsb_route16.rst) builds the top from synthesis with the combiner's timing change and was taken to global route only. The combiner no longer limits there, and the worst setup paths end at the enables of the scheduler's clock gates, -0.49 ns on a fresh reading of global route's parasitics where the repair's own last figure was -0.055 ns (cause not found). Its global route keeps 8 overflows for the detailed router. It has not been routed. A global route from its tree with 0.15 ns of hold margin finds 3,316 endpoints under that margin; its repair did not end in time.
 - Earlier routed tops, each with its record: the ninth run (func setup -1.07 ns on 73 endpoints, 155 slew and 96 capacitance pins over, runs/biya_adsb_route9.rst), the tenth (clock nets on Metal4 and above, func setup -1.364 ns, runs/biya_adsb_route10.rst), the hub's fenced placement (runs/biya_adsb_hub_place.rst), the eleventh from synthesis with the second review's RTL (func setup -0.721 ns, DRC and LVS pass, runs/biya_adsb_route11.rst), the routed ECOs of the twelfth and thirteenth runs on it, which were not kept (53 nets routed round the die, then 132 router violations, runs/biya_adsb_route12.rst and runs/biya_adsb_route13.rst), and the fourteenth with scan-input budgets from the partitions' clock pins (func setup -0.720 ns, scan-input hold -0.648 ns, runs/biya_adsb_route14.rst).
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
 
