@@ -9,11 +9,14 @@ module event_counter (
 );
 
     wire count_clk;
+    reg  full;
 
     // Clock the counter only on an event below the maximum
+    // The maximum is kept in a register of its own, set as the count reaches it, so that the
+    // clock gate's enable does not wait for a compare of all 32 bits.
     clock_gate u_gate (
         .clk       (clk),
-        .enable    (pulse && (count != 32'hFFFFFFFF)),
+        .enable    (pulse && !full),
         .scan_en   (scan_en),
         .gated_clk (count_clk)
     );
@@ -21,8 +24,10 @@ module event_counter (
     always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 32'd0;
+            full <= 1'b0;
         end else begin
             count <= count + 32'd1;
+            full <= (count == 32'hFFFFFFFE);
         end
     end
 

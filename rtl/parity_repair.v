@@ -41,6 +41,8 @@ module parity_repair (
     reg [23:0] base;
     reg [2:0]  base_shift;
     reg [23:0] base_next;
+    reg        lookup_now;
+    reg        pair_now;
     reg        ready;
 
     wire [3:0] last;
@@ -109,10 +111,25 @@ module parity_repair (
                       ({24{shifted[29]}} & 24'h01C1B0) ^
                       ({24{shifted[30]}} & 24'h038360);
 
+    // Register the phase's decode for the key
+    // Each candidate is decided in the second of its two cycles, and the phase does not change
+    // between them, so in a deciding cycle both flags equal the decode of the phase itself. The
+    // key is read only in deciding cycles, and by the address table while it takes a confirmed
+    // address, when the table compares that address instead.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_now <= 1'b0;
+            pair_now <= 1'b0;
+        end else begin
+            lookup_now <= (phase == LOOKUP);
+            pair_now <= (phase == PAIR);
+        end
+    end
+
     // Compare in the second cycle of each candidate, and of the table lookup of the remainder itself
     // The key is the remainder that the candidate leaves. Format 11 may leave its interrogator
     // code in the low seven bits, and an address format an address that the table holds.
-    assign key = ((phase == LOOKUP) ? 24'd0 : syndrome) ^ ((phase == PAIR) ? target : remainder);
+    assign key = (lookup_now ? 24'd0 : syndrome) ^ (pair_now ? target : remainder);
     assign accept = ((key[23:7] == 17'd0) && (code_format || (key[6:0] == 7'd0))) || (address_format && key_listed);
     assign decide = !clear && ready;
 
