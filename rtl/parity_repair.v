@@ -37,20 +37,19 @@ module parity_repair (
     reg [3:0]  outer;
     reg [3:0]  inner;
     reg [23:0] target;
+    reg [3:0]  pick;
     reg [6:0]  candidate;
-    reg [23:0] base;
-    reg [2:0]  base_shift;
     reg [23:0] base_next;
+    reg [23:0] syndrome;
     reg        lookup_now;
     reg        pair_now;
     reg        ready;
 
     wire [3:0] last;
-    wire [3:0] pick;
     wire [6:0] position;
     wire [6:0] degree;
     wire [30:0] shifted;
-    wire [23:0] syndrome;
+    wire [23:0] syndrome_next;
     wire       decide;
     wire       accept;
     wire       target_clk;
@@ -59,9 +58,10 @@ module parity_repair (
 
     assign last = list_count[3:0] - 4'd1;
 
-    // Register the listed position, then form its syndrome in the next cycle
-    // The slots count down from the oldest position, which sits in the last slot.
-    assign pick = (phase == PAIR) ? inner : outer;
+    // Form the listed position's syndrome in the first cycle of each candidate, and register it
+    // The slots count down from the oldest position, which sits in the last slot. The slot's
+    // index is registered with the search state below, as the inner index in a pair and the
+    // outer index otherwise.
     assign position = list_positions[7 * pick +: 7];
 
     // The syndrome is x^d mod G, with d the bit's distance from the reply's last bit. The table gives
@@ -88,21 +88,9 @@ module parity_repair (
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            candidate <= 7'd0;
-            base <= 24'd0;
-            base_shift <= 3'd0;
-        end else begin
-            candidate <= position;
-            base <= base_next;
-            base_shift <= degree[2:0];
-        end
-    end
-
     // Fold the terms above x^23 back in as x^24 to x^30 mod G
-    assign shifted = {7'd0, base} << base_shift;
-    assign syndrome = shifted[23:0] ^
+    assign shifted = {7'd0, base_next} << degree[2:0];
+    assign syndrome_next = shifted[23:0] ^
                       ({24{shifted[24]}} & 24'hFFF409) ^
                       ({24{shifted[25]}} & 24'h001C1B) ^
                       ({24{shifted[26]}} & 24'h003836) ^
@@ -110,6 +98,16 @@ module parity_repair (
                       ({24{shifted[28]}} & 24'h00E0D8) ^
                       ({24{shifted[29]}} & 24'h01C1B0) ^
                       ({24{shifted[30]}} & 24'h038360);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate <= 7'd0;
+            syndrome <= 24'd0;
+        end else begin
+            candidate <= position;
+            syndrome <= syndrome_next;
+        end
+    end
 
     // Register the phase's decode for the key
     // Each candidate is decided in the second of its two cycles, and the phase does not change
@@ -197,6 +195,7 @@ module parity_repair (
             flips <= 2'd0;
             outer <= 4'd0;
             inner <= 4'd0;
+            pick <= 4'd0;
             ready <= 1'b0;
         end else if (clear) begin
             ready <= 1'b0;
@@ -217,6 +216,7 @@ module parity_repair (
                     end else if (search) begin
                         phase <= SINGLE;
                         outer <= last;
+                        pick <= last;
                     end else begin
                         phase <= IDLE;
                         busy <= 1'b0;
@@ -231,6 +231,7 @@ module parity_repair (
                         flips <= 2'd1;
                     end else if (outer == 4'd0) begin
                         outer <= last;
+                        pick <= last;
                         if (last == 4'd0) begin
                             phase <= IDLE;
                             busy <= 1'b0;
@@ -239,11 +240,13 @@ module parity_repair (
                         end
                     end else begin
                         outer <= outer - 4'd1;
+                        pick <= outer - 4'd1;
                     end
                 end
 
                 PREPARE: begin
                     inner <= outer - 4'd1;
+                    pick <= outer - 4'd1;
                     phase <= PAIR;
                 end
 
@@ -255,11 +258,13 @@ module parity_repair (
                         flips <= 2'd2;
                     end else if (inner != 4'd0) begin
                         inner <= inner - 4'd1;
+                        pick <= inner - 4'd1;
                     end else if (outer == 4'd1) begin
                         phase <= IDLE;
                         busy <= 1'b0;
                     end else begin
                         outer <= outer - 4'd1;
+                        pick <= outer - 4'd1;
                         phase <= PREPARE;
                     end
                 end
@@ -271,6 +276,7 @@ module parity_repair (
                         found <= 1'b0;
                         flips <= 2'd0;
                         outer <= last;
+                        pick <= last;
                     end
                 end
             endcase
