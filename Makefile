@@ -13,6 +13,7 @@ include flow/biya_adsb/flow.mk
 include scripts/scan.mk
 include scripts/checks.mk
 include scripts/probes.mk
+include scripts/equiv.mk
 
 # Test cases and the reference model
 cases:
