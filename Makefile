@@ -56,7 +56,7 @@ ci-bench-%:
 		--out build/signoff/$*.ci
 
 # Continuous integration
-ci: ci-bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad
+ci: ci-bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad equiv equiv-bad
 	$(PYTHON) scripts/check_floorplan.py --level beam_quad
 
 # Full sign-off of every level, partition first
