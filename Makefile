@@ -13,6 +13,7 @@ include flow/biya_adsb/flow.mk
 include scripts/scan.mk
 include scripts/checks.mk
 include scripts/probes.mk
+include scripts/equiv.mk
 
 # Test cases and the reference model
 cases:
@@ -55,7 +56,7 @@ ci-bench-%:
 		--out build/signoff/$*.ci
 
 # Continuous integration
-ci: ci-bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad
+ci: ci-bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad equiv equiv-bad
 	$(PYTHON) scripts/check_floorplan.py --level beam_quad
 
 # Full sign-off of every level, partition first
