@@ -179,16 +179,13 @@ eco_round = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract
 		RUN_LOG_NAME_STEM=$(3)_eco ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(call eco_route_bound,$(1)) && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_antennas.tcl \
 		RUN_LOG_NAME_STEM=$(3)_eco_antennas ECO_OUTPUT=$(3) $(call eco_route_bound,$(1))
-# The top takes no round: its router's database goes on to fill as it is.
-# The thirteenth run's round (runs/biya_adsb_route13.rst) took sign-off's func
-# setup from -0.721 to -0.527 ns, but left 132 router violations, 15 of them
-# shorts to the supply where corridor guides cross partition 1. Its router
-# stopped with an exception in the sixth iteration of the ECO's route (the
-# first of its guide-tile iterations, vector<bool>::_M_fill_insert, memory
-# from 4 to 11 GB), so the top's ECO routes end after five iterations, and the
-# antenna session's route takes on what they leave.
-ECO_ROUNDS_biya_adsb = 0
-ECO_ROUTE_END_ITERATION_biya_adsb = 4
+# The top takes two rounds, and its ECO routes run to the router's own end.
+# On the fifteenth run the first round's route had 8 violations left after
+# five iterations and none after 20 (36 minutes on 4 threads), and sign-off
+# then read hold +0.041 ns and no electrical miss
+# (runs/biya_adsb_route15.rst). The thirteenth run's router had stopped with
+# an exception in its sixth iteration, which this router did not repeat.
+ECO_ROUNDS_biya_adsb = 2
 eco-%: sram-views
 	$(call orfs,$*) route
 	if [ ! -f $(call eco_stamp,$*) ] || [ $(call results,$*)/5_2_route.odb -nt $(call eco_stamp,$*) ]; then \
