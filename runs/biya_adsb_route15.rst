@@ -90,7 +90,42 @@ Own checks
 
 On the routed database: ``make check-chains-biya_adsb`` passes (32 chains of 831 to 833 flops, 1.001 of the mean), ``make scan-sim-biya_adsb`` passes on all 32 chains with the five staggered clocks, ``make keepout`` passes, and ``make hold-area-biya_adsb`` reads 617 hold cells, 0.70% of the cell area (4.30% on the fourteenth run A, since the scan inputs no longer carry delay chains against a phantom capture miss and global route's repair had 65 endpoints to mend instead of 3,302). ``make clock-tree-biya_adsb`` fails as before: ``clk`` skew 2.352 ns and insertion 2.048 to 4.401 ns, from partition 1's clock pin to a lane 3 register, against 0.435 ns and 2.17 ns; ``hclk`` reads 0.267 ns and 1.316 ns. Flat timing was not run on this database.
 
-Routed ECO, not kept
---------------------
+Routed ECO
+----------
 
-One round of the routed-database ECO (``flow/common/eco.tcl`` and ``eco_antennas.tcl``, the scripts of commit 2661f12, ``ECO_ROUTE_END_ITERATION_biya_adsb = 4``) was run on a copy of the router's database. On its extraction scaled to sign-off's corners it read setup -0.312 ns and hold -0.16 ns (the flow's SDC, whose hold margins at the SRAM pins and ports are tighter than sign-off's). Sizing took setup to -0.053 ns, one clock buffer on ``product_real[18]`` to +0.042 ns, one driver was strengthened for the capacitance pin, and hold was repaired to +0.05 ns on its estimates, with no segment head, delay cell or clock net to change. 810 nets were routed again, 4 of them on corridor guides. The ECO's detailed route went from 3,160 to 8 violations in its four iterations (4 shorts and 4 spacing violations beside lane 0's clock gates, one of them a short to VDD), and the antenna session's route that takes them on stayed at 574 violations for three iterations. It was stopped for time, so no database after an ECO exists for this run, and sign-off was not run on one.
+One round of the routed-database ECO (``flow/common/eco.tcl`` and ``eco_antennas.tcl``, the scripts of commit 2661f12, ``ECO_ROUTE_END_ITERATION_biya_adsb = 4``) was run on a copy of the router's database. On its extraction scaled to sign-off's corners it read setup -0.312 ns and hold -0.16 ns (the flow's SDC, whose hold margins at the SRAM pins and ports are tighter than sign-off's). Sizing took setup to -0.053 ns, one clock buffer on ``product_real[18]`` to +0.042 ns, one driver was strengthened for the capacitance pin, and hold was repaired to +0.05 ns on its estimates with 17 hold buffers, with no segment head, delay cell or clock net to change. 24 registers were moved from clock trunks to leaf nets, and 810 nets were routed again, 4 of them on corridor guides. The ECO's detailed route went from 3,160 to 8 violations in its five iterations (4 shorts and 4 spacing violations beside lane 0's clock gates, one of them a short to VDD), and the antenna session's route that takes them on stayed at 574 violations for three iterations before it was stopped.
+
+The same round's route was then taken again from its database with guides (``flow/common/eco_route.tcl``) without the bound, on 4 threads. It read 3,160, 1,333, 1,282 and 24 violations after its first four iterations, 8 after the fifth, and 0 after the 20th, in 36 minutes. The antenna session found no antenna violation, so it routed nothing more, and on its own extraction the result read setup -0.24 ns and hold -0.02 ns. Fill, the final report and the GDS followed with the flow's finish stage.
+
+Sign-off with the same ``--only`` list (shift variant, output ``build/signoff/biya_adsb-shift-t15e``) ends SIGNOFF FAIL with 15 checks passed. Electrical fails only because its pending row no longer matches a miss (no pin over the slew, capacitance or fanout limit at any corner), and slack stays open on three func setup endpoints at the slow corner::
+
+   fail setup/func/slow_1p08V_125C: -0.23707 ns (at least 0), u_hub/u_combiner/g_unit[1].u_multiplier.weight_i_held[8]$_DFF_PN0_/Q to u_hub/u_combiner/g_unit[1].u_multiplier.product_real[18]$_DFF_PN0_/D; 3 of 26805 endpoints miss, by 0.4421 ns in all
+   fail pending/*: nothing fails under the pending row biya_adsb:electrical: remove the row
+
+Every hold check meets at every corner and in every mode, the worst +0.041 ns at the fast corner (``u_hub/u_combiner/tag_magnitude[1]`` to ``decision_lane[4]``):
+
+=======  ==========================  ==========================  ==========================
+Mode     Slow setup / hold           Typical setup / hold        Fast setup / hold
+=======  ==========================  ==========================  ==========================
+func     -0.237 / +0.165             +2.685 / +0.093             +3.250 / +0.041
+capture  +2.248 / +0.165             +4.887 / +0.093             +6.357 / +0.041
+shift    +0.325 / +0.165             +1.334 / +0.093             +1.927 / +0.041
+=======  ==========================  ==========================  ==========================
+
+The three endpoints are the combiner's product stage before its timing change (runs/biya_adsb_combiner_timing.rst).
+
+A second round from the first round's result (the flow's two-round ECO, ``ECO_ROUNDS_biya_adsb = 2``) resized 12 cells and added 14 hold buffers, and read setup +0.10 ns and hold +0.05 ns on its estimates. It routed 105 nets again, from 880 violations to 0, and the antenna session found none. Sign-off with the same list (output ``build/signoff/biya_adsb-shift-t15e2``) again passes 15 checks, finds no electrical miss, and leaves one func setup endpoint open:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.10087 ns (at least 0), u_hub/u_combiner/g_unit[1].u_multiplier.weight_i_held[8]$_DFF_PN0_/Q to u_hub/u_combiner/g_unit[1].u_multiplier.product_real[18]$_DFF_PN0_/D; 1 of 26805 endpoints miss, by 0.1009 ns in all
+
+=======  ==========================  ==========================  ==========================
+Mode     Slow setup / hold           Typical setup / hold        Fast setup / hold
+=======  ==========================  ==========================  ==========================
+func     -0.101 / +0.183             +2.685 / +0.108             +3.250 / +0.043
+capture  +2.245 / +0.189             +4.885 / +0.108             +6.356 / +0.043
+shift    +0.325 / +0.189             +1.334 / +0.108             +1.927 / +0.043
+=======  ==========================  ==========================  ==========================
+
+Both rounds read that path better on their estimates of the rerouted nets than sign-off did on the extracted wires, by about 0.2 ns: the first +0.042 ns against -0.237 ns, the second +0.10 ns against -0.101 ns. The late-clock step (``flow/biya_adsb/eco_late_clocks.tcl``) acts only on registers below +0.02 ns on those estimates. The first round gave ``product_real[18]`` one clock buffer, which took it from -0.053 to +0.042 ns there, and the second added none. The power, IR, LVS and DRC checks and the project's own checks were not run on these databases.

@@ -466,3 +466,23 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - biya_adsb_route16.rst
+   * - fifteenth run, routed ECO: two rounds on its router's database, each route run to the router's own end
+     - biya_adsb
+     - routed, filled and streamed after each round, sign-off with --only
+     - -0.101 (sign-off, func, 1 endpoint, combiner before its timing change; -0.237 on 3 after the first round)
+     - -0.101
+     - +0.043 (fast, every mode)
+     - 0
+     - 0 router violations; routing, grid and antenna pass
+     - 1,451,500
+     - biya_adsb_route15.rst
+   * - scheduler timing: registered phase flags, slot index and syndrome in the repair search, registered maximum in the event counters
+     - biya_adsb
+     - synthesis
+     - +4.29 (no wires, address-table clock-gate enables; +3.75 before)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_scheduler_timing.rst

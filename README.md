@@ -1,6 +1,6 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: on its fifteenth run (runs/biya_adsb_route15.rst) the routed top misses func setup by 0.31 ns on the combiner's multiplier path, which the combiner's timing change on the RTL has since shortened, hold by up to 0.11 ns at the fast corner, and the capacitance limit on one pin; its clocks, routing, grid and antenna checks pass. The partition is signed off on run G, after the second review's RTL changes.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: on its fifteenth run after two routed-database ECO rounds (runs/biya_adsb_route15.rst) the routed top misses func setup by 0.10 ns on one endpoint of the combiner's multiplier path, which the combiner's timing change on the RTL has since shortened, and passes hold at every corner and the slew, capacitance, clocks, routing, grid and antenna checks. The partition is signed off on run G, after the second review's RTL changes.
 
 ![Routed biya_adsb top](runs/biya_adsb_route15.png)
 
@@ -13,7 +13,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off: setup +0.246 ns at the slow corner, hold +0.029 ns at the fast corner in func, capture and shift, slew, capacitance and fanout met | runs/beam_quad_route_f.rst |
-| Clock, top | 8.695 ns | sign-off (`--only`) on the fifteenth run's routed top: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns; missed | runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
+| Clock, top | 8.695 ns | sign-off (`--only`) on the fifteenth run's routed top after two routed ECO rounds: func setup -0.101 ns on 1 endpoint (the combiner's product stage, before the combiner's timing change), hold met in every mode and corner (+0.043 ns at the fast corner), shift setup +0.325 ns. Before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns; missed | runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F, 16,992 in run G's with the S4 rule (sign-off size check passes on both), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
 | Top cells of its own (plan) | about 50,000, ceiling 75,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (sign-off size check), against 44,065 at the freeze. The specification's Levels section gives the estimate by part | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
@@ -46,14 +46,15 @@ Closed at this commit:
 - The rule for `CTRL.pass_enable` cleared while a pair waits: with passes off a finished stronger reply is freed after its message and a weaker one is decided on its own bits. The specification states it, the model follows the scheduler, and case `passes_off` in the `ahb` run tests it (a model or RTL that holds the pair fails it).
 - The AHB reset's crossing into the main clock. `ahb_hresetn` still resets the AHB slave directly, but the main side's copy is now taken from a two-stage reset synchronizer on `hclk` (`u_rst_ahb`), so the port's paths end in the `hclk` domain and the crossing starts at a register. On the synthesized netlist (OpenSTA, slow corner, ideal clocks, zero wire load, functional SDC) the recovery into `u_rst_xing` went from -2.38 ns (from the port, after its 10 ns input delay) to +7.92 ns against the 8.695 ns crossing bound, and the port's own paths meet recovery with +8.42 ns in the 20 ns `hclk` period. Sign-off's crossings check on that netlist passes the new crossing as a reset, and every functional crossing of the top now has an entry. The first access after `ahb_hresetn` is sampled on the fifth `hclk` edge instead of the third, and the `resets` bench run passes with that bound (runs/biya_adsb_ahb_reset.rst). On the routed top it is timed only within sign-off's slack check, whose worst recovery miss lies on another reset (`u_rst_main`).
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the equivalence proofs of the retimed repair search and event counter (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The clock-tree and flat-timing checks fail on the routed top (below).
-- `.ci/run` passes on a fresh clone of commit f4ce39e, which holds the fifteenth run's flow and the combiner's timing change, with an empty HOME, in 29 minutes 35 seconds at low priority while a detailed routing run (8 threads) and a placement and tree run shared the machine (16 minutes alone on d968fb4, within its 20-minute aim; this run is over it because of the load beside it). It runs sign-off's bench, coverage and mutants checks at both levels, the early checks of both levels (the top's early run keeps its one open exception row), the reset simulation and its bad case, and the partition's floorplan check. Later commits change only the README, the run records and the pending list.
+- `.ci/run` passes on a fresh clone of commit f4ce39e, which holds the fifteenth run's flow and the combiner's timing change, with an empty HOME, in 29 minutes 35 seconds at low priority while a detailed routing run (8 threads) and a placement and tree run shared the machine (16 minutes alone on d968fb4, within its 20-minute aim; this run is over it because of the load beside it). It runs sign-off's bench, coverage and mutants checks at both levels, the early checks of both levels (the top's early run keeps its one open exception row), the reset simulation and its bad case, and the partition's floorplan check. Later commits change the scheduler's RTL, add the equivalence proofs to `make ci` and give the top two ECO rounds, and CI has not been run on them yet.
 - Finding S4, a format bit spoiled by a stronger reply that ended a slot after bit 55: a slot marked under, or overlapped before its fifth bit, slices 112 bits, the scheduler keeps the length that a pass re-decodes from bit 0, and a slot's span ends with its last bit. Case `format` in run `under` passes against the model. Its B now arrives long, but still fails parity from four bits that A's estimate spoils (S2), and the rule costs three workload replies, 20 of 52 against 23. On S4 alone the workload run expected 21 messages, 43 passes and 17 skips. With S5 and S6 merged it expects 23, with 41 passes and 21 skips, and `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11` as before. The partition's flow synthesis grows from 16,760 to 16,988 cells, and its paths between flops keep 3.42 ns of slack at the slow corner without wires. Sign-off's coverage and mutants checks pass at both levels (partition 30 of 30 and 20 of 20, top 26 of 30 and 17 of 20). Of the top's three new survivors, `reply_slot.v:119` is caught by the reworked case `full_slots` in a rerun of its own run, and `slot_array.v:116` and `scheduler.v:975` (now line 1044) are caught by a second scene of `full_slots` and by case `split_finish` in run `collide` (runs/s4_format_length.rst, runs/biya_adsb_mutant_tests.rst).
 - S6, a workload message lost at other reset alignments: a reply is now checked when it finishes, also while a pass for it runs, so the under reply at vector 4519 is no longer dropped after later passes rewrite its bits. The model queues the same 25 workload messages with the scheduler 0 to 13 cycles ahead of vector 0 (`make model` prints 7, 8 and 9), and run `workload` plays the workload at 8 and 9 cycles, each with 25 of 25 messages, 46 passes and 18 skips before S4 was merged, and 23 of 23 with 41 passes and 21 skips after it, `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11`. The RTL at the freeze lost the message at 9 cycles. The scheduler loses one condition: the top reads 44,224 cells at synthesis against 44,071 at the freeze, which is ABC's variation (the unchanged combiner grew by 97), and the scheduler's state register keeps +5.93 ns of setup slack on the synthesized netlist without wires at the slow corner. Gate-level runs were not repeated (runs/biya_adsb_lost_message.rst).
 - S7, `CTRL.pass_enable` cleared while pairs wait for the engine: the specification now frees the waiting stronger reply at the scheduler's next visit, the model already did, and case `stop_waiting` in run `ahb` tests it against the model, passing on the RTL at the freeze and after S6 (runs/biya_adsb_pass_enable_wait.rst).
 - S8, two of the top's surviving mutants: `make probe-bench` builds the bench with `RTL_PROBES`, presets the time base to 0xC00000 in run `lead` so that reply times reach bits 23:22, and checks in all twelve runs that the scheduler never waits for an event word that the merge does not hold. `make probe-bench-bad` fails on the `pass_sequencer.v:101` survivor applied by hand and on a merge that holds back words, which breaks the load-wait argument. Sign-off's bench, coverage and mutants checks pass at both levels on the RTL and bench of S6 to S8, before and after the merge with main: the top reads 99.4% of lines, 98.3% of branches, 27 of 30 mutants and 18 of 20 in control logic with the same five survivors, and the partition 99.4%, 99.3%, 30 of 30 and 19 of 20; the twelve runs take 30.0 s of simulation at the top (runs/biya_adsb_mutant_probes.rst).
 - RTL freeze at commit 00d0744. Later RTL changes need a reason from a report, a review or a failing test, given in their commit.
 - Address parity (review finding S5): replies of formats 0, 4, 5, 16, 20 and 21 pass with an address from a 32-entry table that formats 11, 17 and 18 confirm, format 11 passes with an interrogator code, and word 0's ``parity_source`` says which rule took a message. Case ``address`` in the ``lead`` run matches the model in 14 of 14 messages (the frozen RTL matches 4), and case ``address_age`` in the ``under`` run sees an address leave after 32 others. The table adds 3,845 cells (47,910 in all) and keeps 3.870 ns of slack without wires (run record Address parity in the scheduler).
-- The combiner's timing at the same cycle behaviour (runs/biya_adsb_combiner_timing.rst): the Booth multiples are registered in the operand stage from a one-hot step register in each unit, and the 24-bit sums of the sum and decision stages are split in two halves, so that the combiner's worst path on the synthesized netlist without wires has +3.52 ns (+2.20 ns before, on the totals from `sum_step`), for 338 more cells in the combiner. Case `beam15` now gives B a weight on beam 15 with a nonzero top Booth digit, which a new mutant of the real multiplier needed. The top bench passes with the same pass length, sign-off's coverage and mutants checks pass at the top (99.3% of lines, 98.2% of branches, 27 of 30 mutants and 19 of 20 in control logic), and the top has not been placed with this RTL.
+- The combiner's timing at the same cycle behaviour (runs/biya_adsb_combiner_timing.rst): the Booth multiples are registered in the operand stage from a one-hot step register in each unit, and the 24-bit sums of the sum and decision stages are split in two halves, so that the combiner's worst path on the synthesized netlist without wires has +3.52 ns (+2.20 ns before, on the totals from `sum_step`), for 338 more cells in the combiner. Case `beam15` now gives B a weight on beam 15 with a nonzero top Booth digit, which a new mutant of the real multiplier needed. The top bench passes with the same pass length, sign-off's coverage and mutants checks pass at the top (99.3% of lines, 98.2% of branches, 27 of 30 mutants and 19 of 20 in control logic), and the sixteenth run placed it (runs/biya_adsb_route16.rst).
+- The scheduler's timing at the same cycle behaviour (runs/biya_adsb_scheduler_timing.rst): the repair search registers its phase flags, its slot index and each candidate's syndrome, and each event counter keeps its maximum in a register, so that the address table's and the counters' clock-gate enables no longer start at a phase decode or a 32-bit compare. The sixteenth run's global route had read -0.49 ns there. On the synthesized netlist without wires the table's enables gain 0.54 ns (+4.29 ns), the counters' 3.23 ns. The top bench, sign-off's coverage (99.3% of lines, 98.2% of branches) and mutants (27 of 30, 19 of 20) pass, and `make equiv` proves both units equal to their earlier RTL at their outputs (formal/README.rst).
 
 Open, each with its cause:
 
@@ -63,7 +64,7 @@ Open, each with its cause:
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
-- Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. DRC (run with `--only lock,design,drc`) and, in the func variant, power (153.7 mW), IR (0.473% on VSS) and LVS pass on the same database, and in the shift variant power (55.80 mW) and IR (0.168% on VSS). Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). The top takes no routed-database ECO round yet (`ECO_ROUNDS_biya_adsb = 0`).
+- Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. DRC (run with `--only lock,design,drc`) and, in the func variant, power (153.7 mW), IR (0.473% on VSS) and LVS pass on the same database, and in the shift variant power (55.80 mW) and IR (0.168% on VSS). Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). Two routed-database ECO rounds on a copy of its router's database (`ECO_ROUNDS_biya_adsb = 2`, each route run to the router's own end, 20 iterations and 36 minutes for the first on 4 threads) then took func setup to -0.237 ns and -0.101 ns on 1 endpoint, the same path, met hold everywhere (+0.043 ns at the fast corner) and cleared the capacitance pin. Each round read that path about 0.2 ns better on its estimates of the rerouted nets than sign-off did. Power, IR, LVS, DRC and the own checks were not run on the ECO's databases.
 - The sixteenth run (runs/biya_adsb_route16.rst) builds the top from synthesis with the combiner's timing change and was taken to global route only. The combiner no longer limits there, and the worst setup paths end at the enables of the scheduler's clock gates, -0.49 ns on a fresh reading of global route's parasitics where the repair's own last figure was -0.055 ns (cause not found). Its global route keeps 8 overflows for the detailed router. It has not been routed. A global route from its tree with 0.15 ns of hold margin finds 3,316 endpoints under that margin; its repair did not end in time.
 - Earlier routed tops, each with its record: the ninth run (func setup -1.07 ns on 73 endpoints, 155 slew and 96 capacitance pins over, runs/biya_adsb_route9.rst), the tenth (clock nets on Metal4 and above, func setup -1.364 ns, runs/biya_adsb_route10.rst), the hub's fenced placement (runs/biya_adsb_hub_place.rst), the eleventh from synthesis with the second review's RTL (func setup -0.721 ns, DRC and LVS pass, runs/biya_adsb_route11.rst), the routed ECOs of the twelfth and thirteenth runs on it, which were not kept (53 nets routed round the die, then 132 router violations, runs/biya_adsb_route12.rst and runs/biya_adsb_route13.rst), and the fourteenth with scan-input budgets from the partitions' clock pins (func setup -0.720 ns, scan-input hold -0.648 ns, runs/biya_adsb_route14.rst).
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
@@ -99,7 +100,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make signoff` | Every level with both power variants through the sign-off command, then the project's own checks (`make own-checks`) |
 | `make probe-bench`, `make probe-bench-bad` | The top bench built with `RTL_PROBES` and run on the RTL: the scheduler's load-wait check in every run and the time base preset in run `lead`, which sign-off's builds cannot have; the bad target must fail. About 25 minutes a build, not in `make ci` |
 | `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
-| `make equiv`, `make equiv-bad` | Unbounded proofs (SymbiYosys, abc pdr) that the repair search and the event counter behave as their RTL before the timing change of commit c669011, with their clock gates modelled; the bad target must fail. About 2.5 minutes for both (formal/README.rst) |
+| `make equiv`, `make equiv-bad` | Unbounded proofs (SymbiYosys, abc pdr) that the repair search and the event counter behave as their RTL before the timing changes of commits c669011 and e93e11d, with their clock gates modelled; the bad target must fail. About 2 to 5 minutes for both, with the load of the machine (formal/README.rst) |
 
 `.ci/run` installs what is missing and calls `make ci`. runs/signoff.csv holds the figures of the last sign-off runs made with `signoff run --record`, which writes it: the partition's func and shift variants on run F, and the top's on the ninth run without an ECO (the whole func variant, then `--only lock,design,power` again once the partition's runs were in place, and `--only lock,design,power,ir` in the shift variant).
 
