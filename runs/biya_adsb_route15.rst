@@ -128,4 +128,6 @@ capture  +2.245 / +0.189             +4.885 / +0.108             +6.356 / +0.043
 shift    +0.325 / +0.189             +1.334 / +0.108             +1.927 / +0.043
 =======  ==========================  ==========================  ==========================
 
-Both rounds read that path better on their estimates of the rerouted nets than sign-off did on the extracted wires, by about 0.2 ns: the first +0.042 ns against -0.237 ns, the second +0.10 ns against -0.101 ns. The late-clock step (``flow/biya_adsb/eco_late_clocks.tcl``) acts only on registers below +0.02 ns on those estimates. The first round gave ``product_real[18]`` one clock buffer, which took it from -0.053 to +0.042 ns there, and the second added none. The power, IR, LVS and DRC checks and the project's own checks were not run on these databases.
+Both rounds read that path better on their estimates of the rerouted nets than sign-off did on the extracted wires, by about 0.2 ns: the first +0.042 ns against -0.237 ns, the second +0.10 ns against -0.101 ns. The late-clock step (``flow/biya_adsb/eco_late_clocks.tcl``) acts only on registers below +0.02 ns on those estimates. The first round gave ``product_real[18]`` one clock buffer, which took it from -0.053 to +0.042 ns there, and the second added none. A third round, not in the committed flow, took the late-clock step's threshold from +0.02 to +0.25 ns for one trial (``late_margin`` in ``flow/biya_adsb/eco_late_clocks.tcl``, set back afterwards). It gave 13 registers of the combiner and of lane 0's signature one clock buffer each and read +0.25 ns on its estimates, and it routed 107 nets again to 0 violations. Sign-off (output ``build/signoff/biya_adsb-shift-t15e3``) read func setup -0.099 ns on the same endpoint and hold +0.050 ns at the fast corner. The second buffer on ``product_real[18]``'s clock pin took its clock 0.098 ns later, and the data arrived 0.095 ns later at the multiplier's last ``sg13g2_xor2_1``, which drives 109 fF with 1.41 ns of slew into the register, so that the register's setup time reads 0.62 ns. That gate has no stronger size, and the top's ECO inserts no buffers in setup repair (``ECO_SETUP_SKIP_BUFFERING``), so the path stays open on this RTL. The threshold was not kept.
+
+The power, IR, LVS and DRC checks and the project's own checks were not run on these databases.

@@ -46,7 +46,7 @@ Closed at this commit:
 - The rule for `CTRL.pass_enable` cleared while a pair waits: with passes off a finished stronger reply is freed after its message and a weaker one is decided on its own bits. The specification states it, the model follows the scheduler, and case `passes_off` in the `ahb` run tests it (a model or RTL that holds the pair fails it).
 - The AHB reset's crossing into the main clock. `ahb_hresetn` still resets the AHB slave directly, but the main side's copy is now taken from a two-stage reset synchronizer on `hclk` (`u_rst_ahb`), so the port's paths end in the `hclk` domain and the crossing starts at a register. On the synthesized netlist (OpenSTA, slow corner, ideal clocks, zero wire load, functional SDC) the recovery into `u_rst_xing` went from -2.38 ns (from the port, after its 10 ns input delay) to +7.92 ns against the 8.695 ns crossing bound, and the port's own paths meet recovery with +8.42 ns in the 20 ns `hclk` period. Sign-off's crossings check on that netlist passes the new crossing as a reset, and every functional crossing of the top now has an entry. The first access after `ahb_hresetn` is sampled on the fifth `hclk` edge instead of the third, and the `resets` bench run passes with that bound (runs/biya_adsb_ahb_reset.rst). On the routed top it is timed only within sign-off's slack check, whose worst recovery miss lies on another reset (`u_rst_main`).
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the equivalence proofs of the retimed repair search and event counter (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The clock-tree and flat-timing checks fail on the routed top (below).
-- `.ci/run` passes on a fresh clone of commit f4ce39e, which holds the fifteenth run's flow and the combiner's timing change, with an empty HOME, in 29 minutes 35 seconds at low priority while a detailed routing run (8 threads) and a placement and tree run shared the machine (16 minutes alone on d968fb4, within its 20-minute aim; this run is over it because of the load beside it). It runs sign-off's bench, coverage and mutants checks at both levels, the early checks of both levels (the top's early run keeps its one open exception row), the reset simulation and its bad case, and the partition's floorplan check. Later commits change the scheduler's RTL, add the equivalence proofs to `make ci` and give the top two ECO rounds, and CI has not been run on them yet.
+- `.ci/run` passes on a fresh clone of commit 64dad40, which holds the scheduler's timing change, the equivalence proofs and the top's two ECO rounds, with an empty HOME, in 29 minutes 28 seconds at low priority while a detailed routing run (8 threads) and routed ECO rounds (4 threads) shared the machine (16 minutes alone on d968fb4, within its 20-minute aim; this run is over it because of the load beside it). It runs sign-off's bench, coverage and mutants checks at both levels, the early checks of both levels (the top's early run keeps its one open exception row), the reset simulation and its bad case, the equivalence proofs and their bad case (the repair search's proof took 213 s), and the partition's floorplan check. Later commits change only the README, the run records and the pending list.
 - Finding S4, a format bit spoiled by a stronger reply that ended a slot after bit 55: a slot marked under, or overlapped before its fifth bit, slices 112 bits, the scheduler keeps the length that a pass re-decodes from bit 0, and a slot's span ends with its last bit. Case `format` in run `under` passes against the model. Its B now arrives long, but still fails parity from four bits that A's estimate spoils (S2), and the rule costs three workload replies, 20 of 52 against 23. On S4 alone the workload run expected 21 messages, 43 passes and 17 skips. With S5 and S6 merged it expects 23, with 41 passes and 21 skips, and `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11` as before. The partition's flow synthesis grows from 16,760 to 16,988 cells, and its paths between flops keep 3.42 ns of slack at the slow corner without wires. Sign-off's coverage and mutants checks pass at both levels (partition 30 of 30 and 20 of 20, top 26 of 30 and 17 of 20). Of the top's three new survivors, `reply_slot.v:119` is caught by the reworked case `full_slots` in a rerun of its own run, and `slot_array.v:116` and `scheduler.v:975` (now line 1044) are caught by a second scene of `full_slots` and by case `split_finish` in run `collide` (runs/s4_format_length.rst, runs/biya_adsb_mutant_tests.rst).
 - S6, a workload message lost at other reset alignments: a reply is now checked when it finishes, also while a pass for it runs, so the under reply at vector 4519 is no longer dropped after later passes rewrite its bits. The model queues the same 25 workload messages with the scheduler 0 to 13 cycles ahead of vector 0 (`make model` prints 7, 8 and 9), and run `workload` plays the workload at 8 and 9 cycles, each with 25 of 25 messages, 46 passes and 18 skips before S4 was merged, and 23 of 23 with 41 passes and 21 skips after it, `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11`. The RTL at the freeze lost the message at 9 cycles. The scheduler loses one condition: the top reads 44,224 cells at synthesis against 44,071 at the freeze, which is ABC's variation (the unchanged combiner grew by 97), and the scheduler's state register keeps +5.93 ns of setup slack on the synthesized netlist without wires at the slow corner. Gate-level runs were not repeated (runs/biya_adsb_lost_message.rst).
 - S7, `CTRL.pass_enable` cleared while pairs wait for the engine: the specification now frees the waiting stronger reply at the scheduler's next visit, the model already did, and case `stop_waiting` in run `ahb` tests it against the model, passing on the RTL at the freeze and after S6 (runs/biya_adsb_pass_enable_wait.rst).
