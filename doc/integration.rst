@@ -1,14 +1,16 @@
 Biya-ADSB integration notes
 ===========================
 
-``biya_adsb`` is a hard block of 4,233.6 x 3,024 um in IHP SG13G2. It holds four hardened ``beam_quad`` partitions, two 256x64 SRAMs and its own logic, and it uses Metal1 to TopMetal2. Its ports, registers and message formats are given in the interface document (Biya-ADSB interface), and its function, clocking and floorplan in the specification (Biya-ADSB specification). These notes tell you what you need to place the block in the chip, feed it, time it and test it.
+``biya_adsb`` is a hard block of 4,233.6 x 3,024 um in IHP SG13G2. It holds four hardened ``beam_quad`` partitions, two 256x64 SRAMs and its own logic, and it uses Metal1 to TopMetal2. The figures in these notes come from the top's fifteenth routed run and its two routed ECO rounds (runs/biya_adsb_route15.rst), the partition's run G (runs/beam_quad_route_g.rst), and the sign-off runs made on those databases. The partition is signed off on run G. The top is not signed off, and no hand-off set (``make handoff``) has been collected from the fifteenth run or from any later run.
 
-The figures below come from the ninth routed run of the top (runs/biya_adsb_route9.rst) and run F of the partition (runs/beam_quad_route_f.rst), and from the sign-off runs on those databases. The partition is signed off on run F, and the top is not signed off on the ninth run. The final run will give new figures, and every figure marked "ninth run" or "run F" will change with it. The eleventh run (runs/biya_adsb_route11.rst), built on the partition's run G, is the latest routed top, but no hand-off set was collected from it. Two of its changes reach you: in shift mode the partitions' functional inputs are bounded by one main clock period without a hold check (constraints/biya_adsb_shift.sdc), and each partition's clock pin sits behind 2 to 4 clock buffers that bring its registers level with the top's. The outline, the pins' edges and layers, the taps, clocks, resets and budgets are set by the floorplan scripts and the constraints and will not change. The pin positions in the table are those of the ninth run, and the final run's abstract gives them exactly.
+Its ports, registers and message formats are given in the interface document (Biya-ADSB interface), and its function, clocking and floorplan in the specification (Biya-ADSB specification). These notes give what you need to place the block in the chip, feed it, time it and test it.
+
+Each figure below names the run and database it was read on, and Known limitations lists the checks that were not run on the latest databases. The eighteenth run (runs/biya_adsb_route18.rst) builds the top again from synthesis with the scheduler's timing change and is still in progress, and its record holds no routed or sign-off figure yet. The outline, the pins' edges and layers, the taps, clocks, resets and budgets are set by the floorplan scripts and the constraints, and they do not change from run to run.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the set from the routed databases in build/ into build/handoff/biya_adsb and build/handoff/beam_quad. ``make handoff-beam_quad`` and ``make handoff-biya_adsb`` collect one level. On the ninth run and run F ``make handoff`` took 306 s, the partition's target 81 s and the top's 237 s, with 4 threads for the view sessions.
+``make handoff`` collects the set from the routed databases in build/ into build/handoff/biya_adsb and build/handoff/beam_quad. ``make handoff-beam_quad`` and ``make handoff-biya_adsb`` collect one level. The view sessions run on 4 threads (``HANDOFF_THREADS``).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,7 @@ Hand-off set
      - Drop maps, VDD left and VSS right
      - ``scripts/drop_map.py`` from the IR check's voltage files
 
-On the ninth run the functional IR reports of the top come from the second sign-off run on that database (``-D variant=func --only lock,design,lvs,power,ir,levels,goals``), because the first one ran before the partition's sign-off runs were in place. ``make handoff IR_func_biya_adsb=build/signoff/biya_adsb-func-b`` names that folder.
+``IR_func_LEVEL`` and ``IR_shift_LEVEL`` name other sign-off folders for the IR reports and drop maps. On the fifteenth run the top's power and IR checks wrote build/signoff/biya_adsb-func-t15 and build/signoff/biya_adsb-shiftpw-t15, on the routed database before the ECO rounds. A set collected from an ECO round's database would therefore carry IR reports of the database before it.
 
 Outline and pins
 ----------------
@@ -57,7 +59,7 @@ The block is a rectangle of 4,233.6 x 3,024 um with its origin at the south-west
    * - Pins
      - Edge
      - Layer
-     - Position (um)
+     - Position on the ninth run (um)
    * - ``smp0_*`` to ``smp3_*`` (260)
      - west
      - Metal3
@@ -83,12 +85,14 @@ The block is a rectangle of 4,233.6 x 3,024 um with its origin at the south-west
      - TopMetal2
      - six a rail, below
 
+flow/biya_adsb/pins.tcl sets each group's edge and centre, the flow's pin layers set its layer, and neither has changed since the ninth run. The pin placer sets each pin within its group, and the fifteenth run keeps the eleventh run's placement, so a pin's position on that run can differ from the table. The hand-off abstract gives every position exactly.
+
 The abstract blocks Metal1 to TopMetal2 over the whole outline, apart from the keep-out. Your chip must not route over the block outside the keep-out.
 
 Keep-out
 --------
 
-The south-east corner of the block is kept free for the chip's process and temperature monitor. The box is x 3,200.64 to 4,233.6 um and y 0 to 1,032.96 um (1.07 mm2, a twelfth of the block), as the keep-out obstruction of the routed database gives it. The block places no cell in it and draws no shape below TopMetal2 there (``make keepout`` on the ninth run: no shape and no cell in the box). The block keeps TopMetal2 over the box for itself, although the ninth run draws nothing there either.
+The south-east corner of the block is kept free for the chip's process and temperature monitor. The box is x 3,200.64 to 4,233.6 um and y 0 to 1,032.96 um (1.07 mm2, a twelfth of the block), as the keep-out obstruction of the routed database gives it. The block places no cell in it and draws no shape below TopMetal2 there. ``make keepout``, which fails on any such shape or cell in the box, passes on the fifteenth run's routed database before its ECO rounds. The block keeps TopMetal2 over the box for itself, although its grid stops 2 um short of the box on every layer and no signal is routed on TopMetal2.
 
 You can place the monitor in the box and route to it on Metal1 to TopMetal1. The hand-off abstract leaves those layers open over the box and blocks TopMetal2. The box touches the block's south and east edges, so your wires reach it from outside without crossing the block. No pin of the block lies in the box.
 
@@ -129,9 +133,40 @@ Each rail enters the block at six TopMetal2 taps on the core ring, three on the 
      - 2,872.3, 4.48, 2,900.3, 28.48
      - 28 x 24
 
-The block keeps its static drop within 2% per rail at 1.25 times the power of its functional peak and shift workloads, measured from the taps as ideal sources. By the specification's shares it may use 1.6% at its own power, 1.1% in the top's grid and 0.5% in a partition's. That is what the block guarantees, and whatever your grid drops up to the taps adds to it.
+The block's budget is a static drop within 2% per rail at 1.25 times the power of its functional peak and shift workloads, measured from the taps as ideal sources. By the specification's shares it may use 1.6% at its own power, 1.1% in the top's grid and 0.5% in a partition's. Whatever your grid drops up to the taps adds to it.
 
-On the ninth run and run F the block used much less (runs/exit_criteria.rst). The functional workload dropped 0.271% on VSS at the top and 0.044% in a partition, 0.394% together at 1.25 times the power. The top's functional sign-off run counted each partition at 8.44 mW, its shift figure, where the partition's own functional run measured 30.16 mW. With that figure the top draws about 160 mW and drops about 0.59%, an estimate and not a run, or about 0.79% together with the partition at 1.25 times the power. On those runs your grid could therefore add about 1.2% at the taps at 1.25 times the block's power before the cells saw 2%. The final run will give new figures.
+Sign-off takes the power at the typical corner and feeds each level's drop from its own supply pins (the partition's TopMetal1 pins, the top's taps). The top's runs count each partition at the power of the partition's own sign-off run of the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and workload
+     - Power
+     - Worst drop, VSS and VDD
+     - Share
+     - Run
+   * - top, functional
+     - 153.7 mW
+     - 0.473%, 0.324%
+     - 1.1%
+     - fifteenth run before its ECO rounds
+   * - top, shift
+     - 55.80 mW
+     - 0.168%, 0.122%
+     - 1.1%
+     - fifteenth run before its ECO rounds
+   * - partition, functional
+     - 29.10 mW
+     - 0.071%, 0.060%
+     - 0.5%
+     - run G
+   * - partition, shift
+     - 8.39 mW
+     - 0.015%, 0.013%
+     - 0.5%
+     - run G
+
+The top's functional drop is worst at the hub's clock delay buffers in the middle of the band. ``make exit-criteria``, which adds the two levels and scales them to 1.25 times the power, was not run on the fifteenth run. On the eleventh run with run G (runs/exit_criteria.rst), whose top read 0.472% and 0.168% on VSS, it gives 0.679% for the functional workload and 0.228% for shift. Your grid can therefore drop about 1.3% up to the taps at 1.25 times the block's power before the cells see 2%.
 
 Clocks and modes
 ----------------
@@ -177,6 +212,8 @@ Clocks and modes
      - 1.2, 0.05
 
 ``test_mode`` selects the mode. With it low the block runs on ``clk`` and ``hclk``. With it high every register of the top, ``hclk`` registers included, takes ``tclk_top``, each partition takes its own ``tclk_q<q>``, and the reset synchronizers are bypassed. ``test_mode`` is static in every mode, and ``scan_en`` is held high in shift and low in functional operation.
+
+Each partition's clock pin is fed through a chain of clock buffers after the partition's clock multiplexer (flow/biya_adsb/quad_clock_delay.tcl), so that the partition's registers take the edge at about the top's mean register arrival. The chain delays the functional and the test clock of a partition alike, so the test clocks keep their offsets.
 
 In shift the five test clocks rise 8 ns apart, ``tclk_top`` first, so that the tester's supply sees the flops switch in five groups. Between the last shift edge and the capture pulse the tester leaves one 40 ns cycle with no clock pulse, and ``scan_en`` falls in that cycle. Every domain then has at least 48 ns from its last shift edge to the capture edge, and the capture pulse is aligned on all five clocks.
 
@@ -242,7 +279,7 @@ Every budget counts from the mean clock arrival at the block's registers of the 
      - at most 8.695 ns to every reset pin, no hold check
      -
 
-In the test modes the functional ports are held steady by the tester, so their paths are bounded to 8.695 ns and have no hold check. In the functional mode the same holds for ``scan_in`` and ``scan_out``.
+In the test modes the functional ports are held steady by the tester, so their paths are bounded to 8.695 ns and have no hold check. In the functional mode the same holds for ``scan_in`` and ``scan_out``. In shift the same bound, again without a hold check, covers the partitions' 784 functional input pins (constraints/biya_adsb_shift.sdc), because each of them is registered straight into a partition scan flop that takes its scan input while ``scan_en`` is high.
 
 Timing views
 ------------
@@ -267,11 +304,11 @@ Timing views
      - 1.32 V, -55 C
      - 0.88 times the extraction rules
 
-Each Liberty view was written from the routed database in an OpenROAD session that loaded its corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output. The session extracts the parasitics afresh, scales them as above, propagates the clocks and clears the source latency. It reads the flow's own SDC of the routed database with every ``set_driving_cell`` removed, because the view would otherwise count the clock port's driving cell into every arc. That SDC holds the clocks of every mode at once (``clk``, ``hclk``, the five test clocks in capture's aligned waveform, and again in shift's staggered waveform), so the views carry arcs to each clock port. That SDC sets derates of 0.95 early and 1.05 late on cell and net delays, but ``write_timing_model`` does not apply them: the partition's fast view written once with them and once without is identical. The arcs therefore hold nominal delays of their corner, and you must derate the block's arcs as you derate any cell (sign-off applies 5% early and late).
+Each Liberty view is written from the routed database in an OpenROAD session that loaded its corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output. The session extracts the parasitics afresh, scales them as above, propagates the clocks and clears the source latency. It reads the flow's own SDC of the routed database with every ``set_driving_cell`` removed, because the view would otherwise count the clock port's driving cell into every arc. That SDC holds the clocks of every mode at once (``clk``, ``hclk``, the five test clocks in capture's aligned waveform, and again in shift's staggered waveform), so the views carry arcs to each clock port. That SDC sets derates of 0.95 early and 1.05 late on cell and net delays, but ``write_timing_model`` does not apply them: the partition's fast view written once with them and once without is identical. The arcs therefore hold nominal delays of their corner, and you must derate the block's arcs as you derate any cell (sign-off applies 5% early and late).
 
 The top's views read the partition through the partition's own views of the same corner. The partition's views are made the same way from its own database.
 
-Note that the scan inputs' hold depends on where the tester's edge is counted from. The budget of ``scan_in[8q+7:8q]`` counts from the mean arrival of ``tclk_q<q>`` at its registers, and those registers lie inside partition q. Where the top reads the partition as its Liberty view, the shift and capture SDCs count the budget from the arrival of ``tclk_q<q>`` at the partition's ``clk`` pin, which is earlier than the registers' mean by the partition's own insertion (2.114 to 2.355 ns on its run G), and add 2.4 ns to the setup budget for the same reason. Flat timing sees the partition's registers and counts from their mean arrival. Until the fourteenth run the SDCs counted from the clock port with no latency, because sign-off's helper finds no register of that clock in the top, and hold repair then put about 2.9 ns (fast corner) of delay cells on every scan input. For the tester this means: hold ``scan_in[8q+7:8q]`` after the edge of ``tclk_q<q>`` at the pins for at least the latency of the test clock line to partition q's clock pin; the hold arc of ``scan_in`` against ``tclk_q<q>`` in the top's own timing views gives the bound that the routed top needs.
+Note that the scan inputs' hold depends on where the tester's edge is counted from. The budget of ``scan_in[8q+7:8q]`` counts from the mean arrival of ``tclk_q<q>`` at its registers, and those registers lie inside partition q. Where the top reads the partition as its Liberty view, the shift and capture SDCs count the budget from the arrival of ``tclk_q<q>`` at the partition's ``clk`` pin, which is earlier than the registers' mean by the partition's own insertion (2.114 to 2.355 ns on its run G), and add 2.4 ns to the setup budget for the same reason. Flat timing sees the partition's registers and counts from their mean arrival. Until the fourteenth run the SDCs counted from the clock port with no latency, because sign-off's helper finds no register of that clock in the top, and hold repair then put about 2.9 ns (fast corner) of delay cells on every scan input. The tester must therefore hold ``scan_in[8q+7:8q]`` after the edge of ``tclk_q<q>`` at the pins for at least the latency of the test clock line to partition q's clock pin. The hold arc of ``scan_in`` against ``tclk_q<q>`` in the top's own timing views gives the bound that the routed top needs.
 
 Scan
 ----
@@ -281,40 +318,41 @@ The block has 32 chains. Chain ``i`` runs from ``scan_in[i]`` through chain ``i 
 To test the block:
 
 1. Hold ``test_mode`` high and ``rst_n`` high, and keep the functional inputs steady.
-2. Raise ``scan_en`` and shift for as many cycles as the longest chain needs (808 on the ninth run), with the five test clocks staggered as in the clocks table. Drive ``scan_in[8q+7:8q]`` against ``tclk_q<q>`` and strobe every ``scan_out`` 4 ns before ``tclk_top`` rises (36 ns into the cycle). Shorter chains take their first bits as padding.
+2. Raise ``scan_en`` and shift for as many cycles as the longest chain needs (``shift_cycles`` in the chain definitions), with the five test clocks staggered as in the clocks table. Drive ``scan_in[8q+7:8q]`` against ``tclk_q<q>`` and strobe every ``scan_out`` 4 ns before ``tclk_top`` rises (36 ns into the cycle). Shorter chains take their first bits as padding.
 3. Leave one 40 ns cycle without a clock pulse, and lower ``scan_en`` in it.
 4. Give one capture pulse on all five clocks at once.
 5. Raise ``scan_en`` and shift out the captured state while the next pattern goes in.
 
-A lockup latch that holds its bit for a whole cycle adds a cycle to its chain. On the ninth run that is the latch of every chain through partitions 2 and 3 (chains 16 to 31), because its clock falls no more than half a period before the top's next edge. The chain definitions give each chain's cycles, so you do not need to work this out.
+A lockup latch is open while its clock is low. The latches of partitions 0 and 1 open at 28 ns and 36 ns, before ``tclk_top`` rises at 40 ns, and pass their bit within the cycle. Those of partitions 2 and 3 open at 44 ns and 52 ns, after that edge, so each holds its bit for a whole cycle and adds a cycle to its chain.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains (ninth run)
+   * - Chains
      - Partition clock
-     - Flops
      - Lockup latch adds
      - Shift cycles
    * - 0 to 15
      - ``tclk_q0``, ``tclk_q1``
-     - 806, and 807 in chains 7 and 15
      - 0
-     - 806 or 807
+     - the chain's flops
    * - 16 to 31
      - ``tclk_q2``, ``tclk_q3``
-     - 806, and 807 in chains 23 and 31
      - 1 cycle
-     - 807 or 808
+     - the chain's flops and 1
+
+On the fifteenth run the 32 chains hold 831 to 833 flops each (1.001 of the mean). The chain definitions give each chain's length and cycles, so you do not need to work them out.
 
 ``LEVEL_chains.txt`` is a plain text file of keyword lines. Its header gives the design, the database it was traced in, the period, each clock's rise and fall, the ``scan_out`` strobe, the values of ``test_mode`` and ``scan_en``, the shift cycles of a load and the dead cycle. Each chain then has a block from ``chain N`` to ``end chain N`` with its ``scan_in`` and ``scan_out`` ports and their clocks, its flop count (``length``), its shift cycles, the padding cycles it takes in a load of the longest chain, each clock segment with its cells, each lockup latch with the cycle it adds, and one ``cell`` line a flop in chain order with its unload cycle (1 is the first bit that leaves ``scan_out``). A lockup latch that adds a cycle has a ``cell`` line too, and the tester must mask its bit.
 
-``make scan-sim-biya_adsb`` shifts, captures and unloads every chain of the final netlist in a Verilator simulation with the five staggered clocks and the dead cycle, and ``make check-chains-biya_adsb`` checks the chain rules. Both pass on the ninth run (runs/exit_criteria.rst).
+``make scan-sim-biya_adsb`` shifts, captures and unloads every chain of the final netlist in a Verilator simulation with the five staggered clocks and the dead cycle, and ``make check-chains-biya_adsb`` checks the chain rules. Both pass on the fifteenth run's routed database before its ECO rounds, and neither was run on the ECO's databases.
+
+Shift hold at the fast corner across every stagger boundary and partition port is the first exit criterion. ``make exit-criteria`` last judged it on the eleventh run with run G (runs/exit_criteria.rst) and found it missed by 0.040 ns on ``scan_in[30]`` into partition 3. On the fifteenth run after its second ECO round sign-off reads hold met in every mode and corner, +0.043 ns at worst at the fast corner, but the exit criteria were not judged on that database.
 
 Known limitations
 -----------------
 
-Every miss that sign-off or the project's own checks report stands in signoff/pending, and every open finding of the design review in doc/design_review.rst. On the runs that these notes describe they are:
+Every miss that sign-off or the project's own checks report stands in signoff/pending, and every open finding of the design review in doc/design_review.rst. Their current figures are:
 
 .. list-table::
    :header-rows: 1
@@ -323,35 +361,36 @@ Every miss that sign-off or the project's own checks report stands in signoff/pe
      - Figure
      - Run
    * - Top slack (``biya_adsb:slack``)
-     - func setup -1.07 ns on 73 endpoints in ``clk``, recovery -0.31 ns from ``u_rst_main``, hold -0.048 ns (slow) and -0.063 ns (fast) into the message queue SRAM's data pins; capture and shift hold -0.32 ns (slow) and -0.22 ns (fast) on ``scan_in[22]`` into partition 2, recovery -0.50 ns from ``rst_n`` through the reset bypass; shift setup -1.25 ns on 4 endpoints from partition 1's lockup latch
-     - ninth run, no ECO
+     - func setup -0.101 ns at the slow corner on 1 endpoint, the combiner's product stage before the combiner's timing change on the RTL (``weight_i_held[8]`` to ``product_real[18]`` in ``u_hub/u_combiner/g_unit[1].u_multiplier``). Hold is met in every mode and corner (+0.043 ns at the fast corner), and shift setup reads +0.325 ns. Before the ECO rounds sign-off read func setup -0.312 ns on 10 endpoints and hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner, the figures that the pending row still gives. A third round with later register clocks, not in the flow, read -0.099 ns and was not kept, because the multiplier's last ``sg13g2_xor2_1`` drives 109 fF with 1.41 ns of slew, has no stronger size, and the top's ECO inserts no buffers in setup repair
+     - fifteenth run after its second ECO round
    * - Top electrical limits (``biya_adsb:electrical``)
-     - 155 pins over the slew limit (worst 3.4 ns) and 96 over the capacitance limit (worst 451 fF) at the slow corner
-     - ninth run, no ECO
-   * - Top clock-pin slew (``biya_adsb:clocks``)
-     - 397 ps at the typical corner against 150 ps at 4 hub registers behind a long-wire buffer
-     - ninth run
+     - no pin over the slew, capacitance or fanout limit at any corner, so sign-off reports that the pending row no longer matches a miss. Before the ECO rounds one pin (``u_hub/u_lane3.estimate_acc[13]``) read 376 fF against 300 fF at the slow corner
+     - fifteenth run after its ECO rounds
    * - Top exceptions before layout (``early/biya_adsb:exceptions:paths``)
-     - ``scan_out``'s exceptions match no path in the synthesized netlist, because the top's segments are stitched after global placement
-     - synthesized netlist
+     - ``scan_out``'s exceptions match no path in the synthesized netlist, because ``scan_out`` is tied low until the top's segments are stitched after global placement. The exceptions check passes on the routed top
+     - synthesized netlist, fifteenth run
    * - Partition clock tree (``clock_tree_beam_quad``)
-     - skew 0.639 ns against 0.435 ns, insertion delay 2.098 to 2.737 ns against 2.17 ns
-     - run F
+     - insertion delay 2.114 to 2.355 ns against 2.17 ns. The skew of 0.241 ns meets 0.435 ns
+     - run G
    * - Top clock tree (``clock_tree_biya_adsb``)
-     - ``clk`` skew 3.179 ns against 0.435 ns, insertion delay 1.987 to 5.166 ns against 2.17 ns
-     - ninth run
+     - ``clk`` skew 2.352 ns against 0.435 ns, insertion delay 2.048 to 4.401 ns against 2.17 ns. The earliest sinks are the partitions' clock pins, whose registers lie about 1.9 ns further in, and the latest are the hub's lane registers. ``hclk`` meets both goals (0.267 ns, 1.316 ns)
+     - fifteenth run before its ECO rounds
    * - Flat timing (``flat_timing``)
-     - func setup -0.745 ns, hold -0.081 ns (slow) and -0.030 ns (fast); capture hold the same; shift setup -1.016 ns
-     - ninth run with run F
+     - func setup -2.604 ns from ``scan_in[16]`` through eleven hold delay cells into partition 2, hold -0.087 ns at the fast corner in every mode, shift setup -0.183 ns on the segment head behind partition 1 (runs/biya_adsb_route12.rst). The pending row still names -0.418 ns, read before the shift bound on the partitions' inputs took its present form. Flat timing was not run on the fifteenth run
+     - eleventh run before its ECO, with run G
    * - Weaker replies under a stronger one (review finding R1)
-     - not found by the specified method, because the noise floor follows the stronger reply; the model decodes 66 of 106 required replies of the test cases
-     - model and RTL
+     - not found, in the model or the RTL, because the noise floor follows the stronger reply. ``make model`` decodes 123 of 168 required replies over the 19 test cases
+     - model at commit ea34e2b, bench run ``under``
    * - Leak of the weaker reply into the stronger reply's estimate (review finding S2)
-     - pair 2 of bench run ``collide`` leaves the weaker reply with three bit errors; a joint estimate is not built
-     - model and RTL
+     - pair 2 of bench run ``collide`` leaves the weaker reply with 4 wrong bits (3 of them high-confidence), the same in the model and the RTL. A joint estimate needs at least 3,060 reads a pass against the 3,000-cycle limit and was not built
+     - model and RTL (runs/biya_adsb_s2_leak.rst)
+   * - Carrier offsets (review finding S3)
+     - the specified method covers offsets up to 50 kHz, where 9 dB of the stronger reply is removed. Bench run ``offsets`` removes 4 dB at 100 kHz and 1 dB at 250 kHz, and the weaker replies of those collisions are not decoded
+     - bench run ``offsets`` on the RTL (runs/biya_adsb_s3_offset.rst)
 
 The hand-off itself has these weaknesses:
 
-- The top's functional IR figures count each partition at its shift power, so the functional drop is measured only for the top's own cells (see Power).
+- Sign-off on the top ran as ``--only`` subsets. The benches, gatesim, equivalence, the RTL comparison and the goals were not run on the routed top, and no run without ``--only`` was made.
+- Power, IR, LVS, DRC and the project's own checks (chain rules, shift simulation, keep-out, hold-buffer area, clock tree) ran on the fifteenth run's routed database before its ECO rounds. The databases of the ECO rounds have only the layout and timing checks.
 - Sign-off and flat timing count the ``scan_in`` budget from different clock arrivals, the partition's clock pin and its registers' mean, which differ by the partition's own insertion (see Timing views).
 - The mode SDC files name a register clock pin as each budget's reference. They fit the block's own netlist, and a Liberty-only session must take the budgets from the table above instead.
