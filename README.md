@@ -12,7 +12,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off: setup +0.246 ns at the slow corner, hold +0.029 ns at the fast corner in func, capture and shift, slew, capacitance and fanout met | runs/beam_quad_route_f.rst |
+| Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off on run G: setup +0.359 ns at the slow corner, hold +0.114 ns at the fast corner, slew, capacitance and fanout met (run F: +0.246 ns and +0.029 ns) | runs/beam_quad_route_g.rst, runs/beam_quad_route_f.rst |
 | Clock, top | 8.695 ns | sign-off (`--only`) on the fifteenth run's routed top after two routed ECO rounds: func setup -0.101 ns on 1 endpoint (the combiner's product stage, before the combiner's timing change), hold met in every mode and corner (+0.043 ns at the fast corner), shift setup +0.325 ns. Before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns; missed | runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F, 16,992 in run G's with the S4 rule (sign-off size check passes on both), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
@@ -24,7 +24,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
 | Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 0.70% (617 cells, fifteenth run; 4.30% on the fourteenth run A, 2.30% on the eleventh run before its ECO) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the fifteenth run |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.352 ns, insertion 2.048 to 4.401 ns (the partition clock pins are earliest, their registers about 1.9 ns further in, and the hub's registers latest); `hclk` 0.267 ns and up to 1.316 ns (fifteenth run; the fourteenth run A read 2.242 and 4.260 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
-| Static drop, partition grid | 0.5% per rail | functional workload 0.04% VDD and 0.04% VSS (30.16 mW), shift workload 0.010% VSS and 0.0097% VDD (run F), fed over the TopMetal1 pins | sign-off, both variants |
+| Static drop, partition grid | 0.5% per rail | functional workload 0.071% (29.10 mW), shift workload 0.015% (8.39 mW) on run G (run F: 0.04% per rail at 30.16 mW, and 0.010% VSS at 8.44 mW), fed over the TopMetal1 pins | sign-off, both variants, runs/beam_quad_route_g.rst |
 | Static drop, top grid | 1.1% per rail | functional workload 0.473% VSS and 0.324% VDD at 153.7 mW on the fifteenth run (0.472% and 0.325% at 153.6 mW on the eleventh), with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.80 mW (fifteenth run; 55.77 mW on the eleventh), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
 | Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 153.7 mW (fifteenth run; 153.6 mW on the eleventh) and shift 55.80 mW (fifteenth run; 55.77 mW on the eleventh), each partition at its own run's figure of the same variant | sign-off, both variants |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 831 to 833 flops through the partitions (1.001 of the mean), chain rules and the shift simulation with the five staggered clocks pass (fifteenth run, and the eleventh run before its ECO) | `make check-chains-LEVEL scan-sim-LEVEL` |
@@ -60,7 +60,7 @@ Open, each with its cause:
 
 - Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic, the partition 30 of 30 and 20 of 20, at commit b7e4db8). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
-- The partition's clock tree misses the skew and insertion delay goals (0.639 ns against 0.435 ns, and up to 2.737 ns against 2.17 ns, run F). The earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
+- The partition's clock tree misses the insertion delay goal (2.114 to 2.355 ns against 2.17 ns) and meets the skew goal (0.241 ns against 0.435 ns) on run G; run F missed both (0.639 ns, and up to 2.737 ns). On run F the earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
@@ -96,7 +96,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make eco-beam_quad`, `make views-beam_quad` | Partition through detailed route, the routed-database ECO, fill and GDS; then its abstract and slow, typical and fast views from the routed database, one session a corner |
 | `make handoff-beam_quad` | The partition's hand-off set in build/handoff/beam_quad: GDS, netlist, abstract, Liberty and SPEF per corner, and the SDC of every mode |
 | `make place-biya_adsb` | Top level through placement with the partition's views |
-| `make top-views`, `make eco-biya_adsb` | Copies the partition's routed views and GDS into the top's build, then takes the top through detailed route, fill and GDS (the top takes no routed-database ECO round, see Status) |
+| `make top-views`, `make eco-biya_adsb` | Copies the partition's routed views and GDS into the top's build, then takes the top through detailed route, fill and GDS (with two routed-database ECO rounds, each route run to the router's own end) |
 | `make signoff` | Every level with both power variants through the sign-off command, then the project's own checks (`make own-checks`) |
 | `make probe-bench`, `make probe-bench-bad` | The top bench built with `RTL_PROBES` and run on the RTL: the scheduler's load-wait check in every run and the time base preset in run `lead`, which sign-off's builds cannot have; the bad target must fail. About 25 minutes a build, not in `make ci` |
 | `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
