@@ -1,7 +1,7 @@
 Top level, seventeenth and eighteenth runs: the scheduler's timing change
 =========================================================================
 
-Both runs build the top from synthesis on the partition's run G views, with the flow of the fifteenth run. The seventeenth takes the RTL of commit c669011 (the repair search's phase flags and the event counters' registered maximum), the eighteenth that of commit e93e11d, which also registers the search's slot index and each candidate's syndrome (runs/biya_adsb_scheduler_timing.rst). Both ran on 8 threads beside other runs. The eighteenth run goes on through detailed route and the flow's two routed ECO rounds of commit ca5853b, whose figures this record gives once they end.
+Both runs build the top from synthesis on the partition's run G views, with the flow of the fifteenth run. The seventeenth takes the RTL of commit c669011 (the repair search's phase flags and the event counters' registered maximum), the eighteenth that of commit e93e11d, which also registers the search's slot index and each candidate's syndrome (runs/biya_adsb_scheduler_timing.rst). Both ran on 8 threads beside other runs. The eighteenth run goes on through detailed route and the flow's two routed ECO rounds of commit ca5853b.
 
 Synthesis, placement and tree
 -----------------------------
@@ -37,3 +37,46 @@ Endpoint                                                               Sixteenth
 =====================================================================  ===========  ============
 
 The scheduler's address table keeps the clock gates nearest to zero, where the gated branch still puts each gate's clock pin ahead of the registers that launch into it. The hub's lane 0 signature registers now lead, which the sixteenth run read at +0.20 ns.
+
+Detailed route and ECO
+----------------------
+
+The eighteenth run routed to 0 violations in 1 hour 35 minutes on 8 threads, and the router's antenna repair took four rounds (303, 12, 1 and 1 violations), each routed again to 0.
+
+The flow's first ECO round read setup -0.23 ns and hold -0.19 ns on the router's extracted database (the flow's SDC, whose hold margins at the SRAM pins and ports are tighter than sign-off's). It moved 16 registers from clock trunks to leaf nets, resized 22 cells and added one hold buffer, and read +0.10 ns and +0.01 ns on its estimates. It routed 1,496 nets again, from 6,554 violations to 0 in 16 iterations, and its antenna session repaired 39 antenna violations, then 1, in three rounds. On its own extraction it read setup +0.10 ns and hold -0.06 ns. The second round resized 3 cells, added 2 hold buffers and routed 90 nets again.
+On its own extraction the second round read setup +0.12 ns and hold -0.06 ns (the flow's SDC), with no router violation and no antenna violation.
+
+Sign-off
+--------
+
+Sign-off ran on the final database with ``--only lock,design,structure,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,crossings`` (shift variant, output ``build/signoff/biya_adsb-shift-t18``). Every timing and electrical item passes. The run ends SIGNOFF FAIL only because the pending rows for the top's slack and electrical checks no longer match a miss::
+
+   FAIL  electrical   28 of 29 items passed, 104 s
+           fail pending/*: nothing fails under the pending row biya_adsb:electrical: remove the row
+   FAIL  slack        57 of 58 items passed, 105 s
+           fail pending/*: nothing fails under the pending row biya_adsb:slack: remove the row
+   figures: ... cell_area_um2=1.4859e+06 ... setup_slack_ns=0.12267 hold_slack_ns=0.000166 timed_endpoints=1.3542e+05 exceptions=29 excepted_endpoints=57688
+   SIGNOFF FAIL biya_adsb-shift (not signed off): 15 passed; failed: slack, electrical
+
+Both rows are removed from signoff/pending at this commit. Worst slack in each mode and corner, from sign-off's timing tables (ns):
+
+=======  ==========================  ==========================  ==========================
+Mode     Slow setup / hold           Typical setup / hold        Fast setup / hold
+=======  ==========================  ==========================  ==========================
+func     +0.123 / +0.165             +2.616 / +0.101             +3.143 / +0.048
+capture  +1.767 / +0.165             +4.491 / +0.074             +6.005 / +0.000
+shift    +0.416 / +0.165             +1.388 / +0.074             +1.959 / +0.000
+=======  ==========================  ==========================  ==========================
+
+The worst func setup path runs from the combiner's one-hot step register ``g_unit[1].select[0]`` to ``imag_multiples[24]``. The two fast-corner hold figures of +0.000 ns are the output hold of ``scan_out[29]`` (+0.000166 ns from ``u_sched/u_bits.g_entry[8].bits[88]``), which meets its budget with no margin. The worst register hold is +0.048 ns at the fast corner on a scan path inside the scheduler's bit store. No pin is over the slew, capacitance or fanout limit at any corner (worst capacitance 294.1 fF against 300 fF on ``u_hub/u_lane1.capture_data[51]``).
+
+==========================================  ==============================  ==============================
+Figure (sign-off)                           Fifteenth run, two ECO rounds   Eighteenth run, two ECO rounds
+==========================================  ==============================  ==============================
+func setup, slow                            -0.101 ns, 1 endpoint           +0.123 ns
+hold, fast (register)                       +0.043 ns                       +0.048 ns
+output hold, fast                           met                             +0.000166 ns (``scan_out[29]``)
+shift setup, slow                           +0.325 ns                       +0.416 ns
+pins over slew, capacitance, fanout         0                               0
+cell area                                   1,451,500 um2                   1,485,900 um2
+==========================================  ==============================  ==============================

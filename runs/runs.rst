@@ -486,3 +486,23 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - biya_adsb_scheduler_timing.rst
+   * - seventeenth run: phase flags and counter maximum registered, from synthesis
+     - biya_adsb
+     - clock tree; global route stopped in its rounds against congestion
+     - -0.20 (tree stage, placement estimates)
+     - -
+     - +0.05 (1,890 hold buffers at the tree)
+     - -
+     - -
+     - -
+     - biya_adsb_route18.rst
+   * - eighteenth run: slot index and syndrome registered too, from synthesis, two routed ECO rounds
+     - biya_adsb
+     - routed, two ECO rounds, filled and streamed, sign-off with --only (every layout, timing and constraint check passes)
+     - +0.123 (sign-off, func)
+     - 0
+     - +0.048 (fast, registers), +0.000166 (fast, output hold of scan_out[29])
+     - 14 at global route, let through; 0 router violations
+     - 0 router violations; routing, grid and antenna pass
+     - 1,485,900
+     - biya_adsb_route18.rst

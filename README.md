@@ -1,6 +1,6 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off: on its fifteenth run after two routed-database ECO rounds (runs/biya_adsb_route15.rst) the routed top misses func setup by 0.10 ns on one endpoint of the combiner's multiplier path, which the combiner's timing change on the RTL has since shortened, and passes hold at every corner and the slew, capacitance, clocks, routing, grid and antenna checks. The partition is signed off on run G, after the second review's RTL changes.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with this RTL and taken through two routed-database ECO rounds, the routed top passes every timing and electrical check of sign-off in every mode and corner (func setup +0.123 ns, hold met everywhere, no pin over a limit) together with its clocks, routing, grid, antenna, crossings and constraint checks, all run with `--only`. No sign-off run without `--only` has been made on it. The partition is signed off on run G, after the second review's RTL changes.
 
 ![Routed biya_adsb top](runs/biya_adsb_route15.png)
 
@@ -8,12 +8,12 @@ The picture is the routed top of the fifteenth run (runs/biya_adsb_route15.rst):
 
 ## Targets and results
 
-The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d, whose partition RTL equals this commit's (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition is signed off on run G; the top is not. The top `biya_adsb` is not signed off. Its figures marked "sign-off" come from the same command, with `--only` subsets, on the fifteenth run's routed database (RTL and flow of commit 2661f12, before the combiner's timing change, partition run G views, runs/biya_adsb_route15.rst): every layout and timing check and power and IR in the shift variant, power, IR, LVS and levels in the func variant, and DRC alone with `--only lock,design,drc` (passed in 58 minutes). Those runs end with slack and electrical open on their pending rows. The benches, gatesim, equivalence, the RTL comparison and the goals were not run on the routed top, and no run without `--only` was made. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d, whose partition RTL equals this commit's (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition is signed off on run G; the top is not. The top `biya_adsb` is not signed off. Its timing and electrical figures marked "sign-off" come from the same command with an `--only` subset on the eighteenth run's routed database (RTL and flow of commit 8273d55, whose RTL equals this commit's, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. Its power, IR, LVS and DRC figures come from the fifteenth run's routed database before its ECO (RTL and flow of commit 2661f12, runs/biya_adsb_route15.rst): power and IR in both variants, LVS and levels in the func variant, and DRC alone with `--only lock,design,drc` (passed in 58 minutes). The benches, coverage and mutants ran on this RTL (runs/biya_adsb_scheduler_timing.rst); gatesim, equivalence, the RTL comparison, the goals and the rebuild check were not run on a routed top, and no run without `--only` was made. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off on run G: setup +0.359 ns at the slow corner, hold +0.114 ns at the fast corner, slew, capacitance and fanout met (run F: +0.246 ns and +0.029 ns) | runs/beam_quad_route_g.rst, runs/beam_quad_route_f.rst |
-| Clock, top | 8.695 ns | sign-off (`--only`) on the fifteenth run's routed top after two routed ECO rounds: func setup -0.101 ns on 1 endpoint (the combiner's product stage, before the combiner's timing change), hold met in every mode and corner (+0.043 ns at the fast corner), shift setup +0.325 ns. Before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns; missed | runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
+| Clock, top | 8.695 ns | sign-off (`--only`) on the eighteenth run's routed top after two routed ECO rounds: func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner and output hold of `scan_out[29]` +0.000166 ns, met. Fifteenth run after two ECO rounds (combiner before its timing change): func setup -0.101 ns on 1 endpoint, hold +0.043 ns. Fifteenth run before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns. Met on the eighteenth run | runs/biya_adsb_route18.rst, runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F, 16,992 in run G's with the S4 rule (sign-off size check passes on both), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
 | Top cells of its own (plan) | about 50,000, ceiling 75,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (sign-off size check), against 44,065 at the freeze. The specification's Levels section gives the estimate by part | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
@@ -64,8 +64,9 @@ Open, each with its cause:
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
-- Timing closure of the top. The fifteenth run (runs/biya_adsb_route15.rst) rebuilds the top from the eleventh run's placement with each test clock's input buffer beside its port, global route's repair keeping every capture relation at a 0.05 ns hold margin, and a slew bound of 1.0 ns on that repair. Sign-off with `--only` (shift variant, not the benches, gatesim, equivalence or the RTL comparison) passes clocks, routing, grid, antenna, crossings, sdc, constrained and exceptions, and leaves slack and electrical open: func setup -0.312 ns on 10 endpoints in the combiner's product stage, which the combiner's timing change now on the RTL shortens (+3.52 ns without wires, not yet placed), hold -0.078 ns (func) and -0.114 ns (capture and shift) at the fast corner on 84 and 87 endpoints in hub lanes 0 and 3 and on `scan_in` into partition 0, where global route's repair had met them with 0.05 ns on its own parasitics, and one pin at 376 fF against 300 fF. Shift setup passes with +0.326 ns (-0.633 ns on the fourteenth run), and hold buffers take 0.70% of the cell area. DRC (run with `--only lock,design,drc`) and, in the func variant, power (153.7 mW), IR (0.473% on VSS) and LVS pass on the same database, and in the shift variant power (55.80 mW) and IR (0.168% on VSS). Chain rules, the shift simulation on all 32 chains and keep-out pass on it; the clock-tree goals are missed (skew 2.352 ns). Two routed-database ECO rounds on a copy of its router's database (`ECO_ROUNDS_biya_adsb = 2`, each route run to the router's own end, 20 iterations and 36 minutes for the first on 4 threads) then took func setup to -0.237 ns and -0.101 ns on 1 endpoint, the same path, met hold everywhere (+0.043 ns at the fast corner) and cleared the capacitance pin. Each round read that path about 0.2 ns better on its estimates of the rerouted nets than sign-off did. Power, IR, LVS, DRC and the own checks were not run on the ECO's databases.
-- The sixteenth run (runs/biya_adsb_route16.rst) builds the top from synthesis with the combiner's timing change and was taken to global route only. The combiner no longer limits there, and the worst setup paths end at the enables of the scheduler's clock gates, -0.49 ns on a fresh reading of global route's parasitics where the repair's own last figure was -0.055 ns (cause not found). Its global route keeps 8 overflows for the detailed router. It has not been routed. A global route from its tree with 0.15 ns of hold margin finds 3,316 endpoints under that margin; its repair did not end in time.
+- Sign-off of the top. The eighteenth run (runs/biya_adsb_route18.rst) builds the top from synthesis with the scheduler's timing change and takes it through detailed route (0 violations) and the flow's two routed ECO rounds (`ECO_ROUNDS_biya_adsb = 2`, each route run to the router's own end). Sign-off with `--only` (shift variant, every layout, timing and constraint check) passes every check apart from the two pending rows that no longer match a miss, which leave signoff/pending at this commit: func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner, `scan_out[29]`'s output hold +0.000166 ns, no pin over the slew, capacitance or fanout limit. DRC, LVS, power and IR, the own checks and flat timing on this database are not in this commit's figures, no sign-off run without `--only` has been made on it, and no hand-off set has been collected from it.
+- The fifteenth run (runs/biya_adsb_route15.rst), the eleventh run's placement with each test clock's input buffer beside its port, is the last top with DRC (passed alone in 58 minutes), LVS, power (153.7 mW functional, 55.80 mW shift) and IR (0.473% and 0.168% on VSS) from sign-off, all before its ECO. Its two ECO rounds left func setup -0.101 ns on one endpoint of the combiner before its timing change, and a third trial round did not move it. Chain rules, the shift simulation on all 32 chains and keep-out pass on it before the ECO; the clock-tree goals are missed (skew 2.352 ns).
+- The sixteenth run (runs/biya_adsb_route16.rst), from synthesis with the combiner's timing change, was taken to global route only; its scheduler clock-gate enables read -0.49 ns there, which the scheduler's timing change addresses. The seventeenth run, with the first half of that change, was stopped in its global route (runs/biya_adsb_route18.rst).
 - Earlier routed tops, each with its record: the ninth run (func setup -1.07 ns on 73 endpoints, 155 slew and 96 capacitance pins over, runs/biya_adsb_route9.rst), the tenth (clock nets on Metal4 and above, func setup -1.364 ns, runs/biya_adsb_route10.rst), the hub's fenced placement (runs/biya_adsb_hub_place.rst), the eleventh from synthesis with the second review's RTL (func setup -0.721 ns, DRC and LVS pass, runs/biya_adsb_route11.rst), the routed ECOs of the twelfth and thirteenth runs on it, which were not kept (53 nets routed round the die, then 132 router violations, runs/biya_adsb_route12.rst and runs/biya_adsb_route13.rst), and the fourteenth with scan-input budgets from the partitions' clock pins (func setup -0.720 ns, scan-input hold -0.648 ns, runs/biya_adsb_route14.rst).
 - The power tables in signoff/power_func.toml and power_shift.toml name no feed points, so each level's drop is computed over its own supply pins: the partition's TopMetal1 pins and the top's six TopMetal2 taps a rail.
 
