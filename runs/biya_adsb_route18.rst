@@ -80,3 +80,17 @@ shift setup, slow                           +0.325 ns                       +0.4
 pins over slew, capacitance, fanout         0                               0
 cell area                                   1,451,500 um2                   1,485,900 um2
 ==========================================  ==============================  ==============================
+
+Own checks
+----------
+
+On the final database: ``make check-chains-biya_adsb`` passes (32 chains of 843 to 844 flops, 1.001 of the mean, 26,975 scan flops), ``make scan-sim-biya_adsb`` passes on all 32 chains with the five staggered clocks, ``make keepout`` passes, and ``make hold-area-biya_adsb`` reads 1,619 hold cells, 1.78% of the cell area (0.70% on the fifteenth run before its ECO). ``make clock-tree-biya_adsb`` fails as before:
+
+.. code-block:: text
+
+   Clock tree: clk, 13007 sinks, insertion delay 2.784 to 5.431 ns, skew 2.647 ns (report_clock_skew 2.874 ns)
+   Clock tree:   earliest u_quad1/clk, latest u_hub/u_combiner/g_component[21].hold[7]$_DFF_PN0_/CLK
+   Clock tree: hclk, 94 sinks, insertion delay 1.179 to 1.447 ns, skew 0.268 ns (report_clock_skew 0.907 ns)
+   Clock tree: FAIL, clk skew 2.647 ns over 0.435 ns, clk insertion delay 5.431 ns over 2.17 ns
+
+The picture runs/biya_adsb_route18.png is ``make route-image-biya_adsb`` of this database.

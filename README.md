@@ -2,9 +2,9 @@
 
 Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with this RTL and taken through two routed-database ECO rounds, the routed top passes every timing and electrical check of sign-off in every mode and corner (func setup +0.123 ns, hold met everywhere, no pin over a limit) together with its clocks, routing, grid, antenna, crossings and constraint checks, all run with `--only`. No sign-off run without `--only` has been made on it. The partition is signed off on run G, after the second review's RTL changes.
 
-![Routed biya_adsb top](runs/biya_adsb_route15.png)
+![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
-The picture is the routed top of the fifteenth run (runs/biya_adsb_route15.rst): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The routed partition of run F is in runs/beam_quad_route_f.png.
+The picture is the routed top of the eighteenth run after its ECO rounds (runs/biya_adsb_route18.rst): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The routed partition of run F is in runs/beam_quad_route_f.png.
 
 ## Targets and results
 
@@ -22,12 +22,12 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`, workload run) | sign-off bench, partition func variant on run F |
 | Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
-| Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 0.70% (617 cells, fifteenth run; 4.30% on the fourteenth run A, 2.30% on the eleventh run before its ECO) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the fifteenth run |
-| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.352 ns, insertion 2.048 to 4.401 ns (the partition clock pins are earliest, their registers about 1.9 ns further in, and the hub's registers latest); `hclk` 0.267 ns and up to 1.316 ns (fifteenth run; the fourteenth run A read 2.242 and 4.260 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
+| Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 1.78% (1,619 cells, eighteenth run after its ECO rounds; 0.70% on the fifteenth run before its ECO, 4.30% on the fourteenth run A) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the eighteenth run |
+| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.647 ns, insertion 2.784 to 5.431 ns (partition 1's clock pin is earliest, its registers about 1.9 ns further in, and a combiner register latest); `hclk` 0.268 ns and up to 1.447 ns (eighteenth run; the fifteenth run read 2.352 and 4.401 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.071% (29.10 mW), shift workload 0.015% (8.39 mW) on run G (run F: 0.04% per rail at 30.16 mW, and 0.010% VSS at 8.44 mW), fed over the TopMetal1 pins | sign-off, both variants, runs/beam_quad_route_g.rst |
 | Static drop, top grid | 1.1% per rail | functional workload 0.473% VSS and 0.324% VDD at 153.7 mW on the fifteenth run (0.472% and 0.325% at 153.6 mW on the eleventh), with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.80 mW (fifteenth run; 55.77 mW on the eleventh), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
 | Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 153.7 mW (fifteenth run; 153.6 mW on the eleventh) and shift 55.80 mW (fifteenth run; 55.77 mW on the eleventh), each partition at its own run's figure of the same variant | sign-off, both variants |
-| Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 831 to 833 flops through the partitions (1.001 of the mean), chain rules and the shift simulation with the five staggered clocks pass (fifteenth run, and the eleventh run before its ECO) | `make check-chains-LEVEL scan-sim-LEVEL` |
+| Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 843 to 844 flops through the partitions (1.001 of the mean, 26,975 scan flops), chain rules and the shift simulation with the five staggered clocks pass (eighteenth run; 831 to 833 on the fifteenth) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
 | Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked); fifteenth run: 0 router violations, sign-off routing, antenna, grid and DRC pass (DRC with `--only lock,design,drc`, 58 minutes), LVS passes (func variant, `--only lock,design,power,ir,lvs,levels`) | sign-off |
