@@ -94,3 +94,16 @@ On the final database: ``make check-chains-biya_adsb`` passes (32 chains of 843 
    Clock tree: FAIL, clk skew 2.647 ns over 0.435 ns, clk insertion delay 5.431 ns over 2.17 ns
 
 The picture runs/biya_adsb_route18.png is ``make route-image-biya_adsb`` of this database.
+
+``make flat-timing`` times the top with the partitions' run G netlists and SPEF in every mode at both corners. Setup is met everywhere, and hold is met at the slow corner and missed at the fast corner:
+
+.. code-block:: text
+
+   Flat timing: biya_adsb_func slow setup WNS 0.303 TNS 0.000, hold WNS 0.144 TNS 0.000 ns, 82876 endpoints, 26 unconstrained
+   Flat timing: biya_adsb_func fast setup WNS 3.056 TNS 0.000, hold WNS -0.103 TNS -0.190 ns, 82876 endpoints, 26 unconstrained
+   Flat timing: biya_adsb_capture slow setup WNS 0.905 TNS 0.000, hold WNS 0.121 TNS 0.000 ns, 109951 endpoints, 32 unconstrained
+   Flat timing: biya_adsb_capture fast setup WNS 5.306 TNS 0.000, hold WNS -0.154 TNS -0.480 ns, 109951 endpoints, 32 unconstrained
+   Flat timing: biya_adsb_shift slow setup WNS 0.424 TNS 0.000, hold WNS 0.179 TNS 0.000 ns, 82677 endpoints, 32 unconstrained
+   Flat timing: biya_adsb_shift fast setup WNS 1.948 TNS 0.000, hold WNS -0.007 TNS -0.021 ns, 82677 endpoints, 32 unconstrained
+
+The func and capture misses are one path, from ``u_quad3/u_window_port.win_rd_data[2]`` to ``u_hub/u_lane3.capture_data[2]``, which sign-off times through the partition's Liberty view and meets. The shift miss is ``scan_out[29]``'s output hold from ``u_sched/u_bits.g_entry[8].bits[88]``, which sign-off reads at +0.000166 ns. The routed ECO repairs hold on the top's own view of the partitions, so it did not see the first of them.

@@ -31,7 +31,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
 | Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked); fifteenth run: 0 router violations, sign-off routing, antenna, grid and DRC pass (DRC with `--only lock,design,drc`, 58 minutes), LVS passes (func variant, `--only lock,design,power,ir,lvs,levels`) | sign-off |
-| Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | keep-out: pass, no shape and no cell in the box; flat timing: func setup -2.604 ns (`scan_in[16]` through eleven hold delay cells into partition 2), hold -0.087 ns at the fast corner in every mode, shift setup -0.183 ns on the segment head behind partition 1 with the shift constraints of the twelfth run (-0.418 ns before, on a partition input that the bound did not reach in flat timing); missed (eleventh run before its ECO) | `make keepout`, `make flat-timing` on the eleventh run, runs/biya_adsb_route12.rst |
+| Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | keep-out: pass, no shape and no cell in the box (eighteenth run); flat timing: setup met in every mode (func +0.303 ns), hold missed at the fast corner by 0.103 ns (func) and 0.154 ns (capture) from partition 3's window read register into lane 3's capture register, where sign-off's Liberty view of the partition meets hold, and by 0.007 ns on `scan_out[29]`'s output hold in shift (eighteenth run after its ECO rounds; the eleventh run read func setup -2.604 ns); missed | `make keepout`, `make flat-timing` on the eighteenth run, runs/biya_adsb_route18.rst |
 
 ## Status
 
