@@ -107,3 +107,14 @@ The picture runs/biya_adsb_route18.png is ``make route-image-biya_adsb`` of this
    Flat timing: biya_adsb_shift fast setup WNS 1.948 TNS 0.000, hold WNS -0.007 TNS -0.021 ns, 82677 endpoints, 32 unconstrained
 
 The func and capture misses are one path, from ``u_quad3/u_window_port.win_rd_data[2]`` to ``u_hub/u_lane3.capture_data[2]``, which sign-off times through the partition's Liberty view and meets. The shift miss is ``scan_out[29]``'s output hold from ``u_sched/u_bits.g_entry[8].bits[88]``, which sign-off reads at +0.000166 ns. The routed ECO repairs hold on the top's own view of the partitions, so it did not see the first of them.
+
+Power, drop and LVS
+-------------------
+
+The func variant with ``--only lock,design,power,ir,lvs,levels`` (output ``build/signoff/biya_adsb-func-t18``) passes power, IR and LVS: 155.9 mW in the functional workload at the typical corner with each partition at its own functional run's 29.1 mW, static drop 0.493% on VSS and 0.358% on VDD against 1.1% (at the clock tree's buffers in the band's middle), and LVS over 246,910 instances and 64,177 nets with no open, short or port fault. Its levels check fails, because the partition's sign-off reports are older than the top-level RTL files that the partition's sign-off also read::
+
+   fail beam_quad: build/signoff/beam_quad-func/report.json says PASS, but changed since: rtl/chip_combiner.v, rtl/complex_multiplier.v, rtl/event_counter.v, rtl/parity_repair.v, rtl/real_multiplier.v
+
+The shift variant with ``--only lock,design,power,ir`` (output ``build/signoff/biya_adsb-shiftpw-t18``) passes both: 56.93 mW in the shift workload, and static drop 0.175% on VSS and 0.124% on VDD.
+
+A func run with ``--only lock,design,size,frozen,equiv,rtl,gatesim,levels,goals,faults,rebuilt`` (output ``build/signoff/biya_adsb-logic-t18``) passes size (48,395 cells at synthesis), equiv, rtl (one of 41,053 compare points, ``product_real[10]`` of a multiplier, rests on 20,000 random cycles) and gatesim (24 runs on the final netlist). It fails levels as above, and its goals check errs, since that subset measures no bench figure and no die area.

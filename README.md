@@ -1,6 +1,6 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with this RTL and taken through two routed-database ECO rounds, the routed top passes every timing and electrical check of sign-off in every mode and corner (func setup +0.123 ns, hold met everywhere, no pin over a limit) together with its clocks, routing, grid, antenna, crossings and constraint checks, all run with `--only`. No sign-off run without `--only` has been made on it. The partition is signed off on run G, after the second review's RTL changes.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with this RTL and taken through two routed-database ECO rounds, the routed top passes every timing and electrical check of sign-off in every mode and corner (func setup +0.123 ns, hold met everywhere, no pin over a limit) together with its clocks, routing, grid, antenna, crossings, constraint, power, IR, LVS, gatesim and equivalence checks, all run with `--only`. Its levels check fails until the partition is signed off again at this RTL, and no sign-off run without `--only` has been made on it. The partition is signed off on run G, after the second review's RTL changes.
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
@@ -8,7 +8,7 @@ The picture is the routed top of the eighteenth run after its ECO rounds (runs/b
 
 ## Targets and results
 
-The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d, whose partition RTL equals this commit's (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition is signed off on run G; the top is not. The top `biya_adsb` is not signed off. Its timing and electrical figures marked "sign-off" come from the same command with an `--only` subset on the eighteenth run's routed database (RTL and flow of commit 8273d55, whose RTL equals this commit's, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. Its power, IR, LVS and DRC figures come from the fifteenth run's routed database before its ECO (RTL and flow of commit 2661f12, runs/biya_adsb_route15.rst): power and IR in both variants, LVS and levels in the func variant, and DRC alone with `--only lock,design,drc` (passed in 58 minutes). The benches, coverage and mutants ran on this RTL (runs/biya_adsb_scheduler_timing.rst); gatesim, equivalence, the RTL comparison, the goals and the rebuild check were not run on a routed top, and no run without `--only` was made. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d, whose partition RTL equals this commit's (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition is signed off on run G; the top is not. The top `biya_adsb` is not signed off. Its timing and electrical figures marked "sign-off" come from the same command with an `--only` subset on the eighteenth run's routed database (RTL and flow of commit 8273d55, whose RTL equals this commit's, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. On the same database power and IR pass in both variants and LVS in the func variant, and size, gatesim, equivalence and the RTL comparison pass in a func run of their own, each with `--only`. The levels check fails there, because the partition's sign-off reports are older than top-level RTL files that its sign-off also read. The last DRC run on a routed top is the fifteenth run's before its ECO (RTL and flow of commit 2661f12, runs/biya_adsb_route15.rst), with `--only lock,design,drc` (passed in 58 minutes). The benches, coverage and mutants ran on this RTL (runs/biya_adsb_scheduler_timing.rst), and no run without `--only` was made on a routed top. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -25,8 +25,8 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 1.78% (1,619 cells, eighteenth run after its ECO rounds; 0.70% on the fifteenth run before its ECO, 4.30% on the fourteenth run A) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the eighteenth run |
 | Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.647 ns, insertion 2.784 to 5.431 ns (partition 1's clock pin is earliest, its registers about 1.9 ns further in, and a combiner register latest); `hclk` 0.268 ns and up to 1.447 ns (eighteenth run; the fifteenth run read 2.352 and 4.401 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
 | Static drop, partition grid | 0.5% per rail | functional workload 0.071% (29.10 mW), shift workload 0.015% (8.39 mW) on run G (run F: 0.04% per rail at 30.16 mW, and 0.010% VSS at 8.44 mW), fed over the TopMetal1 pins | sign-off, both variants, runs/beam_quad_route_g.rst |
-| Static drop, top grid | 1.1% per rail | functional workload 0.473% VSS and 0.324% VDD at 153.7 mW on the fifteenth run (0.472% and 0.325% at 153.6 mW on the eleventh), with each partition at its own functional run's power; shift workload 0.168% VSS and 0.122% VDD at 55.80 mW (fifteenth run; 55.77 mW on the eleventh), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
-| Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 153.7 mW (fifteenth run; 153.6 mW on the eleventh) and shift 55.80 mW (fifteenth run; 55.77 mW on the eleventh), each partition at its own run's figure of the same variant | sign-off, both variants |
+| Static drop, top grid | 1.1% per rail | functional workload 0.493% VSS and 0.358% VDD at 155.9 mW on the eighteenth run after its ECO rounds (0.473% and 0.324% at 153.7 mW on the fifteenth), with each partition at its own functional run's power; shift workload 0.175% VSS and 0.124% VDD at 56.93 mW (eighteenth run; 55.80 mW on the fifteenth), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
+| Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 155.9 mW and shift 56.93 mW (eighteenth run after its ECO rounds; 153.7 mW and 55.80 mW on the fifteenth), each partition at its own run's figure of the same variant | sign-off, both variants |
 | Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 843 to 844 flops through the partitions (1.001 of the mean, 26,975 scan flops), chain rules and the shift simulation with the five staggered clocks pass (eighteenth run; 831 to 833 on the fifteenth) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
