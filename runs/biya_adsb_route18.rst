@@ -118,3 +118,7 @@ The func variant with ``--only lock,design,power,ir,lvs,levels`` (output ``build
 The shift variant with ``--only lock,design,power,ir`` (output ``build/signoff/biya_adsb-shiftpw-t18``) passes both: 56.93 mW in the shift workload, and static drop 0.175% on VSS and 0.124% on VDD.
 
 A func run with ``--only lock,design,size,frozen,equiv,rtl,gatesim,levels,goals,faults,rebuilt`` (output ``build/signoff/biya_adsb-logic-t18``) passes size (48,395 cells at synthesis), equiv, rtl (one of 41,053 compare points, ``product_real[10]`` of a multiplier, rests on 20,000 random cycles) and gatesim (24 runs on the final netlist). It fails levels as above, and its goals check errs, since that subset measures no bench figure and no die area.
+
+DRC ran alone with ``--only lock,design,drc`` (output ``build/signoff/biya_adsb-drc-t18``) and passed, 862 KLayout rules in 37 minutes, with the partition and the SRAM as black boxes and density not checked::
+
+   PASS  drc          3 of 3 items passed, 2229 s
