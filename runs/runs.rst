@@ -503,6 +503,6 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0
      - +0.048 (fast, registers), +0.000166 (fast, output hold of scan_out[29])
      - 14 at global route, let through; 0 router violations
-     - 0 router violations; routing, grid and antenna pass
+     - 0 router violations; routing, grid, antenna, DRC and LVS pass
      - 1,485,900
      - biya_adsb_route18.rst
