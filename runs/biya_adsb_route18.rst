@@ -122,3 +122,5 @@ A func run with ``--only lock,design,size,frozen,equiv,rtl,gatesim,levels,goals,
 DRC ran alone with ``--only lock,design,drc`` (output ``build/signoff/biya_adsb-drc-t18``) and passed, 862 KLayout rules in 37 minutes, with the partition and the SRAM as black boxes and density not checked::
 
    PASS  drc          3 of 3 items passed, 2229 s
+
+The partition's sign-off reads every RTL file of the project, so its reports of commit 77c667d no longer covered the top's new RTL. Both variants were run again on run G's database at commit 8273d55 with ``--record`` (outputs ``build/signoff/beam_quad-func`` and ``beam_quad-shift``), and both end ``SIGNOFF PASS`` with 28 checks passed and the figures already in runs/signoff.csv. The top's levels check then passes (``--only lock,design,levels``, output ``build/signoff/biya_adsb-levels-t18``).
