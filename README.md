@@ -72,14 +72,14 @@ Open, each with its cause:
 
 ## Exit criteria
 
-The four exit criteria are judged by `make exit-criteria` (runs/exit_criteria.rst). The figures below are from the top's eleventh run before its ECO and the partition's run G, with the scripts of commit d968fb4 and the sign-off runs made on those databases (the top's with `--only`). They will be taken again from the final run. `make exit-criteria` was not run on the fifteenth run; its record gives sign-off's shift hold at the fast corner (-0.114 ns on `scan_in[2]` into partition 0), the hold-buffer share (0.70%), the shift simulation on all 32 chains and the chain rules, which pass.
+The four exit criteria are judged by `make exit-criteria`. On the top's eighteenth run after its ECO rounds and the partition's run G, with the sign-off runs made on those databases (the top's with `--only`), all four are met (runs/exit_criteria18.rst). The eleventh run's figures, which missed criterion 1, are in runs/exit_criteria.rst. The top is not signed off, so these figures are not yet those of a signed-off database.
 
-| Criterion | Limit | Measured (eleventh run, run G) | Verdict |
+| Criterion | Limit | Measured (eighteenth run, run G) | Verdict |
 |---|---|---|---|
-| 1. Shift hold at the fast corner across every stagger boundary and partition port | no negative slack, hold buffers under 10% of cell area | sign-off -0.040 ns on `scan_in[30]` into partition 3, all other boundaries and port classes met (flat timing +2.785 ns there); hold buffers 3.88% (partition), 2.30% (top) | missed |
-| 2. Static drop at 1.25 times the power of both workloads | 2% per rail | functional 0.679%, shift 0.228% (VSS, both levels added), each partition at its own run's power of the workload; maps in runs/drop_*.png | met |
-| 3. Shift simulation on the final netlists with the five staggered clocks | every bit right | 80,048 bits in 32 chains (top), 10,416 in 8 chains (partition), none wrong | met |
-| 4. Chain rules | latch at every phase crossing, no chain over 110% of the mean | 32 chains of 831 to 833 flops (1.001 of the mean), 8 of 433 to 434 | met |
+| 1. Shift hold at the fast corner across every stagger boundary and partition port | no negative slack, hold buffers under 10% of cell area | every boundary and port class met in sign-off and flat timing, worst +0.056 ns (sign-off, scan inputs into partition 3); hold buffers 3.88% (partition), 1.78% (top) | met |
+| 2. Static drop at 1.25 times the power of both workloads | 2% per rail | functional 0.706%, shift 0.237% (VSS, both levels added), each partition at its own run's power of the workload; maps in runs/drop18_*.png | met |
+| 3. Shift simulation on the final netlists with the five staggered clocks | every bit right | 81,104 bits in 32 chains (top), 10,416 in 8 chains (partition), none wrong | met |
+| 4. Chain rules | latch at every phase crossing, no chain over 110% of the mean | 32 chains of 843 to 844 flops (1.001 of the mean), 8 of 433 to 434 | met |
 
 `make handoff` collects the hand-off set of both levels in build/handoff from the routed databases in build/. doc/integration.rst describes it for the chip team.
 
