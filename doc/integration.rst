@@ -5,7 +5,7 @@ Biya-ADSB integration notes
 
 Its ports, registers and message formats are given in the interface document (Biya-ADSB interface), and its function, clocking and floorplan in the specification (Biya-ADSB specification). These notes give what you need to place the block in the chip, feed it, time it and test it.
 
-Each figure below names the run and database it was read on, and Known limitations lists the checks that were not run on the latest databases. The eighteenth run (runs/biya_adsb_route18.rst) builds the top again from synthesis with the scheduler's timing change and is still in progress, and its record holds no routed or sign-off figure yet. The outline, the pins' edges and layers, the taps, clocks, resets and budgets are set by the floorplan scripts and the constraints, and they do not change from run to run.
+Each figure below names the run and database it was read on, and Known limitations lists the checks that were not run on the latest databases. The eighteenth run (runs/biya_adsb_route18.rst) builds the top again from synthesis with the scheduler's timing change and takes two routed ECO rounds. On it every sign-off check that was run passes, each with ``--only`` (timing and electrical in every mode and corner, DRC, LVS, power and IR in both workloads), and the four exit criteria are met (runs/exit_criteria18.rst), while flat timing misses hold at the fast corner by up to 0.154 ns on one partition port path. These notes move to its figures once a hand-off set is collected from it. The outline, the pins' edges and layers, the taps, clocks, resets and budgets are set by the floorplan scripts and the constraints, and they do not change from run to run.
 
 Hand-off set
 ------------
