@@ -124,3 +124,16 @@ DRC ran alone with ``--only lock,design,drc`` (output ``build/signoff/biya_adsb-
    PASS  drc          3 of 3 items passed, 2229 s
 
 The partition's sign-off reads every RTL file of the project, so its reports of commit 77c667d no longer covered the top's new RTL. Both variants were run again on run G's database at commit 8273d55 with ``--record`` (outputs ``build/signoff/beam_quad-func`` and ``beam_quad-shift``), and both end ``SIGNOFF PASS`` with 28 checks passed and the figures already in runs/signoff.csv. The top's levels check then passes (``--only lock,design,levels``, output ``build/signoff/biya_adsb-levels-t18``).
+
+Full sign-off, func variant
+---------------------------
+
+With the top's slack and electrical rows out of signoff/pending and the partition signed off again, ``signoff run signoff/biya_adsb.toml -D variant=func --record`` ran on the same database at commit 90f5fb3 (output ``build/signoff/biya_adsb-func``) and ended in 42 minutes::
+
+   PASS  drc ...
+   PASS  levels ...
+   PASS  goals ...
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS biya_adsb-func: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures are the ones above (setup +0.123 ns, hold +0.000166 ns on ``scan_out[29]``'s output budget, 155.9 mW, drop 0.493%), with 48,395 cells at synthesis, and runs/signoff.csv holds them. The shift variant's full run was started after it, since two DRC sessions side by side would not fit the machine's memory beside the rest; the first attempt to run both together was stopped.

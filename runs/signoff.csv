@@ -41,23 +41,25 @@ beam_quad-shift,setup_slack_ns,0.358784
 beam_quad-shift,synth_cells,16988
 beam_quad-shift,timed_endpoints,36182
 beam_quad-shift,wire_length_um,1.86717e+06
-biya_adsb-func,bench_cancel_0khz_db,30
+biya_adsb-func,bench_cancel_0khz_db,29
+biya_adsb-func,bench_cancel_100khz_db,4
 biya_adsb-func,bench_cancel_10khz_db,23
 biya_adsb-func,bench_cancel_20khz_db,17
+biya_adsb-func,bench_cancel_250khz_db,1
 biya_adsb-func,bench_cancel_50khz_db,9
 biya_adsb-func,bench_pass_cycles,2023
 biya_adsb-func,bench_sample_interval,11
-biya_adsb-func,cell_area_um2,1.31731e+06
+biya_adsb-func,cell_area_um2,1.48589e+06
 biya_adsb-func,core_area_um2,1.17162e+07
 biya_adsb-func,die_area_um2,1.28024e+07
-biya_adsb-func,excepted_endpoints,51474
-biya_adsb-func,exceptions,27
-biya_adsb-func,hold_slack_ns,-0.323606
+biya_adsb-func,excepted_endpoints,57688
+biya_adsb-func,exceptions,29
+biya_adsb-func,hold_slack_ns,0.000166
 biya_adsb-func,max_delays_ns,8.695
 biya_adsb-func,period_ns,8.695
-biya_adsb-func,power_mw,72.9893
-biya_adsb-func,setup_slack_ns,-1.24722
-biya_adsb-func,synth_cells,44065
-biya_adsb-func,timed_endpoints,123646
-biya_adsb-func,wire_length_um,5.2942e+06
+biya_adsb-func,power_mw,155.908
+biya_adsb-func,setup_slack_ns,0.122667
+biya_adsb-func,synth_cells,48395
+biya_adsb-func,timed_endpoints,135416
+biya_adsb-func,wire_length_um,5.96484e+06
 biya_adsb-shift,power_mw,55.4991

@@ -1,6 +1,6 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not signed off. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with this RTL and taken through two routed-database ECO rounds, the routed top passes every timing and electrical check of sign-off in every mode and corner (func setup +0.123 ns, hold met everywhere, no pin over a limit) together with its clocks, routing, grid, antenna, crossings, constraint, power, IR, DRC, LVS, gatesim and equivalence checks, all run with `--only`. Its levels check passes since the partition was signed off again at this RTL, and no sign-off run without `--only` has been made on it. The partition is signed off on run G, after the second review's RTL changes.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with this RTL and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run has not ended at this commit. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run G in both variants at this RTL.
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
@@ -8,7 +8,7 @@ The picture is the routed top of the eighteenth run after its ECO rounds (runs/b
 
 ## Targets and results
 
-The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition's sign-off reads every RTL file, so after the top's RTL changes both variants were run again on run G with `--record` at commit 8273d55, whose RTL equals this commit's, and both end SIGNOFF PASS with 28 checks passed and the same figures. The partition is signed off on run G; the top is not. The top `biya_adsb` is not signed off. Its timing and electrical figures marked "sign-off" come from the same command with an `--only` subset on the eighteenth run's routed database (RTL and flow of commit 8273d55, whose RTL equals this commit's, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. On the same database power and IR pass in both variants and LVS in the func variant, and size, gatesim, equivalence and the RTL comparison pass in a func run of their own, each with `--only`. The levels check failed there while the partition's sign-off reports were older than top-level RTL files that its sign-off also reads, and passes once the partition is signed off again at this RTL. DRC passes on it alone, with `--only lock,design,drc` (862 rules in 37 minutes, density not checked). The benches, coverage and mutants ran on this RTL (runs/biya_adsb_scheduler_timing.rst), and no run without `--only` was made on a routed top. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition's sign-off reads every RTL file, so after the top's RTL changes both variants were run again on run G with `--record` at commit 8273d55, whose RTL equals this commit's, and both end SIGNOFF PASS with 28 checks passed and the same figures. The partition is signed off on run G; the top is not. The top `biya_adsb`'s func variant is signed off on the eighteenth run: `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed at commit 90f5fb3, whose RTL and flow equal this commit's, and its figures are in runs/signoff.csv. Its figures marked "sign-off" come from that run or from the same command with an `--only` subset on the same database (RTL and flow of commit 8273d55, whose RTL equals this commit's, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. On the same database power and IR pass in both variants and LVS in the func variant, and size, gatesim, equivalence and the RTL comparison pass in a func run of their own, each with `--only`. The levels check failed there while the partition's sign-off reports were older than top-level RTL files that its sign-off also reads, and passes once the partition is signed off again at this RTL. DRC passes on it alone, with `--only lock,design,drc` (862 rules in 37 minutes, density not checked). The full func run repeats all of these and the benches, coverage and mutants, and ends SIGNOFF PASS; the full shift run had not ended at this commit. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -64,7 +64,7 @@ Open, each with its cause:
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
-- Sign-off of the top. The eighteenth run (runs/biya_adsb_route18.rst) builds the top from synthesis with the scheduler's timing change and takes it through detailed route (0 violations) and the flow's two routed ECO rounds (`ECO_ROUNDS_biya_adsb = 2`, each route run to the router's own end). Sign-off with `--only` (shift variant, every layout, timing and constraint check) passes every check apart from the two pending rows that no longer match a miss, which leave signoff/pending at this commit: func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner, `scan_out[29]`'s output hold +0.000166 ns, no pin over the slew, capacitance or fanout limit. DRC (alone), LVS, power and IR in both variants, gatesim, equivalence and the RTL comparison pass on it with `--only`, and so do the chain rules, the shift simulation, keep-out and the hold-buffer share; the clock-tree goals and flat timing's fast-corner hold are missed (targets table, signoff/pending). Its levels check passes since the partition was signed off again at this RTL (both variants SIGNOFF PASS on run G at commit 8273d55), no sign-off run without `--only` has been made on it, and no hand-off set has been collected from it.
+- Sign-off of the top's shift variant. The eighteenth run (runs/biya_adsb_route18.rst) builds the top from synthesis with the scheduler's timing change and takes it through detailed route (0 violations) and the flow's two routed ECO rounds (`ECO_ROUNDS_biya_adsb = 2`, each route run to the router's own end). Sign-off with `--only` (shift variant, every layout, timing and constraint check) passes every check apart from the two pending rows that no longer match a miss, which leave signoff/pending at this commit: func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner, `scan_out[29]`'s output hold +0.000166 ns, no pin over the slew, capacitance or fanout limit. DRC (alone), LVS, power and IR in both variants, gatesim, equivalence and the RTL comparison pass on it with `--only`, and so do the chain rules, the shift simulation, keep-out and the hold-buffer share; the clock-tree goals and flat timing's fast-corner hold are missed (targets table, signoff/pending). Its levels check passes since the partition was signed off again at this RTL (both variants SIGNOFF PASS on run G at commit 8273d55). The full func run ends SIGNOFF PASS with 30 checks passed; the full shift run had not ended at this commit, and no hand-off set has been collected from the database.
 - The fifteenth run (runs/biya_adsb_route15.rst), the eleventh run's placement with each test clock's input buffer beside its port, is the last top with DRC (passed alone in 58 minutes), LVS, power (153.7 mW functional, 55.80 mW shift) and IR (0.473% and 0.168% on VSS) from sign-off, all before its ECO. Its two ECO rounds left func setup -0.101 ns on one endpoint of the combiner before its timing change, and a third trial round did not move it. Chain rules, the shift simulation on all 32 chains and keep-out pass on it before the ECO; the clock-tree goals are missed (skew 2.352 ns).
 - The sixteenth run (runs/biya_adsb_route16.rst), from synthesis with the combiner's timing change, was taken to global route only; its scheduler clock-gate enables read -0.49 ns there, which the scheduler's timing change addresses. The seventeenth run, with the first half of that change, was stopped in its global route (runs/biya_adsb_route18.rst).
 - Earlier routed tops, each with its record: the ninth run (func setup -1.07 ns on 73 endpoints, 155 slew and 96 capacitance pins over, runs/biya_adsb_route9.rst), the tenth (clock nets on Metal4 and above, func setup -1.364 ns, runs/biya_adsb_route10.rst), the hub's fenced placement (runs/biya_adsb_hub_place.rst), the eleventh from synthesis with the second review's RTL (func setup -0.721 ns, DRC and LVS pass, runs/biya_adsb_route11.rst), the routed ECOs of the twelfth and thirteenth runs on it, which were not kept (53 nets routed round the die, then 132 router violations, runs/biya_adsb_route12.rst and runs/biya_adsb_route13.rst), and the fourteenth with scan-input budgets from the partitions' clock pins (func setup -0.720 ns, scan-input hold -0.648 ns, runs/biya_adsb_route14.rst).
@@ -103,7 +103,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
 | `make equiv`, `make equiv-bad` | Unbounded proofs (SymbiYosys, abc pdr) that the repair search and the event counter behave as their RTL before the timing changes of commits c669011 and e93e11d, with their clock gates modelled; the bad target must fail. About 2 to 5 minutes for both, with the load of the machine (formal/README.rst) |
 
-`.ci/run` installs what is missing and calls `make ci`. runs/signoff.csv holds the figures of the last sign-off runs made with `signoff run --record`, which writes it: the partition's func and shift variants on run F, and the top's on the ninth run without an ECO (the whole func variant, then `--only lock,design,power` again once the partition's runs were in place, and `--only lock,design,power,ir` in the shift variant).
+`.ci/run` installs what is missing and calls `make ci`. runs/signoff.csv holds the figures of the last sign-off runs made with `signoff run --record`, which writes it: the partition's func and shift variants on run G, and the top's func variant on the eighteenth run (SIGNOFF PASS). The top's shift rows are still those of the ninth run (`--only lock,design,power,ir`).
 
 ## Documents
 
