@@ -130,9 +130,9 @@ Full sign-off, func variant
 
 With the top's slack and electrical rows out of signoff/pending and the partition signed off again, ``signoff run signoff/biya_adsb.toml -D variant=func --record`` ran on the same database at commit 90f5fb3 (output ``build/signoff/biya_adsb-func``) and ended in 42 minutes::
 
-   PASS  drc ...
-   PASS  levels ...
-   PASS  goals ...
+   PASS  drc          3 of 3 items passed, 2526 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS biya_adsb-func: 30 passed; not applicable: frozen, rebuilt, faults, record
 
