@@ -13,7 +13,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off on run G: setup +0.359 ns at the slow corner, hold +0.114 ns at the fast corner, slew, capacitance and fanout met (run F: +0.246 ns and +0.029 ns) | runs/beam_quad_route_g.rst, runs/beam_quad_route_f.rst |
-| Clock, top | 8.695 ns | sign-off (`--only`) on the eighteenth run's routed top after two routed ECO rounds: func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner and output hold of `scan_out[29]` +0.000166 ns, met. Fifteenth run after two ECO rounds (combiner before its timing change): func setup -0.101 ns on 1 endpoint, hold +0.043 ns. Fifteenth run before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns. Met on the eighteenth run | runs/biya_adsb_route18.rst, runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
+| Clock, top | 8.695 ns | sign-off on the eighteenth run's routed top after two routed ECO rounds (full func run, SIGNOFF PASS; the same figures with `--only` in the shift variant): func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner and output hold of `scan_out[29]` +0.000166 ns, met. Fifteenth run after two ECO rounds (combiner before its timing change): func setup -0.101 ns on 1 endpoint, hold +0.043 ns. Fifteenth run before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns. Met on the eighteenth run | runs/biya_adsb_route18.rst, runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F, 16,992 in run G's with the S4 rule (sign-off size check passes on both), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
 | Top cells of its own (plan) | about 50,000, ceiling 75,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (sign-off size check), against 44,065 at the freeze. The specification's Levels section gives the estimate by part | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
