@@ -210,7 +210,7 @@ if {[dict size $quads] == 4} {
     }
     foreach {west east} [list $box0 $box1 $box2 $box3] {
         set channel [expr {([$east xMin] - [$west xMax]) / double($dbu)}]
-        if {$channel > 40.5 || $channel < 30.0} {
+        if {$channel > 40.0 || $channel < 30.0} {
             fail "plain channel of [format %.2f $channel] um, not 30 to 40 um"
         }
     }

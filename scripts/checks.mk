@@ -90,10 +90,11 @@ clock-tree-beam_quad-bad clock-tree-biya_adsb-bad: clock-tree-%-bad:
 
 # Keep-out of the top's final GDS
 # The box is the keep-out obstruction of the final database, and the
-# specification's side of 930 um is its smallest accepted size.
+# specification's side of 1,032.96 um (a twelfth of the die) is its smallest
+# accepted size.
 KEEPOUT_RESULTS = $(call check_results,biya_adsb)
 KEEPOUT_LAYERS  = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
-KEEPOUT_SIDE_UM = 930
+KEEPOUT_SIDE_UM = 1032.96
 keepout:
 	@for file in $(KEEPOUT_RESULTS)/6_final.gds $(KEEPOUT_RESULTS)/6_final.odb; do \
 		test -f $$file || { echo "Keep-out: FAIL, no $$file"; exit 1; }; \
@@ -106,8 +107,8 @@ keepout:
 		-rd box="$$(sed -n 's/^Keep-out box: //p' $(CHECK_DIR)/keepout/box.log)" -rd min_side=$(KEEPOUT_SIDE_UM)
 
 # The bad case has one Metal2 rectangle in the box that the top's floorplan
-# script draws on its die (3857.28 x 2755.2 um)
-KEEPOUT_BAD_BOX = 2916.0 0 3857.28 941.28
+# script draws on its die (4233.6 x 3024 um)
+KEEPOUT_BAD_BOX = 3200.64 0 4233.6 1032.96
 keepout-bad:
 	mkdir -p $(CHECK_DIR)/keepout
 	$(PYTHON_EXE) $(CHECK_ROOT)/tests/cases/make_keepout_bad.py $(CHECK_DIR)/keepout/keepout_bad.gds $(KEEPOUT_BAD_BOX)

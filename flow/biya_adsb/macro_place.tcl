@@ -49,7 +49,7 @@ set quad_master [[dict get $quads u_quad0] getMaster]
 set quad_width [expr {[$quad_master getWidth] / double($dbu)}]
 set quad_height [expr {[$quad_master getHeight] / double($dbu)}]
 set west_x $core_left
-set middle_x [snap_up [expr {$core_left + $quad_width + $plain_channel}] $site_width]
+set middle_x [snap_down [expr {$core_left + $quad_width + $plain_channel}] $site_width]
 set north_y [snap_down [expr {$core_top - $quad_height}] 0.42]
 set south_y $core_bottom
 foreach {name x y orient} [list \

@@ -6,7 +6,7 @@
 # scripts/check_top_floorplan.tcl is broken once:
 #   an inverter and a TopMetal1 supply wire in the keep-out, no Metal3
 #   obstruction, u_quad1 in R0, msg_valid beside the keep-out, ahb_hsel on the
-#   west edge and only two VDD taps.
+#   west edge, only two VDD taps and plain channels of 40.32 um.
 set here [file dirname [file normalize [info script]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set lef_file [file join $here top_floorplan_bad.lef]
