@@ -90,7 +90,7 @@ The plan was reviewed against the requirements before design work began. Each re
    * - S3
      - A carrier offset of 250 kHz, well within a transponder's carrier tolerance. A 4 us segment holds a whole turn of A's phase, the four pulses of bits 1,1,1,1 sum to zero and nothing of A is removed. At 100 kHz only 3.7 dB is removed.
      - serious
-     - Open, with the specified method kept. The specification derives the covered range (up to 50 kHz, where 9 dB of A is removed) and the cancellation at each offset. A's offset estimated from the phase steps between its pulse chips 1 us apart, removed before summing and applied to the regenerated reply, gives 29.5 to 30.1 dB at 0 to 250 kHz in a copy of the reference model with the rotation per sample, and 20.5 dB at 100 kHz and 13.1 dB at 250 kHz with one rotation a chip. The rotation needs 16 complex products a chip in both the estimate and the subtraction, about 14,000 cells by the combiner's unit counts, which takes the top's own logic to about 58,000 cells against the estimate of 50,000. It was not built (runs/biya_adsb_s3_offset.rst)
+     - Open, with the specified method kept. The specification derives the covered range (up to 50 kHz, where 9 dB of A is removed) and the cancellation at each offset. A's offset estimated from the phase steps between its pulse chips 1 us apart, removed before summing and applied to the regenerated reply, gives 29.5 to 30.1 dB at 0 to 250 kHz in a copy of the reference model with the rotation per sample, and 20.5 dB at 100 kHz and 13.1 dB at 250 kHz with one rotation a chip. The rotation needs 16 complex products a chip in both the estimate and the subtraction, about 14,000 cells by the combiner's unit counts, which takes the top's own logic to about 62,000 cells against the requirements' 14,000. It was not built (runs/biya_adsb_s3_offset.rst)
      - bench run ``offsets``, which passes and prints 4 dB at 100 kHz and 1 dB at 250 kHz, each within 3 dB of the specification's relation. The two weaker replies of those collisions are not decoded, in the model or the RTL
    * - S4
      - A long from 0 to 120 us, B long (format 17) from 70 us. B's first bit reads 0 under A's pulse, the slot takes B as short and stops slicing at 134 us, and bits 57 to 112 are never sliced.

@@ -24,12 +24,12 @@ Levels
    * - Top
      - ``biya_adsb``
      - one
-     - 50,000 of its own
+     - 14,000 of its own (about 48,000 as built)
      - one 256x64 signature store and one 256x64 message queue
 
 ``beam_quad`` is hardened once and placed four times. The parameter ``SLOTS`` sets the reply slots of a partition (4 to 8). It is set from the first synthesis so that a partition comes nearest 16,000 cells, and the top never overrides it.
 
-The top's own logic was first planned at 14,000 cells, before the pass engine, the combiner and the scheduler were designed at full size. The estimate is now 50,000 cells, counted as the flow's synthesis counts them (buffers included). Sign-off's size check allows 1.5 times that. The estimate is made of the following parts.
+The requirements estimate the top's own logic at about 14,000 cells, and the limit is 28,000, of which sign-off's size check allows 1.5 times (42,000). At full size the pass engine, the combiner and the scheduler need far more: the top's own logic synthesizes to about 48,000 cells (the flow's synthesis, buffers included), so the size check fails. Accepting that growth is the customer's decision. The cells fall into the following parts.
 
 .. list-table::
    :header-rows: 1
@@ -64,11 +64,8 @@ The top's own logic was first planned at 14,000 cells, before the pass engine, t
    * - Combiner's Booth multiples registered ahead of the product stage, split adders in the sum and decision stages
      - 350
      - synthesis of the change (48,423 cells in all)
-   * - Margin
-     - 1,550
-     -
 
-A joint estimate of A and B (finding S2) or the removal of A's carrier offset (finding S3) would each take the top's own logic beyond this estimate, by about 17,000 and 14,000 cells.
+A joint estimate of A and B (finding S2) or the removal of A's carrier offset (finding S3) would each add about 17,000 and 14,000 cells to the top's own logic.
 
 Signal conventions
 ------------------
@@ -185,7 +182,7 @@ A reply of an address format carries its address only overlaid on its parity, so
 
 A stale entry costs little. A damaged reply of an address format is accepted in error only when a remainder that the search tries equals an entry, about 33 chances in 2^24 for each remainder tried. The cost of a small table is coverage. An aircraft's address-parity reply passes only while its address is among the last 32 confirmed. Once 32 other aircraft have been confirmed since its own last squitter, its replies fail as they did before the table existed.
 
-The size is the largest that meets the top's budgets. The search compares each candidate remainder with every entry in the cycle of its zero test, and new logic must keep 3 ns of slack at the slow corner on the synthesized netlist without wires. An entry costs about 120 cells (25 flops, a clock gate, a 24-bit compare and the buffers of the compared value), and the top's own logic must stay within its estimate of 50,000 cells. The flow's synthesis gives:
+The size is the largest that meets the top's budgets. The search compares each candidate remainder with every entry in the cycle of its zero test, and new logic must keep 3 ns of slack at the slow corner on the synthesized netlist without wires. An entry costs about 120 cells (25 flops, a clock gate, a 24-bit compare and the buffers of the compared value), and every entry adds to a top that is already over its cell limit. The flow's synthesis gives:
 
 .. list-table::
    :header-rows: 1

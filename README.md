@@ -16,7 +16,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Clock, top | 8.695 ns | sign-off on the eighteenth run's routed top after two routed ECO rounds (full func run, SIGNOFF PASS; the same figures with `--only` in the shift variant): func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner and output hold of `scan_out[29]` +0.000166 ns, met. Fifteenth run after two ECO rounds (combiner before its timing change): func setup -0.101 ns on 1 endpoint, hold +0.043 ns. Fifteenth run before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns. Met on the eighteenth run | runs/biya_adsb_route18.rst, runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
 | Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F, 16,992 in run G's with the S4 rule (sign-off size check passes on both), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
-| Top cells of its own (plan) | about 50,000, ceiling 75,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (sign-off size check), against 44,065 at the freeze. The specification's Levels section gives the estimate by part | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
+| Top cells of its own | requirements' estimate about 14,000 (about 78,000 placed in all with the four partitions); locked limit 28,000, size check's ceiling 42,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (115,921 synthesized in all with four partitions of run G's 16,992); the size check fails, listed in signoff/pending. The specification's Levels section gives the cells by part. Accepting the growth is the customer's decision | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 4,233.6 x 3,024 um (1.40:1), band of 468.72 um | runs/biya_adsb_band.rst |
 | Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
@@ -38,7 +38,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 Closed at this commit:
 
 - Specification, interface, review table, reference model and test cases.
-- Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 41,092 cells without buffers and ties, within the size check's 75,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
+- Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 41,092 cells without buffers and ties and 47,953 with them, over the size check's ceiling of 42,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
 - The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 41 passes and 21 skips at each, `FIGURE pass_cycles 2023`, `FIGURE sample_interval 11`, with the second review's changes S4 to S6 merged, at commit 669d188). Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe). Sign-off's coverage check reads 99.4% of lines and 99.3% of branches at the partition, and its mutants check passes at both levels (partition 30 of 30 and 18 of 20 in control logic; the top's survivors are listed below).
 - The scheduler's and the pass engine's cycle timing. The specification (Scheduler timing, Pass timing) now gives every step of the scheduler and the pass engine's read rules to the cycle, and the reference model follows them cycle by cycle (model/scheduler.py, model/pass_engine.py). A per-pass monitor of the workload run found every event header, skip test, pass start and end and message push on the same cycle in the model and the RTL. The RTL is unchanged. A model variant with one vector more of dispatch latency gives 46 passes, and the bench fails on it (runs/biya_adsb_dispatch.rst).
 - The partition from RTL to GDS (run F), signed off: synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the two-round routed-database ECO on wires scaled to sign-off's corners (flow/common/eco.tcl), fill and GDS. Sign-off ends SIGNOFF PASS in both variants, with every check passing: functional power 30.16 mW and drop 0.04% per rail, shift power 8.44 mW. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`), and `make handoff-beam_quad` collects the hand-off set.
