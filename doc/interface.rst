@@ -149,7 +149,7 @@ AHB-Lite slave
 
 The slave supports single transfers and bursts of 32-bit words (``ahb_hsize`` = 2). ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. A transfer of another size ends with an ERROR response and has no effect. Every register lies in the main clock domain, so each transfer waits for a request and acknowledge handshake across the clocks and has at least four wait states. ERROR responses take the two cycles that AHB-Lite requires. Unmapped addresses read as zero and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
 
-While ``rst_n`` is asserted, and until the ``hclk`` domain has seen its release through a two-stage synchronizer, every transfer ends with ERROR and has no effect. A transfer in flight when ``rst_n`` asserts ends with ERROR, and whether a write took effect is not defined.
+While ``rst_n`` is asserted, and until the ``hclk`` domain has seen its release through a two-stage synchronizer, every transfer ends with ERROR and has no effect. A transfer whose response is not yet presented when ``rst_n`` asserts ends with ERROR, and whether a write took effect is not defined.
 
 While ``ahb_hresetn`` is asserted the slave's outputs are ``ahb_hreadyout`` = 0, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0. After its release, ``ahb_hreadyout`` stays low until the copy in the crossing logic has released. That copy passes a two-stage synchronizer on ``hclk`` and then one on ``clk``, which takes two ``hclk`` cycles and then two to three ``clk`` cycles, at most four ``hclk`` cycles in all. ``ahb_hreadyout`` rises after the fourth ``hclk`` edge that follows the release, so an address phase driven in the first cycle after the release is sampled on the fifth edge. A transfer in its address phase in that time is extended by wait states and then completes normally. A write in flight when ``ahb_hresetn`` asserts may or may not take effect.
 
@@ -351,7 +351,7 @@ Events are packets of one or five words. A word is transferred at each edge with
      - Beam of the partition, 0 to 3
    * - 53:46
      - ``count``
-     - Bits sliced so far
+     - Bits sliced when the header leaves
    * - 45:42
      - reserved
      - Zero
@@ -365,7 +365,7 @@ Events are packets of one or five words. A word is transferred at each edge with
      - ``start``
      - Vector index of the preamble's first sample, low 16 bits
 
-An open event is the header alone. An overlapped or finish event adds four words: bits 0 to 63 (bit 0 in bit 63), bits 64 to 111 in bits 63:16, then the low-confidence flags in the same layout. Bits not yet sliced read zero. A slot sends its open event when it slices its first bit, so a later merge cannot follow it. It sends an overlapped event when a stronger preamble begins on its beam, and a finish event after its last bit (bit 111 for a slot that slices 112 bits, see Slicing and confidence in the Biya-ADSB specification). Every slot's events leave in that order. A slot is free again once its finish event has been sent.
+An open event is the header alone. An overlapped or finish event adds four words: bits 0 to 63 (bit 0 in bit 63), bits 64 to 111 in bits 63:16, then the low-confidence flags in the same layout. The bits and flags are those sliced when the header leaves, and the rest read zero. A slot sends its open event when it slices its first bit, so a later merge cannot follow it. It sends an overlapped event when a stronger preamble begins on any beam of the partition, and a finish event after its last bit (bit 111 for a slot that slices 112 bits, see Slicing and confidence in the Biya-ADSB specification). Every slot's events leave in that order. A slot is free again once its finish event has been sent.
 
 Configuration port
 ~~~~~~~~~~~~~~~~~~
