@@ -88,12 +88,12 @@ Top-level ports
 Sample streams
 ~~~~~~~~~~~~~~
 
-Each stream carries one vector of its partition's four beams per valid cycle. Beam 4q+j of stream q is ``smp<q>_data[16j+15:16j]``. A vector is accepted only when all four ``smp<q>_valid`` are high in the same cycle and at least 11 cycles have passed since the last accepted vector (an interval of exactly 11 is accepted). Every other cycle in which at least one valid is high drops the vector in all partitions, increments ``VECTOR_DROPS`` once and sets ``STATUS.vector_drop``. One stream a cycle late therefore costs two drop counts and one vector. No vector is accepted while ``rst_n`` is asserted.
+Each stream carries one vector of its partition's four beams per valid cycle. Beam 4q+j of stream q is ``smp<q>_data[16j+15:16j]``. A vector is accepted only when all four ``smp<q>_valid`` are high in the same cycle and at least 11 cycles have passed since the last accepted vector (an interval of exactly 11 is accepted). Every other cycle in which at least one valid is high drops the vector in all partitions, increments ``VECTOR_DROPS`` once and sets ``STATUS.vector_drop``. One stream a cycle late therefore costs two drop counts and one vector. No vector is accepted while ``rst_n`` is asserted. After its release, valids before the cycle in which a vector can first be accepted (see Resets) are ignored and not counted.
 
 Message stream
 ~~~~~~~~~~~~~~
 
-A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``msg_ready`` both high. While ``msg_valid`` is high and ``msg_ready`` low, ``msg_data`` holds its value. Every message is three beats, in this order:
+A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``msg_ready`` both high. Once ``msg_valid`` is high, it stays high and ``msg_data`` holds until the beat is taken or ``rst_n`` is asserted. Every message is three beats, in this order:
 
 .. list-table:: Message word 0
    :header-rows: 1
@@ -190,7 +190,7 @@ Addresses are byte addresses on ``ahb_haddr``. Reset values apply after ``rst_n`
      - ``PASSES``
      - RO
      - 0
-     - Collision passes completed
+     - Collision passes completed. A pass is counted when it ends, before the signature store answers again
    * - 0x0014
      - ``PASS_SKIPS``
      - RO
@@ -242,7 +242,7 @@ Addresses are byte addresses on ``ahb_haddr``. Reset values apply after ``rst_n`
      -
      - Word ``haddr[10:3]``, lower half at ``haddr[2]`` = 0. An access while a pass runs ends with ERROR. Writes end with ERROR
 
-``STATUS`` bits are cleared by writing 1. When a write to clear meets a new event on the same bit in the same cycle, the bit stays set. Counters saturate at their maximum. A register write while traffic flows takes effect at one cycle boundary, so each vector, slot or message sees either the old or the new value.
+Bits outside the listed fields read as zero and ignore writes. ``STATUS`` bits are cleared by writing 1. When a write to clear meets a new event on the same bit in the same cycle, the bit stays set. Counters saturate at their maximum. A register write while traffic flows takes effect at one cycle boundary, so each vector, slot or message sees either the old or the new value.
 
 Partition ports
 ---------------
@@ -439,7 +439,7 @@ Partition registers
      - SLOTS
      - [3:0] number of reply slots
 
-Other addresses read as zero and ignore writes.
+Other addresses, and bits outside the listed fields, read as zero and ignore writes.
 
 Resets
 ------

@@ -81,7 +81,7 @@ Partition function
 Magnitude and pulse sums
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each beam the magnitude is ``m = max(|I|,|Q|) + (min(|I|,|Q|) >> 1)``, with ``|-128| = 128``, so ``m`` lies in 0 to 192. The pulse sum ``P_b(n)`` is the sum of ``m`` over samples ``n-4`` to ``n`` (one 0.5 us chip), in 0 to 960. The sums of one vector form one word of the magnitude line, beam b in bits ``16b+15:16b``, written at address ``n mod 256``. The line holds 25.6 us. "Tap k" is ``P_b(n-k)`` for the newest vector ``n``.
+For each beam the magnitude is ``m = max(|I|,|Q|) + (min(|I|,|Q|) >> 1)``, with ``|-128| = 128``, so ``m`` lies in 0 to 192. The pulse sum ``P_b(n)`` is the sum of ``m`` over samples ``n-4`` to ``n`` (one 0.5 us chip), in 0 to 960. Samples before vector 0 count as zero. The sums of one vector form one word of the magnitude line, beam b in bits ``16b+15:16b``, written at address ``n mod 256``. The line holds 25.6 us. "Tap k" is ``P_b(n-k)`` for the newest vector ``n``.
 
 Preamble detection
 ~~~~~~~~~~~~~~~~~~
@@ -110,15 +110,15 @@ The level is ``L = (p0+p1+p2+p3) >> 2``. The noise floor of each beam is a 16-bi
 
 What happens next depends on the busy slots of the partition.
 
-Let A be the busy slot of the highest level, on any beam of the partition, whose span covers ``s``. When A exists, the quiet taps whose five samples touch a chip of A that holds a pulse, or that A has not sliced yet, are left out of the quiet test, for every step below. The four beams of a partition see overlapping parts of the sky, so a reply is taken to be present on all of them.
+Let A be the busy slot of the highest level, on any beam of the partition, whose span covers ``s``. Of covering slots of equal level, A is the one with the lowest number. When A exists, the quiet taps whose five samples touch a chip of A that holds a pulse, or that A has not sliced yet, are left out of the quiet test, for every step below. The four beams of a partition see overlapping parts of the sky, so a reply is taken to be present on all of them.
 
-1. Overlap. Every busy slot whose span covers ``s`` and whose level ``L_X`` gives ``L > (L_X * RETRIG) >> 4`` is marked overlapped, when the preamble then merges or opens a slot, and not when it is dropped. A slot sends an overlapped event at its first marking, and again at a later one only when the marking preamble opens a slot.
+1. Overlap. Every busy slot whose span covers ``s`` and whose level ``L_X`` gives ``L > (L_X * RETRIG) >> 4`` is marked overlapped, when the preamble then merges or opens a slot, and not when it is dropped. A slot sends an overlapped event at its first marking, and again at a later one only when the marking preamble opens a slot. Markings before that event's packet starts give one event. A slot's margin uses the ``RETRIG`` value of the test that opened it or last gave it a new level in a merge, so a later write to ``RETRIG`` does not reach open slots.
 2. Merge. If a busy slot that has not sliced its first bit has a start within two samples of ``s`` (``|s - start| <= 2``), on any beam, the preamble is the same reply. If ``L`` exceeds that slot's level, the slot takes the new beam, start and level. No slot is opened. One reply therefore holds one slot in each partition that sees it.
 3. Retrigger. Otherwise, if A exists and ``L > (L_A * RETRIG) >> 4``, a new slot opens.
 4. Under. If A exists and the preamble is not stronger by the margin, it is a candidate under A. A pulse tap is explained by A when any of its five samples lies in a chip of A that holds a pulse or that A has not sliced yet. The candidate is accepted only if at least one of its four pulse taps is not explained by A. It then opens a slot marked under.
 5. New reply. If A does not exist, a new slot opens.
 
-A slot's span covers ``s`` when ``start + 2 < s < start + 30 + 10*bits``, where ``bits`` is the number of bits that the slot slices (see Slicing and confidence), 112 until it knows its length. The span ends with the vector that slices the last bit, so a slot whose finish event still waits to leave covers no start. When no slot is free the preamble is dropped and ``STATUS.slot_full`` is set. ``PREAMBLES`` counts the slots opened.
+A slot's span covers ``s`` when ``start + 2 < s < start + 30 + 10*bits``, where ``bits`` is the number of bits that the slot slices (see Slicing and confidence), 112 until it knows its length. The span ends with the vector that slices the last bit, so a slot whose finish event still waits to leave covers no start. A preamble that opens a slot takes the lowest free slot. When no slot is free the preamble is dropped and ``STATUS.slot_full`` is set. ``PREAMBLES`` counts the slots opened.
 
 The rule in step 3 keeps a strong reply's own data pulses from opening slots under it. Where A's bits read 1,1,x,0,0 its pulses fill all four preamble chips of a false start. Those pulses are all explained by A and the start is rejected. A real weaker reply is accepted when one of its first pulses falls on a chip that A has sliced as quiet, which holds for most relative timings. A weaker reply all of whose pulses land on A's pulses is lost. This is a known limitation of the method.
 
@@ -152,7 +152,7 @@ The hub sits at the band centre. It merges the four event streams into one, a pa
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry, and the entry keeps the beam and level of the highest level seen. Otherwise it takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags from the partition of the highest level. An entry is finished when every partition that opened it has sent its finish event. An entry is long when its bit 0 is one. Its length is taken from the events until a pass decodes bit 0 of the reply again, and from the re-decoded bit after that, so that a later event does not change it. A pass takes B as long when B's entry is long or marked under, or holds fewer than five bits or more than 56, since B's slot may then slice 112 bits.
+The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry. The entry keeps the start of its first open event. Its beam and level are those of the highest level seen, and of equal levels those of the first one seen. Otherwise it takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags only when it comes from the partition of the entry's beam. An entry is finished when every partition that opened it has sent its finish event. An entry is long when its bit 0 is one. Its length is taken from the events until a pass decodes bit 0 of the reply again, and from the re-decoded bit after that, so that a later event does not change it. A pass takes B as long when B's entry is long or marked under, or holds fewer than five bits or more than 56, since B's slot may then slice 112 bits.
 
 When an entry finishes, its 24-bit parity is checked over all its bits with the Mode S generator polynomial 0x1FFF409. Which remainders pass depends on the downlink format, the reply's first five bits as they were received. The message's ``parity_source`` field tells you which rule accepted it (0 when parity fails).
 
@@ -181,7 +181,7 @@ If the remainder does not pass and ``CTRL.repair_enable`` is set, the scheduler 
 Address table
 ~~~~~~~~~~~~~
 
-A reply of an address format carries its address only overlaid on its parity, so the scheduler keeps the addresses that other replies have confirmed. An address is confirmed when the message of a reply of format 11, 17 or 18 is queued with good parity. The address is the reply's bits 8 to 31 (the AA field) after repair. The table holds 32 addresses, the most recently confirmed first. A confirmed address is put at the front. If it was already in the table, the entries ahead of its old place move back by one, and otherwise every entry moves back by one and the last one leaves. An entry therefore ages by one place for each other address confirmed after it, and it leaves once 32 other addresses have been confirmed since its own last confirmation. Entries do not age with time, and a reset of ``rst_n`` empties the table.
+A reply of an address format carries its address only overlaid on its parity, so the scheduler keeps the addresses that other replies have confirmed. An address is confirmed when the message of a reply of format 11, 17 or 18 is pushed to the queue with good parity, also when the full queue drops it. The address is the reply's bits 8 to 31 (the AA field) after repair. The table holds 32 addresses, the most recently confirmed first. A confirmed address is put at the front. If it was already in the table, the entries ahead of its old place move back by one, and otherwise every entry moves back by one and the last one leaves. An entry therefore ages by one place for each other address confirmed after it, and it leaves once 32 other addresses have been confirmed since its own last confirmation. Entries do not age with time, and a reset of ``rst_n`` empties the table.
 
 A stale entry costs little. A damaged reply of an address format is accepted in error only when a remainder that the search tries equals an entry, about 33 chances in 2^24 for each remainder tried. The cost of a small table is coverage. An aircraft's address-parity reply passes only while its address is among the last 32 confirmed. Once 32 other aircraft have been confirmed since its own last squitter, its replies fail as they did before the table existed.
 
@@ -226,7 +226,7 @@ Clearing ``CTRL.pass_enable`` stops dispatch but lets a running pass finish. Whi
 Messages
 ~~~~~~~~
 
-A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. Every reply is checked when it finishes, with its own bits and those of the passes merged into it by then, also while a pass for it is still running. An under reply that passes this check is queued at once and is no longer a candidate for a pass. A pass that still runs for it finishes and is merged, but changes no message. A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
+A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits whose chips lie wholly inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. Every reply is checked when it finishes, with its own bits and those of the passes merged into it by then, also while a pass for it is still running. An under reply that passes this check is queued at once and is no longer a candidate for a pass. A pass that still runs for it finishes and is merged, but changes no message. A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
 
 Scheduler timing
 ~~~~~~~~~~~~~~~~
