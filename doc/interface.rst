@@ -88,12 +88,12 @@ Top-level ports
 Sample streams
 ~~~~~~~~~~~~~~
 
-Each stream carries one vector of its partition's four beams per valid cycle. Beam 4q+j of stream q is ``smp<q>_data[16j+15:16j]``. A vector is accepted only when all four ``smp<q>_valid`` are high in the same cycle and at least 11 cycles have passed since the last accepted vector (an interval of exactly 11 is accepted). Every other cycle in which at least one valid is high drops the vector in all partitions, increments ``VECTOR_DROPS`` once and sets ``STATUS.vector_drop``. One stream a cycle late therefore costs two drop counts and one vector. No vector is accepted while ``rst_n`` is asserted.
+Each stream carries one vector of its partition's four beams per valid cycle. Beam 4q+j of stream q is ``smp<q>_data[16j+15:16j]``. A vector is accepted only when all four ``smp<q>_valid`` are high in the same cycle and at least 11 cycles have passed since the last accepted vector (an interval of exactly 11 is accepted). Every other cycle in which at least one valid is high drops the vector in all partitions, increments ``VECTOR_DROPS`` once and sets ``STATUS.vector_drop``. One stream a cycle late therefore costs two drop counts and one vector. No vector is accepted while ``rst_n`` is asserted. After its release, valids before the cycle in which a vector can first be accepted (see Resets) are ignored and not counted.
 
 Message stream
 ~~~~~~~~~~~~~~
 
-A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``msg_ready`` both high. While ``msg_valid`` is high and ``msg_ready`` low, ``msg_data`` holds its value. Every message is three beats, in this order:
+A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``msg_ready`` both high. Once ``msg_valid`` is high, it stays high and ``msg_data`` holds until the beat is taken or ``rst_n`` is asserted. Every message is three beats, in this order:
 
 .. list-table:: Message word 0
    :header-rows: 1
@@ -149,7 +149,7 @@ AHB-Lite slave
 
 The slave supports single transfers and bursts of 32-bit words (``ahb_hsize`` = 2). ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. A transfer of another size ends with an ERROR response and has no effect. Every register lies in the main clock domain, so each transfer waits for a request and acknowledge handshake across the clocks and has at least four wait states. ERROR responses take the two cycles that AHB-Lite requires. Unmapped addresses read as zero and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
 
-While ``rst_n`` is asserted, and until the ``hclk`` domain has seen its release through a two-stage synchronizer, every transfer ends with ERROR and has no effect. A transfer in flight when ``rst_n`` asserts ends with ERROR, and whether a write took effect is not defined.
+While ``rst_n`` is asserted, and until the ``hclk`` domain has seen its release through a two-stage synchronizer, every transfer ends with ERROR and has no effect. A transfer whose response is not yet presented when ``rst_n`` asserts ends with ERROR, and whether a write took effect is not defined.
 
 While ``ahb_hresetn`` is asserted the slave's outputs are ``ahb_hreadyout`` = 0, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0. After its release, ``ahb_hreadyout`` stays low until the copy in the crossing logic has released. That copy passes a two-stage synchronizer on ``hclk`` and then one on ``clk``, which takes two ``hclk`` cycles and then two to three ``clk`` cycles, at most four ``hclk`` cycles in all. ``ahb_hreadyout`` rises after the fourth ``hclk`` edge that follows the release, so an address phase driven in the first cycle after the release is sampled on the fifth edge. A transfer in its address phase in that time is extended by wait states and then completes normally. A write in flight when ``ahb_hresetn`` asserts may or may not take effect.
 
@@ -190,7 +190,7 @@ Addresses are byte addresses on ``ahb_haddr``. Reset values apply after ``rst_n`
      - ``PASSES``
      - RO
      - 0
-     - Collision passes completed
+     - Collision passes completed. A pass is counted when it ends, before the signature store answers again
    * - 0x0014
      - ``PASS_SKIPS``
      - RO
@@ -242,7 +242,7 @@ Addresses are byte addresses on ``ahb_haddr``. Reset values apply after ``rst_n`
      -
      - Word ``haddr[10:3]``, lower half at ``haddr[2]`` = 0. An access while a pass runs ends with ERROR. Writes end with ERROR
 
-``STATUS`` bits are cleared by writing 1. When a write to clear meets a new event on the same bit in the same cycle, the bit stays set. Counters saturate at their maximum. A register write while traffic flows takes effect at one cycle boundary, so each vector, slot or message sees either the old or the new value.
+Bits outside the listed fields read as zero and ignore writes. ``STATUS`` bits are cleared by writing 1. When a write to clear meets a new event on the same bit in the same cycle, the bit stays set. Counters saturate at their maximum. A register write while traffic flows takes effect at one cycle boundary, so each vector, slot or message sees either the old or the new value.
 
 Partition ports
 ---------------
@@ -351,7 +351,7 @@ Events are packets of one or five words. A word is transferred at each edge with
      - Beam of the partition, 0 to 3
    * - 53:46
      - ``count``
-     - Bits sliced so far
+     - Bits sliced when the header leaves
    * - 45:42
      - reserved
      - Zero
@@ -365,7 +365,7 @@ Events are packets of one or five words. A word is transferred at each edge with
      - ``start``
      - Vector index of the preamble's first sample, low 16 bits
 
-An open event is the header alone. An overlapped or finish event adds four words: bits 0 to 63 (bit 0 in bit 63), bits 64 to 111 in bits 63:16, then the low-confidence flags in the same layout. Bits not yet sliced read zero. A slot sends its open event when it slices its first bit, so a later merge cannot follow it. It sends an overlapped event when a stronger preamble begins on its beam, and a finish event after its last bit (bit 111 for a slot that slices 112 bits, see Slicing and confidence in the Biya-ADSB specification). Every slot's events leave in that order. A slot is free again once its finish event has been sent.
+An open event is the header alone. An overlapped or finish event adds four words: bits 0 to 63 (bit 0 in bit 63), bits 64 to 111 in bits 63:16, then the low-confidence flags in the same layout. The bits and flags are those sliced when the header leaves, and the rest read zero. A slot sends its open event when it slices its first bit, so a later merge cannot follow it. It sends an overlapped event when a stronger preamble begins on any beam of the partition, and a finish event after its last bit (bit 111 for a slot that slices 112 bits, see Slicing and confidence in the Biya-ADSB specification). Every slot's events leave in that order. A slot is free again once its finish event has been sent.
 
 Configuration port
 ~~~~~~~~~~~~~~~~~~
@@ -439,7 +439,7 @@ Partition registers
      - SLOTS
      - [3:0] number of reply slots
 
-Other addresses read as zero and ignore writes.
+Other addresses, and bits outside the listed fields, read as zero and ignore writes.
 
 Resets
 ------
