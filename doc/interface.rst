@@ -370,7 +370,7 @@ An open event is the header alone. An overlapped or finish event adds four words
 Configuration port
 ~~~~~~~~~~~~~~~~~~
 
-The hub drives ``cfg_req`` high for one cycle with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. For ``cfg_req`` high in cycle P, ``cfg_ack`` is high for one cycle in cycle P+3, with ``cfg_rdata`` holding the register's value for a read and zero for a write. A write has taken effect by then. A request driven before the previous one is acknowledged is ignored, except in the cycle of the acknowledge itself, where it is accepted.
+The hub drives ``cfg_req`` high for one cycle with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. For ``cfg_req`` high in cycle P, ``cfg_ack`` is high for one cycle in cycle P+3, with ``cfg_rdata`` holding the register's value for a read and zero for a write. A write has taken effect by then. The preamble tests and noise-floor updates take ``CTRL``, ``THRESH``, ``RETRIG`` and ``NOISE`` once for each vector, so a write to one of them with ``cfg_req`` high in cycle P applies to every beam of the vectors whose ``smp_valid`` is high in cycle P or later, and to no beam of an earlier vector. A request driven before the previous one is acknowledged is ignored, except in the cycle of the acknowledge itself, where it is accepted.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~

@@ -101,7 +101,7 @@ Each vector is tested once on each beam, one beam per cycle, for a preamble that
      - 1, 3, 5, 8
      - 40, 30, 20, 5
 
-The level is ``L = (p0+p1+p2+p3) >> 2``. The noise floor of each beam is a 16-bit value in 12.4 fixed point, updated on every vector as ``F = F + (((P_b(n) << 4) - F) >>> k)``, where ``>>>`` is an arithmetic shift and ``k = NOISE[3:0]``. Within a vector the floor is updated before the preamble test, and slices are taken before the beams are tested, beam 0 first. The floor used in the test is ``Fe = max(F, NOISE[15:8] << 4)``. A preamble is found when all of these hold:
+The level is ``L = (p0+p1+p2+p3) >> 2``. The noise floor of each beam is a 16-bit value in 12.4 fixed point, updated on every vector as ``F = F + (((P_b(n) << 4) - F) >>> k)``, where ``>>>`` is an arithmetic shift and ``k = NOISE[3:0]``. Within a vector the floor is updated before the preamble test, and slices are taken before the beams are tested, beam 0 first. Every beam of a vector uses the same ``CTRL``, ``THRESH``, ``RETRIG`` and ``NOISE``, which the partition takes once as the vector arrives (the cycle is given in the interface document). The floor used in the test is ``Fe = max(F, NOISE[15:8] << 4)``. A preamble is found when all of these hold:
 
 - threshold: ``(L << 8) > Fe * THRESH``;
 - pulses: ``2*p_i >= L`` for every pulse tap;

@@ -27,6 +27,20 @@ module noise_floor (
     wire [15:0] updated;
     wire [15:0] minimum;
 
+    // Take NOISE in phase 1, ahead of beam 0, so that every beam of a vector uses the same fields
+    reg [3:0] vector_shift;
+    reg [7:0] vector_minimum;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vector_shift   <= 4'd0;
+            vector_minimum <= 8'd0;
+        end else if (phase == 4'd1) begin
+            vector_shift   <= noise_shift;
+            vector_minimum <= noise_minimum;
+        end
+    end
+
     // Phases 2 to 5 measure beams 0 to 3 and the next cycle writes, in time for each beam's test
     assign measure      = (phase >= 4'd2) && (phase <= 4'd5);
     assign measure_beam = phase[1:0] - 2'd2;
@@ -51,7 +65,7 @@ module noise_floor (
 
     // Move the floor toward the new chip sum by 2^-k of the gap
     assign difference = {3'b000, sum, 4'b0000} - {1'b0, current};
-    assign step       = difference >>> noise_shift;
+    assign step       = difference >>> vector_shift;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -83,7 +97,7 @@ module noise_floor (
     endgenerate
 
     // Give the test the new floor of the beam being written, held at the configured minimum
-    assign minimum    = {4'd0, noise_minimum, 4'd0};
+    assign minimum    = {4'd0, vector_minimum, 4'd0};
     assign test_floor = (updated > minimum) ? updated : minimum;
     assign floors     = floor_value;
 

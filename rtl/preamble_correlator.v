@@ -211,6 +211,25 @@ module preamble_correlator #(
         end
     end
 
+    // Configuration of this vector's tests
+    reg       vector_detect_enable;
+    reg [7:0] vector_thresh;
+    reg [7:0] vector_retrig;
+
+    // Take the fields in phase 1, ahead of beam 0, so that a write between two beam
+    // tests of one vector waits for the next vector on every beam
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vector_detect_enable <= 1'b0;
+            vector_thresh        <= 8'd0;
+            vector_retrig        <= 8'd0;
+        end else if (phase == 4'd1) begin
+            vector_detect_enable <= detect_enable;
+            vector_thresh        <= thresh;
+            vector_retrig        <= retrig;
+        end
+    end
+
     // Second stage: threshold product, retrigger margins and the active slot's position
     /* verilator lint_off UNUSEDSIGNAL */
     wire [17:0] retrigger_product;
@@ -230,7 +249,7 @@ module preamble_correlator #(
     reg  [9:0]  active_late;
 
     // Keep the preamble's own margin for the slot it may open
-    assign retrigger_product = s1_level * retrig;
+    assign retrigger_product = s1_level * vector_retrig;
     assign own_retrig        = retrigger_product[17:4];
 
     integer index;
@@ -315,8 +334,8 @@ module preamble_correlator #(
             test_valid    <= s1_valid;
             test_beam     <= s1_beam_q;
             test_level    <= s1_level;
-            test_base_ok   <= detect_enable & primed & s1_pulses_ok;
-            test_threshold <= s1_floor * thresh;
+            test_base_ok   <= vector_detect_enable & primed & s1_pulses_ok;
+            test_threshold <= s1_floor * vector_thresh;
             test_quiet_ok <= s1_quiet_ok;
             test_active   <= s1_active;
             test_stronger <= s1_active & ({4'd0, s1_level} > active_retrig);
