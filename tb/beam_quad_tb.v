@@ -364,6 +364,8 @@ module beam_quad_tb;
     reg         seen_under    [0:MAX_REPLIES-1];
     integer     seen_distance [0:MAX_REPLIES-1];
     integer     seen_start;
+    integer     seen_level;
+    integer     seen_beam;
     integer     preambles;
     integer     slot_total;
 
@@ -472,6 +474,8 @@ module beam_quad_tb;
         // Keep one slot for each reply, from its open event to its finish event
         if (kind == 0) begin
             seen_start = evt_word[0][15:0];
+            seen_level = evt_word[0][41:32];
+            seen_beam = evt_word[0][55:54];
             seen_slot[found] = evt_word[0][61:59];
             seen_under[found] = evt_word[0][58];
         end else if (seen_open[found] == 0 || evt_word[0][61:59] != seen_slot[found]) begin
@@ -1104,6 +1108,126 @@ module beam_quad_tb;
         cfg_write(P_RETRIG, 32'h20);
     endtask
 
+    // Play one vector and, when asked, a register write whose cfg_req comes offset cycles
+    // after that vector's smp_valid (0 to 6), keeping the 11-cycle interval
+    task automatic vector_with_write(input [63:0] data, input bit with_write, input integer offset,
+                                     input [7:0] address, input [31:0] value);
+        next_valid = 1'b1;
+        next_data = data;
+        if (with_write) begin
+            fork
+                begin
+                    cycle_step;
+                    idle(1);
+                end
+                begin
+                    repeat (offset) begin
+                        @(posedge clk);
+                    end
+                    cfg_write(address, value);
+                end
+            join
+            idle(6 - offset);
+        end else begin
+            cycle_step;
+            idle(10);
+        end
+    endtask
+
+    // One reply on all four beams, while a write that lets the beams find it comes offset
+    // cycles after the smp_valid of the first vector whose test sees the whole preamble. At
+    // offset 0 the write applies to that vector. Later ones, such as offset 5, which falls
+    // between its beam tests, must wait for the next vector on every beam, whose tests open
+    // one slot on beam 1 a sample late at 4/5 of its level. Beam 3 is 0.89 times beam 1, so
+    // that a slot opened by beam 3 alone in the first vector keeps its beam and start.
+    task automatic write_inside_vector(input string name, input integer offset, input [7:0] address,
+                                       input [31:0] old_value, input [31:0] new_value);
+        integer base;
+        integer start;
+        integer n;
+        integer k;
+        integer amplitude [0:3];
+        note(name);
+        amplitude[0] = 41;
+        amplitude[1] = 61;
+        amplitude[2] = 34;
+        amplitude[3] = 54;
+        clear_replies;
+        base = vectors + 100;
+        for (k = 0; k < 4; k = k + 1) begin
+            add_reply(1'b0, base, k, amplitude[k]);
+            reply_bits[k] = reply_bits[0];
+            reply_opens[k] = k == 1;
+        end
+        mark_clean;
+        cfg_write(address, old_value);
+        evt_ready = 1'b1;
+        for (n = vectors; n <= base + 700; n = n + 1) begin
+            vector_with_write(reply_vector(n), n == base + 49, offset, address, new_value);
+        end
+        idle(50);
+        expect_outcomes(name);
+        start = offset == 0 ? base : base + 1;
+        checks = checks + 1;
+        if (seen_beam != 1 || seen_start != start % 65536) begin
+            fail($sformatf("%s: the reply on four beams opened its slot on beam %0d with start %0d and level %0d, expected beam 1 with start %0d",
+                           name, seen_beam, seen_start, seen_level, start % 65536));
+        end
+        cfg_expect(P_PREAMBLES, preambles + 1, 32'hFFFF_FFFF, {"PREAMBLES after the ", name});
+        preambles = preambles + 1;
+        cfg_expect(P_STATUS, 32'h0, 32'h7, {"STATUS after the ", name});
+    endtask
+
+    function automatic integer next_floor(input integer floor, input integer sum, input integer shift);
+        next_floor = floor + (((sum << 4) - floor) >>> shift);
+    endfunction
+
+    task automatic expect_floors(input integer expected, input string name);
+        integer beam;
+        reg [31:0] value [0:3];
+        for (beam = 0; beam < 4; beam = beam + 1) begin
+            cfg_access(1'b0, 8'h08 + 8'(beam), 32'h0, value[beam]);
+        end
+        note($sformatf("%s: floors %0d %0d %0d %0d, expected %0d", name, value[0], value[1], value[2], value[3], expected));
+        checks = checks + 1;
+        if (value[0] != expected || value[1] != expected || value[2] != expected || value[3] != expected) begin
+            fail($sformatf("%s: with the same samples on every beam the noise floors read %0d, %0d, %0d and %0d, expected %0d",
+                           name, value[0], value[1], value[2], value[3], expected));
+        end
+    endtask
+
+    // The same samples on all four beams must keep the four noise floors equal. A NOISE write
+    // 3 cycles after a smp_valid lands between the floor updates of beams 1 and 2, and applies
+    // from the next vector. One with cfg_req in the cycle of the smp_valid applies to that vector.
+    task automatic shift_inside_vector;
+        integer n;
+        integer sum;
+        integer expected;
+        note("noise-floor shift written between the floor updates of one vector");
+
+        // Bring every floor to 100 << 4 with k = 0
+        cfg_write(P_NOISE, 32'h0800);
+        for (n = 0; n < 8; n = n + 1) begin
+            vector_with_write({4{16'h0014}}, 1'b0, 0, 8'h0, 32'h0);
+        end
+        sum = 100;
+        expected = sum << 4;
+
+        // Step the samples to 40 while k becomes 3
+        for (n = 0; n < 5; n = n + 1) begin
+            vector_with_write({4{16'h0028}}, n == 0, 3, P_NOISE, 32'h0803);
+            sum = sum + 20;
+            expected = next_floor(expected, sum, n == 0 ? 0 : 3);
+        end
+        expect_floors(expected, "k written between two beams");
+
+        // Return to k = 0 with cfg_req beside the smp_valid
+        vector_with_write({4{16'h0028}}, 1'b1, 0, P_NOISE, 32'h0800);
+        expected = next_floor(expected, sum, 0);
+        expect_floors(expected, "k written with the vector");
+        cfg_write(P_NOISE, 32'h0806);
+    endtask
+
     // Assert rst_n in the middle of the cycle in which a window read returns: every output
     // register clears at once, before the next clock edge.
     task automatic reset_in_read;
@@ -1177,6 +1301,8 @@ module beam_quad_tb;
         evt_ready_mode = 0;
         evt_release = 0;
         seen_start = -1;
+        seen_level = -1;
+        seen_beam = -1;
         preambles = 0;
         evt_index = 0;
         evt_packets = 0;
@@ -1255,6 +1381,11 @@ module beam_quad_tb;
         chain_scene("chain of replies in every slot", 1'b0);
         chain_scene("weaker reply under the third of a chain", 1'b1);
         overlap_once;
+        write_inside_vector("detection enabled between the beam tests of one vector", 5, P_CTRL, 32'h0, 32'h1);
+        write_inside_vector("detection enabled a cycle after the vector", 1, P_CTRL, 32'h0, 32'h1);
+        write_inside_vector("detection enabled with the vector", 0, P_CTRL, 32'h0, 32'h1);
+        write_inside_vector("noise-floor minimum lowered between the beam tests of one vector", 5, P_NOISE, 32'hFF06, 32'h0806);
+        shift_inside_vector;
         reset_in_read;
         reply_before_start;
         cfg_expect(P_STATUS, 32'h0, 32'h7, "STATUS at the end");
