@@ -476,7 +476,7 @@ The chip's process and temperature monitor takes a square keep-out of a twelfth 
 Power
 -----
 
-Static drop must stay within 2% per rail at 1.25 times the power of the functional peak workload and of the shift workload with random fill. Drop scales with current, so this is 1.6% at the simulated power. It is shared as 1.1% for the top's grid and 0.5% for a partition's own grid. The core ring is fed by six TopMetal2 taps a rail, three on the north edge (west corner, channel line, east region) and three on the south edge (west corner, channel line, the gap beside the keep-out), each on one of the top's TopMetal1 columns. The top may not use TopMetal1 over a partition, so its vertical paths are the ring's west and east sides (about 40 um a rail), the line of the two plain channels, the east region and the gap beside the keep-out. Horizontal TopMetal2 straps join every partition's TopMetal1 straps. Inside a partition, Metal5 straps cross the SRAMs' Metal4 supply pins.
+Static drop must stay within 2% per rail at 1.25 times the power of the functional peak workload and of the shift workload with random fill. The shift workload is the testbench's run ``shift``, which shifts random data for at least as many cycles as the longest chain needs before its power window opens, so every chain holds random data throughout the window. Drop scales with current, so this is 1.6% at the simulated power. It is shared as 1.1% for the top's grid and 0.5% for a partition's own grid. The core ring is fed by six TopMetal2 taps a rail, three on the north edge (west corner, channel line, east region) and three on the south edge (west corner, channel line, the gap beside the keep-out), each on one of the top's TopMetal1 columns. The top may not use TopMetal1 over a partition, so its vertical paths are the ring's west and east sides (about 40 um a rail), the line of the two plain channels, the east region and the gap beside the keep-out. Horizontal TopMetal2 straps join every partition's TopMetal1 straps. Inside a partition, Metal5 straps cross the SRAMs' Metal4 supply pins.
 
 Scan
 ----

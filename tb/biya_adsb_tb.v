@@ -1176,10 +1176,79 @@ module biya_adsb_tb;
     // Run shift
     // ------------------------------------------------------------------
 
+    // The top's longest chain takes 845 shift cycles in its chain definitions (844
+    // flops and the cycle that the lockup latches of partitions 2 and 3 add), and a
+    // partition's chains of up to 434 flops are the first part of it. The fill rounds
+    // this up to 900, so that a rebuild with a few more flops a chain is still filled
+    // before the power window opens.
+    localparam integer SHIFT_FILL_CYCLES   = 900;
+    localparam integer SHIFT_WINDOW_CYCLES = 300;
+    localparam integer SHIFT_CYCLES        = SHIFT_FILL_CYCLES + SHIFT_WINDOW_CYCLES;
+    localparam integer SHIFT_MATCH_CYCLES  = 64;
+
+    reg [31:0] shifted_in [0:SHIFT_CYCLES-1];
+    reg [31:0] shifted_out [0:SHIFT_CYCLES-1];
+
+    // Shift cycles from a chain's scan_in to its scan_out, or 0 when no delay up to the
+    // run's length repeats the scan_in bits, possibly inverted
+    function automatic integer chain_cycles(input integer chain);
+        integer delay;
+        integer index;
+        reg     inverted;
+        reg     same;
+        chain_cycles = 0;
+        for (delay = 1; delay <= SHIFT_CYCLES - SHIFT_MATCH_CYCLES && chain_cycles == 0; delay = delay + 1) begin
+            inverted = shifted_out[delay][chain] ^ shifted_in[0][chain];
+            same = 1'b1;
+            for (index = delay; index < SHIFT_CYCLES && same; index = index + 1) begin
+                same = (shifted_out[index][chain] ^ shifted_in[index - delay][chain]) == inverted;
+            end
+            if (same) begin
+                chain_cycles = delay;
+            end
+        end
+    endfunction
+
+    // Measure every chain where scan_out carries data in the window
+    // The RTL ties scan_out low, and the top's netlist shifts only zeros into its own
+    // flops while the partitions are simulated as RTL, so the chains are measured only
+    // where scan_out changes in the window.
+    task automatic check_chain_fill;
+        integer chain;
+        integer cycle_index;
+        integer cycles;
+        integer longest;
+        reg     moving;
+        moving = 1'b0;
+        for (cycle_index = SHIFT_FILL_CYCLES + 1; cycle_index < SHIFT_CYCLES; cycle_index = cycle_index + 1) begin
+            moving = moving | (shifted_out[cycle_index] != shifted_out[SHIFT_FILL_CYCLES]);
+        end
+        if (!moving) begin
+            note("scan_out holds still in the window, so the chains are not measured");
+            return;
+        end
+
+        longest = 0;
+        for (chain = 0; chain < 32; chain = chain + 1) begin
+            cycles = chain_cycles(chain);
+            checks = checks + 1;
+            if (cycles == 0) begin
+                fail($sformatf("chain %0d: scan_out[%0d] never repeats the bits of scan_in[%0d]", chain, chain, chain));
+            end else if (cycles > SHIFT_FILL_CYCLES) begin
+                fail($sformatf("chain %0d needs %0d shift cycles, more than the fill of %0d", chain, cycles, SHIFT_FILL_CYCLES));
+            end
+            if (cycles > longest) begin
+                longest = cycles;
+            end
+        end
+        note($sformatf("the first random bit reaches the end of the longest chain in shift cycle %0d", longest));
+        $display("FIGURE shift_chain_cycles %0d", longest);
+    endtask
+
     task automatic run_shift;
-        integer count;
-        integer bit_index;
-        watchdog_ns = 40000.0;
+        integer cycle_index;
+        real    window_from_ns;
+        watchdog_ns = 80000.0;
         clk_run = 1'b0;
         hclk_run = 1'b0;
         test_mode = 1'b1;
@@ -1202,44 +1271,40 @@ module biya_adsb_tb;
         @(posedge tclk_top);
         #5.0;
         scan_en = 1'b1;
-        note("shifting random data through every chain");
-        fork
-            begin
-                for (count = 0; count < 320; count = count + 1) begin
-                    @(posedge tclk_q0);
-                    #2.0 scan_in[7:0] = $urandom;
-                end
+
+        // Shift random data, one cycle from each tclk_top edge
+        // Each partition's scan_in changes 2 ns after its own clock rises.
+        note($sformatf("filling every chain with %0d cycles of random data", SHIFT_FILL_CYCLES));
+        window_from_ns = 0.0;
+        for (cycle_index = 0; cycle_index < SHIFT_CYCLES; cycle_index = cycle_index + 1) begin
+            @(posedge tclk_top);
+            if (cycle_index == SHIFT_FILL_CYCLES) begin
+                window_from_ns = $realtime - 1.0;
+                note($sformatf("power window of %0d cycles with every chain full", SHIFT_WINDOW_CYCLES));
             end
-            begin
-                for (count = 0; count < 320; count = count + 1) begin
-                    @(posedge tclk_q1);
-                    #2.0 scan_in[15:8] = $urandom;
-                end
+            #1.0;
+            shifted_out[cycle_index] = scan_out;
+            checks = checks + 1;
+            if ($isunknown(scan_out) || $isunknown(msg_valid) || $isunknown(msg_data)
+                || $isunknown(ahb_hreadyout) || $isunknown(ahb_hresp) || $isunknown(ahb_hrdata)) begin
+                fail("an output is unknown during shift");
             end
-            begin
-                for (count = 0; count < 320; count = count + 1) begin
-                    @(posedge tclk_q2);
-                    #2.0 scan_in[23:16] = $urandom;
-                end
-            end
-            begin
-                for (count = 0; count < 320; count = count + 1) begin
-                    @(posedge tclk_q3);
-                    #2.0 scan_in[31:24] = $urandom;
-                end
-            end
-            begin
-                for (count = 0; count < 320; count = count + 1) begin
-                    @(posedge tclk_top);
-                    #1.0;
-                    checks = checks + 1;
-                    if ($isunknown(scan_out) || $isunknown(msg_valid) || $isunknown(msg_data)
-                        || $isunknown(ahb_hreadyout) || $isunknown(ahb_hresp) || $isunknown(ahb_hrdata)) begin
-                        fail("an output is unknown during shift");
-                    end
-                end
-            end
-        join
+            @(posedge tclk_q0);
+            #2.0 scan_in[7:0] = $urandom;
+            @(posedge tclk_q1);
+            #2.0 scan_in[15:8] = $urandom;
+            @(posedge tclk_q2);
+            #2.0 scan_in[23:16] = $urandom;
+            @(posedge tclk_q3);
+            #2.0 scan_in[31:24] = $urandom;
+            shifted_in[cycle_index] = scan_in;
+        end
+
+        // Close the window at the end of the last shift cycle
+        $display("FIGURE shift_fill_cycles %0d", SHIFT_FILL_CYCLES);
+        $display("FIGURE shift_window_from_ns %0d", $rtoi(window_from_ns));
+        $display("FIGURE shift_window_to_ns %0d", $rtoi(window_from_ns) + 40 * SHIFT_WINDOW_CYCLES);
+        check_chain_fill;
 
         // End with the dead cycle and one aligned capture pulse
         note("dead cycle and capture");
@@ -1252,7 +1317,7 @@ module biya_adsb_tb;
         if ($isunknown(scan_out) || $isunknown(msg_valid) || $isunknown(ahb_hreadyout)) begin
             fail("an output is unknown after capture");
         end
-        note("320 shift cycles done");
+        note($sformatf("%0d shift cycles done", SHIFT_CYCLES));
     endtask
 
     // One aligned capture cycle of 40 ns, inputs held from before the rising edge
