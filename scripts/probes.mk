@@ -11,7 +11,7 @@ PROBE_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(wildcard $(PROBE_ROOT)/tb/cells/*.v)
 
-.PHONY: probe-bench probe-bench-bad probe-bench-run-bad
+.PHONY: probe-bench probe-bench-bad probe-bench-run-bad probe-shift-fill
 
 # Build the bench with RTL_PROBES on a file list: name, files
 # The build reaches inside the design, which sign-off's own builds of the
@@ -55,9 +55,11 @@ probe-bench: $(PROBE_DIR)/rtl/obj/bench
 # The bad cases, each switched on by a plusarg in its own run: the pass
 # engine's bank digit of time bits 23:22 read wrongly, which the time base
 # preset reaches in run lead (sign-off's surviving mutant at
-# pass_sequencer.v:101), and a merge that holds back every second word of a
-# packet, which the load-wait probe reports in run workload
-PROBE_BAD = $(PROBE_DIR)/bad/pass_sequencer.v $(PROBE_DIR)/bad/event_merge.v
+# pass_sequencer.v:101), a merge that holds back every second word of a
+# packet, which the load-wait probe reports in run workload, and stand-in
+# chains of 950 flops at scan_out, which run shift must measure as longer than
+# its fill
+PROBE_BAD = $(PROBE_DIR)/bad/pass_sequencer.v $(PROBE_DIR)/bad/event_merge.v $(PROBE_DIR)/bad/biya_adsb.v
 
 $(PROBE_DIR)/bad/pass_sequencer.v: $(PROBE_ROOT)/rtl/pass_sequencer.v $(PROBE_ROOT)/tests/cases/probe_bank_digit.sed
 	mkdir -p $(dir $@)
@@ -69,14 +71,33 @@ $(PROBE_DIR)/bad/event_merge.v: $(PROBE_ROOT)/rtl/event_merge.v $(PROBE_ROOT)/te
 	sed -f $(PROBE_ROOT)/tests/cases/probe_load_wait.sed $< > $@
 	! cmp -s $< $@
 
+$(PROBE_DIR)/bad/biya_adsb.v: $(PROBE_ROOT)/rtl/biya_adsb.v $(PROBE_ROOT)/tests/cases/probe_long_chain.sed
+	mkdir -p $(dir $@)
+	sed -f $(PROBE_ROOT)/tests/cases/probe_long_chain.sed $< > $@
+	! cmp -s $< $@
+
 $(PROBE_DIR)/bad/obj/bench: $(PROBE_SOURCES) $(PROBE_MODELS) $(PROBE_BAD)
-	$(call probe_build,bad,$(filter-out %/pass_sequencer.v %/event_merge.v,$(PROBE_SOURCES)) $(PROBE_BAD))
+	$(call probe_build,bad,$(filter-out %/pass_sequencer.v %/event_merge.v %/biya_adsb.v,$(PROBE_SOURCES)) $(PROBE_BAD))
 
 probe-bench-bad: $(PROBE_DIR)/bad/obj/bench
 	! $(MAKE) -f $(PROBE_ROOT)/scripts/probes.mk --no-print-directory probe-bench-run-bad
 	grep -q "^ERROR.*lead: " $(PROBE_DIR)/bad/lead.log
 	grep -q "^ERROR.*waits for an event word" $(PROBE_DIR)/bad/workload.log
+	$(MAKE) -f $(PROBE_ROOT)/scripts/probes.mk --no-print-directory probe-shift-fill
 	@echo "Probe bench: the bad cases fail as they must"
+
+# Run shift on stand-in chains of 900 flops, which its fill covers, and of 950
+probe-shift-fill: $(PROBE_DIR)/bad/obj/bench
+	cd $(PROBE_ROOT) && for length in 900 950; do \
+		$(PROBE_DIR)/bad/obj/bench +verilator+seed+1 +test=shift +stand_in_chain=$$length +period_ns=8.695 \
+			> $(PROBE_DIR)/bad/shift_$$length.log 2>&1; \
+		echo "Probe bench: run shift on chains of $$length flops: $$(grep -h "^FIGURE shift_chain_cycles" $(PROBE_DIR)/bad/shift_$$length.log) $$(grep "^BENCH" $(PROBE_DIR)/bad/shift_$$length.log | tail -n 1)"; \
+		grep -m 3 "^ERROR" $(PROBE_DIR)/bad/shift_$$length.log; \
+	done; true
+	grep -q "^FIGURE shift_chain_cycles 900" $(PROBE_DIR)/bad/shift_900.log
+	test "$$(grep "^BENCH" $(PROBE_DIR)/bad/shift_900.log | tail -n 1)" = "BENCH PASS"
+	grep -q "^ERROR.*chain 0 needs 950 shift cycles, more than the fill of 900" $(PROBE_DIR)/bad/shift_950.log
+	grep -q "^BENCH FAIL" $(PROBE_DIR)/bad/shift_950.log
 
 probe-bench-run-bad:
 	$(call probe_runs,bad,lead:bad_bank_digit workload:bad_load_wait)
