@@ -242,7 +242,7 @@ Addresses are byte addresses on ``ahb_haddr``. Reset values apply after ``rst_n`
      -
      - Word ``haddr[10:3]``, lower half at ``haddr[2]`` = 0. An access while a pass runs ends with ERROR. Writes end with ERROR
 
-Bits outside the listed fields read as zero and ignore writes. ``STATUS`` bits are cleared by writing 1. When a write to clear meets a new event on the same bit in the same cycle, the bit stays set. Counters saturate at their maximum. A register write while traffic flows takes effect at one cycle boundary, so each vector, slot or message sees either the old or the new value.
+Bits outside the listed fields read as zero and ignore writes. ``STATUS`` bits are cleared by writing 1. When a write to clear meets a new event on the same bit in the same cycle, the bit stays set. Counters saturate at their maximum. A register write while traffic flows takes effect at one cycle boundary, so each vector, slot or message sees either the old or the new value of any register other than the partitions' ``CONF``.
 
 Partition ports
 ---------------
@@ -402,7 +402,7 @@ Partition registers
      - ``CONF``
      - RW
      - 0x40
-     - [7:0] low-confidence fraction of the level, in 1/256
+     - [7:0] low-confidence fraction of the level, in 1/256. Applies to each bit sliced after the write has taken effect, so a write during a reply gives its later bits the new threshold.
    * - 0x04
      - ``NOISE``
      - RW
