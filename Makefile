@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 LEVELS := beam_quad biya_adsb
 
-.PHONY: all cases expected model bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks clean
+.PHONY: restore-dates all cases expected model bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks clean
 
 all: bench
 
@@ -14,6 +14,10 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/probes.mk
 include scripts/equiv.mk
+
+# Date sources that a surviving build already used back, before make runs a stage
+restore-dates:
+	scripts/restore_dates.sh
 
 # Test cases and the reference model
 cases:

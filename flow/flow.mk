@@ -4,7 +4,11 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
 # Run ORFS for one level with every result under build/flow/LEVEL
-orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+# The commit that the run starts from is kept for scripts/restore_dates.sh.
+orfs = mkdir -p $(PROJECT_ROOT)/build/flow/$(1) && \
+	{ git -C $(PROJECT_ROOT) diff --quiet HEAD && git -C $(PROJECT_ROOT) rev-parse HEAD || echo uncommitted; } \
+	> $(PROJECT_ROOT)/build/flow/$(1)/source_commit && \
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(PROJECT_ROOT)/build/flow/$(1) \
 	PROJECT_ROOT=$(PROJECT_ROOT)
