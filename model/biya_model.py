@@ -414,6 +414,10 @@ class Top:
             weight[:, 0] = real[samples].sum(axis=0) >> 4
             weight[:, 1] = imag[samples].sum(axis=0) >> 4
 
+        # decode none of B's bits without a signature
+        if not weight.any():
+            usable = False
+
         # combine the beams and slice B again
         decoded = {}
         for i in range(length_b if usable else 0):
@@ -428,7 +432,7 @@ class Top:
                 c_im = int((weight[:, 0] * h_q - weight[:, 1] * h_i).sum())
                 sums.append(chip_magnitude(c_re, c_im))
             bit = 1 if sums[0] > sums[1] else 0
-            flag = 1 if abs(sums[0] - sums[1]) < (((sums[0] + sums[1]) * self.config.pass_conf) >> 8) else 0
+            flag = 1 if sums[0] == sums[1] or abs(sums[0] - sums[1]) < (((sums[0] + sums[1]) * self.config.pass_conf) >> 8) else 0
             decoded[i] = (bit, flag)
         return decoded, store, window, lead
 

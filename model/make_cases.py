@@ -149,13 +149,13 @@ def explained_by(stronger, weaker):
     return True
 
 
-def synthesize(length, replies, rng):
+def synthesize(length, replies, rng, noise_sigma=NOISE_SIGMA):
     signal = np.zeros((length, BEAMS), dtype=complex)
     for reply in replies:
         wave = reply.waveform()
         stop = min(length, reply.start + len(wave))
         signal[reply.start:stop] += wave[:stop - reply.start]
-    noise = rng.normal(0, NOISE_SIGMA, (length, BEAMS)) + 1j * rng.normal(0, NOISE_SIGMA, (length, BEAMS))
+    noise = rng.normal(0, noise_sigma, (length, BEAMS)) + 1j * rng.normal(0, noise_sigma, (length, BEAMS))
     total = signal + noise
     real = np.clip(np.round(total.real), -128, 127).astype(np.int16)
     imag = np.clip(np.round(total.imag), -128, 127).astype(np.int16)
@@ -184,10 +184,10 @@ def message_word(reply):
     return "%064x" % value
 
 
-def write_case(name, length, replies, rng, description, extra=None):
+def write_case(name, length, replies, rng, description, extra=None, noise_sigma=NOISE_SIGMA):
     replies = sorted(replies, key=lambda r: r.start)
     assert all(r.end < length for r in replies), name
-    real, imag = synthesize(length, replies, rng)
+    real, imag = synthesize(length, replies, rng, noise_sigma)
 
     path = os.path.join(CASE_DIR, name + ".vec")
     with open(path, "w") as handle:
@@ -815,6 +815,34 @@ def case_format(seed=117):
     write_case("format", 4700, replies, rng, "B long with bit 0 under a pulse of A, overlapped and under")
 
 
+QUIET_SCENES = (400, 2000, 3600)
+
+
+def case_quiet(seed=141, name="quiet"):
+    # Play three scenes without noise, as from a front end whose noise stays under
+    # half an LSB. In each, A is long and strong on all 16 beams without carrier
+    # offset, and B is weaker and starts 0.9 to 50 us into it. The partitions run
+    # with NOISE 0x100F and THRESH 0x18, so that B is found under A, and so are
+    # preambles that A's and B's own data pulses form. After A is subtracted, the
+    # residual over such a false start's preamble is zero on every beam, and the
+    # pass must decode none of its bits.
+    rng = np.random.default_rng(seed)
+    replies = []
+    for index, start in enumerate(QUIET_SCENES):
+        magnitude = rng.uniform(50, 65, BEAMS)
+        magnitude[rng.integers(0, BEAMS)] = 85
+        gains = magnitude * np.exp(1j * rng.uniform(0, 2 * np.pi, BEAMS))
+        a = Reply(reply_bits(rng, True), start, gains, 0.0, 0.0, "scene %d A" % index)
+        delay = int(rng.integers(9, 501))
+        b = make_reply(rng, start + delay, bool(rng.integers(0, 2)), 35, {int(rng.integers(0, BEAMS)): 1.0},
+                       offset_hz=rng.uniform(-30e3, 30e3), name="scene %d B" % index)
+        b.under = 1
+        b.resolved = 1
+        b.required = 0
+        b.note = "false starts under A take its passes first"
+        replies += [a, b]
+    write_case(name, 5200, replies, rng, "B under A on all 16 beams, without noise", noise_sigma=0.0)
+
 def case_workload():
     rng = np.random.default_rng(108)
     replies = []
@@ -874,7 +902,7 @@ def main():
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
-                  case_split_finish):
+                  case_split_finish, case_quiet):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

@@ -23,7 +23,9 @@ module chip_combiner (
 );
 
     wire [351:0] chip_hold;
+    wire [287:0] weight_input;
     wire [287:0] weight;
+    reg          weight_present;
     reg  [7:0]   confidence_fraction;
 
     reg          product_active;
@@ -80,6 +82,7 @@ module chip_combiner (
 
     wire second_valid = magnitude_valid & tag_magnitude[7];
     wire first_valid = magnitude_valid & ~tag_magnitude[7];
+    wire decision_write = decision_ready & weight_present;
 
     clock_gate u_hold_gate (.clk(clk), .enable(chip_load), .scan_en(scan_en), .gated_clk(hold_clk));
     clock_gate u_weight_gate (.clk(clk), .enable(weight_load), .scan_en(scan_en), .gated_clk(weight_clk));
@@ -89,7 +92,7 @@ module chip_combiner (
     clock_gate u_first_gate (.clk(clk), .enable(first_valid), .scan_en(scan_en), .gated_clk(first_clk));
     clock_gate u_decision_gate (.clk(clk), .enable(second_valid), .scan_en(scan_en), .gated_clk(decision_clk));
     clock_gate u_threshold_gate (.clk(clk), .enable(serial_active | second_valid), .scan_en(scan_en), .gated_clk(threshold_clk));
-    clock_gate u_result_gate (.clk(clk), .enable(decision_ready), .scan_en(scan_en), .gated_clk(result_clk));
+    clock_gate u_result_gate (.clk(clk), .enable(decision_write), .scan_en(scan_en), .gated_clk(result_clk));
 
     // Load chip sums and beam weights
     genvar component;
@@ -110,14 +113,26 @@ module chip_combiner (
                 if (!rst_n) begin
                     component_weight <= 9'd0;
                 end else begin
-                    component_weight <= chip_sum[14*component+8:14*component];
+                    component_weight <= weight_input[9*component+8:9*component];
                 end
             end
 
+            assign weight_input[9*component+8:9*component] = chip_sum[14*component+8:14*component];
             assign chip_hold[11*component+10:11*component] = hold;
             assign weight[9*component+8:9*component] = component_weight;
         end
     endgenerate
+
+    // Note whether the signature holds any energy
+    // A residual of zero over B's preamble gives a weight of zero on every beam,
+    // and every chip magnitude of the pass is then zero. Such a pass decides no bit.
+    always @(posedge weight_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weight_present <= 1'b0;
+        end else begin
+            weight_present <= |weight_input;
+        end
+    end
 
     // Run five product cycles per chip
     // Chips come at least five reads apart, so a chip's last step meets the
@@ -418,7 +433,8 @@ module chip_combiner (
     end
 
     // Write each decided bit, and keep the range of decided bits, which is contiguous and in order
-    wire       low_confidence = {1'b0, decision_difference} < threshold_acc[31:8];
+    // A tie is low-confidence also where the threshold rounds to zero.
+    wire       low_confidence = ({1'b0, decision_difference} < threshold_acc[31:8]) | (decision_difference == 23'd0);
     wire [7:0] merged_bits = (assembled_bits & ~decision_lane) | ({8{decision_value}} & decision_lane);
     wire [7:0] merged_conf = (assembled_conf & ~decision_lane) | ({8{low_confidence}} & decision_lane);
 
@@ -442,7 +458,7 @@ module chip_combiner (
             reg [7:0] byte_bits;
             reg [7:0] byte_conf;
 
-            clock_gate u_byte_gate (.clk(clk), .enable(decision_ready & decision_byte[byte_index]), .scan_en(scan_en), .gated_clk(byte_clk));
+            clock_gate u_byte_gate (.clk(clk), .enable(decision_write & decision_byte[byte_index]), .scan_en(scan_en), .gated_clk(byte_clk));
 
             always @(posedge byte_clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -467,7 +483,7 @@ module chip_combiner (
         end else begin
             if (pass_start) begin
                 result_any <= 1'b0;
-            end else if (decision_ready) begin
+            end else if (decision_write) begin
                 result_any <= 1'b1;
                 if (!result_any) begin
                     result_first <= decision_bit;

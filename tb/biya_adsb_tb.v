@@ -1837,6 +1837,7 @@ module biya_adsb_tb;
 
     localparam integer MAX_EXPECTED = 256;
     localparam integer MAX_TIMED = 4;
+    localparam integer MAX_WRITES = 4;
     localparam integer TIMED_MARGIN = 10;
 
     reg [255:0] exp_line [0:MAX_EXPECTED];
@@ -1847,8 +1848,8 @@ module biya_adsb_tb;
     integer     mdl_passes;
     integer     mdl_skips;
     integer     mdl_write_count;
-    reg [15:0]  mdl_write_addr;
-    reg [31:0]  mdl_write_data;
+    reg [15:0]  mdl_write_addr [0:MAX_WRITES-1];
+    reg [31:0]  mdl_write_data [0:MAX_WRITES-1];
     integer     mdl_timed_count;
     integer     mdl_timed_vector [0:MAX_TIMED-1];
     reg [15:0]  mdl_timed_addr [0:MAX_TIMED-1];
@@ -1892,7 +1893,18 @@ module biya_adsb_tb;
         while (more && !$feof(handle)) begin
             text = "";
             void'($fgets(text, handle));
-            if ($sscanf(text, "// register writes %h=%h", mdl_write_addr, mdl_write_data) == 2) begin
+            // Try the longest list first, since a scan that runs out of text returns -1
+            if ($sscanf(text, "// register writes %h=%h %h=%h %h=%h %h=%h", mdl_write_addr[0], mdl_write_data[0],
+                        mdl_write_addr[1], mdl_write_data[1], mdl_write_addr[2], mdl_write_data[2],
+                        mdl_write_addr[3], mdl_write_data[3]) == 8) begin
+                mdl_write_count = 4;
+            end else if ($sscanf(text, "// register writes %h=%h %h=%h %h=%h", mdl_write_addr[0], mdl_write_data[0],
+                                 mdl_write_addr[1], mdl_write_data[1], mdl_write_addr[2], mdl_write_data[2]) == 6) begin
+                mdl_write_count = 3;
+            end else if ($sscanf(text, "// register writes %h=%h %h=%h", mdl_write_addr[0], mdl_write_data[0],
+                                 mdl_write_addr[1], mdl_write_data[1]) == 4) begin
+                mdl_write_count = 2;
+            end else if ($sscanf(text, "// register writes %h=%h", mdl_write_addr[0], mdl_write_data[0]) == 2) begin
                 mdl_write_count = 1;
             end else begin
                 // Take the model's count of completed passes where the line gives one
@@ -2281,12 +2293,19 @@ module biya_adsb_tb;
         end
     endtask
 
+    // Make the register writes that the model made before the case's first vector
+    task automatic model_writes;
+        integer index;
+        for (index = 0; index < mdl_write_count; index = index + 1) begin
+            note($sformatf("case %s: write 0x%08h to 0x%04h as the model did", case_name, mdl_write_data[index],
+                           mdl_write_addr[index]));
+            ahb_write(mdl_write_addr[index], mdl_write_data[index]);
+        end
+    endtask
+
     task automatic run_case_simple(input string name, input integer ready_pattern);
         load_case(name);
-        if (mdl_write_count > 0) begin
-            note($sformatf("case %s: write 0x%08h to 0x%04h as the model did", name, mdl_write_data, mdl_write_addr));
-            ahb_write(mdl_write_addr, mdl_write_data);
-        end
+        model_writes;
         ready_mode = ready_pattern;
         ready_percent = 60;
         first_got = got_count;
@@ -2325,6 +2344,7 @@ module biya_adsb_tb;
     endtask
 
     task automatic run_under;
+        integer q;
         watchdog_ns = 3.0e6;
         start_functional(100.0);
         run_case_simple("under", 0);
@@ -2342,6 +2362,16 @@ module biya_adsb_tb;
         // Start again from reset and confirm 33 addresses, one more than the address table holds
         start_functional(60.0);
         run_case_simple("address_age", 1);
+        check_sticky("after address_age", 1'b1);
+
+        // Start again from reset for false starts under A without noise, where B's signature is zero
+        // Those false starts fill every slot of some partitions.
+        start_functional(60.0);
+        for (q = 0; q < 4; q = q + 1) begin
+            part_may[q] = part_may[q] | S_SLOT_FULL;
+        end
+        top_may = top_may | S_PARTITION_ERROR;
+        run_case_simple("quiet", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
@@ -2385,9 +2415,7 @@ module biya_adsb_tb;
     task automatic full_slots;
         start_functional(60.0);
         load_case("full_slots");
-        if (mdl_write_count > 0) begin
-            ahb_write(mdl_write_addr, mdl_write_data);
-        end
+        model_writes;
         first_got = got_count;
         scene_playing = 1'b1;
         fork
