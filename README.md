@@ -40,7 +40,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 Closed at this commit:
 
 - The preamble test's configuration (`CTRL.detect_enable`, `THRESH`, `RETRIG`, the `NOISE` minimum and shift) is taken once per vector, so every beam of a vector sees the same values. Scenes of run `partition` in the partition bench write `CTRL` and `NOISE` 0 to 6 cycles after a vector's `smp_valid`. They fail on the RTL of commit f47df5f with 8 errors (a slot opened on beam 3 instead of beam 1, noise floors of 2272, 2272, 2108 and 2108) and pass on this commit's RTL. `make ci` passed on this machine at commit 87da561 (23 passed, about 40 minutes with other work beside it), and sign-off's bench passes at both levels with the longer shift run (21 and 15 runs).
-- A pass whose signature for B is zero on every beam decodes none of B's bits, and a re-decoded bit from two equal chip magnitudes is low-confidence (`rtl/chip_combiner.v`). Case `quiet` in run `under` plays scenes without noise in which a false start's preamble lies on A's pulses, so its residual and signature are zero. The run fails on the RTL of commit f47df5f, which queues that false start as a format 0 message of zeros with good parity, and passes on this commit's RTL. No message of the bench holds a re-decoded tie, so the bench does not check the tie rule.
+- A pass whose signature for B is zero on every beam decodes none of B's bits, and a re-decoded bit from two equal chip magnitudes is low-confidence (`rtl/chip_combiner.v`). Case `quiet` in run `under` plays scenes without noise in which a false start's preamble lies on A's pulses, so its residual and signature are zero. The run fails on the RTL of commit f47df5f, which queues that false start as a format 0 message of zeros with good parity, and passes on this commit's RTL. No message of the bench holds a re-decoded tie, so the bench does not check the tie rule. Sign-off's bench, coverage and mutants checks pass at the top with it (99.3% of lines, 98.3% of branches, 27 of 30 mutants and 19 of 20 in control logic). The twelve runs take 61 to 63 s in all, over the 40 s that sign-off advises for its gate simulation and mutants.
 - The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). Neither has been run on a layout at these bounds.
 
 - Specification, interface, review table, reference model and test cases.
