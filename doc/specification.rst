@@ -213,8 +213,11 @@ The scheduler offers passes after every event that it takes and after every pass
 - A is finished and passed parity (after repair);
 - B has a lower level than A, and its span overlaps A's span;
 - B is marked overlapped or under, or finished with failed parity, and its message is not yet decided;
+- if B is marked overlapped or under, the partition of B's beam has opened A;
 - no pass has yet been run or skipped for this pair;
 - ``CTRL.pass_enable`` is set and the pass engine is idle.
+
+A mark of overlapped or under comes from a stronger reply that holds a slot in the partition of B's beam. A pass subtracts only A, so it cannot help a marked B whose partition never opened A. Such a B is not a candidate of A, and it does not keep A's entry from being freed. A B that is only finished with failed parity has no known interferer and is a candidate of every stronger reply whose span overlaps its own.
 
 Of several A the one that ends first is offered first, and for it the B with the highest level is taken (the lowest entry of equal levels). The engine is busy from dispatch until its result is merged. A pass whose first samples would be overwritten before they are read and written back is skipped: it is dispatched only if ``t0 + 1536 - N >= 32``, where ``t0`` is the first sample that it reads (``tA - 80`` with a lead-in, else ``tA``) and ``N`` is the number of vectors accepted before the cycle of the test. A skipped pass increments ``PASS_SKIPS`` and sets ``STATUS.pass_skip``. The margin of 32 vectors (352 cycles at the full rate) covers the setup, the lead-in and the first residual write. After that the pass moves through the window about seven times faster than new vectors arrive, so no later sample is overwritten first.
 
@@ -347,7 +350,7 @@ A pass over a 1,200-sample window takes 1,980 to 2,035 cycles in the test cases,
 Ring deadline
 ~~~~~~~~~~~~~
 
-The ring holds 1,536 vectors (153.6 us). When a long reply A ends, its first sample is 120 us old, so 33.6 us remain, or 25.6 us with a lead-in. A pass of 3,000 cycles lasts 26.1 us at 115 MHz, but it reads its samples in time order and reaches the oldest first, so the dispatch margin of 32 vectors in the rule above is enough. A long reply with a lead-in may therefore wait up to about 22 us for an earlier pass, and one without a lead-in about 30 us. Two collisions that end 1 us apart are served back to back.
+The ring holds 1,536 vectors (153.6 us). When a long reply A ends, its first sample is 120 us old, so 33.6 us remain, or 25.6 us with a lead-in. A pass of 3,000 cycles lasts 26.1 us at 115 MHz, but it reads its samples in time order and reaches the oldest first, so the dispatch margin of 32 vectors in the rule above is enough. A long reply with a lead-in may therefore wait up to about 22 us for an earlier pass, and one without a lead-in about 30 us. Two collisions that end 1 us apart in different partitions are served back to back, provided that neither stronger reply was opened by the partition of the other collision's weaker reply. The first A to end takes its own B, finds no other B at the next offer, and the second A follows with the other B. With both pairs long and each B ahead of its A, a first pass of 2,035 cycles leaves the second pass 48 vectors of margin at its skip test, 16 more than it needs. A first pass longer than about 2,200 cycles would have the second one skipped.
 
 Carrier offset
 ~~~~~~~~~~~~~~

@@ -772,6 +772,20 @@ def case_split_finish(seed=133):
                "B's two partitions finish 56 us apart, with A's pass for B between them")
 
 
+def case_two_collisions(seed=134):
+    # Two collisions at the full rate, B long under A long in partition 0 and again in
+    # partition 1. Each B begins 250 or 220 samples before its A, and A2 ends 10 samples
+    # after A1. The levels fall from A1 to A2 to B1 to B2, so B2 overlaps A1 in time and
+    # is weaker, but A1 is absent from partition 1. Only A2's pass can resolve B2.
+    rng = np.random.default_rng(seed)
+    replies = pair(rng, "collision 1", 500, True, True, 250, 70, 2, 2, 20 * np.log10(70 / 26),
+                   b_first=True, weak=(0.01, 0.06))
+    replies += pair(rng, "collision 2", 540, True, True, 220, 58, 5, 5, 20 * np.log10(58 / 22),
+                    b_first=True, weak=(0.01, 0.06))
+    write_case("two_collisions", 2800, replies, rng,
+               "two collisions in partitions 0 and 1 that end 1 us apart, A1 stronger than both B")
+
+
 def beam_load(replies, first, last, guard=100):
     # Count the samples in which each beam already carries a strong reply
     load = np.zeros(BEAMS)
@@ -874,7 +888,7 @@ def main():
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
-                  case_split_finish):
+                  case_split_finish, case_two_collisions):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

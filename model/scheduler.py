@@ -479,7 +479,10 @@ class Scheduler:
                     if not record.busy or index == self.work_index or not self.overlaps(work, record):
                         continue
                     paired = (record.paired >> self.work_index) & 1
-                    if record.level < work.level and not paired and not record.msg_done:
+
+                    # Take a marked B only when its partition opened A, where the reply that marked it holds a slot
+                    apart = (record.overlapped or record.under) and not (work.opened >> (record.beam // 4)) & 1
+                    if record.level < work.level and not paired and not record.msg_done and not apart:
                         self.weaker_pending = True
                         if ((record.overlapped or record.under or (record.fin() and not record.pok))
                                 and not self.b_busy(index)):

@@ -160,6 +160,7 @@ module scheduler (
     reg             late_b_busy;
     reg             late_effective_long;
     reg             late_quad_open;
+    reg             late_apart;
     reg [15:0]      late_offset;
 
     // Scan state and results
@@ -410,6 +411,7 @@ module scheduler (
             late_b_busy <= 1'b0;
             late_effective_long <= 1'b0;
             late_quad_open <= 1'b0;
+            late_apart <= 1'b0;
             late_offset <= 16'd0;
         end else begin
             late_valid <= probe_valid && scan_loop;
@@ -425,6 +427,7 @@ module scheduler (
             late_b_busy <= probe_b_busy;
             late_effective_long <= probe_effective_long;
             late_quad_open <= (probe[F_OPENED +: 4] & ~probe[F_FINISHED +: 4] & quad_bit) != 4'd0;
+            late_apart <= (probe_overlapped || probe_under) && !work_opened[probe[F_BEAM + 2 +: 2]];
             late_offset <= probe_start - start_reference;
         end
     end
@@ -439,10 +442,13 @@ module scheduler (
     assign late_overlaps = ($signed(late_offset) <= $signed(work_effective_long ? 16'sd1199 : 16'sd639))
                         && ($signed(late_offset) >= $signed(late_effective_long ? -16'sd1199 : -16'sd639));
     assign late_other = late_valid && late_busy && (late_index != work_index) && late_overlaps;
-    assign late_weaker_target = late_other && (late_level < work_level) && !late_paired
+
+    // Take a marked B only when its partition opened A. The reply that marked it holds a slot
+    // there, and a pass for a stronger reply from elsewhere cannot remove it.
+    assign late_weaker_target = late_other && (late_level < work_level) && !late_paired && !late_apart
                              && (late_overlapped || late_under || (late_fin && !late_pok))
                              && !late_msg_done && !late_b_busy;
-    assign late_weaker_pending = late_other && (late_level < work_level) && !late_paired && !late_msg_done;
+    assign late_weaker_pending = late_other && (late_level < work_level) && !late_paired && !late_msg_done && !late_apart;
     assign late_stronger_active = late_other && (late_level > work_level)
                                && (!late_fin || (late_pok && pass_enable && !work_paired[late_index]));
 

@@ -2321,6 +2321,11 @@ module biya_adsb_tb;
         // Start again from reset for a pass that merges between the finishes of B's two partitions
         start_functional(60.0);
         run_case_simple("split_finish", 1);
+        check_sticky("after split_finish", 1'b1);
+
+        // Start again from reset for two collisions in two partitions that end 1 us apart
+        start_functional(60.0);
+        run_case_simple("two_collisions", 1);
         check_sticky("end of run", 1'b1);
     endtask
 

@@ -44,7 +44,7 @@ Closed at this commit:
 
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 41,092 cells without buffers and ties and 47,953 with them, over the size check's ceiling of 42,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
-- The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 41 passes and 21 skips at each, `FIGURE pass_cycles 2023`, `FIGURE sample_interval 11`, with the second review's changes S4 to S6 merged, at commit 669d188). Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe). Sign-off's coverage check reads 99.4% of lines and 99.3% of branches at the partition, and its mutants check passes at both levels (partition 30 of 30 and 18 of 20 in control logic; the top's survivors are listed below).
+- The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 24 passes and 2 skips at each, `FIGURE pass_cycles 2035`, `FIGURE sample_interval 11`). Before the scheduler paired a marked weaker reply only with a stronger reply that its partition opened, the same run gave the same 23 messages with 41 passes and 21 skips. Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe). Sign-off's coverage check reads 99.4% of lines and 99.3% of branches at the partition, and its mutants check passes at both levels (partition 30 of 30 and 18 of 20 in control logic; the top's survivors are listed below).
 - The scheduler's and the pass engine's cycle timing. The specification (Scheduler timing, Pass timing) now gives every step of the scheduler and the pass engine's read rules to the cycle, and the reference model follows them cycle by cycle (model/scheduler.py, model/pass_engine.py). A per-pass monitor of the workload run found every event header, skip test, pass start and end and message push on the same cycle in the model and the RTL. The RTL is unchanged. A model variant with one vector more of dispatch latency gives 46 passes, and the bench fails on it (runs/biya_adsb_dispatch.rst).
 - The partition from RTL to GDS (run F), signed off: synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the two-round routed-database ECO on wires scaled to sign-off's corners (flow/common/eco.tcl), fill and GDS. Sign-off ends SIGNOFF PASS in both variants, with every check passing: functional power 30.16 mW and drop 0.04% per rail, shift power 8.44 mW. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`), and `make handoff-beam_quad` collects the hand-off set.
 - The top from synthesis to GDS (eighth run, runs/biya_adsb_route8.rst, and from its placement again in the ninth, runs/biya_adsb_route9.rst): the floorplan (partitions in R0, MY, MX and R180, a band sized for its traffic, hub, east region, keep-out, a ring and TopMetal1 columns of 28 um rails, six taps a rail), placement, the clock tree with a line for each test clock that is balanced against the `clk` tree (flow/biya_adsb/test_clocks.tcl), repair after the tree on estimates scaled to sign-off's corners with the test clocks timed in both capture and shift waveforms, repair again on the global route's parasitics, global route with no overflow, detailed route with no violation, fill and GDS with the partition's routed views. On the ninth run's database sign-off passes lock, design, size, placement, structure, antenna, bench, gatesim, coverage, mutants, equivalence, the RTL comparison, grid, parasitics, corners, crossings in every mode, macros, exceptions, sdc, constrained and routing, and power and IR in both variants. The keep-out, chain rules, shift simulation and hold-buffer checks pass on it.
@@ -63,7 +63,8 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- Known faults, not mended at this commit and with no test in the bench yet: a transfer taken in the first `hclk` cycles after the `ahb_hresetn` release is lost, and `ahb_hreadyout` is low during that reset; the AHB slave reads the main reset's asynchronously cleared synchronizer as data, and the register block decodes flops that `ahb_hresetn` clears asynchronously, so a reset of either side in mid-transfer can hold the bus in wait states until `rst_n` or turn a write into another; a weaker reply whose own bits pass parity is replaced by a re-decode that fails; a weaker reply that finishes before the stronger reply's open event is decided without its pass; a pass over a false start queues an all-zero message with good parity; a false start one bit from a reply is delivered as a shifted copy of it; a stronger reply takes the engine for a weaker reply on other beams, so the second of two close collisions gets no pass; and format 24 always fails parity. Mends for each were begun and are not verified or merged.
+- Known faults, not mended at this commit and with no test in the bench yet: a transfer taken in the first `hclk` cycles after the `ahb_hresetn` release is lost, and `ahb_hreadyout` is low during that reset; the AHB slave reads the main reset's asynchronously cleared synchronizer as data, and the register block decodes flops that `ahb_hresetn` clears asynchronously, so a reset of either side in mid-transfer can hold the bus in wait states until `rst_n` or turn a write into another; a weaker reply whose own bits pass parity is replaced by a re-decode that fails; a weaker reply that finishes before the stronger reply's open event is decided without its pass; a pass over a false start queues an all-zero message with good parity; a false start one bit from a reply is delivered as a shifted copy of it; and format 24 always fails parity. Mends for each were begun and are not verified or merged.
+- A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
 - A new layout of both levels with this commit's RTL, sign-off in both variants and the exit criteria have not been run. The middle partitions now round toward the west ones, so the next top floorplan has plain channels of 39.84 um (the eighteenth run's are 40.32 um, over the 40 um of the requirements, and fail the floorplan check as it now stands).
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. Power and IR of the shift variant have not been run with it, so the shift figures in the tables (56.93 mW and 0.175% at the top, 8.39 mW and 0.015% in the partition, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is. The run's check that every chain needs no more shift cycles than the fill sees no chain at that level.
 - The top's size check fails: 47,953 cells of its own against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
