@@ -121,7 +121,7 @@ A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``ms
      - 112-bit reply (1) or 56-bit reply (0)
    * - 16
      - ``resolved``
-     - Bits inside a stronger reply's window were decoded again by a collision pass
+     - A collision pass ran for the reply. Its bits inside the stronger reply's window are those of the pass unless its own bits had already passed parity (Biya-ADSB specification, Messages)
    * - 15
      - ``under``
      - The reply was found under a stronger one
@@ -133,7 +133,7 @@ A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``ms
      - Zero
    * - 11:10
      - ``parity_source``
-     - Rule that accepted the parity. 0 for a zero remainder or failed parity, 1 for the interrogator code of format 11, and 2 for an address in the address table, which formats 0, 4, 5, 16, 20 and 21 carry in their parity (Biya-ADSB specification, Scheduler). 3 is not used
+     - Rule that accepted the parity. 0 for a zero remainder or failed parity, 1 for the interrogator code of format 11, and 2 for an address in the address table, which formats 0, 4, 5, 16, 20, 21 and 24 to 31 carry in their parity (Biya-ADSB specification, Scheduler). 3 is not used
    * - 9:0
      - ``level``
      - Preamble level (mean pulse sum, see the specification)

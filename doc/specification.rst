@@ -160,7 +160,7 @@ When an entry finishes, its 24-bit parity is checked over all its bits with the 
      - Last 24 bits
      - Remainders that pass
      - ``parity_source``
-   * - 0, 4, 5, 16, 20, 21
+   * - 0, 4, 5, 16, 20, 21, 24 to 31
      - parity overlaid with the address
      - zero, or an address held in the address table
      - 2, or 0 for zero
@@ -172,6 +172,8 @@ When an entry finishes, its 24-bit parity is checked over all its bits with the 
      - parity
      - zero
      - 0
+
+Format 24 (Comm-D) is known by its first two bits alone, so its first five bits read 24 to 31.
 
 If the remainder does not pass and ``CTRL.repair_enable`` is set, the scheduler searches for one low-confidence bit, and then for two, whose inversion leaves a remainder that passes. The search takes the first solution in order of bit index, one bit before two. It considers at most 16 low-confidence bits, and a reply with more is not repaired. A remainder that still does not pass fails.
 
@@ -223,7 +225,13 @@ Clearing ``CTRL.pass_enable`` stops dispatch but lets a running pass finish. Whi
 Messages
 ~~~~~~~~
 
-A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits whose chips lie wholly inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. Every reply is checked when it finishes, with its own bits and those of the passes merged into it by then, also while a pass for it is still running. An under reply that passes this check is queued at once and is no longer a candidate for a pass. A pass that still runs for it finishes and is merged, but changes no message. A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
+A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Every reply is checked when it finishes, with its own bits and those of the passes merged into it by then, also while a pass for it is still running. A pass merges its bits into B only while B has not passed such a check, because bits that pass parity are taken as right and a pass that follows can only spoil them. When B passes, its later passes still run and set ``resolved``, but its message carries the bits that passed. Otherwise B's bits whose chips lie wholly inside A's window are those of its last pass, and its other bits those of its own slot.
+
+A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. An under reply that passes the check at its finish is queued at once and is no longer a candidate for a pass. A pass that still runs for it finishes, but changes neither its bits nor its message.
+
+A reply marked overlapped is not decided before ``N - start`` reaches 720 vectors when its slot sliced 56 bits, or 1,280 when it sliced 112. The reply that marked it opens its slot when its own bit 0 is sliced, which is up to 40 vectors after the weaker reply's last bit, and has no table entry before that. The wait lets that entry appear, so that B then waits for its pass by the rules above.
+
+A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished, and for the age above when it is marked overlapped. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
 
 Scheduler timing
 ~~~~~~~~~~~~~~~~
@@ -342,7 +350,7 @@ The read port delivers one vector of all 16 beams a cycle, and a pass loses cycl
 9. The combiner takes the last sample of each chip of B two cycles after its capture. It is busy for 10 cycles after taking the first chip of a bit and 18 after the second.
 10. The pass ends in the first cycle in which both traversals have chosen their last read, the last window sample has been captured, no chip is on its way to the combiner or in it, and no write waits. ``pass_done`` follows in the next cycle.
 
-A pass over a 1,200-sample window takes 1,980 to 2,035 cycles in the test cases, and ``PASS_CYCLES_MAX`` reads 2,023 after the workload. The limit is 3,000 cycles, which ``PASS_CYCLES_MAX`` reports and the workload checks.
+A pass over a 1,200-sample window takes 1,998 to 2,041 cycles in the test cases, and ``PASS_CYCLES_MAX`` reads 2,040 after the workload. The limit is 3,000 cycles, which ``PASS_CYCLES_MAX`` reports and the workload checks.
 
 Ring deadline
 ~~~~~~~~~~~~~

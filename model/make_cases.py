@@ -615,7 +615,7 @@ def case_stop_in_pass(seed=116):
                "CTRL.pass_enable clear from vector %d, inside the first pass, to vector %d" % STOP_IN_PASS)
 
 
-ADDRESS_FORMATS = (0, 4, 5, 16, 20, 21)
+ADDRESS_FORMATS = (0, 4, 5, 16, 20, 21) + tuple(range(24, 32))
 ADDRESSES = {"X": 0x4840D6, "Y": 0x3C6586, "W": 0xA8F2C1, "V": 0x06A1E5, "Z": 0x71C0DE}
 
 
@@ -772,6 +772,51 @@ def case_split_finish(seed=133):
                "B's two partitions finish 56 us apart, with A's pass for B between them")
 
 
+RULES_DELAY = 305
+RULES_END = 70
+
+
+def beam_gains(rng, amplitudes):
+    gains = np.zeros(BEAMS, dtype=complex)
+    for beam, amplitude in amplitudes.items():
+        gains[beam] = amplitude * np.exp(1j * rng.uniform(0, 2 * np.pi))
+    return gains
+
+
+def case_message_rules(seed=141):
+    # Scene 1: B long on beam 0 and A long and stronger on beam 1 from 30.5 us into it. A's
+    # preamble marks B overlapped, but B's slot reads beam 0, where A is absent, so B's own
+    # bits pass at its finish. A's estimate on beam 0 is mostly B, and the pass spoils B.
+    # Scene 2: B of format 4 from Z, which no reply confirms, and A long and stronger, both on
+    # all four beams of partition 2. B's last bit is sliced 7 us after A begins, before A's
+    # open event, and B must still wait for A's pass. Scene 3: format 17 from X, then a clean
+    # format 24 from X, whose parity is overlaid with the address.
+    rng = np.random.default_rng(seed)
+    b = Reply(reply_bits(rng, True), 300, beam_gains(rng, {0: 30}), rng.uniform(-8e3, 8e3), 0.0, "scene 1 B")
+    a = Reply(reply_bits(rng, True), 300 + RULES_DELAY, beam_gains(rng, {1: 75}), rng.uniform(-8e3, 8e3), 0.0,
+              "scene 1 A")
+    b.overlapped = 1
+    b.resolved = 1
+    replies = [a, b]
+
+    start = 2100
+    b = Reply(addressed_bits(rng, 4, ADDRESSES["Z"]), start, beam_gains(rng, {8: 30, 9: 28, 10: 27, 11: 26}),
+              rng.uniform(-8e3, 8e3), 0.0, "scene 2 B")
+    a = Reply(reply_bits(rng, True), start + 639 - RULES_END, beam_gains(rng, {8: 75, 9: 60, 10: 55, 11: 50}),
+              rng.uniform(-8e3, 8e3), 0.0, "scene 2 A")
+    b.overlapped = 1
+    b.resolved = 1
+    b.required = 0
+    b.note = "no reply confirms its address"
+    replies += [a, b]
+
+    x = lone_reply(rng, addressed_bits(rng, 17, ADDRESSES["X"]), 3000, 12, 60, "DF17 X")
+    extended = lone_reply(rng, addressed_bits(rng, 24, ADDRESSES["X"]), 3300, 6, 60, "DF24 X")
+    replies += [x, extended]
+    write_case("message_rules", 4700, replies, rng,
+               "a weaker reply that passes before its pass, one that ends before A opens, and format 24")
+
+
 def beam_load(replies, first, last, guard=100):
     # Count the samples in which each beam already carries a strong reply
     load = np.zeros(BEAMS)
@@ -874,7 +919,7 @@ def main():
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
-                  case_split_finish):
+                  case_split_finish, case_message_rules):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

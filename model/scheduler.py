@@ -3,7 +3,7 @@
 POLYNOMIAL = 0x1FFF409
 
 # Downlink formats by the content of their last 24 bits
-ADDRESS_FORMATS = (0, 4, 5, 16, 20, 21)
+ADDRESS_FORMATS = (0, 4, 5, 16, 20, 21) + tuple(range(24, 32))
 CODE_FORMAT = 11
 CONFIRM_FORMATS = (11, 17, 18)
 ADDRESSES = 32
@@ -498,6 +498,12 @@ class Scheduler:
             self.final_check = True
             can_serve = work.fin() and work.pok and config.pass_enable
             waits = self.stronger_active and (work.overlapped or work.under or not work.pok)
+
+            # Hold a reply marked overlapped until the stronger reply that marked it has an entry
+            age = (vector_index - work.start) % 65536
+            if work.overlapped and age < (1280 if work.long or work.count > 56 else 720):
+                waits = True
+
             b_busy = self.b_busy(self.work_index)
             if self.scan_urgent and can_serve and self.best is not None and self.engine_free():
                 self.state = "skip_test"
@@ -670,8 +676,9 @@ class Scheduler:
             # Take the re-decoded bits, 14 cycles
             self.counter += 1
             if self.counter == 14:
+                # Keep the bits of a reply that passed its last check, since the pass can only spoil them
                 result = self.result
-                if result:
+                if result and not work.pok:
                     first = min(result)
                     last = max(result)
                     if work.range_lo == 127:

@@ -286,6 +286,7 @@ module scheduler (
     wire [7:0]  flip_first;
     wire [7:0]  flip_second;
     wire [7:0]  emit_bits;
+    wire [7:0]  merge_lanes;
     wire [7:0]  emit_byte;
     wire [6:0]  bit_position;
     wire [6:0]  reply_length;
@@ -317,6 +318,8 @@ module scheduler (
     reg         confirm;
     wire [23:0] confirm_address;
     wire        work_waits;
+    wire [15:0] marker_age;
+    wire        marker_pending;
     wire [15:0] margin_offset;
     wire        vector_moved;
     wire        window_short;
@@ -559,6 +562,9 @@ module scheduler (
 
     assign emit_bits = store_out_bits ^ (flip & {8{apply_repair}});
 
+    // Keep the bits of a reply that passed its last check, since a pass can only spoil them
+    assign merge_lanes = merge_mask & {8{!work_pok}};
+
     always @(*) begin
         case (state)
             S_LOAD_SHIFT: begin
@@ -570,8 +576,8 @@ module scheduler (
                 store_in_conf = store_out_conf;
             end
             S_MERGE: begin
-                store_in_bits = (merge_bits & merge_mask) | (store_out_bits & ~merge_mask);
-                store_in_conf = (merge_conf & merge_mask) | (store_out_conf & ~merge_mask);
+                store_in_bits = (merge_bits & merge_lanes) | (store_out_bits & ~merge_lanes);
+                store_in_conf = (merge_conf & merge_lanes) | (store_out_conf & ~merge_lanes);
             end
             S_CLEAR: begin
                 store_in_bits = 8'd0;
@@ -640,7 +646,8 @@ module scheduler (
     end
 
     assign address_format = (reply_format == 5'd0) || (reply_format == 5'd4) || (reply_format == 5'd5)
-                         || (reply_format == 5'd16) || (reply_format == 5'd20) || (reply_format == 5'd21);
+                         || (reply_format == 5'd16) || (reply_format == 5'd20) || (reply_format == 5'd21)
+                         || (reply_format[4:3] == 2'b11);
     assign code_format = (reply_format == 5'd11);
     assign confirm_format = (reply_format == 5'd11) || (reply_format == 5'd17) || (reply_format == 5'd18);
     assign remainder_passes = (remainder[23:7] == 17'd0) && (code_format || (remainder[6:0] == 7'd0));
@@ -732,7 +739,12 @@ module scheduler (
     // Engine state
     assign engine_free = !pass_busy && !pass_running && !merge_pending;
     assign can_serve = work_fin && work_pok && pass_enable;
-    assign work_waits = stronger_active && (work_overlapped || work_under || !work_pok);
+    assign work_waits = (stronger_active && (work_overlapped || work_under || !work_pok)) || marker_pending;
+
+    // Hold a reply marked overlapped until the stronger reply that marked it has an entry. That reply
+    // posts its open event up to 40 vectors after the weaker one's last bit.
+    assign marker_age = vector_index[15:0] - work_start;
+    assign marker_pending = work_overlapped && (marker_age < ((work_long || (work_count > 7'd56)) ? 16'd1280 : 16'd720));
 
     // Rebuild a full vector index from its low 16 bits
     // Compare the low half a cycle ahead, while the start in use is already stable
@@ -1403,7 +1415,7 @@ module scheduler (
                 S_MERGE: begin
                     // Take the re-decoded bits and remember their range for later events
                     step <= step + 4'd1;
-                    if (pass_result_any) begin
+                    if (pass_result_any && !work_pok) begin
                         if (work_range_lo == 7'd127) begin
                             work_range_lo <= pass_result_first;
                         end

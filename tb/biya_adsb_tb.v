@@ -2363,6 +2363,11 @@ module biya_adsb_tb;
         // Start again from reset, with an empty address table, for address-parity replies
         start_functional(60.0);
         run_case_simple("address", 1);
+        check_sticky("after address", 1'b1);
+
+        // Start again from reset for weaker replies decided on their own bits, and format 24
+        start_functional(60.0);
+        run_case_simple("message_rules", 1);
         check_sticky("end of run", 1'b1);
     endtask
 

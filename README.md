@@ -21,7 +21,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 | Top cells of its own | requirements' estimate about 14,000 (about 78,000 placed in all with the four partitions); locked limit 28,000, size check's ceiling 42,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (115,921 synthesized in all with four partitions of run G's 16,992); the size check fails, listed in signoff/pending. The specification's Levels section gives the cells by part. Accepting the growth is the customer's decision | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 4,233.6 x 3,024 um (1.40:1), band of 468.72 um | runs/biya_adsb_band.rst |
-| Pass length | 3,000 cycles | 2,023 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
+| Pass length | 3,000 cycles | 2,040 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`, workload run) | sign-off bench, partition func variant on run F |
 | Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
 | Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 1.78% (1,619 cells, eighteenth run after its ECO rounds; 0.70% on the fifteenth run before its ECO, 4.30% on the fourteenth run A) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the eighteenth run |
@@ -40,6 +40,7 @@ The design is not signed off. The partition `beam_quad` was signed off on its RT
 Closed at this commit:
 
 - The preamble test's configuration (`CTRL.detect_enable`, `THRESH`, `RETRIG`, the `NOISE` minimum and shift) is taken once per vector, so every beam of a vector sees the same values. Scenes of run `partition` in the partition bench write `CTRL` and `NOISE` 0 to 6 cycles after a vector's `smp_valid`. They fail on the RTL of commit f47df5f with 8 errors (a slot opened on beam 3 instead of beam 1, noise floors of 2272, 2272, 2108 and 2108) and pass on this commit's RTL. `make ci` passed on this machine at commit 87da561 (23 passed, about 40 minutes with other work beside it), and sign-off's bench passes at both levels with the longer shift run (21 and 15 runs).
+- Three scheduler rules for a weaker reply's message. A pass no longer merges its bits into a reply that has passed a parity check, so a weaker reply whose own bits pass at its finish keeps them. A reply marked overlapped is not decided before the stronger reply that marked it can have opened its table entry (720 vectors from its start, 1,280 for a slot of 112 bits), so it gets its pass. Formats 24 to 31 (Comm-D) are checked against the address table like the other address formats. Case `message_rules` in run `lead` plays one scene for each and fails on the RTL of commit f47df5f. The model now delivers all 12 replies of case `offsets`, against 8 before, and runs 42 workload passes instead of 41, with the same 23 messages and `FIGURE pass_cycles 2040`. Sign-off's bench passes (21 items), and coverage, mutants and gatesim were not run again.
 - The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). Neither has been run on a layout at these bounds.
 
 - Specification, interface, review table, reference model and test cases.
@@ -63,7 +64,7 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- Known faults, not mended at this commit and with no test in the bench yet: a transfer taken in the first `hclk` cycles after the `ahb_hresetn` release is lost, and `ahb_hreadyout` is low during that reset; the AHB slave reads the main reset's asynchronously cleared synchronizer as data, and the register block decodes flops that `ahb_hresetn` clears asynchronously, so a reset of either side in mid-transfer can hold the bus in wait states until `rst_n` or turn a write into another; a weaker reply whose own bits pass parity is replaced by a re-decode that fails; a weaker reply that finishes before the stronger reply's open event is decided without its pass; a pass over a false start queues an all-zero message with good parity; a false start one bit from a reply is delivered as a shifted copy of it; a stronger reply takes the engine for a weaker reply on other beams, so the second of two close collisions gets no pass; and format 24 always fails parity. Mends for each were begun and are not verified or merged.
+- Known faults, not mended at this commit and with no test in the bench yet: a transfer taken in the first `hclk` cycles after the `ahb_hresetn` release is lost, and `ahb_hreadyout` is low during that reset; the AHB slave reads the main reset's asynchronously cleared synchronizer as data, and the register block decodes flops that `ahb_hresetn` clears asynchronously, so a reset of either side in mid-transfer can hold the bus in wait states until `rst_n` or turn a write into another; a pass over a false start queues an all-zero message with good parity; a false start one bit from a reply is delivered as a shifted copy of it; and a stronger reply takes the engine for a weaker reply on other beams, so the second of two close collisions gets no pass. Mends for each were begun and are not verified or merged.
 - A new layout of both levels with this commit's RTL, sign-off in both variants and the exit criteria have not been run. The middle partitions now round toward the west ones, so the next top floorplan has plain channels of 39.84 um (the eighteenth run's are 40.32 um, over the 40 um of the requirements, and fail the floorplan check as it now stands).
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. Power and IR of the shift variant have not been run with it, so the shift figures in the tables (56.93 mW and 0.175% at the top, 8.39 mW and 0.015% in the partition, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is. The run's check that every chain needs no more shift cycles than the fill sees no chain at that level.
 - The top's size check fails: 47,953 cells of its own against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
