@@ -100,13 +100,13 @@ The plan was reviewed against the requirements before design work began. Each re
    * - S5
      - A correct reply of format 4 from address 4840D6 leaves the remainder 4840D6, because its last 24 bits hold the parity overlaid with the address. It failed parity, its repair search looked for low-confidence bits to turn among bits that were right, and as the stronger reply A it never got a pass. Format 11 replies that carry an interrogator code failed in the same way.
      - serious
-     - The remainder is judged by the downlink format. Formats 0, 4, 5, 16, 20 and 21 pass with an address from a table of the 32 addresses most recently confirmed by messages of formats 11, 17 and 18, format 11 passes with an interrogator code below 128, and the repair search aims at the same remainders. Word 0 of the message gives the rule in ``parity_source``.
+     - The remainder is judged by the downlink format. Formats 0, 4, 5, 16, 20, 21 and 24 to 31 pass with an address from a table of the 32 addresses most recently confirmed by messages of formats 11, 17 and 18, format 11 passes with an interrogator code below 128, and the repair search aims at the same remainders. Word 0 of the message gives the rule in ``parity_source``.
      - case ``address`` in bench run ``lead``, which passes: formats 4 and 20 from confirmed addresses, clean and with one and with two wrong low-confidence bits, format 11 with an interrogator code, with and without a wrong bit, formats 4 and 5 from an address that no reply confirmed (they fail with their bits unchanged), and a format 17 B under a format 4 A, which now gets its pass. It fails on the frozen RTL with 10 of 14 model messages missing (run record Address parity in the scheduler). Case ``address_age`` in run ``under`` confirms 33 addresses, and a reply from the first confirmed then fails while one from the second passes
    * - S6
      - The workload with the scheduler leaving reset 7 or 9 cycles before vector 0 instead of 8. The long reply at vector 4519, marked under, finished while a pass for it ran, so its check at the finish was skipped. Four later passes rewrote its bits, it failed parity and was dropped: 24 of 25 messages, in the model and in the RTL.
      - serious
      - A reply is checked when it finishes, also while a pass for it runs, and an under reply that passes is queued at once (specification, Messages). Model and RTL drop the busy test at the finish.
-     - bench run ``workload``, which plays the workload again one cycle later against ``workload_align9.mdl`` and passes with 25 of 25 messages, 46 passes and 18 skips at both alignments. The model gives the same 25 messages at every alignment from 0 to 13 cycles, with 46 or 47 passes (runs/biya_adsb_lost_message.rst)
+     - bench run ``workload``, which plays the workload again one cycle later against ``workload_align9.mdl`` and passes with 23 of 23 messages, 42 passes and 21 skips at both alignments. The model gives 23 messages, 42 passes and 21 skips at every alignment from 0 to 13 cycles (runs/biya_adsb_lost_message.rst)
    * - S7
      - ``CTRL.pass_enable`` cleared while a finished stronger reply's pairs wait for the engine behind another pass. Whether the pairs were still served if passes came back on before the scheduler's next visit to that reply was not defined.
      - moderate

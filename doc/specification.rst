@@ -229,7 +229,7 @@ A's message is queued when A finishes and passes parity. B's message is queued w
 
 A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. An under reply that passes the check at its finish is queued at once and is no longer a candidate for a pass. A pass that still runs for it finishes, but changes neither its bits nor its message.
 
-A reply marked overlapped is not decided before ``N - start`` reaches 720 vectors when its slot sliced 56 bits, or 1,280 when it sliced 112. The reply that marked it opens its slot when its own bit 0 is sliced, which is up to 40 vectors after the weaker reply's last bit, and has no table entry before that. The wait lets that entry appear, so that B then waits for its pass by the rules above.
+A reply marked overlapped is not decided before ``N - start`` reaches 720 vectors, or 1,280 when the reply is long or its slot sliced 112 bits. The reply that marked it opens its slot when its own bit 0 is sliced, which is up to 40 vectors after the weaker reply's last bit, and has no table entry before that. The wait lets that entry appear, so that B then waits for its pass by the rules above.
 
 A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished, and for the age above when it is marked overlapped. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
 
