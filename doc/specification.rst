@@ -119,6 +119,8 @@ A slot's span covers ``s`` when ``start + 2 < s < start + 30 + 10*bits``, where 
 
 The rule in step 3 keeps a strong reply's own data pulses from opening slots under it. Where A's bits read 1,1,x,0,0 its pulses fill all four preamble chips of a false start. Those pulses are all explained by A and the start is rejected. A real weaker reply is accepted when one of its first pulses falls on a chip that A has sliced as quiet, which holds for most relative timings. A weaker reply all of whose pulses land on A's pulses is lost. This is a known limitation of the method.
 
+Step 4 still accepts a false start that takes two of its pulse taps from a stronger reply and the other two from a weaker reply, one to five bits from the stronger reply's start. This happens whether the false start comes before the stronger reply's own preamble, when no slot of that reply exists yet, or after it. Its slot then slices the stronger reply's bits shifted by whole bits, and the scheduler keeps those bits from giving a message (see Messages).
+
 Slicing and confidence
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -225,6 +227,10 @@ Messages
 
 A's message is queued when A finishes and passes parity. B's message is queued when B has finished and its last pass is done, if its parity (after repair) passes. Its bits whose chips lie wholly inside A's window are those of the pass, and its other bits those of its own slot. A reply marked under is queued when its own bits pass parity (after repair) or a pass decodes it with good parity, and it is dropped otherwise. Every reply is checked when it finishes, with its own bits and those of the passes merged into it by then, also while a pass for it is still running. An under reply that passes this check is queued at once and is no longer a candidate for a pass. A pass that still runs for it finishes and is merged, but changes no message. A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
 
+A reply is a shifted copy when a reply of a higher level starts one to five whole bits from it, within two samples (10k-2 to 10k+2 samples for k = 1 to 5, either way), and the copy's beam lies in the partition that opened the stronger reply. The stronger reply's pulses then fill every chip of the copy, so the copy's slot slices the stronger reply's bits shifted by k bits. Where the bits shifted out are zero the result is a codeword, for example a format 11 reply with code 0 whose last bit is zero read one bit late as format 5. Until a pass is merged into it, the check of a shifted copy fails whatever its remainder. It gets no message from its own bits, confirms no address, repairs no bit and is never the stronger reply of a pass. It can still be decoded by a pass like any weaker reply. A real reply in that position on the same partition's beams is sliced the same way, so only a pass can decode it in any case.
+
+Every open event relates its reply to the table's busy entries whose beam lies in the event's partition and whose start lies one to five bits from the event's start. The event's entry keeps the highest level among them, and each of them with a level below the event's keeps the event's level, if higher than what it holds. A reply is a shifted copy when the level so kept is above its own.
+
 Scheduler timing
 ~~~~~~~~~~~~~~~~
 
@@ -261,6 +267,8 @@ The sweep visits the table's entries in turn, beginning with entry 0 in the firs
      - 1
    * - Table write
      - 1
+   * - Level of each weaker entry one to five bits from an open event's start, after the event's table write: read, write
+     - 1 + 1 an entry, lowest entry first
    * - Parity check, when a reply finishes and again before a message that waited
      - 126
    * - Repair start and wait

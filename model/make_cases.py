@@ -868,13 +868,65 @@ def case_workload():
     write_case("workload", 10000, replies, rng, "collision pairs with A finishing every 25 to 30 us")
 
 
+def shifted_copy_scene(rng, base, bit, before):
+    # Plant bits in B so that a preamble one bit from A finds B's pulses on the two
+    # taps that miss A's pulses and B's empty chips on the quiet taps that A leaves in
+    if before:
+        delay = 90 + 10 * bit
+        bits = reply_bits(rng, True, planted=((bit, [1, 0, 1, 0]), (bit + 8, [0])))
+        beams = (4, 5)
+    else:
+        delay = 60 + 10 * bit
+        bits = reply_bits(rng, True, planted=((bit - 1, [1, 1, 1, 0, 0]), (62 + bit, [0])))
+        beams = (5, 4)
+    gains = np.zeros(BEAMS, dtype=complex)
+    gains[beams[0]] = 30 * np.exp(1j * rng.uniform(0, 2 * np.pi))
+    gains[beams[1]] = 25 * np.exp(1j * rng.uniform(0, 2 * np.pi))
+    b = Reply(bits, base, gains, 0.0, 0.0, "B")
+    b.overlapped = 1
+    b.required = 0
+    b.note = "A's window covers most of its bits and no pass recovers them"
+
+    # Draw A with its last bit zero, so that its bits shifted by one bit are a codeword
+    while True:
+        if before:
+            bits = reply_bits(rng, False)
+            if bits[-1] == 0 and not false_start(bits):
+                break
+        else:
+            bits = reply_bits(rng, False, planted=((0, [0, 0, 1, 0, 1, 1]),))
+            if bits[-1] == 0:
+                break
+    a = lone_reply(rng, bits, base + delay, 5, 55, "A")
+    a.under = int(before)
+    if not before:
+        b.gains[5] = 30 * np.exp(1j * a.phase)
+    return [a, b]
+
+
+def case_false_start(seed=2):
+    # A false start 10 samples ahead of a short format 11 reply reads its bits one
+    # bit late, a format 5 codeword
+    rng = np.random.default_rng(seed)
+    write_case("false_start", 2000, shifted_copy_scene(rng, 300, 18, True), rng,
+               "preamble one bit before a stronger format 11 reply")
+
+
+def case_false_start_after(seed=0):
+    # A false start 10 samples after a short format 5 reply reads its bits one bit
+    # early, a format 11 codeword. Passes are off, so the copy rests on its own bits.
+    rng = np.random.default_rng(seed)
+    write_case("false_start_after", 2600, shifted_copy_scene(rng, 300, 18, False), rng,
+               "preamble one bit after a stronger format 5 reply, passes off")
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
-                  case_split_finish):
+                  case_split_finish, case_false_start, case_false_start_after):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

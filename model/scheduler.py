@@ -8,6 +8,9 @@ CODE_FORMAT = 11
 CONFIRM_FORMATS = (11, 17, 18)
 ADDRESSES = 32
 
+# Start offsets of one to five whole bits, within two samples, at which a reply slices another's bits
+ALIGNED_OFFSETS = {10 * k + d for k in range(1, 6) for d in range(-2, 3)}
+
 SOURCE_ZERO = 0
 SOURCE_CODE = 1
 SOURCE_ADDRESS = 2
@@ -208,6 +211,7 @@ class Record:
         self.range_hi = 0
         self.has_bits = False
         self.paired = 0
+        self.aligned_level = 0
 
     def copy(self):
         other = Record()
@@ -219,6 +223,10 @@ class Record:
 
     def effective_long(self):
         return self.long or self.count < 5
+
+    def shifted_copy(self):
+        # A stronger reply a whole number of bits away fills this one's chips, so its own bits are that reply's shifted
+        return self.aligned_level > self.level and not self.b_passed
 
     def pass_long(self):
         # A slot under a stronger reply or overlapped early slices 112 bits whatever its bit 0 reads
@@ -248,6 +256,8 @@ class Scheduler:
         self.read_index = 0
         self.match = None
         self.free = None
+        self.aligned_max = 0
+        self.aligned_mask = 0
         self.best = None
         self.best_lead = False
         self.stronger_active = False
@@ -387,7 +397,10 @@ class Scheduler:
                 header = self.header
                 self.match = None
                 self.free = None
+                self.aligned_max = 0
+                self.aligned_mask = 0
                 quad_bit = self.bit(header.quad)
+                level = header.payload["level"]
                 for index, record in enumerate(self.table):
                     offset = record.start - header.payload["start"]
                     near = -2 <= offset <= 2
@@ -397,6 +410,11 @@ class Scheduler:
                         self.match = index
                     if self.free is None and not record.busy:
                         self.free = index
+                    if (record.busy and header.kind == KIND_OPEN and record.beam // 4 == header.quad
+                            and abs(offset) in ALIGNED_OFFSETS):
+                        self.aligned_max = max(self.aligned_max, record.level)
+                        if record.level < level:
+                            self.aligned_mask |= self.bit(index)
                 self.state = "find_end"
 
         elif state == "find_end":
@@ -418,10 +436,12 @@ class Scheduler:
                 work.opened = self.bit(header.quad)
                 work.long = payload["long"]
                 work.count = payload["count"]
+                work.aligned_level = self.aligned_max
                 self.work = work
                 self.state = "write"
             else:
                 self.table_full = True
+                self.aligned_mask = 0
                 self.state = "idle"
 
         elif state == "read":
@@ -433,6 +453,10 @@ class Scheduler:
             self.counter = 0
             if self.purpose == "merge":
                 self.state = "merge"
+            elif self.purpose == "align":
+                self.work.aligned_level = max(self.work.aligned_level, self.header.payload["level"])
+                self.aligned_mask &= ~self.bit(self.read_index)
+                self.state = "write"
             elif self.purpose == "update":
                 self.state = "update"
             else:
@@ -565,6 +589,7 @@ class Scheduler:
                 if payload["level"] > work.level:
                     work.level = payload["level"]
                     work.beam = 4 * header.quad + payload["beam"]
+                work.aligned_level = max(work.aligned_level, self.aligned_max)
                 self.state = "write"
             elif header.quad == work.beam // 4:
                 work.count = payload["count"]
@@ -632,6 +657,8 @@ class Scheduler:
             self.counter += 1
 
         elif state == "emit_start":
+            if work.shifted_copy():
+                self.check = dict(self.check, good=False, flips=[], source=SOURCE_ZERO, confirms=False)
             good = self.check["good"]
             under_or_clean = work.under or (not work.overlapped and not work.b_passed)
             work.pok = good
@@ -710,6 +737,11 @@ class Scheduler:
         elif state == "write":
             self.table[self.work_index] = work.copy()
             self.state = "idle"
+            if self.aligned_mask:
+                # Raise the aligned level of each weaker reply that the open event's reply lies whole bits from
+                self.read_index = (self.aligned_mask & -self.aligned_mask).bit_length() - 1
+                self.purpose = "align"
+                self.state = "read"
 
         # Take the engine's done flag into the merge request for the next cycle
         if done:

@@ -18,7 +18,7 @@ SLOTS = 6
 WRITES = {"collide": ((0x0000, 0x7),), "beam15": ((0x0000, 0x7),), "full_slots": ((0x0000, 0x7),), "two_passes": ((0x0000, 0x7),),
           "passes_off": ((0x0000, 0x7),), "stop_in_pass": ((0x0000, 0x7),), "format": ((0x0000, 0x7),),
           "address": ((0x0000, 0x7),), "address_age": ((0x0000, 0x6),), "stop_waiting": ((0x0000, 0x7),),
-          "split_finish": ((0x0000, 0x7),)}
+          "split_finish": ((0x0000, 0x7),), "false_start_after": ((0x0000, 0x4),)}
 
 # Register writes that the bench starts as it offers a vector, as (vector, address, data)
 TIMED_WRITES = {"passes_off": ((make_cases.PASSES_OFF[0], 0x0000, 0x6), (make_cases.PASSES_OFF[1], 0x0000, 0x7)),

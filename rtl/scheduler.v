@@ -41,7 +41,7 @@ module scheduler (
     // An entry is finished once every partition that opened it has finished, and it is B of the
     // running pass while that pass is not merged, so neither flag is kept. The partition sends at
     // most 112 bits, so the count's top bit is always zero and is not kept.
-    localparam WIDTH = 83;
+    localparam WIDTH = 93;
     localparam F_BUSY = 0;
     localparam F_START = 1;
     localparam F_LEVEL = 17;
@@ -57,8 +57,9 @@ module scheduler (
     localparam F_B_PASSED = 51;
     localparam F_RANGE_LO = 52;
     localparam F_RANGE_HI = 59;
-    localparam F_HAS_BITS = 66;
-    localparam F_PAIRED = 67;
+    localparam F_ALIGNED = 66;
+    localparam F_HAS_BITS = 76;
+    localparam F_PAIRED = 77;
 
     // Event kinds
     localparam [1:0] KIND_OPEN = 2'd0;
@@ -102,6 +103,10 @@ module scheduler (
     localparam [1:0] READ_SWEEP = 2'd0;
     localparam [1:0] READ_MERGE = 2'd1;
     localparam [1:0] READ_UPDATE = 2'd2;
+    localparam [1:0] READ_ALIGN = 2'd3;
+
+    // Start distances of one to five whole bits, within two samples
+    localparam [63:0] ALIGNED_DISTANCES = 64'h001F_07C1_F07C_1F00;
 
     reg [4:0] state;
     reg [1:0] read_purpose;
@@ -140,6 +145,7 @@ module scheduler (
     reg        work_has_bits;
     reg [6:0]  work_range_lo;
     reg [6:0]  work_range_hi;
+    reg [9:0]  work_aligned_level;
 
     // Probe record, loaded every cycle from the read port
     reg [WIDTH-1:0] probe;
@@ -161,6 +167,7 @@ module scheduler (
     reg             late_effective_long;
     reg             late_quad_open;
     reg [15:0]      late_offset;
+    reg             late_same_quad;
 
     // Scan state and results
     reg [4:0]  scan_count;
@@ -169,6 +176,10 @@ module scheduler (
     reg [3:0]  match_index;
     reg        free_found;
     reg [3:0]  free_index;
+    reg [9:0]  aligned_max;
+    reg [15:0] aligned_mask;
+    reg [3:0]  aligned_next;
+    integer    i;
     reg        best_found;
     reg [3:0]  best_index;
     reg [9:0]  best_level;
@@ -255,6 +266,10 @@ module scheduler (
     wire        late_overlaps;
     wire        late_near;
     wire        late_event_match;
+    wire [15:0] late_distance;
+    wire        late_aligned;
+    wire        shifted_copy;
+    wire        check_good;
     wire        late_other;
     wire        late_weaker_target;
     wire        late_stronger_active;
@@ -347,7 +362,7 @@ module scheduler (
     );
 
     assign work_record = {
-        work_paired, work_has_bits, work_range_hi, work_range_lo,
+        work_paired, work_has_bits, work_aligned_level, work_range_hi, work_range_lo,
         work_b_passed, work_msg_done,
         work_pok, work_overlapped, work_under, work_count, work_long,
         work_finished, work_opened, work_beam, work_level, work_start, work_busy
@@ -411,6 +426,7 @@ module scheduler (
             late_effective_long <= 1'b0;
             late_quad_open <= 1'b0;
             late_offset <= 16'd0;
+            late_same_quad <= 1'b0;
         end else begin
             late_valid <= probe_valid && scan_loop;
             late_index <= probe_index;
@@ -426,6 +442,7 @@ module scheduler (
             late_effective_long <= probe_effective_long;
             late_quad_open <= (probe[F_OPENED +: 4] & ~probe[F_FINISHED +: 4] & quad_bit) != 4'd0;
             late_offset <= probe_start - start_reference;
+            late_same_quad <= probe[F_BEAM + 2 +: 2] == header_quad;
         end
     end
 
@@ -434,6 +451,11 @@ module scheduler (
                     || (late_offset == 16'hFFFF) || (late_offset == 16'hFFFE);
     assign late_event_match = late_valid && late_busy && !late_fin && late_near
                            && ((header_kind == KIND_OPEN) || late_quad_open);
+
+    // Reply of the same partition whose start lies whole bits from the opened one
+    assign late_distance = late_offset[15] ? (16'd0 - late_offset) : late_offset;
+    assign late_aligned = late_valid && late_busy && late_same_quad && (header_kind == KIND_OPEN)
+                       && (late_distance[15:6] == 10'd0) && ALIGNED_DISTANCES[late_distance[5:0]];
 
     // Span test, with the length taken as long until five bits are known
     assign late_overlaps = ($signed(late_offset) <= $signed(work_effective_long ? 16'sd1199 : 16'sd639))
@@ -680,7 +702,7 @@ module scheduler (
         if (!rst_n) begin
             confirm <= 1'b0;
         end else begin
-            confirm <= (state == S_EMIT_END) && want_message && parity_good && confirm_format;
+            confirm <= (state == S_EMIT_END) && want_message && check_good && confirm_format;
         end
     end
 
@@ -701,8 +723,12 @@ module scheduler (
         .address    (confirm_address)
     );
 
+    // A stronger reply whole bits away fills every chip of a shifted copy, so its own bits never count as a pass
+    assign shifted_copy = (work_aligned_level > work_level) && !work_b_passed;
+    assign check_good = parity_good && !shifted_copy;
+
     // Queue at its finish a reply that needs no pass, and an under reply whose own bits pass
-    assign first_message = parity_good && (work_under || (!work_overlapped && !work_b_passed));
+    assign first_message = check_good && (work_under || (!work_overlapped && !work_b_passed));
 
     // Test the ring margin a cycle ahead for both window starts, and for an index one higher in case a vector arrives meanwhile
     // The margin t0 + 1536 - N is short when it is below 32 as a signed 16-bit value, which is
@@ -728,6 +754,16 @@ module scheduler (
     assign vector_moved = vector_index[0] != margin_bit;
     assign window_short = best_lead ? (vector_moved ? lead_short_soon : lead_short)
                                     : (vector_moved ? plain_short_soon : plain_short);
+
+    // Lowest weaker reply still to take the aligned level
+    always @(*) begin
+        aligned_next = 4'd0;
+        for (i = 15; i >= 0; i = i - 1) begin
+            if (aligned_mask[i]) begin
+                aligned_next = i[3:0];
+            end
+        end
+    end
 
     // Engine state
     assign engine_free = !pass_busy && !pass_running && !merge_pending;
@@ -769,9 +805,9 @@ module scheduler (
     always @(*) begin
         msg_word0 = {
             time_full, work_beam, low_count,
-            repair_found ? repair_flips : 2'd0,
-            parity_good, work_long, work_b_passed, work_under, work_overlapped,
-            2'd0, parity_source, work_level
+            (repair_found && !shifted_copy) ? repair_flips : 2'd0,
+            check_good, work_long, work_b_passed, work_under, work_overlapped,
+            2'd0, check_good ? parity_source : 2'd0, work_level
         };
     end
 
@@ -926,6 +962,7 @@ module scheduler (
             work_has_bits <= 1'b0;
             work_range_lo <= 7'd0;
             work_range_hi <= 7'd0;
+            work_aligned_level <= 10'd0;
             probe_valid <= 1'b0;
             scan_count <= 5'd0;
             read_index <= 4'd0;
@@ -933,6 +970,8 @@ module scheduler (
             match_index <= 4'd0;
             free_found <= 1'b0;
             free_index <= 4'd0;
+            aligned_max <= 10'd0;
+            aligned_mask <= 16'd0;
             best_found <= 1'b0;
             stronger_active <= 1'b0;
             weaker_pending <= 1'b0;
@@ -1015,6 +1054,8 @@ module scheduler (
                     probe_valid <= 1'b0;
                     match_found <= 1'b0;
                     free_found <= 1'b0;
+                    aligned_max <= 10'd0;
+                    aligned_mask <= 16'd0;
                     drain_to_end <= 1'b0;
                     if (header_kind == 2'd3) begin
                         state <= header_last ? S_IDLE : S_DRAIN;
@@ -1035,6 +1076,12 @@ module scheduler (
                     if (late_valid && !late_busy && !free_found) begin
                         free_found <= 1'b1;
                         free_index <= late_index;
+                    end
+                    if (late_aligned && (late_level > aligned_max)) begin
+                        aligned_max <= late_level;
+                    end
+                    if (late_aligned && (late_level < header_level)) begin
+                        aligned_mask[late_index] <= 1'b1;
                     end
                     if (scan_count == 5'd17) begin
                         state <= S_FIND_END;
@@ -1068,9 +1115,11 @@ module scheduler (
                         work_has_bits <= 1'b0;
                         work_range_lo <= 7'd127;
                         work_range_hi <= 7'd0;
+                        work_aligned_level <= aligned_max;
                         state <= S_WRITE;
                     end else begin
                         table_full <= 1'b1;
+                        aligned_mask <= 16'd0;
                         state <= S_IDLE;
                     end
                 end
@@ -1096,6 +1145,7 @@ module scheduler (
                     work_has_bits <= read_record[F_HAS_BITS];
                     work_range_lo <= read_record[F_RANGE_LO +: 7];
                     work_range_hi <= read_record[F_RANGE_HI +: 7];
+                    work_aligned_level <= read_record[F_ALIGNED +: 10];
                     step <= 4'd0;
                     scan_count <= 5'd0;
                     probe_valid <= 1'b0;
@@ -1108,6 +1158,13 @@ module scheduler (
                         end
                         READ_UPDATE: begin
                             state <= S_UPDATE;
+                        end
+                        READ_ALIGN: begin
+                            if (header_level > read_record[F_ALIGNED +: 10]) begin
+                                work_aligned_level <= header_level;
+                            end
+                            aligned_mask[read_index] <= 1'b0;
+                            state <= S_WRITE;
                         end
                         default: begin
                             read_index <= 4'd0;
@@ -1166,6 +1223,9 @@ module scheduler (
                         if (header_level > work_level) begin
                             work_level <= header_level;
                             work_beam <= {header_quad, header_beam};
+                        end
+                        if (aligned_max > work_aligned_level) begin
+                            work_aligned_level <= aligned_max;
                         end
                         state <= S_WRITE;
                     end else if (header_quad == work_beam[3:2]) begin
@@ -1255,10 +1315,10 @@ module scheduler (
 
                 S_EMIT_START: begin
                     // Decide the message, and leave the bits of a reply that will be checked again unrepaired
-                    work_pok <= parity_good;
+                    work_pok <= check_good;
                     if (final_check) begin
-                        want_message <= parity_good || (keep_failed && !work_under);
-                        apply_repair <= 1'b1;
+                        want_message <= check_good || (keep_failed && !work_under);
+                        apply_repair <= !shifted_copy;
                         work_msg_done <= 1'b1;
                     end else begin
                         want_message <= first_message;
@@ -1419,6 +1479,17 @@ module scheduler (
                         dispatch_request <= 1'b1;
                         tried <= 16'd0;
                         state <= S_WRITE;
+                    end
+                end
+
+                S_WRITE: begin
+                    // Raise the aligned level of each weaker reply found whole bits from the opened one
+                    if (aligned_mask != 16'd0) begin
+                        read_index <= aligned_next;
+                        read_purpose <= READ_ALIGN;
+                        state <= S_READ;
+                    end else begin
+                        state <= S_IDLE;
                     end
                 end
 

@@ -2339,6 +2339,13 @@ module biya_adsb_tb;
         start_functional(60.0);
         run_case_simple("format", 1);
 
+        // Start again from reset for preambles one bit before and one bit after a stronger reply
+        start_functional(60.0);
+        run_case_simple("false_start", 1);
+        start_functional(60.0);
+        run_case_simple("false_start_after", 0);
+        check_sticky("after false_start_after", 1'b1);
+
         // Start again from reset and confirm 33 addresses, one more than the address table holds
         start_functional(60.0);
         run_case_simple("address_age", 1);
