@@ -65,7 +65,8 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- Known faults, not mended at this commit and with no test in the bench yet: a transfer taken in the first `hclk` cycles after the `ahb_hresetn` release is lost, and `ahb_hreadyout` is low during that reset; the AHB slave reads the main reset's asynchronously cleared synchronizer as data, and the register block decodes flops that `ahb_hresetn` clears asynchronously, so a reset of either side in mid-transfer can hold the bus in wait states until `rst_n` or turn a write into another; and a false start one bit from a reply is delivered as a shifted copy of it. Mends for each were begun and are not verified or merged.
+- Known faults, not mended at this commit and with no test in the bench yet: a transfer taken in the first `hclk` cycles after the `ahb_hresetn` release is lost, and `ahb_hreadyout` is low during that reset; the AHB slave reads the main reset's asynchronously cleared synchronizer as data, and the register block decodes flops that `ahb_hresetn` clears asynchronously, so a reset of either side in mid-transfer can hold the bus in wait states until `rst_n` or turn a write into another. Mends for each were begun and are not verified or merged.
+- A false start one to five bits from a stronger reply is caught only when the stronger reply's entry is strongest in the false start's partition and has the higher level, so a copy seen mainly in another partition can still be queued.
 - A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
 - A new layout of both levels with this commit's RTL, sign-off in both variants and the exit criteria have not been run. The middle partitions now round toward the west ones, so the next top floorplan has plain channels of 39.84 um (the eighteenth run's are 40.32 um, over the 40 um of the requirements, and fail the floorplan check as it now stands).
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. Power and IR of the shift variant have not been run with it, so the shift figures in the tables (56.93 mW and 0.175% at the top, 8.39 mW and 0.015% in the partition, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is. The run's check that every chain needs no more shift cycles than the fill sees no chain at that level.
