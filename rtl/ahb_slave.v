@@ -3,8 +3,9 @@
 module ahb_slave (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        request_rst_n,
     input  wire        reset_synced,
-    input  wire        main_ready,
+    input  wire        main_running,
     input  wire        ahb_hsel,
     input  wire [15:0] ahb_haddr,
     input  wire [1:0]  ahb_htrans,
@@ -31,11 +32,11 @@ module ahb_slave (
     localparam [2:0] ERROR_LAST = 3'd4;
 
     reg [2:0] state;
-    reg       settle;
 
     wire ack_seen;
     wire address_phase;
     wire size_ok;
+    wire request_next;
 
     // Synchronize the acknowledge level
     sync_bit u_sync_ack (
@@ -45,52 +46,40 @@ module ahb_slave (
         .q     (ack_seen)
     );
 
-    // Keep HREADYOUT low until the main-side copy has released
-    // The copy follows the hclk-synchronized reset within two hclk cycles, and
-    // settle and HREADYOUT take those two cycles after the synchronizer.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            settle <= 1'b0;
-        end else begin
-            settle <= reset_synced;
-        end
-    end
-
-    // Sample an address phase only in a cycle that completes the previous transfer
-    assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout;
+    // Sample an address phase in every cycle that completes the bus's last data phase
+    assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
     assign size_ok = (ahb_hsize == 3'b010);
+
+    // Request from DATA once the last acknowledge has dropped, and hold it through WAIT
+    // The request follows the state in every cycle, so that every state that ends a transfer clears it.
+    assign request_next = ((state == DATA) && reset_synced && main_running && !ack_seen) ||
+                          ((state == WAIT) && main_running && !ack_seen);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            ahb_hreadyout <= 1'b0;
+            ahb_hreadyout <= 1'b1;
             ahb_hresp <= 1'b0;
             ahb_hrdata <= 32'd0;
             xfer_req <= 1'b0;
-            xfer_write <= 1'b0;
-            xfer_addr <= 16'd0;
-            xfer_wdata <= 32'd0;
         end else begin
+            xfer_req <= request_next;
             case (state)
                 DATA: begin
-                    // Capture the write data, then request once the last acknowledge has dropped
-                    if (!main_ready) begin
+                    // Wait for the main side's view of the AHB reset to release
+                    if (reset_synced && !main_running) begin
                         state <= ERROR_FIRST;
                         ahb_hresp <= 1'b1;
-                    end else if (!ack_seen) begin
+                    end else if (request_next) begin
                         state <= WAIT;
-                        xfer_req <= 1'b1;
-                        xfer_wdata <= ahb_hwdata;
                     end
                 end
 
                 WAIT: begin
-                    if (!main_ready) begin
+                    if (!main_running) begin
                         state <= ERROR_FIRST;
                         ahb_hresp <= 1'b1;
-                        xfer_req <= 1'b0;
                     end else if (ack_seen) begin
-                        xfer_req <= 1'b0;
                         if (xfer_error) begin
                             state <= ERROR_FIRST;
                             ahb_hresp <= 1'b1;
@@ -110,21 +99,38 @@ module ahb_slave (
                 default: begin
                     // Idle, last OKAY cycle or last ERROR cycle
                     ahb_hresp <= 1'b0;
-                    ahb_hreadyout <= settle;
+                    ahb_hreadyout <= 1'b1;
                     state <= IDLE;
                     if (address_phase) begin
-                        xfer_write <= ahb_hwrite;
-                        xfer_addr <= ahb_haddr;
                         ahb_hreadyout <= 1'b0;
-                        if (!size_ok || !main_ready) begin
+                        if (size_ok) begin
+                            state <= DATA;
+                        end else begin
                             state <= ERROR_FIRST;
                             ahb_hresp <= 1'b1;
-                        end else begin
-                            state <= DATA;
                         end
                     end
                 end
             endcase
+        end
+    end
+
+    // Request fields
+    // The fields are cleared by the main reset and not by ahb_hresetn, because the main side can
+    // still take them in the clk cycles before it sees the AHB reset.
+    always @(posedge clk or negedge request_rst_n) begin
+        if (!request_rst_n) begin
+            xfer_write <= 1'b0;
+            xfer_addr <= 16'd0;
+            xfer_wdata <= 32'd0;
+        end else begin
+            if ((state != DATA) && (state != WAIT) && (state != ERROR_FIRST) && address_phase) begin
+                xfer_write <= ahb_hwrite;
+                xfer_addr <= ahb_haddr;
+            end
+            if ((state == DATA) && request_next) begin
+                xfer_wdata <= ahb_hwdata;
+            end
         end
     end
 

@@ -44,10 +44,10 @@ module biya_adsb (
     wire         clk_top;
     wire         hclk_top;
     wire         rst_main_n;
+    wire         rst_hclk_main_n;
+    wire         main_running;
     wire         rst_ahb_n;
-    wire         rst_both_n;
     wire         xing_rst_n;
-    wire         main_ready;
     wire         gate_force;
 
     // Sample pipeline
@@ -230,7 +230,7 @@ module biya_adsb (
         .clk_out   (hclk_top)
     );
 
-    // Release the main reset, its view on hclk and the crossing reset
+    // Release the main reset on clk and on hclk
     reset_sync u_rst_main (
         .clk       (clk_top),
         .rst_in_n  (rst_n),
@@ -242,10 +242,20 @@ module biya_adsb (
         .clk       (hclk_top),
         .rst_in_n  (rst_n),
         .test_mode (test_mode),
-        .rst_out_n (main_ready)
+        .rst_out_n (rst_hclk_main_n)
     );
 
-    // Retime the AHB reset on hclk before it joins the crossing reset. The port
+    // Synchronize the main reset's level on hclk for the slave's decisions
+    // The synchronizer is cleared by ahb_hresetn and not by rst_n, because several slave flops
+    // read its output and must see the fall of rst_n on the same hclk edge.
+    sync_bit u_sync_main (
+        .clk   (hclk_top),
+        .rst_n (ahb_hresetn),
+        .d     (rst_n),
+        .q     (main_running)
+    );
+
+    // Retime the AHB reset on hclk before it crosses into clk. The port
     // spends half of its hclk period outside, which leaves too little for a
     // crossing into clk.
     reset_sync u_rst_ahb (
@@ -255,11 +265,9 @@ module biya_adsb (
         .rst_out_n (rst_ahb_n)
     );
 
-    assign rst_both_n = rst_n & rst_ahb_n;
-
     reset_sync u_rst_xing (
         .clk       (clk_top),
-        .rst_in_n  (rst_both_n),
+        .rst_in_n  (rst_ahb_n),
         .test_mode (test_mode),
         .rst_out_n (xing_rst_n)
     );
@@ -641,8 +649,9 @@ module biya_adsb (
     ahb_slave u_ahb (
         .clk           (hclk_top),
         .rst_n         (ahb_hresetn),
+        .request_rst_n (rst_hclk_main_n),
         .reset_synced  (rst_ahb_n),
-        .main_ready    (main_ready),
+        .main_running  (main_running),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),
@@ -667,6 +676,7 @@ module biya_adsb (
         .clk            (clk_top),
         .rst_n          (rst_main_n),
         .xing_rst_n     (xing_rst_n),
+        .ahb_reset_n    (rst_ahb_n),
         .scan_en        (gate_force),
         .xfer_req       (xfer_req),
         .xfer_write     (xfer_write),

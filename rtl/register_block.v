@@ -4,6 +4,7 @@ module register_block (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        xing_rst_n,
+    input  wire        ahb_reset_n,
     input  wire        scan_en,
     input  wire        xfer_req,
     input  wire        xfer_write,
@@ -73,6 +74,7 @@ module register_block (
     reg [31:0] read_value;
 
     wire request_seen;
+    wire ahb_running;
     wire access_begin;
     wire in_top;
     wire in_partition;
@@ -81,16 +83,23 @@ module register_block (
     wire top_write;
     wire [3:0] status_clear;
 
-    // Synchronize the request level
+    // Synchronize the request level and the AHB reset
     sync_bit u_sync_req (
         .clk   (clk),
-        .rst_n (xing_rst_n),
+        .rst_n (rst_n),
         .d     (xfer_req),
         .q     (request_seen)
     );
 
+    sync_bit u_sync_ahb (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (ahb_reset_n),
+        .q     (ahb_running)
+    );
+
     // Take the held request fields only once the synchronized level is seen
-    assign access_begin = (state == IDLE) && request_seen && !xfer_ack;
+    assign access_begin = (state == IDLE) && request_seen && !xfer_ack && ahb_running;
 
     // Decode the captured address
     assign in_top = (access_addr[15:12] == 4'h0);
@@ -197,27 +206,40 @@ module register_block (
         end
     end
 
-    // Acknowledge on the crossing reset
-    // A crossing reset during an access clears the token, so that the access ends without an acknowledge.
-    always @(posedge clk or negedge xing_rst_n) begin
-        if (!xing_rst_n) begin
+    // Acknowledge
+    // The AHB reset arrives synchronized and clears the token in a clk cycle, so that an access
+    // in flight ends without an acknowledge and the sequencer reads a steady token.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             token <= 1'b0;
             xfer_ack <= 1'b0;
-            xfer_rdata <= 32'd0;
-            xfer_error <= 1'b0;
+        end else if (!ahb_running) begin
+            token <= 1'b0;
+            xfer_ack <= 1'b0;
         end else if (access_begin) begin
             token <= 1'b1;
         end else if ((state == RESPOND) && token) begin
             token <= 1'b0;
             xfer_ack <= 1'b1;
+        end else if ((state == HOLD) && !request_seen) begin
+            xfer_ack <= 1'b0;
+        end
+    end
+
+    // Response fields
+    // The main reset leaves them as they are, because the slave can still take them on an
+    // acknowledge that was in its synchronizer when rst_n asserted.
+    always @(posedge clk or negedge xing_rst_n) begin
+        if (!xing_rst_n) begin
+            xfer_rdata <= 32'd0;
+            xfer_error <= 1'b0;
+        end else if ((state == RESPOND) && token) begin
             xfer_error <= result_error;
             if ((access_addr[15:2] == 14'd1) && !access_write) begin
                 xfer_rdata <= {27'd0, partition_error, status};
             end else begin
                 xfer_rdata <= result;
             end
-        end else if ((state == HOLD) && !request_seen) begin
-            xfer_ack <= 1'b0;
         end
     end
 

@@ -725,7 +725,7 @@ module biya_adsb_tb;
     always @(posedge hclk) begin
         if (reset_seen && ahb_hresetn === 1'b0) begin
             if (ahb_reset_edge) begin
-                if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0) begin
+                if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0) begin
                     fail($sformatf("AHB outputs during ahb_hresetn: HREADYOUT %b HRESP %b HRDATA 0x%08h", ahb_hreadyout, ahb_hresp, ahb_hrdata));
                 end
             end
@@ -1515,9 +1515,9 @@ module biya_adsb_tb;
                 loop_error = loop_error + 1;
             end
 
-            // Classify the transfer against the reset pulse. A reset that falls in the last hclk cycle,
-            // when the slave already drives its response, may leave either response.
-            if (xfer_addr_time < rst_fall_time && xfer_end_time > rst_fall_time && xfer_end_time - 20.0 < rst_fall_time) begin
+            // Classify the transfer against the reset pulse. A reset that falls in the last three hclk
+            // cycles, when the acknowledge may already be on its way, may leave either response.
+            if (xfer_addr_time < rst_fall_time && xfer_end_time > rst_fall_time && xfer_end_time - 60.0 < rst_fall_time) begin
                 model_known = 1'b0;
             end else if (xfer_addr_time < rst_fall_time && xfer_end_time > rst_fall_time) begin
                 if (result != 1) begin
@@ -1537,7 +1537,7 @@ module biya_adsb_tb;
                 model = 32'h20;
                 model_known = 1'b1;
             end
-            if (result == 0 && step[0]) begin
+            if (result == 0 && step[0] && (xfer_end_time < rst_fall_time || xfer_addr_time > rst_rise_time)) begin
                 model = 32'h40 + (step & 32'h3F);
                 model_known = 1'b1;
             end else if (result == 0 && model_known && data[7:0] !== model[7:0]) begin
@@ -1678,6 +1678,63 @@ module biya_adsb_tb;
         ahb_write(A_PASS_CONF, 32'h20);
     endtask
 
+    // Address phase in each of the first three hclk cycles after ahb_hresetn, with the bus's HREADY high
+    // as after another slave's data phase
+    task automatic access_after_hresetn;
+        reg [31:0] data;
+        integer result;
+        integer waits;
+        integer delay;
+        integer write;
+        integer edges;
+        note("address phase in the first three cycles after ahb_hresetn, bus HREADY high");
+        for (delay = 1; delay <= 3; delay = delay + 1) begin
+            for (write = 0; write <= 1; write = write + 1) begin
+                ahb_write(A_PASS_CONF, 32'h40);
+
+                // Hold the reset for four hclk periods and release it after an edge
+                @(posedge hclk);
+                #(DRIVE_NS);
+                pulse_hresetn(80.0);
+                repeat (delay - 1) begin
+                    @(posedge hclk);
+                end
+                if (delay > 1) begin
+                    #(DRIVE_NS);
+                end
+
+                // Drive HREADY high until the slave samples the address phase
+                hready_from_bench = 1'b1;
+                random_hready = 1'b1;
+                ahb_start_now = 1'b1;
+                fork
+                    ahb_transfer(write[0], A_PASS_CONF, 32'h99, 3'd2, data, result, waits);
+                    begin
+                        @(xfer_addr_count);
+                        #(DRIVE_NS);
+                        hready_from_bench = 1'b0;
+                    end
+                join
+                edges = int'((xfer_addr_time - hrst_rise_time) / 20.0 + 0.5);
+                note($sformatf("%s sampled on hclk edge %0d after the release, %0d wait states",
+                               write ? "write" : "read", edges, waits));
+                checks = checks + 1;
+                if (edges != delay) begin
+                    fail($sformatf("address phase driven in cycle %0d after ahb_hresetn sampled on edge %0d", delay, edges));
+                end
+                checks = checks + 1;
+                if (result != 0) begin
+                    fail($sformatf("%s in cycle %0d after ahb_hresetn ended with %0d", write ? "write" : "read", delay, result));
+                end else if (!write && data !== 32'h40) begin
+                    fail($sformatf("read in cycle %0d after ahb_hresetn returned 0x%08h, expected 0x00000040", delay, data));
+                end
+                ahb_expect(A_PASS_CONF, write ? 32'h99 : 32'h40, 32'hFFFF_FFFF,
+                           $sformatf("PASS_CONF after a %s in cycle %0d after ahb_hresetn", write ? "write" : "read", delay));
+            end
+        end
+        ahb_write(A_PASS_CONF, 32'h20);
+    endtask
+
     // Access in the first hclk cycle after rst_n: ERROR while the hclk side syncs, then OKAY
     task automatic access_after_rst_n;
         reg [31:0] data;
@@ -1764,8 +1821,8 @@ module biya_adsb_tb;
                     if (result != 0) begin
                         fail($sformatf("offset %0d: a write done before rst_n ended with %0d", offset, result));
                     end
-                end else if (xfer_end_time - 20.0 < rst_fall_time) begin
-                    note($sformatf("offset %0d: rst_n fell in the response cycle, which ended with %0d", offset, result));
+                end else if (xfer_end_time - 60.0 < rst_fall_time) begin
+                    note($sformatf("offset %0d: rst_n fell within three cycles of the response, which ended with %0d", offset, result));
                 end else if (result != 1) begin
                     fail($sformatf("offset %0d: a write in flight when rst_n asserted did not end with ERROR", offset));
                 end
@@ -1778,6 +1835,135 @@ module biya_adsb_tb;
             ahb_expect(A_PASS_CONF, 32'h90 + offset, 32'hFF, $sformatf("offset %0d: PASS_CONF written after %s", offset, name));
         end
         ahb_write(A_PASS_CONF, 32'h20);
+    endtask
+
+    // Split captures, deposited in the probe build alone. A flop whose input changes
+    // asynchronously just before its clock edge may take the old or the new value, and so
+    // may its neighbours, each on its own. Each scene asserts a reset 0.5 ns ahead of an
+    // edge and, where a flop's input did change in that time, deposits the worst split.
+    localparam [2:0] SLAVE_WAIT = 3'd2;
+    localparam [2:0] SLAVE_ERROR_FIRST = 3'd3;
+    localparam [2:0] REGS_IDLE = 3'd0;
+    localparam [2:0] REGS_DECODE = 3'd1;
+    localparam [2:0] REGS_SIGNATURE = 3'd4;
+    localparam [2:0] REGS_RESPOND = 3'd5;
+
+    // rst_n asserted while a write waits for its acknowledge
+    task automatic split_main_reset_in_wait;
+`ifdef RTL_PROBES
+        reg [31:0] data;
+        integer result;
+        integer waits;
+        note("split capture: rst_n asserted just ahead of an hclk edge while a write waits");
+        ahb_write(A_PASS_CONF, 32'h31);
+        fork
+            ahb_transfer(1'b1, A_PASS_CONF, 32'h66, 3'd2, data, result, waits);
+            begin
+                do begin
+                    @(negedge hclk);
+                end while (dut.u_ahb.state != SLAVE_WAIT);
+                #(10.0 - 0.5);
+                rst_n = 1'b0;
+                rst_fall_time = $realtime;
+                @(posedge hclk);
+                #(0.1);
+
+                // The request keeps its old value where the slave left WAIT on this edge
+                if (dut.u_ahb.state == SLAVE_ERROR_FIRST && dut.u_ahb.xfer_req == 1'b0) begin
+                    dut.u_ahb.xfer_req = 1'b1;
+                    note("the slave read rst_n's fall on this edge: xfer_req deposited at 1 in ERROR_FIRST");
+                end else begin
+                    note("no slave flop read rst_n's fall on this edge");
+                end
+                #(100.0);
+                rst_n = 1'b1;
+                rst_rise_time = $realtime;
+            end
+        join
+        checks = checks + 1;
+        if (result != 1) begin
+            fail($sformatf("a write waiting when rst_n asserted ended with %0d, expected ERROR", result));
+        end
+        settle_after_rst_n;
+        ahb_expect(A_PASS_CONF, 32'h20, 32'hFFFF_FFFF, "PASS_CONF after rst_n cut a waiting write");
+        ahb_write(A_PASS_CONF, 32'h5A);
+        ahb_expect(A_PASS_CONF, 32'h5A, 32'hFFFF_FFFF, "PASS_CONF written after rst_n cut a waiting write");
+        ahb_write(A_PASS_CONF, 32'h20);
+`endif
+    endtask
+
+    // ahb_hresetn asserted as the register block leaves RESPOND, or as it takes a request
+    task automatic split_ahb_reset_in_access(input bit at_capture);
+`ifdef RTL_PROBES
+        reg [31:0] data;
+        reg [31:0] ctrl;
+        reg [31:0] wdata_before;
+        reg [15:0] addr_before;
+        reg        write_before;
+        reg        token_before;
+        reg        changed;
+        integer result;
+        integer waits;
+        note($sformatf("split capture: ahb_hresetn asserted just ahead of the clk edge %s",
+                       at_capture ? "that takes a request" : "that leaves RESPOND"));
+        ahb_write(A_PASS_CONF, 32'h31);
+        ahb_read(A_CTRL, ctrl);
+        fork
+            ahb_transfer(1'b1, A_PASS_CONF, 32'h66, 3'd2, data, result, waits);
+            begin
+                do begin
+                    @(negedge clk);
+                end while (at_capture ? (dut.u_regs.access_begin !== 1'b1) : (dut.u_regs.state != REGS_RESPOND));
+                token_before = dut.u_regs.token;
+                addr_before = dut.u_ahb.xfer_addr;
+                wdata_before = dut.u_ahb.xfer_wdata;
+                write_before = dut.u_ahb.xfer_write;
+                #(period_ns / 2.0 - 0.5);
+                fork
+                    pulse_hresetn(60.0);
+                    begin
+                        #(0.4);
+                        if (at_capture) begin
+                            changed = (dut.u_ahb.xfer_addr !== addr_before) || (dut.u_ahb.xfer_wdata !== wdata_before);
+                        end else begin
+                            changed = token_before && (dut.u_regs.token === 1'b0);
+                        end
+                        @(posedge clk);
+                        #(0.1);
+
+                        // Bits 5:2 of the address and 7:4 of the data take the clear, the rest keep their value
+                        if (changed && at_capture) begin
+                            dut.u_regs.state = REGS_DECODE;
+                            dut.u_regs.access_write = write_before;
+                            dut.u_regs.access_addr = addr_before & ~16'h003C;
+                            dut.u_regs.access_wdata = wdata_before & ~32'h0000_00F0;
+                            note("request fields cleared within the capture window: partial capture deposited");
+
+                        // Bit 2 of the state takes the old token, bit 1 the cleared one
+                        end else if (changed) begin
+                            dut.u_regs.state = REGS_SIGNATURE;
+                            note("token cleared within the clk cycle: state deposited as SIGNATURE");
+                        end else begin
+                            note("no register block input changed within the clk cycle");
+                        end
+                    end
+                join
+            end
+        join
+        checks = checks + 1;
+        if (result == 1) begin
+            fail("a write cut by ahb_hresetn ended with ERROR");
+        end
+        ahb_read(A_PASS_CONF, data);
+        checks = checks + 1;
+        if (data[7:0] !== 8'h31 && data[7:0] !== 8'h66) begin
+            fail($sformatf("PASS_CONF reads 0x%02h after ahb_hresetn, neither old 0x31 nor new 0x66", data[7:0]));
+        end
+        ahb_expect(A_CTRL, ctrl, 32'hFFFF_FFFF, "CTRL after ahb_hresetn cut a write to PASS_CONF");
+        ahb_write(A_PASS_CONF, 32'h5A);
+        ahb_expect(A_PASS_CONF, 32'h5A, 32'hFFFF_FFFF, "PASS_CONF written after ahb_hresetn cut a write");
+        ahb_write(A_PASS_CONF, 32'h20);
+`endif
     endtask
 
     // Both resets at their minimum length, together and overlapping
@@ -3518,6 +3704,10 @@ module biya_adsb_tb;
         check_partition_reset_values("after the first reset");
         reset_in_traffic;
         ahb_reset_in_traffic;
+        access_after_hresetn;
+        split_main_reset_in_wait;
+        split_ahb_reset_in_access(1'b0);
+        split_ahb_reset_in_access(1'b1);
         access_after_rst_n;
         reset_in_each_cycle(1'b0);
         reset_in_each_cycle(1'b1);
