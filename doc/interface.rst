@@ -149,9 +149,9 @@ AHB-Lite slave
 
 The slave supports single transfers and bursts of 32-bit words (``ahb_hsize`` = 2). ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. A transfer of another size ends with an ERROR response and has no effect. Every register lies in the main clock domain, so each transfer waits for a request and acknowledge handshake across the clocks and has at least four wait states. ERROR responses take the two cycles that AHB-Lite requires. Unmapped addresses read as zero and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
 
-While ``rst_n`` is asserted, and until the ``hclk`` domain has seen its release through a two-stage synchronizer, every transfer ends with ERROR and has no effect. A transfer whose response is not yet presented when ``rst_n`` asserts ends with ERROR, and whether a write took effect is not defined.
+The ``hclk`` domain sees ``rst_n`` through a two-stage synchronizer, in both directions. From the second ``hclk`` edge after ``rst_n`` asserts until the second edge after its release, every transfer ends with ERROR and has no effect. A transfer in flight when ``rst_n`` asserts ends with ERROR, unless the main domain had already acknowledged it. It then ends with OKAY within three ``hclk`` cycles of the assertion, and a read returns the register's value. Whether a write in flight took effect is not defined, and no write takes effect after the release that was not sampled after it.
 
-While ``ahb_hresetn`` is asserted the slave's outputs are ``ahb_hreadyout`` = 0, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0. After its release, ``ahb_hreadyout`` stays low until the copy in the crossing logic has released. That copy passes a two-stage synchronizer on ``hclk`` and then one on ``clk``, which takes two ``hclk`` cycles and then two to three ``clk`` cycles, at most four ``hclk`` cycles in all. ``ahb_hreadyout`` rises after the fourth ``hclk`` edge that follows the release, so an address phase driven in the first cycle after the release is sampled on the fifth edge. A transfer in its address phase in that time is extended by wait states and then completes normally. A write in flight when ``ahb_hresetn`` asserts may or may not take effect.
+While ``ahb_hresetn`` is asserted the slave's outputs are ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0. The slave samples an address phase in every cycle in which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high, from the first ``hclk`` edge after the release on. The main side of the handshake is released two ``hclk`` cycles and then two to three ``clk`` cycles after the port, and a transfer in its address phase in that time is extended by wait states and then completes normally. A write in flight when ``ahb_hresetn`` asserts may or may not take effect.
 
 Top registers
 -------------
@@ -444,7 +444,7 @@ Other addresses, and bits outside the listed fields, read as zero and ignore wri
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and another in each partition. ``test_mode`` bypasses both. It resets the whole main domain, the four partitions and the crossing logic on the main side. ``ahb_hresetn`` resets the AHB interface flops directly and is timed as an AHB input. The crossing logic behind them takes a copy that is synchronized first on ``hclk`` and then on ``clk``. Both synchronizers assert at once and are bypassed by ``test_mode``.
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and another in each partition. ``test_mode`` bypasses both. It resets the whole main domain, the four partitions and the crossing logic on the main side. The AHB slave reads its level through a two-stage synchronizer on ``hclk`` that ``rst_n`` does not clear. ``ahb_hresetn`` resets the AHB interface flops directly and is timed as an AHB input. The main side reads a copy that is synchronized first on ``hclk`` and then, as a level, on ``clk``, and clears its end of the handshake on a ``clk`` edge. The request fields keep their values across ``ahb_hresetn`` and the response fields across ``rst_n``, because the other side can still take them until it has seen the reset.
 
 .. list-table::
    :header-rows: 1
@@ -462,4 +462,4 @@ Resets
      - The AHB slave and both ends of the request handshake
      - Samples, passes and messages
 
-The minimum covers the two-stage synchronizer of the other clock and the handshake flags on both sides. Every synchronizer asserts without a clock edge, so the extra ``hclk`` stage of ``ahb_hresetn`` delays only its release and not the minimum. The top registers keep their values across ``ahb_hresetn`` alone. SRAM contents are not cleared by a reset. A vector is accepted at the earliest in cycle P+3 when ``rst_n`` rises in cycle P. A message is never presented on ``msg_valid`` during reset. When both resets are asserted together, or overlap, each side releases on its own, and the first AHB transfer after both releases completes normally.
+The minimum covers the two-stage synchronizer of the other clock and the handshake flags on both sides. The top registers keep their values across ``ahb_hresetn`` alone. SRAM contents are not cleared by a reset. A vector is accepted at the earliest in cycle P+3 when ``rst_n`` rises in cycle P. A message is never presented on ``msg_valid`` during reset. When both resets are asserted together, or overlap, each side releases on its own, and the first AHB transfer after both releases completes normally.

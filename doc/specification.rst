@@ -451,9 +451,11 @@ Resets
 
 ``rst_n`` resets the main domain and ``ahb_hresetn`` the AHB domain. Each resets its own side alone and leaves the other running, with the outcomes given in the interface document. No port accepts a transfer while the logic behind it is in reset.
 
-``ahb_hresetn`` is released on an ``hclk`` edge and uses half of its ``hclk`` period outside the block, like the other AHB inputs. It resets the AHB slave directly. The main-domain copy, which clears the main side of the request handshake, is taken from a two-stage synchronizer on ``hclk`` and then passes the crossing synchronizer on ``clk``. The port's own paths therefore end in the ``hclk`` domain, and the crossing starts at an ``hclk`` register and is bounded like every other crossing between the clocks. Both synchronizers assert at once, so the main side is cleared as soon as ``ahb_hresetn`` falls. The release reaches the main side two ``hclk`` cycles and then two to three ``clk`` cycles after the port, and the slave keeps ``ahb_hreadyout`` low over that time.
+``ahb_hresetn`` is released on an ``hclk`` edge and uses half of its ``hclk`` period outside the block, like the other AHB inputs. It resets the AHB slave directly, and the slave drives ``ahb_hreadyout`` high in reset as AHB-Lite requires. The main side's copy is taken from a two-stage reset synchronizer on ``hclk`` and then passes a two-stage level synchronizer on ``clk``. The port's own paths therefore end in the ``hclk`` domain, and the crossing starts at an ``hclk`` register and is bounded like every other crossing between the clocks. The release reaches the main side two ``hclk`` cycles and then two to three ``clk`` cycles after the port. The slave samples an address phase at once and holds its data phase until the ``hclk`` copy has released, and the main side takes a request only once its own copy has released.
 
-The minimum length of each reset is 60 ns. ``rst_n`` clears every main-domain flop asynchronously, and the ``hclk`` side learns of it through a two-stage synchronizer that is itself reset asynchronously, so only the release needs clocks. 60 ns is three ``hclk`` periods, which lets the synchronized copies on both sides settle before the other domain's next handshake edge. The same holds for ``ahb_hresetn`` with the roles exchanged. Its extra synchronizer on ``hclk`` lengthens the release but not the minimum, because it asserts without a clock edge and the slave waits for its release.
+No flop reads a reset of the other clock domain as data. A reset that clears flops asynchronously reaches a flop of another domain at an arbitrary time before its clock edge, so two flops that read it could take the assertion on different edges. Each domain therefore reads the other domain's reset as a level through a synchronizer that the other reset does not clear (``u_sync_main`` on ``hclk`` and ``u_regs.u_sync_ahb`` on ``clk``), and every flop that decides on it reads that one register. The request fields are not cleared by ``ahb_hresetn`` and the response fields are not cleared by ``rst_n``, so each stays steady while the other side may still take it. The slave computes its request from its next state in every cycle, so every state that ends a transfer clears it.
+
+The minimum length of each reset is 60 ns. ``rst_n`` clears every main-domain flop asynchronously, and the ``hclk`` side sees it on the second ``hclk`` edge after the assertion and drops a pending request on the third. 60 ns is three ``hclk`` periods, so the request is low before the main side can release and see it again. ``ahb_hresetn`` clears the request at once. Its ``hclk`` reset synchronizer asserts without a clock edge, so the main side sees the reset two to three ``clk`` edges later. 60 ns is seven ``clk`` periods, so the main side has cleared its end of the handshake before the slave can raise a new request.
 
 Floorplan
 ---------

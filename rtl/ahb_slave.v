@@ -103,7 +103,7 @@ module ahb_slave (
                     state <= IDLE;
                     if (address_phase) begin
                         ahb_hreadyout <= 1'b0;
-                        if (size_ok) begin
+                        if (size_ok && !(reset_synced && !main_running)) begin
                             state <= DATA;
                         end else begin
                             state <= ERROR_FIRST;

@@ -70,6 +70,13 @@ modes = ["capture"]
 reason = "the tester sets the functional inputs before the capture pulse and holds them through it, and the capture constraints bound them only by a maximum delay"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_sync_main.stage1"]
+modes = ["func"]
+reason = "level of the main reset for the AHB slave's decisions, on hclk, cleared by ahb_hresetn and not by rst_n"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -82,10 +89,17 @@ modes = ["capture"]
 reason = "test_mode bypasses every reset synchronizer, so the tester drives each flop's reset from its pin and holds it steady through each capture"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_ahb.stage2"]
+to = ["u_regs.u_sync_ahb.stage1"]
+modes = ["func"]
+reason = "level of the hclk-synchronized AHB reset for the register block's handshake, on clk, cleared by rst_n and not by ahb_hresetn"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_rst_ahb.stage2"]
 modes = ["func"]
-reason = "hclk-synchronized copy of ahb_hresetn, asserted at once and released again through the two-stage synchronizer u_rst_xing on clk"
+reason = "hclk-synchronized copy of ahb_hresetn, asserted at once and released through the two-stage synchronizer u_rst_xing on clk, which clears only the response fields"
 
 [[crossing]]
 scheme = "synchroniser"
