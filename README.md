@@ -63,6 +63,7 @@ Closed at this commit:
 
 Open, each with its cause:
 
+- The AHB slave and register block now read each other's reset only through synchronized levels, and the slave drives `ahb_hreadyout` high in reset and samples an address phase in the first cycle after `ahb_hresetn`. Bench run `resets` and its probe scenes fail on the RTL of commit f47df5f, but this commit's RTL has not yet passed the full bench, the probe bench, the reset simulation or the crossings check.
 - Known faults, not mended at this commit and with no test in the bench yet: a weaker reply whose own bits pass parity is replaced by a re-decode that fails; a weaker reply that finishes before the stronger reply's open event is decided without its pass; a pass over a false start queues an all-zero message with good parity; a false start one bit from a reply is delivered as a shifted copy of it; a stronger reply takes the engine for a weaker reply on other beams, so the second of two close collisions gets no pass; and format 24 always fails parity. Mends for each were begun and are not verified or merged.
 - A new layout of both levels with this commit's RTL, sign-off in both variants and the exit criteria have not been run. The middle partitions now round toward the west ones, so the next top floorplan has plain channels of 39.84 um (the eighteenth run's are 40.32 um, over the 40 um of the requirements, and fail the floorplan check as it now stands).
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. Power and IR of the shift variant have not been run with it, so the shift figures in the tables (56.93 mW and 0.175% at the top, 8.39 mW and 0.015% in the partition, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is. The run's check that every chain needs no more shift cycles than the fill sees no chain at that level.
