@@ -444,7 +444,7 @@ Other addresses, and bits outside the listed fields, read as zero and ignore wri
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and another in each partition. ``test_mode`` bypasses both. It resets the whole main domain, the four partitions and the crossing logic on the main side. The AHB slave reads its level through a two-stage synchronizer on ``hclk`` that ``rst_n`` does not clear. ``ahb_hresetn`` resets the AHB interface flops directly and is timed as an AHB input. The main side reads a copy that is synchronized first on ``hclk`` and then, as a level, on ``clk``, and clears its end of the handshake on a ``clk`` edge. The request fields keep their values across ``ahb_hresetn`` and the response fields across ``rst_n``, because the other side can still take them until it has seen the reset.
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and another in each partition. ``test_mode`` bypasses both. It resets the whole main domain, the four partitions and the crossing logic on the main side. The AHB slave reads its level through a two-stage synchronizer on ``hclk`` that ``rst_n`` does not clear, and ``test_mode`` bypasses that one too. ``ahb_hresetn`` resets the AHB interface flops directly and is timed as an AHB input. The main side reads a copy that is synchronized first on ``hclk`` and then, as a level, on ``clk`` (both bypassed by ``test_mode``), and clears its end of the handshake on a ``clk`` edge. The request fields keep their values across ``ahb_hresetn`` and the response fields across ``rst_n``, because the other side can still take them until it has seen the reset.
 
 .. list-table::
    :header-rows: 1

@@ -46,6 +46,7 @@ module biya_adsb (
     wire         rst_main_n;
     wire         rst_hclk_main_n;
     wire         main_running;
+    wire         main_level;
     wire         rst_ahb_n;
     wire         xing_rst_n;
     wire         gate_force;
@@ -252,8 +253,11 @@ module biya_adsb (
         .clk   (hclk_top),
         .rst_n (ahb_hresetn),
         .d     (rst_n),
-        .q     (main_running)
+        .q     (main_level)
     );
+
+    // Bypass in test, as the reset synchronizers are
+    assign main_running = test_mode ? rst_n : main_level;
 
     // Retime the AHB reset on hclk before it crosses into clk. The port
     // spends half of its hclk period outside, which leaves too little for a
@@ -677,6 +681,7 @@ module biya_adsb (
         .rst_n          (rst_main_n),
         .xing_rst_n     (xing_rst_n),
         .ahb_reset_n    (rst_ahb_n),
+        .test_mode      (test_mode),
         .scan_en        (gate_force),
         .xfer_req       (xfer_req),
         .xfer_write     (xfer_write),

@@ -5,6 +5,7 @@ module register_block (
     input  wire        rst_n,
     input  wire        xing_rst_n,
     input  wire        ahb_reset_n,
+    input  wire        test_mode,
     input  wire        scan_en,
     input  wire        xfer_req,
     input  wire        xfer_write,
@@ -75,6 +76,7 @@ module register_block (
 
     wire request_seen;
     wire ahb_running;
+    wire ahb_level;
     wire access_begin;
     wire in_top;
     wire in_partition;
@@ -95,8 +97,11 @@ module register_block (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (ahb_reset_n),
-        .q     (ahb_running)
+        .q     (ahb_level)
     );
+
+    // Bypass in test, as the reset synchronizers are
+    assign ahb_running = test_mode ? ahb_reset_n : ahb_level;
 
     // Take the held request fields only once the synchronized level is seen
     assign access_begin = (state == IDLE) && request_seen && !xfer_ack && ahb_running;
