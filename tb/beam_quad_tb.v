@@ -1228,6 +1228,50 @@ module beam_quad_tb;
         cfg_write(P_NOISE, 32'h0806);
     endtask
 
+    task automatic expect_floors_below(input integer limit, input string name);
+        integer beam;
+        reg [31:0] value;
+        for (beam = 0; beam < 4; beam = beam + 1) begin
+            cfg_access(1'b0, 8'h08 + 8'(beam), 32'h0, value);
+            checks = checks + 1;
+            if (value >= limit) begin
+                fail($sformatf("%s: the floor of beam %0d reads %0d, not below the minimum's %0d", name, beam, value, limit));
+            end
+        end
+    endtask
+
+    // With every floor below a NOISE minimum of 0x20, the test floor is 0x20 << 4 and, at the
+    // reset THRESH of 2.25, a preamble is found for L > 72. A reply of amplitude 12 (L of 55 to
+    // 65) must not open a slot and one of amplitude 16 (L of 75 to 85) must. A k of 10 keeps
+    // both replies from lifting the floors to the minimum.
+    task automatic minimum_scene;
+        integer base;
+        note("preambles tested at a noise-floor minimum of 0x20");
+        clear_replies;
+
+        // Settle the floors on noise
+        cfg_write(P_NOISE, 32'h2000);
+        play_scene(vectors + 4, -1);
+        cfg_write(P_NOISE, 32'h200A);
+        expect_floors_below(32'h200, "floors on noise");
+
+        // Play the weaker reply, then the stronger one
+        base = vectors + 100;
+        add_reply(1'b0, base, 2, 12);
+        add_reply(1'b0, base + 700, 1, 16);
+        reply_opens[0] = 1'b0;
+        mark_clean;
+        evt_ready_mode = 0;
+        play_scene(base + 720, -1);
+        expect_floors_below(32'h200, "floors before the stronger reply's test");
+        play_scene(base + 1400, -1);
+        expect_outcomes("noise-floor minimum of 0x20");
+        cfg_expect(P_PREAMBLES, preambles + 1, 32'hFFFF_FFFF, "PREAMBLES after the replies at a minimum of 0x20");
+        preambles = preambles + 1;
+        cfg_expect(P_STATUS, 32'h0, 32'h7, "STATUS after the replies at a minimum of 0x20");
+        cfg_write(P_NOISE, 32'h0806);
+    endtask
+
     // Assert rst_n in the middle of the cycle in which a window read returns: every output
     // register clears at once, before the next clock edge.
     task automatic reset_in_read;
@@ -1386,6 +1430,7 @@ module beam_quad_tb;
         write_inside_vector("detection enabled with the vector", 0, P_CTRL, 32'h0, 32'h1);
         write_inside_vector("noise-floor minimum lowered between the beam tests of one vector", 5, P_NOISE, 32'hFF06, 32'h0806);
         shift_inside_vector;
+        minimum_scene;
         reset_in_read;
         reply_before_start;
         cfg_expect(P_STATUS, 32'h0, 32'h7, "STATUS at the end");
