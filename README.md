@@ -2,7 +2,7 @@
 
 Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with this RTL and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run has not ended at this commit. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run G in both variants at the RTL of commit f47df5f.
 
-The RTL at this commit is newer than every layout: the partition now takes its preamble test's configuration once per vector (`rtl/preamble_correlator.v`, `rtl/noise_floor.v`). Neither level has been laid out or signed off with it, so every layout, timing, power and sign-off figure below is of the RTL of commit f47df5f, unless it says otherwise. The Status section lists the faults that are known and not yet mended.
+The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst), whose sign-off is stated there. The top's nineteenth run from synthesis with this RTL and run H's views has passed the floorplan check at placement and has no routed result at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f, and every partition figure of run G, unless it says otherwise.
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
@@ -41,12 +41,15 @@ Closed at this commit:
 
 - The preamble test's configuration (`CTRL.detect_enable`, `THRESH`, `RETRIG`, the `NOISE` minimum and shift) is taken once per vector, so every beam of a vector sees the same values. Scenes of run `partition` in the partition bench write `CTRL` and `NOISE` 0 to 6 cycles after a vector's `smp_valid`. They fail on the RTL of commit f47df5f with 8 errors (a slot opened on beam 3 instead of beam 1, noise floors of 2272, 2272, 2108 and 2108) and pass on this commit's RTL. `make ci` passed on this machine at commit 87da561 (23 passed, about 40 minutes with other work beside it), and sign-off's bench passes at both levels with the longer shift run (21 and 15 runs).
 - A pass whose signature for B is zero on every beam decodes none of B's bits, and a re-decoded bit from two equal chip magnitudes is low-confidence (`rtl/chip_combiner.v`). Case `quiet` in run `under` plays scenes without noise in which a false start's preamble lies on A's pulses, so its residual and signature are zero. The run fails on the RTL of commit f47df5f, which queues that false start as a format 0 message of zeros with good parity, and passes on this commit's RTL. No message of the bench holds a re-decoded tie, so the bench does not check the tie rule. Sign-off's bench, coverage and mutants checks pass at the top with it (99.3% of lines, 98.3% of branches, 27 of 30 mutants and 19 of 20 in control logic). The twelve runs take 61 to 63 s in all, over the 40 s that sign-off advises for its gate simulation and mutants.
-- Three scheduler rules for a weaker reply's message. A pass no longer merges its bits into a reply that has passed a parity check, so a weaker reply whose own bits pass at its finish keeps them. A reply marked overlapped is not decided before the stronger reply that marked it can have opened its table entry (720 vectors from its start, 1,280 for a slot of 112 bits), so it gets its pass. Formats 24 to 31 (Comm-D) are checked against the address table like the other address formats. Case `message_rules` in run `lead` plays one scene for each and fails on the RTL of commit f47df5f. The model now delivers all 12 replies of case `offsets`, against 8 before, and runs 42 workload passes instead of 41, with the same 23 messages and `FIGURE pass_cycles 2040`. `make model` decodes 133 of 176 required replies over 21 cases, against 126 of 171 over 20 before. Sign-off's bench, coverage and mutants checks pass at the top (`--only lock,design,bench,coverage,mutants`: 99.3% of lines, 98.3% of branches, 27 of 30 and 19 of 20 mutants caught, the same four survivors as before). The partition's RTL is unchanged, and gatesim, synthesis and timing were not run with this change.
-- The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). Neither has been run on a layout at these bounds.
+- Three scheduler rules for a weaker reply's message. A pass no longer merges its bits into a reply that has passed a parity check, so a weaker reply whose own bits pass at its finish keeps them. A reply marked overlapped is not decided before the stronger reply that marked it can have opened its table entry (720 vectors from its start, 1,280 for a slot of 112 bits), so it gets its pass. Formats 24 to 31 (Comm-D) are checked against the address table like the other address formats. Case `message_rules` in run `lead` plays one scene for each and fails on the RTL of commit f47df5f. The model now delivers all 12 replies of case `offsets`, against 8 before. With every scheduler change of this commit the model runs 24 workload passes with 2 skips and the same 23 messages (`FIGURE pass_cycles 2035`), and `make model` decodes 139 of 185 required replies over 25 cases. Sign-off's bench, coverage and mutants checks pass at the top (`--only lock,design,bench,coverage,mutants`: 99.3% of lines, 98.3% of branches, 27 of 30 and 19 of 20 mutants caught, the same four survivors as before). The partition's RTL is unchanged, and gatesim, synthesis and timing were not run with this change.
+- The AHB slave and register block read each other's reset only through synchronized levels that the other reset does not clear (`u_sync_main` on `hclk`, `u_regs.u_sync_ahb` on `clk`, both bypassed by `test_mode` like the reset synchronizers). The slave drives `ahb_hreadyout` high in reset, samples an address phase whenever HSEL, HTRANS and HREADY call for it, and extends the data phase until the main side has seen the release. Its request follows its next state, so every state that ends a transfer clears it, the request fields keep their values across `ahb_hresetn` and the response fields across `rst_n`. Bench run `resets` plays a read and a write in each of the first three `hclk` cycles after `ahb_hresetn` and fails on the RTL of commit f47df5f (HREADYOUT 0 during reset, the read returns 0, the write is lost). The probe build's scenes deposit a split capture of either reset where a flop's input changed just before its edge. On the RTL of f47df5f the main-reset scene leaves the register block in HOLD. Sign-off's bench (21 of 21), coverage and mutants pass at this RTL, as do `make reset-sim` and its bad case. The crossings check needs a final netlist and has not run on this RTL.
+- A false start one to five bits from a stronger reply in the same partition, which slices that reply's bits shifted, is no longer delivered on its own bits: the scheduler records, for each table entry, the highest level of a reply that starts a whole number of bits (1 to 5, within 2 samples) away, and an entry below that level counts as failing its own parity check (specification, Messages). Cases `false_start` and `false_start_after` in run `under` fail on the RTL of commit f47df5f (a format 5 copy of a format 11 reply, and a format 11 copy of a format 5 reply) and pass on this commit's RTL. The workload's 23 messages are unchanged.
+- Two close collisions are served back to back: a weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). Case `two_collisions` in run `collide` fails on the RTL of commit f47df5f (a skipped pass, the second collision's pass never run) and passes on this commit's RTL with two passes and no skip.
+- The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth run's placement, whose plain channels are 39.84 um (`make check-biya_adsb`, with the partition's placement-stage views). The keep-out check has not run on a layout at its bound.
 
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 41,092 cells without buffers and ties and 47,953 with them, over the size check's ceiling of 42,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
-- The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 24 passes and 2 skips at each, `FIGURE pass_cycles 2035`, `FIGURE sample_interval 11`). Before the scheduler paired a marked weaker reply only with a stronger reply that its partition opened, the same run gave the same 23 messages with 41 passes and 21 skips. Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe). Sign-off's coverage check reads 99.4% of lines and 99.3% of branches at the partition, and its mutants check passes at both levels (partition 30 of 30 and 18 of 20 in control logic; the top's survivors are listed below).
+- The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 24 passes and 2 skips at each, `FIGURE pass_cycles 2035`, `FIGURE sample_interval 11`). Before the scheduler paired a marked weaker reply only with a stronger reply that its partition opened, the same run gave the same 23 messages with 41 passes and 21 skips. Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe). Sign-off's coverage check reads 99.45% of lines and 99.29% of branches at the partition and 99.3% and 98.1% at the top, and its mutants check passes at both levels (`make ci-bench` at commit 6f82ae7: the top 27 of 30 and 19 of 20 in control logic, the partition 28 of 30 and 20 of 20, and 30 of 30 and 20 of 20 at commit 6d57652 with the partition bench's NOISE-minimum scene; the survivors are listed below).
 - The scheduler's and the pass engine's cycle timing. The specification (Scheduler timing, Pass timing) now gives every step of the scheduler and the pass engine's read rules to the cycle, and the reference model follows them cycle by cycle (model/scheduler.py, model/pass_engine.py). A per-pass monitor of the workload run found every event header, skip test, pass start and end and message push on the same cycle in the model and the RTL. The RTL is unchanged. A model variant with one vector more of dispatch latency gives 46 passes, and the bench fails on it (runs/biya_adsb_dispatch.rst).
 - The partition from RTL to GDS (run F), signed off: synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the two-round routed-database ECO on wires scaled to sign-off's corners (flow/common/eco.tcl), fill and GDS. Sign-off ends SIGNOFF PASS in both variants, with every check passing: functional power 30.16 mW and drop 0.04% per rail, shift power 8.44 mW. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`), and `make handoff-beam_quad` collects the hand-off set.
 - The top from synthesis to GDS (eighth run, runs/biya_adsb_route8.rst, and from its placement again in the ninth, runs/biya_adsb_route9.rst): the floorplan (partitions in R0, MY, MX and R180, a band sized for its traffic, hub, east region, keep-out, a ring and TopMetal1 columns of 28 um rails, six taps a rail), placement, the clock tree with a line for each test clock that is balanced against the `clk` tree (flow/biya_adsb/test_clocks.tcl), repair after the tree on estimates scaled to sign-off's corners with the test clocks timed in both capture and shift waveforms, repair again on the global route's parasitics, global route with no overflow, detailed route with no violation, fill and GDS with the partition's routed views. On the ninth run's database sign-off passes lock, design, size, placement, structure, antenna, bench, gatesim, coverage, mutants, equivalence, the RTL comparison, grid, parasitics, corners, crossings in every mode, macros, exceptions, sdc, constrained and routing, and power and IR in both variants. The keep-out, chain rules, shift simulation and hold-buffer checks pass on it.
@@ -65,15 +68,17 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- The AHB slave and register block now read each other's reset only through synchronized levels, and the slave drives `ahb_hreadyout` high in reset and samples an address phase in the first cycle after `ahb_hresetn`. Bench run `resets` and its probe scenes fail on the RTL of commit f47df5f, but this commit's RTL has not yet passed the full bench, the probe bench, the reset simulation or the crossings check.
 - A false start one to five bits from a stronger reply is caught only when the stronger reply's entry is strongest in the false start's partition and has the higher level, so a copy seen mainly in another partition can still be queued.
 - A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
-- A new layout of both levels with this commit's RTL, sign-off in both variants and the exit criteria have not been run. The middle partitions now round toward the west ones, so the next top floorplan has plain channels of 39.84 um (the eighteenth run's are 40.32 um, over the 40 um of the requirements, and fail the floorplan check as it now stands).
+- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. At placement, before the clock tree and timing repair, its worst setup paths run from `rst_n` through the clock gates' force term and from the scheduler's `bits_entry` into the bit store (about -3.3 to -3.6 ns on the flow's estimates, with the partition's placement-stage views), which timing repair has not yet seen. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
+- The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of the two new level synchronizers is not computed. The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL the probe scenes show only that no split capture arises, so the clear of the request in ERROR_FIRST is never exercised.
+- The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare and the false-start rule's start comparison in the find scan have not been timed past placement. A real weaker reply that starts one to five whole bits from a stronger reply in the same partition is now delivered only through a pass. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL, but no bench message holds a re-decoded tie.
+- Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. Power and IR of the shift variant have not been run with it, so the shift figures in the tables (56.93 mW and 0.175% at the top, 8.39 mW and 0.015% in the partition, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is. The run's check that every chain needs no more shift cycles than the fill sees no chain at that level.
 - The top's size check fails: 47,953 cells of its own against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
 - The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree, and the cause is not traced. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
 
-- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit b7e4db8, the partition 30 of 30 and 20 of 20 at commit 6d57652). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:95` (slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, settled it at commit 6d57652 and not at the commit before. The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
+- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit 6f82ae7, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and `scheduler.v:1268`, which are the ones below at their lines of this RTL, the partition 30 of 30 and 20 of 20 at commit 6d57652). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:95` (slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, settled it at commit 6d57652 and not at the commit before. The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the insertion delay goal (2.114 to 2.355 ns against 2.17 ns) and meets the skew goal (0.241 ns against 0.435 ns) on run G; run F missed both (0.639 ns, and up to 2.737 ns). On run F the earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
