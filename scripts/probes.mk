@@ -11,7 +11,7 @@ PROBE_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(wildcard $(PROBE_ROOT)/tb/cells/*.v)
 
-.PHONY: probe-bench probe-bench-bad probe-bench-run-bad probe-shift-fill
+.PHONY: probe-bench probe-scenes probe-bench-bad probe-bench-run-bad probe-shift-fill
 
 # Build the bench with RTL_PROBES on a file list: name, files
 # The build reaches inside the design, which sign-off's own builds of the
@@ -51,6 +51,22 @@ $(PROBE_DIR)/rtl/obj/bench: $(PROBE_SOURCES) $(PROBE_MODELS)
 
 probe-bench: $(PROBE_DIR)/rtl/obj/bench
 	$(call probe_runs,rtl,$(PROBE_RUNS))
+
+# Run resets with each split capture scene alone, so that a hang left by one
+# scene can't stop the next before it reaches its edge
+PROBE_SCENES ?= split_main_reset_in_wait split_ahb_reset_leaving_respond split_ahb_reset_at_capture
+
+probe-scenes: $(PROBE_DIR)/rtl/obj/bench
+	cd $(PROBE_ROOT) && status=0; for scene in $(PROBE_SCENES); do \
+		log=$(PROBE_DIR)/rtl/resets_$$scene.log; \
+		$(PROBE_DIR)/rtl/obj/bench +verilator+seed+1 +test=resets +scene=$$scene +period_ns=8.695 > $$log 2>&1; \
+		verdict=$$(grep "^BENCH" $$log | tail -n 1); \
+		echo "Probe bench: run resets, scene $$scene: $$(grep -h "checks passed" $$log) $$verdict"; \
+		grep -m 5 "^ERROR\|%Error" $$log; \
+		test "$$verdict" = "BENCH PASS" && ! grep -q "^ERROR\|%Error" $$log || status=1; \
+	done; \
+	if test $$status -eq 0; then echo "Probe bench: PASS, scenes $(strip $(PROBE_SCENES))"; \
+	else echo "Probe bench: FAIL"; exit 1; fi
 
 # The bad cases, each switched on by a plusarg in its own run: the pass
 # engine's bank digit of time bits 23:22 read wrongly, which the time base

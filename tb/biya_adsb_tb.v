@@ -46,6 +46,8 @@ module biya_adsb_tb;
 
     // Run selection
     string  test_name;
+    string  scene_name;
+    integer scenes_run;
     integer seed;
     integer errors;
     integer checks;
@@ -1889,6 +1891,10 @@ module biya_adsb_tb;
         ahb_write(A_PASS_CONF, 32'h5A);
         ahb_expect(A_PASS_CONF, 32'h5A, 32'hFFFF_FFFF, "PASS_CONF written after rst_n cut a waiting write");
         ahb_write(A_PASS_CONF, 32'h20);
+`else
+        if (scene_name != "") begin
+            fail($sformatf("scene %s needs the probe build (RTL_PROBES)", scene_name));
+        end
 `endif
     endtask
 
@@ -1963,6 +1969,10 @@ module biya_adsb_tb;
         ahb_write(A_PASS_CONF, 32'h5A);
         ahb_expect(A_PASS_CONF, 32'h5A, 32'hFFFF_FFFF, "PASS_CONF written after ahb_hresetn cut a write");
         ahb_write(A_PASS_CONF, 32'h20);
+`else
+        if (scene_name != "") begin
+            fail($sformatf("scene %s needs the probe build (RTL_PROBES)", scene_name));
+        end
 `endif
     endtask
 
@@ -3738,8 +3748,21 @@ module biya_adsb_tb;
         check_sticky("end of run", 1'b1);
     endtask
 
+    // A scene of run resets runs when no scene is named or when it is the one named
+    function automatic bit scene_on(input string name);
+        if (scene_name != "" && scene_name != name) begin
+            return 1'b0;
+        end
+        scenes_run = scenes_run + 1;
+        return 1'b1;
+    endfunction
+
     task automatic run_resets;
         watchdog_ns = 4.0e6;
+        scenes_run = 0;
+        if (!$value$plusargs("scene=%s", scene_name)) begin
+            scene_name = "";
+        end
         note("random inputs before the first reset");
         random_inputs(60);
         note("both resets from the random state");
@@ -3747,17 +3770,22 @@ module biya_adsb_tb;
         settle_after_rst_n;
         check_top_reset_values("after the first reset");
         check_partition_reset_values("after the first reset");
-        reset_in_traffic;
-        ahb_reset_in_traffic;
-        access_after_hresetn;
-        split_main_reset_in_wait;
-        split_ahb_reset_in_access(1'b0);
-        split_ahb_reset_in_access(1'b1);
-        access_after_rst_n;
-        reset_in_each_cycle(1'b0);
-        reset_in_each_cycle(1'b1);
-        both_resets;
-        hresetn_during_case;
+
+        // Scenes in their usual order, or the one named by +scene
+        if (scene_on("reset_in_traffic")) reset_in_traffic;
+        if (scene_on("ahb_reset_in_traffic")) ahb_reset_in_traffic;
+        if (scene_on("access_after_hresetn")) access_after_hresetn;
+        if (scene_on("split_main_reset_in_wait")) split_main_reset_in_wait;
+        if (scene_on("split_ahb_reset_leaving_respond")) split_ahb_reset_in_access(1'b0);
+        if (scene_on("split_ahb_reset_at_capture")) split_ahb_reset_in_access(1'b1);
+        if (scene_on("access_after_rst_n")) access_after_rst_n;
+        if (scene_on("rst_n_in_each_cycle")) reset_in_each_cycle(1'b0);
+        if (scene_on("ahb_hresetn_in_each_cycle")) reset_in_each_cycle(1'b1);
+        if (scene_on("both_resets")) both_resets;
+        if (scene_on("hresetn_during_case")) hresetn_during_case;
+        if (scenes_run == 0) begin
+            fail($sformatf("run resets has no scene %s", scene_name));
+        end
         check_sticky("end of run", 1'b1);
     endtask
 

@@ -115,7 +115,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make top-views`, `make eco-biya_adsb` | Copies the partition's routed views and GDS into the top's build, then takes the top through detailed route, fill and GDS (with two routed-database ECO rounds, each route run to the router's own end) |
 | `make restore-dates` | In a new checkout beside a build folder that survived, dates every tracked file that is the same as at the commit each level's flow last ran from back to 2000-01-01, so that make redoes only the stages whose inputs changed |
 | `make signoff` | Every level with both power variants through the sign-off command, then the project's own checks (`make own-checks`) |
-| `make probe-bench`, `make probe-bench-bad` | The top bench built with `RTL_PROBES` and run on the RTL: the scheduler's load-wait check in every run and the time base preset in run `lead`, which sign-off's builds cannot have; the bad target must fail. About 25 minutes a build, not in `make ci` |
+| `make probe-bench`, `make probe-scenes`, `make probe-bench-bad` | The top bench built with `RTL_PROBES` and run on the RTL: the scheduler's load-wait check in every run, the time base preset in run `lead` and the split captures of run `resets`, which sign-off's builds cannot have. `make probe-scenes` runs `resets` once for each split capture scene alone (plusarg `+scene=NAME`, which any scene of that run takes). The bad target must fail. About 25 to 50 minutes a build, not in `make ci` |
 | `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
 | `make equiv`, `make equiv-bad` | Unbounded proofs (SymbiYosys, abc pdr) that the repair search and the event counter behave as their RTL before the timing changes of commits c669011 and e93e11d, with their clock gates modelled; the bad target must fail. About 2 to 5 minutes for both, with the load of the machine (formal/README.rst) |
 
