@@ -65,7 +65,7 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- The AHB slave and register block now read each other's reset only through synchronized levels, and the slave drives `ahb_hreadyout` high in reset and samples an address phase in the first cycle after `ahb_hresetn`. Bench run `resets` and its probe scenes fail on the RTL of commit f47df5f, but this commit's RTL has not yet passed the full bench, the probe bench, the reset simulation or the crossings check.
+- The AHB slave and register block now read each other's reset only through synchronized levels, and the slave drives `ahb_hreadyout` high in reset and samples an address phase in the first cycle after `ahb_hresetn`. Each of the three split capture scenes of run `resets` fails on its own on the RTL of commit f47df5f (`make probe-scenes`), and on this RTL the probe bench passes all twelve runs and every scene alone. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome. The reset simulation and the crossings check have not yet been run on this RTL.
 - A false start one to five bits from a stronger reply is caught only when the stronger reply's entry is strongest in the false start's partition and has the higher level, so a copy seen mainly in another partition can still be queued.
 - A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
 - A new layout of both levels with this commit's RTL, sign-off in both variants and the exit criteria have not been run. The middle partitions now round toward the west ones, so the next top floorplan has plain channels of 39.84 um (the eighteenth run's are 40.32 um, over the 40 um of the requirements, and fail the floorplan check as it now stands).
