@@ -1,8 +1,8 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with this RTL and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run has not ended at this commit. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run G in both variants at the RTL of commit f47df5f.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with the RTL of commit f47df5f and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run was not made. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run H in both variants at commit 7eb400f, whose RTL is this commit's.
 
-The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst), whose sign-off is stated there. The top's nineteenth run from synthesis with this RTL and run H's views has passed the floorplan check at placement and has no routed result at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f, and every partition figure of run G, unless it says otherwise.
+The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst) and signed off in both variants. The top's nineteenth run from synthesis with this RTL and run H's views has passed the floorplan check at placement and has no routed result at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
@@ -10,26 +10,26 @@ The picture is the routed top of the eighteenth run after its ECO rounds (runs/b
 
 ## Targets and results
 
-The design is not signed off. The partition `beam_quad` was signed off on its RTL as it stood until commit 2bf479c: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` on run F (flow at commit 23b5eaf, runs/beam_quad_route_f.rst) both end SIGNOFF PASS at commit 3c43a7b, and their figures are in runs/signoff.csv. Finding S4 has since changed the partition's RTL, so that sign-off no longer covers this commit, and run G rebuilds the partition from it (runs/beam_quad_route_g.rst). On run G, `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS at commit 77c667d (setup +0.359 ns, hold +0.114 ns, functional power 29.10 mW with 0.071% drop, shift power 8.39 mW), and their figures are in runs/signoff.csv. The partition's sign-off reads every RTL file, so after the top's RTL changes both variants were run again on run G with `--record` at commit 8273d55, whose RTL equals this commit's, and both end SIGNOFF PASS with 28 checks passed and the same figures. The partition is signed off on run G; the top is not. The top `biya_adsb`'s func variant is signed off on the eighteenth run: `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed at commit 90f5fb3, whose RTL and flow equal this commit's, and its figures are in runs/signoff.csv. Its figures marked "sign-off" come from that run or from the same command with an `--only` subset on the same database (RTL and flow of commit 8273d55, whose RTL equals this commit's, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. On the same database power and IR pass in both variants and LVS in the func variant, and size, gatesim, equivalence and the RTL comparison pass in a func run of their own, each with `--only`. The levels check failed there while the partition's sign-off reports were older than top-level RTL files that its sign-off also reads, and passes once the partition is signed off again at this RTL. DRC passes on it alone, with `--only lock,design,drc` (862 rules in 37 minutes, density not checked). The full func run repeats all of these and the benches, coverage and mutants, and ends SIGNOFF PASS; the full shift run had not ended at this commit. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` is signed off on run H (runs/beam_quad_route_h.rst), rebuilt from synthesis with this commit's partition RTL: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS with 28 checks passed at commit 7eb400f (setup +0.127 ns, hold +0.024 ns, functional power 26.86 mW with 0.053% drop, shift power 20.78 mW with 0.016%), and their figures are in runs/signoff.csv. Later commits change only the top's testbench, the documents and the run records, and the partition's sign-off, which reads every RTL file, has not been run again on them. Run G's sign-off, at the RTL of commit f47df5f, is in runs/beam_quad_route_g.rst. The top is not signed off with this commit's RTL. The top `biya_adsb`'s func variant was signed off on the eighteenth run with the RTL of commit f47df5f: `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed at commit 90f5fb3, and its figures are in runs/signoff.csv. That sign-off does not cover this commit's RTL. Its figures marked "sign-off" come from that run or from the same command with an `--only` subset on the same database (RTL and flow of commit 8273d55, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. On the same database power and IR pass in both variants and LVS in the func variant, and size, gatesim, equivalence and the RTL comparison pass in a func run of their own, each with `--only`. The levels check failed there while the partition's sign-off reports were older than top-level RTL files that its sign-off also reads, and passed once the partition was signed off again at that RTL. DRC passes on it alone, with `--only lock,design,drc` (862 rules in 37 minutes, density not checked). The full func run repeats all of these and the benches, coverage and mutants, and ends SIGNOFF PASS; the full shift run was not made. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off on run G: setup +0.359 ns at the slow corner, hold +0.114 ns at the fast corner, slew, capacitance and fanout met (run F: +0.246 ns and +0.029 ns) | runs/beam_quad_route_g.rst, runs/beam_quad_route_f.rst |
+| Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off on run H: setup +0.127 ns at the slow corner, hold +0.024 ns at the fast corner, slew, capacitance and fanout met (run G: +0.359 ns and +0.114 ns) | runs/beam_quad_route_h.rst, runs/beam_quad_route_g.rst |
 | Clock, top | 8.695 ns | sign-off on the eighteenth run's routed top after two routed ECO rounds (full func run, SIGNOFF PASS; the same figures with `--only` in the shift variant): func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner and output hold of `scan_out[29]` +0.000166 ns, met. Fifteenth run after two ECO rounds (combiner before its timing change): func setup -0.101 ns on 1 endpoint, hold +0.043 ns. Fifteenth run before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns. Met on the eighteenth run | runs/biya_adsb_route18.rst, runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
-| Partition cells (plan) | about 16,000, ceiling 32,000 | 16,760 in the synthesized netlist of run F, 16,992 in run G's with the S4 rule (sign-off size check passes on both), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
+| Partition cells (plan) | about 16,000, ceiling 32,000 | 16,759 in the synthesized netlist of run H (sign-off's figure; the flow reads 16,763), 16,992 in run G's with the S4 rule, 16,760 in run F's (sign-off size check passes on each), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
 | Top cells of its own | requirements' estimate about 14,000 (about 78,000 placed in all with the four partitions); locked limit 28,000, size check's ceiling 42,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (115,921 synthesized in all with four partitions of run G's 16,992); the size check fails, listed in signoff/pending. The specification's Levels section gives the cells by part. Accepting the growth is the customer's decision | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 4,233.6 x 3,024 um (1.40:1), band of 468.72 um | runs/biya_adsb_band.rst |
 | Pass length | 3,000 cycles | 2,040 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`, workload run) | sign-off bench, partition func variant on run F |
 | Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
-| Hold buffers | under 10% of cell area | partition 3.88% (1,059 cells, run G; 4.44% on run F); top 1.78% (1,619 cells, eighteenth run after its ECO rounds; 0.70% on the fifteenth run before its ECO, 4.30% on the fourteenth run A) | `make hold-area-beam_quad` on run G, `make hold-area-biya_adsb` on the eighteenth run |
-| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.241 ns, insertion delay 2.114 to 2.355 ns (run G); top `clk`: skew 2.647 ns, insertion 2.784 to 5.431 ns (partition 1's clock pin is earliest, its registers about 1.9 ns further in, and a combiner register latest); `hclk` 0.268 ns and up to 1.447 ns (eighteenth run; the fifteenth run read 2.352 and 4.401 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
-| Static drop, partition grid | 0.5% per rail | functional workload 0.071% (29.10 mW), shift workload 0.015% (8.39 mW) on run G (run F: 0.04% per rail at 30.16 mW, and 0.010% VSS at 8.44 mW), fed over the TopMetal1 pins | sign-off, both variants, runs/beam_quad_route_g.rst |
+| Hold buffers | under 10% of cell area | partition 4.14% (1,140 cells, run H; 3.88% on run G); top 1.78% (1,619 cells, eighteenth run after its ECO rounds; 0.70% on the fifteenth run before its ECO, 4.30% on the fourteenth run A) | `make hold-area-beam_quad` on run H, `make hold-area-biya_adsb` on the eighteenth run |
+| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.732 ns, insertion delay 1.917 to 2.649 ns (run H, between a lockup latch's gate and an SRAM clock pin; run G read 0.241 ns and 2.114 to 2.355 ns); top `clk`: skew 2.647 ns, insertion 2.784 to 5.431 ns (partition 1's clock pin is earliest, its registers about 1.9 ns further in, and a combiner register latest); `hclk` 0.268 ns and up to 1.447 ns (eighteenth run; the fifteenth run read 2.352 and 4.401 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
+| Static drop, partition grid | 0.5% per rail | functional workload 0.053% (26.86 mW), shift workload with every chain filled 0.016% (20.78 mW) on run H (run G: 0.071% at 29.10 mW, and 0.015% at 8.39 mW with chains a third filled), fed over the TopMetal1 pins | sign-off, both variants, runs/beam_quad_route_h.rst |
 | Static drop, top grid | 1.1% per rail | functional workload 0.493% VSS and 0.358% VDD at 155.9 mW on the eighteenth run after its ECO rounds (0.473% and 0.324% at 153.7 mW on the fifteenth), with each partition at its own functional run's power; shift workload 0.175% VSS and 0.124% VDD at 56.93 mW (eighteenth run; 55.80 mW on the fifteenth), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
-| Power | | partition: functional 29.10 mW, shift 8.39 mW (run G); top: functional 155.9 mW and shift 56.93 mW (eighteenth run after its ECO rounds; 153.7 mW and 55.80 mW on the fifteenth), each partition at its own run's figure of the same variant | sign-off, both variants |
-| Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 433 to 434 flops, each ended by a lockup latch, chain rules and shift simulation pass (run F); top: 32 chains of 843 to 844 flops through the partitions (1.001 of the mean, 26,975 scan flops), chain rules and the shift simulation with the five staggered clocks pass (eighteenth run; 831 to 833 on the fifteenth) | `make check-chains-LEVEL scan-sim-LEVEL` |
+| Power | | partition: functional 26.86 mW, shift 20.78 mW with every chain filled (run H; run G 29.10 mW and 8.39 mW); top: functional 155.9 mW and shift 56.93 mW (eighteenth run after its ECO rounds; 153.7 mW and 55.80 mW on the fifteenth), each partition at its own run's figure of the same variant | sign-off, both variants |
+| Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 437 to 438 flops, each ended by a lockup latch, chain rules and shift simulation pass (run H); top: 32 chains of 843 to 844 flops through the partitions (1.001 of the mean, 26,975 scan flops), chain rules and the shift simulation with the five staggered clocks pass (eighteenth run; 831 to 833 on the fifteenth) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
 | Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
 | Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked); fifteenth run: 0 router violations, sign-off routing, antenna, grid and DRC pass (DRC with `--only lock,design,drc`, 58 minutes), LVS passes (func variant, `--only lock,design,power,ir,lvs,levels`); eighteenth run after its ECO rounds: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (DRC with `--only lock,design,drc`, 862 rules in 37 minutes, the partition and the SRAM as black boxes, density not checked) | sign-off, runs/biya_adsb_route18.rst |
@@ -74,7 +74,7 @@ Open, each with its cause:
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of the two new level synchronizers is not computed. The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare and the false-start rule's start comparison in the find scan have not been timed past placement. A real weaker reply that starts one to five whole bits from a stronger reply in the same partition is now delivered only through a pass. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL, but no bench message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
-- The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. Power and IR of the shift variant have not been run with it, so the shift figures in the tables (56.93 mW and 0.175% at the top, 8.39 mW and 0.015% in the partition, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is. The run's check that every chain needs no more shift cycles than the fill sees no chain at that level.
+- The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is. The run's check that every chain needs no more shift cycles than the fill sees no chain at that level.
 - The top's size check fails: 47,953 cells of its own against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
 - The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree, and the cause is not traced. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
 
