@@ -2,7 +2,7 @@
 
 Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with the RTL of commit f47df5f and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run was not made. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run H in both variants at commit 7eb400f, whose RTL is this commit's.
 
-The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst) and signed off in both variants. The top's nineteenth run from synthesis with this RTL and run H's views has passed the floorplan check at placement and has no routed result at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
+The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst) and signed off in both variants. The top's nineteenth run from synthesis with this RTL and run H's views (runs/biya_adsb_route19.rst) has passed the floorplan check at placement and has no routed result at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
@@ -39,13 +39,13 @@ The design is not signed off. The partition `beam_quad` is signed off on run H (
 
 Closed at this commit:
 
-- The preamble test's configuration (`CTRL.detect_enable`, `THRESH`, `RETRIG`, the `NOISE` minimum and shift) is taken once per vector, so every beam of a vector sees the same values. Scenes of run `partition` in the partition bench write `CTRL` and `NOISE` 0 to 6 cycles after a vector's `smp_valid`. They fail on the RTL of commit f47df5f with 8 errors (a slot opened on beam 3 instead of beam 1, noise floors of 2272, 2272, 2108 and 2108) and pass on this commit's RTL. `make ci` passed on this machine at commit 87da561 (23 passed, about 40 minutes with other work beside it), and sign-off's bench passes at both levels with the longer shift run (21 and 15 runs).
+- The preamble test's configuration (`CTRL.detect_enable`, `THRESH`, `RETRIG`, the `NOISE` minimum and shift) is taken once per vector, so every beam of a vector sees the same values. Scenes of run `partition` in the partition bench write `CTRL` and `NOISE` 0 to 6 cycles after a vector's `smp_valid`. They fail on the RTL of commit f47df5f with 8 errors (a slot opened on beam 3 instead of beam 1, noise floors of 2272, 2272, 2108 and 2108) and pass on this commit's RTL. `make ci` passed on this machine at commit 0da8a9f (23 passed, about 28 minutes with a layout run beside it), and sign-off's bench passes at both levels with the longer shift run (21 and 15 runs).
 - A pass whose signature for B is zero on every beam decodes none of B's bits, and a re-decoded bit from two equal chip magnitudes is low-confidence (`rtl/chip_combiner.v`). Case `quiet` in run `under` plays scenes without noise in which a false start's preamble lies on A's pulses, so its residual and signature are zero. The run fails on the RTL of commit f47df5f, which queues that false start as a format 0 message of zeros with good parity, and passes on this commit's RTL. No message of the bench holds a re-decoded tie, so the bench does not check the tie rule. Sign-off's bench, coverage and mutants checks pass at the top with it (99.3% of lines, 98.3% of branches, 27 of 30 mutants and 19 of 20 in control logic). The twelve runs take 61 to 63 s in all, over the 40 s that sign-off advises for its gate simulation and mutants.
 - Three scheduler rules for a weaker reply's message. A pass no longer merges its bits into a reply that has passed a parity check, so a weaker reply whose own bits pass at its finish keeps them. A reply marked overlapped is not decided before the stronger reply that marked it can have opened its table entry (720 vectors from its start, 1,280 for a slot of 112 bits), so it gets its pass. Formats 24 to 31 (Comm-D) are checked against the address table like the other address formats. Case `message_rules` in run `lead` plays one scene for each and fails on the RTL of commit f47df5f. The model now delivers all 12 replies of case `offsets`, against 8 before. With every scheduler change of this commit the model runs 24 workload passes with 2 skips and the same 23 messages (`FIGURE pass_cycles 2035`), and `make model` decodes 139 of 185 required replies over 25 cases. Sign-off's bench, coverage and mutants checks pass at the top (`--only lock,design,bench,coverage,mutants`: 99.3% of lines, 98.3% of branches, 27 of 30 and 19 of 20 mutants caught, the same four survivors as before). The partition's RTL is unchanged, and gatesim, synthesis and timing were not run with this change.
 - The AHB slave and register block read each other's reset only through synchronized levels that the other reset does not clear (`u_sync_main` on `hclk`, `u_regs.u_sync_ahb` on `clk`, both bypassed by `test_mode` like the reset synchronizers). The slave drives `ahb_hreadyout` high in reset, samples an address phase whenever HSEL, HTRANS and HREADY call for it, and extends the data phase until the main side has seen the release. Its request follows its next state, so every state that ends a transfer clears it, the request fields keep their values across `ahb_hresetn` and the response fields across `rst_n`. Bench run `resets` plays a read and a write in each of the first three `hclk` cycles after `ahb_hresetn` and fails on the RTL of commit f47df5f (HREADYOUT 0 during reset, the read returns 0, the write is lost). The probe build's three scenes deposit a split capture of either reset where a flop's input changed just before its edge, and each fails on its own on the RTL of f47df5f (`make probe-scenes`: the slave stuck in its data phase after `rst_n` cut a waiting write, the register block left in SIGNATURE, and a write to `PASS_CONF` landed as 0x06 in `CTRL`), while the probe bench passes all twelve runs and every scene alone on this RTL. Sign-off's bench (21 of 21), coverage and mutants pass at this RTL, as do `make reset-sim` and its bad case. The crossings check needs a final netlist and has not run on this RTL.
 - A false start one to five bits from a stronger reply in the same partition, which slices that reply's bits shifted, is no longer delivered on its own bits: the scheduler records, for each table entry, the highest level of a reply that starts a whole number of bits (1 to 5, within 2 samples) away, and an entry below that level counts as failing its own parity check (specification, Messages). Cases `false_start` and `false_start_after` in run `under` fail on the RTL of commit f47df5f (a format 5 copy of a format 11 reply, and a format 11 copy of a format 5 reply) and pass on this commit's RTL. The workload's 23 messages are unchanged.
 - Two close collisions are served back to back: a weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). Case `two_collisions` in run `collide` fails on the RTL of commit f47df5f (a skipped pass, the second collision's pass never run) and passes on this commit's RTL with two passes and no skip.
-- The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth run's placement, whose plain channels are 39.84 um (`make check-biya_adsb`, with the partition's placement-stage views). The keep-out check has not run on a layout at its bound.
+- The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth run's placement, whose plain channels are 39.84 um (`make check-biya_adsb`). The keep-out check has not run on a layout at its bound.
 
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 41,092 cells without buffers and ties and 47,953 with them, over the size check's ceiling of 42,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
@@ -70,7 +70,7 @@ Open, each with its cause:
 
 - A false start one to five bits from a stronger reply is caught only when the stronger reply's entry is strongest in the false start's partition and has the higher level, so a copy seen mainly in another partition can still be queued.
 - A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
-- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. At placement, before the clock tree and timing repair, its worst setup paths run from `rst_n` through the clock gates' force term and from the scheduler's `bits_entry` into the bit store (about -3.3 to -3.6 ns on the flow's estimates, with the partition's placement-stage views), which timing repair has not yet seen. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
+- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. After its clock tree the flow's timing repair leaves setup at -0.098 ns on 84 scan data pins of the hub's lanes and meets hold with 1,654 buffers, on the flow's estimates (runs/biya_adsb_route19.rst); global route had begun at this commit. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of the two new level synchronizers is not computed. The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare and the false-start rule's start comparison in the find scan have not been timed past placement. A real weaker reply that starts one to five whole bits from a stronger reply in the same partition is now delivered only through a pass. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL, but no bench message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
