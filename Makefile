@@ -67,6 +67,7 @@ ci: ci-bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad equiv equiv
 signoff: $(addprefix signoff-,$(LEVELS))
 
 signoff-beam_quad: eco-beam_quad
+signoff-biya_adsb: quad-model
 
 signoff-%:
 	signoff run signoff/$*.toml -D variant=func --out build/signoff/$*-func

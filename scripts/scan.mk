@@ -72,3 +72,18 @@ scan-sim-bad: scan-sim-beam_quad
 		status=$$?; cat $(DFT_DIR)/beam_quad/scan_sim_bad.log; test $$status -eq 1
 	grep -q "^Scan simulation: chain  3 FAIL" $(DFT_DIR)/beam_quad/scan_sim_bad.log
 	grep -q "^Scan simulation: FAIL, 1 of 8 chains" $(DFT_DIR)/beam_quad/scan_sim_bad.log
+
+# Partition model for the top's shift workload
+# The top's netlist simulations take the partition from this model, the
+# partition's RTL with a shift register for each of its chains, so that the
+# top's own scan flops shift what the hardened partition would give them.
+# QUAD_CHAINS can name a chain file of the partition to use in place of one
+# traced from its database.
+QUAD_MODEL = $(SCAN_ROOT)/build/quad_model/beam_quad_model.v
+
+.PHONY: quad-model
+
+quad-model: $(if $(QUAD_CHAINS),,chains-beam_quad)
+	mkdir -p $(dir $(QUAD_MODEL))
+	cd $(SCAN_ROOT) && python3 scripts/quad_model.py --rtl rtl/beam_quad.v \
+		--chains $(or $(QUAD_CHAINS),build/dft/beam_quad/chains.txt) --out $(QUAD_MODEL)
