@@ -67,7 +67,6 @@ ci: ci-bench early-beam_quad early-biya_adsb reset-sim reset-sim-bad equiv equiv
 signoff: $(addprefix signoff-,$(LEVELS))
 
 signoff-beam_quad: eco-beam_quad
-signoff-biya_adsb: quad-model
 
 signoff-%:
 	signoff run signoff/$*.toml -D variant=func --out build/signoff/$*-func
@@ -76,7 +75,7 @@ signoff-%:
 # The project's own checks on the final databases, after the sign-off runs
 signoff: own-checks
 own-checks: reset-sim check-quad-inputs hold-area-beam_quad hold-area-biya_adsb check-chains-beam_quad check-chains-biya_adsb \
-	scan-sim-beam_quad scan-sim-biya_adsb clock-tree-beam_quad clock-tree-biya_adsb keepout flat-timing
+	scan-sim-beam_quad scan-sim-biya_adsb shift-fill-biya_adsb clock-tree-beam_quad clock-tree-biya_adsb keepout flat-timing
 
 clean:
 	rm -rf build/*

@@ -73,17 +73,29 @@ scan-sim-bad: scan-sim-beam_quad
 	grep -q "^Scan simulation: chain  3 FAIL" $(DFT_DIR)/beam_quad/scan_sim_bad.log
 	grep -q "^Scan simulation: FAIL, 1 of 8 chains" $(DFT_DIR)/beam_quad/scan_sim_bad.log
 
-# Partition model for the top's shift workload
-# The top's netlist simulations take the partition from this model, the
-# partition's RTL with a shift register for each of its chains, so that the
-# top's own scan flops shift what the hardened partition would give them.
+# Partition model for the top's shift fill
 # QUAD_CHAINS can name a chain file of the partition to use in place of one
 # traced from its database.
 QUAD_MODEL = $(SCAN_ROOT)/build/quad_model/beam_quad_model.v
 
-.PHONY: quad-model
+.PHONY: quad-model shift-fill-biya_adsb shift-fill-bad
 
 quad-model: $(if $(QUAD_CHAINS),,chains-beam_quad)
 	mkdir -p $(dir $(QUAD_MODEL))
 	cd $(SCAN_ROOT) && python3 scripts/quad_model.py --rtl rtl/beam_quad.v \
 		--chains $(or $(QUAD_CHAINS),build/dft/beam_quad/chains.txt) --out $(QUAD_MODEL)
+
+# Shift random data through the top's netlist with the partition model
+# Sign-off's simulations take the partition's RTL, which drives scan_out low,
+# so this check gives the activity that the top's own scan flops really see.
+shift-fill-biya_adsb: chains-biya_adsb quad-model
+	python3 $(SCAN_ROOT)/scripts/shift_fill_sim.py --netlist $(DFT_DIR)/biya_adsb/netlist.v \
+		--partition $(QUAD_MODEL) --dir $(DFT_DIR)/biya_adsb/fill
+
+# With the partition's RTL the top's scan flops hold still, so the check must fail
+shift-fill-bad: chains-biya_adsb
+	python3 $(SCAN_ROOT)/scripts/shift_fill_sim.py --netlist $(DFT_DIR)/biya_adsb/netlist.v \
+		--partition $(SCAN_ROOT)/rtl/beam_quad.v --dir $(DFT_DIR)/biya_adsb/fill_bad \
+		> $(DFT_DIR)/biya_adsb/shift_fill_bad.log; \
+		status=$$?; cat $(DFT_DIR)/biya_adsb/shift_fill_bad.log; test $$status -eq 1
+	grep -q "^Shift fill: 0 of [0-9]* scan flops toggle in the window" $(DFT_DIR)/biya_adsb/shift_fill_bad.log

@@ -1,5 +1,5 @@
 # Biya-ADSB top-level sign-off
-include = ["signoff/biya_adsb.limits.toml", "signoff/power_$variant.toml", "signoff/partition_$variant.toml"]
+include = ["signoff/biya_adsb.limits.toml", "signoff/power_$variant.toml"]
 name = "biya_adsb-$variant"
 design = "designs/biya_adsb.json"
 patience = 4
@@ -33,6 +33,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The partition's views are the copies that the top was built with, which
+# make top-views takes from the partition's routed views and GDS.
+[[macro]]
+name = "beam_quad"
+lef = "build/flow/biya_adsb/views/beam_quad.lef"
+gds = "build/flow/biya_adsb/views/beam_quad.gds"
+lib = { slow = "build/flow/biya_adsb/views/beam_quad_slow.lib", fast = "build/flow/biya_adsb/views/beam_quad_fast.lib", typical = "build/flow/biya_adsb/views/beam_quad_typ.lib" }
+# Each partition counts with the power of its own sign-off run of the same
+# variant, which the top's levels check also reads.
+report = "build/signoff/beam_quad-$variant/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
