@@ -45,7 +45,21 @@ model (``make quad-model``)    13,299 of 13,299              0.503              
 
 The nineteenth run's chains are 852 to 854 flops long, longer than the eighteenth run's 843 to 844, and still within the fill of 900 cycles.
 
+Power of the top's own cells (estimate)
+---------------------------------------
+
+The same pattern, with the top's nets and cell pins dumped over the 300-cycle window (Icarus, no delays), was read by OpenSTA in OpenROAD on the nineteenth run's clock-tree database, with the shift constraints, the typical libraries and parasitics estimated from placement. 223,040 pin activities were annotated in each run. The figures count the top's own cells and the partitions' Liberty views only, not the partitions' own shift power, which sign-off takes from their own runs. They are estimates, since the database is not routed.
+
+=============================  ==========  =============  =====  =====  ===========
+Partition, power in mW         Sequential  Combinational  Clock  Macro  Total      
+=============================  ==========  =============  =====  =====  ===========
+RTL (as sign-off runs it)      14.6        0.2            17.6   0.0    32.4
+model (``make quad-model``)    30.3        8.8            17.7   1.7    58.6
+=============================  ==========  =============  =====  =====  ===========
+
+With the chains filled, the top's own cells draw about 26 mW more in the window than sign-off's workload gives them, 81% more than with the partition's RTL.
+
 Not run
 -------
 
-The top's power, IR, macros and levels checks need a routed top, which this build folder does not have. The gatesim runs were stopped once their build commands were written, so no gate simulation was judged. ``make shift-fill-biya_adsb`` and ``make shift-fill-bad`` need ``make chains-biya_adsb`` on both databases, so the script was run directly on a netlist written from the clock-tree database. No power figure was computed from the model's activity. The help's ``[sim] models``, which replaces modules by name in RTL and netlists, is reserved there for delay lines, oscillators and own cells, and was not tried.
+The top's power, IR, macros and levels checks need a routed top, which this build folder does not have. The gatesim runs were stopped once their build commands were written, so no gate simulation was judged. ``make shift-fill-biya_adsb`` and ``make shift-fill-bad`` need ``make chains-biya_adsb`` on both databases, so the script was run directly on a netlist written from the clock-tree database. The help's ``[sim] models``, which replaces modules by name in RTL and netlists, is reserved there for delay lines, oscillators and own cells, and was not tried.

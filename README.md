@@ -74,7 +74,7 @@ Open, each with its cause:
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of the two new level synchronizers is not computed. The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare and the false-start rule's start comparison in the find scan have not been timed past placement. A real weaker reply that starts one to five whole bits from a stronger reply in the same partition is now delivered only through a pass. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL, but no bench message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
-- The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is, and the run's check that every chain needs no more shift cycles than the fill sees no chain at that level. Sign-off gives a hardened partition's `[[macro]]` model to none of its simulations (bench and gatesim were tried in the shift variant), so the model that `make quad-model` writes, the partition's RTL with a shift register for each of its chains, cannot correct the top's shift power. `make shift-fill-biya_adsb` runs the top's netlist with that model in the pattern of run `shift`. On the nineteenth run's clock-tree netlist all 13,299 of the top's scan flops toggle in the window (0.503 toggles a flop a cycle), against none with the partition's RTL, and the chains take 852 to 855 shift cycles (runs/biya_adsb_shift_model.rst). No power figure has been computed from that activity.
+- The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is, and the run's check that every chain needs no more shift cycles than the fill sees no chain at that level. Sign-off gives a hardened partition's `[[macro]]` model to none of its simulations (bench and gatesim were tried in the shift variant), so the model that `make quad-model` writes, the partition's RTL with a shift register for each of its chains, cannot correct the top's shift power. `make shift-fill-biya_adsb` runs the top's netlist with that model in the pattern of run `shift`. On the nineteenth run's clock-tree netlist all 13,299 of the top's scan flops toggle in the window (0.503 toggles a flop a cycle), against none with the partition's RTL, and the chains take 852 to 855 shift cycles (runs/biya_adsb_shift_model.rst). With that activity the top's own cells draw about 58.6 mW in the window against 32.4 mW with the RTL, an estimate from OpenSTA on the clock-tree database with parasitics from placement.
 - The top's size check fails: 47,953 cells of its own against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
 - The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree, and the cause is not traced. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
 
