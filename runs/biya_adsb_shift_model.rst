@@ -51,7 +51,7 @@ Power of the top's own cells (estimate)
 The same pattern, with the top's nets and cell pins dumped over the 300-cycle window (Icarus, no delays), was read by OpenSTA in OpenROAD on the nineteenth run's clock-tree database, with the shift constraints, the typical libraries and parasitics estimated from placement. 223,040 pin activities were annotated in each run. The figures count the top's own cells and the partitions' Liberty views only, not the partitions' own shift power, which sign-off takes from their own runs. They are estimates, since the database is not routed.
 
 =============================  ==========  =============  =====  =====  ===========
-Partition, power in mW         Sequential  Combinational  Clock  Macro  Total      
+Partition, power in mW         Sequential  Combinational  Clock  Macro  Total
 =============================  ==========  =============  =====  =====  ===========
 RTL (as sign-off runs it)      14.6        0.2            17.6   0.0    32.4
 model (``make quad-model``)    30.3        8.8            17.7   1.7    58.6
