@@ -114,36 +114,75 @@ proc new_buffer {master name net location} {
 # and global route took those port nets round by the die's west edge (3.1 ns
 # of slew at the buffer's input on the fourteenth run). The line then starts
 # at the port.
-proc place_at_port {driver} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inputs [lmap iterm [$driver getITerms] {
+# Placement's design repair can put buffers between the port and the line's
+# driver. On the nineteenth run one such buffer beside tclk_top's port fed the
+# driver 2.46 mm east, so the lines of tclk_top and hclk ran east and back,
+# and capture's hold repair added about 1,000 buffers against the late
+# tclk_top. Every buffer between the port and the driver moves beside the port
+# with it.
+proc single_input {inst} {
+    set inputs [lmap iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set iterm
     }]
     if {[llength $inputs] != 1} {
+        return {}
+    }
+    return [lindex $inputs 0]
+}
+
+proc place_at_port {driver} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Walk back to the port through single-input cells
+    set chain [list $driver]
+    set bterm {}
+    while {[llength $chain] <= 4} {
+        set input [single_input [lindex $chain end]]
+        if {$input eq {}} {
+            return 0
+        }
+        set net [$input getNet]
+        set bterms [$net getBTerms]
+        if {[llength $bterms] == 1} {
+            set bterm [lindex $bterms 0]
+            break
+        }
+        set source {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq {} || [llength [$net getITerms]] != 2} {
+            return 0
+        }
+        lappend chain $source
+    }
+    if {$bterm eq {}} {
         return 0
     }
-    set bterms [[[lindex $inputs 0] getNet] getBTerms]
-    if {[llength $bterms] != 1} {
-        return 0
-    }
-    set pin_box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+
+    # Place the chain beside the port
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
-    set master [$driver getMaster]
-    set inset [expr {int(5.0 * $dbu)}]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - [$master getWidth] - $inset)}]
-    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - [$master getHeight] - $inset)}]
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    set group [$driver getGroup]
-    if {$group ne "NULL"} {
-        $group removeInst $driver
+    foreach inst $chain {
+        set master [$inst getMaster]
+        set inset [expr {int(5.0 * $dbu)}]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - [$master getWidth] - $inset)}]
+        set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - [$master getHeight] - $inset)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        puts [format "Test clocks: %s moved beside port %s at (%.1f, %.1f) um" [$inst getName] \
+            [$bterm getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    puts [format "Test clocks: %s moved beside port %s at (%.1f, %.1f) um" [$driver getName] \
-        [[lindex $bterms 0] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     return 1
 }
 
