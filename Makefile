@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 LEVELS := beam_quad biya_adsb
 
-.PHONY: restore-dates all cases expected model bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks clean
+.PHONY: restore-dates all cases expected model bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks mtbf clean
 
 all: bench
 
@@ -76,6 +76,10 @@ signoff-%:
 signoff: own-checks
 own-checks: reset-sim check-quad-inputs hold-area-beam_quad hold-area-biya_adsb check-chains-beam_quad check-chains-biya_adsb \
 	scan-sim-beam_quad scan-sim-biya_adsb clock-tree-beam_quad clock-tree-biya_adsb keepout flat-timing
+
+# Synchronizer MTBF from ngspice runs of the flop cell
+mtbf:
+	$(PYTHON) analysis/mtbf/mtbf.py --folder build/mtbf
 
 clean:
 	rm -rf build/*
