@@ -86,19 +86,19 @@ Each fit leaves at most 2.1 ps between a point and the line. At the slow corner 
    * - ``u_sync_main``
      - ``hclk``
      - 2.9e71
-     - 2.3e139
+     - 2.2e139
    * - ``u_regs.u_sync_ahb``
      - ``clk``
      - 1.4e26
-     - 3.4e55
+     - 3.3e55
    * - ``u_regs.u_sync_req``
      - ``clk``
      - 1.4e19
-     - 3.4e48
+     - 3.3e48
    * - ``u_ahb.u_sync_ack``
      - ``hclk``
      - 2.9e64
-     - 2.3e132
+     - 2.2e132
    * - ``u_rst_main``
      - ``clk``
      - 5.3e26
@@ -118,7 +118,7 @@ Each fit leaves at most 2.1 ps between a point and the line. At the slow corner 
 
 All synchronizers together have an MTBF of 1.4e19 years at the slow corner, set by the request synchronizer. The reset assumption does not decide this. With every reset pulsing at the specification's minimum length of 60 ns without pause (16.7 million toggles a second for the two level synchronizers, and a release every 120 ns), the lowest reset figure is 1.6e19 years (the four partitions together). The margin is also wide against tau. At the slow corner tau would have to grow to about 215 ps, twice the figure found, before the request synchronizer's MTBF fell to 1,000 years.
 
-The script was run a second time with ``--tolerances "reltol=1e-7 abstol=1e-16 vntol=1e-10"`` (ngspice's options, ten times tighter). tau moved by at most 0.7 ps and T0 by at most 9%, and every MTBF kept its power of ten. In that run one point of the slow reset release (3.2e-15 s) lay 20 ps below the line, so the tighter options are not cleaner, and the committed table uses the default ones.
+The script was run a second time with ``--tolerances "reltol=1e-7 abstol=1e-16 vntol=1e-10"`` (ngspice's options, ten times tighter). tau moved by at most 0.7 ps and T0 by at most 9%, and every MTBF kept its power of ten. Two runs with the same options can differ by 0.1 ps in a point, which moves the third digit of a typical MTBF. In that run one point of the slow reset release (3.2e-15 s) lay 20 ps below the line, so the tighter options are not cleaner, and the committed table uses the default ones.
 
 Not modelled
 ------------

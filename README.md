@@ -71,7 +71,7 @@ Open, each with its cause:
 - A false start one to five bits from a stronger reply is caught only when the stronger reply's entry is strongest in the false start's partition and has the higher level, so a copy seen mainly in another partition can still be queued.
 - A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
 - The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. After its clock tree the flow's timing repair leaves setup at -0.098 ns on 84 scan data pins of the hub's lanes and meets hold with 1,654 buffers, on the flow's estimates (runs/biya_adsb_route19.rst); global route had begun at this commit. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
-- The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of the two new level synchronizers is not computed. The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
+- The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare and the false-start rule's start comparison in the find scan have not been timed past placement. A real weaker reply that starts one to five whole bits from a stronger reply in the same partition is now delivered only through a pass. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL, but no bench message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is. The run's check that every chain needs no more shift cycles than the fill sees no chain at that level.
@@ -105,7 +105,7 @@ The four exit criteria are judged by `make exit-criteria`. On the top's eighteen
 
 ## Using the repository
 
-You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command, which is the project's sign-off.
+You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, ngspice, Python 3 with NumPy, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
@@ -122,6 +122,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make signoff` | Every level with both power variants through the sign-off command, then the project's own checks (`make own-checks`) |
 | `make probe-bench`, `make probe-scenes`, `make probe-bench-bad` | The top bench built with `RTL_PROBES` and run on the RTL: the scheduler's load-wait check in every run, the time base preset in run `lead` and the split captures of run `resets`, which sign-off's builds cannot have. `make probe-scenes` runs `resets` once for each split capture scene alone (plusarg `+scene=NAME`, which any scene of that run takes). The bad target must fail. About 25 to 50 minutes a build, not in `make ci` |
 | `make reset-sim`, `make clock-tree-LEVEL`, `make keepout`, `make flat-timing` | The project's own checks; each has a `-bad` target that must fail |
+| `make mtbf` | Characterizes the synchronizer flop in ngspice at the slow and typical corners and writes each synchronizer's MTBF to analysis/mtbf/results.rst (about 17 minutes on two cores) |
 | `make equiv`, `make equiv-bad` | Unbounded proofs (SymbiYosys, abc pdr) that the repair search and the event counter behave as their RTL before the timing changes of commits c669011 and e93e11d, with their clock gates modelled; the bad target must fail. About 2 to 5 minutes for both, with the load of the machine (formal/README.rst) |
 
 `.ci/run` installs what is missing and calls `make ci`. runs/signoff.csv holds the figures of the last sign-off runs made with `signoff run --record`, which writes it: the partition's func and shift variants on run G, and the top's func variant on the eighteenth run (SIGNOFF PASS). The top's shift rows are still those of the ninth run (`--only lock,design,power,ir`).
