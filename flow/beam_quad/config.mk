@@ -79,18 +79,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # waits for the SDC to be read again with the tree built.
 export CTS_CLUSTER_SIZE = 8
 # At 100 um the register tree took 9 to 10 buffers to its registers and the
-# gated branches up to 6 below their gates.
+# gated branches up to 6 below their gates, and run H's tree reached 2.34 ns.
+# At 200 um the compact gated trees get no buffer at their branch points, so
+# post_cts.tcl splits clock nets over the fanout limit.
 export CTS_BUF_DISTANCE = 200
-# The clock gates share the tree builder's macro tree, whose clusters it sizes
-# to the whole partition unless bounded: on run H they spanned 1,569 um and
-# left nets of up to 650 um unbuffered. CTS_ARGS replaces the flow's own
-# flags, so they are repeated here.
+# The tree builder puts the clock gates on its macro tree and sizes that
+# tree's clusters to the whole partition unless bounded (1,569 um on run H).
+# CTS_ARGS replaces the flow's own flags, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -macro_clustering_size 4 -macro_clustering_max_diameter $(CTS_BUF_DISTANCE)
-# The SRAM clock pins stay off the tree builder's macro tree and join
-# register leaves after it (pre_cts.tcl, post_cts.tcl).
+# The SRAM clock pins stay off the macro tree and join register leaves after
+# the tree (pre_cts.tcl, post_cts.tcl).
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
