@@ -370,8 +370,8 @@ Every miss that sign-off or the project's own checks report stands in signoff/pe
      - ``scan_out``'s exceptions match no path in the synthesized netlist, because ``scan_out`` is tied low until the top's segments are stitched after global placement. The exceptions check passes on the routed top
      - synthesized netlist, fifteenth run
    * - Partition clock tree (``clock_tree_beam_quad``)
-     - insertion delay 2.114 to 2.355 ns against 2.17 ns. The skew of 0.241 ns meets 0.435 ns
-     - run G
+     - skew 0.732 ns against 0.435 ns and insertion delay 1.917 to 2.649 ns against 2.17 ns, from the gate of ``scan_lockup_6`` to the clock pin of ``u_ring_bank2``. The tree changed after run H meets both goals at the tree stage on run H's placement, by 0.016 ns of skew (runs/beam_quad_clock_tree.rst), and has not been routed
+     - run H
    * - Top clock tree (``clock_tree_biya_adsb``)
      - ``clk`` skew 2.352 ns against 0.435 ns, insertion delay 2.048 to 4.401 ns against 2.17 ns. The earliest sinks are the partitions' clock pins, whose registers lie about 1.9 ns further in, and the latest are the hub's lane registers. ``hclk`` meets both goals (0.267 ns, 1.316 ns)
      - fifteenth run before its ECO rounds

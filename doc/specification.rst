@@ -444,6 +444,8 @@ The 512x64 SRAM gives read data 6.42 to 6.56 ns after its clock at the slow corn
 
 Each level's clock tree must keep the skew between the late arrivals at its register and macro clock pins within 0.435 ns (5% of the period), and the insertion delay from the clock port within 2.17 ns (a quarter of the period), at the slow corner. The skew goal leaves the SRAM read path above about 1 ns of its margin. The clock tree check (``make clock-tree-LEVEL``) measures both.
 
+In a partition the SRAM clock pins are not left to the tree builder, which would put them on one tree with the clock gates and pad them with chains of delay buffers. Each is hung on the register leaf nearest to its pin, beside the registers that launch its address and data.
+
 Window read latency
 ~~~~~~~~~~~~~~~~~~~
 

@@ -506,3 +506,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - 0 router violations; routing, grid, antenna, DRC and LVS pass
      - 1,485,900
      - biya_adsb_route18.rst
+   * - partition clock tree from run H's placement: SRAMs on register leaves, buffers every 200 um, macro clusters bounded, clock nets split at 8 loads (second trial)
+     - beam_quad
+     - clock tree
+     - +0.12 (after the tree, flow's estimate)
+     - -
+     - +0.03 (500 hold buffers at the tree)
+     - -
+     - -
+     - -
+     - beam_quad_clock_tree.rst

@@ -80,7 +80,7 @@ Open, each with its cause:
 
 - Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit 6f82ae7, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and `scheduler.v:1268`, which are the ones below at their lines of this RTL, the partition 30 of 30 and 20 of 20 at commit 6d57652). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:95` (slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, settled it at commit 6d57652 and not at the commit before. The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
-- The partition's clock tree misses the insertion delay goal (2.114 to 2.355 ns against 2.17 ns) and meets the skew goal (0.241 ns against 0.435 ns) on run G; run F missed both (0.639 ns, and up to 2.737 ns). On run F the earliest sink is a chain's lockup latch and the latest a ring bank's clock pin, and the tree builder balances gated branches coarsely.
+- The partition's clock tree misses both goals on run H (skew 0.732 ns against 0.435 ns, insertion delay 1.917 to 2.649 ns against 2.17 ns). The tree builder had put the SRAMs and all 25 clock gates on one macro tree clustered across the partition, and that tree's unbuffered branch nets came out 0.25 to 0.37 ns later routed than estimated. The tree now hangs the SRAMs on register leaves, places buffers every 200 um and splits clock nets over the fanout limit. On run H's placement it meets both goals at the tree stage (skew 0.419 ns, insertion delay 1.556 to 1.975 ns), by only 0.016 ns of skew, and it has not been routed (runs/beam_quad_clock_tree.rst).
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
