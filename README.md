@@ -2,7 +2,7 @@
 
 Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with the RTL of commit f47df5f and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run was not made. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run H in both variants at commit 7eb400f, whose RTL is this commit's.
 
-The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst) and signed off in both variants. The top's nineteenth run from synthesis with this RTL and run H's views (runs/biya_adsb_route19.rst) has passed the floorplan check at placement and has no routed result at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
+The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst) and signed off in both variants, with the flow of commit 7eb400f. The partition's clock tree stage has changed since then (runs/beam_quad_clock_tree.rst), so a partition built from this commit's flow has a tree that has been judged only at the tree stage. The top's nineteenth run from synthesis with this RTL and run H's views (runs/biya_adsb_route19.rst) has passed the floorplan check at placement and was in global route at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
@@ -70,13 +70,13 @@ Open, each with its cause:
 
 - A false start one to five bits from a stronger reply is caught only when the stronger reply's entry is strongest in the false start's partition and has the higher level, so a copy seen mainly in another partition can still be queued.
 - A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
-- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. After its clock tree the flow's timing repair leaves setup at -0.098 ns on 84 scan data pins of the hub's lanes and meets hold with 1,654 buffers, on the flow's estimates (runs/biya_adsb_route19.rst); global route had begun at this commit. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
+- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. Its first tree and global route were stopped after global route had run 2 hours 34 minutes against overflow: `tclk_top`'s input buffer stood 2.46 mm from its port behind a buffer of placement's repair, so the `tclk_top` and `hclk` lines ran east and back and capture's hold repair added 1,653 buffers. The tree stage now moves such buffers beside the port with the line's driver (commit 93917eb). From the same placement the mended tree leaves setup at -0.069 ns on 12 combiner endpoints and meets hold with 777 buffers, on the flow's estimates (runs/biya_adsb_route19.rst); its global route had begun at this commit. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare and the false-start rule's start comparison in the find scan have not been timed past placement. A real weaker reply that starts one to five whole bits from a stronger reply in the same partition is now delivered only through a pass. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL, but no bench message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
-- The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is, and the run's check that every chain needs no more shift cycles than the fill sees no chain at that level. Sign-off gives a hardened partition's `[[macro]]` model to none of its simulations (bench and gatesim were tried in the shift variant), so the model that `make quad-model` writes, the partition's RTL with a shift register for each of its chains, cannot correct the top's shift power. `make shift-fill-biya_adsb` runs the top's netlist with that model in the pattern of run `shift`. On the nineteenth run's clock-tree netlist all 13,299 of the top's scan flops toggle in the window (0.503 toggles a flop a cycle), against none with the partition's RTL, and the chains take 852 to 855 shift cycles (runs/biya_adsb_shift_model.rst). With that activity the top's own cells draw about 58.6 mW in the window against 32.4 mW with the RTL, an estimate from OpenSTA on the clock-tree database with parasitics from placement.
+- The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles on the eighteenth run and 855 on the nineteenth run's tree netlist) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is, and the run's check that every chain needs no more shift cycles than the fill sees no chain at that level. Sign-off gives a hardened partition's `[[macro]]` model to none of its simulations (bench and gatesim were tried in the shift variant), so the model that `make quad-model` writes, the partition's RTL with a shift register for each of its chains, cannot correct the top's shift power. `make shift-fill-biya_adsb` runs the top's netlist with that model in the pattern of run `shift`. On the nineteenth run's clock-tree netlist all 13,299 of the top's scan flops toggle in the window (0.503 toggles a flop a cycle), against none with the partition's RTL, and the chains take 852 to 855 shift cycles (runs/biya_adsb_shift_model.rst). With that activity the top's own cells draw about 58.6 mW in the window against 32.4 mW with the RTL, an estimate from OpenSTA on the clock-tree database with parasitics from placement.
 - The top's size check fails: 47,953 cells of its own against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
-- The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree, and the cause is not traced. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
+- The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree. The model departs from the specification here (Slicing and confidence: a slot becomes free when its finish event has left): it frees a slot at its last sliced bit, while the RTL frees it when the finish packet's last word is taken (`release_slot` in rtl/event_output.v), some 35 vectors later. With seed 140, partition 0 decides a preamble at vector 3696 that the model puts in the slot freed at 3691 and the RTL drops with every slot busy (freed at 3729), and the passes and skips part from there (model 4 and 10, RTL 3 and 12). Seeds 160, 162 and 165 were not traced. The model's mend (slots held until their finish packet leaves, events posted at the partition's beam cycles) is not made, so the generated cases and expected messages are unchanged. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
 
 - Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit 6f82ae7, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and `scheduler.v:1268`, which are the ones below at their lines of this RTL, the partition 30 of 30 and 20 of 20 at commit 6d57652). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:95` (slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, settled it at commit 6d57652 and not at the commit before. The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
