@@ -40,6 +40,8 @@ Setup after the tree's repair          -0.098 ns, 84 endpoints      -0.069 ns, 1
 Global route                           stopped after 2 h 34 min     see below
 =====================================  ===========================  ===========================
 
+runs/biya_adsb_cts19.png shows run 19b's tree database (a DEF written from ``4_cts.odb`` and drawn by ``flow/common/layout_image.py``): the partitions, the band and hub between them, the east region with the scheduler and message queue, and the empty keep-out in the south-east.
+
 The setup figures are the flow's, on placement estimates with its 0.2 ns margin. Run 19b's remaining setup misses end at the combiner's products (``g_unit[0].u_multiplier.product_real[18]``).
 
 Global route
