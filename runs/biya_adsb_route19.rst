@@ -47,4 +47,4 @@ The setup figures are the flow's, on placement estimates with its 0.2 ns margin.
 Global route
 ------------
 
-Run 19b's global route still kept overflow after its first 30 extra iterations, dropped the non-default rules of 20 clock nets (the root nets of hub lanes 1 and 3 and their signature, chip, estimate and capture gates, ``clk_top``, ``clk_top_regs``, a sample stream and a combiner multiplier) and went on with a second round. It had run about 80 minutes when this record was written, against 42 for the eighteenth run's. The mended lines took one cause of the congestion away, but the hub's lanes 1 and 3 are still congested, and the cause there (the 777 hold buffers of the tree against the eighteenth run's 654, the 537 more cells of this RTL, or the channels 0.48 um narrower) has not been read from a congestion map. Detailed routing, the ECO rounds and sign-off have not run.
+Run 19b's global route still kept overflow after its first 30 extra iterations, dropped the non-default rules of 20 clock nets (the root nets of hub lanes 1 and 3 and their signature, chip, estimate and capture gates, ``clk_top``, ``clk_top_regs``, a sample stream and a combiner multiplier) and went on with a second round. It was stopped in its fourth round after about 2 hours 30 minutes, with the rules of 31 clock nets dropped, against 42 minutes for the eighteenth run's whole global route. It wrote no database. The mended lines took one cause of the congestion away, but the hub's lanes 1 and 3 are still congested, and the cause there (the 777 hold buffers of the tree against the eighteenth run's 654, the 537 more cells of this RTL, or the channels 0.48 um narrower) has not been read from a congestion map. Detailed routing, the ECO rounds and sign-off have not run.

@@ -2,7 +2,7 @@
 
 Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with the RTL of commit f47df5f and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run was not made. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run H in both variants at commit 7eb400f, whose RTL is this commit's.
 
-The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst) and signed off in both variants, with the flow of commit 7eb400f. The partition's clock tree stage has changed since then (runs/beam_quad_clock_tree.rst), so a partition built from this commit's flow has a tree that has been judged only at the tree stage. The top's nineteenth run from synthesis with this RTL and run H's views (runs/biya_adsb_route19.rst) has passed the floorplan check at placement and was in global route at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
+The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst) and signed off in both variants, with the flow of commit 7eb400f. The partition's clock tree stage has changed since then (runs/beam_quad_clock_tree.rst), so a partition built from this commit's flow has a tree that has been judged only at the tree stage. The top's nineteenth run from synthesis with this RTL and run H's views (runs/biya_adsb_route19.rst) has passed the floorplan check at placement, and its global route was stopped without converging. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
@@ -70,7 +70,7 @@ Open, each with its cause:
 
 - A false start one to five bits from a stronger reply is caught only when the stronger reply's entry is strongest in the false start's partition and has the higher level, so a copy seen mainly in another partition can still be queued.
 - A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
-- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. Its first tree and global route were stopped after global route had run 2 hours 34 minutes against overflow: `tclk_top`'s input buffer stood 2.46 mm from its port behind a buffer of placement's repair, so the `tclk_top` and `hclk` lines ran east and back and capture's hold repair added 1,653 buffers. The tree stage now moves such buffers beside the port with the line's driver (commit 93917eb). From the same placement the mended tree leaves setup at -0.069 ns on 12 combiner endpoints and meets hold with 777 buffers, on the flow's estimates (runs/biya_adsb_route19.rst). Its global route was in a second round against overflow after about 80 minutes at this commit, with the non-default rules of 20 clock nets of hub lanes 1 and 3 dropped, and no congestion map has been read. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
+- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. Its first tree and global route were stopped after global route had run 2 hours 34 minutes against overflow: `tclk_top`'s input buffer stood 2.46 mm from its port behind a buffer of placement's repair, so the `tclk_top` and `hclk` lines ran east and back and capture's hold repair added 1,653 buffers. The tree stage now moves such buffers beside the port with the line's driver (commit 93917eb). From the same placement the mended tree leaves setup at -0.069 ns on 12 combiner endpoints and meets hold with 777 buffers, on the flow's estimates (runs/biya_adsb_route19.rst). Its global route did not converge either: it was stopped in its fourth round against overflow after about 2 hours 30 minutes, with the non-default rules of 31 clock nets of the hub dropped, and no congestion map has been read. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare and the false-start rule's start comparison in the find scan have not been timed past placement. A real weaker reply that starts one to five whole bits from a stronger reply in the same partition is now delivered only through a pass. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL, but no bench message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
