@@ -48,3 +48,20 @@ Global route
 ------------
 
 Run 19b's global route still kept overflow after its first 30 extra iterations, dropped the non-default rules of 20 clock nets (the root nets of hub lanes 1 and 3 and their signature, chip, estimate and capture gates, ``clk_top``, ``clk_top_regs``, a sample stream and a combiner multiplier) and went on with a second round. It was stopped in its fourth round after about 2 hours 30 minutes, with the rules of 31 clock nets dropped, against 42 minutes for the eighteenth run's whole global route. It wrote no database. The mended lines took one cause of the congestion away, but the hub's lanes 1 and 3 are still congested, and the cause there (the 777 hold buffers of the tree against the eighteenth run's 654, the 537 more cells of this RTL, or the channels 0.48 um narrower) has not been read from a congestion map. Detailed routing, the ECO rounds and sign-off have not run.
+
+Congestion of run 19b
+---------------------
+
+A global route of run 19b's tree database in a session of its own, with the flow's pre-route step and three extra iterations instead of 30 (``global_route -congestion_iterations 3 -allow_congestion -congestion_report_file``), shows where the demand lies. It ended in 18 minutes with 110,690 overflow over all layers (Metal3 56,136, Metal5 18,532, Metal2 17,454, Metal4 14,917). The report's 49,137 overflow units, binned by the macro under each routing cell:
+
+======================================  ===========  =================================
+Where                                   Overflow     In cells with no capacity
+======================================  ===========  =================================
+over partition 1 (north-east)           20,645       20,645
+over partition 3 (south-east)           15,249       15,249
+over the signature SRAM                 3,424        664
+over partitions 0 and 2                 1,419        1,411
+outside every macro                     8,400        389
+======================================  ===========  =================================
+
+The overflow over partitions 1 and 3 lies along their edges on the band, between x = 1,800 and 2,800 um, within about 300 um of the band (partition 3 at y = 1,000 to 1,277 um, partition 1 at y = 1,746 to 2,200 um), where the partitions leave the top no tracks. Its nets are mainly the hub's combiner (the multipliers' real and imaginary multiples, ``chip_sum``, ``estimate_sum``, ``chip_hold`` and the component weights), repair buffers, and the configuration and event buses toward the east region. That stretch of the band is also where the signature SRAM (x = 1,900 to 2,684 um, y = 1,281 to 1,400 um) takes the band's lower quarter, so the combiner's wiring has about 346 um of band height there. Outside the macros the worst 250 um squares are at x = 1,500 to 2,750 um, y = 1,250 to 1,750 um, the same stretch. The eighteenth run's global route converged there with 14 overflows. This run's 537 more cells and 123 more hold buffers from the tree add to a stretch that was already at its limit. Moving the signature SRAM out of the combiner's stretch of the band, or spreading the combiner along the band, are the changes to judge at the next global route. Neither has been tried.

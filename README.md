@@ -70,7 +70,7 @@ Open, each with its cause:
 
 - A false start one to five bits from a stronger reply is caught only when the stronger reply's entry is strongest in the false start's partition and has the higher level, so a copy seen mainly in another partition can still be queued.
 - A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). A stronger reply whose weak lobe in that partition still opens a slot there counts as present, as in case `stop_waiting`, where the first A takes the second pair's B, and two close collisions with such a lobe are served as before. In case `two_collisions` the two passes now run back to back with no skip, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the rule the model's engine is busy for 28% of the workload (24 passes), against 46% (41 passes) before, so the functional power and IR figures in the tables rest on more pass activity than the workload now has, and they were not measured again.
-- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. Its first tree and global route were stopped after global route had run 2 hours 34 minutes against overflow: `tclk_top`'s input buffer stood 2.46 mm from its port behind a buffer of placement's repair, so the `tclk_top` and `hclk` lines ran east and back and capture's hold repair added 1,653 buffers. The tree stage now moves such buffers beside the port with the line's driver (commit 93917eb). From the same placement the mended tree leaves setup at -0.069 ns on 12 combiner endpoints and meets hold with 777 buffers, on the flow's estimates (runs/biya_adsb_route19.rst). Its global route did not converge either: it was stopped in its fourth round against overflow after about 2 hours 30 minutes, with the non-default rules of 31 clock nets of the hub dropped, and no congestion map has been read. The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
+- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. Its first tree and global route were stopped after global route had run 2 hours 34 minutes against overflow: `tclk_top`'s input buffer stood 2.46 mm from its port behind a buffer of placement's repair, so the `tclk_top` and `hclk` lines ran east and back and capture's hold repair added 1,653 buffers. The tree stage now moves such buffers beside the port with the line's driver (commit 93917eb). From the same placement the mended tree leaves setup at -0.069 ns on 12 combiner endpoints and meets hold with 777 buffers, on the flow's estimates (runs/biya_adsb_route19.rst). Its global route did not converge either: it was stopped in its fourth round against overflow after about 2 hours 30 minutes, with the non-default rules of 31 clock nets of the hub dropped. A short global route of its tree database places three quarters of the overflow over the edges of partitions 1 and 3 along the band, from the hub's combiner where the signature SRAM takes the band's lower quarter (runs/biya_adsb_route19.rst). The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare and the false-start rule's start comparison in the find scan have not been timed past placement. A real weaker reply that starts one to five whole bits from a stronger reply in the same partition is now delivered only through a pass. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL, but no bench message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
