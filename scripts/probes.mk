@@ -54,7 +54,7 @@ probe-bench: $(PROBE_DIR)/rtl/obj/bench
 
 # Run resets with each split capture scene alone, so that a hang left by one
 # scene can't stop the next before it reaches its edge
-PROBE_SCENES ?= split_main_reset_in_wait split_ahb_reset_leaving_respond split_ahb_reset_at_capture
+PROBE_SCENES ?= split_main_reset_in_wait split_ahb_reset_leaving_respond split_ahb_reset_at_capture split_main_release
 
 probe-scenes: $(PROBE_DIR)/rtl/obj/bench
 	cd $(PROBE_ROOT) && status=0; for scene in $(PROBE_SCENES); do \

@@ -1774,6 +1774,66 @@ module biya_adsb_tb;
         ahb_expect(A_PASS_CONF, 32'h20, 32'hFFFF_FFFF, "PASS_CONF after rst_n, with a write refused during sync");
     endtask
 
+    // Access sampled on the third hclk edge after rst_n releases 1 ns ahead of an edge
+    // In the probe build a reset synchronizer of rst_n on hclk that took the release with the
+    // level synchronizer is deposited as having missed it, as a recovery check held to another
+    // time than the level synchronizer's setup check can leave it.
+    task automatic split_main_release;
+        reg [31:0] data;
+        integer result;
+        integer waits;
+        integer write;
+        integer edges;
+        real    release_edge;
+        note("split capture: rst_n released 1 ns ahead of an hclk edge, access sampled on the third edge");
+        for (write = 0; write <= 1; write = write + 1) begin
+            @(posedge hclk);
+            #(DRIVE_NS);
+            rst_n = 1'b0;
+            rst_fall_time = $realtime;
+            repeat (3) begin
+                @(posedge hclk);
+            end
+            #(20.0 - 1.0);
+            rst_n = 1'b1;
+            rst_rise_time = $realtime;
+            @(posedge hclk);
+            release_edge = $realtime;
+`ifdef RTL_PROBES
+            #(0.1);
+            if (dut.u_sync_main.stage1 === 1'b1 && dut.u_rst_hclk_main.stage1 === 1'b1) begin
+                dut.u_rst_hclk_main.stage1 = 1'b0;
+                note("u_sync_main took the release on this edge: u_rst_hclk_main's first stage deposited at 0");
+            end
+`endif
+
+            // Drive the address phase after the next edge, so that the third edge samples it
+            @(posedge hclk);
+            #(DRIVE_NS);
+            ahb_start_now = 1'b1;
+            ahb_transfer(write[0], A_PASS_CONF, 32'h77, 3'd2, data, result, waits);
+            edges = int'((xfer_addr_time - release_edge) / 20.0 + 0.5);
+            note($sformatf("%s sampled on hclk edge %0d after the release, ended with %s", write ? "write" : "read",
+                           edges + 1, result == 0 ? "OKAY" : "ERROR"));
+            checks = checks + 1;
+            if (edges != 2) begin
+                fail($sformatf("address phase sampled on edge %0d after the release of rst_n, not the third", edges + 1));
+            end
+            checks = checks + 1;
+            if (result != 0) begin
+                fail($sformatf("%s sampled on the third hclk edge after rst_n ended with %s", write ? "write" : "read",
+                               result == 1 ? "ERROR" : "no response"));
+            end else if (!write && data !== 32'h20) begin
+                fail($sformatf("read of PASS_CONF on the third hclk edge after rst_n returned 0x%08h, expected 0x00000020", data));
+            end
+            ahb_expect(A_PASS_CONF, write ? 32'h77 : 32'h20, 32'hFFFF_FFFF,
+                       $sformatf("PASS_CONF after a %s on the third hclk edge after rst_n", write ? "write" : "read"));
+            ahb_expect(A_CTRL, 32'h5, 32'hFFFF_FFFF,
+                       $sformatf("CTRL after a %s on the third hclk edge after rst_n", write ? "write" : "read"));
+        end
+        ahb_write(A_PASS_CONF, 32'h20);
+    endtask
+
     // Assert one reset in each clk cycle of a write's crossing
     task automatic reset_in_each_cycle(input bit which);
         reg [31:0] data;
@@ -3779,6 +3839,7 @@ module biya_adsb_tb;
         if (scene_on("split_ahb_reset_leaving_respond")) split_ahb_reset_in_access(1'b0);
         if (scene_on("split_ahb_reset_at_capture")) split_ahb_reset_in_access(1'b1);
         if (scene_on("access_after_rst_n")) access_after_rst_n;
+        if (scene_on("split_main_release")) split_main_release;
         if (scene_on("rst_n_in_each_cycle")) reset_in_each_cycle(1'b0);
         if (scene_on("ahb_hresetn_in_each_cycle")) reset_in_each_cycle(1'b1);
         if (scene_on("both_resets")) both_resets;
