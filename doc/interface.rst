@@ -149,7 +149,7 @@ AHB-Lite slave
 
 The slave supports single transfers and bursts of 32-bit words (``ahb_hsize`` = 2). ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. A transfer of another size ends with an ERROR response and has no effect. Every register lies in the main clock domain, so each transfer waits for a request and acknowledge handshake across the clocks and has at least four wait states. ERROR responses take the two cycles that AHB-Lite requires. Unmapped addresses read as zero and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
 
-The ``hclk`` domain sees ``rst_n`` through a two-stage synchronizer, in both directions. From the second ``hclk`` edge after ``rst_n`` asserts until the second edge after its release, every transfer ends with ERROR and has no effect. A transfer in flight when ``rst_n`` asserts ends with ERROR, unless the main domain had already acknowledged it. It then ends with OKAY within three ``hclk`` cycles of the assertion, and a read returns the register's value. Whether a write in flight took effect is not defined, and no write takes effect after the release that was not sampled after it.
+The ``hclk`` domain sees ``rst_n`` through one two-stage synchronizer, which takes both its assertion and its release. From the second ``hclk`` edge after ``rst_n`` asserts until the second edge after its release, every transfer ends with ERROR and has no effect. Every transfer whose address phase is sampled after that completes normally, the first one included. A release within the synchronizer's setup time of an edge counts from that edge or from the next one. A transfer in flight when ``rst_n`` asserts ends with ERROR, unless the main domain had already acknowledged it. It then ends with OKAY within three ``hclk`` cycles of the assertion, and a read returns the register's value. Whether a write in flight took effect is not defined, and no write takes effect after the release that was not sampled after it.
 
 While ``ahb_hresetn`` is asserted the slave's outputs are ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0. The slave samples an address phase in every cycle in which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high, from the first ``hclk`` edge after the release on. The main side of the handshake is released two ``hclk`` cycles and then two to three ``clk`` cycles after the port, and a transfer in its address phase in that time is extended by wait states and then completes normally. A write in flight when ``ahb_hresetn`` asserts may or may not take effect.
 
@@ -444,7 +444,7 @@ Other addresses, and bits outside the listed fields, read as zero and ignore wri
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and another in each partition. ``test_mode`` bypasses both. It resets the whole main domain, the four partitions and the crossing logic on the main side. The AHB slave reads its level through a two-stage synchronizer on ``hclk`` that ``rst_n`` does not clear, and ``test_mode`` bypasses that one too. ``ahb_hresetn`` resets the AHB interface flops directly and is timed as an AHB input. The main side reads a copy that is synchronized first on ``hclk`` and then, as a level, on ``clk`` (both bypassed by ``test_mode``), and clears its end of the handshake on a ``clk`` edge. The request fields keep their values across ``ahb_hresetn`` and the response fields across ``rst_n``, because the other side can still take them until it has seen the reset.
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top and another in each partition. ``test_mode`` bypasses both. It resets the whole main domain, the four partitions and the crossing logic on the main side. The AHB slave reads its level through a two-stage synchronizer on ``hclk`` that ``rst_n`` does not clear, and ``test_mode`` bypasses that one too. ``ahb_hresetn`` resets the AHB interface flops directly and is timed as an AHB input. The main side reads a copy that is synchronized first on ``hclk`` and then, as a level, on ``clk`` (both bypassed by ``test_mode``), and clears its end of the handshake on a ``clk`` edge. The request fields have no reset, so they keep their values across both resets, and the response fields keep theirs across ``rst_n``. Each stays steady while the other side can still take it.
 
 .. list-table::
    :header-rows: 1

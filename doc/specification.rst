@@ -480,7 +480,7 @@ Resets
 
 ``ahb_hresetn`` is released on an ``hclk`` edge and uses half of its ``hclk`` period outside the block, like the other AHB inputs. It resets the AHB slave directly, and the slave drives ``ahb_hreadyout`` high in reset as AHB-Lite requires. The main side's copy is taken from a two-stage reset synchronizer on ``hclk`` and then passes a two-stage level synchronizer on ``clk``. The port's own paths therefore end in the ``hclk`` domain, and the crossing starts at an ``hclk`` register and is bounded like every other crossing between the clocks. The release reaches the main side two ``hclk`` cycles and then two to three ``clk`` cycles after the port. The slave samples an address phase at once and holds its data phase until the ``hclk`` copy has released, and the main side takes a request only once its own copy has released.
 
-No flop reads a reset of the other clock domain as data. A reset that clears flops asynchronously reaches a flop of another domain at an arbitrary time before its clock edge, so two flops that read it could take the assertion on different edges. Each domain therefore reads the other domain's reset as a level through a synchronizer that the other reset does not clear (``u_sync_main`` on ``hclk`` and ``u_regs.u_sync_ahb`` on ``clk``), and every flop that decides on it reads that one register. The request fields are not cleared by ``ahb_hresetn`` and the response fields are not cleared by ``rst_n``, so each stays steady while the other side may still take it. The slave computes its request from its next state in every cycle, so every state that ends a transfer clears it.
+No flop reads a reset of the other clock domain as data. A reset that clears flops asynchronously reaches a flop of another domain at an arbitrary time before its clock edge, so two flops that read it could take the assertion on different edges. Each domain therefore reads the other domain's reset as a level through a synchronizer that the other reset does not clear (``u_sync_main`` on ``hclk`` and ``u_regs.u_sync_ahb`` on ``clk``), and every flop that decides on it reads that one register. No second synchronizer of that reset in the same domain may gate the same transfer, because two synchronizers can take one release on different edges. The request fields therefore have no reset. They are loaded at every address phase that the slave samples, so the first transfer after the release of ``rst_n`` is taken whole, and they stay steady across ``ahb_hresetn`` while the main side may still take them. The response fields are not cleared by ``rst_n``. They are cleared by ``u_rst_xing``, which can release one ``clk`` edge after ``u_regs.u_sync_ahb``. The register block writes them no earlier than the third ``clk`` edge after that copy releases, so they are always out of reset by then. The slave's two copies of ``ahb_hresetn`` (``u_rst_ahb`` and the clear of ``u_sync_main``) release on one edge, because the port is released on an ``hclk`` edge and timed. The top's ``u_rst_main`` and each partition's synchronizer can release one ``clk`` edge apart, and a vector reaches a partition's pins no earlier than the fifth edge after the top's release. The slave computes its request from its next state in every cycle, so every state that ends a transfer clears it.
 
 The minimum length of each reset is 60 ns. ``rst_n`` clears every main-domain flop asynchronously, and the ``hclk`` side sees it on the second ``hclk`` edge after the assertion and drops a pending request on the third. 60 ns is three ``hclk`` periods, so the request is low before the main side can release and see it again. ``ahb_hresetn`` clears the request at once. Its ``hclk`` reset synchronizer asserts without a clock edge, so the main side sees the reset two to three ``clk`` edges later. 60 ns is seven ``clk`` periods, so the main side has cleared its end of the handshake before the slave can raise a new request.
 

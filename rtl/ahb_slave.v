@@ -3,7 +3,6 @@
 module ahb_slave (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        request_rst_n,
     input  wire        reset_synced,
     input  wire        main_running,
     input  wire        ahb_hsel,
@@ -116,21 +115,16 @@ module ahb_slave (
     end
 
     // Request fields
-    // The fields are cleared by the main reset and not by ahb_hresetn, because the main side can
-    // still take them in the clk cycles before it sees the AHB reset.
-    always @(posedge clk or negedge request_rst_n) begin
-        if (!request_rst_n) begin
-            xfer_write <= 1'b0;
-            xfer_addr <= 16'd0;
-            xfer_wdata <= 32'd0;
-        end else begin
-            if ((state != DATA) && (state != WAIT) && (state != ERROR_FIRST) && address_phase) begin
-                xfer_write <= ahb_hwrite;
-                xfer_addr <= ahb_haddr;
-            end
-            if ((state == DATA) && request_next) begin
-                xfer_wdata <= ahb_hwdata;
-            end
+    // The fields have no reset. ahb_hresetn must leave them alone because the main side can still
+    // take them before it sees that reset, and a synchronizer of rst_n of their own could release
+    // an hclk edge after main_running and lose the first address phase that the slave accepts.
+    always @(posedge clk) begin
+        if ((state != DATA) && (state != WAIT) && (state != ERROR_FIRST) && address_phase) begin
+            xfer_write <= ahb_hwrite;
+            xfer_addr <= ahb_haddr;
+        end
+        if ((state == DATA) && request_next) begin
+            xfer_wdata <= ahb_hwdata;
         end
     end
 

@@ -44,7 +44,6 @@ module biya_adsb (
     wire         clk_top;
     wire         hclk_top;
     wire         rst_main_n;
-    wire         rst_hclk_main_n;
     wire         main_running;
     wire         main_level;
     wire         rst_ahb_n;
@@ -231,19 +230,12 @@ module biya_adsb (
         .clk_out   (hclk_top)
     );
 
-    // Release the main reset on clk and on hclk
+    // Release the main reset on clk
     reset_sync u_rst_main (
         .clk       (clk_top),
         .rst_in_n  (rst_n),
         .test_mode (test_mode),
         .rst_out_n (rst_main_n)
-    );
-
-    reset_sync u_rst_hclk_main (
-        .clk       (hclk_top),
-        .rst_in_n  (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_hclk_main_n)
     );
 
     // Synchronize the main reset's level on hclk for the slave's decisions
@@ -653,7 +645,6 @@ module biya_adsb (
     ahb_slave u_ahb (
         .clk           (hclk_top),
         .rst_n         (ahb_hresetn),
-        .request_rst_n (rst_hclk_main_n),
         .reset_synced  (rst_ahb_n),
         .main_running  (main_running),
         .ahb_hsel      (ahb_hsel),

@@ -1775,9 +1775,8 @@ module biya_adsb_tb;
     endtask
 
     // Access sampled on the third hclk edge after rst_n releases 1 ns ahead of an edge
-    // In the probe build a reset synchronizer of rst_n on hclk that took the release with the
-    // level synchronizer is deposited as having missed it, as a recovery check held to another
-    // time than the level synchronizer's setup check can leave it.
+    // A second flop of hclk that took the release could take it an edge later than u_sync_main,
+    // so the probe build checks that the slave's request fields hold the transfer's own address.
     task automatic split_main_release;
         reg [31:0] data;
         integer result;
@@ -1785,7 +1784,7 @@ module biya_adsb_tb;
         integer write;
         integer edges;
         real    release_edge;
-        note("split capture: rst_n released 1 ns ahead of an hclk edge, access sampled on the third edge");
+        note("rst_n released 1 ns ahead of an hclk edge, access sampled on the third edge");
         for (write = 0; write <= 1; write = write + 1) begin
             @(posedge hclk);
             #(DRIVE_NS);
@@ -1801,9 +1800,9 @@ module biya_adsb_tb;
             release_edge = $realtime;
 `ifdef RTL_PROBES
             #(0.1);
-            if (dut.u_sync_main.stage1 === 1'b1 && dut.u_rst_hclk_main.stage1 === 1'b1) begin
-                dut.u_rst_hclk_main.stage1 = 1'b0;
-                note("u_sync_main took the release on this edge: u_rst_hclk_main's first stage deposited at 0");
+            checks = checks + 1;
+            if (dut.u_sync_main.stage1 !== 1'b1) begin
+                fail("u_sync_main's first stage did not take the release of rst_n 1 ns ahead of the edge");
             end
 `endif
 
@@ -1813,6 +1812,13 @@ module biya_adsb_tb;
             ahb_start_now = 1'b1;
             ahb_transfer(write[0], A_PASS_CONF, 32'h77, 3'd2, data, result, waits);
             edges = int'((xfer_addr_time - release_edge) / 20.0 + 0.5);
+`ifdef RTL_PROBES
+            checks = checks + 1;
+            if (dut.u_ahb.xfer_addr !== A_PASS_CONF || dut.u_ahb.xfer_write !== write[0]) begin
+                fail($sformatf("request fields hold address 0x%04h and write %b after the transfer", dut.u_ahb.xfer_addr,
+                               dut.u_ahb.xfer_write));
+            end
+`endif
             note($sformatf("%s sampled on hclk edge %0d after the release, ended with %s", write ? "write" : "read",
                            edges + 1, result == 0 ? "OKAY" : "ERROR"));
             checks = checks + 1;

@@ -59,7 +59,6 @@ SYNCHRONIZERS = [
     {"name": "u_regs.u_sync_req", "clock": "clk", "source": "u_ahb.xfer_req (hclk)", "event": "data", "rate": TRANSFER_TOGGLES, "count": 1},
     {"name": "u_ahb.u_sync_ack", "clock": "hclk", "source": "u_regs.xfer_ack (clk)", "event": "data", "rate": TRANSFER_TOGGLES, "count": 1},
     {"name": "u_rst_main", "clock": "clk", "source": "rst_n release (pin)", "event": "reset", "rate": RESET_RATE, "count": 1},
-    {"name": "u_rst_hclk_main", "clock": "hclk", "source": "rst_n release (pin)", "event": "reset", "rate": RESET_RATE, "count": 1},
     {"name": "u_rst_xing", "clock": "clk", "source": "u_rst_ahb.stage2 release (hclk)", "event": "reset", "rate": RESET_RATE, "count": 1},
     {"name": "u_quad0..3.u_reset_sync", "clock": "clk", "source": "rst_n release (pin)", "event": "reset", "rate": RESET_RATE, "count": 4},
 ]
