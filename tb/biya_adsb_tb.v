@@ -1811,7 +1811,7 @@ module biya_adsb_tb;
             #(DRIVE_NS);
             ahb_start_now = 1'b1;
             ahb_transfer(write[0], A_PASS_CONF, 32'h77, 3'd2, data, result, waits);
-            edges = int'((xfer_addr_time - release_edge) / 20.0 + 0.5);
+            edges = $rtoi((xfer_addr_time - release_edge) / 20.0 + 0.5);
 `ifdef RTL_PROBES
             checks = checks + 1;
             if (dut.u_ahb.xfer_addr !== A_PASS_CONF || dut.u_ahb.xfer_write !== write[0]) begin
