@@ -53,4 +53,4 @@ The other two errors of that run said that the address phase was sampled on edge
 Not checked
 -----------
 
-The probe build was not run on the mended RTL, so its two checks of the scene (``u_sync_main``'s first stage and the request fields after the transfer) have not run, and neither has ``make probe-scenes`` with the other scenes or ``make probe-bench``. Sign-off's coverage, mutants, gatesim and crossings checks, ``make reset-sim``, synthesis and timing were not run with this change. ``analysis/mtbf/results.rst`` still lists ``u_rst_hclk_main``, because ``make mtbf`` was not run after it left the synchronizer list.
+The probe build was not run on the mended RTL, so its two checks of the scene (``u_sync_main``'s first stage and the request fields after the transfer) have not run, and neither has ``make probe-scenes`` with the other scenes or ``make probe-bench``. A run with ``--only lock,design,bench,coverage,mutants`` passed bench (21 of 21) and coverage (3 of 3 items), and its mutants check had not ended when this record was written. Sign-off's gatesim and crossings checks, ``make reset-sim``, synthesis and timing were not run with this change. ``analysis/mtbf/results.rst`` still lists ``u_rst_hclk_main``, because ``make mtbf`` was not run after it left the synchronizer list.
