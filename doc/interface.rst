@@ -121,7 +121,7 @@ A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``ms
      - 112-bit reply (1) or 56-bit reply (0)
    * - 16
      - ``resolved``
-     - A collision pass ran for the reply. Its bits inside the stronger reply's window are those of the pass unless its own bits had already passed parity (Biya-ADSB specification, Messages)
+     - A collision pass ran for the reply. Its bits inside the stronger reply's window are those of the pass unless its own bits had already passed parity (Biya-ADSB specification, Messages). Where the pass found the two chips of a bit equal, the bit keeps its own value and is low-confidence (Biya-ADSB specification, Subtract and re-decode)
    * - 15
      - ``under``
      - The reply was found under a stronger one

@@ -321,7 +321,7 @@ When B began before A (``tB < tA``), the 80 vectors ``tA-80`` to ``tA-1`` are re
 - B begins inside the window and its preamble does not end inside it;
 - ``w_b`` is zero on every beam.
 
-A signature of zero would give every chip a magnitude of zero, and every bit would read as a high-confidence zero. The word of zeros has a remainder of zero, so a format 0 message with good parity would be queued for a reply that nobody sent. This happens when the samples carry no noise, for example at a false start that A's own pulses form, where the residual is zero after A is subtracted. In the third case B's chips still pass through the combiner, so the pass takes the same cycles as one that decodes them.
+A signature of zero gives every chip a magnitude of zero, so the pass would learn nothing of B. This happens when the samples carry no noise, for example at a false start that A's own pulses form, where the residual is zero after A is subtracted. In the third case B's chips still pass through the combiner, so the pass takes the same cycles as one that decodes them.
 
 Estimate
 ~~~~~~~~
@@ -335,7 +335,7 @@ Subtract and re-decode
 
 Each sample of the window is read again. Where A has a pulse, the residual ``r_b = sat8(x_b - a_b)`` of its segment is written back through the window port, I and Q each saturated to -128 to 127. The estimate runs at least two segments ahead of the subtraction, and the two share the read port by turns.
 
-For B's data bits whose chips lie wholly inside the window, each chip's residual is summed on every beam to ``h_b``. The 16 sums are combined as ``c = sum over b of conj(w_b) * h_b`` in five steps a chip, which is the shortest spacing of two chips on the read port. Three time-shared complex multipliers take beams 0 to 14, five each, and one real multiplier forms the four products of beam 15. The chip magnitude is ``|c| = max(|Re c|, |Im c|) + (min(|Re c|, |Im c|) >> 1)``. The bit is one when the first chip's magnitude exceeds the second's, and it is low-confidence when their difference is less than ``((M1 + M2) * PASS_CONF) >> 8`` or the two magnitudes are equal. A tie is therefore low-confidence also where that threshold rounds to zero, as it does for two magnitudes of zero or with ``PASS_CONF`` at zero. Because the combination uses the magnitude, the result does not depend on B's carrier phase.
+For B's data bits whose chips lie wholly inside the window, each chip's residual is summed on every beam to ``h_b``. The 16 sums are combined as ``c = sum over b of conj(w_b) * h_b`` in five steps a chip, which is the shortest spacing of two chips on the read port. Three time-shared complex multipliers take beams 0 to 14, five each, and one real multiplier forms the four products of beam 15. The chip magnitude is ``|c| = max(|Re c|, |Im c|) + (min(|Re c|, |Im c|) >> 1)``. The bit is one when the first chip's magnitude exceeds the second's and zero when it is smaller. When the two magnitudes are equal the pass makes no decision, and the bit keeps the value that B's table entry held at dispatch (zero where the entry held no bits). A bit is low-confidence when the difference is less than ``((M1 + M2) * PASS_CONF) >> 8`` or the two magnitudes are equal, so a tie is low-confidence also where that threshold rounds to zero, as it does for two magnitudes of zero or with ``PASS_CONF`` at zero. Chips that hold none of B's energy tie at zero, for example where B's data lies after the end of the reply that formed its preamble and the samples carry no noise. Reading such ties as zeros would give the word of zeros, whose remainder is zero, and a message with good parity for a reply that nobody sent. Because the combination uses the magnitude, the result does not depend on B's carrier phase.
 
 Pass timing
 ~~~~~~~~~~~

@@ -431,7 +431,11 @@ class Top:
                 c_re = int((weight[:, 0] * h_i + weight[:, 1] * h_q).sum())
                 c_im = int((weight[:, 0] * h_q - weight[:, 1] * h_i).sum())
                 sums.append(chip_magnitude(c_re, c_im))
-            bit = 1 if sums[0] > sums[1] else 0
+            # keep B's own bit where the two chips tie
+            if sums[0] == sums[1]:
+                bit = int(b_bits[i])
+            else:
+                bit = 1 if sums[0] > sums[1] else 0
             flag = 1 if sums[0] == sums[1] or abs(sums[0] - sums[1]) < (((sums[0] + sums[1]) * self.config.pass_conf) >> 8) else 0
             decoded[i] = (bit, flag)
         return decoded, store, window, lead

@@ -901,6 +901,47 @@ def case_quiet(seed=141, name="quiet"):
         replies += [a, b]
     write_case(name, 5200, replies, rng, "B under A on all 16 beams, without noise", noise_sigma=0.0)
 
+EMPTY_CHIPS_DELAY = 559
+
+
+def case_empty_chips(seed=10):
+    # Play B of format 4 from Z and a long A from 55.9 us into it, both on the four beams of
+    # partition 0 and without noise. A preamble 34 samples into A takes A's last two
+    # preamble pulses and B's last bit, so its signature holds the end of B, while its data
+    # chips lie after B's end, where the residual is zero once A is subtracted.
+    rng = np.random.default_rng(seed)
+    gains_b = np.zeros(BEAMS, dtype=complex)
+    gains_a = np.zeros(BEAMS, dtype=complex)
+    for beam in range(4):
+        gains_b[beam] = 30 * rng.uniform(0.80, 0.86) * np.exp(1j * rng.uniform(0, 2 * np.pi))
+        gains_a[beam] = 75 * rng.uniform(0.80, 0.86) * np.exp(1j * rng.uniform(0, 2 * np.pi))
+    b = Reply(addressed_bits(rng, 4, ADDRESSES["Z"]), 300, gains_b, 0.0, 0.0, "B")
+    a = Reply(reply_bits(rng, True), 300 + EMPTY_CHIPS_DELAY, gains_a, 0.0, 0.0, "A")
+    b.overlapped = 1
+    b.resolved = 1
+    b.required = 0
+    b.note = "no reply confirms its address"
+    write_case("empty_chips", 2200, [a, b], rng,
+               "a false start whose signature holds the end of B and whose chips lie after it, without noise",
+               noise_sigma=0.0)
+
+
+def case_empty_chips_quiet(seed=15):
+    # Play a short A and a long B that begins 3.5 us before A ends, both on all 16 beams
+    # within 40% from beam to beam and without noise, with NOISE 0x100F and THRESH 0x18.
+    # A false start before B opens a slot under B, and B's pass reads its chips where the
+    # residual is zero.
+    rng = np.random.default_rng(seed)
+    bits_a = reply_bits(rng, False)
+    gains_a = 60 * rng.uniform(0.6, 1.0, BEAMS) * np.exp(1j * rng.uniform(0, 2 * np.pi, BEAMS))
+    a = Reply(bits_a, 300, gains_a, 0.0, 0.0, "A")
+    bits_b = reply_bits(rng, True)
+    gains_b = 30 * rng.uniform(0.6, 1.0, BEAMS) * np.exp(1j * rng.uniform(0, 2 * np.pi, BEAMS))
+    b = Reply(bits_b, 300 + 640 - 35, gains_b, 0.0, 0.0, "B")
+    write_case("empty_chips_quiet", 2400, [a, b], rng,
+               "a false start under B whose chips lie where B is subtracted, without noise", noise_sigma=0.0)
+
+
 def case_workload():
     rng = np.random.default_rng(108)
     replies = []
@@ -1013,7 +1054,8 @@ def main():
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
                   case_split_finish, case_quiet, case_two_collisions,
-                  case_message_rules, case_false_start, case_false_start_after):
+                  case_message_rules, case_false_start, case_false_start_after, case_empty_chips,
+                  case_empty_chips_quiet):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

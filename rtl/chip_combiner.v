@@ -7,6 +7,7 @@ module chip_combiner (
 
     input  wire         pass_start,
     input  wire [7:0]   pass_conf,
+    input  wire [111:0] b_bits,
 
     input  wire [447:0] chip_sum,
     input  wire         weight_load,
@@ -56,6 +57,7 @@ module chip_combiner (
     reg  [13:0]  decision_byte;
     reg  [7:0]   decision_lane;
     reg          decision_value;
+    reg          decision_own;
     reg  [22:0]  decision_difference;
     reg  [23:0]  decision_sum;
     reg  [31:0]  threshold_acc;
@@ -364,6 +366,7 @@ module chip_combiner (
             decision_byte <= 14'd0;
             decision_lane <= 8'd0;
             decision_value <= 1'b0;
+            decision_own <= 1'b0;
             decision_difference <= 23'd0;
             decision_sum <= 24'd0;
         end else begin
@@ -371,6 +374,7 @@ module chip_combiner (
             decision_byte <= 14'd1 << tag_magnitude[6:3];
             decision_lane <= 8'd1 << tag_magnitude[2:0];
             decision_value <= first_larger;
+            decision_own <= b_bits[tag_magnitude[6:0]];
             decision_difference <= first_minus_second[23] ? second_minus_first[22:0] : first_minus_second[22:0];
             decision_sum <= split_add({1'b0, first_magnitude}, {1'b0, magnitude}, 1'b0);
         end
@@ -433,9 +437,13 @@ module chip_combiner (
     end
 
     // Write each decided bit, and keep the range of decided bits, which is contiguous and in order
-    // A tie is low-confidence also where the threshold rounds to zero.
-    wire       low_confidence = ({1'b0, decision_difference} < threshold_acc[31:8]) | (decision_difference == 23'd0);
-    wire [7:0] merged_bits = (assembled_bits & ~decision_lane) | ({8{decision_value}} & decision_lane);
+    // A tie keeps B's own bit, because chips without energy tie at zero and would
+    // otherwise give the word of zeros, which passes parity. A tie is low-confidence
+    // also where the threshold rounds to zero.
+    wire       tie = (decision_difference == 23'd0);
+    wire       low_confidence = ({1'b0, decision_difference} < threshold_acc[31:8]) | tie;
+    wire       bit_value = tie ? decision_own : decision_value;
+    wire [7:0] merged_bits = (assembled_bits & ~decision_lane) | ({8{bit_value}} & decision_lane);
     wire [7:0] merged_conf = (assembled_conf & ~decision_lane) | ({8{low_confidence}} & decision_lane);
 
     // Build each byte in one register and copy it whole into its place

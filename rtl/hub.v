@@ -399,6 +399,7 @@ module hub (
         .scan_en     (scan_en),
         .pass_start  (pass_start),
         .pass_conf   (pass_conf),
+        .b_bits      (pass_b_bits),
         .chip_sum    (chip_sum),
         .weight_load (weight_load),
         .chip_load   (chip_load),

@@ -2580,6 +2580,14 @@ module biya_adsb_tb;
         end
         top_may = top_may | S_PARTITION_ERROR;
         run_case_simple("quiet", 1);
+        check_sticky("after quiet", 1'b1);
+
+        // Start again from reset for false starts whose chips are empty once the stronger reply is subtracted
+        start_functional(60.0);
+        run_case_simple("empty_chips", 1);
+        check_sticky("after empty_chips", 1'b1);
+        start_functional(60.0);
+        run_case_simple("empty_chips_quiet", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
