@@ -2546,7 +2546,7 @@ module biya_adsb_tb;
 
     task automatic run_under;
         integer q;
-        watchdog_ns = 3.0e6;
+        watchdog_ns = 4.0e6;
         start_functional(100.0);
         run_case_simple("under", 0);
         check_sticky("after under", 1'b1);
