@@ -734,14 +734,13 @@ STOP_WAITING = (1910, 2850)
 
 def case_stop_waiting(seed=117):
     # Pairs like lead on beams 5 and 9, the second starting 60 samples after the
-    # first, and a third pair on beam 1. The first A's pass takes the second B, and
+    # first, and a third pair on beam 1. The first A's pass takes its own B, and
     # while it runs the second A finishes, so its pairs wait for the engine.
     # CTRL.pass_enable is cleared at vector 1910, during that wait, and set again
-    # at vector 2850. Both waiting A are freed, the running pass completes, both
-    # B of the first two pairs are decided without another pass, and the third
-    # pair gets its pass.
+    # at vector 2850. Both waiting A are freed, the running pass completes, the
+    # second B is decided without a pass, and the third pair gets its pass.
     rng = np.random.default_rng(seed)
-    replies = pairs_like_lead(rng, ((300, 5, 14, (4, 6, 7)), (360, 9, 3, (8, 10, 11)), (2900, 1, 10, (0, 2, 3))), 0,
+    replies = pairs_like_lead(rng, ((300, 5, 14, (4, 6, 7)), (360, 9, 3, (8, 10, 11)), (2900, 1, 10, (0, 2, 3))), 1,
                               "passes are off while its pairs wait")
     write_case("stop_waiting", 4300, replies, rng,
                "CTRL.pass_enable clear from vector %d, while pairs wait for the engine, to vector %d" % STOP_WAITING)
@@ -784,6 +783,38 @@ def case_two_collisions(seed=134):
                     b_first=True, weak=(0.01, 0.06))
     write_case("two_collisions", 2800, replies, rng,
                "two collisions in partitions 0 and 1 that end 1 us apart, A1 stronger than both B")
+
+def lobe_scene(rng, start, lead_1, lead_2):
+    # Build A1 long on partition 0 with a lobe on partition 1, A2 long on partition 1 from 10
+    # samples later, and a long B under each that begins lead_1 or lead_2 samples before its A
+    def spread(beams, amplitude):
+        return beam_gains(rng, {b: amplitude for b in beams})
+
+    a1_gains = spread(range(4), 70) + spread(range(4, 8), 25)
+    a1 = Reply(clean_bits(rng, True), start, a1_gains, rng.uniform(-8e3, 8e3), rng.uniform(0, 2 * np.pi), "A1")
+    a2 = Reply(clean_bits(rng, True), start + 10, spread(range(4, 8), 58), rng.uniform(-8e3, 8e3),
+               rng.uniform(0, 2 * np.pi), "A2")
+    b1 = Reply(clean_bits(rng, True), start - lead_1, spread(range(4), 26), rng.uniform(-8e3, 8e3),
+               rng.uniform(0, 2 * np.pi), "B1")
+    b2 = Reply(clean_bits(rng, True), start + 10 - lead_2, spread(range(4, 8), 22), rng.uniform(-8e3, 8e3),
+               rng.uniform(0, 2 * np.pi), "B2")
+    for b in (b1, b2):
+        b.overlapped = 1
+        b.resolved = 1
+    return [a1, a2, b1, b2]
+
+
+def case_lobe_collisions(seed=150):
+    # Two scenes of two collisions that end 1 us apart, without noise. A1's lobe opens a slot
+    # under B2 in partition 1, so partition 1 opened A1, but A2 is B2's own interferer there.
+    # In the second scene A2's preamble and A1's lobe also form a false start under A2.
+    rng = np.random.default_rng(seed)
+    replies = lobe_scene(rng, 500, 206, 279)
+    replies += lobe_scene(rng, 3000, 274, 242)
+    write_case("lobe_collisions", 4600, replies, rng,
+               "two scenes of two collisions that end 1 us apart, A1 with a lobe on A2's partition",
+               noise_sigma=0.0)
+
 
 RULES_DELAY = 305
 RULES_END = 70
@@ -1012,7 +1043,7 @@ def main():
                   case_single, case_own_pulses, case_beam15,
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
-                  case_split_finish, case_quiet, case_two_collisions,
+                  case_split_finish, case_quiet, case_two_collisions, case_lobe_collisions,
                   case_message_rules, case_false_start, case_false_start_after):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))

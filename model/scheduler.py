@@ -264,6 +264,8 @@ class Scheduler:
         self.weaker_pending = False
         self.dispatch_request = False
         self.tried = 0
+        self.offer_crossed = False
+        self.crossed_seen = False
         self.sweep_pointer = 0
         self.sweep_turn = False
         self.scan_urgent = False
@@ -362,6 +364,8 @@ class Scheduler:
                 self.state = "header"
                 self.dispatch_request = True
                 self.tried = 0
+                self.offer_crossed = False
+                self.crossed_seen = False
             elif self.merge_pending:
                 self.read_index = self.pass_b_entry
                 self.purpose = "merge"
@@ -480,6 +484,13 @@ class Scheduler:
                     self.read_index = pick
                     self.tried |= self.bit(pick)
                     self.state = "read"
+                elif self.crossed_seen and not self.offer_crossed:
+                    # Offer the crossed pairs once no direct pair is left
+                    self.offer_crossed = True
+                    self.crossed_seen = False
+                    self.tried = 0
+                    self.scan_urgent = False
+                    self.state = "idle"
                 else:
                     self.dispatch_request = False
                     self.scan_urgent = False
@@ -504,16 +515,25 @@ class Scheduler:
                         continue
                     paired = (record.paired >> self.work_index) & 1
 
-                    # Take a marked B only when its partition opened A, where the reply that marked it holds a slot
-                    apart = (record.overlapped or record.under) and not (work.opened >> (record.beam // 4)) & 1
+                    # Take a marked B only when its partition opened A, where the reply that marked it holds a
+                    # slot. A crossed pair, whose A is strongest in another partition, waits for the direct pairs
+                    # and lapses once a pass has reached B.
+                    marked = record.overlapped or record.under
+                    apart = marked and not (work.opened >> (record.beam // 4)) & 1
+                    crossed = marked and work.beam // 4 != record.beam // 4
+                    if crossed and record.b_passed:
+                        apart = True
                     if record.level < work.level and not paired and not record.msg_done and not apart:
                         self.weaker_pending = True
-                        if ((record.overlapped or record.under or (record.fin() and not record.pok))
-                                and not self.b_busy(index)):
-                            if self.best is None or record.level > best_level:
+                        if ((marked or (record.fin() and not record.pok)) and not self.b_busy(index)):
+                            if crossed and not self.offer_crossed and self.scan_urgent:
+                                self.crossed_seen = True
+                            # Take a B with a lead-in first, since its pass has the earlier deadline
+                            lead = record.start < work.start
+                            if crossed == self.offer_crossed and (self.best is None or (lead, record.level) > (self.best_lead, best_level)):
                                 self.best = index
                                 best_level = record.level
-                                self.best_lead = record.start < work.start
+                                self.best_lead = lead
                     if record.level > work.level and (not record.fin() or (
                             record.pok and config.pass_enable and not (work.paired >> index) & 1)):
                         self.stronger_active = True
@@ -724,6 +744,8 @@ class Scheduler:
                 self.pass_running = False
                 self.dispatch_request = True
                 self.tried = 0
+                self.offer_crossed = False
+                self.crossed_seen = False
                 self.state = "write"
 
         elif state == "unlink":

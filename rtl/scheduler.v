@@ -167,6 +167,8 @@ module scheduler (
     reg             late_effective_long;
     reg             late_quad_open;
     reg             late_apart;
+    reg             late_crossed;
+    reg             late_round;
     reg [15:0]      late_offset;
     reg             late_same_quad;
 
@@ -189,6 +191,8 @@ module scheduler (
     reg        weaker_pending;
     reg        dispatch_request;
     reg [15:0] tried;
+    reg        offer_crossed;
+    reg        crossed_seen;
     reg        pick_found;
     reg [3:0]  pick_index;
     reg [15:0] pick_end;
@@ -260,6 +264,7 @@ module scheduler (
     wire        probe_msg_done;
     wire        probe_b_busy;
     wire        probe_has_bits;
+    wire        probe_crossed;
     wire        probe_effective_long;
     wire        work_effective_long;
     wire        scan_loop;
@@ -401,6 +406,7 @@ module scheduler (
     assign probe_b_busy = pass_running && (pass_b_entry == probe_index);
     assign work_b_busy = pass_running && (pass_b_entry == work_index);
     assign probe_has_bits = probe[F_HAS_BITS];
+    assign probe_crossed = probe[F_BEAM + 2 +: 2] != work_beam[3:2];
 
     // Register the differences of each probed record, and compare them a cycle later
     assign quad_bit = 4'b0001 << header_quad;
@@ -430,6 +436,8 @@ module scheduler (
             late_effective_long <= 1'b0;
             late_quad_open <= 1'b0;
             late_apart <= 1'b0;
+            late_crossed <= 1'b0;
+            late_round <= 1'b0;
             late_offset <= 16'd0;
             late_same_quad <= 1'b0;
         end else begin
@@ -446,7 +454,10 @@ module scheduler (
             late_b_busy <= probe_b_busy;
             late_effective_long <= probe_effective_long;
             late_quad_open <= (probe[F_OPENED +: 4] & ~probe[F_FINISHED +: 4] & quad_bit) != 4'd0;
-            late_apart <= (probe_overlapped || probe_under) && !work_opened[probe[F_BEAM + 2 +: 2]];
+            late_apart <= (probe_overlapped || probe_under)
+                       && (!work_opened[probe[F_BEAM + 2 +: 2]] || (probe_crossed && probe[F_B_PASSED]));
+            late_crossed <= (probe_overlapped || probe_under) && probe_crossed;
+            late_round <= ((probe_overlapped || probe_under) && probe_crossed) == offer_crossed;
             late_offset <= probe_start - start_reference;
             late_same_quad <= probe[F_BEAM + 2 +: 2] == header_quad;
         end
@@ -469,7 +480,9 @@ module scheduler (
     assign late_other = late_valid && late_busy && (late_index != work_index) && late_overlaps;
 
     // Take a marked B only when its partition opened A. The reply that marked it holds a slot
-    // there, and a pass for a stronger reply from elsewhere cannot remove it.
+    // there, and a pass for a stronger reply from elsewhere cannot remove it. A crossed pair, whose
+    // A is strongest in another partition, is offered after the direct pairs and lapses once a pass
+    // has reached B, so that a weak lobe does not take the engine from B's own interferer.
     assign late_weaker_target = late_other && (late_level < work_level) && !late_paired && !late_apart
                              && (late_overlapped || late_under || (late_fin && !late_pok))
                              && !late_msg_done && !late_b_busy;
@@ -481,7 +494,9 @@ module scheduler (
     assign late_pick = late_valid && late_busy && late_fin && late_pok && !tried[late_index]
                     && (!pick_found || $signed(late_offset - pick_end) < 0);
 
-    assign late_best = late_weaker_target && (!best_found || (late_level > best_level));
+    // Take a B with a lead-in first, since its pass has the earlier deadline, then the highest level
+    assign late_best = late_weaker_target && late_round
+                    && (!best_found || ({late_offset[15], late_level} > {best_lead, best_level}));
 
     // Keep the scan winners through their own clock gates
     clock_gate u_gate_pick (
@@ -995,6 +1010,8 @@ module scheduler (
             weaker_pending <= 1'b0;
             dispatch_request <= 1'b0;
             tried <= 16'd0;
+            offer_crossed <= 1'b0;
+            crossed_seen <= 1'b0;
             pick_found <= 1'b0;
             sweep_pointer <= 4'd0;
             sweep_turn <= 1'b0;
@@ -1034,6 +1051,8 @@ module scheduler (
                         // Evaluate the dispatch rule again once the event is taken in
                         dispatch_request <= 1'b1;
                         tried <= 16'd0;
+                        offer_crossed <= 1'b0;
+                        crossed_seen <= 1'b0;
                     end else if (merge_pending) begin
                         read_index <= pass_b_entry;
                         read_purpose <= READ_MERGE;
@@ -1211,6 +1230,13 @@ module scheduler (
                             read_index <= pick_index;
                             tried[pick_index] <= 1'b1;
                             state <= S_READ;
+                        end else if (crossed_seen && !offer_crossed) begin
+                            // Offer the crossed pairs once no direct pair is left
+                            offer_crossed <= 1'b1;
+                            crossed_seen <= 1'b0;
+                            tried <= 16'd0;
+                            scan_urgent <= 1'b0;
+                            state <= S_IDLE;
                         end else begin
                             dispatch_request <= 1'b0;
                             scan_urgent <= 1'b0;
@@ -1377,6 +1403,9 @@ module scheduler (
                     if (late_weaker_pending) begin
                         weaker_pending <= 1'b1;
                     end
+                    if (late_weaker_target && late_crossed && !offer_crossed && scan_urgent) begin
+                        crossed_seen <= 1'b1;
+                    end
                     if (scan_count == 5'd17) begin
                         state <= S_SCAN_ACT;
                     end
@@ -1496,6 +1525,8 @@ module scheduler (
                         pass_running <= 1'b0;
                         dispatch_request <= 1'b1;
                         tried <= 16'd0;
+                        offer_crossed <= 1'b0;
+                        crossed_seen <= 1'b0;
                         state <= S_WRITE;
                     end
                 end

@@ -2541,6 +2541,11 @@ module biya_adsb_tb;
         // Start again from reset for two collisions in two partitions that end 1 us apart
         start_functional(60.0);
         run_case_simple("two_collisions", 1);
+        check_sticky("after two_collisions", 1'b1);
+
+        // Start again from reset for close collisions where A1's lobe opens a slot under B2
+        start_functional(60.0);
+        run_case_simple("lobe_collisions", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
