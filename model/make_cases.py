@@ -787,16 +787,18 @@ def case_two_collisions(seed=134):
 def lobe_scene(rng, start, lead_1, lead_2):
     # Build A1 long on partition 0 with a lobe on partition 1, A2 long on partition 1 from 10
     # samples later, and a long B under each that begins lead_1 or lead_2 samples before its A
-    def spread(beams, amplitude):
-        return beam_gains(rng, {b: amplitude for b in beams})
+    # Hold the other beams of a partition at 80% of the peak, so that each reply has one beam of its highest level
+    def spread(peak_beam, amplitude):
+        first = 4 * (peak_beam // 4)
+        return beam_gains(rng, {b: amplitude * (1.0 if b == peak_beam else 0.8) for b in range(first, first + 4)})
 
-    a1_gains = spread(range(4), 70) + spread(range(4, 8), 25)
+    a1_gains = spread(1, 70) + beam_gains(rng, {b: 25 for b in range(4, 8)})
     a1 = Reply(clean_bits(rng, True), start, a1_gains, rng.uniform(-8e3, 8e3), rng.uniform(0, 2 * np.pi), "A1")
-    a2 = Reply(clean_bits(rng, True), start + 10, spread(range(4, 8), 58), rng.uniform(-8e3, 8e3),
+    a2 = Reply(clean_bits(rng, True), start + 10, spread(5, 58), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "A2")
-    b1 = Reply(clean_bits(rng, True), start - lead_1, spread(range(4), 26), rng.uniform(-8e3, 8e3),
+    b1 = Reply(clean_bits(rng, True), start - lead_1, spread(2, 26), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "B1")
-    b2 = Reply(clean_bits(rng, True), start + 10 - lead_2, spread(range(4, 8), 22), rng.uniform(-8e3, 8e3),
+    b2 = Reply(clean_bits(rng, True), start + 10 - lead_2, spread(6, 22), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "B2")
     for b in (b1, b2):
         b.overlapped = 1
