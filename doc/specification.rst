@@ -119,7 +119,7 @@ A slot's span covers ``s`` when ``start + 2 < s < start + 30 + 10*bits``, where 
 
 The rule in step 3 keeps a strong reply's own data pulses from opening slots under it. Where A's bits read 1,1,x,0,0 its pulses fill all four preamble chips of a false start. Those pulses are all explained by A and the start is rejected. A real weaker reply is accepted when one of its first pulses falls on a chip that A has sliced as quiet, which holds for most relative timings. A weaker reply all of whose pulses land on A's pulses is lost. This is a known limitation of the method.
 
-Step 4 still accepts a false start that takes two of its pulse taps from a stronger reply and the other two from a weaker reply, one to five bits from the stronger reply's start. This happens whether the false start comes before the stronger reply's own preamble, when no slot of that reply exists yet, or after it. Its slot then slices the stronger reply's bits shifted by whole bits, and the scheduler keeps those bits from giving a message (see Messages).
+Step 4 tests the pulse taps against A alone. It therefore accepts a false start whose pulse taps A and another reply explain together, for example one bit before or after that reply, with two taps on its preamble pulses and two on pulses of A. The other reply can be stronger or weaker than the false start, and its slot need not exist yet. The false start's slot then slices the same chips as the other reply's slot, shifted by whole bits, and the scheduler finds the pair by their bits (see Messages).
 
 Slicing and confidence
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -238,9 +238,13 @@ A reply marked overlapped is not decided before ``N - start`` reaches 720 vector
 
 A table entry is freed once its message is queued or dropped and no pass still needs it. While ``CTRL.pass_enable`` is clear no pass needs an entry, and a weaker reply waits only for the stronger replies that overlap it and have not finished, and for the age above when it is marked overlapped. Its message is then decided on its own bits by the rules above. A reply that fails parity is queued only with ``CTRL.keep_failed`` set, once no stronger reply that overlaps it is open.
 
-A reply is a shifted copy when a reply of a higher level starts one to five whole bits from it, within two samples (10k-2 to 10k+2 samples for k = 1 to 5, either way), and the copy's beam lies in the partition that opened the stronger reply. The stronger reply's pulses then fill every chip of the copy, so the copy's slot slices the stronger reply's bits shifted by k bits. Where the bits shifted out are zero the result is a codeword, for example a format 11 reply with code 0 whose last bit is zero read one bit late as format 5. Until a pass is merged into it, the check of a shifted copy fails whatever its remainder. It gets no message from its own bits, confirms no address, repairs no bit and is never the stronger reply of a pass. It can still be decoded by a pass like any weaker reply. A real reply in that position on the same partition's beams is sliced the same way, so only a pass can decode it in any case.
+Two entries whose beams lie in one partition and whose starts are one to five whole bits apart, within two samples (10k-2 to 10k+2 samples for k = 1 to 5, either way), are partners. Their slots slice the same chips. Where one of them is a false start, its bits are therefore the other's shifted by k bits, and where the bits shifted out are zero the result is a codeword. For example, a format 11 reply with code 0 whose last bit is zero reads as format 5 one bit late.
 
-Every open event relates its reply to the table's busy entries whose beam lies in the event's partition and whose start lies one to five bits from the event's start. The event's entry keeps the highest level among them, and each of them with a level below the event's keeps the event's level, if higher than what it holds. A reply is a shifted copy when the level so kept is above its own.
+An open event links its entry to the busy entry of the highest level among those of its partition that lie whole bits from it. Each of those entries that has no partner yet is linked back to the event's entry. An entry keeps its first partner. At a check of an entry into which no pass has merged, its bits 8 to 47 are compared with the partner's bits shifted by k, provided the partner is busy, has finished and has had no pass merged. A bit position counts when both bits are high-confidence. The two entries are taken as one reply when at least 16 positions count and at most a quarter of those differ, because two slots 2 samples apart on different beams slice a few chips differently. Each link and each mark of another entry takes a read and a write of that entry (2 cycles) after the event's or the check's own table write. The partner's bits are read in the idle bit cycles of the check, which takes no more cycles.
+
+Of such a pair, the copy is the entry marked under when only one of them is, the earlier one when both are, and otherwise the one of lower level (the earlier one at equal levels). A false start one bit after a reply would hold that reply's third preamble pulse at its quiet tap ``q5``, which the quiet test rejects unless A also holds a pulse there, so of two entries under A the later one is taken as the real reply. The copy fails every later check whatever its remainder, also after a pass. It gets no message, confirms no address, repairs no bit and is never the stronger reply of a pass.
+
+A reply whose partner is busy and has not finished waits for it. The check at its finish queues no message, and the sweep neither checks it again nor drops it until the partner has finished or has been freed. The result of that check still counts for the pass rules, so a reply whose own bits pass takes no bits from a pass while it waits, and it can be the stronger reply of a pass.
 
 Scheduler timing
 ~~~~~~~~~~~~~~~~

@@ -1006,6 +1006,46 @@ def case_false_start_after(seed=0):
                "preamble one bit after a stronger format 5 reply, passes off")
 
 
+def peaked(rng):
+    # Draw beam magnitudes within 40% of one another, with one beam clearly the strongest
+    magnitude = rng.uniform(0.6, 0.85, BEAMS)
+    magnitude[rng.integers(0, BEAMS)] = 1.0
+    return magnitude
+
+
+def case_copy_above(seed=25):
+    # Without noise, a long A on all 16 beams and a format 11 B 9 bits into it, whose
+    # last bit is zero. A preamble one bit before B takes two pulse taps from A and
+    # two from B, so it opens above B's level, and a pass reads B's bits one bit late
+    # there, a format 5 codeword.
+    rng = np.random.default_rng(seed)
+    gains_a = 60 * peaked(rng) * np.exp(1j * rng.uniform(0, 2 * np.pi, BEAMS))
+    a = Reply(reply_bits(rng, True), 65, gains_a, 0.0, 0.0, "A")
+    while True:
+        bits = reply_bits(rng, False)
+        if bits[-1] == 0:
+            break
+    gains_b = 30 * peaked(rng) * np.exp(1j * rng.uniform(0, 2 * np.pi, BEAMS))
+    b = Reply(bits, 155, gains_b, 0.0, 0.0, "B")
+    b.under = 1
+    b.resolved = 1
+    write_case("copy_above", 1600, [a, b], rng, "preamble one bit before a format 11 reply under A, without noise",
+               noise_sigma=0.0)
+
+
+def case_aligned_replies(seed=6):
+    # Four short format 11 replies 22 to 29 samples apart, alternately on partitions
+    # 2 and 1. The second reply of partition 2 starts 51 samples after the first, which
+    # is five bits within two samples, and lies under it below the retrigger margin.
+    rng = np.random.default_rng(seed)
+    plan = ((300, 9, 30, "R0"), (329, 5, 40, "R1"), (351, 10, 45, "R2"), (375, 6, 35, "R3"))
+    replies = []
+    for start, beam, amplitude, name in plan:
+        replies.append(lone_reply(rng, clean_bits(rng, False), start, beam, amplitude, name))
+    replies[2].under = 1
+    write_case("aligned_replies", 1800, replies, rng, "replies of one partition five bits apart")
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
@@ -1013,7 +1053,8 @@ def main():
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
                   case_split_finish, case_quiet, case_two_collisions,
-                  case_message_rules, case_false_start, case_false_start_after):
+                  case_message_rules, case_false_start, case_false_start_after, case_copy_above,
+                  case_aligned_replies):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

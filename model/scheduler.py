@@ -11,6 +11,13 @@ ADDRESSES = 32
 # Start offsets of one to five whole bits, within two samples, at which a reply slices another's bits
 ALIGNED_OFFSETS = {10 * k + d for k in range(1, 6) for d in range(-2, 3)}
 
+# Bits of a reply compared with its partner's, which lie within 56 bits for every shift, and the
+# number of them that must be high-confidence in both. At most a quarter of those may differ, since
+# two slots 2 samples apart on different beams slice a few chips differently.
+COMPARED_FIRST = 8
+COMPARED_END = 48
+COMPARED_SURE = 16
+
 SOURCE_ZERO = 0
 SOURCE_CODE = 1
 SOURCE_ADDRESS = 2
@@ -211,7 +218,8 @@ class Record:
         self.range_hi = 0
         self.has_bits = False
         self.paired = 0
-        self.aligned_level = 0
+        self.partner = None
+        self.shifted = False
 
     def copy(self):
         other = Record()
@@ -223,10 +231,6 @@ class Record:
 
     def effective_long(self):
         return self.long or self.count < 5
-
-    def shifted_copy(self):
-        # A stronger reply a whole number of bits away fills this one's chips, so its own bits are that reply's shifted
-        return self.aligned_level > self.level and not self.b_passed
 
     def pass_long(self):
         # A slot under a stronger reply or overlapped early slices 112 bits whatever its bit 0 reads
@@ -257,7 +261,11 @@ class Scheduler:
         self.match = None
         self.free = None
         self.aligned_max = 0
+        self.aligned_best = None
         self.aligned_mask = 0
+        self.align_source = 0
+        self.copy_pending = None
+        self.partner_waits = False
         self.best = None
         self.best_lead = False
         self.stronger_active = False
@@ -398,9 +406,9 @@ class Scheduler:
                 self.match = None
                 self.free = None
                 self.aligned_max = 0
+                self.aligned_best = None
                 self.aligned_mask = 0
                 quad_bit = self.bit(header.quad)
-                level = header.payload["level"]
                 for index, record in enumerate(self.table):
                     offset = record.start - header.payload["start"]
                     near = -2 <= offset <= 2
@@ -412,15 +420,17 @@ class Scheduler:
                         self.free = index
                     if (record.busy and header.kind == KIND_OPEN and record.beam // 4 == header.quad
                             and abs(offset) in ALIGNED_OFFSETS):
-                        self.aligned_max = max(self.aligned_max, record.level)
-                        if record.level < level:
-                            self.aligned_mask |= self.bit(index)
+                        if record.level > self.aligned_max:
+                            self.aligned_max = record.level
+                            self.aligned_best = index
+                        self.aligned_mask |= self.bit(index)
                 self.state = "find_end"
 
         elif state == "find_end":
             header = self.header
             payload = header.payload
             if self.match is not None:
+                self.align_source = self.match
                 self.read_index = self.match
                 self.purpose = "update"
                 self.state = "read"
@@ -436,7 +446,8 @@ class Scheduler:
                 work.opened = self.bit(header.quad)
                 work.long = payload["long"]
                 work.count = payload["count"]
-                work.aligned_level = self.aligned_max
+                work.partner = self.aligned_best
+                self.align_source = self.free
                 self.work = work
                 self.state = "write"
             else:
@@ -454,8 +465,13 @@ class Scheduler:
             if self.purpose == "merge":
                 self.state = "merge"
             elif self.purpose == "align":
-                self.work.aligned_level = max(self.work.aligned_level, self.header.payload["level"])
-                self.aligned_mask &= ~self.bit(self.read_index)
+                if self.copy_pending is not None:
+                    self.work.shifted = True
+                    self.copy_pending = None
+                else:
+                    if self.work.partner is None:
+                        self.work.partner = self.align_source
+                    self.aligned_mask &= ~self.bit(self.read_index)
                 self.state = "write"
             elif self.purpose == "update":
                 self.state = "update"
@@ -517,6 +533,7 @@ class Scheduler:
                     if record.level > work.level and (not record.fin() or (
                             record.pok and config.pass_enable and not (work.paired >> index) & 1)):
                         self.stronger_active = True
+                self.partner_waits = self.partner_pending(work)
                 self.state = "scan_act"
 
         elif state == "scan_act":
@@ -525,6 +542,10 @@ class Scheduler:
             self.final_check = True
             can_serve = work.fin() and work.pok and config.pass_enable
             waits = self.stronger_active and (work.overlapped or work.under or not work.pok)
+
+            # Hold a reply until its partner has finished and can be compared with it
+            if self.partner_waits:
+                waits = True
 
             # Hold a reply marked overlapped until the stronger reply that marked it has an entry
             age = (vector_index - work.start) % 65536
@@ -598,7 +619,8 @@ class Scheduler:
                 if payload["level"] > work.level:
                     work.level = payload["level"]
                     work.beam = 4 * header.quad + payload["beam"]
-                work.aligned_level = max(work.aligned_level, self.aligned_max)
+                if work.partner is None:
+                    work.partner = self.aligned_best
                 self.state = "write"
             elif header.quad == work.beam // 4:
                 work.count = payload["count"]
@@ -653,6 +675,7 @@ class Scheduler:
             self.counter += 1
             if self.counter == 126:
                 self.check = self.parity()
+                self.compare_partner()
                 self.state = "repair_start"
 
         elif state == "repair_start":
@@ -666,7 +689,7 @@ class Scheduler:
             self.counter += 1
 
         elif state == "emit_start":
-            if work.shifted_copy():
+            if work.shifted:
                 self.check = dict(self.check, good=False, flips=[], source=SOURCE_ZERO, confirms=False)
             good = self.check["good"]
             under_or_clean = work.under or (not work.overlapped and not work.b_passed)
@@ -676,7 +699,7 @@ class Scheduler:
                 self.apply_repair = True
                 work.msg_done = True
             else:
-                first_message = good and under_or_clean
+                first_message = good and under_or_clean and not self.partner_waits
                 self.want_message = first_message
                 self.apply_repair = first_message
                 work.msg_done = first_message
@@ -748,8 +771,13 @@ class Scheduler:
             self.table[self.work_index] = work.copy()
             self.state = "idle"
             if self.aligned_mask:
-                # Raise the aligned level of each weaker reply that the open event's reply lies whole bits from
+                # Link each reply whole bits from the open event's reply that has no partner yet
                 self.read_index = (self.aligned_mask & -self.aligned_mask).bit_length() - 1
+                self.purpose = "align"
+                self.state = "read"
+            elif self.copy_pending is not None:
+                # Mark the partner that the check found to be the shifted copy
+                self.read_index = self.copy_pending
                 self.purpose = "align"
                 self.state = "read"
 
@@ -757,6 +785,47 @@ class Scheduler:
         if done:
             self.merge_pending = True
             self.pass_done_cycle = None
+
+    def partner_pending(self, work):
+        # A partner that has not finished has no bits to compare yet
+        if work.partner is None:
+            return False
+        other = self.table[work.partner]
+        return other.busy and not (other.has_bits and other.fin())
+
+    def compare_partner(self):
+        # Compare bits 8 to 47 with the partner's bits shifted by the whole bits between their starts
+        work = self.work
+        self.partner_waits = self.partner_pending(work)
+        if work.partner is None or work.shifted or work.b_passed:
+            return
+        other = self.table[work.partner]
+        offset = other.start - work.start
+        if not (other.busy and other.has_bits and other.fin() and not other.b_passed and abs(offset) in ALIGNED_OFFSETS):
+            return
+        shift = (abs(offset) + 2) // 10
+        if offset < 0:
+            shift = -shift
+        own = self.store_bits[self.work_index]
+        own_low = self.store_conf[self.work_index]
+        theirs = self.store_bits[work.partner]
+        their_low = self.store_conf[work.partner]
+        sure = [j for j in range(COMPARED_FIRST, COMPARED_END) if not own_low[j] and not their_low[j - shift]]
+        differing = sum(1 for j in sure if own[j] != theirs[j - shift])
+        if len(sure) < COMPARED_SURE or 4 * differing > len(sure):
+            return
+
+        # Take the under one of the two as the copy, the earlier one of two under replies, else the weaker one
+        if work.under != other.under:
+            work_is_copy = work.under
+        elif work.under or work.level == other.level:
+            work_is_copy = offset > 0
+        else:
+            work_is_copy = work.level < other.level
+        if work_is_copy:
+            work.shifted = True
+        else:
+            self.copy_pending = work.partner
 
     def load_body(self):
         # Take an event's bits and flags, and keep the range that a pass decoded

@@ -41,7 +41,7 @@ module scheduler (
     // An entry is finished once every partition that opened it has finished, and it is B of the
     // running pass while that pass is not merged, so neither flag is kept. The partition sends at
     // most 112 bits, so the count's top bit is always zero and is not kept.
-    localparam WIDTH = 93;
+    localparam WIDTH = 89;
     localparam F_BUSY = 0;
     localparam F_START = 1;
     localparam F_LEVEL = 17;
@@ -57,9 +57,11 @@ module scheduler (
     localparam F_B_PASSED = 51;
     localparam F_RANGE_LO = 52;
     localparam F_RANGE_HI = 59;
-    localparam F_ALIGNED = 66;
-    localparam F_HAS_BITS = 76;
-    localparam F_PAIRED = 77;
+    localparam F_PARTNER = 66;
+    localparam F_LINKED = 70;
+    localparam F_SHIFTED = 71;
+    localparam F_HAS_BITS = 72;
+    localparam F_PAIRED = 73;
 
     // Event kinds
     localparam [1:0] KIND_OPEN = 2'd0;
@@ -145,7 +147,9 @@ module scheduler (
     reg        work_has_bits;
     reg [6:0]  work_range_lo;
     reg [6:0]  work_range_hi;
-    reg [9:0]  work_aligned_level;
+    reg [3:0]  work_partner;
+    reg        work_linked;
+    reg        work_shifted;
 
     // Probe record, loaded every cycle from the read port
     reg [WIDTH-1:0] probe;
@@ -169,6 +173,7 @@ module scheduler (
     reg             late_apart;
     reg [15:0]      late_offset;
     reg             late_same_quad;
+    reg             late_has_bits;
 
     // Scan state and results
     reg [4:0]  scan_count;
@@ -178,9 +183,15 @@ module scheduler (
     reg        free_found;
     reg [3:0]  free_index;
     reg [9:0]  aligned_max;
+    reg [3:0]  aligned_best;
     reg [15:0] aligned_mask;
     reg [3:0]  aligned_next;
+    reg [3:0]  align_source;
+    reg        copy_pending;
+    reg [3:0]  copy_index;
+    reg        partner_waits;
     integer    i;
+    integer    lane;
     reg        best_found;
     reg [3:0]  best_index;
     reg [9:0]  best_level;
@@ -211,6 +222,16 @@ module scheduler (
     reg [1:0]  word_index;
     reg [7:0]  check_bits;
     reg [7:0]  check_conf;
+    reg [7:0]  own_bits;
+    reg [7:0]  own_low;
+    reg [23:0] partner_bits;
+    reg [23:0] partner_low;
+    reg        partner_turn;
+    reg        compare_on;
+    reg        partner_later;
+    reg [3:0]  compare_base;
+    reg [5:0]  compare_differs;
+    reg [5:0]  compare_sure;
     reg        final_check;
     reg        want_message;
     reg        apply_repair;
@@ -268,7 +289,19 @@ module scheduler (
     wire        late_near;
     wire        late_event_match;
     wire [15:0] late_distance;
+    wire        late_whole_bits;
     wire        late_aligned;
+    wire        late_partner_waits;
+    wire [3:0]  compare_shift;
+    wire        check_partner;
+    wire [23:0] partner_shifted;
+    wire [23:0] partner_low_shifted;
+    wire [7:0]  compare_sure_lanes;
+    reg  [3:0]  sure_count;
+    reg  [3:0]  differ_count;
+    wire [7:0]  compare_differ_lanes;
+    wire        copy_found;
+    wire        work_is_copy;
     wire        shifted_copy;
     wire        check_good;
     wire        late_other;
@@ -366,7 +399,7 @@ module scheduler (
     );
 
     assign work_record = {
-        work_paired, work_has_bits, work_aligned_level, work_range_hi, work_range_lo,
+        work_paired, work_has_bits, work_shifted, work_linked, work_partner, work_range_hi, work_range_lo,
         work_b_passed, work_msg_done,
         work_pok, work_overlapped, work_under, work_count, work_long,
         work_finished, work_opened, work_beam, work_level, work_start, work_busy
@@ -411,7 +444,7 @@ module scheduler (
     // Share one subtractor between the scans. It gives the distance to the event's start (tested
     // both ways), the offset from the working entry's start, or the reply's end (start plus length).
     assign start_reference = (state == S_FIND) ? header_start :
-                             (state == S_SCAN) ? work_start :
+                             ((state == S_SCAN) || check_partner) ? work_start :
                              (probe_long ? 16'hFB50 : 16'hFD80);
 
     always @(posedge clk or negedge rst_n) begin
@@ -432,6 +465,7 @@ module scheduler (
             late_apart <= 1'b0;
             late_offset <= 16'd0;
             late_same_quad <= 1'b0;
+            late_has_bits <= 1'b0;
         end else begin
             late_valid <= probe_valid && scan_loop;
             late_index <= probe_index;
@@ -449,6 +483,7 @@ module scheduler (
             late_apart <= (probe_overlapped || probe_under) && !work_opened[probe[F_BEAM + 2 +: 2]];
             late_offset <= probe_start - start_reference;
             late_same_quad <= probe[F_BEAM + 2 +: 2] == header_quad;
+            late_has_bits <= probe_has_bits;
         end
     end
 
@@ -460,8 +495,18 @@ module scheduler (
 
     // Reply of the same partition whose start lies whole bits from the opened one
     assign late_distance = late_offset[15] ? (16'd0 - late_offset) : late_offset;
-    assign late_aligned = late_valid && late_busy && late_same_quad && (header_kind == KIND_OPEN)
-                       && (late_distance[15:6] == 10'd0) && ALIGNED_DISTANCES[late_distance[5:0]];
+    assign late_whole_bits = (late_distance[15:6] == 10'd0) && ALIGNED_DISTANCES[late_distance[5:0]];
+    assign late_aligned = late_valid && late_busy && late_same_quad && (header_kind == KIND_OPEN) && late_whole_bits;
+
+    // Whole bits between the starts, taken from the distance within two samples
+    assign compare_shift = (late_distance[5:0] < 6'd16) ? 4'd1 :
+                           (late_distance[5:0] < 6'd26) ? 4'd2 :
+                           (late_distance[5:0] < 6'd36) ? 4'd3 :
+                           (late_distance[5:0] < 6'd46) ? 4'd4 : 4'd5;
+
+    // Partner of the scanned entry that has not finished yet
+    assign late_partner_waits = late_valid && work_linked && (late_index == work_partner)
+                             && late_busy && !(late_has_bits && late_fin);
 
     // Span test, with the length taken as long until five bits are known
     assign late_overlaps = ($signed(late_offset) <= $signed(work_effective_long ? 16'sd1199 : 16'sd639))
@@ -537,9 +582,9 @@ module scheduler (
     assign store_entry = bits_entry;
     assign store_shift_bits = ((state == S_LOAD_SHIFT) && !word_index[1]) || (state == S_CHECK_SHIFT) || (state == S_EMIT)
                            || (state == S_DISPATCH_A) || ((state == S_DISPATCH_B) && probe_has_bits)
-                           || (state == S_MERGE) || (state == S_CLEAR);
+                           || (state == S_MERGE) || (state == S_CLEAR) || partner_turn;
     assign store_shift_conf = ((state == S_LOAD_SHIFT) && word_index[1]) || (state == S_CHECK_SHIFT) || (state == S_EMIT)
-                           || (state == S_MERGE) || (state == S_CLEAR);
+                           || (state == S_MERGE) || (state == S_CLEAR) || partner_turn;
 
     // Byte of the next cycle in a byte loop, which starts from byte 0 in the state before it
     assign byte_loop = (state == S_LOAD_SHIFT) || (state == S_EMIT) || (state == S_MERGE);
@@ -635,6 +680,58 @@ module scheduler (
             check_conf <= store_out_conf;
         end
     end
+
+    // Compare bits 8 to 47 with the partner's, shifted by the whole bits between the starts
+    // The partner's bytes are rotated through the store one cycle a byte, in the check's idle bit
+    // cycles, so the compare adds no cycle. compare_base is 8 minus the shift into the partner's window.
+    assign check_partner = (state == S_CHECK_SHIFT) || (state == S_CHECK_BIT);
+    assign partner_shifted = partner_bits >> compare_base;
+    assign partner_low_shifted = partner_low >> compare_base;
+    assign compare_sure_lanes = ~own_low & ~partner_low_shifted[7:0];
+    assign compare_differ_lanes = (own_bits ^ partner_shifted[7:0]) & compare_sure_lanes;
+
+    always @(*) begin
+        sure_count = 4'd0;
+        differ_count = 4'd0;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            sure_count = sure_count + {3'd0, compare_sure_lanes[lane]};
+            differ_count = differ_count + {3'd0, compare_differ_lanes[lane]};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            own_bits <= 8'd0;
+            own_low <= 8'd0;
+            partner_bits <= 24'd0;
+            partner_low <= 24'd0;
+            compare_differs <= 6'd0;
+            compare_sure <= 6'd0;
+        end else begin
+            if (state == S_CHECK_SHIFT) begin
+                own_bits <= check_bits;
+                own_low <= check_conf;
+            end
+            if (partner_turn) begin
+                partner_bits <= {store_out_bits, partner_bits[23:8]};
+                partner_low <= {store_out_conf, partner_low[23:8]};
+            end
+            if (state == S_EVENT_END || state == S_SCAN_ACT) begin
+                compare_differs <= 6'd0;
+                compare_sure <= 6'd0;
+            end else if ((state == S_CHECK_BIT) && (bit_index == 3'd7) && (step >= 4'd2) && (step <= 4'd6)) begin
+                compare_differs <= compare_differs + {2'd0, differ_count};
+                compare_sure <= compare_sure + {2'd0, sure_count};
+            end
+        end
+    end
+
+    // Take the pair as one reply when a quarter at most of 16 or more sure bits differ. Of such a
+    // pair the under one is the copy, the earlier of two under ones, else the weaker.
+    assign copy_found = compare_on && ({2'd0, compare_sure} >= {compare_differs, 2'b00}) && (compare_sure >= 6'd16);
+    assign work_is_copy = (work_under != probe_under) ? work_under :
+                          (work_under || (work_level == probe_level)) ? partner_later :
+                          (work_level < probe_level);
 
     // Parity check and repair
     assign reply_length = work_long ? 7'd112 : 7'd56;
@@ -736,12 +833,11 @@ module scheduler (
         .address    (confirm_address)
     );
 
-    // A stronger reply whole bits away fills every chip of a shifted copy, so its own bits never count as a pass
-    assign shifted_copy = (work_aligned_level > work_level) && !work_b_passed;
+    assign shifted_copy = work_shifted;
     assign check_good = parity_good && !shifted_copy;
 
     // Queue at its finish a reply that needs no pass, and an under reply whose own bits pass
-    assign first_message = check_good && (work_under || (!work_overlapped && !work_b_passed));
+    assign first_message = check_good && (work_under || (!work_overlapped && !work_b_passed)) && !partner_waits;
 
     // Test the ring margin a cycle ahead for both window starts, and for an index one higher in case a vector arrives meanwhile
     // The margin t0 + 1536 - N is short when it is below 32 as a signed 16-bit value, which is
@@ -781,7 +877,7 @@ module scheduler (
     // Engine state
     assign engine_free = !pass_busy && !pass_running && !merge_pending;
     assign can_serve = work_fin && work_pok && pass_enable;
-    assign work_waits = (stronger_active && (work_overlapped || work_under || !work_pok)) || marker_pending;
+    assign work_waits = (stronger_active && (work_overlapped || work_under || !work_pok)) || marker_pending || partner_waits;
 
     // Hold a reply marked overlapped until the stronger reply that marked it has an entry. That reply
     // posts its open event up to 40 vectors after the weaker one's last bit.
@@ -980,7 +1076,9 @@ module scheduler (
             work_has_bits <= 1'b0;
             work_range_lo <= 7'd0;
             work_range_hi <= 7'd0;
-            work_aligned_level <= 10'd0;
+            work_partner <= 4'd0;
+            work_linked <= 1'b0;
+            work_shifted <= 1'b0;
             probe_valid <= 1'b0;
             scan_count <= 5'd0;
             read_index <= 4'd0;
@@ -989,7 +1087,16 @@ module scheduler (
             free_found <= 1'b0;
             free_index <= 4'd0;
             aligned_max <= 10'd0;
+            aligned_best <= 4'd0;
             aligned_mask <= 16'd0;
+            align_source <= 4'd0;
+            copy_pending <= 1'b0;
+            copy_index <= 4'd0;
+            partner_waits <= 1'b0;
+            partner_turn <= 1'b0;
+            compare_on <= 1'b0;
+            partner_later <= 1'b0;
+            compare_base <= 4'd0;
             best_found <= 1'b0;
             stronger_active <= 1'b0;
             weaker_pending <= 1'b0;
@@ -1097,8 +1204,9 @@ module scheduler (
                     end
                     if (late_aligned && (late_level > aligned_max)) begin
                         aligned_max <= late_level;
+                        aligned_best <= late_index;
                     end
-                    if (late_aligned && (late_level < header_level)) begin
+                    if (late_aligned) begin
                         aligned_mask[late_index] <= 1'b1;
                     end
                     if (scan_count == 5'd17) begin
@@ -1109,6 +1217,7 @@ module scheduler (
                 S_FIND_END: begin
                     read_index <= match_index;
                     read_purpose <= READ_UPDATE;
+                    align_source <= match_found ? match_index : free_index;
                     if (match_found) begin
                         state <= S_READ;
                     end else if (header_kind != KIND_OPEN) begin
@@ -1133,7 +1242,9 @@ module scheduler (
                         work_has_bits <= 1'b0;
                         work_range_lo <= 7'd127;
                         work_range_hi <= 7'd0;
-                        work_aligned_level <= aligned_max;
+                        work_partner <= aligned_best;
+                        work_linked <= (aligned_max != 10'd0);
+                        work_shifted <= 1'b0;
                         state <= S_WRITE;
                     end else begin
                         table_full <= 1'b1;
@@ -1163,13 +1274,16 @@ module scheduler (
                     work_has_bits <= read_record[F_HAS_BITS];
                     work_range_lo <= read_record[F_RANGE_LO +: 7];
                     work_range_hi <= read_record[F_RANGE_HI +: 7];
-                    work_aligned_level <= read_record[F_ALIGNED +: 10];
+                    work_partner <= read_record[F_PARTNER +: 4];
+                    work_linked <= read_record[F_LINKED];
+                    work_shifted <= read_record[F_SHIFTED];
                     step <= 4'd0;
                     scan_count <= 5'd0;
                     probe_valid <= 1'b0;
                     best_found <= 1'b0;
                     stronger_active <= 1'b0;
                     weaker_pending <= 1'b0;
+                    partner_waits <= 1'b0;
                     case (read_purpose)
                         READ_MERGE: begin
                             state <= S_MERGE;
@@ -1178,10 +1292,17 @@ module scheduler (
                             state <= S_UPDATE;
                         end
                         READ_ALIGN: begin
-                            if (header_level > read_record[F_ALIGNED +: 10]) begin
-                                work_aligned_level <= header_level;
+                            // Mark a shifted copy that a check found, else link the entry to the opened reply
+                            if (copy_pending) begin
+                                work_shifted <= 1'b1;
+                                copy_pending <= 1'b0;
+                            end else begin
+                                if (!read_record[F_LINKED]) begin
+                                    work_partner <= align_source;
+                                    work_linked <= 1'b1;
+                                end
+                                aligned_mask[read_index] <= 1'b0;
                             end
-                            aligned_mask[read_index] <= 1'b0;
                             state <= S_WRITE;
                         end
                         default: begin
@@ -1242,8 +1363,9 @@ module scheduler (
                             work_level <= header_level;
                             work_beam <= {header_quad, header_beam};
                         end
-                        if (aligned_max > work_aligned_level) begin
-                            work_aligned_level <= aligned_max;
+                        if (!work_linked && (aligned_max != 10'd0)) begin
+                            work_partner <= aligned_best;
+                            work_linked <= 1'b1;
                         end
                         state <= S_WRITE;
                     end else if (header_quad == work_beam[3:2]) begin
@@ -1302,6 +1424,7 @@ module scheduler (
                             if (!work_has_bits) begin
                                 work_msg_done <= 1'b1;
                             end else begin
+                                read_index <= work_partner;
                                 state <= S_CHECK_SHIFT;
                             end
                         end
@@ -1315,6 +1438,25 @@ module scheduler (
 
                 S_CHECK_BIT: begin
                     bit_index <= bit_index + 3'd1;
+
+                    // Judge the partner from its probed record once the distance is registered
+                    if ((step == 4'd0) && (bit_index == 3'd4)) begin
+                        compare_on <= work_linked && !work_shifted && !work_b_passed && probe_busy && probe_has_bits
+                                   && probe_fin && !probe[F_B_PASSED] && late_whole_bits;
+                        partner_waits <= work_linked && probe_busy && !(probe_has_bits && probe_fin);
+                        partner_later <= !late_offset[15];
+                        compare_base <= late_offset[15] ? (4'd8 + compare_shift) : (4'd8 - compare_shift);
+                    end
+
+                    // Turn the partner's bits by a byte in one idle bit cycle
+                    if ((bit_index == 3'd5) && compare_on) begin
+                        bits_entry <= work_partner;
+                        partner_turn <= 1'b1;
+                    end
+                    if (bit_index == 3'd6) begin
+                        bits_entry <= work_index;
+                        partner_turn <= 1'b0;
+                    end
                     if (bit_index == 3'd7) begin
                         step <= step + 4'd1;
                         state <= (step == 4'd13) ? S_REPAIR_START : S_CHECK_SHIFT;
@@ -1322,6 +1464,14 @@ module scheduler (
                 end
 
                 S_REPAIR_START: begin
+                    compare_on <= 1'b0;
+                    if (copy_found && work_is_copy) begin
+                        work_shifted <= 1'b1;
+                    end
+                    if (copy_found && !work_is_copy) begin
+                        copy_pending <= 1'b1;
+                        copy_index <= work_partner;
+                    end
                     state <= S_REPAIR_WAIT;
                 end
 
@@ -1377,6 +1527,9 @@ module scheduler (
                     if (late_weaker_pending) begin
                         weaker_pending <= 1'b1;
                     end
+                    if (late_partner_waits) begin
+                        partner_waits <= 1'b1;
+                    end
                     if (scan_count == 5'd17) begin
                         state <= S_SCAN_ACT;
                     end
@@ -1398,6 +1551,7 @@ module scheduler (
                             work_msg_done <= 1'b1;
                             state <= S_WRITE;
                         end else begin
+                            read_index <= work_partner;
                             state <= S_CHECK_SHIFT;
                         end
                     end else if (work_msg_done && !work_b_busy
@@ -1501,9 +1655,13 @@ module scheduler (
                 end
 
                 S_WRITE: begin
-                    // Raise the aligned level of each weaker reply found whole bits from the opened one
+                    // Link each entry found whole bits from the opened one, or mark the copy that a check found
                     if (aligned_mask != 16'd0) begin
                         read_index <= aligned_next;
+                        read_purpose <= READ_ALIGN;
+                        state <= S_READ;
+                    end else if (copy_pending) begin
+                        read_index <= copy_index;
                         read_purpose <= READ_ALIGN;
                         state <= S_READ;
                     end else begin

@@ -2546,7 +2546,7 @@ module biya_adsb_tb;
 
     task automatic run_under;
         integer q;
-        watchdog_ns = 3.0e6;
+        watchdog_ns = 4.0e6;
         start_functional(100.0);
         run_case_simple("under", 0);
         check_sticky("after under", 1'b1);
@@ -2566,6 +2566,15 @@ module biya_adsb_tb;
         start_functional(60.0);
         run_case_simple("false_start_after", 0);
         check_sticky("after false_start_after", 1'b1);
+
+        // Start again from reset for a preamble one bit before a weaker reply under A, without noise
+        start_functional(60.0);
+        run_case_simple("copy_above", 1);
+
+        // Start again from reset for two replies of one partition five bits apart, both on their own bits
+        start_functional(60.0);
+        run_case_simple("aligned_replies", 0);
+        check_sticky("after aligned_replies", 1'b1);
 
         // Start again from reset and confirm 33 addresses, one more than the address table holds
         start_functional(60.0);
