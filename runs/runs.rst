@@ -516,3 +516,13 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - beam_quad_clock_tree.rst
+   * - shifted copies by their bits, top bench on the RTL before and after
+     - biya_adsb
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - biya_adsb_shifted_copies.rst
