@@ -41,7 +41,9 @@ Case                       bd7a9c6                         this commit
 
 On 61 seeds of the ``copy_above`` scene the model of bd7a9c6 queues the copy at 145 in 20, and the new model in none. On ten seeds of ``aligned_replies`` the old model loses the reply at 300 in every one, and the new one delivers all four replies. In ``false_start`` the real reply now waits for the copy's finish before its message, and one pass more is tried and skipped.
 
+Sign-off's coverage and mutants checks pass on this RTL (``--only lock,design,bench,coverage,mutants``): 99.38% of lines, 98.36% of branches, 27 of 30 mutants and 19 of 20 in control logic. The survivors are the known four, ``noise_floor.v:70``, ``pass_sequencer.v:101``, ``window_port.v:57`` and the scheduler's load-wait condition, now at ``scheduler.v:1390``. No new line of the scheduler is in the uncovered list.
+
 Not checked
 -----------
 
-The changed scheduler was not synthesized in the flow, placed or timed, and gatesim, coverage and mutants were not run on it for this record. The compare's threshold and the choice of the copy rest on the cases above and on the generator's seeds, not on a derivation for every geometry. No case holds a copy one bit after a reply under the same A, a copy whose partner was freed first, or a pair compared after a pass, and the README's open items list these limits.
+The changed scheduler was not synthesized in the flow, placed or timed, and gatesim was not run on it. The compare's threshold and the choice of the copy rest on the cases above and on the generator's seeds, not on a derivation for every geometry. No case holds a copy one bit after a reply under the same A, a copy whose partner was freed first, or a pair compared after a pass, and the README's open items list these limits.

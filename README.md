@@ -43,7 +43,7 @@ Closed at this commit:
 - A pass whose signature for B is zero on every beam decodes none of B's bits, and a re-decoded bit from two equal chip magnitudes is low-confidence (`rtl/chip_combiner.v`). Case `quiet` in run `under` plays scenes without noise in which a false start's preamble lies on A's pulses, so its residual and signature are zero. The run fails on the RTL of commit f47df5f, which queues that false start as a format 0 message of zeros with good parity, and passes on this commit's RTL. No message of the bench holds a re-decoded tie, so the bench does not check the tie rule. Sign-off's bench, coverage and mutants checks pass at the top with it (99.3% of lines, 98.3% of branches, 27 of 30 mutants and 19 of 20 in control logic). The twelve runs take 61 to 63 s in all, over the 40 s that sign-off advises for its gate simulation and mutants.
 - Three scheduler rules for a weaker reply's message. A pass no longer merges its bits into a reply that has passed a parity check, so a weaker reply whose own bits pass at its finish keeps them. A reply marked overlapped is not decided before the stronger reply that marked it can have opened its table entry (720 vectors from its start, 1,280 for a slot of 112 bits), so it gets its pass. Formats 24 to 31 (Comm-D) are checked against the address table like the other address formats. Case `message_rules` in run `lead` plays one scene for each and fails on the RTL of commit f47df5f. The model now delivers all 12 replies of case `offsets`, against 8 before. With every scheduler change of this commit the model runs 24 workload passes with 2 skips and the same 23 messages (`FIGURE pass_cycles 2035`), and `make model` decodes 139 of 185 required replies over 25 cases. Sign-off's bench, coverage and mutants checks pass at the top (`--only lock,design,bench,coverage,mutants`: 99.3% of lines, 98.3% of branches, 27 of 30 and 19 of 20 mutants caught, the same four survivors as before). The partition's RTL is unchanged, and gatesim, synthesis and timing were not run with this change.
 - The AHB slave and register block read each other's reset only through synchronized levels that the other reset does not clear (`u_sync_main` on `hclk`, `u_regs.u_sync_ahb` on `clk`, both bypassed by `test_mode` like the reset synchronizers). The slave drives `ahb_hreadyout` high in reset, samples an address phase whenever HSEL, HTRANS and HREADY call for it, and extends the data phase until the main side has seen the release. Its request follows its next state, so every state that ends a transfer clears it, the request fields keep their values across `ahb_hresetn` and the response fields across `rst_n`. Bench run `resets` plays a read and a write in each of the first three `hclk` cycles after `ahb_hresetn` and fails on the RTL of commit f47df5f (HREADYOUT 0 during reset, the read returns 0, the write is lost). The probe build's three scenes deposit a split capture of either reset where a flop's input changed just before its edge, and each fails on its own on the RTL of f47df5f (`make probe-scenes`: the slave stuck in its data phase after `rst_n` cut a waiting write, the register block left in SIGNATURE, and a write to `PASS_CONF` landed as 0x06 in `CTRL`), while the probe bench passes all twelve runs and every scene alone on this RTL. Sign-off's bench (21 of 21), coverage and mutants pass at this RTL, as do `make reset-sim` and its bad case. The crossings check needs a final netlist and has not run on this RTL.
-- A false start one to five bits from another reply of its partition, which slices that reply's bits shifted, is no longer delivered, whichever of the two is stronger, and a real reply whole bits from a stronger one is delivered on its own bits again. Each table entry is linked to an entry of its partition whose start lies a whole number of bits away (1 to 5, within 2 samples), the check compares the two entries' bits shifted by that number, and of a pair that agrees the copy is marked and fails every check (specification, Messages). Case `copy_above` in run `under` (a copy one bit before a format 11 reply under A, above that reply's level) and case `aligned_replies` (a format 11 reply five bits before a stronger reply of its partition) fail on the RTL of commit bd7a9c6 and pass on this commit's RTL, as do `false_start` and `false_start_after`. The workload's 23 messages, passes and skips are unchanged (runs/biya_adsb_shifted_copies.rst).
+- A false start one to five bits from another reply of its partition, which slices that reply's bits shifted, is no longer delivered, whichever of the two is stronger, and a real reply whole bits from a stronger one is delivered on its own bits again. Each table entry is linked to an entry of its partition whose start lies a whole number of bits away (1 to 5, within 2 samples), the check compares the two entries' bits shifted by that number, and of a pair that agrees the copy is marked and fails every check (specification, Messages). Case `copy_above` in run `under` (a copy one bit before a format 11 reply under A, above that reply's level) and case `aligned_replies` (a format 11 reply five bits before a stronger reply of its partition) fail on the RTL of commit bd7a9c6 and pass on this commit's RTL, and `false_start` and `false_start_after` still pass. The workload's 23 messages, passes and skips are unchanged (runs/biya_adsb_shifted_copies.rst).
 - Two close collisions are served back to back: a weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened (specification, Dispatch rule). Case `two_collisions` in run `collide` fails on the RTL of commit f47df5f (a skipped pass, the second collision's pass never run) and passes on this commit's RTL with two passes and no skip.
 - The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth run's placement, whose plain channels are 39.84 um (`make check-biya_adsb`). The keep-out check has not run on a layout at its bound.
 
