@@ -2638,6 +2638,15 @@ module biya_adsb_tb;
         run_case_simple("false_start_after", 0);
         check_sticky("after false_start_after", 1'b1);
 
+        // Start again from reset for a preamble one bit before a weaker reply under A, without noise
+        start_functional(60.0);
+        run_case_simple("copy_above", 1);
+
+        // Start again from reset for two replies of one partition five bits apart, both on their own bits
+        start_functional(60.0);
+        run_case_simple("aligned_replies", 0);
+        check_sticky("after aligned_replies", 1'b1);
+
         // Start again from reset and confirm 33 addresses, one more than the address table holds
         start_functional(60.0);
         run_case_simple("address_age", 1);
