@@ -35,7 +35,15 @@ The model before the fix queues ``0000037d07058118`` and ``00000368c7058095``, e
      - 3 messages, the third ``00000368c7058095`` with two words of zeros
      - 2 of 2 model messages matched, 0 unexpected
 
-The RTL of commit bd7a9c6 computes the tie as the model before the fix does, so the bench expects it to fail both cases with one unexpected message each. A Verilator build of that RTL with the new bench and cases was started with sign-off's own command line, and its run is not recorded here because the build did not finish in the time of the change.
+The RTL of commit bd7a9c6, built with the new bench and cases from sign-off's own Verilator command line (C++ at -O0), fails run ``under`` on both cases (seed 1):
+
+.. code-block:: text
+
+   ERROR at 2953287.7 ns: empty_chips: message 46 is not in the model: time 893 beam 0 long 0 resolved 1 under 1 overlapped 0 parity_ok 1 level 280 words 0000037d07058118 0000000000000000 0000000000000000
+   [2953287.7 ns] empty_chips: 2 messages received, 1 of 1 model messages matched, 1 unexpected, 0 out of order
+   ERROR at 3212167.6 ns: empty_chips_quiet: message 49 is not in the model: time 872 beam 12 long 0 resolved 1 under 1 overlapped 0 parity_ok 1 level 149 words 00000368c7058095 0000000000000000 0000000000000000
+   [3212167.6 ns] empty_chips_quiet: 3 messages received, 2 of 2 model messages matched, 1 unexpected, 0 out of order
+   BENCH FAIL: 2 errors in run under
 
 With the fix, ``signoff run signoff/biya_adsb.toml --only lock,design,bench`` passes all 21 items:
 
@@ -53,4 +61,4 @@ With ``--only lock,design,bench,coverage,mutants`` the bench passes again (21 of
 Not checked
 -----------
 
-No queued message of the bench holds a tie, so the own bit that a tie keeps is seen only in messages that are dropped. A word in which every bit ties at equal non-zero magnitudes (for example a steady carrier over both chips of every bit, without noise) now keeps B's own bits as well, and no case plays one. The run of the new cases on the RTL of commit bd7a9c6 did not finish. Sign-off's mutants check was started with the change and had not ended when it was committed. Gate-level runs, synthesis in the flow and timing were not run with this change.
+No queued message of the bench holds a tie, so the own bit that a tie keeps is seen only in messages that are dropped. A word in which every bit ties at equal non-zero magnitudes (for example a steady carrier over both chips of every bit, without noise) now keeps B's own bits as well, and no case plays one. The RTL of commit bd7a9c6 was run only in run ``under``. Sign-off's mutants check was started with the change and had not ended when it was committed. Gate-level runs, synthesis in the flow and timing were not run with this change.

@@ -40,7 +40,7 @@ The design is not signed off. The partition `beam_quad` is signed off on run H (
 Closed at this commit:
 
 - The preamble test's configuration (`CTRL.detect_enable`, `THRESH`, `RETRIG`, the `NOISE` minimum and shift) is taken once per vector, so every beam of a vector sees the same values. Scenes of run `partition` in the partition bench write `CTRL` and `NOISE` 0 to 6 cycles after a vector's `smp_valid`. They fail on the RTL of commit f47df5f with 8 errors (a slot opened on beam 3 instead of beam 1, noise floors of 2272, 2272, 2108 and 2108) and pass on this commit's RTL. `make ci` passed on this machine at commit 2094b5d (23 passed, about 25 minutes with a layout run beside it), and sign-off's bench passes at both levels with the longer shift run (21 and 15 runs).
-- A pass whose signature for B is zero on every beam decodes none of B's bits, and a re-decoded bit from two equal chip magnitudes is low-confidence (`rtl/chip_combiner.v`). Case `quiet` in run `under` plays scenes without noise in which a false start's preamble lies on A's pulses, so its residual and signature are zero. The run fails on the RTL of commit f47df5f, which queues that false start as a format 0 message of zeros with good parity, and passes on this commit's RTL. A re-decoded bit whose two chip magnitudes are equal keeps B's own bit, so chips that carry none of the energy of B's signature no longer give the word of zeros. Cases `empty_chips` and `empty_chips_quiet` in run `under` play the two scenes without noise in which a false start's signature holds the end of another reply and its data chips lie where the residual is zero. In the model before the change each queues a format 0 message of zeros with good parity, and the cases pass on this commit's RTL (runs/biya_adsb_empty_chips.rst). Sign-off's bench, coverage and mutants checks passed at the top on the RTL before the tie change (99.3% of lines, 98.3% of branches, 27 of 30 mutants and 19 of 20 in control logic), and its bench (21 of 21) and coverage checks pass with it. The twelve runs take 51 to 68 s in all, over the 40 s that sign-off advises for its gate simulation and mutants.
+- A pass whose signature for B is zero on every beam decodes none of B's bits, and a re-decoded bit from two equal chip magnitudes is low-confidence (`rtl/chip_combiner.v`). Case `quiet` in run `under` plays scenes without noise in which a false start's preamble lies on A's pulses, so its residual and signature are zero. The run fails on the RTL of commit f47df5f, which queues that false start as a format 0 message of zeros with good parity, and passes on this commit's RTL. A re-decoded bit whose two chip magnitudes are equal keeps B's own bit, so chips that carry none of the energy of B's signature no longer give the word of zeros. Cases `empty_chips` and `empty_chips_quiet` in run `under` play the two scenes without noise in which a false start's signature holds the end of another reply and its data chips lie where the residual is zero. Each fails on the RTL of commit bd7a9c6 with a format 0 message of 56 low-confidence zeros and good parity (`0000037d07058118` and `00000368c7058095`), as in the model before the change, and passes on this commit's RTL (runs/biya_adsb_empty_chips.rst). Sign-off's bench, coverage and mutants checks passed at the top on the RTL before the tie change (99.3% of lines, 98.3% of branches, 27 of 30 mutants and 19 of 20 in control logic), and its bench (21 of 21) and coverage checks pass with it. The twelve runs take 51 to 68 s in all, over the 40 s that sign-off advises for its gate simulation and mutants.
 - Three scheduler rules for a weaker reply's message. A pass no longer merges its bits into a reply that has passed a parity check, so a weaker reply whose own bits pass at its finish keeps them. A reply marked overlapped is not decided before the stronger reply that marked it can have opened its table entry (720 vectors from its start, 1,280 for a slot of 112 bits), so it gets its pass. Formats 24 to 31 (Comm-D) are checked against the address table like the other address formats. Case `message_rules` in run `lead` plays one scene for each and fails on the RTL of commit f47df5f. The model now delivers all 12 replies of case `offsets`, against 8 before. With every scheduler change of this commit the model runs 24 workload passes with 2 skips and the same 23 messages (`FIGURE pass_cycles 2035`), and `make model` decodes 139 of 185 required replies over 25 cases. Sign-off's bench, coverage and mutants checks pass at the top (`--only lock,design,bench,coverage,mutants`: 99.3% of lines, 98.3% of branches, 27 of 30 and 19 of 20 mutants caught, the same four survivors as before). The partition's RTL is unchanged, and gatesim, synthesis and timing were not run with this change.
 - The AHB slave and register block read each other's reset only through synchronized levels that the other reset does not clear (`u_sync_main` on `hclk`, `u_regs.u_sync_ahb` on `clk`, both bypassed by `test_mode` like the reset synchronizers). The slave drives `ahb_hreadyout` high in reset, samples an address phase whenever HSEL, HTRANS and HREADY call for it, and extends the data phase until the main side has seen the release. Its request follows its next state, so every state that ends a transfer clears it, the request fields keep their values across `ahb_hresetn` and the response fields across `rst_n`. Bench run `resets` plays a read and a write in each of the first three `hclk` cycles after `ahb_hresetn` and fails on the RTL of commit f47df5f (HREADYOUT 0 during reset, the read returns 0, the write is lost). The probe build's three scenes deposit a split capture of either reset where a flop's input changed just before its edge, and each fails on its own on the RTL of f47df5f (`make probe-scenes`: the slave stuck in its data phase after `rst_n` cut a waiting write, the register block left in SIGNATURE, and a write to `PASS_CONF` landed as 0x06 in `CTRL`), while the probe bench passes all twelve runs and every scene alone on this RTL. Sign-off's bench (21 of 21), coverage and mutants pass at this RTL, as do `make reset-sim` and its bad case. The crossings check needs a final netlist and has not run on this RTL.
 - A false start one to five bits from a stronger reply in the same partition, which slices that reply's bits shifted, is no longer delivered on its own bits: the scheduler records, for each table entry, the highest level of a reply that starts a whole number of bits (1 to 5, within 2 samples) away, and an entry below that level counts as failing its own parity check (specification, Messages). Cases `false_start` and `false_start_after` in run `under` fail on the RTL of commit f47df5f (a format 5 copy of a format 11 reply, and a format 11 copy of a format 5 reply) and pass on this commit's RTL. The workload's 23 messages are unchanged.
