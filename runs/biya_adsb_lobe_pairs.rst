@@ -60,7 +60,7 @@ The same bench and cases with ``rtl/scheduler.v`` of commit bd7a9c6 (``--only de
    ERROR at 2714454.1 ns: quiet: PASSES reads 4, the model ran 3
    ERROR at 983654.1 ns: workload: PASSES reads 24, the model ran 23
 
-``signoff run signoff/biya_adsb.toml --only lock,design,bench,coverage,mutants`` on the same RTL passes bench and coverage (``PASS  coverage     3 of 3 items passed``), and no line of the change is in the uncovered list. Its mutants check had not ended when this record was written, so no mutant figure is given for this RTL.
+``signoff run signoff/biya_adsb.toml --only lock,design,bench,coverage,mutants`` on the same RTL passes bench and coverage (``PASS  coverage     3 of 3 items passed``), and no line of the change is in the uncovered list. Its mutants check passes too (``PASS  mutants      2 of 2 items passed``), with five survivors: ``scheduler.v:1128`` and ``scheduler.v:1294`` of the scheduler, and ``noise_floor.v:70``, ``pass_sequencer.v:101`` and ``window_port.v:57``, none of them in the changed lines.
 
 ``make model`` decodes 142 of 193 required replies over 26 cases. Of ``lobe_collisions`` it decodes 3 of 8: the four B arrive with 5 to 26 wrong bits (RTL and model alike), and scene 2's A2 arrives on beam 7, where A1's lobe adds to it, against beam 5 in the truth. A generic Yosys synthesis of the scheduler alone (no kit cells) grows from 18,521 to 18,559 cells, 5 of them flops.
 
