@@ -67,8 +67,9 @@ set east_fence_low [expr {$east_bottom / $um}]
 # Lanes at their pin groups
 # Each lane runs from the channel line outwards, over its partition's pin
 # group, and in from the band edge that its partition faces. Lane 3 stops
-# 2 um short of the signature SRAM and grows taller instead.
-set lane3_width [expr {$signature_west - 2.0 - $channel_x}]
+# 2 um short of the signature SRAM if that stands nearer, and grows taller
+# instead.
+set lane3_width [expr {min($lane_width, $signature_west - 2.0 - $channel_x)}]
 set lane_boxes [dict create]
 foreach {unit west east north} [list \
         u_hub/u_lane0 [expr {$channel_x - $lane_width}] $channel_x 1 \

@@ -66,26 +66,20 @@ set band_top $north_y
 puts [format "Top floorplan: band from %.2f to %.2f um (%.2f um)" $band_bottom $band_top \
     [expr {$band_top - $band_bottom}]]
 
-# Find the east end of the two eastern pin groups
-set pin_east 0.0
-foreach name {u_quad1 u_quad3} {
-    foreach iterm [[dict get $quads $name] getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set box [$iterm getBBox]
-        set pin_east [expr {max($pin_east, [$box xMax] / double($dbu))}]
-    }
-}
-puts [format "Top floorplan: partition pin groups end at x = %.2f um" $pin_east]
-
-# Put the signature store in the band just east of the pin groups
-# It stands on the southern row with its pin edge up (MX), so that its pins
-# face the hub's strip of the band and no partition pin lies under it.
+# Put the signature store in the east region at the band's height
+# It stands east of the gap supply column (3.5 um from the partition and two
+# rails of 28 um), with its pin edge up (MX), beside the pass sequencer and
+# clear of the band. In the band east of the pin groups it took a quarter of
+# the band's height where the combiner's nets run, and the nineteenth run's
+# global route did not converge there.
 set signature [dict get $srams u_signature]
 set sram_width [expr {[[$signature getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$signature getMaster] getHeight] / double($dbu)}]
-set signature_x [snap_up [expr {$pin_east + 30.0}] $site_width]
+set quad_east 0.0
+foreach name {u_quad1 u_quad3} {
+    set quad_east [expr {max($quad_east, [[[dict get $quads $name] getBBox] xMax] / double($dbu))}]
+}
+set signature_x [snap_up [expr {$quad_east + 75.0}] $site_width]
 set signature_y [expr {$core_bottom + [snap_up [expr {$band_bottom + 2.0 - $core_bottom}] $row_height]}]
 place_macro -macro_name [$signature getName] -location [list $signature_x $signature_y] \
     -orientation MX -exact
