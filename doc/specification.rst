@@ -495,7 +495,7 @@ Each partition holds 543,500 um2 of SRAM (three 784.48 x 191.34 um and one 784.4
 Top
 ~~~
 
-The die is 1.4 times as wide as it is tall. Its height is two rows of partitions (1,217.16 um each), margins of 60.48 um for the core ring and the band between the rows. The band is sized by its traffic. About 1,050 nets must run along it east of the pin groups (the window lanes to the pass engine, or the pass engine to the scheduler, with the event, configuration and sequencer control nets). With the routing adjustments of the flow, a micrometre of band offers 1.19 Metal3 and 2.02 Metal5 tracks, and at 70% of them the band needs 467 um. The die is then 4,233.6 um wide and 3,024 um high (12.8 mm2), with a band of 468.72 um. ``u_quad0`` is north-west (R0), ``u_quad1`` north-middle (MY), ``u_quad2`` south-west (MX) and ``u_quad3`` south-middle (R180), with a plain channel of 40 um between the two of each row. With these orientations all four pin groups face the band centre. The window lanes sit beside their partitions' pin groups, and the rest of the hub, with the signature SRAM, lies in the band between them and the east region. The region east of the partitions, about 1,296 um wide, holds the scheduler, the AHB slave and the registers under the AHB pins, and the message queue SRAM above the keep-out. AHB, scan and reset pins are on its north edge, and ``clk`` and the test clocks enter on the north edge at the channel between ``u_quad0`` and ``u_quad1``. The sample pins are on the west edge beside the band and the message pins on the east edge just above the message SRAM. No cell is placed in the plain channels outside the band, except clock and repair buffers, or under the TopMetal1 supply columns east of the partitions, whose vias close the layers below them.
+The die is 1.4 times as wide as it is tall. Its height is two rows of partitions (1,217.16 um each), margins of 60.48 um for the core ring and the band between the rows. The band is sized by its traffic. About 1,050 nets must run along it east of the pin groups (the window lanes to the pass engine, or the pass engine to the scheduler, with the event, configuration and sequencer control nets). With the routing adjustments of the flow, a micrometre of band offers 1.19 Metal3 and 2.02 Metal5 tracks, and at 70% of them the band needs 467 um. The die is then 4,233.6 um wide and 3,024 um high (12.8 mm2), with a band of 468.72 um. ``u_quad0`` is north-west (R0), ``u_quad1`` north-middle (MY), ``u_quad2`` south-west (MX) and ``u_quad3`` south-middle (R180), with a plain channel of 40 um between the two of each row. With these orientations all four pin groups face the band centre. The window lanes sit beside their partitions' pin groups, and the rest of the hub lies in the band between them and the east region. The region east of the partitions, about 1,296 um wide, holds the scheduler, the AHB slave and the registers under the AHB pins, the signature SRAM at the band's height beside the pass sequencer, and the message queue SRAM above the keep-out. The signature SRAM stands outside the band so that the combiner's nets have the band's full height. AHB, scan and reset pins are on its north edge, and ``clk`` and the test clocks enter on the north edge at the channel between ``u_quad0`` and ``u_quad1``. The sample pins are on the west edge beside the band and the message pins on the east edge just above the message SRAM. No cell is placed in the plain channels outside the band, except clock and repair buffers, or under the TopMetal1 supply columns east of the partitions, whose vias close the layers below them.
 
 The chip's process and temperature monitor takes a square keep-out of a twelfth of the die (1,032.96 um a side, 1.07 mm2) at the south-east corner. It holds no cells and no wire or via below TopMetal2. The 364 um between ``u_quad3`` and the keep-out hold a supply column and a south tap. The top adds TopMetal2 to the partitions' layers.
 
