@@ -61,7 +61,6 @@ set band_high [expr {$band_top / $um}]
 set east_edge [expr {$quad_east / $um}]
 set signature_box [[$block findInst u_signature.u_macro] getBBox]
 set signature_west [expr {[$signature_box xMin] / $um}]
-set signature_top [expr {[$signature_box yMax] / $um}]
 set east_fence_low [expr {$east_bottom / $um}]
 
 # Lanes at their pin groups
@@ -98,9 +97,15 @@ if {[lindex $merge_box 2] > $signature_west} {
     utl::error FLW 950 "Hub fences: the event merge reaches the signature SRAM"
 }
 
-# Estimate above the signature SRAM's west end
-set estimate_width [expr {[dict get $unit_need u_hub/u_estimate] / ($north_lanes_low - $signature_top)}]
-set estimate_box [list $signature_west $signature_top [expr {$signature_west + $estimate_width}] $north_lanes_low]
+# Estimate between the lanes, east of the merge
+# It takes 416 bits of sums from the four lanes and writes one 64-bit word at
+# a time, so it stays beside the lanes and the signature SRAM's bus runs east.
+set estimate_width [expr {[dict get $unit_need u_hub/u_estimate] / ($north_lanes_low - $south_lanes_high)}]
+set estimate_west [expr {[lindex $merge_box 2] + 2.0}]
+set estimate_box [list $estimate_west $south_lanes_high [expr {$estimate_west + $estimate_width}] $north_lanes_low]
+if {[lindex $estimate_box 2] > $signature_west} {
+    utl::error FLW 951 "Hub fences: the estimate reaches the signature SRAM"
+}
 
 # Sequencer in the east region below the east fence
 # Supply columns cut rows there, so the box widens until its rows suffice.
