@@ -24,12 +24,12 @@ Levels
    * - Top
      - ``biya_adsb``
      - one
-     - 14,000 of its own (about 48,000 as built)
+     - 14,000 of its own (about 49,600 as built)
      - one 256x64 signature store and one 256x64 message queue
 
 ``beam_quad`` is hardened once and placed four times. The parameter ``SLOTS`` sets the reply slots of a partition (4 to 8). It is set from the first synthesis so that a partition comes nearest 16,000 cells, and the top never overrides it.
 
-The requirements estimate the top's own logic at about 14,000 cells, and the limit is 28,000, of which sign-off's size check allows 1.5 times (42,000). At full size the pass engine, the combiner and the scheduler need far more: the top's own logic synthesizes to about 48,000 cells (the flow's synthesis, buffers included), so the size check fails. Accepting that growth is the customer's decision. The cells fall into the following parts.
+The requirements estimate the top's own logic at about 14,000 cells, and the limit is 28,000, of which sign-off's size check allows 1.5 times (42,000). At full size the pass engine, the combiner and the scheduler need far more: the top's own logic synthesizes to about 49,600 cells (sign-off's synthesis, buffers included, 46,272 with buffers and ties aside), so the size check fails. Accepting that growth is the customer's decision. The cells fall into the following parts.
 
 .. list-table::
    :header-rows: 1

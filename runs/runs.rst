@@ -526,3 +526,33 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - -
      - -
      - biya_adsb_shifted_copies.rst
+   * - run I: partition from synthesis with the changed tree stage, two ECO rounds, signed off in both variants
+     - beam_quad
+     - GDS, sign-off
+     - +0.237 (sign-off)
+     - 0.00
+     - +0.084 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 437,595
+     - beam_quad_route_i.rst
+   * - twentieth run, trials 20a and 20b: signature SRAM in the east region, estimate beside it (20a) or between the lanes (20b), placement with the older RTL
+     - biya_adsb
+     - placement, short global route
+     - -
+     - -
+     - -
+     - 36,062 (20a), 2,883 (20b) after 3 extra iterations
+     - -
+     - -
+     - biya_adsb_route20.rst
+   * - twentieth run from synthesis with the mended RTL and run I's views
+     - biya_adsb
+     - clock tree
+     - +0.072 (after the tree, flow's estimate)
+     - -
+     - +0.050 (667 hold buffers)
+     - -
+     - -
+     - -
+     - biya_adsb_route20.rst

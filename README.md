@@ -1,38 +1,38 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with the RTL of commit f47df5f and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run was not made. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run H in both variants at commit 7eb400f, whose RTL is this commit's.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with the RTL of commit f47df5f and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run was not made. The project's own clock-tree goals and flat timing's fast-corner hold are missed. The partition is signed off on run I in both variants at commit aeb972a, whose RTL is this commit's.
 
-The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL (run H, runs/beam_quad_route_h.rst) and signed off in both variants, with the flow of commit 7eb400f. The partition's clock tree stage has changed since then (runs/beam_quad_clock_tree.rst), so a partition built from this commit's flow has a tree that has been judged only at the tree stage. The top's nineteenth run from synthesis with this RTL and run H's views (runs/biya_adsb_route19.rst) has passed the floorplan check at placement, and its global route was stopped without converging. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
+The RTL at this commit is newer than every routed top. Since the eighteenth run the partition takes its preamble test's configuration once per vector, and the top's AHB slave, register block, scheduler and combiner were mended for the faults that the Status section lists as closed. The partition has been rebuilt from synthesis with its RTL and this commit's flow, whose tree stage was changed (run I, runs/beam_quad_route_i.rst), and signed off in both variants at commit aeb972a. The top's twentieth run, from synthesis with this commit's RTL and run I's routed views, takes the signature SRAM out of the band (runs/biya_adsb_route20.rst). It has passed the floorplan check at placement and its tree stage (setup +0.072 ns and hold +0.050 ns on the flow's estimates, 667 hold buffers), and its global and detailed route had not ended at this commit. Every top-level layout, timing, power and sign-off figure below is therefore of the RTL of commit f47df5f and of run G's partition, unless it says otherwise.
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
-The picture is the routed top of the eighteenth run after its ECO rounds (runs/biya_adsb_route18.rst): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The routed partition of run F is in runs/beam_quad_route_f.png.
+The picture is the routed top of the eighteenth run after its ECO rounds (runs/biya_adsb_route18.rst): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The routed partition of run I is in runs/beam_quad_route_i.png.
 
 ## Targets and results
 
-The design is not signed off. The partition `beam_quad` is signed off on run H (runs/beam_quad_route_h.rst), rebuilt from synthesis with this commit's partition RTL: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS with 28 checks passed at commit 7eb400f (setup +0.127 ns, hold +0.024 ns, functional power 26.86 mW with 0.053% drop, shift power 20.78 mW with 0.016%), and their figures are in runs/signoff.csv. Later commits change only the top's testbench, the documents and the run records, and the partition's sign-off, which reads every RTL file, has not been run again on them. Run G's sign-off, at the RTL of commit f47df5f, is in runs/beam_quad_route_g.rst. The top is not signed off with this commit's RTL. The top `biya_adsb`'s func variant was signed off on the eighteenth run with the RTL of commit f47df5f: `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed at commit 90f5fb3, and its figures are in runs/signoff.csv. That sign-off does not cover this commit's RTL. Its figures marked "sign-off" come from that run or from the same command with an `--only` subset on the same database (RTL and flow of commit 8273d55, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. On the same database power and IR pass in both variants and LVS in the func variant, and size, gatesim, equivalence and the RTL comparison pass in a func run of their own, each with `--only`. The levels check failed there while the partition's sign-off reports were older than top-level RTL files that its sign-off also reads, and passed once the partition was signed off again at that RTL. DRC passes on it alone, with `--only lock,design,drc` (862 rules in 37 minutes, density not checked). The full func run repeats all of these and the benches, coverage and mutants, and ends SIGNOFF PASS; the full shift run was not made. Each other figure names the run record or command that produced it.
+The design is not signed off. The partition `beam_quad` is signed off on run I (runs/beam_quad_route_i.rst), rebuilt from synthesis with this commit's partition RTL and flow: `signoff run signoff/beam_quad.toml -D variant=func --record` and `-D variant=shift --record` both end SIGNOFF PASS with 28 checks passed at commit aeb972a, whose RTL of both levels is this commit's (setup +0.237 ns, hold +0.084 ns, functional power 25.40 mW with 0.049% drop, shift power 20.01 mW with 0.018%), and their figures are in runs/signoff.csv. Later commits change only the documents and the run records. Run H's sign-off is in runs/beam_quad_route_h.rst and run G's, at the RTL of commit f47df5f, in runs/beam_quad_route_g.rst. The top is not signed off with this commit's RTL. The top `biya_adsb`'s func variant was signed off on the eighteenth run with the RTL of commit f47df5f: `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed at commit 90f5fb3, and its figures are in runs/signoff.csv. That sign-off does not cover this commit's RTL. Its figures marked "sign-off" come from that run or from the same command with an `--only` subset on the same database (RTL and flow of commit 8273d55, partition run G views, runs/biya_adsb_route18.rst): every layout, timing and constraint check in the shift variant, which passes all of them once the top's slack and electrical rows leave signoff/pending, as they do at this commit. On the same database power and IR pass in both variants and LVS in the func variant, and size, gatesim, equivalence and the RTL comparison pass in a func run of their own, each with `--only`. The levels check failed there while the partition's sign-off reports were older than top-level RTL files that its sign-off also reads, and passed once the partition was signed off again at that RTL. DRC passes on it alone, with `--only lock,design,drc` (862 rules in 37 minutes, density not checked). The full func run repeats all of these and the benches, coverage and mutants, and ends SIGNOFF PASS; the full shift run was not made. Each other figure names the run record or command that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off on run H: setup +0.127 ns at the slow corner, hold +0.024 ns at the fast corner, slew, capacitance and fanout met (run G: +0.359 ns and +0.114 ns) | runs/beam_quad_route_h.rst, runs/beam_quad_route_g.rst |
+| Clock, partition | 8.695 ns (115 MHz) at the slow corner | sign-off on run I: setup +0.237 ns at the slow corner, hold +0.084 ns at the fast corner, slew, capacitance and fanout met (run H: +0.127 ns and +0.024 ns) | runs/beam_quad_route_i.rst, runs/beam_quad_route_h.rst |
 | Clock, top | 8.695 ns | sign-off on the eighteenth run's routed top after two routed ECO rounds (full func run, SIGNOFF PASS; the same figures with `--only` in the shift variant): func setup +0.123 ns, shift setup +0.416 ns, register hold +0.048 ns at the fast corner and output hold of `scan_out[29]` +0.000166 ns, met. Fifteenth run after two ECO rounds (combiner before its timing change): func setup -0.101 ns on 1 endpoint, hold +0.043 ns. Fifteenth run before the ECO: func setup -0.312 ns on 10 endpoints (the combiner's product stage, before the combiner's timing change), func hold -0.078 ns (fast) on 84 endpoints in hub lanes 0 and 3, capture and shift hold -0.114 ns (fast) on 87 endpoints, among them `scan_in` into partition 0, and met at the slow corner, shift setup +0.326 ns. Fourteenth run A: func setup -0.720 ns, capture and shift hold -0.648 ns (slow), shift setup -0.633 ns. Met on the eighteenth run | runs/biya_adsb_route18.rst, runs/biya_adsb_route15.rst, runs/biya_adsb_route14.rst |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | partition met (run E, -0.27 ns at detailed placement before repair, +0.03 ns at global route); top -0.35 ns after its clock tree and repair on scaled placement estimates (eighth run), met at that stage. With shift mode's waveforms timed, the ninth run's tree read -1.13 ns, all of it on shift paths | runs/beam_quad_route_e.rst, runs/biya_adsb_route8.rst, runs/biya_adsb_route9.rst |
-| Partition cells (plan) | about 16,000, ceiling 32,000 | 16,759 in the synthesized netlist of run H (sign-off's figure; the flow reads 16,763), 16,992 in run G's with the S4 rule, 16,760 in run F's (sign-off size check passes on each), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
-| Top cells of its own | requirements' estimate about 14,000 (about 78,000 placed in all with the four partitions); locked limit 28,000, size check's ceiling 42,000 | 47,953 in the eleventh run's synthesized netlist, with the 32-entry address table of S5 (115,921 synthesized in all with four partitions of run G's 16,992); the size check fails, listed in signoff/pending. The specification's Levels section gives the cells by part. Accepting the growth is the customer's decision | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
+| Partition cells (plan) | about 16,000, ceiling 32,000 | 16,759 in the synthesized netlists of runs H and I (sign-off's figure; the flow reads 16,763), 16,992 in run G's with the S4 rule, 16,760 in run F's (sign-off size check passes on each), `SLOTS` = 6 | sign-off, runs/synthesis_cells.rst, runs/beam_quad_route_f.rst |
+| Top cells of its own | requirements' estimate about 14,000 (about 78,000 placed in all with the four partitions); locked limit 28,000, size check's ceiling 42,000 | 46,272 with buffers and ties aside and 49,644 in all in sign-off's synthesis at commit aeb972a (`--only lock,design,size`), with the 32-entry address table of S5 (47,953 on the eleventh run's netlist); the size check fails, listed in signoff/pending. The specification's Levels section gives the cells by part. Accepting the growth is the customer's decision | sign-off, runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst |
 | Partition utilization at the start | 54% | 55% after global placement (run C) | runs/beam_quad_grt_sram.rst |
 | Die | 1.4:1 | 4,233.6 x 3,024 um (1.40:1), band of 468.72 um | runs/biya_adsb_band.rst |
 | Pass length | 3,000 cycles | 2,040 cycles (`FIGURE pass_cycles`, workload run) | sign-off bench, partition func variant on run F |
 | Sample interval | 11 cycles | 11 (`FIGURE sample_interval`, workload run) | sign-off bench, partition func variant on run F |
 | Cancellation at 10 / 20 / 50 / 100 / 250 kHz | specification's relation: 22.8 / 16.8 / 9.0 / 3.7 / 0 dB, range up to 50 kHz | 23 / 17 / 9 / 4 / 1 dB (bench, RTL); model 22.0 / 16.6 / 8.8 / 3.7 / 0.2 dB; missed above 50 kHz (finding S3) | bench run offsets, runs/biya_adsb_s3_offset.rst |
-| Hold buffers | under 10% of cell area | partition 4.14% (1,140 cells, run H; 3.88% on run G); top 1.78% (1,619 cells, eighteenth run after its ECO rounds; 0.70% on the fifteenth run before its ECO, 4.30% on the fourteenth run A) | `make hold-area-beam_quad` on run H, `make hold-area-biya_adsb` on the eighteenth run |
-| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.732 ns, insertion delay 1.917 to 2.649 ns (run H, between a lockup latch's gate and an SRAM clock pin; run G read 0.241 ns and 2.114 to 2.355 ns); top `clk`: skew 2.647 ns, insertion 2.784 to 5.431 ns (partition 1's clock pin is earliest, its registers about 1.9 ns further in, and a combiner register latest); `hclk` 0.268 ns and up to 1.447 ns (eighteenth run; the fifteenth run read 2.352 and 4.401 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
-| Static drop, partition grid | 0.5% per rail | functional workload 0.053% (26.86 mW), shift workload with every chain filled 0.016% (20.78 mW) on run H (run G: 0.071% at 29.10 mW, and 0.015% at 8.39 mW with chains a third filled), fed over the TopMetal1 pins | sign-off, both variants, runs/beam_quad_route_h.rst |
+| Hold buffers | under 10% of cell area | partition 3.09% (828 cells, run I; 4.14% on run H); top 1.78% (1,619 cells, eighteenth run after its ECO rounds; 0.70% on the fifteenth run before its ECO, 4.30% on the fourteenth run A) | `make hold-area-beam_quad` on run I, `make hold-area-biya_adsb` on the eighteenth run |
+| Clock skew and insertion delay | 0.435 ns and 2.17 ns | partition: skew 0.719 ns, insertion delay 1.421 to 2.140 ns (run I, between two registers, the latest the window port's read data; run H read 0.732 ns and 1.917 to 2.649 ns); top `clk`: skew 2.647 ns, insertion 2.784 to 5.431 ns (partition 1's clock pin is earliest, its registers about 1.9 ns further in, and a combiner register latest); `hclk` 0.268 ns and up to 1.447 ns (eighteenth run; the fifteenth run read 2.352 and 4.401 ns); missed | `make clock-tree-beam_quad`, `make clock-tree-biya_adsb` |
+| Static drop, partition grid | 0.5% per rail | functional workload 0.049% (25.40 mW), shift workload with every chain filled 0.018% (20.01 mW) on run I (run H: 0.053% at 26.86 mW and 0.016% at 20.78 mW), fed over the TopMetal1 pins | sign-off, both variants, runs/beam_quad_route_i.rst |
 | Static drop, top grid | 1.1% per rail | functional workload 0.493% VSS and 0.358% VDD at 155.9 mW on the eighteenth run after its ECO rounds (0.473% and 0.324% at 153.7 mW on the fifteenth), with each partition at its own functional run's power; shift workload 0.175% VSS and 0.124% VDD at 56.93 mW (eighteenth run; 55.80 mW on the fifteenth), fed at the six TopMetal2 taps a rail with the 28 um ring rails | sign-off, both variants |
-| Power | | partition: functional 26.86 mW, shift 20.78 mW with every chain filled (run H; run G 29.10 mW and 8.39 mW); top: functional 155.9 mW and shift 56.93 mW (eighteenth run after its ECO rounds; 153.7 mW and 55.80 mW on the fifteenth), each partition at its own run's figure of the same variant | sign-off, both variants |
-| Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 437 to 438 flops, each ended by a lockup latch, chain rules and shift simulation pass (run H); top: 32 chains of 843 to 844 flops through the partitions (1.001 of the mean, 26,975 scan flops), chain rules and the shift simulation with the five staggered clocks pass (eighteenth run; 831 to 833 on the fifteenth) | `make check-chains-LEVEL scan-sim-LEVEL` |
+| Power | | partition: functional 25.40 mW, shift 20.01 mW with every chain filled (run I; run H 26.86 mW and 20.78 mW); top: functional 155.9 mW and shift 56.93 mW (eighteenth run after its ECO rounds; 153.7 mW and 55.80 mW on the fifteenth), each partition at its own run's figure of the same variant | sign-off, both variants |
+| Scan chains | phases crossed only through a lockup latch, none over 110% of the mean | partition: 8 chains of 437 to 438 flops, each ended by a lockup latch, chain rules and shift simulation pass (run I); top: 32 chains of 843 to 844 flops through the partitions (1.001 of the mean, 26,975 scan flops), chain rules and the shift simulation with the five staggered clocks pass (eighteenth run; 831 to 833 on the fifteenth) | `make check-chains-LEVEL scan-sim-LEVEL` |
 | Reset, four-state | no control output unknown after reset | none unknown in 21,978 to 22,086 samples a seed, seeds 1 to 4 (RTL with the AHB reset synchronizer) | `make reset-sim` |
-| Global route overflow | none | partition 0 (run F); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
-| Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (run F); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked); fifteenth run: 0 router violations, sign-off routing, antenna, grid and DRC pass (DRC with `--only lock,design,drc`, 58 minutes), LVS passes (func variant, `--only lock,design,power,ir,lvs,levels`); eighteenth run after its ECO rounds: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (DRC with `--only lock,design,drc`, 862 rules in 37 minutes, the partition and the SRAM as black boxes, density not checked) | sign-off, runs/biya_adsb_route18.rst |
+| Global route overflow | none | partition 0 (runs F and I); top 0 (eleventh run, with 75% of Metal3 and 95% of Metal5 kept; 17,689 after two rounds with the stock tracks) | runs/beam_quad_route_f.rst, runs/biya_adsb_route11.rst |
+| Detailed route, DRC, LVS | clean | partition: 0 router violations, sign-off routing, DRC, LVS and antenna checks pass (runs F and I); top: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (eleventh run before its ECO, DRC run alone in 41 minutes, density not checked); fifteenth run: 0 router violations, sign-off routing, antenna, grid and DRC pass (DRC with `--only lock,design,drc`, 58 minutes), LVS passes (func variant, `--only lock,design,power,ir,lvs,levels`); eighteenth run after its ECO rounds: 0 router violations, sign-off routing, antenna, grid, LVS and DRC pass (DRC with `--only lock,design,drc`, 862 rules in 37 minutes, the partition and the SRAM as black boxes, density not checked) | sign-off, runs/biya_adsb_route18.rst |
 | Keep-out, flat timing | no shape below TopMetal2, no negative slack across levels | keep-out: pass, no shape and no cell in the box (eighteenth run); flat timing: setup met in every mode (func +0.303 ns), hold missed at the fast corner by 0.103 ns (func) and 0.154 ns (capture) from partition 3's window read register into lane 3's capture register, where sign-off's Liberty view of the partition meets hold, and by 0.007 ns on `scan_out[29]`'s output hold in shift (eighteenth run after its ECO rounds; the eleventh run read func setup -2.604 ns); missed | `make keepout`, `make flat-timing` on the eighteenth run, runs/biya_adsb_route18.rst |
 
 ## Status
@@ -46,10 +46,10 @@ Closed at this commit:
 - A transfer sampled on the third `hclk` edge after `rst_n` releases completes normally, whichever edge the release reaches each flop on. The slave's request fields have no reset, and the slave reads `rst_n` through `u_sync_main` alone, so no second synchronizer of `rst_n` on `hclk` can hold the fields clear after `main_running` has risen (runs/biya_adsb_rst_n_release.rst). Scene `split_main_release` of run `resets` fails in the probe build on the RTL of commit bd7a9c6, where `u_rst_hclk_main` is deposited an edge late (a read of `PASS_CONF` returns `CTRL`, 0x5, and a write of 0x77 is lost), and sign-off's bench passes it with 21 of 21 runs on this commit's RTL. Sign-off's coverage check passes with it (`--only lock,design,bench,coverage,mutants`, 3 of 3 items), and that run's mutants check had not ended at this commit. The probe build on this RTL, gatesim, `make reset-sim` and `make mtbf` were not run with this change.
 - A false start one to five bits from another reply of its partition, which slices that reply's bits shifted, is no longer delivered, whichever of the two is stronger, and a real reply whole bits from a stronger one is delivered on its own bits again. Each table entry is linked to an entry of its partition whose start lies a whole number of bits away (1 to 5, within 2 samples), the check compares the two entries' bits shifted by that number, and of a pair that agrees the copy is marked and fails every check (specification, Messages). Case `copy_above` in run `under` (a copy one bit before a format 11 reply under A, above that reply's level) and case `aligned_replies` (a format 11 reply five bits before a stronger reply of its partition) fail on the RTL of commit bd7a9c6 and pass on this commit's RTL, and `false_start` and `false_start_after` still pass. The workload's 23 messages, passes and skips are unchanged (runs/biya_adsb_shifted_copies.rst).
 - Two close collisions are served back to back. A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened. A pair whose stronger reply is strongest in another partition (crossed) is offered only after every direct pair and lapses once a pass has reached the weaker reply, and a stronger reply takes a weaker one that began before it ahead of one that began inside its window (specification, Dispatch rule). Case `two_collisions` in run `collide` passes with two passes and no skip. Case `lobe_collisions` in the same run plays two scenes without noise in which the first stronger reply's lobe opens a slot in the second collision's partition and false starts lie under the second stronger reply, and both collisions get their passes back to back. In case `stop_waiting` the first stronger reply now takes its own weaker reply, and its crossed pair with the second one lapses. The workload keeps its 23 messages with 23 passes and 2 skips (runs/biya_adsb_lobe_pairs.rst).
-- The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth run's placement, whose plain channels are 39.84 um (`make check-biya_adsb`). The keep-out check has not run on a layout at its bound.
+- The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth and twentieth runs' placements, whose plain channels are 39.84 um (`make check-biya_adsb`). The keep-out check has not run on a layout at its bound.
 
 - Specification, interface, review table, reference model and test cases.
-- Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 41,092 cells without buffers and ties and 47,953 with them, over the size check's ceiling of 42,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
+- Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 46,272 cells with buffers and ties aside and 49,644 in all at commit aeb972a, over the size check's ceiling of 42,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
 - The testbench: all twelve top-level runs pass against the reference model, the `workload` run too, at two reset alignments (23 of 23 messages, 23 passes and 2 skips at each, `FIGURE pass_cycles 2035`, `FIGURE sample_interval 11`). Before the scheduler paired a marked weaker reply only with a stronger reply that its partition opened, the same run gave the same 23 messages with 41 passes and 21 skips. Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe). Sign-off's coverage check reads 99.45% of lines and 99.29% of branches at the partition and 99.3% and 98.1% at the top, and its mutants check passes at both levels (`make ci-bench` at commit 6f82ae7: the top 27 of 30 and 19 of 20 in control logic, the partition 28 of 30 and 20 of 20, and 30 of 30 and 20 of 20 at commit 6d57652 with the partition bench's NOISE-minimum scene; the survivors are listed below).
 - The scheduler's and the pass engine's cycle timing. The specification (Scheduler timing, Pass timing) now gives every step of the scheduler and the pass engine's read rules to the cycle, and the reference model follows them cycle by cycle (model/scheduler.py, model/pass_engine.py). A per-pass monitor of the workload run found every event header, skip test, pass start and end and message push on the same cycle in the model and the RTL. The RTL is unchanged. A model variant with one vector more of dispatch latency gives 46 passes, and the bench fails on it (runs/biya_adsb_dispatch.rst).
 - The partition from RTL to GDS (run F), signed off: synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the two-round routed-database ECO on wires scaled to sign-off's corners (flow/common/eco.tcl), fill and GDS. Sign-off ends SIGNOFF PASS in both variants, with every check passing: functional power 30.16 mW and drop 0.04% per rail, shift power 8.44 mW. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`), and `make handoff-beam_quad` collects the hand-off set.
@@ -71,17 +71,17 @@ Open, each with its cause:
 
 - Shifted copies are found only between an entry and its one partner, the entry of the highest level whole bits from it when it opened, or else the first one that opened whole bits from it. The compare needs both entries' own bits, so a copy whose partner was freed first, or into which a pass merged before its own check, is not found. Up to a quarter of the compared bits may differ, so two real replies of one partition whole bits apart whose bits agree that far are taken as one. Which of a pair is the copy follows the under marks, the start order and the levels, and no case holds a copy one bit after a reply under the same stronger reply. A reply waits for an unfinished partner for up to one reply length, which holds its table entry longer, and while it waits with good parity it can be the stronger reply of a pass.
 - The pairing rule for close collisions. A second direct weaker reply of the first stronger reply to end, such as a false start under it, is offered ahead of the second collision, and its pass can have the second collision's pass skipped. In case `two_collisions` and in both scenes of `lobe_collisions` the two passes run back to back, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the pairing rules the model's engine is busy for less of the workload (23 passes) than the 41 passes that the functional power and IR figures in the tables rest on, and they were not measured again.
-- The top's nineteenth run (from synthesis with this RTL and run H's views) has no routed result at this commit, so the top has not been signed off in either variant with this RTL, and the exit criteria, flat timing and the project's own layout checks have not run on it. Its first tree and global route were stopped after global route had run 2 hours 34 minutes against overflow: `tclk_top`'s input buffer stood 2.46 mm from its port behind a buffer of placement's repair, so the `tclk_top` and `hclk` lines ran east and back and capture's hold repair added 1,653 buffers. The tree stage now moves such buffers beside the port with the line's driver (commit 93917eb). From the same placement the mended tree leaves setup at -0.069 ns on 12 combiner endpoints and meets hold with 777 buffers, on the flow's estimates (runs/biya_adsb_route19.rst). Its global route did not converge either: it was stopped in its fourth round against overflow after about 2 hours 30 minutes, with the non-default rules of 31 clock nets of the hub dropped. A short global route of its tree database places three quarters of the overflow over the edges of partitions 1 and 3 along the band, from the hub's combiner where the signature SRAM takes the band's lower quarter (runs/biya_adsb_route19.rst). The partition's first ECO round on run H spent about two hours in antenna routes of 64 iterations each, since those routes have no iteration bound at that level.
+- The top has not been laid out to the end with this commit's RTL, so it is not signed off in either variant with it, and the exit criteria, flat timing and the project's own layout checks have not run on it. The nineteenth run's global route did not converge, with three quarters of its overflow beside the band's stretch where the signature SRAM took the band's lower quarter under the combiner's nets (runs/biya_adsb_route19.rst). The twentieth run moves that SRAM into the east region at the band's height and puts the estimate's fence between the lanes. A short global route of a placement with the older RTL fell from 36,062 overflows, with the estimate beside the moved SRAM, to 2,883 with the estimate between the lanes, most of them at the channel line where the pin groups meet. From synthesis with this commit's RTL and run I's routed views, its tree stage ends at setup +0.072 ns and hold +0.050 ns on the flow's estimates with 667 hold buffers, and its global route, detailed route and ECO rounds had not ended at this commit (runs/biya_adsb_route20.rst).
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare has not been timed past placement. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL. The ties of the bench are those of cases `empty_chips` and `empty_chips_quiet`, whose passes are dropped, so no queued message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles on the eighteenth run and 855 on the nineteenth run's tree netlist) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is, and the run's check that every chain needs no more shift cycles than the fill sees no chain at that level. Sign-off gives a hardened partition's `[[macro]]` model to none of its simulations (bench and gatesim were tried in the shift variant), so the model that `make quad-model` writes, the partition's RTL with a shift register for each of its chains, cannot correct the top's shift power. This is a limit of the sign-off command, listed in signoff/pending as a row whose reason starts with 'tool:', and `make shift-fill-biya_adsb` stands in for it. `make shift-fill-biya_adsb` runs the top's netlist with that model in the pattern of run `shift`. On the nineteenth run's clock-tree netlist all 13,299 of the top's scan flops toggle in the window (0.503 toggles a flop a cycle), against none with the partition's RTL, and the chains take 852 to 855 shift cycles (runs/biya_adsb_shift_model.rst). With that activity the top's own cells draw about 58.6 mW in the window against 32.4 mW with the RTL, an estimate from OpenSTA on the clock-tree database with parasitics from placement.
-- The top's size check fails: 47,953 cells of its own against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
+- The top's size check fails: 46,272 cells of its own (buffers and ties aside) against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
 - The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree. The model departs from the specification here (Slicing and confidence: a slot becomes free when its finish event has left): it frees a slot at its last sliced bit, while the RTL frees it when the finish packet's last word is taken (`release_slot` in rtl/event_output.v), some 35 vectors later. With seed 140, partition 0 decides a preamble at vector 3696 that the model puts in the slot freed at 3691 and the RTL drops with every slot busy (freed at 3729), and the passes and skips part from there (model 4 and 10, RTL 3 and 12). Seeds 160, 162 and 165 were not traced. The model's mend (slots held until their finish packet leaves, events posted at the partition's beam cycles) is not made, so the generated cases and expected messages are unchanged. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
 
 - Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit 6f82ae7, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and `scheduler.v:1268`, which are the ones below at their lines of this RTL, the partition 30 of 30 and 20 of 20 at commit 6d57652). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:95` (slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, settled it at commit 6d57652 and not at the commit before. The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
-- The partition's clock tree misses both goals on run H (skew 0.732 ns against 0.435 ns, insertion delay 1.917 to 2.649 ns against 2.17 ns). The tree builder had put the SRAMs and all 25 clock gates on one macro tree clustered across the partition, and that tree's unbuffered branch nets came out 0.25 to 0.37 ns later routed than estimated. The tree now hangs the SRAMs on register leaves, places buffers every 200 um and splits clock nets over the fanout limit. On run H's placement it meets both goals at the tree stage (skew 0.419 ns, insertion delay 1.556 to 1.975 ns), by only 0.016 ns of skew, and it has not been routed (runs/beam_quad_clock_tree.rst).
+- The partition's clock tree misses the skew goal on run I: 0.719 ns against 0.435 ns, between `u_magnitude.history[17]` (1.421 ns) and `u_window_port.win_rd_data[1]` (2.140 ns), and it meets the insertion-delay goal of 2.17 ns. The tree stage now hangs the SRAMs on register leaves, places buffers every 200 um and splits clock nets over the fanout limit, which on run H's placement met both goals at the tree stage (skew 0.419 ns, runs/beam_quad_clock_tree.rst). Routed, the skew comes out about 0.3 ns wider than that estimate, and the cause has not been traced (runs/beam_quad_route_i.rst).
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
 - Finding S2, B's pulses leaking into A's estimate, is open with the specified method. In bench run `collide` pair 2's B arrives with 4 wrong bits (3 high-confidence) in the model and the RTL. A joint estimate in a copy of the model decodes it with none, but needs at least 3,060 reads a pass against the 3,000-cycle limit. In every case with a register write before its first vector, the bench accepts vector 0 about 19 cycles later after reset than the model assumes, so the RTL's passes of `collide` start 1 cycle earlier and 12 cycles later than the model's. The pass counts and messages still agree, and no bench check sees the difference (runs/biya_adsb_s2_leak.rst).
 - Finding S3, carrier offsets, is open with the specified method, which covers offsets up to 50 kHz (9 dB of A removed). Bench run `offsets` measures 4 dB at 100 kHz and 1 dB at 250 kHz. Removing A's offset with one rotation a chip would give 13 dB at 250 kHz, for about 14,000 more cells (runs/biya_adsb_s3_offset.rst).
@@ -127,7 +127,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make mtbf` | Characterizes the synchronizer flop in ngspice at the slow and typical corners and writes each synchronizer's MTBF to analysis/mtbf/results.rst (about 17 minutes on two cores) |
 | `make equiv`, `make equiv-bad` | Unbounded proofs (SymbiYosys, abc pdr) that the repair search and the event counter behave as their RTL before the timing changes of commits c669011 and e93e11d, with their clock gates modelled; the bad target must fail. About 2 to 5 minutes for both, with the load of the machine (formal/README.rst) |
 
-`.ci/run` installs what is missing and calls `make ci`. runs/signoff.csv holds the figures of the last sign-off runs made with `signoff run --record`, which writes it: the partition's func and shift variants on run G, and the top's func variant on the eighteenth run (SIGNOFF PASS). The top's shift rows are still those of the ninth run (`--only lock,design,power,ir`).
+Every ECO script in flow/ is a stage that this commit's flow runs (flow/flow.mk, flow/common/eco.tcl, flow/biya_adsb/config.mk), so none is kept for an earlier layout alone. `.ci/run` installs what is missing and calls `make ci`. runs/signoff.csv holds the figures of the last sign-off runs made with `signoff run --record`, which writes it: the partition's func and shift variants on run G, and the top's func variant on the eighteenth run (SIGNOFF PASS). The top's shift rows are still those of the ninth run (`--only lock,design,power,ir`).
 
 ## Documents
 
