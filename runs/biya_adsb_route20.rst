@@ -28,3 +28,29 @@ Run with the mended RTL
 -----------------------
 
 The run proper starts from synthesis at commit aeb972a, with every RTL mend of the specification's current rules and the partition's routed views of run I (``make top-views``, ``make place-biya_adsb NUM_CORES=8``, ``make check-biya_adsb``, ``make cts-biya_adsb NUM_CORES=8``).
+
+The flow's synthesis reads 49,650 cells (the nineteenth run's read 48,938), and sign-off's size check counts 46,272 of the top's own with buffers and ties aside (``--only lock,design,size``). ``make check-biya_adsb`` passes on the placed database. Global placement took 7 minutes 36 seconds and the tree stage 25 minutes on 8 threads.
+
+The tree stage found the top's registers at 4.139 ns and gave each partition's clock pin 4 to 6 delay buffers towards a target of 2.631 ns. Its timing repair started from -5.173 ns on 1,155 endpoints and ended on the flow's estimates at::
+
+    final |  6 removed | 1,033 resized | 111 inserted | WNS +0.072 ns   (setup, 0.2 ns margin asked)
+    final |  666 hold buffers                          | hold +0.050 ns
+
+Run 19b's tree had ended at -0.069 ns with 777 hold buffers.
+
+Global route
+------------
+
+The run's global route (``make eco-biya_adsb NUM_CORES=8``) still had overflow after its first 30 extra iterations, about 35 minutes in, and went on into its rounds that drop clock nets' non-default rules. It had not ended when this record was written. A short global route of the tree database in a session of its own (``make grt-biya_adsb TOP_GRT_ITERATIONS=3 NUM_CORES=4``, 17 minutes 33 seconds) compares with the same probe of run 19b::
+
+    Total overflow        run 19b 110,690      twentieth run 25,948
+    Metal2 4,308   Metal3 13,891   Metal4 2,075   Metal5 5,541   TopMetal1 133
+
+    Band crossings of the tree database (Metal3 and Metal5 against usable tracks)
+    x (um)   1499         1699         2299         2699
+    Metal3   658 / 558    760 / 558    728 / 558    609 / 558
+    Metal5   866 / 948    960 / 948    955 / 948    889 / 948
+
+Binned in 250 um squares, the largest shares lie at the channel line (x = 1,500 to 1,750 um, across the band and into the partitions' edges, 4,189 in all) and at x = 2,250 to 2,500 um (4,076), where the combiner stands. The tree and the repair add the difference to the placement's figure of 2,883. Metal3 is over its tracks along the whole band from x = 1,300 to 2,700 um, and Metal5 is near its tracks. Neither the estimate's place at the channel line nor the combiner's density has been changed in answer to this map yet.
+
+Not run on this database: detailed route, the ECO rounds, sign-off, the exit criteria and the project's layout checks.

@@ -548,11 +548,11 @@ One line for each run that decided something. Slack is setup at the slow corner 
      - biya_adsb_route20.rst
    * - twentieth run from synthesis with the mended RTL and run I's views
      - biya_adsb
-     - clock tree
+     - clock tree, global route not ended
      - +0.072 (after the tree, flow's estimate)
      - -
      - +0.050 (667 hold buffers)
-     - -
+     - 25,948 after 3 extra iterations (run 19b: 110,690)
      - -
      - -
      - biya_adsb_route20.rst

@@ -39,11 +39,11 @@ The design is not signed off. The partition `beam_quad` is signed off on run I (
 
 Closed at this commit:
 
-- The preamble test's configuration (`CTRL.detect_enable`, `THRESH`, `RETRIG`, the `NOISE` minimum and shift) is taken once per vector, so every beam of a vector sees the same values. Scenes of run `partition` in the partition bench write `CTRL` and `NOISE` 0 to 6 cycles after a vector's `smp_valid`. They fail on the RTL of commit f47df5f with 8 errors (a slot opened on beam 3 instead of beam 1, noise floors of 2272, 2272, 2108 and 2108) and pass on this commit's RTL. `make ci` passed on this machine at commit 2094b5d (23 passed, about 25 minutes with a layout run beside it), and sign-off's bench passes at both levels with the longer shift run (21 and 15 runs).
+- The preamble test's configuration (`CTRL.detect_enable`, `THRESH`, `RETRIG`, the `NOISE` minimum and shift) is taken once per vector, so every beam of a vector sees the same values. Scenes of run `partition` in the partition bench write `CTRL` and `NOISE` 0 to 6 cycles after a vector's `smp_valid`. They fail on the RTL of commit f47df5f with 8 errors (a slot opened on beam 3 instead of beam 1, noise floors of 2272, 2272, 2108 and 2108) and pass on this commit's RTL. `make ci` passed on this machine at commit 44a60d4, with every RTL mend of this commit (23 passed, about 32 minutes with a layout run beside it), and sign-off's bench passes at both levels with the longer shift run (21 and 15 runs).
 - A pass whose signature for B is zero on every beam decodes none of B's bits, and a re-decoded bit from two equal chip magnitudes is low-confidence (`rtl/chip_combiner.v`). Case `quiet` in run `under` plays scenes without noise in which a false start's preamble lies on A's pulses, so its residual and signature are zero. The run fails on the RTL of commit f47df5f, which queues that false start as a format 0 message of zeros with good parity, and passes on this commit's RTL. A re-decoded bit whose two chip magnitudes are equal keeps B's own bit, so chips that carry none of the energy of B's signature no longer give the word of zeros. Cases `empty_chips` and `empty_chips_quiet` in run `under` play the two scenes without noise in which a false start's signature holds the end of another reply and its data chips lie where the residual is zero. Each fails on the RTL of commit bd7a9c6 with a format 0 message of 56 low-confidence zeros and good parity (`0000037d07058118` and `00000368c7058095`), as in the model before the change, and passes on this commit's RTL (runs/biya_adsb_empty_chips.rst). Sign-off's bench, coverage and mutants checks passed at the top on the RTL before the tie change (99.3% of lines, 98.3% of branches, 27 of 30 mutants and 19 of 20 in control logic), and its bench (21 of 21) and coverage checks pass with it. The twelve runs take 51 to 68 s in all, over the 40 s that sign-off advises for its gate simulation and mutants.
 - Three scheduler rules for a weaker reply's message. A pass no longer merges its bits into a reply that has passed a parity check, so a weaker reply whose own bits pass at its finish keeps them. A reply marked overlapped is not decided before the stronger reply that marked it can have opened its table entry (720 vectors from its start, 1,280 for a slot of 112 bits), so it gets its pass. Formats 24 to 31 (Comm-D) are checked against the address table like the other address formats. Case `message_rules` in run `lead` plays one scene for each and fails on the RTL of commit f47df5f. The model now delivers all 12 replies of case `offsets`, against 8 before. With every scheduler change of this commit the model runs 24 workload passes with 2 skips and the same 23 messages (`FIGURE pass_cycles 2035`), and `make model` decodes 139 of 185 required replies over 25 cases. Sign-off's bench, coverage and mutants checks pass at the top (`--only lock,design,bench,coverage,mutants`: 99.3% of lines, 98.3% of branches, 27 of 30 and 19 of 20 mutants caught, the same four survivors as before). The partition's RTL is unchanged, and gatesim, synthesis and timing were not run with this change.
 - The AHB slave and register block read each other's reset only through synchronized levels that the other reset does not clear (`u_sync_main` on `hclk`, `u_regs.u_sync_ahb` on `clk`, both bypassed by `test_mode` like the reset synchronizers). The slave drives `ahb_hreadyout` high in reset, samples an address phase whenever HSEL, HTRANS and HREADY call for it, and extends the data phase until the main side has seen the release. Its request follows its next state, so every state that ends a transfer clears it, the request fields have no reset and the response fields keep their values across `rst_n`. Bench run `resets` plays a read and a write in each of the first three `hclk` cycles after `ahb_hresetn` and fails on the RTL of commit f47df5f (HREADYOUT 0 during reset, the read returns 0, the write is lost). The probe build's three scenes deposit a split capture of either reset where a flop's input changed just before its edge, and each fails on its own on the RTL of f47df5f (`make probe-scenes`: the slave stuck in its data phase after `rst_n` cut a waiting write, the register block left in SIGNATURE, and a write to `PASS_CONF` landed as 0x06 in `CTRL`), while the probe bench passes all twelve runs and every scene alone on this RTL. Sign-off's bench (21 of 21), coverage and mutants pass at this RTL, as do `make reset-sim` and its bad case. The crossings check needs a final netlist and has not run on this RTL.
-- A transfer sampled on the third `hclk` edge after `rst_n` releases completes normally, whichever edge the release reaches each flop on. The slave's request fields have no reset, and the slave reads `rst_n` through `u_sync_main` alone, so no second synchronizer of `rst_n` on `hclk` can hold the fields clear after `main_running` has risen (runs/biya_adsb_rst_n_release.rst). Scene `split_main_release` of run `resets` fails in the probe build on the RTL of commit bd7a9c6, where `u_rst_hclk_main` is deposited an edge late (a read of `PASS_CONF` returns `CTRL`, 0x5, and a write of 0x77 is lost), and sign-off's bench passes it with 21 of 21 runs on this commit's RTL. Sign-off's coverage check passes with it (`--only lock,design,bench,coverage,mutants`, 3 of 3 items), and that run's mutants check had not ended at this commit. The probe build on this RTL, gatesim, `make reset-sim` and `make mtbf` were not run with this change.
+- A transfer sampled on the third `hclk` edge after `rst_n` releases completes normally, whichever edge the release reaches each flop on. The slave's request fields have no reset, and the slave reads `rst_n` through `u_sync_main` alone, so no second synchronizer of `rst_n` on `hclk` can hold the fields clear after `main_running` has risen (runs/biya_adsb_rst_n_release.rst). Scene `split_main_release` of run `resets` fails in the probe build on the RTL of commit bd7a9c6, where `u_rst_hclk_main` is deposited an edge late (a read of `PASS_CONF` returns `CTRL`, 0x5, and a write of 0x77 is lost), and sign-off's bench passes it with 21 of 21 runs on this commit's RTL. The probe build of commit aeb972a, with every mend of this commit's RTL, passes all four split-capture scenes of run `resets`, this one included (`make probe-scenes`, 133 checks). `make reset-sim` and its bad case pass in `make ci` at commit 44a60d4. Gatesim and `make mtbf` were not run with this change, and analysis/mtbf/results.rst still lists the removed `u_rst_hclk_main`.
 - A false start one to five bits from another reply of its partition, which slices that reply's bits shifted, is no longer delivered, whichever of the two is stronger, and a real reply whole bits from a stronger one is delivered on its own bits again. Each table entry is linked to an entry of its partition whose start lies a whole number of bits away (1 to 5, within 2 samples), the check compares the two entries' bits shifted by that number, and of a pair that agrees the copy is marked and fails every check (specification, Messages). Case `copy_above` in run `under` (a copy one bit before a format 11 reply under A, above that reply's level) and case `aligned_replies` (a format 11 reply five bits before a stronger reply of its partition) fail on the RTL of commit bd7a9c6 and pass on this commit's RTL, and `false_start` and `false_start_after` still pass. The workload's 23 messages, passes and skips are unchanged (runs/biya_adsb_shifted_copies.rst).
 - Two close collisions are served back to back. A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened. A pair whose stronger reply is strongest in another partition (crossed) is offered only after every direct pair and lapses once a pass has reached the weaker reply, and a stronger reply takes a weaker one that began before it ahead of one that began inside its window (specification, Dispatch rule). Case `two_collisions` in run `collide` passes with two passes and no skip. Case `lobe_collisions` in the same run plays two scenes without noise in which the first stronger reply's lobe opens a slot in the second collision's partition and false starts lie under the second stronger reply, and both collisions get their passes back to back. In case `stop_waiting` the first stronger reply now takes its own weaker reply, and its crossed pair with the second one lapses. The workload keeps its 23 messages with 23 passes and 2 skips (runs/biya_adsb_lobe_pairs.rst).
 - The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth and twentieth runs' placements, whose plain channels are 39.84 um (`make check-biya_adsb`). The keep-out check has not run on a layout at its bound.
@@ -71,7 +71,7 @@ Open, each with its cause:
 
 - Shifted copies are found only between an entry and its one partner, the entry of the highest level whole bits from it when it opened, or else the first one that opened whole bits from it. The compare needs both entries' own bits, so a copy whose partner was freed first, or into which a pass merged before its own check, is not found. Up to a quarter of the compared bits may differ, so two real replies of one partition whole bits apart whose bits agree that far are taken as one. Which of a pair is the copy follows the under marks, the start order and the levels, and no case holds a copy one bit after a reply under the same stronger reply. A reply waits for an unfinished partner for up to one reply length, which holds its table entry longer, and while it waits with good parity it can be the stronger reply of a pass.
 - The pairing rule for close collisions. A second direct weaker reply of the first stronger reply to end, such as a false start under it, is offered ahead of the second collision, and its pass can have the second collision's pass skipped. In case `two_collisions` and in both scenes of `lobe_collisions` the two passes run back to back, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the pairing rules the model's engine is busy for less of the workload (23 passes) than the 41 passes that the functional power and IR figures in the tables rest on, and they were not measured again.
-- The top has not been laid out to the end with this commit's RTL, so it is not signed off in either variant with it, and the exit criteria, flat timing and the project's own layout checks have not run on it. The nineteenth run's global route did not converge, with three quarters of its overflow beside the band's stretch where the signature SRAM took the band's lower quarter under the combiner's nets (runs/biya_adsb_route19.rst). The twentieth run moves that SRAM into the east region at the band's height and puts the estimate's fence between the lanes. A short global route of a placement with the older RTL fell from 36,062 overflows, with the estimate beside the moved SRAM, to 2,883 with the estimate between the lanes, most of them at the channel line where the pin groups meet. From synthesis with this commit's RTL and run I's routed views, its tree stage ends at setup +0.072 ns and hold +0.050 ns on the flow's estimates with 667 hold buffers, and its global route, detailed route and ECO rounds had not ended at this commit (runs/biya_adsb_route20.rst).
+- The top has not been laid out to the end with this commit's RTL, so it is not signed off in either variant with it, and the exit criteria, flat timing and the project's own layout checks have not run on it. The nineteenth run's global route did not converge, with three quarters of its overflow beside the band's stretch where the signature SRAM took the band's lower quarter under the combiner's nets (runs/biya_adsb_route19.rst). The twentieth run moves that SRAM into the east region at the band's height and puts the estimate's fence between the lanes. A short global route of a placement with the older RTL fell from 36,062 overflows, with the estimate beside the moved SRAM, to 2,883 with the estimate between the lanes, most of them at the channel line where the pin groups meet. From synthesis with this commit's RTL and run I's routed views, its tree stage ends at setup +0.072 ns and hold +0.050 ns on the flow's estimates with 667 hold buffers, and its global route still had overflow after its first 30 extra iterations and had not ended at this commit. A short global route of that tree database leaves 25,948 overflows, against 110,690 on run 19b's, at the channel line and at the combiner, with Metal3 over its tracks along the band from x = 1,300 to 2,700 um (runs/biya_adsb_route20.rst). The band's traffic therefore still needs a change, such as a lower density for the combiner or the estimate away from the channel line, and neither has been tried.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare has not been timed past placement. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL. The ties of the bench are those of cases `empty_chips` and `empty_chips_quiet`, whose passes are dropped, so no queued message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 76 to 98 s together on this loaded machine, over the 40 s that sign-off advises for its gate simulation and mutants.
@@ -79,7 +79,7 @@ Open, each with its cause:
 - The top's size check fails: 46,272 cells of its own (buffers and ties aside) against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
 - The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree. The model departs from the specification here (Slicing and confidence: a slot becomes free when its finish event has left): it frees a slot at its last sliced bit, while the RTL frees it when the finish packet's last word is taken (`release_slot` in rtl/event_output.v), some 35 vectors later. With seed 140, partition 0 decides a preamble at vector 3696 that the model puts in the slot freed at 3691 and the RTL drops with every slot busy (freed at 3729), and the passes and skips part from there (model 4 and 10, RTL 3 and 12). Seeds 160, 162 and 165 were not traced. The model's mend (slots held until their finish packet leaves, events posted at the partition's beam cycles) is not made, so the generated cases and expected messages are unchanged. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
 
-- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit 6f82ae7, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and `scheduler.v:1268`, which are the ones below at their lines of this RTL, the partition 30 of 30 and 20 of 20 at commit 6d57652). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:95` (slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, settled it at commit 6d57652 and not at the commit before. The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6).
+- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit 6f82ae7, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and `scheduler.v:1268`, which are the ones below at their lines of this RTL, the partition 30 of 30 and 20 of 20 at commit 6d57652). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:95` (slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, settled it at commit 6d57652 and not at the commit before. The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6). At commit 44a60d4, with every mend of this RTL, `signoff run signoff/biya_adsb.toml --only lock,design,bench,coverage,mutants` passes bench (21 of 21), coverage and mutants with five survivors at the top: `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57`, the scheduler's load wait (`scheduler.v:1416`) and `scheduler.v:1236`, the `S_FIND_END` arm of the logic of `work_overlapped`, which is new with the shifted-copy and pairing rules and has no test that kills it yet.
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew goal on run I: 0.719 ns against 0.435 ns, between `u_magnitude.history[17]` (1.421 ns) and `u_window_port.win_rd_data[1]` (2.140 ns), and it meets the insertion-delay goal of 2.17 ns. The tree stage now hangs the SRAMs on register leaves, places buffers every 200 um and splits clock nets over the fanout limit, which on run H's placement met both goals at the tree stage (skew 0.419 ns, runs/beam_quad_clock_tree.rst). Routed, the skew comes out about 0.3 ns wider than that estimate, and the cause has not been traced (runs/beam_quad_route_i.rst).
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
