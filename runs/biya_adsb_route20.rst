@@ -51,6 +51,6 @@ The run's global route (``make eco-biya_adsb NUM_CORES=8``) still had overflow a
     Metal3   658 / 558    760 / 558    728 / 558    609 / 558
     Metal5   866 / 948    960 / 948    955 / 948    889 / 948
 
-Binned in 250 um squares, the largest shares lie at the channel line (x = 1,500 to 1,750 um, across the band and into the partitions' edges, 4,189 in all) and at x = 2,250 to 2,500 um (4,076), where the combiner stands. The tree and the repair add the difference to the placement's figure of 2,883. Metal3 is over its tracks along the whole band from x = 1,300 to 2,700 um, and Metal5 is near its tracks. Neither the estimate's place at the channel line nor the combiner's density has been changed in answer to this map yet.
+Binned in 250 um squares, the largest shares lie at the channel line (x = 1,500 to 1,750 um, across the band and into the partitions' edges, 4,189 in all) and at x = 2,250 to 2,500 um (4,076), where the combiner stands. The tree and the repair add the difference to the placement's figure of 2,883. Metal3 is over its tracks along the whole band from x = 1,300 to 2,700 um, and Metal5 is near its tracks. The placed picture (``runs/biya_adsb_place20.png``, ``make image-biya_adsb`` with the partition's abstract) shows why: the hub's cells fill the band from about x = 900 um to the partitions' east edge, while the band's west 800 um holds only the sample pipeline's scattered cells and the east region's strip above the signature SRAM is half used. Neither the estimate's place at the channel line nor the combiner's spread into those areas has been tried yet.
 
 Not run on this database: detailed route, the ECO rounds, sign-off, the exit criteria and the project's layout checks.
