@@ -6,7 +6,7 @@ The RTL at this commit is newer than every routed top. Since the eighteenth run 
 
 ![Routed biya_adsb top](runs/biya_adsb_route18.png)
 
-The picture is the routed top of the eighteenth run after its ECO rounds (runs/biya_adsb_route18.rst): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The routed partition of run I is in runs/beam_quad_route_i.png.
+The picture is the routed top of the eighteenth run after its ECO rounds (runs/biya_adsb_route18.rst): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The routed partition of run I is in runs/beam_quad_route_i.png. The twentieth run's placement, with the signature SRAM in the east region, is in runs/biya_adsb_place20.png.
 
 ## Targets and results
 
