@@ -462,4 +462,4 @@ Resets
      - The AHB slave and both ends of the request handshake
      - Samples, passes and messages
 
-The minimum covers the two-stage synchronizer of the other clock and the handshake flags on both sides. The top registers keep their values across ``ahb_hresetn`` alone. SRAM contents are not cleared by a reset. A vector is accepted at the earliest in cycle P+3 when ``rst_n`` rises in cycle P. A message is never presented on ``msg_valid`` during reset. When both resets are asserted together, or overlap, each side releases on its own, and the first AHB transfer after both releases completes normally.
+The minimum covers the two-stage synchronizer of the other clock and the handshake flags on both sides. The top registers keep their values across ``ahb_hresetn`` alone. SRAM contents are not cleared by a reset. A vector is accepted at the earliest in cycle P+3 when ``rst_n`` rises in cycle P. A message is never presented on ``msg_valid`` during reset. When both resets are asserted together, or overlap, each side releases on its own, and a transfer completes normally once its address phase is sampled after the ``ahb_hresetn`` release and after the second ``hclk`` edge that follows the ``rst_n`` release.
