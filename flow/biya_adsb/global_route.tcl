@@ -4,6 +4,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_GRT_STAGE).odb $::env(TOP_GRT_STAGE).sdc
 source $::env(FASTROUTE_TCL)
 
+# Take the flow's clock layers and the band's layer adjustments
+# Without them the probe routed clocks on every layer and gave Metal3 and
+# Metal5 the stock derating, so its overflow was not that of the flow.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Route with congestion allowed, so that the overflow is measured, not fatal
 pin_access
 global_route -congestion_iterations $::env(TOP_GRT_ITERATIONS) -allow_congestion -verbose \
@@ -31,7 +40,7 @@ foreach inst [$block getInsts] {
     }
 }
 set layers {Metal3 Metal5 TopMetal2}
-set adjustment {Metal3 0.5 Metal5 0.15 TopMetal2 0.15}
+set adjustment [dict merge {Metal3 0.5 Metal5 0.15 TopMetal2 0.15} $::env(TOP_LAYER_ADJUSTMENTS)]
 set tech [ord::get_db_tech]
 set step [expr {int(200.0 * $dbu)}]
 set cuts {}
