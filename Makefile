@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 LEVELS := beam_quad biya_adsb
 
-.PHONY: restore-dates all cases expected model copy-trials bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks mtbf clean
+.PHONY: restore-dates all cases expected model copy-trials quiet-bound quiet-bound-bad bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks mtbf clean
 
 all: bench
 
@@ -33,6 +33,14 @@ model:
 copy-trials:
 	$(PYTHON) analysis/copy_trials/copy_trials.py
 	$(PYTHON) analysis/copy_trials/copy_trials.py --former
+
+# Case quiet_edges on the model with one quiet tap's test changed at its bound, which must change
+# the messages for each chip; the bad run plays case empty_chips, which no such change reaches
+quiet-bound:
+	$(PYTHON) analysis/quiet_bound/quiet_bound.py
+
+quiet-bound-bad:
+	! $(PYTHON) analysis/quiet_bound/quiet_bound.py --case empty_chips
 
 # Testbench on the RTL, through the sign-off command
 bench: $(addprefix bench-,$(LEVELS))

@@ -1282,6 +1282,36 @@ def case_slot_release(seed=49):
     write_case("slot_release", 2300, replies, rng, "six slots of partition 3, the last freed before its span ends")
 
 
+# Quiet chips of the preamble, the scenes of case quiet_edges for each, and their spacing
+QUIET_EDGE_CHIPS = (1, 3, 5, 8)
+QUIET_EDGE_SPACING = 700
+
+
+def case_quiet_edges(seed=52):
+    # Without noise and with the default registers, eight short replies alone on one beam each,
+    # with no carrier offset and a real gain of 20, so that every pulse sample has magnitude 20.
+    # Each reply holds 10 in every sample of one quiet chip of its preamble, so that tap reads 50.
+    # In the first four scenes, one per quiet chip, the preamble's last pulse carries 21, so the
+    # level is (5 * 81) >> 2 = 101 and the quiet test 2 * 50 < 101 holds by one. In the other four
+    # every pulse carries 20, so the level is 100 and the test 2 * 50 < 100 fails by one.
+    rng = np.random.default_rng(seed)
+    replies = []
+    plan = [(chip, True) for chip in QUIET_EDGE_CHIPS] + [(chip, False) for chip in QUIET_EDGE_CHIPS]
+    for scene, (chip, passes) in enumerate(plan):
+        beam = (4 * scene + scene // 4 + 1) % BEAMS
+        reply = Reply(clean_bits(rng, False), 300 + QUIET_EDGE_SPACING * scene, single_beam(beam, 20), 0.0, 0.0,
+                      "chip %d %s" % (chip, "level 101" if passes else "level 100"))
+        reply.chip_extra = {chip: 0.5}
+        if passes:
+            reply.chip_extra[9] = 1.05
+        else:
+            reply.required = 0
+            reply.note = "its quiet chip %d holds half its level" % chip
+        replies.append(reply)
+    write_case("quiet_edges", 300 + QUIET_EDGE_SPACING * len(plan), replies, rng,
+               "a quiet chip of the preamble at the bound of the quiet test, without noise", noise_sigma=0.0)
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for build in (case_workload, case_collide, case_under, case_lead, case_multibeam, case_offsets,
@@ -1292,7 +1322,7 @@ def main():
                   case_second_pair,
                   case_message_rules, case_false_start, case_false_start_after, case_empty_chips,
                   case_empty_chips_quiet, case_copy_above, case_aligned_replies, case_last_bits, case_copy_after,
-                  case_slot_release):
+                  case_slot_release, case_quiet_edges):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

@@ -2767,6 +2767,11 @@ module biya_adsb_tb;
         // Start again from reset for weaker replies decided on their own bits, and format 24
         start_functional(60.0);
         run_case_simple("message_rules", 1);
+        check_sticky("after message_rules", 1'b1);
+
+        // Start again from reset for one quiet chip of each preamble at the bound of the quiet test, without noise
+        start_functional(60.0);
+        run_case_simple("quiet_edges", 1);
         check_sticky("end of run", 1'b1);
     endtask
 

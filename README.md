@@ -48,6 +48,7 @@ Closed at this commit:
 - Two close collisions are served back to back. A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened. A pair whose stronger reply is strongest in another partition (crossed) is offered only after every direct pair and lapses once a pass has reached the weaker reply, a stronger reply takes a weaker one that began before it ahead of one that began inside its window, and every stronger reply is offered its first pair before any is offered a further one (specification, Dispatch rule). Case `two_collisions` in run `collide` passes with two passes and no skip. Case `lobe_collisions` in the same run plays two scenes without noise in which the first stronger reply's lobe opens a slot in the second collision's partition and false starts lie under the second stronger reply, and both collisions get their passes back to back. In case `stop_waiting` the first stronger reply now takes its own weaker reply, and its crossed pair with the second one lapses. Case `second_pair` in the same run has a false start under the first stronger reply, a second direct weaker reply of it, and fails on the RTL of commit 5e846dc, where that false start's pass had the second collision's pass skipped. The workload keeps its 23 messages with 23 passes and 2 skips (runs/biya_adsb_lobe_pairs.rst, runs/biya_adsb_first_pairs.rst).
 - The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth and twentieth runs' placements, whose plain channels are 39.84 um (`make check-biya_adsb`). The keep-out check has not run on a layout at its bound.
 - A false start on a reply's last five bits is no longer taken as a new reply. Where a reply's bits 51 to 55 (107 to 111 of a long reply) read 1, 1, x, 0, 0, its pulses fill the four pulse taps of a start 590 samples after the reply's start (1,150 for a long reply), tested in the vector that slices the last bit. A slot's span now covers starts up to `start + 35 + 10*bits` (`slot_covers` in `rtl/slot_array.v`), four vectors past that vector, so the reply explains those pulses and the start is rejected. Marks still stop with the last bit, and a slot stays busy until its span has ended and its finish packet has left (`rtl/reply_slot.v`). A slot's own bit from two equal half-chip sums now reads one and is low-confidence (`rtl/reply_slicer.v`, and the correlator's prediction of that bit), so chips without energy slice 112 ones, which fail parity, instead of the word of zeros. Case `last_bits` in run `under` plays, without noise, a short reply on beam 10 and a long one on beam 5, and a third short reply on beam 10 that starts while `CTRL.detect_enable` is clear, so that no slot covers the start on its last bits. On the RTL of commit 5e846dc the run queues three format 0 messages of zeros with good parity (times 890, 2,250 and 3,090), and on this RTL none. The reference model now steps the partitions in the top's cycle loop and frees a slot only once its span has ended and its finish packet has left, as the RTL does. A model that freed the slot at its span end parted from the RTL in case `quiet`, where partition 2 put the preamble of vector 2241 into slot 2, whose reply at 1024 had finished at vector 2223 but whose finish packet left only near vector 2317 behind a busy event stream. With the mend, three cases expect other figures: `workload` 22 passes instead of 23 with the same 23 messages, because the start at 4249 in partition 1 lies on the last bits of the long reply at 3098 and opens under it, so it no longer pairs with 4039; `quiet` 4 passes and 9 skips instead of 3 and 12, with the reply at 3600 marked under; and `last_bits` 2 messages instead of 4. No layout of the partition holds this RTL.
+- The quiet test's bound (`2*q < L`, specification, Preamble detection). Case `quiet_edges` in run `lead` plays, without noise, one short reply for each quiet chip of the preamble (1, 3, 5 and 8) whose quiet tap reads 50 at a level of 101, where the test holds by one, and one for each at a level of 100, where it fails by one, and the bench compares every message's time, beam, flags and level with the model's. On a copy of this commit's RTL with line 105 of `rtl/preamble_correlator.v` changed to `{tap30, 1'b1} < {1'b0, level}`, `signoff run signoff/biya_adsb.toml --only lock,design,bench` fails run `lead` alone: the reply of chip 3 arrives from vector 1,001 at level 83 instead of from 1,000 at level 101, and the other eleven runs pass. The partition's sign-off plays the same runs through the top. `make quiet-bound` runs the case on the model with each chip's test changed to `2*q + 1 < L` and to `2*q <= L` in turn, and each of the eight changes alters the messages. `make quiet-bound-bad` runs the same on case `empty_chips`, where no change alters a message, and fails.
 
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 46,272 cells with buffers and ties aside and 49,644 in all at commit aeb972a, over the size check's ceiling of 42,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
@@ -75,7 +76,7 @@ Open, each with its cause:
 - The top's layout. The twenty-second run is routed to GDS (runs/biya_adsb_route22.rst) and is not signed off, since its sign-off runs were stopped early, and the exit criteria, flat timing and the project's own layout checks have not run on it. Its top-level RTL is that of commit 5549958, so it lacks the copy rule by the real reply's two ends. It was placed and routed with the views of a trial build of the partition at commit 5e846dc, and its views and GDS were then taken from run J, whose pins keep that build's places (`flow/beam_quad/pin_places.tcl`) and whose abstract's obstructions start 0.48 um nearer the partition's edge (x = 0.335 um against 0.815 um). The top's ECO rounds therefore timed the partition with the trial build's Liberty views, and no DRC has read the merged GDS. The last top taken through sign-off is the eighteenth run. Global route left 101 overflows, which the detailed router cleared. Run J's clock tree breaks the 150 ps clock slew limit at one pin at the typical corner, which sign-off's clocks check fails.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare has not been timed past placement. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL. The ties of the bench are those of cases `empty_chips` and `empty_chips_quiet`, whose passes are dropped, so no queued message holds a re-decoded tie.
-- Bench time. Sign-off's twelve top-level runs take 81 s together at commit 8247073 on this loaded machine (93 s with both levels' checks side by side), over the 40 s that sign-off advises for its gate simulation and mutants. Run `under` takes 27 s of them and 7.42 ms of simulated time, against its watchdog of 8.0 ms, and a mutants check takes about 45 minutes a level on four cores.
+- Bench time. Sign-off's twelve top-level runs take 167 s together at this commit on this machine, with a second bench running beside them (81 s at commit 8247073 on the machine of that run), over the 40 s that sign-off advises for its gate simulation and mutants. Run `under` takes 57 s of them and 7.42 ms of simulated time, against its watchdog of 8.0 ms, and run `lead`, which now ends with case `quiet_edges`, 19 s and 2.42 ms, against its watchdog of 3.0 ms. A mutants check took about 45 minutes a level on four cores at commit 8247073.
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles on the eighteenth run and 855 on the nineteenth run's tree netlist) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is, and the run's check that every chain needs no more shift cycles than the fill sees no chain at that level. Sign-off gives a hardened partition's `[[macro]]` model to none of its simulations (bench and gatesim were tried in the shift variant), so the model that `make quad-model` writes, the partition's RTL with a shift register for each of its chains, cannot correct the top's shift power. This is a limit of the sign-off command, listed in signoff/pending as a row whose reason starts with 'tool:', and `make shift-fill-biya_adsb` stands in for it. `make shift-fill-biya_adsb` runs the top's netlist with that model in the pattern of run `shift`. On the nineteenth run's clock-tree netlist all 13,299 of the top's scan flops toggle in the window (0.503 toggles a flop a cycle), against none with the partition's RTL, and the chains take 852 to 855 shift cycles (runs/biya_adsb_shift_model.rst). With that activity the top's own cells draw about 58.6 mW in the window against 32.4 mW with the RTL, an estimate from OpenSTA on the clock-tree database with parasitics from placement. `make shift-ir-biya_adsb` reads that activity on the top's layout, adds each partition at its shift sign-off figure and solves both rails at 1.25 times that power from the taps (runs/biya_adsb_shift_ir.rst). It has run only on a placement trial of commit 5e846dc without a clock tree, where the top's drop is estimated at 0.955% on VDD and 0.984% on VSS at the workload power (1.216% and 1.252% at 1.25 times with the partition's drop added). No routed top has been measured with it, so the shift figures in the targets table and exit criterion 2 still leave out the top's scan activity.
 - The top's size check fails: 46,272 cells of its own (buffers and ties aside) against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
 - The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree. Those seed trials were made with a model that freed a slot at its last sliced bit, before the model followed the RTL's release of a slot when its finish packet's last word is taken (`release_slot` in rtl/event_output.v), and they have not been repeated. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
@@ -117,6 +118,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make cases` | Regenerates the test vectors and truth in tests/cases/ from model/make_cases.py |
 | `make expected` | Regenerates the reference model's expected messages (tests/cases/*.mdl) |
 | `make model` | Runs the reference model on every case against the truth |
+| `make quiet-bound`, `make quiet-bound-bad` | Runs case `quiet_edges` on the model with each quiet chip's test moved by one at its bound, and fails when a move leaves the messages unchanged; the bad target runs case `empty_chips` instead and must fail |
 | `make place-beam_quad`, `make abstract-beam_quad` | Partition synthesis to placement, and its placement-stage abstract and timing views |
 | `make eco-beam_quad`, `make views-beam_quad` | Partition through detailed route, the routed-database ECO, fill and GDS; then its abstract and slow, typical and fast views from the routed database, one session a corner |
 | `make handoff-beam_quad` | The partition's hand-off set in build/handoff/beam_quad: GDS, netlist, abstract, Liberty and SPEF per corner, and the SDC of every mode |
