@@ -48,18 +48,18 @@ Closed at this commit:
 - Two close collisions are served back to back. A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened. A pair whose stronger reply is strongest in another partition (crossed) is offered only after every direct pair and lapses once a pass has reached the weaker reply, a stronger reply takes a weaker one that began before it ahead of one that began inside its window, and every stronger reply is offered its first pair before any is offered a further one (specification, Dispatch rule). Case `two_collisions` in run `collide` passes with two passes and no skip. Case `lobe_collisions` in the same run plays two scenes without noise in which the first stronger reply's lobe opens a slot in the second collision's partition and false starts lie under the second stronger reply, and both collisions get their passes back to back. In case `stop_waiting` the first stronger reply now takes its own weaker reply, and its crossed pair with the second one lapses. Case `second_pair` in the same run has a false start under the first stronger reply, a second direct weaker reply of it, and fails on the RTL of commit 5e846dc, where that false start's pass had the second collision's pass skipped. The workload keeps its 23 messages with 23 passes and 2 skips (runs/biya_adsb_lobe_pairs.rst, runs/biya_adsb_first_pairs.rst).
 - The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth and twentieth runs' placements, whose plain channels are 39.84 um (`make check-biya_adsb`). The keep-out check has not run on a layout at its bound.
 - A false start on a reply's last five bits is no longer taken as a new reply. Where a reply's bits 51 to 55 (107 to 111 of a long reply) read 1, 1, x, 0, 0, its pulses fill the four pulse taps of a start 590 samples after the reply's start (1,150 for a long reply), tested in the vector that slices the last bit. A slot's span now covers starts up to `start + 35 + 10*bits` (`slot_covers` in `rtl/slot_array.v`), four vectors past that vector, so the reply explains those pulses and the start is rejected. Marks still stop with the last bit, and a slot stays busy until its span has ended and its finish packet has left (`rtl/reply_slot.v`). A slot's own bit from two equal half-chip sums now reads one and is low-confidence (`rtl/reply_slicer.v`, and the correlator's prediction of that bit), so chips without energy slice 112 ones, which fail parity, instead of the word of zeros. Case `last_bits` in run `under` plays, without noise, a short reply on beam 10 and a long one on beam 5, and a third short reply on beam 10 that starts while `CTRL.detect_enable` is clear, so that no slot covers the start on its last bits. On the RTL of commit 5e846dc the run queues three format 0 messages of zeros with good parity (times 890, 2,250 and 3,090), and on this RTL none. The reference model now steps the partitions in the top's cycle loop and frees a slot only once its span has ended and its finish packet has left, as the RTL does. A model that freed the slot at its span end parted from the RTL in case `quiet`, where partition 2 put the preamble of vector 2241 into slot 2, whose reply at 1024 had finished at vector 2223 but whose finish packet left only near vector 2317 behind a busy event stream. With the mend, three cases expect other figures: `workload` 22 passes instead of 23 with the same 23 messages, because the start at 4249 in partition 1 lies on the last bits of the long reply at 3098 and opens under it, so it no longer pairs with 4039; `quiet` 4 passes and 9 skips instead of 3 and 12, with the reply at 3600 marked under; and `last_bits` 2 messages instead of 4. No layout of the partition holds this RTL.
-- The quiet test's bound (`2*q < L`, specification, Preamble detection). Case `quiet_edges` in run `lead` plays, without noise, one short reply for each quiet chip of the preamble (1, 3, 5 and 8) whose quiet tap reads 50 at a level of 101, where the test holds by one, and one for each at a level of 100, where it fails by one, and the bench compares every message's time, beam, flags and level with the model's. On a copy of this commit's RTL with line 105 of `rtl/preamble_correlator.v` changed to `{tap30, 1'b1} < {1'b0, level}`, `signoff run signoff/biya_adsb.toml --only lock,design,bench` fails run `lead` alone: the reply of chip 3 arrives from vector 1,001 at level 83 instead of from 1,000 at level 101, and the other eleven runs pass. The partition's sign-off plays the same runs through the top. `make quiet-bound` runs the case on the model with each chip's test changed to `2*q + 1 < L` and to `2*q <= L` in turn, and each of the eight changes alters the messages. `make quiet-bound-bad` runs the same on case `empty_chips`, where no change alters a message, and fails.
+- The quiet test's bound (`2*q < L`, specification, Preamble detection). Case `quiet_edges` in run `lead` plays, without noise, one short reply for each quiet chip of the preamble (1, 3, 5 and 8) whose quiet tap reads 50 at a level of 101, where the test holds by one, and one for each at a level of 100, where it fails by one, and the bench compares every message with the model's, its time within two samples and its beam, flags, level and bits exactly. On a copy of this commit's RTL with line 105 of `rtl/preamble_correlator.v` changed to `{tap30, 1'b1} < {1'b0, level}`, `signoff run signoff/biya_adsb.toml --only lock,design,bench` fails run `lead` alone: the reply of chip 3 arrives from vector 1,001 at level 83 instead of from 1,000 at level 101, and the other eleven runs pass. `signoff run signoff/beam_quad.toml --only lock,design,bench`, which plays the same runs through the top, fails the same run on that copy. `make quiet-bound` runs the case on the model with each chip's test changed to `2*q + 1 < L` and to `2*q <= L` in turn, and each of the eight changes alters the messages; only the chip-3 fault above was applied to the RTL. `make quiet-bound-bad` runs the same on case `empty_chips`, where no change alters a message, and fails. Record: runs/biya_adsb_quiet_edges.rst.
 
 - Specification, interface, review table, reference model and test cases.
 - Full RTL of both levels at full size: four `beam_quad` partitions with three ring banks and a magnitude line each, the hub with the pass engine, the five-step combiner and the signature store, the scheduler with parity repair, the message queue and the AHB-Lite slave. The top's own logic synthesizes to 46,272 cells with buffers and ties aside and 49,644 in all at commit aeb972a, over the size check's ceiling of 42,000 (runs/biya_adsb_cells_units.rst, runs/biya_adsb_scheduler_cells.rst).
-- The testbench: at this commit all twelve top-level runs pass against the reference model, and after each case of the simple kind the bench compares every partition's `SLOT_BUSY` with the model's. The partition's sign-off plays the same runs through the top. At commit 8247073 `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` passes bench, coverage and mutants at both levels. The top reads 99.36% of lines (2,963 of 2,982) and 98.43% of branches (1,256 of 1,276), and catches 27 of 30 mutants and 19 of 20 in control logic, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and the scheduler's load wait, `scheduler.v:1552`. The partition reads 99.46% of lines and 99.29% of branches, and catches 30 of 30 mutants and 19 of 20 in control logic, with survivor `event_output.v:229` (see the survivors item below). Every line of the copy decision by the real reply's two ends in `rtl/scheduler.v` is reached, with both arms of each of its conditions, and the draw placed no mutant in those lines. The `SLOT_BUSY` comparison and case `slot_release` in run `multibeam` answer `reply_slot.v:71`, a slot that forgets a finish packet that left before its span ended, and they fail runs `multibeam` and seven others on a copy of the RTL with that fault in every slot. The top's coverage misses `reply_slot.v:98` and `reply_slot.v:104`, the distance of a slot busy for 4,095 vectors, which the runs reached before commit 8ab004a, and why they no longer do has not been found. The `workload` run passes at two reset alignments (23 of 23 messages, 22 passes and 2 skips at each, `FIGURE pass_cycles 2035`, `FIGURE sample_interval 11`). Before the scheduler paired a marked weaker reply only with a stronger reply that its partition opened, the same run gave the same 23 messages with 41 passes and 21 skips. Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe).
+- The testbench: at this commit all twelve top-level runs pass against the reference model, and after each case of the simple kind the bench compares every partition's `SLOT_BUSY` with the model's. The partition's sign-off plays the same runs through the top. At commit 8253762, whose RTL and bench are this commit's, `make ci` on a fresh clone runs `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` at both levels side by side, and bench, coverage and mutants pass at both. The top reads 99.36% of lines (2,963 of 2,982) and 98.43% of branches (1,256 of 1,276), and catches 27 of 30 mutants and 19 of 20 in control logic, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and the scheduler's load wait, `scheduler.v:1552`, the same as at commit 8247073. The partition reads 99.46% of lines and 99.29% of branches, and catches 29 of 30 mutants and 19 of 20 in control logic, with survivors `reply_slot.v:104`, whose equivalence proof did not end within its minute with both levels side by side (run alone at commit 8247073 it ended in 6 s and the partition read 30 of 30), and `event_output.v:229` (see the survivors item below). Every line of the copy decision by the real reply's two ends in `rtl/scheduler.v` is reached, with both arms of each of its conditions, and the draw placed no mutant in those lines. The `SLOT_BUSY` comparison and case `slot_release` in run `multibeam` answer `reply_slot.v:71`, a slot that forgets a finish packet that left before its span ended, and they fail runs `multibeam` and seven others on a copy of the RTL with that fault in every slot. The top's coverage misses `reply_slot.v:98` and `reply_slot.v:104`, the distance of a slot busy for 4,095 vectors, which the runs reached before commit 8ab004a, and why they no longer do has not been found. The `workload` run passes at two reset alignments (23 of 23 messages, 22 passes and 2 skips at each, `FIGURE pass_cycles 2035`, `FIGURE sample_interval 11`). Before the scheduler paired a marked weaker reply only with a stronger reply that its partition opened, the same run gave the same 23 messages with 41 passes and 21 skips. Sign-off's gatesim passed on the partition's and the top's synthesized and final netlists from three random starts and from all ones on the RTL of the freeze, and was not run again after the second review's RTL changes. The benches test the slot rules, event kinds, sequencer priming, reset clearing, the repair search over every bit position, a reply held back by the event stream for 5,000 vectors, a slot-5 overlap, a full reply table, a second pass over a written-back window, a skipped pass, passes turned off and on again between a pair's finishes, and a weak reply on beam 15 under a strong one on beam 12, each against the model's messages. A reset now clears the bench's expectation of `STATUS.pass_skip`, which an earlier scene's skipped pass had left standing (sign-off's bench check passes with it at commit 33802fe).
 - The scheduler's and the pass engine's cycle timing. The specification (Scheduler timing, Pass timing) now gives every step of the scheduler and the pass engine's read rules to the cycle, and the reference model follows them cycle by cycle (model/scheduler.py, model/pass_engine.py). A per-pass monitor of the workload run found every event header, skip test, pass start and end and message push on the same cycle in the model and the RTL. The RTL is unchanged. A model variant with one vector more of dispatch latency gives 46 passes, and the bench fails on it (runs/biya_adsb_dispatch.rst).
 - The partition from RTL to GDS (run F), signed off: synthesis, the SRAM column with no logic under it, scan flops, 8 chains with lockup latches, clock gates, the clock tree, global route with no overflow, detailed route with no violation, the two-round routed-database ECO on wires scaled to sign-off's corners (flow/common/eco.tcl), fill and GDS. Sign-off ends SIGNOFF PASS in both variants, with every check passing: functional power 30.16 mW and drop 0.04% per rail, shift power 8.44 mW. Its abstract and its slow, typical and fast timing views are written from the routed database, each corner in a session of its own (`make views-beam_quad`), and `make handoff-beam_quad` collects the hand-off set.
 - The top from synthesis to GDS (eighth run, runs/biya_adsb_route8.rst, and from its placement again in the ninth, runs/biya_adsb_route9.rst): the floorplan (partitions in R0, MY, MX and R180, a band sized for its traffic, hub, east region, keep-out, a ring and TopMetal1 columns of 28 um rails, six taps a rail), placement, the clock tree with a line for each test clock that is balanced against the `clk` tree (flow/biya_adsb/test_clocks.tcl), repair after the tree on estimates scaled to sign-off's corners with the test clocks timed in both capture and shift waveforms, repair again on the global route's parasitics, global route with no overflow, detailed route with no violation, fill and GDS with the partition's routed views. On the ninth run's database sign-off passes lock, design, size, placement, structure, antenna, bench, gatesim, coverage, mutants, equivalence, the RTL comparison, grid, parasitics, corners, crossings in every mode, macros, exceptions, sdc, constrained and routing, and power and IR in both variants. The keep-out, chain rules, shift simulation and hold-buffer checks pass on it.
 - The rule for `CTRL.pass_enable` cleared while a pair waits: with passes off a finished stronger reply is freed after its message and a weaker one is decided on its own bits. The specification states it, the model follows the scheduler, and case `passes_off` in the `ahb` run tests it (a model or RTL that holds the pair fails it).
 - The AHB reset's crossing into the main clock. `ahb_hresetn` still resets the AHB slave directly, but the main side's copy is now taken from a two-stage reset synchronizer on `hclk` (`u_rst_ahb`), so the port's paths end in the `hclk` domain and the crossing starts at a register. On the synthesized netlist (OpenSTA, slow corner, ideal clocks, zero wire load, functional SDC) the recovery into `u_rst_xing` went from -2.38 ns (from the port, after its 10 ns input delay) to +7.92 ns against the 8.695 ns crossing bound, and the port's own paths meet recovery with +8.42 ns in the 20 ns `hclk` period. Sign-off's crossings check on that netlist passes the new crossing as a reset, and every functional crossing of the top now has an entry. (runs/biya_adsb_ahb_reset.rst). On the routed top it is timed only within sign-off's slack check, whose worst recovery miss lies on another reset (`u_rst_main`).
 - The project's own checks, each seen to fail on its bad input in tests/cases/: floorplan checks at both levels, chain definitions and chain rules, the scan shift simulation with the five staggered clocks, the hold-buffer area, the four-state reset simulation (in CI), the equivalence proofs of the retimed repair search and event counter (in CI), the clock skew and insertion delay, the keep-out on the top's GDS and flat timing across the levels in every mode and corner. The clock-tree and flat-timing checks fail on the routed top (below).
-- `.ci/run` passes on a fresh clone of commit 64dad40, which holds the scheduler's timing change, the equivalence proofs and the top's two ECO rounds, with an empty HOME, in 29 minutes 28 seconds at low priority while a detailed routing run (8 threads) and routed ECO rounds (4 threads) shared the machine (16 minutes alone on d968fb4, within its 20-minute aim; this run is over it because of the load beside it). It runs sign-off's bench, coverage and mutants checks at both levels, the early checks of both levels (the top's early run keeps its one open exception row), the reset simulation and its bad case, the equivalence proofs and their bad case (the repair search's proof took 213 s), and the partition's floorplan check. Later commits change only the README, the run records and the pending list.
+- `.ci/run` passes on a fresh clone of commit 8253762, whose files are this commit's except the README, with an empty HOME, in 48 minutes on this machine, where sign-off's benches ran about half as fast as at commit 8247073 (29 minutes 28 seconds at commit 64dad40 beside a routing run, 16 minutes alone at d968fb4, against a 20-minute aim, which this run misses). It runs sign-off's bench, coverage and mutants checks at both levels, the early checks of both levels (the top's early run keeps its one open exception row), the reset simulation and its bad case, the equivalence proofs and their bad case, and the partition's floorplan check.
 - Finding S4, a format bit spoiled by a stronger reply that ended a slot after bit 55: a slot marked under, or overlapped before its fifth bit, slices 112 bits, the scheduler keeps the length that a pass re-decodes from bit 0, and a slot's span ends with its last bit. Case `format` in run `under` passes against the model. Its B now arrives long, but still fails parity from four bits that A's estimate spoils (S2), and the rule costs three workload replies, 20 of 52 against 23. On S4 alone the workload run expected 21 messages, 43 passes and 17 skips. With S5 and S6 merged it expects 23, with 41 passes and 21 skips, and `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11` as before. The partition's flow synthesis grows from 16,760 to 16,988 cells, and its paths between flops keep 3.42 ns of slack at the slow corner without wires. Sign-off's coverage and mutants checks pass at both levels (partition 30 of 30 and 20 of 20, top 26 of 30 and 17 of 20). Of the top's three new survivors, `reply_slot.v:119` is caught by the reworked case `full_slots` in a rerun of its own run, and `slot_array.v:116` and `scheduler.v:975` (now line 1044) are caught by a second scene of `full_slots` and by case `split_finish` in run `collide` (runs/s4_format_length.rst, runs/biya_adsb_mutant_tests.rst).
 - S6, a workload message lost at other reset alignments: a reply is now checked when it finishes, also while a pass for it runs, so the under reply at vector 4519 is no longer dropped after later passes rewrite its bits. The model queues the same 25 workload messages with the scheduler 0 to 13 cycles ahead of vector 0 (`make model` prints 7, 8 and 9), and run `workload` plays the workload at 8 and 9 cycles, each with 25 of 25 messages, 46 passes and 18 skips before S4 was merged, and 23 of 23 with 41 passes and 21 skips after it, `FIGURE pass_cycles 2023` and `FIGURE sample_interval 11`. The RTL at the freeze lost the message at 9 cycles. The scheduler loses one condition: the top reads 44,224 cells at synthesis against 44,071 at the freeze, which is ABC's variation (the unchanged combiner grew by 97), and the scheduler's state register keeps +5.93 ns of setup slack on the synthesized netlist without wires at the slow corner. Gate-level runs were not repeated (runs/biya_adsb_lost_message.rst).
 - S7, `CTRL.pass_enable` cleared while pairs wait for the engine: the specification now frees the waiting stronger reply at the scheduler's next visit, the model already did, and case `stop_waiting` in run `ahb` tests it against the model, passing on the RTL at the freeze and after S6 (runs/biya_adsb_pass_enable_wait.rst).
@@ -81,7 +81,7 @@ Open, each with its cause:
 - The top's size check fails: 46,272 cells of its own (buffers and ties aside) against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
 - The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree. Those seed trials were made with a model that freed a slot at its last sliced bit, before the model followed the RTL's release of a slot when its finish packet's last word is taken (`release_slot` in rtl/event_output.v), and they have not been repeated. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
 
-- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit 8247073, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and `scheduler.v:1552`, which are the ones below at their lines of this RTL, the partition 30 of 30 and 19 of 20 with survivor `event_output.v:229`). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:104` (`reply_slot.v:95` before the span mend, slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, proves it equivalent in about 6 s at commit 8247073 when the partition's check runs alone. With both levels' checks side by side on four cores the proof did not end within its minute, and the mutant stood as a survivor (29 of 30). The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6). At commit 44a60d4, with every mend of this RTL, `signoff run signoff/biya_adsb.toml --only lock,design,bench,coverage,mutants` passes bench (21 of 21), coverage and mutants with five survivors at the top: `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57`, the scheduler's load wait (`scheduler.v:1416`) and `scheduler.v:1236`, the `S_FIND_END` arm of the logic of `work_overlapped`, which is new with the shifted-copy and pairing rules. At commit 8247073 that arm (now `scheduler.v:1363`) is caught by run `workload`.
+- Mutants that survive sign-off's draw (the check passes at both levels with them: the top 27 of 30 and 19 of 20 in control logic at commit 8247073, with survivors `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57` and `scheduler.v:1552`, which are the ones below at their lines of this RTL, the partition 30 of 30 and 19 of 20 with survivor `event_output.v:229` when run alone; at commit 8253762, side by side in `make ci`, the top reads the same and the partition 29 of 30 with `reply_slot.v:104` also standing). A new slot scene in the `multibeam` run kills the partition's `reply_slot.v:74` survivor. Run `partition` of the partition bench tests preambles at a `NOISE` minimum of 0x20, whose bit 3 is clear, and catches `noise_floor.v:34` (that bit stuck at 1). The partition's `reply_slot.v:104` (`reply_slot.v:95` before the span mend, slot 5's distance read as 4,079 instead of 4,095 once 4,096 vectors have passed) changes no output, because every reader of a slot's distance compares it with values below 1,360. Sign-off's proof, which has about a minute, proves it equivalent in about 6 s at commit 8247073 when the partition's check runs alone. With both levels' checks side by side on four cores the proof did not end within its minute, and the mutant stood as a survivor (29 of 30). The top's `slot_array.v:116` (slot 4 of partition 2 never marked overlapped) and `scheduler.v:1044` (`S_FIND_END` taken as matched for the entry's bits flag, line 975 before S5) are caught now, by a second scene of case `full_slots` in run `multibeam` and by the new case `split_finish` in run `collide`, in which a pass merges into B between the finishes of its two partitions (runs/biya_adsb_mutant_tests.rst). Five others were applied by hand to a copy of the RTL and compared with the original at every top output over all twelve runs, with no difference: `noise_floor.v:56` (an update flag that is never reset writes a zero that floor 0 already holds), `window_port.v:57` (idle reads of bank 1 that no output uses), `scheduler.v:957` (an index that is read only with its found flag), `scheduler.v:1118` (the merge always holds the next word before the scheduler waits for it) and the partition's `event_output.v:229` (the word counter's top bit is set only on the last word). The argument for `scheduler.v:1118` is now a check in every run of the bench's probe build, which is still a check over runs and not a proof, and `pass_sequencer.v:101` (the bank digit of time bits 23:22) is tested there by run `lead` with the time base preset to 0xC00000 (S8). Both stay survivors of sign-off's own draw, whose builds cannot reach inside the design. The pass counts of the workload depended on where the table sweep stands when the first events arrive (46 or 47 passes over the alignments before S4 was merged, 41 at alignments 7 to 9 after it), and its messages no longer do (S6). At commit 44a60d4, with every mend of this RTL, `signoff run signoff/biya_adsb.toml --only lock,design,bench,coverage,mutants` passes bench (21 of 21), coverage and mutants with five survivors at the top: `noise_floor.v:70`, `pass_sequencer.v:101`, `window_port.v:57`, the scheduler's load wait (`scheduler.v:1416`) and `scheduler.v:1236`, the `S_FIND_END` arm of the logic of `work_overlapped`, which is new with the shifted-copy and pairing rules. At commit 8247073 that arm (now `scheduler.v:1363`) is caught by run `workload`.
 - Clearing `CTRL.pass_enable` and setting it again before the scheduler's next visit to a waiting stronger reply is defined (its pairs are served) but not played at the bench, whose AHB write cannot aim at that cycle (S7). Clearing it while a pass runs is tested by case `stop_in_pass` in the `ahb` run: the running pass finishes, the next pair gets no pass, and `PASSES` follows the model after each write. The beam-15 collision scene of an earlier bench experiment is settled: the model gives the same wrong bits as the RTL, because the weaker reply has no signal on the stronger reply's beam, so the stronger reply's estimate there is the weaker reply's own samples (a limit of the specified method).
 - The partition's clock tree misses the skew goal on run I: 0.719 ns against 0.435 ns, between `u_magnitude.history[17]` (1.421 ns) and `u_window_port.win_rd_data[1]` (2.140 ns), and it meets the insertion-delay goal of 2.17 ns. The tree stage now hangs the SRAMs on register leaves, places buffers every 200 um and splits clock nets over the fanout limit, which on run H's placement met both goals at the tree stage (skew 0.419 ns, runs/beam_quad_clock_tree.rst). Routed, the skew comes out about 0.3 ns wider than that estimate, and the cause has not been traced (runs/beam_quad_route_i.rst).
 - Weaker replies under a stronger one (review finding R1) are not found, in the model or the RTL. The noise floor follows the stronger reply, the level averages the weaker reply's free pulse with three of the stronger one's, and the scheduler learns that a reply is under only from its finish event. Model trials with a floor and a level that leave the stronger reply out found the long pair of run `under` but lost more replies than they gained (70 of 111 against 71, 68 workload skips against 18), and none was built (runs/r1_under_floor.rst). `make model` decodes 123 of 168 required replies over the 19 cases at commit ea34e2b, after the second review's changes and their new cases. Before them it decoded 71 of 111 over 16 cases (the earlier figure of 66 of 106 left out case `stop_in_pass`), and 73 of 115 with case `format` before the S4 rule (runs/model_cases.rst defines a required reply).
