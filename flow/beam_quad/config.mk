@@ -94,6 +94,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # the tree (pre_cts.tcl, post_cts.tcl).
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# A register more than 200 um from its clock net's driver gets a buffer near
+# it, shared with the net's other far registers within 150 um
+# (clock_long_leaves.tcl).
+export CLOCK_LEAF_REACH_UM = 200
+export CLOCK_LEAF_GROUP_UM = 150
+export CLOCK_LEAF_CELL = sg13g2_buf_8
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

@@ -60,6 +60,11 @@ foreach net [$block getNets] {
 }
 puts "Clock fanout: $split_buffers buffers added"
 
+# Buffer the registers that lie far from their clock driver
+# This comes ahead of the SRAM pins' moves below, since insert_buffer stops
+# with EST-0104 once a net has been changed through odb.
+source [file join [file dirname [file normalize [info script]]] .. common clock_long_leaves.tcl]
+
 # Hang each SRAM clock pin on the nearest register leaf
 # A leaf net of the register tree takes the pin if it has fewer than 8 loads,
 # the Liberty fanout limit. The SRAM is then clocked with the registers beside

@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_clock_fanout.tcl]
 
 # Buffer the registers that lie far from their clock driver
-source [file join [file dirname [info script]] clock_long_leaves.tcl]
+source [file join [file dirname [info script]] .. common clock_long_leaves.tcl]
 
 # Give the test clocks their lines, delay the partitions' clock pins to the
 # top's registers, then repair

@@ -12,6 +12,9 @@
 # CLOCK_LEAF_GROUP_UM of the group's first, and each group gets a
 # CLOCK_LEAF_CELL at its centre, so that the long wire ends at a buffer's input
 # and the registers' clock pins are driven over short wires.
+# The partition's tree does the same: the read-data gate of its window port
+# drove u_window_port.win_rd_data[1] from a leaf buffer 628 um away, and
+# sign-off read 193.67 ps of clock slew at that pin at the typical corner.
 set leaf_dbu [$block getDbUnitsPerMicron]
 set leaf_reach [expr {$::env(CLOCK_LEAF_REACH_UM) * $leaf_dbu}]
 set leaf_group [expr {$::env(CLOCK_LEAF_GROUP_UM) * $leaf_dbu}]
