@@ -1227,6 +1227,57 @@ def case_aligned_replies(seed=6):
     write_case("aligned_replies", 1800, replies, rng, "replies of one partition five bits apart")
 
 
+# Scenes of case copy_alone, each drawn from its own seed, their spacing, and the seed of case copy_apart
+COPY_ALONE_SEEDS = (12, 17)
+COPY_ALONE_SPACING = 1900
+COPY_APART_SEED = 7314
+
+
+def copy_alone_scene(rng, base):
+    # Play a short format 11 A on all 16 beams at 60 LSB within 40%, and a long format 17 B whose
+    # last bit is zero at 30 LSB within 40%, 610 samples into A. A's pulses lie in B's quiet taps.
+    # A false start one bit before B takes B's first and third pulses, and its bits are a tie
+    # and then B's bits 0 to 110, a codeword once the repair inverts the tie.
+    a = Reply(reply_bits(rng, False), base, 60 * rng.uniform(0.6, 1.4, BEAMS) * np.exp(1j * rng.uniform(0, 2 * np.pi, BEAMS)),
+              0.0, 0.0, "A")
+    while True:
+        bits = reply_bits(rng, True)
+        if bits[-1] == 0:
+            break
+    gains = 30 * rng.uniform(0.6, 1.4, BEAMS) * np.exp(1j * rng.uniform(0, 2 * np.pi, BEAMS))
+    b = Reply(bits, base + 610, gains, 0.0, 0.0, "B")
+    b.required = 0
+    b.note = "A's pulses lie in its quiet taps"
+    return [a, b]
+
+
+def case_copy_alone():
+    # Without noise, with THRESH 0x18 and NOISE 0x100F, scenes of a false start one bit before a
+    # reply that has no slot
+    replies = []
+    for place, seed in enumerate(COPY_ALONE_SEEDS):
+        replies += copy_alone_scene(np.random.default_rng(seed), 300 + COPY_ALONE_SPACING * place)
+    rng = np.random.default_rng(COPY_ALONE_SEEDS[0])
+    write_case("copy_alone", 300 + COPY_ALONE_SPACING * len(COPY_ALONE_SEEDS), replies, rng,
+               "false starts one bit before a reply that has no slot, without noise", noise_sigma=0.0)
+
+
+def case_copy_apart(seed=COPY_APART_SEED):
+    # Without noise and with the default registers, four short format 11 replies alone on one beam
+    # each, alternately in partitions 1 and 2. The third starts 52 samples after the first, five
+    # bits within two samples, and lies under it.
+    rng = np.random.default_rng(seed)
+    plan = ((0, 4, 30), (27, 9, 35), (52, 6, 45), (80, 10, 40))
+    replies = []
+    for delay, beam, amplitude in plan:
+        name = "R%d" % (len(replies) + 1)
+        replies.append(lone_reply(rng, reply_bits(rng, False), 300 + delay, beam, amplitude, name))
+    replies[2].under = 1
+    replies[3].under = 1
+    write_case("copy_apart", 1800, replies, rng, "two replies of one partition five bits apart, without noise",
+               noise_sigma=0.0)
+
+
 def last_bits_reply(rng, long, start, beam, amplitude, name):
     # Draw bits whose last five read 1,1,1,0,0. A start on bit -5 then holds all four pulse taps
     # on the reply's own last bits, and without noise also passes the quiet test.
@@ -1322,7 +1373,7 @@ def main():
                   case_second_pair,
                   case_message_rules, case_false_start, case_false_start_after, case_empty_chips,
                   case_empty_chips_quiet, case_copy_above, case_aligned_replies, case_last_bits, case_copy_after,
-                  case_slot_release, case_quiet_edges):
+                  case_slot_release, case_quiet_edges, case_copy_alone, case_copy_apart):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

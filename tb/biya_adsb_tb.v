@@ -2454,6 +2454,37 @@ module biya_adsb_tb;
         note($sformatf("%s: %0d messages with good parity that no reply sent", where, copies));
     endtask
 
+    // Fail a required reply of the case file that no message with good parity carries
+    task automatic check_required(input integer first, input string where);
+        reg [255:0] line;
+        bit         seen;
+        integer     missing;
+        integer     delta;
+        integer     e;
+        integer     g;
+        missing = 0;
+        for (e = 0; e < exp_count; e = e + 1) begin
+            line = expected(e);
+            if (line[215] !== 1'b1) begin
+                continue;
+            end
+            checks = checks + 1;
+            seen = 1'b0;
+            for (g = first; g < got_count && g < MAX_MESSAGES; g = g + 1) begin
+                delta = $signed(got_word0[g][63:32]) - $signed(line[255:224] + time_base);
+                if (got_word0[g][18] === 1'b1 && got_bits(g) == line[111:0] && delta >= -2 && delta <= 2) begin
+                    seen = 1'b1;
+                end
+            end
+            if (!seen) begin
+                missing = missing + 1;
+                fail($sformatf("%s: required reply at time %0d beam %0d was not received: bits %028h", where,
+                               line[255:224] + time_base, line[223:220], line[111:0]));
+            end
+        end
+        note($sformatf("%s: %0d required replies not received", where, missing));
+    endtask
+
     // Preset the time base in the probe build alone, since the netlist and mutant builds
     // of sign-off have no hierarchy to reach into
     task automatic preset_time_base;
@@ -2793,6 +2824,20 @@ module biya_adsb_tb;
         run_case_simple("slot_release", 0);
         check_sticky("after slot_release", 1'b1);
         slot_scenes;
+
+        // Start again from reset for false starts one bit before a reply that has no slot, without noise,
+        // where every message with good parity must be a sent reply
+        start_functional(60.0);
+        run_case_simple("copy_alone", 1);
+        check_sent_only(first_got, "copy_alone");
+        check_required(first_got, "copy_alone");
+        check_sticky("after copy_alone", 1'b1);
+
+        // Start again from reset for two replies of one partition five bits apart, both with good parity
+        start_functional(60.0);
+        run_case_simple("copy_apart", 0);
+        check_required(first_got, "copy_apart");
+        check_sticky("end of run", 1'b1);
     endtask
 
     // Play case full_slots and watch partition 2 fill all six slots
