@@ -142,7 +142,7 @@ Word 1 holds message bits 0 to 63, bit 0 (the first bit on air, the most signifi
 
 Messages leave in the order in which they were queued. The queue holds 256 words. A message that finds fewer than three free words is dropped whole, ``MSG_DROPS`` is incremented and ``STATUS.msg_drop`` is set. A message is never split. With ``msg_ready`` held low the queue fills and every later message is dropped until it drains.
 
-Only messages with ``parity_ok`` set are queued, unless ``CTRL.keep_failed`` is set. A reply found under a stronger one is queued only with good parity, from its own bits or from a collision pass, whatever ``keep_failed`` says. A reply that the scheduler takes as the shifted copy of a reply one to five bits away in its partition is never queued, and a reply whose partner in that sense has not finished is queued no earlier than the partner's finish (Biya-ADSB specification, Messages).
+Only messages with ``parity_ok`` set are queued, unless ``CTRL.keep_failed`` is set. A reply found under a stronger one is queued only with good parity, from its own bits or from a collision pass, whatever ``keep_failed`` says. A reply that the scheduler takes as the shifted copy of a reply one to five bits away in its partition is never queued. A reply is taken as such a copy when its parity passes only by inverting low-confidence bits at its start or its end, where a copy reads empty chips, or when its bits agree with its partner's and the copy decision names it. A reply whose own bits pass is never taken as the copy of a partner whose compared bits differ from its own. A reply whose partner in that sense has not finished is queued no earlier than the partner's finish (Biya-ADSB specification, Messages).
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~

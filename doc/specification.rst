@@ -244,7 +244,13 @@ A table entry is freed once its message is queued or dropped and no pass still n
 
 Two entries whose beams lie in one partition and whose starts are one to five whole bits apart, within two samples (10k-2 to 10k+2 samples for k = 1 to 5, either way), are partners. Their slots slice the same chips. Where one of them is a false start, its bits are therefore the other's shifted by k bits, and where the bits shifted out are zero the result is a codeword. For example, a format 11 reply with code 0 whose last bit is zero reads as format 5 one bit late.
 
-An open event links its entry to the busy entry of the highest level among those of its partition that lie whole bits from it. Each of those entries that has no partner yet is linked back to the event's entry. An entry keeps its first partner. At a check of an entry into which no pass has merged, its bits 8 to 47 are compared with the partner's bits shifted by k, provided the partner is busy, has finished and has had no pass merged. A bit position counts when both bits are high-confidence. The two entries are taken as one reply when at least 16 positions count and at most a quarter of those differ, because two slots 2 samples apart on different beams slice a few chips differently. Each link and each mark of another entry takes a read and a write of that entry (2 cycles) after the event's or the check's own table write. The partner's bits are read in the idle bit cycles of the check, which takes no more cycles.
+A copy is found from its own bits first, so that it is found also when the real reply has no entry, for example where a stronger reply's pulses lie in the real reply's quiet taps. A copy that starts k bits early reads its first k bits from the real reply's quiet preamble chips, and one that starts k bits late reads its last k bits after the real reply's end. Where no other reply's chips lie there, those chips are empty, so the bits tie and read as low-confidence ones (Slicing and confidence). The copy's bits are a codeword only where those bits read zero, and for a late copy only where the real reply's first k bits are zero as well, so a copy passes parity only by inverting some of its empty bits. A check into which no pass has merged therefore takes its entry as the copy when every bit that the check inverts lies among the entry's first five bits, or every one among its last five, and every bit from that end up to the inverted bit farthest from it is low-confidence. The inverted bits are those of the repair. For format 11 without a repair they are the bits that a nonzero remainder marks (remainder bit j marks the reply's bit n-1-j, with n = 56 or 112), because a late copy of a reply of format 0 to 7 can read as format 11 with its empty last bits as the code. For example, a false start one bit before a long reply whose last bit is zero reads a tie and then the reply's bits 0 to 110, and the repair of bit 0 makes that a codeword. Note that where a stronger reply's pulses cover those chips, the copy reads them as high-confidence bits, and only its partner can show it as a copy.
+
+An open event links its entry to the busy entry of the highest level among those of its partition that lie whole bits from it. Each of those entries that has no partner yet is linked back to the event's entry. An entry keeps its first partner. At a check of an entry into which no pass has merged, its bits 8 to 47 are compared with the partner's bits shifted by k, provided the partner is busy, has finished and has had no pass merged. A bit position counts when both bits are high-confidence. The two entries are taken as one reply when at least 16 positions count and at most a quarter of those differ, because two slots 2 samples apart on different beams slice a few chips differently under a stronger reply.
+
+A half chip's sum in a slot that starts up to two samples off a reply's chips holds at least three samples of the intended chip and at most two of its neighbour. The reply's own pulse therefore gives the larger sum in both slots of a pair, and the two slots slice every bit of the reply alike. A counted position differs only where noise or another reply's chips in the samples that the two windows do not share tip one slot's bit. A copy passes its check only through its empty bits, which the test above finds, unless noise has read them as zeros, and its other bits then agree with the real reply's. An entry whose own bits pass its check (after repair) is therefore never taken as the copy when a counted position differs. Where the decision below names such an entry, its partner is the copy if the partner's own bits failed its check, and the pair has no copy if they passed. With no counted position differing, the decision stands. The copy is decided once the repair search has ended, in the cycles of its wait.
+
+Each link and each mark of another entry takes a read and a write of that entry (2 cycles) after the event's or the check's own table write. The partner's bits are read in the idle bit cycles of the check, which takes no more cycles.
 
 Of such a pair, one entry is the real reply and the other its copy. Both slots slice the same chips k bits apart, so their bits agree wherever both lie on the real reply, and only the chips at its two ends tell the entries apart. When the earlier entry is real, the later entry's last k bits lie after the real reply's end. When the later entry is real, the earlier entry's first k bits lie on its preamble, and its bit k-1 on the preamble's last two chips, which are quiet. An empty chip pair slices as a low-confidence bit. Under a stronger reply a chip pair that holds only the stronger reply's chips slices as a high-confidence bit, and a low-confidence bit there shows the weaker reply's own chips against the stronger one's. The check keeps the confidence of each entry's bits 55, 56 to 59 and 111 and of the earlier entry's bit k-1, and decides as follows when both entries sliced 112 bits.
 

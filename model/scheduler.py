@@ -18,6 +18,9 @@ COMPARED_FIRST = 8
 COMPARED_END = 48
 COMPARED_SURE = 16
 
+# Bits at each end of a reply on which a copy one to five bits away reads empty chips
+END_BITS = 5
+
 SOURCE_ZERO = 0
 SOURCE_CODE = 1
 SOURCE_ADDRESS = 2
@@ -268,6 +271,7 @@ class Scheduler:
         self.aligned_mask = 0
         self.align_source = 0
         self.copy_pending = None
+        self.pair = None
         self.partner_waits = False
         self.best = None
         self.best_lead = False
@@ -353,7 +357,7 @@ class Scheduler:
         source = SOURCE_ZERO
         if good and rest != 0:
             source = SOURCE_ADDRESS if kind in ADDRESS_FORMATS else SOURCE_CODE
-        return {"good": good, "flips": flips, "low": sum(conf), "cycles": cycles, "source": source,
+        return {"good": good, "flips": flips, "rest": rest, "low": sum(conf), "cycles": cycles, "source": source,
                 "confirms": good and kind in CONFIRM_FORMATS}
 
     # one cycle
@@ -732,6 +736,7 @@ class Scheduler:
             self.counter += 1
 
         elif state == "emit_start":
+            self.decide_copy()
             if work.shifted:
                 self.check = dict(self.check, good=False, flips=[], source=SOURCE_ZERO, confirms=False)
             good = self.check["good"]
@@ -843,6 +848,7 @@ class Scheduler:
     def compare_partner(self):
         # Compare bits 8 to 47 with the partner's bits shifted by the whole bits between their starts
         work = self.work
+        self.pair = None
         self.partner_waits = self.partner_pending(work)
         if work.partner is None or work.shifted or work.b_passed:
             return
@@ -872,6 +878,49 @@ class Scheduler:
             work_is_copy = offset > 0
         else:
             work_is_copy = work.level < other.level
+        self.pair = (work_is_copy, differing)
+
+    def end_copy(self):
+        # Return True when the check passes only by inverting bits at one end of the entry, all of
+        # them low-confidence from that end on, as a copy's bits on empty chips read
+        check = self.check
+        if not check["good"]:
+            return False
+        length = 112 if self.work.long else 56
+        low = self.store_conf[self.work_index]
+        inverted = list(check["flips"])
+        if not inverted and check["source"] == SOURCE_CODE:
+            inverted = [length - 1 - j for j in range(7) if (check["rest"] >> j) & 1]
+        if not inverted:
+            return False
+        if max(inverted) < END_BITS:
+            return all(low[:max(inverted) + 1])
+        if min(inverted) >= length - END_BITS:
+            return all(low[min(inverted):length])
+        return False
+
+    def decide_copy(self):
+        # Take the entry or its partner as the shifted copy once the repair has ended. An entry whose
+        # own bits pass is never the copy when a compared position differs, because two slots of one
+        # reply slice every bit alike.
+        work = self.work
+        pair = self.pair
+        self.pair = None
+        if work.shifted or work.b_passed:
+            return
+        if self.end_copy():
+            work.shifted = True
+            return
+        if pair is None or self.table[work.partner].shifted:
+            return
+        work_is_copy, differing = pair
+        if differing:
+            work_sound = self.check["good"]
+            partner_sound = self.table[work.partner].pok
+            if work_sound and partner_sound:
+                return
+            if work_sound != partner_sound:
+                work_is_copy = partner_sound
         if work_is_copy:
             work.shifted = True
         else:

@@ -253,6 +253,10 @@ module scheduler (
     reg        partner_end_low;
     reg [2:0]  head_bit;
     reg        head_low;
+    reg [4:0]  own_head_low;
+    reg [4:0]  own_tail_low;
+    reg        copy_now;
+    reg        mark_partner;
     reg        pair_short;
     reg        pair_two_short;
     reg        final_check;
@@ -341,6 +345,20 @@ module scheduler (
     wire        pair_decided;
     wire        earlier_real;
     wire        work_is_copy;
+    wire [7:0]  head_run;
+    wire [7:0]  tail_run;
+    wire [6:0]  tail_first;
+    wire        first_at_head;
+    wire        second_at_head;
+    wire        first_at_tail;
+    wire        second_at_tail;
+    wire        flips_at_end;
+    wire        code_at_end;
+    wire        end_copy;
+    wire        pair_on;
+    wire        compare_agree;
+    wire        work_copy_pair;
+    wire        partner_copy_pair;
     wire        shifted_copy;
     wire        check_good;
     wire        late_other;
@@ -757,6 +775,8 @@ module scheduler (
             own_past_low <= 1'b0;
             own_past_empty <= 1'b0;
             own_end_low <= 1'b0;
+            own_head_low <= 5'd0;
+            own_tail_low <= 5'd0;
             partner_last_sure <= 1'b0;
             partner_past_low <= 1'b0;
             partner_past_empty <= 1'b0;
@@ -789,6 +809,14 @@ module scheduler (
             end
             if ((state == S_CHECK_SHIFT) && (step == 4'd13)) begin
                 own_end_low <= store_out_conf[7];
+            end
+
+            // Keep the flags of the first five bits and of the last five, last bit first
+            if ((state == S_CHECK_SHIFT) && (step == 4'd0)) begin
+                own_head_low <= store_out_conf[4:0];
+            end
+            if ((state == S_CHECK_SHIFT) && (step == (work_long ? 4'd13 : 4'd6))) begin
+                own_tail_low <= {store_out_conf[3], store_out_conf[4], store_out_conf[5], store_out_conf[6], store_out_conf[7]};
             end
             if (partner_turn && (step == 4'd6)) begin
                 partner_last_sure <= !store_out_conf[7];
@@ -866,6 +894,31 @@ module scheduler (
                           (work_under != probe_under) ? work_under :
                           (work_under || (work_level == probe_level)) ? partner_later :
                           (work_level < probe_level);
+
+    // A copy's bits on empty chips read low-confidence from its first or its last bit on. It passes
+    // only by inverting some of them, by the repair or, for format 11, as the code of its remainder.
+    assign head_run = {3'd0, own_head_low & {&own_head_low[3:0], &own_head_low[2:0], &own_head_low[1:0], own_head_low[0], 1'b1}};
+    assign tail_run = {3'd0, own_tail_low & {&own_tail_low[3:0], &own_tail_low[2:0], &own_tail_low[1:0], own_tail_low[0], 1'b1}};
+
+    // Bits 51 to 55 and 107 to 111 lie 7 minus their low three bits from the end
+    assign tail_first = work_long ? 7'd107 : 7'd51;
+    assign first_at_head = (repair_first < 7'd5) && head_run[repair_first[2:0]];
+    assign second_at_head = (repair_second < 7'd5) && head_run[repair_second[2:0]];
+    assign first_at_tail = (repair_first >= tail_first) && tail_run[~repair_first[2:0]];
+    assign second_at_tail = (repair_second >= tail_first) && tail_run[~repair_second[2:0]];
+    assign flips_at_end = repair_found && (repair_flips != 2'd0)
+                       && ((first_at_head && ((repair_flips == 2'd1) || second_at_head))
+                           || (first_at_tail && ((repair_flips == 2'd1) || second_at_tail)));
+    assign code_at_end = remainder_passes && code_format && (remainder[6:0] != 7'd0) && (remainder[6:5] == 2'd0)
+                      && ((remainder[4:0] & ~tail_run[4:0]) == 5'd0);
+    assign end_copy = !work_shifted && !work_b_passed && (flips_at_end || code_at_end);
+
+    // Two slots of one reply slice every bit alike, so an entry whose own bits pass is not the copy
+    // when a compared position differs. The other entry is then the copy if its bits failed.
+    assign pair_on = copy_found && !probe[F_SHIFTED];
+    assign compare_agree = (compare_differs == 6'd0);
+    assign work_copy_pair = pair_on && (compare_agree ? work_is_copy : (!parity_good && (probe_pok || work_is_copy)));
+    assign partner_copy_pair = pair_on && (compare_agree ? !work_is_copy : (!probe_pok && (parity_good || !work_is_copy)));
 
     // Parity check and repair
     assign reply_length = work_long ? 7'd112 : 7'd56;
@@ -967,7 +1020,7 @@ module scheduler (
         .address    (confirm_address)
     );
 
-    assign shifted_copy = work_shifted;
+    assign shifted_copy = work_shifted || copy_now;
     assign check_good = parity_good && !shifted_copy;
 
     // Queue at its finish a reply that needs no pass, and an under reply whose own bits pass
@@ -1229,6 +1282,8 @@ module scheduler (
             align_source <= 4'd0;
             copy_pending <= 1'b0;
             copy_index <= 4'd0;
+            copy_now <= 1'b0;
+            mark_partner <= 1'b0;
             partner_waits <= 1'b0;
             partner_turn <= 1'b0;
             compare_on <= 1'b0;
@@ -1626,24 +1681,27 @@ module scheduler (
                 end
 
                 S_REPAIR_START: begin
-                    compare_on <= 1'b0;
-                    if (copy_found && work_is_copy) begin
-                        work_shifted <= 1'b1;
-                    end
-                    if (copy_found && !work_is_copy) begin
-                        copy_pending <= 1'b1;
-                        copy_index <= work_partner;
-                    end
                     state <= S_REPAIR_WAIT;
                 end
 
                 S_REPAIR_WAIT: begin
+                    // Decide the copy from the repair's result, which is final in the last cycle
+                    copy_now <= end_copy || work_copy_pair;
+                    mark_partner <= !end_copy && partner_copy_pair;
                     if (!repair_busy) begin
                         state <= S_EMIT_START;
                     end
                 end
 
                 S_EMIT_START: begin
+                    compare_on <= 1'b0;
+                    if (copy_now) begin
+                        work_shifted <= 1'b1;
+                    end
+                    if (mark_partner) begin
+                        copy_pending <= 1'b1;
+                        copy_index <= work_partner;
+                    end
                     // Decide the message, and leave the bits of a reply that will be checked again unrepaired
                     work_pok <= check_good;
                     if (final_check) begin

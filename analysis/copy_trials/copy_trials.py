@@ -83,31 +83,33 @@ def run(kind, seed, scenes, folder):
     make_cases.CASE_DIR = folder
     make_cases.write_case("trial", SPACING * scenes, replies, rng, "copy trial", noise_sigma=0.0)
     decisions = []
-    compare = scheduler.Scheduler.compare_partner
+    decide = scheduler.Scheduler.decide_copy
 
+    # Log each copy with the entry taken as real, which is none for a copy found by its own bits
     def logged(self):
         work = self.work
         shifted = work.shifted
         pending = self.copy_pending
-        compare(self)
+        decide(self)
+        partner = self.table[work.partner].start if work.partner is not None else None
         if work.shifted and not shifted:
-            decisions.append((self.table[work.partner].start, work.start))
+            decisions.append((partner, work.start))
         elif self.copy_pending is not None and pending is None:
-            decisions.append((work.start, self.table[work.partner].start))
+            decisions.append((work.start, partner))
 
-    scheduler.Scheduler.compare_partner = logged
+    scheduler.Scheduler.decide_copy = logged
     try:
         config = biya_model.Config()
         config.write(0x2004, 0x18)
         config.write(0x2010, 0x100F)
         biya_model.run_model(os.path.join(folder, "trial.vec"), config)
     finally:
-        scheduler.Scheduler.compare_partner = compare
+        scheduler.Scheduler.decide_copy = decide
     starts = [r.start for r in replies if r.name == "R"]
     right = 0
     wrong = 0
     for real, copy in decisions:
-        real_is_r = any(abs(real - s) <= 2 for s in starts)
+        real_is_r = real is not None and any(abs(real - s) <= 2 for s in starts)
         copy_is_r = any(abs(copy - s) <= 2 for s in starts)
         if real_is_r and not copy_is_r:
             right += 1
