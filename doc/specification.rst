@@ -248,7 +248,7 @@ A copy is found from its own bits first, so that it is found also when the real 
 
 An open event links its entry to the busy entry of the highest level among those of its partition that lie whole bits from it. Each of those entries that has no partner yet is linked back to the event's entry. An entry keeps its first partner. At a check of an entry into which no pass has merged, its bits 8 to 47 are compared with the partner's bits shifted by k, provided the partner is busy, has finished and has had no pass merged. A bit position counts when both bits are high-confidence. The two entries are taken as one reply when at least 16 positions count and at most a quarter of those differ, because two slots 2 samples apart on different beams slice a few chips differently under a stronger reply.
 
-A half chip's sum in a slot that starts up to two samples off a reply's chips holds at least three samples of the intended chip and at most two of its neighbour. The reply's own pulse therefore gives the larger sum in both slots of a pair, and the two slots slice every bit of the reply alike. A counted position differs only where noise or another reply's chips in the samples that the two windows do not share tip one slot's bit. A copy passes its check only through its empty bits, which the test above finds, unless noise has read them as zeros, and its other bits then agree with the real reply's. An entry whose own bits pass its check (after repair) is therefore never taken as the copy when a counted position differs. Where the decision below names such an entry, its partner is the copy if the partner's own bits failed its check, and the pair has no copy if they passed. With no counted position differing, the decision stands. The copy is decided once the repair search has ended, in the cycles of its wait.
+A half chip's sum in a slot that starts up to two samples off a reply's chips holds at least three samples of the intended chip and at most two of its neighbour. The reply's own pulse therefore gives the larger sum in both slots of a pair, and the two slots slice every bit of the reply alike. A counted position differs only where noise or another reply's chips in the samples that the two windows do not share tip one slot's bit. A copy passes its check only through its empty bits, which the test above finds, unless noise has read them as zeros, and its other bits then agree with the real reply's. An entry whose own bits pass its check (after repair) is therefore never taken as the copy when a counted position differs. Where the decision below names such an entry, its partner is the copy if the partner's own bits failed its check, and the pair has no copy if they passed. With no counted position differing, the decision stands. When the partner has already been taken as a copy, the entry is taken as the copy only where the decision names it and its own bits fail, and the partner is not marked again. The copy is decided once the repair search has ended, in the cycles of its wait.
 
 Each link and each mark of another entry takes a read and a write of that entry (2 cycles) after the event's or the check's own table write. The partner's bits are read in the idle bit cycles of the check, which takes no more cycles.
 

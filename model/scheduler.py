@@ -911,16 +911,21 @@ class Scheduler:
         if self.end_copy():
             work.shifted = True
             return
-        if pair is None or self.table[work.partner].shifted:
+        if pair is None:
             return
         work_is_copy, differing = pair
+        work_sound = self.check["good"]
+        partner = self.table[work.partner]
+
+        # A partner that is a copy already leaves only this entry to mark
+        if partner.shifted:
+            work.shifted = work_is_copy and not work_sound
+            return
         if differing:
-            work_sound = self.check["good"]
-            partner_sound = self.table[work.partner].pok
-            if work_sound and partner_sound:
+            if work_sound and partner.pok:
                 return
-            if work_sound != partner_sound:
-                work_is_copy = partner_sound
+            if work_sound != partner.pok:
+                work_is_copy = partner.pok
         if work_is_copy:
             work.shifted = True
         else:

@@ -355,7 +355,7 @@ module scheduler (
     wire        flips_at_end;
     wire        code_at_end;
     wire        end_copy;
-    wire        pair_on;
+    wire        partner_copy;
     wire        compare_agree;
     wire        work_copy_pair;
     wire        partner_copy_pair;
@@ -914,11 +914,14 @@ module scheduler (
     assign end_copy = !work_shifted && !work_b_passed && (flips_at_end || code_at_end);
 
     // Two slots of one reply slice every bit alike, so an entry whose own bits pass is not the copy
-    // when a compared position differs. The other entry is then the copy if its bits failed.
-    assign pair_on = copy_found && !probe[F_SHIFTED];
+    // when a compared position differs, or when its partner is a copy already. The other entry is
+    // then the copy if its bits failed.
+    assign partner_copy = probe[F_SHIFTED];
     assign compare_agree = (compare_differs == 6'd0);
-    assign work_copy_pair = pair_on && (compare_agree ? work_is_copy : (!parity_good && (probe_pok || work_is_copy)));
-    assign partner_copy_pair = pair_on && (compare_agree ? !work_is_copy : (!probe_pok && (parity_good || !work_is_copy)));
+    assign work_copy_pair = copy_found && (partner_copy ? (work_is_copy && !parity_good) :
+                                           compare_agree ? work_is_copy : (!parity_good && (probe_pok || work_is_copy)));
+    assign partner_copy_pair = copy_found && !partner_copy
+                            && (compare_agree ? !work_is_copy : (!probe_pok && (parity_good || !work_is_copy)));
 
     // Parity check and repair
     assign reply_length = work_long ? 7'd112 : 7'd56;
