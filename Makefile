@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 LEVELS := beam_quad biya_adsb
 
-.PHONY: restore-dates all cases expected model copy-trials quiet-bound quiet-bound-bad bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks mtbf clean
+.PHONY: restore-dates all cases expected model copy-trials pair-trials quiet-bound quiet-bound-bad bench bench-% ci-bench ci-bench-% early-% ci signoff signoff-% own-checks mtbf clean
 
 all: bench
 
@@ -33,6 +33,10 @@ model:
 copy-trials:
 	$(PYTHON) analysis/copy_trials/copy_trials.py
 	$(PYTHON) analysis/copy_trials/copy_trials.py --former
+
+# Two collisions that end 1 us apart with A1's lobe on partition 1, 128 scenes on the model
+pair-trials:
+	$(PYTHON) analysis/pair_trials/pair_trials.py --seeds 128
 
 # Case quiet_edges on the model with one quiet tap's test changed at its bound, which must change
 # the messages for each chip; the bad run plays case empty_chips, which no such change reaches

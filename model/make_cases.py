@@ -838,6 +838,28 @@ def case_second_pair():
                noise_sigma=0.0)
 
 
+# Scenes of case close_pairs as (start, seed, leads of B1 and B2), where a scene without leads
+# takes the two that its generator draws first
+CLOSE_PAIR_SCENES = ((400, 3, None), (3300, 25, None))
+
+
+def case_close_pairs():
+    # Scenes of two collisions that end 1 us apart, with A1's lobe on partition 1 and without noise.
+    # In each a false start on B2's pulses and A2's first pulse begins 46 or 47 samples before A2,
+    # above B2's level. A lone reply after the last scene gives the scheduler an event once the
+    # passes are done, since without one the offers stop and the B's wait for a pair that lapsed.
+    replies = []
+    for start, seed, leads in CLOSE_PAIR_SCENES:
+        rng = np.random.default_rng(seed)
+        drawn = (int(rng.integers(200, 301)), int(rng.integers(200, 301)))
+        lead_1, lead_2 = leads or drawn
+        replies += lobe_scene(rng, start, lead_1, lead_2)
+    last = CLOSE_PAIR_SCENES[-1][0]
+    replies.append(lone_reply(rng, clean_bits(rng, False), last + 2100, 12, 60, "E"))
+    write_case("close_pairs", last + 2900, replies, rng,
+               "scenes of two collisions that end 1 us apart, with false starts near A2", noise_sigma=0.0)
+
+
 RULES_DELAY = 305
 RULES_END = 70
 
@@ -1319,7 +1341,7 @@ def main():
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
                   case_split_finish, case_quiet, case_two_collisions, case_lobe_collisions,
-                  case_second_pair,
+                  case_second_pair, case_close_pairs,
                   case_message_rules, case_false_start, case_false_start_after, case_empty_chips,
                   case_empty_chips_quiet, case_copy_above, case_aligned_replies, case_last_bits, case_copy_after,
                   case_slot_release, case_quiet_edges):

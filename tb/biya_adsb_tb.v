@@ -2644,7 +2644,7 @@ module biya_adsb_tb;
     integer first_got;
 
     task automatic run_collide;
-        watchdog_ns = 3.0e6;
+        watchdog_ns = 3.5e6;
         start_functional(100.0);
         run_case_simple("collide", 1);
         check_sticky("end of the case", 1'b1);
@@ -2672,6 +2672,11 @@ module biya_adsb_tb;
         // Start again from reset for close collisions where A1 also marks a false start under it
         start_functional(60.0);
         run_case_simple("second_pair", 1);
+        check_sticky("after second_pair", 1'b1);
+
+        // Start again from reset for close collisions with false starts at A2's start or ahead of it
+        start_functional(60.0);
+        run_case_simple("close_pairs", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
