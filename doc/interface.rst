@@ -106,7 +106,7 @@ A beat is transferred at each rising edge of ``clk`` with ``msg_valid`` and ``ms
      - Vector index of the first sample of the reply's preamble (low 32 bits)
    * - 31:28
      - ``beam``
-     - Beam 0 to 15 on which the reply had its highest level
+     - Beam 0 to 15 on which the reply had its highest level, where a partition that sees a stronger reply one to five whole bits from it counts only when every partition does (Biya-ADSB specification, Scheduler)
    * - 27:21
      - ``low_conf``
      - Number of delivered bits marked low-confidence, repaired bits included

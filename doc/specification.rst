@@ -153,7 +153,7 @@ The hub sits at the band centre. It merges the four event streams into one, a pa
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry. The entry keeps the start of its first open event. Its beam and level are those of the highest level seen, and of equal levels those of the first one seen. Otherwise it takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags only when it comes from the partition of the entry's beam. An entry is finished when every partition that opened it has sent its finish event. An entry is long when its bit 0 is one. Its length is taken from the events until a pass decodes bit 0 of the reply again, and from the re-decoded bit after that, so that a later event does not change it. A pass takes B as long when B's entry is long or marked under, or holds fewer than five bits or more than 56, since B's slot may then slice 112 bits.
+The scheduler keeps a table of 16 replies. An open event whose global start lies within two samples of an entry's start joins that entry. The entry keeps the start of its first open event. Its beam and level are those of the open event of the highest level, and of equal levels those of the first one seen, with one exception. An open event is shadowed when its partition holds a busy entry of a higher level whose start lies one to five whole bits from it (10k-2 to 10k+2 samples, as for partners in Messages). Such an event can be a false start on that entry's pulses, whose bits are the stronger entry's shifted by whole bits, so an entry takes the beam and level of an open event that is not shadowed ahead of a shadowed one, whatever their levels. Otherwise the open event takes a free entry. With no free entry the reply is lost and ``STATUS.table_full`` is set. The global start is rebuilt from the event's 16-bit start and ``N``. An overlapped or finish event updates the entry's bits and flags only when it comes from the partition of the entry's beam. An entry is finished when every partition that opened it has sent its finish event. An entry is long when its bit 0 is one. Its length is taken from the events until a pass decodes bit 0 of the reply again, and from the re-decoded bit after that, so that a later event does not change it. A pass takes B as long when B's entry is long or marked under, or holds fewer than five bits or more than 56, since B's slot may then slice 112 bits.
 
 When an entry finishes, its 24-bit parity is checked over all its bits with the Mode S generator polynomial 0x1FFF409. Which remainders pass depends on the downlink format, the reply's first five bits as they were received. The message's ``parity_source`` field tells you which rule accepted it (0 when parity fails).
 
@@ -227,7 +227,7 @@ A mark of overlapped or under comes from a stronger reply that holds a slot in t
 
 A pair is crossed when B is marked and A's beam lies in another partition than B's beam, and direct otherwise. In a crossed pair B's partition may see A only as a weak lobe of a reply that is strong elsewhere, while B's own interferer is another reply that is strongest in B's partition. A crossed pair is therefore offered only when no direct pair is left, and once a pass has been merged into B it gets neither a pass nor a skip and no longer keeps A's entry.
 
-An offer tries the A in the order in which they end, and for each A it takes its direct B. A B that began before A is taken ahead of one that began inside A's window, because its pass reads a lead-in and must start 80 vectors earlier. Among those, the B with the highest level is taken (the lowest entry of equal levels). Every A gets its first pair before any A gets a further one. An A that has had a pass or a skip with a B whose entry is still held is therefore passed over in an offer's first round. When that round passes over an A that still has a direct B, every A is tried again in the same order for its further direct B. When no A has a direct B left and the offer's scans have seen a crossed pair, every A is tried again in the same order for its crossed B. The engine is busy from dispatch until its result is merged. A pass whose first samples would be overwritten before they are read and written back is skipped: it is dispatched only if ``t0 + 1536 - N >= 32``, where ``t0`` is the first sample that it reads (``tA - 80`` with a lead-in, else ``tA``) and ``N`` is the number of vectors accepted before the cycle of the test. A skipped pass increments ``PASS_SKIPS`` and sets ``STATUS.pass_skip``. The margin of 32 vectors (352 cycles at the full rate) covers the setup, the lead-in and the first residual write. After that the pass moves through the window about seven times faster than new vectors arrive, so no later sample is overwritten first.
+An offer tries the A in the order in which they end, and for each A it takes its direct B. A B that began before A is taken ahead of one that began inside A's window, because its pass reads a lead-in and must start 80 vectors earlier. Of the B that began before A, the one that began first is taken, because a false start that a B's pulses form with A's begins after that B. Of the B that began inside A's window, the one with the highest level is taken. Of equal starts or levels, the lowest entry is taken. Every A gets its first pair before any A gets a further one. An A that has had a pass or a skip with a B whose entry is still held is therefore passed over in an offer's first round. When that round passes over an A that still has a direct B, every A is tried again in the same order for its further direct B. When no A has a direct B left and the offer's scans have seen a crossed pair, every A is tried again in the same order for its crossed B. The engine is busy from dispatch until its result is merged. A pass whose first samples would be overwritten before they are read and written back is skipped: it is dispatched only if ``t0 + 1536 - N >= 32``, where ``t0`` is the first sample that it reads (``tA - 80`` with a lead-in, else ``tA``) and ``N`` is the number of vectors accepted before the cycle of the test. A skipped pass increments ``PASS_SKIPS`` and sets ``STATUS.pass_skip``. The margin of 32 vectors (352 cycles at the full rate) covers the setup, the lead-in and the first residual write. After that the pass moves through the window about seven times faster than new vectors arrive, so no later sample is overwritten first.
 
 Clearing ``CTRL.pass_enable`` stops dispatch but lets a running pass finish. While passes are off, a finished stronger reply is freed on the scheduler's first visit to its entry after its message is queued (see Messages). A reply that has just finished is visited ahead of the rest of the table. A freed reply is never offered again, so its pairs get neither a pass nor a skip, even when ``pass_enable`` is set again before the weaker reply finishes. A stronger reply whose pairs wait for the engine when ``pass_enable`` is cleared, because another pass runs, is freed at the scheduler's next visit to its entry. Its waiting pairs get neither a pass nor a skip, and the running pass finishes and is merged. If ``pass_enable`` is set again before that visit, the reply is not freed and its pairs are offered as if passes had stayed on. That visit falls on a cycle that Scheduler timing fixes and that a write through the AHB clock crossing cannot aim at. Software that needs a known outcome keeps passes off until the weaker replies have finished.
 
@@ -398,7 +398,7 @@ A pass over a 1,200-sample window takes 1,998 to 2,041 cycles in the test cases,
 Ring deadline
 ~~~~~~~~~~~~~
 
-The ring holds 1,536 vectors (153.6 us). When a long reply A ends, its first sample is 120 us old, so 33.6 us remain, or 25.6 us with a lead-in. A pass of 3,000 cycles lasts 26.1 us at 115 MHz, but it reads its samples in time order and reaches the oldest first, so the dispatch margin of 32 vectors in the rule above is enough. A long reply with a lead-in may therefore wait up to about 22 us for an earlier pass, and one without a lead-in about 30 us. Two collisions that end 1 us apart are served back to back. The first A to end takes its own B. At the next offer it is passed over because it has had a pass, and the second A follows with its own B, whatever other entries the first A marked. This holds also when the first A's lobe opens a slot in the other B's partition, because that pair is crossed and lapses after the second A's pass, and when a false start lies under the second A, because a B that began before its A is taken first. With both pairs long and each B ahead of its A, a first pass of 2,035 cycles leaves the second pass 48 vectors of margin at its skip test, 16 more than it needs. A first pass longer than about 2,200 cycles would have the second one skipped.
+The ring holds 1,536 vectors (153.6 us). When a long reply A ends, its first sample is 120 us old, so 33.6 us remain, or 25.6 us with a lead-in. A pass of 3,000 cycles lasts 26.1 us at 115 MHz, but it reads its samples in time order and reaches the oldest first, so the dispatch margin of 32 vectors in the rule above is enough. A long reply with a lead-in may therefore wait up to about 22 us for an earlier pass, and one without a lead-in about 30 us. Two collisions that end 1 us apart are served back to back. The first A to end takes its own B. At the next offer it is passed over because it has had a pass, and the second A follows with its own B, whatever other entries the first A marked. This holds also when the first A's lobe opens a slot in the other B's partition, because that pair is crossed and lapses after the second A's pass, and when a false start lies under the second A, because a B that began before its A is taken first, and of those the one that began first. A false start one bit after the first A that the first A's partition opens at the second A's start joins the second A's entry, but it is shadowed there, so the entry keeps the second A's beam and level and is not taken as the first A's shifted copy. The promise does not hold when the second A fails parity, for example where the first A's lobe flips its bits on the beam of its slot, because a reply that fails parity is never the stronger reply of a pass. Nor does it hold when the two B begin within two samples of each other, because they then share one entry, or when the first A's lobe, with two pulses of the second A on its pulse taps, opens at a higher level than the first A's own open and gives the first A's entry its beam and bits. With both pairs long and each B ahead of its A, a first pass of 2,035 cycles leaves the second pass 48 vectors of margin at its skip test, 16 more than it needs. A first pass longer than about 2,200 cycles would have the second one skipped.
 
 Carrier offset
 ~~~~~~~~~~~~~~

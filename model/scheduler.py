@@ -223,6 +223,7 @@ class Record:
         self.paired = 0
         self.partner = None
         self.shifted = False
+        self.shadowed = False
 
     def copy(self):
         other = Record()
@@ -459,6 +460,7 @@ class Scheduler:
                 work.long = payload["long"]
                 work.count = payload["count"]
                 work.partner = self.aligned_best
+                work.shadowed = self.aligned_max > payload["level"]
                 self.align_source = self.free
                 self.work = work
                 self.state = "write"
@@ -542,7 +544,7 @@ class Scheduler:
             # Find the strongest weaker target and any stronger reply still to come, 18 cycles
             self.counter += 1
             if self.counter == 18:
-                best_level = None
+                best_rank = None
                 for index, record in enumerate(self.table):
                     if not record.busy or index == self.work_index or not self.overlaps(work, record):
                         continue
@@ -563,11 +565,13 @@ class Scheduler:
                         if ((marked or (record.fin() and not record.pok)) and not self.b_busy(index)):
                             if crossed and not self.offer_crossed and self.scan_urgent:
                                 self.crossed_seen = True
-                            # Take a B with a lead-in first, since its pass has the earlier deadline
+                            # Take a B with a lead-in first, since its pass has the earlier deadline, and
+                            # of those the one that began first, since a false start on its bits begins later
                             lead = record.start < work.start
-                            if crossed == self.offer_crossed and (self.best is None or (lead, record.level) > (self.best_lead, best_level)):
+                            rank = (1, work.start - record.start) if lead else (0, record.level)
+                            if crossed == self.offer_crossed and (self.best is None or rank > best_rank):
                                 self.best = index
-                                best_level = record.level
+                                best_rank = rank
                                 self.best_lead = lead
                     if record.level > work.level and (not record.fin() or (
                             record.pok and config.pass_enable and not (work.paired >> index) & 1)):
@@ -659,9 +663,14 @@ class Scheduler:
             self.word_index = 0
             if header.kind == KIND_OPEN:
                 work.opened |= self.bit(header.quad)
-                if payload["level"] > work.level:
+
+                # Take the beam and level of a partition that sees no stronger reply whole bits
+                # away ahead of one that does, since there the open can be a shifted false start
+                shadowed = self.aligned_max > payload["level"]
+                if (not shadowed, payload["level"]) > (not work.shadowed, work.level):
                     work.level = payload["level"]
                     work.beam = 4 * header.quad + payload["beam"]
+                    work.shadowed = shadowed
                 if work.partner is None:
                     work.partner = self.aligned_best
                 self.state = "write"

@@ -41,7 +41,7 @@ module scheduler (
     // An entry is finished once every partition that opened it has finished, and it is B of the
     // running pass while that pass is not merged, so neither flag is kept. The partition sends at
     // most 112 bits, so the count's top bit is always zero and is not kept.
-    localparam WIDTH = 89;
+    localparam WIDTH = 90;
     localparam F_BUSY = 0;
     localparam F_START = 1;
     localparam F_LEVEL = 17;
@@ -60,8 +60,9 @@ module scheduler (
     localparam F_PARTNER = 66;
     localparam F_LINKED = 70;
     localparam F_SHIFTED = 71;
-    localparam F_HAS_BITS = 72;
-    localparam F_PAIRED = 73;
+    localparam F_SHADOWED = 72;
+    localparam F_HAS_BITS = 73;
+    localparam F_PAIRED = 74;
 
     // Event kinds
     localparam [1:0] KIND_OPEN = 2'd0;
@@ -154,6 +155,7 @@ module scheduler (
     reg [3:0]  work_partner;
     reg        work_linked;
     reg        work_shifted;
+    reg        work_shadowed;
 
     // Probe record, loaded every cycle from the read port
     reg [WIDTH-1:0] probe;
@@ -200,8 +202,8 @@ module scheduler (
     integer    lane;
     reg        best_found;
     reg [3:0]  best_index;
-    reg [9:0]  best_level;
-    reg        best_lead;
+    reg [11:0] best_rank;
+    wire       best_lead;
     reg        stronger_active;
     reg        weaker_pending;
     reg        dispatch_request;
@@ -348,7 +350,9 @@ module scheduler (
     wire        late_stronger_active;
     wire        late_weaker_pending;
     wire        late_pick;
+    wire [11:0] late_rank;
     wire        late_best;
+    wire        event_shadowed;
     wire        work_further;
     wire        pick_clk;
     wire        best_clk;
@@ -439,7 +443,7 @@ module scheduler (
     );
 
     assign work_record = {
-        work_paired, work_has_bits, work_shifted, work_linked, work_partner, work_range_hi, work_range_lo,
+        work_paired, work_has_bits, work_shadowed, work_shifted, work_linked, work_partner, work_range_hi, work_range_lo,
         work_b_passed, work_msg_done,
         work_pok, work_overlapped, work_under, work_count, work_long,
         work_finished, work_opened, work_beam, work_level, work_start, work_busy
@@ -574,9 +578,11 @@ module scheduler (
     assign late_pick = late_valid && late_busy && late_fin && late_pok && !tried[late_index]
                     && (!pick_found || $signed(late_offset - pick_end) < 0);
 
-    // Take a B with a lead-in first, since its pass has the earlier deadline, then the highest level
-    assign late_best = late_weaker_target && late_round
-                    && (!best_found || ({late_offset[15], late_level} > {best_lead, best_level}));
+    // Take a B with a lead-in first, since its pass has the earlier deadline, and of those the one
+    // that began first, since a false start on its bits begins later. Else take the highest level.
+    // The inverted offset ranks the earlier start higher and needs no adder.
+    assign late_rank = late_offset[15] ? {1'b1, ~late_offset[10:0]} : {2'b00, late_level};
+    assign late_best = late_weaker_target && late_round && (!best_found || (late_rank > best_rank));
 
     // Keep the scan winners through their own clock gates
     clock_gate u_gate_pick (
@@ -606,14 +612,14 @@ module scheduler (
     always @(posedge best_clk or negedge rst_n) begin
         if (!rst_n) begin
             best_index <= 4'd0;
-            best_level <= 10'd0;
-            best_lead <= 1'b0;
+            best_rank <= 12'd0;
         end else begin
             best_index <= late_index;
-            best_level <= late_level;
-            best_lead <= late_offset[15];
+            best_rank <= late_rank;
         end
     end
+
+    assign best_lead = best_rank[11];
 
     // Bit buffers, one per table entry
     reply_bits u_bits (
@@ -998,6 +1004,9 @@ module scheduler (
     assign window_short = best_lead ? (vector_moved ? lead_short_soon : lead_short)
                                     : (vector_moved ? plain_short_soon : plain_short);
 
+    // An open whose partition holds a stronger reply whole bits away can be a shifted false start
+    assign event_shadowed = aligned_max > header_level;
+
     // Lowest weaker reply still to take the aligned level
     always @(*) begin
         aligned_next = 4'd0;
@@ -1216,6 +1225,7 @@ module scheduler (
             work_partner <= 4'd0;
             work_linked <= 1'b0;
             work_shifted <= 1'b0;
+            work_shadowed <= 1'b0;
             probe_valid <= 1'b0;
             scan_count <= 5'd0;
             read_index <= 4'd0;
@@ -1391,6 +1401,7 @@ module scheduler (
                         work_partner <= aligned_best;
                         work_linked <= (aligned_max != 10'd0);
                         work_shifted <= 1'b0;
+                        work_shadowed <= event_shadowed;
                         state <= S_WRITE;
                     end else begin
                         table_full <= 1'b1;
@@ -1423,6 +1434,7 @@ module scheduler (
                     work_partner <= read_record[F_PARTNER +: 4];
                     work_linked <= read_record[F_LINKED];
                     work_shifted <= read_record[F_SHIFTED];
+                    work_shadowed <= read_record[F_SHADOWED];
                     step <= 4'd0;
                     scan_count <= 5'd0;
                     probe_valid <= 1'b0;
@@ -1519,11 +1531,12 @@ module scheduler (
                     drain_to_end <= 1'b1;
                     word_index <= 2'd0;
                     if (header_kind == KIND_OPEN) begin
-                        // Join, keeping the beam and level of the strongest open
+                        // Join, keeping the beam and level of the strongest open that is not shadowed
                         work_opened <= work_opened | quad_bit;
-                        if (header_level > work_level) begin
+                        if ({!event_shadowed, header_level} > {!work_shadowed, work_level}) begin
                             work_level <= header_level;
                             work_beam <= {header_quad, header_beam};
+                            work_shadowed <= event_shadowed;
                         end
                         if (!work_linked && (aligned_max != 10'd0)) begin
                             work_partner <= aligned_best;
