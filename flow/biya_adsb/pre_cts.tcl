@@ -1,5 +1,25 @@
 # Top clock tree setup
 
+# Stop on a partition view without its clock tree
+# A view written from the placed partition gives its clock pin the load of
+# every register clock pin inside (3.33 pF). The tree built against such a view
+# put 7 ns on each partition's clock multiplexer, and its latency balancing
+# then added about 10 ns of delay buffers ahead of the top's registers. The tree
+# stage needs the view of the routed partition.
+foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file tail $lib] ne "beam_quad_slow.lib"} continue
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {pin\("?clk"?\)\s*\{[^\}]*?capacitance\s*:\s*([0-9.eE+-]+)} $text -> clock_load]} {
+        utl::error FLW 973 "Partition view: no capacitance of pin clk in $lib"
+    }
+    if {$clock_load > 0.1} {
+        utl::error FLW 974 "Partition view: clk takes $clock_load pF in $lib, a view of the placed partition; take the routed views (make views-beam_quad, make top-views)"
+    }
+    puts "Partition view: clk takes $clock_load pF"
+}
+
 # Release the fences
 # The fences have placed their units. Clock and repair buffers join no group,
 # and the flow legalizes them straight after the tree is built, before any hook
