@@ -5,7 +5,7 @@
 # every register clock pin inside (3.33 pF). The tree built against such a view
 # put 7 ns on each partition's clock multiplexer, and its latency balancing
 # then added about 10 ns of delay buffers ahead of the top's registers. The tree
-# stage needs the view of the routed partition.
+# stage needs the view of the routed partition, whose clk takes 0.15 pF (run K).
 foreach lib $::env(SLOW_LIB_FILES) {
     if {[file tail $lib] ne "beam_quad_slow.lib"} continue
     set channel [open $lib]
@@ -14,7 +14,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
     if {![regexp {pin\("?clk"?\)\s*\{[^\}]*?capacitance\s*:\s*([0-9.eE+-]+)} $text -> clock_load]} {
         utl::error FLW 973 "Partition view: no capacitance of pin clk in $lib"
     }
-    if {$clock_load > 0.1} {
+    if {$clock_load > 0.5} {
         utl::error FLW 974 "Partition view: clk takes $clock_load pF in $lib, a view of the placed partition; take the routed views (make views-beam_quad, make top-views)"
     }
     puts "Partition view: clk takes $clock_load pF"
