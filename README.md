@@ -44,8 +44,8 @@ Closed at this commit:
 - Three scheduler rules for a weaker reply's message. A pass no longer merges its bits into a reply that has passed a parity check, so a weaker reply whose own bits pass at its finish keeps them. A reply marked overlapped is not decided before the stronger reply that marked it can have opened its table entry (720 vectors from its start, 1,280 for a slot of 112 bits), so it gets its pass. Formats 24 to 31 (Comm-D) are checked against the address table like the other address formats. Case `message_rules` in run `lead` plays one scene for each and fails on the RTL of commit f47df5f. The model now delivers all 12 replies of case `offsets`, against 8 before. With every scheduler change of this commit the model runs 24 workload passes with 2 skips and the same 23 messages (`FIGURE pass_cycles 2035`), and `make model` decodes 139 of 185 required replies over 25 cases. Sign-off's bench, coverage and mutants checks pass at the top (`--only lock,design,bench,coverage,mutants`: 99.3% of lines, 98.3% of branches, 27 of 30 and 19 of 20 mutants caught, the same four survivors as before). The partition's RTL is unchanged, and gatesim, synthesis and timing were not run with this change.
 - The AHB slave and register block read each other's reset only through synchronized levels that the other reset does not clear (`u_sync_main` on `hclk`, `u_regs.u_sync_ahb` on `clk`, both bypassed by `test_mode` like the reset synchronizers). The slave drives `ahb_hreadyout` high in reset, samples an address phase whenever HSEL, HTRANS and HREADY call for it, and extends the data phase until the main side has seen the release. Its request follows its next state, so every state that ends a transfer clears it, the request fields have no reset and the response fields keep their values across `rst_n`. Bench run `resets` plays a read and a write in each of the first three `hclk` cycles after `ahb_hresetn` and fails on the RTL of commit f47df5f (HREADYOUT 0 during reset, the read returns 0, the write is lost). The probe build's three scenes deposit a split capture of either reset where a flop's input changed just before its edge, and each fails on its own on the RTL of f47df5f (`make probe-scenes`: the slave stuck in its data phase after `rst_n` cut a waiting write, the register block left in SIGNATURE, and a write to `PASS_CONF` landed as 0x06 in `CTRL`), while the probe bench passes all twelve runs and every scene alone on this RTL. Sign-off's bench (21 of 21), coverage and mutants pass at this RTL, as do `make reset-sim` and its bad case. The crossings check needs a final netlist and has not run on this RTL.
 - A transfer sampled on the third `hclk` edge after `rst_n` releases completes normally, whichever edge the release reaches each flop on. The slave's request fields have no reset, and the slave reads `rst_n` through `u_sync_main` alone, so no second synchronizer of `rst_n` on `hclk` can hold the fields clear after `main_running` has risen (runs/biya_adsb_rst_n_release.rst). Scene `split_main_release` of run `resets` fails in the probe build on the RTL of commit bd7a9c6, where `u_rst_hclk_main` is deposited an edge late (a read of `PASS_CONF` returns `CTRL`, 0x5, and a write of 0x77 is lost), and sign-off's bench passes it with 21 of 21 runs on this commit's RTL. The probe build of commit aeb972a, with every mend of this commit's RTL, passes all four split-capture scenes of run `resets`, this one included (`make probe-scenes`, 133 checks). `make reset-sim` and its bad case pass in `make ci` at commit 44a60d4. Gatesim and `make mtbf` were not run with this change, and analysis/mtbf/results.rst still lists the removed `u_rst_hclk_main`.
-- A false start one to five bits from another reply of its partition, which slices that reply's bits shifted, is no longer delivered, whichever of the two is stronger, and a real reply whole bits from a stronger one is delivered on its own bits again. Each table entry is linked to an entry of its partition whose start lies a whole number of bits away (1 to 5, within 2 samples), the check compares the two entries' bits shifted by that number, and of a pair that agrees the copy is marked and fails every check (specification, Messages). Case `copy_above` in run `under` (a copy one bit before a format 11 reply under A, above that reply's level) and case `aligned_replies` (a format 11 reply five bits before a stronger reply of its partition) fail on the RTL of commit bd7a9c6 and pass on this commit's RTL, and `false_start` and `false_start_after` still pass. The workload's 23 messages, passes and skips are unchanged (runs/biya_adsb_shifted_copies.rst).
-- Two close collisions are served back to back. A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened. A pair whose stronger reply is strongest in another partition (crossed) is offered only after every direct pair and lapses once a pass has reached the weaker reply, a stronger reply takes a weaker one that began before it ahead of one that began inside its window, and every stronger reply is offered its first pair before any is offered a further one (specification, Dispatch rule). Case `two_collisions` in run `collide` passes with two passes and no skip. Case `lobe_collisions` in the same run plays two scenes without noise in which the first stronger reply's lobe opens a slot in the second collision's partition and false starts lie under the second stronger reply, and both collisions get their passes back to back. In case `stop_waiting` the first stronger reply now takes its own weaker reply, and its crossed pair with the second one lapses. Case `second_pair` in the same run has a false start under the first stronger reply, a second direct weaker reply of it, and fails on the RTL of commit 5e846dc, where that false start's pass had the second collision's pass skipped. The workload keeps its 23 messages with 23 passes and 2 skips (runs/biya_adsb_lobe_pairs.rst, runs/biya_adsb_first_pairs.rst).
+- A false start one to five bits from another reply of its partition, which slices that reply's bits shifted, is no longer delivered, whichever of the two is stronger, and a real reply whole bits from a stronger one is delivered on its own bits again. Each table entry is linked to an entry of its partition whose start lies a whole number of bits away (1 to 5, within 2 samples), the check compares the two entries' bits shifted by that number, and of a pair that agrees the copy is marked and fails every check (specification, Messages). Case `copy_above` in run `under` (a copy one bit before a format 11 reply under A, above that reply's level) and case `aligned_replies` (a format 11 reply five bits before a stronger reply of its partition) fail on the RTL of commit bd7a9c6 and pass on this commit's RTL, and `false_start` and `false_start_after` still pass. The workload's 23 messages, passes and skips are unchanged (runs/biya_adsb_shifted_copies.rst). A copy is also found from its own bits, so that it is found when the real reply has no entry: a check with no pass merged takes its entry as the copy when every bit that it inverts lies among its first five bits, or every one among its last five, and every bit from that end to the farthest inverted one is low-confidence, because a copy reads empty chips there and is a codeword only where the repair inverts them. An entry whose own bits pass is never taken as the copy when a counted position differs from its partner's shifted bits, since two slots of one reply up to two samples apart slice every bit of it alike (specification, Messages). Case `copy_alone` in run `multibeam` (false starts one bit before a long reply whose own preamble test is rejected under a stronger short reply) and case `copy_apart` (two format 11 replies of one partition five bits apart, both with good parity) fail on the RTL of commit a0a6b09, with two messages of good parity that no reply sent and a required reply lost, and pass on this commit's RTL (runs/biya_adsb_copy_parity.rst).
+- Two close collisions are served back to back. A weaker reply marked overlapped or under is paired only with a stronger reply that the partition of its beam opened. A pair whose stronger reply is strongest in another partition (crossed) is offered only after every direct pair and lapses once a pass has reached the weaker reply, a stronger reply takes a weaker one that began before it ahead of one that began inside its window, and every stronger reply is offered its first pair before any is offered a further one (specification, Dispatch rule). Case `two_collisions` in run `collide` passes with two passes and no skip. Case `lobe_collisions` in the same run plays two scenes without noise in which the first stronger reply's lobe opens a slot in the second collision's partition and false starts lie under the second stronger reply, and both collisions get their passes back to back. In case `stop_waiting` the first stronger reply now takes its own weaker reply, and its crossed pair with the second one lapses. Case `second_pair` in the same run has a false start under the first stronger reply, a second direct weaker reply of it, and fails on the RTL of commit 5e846dc, where that false start's pass had the second collision's pass skipped. The workload keeps its 23 messages with 23 passes and 2 skips (runs/biya_adsb_lobe_pairs.rst, runs/biya_adsb_first_pairs.rst). Of the weaker replies that began before a stronger reply, the one that began first is now taken, because a false start that a weaker reply's pulses form with the stronger reply's begins after that weaker reply, and a table entry takes the beam and level of an open event that no higher busy entry of its partition shadows one to five whole bits away (specification, Reply table and Dispatch rule). Case `close_pairs` in run `collide` plays two scenes in which a false start ahead of the second stronger reply outranked the second weaker reply and took its pass, so the second collision's pass failed its skip test. It fails on the RTL of commit a0a6b09 and passes on this commit's RTL. In 128 model trials of two collisions with the first stronger reply's lobe in the second collision's partition (`make pair-trials`), both collisions are served back to back in 114, against 108 on the model of commit a0a6b09 (runs/biya_adsb_close_pairs.rst).
 - The floorplan check bounds a plain channel at 40 um and the keep-out check a side of 1,032.96 um, the specification's figures, and each still fails its bad case (`make check-biya_adsb-bad`, `make keepout-bad`). The floorplan check passes on the nineteenth and twentieth runs' placements, whose plain channels are 39.84 um (`make check-biya_adsb`). The keep-out check has not run on a layout at its bound.
 - A false start on a reply's last five bits is no longer taken as a new reply. Where a reply's bits 51 to 55 (107 to 111 of a long reply) read 1, 1, x, 0, 0, its pulses fill the four pulse taps of a start 590 samples after the reply's start (1,150 for a long reply), tested in the vector that slices the last bit. A slot's span now covers starts up to `start + 35 + 10*bits` (`slot_covers` in `rtl/slot_array.v`), four vectors past that vector, so the reply explains those pulses and the start is rejected. Marks still stop with the last bit, and a slot stays busy until its span has ended and its finish packet has left (`rtl/reply_slot.v`). A slot's own bit from two equal half-chip sums now reads one and is low-confidence (`rtl/reply_slicer.v`, and the correlator's prediction of that bit), so chips without energy slice 112 ones, which fail parity, instead of the word of zeros. Case `last_bits` in run `under` plays, without noise, a short reply on beam 10 and a long one on beam 5, and a third short reply on beam 10 that starts while `CTRL.detect_enable` is clear, so that no slot covers the start on its last bits. On the RTL of commit 5e846dc the run queues three format 0 messages of zeros with good parity (times 890, 2,250 and 3,090), and on this RTL none. The reference model now steps the partitions in the top's cycle loop and frees a slot only once its span has ended and its finish packet has left, as the RTL does. A model that freed the slot at its span end parted from the RTL in case `quiet`, where partition 2 put the preamble of vector 2241 into slot 2, whose reply at 1024 had finished at vector 2223 but whose finish packet left only near vector 2317 behind a busy event stream. With the mend, three cases expect other figures: `workload` 22 passes instead of 23 with the same 23 messages, because the start at 4249 in partition 1 lies on the last bits of the long reply at 3098 and opens under it, so it no longer pairs with 4039; `quiet` 4 passes and 9 skips instead of 3 and 12, with the reply at 3600 marked under; and `last_bits` 2 messages instead of 4. No layout of the partition holds this RTL.
 - The quiet test's bound (`2*q < L`, specification, Preamble detection). Case `quiet_edges` in run `lead` plays, without noise, one short reply for each quiet chip of the preamble (1, 3, 5 and 8) whose quiet tap reads 50 at a level of 101, where the test holds by one, and one for each at a level of 100, where it fails by one, and the bench compares every message with the model's, its time within two samples and its beam, flags, level and bits exactly. On a copy of this commit's RTL with line 105 of `rtl/preamble_correlator.v` changed to `{tap30, 1'b1} < {1'b0, level}`, `signoff run signoff/biya_adsb.toml --only lock,design,bench` fails run `lead` alone: the reply of chip 3 arrives from vector 1,001 at level 83 instead of from 1,000 at level 101, and the other eleven runs pass. `signoff run signoff/beam_quad.toml --only lock,design,bench`, which plays the same runs through the top, fails the same run on that copy. `make quiet-bound` runs the case on the model with each chip's test changed to `2*q + 1 < L` and to `2*q <= L` in turn, and each of the eight changes alters the messages; only the chip-3 fault above was applied to the RTL. `make quiet-bound-bad` runs the same on case `empty_chips`, where no change alters a message, and fails. Record: runs/biya_adsb_quiet_edges.rst.
@@ -71,8 +71,8 @@ Closed at this commit:
 
 Open, each with its cause:
 
-- Shifted copies are found only between an entry and its one partner, the entry of the highest level whole bits from it when it opened, or else the first one that opened whole bits from it. The compare needs both entries' own bits, so a copy whose partner was freed first, or into which a pass merged before its own check, is not found. Up to a quarter of the compared bits may differ, so two real replies of one partition whole bits apart whose bits agree that far are taken as one. Of a linked pair, the real reply is told from its copy by the chips at its two ends: the later entry's bit 111 for a long pair, bits 55 and 56 for a short pair before empty chips, and a low-confidence bit at the earlier entry's bit k-1 or at the later entry's bit 55 for a short pair whose end lies under a stronger reply (specification, Messages). In the model trials of `make copy-trials` (192 scenes of each kind without noise, R at 40 and 55 LSB under an A at 60 LSB, with a false start one bit after or before R), the rule decides 150 of 155 real and copy pairs of short replies right, 138 of 141 long pairs and 88 of 150 pairs whose end lies under a long A on the model of commit 8247073. The former rule of bits 55 and 56 alone decided 145 of 155, 56 of 142 and 57 of 150 on the model before the span mend (runs/biya_adsb_copy_ends.rst). The pairs under a long A that are still decided wrong are mostly those whose R is at 40 LSB, where A's chips are so much stronger that no bit under A is low-confidence. The slots' own bits then hold no evidence, and the under marks and the start order decide, so this stays open. Evidence would have to come from a pass, once A is subtracted. Case `copy_after` in run `under` has no such scene, because in 240 single scenes of a short R at A's bit 6 to 11 under a long A (`copy_trials.py --queued 60`), A's pass went to another entry first and R was queued in one scene, with either rule. The case plays fifteen scenes without noise. In twelve, R is a short reply under a short A (the first the scene of a format 11 reply at vector 245 under one at vector 65), and the scheduler of commit 5e846dc queues R's bits one bit late with good parity at times 255 and 6,855. In the other three, R is long, A's first pass goes to R's pair, and the scheduler of commit 85aeb4f loses all three R's. The case passes on this RTL. It requires A's messages and the three long R's, and checks that no message with good parity carries bits that no sent reply holds. The rule's lines are all reached in sign-off's coverage, and no mutant of sign-off's draw lies in them (see the testbench item above).
-- Close collisions. In 2 of 30 model trials with the first stronger reply's lobe in the second collision's partition, a false start that begins before both stronger replies, with its last two pulse taps on their first preamble pulses, outranks the second weaker reply as a weaker reply that began before its stronger one. It takes the second stronger reply's pass, and the second weaker reply's pair fails the skip test (runs/biya_adsb_first_pairs.rst). In cases `two_collisions`, `lobe_collisions` and `second_pair` the two passes run back to back, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the pairing rules the model's engine is busy for less of the workload (23 passes) than the 41 passes that the functional power and IR figures in the tables rest on, and they were not measured again.
+- Shifted copies. A copy is found from its own end bits, or by its one partner, the entry of the highest level whole bits from it when it opened, or else the first one that opened whole bits from it. A copy whose empty bits lie under a stronger reply's pulses, or that noise reads as zeros, passes with no repair, so the end test cannot find it, and when its real reply has no entry nothing finds it. A real reply whose repair inverts only low-confidence bits at one of its ends is taken as a copy and lost. In the 37 cases of `make model` that never happens (382 checks, 195 passing, 9 of them with a repair), and no case measures how often it happens with noise. The compare still joins two entries that both fail parity when at most a quarter of 16 or more counted positions differ. No case reaches the end test's branch for format 11 without a repair, nor a pair of entries that both pass and differ through noise. Of a linked pair, the real reply is told from its copy by the chips at its two ends: the later entry's bit 111 for a long pair, bits 55 and 56 for a short pair before empty chips, and a low-confidence bit at the earlier entry's bit k-1 or at the later entry's bit 55 for a short pair whose end lies under a stronger reply (specification, Messages). In the model trials of `make copy-trials` (192 scenes of each kind without noise, R at 40 and 55 LSB under an A at 60 LSB, with a false start one bit after or before R), the rule decides 150 of 155 real and copy pairs of short replies right, 138 of 141 long pairs and 88 of 150 pairs whose end lies under a long A on the model of commit 8247073, and 150 of 155, 138 of 141 and 88 of 149 on this commit's model, where one pair under a long A that was decided wrong is left without a decision (which rule left it was not traced). The former rule of bits 55 and 56 alone decided 145 of 155, 56 of 142 and 57 of 150 on the model before the span mend (runs/biya_adsb_copy_ends.rst). The pairs under a long A that are still decided wrong are mostly those whose R is at 40 LSB, where A's chips are so much stronger that no bit under A is low-confidence. The slots' own bits then hold no evidence, and the under marks and the start order decide, so this stays open. Evidence would have to come from a pass, once A is subtracted. Case `copy_after` in run `under` has no such scene, because in 240 single scenes of a short R at A's bit 6 to 11 under a long A (`copy_trials.py --queued 60`), A's pass went to another entry first and R was queued in one scene, with either rule. The case plays fifteen scenes without noise. In twelve, R is a short reply under a short A (the first the scene of a format 11 reply at vector 245 under one at vector 65), and the scheduler of commit 5e846dc queues R's bits one bit late with good parity at times 255 and 6,855. In the other three, R is long, A's first pass goes to R's pair, and the scheduler of commit 85aeb4f loses all three R's. The case passes on this RTL. It requires A's messages and the three long R's, and checks that no message with good parity carries bits that no sent reply holds. The rule's lines are all reached in sign-off's coverage, and no mutant of sign-off's draw lies in them (see the testbench item above).
+- Close collisions. In 14 of the 128 trials of `make pair-trials` the two collisions are still not served back to back, none of them because of the order of the offers. In 9 the first stronger reply's lobe spoils bits of the second stronger reply on the beam of its slot, so that it fails parity and cannot be the stronger reply of a pass. In 4 the two weaker replies begin within two samples and share one entry. In 1 (seed 33) the first stronger reply's entry takes its lobe's open event in the second partition, whose level the second stronger reply's pulses raise above the first's own. The specification's Ring deadline states these three limits. The false start one bit after the first stronger reply that joins the second one's entry, which the shadow rule of the Reply table serves, did not occur in those trials, so no case reaches that rule. After the last pass a weaker reply can wait for a crossed pair that has lapsed, and its message then waits for the next event, which is why case `close_pairs` ends with a lone reply. In cases `two_collisions`, `lobe_collisions` and `second_pair` the two passes run back to back, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the pairing rules the model's engine is busy for less of the workload (23 passes) than the 41 passes that the functional power and IR figures in the tables rest on, and they were not measured again.
 - The top's layout. The twenty-second run is routed to GDS (runs/biya_adsb_route22.rst) and is not signed off, since its sign-off runs were stopped early, and the exit criteria, flat timing and the project's own layout checks have not run on it. Its top-level RTL is that of commit 5549958, so it lacks the copy rule by the real reply's two ends. It was placed and routed with the views of a trial build of the partition at commit 5e846dc, and its views and GDS were then taken from run J, whose pins keep that build's places (`flow/beam_quad/pin_places.tcl`) and whose abstract's obstructions start 0.48 um nearer the partition's edge (x = 0.335 um against 0.815 um). The top's ECO rounds therefore timed the partition with the trial build's Liberty views, and no DRC has read the merged GDS. The last top taken through sign-off is the eighteenth run. Global route left 101 overflows, which the detailed router cleared. Run J's clock tree breaks the 150 ps clock slew limit at one pin at the typical corner, which sign-off's clocks check fails.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare has not been timed past placement. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL. The ties of the bench are those of cases `empty_chips` and `empty_chips_quiet`, whose passes are dropped, so no queued message holds a re-decoded tie.
