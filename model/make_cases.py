@@ -1300,6 +1300,72 @@ def case_copy_apart(seed=COPY_APART_SEED):
                noise_sigma=0.0)
 
 
+
+def copy_address(data, shift, code):
+    # Find the address whose parity overlay leaves the remainder code on the reply's bits read
+    # shift bits late, with the shift empty bits after its end read as ties
+    def copy_rest(address):
+        bits = list(data) + format_bits(crc24(data) ^ address, 24)
+        return remainder(bits[shift:] + [1] * shift)
+
+    # Solve over GF(2), since the remainder is linear in the address
+    base = copy_rest(0)
+    basis = {}
+    for index in range(24):
+        value = copy_rest(1 << index) ^ base
+        combination = 1 << index
+        for top in sorted(basis, reverse=True):
+            if (value >> top) & 1:
+                value ^= basis[top][0]
+                combination ^= basis[top][1]
+        if value:
+            basis[value.bit_length() - 1] = (value, combination)
+    value = base ^ code
+    address = 0
+    for top in sorted(basis, reverse=True):
+        if (value >> top) & 1:
+            value ^= basis[top][0]
+            address ^= basis[top][1]
+    assert value == 0 and copy_rest(address) == code
+    return address
+
+
+# Interrogator codes that the late copies of case copy_code read, one per scene, and the scenes' spacing
+COPY_CODES = (0x1F, 0x05)
+COPY_CODE_SPACING = 1500
+
+
+def copy_code_scene(rng, base, code):
+    # Play a short format 11 D at 60 LSB whose bits 49 to 55 read 1,1,x,0,0,1,1, and a format 5 R at 40 LSB
+    # from D's bit 49, both on the four beams of partition 0. R's preamble pulses lie on D's pulses, so R
+    # has no slot. A start 50 samples after R takes D's last two pulses and R's pulses of bits 0 and 1,
+    # after D's span, and reads R's bits 5 to 55 and five ties. R's bits 5 to 9 read format 11, and its
+    # address leaves the code as the remainder of those bits.
+    while True:
+        bits = reply_bits(rng, False)
+        if list(bits[49:51]) == [1, 1] and list(bits[52:56]) == [0, 0, 1, 1] and not false_start(bits[:53]):
+            break
+    d = Reply(bits, base, partition_gains(rng, 60), 0.0, 0.0, "D")
+    data = [int(bit) for bit in rng.integers(0, 2, 32)]
+    data[:10] = [0, 0, 1, 0, 1, 0, 1, 0, 1, 1]
+    address = copy_address(data, 5, code)
+    r = Reply(data + format_bits(crc24(data) ^ address, 24), base + 570, partition_gains(rng, 40), 0.0, 0.0, "R")
+    r.required = 0
+    r.note = "every preamble pulse lies on a pulse of D, address %06X" % address
+    return [d, r]
+
+
+def case_copy_code(seed=71):
+    # Without noise, with THRESH 0x18 and NOISE 0x100F, scenes of a late copy that reads as format 11
+    rng = np.random.default_rng(seed)
+    replies = []
+    for place, code in enumerate(COPY_CODES):
+        replies += copy_code_scene(rng, 300 + COPY_CODE_SPACING * place, code)
+    write_case("copy_code", 300 + COPY_CODE_SPACING * len(COPY_CODES), replies, rng,
+               "copies five bits after a format 5 reply that has no slot, read as format 11, without noise",
+               noise_sigma=0.0)
+
+
 def last_bits_reply(rng, long, start, beam, amplitude, name):
     # Draw bits whose last five read 1,1,1,0,0. A start on bit -5 then holds all four pulse taps
     # on the reply's own last bits, and without noise also passes the quiet test.
@@ -1395,7 +1461,7 @@ def main():
                   case_second_pair, case_close_pairs,
                   case_message_rules, case_false_start, case_false_start_after, case_empty_chips,
                   case_empty_chips_quiet, case_copy_above, case_aligned_replies, case_last_bits, case_copy_after,
-                  case_slot_release, case_quiet_edges, case_copy_alone, case_copy_apart):
+                  case_slot_release, case_quiet_edges, case_copy_alone, case_copy_apart, case_copy_code):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

@@ -3941,6 +3941,14 @@ module biya_adsb_tb;
         allow_none;
         ahb_expect(A_STATUS, 32'h0, S_PASS_SKIP, "STATUS.pass_skip cleared");
         ahb_expect(A_PASS_SKIPS, mdl_skips, 32'hFFFF_FFFF, "PASS_SKIPS after clearing STATUS.pass_skip");
+        check_sticky("after skipped", 1'b1);
+
+        // Start again from reset for late copies of a reply that has no slot, which read as format 11 with
+        // their empty last bits as the code. Every message with good parity must be a sent reply.
+        start_functional(60.0);
+        run_case_simple("copy_code", 1);
+        check_sent_only(first_got, "copy_code");
+        check_required(first_got, "copy_code");
         check_sticky("end of run", 1'b1);
     endtask
 
