@@ -19,7 +19,7 @@ CASES = ("workload", "collide", "under", "lead", "multibeam", "offsets", "single
          "address", "address_age", "stop_waiting", "split_finish", "quiet", "two_collisions", "lobe_collisions",
          "second_pair", "close_pairs", "message_rules", "false_start", "false_start_after", "empty_chips",
          "empty_chips_quiet", "copy_above", "aligned_replies", "copy_after", "last_bits", "slot_release",
-         "quiet_edges", "copy_alone", "copy_apart", "copy_code")
+         "quiet_edges", "copy_alone", "copy_apart", "copy_code", "pair_noise")
 
 
 def read_hex(path):

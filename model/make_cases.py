@@ -1366,6 +1366,27 @@ def case_copy_code(seed=71):
                noise_sigma=0.0)
 
 
+# Start of the second reply of case pair_noise after the first, and the compared positions in which it differs
+PAIR_NOISE_DELAY = 29
+PAIR_NOISE_DIFFER = 1
+
+
+def case_pair_noise(seed=2):
+    # With noise, two long format 17 replies alone on beams 4 and 6, the second 29 samples after the first,
+    # three bits within one sample. The second's bits 8 to 47 repeat the first's bits 11 to 50 but for one
+    # position, so that the compare counts one difference between two entries whose bits pass.
+    rng = np.random.default_rng(seed)
+    shift = (PAIR_NOISE_DELAY + 2) // 10
+    first = reply_bits(rng, True)
+    shared = [int(bit) for bit in first[8 + shift:48 + shift]]
+    for index in rng.choice(len(shared), PAIR_NOISE_DIFFER, replace=False):
+        shared[index] ^= 1
+    second = reply_bits(rng, True, planted=((8, shared),))
+    replies = [lone_reply(rng, first, 300, 4, 40, "R1"), lone_reply(rng, second, 300 + PAIR_NOISE_DELAY, 6, 35, "R2")]
+    replies[1].under = 1
+    write_case("pair_noise", 1800, replies, rng, "two replies of one partition three bits apart that differ in one compared bit")
+
+
 def last_bits_reply(rng, long, start, beam, amplitude, name):
     # Draw bits whose last five read 1,1,1,0,0. A start on bit -5 then holds all four pulse taps
     # on the reply's own last bits, and without noise also passes the quiet test.
@@ -1461,7 +1482,8 @@ def main():
                   case_second_pair, case_close_pairs,
                   case_message_rules, case_false_start, case_false_start_after, case_empty_chips,
                   case_empty_chips_quiet, case_copy_above, case_aligned_replies, case_last_bits, case_copy_after,
-                  case_slot_release, case_quiet_edges, case_copy_alone, case_copy_apart, case_copy_code):
+                  case_slot_release, case_quiet_edges, case_copy_alone, case_copy_apart, case_copy_code,
+                  case_pair_noise):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

@@ -3949,6 +3949,13 @@ module biya_adsb_tb;
         run_case_simple("copy_code", 1);
         check_sent_only(first_got, "copy_code");
         check_required(first_got, "copy_code");
+        check_sticky("after copy_code", 1'b1);
+
+        // Start again from reset for two replies of one partition three bits apart, both with good parity,
+        // whose compared bits differ in one position
+        start_functional(60.0);
+        run_case_simple("pair_noise", 0);
+        check_required(first_got, "pair_noise");
         check_sticky("end of run", 1'b1);
     endtask
 
