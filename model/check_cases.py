@@ -17,7 +17,7 @@ import write_expected
 CASES = ("workload", "collide", "under", "lead", "multibeam", "offsets", "single", "own_pulses",
          "beam15", "full_slots", "full_table", "two_passes", "skipped", "passes_off", "stop_in_pass", "format",
          "address", "address_age", "stop_waiting", "split_finish", "quiet", "two_collisions", "lobe_collisions",
-         "second_pair", "close_pairs", "message_rules", "false_start", "false_start_after", "empty_chips",
+         "second_pair", "close_pairs", "close_join", "message_rules", "false_start", "false_start_after", "empty_chips",
          "empty_chips_quiet", "copy_above", "aligned_replies", "copy_after", "last_bits", "slot_release",
          "quiet_edges", "copy_alone", "copy_apart", "copy_code", "pair_noise")
 

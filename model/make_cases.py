@@ -784,7 +784,7 @@ def case_two_collisions(seed=134):
     write_case("two_collisions", 2800, replies, rng,
                "two collisions in partitions 0 and 1 that end 1 us apart, A1 stronger than both B")
 
-def lobe_scene(rng, start, lead_1, lead_2, lobe=True):
+def lobe_scene(rng, start, lead_1, lead_2, lobe=True, given=None):
     # Build A1 long on partition 0, with a lobe on partition 1 if asked, A2 long on partition 1 from
     # 10 samples later, and a long B under each that begins lead_1 or lead_2 samples before its A
     # Hold the other beams of a partition at 80% of the peak, so that each reply has one beam of its highest level
@@ -792,15 +792,24 @@ def lobe_scene(rng, start, lead_1, lead_2, lobe=True):
         first = 4 * (peak_beam // 4)
         return beam_gains(rng, {b: amplitude * (1.0 if b == peak_beam else 0.8) for b in range(first, first + 4)})
 
+    # Take given bits in hexadecimal in turn, with the one draw by which the trial picked each from its pool
+    given = list(given or ())
+
+    def bits():
+        if not given:
+            return clean_bits(rng, True)
+        rng.integers(0, LOBE_POOL)
+        return np.array(format_bits(int(given.pop(0), 16), 112), dtype=np.uint8)
+
     a1_gains = spread(1, 70)
     if lobe:
         a1_gains = a1_gains + beam_gains(rng, {b: 25 for b in range(4, 8)})
-    a1 = Reply(clean_bits(rng, True), start, a1_gains, rng.uniform(-8e3, 8e3), rng.uniform(0, 2 * np.pi), "A1")
-    a2 = Reply(clean_bits(rng, True), start + 10, spread(5, 58), rng.uniform(-8e3, 8e3),
+    a1 = Reply(bits(), start, a1_gains, rng.uniform(-8e3, 8e3), rng.uniform(0, 2 * np.pi), "A1")
+    a2 = Reply(bits(), start + 10, spread(5, 58), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "A2")
-    b1 = Reply(clean_bits(rng, True), start - lead_1, spread(2, 26), rng.uniform(-8e3, 8e3),
+    b1 = Reply(bits(), start - lead_1, spread(2, 26), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "B1")
-    b2 = Reply(clean_bits(rng, True), start + 10 - lead_2, spread(6, 22), rng.uniform(-8e3, 8e3),
+    b2 = Reply(bits(), start + 10 - lead_2, spread(6, 22), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "B2")
     for b in (b1, b2):
         b.overlapped = 1
@@ -858,6 +867,28 @@ def case_close_pairs():
     replies.append(lone_reply(rng, clean_bits(rng, False), last + 2100, 12, 60, "E"))
     write_case("close_pairs", last + 2900, replies, rng,
                "scenes of two collisions that end 1 us apart, with false starts near A2", noise_sigma=0.0)
+
+
+# Scene of case close_join as a trial of the close collisions drew it, with bits from a pool of 300 long
+# replies without false starts: seed, and the bits of A1, A2, B1 and B2
+LOBE_POOL = 300
+CLOSE_JOIN_SEED = 2816
+CLOSE_JOIN_BITS = ("89d2ad408adea26db3499a24268a", "8d57d5b6409d3aaed55a84651566", "8aca76d4852527469a77b55b5aa2",
+                   "8cd37e99d6dd134ceeaab3b76840")
+
+
+def case_close_join():
+    # Without noise, with THRESH 0x18 and NOISE 0x100F, two collisions that end 1 us apart, with A1's lobe on
+    # partition 1 and B1 and B2 215 and 214 samples before their A. A false start one bit after A1 opens in
+    # partition 0 at A2's start, at 258 against A2's 246 in partition 1, and joins A2's entry. A lone reply
+    # after the scene gives the scheduler an event once the passes are done, as in case close_pairs.
+    rng = np.random.default_rng(CLOSE_JOIN_SEED)
+    lead_1 = int(rng.integers(200, 301))
+    lead_2 = int(rng.integers(200, 301))
+    replies = lobe_scene(rng, 400, lead_1, lead_2, given=CLOSE_JOIN_BITS)
+    replies.append(lone_reply(rng, clean_bits(rng, False), 2500, 12, 60, "E"))
+    write_case("close_join", 3300, replies, rng,
+               "two collisions that end 1 us apart with a false start one bit after A1 at A2's start", noise_sigma=0.0)
 
 
 RULES_DELAY = 305
@@ -1479,7 +1510,7 @@ def main():
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
                   case_split_finish, case_quiet, case_two_collisions, case_lobe_collisions,
-                  case_second_pair, case_close_pairs,
+                  case_second_pair, case_close_pairs, case_close_join,
                   case_message_rules, case_false_start, case_false_start_after, case_empty_chips,
                   case_empty_chips_quiet, case_copy_above, case_aligned_replies, case_last_bits, case_copy_after,
                   case_slot_release, case_quiet_edges, case_copy_alone, case_copy_apart, case_copy_code,

@@ -3956,6 +3956,17 @@ module biya_adsb_tb;
         start_functional(60.0);
         run_case_simple("pair_noise", 0);
         check_required(first_got, "pair_noise");
+        check_sticky("after pair_noise", 1'b1);
+
+        // Start again from reset for close collisions where a false start one bit after A1 opens at A2's start
+        // in A1's partition, above A2's level. With the floor held low, false starts fill the slots of
+        // partitions 0 and 1.
+        start_functional(60.0);
+        for (q = 0; q < 2; q = q + 1) begin
+            part_may[q] = part_may[q] | S_SLOT_FULL;
+        end
+        top_may = top_may | S_PARTITION_ERROR;
+        run_case_simple("close_join", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
