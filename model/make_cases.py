@@ -784,7 +784,7 @@ def case_two_collisions(seed=134):
     write_case("two_collisions", 2800, replies, rng,
                "two collisions in partitions 0 and 1 that end 1 us apart, A1 stronger than both B")
 
-def lobe_scene(rng, start, lead_1, lead_2, lobe=True):
+def lobe_scene(rng, start, lead_1, lead_2, lobe=True, given=None):
     # Build A1 long on partition 0, with a lobe on partition 1 if asked, A2 long on partition 1 from
     # 10 samples later, and a long B under each that begins lead_1 or lead_2 samples before its A
     # Hold the other beams of a partition at 80% of the peak, so that each reply has one beam of its highest level
@@ -792,15 +792,24 @@ def lobe_scene(rng, start, lead_1, lead_2, lobe=True):
         first = 4 * (peak_beam // 4)
         return beam_gains(rng, {b: amplitude * (1.0 if b == peak_beam else 0.8) for b in range(first, first + 4)})
 
+    # Take given bits in hexadecimal in turn, with the one draw by which the trial picked each from its pool
+    given = list(given or ())
+
+    def bits():
+        if not given:
+            return clean_bits(rng, True)
+        rng.integers(0, LOBE_POOL)
+        return np.array(format_bits(int(given.pop(0), 16), 112), dtype=np.uint8)
+
     a1_gains = spread(1, 70)
     if lobe:
         a1_gains = a1_gains + beam_gains(rng, {b: 25 for b in range(4, 8)})
-    a1 = Reply(clean_bits(rng, True), start, a1_gains, rng.uniform(-8e3, 8e3), rng.uniform(0, 2 * np.pi), "A1")
-    a2 = Reply(clean_bits(rng, True), start + 10, spread(5, 58), rng.uniform(-8e3, 8e3),
+    a1 = Reply(bits(), start, a1_gains, rng.uniform(-8e3, 8e3), rng.uniform(0, 2 * np.pi), "A1")
+    a2 = Reply(bits(), start + 10, spread(5, 58), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "A2")
-    b1 = Reply(clean_bits(rng, True), start - lead_1, spread(2, 26), rng.uniform(-8e3, 8e3),
+    b1 = Reply(bits(), start - lead_1, spread(2, 26), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "B1")
-    b2 = Reply(clean_bits(rng, True), start + 10 - lead_2, spread(6, 22), rng.uniform(-8e3, 8e3),
+    b2 = Reply(bits(), start + 10 - lead_2, spread(6, 22), rng.uniform(-8e3, 8e3),
                rng.uniform(0, 2 * np.pi), "B2")
     for b in (b1, b2):
         b.overlapped = 1
@@ -858,6 +867,28 @@ def case_close_pairs():
     replies.append(lone_reply(rng, clean_bits(rng, False), last + 2100, 12, 60, "E"))
     write_case("close_pairs", last + 2900, replies, rng,
                "scenes of two collisions that end 1 us apart, with false starts near A2", noise_sigma=0.0)
+
+
+# Scene of case close_join as a trial of the close collisions drew it, with bits from a pool of 300 long
+# replies without false starts: seed, and the bits of A1, A2, B1 and B2
+LOBE_POOL = 300
+CLOSE_JOIN_SEED = 2816
+CLOSE_JOIN_BITS = ("89d2ad408adea26db3499a24268a", "8d57d5b6409d3aaed55a84651566", "8aca76d4852527469a77b55b5aa2",
+                   "8cd37e99d6dd134ceeaab3b76840")
+
+
+def case_close_join():
+    # Without noise, with THRESH 0x18 and NOISE 0x100F, two collisions that end 1 us apart, with A1's lobe on
+    # partition 1 and B1 and B2 215 and 214 samples before their A. A false start one bit after A1 opens in
+    # partition 0 at A2's start, at 258 against A2's 246 in partition 1, and joins A2's entry. A lone reply
+    # after the scene gives the scheduler an event once the passes are done, as in case close_pairs.
+    rng = np.random.default_rng(CLOSE_JOIN_SEED)
+    lead_1 = int(rng.integers(200, 301))
+    lead_2 = int(rng.integers(200, 301))
+    replies = lobe_scene(rng, 400, lead_1, lead_2, given=CLOSE_JOIN_BITS)
+    replies.append(lone_reply(rng, clean_bits(rng, False), 2500, 12, 60, "E"))
+    write_case("close_join", 3300, replies, rng,
+               "two collisions that end 1 us apart with a false start one bit after A1 at A2's start", noise_sigma=0.0)
 
 
 RULES_DELAY = 305
@@ -1300,6 +1331,93 @@ def case_copy_apart(seed=COPY_APART_SEED):
                noise_sigma=0.0)
 
 
+
+def copy_address(data, shift, code):
+    # Find the address whose parity overlay leaves the remainder code on the reply's bits read
+    # shift bits late, with the shift empty bits after its end read as ties
+    def copy_rest(address):
+        bits = list(data) + format_bits(crc24(data) ^ address, 24)
+        return remainder(bits[shift:] + [1] * shift)
+
+    # Solve over GF(2), since the remainder is linear in the address
+    base = copy_rest(0)
+    basis = {}
+    for index in range(24):
+        value = copy_rest(1 << index) ^ base
+        combination = 1 << index
+        for top in sorted(basis, reverse=True):
+            if (value >> top) & 1:
+                value ^= basis[top][0]
+                combination ^= basis[top][1]
+        if value:
+            basis[value.bit_length() - 1] = (value, combination)
+    value = base ^ code
+    address = 0
+    for top in sorted(basis, reverse=True):
+        if (value >> top) & 1:
+            value ^= basis[top][0]
+            address ^= basis[top][1]
+    assert value == 0 and copy_rest(address) == code
+    return address
+
+
+# Interrogator codes that the late copies of case copy_code read, one per scene, and the scenes' spacing
+COPY_CODES = (0x1F, 0x05)
+COPY_CODE_SPACING = 1500
+
+
+def copy_code_scene(rng, base, code):
+    # Play a short format 11 D at 60 LSB whose bits 49 to 55 read 1,1,x,0,0,1,1, and a format 5 R at 40 LSB
+    # from D's bit 49, both on the four beams of partition 0. R's preamble pulses lie on D's pulses, so R
+    # has no slot. A start 50 samples after R takes D's last two pulses and R's pulses of bits 0 and 1,
+    # after D's span, and reads R's bits 5 to 55 and five ties. R's bits 5 to 9 read format 11, and its
+    # address leaves the code as the remainder of those bits.
+    while True:
+        bits = reply_bits(rng, False)
+        if list(bits[49:51]) == [1, 1] and list(bits[52:56]) == [0, 0, 1, 1] and not false_start(bits[:53]):
+            break
+    d = Reply(bits, base, partition_gains(rng, 60), 0.0, 0.0, "D")
+    data = [int(bit) for bit in rng.integers(0, 2, 32)]
+    data[:10] = [0, 0, 1, 0, 1, 0, 1, 0, 1, 1]
+    address = copy_address(data, 5, code)
+    r = Reply(data + format_bits(crc24(data) ^ address, 24), base + 570, partition_gains(rng, 40), 0.0, 0.0, "R")
+    r.required = 0
+    r.note = "every preamble pulse lies on a pulse of D, address %06X" % address
+    return [d, r]
+
+
+def case_copy_code(seed=71):
+    # Without noise, with THRESH 0x18 and NOISE 0x100F, scenes of a late copy that reads as format 11
+    rng = np.random.default_rng(seed)
+    replies = []
+    for place, code in enumerate(COPY_CODES):
+        replies += copy_code_scene(rng, 300 + COPY_CODE_SPACING * place, code)
+    write_case("copy_code", 300 + COPY_CODE_SPACING * len(COPY_CODES), replies, rng,
+               "copies five bits after a format 5 reply that has no slot, read as format 11, without noise",
+               noise_sigma=0.0)
+
+
+# Start of the second reply of case pair_noise after the first, and the compared positions in which it differs
+PAIR_NOISE_DELAY = 29
+PAIR_NOISE_DIFFER = 1
+
+
+def case_pair_noise(seed=2):
+    # With noise, two long format 17 replies alone on beams 4 and 6, the second 29 samples after the first,
+    # three bits within one sample. The second's bits 8 to 47 repeat the first's bits 11 to 50 but for one
+    # position, so that the compare counts one difference between two entries whose bits pass.
+    rng = np.random.default_rng(seed)
+    shift = (PAIR_NOISE_DELAY + 2) // 10
+    first = reply_bits(rng, True)
+    shared = [int(bit) for bit in first[8 + shift:48 + shift]]
+    for index in rng.choice(len(shared), PAIR_NOISE_DIFFER, replace=False):
+        shared[index] ^= 1
+    second = reply_bits(rng, True, planted=((8, shared),))
+    replies = [lone_reply(rng, first, 300, 4, 40, "R1"), lone_reply(rng, second, 300 + PAIR_NOISE_DELAY, 6, 35, "R2")]
+    replies[1].under = 1
+    write_case("pair_noise", 1800, replies, rng, "two replies of one partition three bits apart that differ in one compared bit")
+
+
 def last_bits_reply(rng, long, start, beam, amplitude, name):
     # Draw bits whose last five read 1,1,1,0,0. A start on bit -5 then holds all four pulse taps
     # on the reply's own last bits, and without noise also passes the quiet test.
@@ -1392,10 +1510,11 @@ def main():
                   case_full_slots, case_full_table, case_two_passes, case_skipped, case_passes_off,
                   case_stop_in_pass, case_format, case_address, case_address_age, case_stop_waiting,
                   case_split_finish, case_quiet, case_two_collisions, case_lobe_collisions,
-                  case_second_pair, case_close_pairs,
+                  case_second_pair, case_close_pairs, case_close_join,
                   case_message_rules, case_false_start, case_false_start_after, case_empty_chips,
                   case_empty_chips_quiet, case_copy_above, case_aligned_replies, case_last_bits, case_copy_after,
-                  case_slot_release, case_quiet_edges, case_copy_alone, case_copy_apart):
+                  case_slot_release, case_quiet_edges, case_copy_alone, case_copy_apart, case_copy_code,
+                  case_pair_noise):
         build()
     total = sum(os.path.getsize(os.path.join(CASE_DIR, f)) for f in os.listdir(CASE_DIR))
     print("tests/cases: %d bytes" % total)

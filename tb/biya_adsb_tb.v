@@ -3941,6 +3941,32 @@ module biya_adsb_tb;
         allow_none;
         ahb_expect(A_STATUS, 32'h0, S_PASS_SKIP, "STATUS.pass_skip cleared");
         ahb_expect(A_PASS_SKIPS, mdl_skips, 32'hFFFF_FFFF, "PASS_SKIPS after clearing STATUS.pass_skip");
+        check_sticky("after skipped", 1'b1);
+
+        // Start again from reset for late copies of a reply that has no slot, which read as format 11 with
+        // their empty last bits as the code. Every message with good parity must be a sent reply.
+        start_functional(60.0);
+        run_case_simple("copy_code", 1);
+        check_sent_only(first_got, "copy_code");
+        check_required(first_got, "copy_code");
+        check_sticky("after copy_code", 1'b1);
+
+        // Start again from reset for two replies of one partition three bits apart, both with good parity,
+        // whose compared bits differ in one position
+        start_functional(60.0);
+        run_case_simple("pair_noise", 0);
+        check_required(first_got, "pair_noise");
+        check_sticky("after pair_noise", 1'b1);
+
+        // Start again from reset for close collisions where a false start one bit after A1 opens at A2's start
+        // in A1's partition, above A2's level. With the floor held low, false starts fill the slots of
+        // partitions 0 and 1.
+        start_functional(60.0);
+        for (q = 0; q < 2; q = q + 1) begin
+            part_may[q] = part_may[q] | S_SLOT_FULL;
+        end
+        top_may = top_may | S_PARTITION_ERROR;
+        run_case_simple("close_join", 1);
         check_sticky("end of run", 1'b1);
     endtask
 
