@@ -1,12 +1,12 @@
 # Biya-ADSB
 
-Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with the RTL of commit f47df5f and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run was not made. The project's own clock-tree goals and flat timing's fast-corner hold are missed. Partition run K, built from synthesis with this commit's partition RTL and flow (runs/beam_quad_route_k.rst), passes 27 of sign-off's checks in both variants at commit c7d9645, whose RTL is this commit's and whose bench lacks the three cases of run `errors` that came later (`copy_code`, `pair_noise` and `close_join`), and misses clocks on one register's port skew, so it is not signed off. The partition was last signed off on run I at commit aeb972a, with its RTL before the mend of the starts on a reply's last five bits. The twenty-third top run, with this commit's RTL and run K's views, has been placed and taken through its tree stage, and its global route had not ended at this commit (runs/biya_adsb_route23.rst). The last routed top is the twenty-second run and the last signed-off top the eighteenth.
+Biya-ADSB is the Mode S and ADS-B receiver core of a satellite surveillance payload, in IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It takes 16 antenna beams of 8-bit complex samples at 10 Msps, finds replies by their preamble, slices their bits with a confidence mark, and resolves overlapping pairs: the stronger reply is regenerated and subtracted from every beam, and the weaker one is decoded again with the beams combined by its own spatial signature. Messages leave as a 64-bit valid/ready stream, and configuration uses AHB-Lite. The top level `biya_adsb` holds four hardened `beam_quad` partitions (four beams each) and 18 SRAMs. The design is not yet signed off in both variants. On its eighteenth run (runs/biya_adsb_route18.rst), built from synthesis with the RTL of commit f47df5f and taken through two routed-database ECO rounds, `signoff run signoff/biya_adsb.toml -D variant=func --record` ends SIGNOFF PASS with 30 checks passed (func setup +0.123 ns, hold met in every mode and corner, no pin over a limit, DRC and LVS clean, 155.9 mW with 0.493% drop). The shift variant's checks all pass in `--only` runs on the same database, and its full run was not made. The project's own clock-tree goals and flat timing's fast-corner hold are missed. Partition run K, built from synthesis with this commit's partition RTL and flow (runs/beam_quad_route_k.rst), passes 27 of sign-off's checks in both variants at commit c7d9645, whose RTL is this commit's and whose bench lacks the three cases of run `errors` that came later (`copy_code`, `pair_noise` and `close_join`), and misses clocks on one register's port skew, so it is not signed off. The partition was last signed off on run I at commit aeb972a, with its RTL before the mend of the starts on a reply's last five bits. The twenty-third top run, with this commit's RTL and run K's views, has been placed and taken through its tree stage and global route, which left 597 overflows, most where the band meets the east region, and its repair after global route had not ended at this commit (runs/biya_adsb_route23.rst). The last routed top is the twenty-second run and the last signed-off top the eighteenth.
 
 No routed top holds the scheduler's rules of this commit. A copy is found from its own end bits, also when its real reply has no entry, an entry whose own bits pass is never taken as the copy of a partner whose compared bits differ (cases `copy_alone`, `copy_apart`, `copy_code` and `pair_noise`), a stronger reply takes the weaker reply that began first among those ahead of it, and a table entry takes its beam and level from an open event that no stronger reply of its partition shadows (cases `close_pairs` and `close_join`). The copy decision by the real reply's two ends (commit 3a8c4e9) is in no routed top either. The twenty-second top run (runs/biya_adsb_route22.rst) is routed to GDS with the top-level RTL of commit 5549958 and partition run J, whose RTL is this commit's partition RTL. Its detailed route and the flow's two ECO rounds ended with no router violation and no antenna violation. Its sign-off was stopped after about ten minutes, before it had read slack, DRC, LVS, power or IR, so no top-level sign-off figure is of this layout. The scheduler gives every stronger reply its first pass before any stronger reply gets a further one, so that two collisions that end 1 us apart are served back to back, and a false start on a reply's last five bits no longer slices empty chips into a message of zeros with good parity (case `last_bits`). Every top-level timing, power and sign-off figure in the tables below is still of the eighteenth run, with the RTL of commit f47df5f and run G's partition, unless it says otherwise.
 
 ![Routed biya_adsb top](runs/biya_adsb_route22.png)
 
-The picture is the GDS of the twenty-second run after its ECO rounds, with partition run J merged (runs/biya_adsb_route22.rst, `make route-image-biya_adsb`): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The eighteenth run's routed top is in runs/biya_adsb_route18.png, the routed partition of run I in runs/beam_quad_route_i.png and that of run K in runs/beam_quad_route_k.png. The twentieth run's placement, with the signature SRAM in the east region, is in runs/biya_adsb_place20.png.
+The picture is the GDS of the twenty-second run after its ECO rounds, with partition run J merged (runs/biya_adsb_route22.rst, `make route-image-biya_adsb`): the four `beam_quad` partitions in R0, MY, MX and R180 around the band that holds the hub, the east region with the scheduler and the message queue, and the keep-out left empty in the south-east. The eighteenth run's routed top is in runs/biya_adsb_route18.png, the routed partition of run I in runs/beam_quad_route_i.png and that of run K in runs/beam_quad_route_k.png. The twentieth run's placement, with the signature SRAM in the east region, is in runs/biya_adsb_place20.png. The twenty-third run's placement, with this commit's RTL, is in runs/biya_adsb_place23.png.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ Open, each with its cause:
 
 - Shifted copies. A copy is found from its own end bits, or by its one partner, the entry of the highest level whole bits from it when it opened, or else the first one that opened whole bits from it. A copy whose empty bits lie under a stronger reply's pulses, or that noise reads as zeros, passes with no repair, so the end test cannot find it, and when its real reply has no entry nothing finds it. A real reply whose repair inverts only low-confidence bits at one of its ends is taken as a copy and lost. In the 37 cases of `make model` that never happens (382 checks, 195 passing, 9 of them with a repair), and no case measures how often it happens with noise. The compare still joins two entries that both fail parity when at most a quarter of 16 or more counted positions differ. No case has a pair of entries that both pass and differ through noise, which cannot happen with one or two repaired bits, since a bit that noise tips in a counted position is high-confidence and the code holds no codeword of weight three (case `pair_noise` plants its difference in the bits). Of a linked pair, the real reply is told from its copy by the chips at its two ends: the later entry's bit 111 for a long pair, bits 55 and 56 for a short pair before empty chips, and a low-confidence bit at the earlier entry's bit k-1 or at the later entry's bit 55 for a short pair whose end lies under a stronger reply (specification, Messages). In the model trials of `make copy-trials` (192 scenes of each kind without noise, R at 40 and 55 LSB under an A at 60 LSB, with a false start one bit after or before R), the rule decides 150 of 155 real and copy pairs of short replies right, 138 of 141 long pairs and 88 of 150 pairs whose end lies under a long A on the model of commit 8247073, and 150 of 155, 138 of 141 and 88 of 149 on this commit's model, where one pair under a long A that was decided wrong is left without a decision (which rule left it was not traced). The former rule of bits 55 and 56 alone decided 145 of 155, 56 of 142 and 57 of 150 on the model before the span mend (runs/biya_adsb_copy_ends.rst). The pairs under a long A that are still decided wrong are mostly those whose R is at 40 LSB, where A's chips are so much stronger that no bit under A is low-confidence. The slots' own bits then hold no evidence, and the under marks and the start order decide, so this stays open. Evidence would have to come from a pass, once A is subtracted. Case `copy_after` in run `under` has no such scene, because in 240 single scenes of a short R at A's bit 6 to 11 under a long A (`copy_trials.py --queued 60`), A's pass went to another entry first and R was queued in one scene, with either rule. The case plays fifteen scenes without noise. In twelve, R is a short reply under a short A (the first the scene of a format 11 reply at vector 245 under one at vector 65), and the scheduler of commit 5e846dc queues R's bits one bit late with good parity at times 255 and 6,855. In the other three, R is long, A's first pass goes to R's pair, and the scheduler of commit 85aeb4f loses all three R's. The case passes on this RTL. It requires A's messages and the three long R's, and checks that no message with good parity carries bits that no sent reply holds. The rule's lines are all reached in sign-off's coverage, and no mutant of sign-off's draw lies in them (see the testbench item above).
 - Close collisions. In 14 of the 128 trials of `make pair-trials` the two collisions are still not served back to back, none of them because of the order of the offers. In 9 the first stronger reply's lobe spoils bits of the second stronger reply on the beam of its slot, so that it fails parity and cannot be the stronger reply of a pass. In 4 the two weaker replies begin within two samples and share one entry. In 1 (seed 33) the first stronger reply's entry takes its lobe's open event in the second partition, whose level the second stronger reply's pulses raise above the first's own. The specification's Ring deadline states these three limits. The false start one bit after the first stronger reply that joins the second one's entry, which the shadow rule of the Reply table serves, did not occur in those trials or in 16,000 more scenes at the registers' reset values, where its level stays at most about 260 against the second stronger reply's 303 to 429, and case `close_join` reaches it only with the noise floor held low. After the last pass a weaker reply can wait for a crossed pair that has lapsed, and its message then waits for the next event, which is why case `close_pairs` ends with a lone reply. In cases `two_collisions`, `lobe_collisions` and `second_pair` the two passes run back to back, but neither weaker reply decodes, in the model or the RTL, and the model does not decode the second collision's weaker reply alone either (six trials with other seeds and delays). With the pairing rules the model's engine is busy for less of the workload (23 passes) than the 41 passes that the functional power and IR figures in the tables rest on, and they were not measured again.
-- The top's layout. The twenty-third run, with this commit's RTL, has been placed and taken through its tree stage, and its global route had not ended at this commit (runs/biya_adsb_route23.rst), so no layout holds this commit's scheduler, and the exit criteria, flat timing and the project's layout checks have not run on it. Its tree stage takes run K's routed views, since a first attempt that took the placed partition's views built a tree about 7.5 ns late (the tree stage now stops on such a view). The twenty-second run is routed to GDS (runs/biya_adsb_route22.rst) with the top-level RTL of commit 5549958 and is not signed off, since its sign-off runs were stopped early. It was placed and routed with the views of a trial build of the partition at commit 5e846dc, and its views and GDS were then taken from run J, so its ECO rounds timed the partition with the trial build's Liberty views and no DRC has read its merged GDS. Global route left 101 overflows there, which the detailed router cleared. The last top taken through sign-off is the eighteenth run.
+- The top's layout. The twenty-third run, with this commit's RTL, has been placed and taken through its tree stage and global route, which left 597 overflows (101 on the twenty-second run), and its repair after global route had not ended at this commit (runs/biya_adsb_route23.rst), so no layout holds this commit's scheduler, and the exit criteria, flat timing and the project's layout checks have not run on it. Its tree stage takes run K's routed views, since a first attempt that took the placed partition's views built a tree about 7.5 ns late (the tree stage now stops on such a view). The twenty-second run is routed to GDS (runs/biya_adsb_route22.rst) with the top-level RTL of commit 5549958 and is not signed off, since its sign-off runs were stopped early. It was placed and routed with the views of a trial build of the partition at commit 5e846dc, and its views and GDS were then taken from run J, so its ECO rounds timed the partition with the trial build's Liberty views and no DRC has read its merged GDS. Global route left 101 overflows there, which the detailed router cleared. The last top taken through sign-off is the eighteenth run.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare has not been timed past placement. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL. The ties of the bench are those of cases `empty_chips` and `empty_chips_quiet`, whose passes are dropped, so no queued message holds a re-decoded tie.
 - Bench time. Sign-off's twelve top-level runs take 136 s together at this commit on this machine, beside a layout run (167 s at commit a0a6b09, 81 s at commit 8247073 on the machine of that run), over the 40 s that sign-off advises for its gate simulation and mutants. Run `under` takes 7.42 ms of simulated time against its watchdog of 8.0 ms, run `lead` 2.42 ms of 3.0 ms, run `multibeam`, which now ends with cases `copy_alone` and `copy_apart`, 2.60 ms of 3.0 ms, run `errors`, which now ends with `copy_code`, `pair_noise` and `close_join`, 1.64 ms of 2.0 ms, and run `collide`, with case `close_pairs`, 2.945 ms, for which its watchdog went from 3.0 to 3.5 ms. A mutants check took about 45 minutes a level on four cores at commit 8247073 and 16 minutes at the top at this commit.
