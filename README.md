@@ -118,6 +118,7 @@ You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make cases` | Regenerates the test vectors and truth in tests/cases/ from model/make_cases.py |
 | `make expected` | Regenerates the reference model's expected messages (tests/cases/*.mdl) |
 | `make model` | Runs the reference model on every case against the truth |
+| `make copy-trials`, `make pair-trials` | Model trials of shifted pairs (how many real and copy pairs the copy decision tells apart) and of two collisions that end 1 us apart with the first stronger reply's lobe in the second's partition (128 scenes, how many are served back to back) |
 | `make quiet-bound`, `make quiet-bound-bad` | Runs case `quiet_edges` on the model with each quiet chip's test moved by one at its bound, and fails when a move leaves the messages unchanged; the bad target runs case `empty_chips` instead and must fail |
 | `make place-beam_quad`, `make abstract-beam_quad` | Partition synthesis to placement, and its placement-stage abstract and timing views |
 | `make eco-beam_quad`, `make views-beam_quad` | Partition through detailed route, the routed-database ECO, fill and GDS; then its abstract and slow, typical and fast views from the routed database, one session a corner |
