@@ -76,7 +76,7 @@ Open, each with its cause:
 - The top's layout. The twenty-third run, with this commit's RTL, has been placed and taken through its tree stage and global route, which left 597 overflows (101 on the twenty-second run), and its repair after global route had not ended at this commit (runs/biya_adsb_route23.rst), so no layout holds this commit's scheduler, and the exit criteria, flat timing and the project's layout checks have not run on it. Its tree stage takes run K's routed views, since a first attempt that took the placed partition's views built a tree about 7.5 ns late (the tree stage now stops on such a view). The twenty-second run is routed to GDS (runs/biya_adsb_route22.rst) with the top-level RTL of commit 5549958 and is not signed off, since its sign-off runs were stopped early. It was placed and routed with the views of a trial build of the partition at commit 5e846dc, and its views and GDS were then taken from run J, so its ECO rounds timed the partition with the trial build's Liberty views and no DRC has read its merged GDS. Global route left 101 overflows there, which the detailed router cleared. The last top taken through sign-off is the eighteenth run.
 - The AHB mend's limits. The slave sees an assertion of `rst_n` two `hclk` edges late, so a transfer already acknowledged can end OKAY up to three cycles after it (the interface states it). The mean time between failures of every synchronizer, from ngspice runs of the kit's `sg13g2_sdfrbpq_1`, is at least 1.4e19 years at the slow corner (tau 106 ps, T0 6.9e-11 s, the request synchronizer at 20 million toggles a second) and 1.4e26 and 2.9e71 years for the two level synchronizers at one reset a second, on the cell's schematic without layout parasitics (`make mtbf`, runs/biya_adsb_mtbf.rst). The clock gates' force term reads `rst_main_n` as data, which was judged harmless because every flop behind those gates is in reset, and not checked further. On this RTL no reset changes an input of the slave or the register block within the cycle before a scene's edge, so the scenes deposit no split capture and check only the normal outcome, and the clear of the request in ERROR_FIRST is never exercised.
 - The scheduler's new waits and rules. A reply marked overlapped waits 720 vectors from its start (1,280 for 112 sliced bits) for the reply that marked it, whose open event is posted about 40 vectors after the weaker reply's last bit; an event backlog longer than that margin decides it early again. A pass over a weaker reply whose own bits passed still runs and its result is not used. The wait's 16-bit compare has not been timed past placement. Case `false_start_after` shows the mirror copy only with passes off, since with passes on the pass decodes the copy first. The combiner's tie rule is in the model and the RTL. The ties of the bench are those of cases `empty_chips` and `empty_chips_quiet`, whose passes are dropped, so no queued message holds a re-decoded tie.
-- Bench time. Sign-off's twelve top-level runs take 136 s together at this commit on this machine, beside a layout run (167 s at commit a0a6b09, 81 s at commit 8247073 on the machine of that run), over the 40 s that sign-off advises for its gate simulation and mutants. Run `under` takes 7.42 ms of simulated time against its watchdog of 8.0 ms, run `lead` 2.42 ms of 3.0 ms, run `multibeam`, which now ends with cases `copy_alone` and `copy_apart`, 2.60 ms of 3.0 ms, run `errors`, which now ends with `copy_code`, `pair_noise` and `close_join`, 1.64 ms of 2.0 ms, and run `collide`, with case `close_pairs`, 2.945 ms, for which its watchdog went from 3.0 to 3.5 ms. A mutants check took about 45 minutes a level on four cores at commit 8247073 and 16 minutes at the top at this commit.
+- Bench time. Sign-off's twelve top-level runs take 136 s together at this commit on this machine, beside a layout run (167 s at commit a0a6b09, 81 s at commit 8247073 on the machine of that run), over the 40 s that sign-off advises for its gate simulation and mutants. Run `under` takes 7.42 ms of simulated time against its watchdog of 8.0 ms, run `lead` 2.42 ms of 3.0 ms, run `multibeam`, which now ends with cases `copy_alone` and `copy_apart`, 2.60 ms of 3.0 ms, run `errors`, which now ends with `copy_code`, `pair_noise` and `close_join`, 1.64 ms of 2.0 ms, and run `collide`, with case `close_pairs`, 2.945 ms, for which its watchdog went from 3.0 to 3.5 ms. A mutants check took about 45 minutes a level on four cores at commit 8247073, and the top's bench, coverage and mutants checks took 16 minutes together at this commit.
 - The shift workload. Run `shift` now shifts 900 cycles of random data (the longest chain is 845 shift cycles on the eighteenth run and 855 on the nineteenth run's tree netlist) before a 300-cycle power window that `signoff/power_shift.toml` names by the run's figures. The partition's shift variant was signed off with it on run H (20.78 mW, 0.016% drop). At the top, power and IR of the shift variant have not been run with it, so the top's shift figures in the tables (56.93 mW and 0.175%, 0.237% in exit criterion 2) are those of the earlier 320-cycle run, in which the partitions' chains were about a third filled. At the top, sign-off simulates each partition as its RTL, which holds no scan chain and drives `scan_out` low, so the top's own scan flops shift zeros in that workload however long the fill is, and the run's check that every chain needs no more shift cycles than the fill sees no chain at that level. Sign-off gives a hardened partition's `[[macro]]` model to none of its simulations (bench and gatesim were tried in the shift variant), so the model that `make quad-model` writes, the partition's RTL with a shift register for each of its chains, cannot correct the top's shift power. This is a limit of the sign-off command, listed in signoff/pending as a row whose reason starts with 'tool:', and `make shift-fill-biya_adsb` stands in for it. `make shift-fill-biya_adsb` runs the top's netlist with that model in the pattern of run `shift`. On the nineteenth run's clock-tree netlist all 13,299 of the top's scan flops toggle in the window (0.503 toggles a flop a cycle), against none with the partition's RTL, and the chains take 852 to 855 shift cycles (runs/biya_adsb_shift_model.rst). With that activity the top's own cells draw about 58.6 mW in the window against 32.4 mW with the RTL, an estimate from OpenSTA on the clock-tree database with parasitics from placement. `make shift-ir-biya_adsb` reads that activity on the top's layout, adds each partition at its shift sign-off figure and solves both rails at 1.25 times that power from the taps (runs/biya_adsb_shift_ir.rst). It has run only on a placement trial of commit 5e846dc without a clock tree, where the top's drop is estimated at 0.955% on VDD and 0.984% on VSS at the workload power (1.216% and 1.252% at 1.25 times with the partition's drop added). No routed top has been measured with it, so the shift figures in the targets table and exit criterion 2 still leave out the top's scan activity.
 - The top's size check fails: 46,272 cells of its own (buffers and ties aside) against a ceiling of 42,000 (1.5 times the limit of 28,000, twice the requirements' 14,000), listed in signoff/pending.
 - The reference model counts the bit that a slot slices in the vector of an overlapped event in that event's `count`, where the RTL leaves it out for slots above 4 + b when the event output is idle (read from the RTL, not simulated), and it applies a `RETRIG` write to open slots, which the RTL does not. In the scenes of case `quiet`, with every slot of a partition full, the model's pass and skip counts differ from the RTL's for four of six generator seeds tried (for example 5 passes and 15 skips in the model against 4 and 17 in the RTL, and for one seed also the messages). The case uses a seed on which both agree. Those seed trials were made with a model that freed a slot at its last sliced bit, before the model followed the RTL's release of a slot when its finish packet's last word is taken (`release_slot` in rtl/event_output.v), and they have not been repeated. The new partition scenes write `CTRL`, `NOISE` minimum and `NOISE` k. `THRESH` and `RETRIG` share their once-per-vector register with `CTRL.detect_enable` and have no scene of their own.
